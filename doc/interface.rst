@@ -872,7 +872,7 @@ zero. Access port p uses counters 16p to 16p + 15 and worker port w counters 64
      - A frame was tagged for the exception queue
    * - 16p + 9
      - ``FRAGMENTS``
-     - An outer IPv4 fragment (class 6) was received
+     - An outer IPv4 fragment was tagged as an exception frame (class 6)
    * - 16p + 10
      - ``PFC_DROPS``
      - A session frame with a compressed PPP protocol field was dropped
@@ -933,6 +933,12 @@ zero. Access port p uses counters 16p to 16p + 15 and worker port w counters 64
    * - 103
      - ``SCRUB_UNCORRECTABLE``
      - The scrub found an uncorrectable context
+   * - 104 + p
+     - ``REASSEMBLY_FRAGMENTS``
+     - An outer fragment of access port p was taken by an open or dropped reassembly
+   * - 108 + p
+     - ``REASSEMBLED``
+     - A reassembled datagram of access port p was granted its tag
    * - 112
      - ``RELEASED``
      - A ready entry was released to a descriptor queue
@@ -948,6 +954,18 @@ zero. Access port p uses counters 16p to 16p + 15 and worker port w counters 64
    * - 116
      - ``LATE_VERDICTS``
      - A verdict, good or drop, arrived for an entry already released, including verdicts during the initialisation after a core reset
+   * - 117
+     - ``REASSEMBLY_TIMEOUTS``
+     - An open reassembly was dropped because its timer expired
+   * - 118
+     - ``REASSEMBLY_ORDER_DROPS``
+     - An open reassembly was dropped for a fragment out of order, overlapping or duplicated, or a fragment other than the last whose payload is not a multiple of 8 bytes
+   * - 119
+     - ``REASSEMBLY_LIMIT_DROPS``
+     - An open reassembly was dropped at the port's reassembly cell limit or the maximum frame length
+   * - 120 + p
+     - ``REASSEMBLY_DROPS``
+     - An open reassembly of access port p was dropped and its cells freed, for any cause, a refused tag included
 
 Concurrent requests
 -------------------

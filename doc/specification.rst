@@ -245,7 +245,7 @@ Steering tag
      - other (any other EtherType, IPv4 that is not UDP to the L2TP port, L2TP version other than 2, a third VLAN tag)
      - tag and whole frame
    * - 6
-     - outer IPv4 fragment of a UDP datagram
+     - outer IPv4 fragment of a UDP datagram that is not reassembled
      - tag and whole frame
    * - 7
      - reserved
@@ -456,7 +456,9 @@ Ordering and ownership
 
 The rules are these.
 
-#. The parser writes no cell before its grant. On Refuse it discards the frame.
+#. The parser writes no cell of an unfragmented frame before its grant. On
+   Refuse it discards the frame. A reassembled datagram is stored before its
+   grant (see Outer IPv4 fragments), and on Refuse the parser frees its chain.
 #. An entry is ready when a good verdict and a good end report have both
    arrived. It is dropped when either is bad.
 #. Accepted passes ownership of the cell chain to the window. Stale, which is
@@ -526,13 +528,100 @@ RTL share.
 Outer IPv4 fragments
 ~~~~~~~~~~~~~~~~~~~~
 
-Fragment reassembly is specified here and not yet built. A parser keeps four open
-reassemblies keyed by LAC address and IP identification, appends each in-order
-fragment without its IP header to one cell chain, and requests the tag only when
-the last fragment has arrived, so the window wait is not spent on the wire time
-of other frames. Open reassemblies have their own timer and a limit of cells
-counted in the packet buffer budget. Until this is built, every fragment is an
-exception frame of class 6.
+An L2TPv2 datagram larger than the path MTU between the LAC and the card arrives
+as two or more outer IPv4 fragments, and only the first carries the UDP, L2TP and
+PPP headers. Each parser reassembles such datagrams itself, so that every frame
+of a subscriber reaches the subscriber's queue. A reassembled datagram takes its
+tag only when its last fragment has been stored, so it is ordered with the
+port's other frames by that time, and its window wait does not include the wire
+time of the frames between its fragments.
+
+.. list-table:: Reassembly limits, per access port
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Open reassemblies
+     - 4
+   * - Cells held by open reassemblies
+     - 40 (one 1,600-byte datagram of 26 cells and 14 more)
+   * - Reassembly timeout, from the decision on the first fragment
+     - 36 ticks of 256 core cycles, so it expires 99.6 to 102.4 us after the first fragment
+   * - Longest reassembled datagram
+     - the frame it would have been unfragmented may not exceed ``MAX_FRAME_LENGTH``
+
+A fragment is an IPv4 frame with the MF flag set or a non-zero fragment offset.
+An open reassembly is keyed by the outer source address, destination address
+and identification.
+
+#. A first fragment (offset 0, MF set) of UDP to the L2TP port whose L2TP and PPP
+   headers parse as a session data or control frame (class 0 or 1) opens a
+   reassembly, when one of the port's four is free. The parser keeps the tag
+   request fields of the first fragment (session index, key, class, protocol
+   code), writes no tag, and stores the packet from word 1 of a new chain's first
+   cell, leaving word 0 for the tag. The packet is the bytes after the PPP
+   protocol, as for an unfragmented frame.
+#. A later fragment whose key matches an open reassembly and whose offset times
+   8 equals the IP payload bytes received so far is appended without its
+   Ethernet and IP headers (options included). The bytes of a partly filled
+   64-bit word at the end of a fragment are kept with the reassembly and written
+   again, whole, with the first bytes of the next fragment.
+#. When a fragment with MF clear completes the datagram, the parser requests the
+   tag with the fields of the first fragment. On the grant it writes the tag into
+   word 0 of the first cell and sends the end report with the first cell and the
+   stored length of the whole datagram (8 plus the packet bytes up to the end of
+   the last fragment's IP total length). From then on the datagram is an ordinary
+   frame of the window. A refusal frees the chain.
+#. An open reassembly is dropped, its cells freed by the parser and counted,
+   when its timer expires before the last fragment; when a matching fragment
+   has another offset (a gap, an overlap, a duplicate or reverse order) or a
+   fragment other than the last carries a payload that is not a multiple of 8
+   bytes; when its next cell would pass the port's cell limit; when the frame it
+   would have been unfragmented (the first fragment's Ethernet, VLAN and IP
+   headers, the whole IP payload and 4 FCS bytes) would exceed
+   ``MAX_FRAME_LENGTH``; when a fragment is bad (a MAC error in its status word,
+   shorter than its IP total length, aborted by a flush or a start word inside
+   it); when a fragment finds no free cell; and when the datagram's tag is
+   refused.
+#. A dropped reassembly keeps its entry, without cells, until a matching
+   fragment with MF clear or its timer ends it. Matching fragments in between
+   are taken and discarded, so the rest of a dropped datagram never reaches the
+   exception queue.
+#. Every other fragment is an exception frame of class 6, stored whole: a
+   fragment that matches no open reassembly, a first fragment when all four are
+   open, and a first fragment that is not UDP to the L2TP port or whose L2TP
+   header is of class 3 or 5. The host can reassemble these. A first fragment
+   that ends before its PPP protocol is a malformed drop, as an unfragmented
+   frame is.
+#. A reassembly's timer stops when its last fragment has been stored, so a
+   complete datagram waiting for its tag (for example while ``tagger_pause`` is
+   set) is never dropped by the timer.
+#. A core reset ends every reassembly. Cells are not freed one by one, because the
+   free list is set up again. A receive clock loss drops only the reassembly of a
+   fragment in progress. The others end by their own rules.
+
+Cells of an open reassembly are owned by the parser from the first write until
+the end report is accepted, so the first ordering rule applies to unfragmented
+frames only. The counters are listed in the interface specification.
+``REASSEMBLY_FRAGMENTS`` counts every fragment taken by a reassembly, so that
+per port ``RX_FRAMES`` is the sum of the frame outcomes. A reassembled datagram
+counts ``REASSEMBLED`` and not ``L2TP_FRAMES``.
+
+The packet buffer is shared as follows, with ``PORT_SHARE`` at its default.
+
+.. list-table:: Packet buffer budget
+   :header-rows: 1
+
+   * - User
+     - Cells
+   * - Descriptor queues of four worker ports at their share
+     - 4 x 384 = 1,536
+   * - Frames in the windows for 30 us at line rate, partly filled cells
+     - 340
+   * - Open reassemblies of four access ports
+     - 4 x 40 = 160
+   * - Total
+     - 2,036 of 2,048
 
 Unit interfaces
 ---------------
