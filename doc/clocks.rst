@@ -49,7 +49,11 @@ Clocks
    * - ``osc_clk``
      - oscillator, pin C18 (URC_GPLL0T_IN)
      - 25 MHz
-     - PLL reference, reset sequencer
+     - PLL A reference, reset sequencer
+   * - ``osc_tx_clk``
+     - oscillator, pin U16 (LRC_GPLL0T_IN)
+     - 25 MHz
+     - PLL B reference only
 
 The four PLL outputs are declared in ``card_top`` under the net names of the
 table, because the constraint file gives them frequencies by those names.
@@ -94,7 +98,7 @@ The RTL owner copies this table into the two EHXPLLL instances.
      - ``"X124/Y94/EHXPLL_LR"``
    * - CLKI
      - ``osc_clk``
-     - ``osc_clk``
+     - ``osc_tx_clk``
    * - CLKFB
      - CLKINTFB
      - CLKINTFB
@@ -155,18 +159,20 @@ The design keeps the phase detector at 10 MHz or above. That floor could not be
 confirmed in the data sheet either (the Trellis PLL calculator accepts 3.125 MHz),
 and 25 MHz clears both.
 
-The oscillator pin C18 is the dedicated reference input of the upper right PLL.
-PLL A is placed there and takes the reference through that dedicated path. PLL B
-in the lower right corner takes the same pad signal through general routing into
-its reference input, so its phase is not tied to PLL A. That is harmless,
-because every crossing between ``tx_clk`` and ``core_clk`` is asynchronous. The
-routed test design of the pin plan confirmed both paths: the reference
-multiplexer of the upper right PLL selected the C18 pad and that of the lower
-right PLL the fabric input. Without the ``BEL`` attributes nextpnr placed the
+The board fans the 25 MHz oscillator out to two pins, one per PLL. C18
+(URC_GPLL0T_IN) is the dedicated reference input of the upper right PLL, where
+PLL A is placed, and U16 (LRC_GPLL0T_IN) that of the lower right PLL, where
+PLL B is placed. Each PLL's CLKI comes straight from its own port, so neither
+reference passes through fabric routing and neither picks up its jitter. The
+complement pins (D17 and T17) are left free. The two references are one
+oscillator, but every crossing between ``tx_clk`` and ``core_clk`` is
+asynchronous anyway, so no phase relation between the PLLs is relied on. The
+pin check rejects a PLL whose CLKI does not come from a port on its own
+corner's dedicated input. Without the ``BEL`` attributes nextpnr placed the
 PLLs in the other order in a trial, so the attributes are part of the plan.
 
-nextpnr derives the output frequencies of both PLLs from the 25 MHz constraint
-on ``osc_clk`` and the divider settings (it supports the internal feedback
+nextpnr derives the output frequencies of both PLLs from the 25 MHz constraints
+on ``osc_clk`` and ``osc_tx_clk`` and the divider settings (it supports the internal feedback
 paths). The constraint file also gives the four output nets their frequencies,
 and these take precedence over the derived ones.
 

@@ -27,11 +27,12 @@ GROUPS = {
 }
 
 # clock ports and generated clock nets with their frequency in MHz
-PORT_CLOCKS = {"osc_clk": 25.0, "qspi_sck": 50.0}
+PORT_CLOCKS = {"osc_clk": 25.0, "osc_tx_clk": 25.0, "qspi_sck": 50.0}
 RX_CLOCK_MHZ = 125.0
 NET_CLOCKS = {"core_clk": 90.0, "sram_clk_pll": 90.0, "tx_clk": 125.0, "tx_clk_90": 125.0}
 
-OSC_PIN_FUNCTION = "URC_GPLL0T_IN"
+# the oscillator is fanned out on the board to the dedicated reference input of each PLL
+REFERENCE_PINS = {"osc_clk": "URC_GPLL0T_IN", "osc_tx_clk": "LRC_GPLL0T_IN"}
 QSPI_SCK_FUNCTION = "PCLKT0_0"
 CONFIG_FLASH = re.compile(r"CSSPIN|^D[0-3]/")
 PLL_INPUT = re.compile(r"^[UL][LR]C_GPLL\dT_IN$")
@@ -131,7 +132,7 @@ def load_ports(path):
 def group_of(port):
     if port.startswith("access_") or port in ("mdc", "mdio", "reset_n"):
         return "access"
-    if port.startswith("worker_") or port == "osc_clk":
+    if port.startswith("worker_") or port in REFERENCE_PINS:
         return "worker"
     if port.startswith("sram_"):
         return "sram"
@@ -217,10 +218,9 @@ def assign(pins, bits):
         return found[0]
 
     # fixed clock pins
-    osc_pin = function_pin(OSC_PIN_FUNCTION)
-    place("osc_clk", osc_pin)
-    complement = function_pin(OSC_PIN_FUNCTION.replace("T_IN", "C_IN"))
-    used.add(complement)
+    for port, function in REFERENCE_PINS.items():
+        place(port, function_pin(function))
+        used.add(function_pin(function.replace("T_IN", "C_IN")))
     place("qspi_sck", function_pin(QSPI_SCK_FUNCTION))
 
     rx_clock_pins = {}
@@ -288,7 +288,7 @@ def assign(pins, bits):
 
 
 def sections(bits):
-    order = [("oscillator and reset", lambda bit: bit.port in ("osc_clk", "reset_n"))]
+    order = [("oscillator and reset", lambda bit: bit.port in ("osc_clk", "osc_tx_clk", "reset_n"))]
     for side in ("access", "worker"):
         for number in range(4):
             order.append((f"{side} port {number}",
@@ -403,7 +403,24 @@ def parse_lpf(path):
     return locate, iobuf, frequency, errors
 
 
-def check(pins, bits, path):
+def load_plls(path):
+    """(instance, corner, CLKI net) of every EHXPLLL placed with a BEL attribute in the top level."""
+    text = re.sub(r"//[^\n]*", "", path.read_text())
+    plls = []
+    for match in re.finditer(r"EHXPLLL\s*#\s*\(.*?\)\s*(\w+)\s*\((.*?)\);", text, re.DOTALL):
+        instance, connections = match.groups()
+        head = text[:match.start()]
+        bel = re.findall(r'\(\*\s*BEL\s*=\s*"X\d+/Y\d+/EHXPLL_([UL][LR])"\s*\*\)', head[-400:])
+        clock = re.search(r"\.CLKI\s*\(\s*([A-Za-z_]\w*)\s*\)", connections)
+        if not bel or not clock:
+            raise PinsError(f"{path}: PLL {instance} needs a BEL attribute EHXPLL_<corner> and a CLKI net")
+        plls.append((instance, bel[-1], clock.group(1)))
+    if not plls:
+        raise PinsError(f"{path}: no EHXPLLL instance found, the PLL reference rule cannot be checked")
+    return plls
+
+
+def check(pins, bits, path, plls):
     locate, iobuf, frequency, errors = parse_lpf(path)
     by_name = {bit.name: bit for bit in bits}
 
@@ -472,8 +489,8 @@ def check(pins, bits, path):
         elif bit.port == "qspi_sck" and info["function"] != QSPI_SCK_FUNCTION:
             error("clock-pin", f"qspi_sck is on pin {pin} ({info['function'] or 'general I/O'}), "
                                f"it needs {QSPI_SCK_FUNCTION}")
-        elif bit.port == "osc_clk" and not PLL_INPUT.match(info["function"]):
-            error("clock-pin", f"osc_clk is on pin {pin} ({info['function'] or 'general I/O'}), "
+        elif bit.port in REFERENCE_PINS and not PLL_INPUT.match(info["function"]):
+            error("clock-pin", f"{bit.name} is on pin {pin} ({info['function'] or 'general I/O'}), "
                                f"it needs a true PLL input pin (GPLLnT_IN)")
 
         # drive and slew only where the flow applies them
@@ -482,6 +499,16 @@ def check(pins, bits, path):
                            f"the bitstream tools apply DRIVE only to 3.3 V outputs")
         if "SLEWRATE" in attributes and bit.direction == "input":
             error("drive", f"{bit.name} sets SLEWRATE on an input")
+
+    # each pll takes its reference from a port on its own dedicated input
+    for instance, corner, reference in plls:
+        pin = locate.get(reference)
+        if reference not in by_name:
+            error("pll-reference", f"PLL {instance} ({corner}) takes CLKI from {reference}, which is not a top-level port")
+        elif pin in pins and not re.match(rf"^{corner}C_GPLL\dT_IN$", pins[pin]["function"]):
+            error("pll-reference", f"PLL {instance} ({corner}) takes CLKI from {reference} on pin {pin} "
+                                   f"({pins[pin]['function'] or 'general I/O'}), not from the dedicated "
+                                   f"input {corner}C_GPLLnT_IN of its corner")
 
     # clock constraints
     wanted = {("PORT", name): value for name, value in clock_ports(bits).items()}
@@ -523,7 +550,7 @@ def write_rst(pins, bits, placement):
         0: "SRAM data, address and chip enable, qspi_sck on PCLKT0_0",
         1: "SRAM clock, control, address and data",
         2: "worker ports 0 and 1, osc_clk",
-        3: "worker ports 2 and 3, worker PHY reset and LEDs",
+        3: "worker ports 2 and 3, worker PHY reset and LEDs, osc_tx_clk",
         6: "access ports 2 and 3, MDIO, resets and LEDs",
         7: "access ports 0 and 1",
         8: "configuration flash, QSPI chip select, data and interrupt",
@@ -551,12 +578,13 @@ def write_rst(pins, bits, placement):
         return re.sub(r"\d+", "", pin), int(re.sub(r"\D+", "", pin))
 
     reserved = sorted((pin for pin, info in pins.items() if CONFIG_FLASH.search(info["function"])), key=ball)
-    kept = {"T2", "R3", "D17"}
+    complement_b = next(pin for pin, info in pins.items() if info["function"] == "LRC_GPLL0C_IN")
+    kept = {"T2", "R3", "D17", complement_b}
     spare = sorted((pin for pin in pins if pin not in placement.values() and pin not in reserved
                     and pin not in kept), key=ball)
     spare_text = textwrap.fill(", ".join(spare), width=100)
     clock_rows = []
-    for name in ["osc_clk", "qspi_sck"] + [f"access_rxc[{n}]" for n in range(4)] + [f"worker_rxc[{n}]" for n in range(4)]:
+    for name in ["osc_clk", "osc_tx_clk", "qspi_sck"] + [f"access_rxc[{n}]" for n in range(4)] + [f"worker_rxc[{n}]" for n in range(4)]:
         pin = placement[name]
         clock_rows.append([name, pin, pins[pin]["bank"], pins[pin]["function"]])
 
@@ -584,8 +612,8 @@ next to each other, so the second port of each bank spreads further along the ed
 
 The configuration flash uses pins {', '.join(reserved)} of bank 8 (chip select, data 0 to 3), which no
 signal of the card uses. SN (T2) and DOUT/CSON (R3) are left free for slave SPI access and daisy
-chaining. The complement pin of the oscillator input (D17, URC_GPLL0C_IN) is left free to keep the
-PLL reference quiet. The other unused pins are
+chaining. The complement pins of the two oscillator inputs (D17, URC_GPLL0C_IN, and {complement_b},
+LRC_GPLL0C_IN) are left free to keep the PLL references quiet. The other unused pins are
 {spare_text}.
 
 Clock pins
@@ -594,8 +622,10 @@ Clock pins
 {rst_table(["Clock", "Pin", "Bank", "Function"], clock_rows)}
 
 Every RGMII receive clock enters on a PCLKT pin of its own side, four per side, and drives a primary
-clock. The oscillator enters on C18 (URC_GPLL0T_IN), the dedicated reference input of the upper right
-PLL, which is PLL A. The clock and reset plan describes how PLL B receives the reference.
+clock. The 25 MHz oscillator is fanned out on the board to two pins, both LVCMOS25: ``osc_clk`` on
+C18 (URC_GPLL0T_IN), the dedicated reference input of the upper right PLL, which is PLL A, and
+``osc_tx_clk`` on {placement["osc_tx_clk"]} (LRC_GPLL0T_IN), the dedicated reference input of the lower right PLL,
+which is PLL B. Neither reference passes through fabric routing.
 
 Drive, slew and pull
 --------------------
@@ -628,17 +658,18 @@ rejects a constraint for a name that is not a port bit.
 
 The check also rejects a port bit without a pin or IO_TYPE, a pin used twice or missing from the
 package, a bank with both 2.5 V and 3.3 V signals, a signal outside the banks or the I/O standard of
-its group, a receive clock off the PCLKT pins of its side, ``qspi_sck`` off PCLKT0_0, ``osc_clk`` off
-a true PLL input pin, a signal on a configuration flash pin, DRIVE on a pin other than a 3.3 V output,
-and a clock without its FREQUENCY line.
+its group, a receive clock off the PCLKT pins of its side, ``qspi_sck`` off PCLKT0_0, an oscillator
+input off a true PLL input pin, a PLL of ``card_top`` whose CLKI does not come from a port on the
+dedicated reference input of its own corner (read from the EHXPLLL instances and their BEL
+attributes), a signal on a configuration flash pin, DRIVE on a pin other than a 3.3 V output, and a
+clock without its FREQUENCY line.
 
-A test design with exactly the port list of ``card_top``, both PLLs with the settings of the clock
-and reset plan, DELAYG and IDDRX1F on every RGMII input, ODDRX1F on every RGMII output and on
-``sram_clk``, and simple logic on the other pins was synthesized with yosys (``read_slang``,
-``synth_ecp5``) and placed and routed with nextpnr-ecp5 (``--85k --package CABGA381 --speed 8``) and
-this constraint file. Every one of the {len(bits)} pins was placed on its site with its I/O standard,
-nextpnr gave no warning, and ecppack packed the result. The test design is not kept in the
-repository.
+The whole design is placed and routed with this constraint file by ``make pnr``, and its run
+records in ``runs/`` give the result. ``card_top`` connects the CLKI of each PLL straight to its own
+reference port and nothing else, so the reference can take the dedicated path from the pad.
+
+This plan is frozen. Timing closure works around the pinout, and a change of pin, bank or I/O
+standard is a change of the board.
 
 Pin table
 ---------
@@ -657,13 +688,14 @@ def main():
     parser.add_argument("--iodb", default=os.environ.get("TRELLIS_IODB", DEFAULT_IODB),
                         help="Trellis iodb.json of the LFE5U-85F (default $TRELLIS_IODB or the installed database)")
     parser.add_argument("--ports", default=str(DEFAULT_PORTS), help="top-level port list")
+    parser.add_argument("--plls", default=str(DEFAULT_PORTS), help="top level whose EHXPLLL instances are checked")
     args = parser.parse_args()
 
     try:
         pins = load_package(Path(args.iodb))
         bits = load_ports(Path(args.ports))
         if args.check:
-            errors = check(pins, bits, Path(args.check))
+            errors = check(pins, bits, Path(args.check), load_plls(Path(args.plls)))
             for rule, message in errors:
                 print(f"pins: error [{rule}]: {message}")
             if errors:

@@ -8,6 +8,7 @@ module card_top #(
   parameter int    LED_STRETCH_BITS   = 22
 ) (
     input  logic        osc_clk,
+    input  logic        osc_tx_clk,
     input  logic        reset_n,
 
     input  logic [3:0]  access_rxc,
@@ -120,7 +121,7 @@ module card_top #(
     .CLKOS2_ENABLE  ("DISABLED"),
     .CLKOS3_ENABLE  ("DISABLED")
   ) pll_tx (
-    .CLKI         (osc_clk),
+    .CLKI         (osc_tx_clk),
     .CLKFB        (pll_tx_feedback),
     .PHASESEL1    (1'b0),
     .PHASESEL0    (1'b0),

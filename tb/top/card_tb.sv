@@ -60,6 +60,7 @@ module card_tb;
     .PHY_RESET_CYCLES (250)
   ) dut (
     .osc_clk            (osc_clk),
+    .osc_tx_clk         (osc_clk),
     .reset_n            (reset_n),
     .access_rxc         (access_rxc),
     .access_rx_ctl      (access_rx_ctl),

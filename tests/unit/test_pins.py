@@ -34,7 +34,7 @@ def rules(output):
 def test_committed_lpf_passes():
     result = run("--check", LPF)
     assert result.returncode == 0, result.stdout + result.stderr
-    assert "passes the pin check (172 port bits, 14 clocks)" in result.stdout
+    assert "passes the pin check (173 port bits, 15 clocks)" in result.stdout
 
 
 def test_committed_lpf_is_current_and_deterministic(tmp_path):
@@ -95,3 +95,23 @@ def test_missing_lpf_is_an_error(tmp_path):
     result = run("--check", tmp_path / "card.lpf")
     assert result.returncode == 2
     assert "LPF file not found" in result.stderr
+
+
+def test_pll_reference_through_fabric_is_caught(tmp_path):
+    top = (ROOT / "rtl" / "top" / "card_top.sv").read_text()
+    shared = top.replace("    .CLKI         (osc_tx_clk),", "    .CLKI         (osc_clk),")
+    assert shared != top
+    path = tmp_path / "card_top.sv"
+    path.write_text(shared)
+    result = run("--plls", path, "--check", LPF)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert rules(result.stdout) == {"pll-reference"}, result.stdout
+    assert "PLL pll_tx (LR) takes CLKI from osc_clk on pin C18" in result.stdout
+
+
+def test_top_level_without_plls_is_an_error(tmp_path):
+    path = tmp_path / "card_top.sv"
+    path.write_text((ROOT / "rtl" / "top" / "card_top.sv").read_text().replace("EHXPLLL", "PLL_REMOVED"))
+    result = run("--plls", path, "--check", LPF)
+    assert result.returncode == 2
+    assert "no EHXPLLL instance found" in result.stderr
