@@ -266,30 +266,40 @@ module packet_buffer
   end
 
   // free walk: one cell every second cycle
-  logic [8:0]  free_mask;
-  logic [8:0]  free_masked;
-  logic [8:0]  free_pick;
-  logic        free_any;
-  logic        held_valid;
+  logic [8:0]    free_mask;
+  logic [8:0]    free_masked;
+  logic [8:0]    free_pick;
+  logic          free_any;
+  logic [8:0]    slot_valid;
+  free_request_t slot_request [9];
+  logic          held_valid;
   free_request_t held_request;
   free_request_t picked_request;
-  logic        walking;
-  logic        walk_wait;
-  cell_t       walk_cell;
-  logic [5:0]  walk_left;
-  cell_t       walk_link;
+  logic          walking;
+  logic          walk_wait;
+  cell_t         walk_cell;
+  logic [5:0]    walk_left;
+  cell_t         walk_link;
 
-  // round robin by mask: requesters at and above the last winner's successor first
+  // Each requester hands its request to a slot of its own, so free_ready is a
+  // flop and the round robin below never reaches back into a requester.
+  assign free_ready = core_reset ? '0 : ~slot_valid;
+
+  // round robin by mask: slots at and above the last winner's successor first
   always_comb begin
-    free_masked = free_valid & free_mask;
+    free_masked = slot_valid & free_mask;
     free_pick   = (free_masked != 0) ? free_masked & (~free_masked + 9'd1)
-                                     : free_valid & (~free_valid + 9'd1);
-    free_any    = free_valid != 0;
+                                     : slot_valid & (~slot_valid + 9'd1);
+    free_any    = slot_valid != 0;
     picked_request = '0;
     for (int index = 0; index < 9; index++)
-      picked_request |= free_pick[index] ? free_request[index] : '0;
-    free_ready = (!held_valid && !core_reset) ? free_pick : '0;
+      picked_request |= free_pick[index] ? slot_request[index] : '0;
   end
+
+  always_ff @(posedge core_clk)
+    for (int index = 0; index < 9; index++)
+      if (free_valid[index] && !slot_valid[index])
+        slot_request[index] <= free_request[index];
 
   always_ff @(posedge core_clk) begin
     walk_link <= link_walk_copy[walk_cell];
@@ -298,6 +308,7 @@ module packet_buffer
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
       free_mask    <= '1;
+      slot_valid   <= '0;
       held_valid   <= 1'b0;
       held_request <= '0;
       walking      <= 1'b0;
@@ -308,7 +319,9 @@ module packet_buffer
       push_cell    <= '0;
     end else begin
       push <= 1'b0;
+      slot_valid <= slot_valid | free_valid;
       if (!held_valid && free_any) begin
+        slot_valid   <= (slot_valid & ~free_pick) | (free_valid & ~slot_valid);
         held_valid   <= 1'b1;
         held_request <= picked_request;
         free_mask    <= ~((free_pick << 1) - 9'd1);
