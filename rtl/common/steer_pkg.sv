@@ -232,6 +232,7 @@ package steer_pkg;
   localparam int CNT_REFUSED            = 12;
   localparam int CNT_STALE_END_REPORTS  = 13;
   localparam int CNT_NO_CELL_DROPS      = 14;
+  localparam int CNT_RX_DISCARDS        = 15;
 
   localparam int CNT_WORKER_BASE        = 64;
   localparam int CNT_WORKER_STRIDE      = 8;

@@ -30,7 +30,8 @@ module access_mac
   output logic        word_valid,
   input  logic        word_ready,
   output logic        flush,
-  output logic        clock_lost
+  output logic        clock_lost,
+  output logic        discard
 );
 
   localparam int ADDR_BITS = 9;
@@ -171,6 +172,7 @@ module access_mac
   logic        alignment_error;
   logic        overflow;
   logic        status_pending;
+  logic        dropped;
   rx_status_t  status;
 
   logic [7:0]  out_byte;
@@ -200,12 +202,14 @@ module access_mac
       alignment_error <= 1'b0;
       overflow        <= 1'b0;
       status_pending  <= 1'b0;
+      dropped         <= 1'b0;
       status          <= '0;
       write_valid     <= 1'b0;
       write_word      <= '0;
       at_limit        <= 1'b0;
     end else begin
       write_valid <= 1'b0;
+      dropped     <= 1'b0;
 
       // status word in the cycle after the last data word
       if (status_pending) begin
@@ -229,10 +233,12 @@ module access_mac
         phy_error       <= rx_error;
         alignment_error <= rx_misaligned;
         overflow        <= 1'b0;
-        if (rx_enable && config_valid && !write_held)
+        if (rx_enable && config_valid && !write_held) begin
           mode <= STORE;
-        else
-          mode <= DROP;
+        end else begin
+          mode    <= DROP;
+          dropped <= 1'b1;
+        end
       end else if (rx_byte_valid && (mode == STORE || mode == SKIP)) begin
         // at_limit says that received has reached the limit, so this byte is beyond it
         received  <= received + 11'd1;
@@ -283,8 +289,9 @@ module access_mac
               overflow         <= 1'b1;
               mode             <= SKIP;
             end else begin
-              // no room for a start word, so the frame leaves no trace
-              mode <= DROP;
+              // no room for a start word, so the frame leaves no word
+              mode    <= DROP;
+              dropped <= 1'b1;
             end
           end
         end
@@ -307,8 +314,55 @@ module access_mac
         status.alignment_error <= alignment_error;
         status_pending         <= (mode == STORE && started) || mode == SKIP;
         mode                   <= IDLE;
+
+        // four bytes or fewer after the fcs, or none after the sfd
+        dropped <= (mode == STORE && !started) || mode == IDLE;
       end
     end
+  end
+
+  // frames dropped whole, gray coded into core_clk
+  // The count has no reset, so that a receive reset never moves it, and the core
+  // side takes up the synchronized value during its own reset.
+  function automatic logic [2:0] gray_to_binary(input logic [2:0] gray);
+    return {gray[2], gray[2] ^ gray[1], gray[2] ^ gray[1] ^ gray[0]};
+  endfunction
+
+  /* verilator lint_off PROCASSINIT */
+  logic [2:0] drop_total = '0;
+  logic [2:0] drop_gray  = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic [2:0] drop_gray_seen;
+  logic [2:0] drop_seen;
+  logic [2:0] drop_taken;
+
+  always_ff @(posedge rx_clk) begin
+    if (dropped) begin
+      drop_total <= drop_total + 3'd1;
+      drop_gray  <= (drop_total + 3'd1) ^ ((drop_total + 3'd1) >> 1);
+    end
+  end
+
+  sync_bit #(.WIDTH(3)) drop_sync (
+    .clk   (core_clk),
+    .reset (1'b0),
+    .d     (drop_gray),
+    .q     (drop_gray_seen)
+  );
+
+  always_ff @(posedge core_clk) begin
+    drop_seen <= gray_to_binary(drop_gray_seen);
+    if (core_reset)
+      drop_taken <= drop_seen;
+    else if (drop_taken != drop_seen)
+      drop_taken <= drop_taken + 3'd1;
+  end
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset)
+      discard <= 1'b0;
+    else
+      discard <= drop_taken != drop_seen;
   end
 
   // fifo

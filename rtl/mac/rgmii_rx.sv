@@ -84,7 +84,8 @@ module rgmii_rx (
             data_first    <= first_pending;
             first_pending <= 1'b0;
           end else begin
-            frame_end <= !first_pending;
+            // an sfd without data ends a frame too, so that the mac counts it
+            frame_end <= 1'b1;
             state     <= IDLE;
           end
         end

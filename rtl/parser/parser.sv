@@ -152,6 +152,10 @@ module parser
   logic        begin_frame;
   logic        data_word;
   logic        abort;
+  logic        disabled_start;
+  logic        decided;
+  logic [1:0]  discards;
+  logic        discard_owed;
   logic        status_taken;
   logic        finish;
   logic [5:0]  status_errors;
@@ -245,6 +249,7 @@ module parser
 
   assign take         = rx_valid && rx_ready;
   assign begin_frame  = take && !rx_flush && receive_state == RECEIVE_HUNT && word_start && enable;
+  assign disabled_start = take && !rx_flush && receive_state == RECEIVE_HUNT && word_start && !enable;
   assign data_word    = take && !rx_flush && receive_state == RECEIVE_FRAME && !rx_word.start;
   assign finish       = receive_state == RECEIVE_CLOSE && parse_state == DONE;
 
@@ -263,6 +268,18 @@ module parser
       else if (take && receive_state == RECEIVE_TAIL && !word_status)
         abort = 1'b1;
     end
+  end
+
+  // A frame aborted before its decision is a discard, and so is the frame whose start
+  // word aborts it. Two discards in one cycle leave one owed for the next cycle.
+  assign decided = has_tag || parse_state == DONE;
+
+  always_comb begin
+    discards = {1'b0, disabled_start};
+    if (abort && !decided)
+      discards = discards + 2'd1;
+    if (abort && !rx_flush && take && word_start)
+      discards = discards + 2'd1;
   end
 
   // a dropped frame is written too and its words are given back when it ends
@@ -442,8 +459,11 @@ module parser
       oversize        <= 1'b0;
       drop_pfc        <= 1'b0;
       receive_events  <= '0;
+      discard_owed    <= 1'b0;
     end else begin
       receive_events <= '0;
+      receive_events[CNT_RX_DISCARDS] <= discards != 2'd0 || discard_owed;
+      discard_owed <= discards == 2'd2 || (discard_owed && discards != 2'd0);
       ring_room <= 10'(write_pointer - ring_free) < 10'd509;
 
       // receive words
@@ -666,7 +686,7 @@ module parser
         receive_events[CNT_RX_PHY_ERRORS]    <= status_errors[4] || status_errors[5];
       end
 
-      // an aborted frame is dropped silently before its tag and ends bad after it
+      // an aborted frame is a discard before its decision and ends bad after its tag
       if (abort) begin
         receive_state <= RECEIVE_HUNT;
         parse_state   <= DONE;
@@ -679,6 +699,7 @@ module parser
         end
         receive_events[CNT_PFC_DROPS]       <= 1'b0;
         receive_events[CNT_MALFORMED_DROPS] <= 1'b0;
+        receive_events[CNT_RX_FRAMES]       <= decided;
       end
     end
   end
@@ -839,5 +860,12 @@ module parser
     else
       events <= receive_events | store_events;
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge core_clk) begin
+    if (!core_reset)
+      assert (!(discard_owed && discards == 2'd2)) else $error("parser %0d: a discard count was lost", PORT);
+  end
+`endif
 
 endmodule

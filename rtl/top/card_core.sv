@@ -76,6 +76,9 @@ module card_core
   logic [3:0]       rx_ready;
   logic [3:0]       rx_flush;
   logic [3:0]       rx_clock_lost;
+  logic [3:0]       mac_discard;
+  logic [3:0]       discard_event;
+  logic [3:0][1:0]  discard_pending;
 
   tag_request_t [3:0] tag_request;
   logic [3:0]         tag_request_valid;
@@ -186,7 +189,8 @@ module card_core
       .word_valid     (rx_valid[p]),
       .word_ready     (rx_ready[p]),
       .flush          (rx_flush[p]),
-      .clock_lost     (rx_clock_lost[p])
+      .clock_lost     (rx_clock_lost[p]),
+      .discard        (mac_discard[p])
     );
 
     parser #(.PORT(p)) parse (
@@ -435,6 +439,30 @@ module card_core
                       passed_count[2] == sent_count[2] && passed_count[3] == sent_count[3];
   end
 
+  // receive discards of the mac and the parser
+  // A pulse of both in one cycle would count once, so the second is held over.
+  always_comb begin
+    for (int p = 0; p < 4; p++)
+      discard_event[p] = mac_discard[p] || access_events[p][CNT_RX_DISCARDS] || discard_pending[p] != 2'd0;
+  end
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset)
+      discard_pending <= '0;
+    else
+      for (int p = 0; p < 4; p++)
+        discard_pending[p] <= discard_pending[p] + 2'(mac_discard[p]) + 2'(access_events[p][CNT_RX_DISCARDS])
+                              - 2'(discard_event[p]);
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge core_clk) begin
+    for (int p = 0; p < 4; p++)
+      if (!core_reset)
+        assert (discard_pending[p] != 2'd3) else $error("access %0d: receive discards pile up", p);
+  end
+`endif
+
   // counter events
   always_comb begin
     count_events = '0;
@@ -443,6 +471,7 @@ module card_core
       count_events[CNT_ACCESS_BASE + p*CNT_ACCESS_STRIDE + CNT_REFUSED] = refused_events[p];
       count_events[CNT_ACCESS_BASE + p*CNT_ACCESS_STRIDE + CNT_STALE_END_REPORTS] = stale_end_events[p];
       count_events[CNT_ACCESS_BASE + p*CNT_ACCESS_STRIDE + CNT_RX_CLOCK_LOSSES] = rx_clock_lost[p];
+      count_events[CNT_ACCESS_BASE + p*CNT_ACCESS_STRIDE + CNT_RX_DISCARDS] = discard_event[p];
     end
     for (int w = 0; w < 4; w++) begin
       count_events[CNT_WORKER_BASE + w*CNT_WORKER_STRIDE +: 8] = worker_events[w] | mac_events[w];

@@ -72,6 +72,7 @@ module mac_tb;
   logic        rx_ready = 0;
   logic        flush;
   logic        clock_lost;
+  logic        discard;
 
   access_mac #(.PORT(0)) access (
     .rx_clk          (access_rx_clk),
@@ -94,7 +95,8 @@ module mac_tb;
     .word_valid      (rx_valid),
     .word_ready      (rx_ready),
     .flush           (flush),
-    .clock_lost      (clock_lost)
+    .clock_lost      (clock_lost),
+    .discard         (discard)
   );
 
   // worker dut
@@ -168,7 +170,9 @@ module mac_tb;
   access_expect_t access_expected [$];
   bit access_lossy [int];
   int access_next_id = 1;
+  int access_sent = 0;
   int access_delivered = 0;
+  int access_discards = 0;
   int access_overflows = 0;
   int clock_losses = 0;
   int flushes = 0;
@@ -194,7 +198,7 @@ module mac_tb;
   endtask
 
   task automatic send_access(input int total, input bit bad_fcs = 0, input int error_at = -1,
-                             input bit misaligned = 0, input int gap = 12);
+                             input bit misaligned = 0, input int gap = 12, input int preamble = 7);
     byte_t frame [$];
     byte_t data [$];
     logic [31:0] fcs;
@@ -220,6 +224,7 @@ module mac_tb;
     entry.may_lose   = access_disturbed;
     access_expected.push_back(entry);
     access_next_id++;
+    access_sent++;
 
     if (misaligned) begin
       // one nibble late: the sfd nibble arrives on a rising edge
@@ -234,7 +239,7 @@ module mac_tb;
       for (int i = 0; i < nibbles.size(); i += 2)
         rgmii_byte({nibbles[i+1][3:0], nibbles[i][3:0]}, 1, 0);
     end else begin
-      for (int i = 0; i < 7; i++)
+      for (int i = 0; i < preamble; i++)
         rgmii_byte(8'h55, 1, 0);
       rgmii_byte(8'hD5, 1, 0);
       foreach (frame[i]) begin
@@ -354,6 +359,8 @@ module mac_tb;
   end
 
   always @(posedge core_clk) begin
+    if (!core_reset && discard)
+      access_discards++;
     if (!core_reset && clock_lost)
       clock_losses++;
     if (!core_reset && flush)
@@ -659,6 +666,34 @@ module mac_tb;
     tx_reset <= 0;
   endtask
 
+  // every frame sent is delivered or counted as a discard, unless a reset or a
+  // clock loss fell in the section
+  int sent_mark;
+  int delivered_mark;
+  int discards_mark;
+
+  task automatic mark_frames();
+    sent_mark      = access_sent;
+    delivered_mark = access_delivered;
+    discards_mark  = access_discards;
+  endtask
+
+  task automatic check_frames(input string phase, input bit exact, input int discards_low, input int discards_high);
+    int sent      = access_sent - sent_mark;
+    int delivered = access_delivered - delivered_mark;
+    int discards  = access_discards - discards_mark;
+    if (exact)
+      check(sent == delivered + discards,
+            $sformatf("%s: %0d access frames sent, %0d delivered and %0d discarded", phase, sent, delivered, discards));
+    else
+      check(sent >= delivered + discards,
+            $sformatf("%s: %0d access frames sent, %0d delivered and %0d discarded", phase, sent, delivered, discards));
+    check(discards >= discards_low && discards <= discards_high,
+          $sformatf("%s: %0d discards, expected %0d to %0d", phase, discards, discards_low, discards_high));
+    $display("%s: %0d access frames sent, %0d delivered, %0d discarded", phase, sent, delivered, discards);
+    mark_frames();
+  endtask
+
   task automatic check_drained(input string phase);
     foreach (access_expected[i])
       check(!access_expected[i].deliver || access_expected[i].may_lose || access_lossy.exists(access_expected[i].id),
@@ -693,6 +728,7 @@ module mac_tb;
     release_core();
     release_tx();
     wait_core(200);
+    mark_frames();
 
     // receive clock 100 ppm fast, then 100 ppm slow, transmit traffic alongside
     access_half = 3.9996;
@@ -704,6 +740,10 @@ module mac_tb;
     send_access(40);
     send_access(8);
     send_access(6);
+    send_access(5);
+    send_access(3);
+    send_access(1);
+    send_access(0);
     send_access(9);
     send_access(200, 1);
     send_access(300, 0, 100);
@@ -721,6 +761,7 @@ module mac_tb;
     check(event_count[CNT_TX_UNDERRUNS] == 0 && worker_aborted == 0, "transmit underrun");
     check(events[3:1] == 3'b000 && events[7] == 1'b0, "unused event bits");
     check_drained("traffic");
+    check_frames("traffic, six frames of four bytes or fewer", 1, 6, 6);
 
     // short frames are padded, long ones pass
     worker_min_length = 20;
@@ -732,6 +773,7 @@ module mac_tb;
     wait_core(20000);
     drain();
     check_drained("padding");
+    mark_frames();
 
     // maximum frame length and enable take effect at the next frame start
     max_frame_length = 11'd1000;
@@ -753,6 +795,7 @@ module mac_tb;
     send_access(100);
     drain();
     check_drained("limits");
+    check_frames("limits, two frames on a disabled port", 1, 2, 2);
 
     // fifo overflow: the core stops reading while long frames arrive back to back
     stall = 1;
@@ -764,6 +807,7 @@ module mac_tb;
     drain();
     check(access_overflows > 0, "no overflow seen");
     check_drained("overflow");
+    check_frames("overflow, frames without room for the first word", 1, 1, 8);
 
     // receive clock stops in mid-frame and restarts
     losses_before = clock_losses;
@@ -785,6 +829,7 @@ module mac_tb;
     check(access_delivered >= sent_before + 20, "port does not rejoin after a clock loss");
     check(clock_losses == losses_before + 1, $sformatf("%0d clock losses counted", clock_losses - losses_before));
     check_drained("clock loss");
+    check_frames("clock loss", 0, 0, 31);
 
     // receive clock stops between frames
     losses_before = clock_losses;
@@ -800,6 +845,7 @@ module mac_tb;
     check(access_delivered >= sent_before + 20, "port does not rejoin after a clock loss between frames");
     check(clock_losses == losses_before + 1, "clock loss between frames");
     check_drained("clock loss between frames");
+    check_frames("clock loss between frames", 0, 0, 31);
 
     // core reset alone in mid-traffic, both sides accessed in the first cycle after it
     worker_traffic = 1;
@@ -823,6 +869,7 @@ module mac_tb;
     check(worker_passed > 10, "worker traffic does not resume after a core reset");
     check(access_tails > 0, "no tail discarded after the core reset");
     check_drained("core reset");
+    check_frames("core reset", 0, 0, 40);
 
     // receive reset alone in mid-traffic, then a frame in the first cycle after it
     worker_traffic = 1;
@@ -839,10 +886,15 @@ module mac_tb;
     #50;
     board_reset = 0;
     @(negedge access.rx_reset);
+    check_frames("receive reset in mid-traffic", 0, 0, 30);
+
+    // no preamble, so the sfd arrives before the configuration has crossed
+    send_access(100, 0, -1, 0, 12, 0);
     for (int i = 0; i < 20; i++) send_access($urandom_range(200, 64));
     drain();
     check(flushes > 0, "no flush seen");
     check_drained("receive reset");
+    check_frames("first frames after a receive reset", 1, 1, 21);
 
     // transmit reset alone in mid-traffic
     worker_traffic = 1;
@@ -855,6 +907,7 @@ module mac_tb;
     drain();
     check(worker_tails > 0, "no tail discarded after the transmit reset");
     check_drained("transmit reset");
+    mark_frames();
 
     // core reset while the transmitter waits with the first word of an
     // incomplete frame: that word must not start a frame after the reset
@@ -907,6 +960,7 @@ module mac_tb;
     wait_core(5000);
     drain();
     check_drained("repeated resets");
+    check_frames("repeated resets", 0, 0, 60);
 
     // pause: quanta of 100 hold new frames for 6,400 transmit cycles
     sent_before = event_count[CNT_PAUSE_FRAMES];

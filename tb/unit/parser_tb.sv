@@ -44,9 +44,10 @@ module parser_tb;
   logic          free_valid;
   logic          free_ready = 1'b0;
   logic [15:0]   events;
+  logic          enable = 1'b1;
 
   parser #(.PORT(PORT)) dut (
-    .core_clk, .core_reset, .l2tp_port(L2TP_PORT), .enable(1'b1),
+    .core_clk, .core_reset, .l2tp_port(L2TP_PORT), .enable,
     .rx_word, .rx_valid, .rx_ready, .rx_flush,
     .tag_request, .tag_request_valid, .tag_request_ready, .grant, .grant_valid,
     .notice, .notice_valid,
@@ -80,6 +81,7 @@ module parser_tb;
     bit           abandon;
     int           cut_at = -1;
     bit           lost;
+    bit           disabled;
     answer_t      answer;
     int           ip_start;
 
@@ -590,10 +592,14 @@ module parser_tb;
 
   task automatic deliver(frame_t f);
     int words = (f.data.size() + 3) / 4;
-    if (f.lost) begin
+    if (f.lost || f.disabled) begin
       f.outcome = NO_TAG;
+      expected_count[CNT_RX_DISCARDS]++;
     end else if (f.flush_at >= 0 && !f.flush_late) begin
       f.outcome = NO_TAG;
+      expected_count[CNT_RX_DISCARDS]++;
+    end else if (f.flush_at >= 0) begin
+      expected_count[CNT_RX_FRAMES]++;
     end
     if (f.outcome == GOOD_TAG)
       tag_expect.push_back(f);
@@ -601,6 +607,16 @@ module parser_tb;
       expected_count[CNT_PFC_DROPS]++;
     if (f.outcome == DROP_MALFORMED && !f.lost)
       expected_count[CNT_MALFORMED_DROPS]++;
+
+    if (f.disabled) begin
+      wait_drained();
+      enable <= 1'b0;
+      push_words(f, 0, words);
+      rx_queue.push_back(status_word(f));
+      wait_drained();
+      enable <= 1'b1;
+      return;
+    end
 
     if (f.flush_at >= 0) begin
       push_words(f, 0, f.flush_at);
@@ -1084,6 +1100,12 @@ module parser_tb;
     // a start word in the middle of a frame ends it, and the frame it starts is lost
     f = pppoe(0, 16'h0021, 500); f.flush_at = 50; f.flush_late = 1'b1; f.abandon = 1'b1; add(f);
     f = pppoe(0, 16'h0021, 100); f.lost = 1'b1; add(f);
+    f = pppoe(1, 16'h0021, 300); f.flush_at = 2; f.abandon = 1'b1; add(f);
+    f = pppoe(0, 16'h0021, 100); f.lost = 1'b1; add(f);
+
+    // frames that start while the port is disabled
+    f = pppoe(0, 16'h0021, 200); f.disabled = 1'b1; add(f);
+    f = l2tp_random(60);         f.disabled = 1'b1; add(f);
 
     // words lost to an overflow before the status word
     f = pppoe(0, 16'h0021, 400); f.cut_at = 30; f.errors = 6'b001000; add(f);
