@@ -55,6 +55,7 @@ CNT_MALFORMED_DROPS = 11
 CNT_REFUSED = 12
 CNT_STALE_END_REPORTS = 13
 CNT_NO_CELL_DROPS = 14
+CNT_RX_DISCARDS = 15
 
 CNT_WORKER_BASE = 64
 CNT_WORKER_STRIDE = 8
@@ -89,7 +90,8 @@ for _port in range(ACCESS_PORTS):
                            ("rx_overflows", 3), ("rx_phy_errors", 4), ("rx_clock_losses", 5),
                            ("pppoe_frames", 6), ("l2tp_frames", 7), ("exception_frames", 8),
                            ("fragments", 9), ("pfc_drops", 10), ("malformed_drops", 11),
-                           ("refused", 12), ("stale_end_reports", 13), ("no_cell_drops", 14)]:
+                           ("refused", 12), ("stale_end_reports", 13), ("no_cell_drops", 14),
+                           ("rx_discards", 15)]:
         COUNTER_NAMES[CNT_ACCESS_BASE + _port * CNT_ACCESS_STRIDE + _offset] = f"access{_port}_{_name}"
 for _port in range(WORKER_PORTS):
     for _name, _offset in [("tx_frames", 0), ("stale_epoch", 1), ("tail_drops", 2), ("fence_discards", 3),
@@ -372,6 +374,19 @@ def queue_hash(index, seed):
 
 # access mac
 
+# a frame of four bytes or fewer after the FCS cannot be told from a status word
+SHORTEST_DELIVERED = 5
+
+
+def access_enabled(registers, port):
+    return bool(registers.control >> (4 + port) & 1)
+
+
+def dropped_whole(wire, enabled=True):
+    """True when the mac drops the frame before the parser sees it."""
+    return not enabled or len(wire) - frames.FCS_BYTES < SHORTEST_DELIVERED
+
+
 @dataclass
 class RxStatus:
     length: int
@@ -639,6 +654,9 @@ class Card:
         registers = self.registers
         for port, stream in enumerate(streams):
             for arrival in stream:
+                if dropped_whole(arrival.wire, access_enabled(registers, port)):
+                    self.count(access_counter(port, CNT_RX_DISCARDS))
+                    continue
                 delivered, status = receive(arrival.wire, registers.frame_limit(), arrival.phy_error_at is not None)
                 result = parse(delivered, registers.l2tp_port)
                 outcome = Outcome(arrival, status, result)

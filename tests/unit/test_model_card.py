@@ -364,3 +364,44 @@ def test_uncertain_counters_are_left_out():
     assert card.CNT_RX_FCS_ERRORS not in counters
     assert counters[card.CNT_RX_LENGTH_ERRORS] == 1
     assert counters[card.CNT_STALE_END_REPORTS] == 0
+
+
+def test_frames_dropped_whole_are_discards():
+    contexts = session_contexts((0x1234, card.ENCAP_PPPOE, 0))
+    good = pppoe_wire()
+    tiny = [good[:length] for length in (0, 1, 4, 5, 8)]
+    model = run([[(12, good, None)] + [(12, wire, None) for wire in tiny] + [(12, good[:9], None)]], contexts)
+    counters = model.counters
+    assert counters[card.access_counter(0, card.CNT_RX_DISCARDS)] == 5
+    assert counters[card.access_counter(0, card.CNT_RX_FRAMES)] == 2
+    assert counters[card.access_counter(0, card.CNT_MALFORMED_DROPS)] == 1
+    assert len(model.outcomes) == 2
+
+
+def test_disabled_port_discards_every_frame():
+    contexts = session_contexts((0x1234, card.ENCAP_PPPOE, 0), (0x2345, card.ENCAP_PPPOE, 1))
+    control = card.CONTROL_RESET & ~(1 << 5)
+    model = run([[(12, pppoe_wire(), None)] * 2, [(12, pppoe_wire(session=0x2345), None)] * 3], contexts,
+                writes=[(card.REGISTER_ADDRESSES["CONTROL"], control)])
+    counters = model.counters
+    assert counters[card.access_counter(0, card.CNT_RX_FRAMES)] == 2
+    assert counters[card.access_counter(1, card.CNT_RX_FRAMES)] == 0
+    assert counters[card.access_counter(1, card.CNT_RX_DISCARDS)] == 3
+    assert all(outcome.arrival.port == 0 for outcome in model.outcomes)
+
+
+OUTCOME_COUNTERS = [card.CNT_PPPOE_FRAMES, card.CNT_L2TP_FRAMES, card.CNT_EXCEPTION_FRAMES, card.CNT_PFC_DROPS,
+                    card.CNT_MALFORMED_DROPS, card.CNT_REFUSED]
+
+
+def test_every_frame_is_counted_once():
+    rng = random.Random(7)
+    contexts = session_contexts((0x1234, card.ENCAP_PPPOE, 0))
+    shapes = [pppoe_wire(), l2tp_wire(), pppoe_wire(compressed=True, payload=b"\x45" + bytes(50)),
+              pppoe_wire(version_type=0x12), frames.corrupt_fcs(pppoe_wire()), pppoe_wire()[:7]]
+    streams = [[(12, rng.choice(shapes), None) for _ in range(40)] for _ in range(4)]
+    model = run(streams, contexts)
+    for port in range(4):
+        counters = [model.counters[card.access_counter(port, offset)] for offset in range(16)]
+        assert counters[card.CNT_RX_FRAMES] + counters[card.CNT_RX_DISCARDS] == 40
+        assert counters[card.CNT_RX_FRAMES] == sum(counters[offset] for offset in OUTCOME_COUNTERS)

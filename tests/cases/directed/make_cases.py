@@ -2,6 +2,7 @@
 import argparse
 import copy
 import os
+import random
 import sys
 from pathlib import Path
 
@@ -216,12 +217,54 @@ def double_bit_case(directory):
                 model.deterministic_counters())
 
 
+# bytes on the wire of the frames that the MAC drops whole, FCS included
+TINY_FRAMES = (1, 3, 5, 8)
+
+
+def insert_tiny(stream, rng, count):
+    """Short frames placed in idle gaps, taking idle time from the frame after them, so that the other frames
+    keep their start times."""
+    stream = [copy.copy(arrival) for arrival in stream]
+    placed = 0
+    position = 1
+    while placed < count and position < len(stream):
+        arrival = stream[position]
+        wire = rng.randbytes(TINY_FRAMES[placed % len(TINY_FRAMES)])
+        taken = generate.INTERFRAME_GAP + card.PREAMBLE_BYTES + len(wire)
+        if arrival.idle - taken >= generate.INTERFRAME_GAP:
+            stream.insert(position, card.Arrival(arrival.port, 0, wire, generate.INTERFRAME_GAP, label="tiny"))
+            arrival.idle -= taken
+            placed += 1
+            position += 1
+        position += 1
+    if placed < count:
+        raise RuntimeError(f"room for {placed} of {count} short frames")
+    return stream
+
+
+def discards_case(directory, disabled_port=3):
+    """Frames of four bytes or fewer after the FCS on every port and a disabled port, all dropped whole by the
+    MAC and counted as receive discards."""
+    generator = short_generator(7)
+    rng = random.Random(7)
+    streams = [insert_tiny(stream, rng, 6) for stream in generator.streams]
+    control = card.CONTROL_RESET & ~(1 << (4 + disabled_port))
+    writes = generator.profile.writes + [(card.REGISTER_ADDRESSES["CONTROL"], control)]
+    model = run_model(generator.initial_image, writes, streams)
+    check_guard(model)
+    write_files(directory, f"The short smoke case with six frames of 1 to 8 bytes in the idle gaps of every port and "
+                f"access port {disabled_port} disabled. Every short frame and every frame of the disabled port is a "
+                "receive discard, every other frame comes out.", "discards", streams, generator.initial_image,
+                writes, model.expected(), model.deterministic_counters())
+
+
 CASES = {
     "restart": restart_case,
     "continue": continue_case,
     "clock_stop": clock_stop_case,
     "long_drops": long_drops_case,
     "double_bit": double_bit_case,
+    "discards": discards_case,
 }
 
 
