@@ -19,6 +19,7 @@ RUNS := \
   stalls:tests/cases/smoke:stalls \
   qspi_cut:tests/cases/mixed:qspi_cut \
   long_drops:tests/cases/directed/long_drops:plain \
+  discards:tests/cases/directed/discards:plain \
   double_bit:tests/cases/directed/double_bit:interrupt \
   clock_stop:tests/cases/directed/clock_stop:clock_stop \
   tx_pll:tests/cases/directed/continue:tx_pll \

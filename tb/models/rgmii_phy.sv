@@ -20,6 +20,7 @@ module rgmii_phy #(
   input  logic       reset_n,
   input  logic       check_enable,
   output int         frames_sent = 0,
+  output int         frames_started = 0,
   output int         frames_received = 0,
   output logic       in_frame = 1'b0
 );
@@ -320,9 +321,11 @@ module rgmii_phy #(
       end
     end
 
+    // frames_started counts every SFD, fillers included, for the frame count check
     if (send_state == SEND_PREAMBLE) begin
       send_dv = 1'b1;
       send_byte = byte_index == PREAMBLE_BYTES - 1 ? 8'hD5 : 8'h55;
+      if (byte_index == PREAMBLE_BYTES - 1) frames_started++;
       byte_index++;
       if (byte_index == PREAMBLE_BYTES) begin
         send_state = SEND_DATA;

@@ -521,6 +521,7 @@ module card_tb;
   logic [PORTS-1:0] access_paused = '0;
   logic [PORTS-1:0] access_filler = '0;
   int               access_sent [PORTS];
+  int               access_started [PORTS];
   logic [PORTS-1:0] access_busy;
   int               worker_received [PORTS];
 
@@ -539,6 +540,7 @@ module card_tb;
       .reset_n         (access_phy_reset_n),
       .check_enable    (model_checks),
       .frames_sent     (access_sent[p]),
+      .frames_started  (access_started[p]),
       .frames_received (),
       .in_frame        (access_busy[p])
     );
@@ -561,6 +563,7 @@ module card_tb;
       .reset_n         (worker_phy_reset_n),
       .check_enable    (model_checks),
       .frames_sent     (),
+      .frames_started  (),
       .frames_received (received_count),
       .in_frame        (busy)
     );
@@ -843,6 +846,95 @@ module card_tb;
     end
   endtask
 
+  // Every frame that starts with an SFD on an access wire is counted once, as
+  // received or as a receive discard, and every received frame has one outcome.
+  // A reset of the receive domain or of the core loses the frames on the wire
+  // and in the FIFO, so a scenario with one marks the counts at a quiet point
+  // after it and the exact check runs from there.
+  localparam int REASSEMBLY_FRAGMENTS = 104;
+
+  // PPPOE_FRAMES, L2TP_FRAMES, EXCEPTION_FRAMES, PFC_DROPS, MALFORMED_DROPS, REFUSED and REASSEMBLY_FRAGMENTS
+  function automatic int outcome_counter(input int port, input int number);
+    case (number)
+      0: return 16 * port + 6;
+      1: return 16 * port + 7;
+      2: return 16 * port + 8;
+      3: return 16 * port + 10;
+      4: return 16 * port + 11;
+      5: return 16 * port + 12;
+      default: return REASSEMBLY_FRAGMENTS + port;
+    endcase
+  endfunction
+
+  int frames_counted_base [PORTS];
+  int frames_started_base [PORTS];
+
+  initial
+    for (int port = 0; port < PORTS; port++) begin
+      frames_counted_base[port] = 0;
+      frames_started_base[port] = 0;
+    end
+
+  task automatic read_frame_counts(input int port, output int received, output int discarded, output int decided);
+    logic [31:0] value;
+    read_register(REG_COUNTER + 16'(16 * port + 0), value);
+    received = int'(value);
+    read_register(REG_COUNTER + 16'(16 * port + 15), value);
+    discarded = int'(value);
+    decided = 0;
+    for (int number = 0; number < 7; number++) begin
+      read_register(REG_COUNTER + 16'(outcome_counter(port, number)), value);
+      decided += int'(value);
+    end
+  endtask
+
+  // counts from here on must be exact; those up to here lie between the bounds
+  task automatic mark_frame_counts(input int port, input string what, input int lowest, input int highest);
+    int received;
+    int discarded;
+    int decided;
+    read_frame_counts(port, received, discarded, decided);
+    if (received + discarded >= lowest && received + discarded <= highest) pass();
+    else fail($sformatf("%s: access %0d counted %0d frames (RX_FRAMES %0d, RX_DISCARDS %0d), expected %0d to %0d",
+                        what, port, received + discarded, received, discarded, lowest, highest));
+    note($sformatf("%s: access %0d counted %0d frames, %0d to %0d started", what, port, received + discarded,
+                   lowest, highest));
+    frames_counted_base[port] = received + discarded;
+    frames_started_base[port] = access_started[port];
+  endtask
+
+  // The fillers around a core reset are received frames and malformed drops, or
+  // receive discards, that the model does not see. The counts at the quiet point
+  // are added to the expected values, so the second phase is compared exactly.
+  task automatic add_filler_counts(input int port);
+    logic [31:0] value;
+    int          number;
+    for (int offset = 0; offset < 16; offset++) begin
+      if (offset != 0 && offset != 11 && offset != 15) continue;
+      number = 16 * port + offset;
+      read_register(REG_COUNTER + 16'(number), value);
+      counter_expected[number] += longint'(value);
+    end
+  endtask
+
+  task automatic check_frame_counts();
+    int received;
+    int discarded;
+    int decided;
+    int started;
+    for (int port = 0; port < PORTS; port++) begin
+      read_frame_counts(port, received, discarded, decided);
+      started = access_started[port] - frames_started_base[port];
+      if (received + discarded - frames_counted_base[port] == started) pass();
+      else fail($sformatf("access %0d: %0d frames started on the wire, RX_FRAMES %0d and RX_DISCARDS %0d less %0d before",
+                          port, started, received, discarded, frames_counted_base[port]));
+      if (received == decided) pass();
+      else fail($sformatf("access %0d: RX_FRAMES %0d, the outcome counters add up to %0d", port, received, decided));
+      note($sformatf("access %0d: %0d frames started, RX_FRAMES %0d, RX_DISCARDS %0d", port,
+                     access_started[port], received, discarded));
+    end
+  endtask
+
   // session contexts
 
   logic [8:0] code_column [144];
@@ -1113,12 +1205,15 @@ module card_tb;
   // A disturbance in the middle of the first phase. Frames of that phase may be
   // lost or cut, the second phase must come out exactly.
   task automatic disturb_and_restart(input string what, input bit board, input string pll);
+    int started_disturbed [PORTS];
+    int started_ready [PORTS];
     if (!phases_present || !phase_restart) begin
       fail("reset scenario on a case whose second phase is not modelled from reset");
       return;
     end
     #(event_time);
     note($sformatf("%s in mid-traffic", what));
+    for (int port = 0; port < PORTS; port++) started_disturbed[port] = access_started[port];
     disturbed = 1'b1;
     access_running = '0;
     access_filler = '1;
@@ -1150,17 +1245,21 @@ module card_tb;
     configure(1'b0);
     check_idle({what, ", before the second phase"});
     check_scrub(what);
+    for (int port = 0; port < PORTS; port++) started_ready[port] = access_started[port];
     #20000;
     access_filler = '0;
     wait (access_busy == '0);
+
+    // fillers after the card was ready are all counted, those before it at most
+    #5000;
+    for (int port = 0; port < PORTS; port++) begin
+      mark_frame_counts(port, what, access_started[port] - started_ready[port],
+                        access_started[port] - started_disturbed[port]);
+      add_filler_counts(port);
+    end
     disturbed = 1'b0;
     disturbance_end = $realtime + 20000.0;
 
-    // counters restart with the core, and the fillers count as received frames
-    for (int port = 0; port < PORTS; port++) begin
-      counter_listed[16 * port + 0] = 1'b0;
-      counter_listed[16 * port + 11] = 1'b0;
-    end
     // after the reset no frame of the first phase may come out any more
     for (int port = 0; port < PORTS; port++)
       for (int queue = 0; queue < QUEUES; queue++)
@@ -1199,12 +1298,14 @@ module card_tb;
 
   task automatic disturb_clock_stop();
     logic [31:0] status_value;
+    int          started_before;
     if (cut_port < 0) begin
       fail("clock stop scenario without a cut line in phases.txt");
       return;
     end
     access_set_cut(cut_port, cut_frame, cut_offset, 1500.0);
     wait (access_sent[cut_port] > cut_frame);
+    started_before = access_started[cut_port];
     note($sformatf("access %0d receive clock stopped in frame %0d", cut_port, cut_frame));
     access_paused[cut_port] = 1'b1;
     access_filler[cut_port] = 1'b1;
@@ -1232,14 +1333,20 @@ module card_tb;
     #5000;
     access_filler[cut_port] = 1'b0;
     wait (!access_busy[cut_port]);
+
+    // the cut frame had its tag and counts, the fillers during the hold do not
+    #5000;
+    mark_frame_counts(cut_port, "clock stop", started_before, access_started[cut_port]);
     access_paused[cut_port] = 1'b0;
 
-    // the cut frame was counted as RX_ER in the model, the fillers as received
+    // the cut frame was counted as RX_ER in the model, the fillers as received,
+    // and a filler at the end of the receive reset can be a receive discard
     counter_expected[16 * cut_port + 4]--;
     counter_listed[16 * cut_port + 5] = 1'b1;
     counter_expected[16 * cut_port + 5] = 1;
     counter_listed[16 * cut_port + 0] = 1'b0;
     counter_listed[16 * cut_port + 11] = 1'b0;
+    counter_listed[16 * cut_port + 15] = 1'b0;
     wait_done();
   endtask
 
@@ -1350,6 +1457,7 @@ module card_tb;
       else fail("no frame came out of the worker ports");
     end else begin
       check_counters("after traffic");
+      check_frame_counts();
       check_contexts();
     end
     check_models();
