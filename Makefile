@@ -27,6 +27,7 @@ pins-check:
 
 unit:
 	$(PYTHON) -m pytest -q tests/unit
+	$(PYTHON) scripts/counter_coverage.py
 	$(MAKE) -j4 -f tb/unit/unit.mk BUILD=$(abspath $(BUILD))/unit
 
 sim:

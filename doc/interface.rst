@@ -845,7 +845,7 @@ zero. Access port p uses counters 16p to 16p + 15 and worker port w counters 64
      - Event
    * - 16p + 0
      - ``RX_FRAMES``
-     - A frame received by access port p, good or bad
+     - A frame of access port p reached the parser's decision, good or bad
    * - 16p + 1
      - ``RX_FCS_ERRORS``
      - A received frame with an FCS error
@@ -888,6 +888,9 @@ zero. Access port p uses counters 16p to 16p + 15 and worker port w counters 64
    * - 16p + 14
      - ``NO_CELL_DROPS``
      - A frame was cut because no free cell was available
+   * - 16p + 15
+     - ``RX_DISCARDS``
+     - A frame of access port p was discarded whole before the parser's decision
    * - 64 + 8w + 0
      - ``TX_FRAMES``
      - A frame was sent by worker port w
@@ -948,6 +951,35 @@ zero. Access port p uses counters 16p to 16p + 15 and worker port w counters 64
    * - 116
      - ``LATE_VERDICTS``
      - A verdict, good or drop, arrived for an entry already released, including verdicts during the initialisation after a core reset
+
+Every frame that starts with an SFD on the receive pins of access port p is
+counted exactly once, in ``RX_FRAMES`` or in ``RX_DISCARDS``. A frame is a
+receive discard when
+
+* the port is disabled in ``CONTROL`` at its first byte (at the MAC), or when it
+  starts while the parser is disabled,
+* it has four bytes or fewer after FCS removal, or none after the SFD,
+* its first word finds the receive FIFO without room,
+* its first byte arrives while the receive FIFO is held by a reset of either
+  side or before the configuration has reached the receive domain after a
+  receive reset,
+* it is aborted by a flush or by a start word before its tag or drop decision,
+  or its own start word aborts the frame before it.
+
+Every received frame has exactly one outcome, so ``RX_FRAMES`` equals the sum of
+``PPPOE_FRAMES``, ``L2TP_FRAMES``, ``EXCEPTION_FRAMES``, ``PFC_DROPS``,
+``MALFORMED_DROPS``, ``REFUSED`` and ``REASSEMBLY_FRAGMENTS`` (counter 104 + p) of the port once
+no frame is in flight. ``FRAGMENTS``, the MAC error counters and
+``NO_CELL_DROPS`` count properties of frames already counted as received.
+
+A reset of the port's receive domain (``board_reset`` or a clock loss) or of the
+core loses the frames that are then in the receive FIFO or on the wire, and
+the frames that start while the receive domain is held in reset, without a
+count. The rule therefore holds exactly between two moments at which no frame
+is on the wire or in the card and between which neither reset occurred. Across
+such a reset the sum of ``RX_FRAMES`` and ``RX_DISCARDS`` is at most the number
+of frames started, and every frame that starts after the reset has ended and
+the port has been configured is counted.
 
 Concurrent requests
 -------------------

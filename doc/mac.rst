@@ -34,7 +34,7 @@ side of the FIFO.
    * - Framing
      - ``rgmii_rx``
      - Preamble and SFD, FCS accumulated over every byte after the SFD, frame
-       end when RX_DV falls
+       end when RX_DV falls, also after an SFD without data
    * - FCS delay
      - ``access_mac``
      - Four-byte delay line, so the FCS never reaches the FIFO
@@ -65,16 +65,27 @@ bytes in the FCS delay line are dropped, the packed bytes are written as the las
 word, and the status word has ``too_long`` set and ``fcs_error`` clear. The rest
 of the frame is ignored.
 
-A frame is dropped whole, with no word and no status word, in these cases. None
-of them is counted at the MAC, because ``access_mac`` has no counter output.
+A frame is dropped whole, with no word and no status word, in these cases, and
+each one is counted as a receive discard.
 
 * The port is disabled at its first byte.
 * The FIFO write side is held by a pair reset, or the configuration has not yet
   crossed after a receive reset, at its first byte.
 * It has at most four bytes after FCS removal. Such a frame would need a single
   word with both ``start`` and ``last`` set, which is the encoding of a status
-  word.
+  word. An SFD followed by the end of RX_DV, with no byte at all, counts here as
+  well.
 * Its first word finds the FIFO without room (see below).
+
+Each drop advances a 3-bit count in ``rx_clk``, kept in Gray code and without a
+reset, so that a receive reset never moves it. The count passes a two-flop
+synchronizer into ``core_clk``, where the MAC pulses ``discard`` once for each
+step by which the synchronized count is ahead of the steps already pulsed.
+During ``core_reset`` the pulsed steps follow the synchronized count, so nothing
+is replayed after it. Drops are at least three receive cycles apart (SFD, one
+byte, one idle cycle), fewer than one in two core cycles, so the difference
+stays within the count's range and no drop is lost at any frame rate. A drop
+whose step reaches ``core_clk`` during ``core_reset`` is not counted.
 
 FIFO overflow
 ~~~~~~~~~~~~~
@@ -335,6 +346,9 @@ Clock-domain crossings of the MACs
    * - Heartbeat
      - ``rx_clk[n]`` to ``core_clk``
      - ``sync_bit`` on a divided toggle
+   * - Receive discards (3 bits)
+     - ``rx_clk[n]`` to ``core_clk`` of an access port
+     - Gray code through ``sync_bit``
    * - Clock-loss hold
      - ``core_clk`` to ``rx_clk[n]``
      - asynchronous assertion through ``reset_sync``
@@ -487,7 +501,8 @@ reset or its clock is stopped, that the FIFO fills to 512 words and drains, and
 that ``read_marked`` never claims a mark that is not there.
 
 ``tb/unit/mac_tb.sv`` drives both MACs. Access frames of every kind (good, bad
-FCS, runts, 1,600 and 1,601 bytes, RX_ER, misaligned, four bytes or fewer) arrive
+FCS, runts, 1,600 and 1,601 bytes, RX_ER, misaligned, 8, 6, 5, 3 and 1 bytes
+and an SFD without data) arrive
 back to back with the receive clock 100 ppm fast and then 100 ppm slow against
 ``core_clk``. A parser model checks every delivered frame against the frame
 sent, its status word, and order. Frames in flight during a reset, a clock loss
@@ -497,7 +512,13 @@ overflows, stops the receive clock in mid-frame and between frames, and resets
 ``core_clk``, the receive domain and ``tx_clk`` alone in mid-traffic. The first
 cycle after each reset is an access (``word_ready`` high after ``core_reset``,
 ``word_valid`` high after it on the worker side, an RGMII frame in the first
-receive cycle after the receive reset). On the worker side a transmit monitor
+receive cycle after the receive reset). For each section the bench compares the
+access frames sent with those delivered plus the ``discard`` pulses: equal in
+the sections without a reset or clock loss, at most equal in the others. The
+six short frames, the two frames of a disabled port, the frames without room
+for their first word during a stall, and the first frame after a receive reset,
+sent without preamble so that its SFD arrives before the configuration has
+crossed, must each be counted. On the worker side a transmit monitor
 checks preamble, padding, FCS, order and the gap of 12, and the bench checks
 ``sent_count`` against the frames handed over after traffic drains, the counter
 events, the hold of a PAUSE frame of quanta 100, a PAUSE to the station address
@@ -525,8 +546,9 @@ non-zero on a failure.
 Limits
 ------
 
-* A frame dropped whole at the MAC (disabled port, FIFO full at its first word,
-  four bytes or fewer, first frame after a receive reset) is not counted.
+* A frame that is on the wire or in the FIFO when the receive domain or the
+  core is reset, or that starts while the receive domain is held in reset, is
+  not counted.
 * Only 1000BASE-T RGMII timing is supported. A slower receive clock reads as lost.
 * Alignment errors are detected only as a nibble-shifted SFD, and such a frame is
   stored nibble-shifted.

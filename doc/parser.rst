@@ -101,7 +101,7 @@ when it was aborted, or when it passed 1,600 bytes. Words beyond 1,600 bytes are
 not written.
 
 ``l2tp_port`` and ``enable`` are sampled when a frame starts. A frame that starts
-while ``enable`` is low is discarded without a count.
+while ``enable`` is low is discarded and counted as a receive discard.
 
 Flush and order errors
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -110,9 +110,13 @@ While ``rx_flush`` is high every word is taken and discarded, and afterwards
 words are discarded up to the next start. A flush aborts the frame in progress.
 A start word inside a frame, or a data word between the ``last`` word and the
 status word, aborts the frame as well, and that word is discarded, so the frame
-it starts is lost. An aborted frame that has no tag decision yet disappears
-without a count. An aborted frame with a tag gets a finish record marked bad,
-with the bytes received so far, and its end report is bad.
+it starts is lost. An aborted frame that has no decision yet is a receive
+discard, and so is the frame whose start word was discarded. An aborted frame
+after its decision counts as received. With a tag it also gets a finish record
+marked bad, with the bytes received so far, and its end report is bad. When a
+start word aborts a frame without a decision, the two discards fall in one cycle
+and the second one is pulsed in the next cycle, which never has a discard of its
+own.
 
 Store side
 ----------
@@ -225,8 +229,8 @@ The parameters are ``PORT``, the access port number in byte 6 of the tag, and
 Counted events
 --------------
 
-Bit n of ``events`` is counter 16p + n of the interface specification. Bits 5, 12,
-13 and 15 are always zero, because clock losses, refusals and stale end reports
+Bit n of ``events`` is counter 16p + n of the interface specification. Bits 5, 12
+and 13 are always zero, because clock losses, refusals and stale end reports
 are counted by other units.
 
 .. list-table::
@@ -236,7 +240,8 @@ are counted by other units.
    * - Bit
      - Pulse
    * - 0 ``RX_FRAMES``
-     - A frame taken from its start word is closed by its status word
+     - A frame taken from its start word is closed by its status word, or is
+       aborted after its tag or drop decision
    * - 1 ``RX_FCS_ERRORS``
      - The status word has ``fcs_error``
    * - 2 ``RX_LENGTH_ERRORS``
@@ -255,6 +260,9 @@ are counted by other units.
      - A malformed drop without a tag
    * - 14 ``NO_CELL_DROPS``
      - A frame cut for lack of a cell
+   * - 15 ``RX_DISCARDS``
+     - A frame that starts while ``enable`` is low, a frame aborted before its
+       decision, or a frame whose start word aborted another
 
 A frame that is shorter than its length fields is tagged and reported bad but
 has no parser count of its own, because the interface specification counts
@@ -301,8 +309,9 @@ The directed part covers PPPoE with 0, 1 and 2 VLAN tags and every protocol
 code, every combination of the L2TP length, sequence and offset fields with and
 without address and control, each exception class, malformed and PFC frames,
 each MAC error bit, frames shorter than their length fields, the longest frames,
-flushes before and after the tag decision, a start word inside a frame, an
-overflow without a ``last`` word, refusals, missing cells at the first and later
+flushes before and after the tag decision, a start word inside a frame before
+and after the decision, frames that start while ``enable`` is low, an overflow
+without a ``last`` word, refusals, missing cells at the first and later
 cells, drop notices and both answers. A random stream of 3,000 frames follows,
 then 2,000 minimum-size frames at line rate, 400 back to back, and 200 back-to-back
 L2TP frames with two VLAN tags and odd pad sizes.

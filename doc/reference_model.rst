@@ -29,8 +29,10 @@ unit tests need pytest.
 Model
 -----
 
-Each access frame is first judged as the receive MAC would judge it. The MAC
-delivers the frame without its FCS and a status word with the FCS error, too
+Each access frame is first judged as the receive MAC would judge it. A frame of
+a port disabled in ``CONTROL``, or of eight bytes or fewer with its FCS, is
+dropped whole and counted as a receive discard. The MAC delivers any other frame
+without its FCS and a status word with the FCS error, too
 long, too short and RX_ER flags. A frame longer than ``MAX_FRAME_LENGTH`` is cut
 there. The parser of the Session-Steering Card Specification then decides, from
 the delivered bytes alone, whether the frame is tagged, dropped for PFC or

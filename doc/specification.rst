@@ -117,7 +117,11 @@ The FIFOs between the MACs and the core are 36 bits wide (``fifo_word_t``).
 Every frame is followed by exactly one status word (``rx_status_t``). A FIFO that
 is reset discards words up to the next start flag on the read side. A frame of
 four bytes or fewer after FCS removal would look like a status word, so the MAC
-drops it without a word.
+drops it without a word. The MAC also drops a frame whole when the port is
+disabled at its first byte, when the FIFO is held by a reset or the
+configuration has not yet crossed after a receive reset at that byte, and when
+its first word finds no room. Each of these frames is counted as a receive
+discard.
 
 .. list-table::
    :header-rows: 1
@@ -420,8 +424,12 @@ frame. Otherwise the parser asks for a tag once the header is parsed and before
 it stores any byte. A frame with
 a MAC error in its status word, or shorter than its PPPoE length or IPv4 total
 length says, is tagged, and its end report is bad, so it consumes its sequence
-number and leaves no output. Counted events are listed with the counters in the
-interface specification.
+number and leaves no output. A frame that starts while the parser is disabled, a
+frame aborted by a flush or by a start word before its decision, and the frame
+whose start word aborts another, are receive discards. A frame aborted after its
+decision is counted as received. Every frame on the wire of an access port is
+thus counted once, by the rule and the exceptions for resets that the interface
+specification gives with the counters.
 
 Ordering and ownership
 ----------------------

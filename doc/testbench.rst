@@ -155,7 +155,17 @@ expected frame has come, or until no frame has come for 60 us, and then for
 40 us more. Every expected frame that has not come fails.
 
 After traffic ``STATUS`` must again show 2,048 free cells and empty windows,
-and every counter in ``counters.txt`` must read its value. The SRAM is then
+and every counter in ``counters.txt`` must read its value. Each access PHY
+counts the frames it starts with an SFD, fillers included, and for every port
+the frame count check requires that number to equal ``RX_FRAMES`` plus
+``RX_DISCARDS``, and ``RX_FRAMES`` to equal the sum of the outcome counters with
+``REASSEMBLY_FRAGMENTS``, as the interface specification, section Statistics
+counters, states. A scenario that resets a receive domain or the core reads
+both counts at a quiet point after the reset, with no frame on that wire for
+5 us, and checks that they lie between the frames started since the card was
+ready again and all frames started since the disturbance (for a clock stop,
+since time zero, and at least the frames up to the cut one). The exact check at
+the end then counts from that point. The SRAM is then
 read directly. No context of the expected output may hold an uncorrectable
 error that it did not hold before traffic, and its frame count must have
 advanced by the number of its output frames. That is an exact comparison when
@@ -178,8 +188,8 @@ Scenarios
      - Case
      - What is checked in addition to the run above
    * - ``plain``
-     - ``smoke``, ``errors``, ``minimum``, ``long_drops``
-     - Nothing. ``errors`` covers every MAC error, parser drop and lookup failure, four contexts corrected by the scrub and a one-shot single-bit error injected into the first lookup, which is corrected and counted (R5). ``long_drops`` has lookup failures on frames of 1,400 bytes and more, so the drop verdict arrives while the frame is stored, and the free cell count after the run checks that every chain was freed once (R4). ``minimum`` runs 64-byte frames back to back on all ports.
+     - ``smoke``, ``errors``, ``minimum``, ``long_drops``, ``discards``
+     - Nothing. ``discards`` has frames of 1 to 8 bytes on every port and access port 3 disabled, all receive discards. ``errors`` covers every MAC error, parser drop and lookup failure, four contexts corrected by the scrub and a one-shot single-bit error injected into the first lookup, which is corrected and counted (R5). ``long_drops`` has lookup failures on frames of 1,400 bytes and more, so the drop verdict arrives while the frame is stored, and the free cell count after the run checks that every chain was freed once (R4). ``minimum`` runs 64-byte frames back to back on all ports.
    * - ``stalls``
      - ``smoke``
      - 15 us into traffic worker port 0 receives a PAUSE of 100 quanta, worker port 2 one of 300 quanta that a PAUSE of 0 quanta ends 20 us later, worker port 1 an ARP request and worker port 3 a PAUSE with a bad FCS. No frame may start on a held port from 14 us after the PAUSE (time for a frame in progress) until its pause ends, and each held port must start a frame within 3.6 us after it ends. The PAUSE and receive discard counters of the four ports are checked.
@@ -191,13 +201,13 @@ Scenarios
      - A one-shot double-bit error injected into the first lookup is dropped as uncorrectable and counted (R5). ``INTERRUPT_STATUS`` bit 0 must be set with ``host_irq_n`` high, enabling it must pull ``host_irq_n`` low and set bit 3 of the status byte, and clearing it must release ``host_irq_n``.
    * - ``clock_stop``
      - ``clock_stop``
-     - The receive clock of access port 1 stops for 1.5 us in the middle of a frame that the case marks with RX_ER at the same byte, since both end the frame with a bad end report after its tag (R9). Fillers run on the port until 5 us after it rejoins, across the end of its receive reset. ``STATUS`` must show the port's clock missing and then present again, ``INTERRUPT_STATUS`` bit 2 and ``access_led[1]`` must be set. Every frame of both phases must come out exactly, so no frame is repeated or reordered. The port's RX_ER count is lowered by one and its clock loss count set to one, its frame and malformed drop counts are not compared.
+     - The receive clock of access port 1 stops for 1.5 us in the middle of a frame that the case marks with RX_ER at the same byte, since both end the frame with a bad end report after its tag (R9). Fillers run on the port until 5 us after it rejoins, across the end of its receive reset. ``STATUS`` must show the port's clock missing and then present again, ``INTERRUPT_STATUS`` bit 2 and ``access_led[1]`` must be set. Every frame of both phases must come out exactly, so no frame is repeated or reordered. The port's RX_ER count is lowered by one and its clock loss count set to one, its frame, malformed drop and receive discard counts are not compared, because the fillers after the port rejoins are counted and a filler at the end of its receive reset can be discarded.
    * - ``tx_pll``
      - ``continue``
      - The transmit PLL loses lock 20 us into the first phase. Frames of the first phase may be lost or cut on the wire, but never reordered or repeated. Every frame of the second phase must come out exactly, with the sequence numbers running on. The worker frame and underrun counters are not compared.
    * - ``core_pll``
      - ``restart``
-     - The core PLL loses lock 20 us into the first phase, which resets the core domain. Fillers run on all access ports from then until the card is configured again. A transfer must report the core in reset, the status bytes must report the reset as after power-up, ``SCRUB_STATUS`` must show no uncorrectable context after the second scrub (R11), and the second phase, modelled from reset, must come out exactly. No frame of the first phase may come out after the reset. Counters are those of the second phase, without the access frame and malformed drop counts.
+     - The core PLL loses lock 20 us into the first phase, which resets the core domain. Fillers run on all access ports from then until the card is configured again. A transfer must report the core in reset, the status bytes must report the reset as after power-up, ``SCRUB_STATUS`` must show no uncorrectable context after the second scrub (R11), and the second phase, modelled from reset, must come out exactly. No frame of the first phase may come out after the reset. Counters are those of the second phase. The fillers after the reset are received frames and malformed drops, or receive discards, so the counts of these three counters at the quiet point before the second phase are added to their expected values.
    * - ``board_reset``
      - ``restart``
      - As ``core_pll``, with ``reset_n`` low for 2 us instead of the lock loss. Both PHY resets must be low during the board reset.
@@ -216,8 +226,10 @@ Reference Model. The directed cases are written with
    python3 tests/cases/directed/make_cases.py
 
 which uses the reference model and its generator. ``restart``, ``continue``,
-``clock_stop`` and ``double_bit`` build on the ``smoke`` mix scaled to 16
-frames per port. ``restart`` holds that traffic twice, the second phase
+``clock_stop``, ``double_bit`` and ``discards`` build on the ``smoke`` mix
+scaled to 16 frames per port. ``discards`` places six frames of 1, 3, 5 and 8
+bytes in idle gaps of every port, taking their time from the gap, so the other
+frames keep their start times, and disables access port 3. ``restart`` holds that traffic twice, the second phase
 modelled from reset, and works only with the reset scenarios, which hold the
 second phase back until the card is configured again. ``continue`` holds it
 twice in one model run with a gap of 8,000 byte times, and ``clock_stop`` the
@@ -281,6 +293,18 @@ constructs, which the models and ``card_tb`` therefore avoid.
      - The loop does not end (``break``) or the simulator crashes (``return``)
    * - ``$isunknown`` of a function result
      - Returns 1 for a known value
+
+Counter coverage
+----------------
+
+``scripts/counter_coverage.py``, run by ``make unit``, reads the counter table
+of the interface specification, the runs of ``tb/top.mk``, the
+``counters.txt`` of each run's case and the counters that the scenarios of
+``card_tb`` take out of the comparison. It fails when a counter of the map is
+compared in no run, unless ``tb/top/uncovered_counters.txt`` names it with a
+reason, when that list names a counter that a run compares, and when the
+exclusions it knows differ from the ``counter_listed[...] = 1'b0`` lines of the
+testbench. It prints the counters that are compared only at zero.
 
 Not covered
 -----------

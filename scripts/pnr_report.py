@@ -28,7 +28,7 @@ CLOCKS = [
 
 # smallest routed-delay bound in ns of the crossings between two clock kinds
 BOUNDS = {
-    ("access_rx", "core"): (8.0, "receive FIFO write pointer, clock-loss monitor"),
+    ("access_rx", "core"): (8.0, "receive FIFO write pointer, clock-loss monitor, receive discards"),
     ("core", "access_rx"): (8.0, "receive FIFO read pointer, pair reset, flush, configuration"),
     ("worker_rx", "core"): (8.0, "receive FIFO pointer, clock-loss monitor, receive events"),
     ("core", "worker_rx"): (8.0, "receive FIFO pointer, pair reset, station address"),
