@@ -475,9 +475,9 @@ Resources and timing
      - Flip-flops
      - EBR
    * - ``access_mac``
-     - 473
+     - 493
      - 50
-     - 532
+     - 552
      - 1
    * - ``worker_mac``
      - 747

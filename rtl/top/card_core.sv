@@ -78,7 +78,6 @@ module card_core
   logic [3:0]       rx_clock_lost;
   logic [3:0]       mac_discard;
   logic [3:0]       discard_event;
-  logic [3:0][1:0]  discard_pending;
 
   tag_request_t [3:0] tag_request;
   logic [3:0]         tag_request_valid;
@@ -228,6 +227,28 @@ module card_core
       .free_ready        (free_ready[p]),
       .events            (access_events[p])
     );
+
+    // receive discards of the mac and the parser
+    // A pulse of both in one cycle would count once, so the second is held over.
+    logic       parser_discard;
+    logic [1:0] discard_pending;
+
+    assign parser_discard   = access_events[p][CNT_RX_DISCARDS];
+    assign discard_event[p] = mac_discard[p] || parser_discard || discard_pending != 2'd0;
+
+    always_ff @(posedge core_clk or posedge core_reset) begin
+      if (core_reset)
+        discard_pending <= '0;
+      else
+        discard_pending <= discard_pending + 2'(mac_discard[p]) + 2'(parser_discard) - 2'(discard_event[p]);
+    end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge core_clk) begin
+      if (!core_reset)
+        assert (discard_pending != 2'd3) else $error("access %0d: receive discards pile up", p);
+    end
+`endif
   end
 
   // tagger, windows and release
@@ -438,30 +459,6 @@ module card_core
                       passed_count[0] == sent_count[0] && passed_count[1] == sent_count[1] &&
                       passed_count[2] == sent_count[2] && passed_count[3] == sent_count[3];
   end
-
-  // receive discards of the mac and the parser
-  // A pulse of both in one cycle would count once, so the second is held over.
-  always_comb begin
-    for (int p = 0; p < 4; p++)
-      discard_event[p] = mac_discard[p] || access_events[p][CNT_RX_DISCARDS] || discard_pending[p] != 2'd0;
-  end
-
-  always_ff @(posedge core_clk or posedge core_reset) begin
-    if (core_reset)
-      discard_pending <= '0;
-    else
-      for (int p = 0; p < 4; p++)
-        discard_pending[p] <= discard_pending[p] + 2'(mac_discard[p]) + 2'(access_events[p][CNT_RX_DISCARDS])
-                              - 2'(discard_event[p]);
-  end
-
-`ifndef SYNTHESIS
-  always_ff @(posedge core_clk) begin
-    for (int p = 0; p < 4; p++)
-      if (!core_reset)
-        assert (discard_pending[p] != 2'd3) else $error("access %0d: receive discards pile up", p);
-  end
-`endif
 
   // counter events
   always_comb begin

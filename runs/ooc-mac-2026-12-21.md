@@ -158,3 +158,32 @@ Hold was not analysed, since nextpnr reports none. The out-of-context runs have
 no I/O cells, so the IDDRX1F and ODDRX1F paths of `card_top` are not part of
 these figures. The whole-card trials are not a result of the card: they used
 the other units as they stood at the time and one seed.
+
+## Receive discards (commit 08d77c2)
+
+The receive path gained a register that flags every frame dropped whole and a
+3-bit Gray-coded count of those frames that crosses into `core_clk`. `access_mac`
+was synthesized and placed again with the commands and `mac.sdc` above, seeds 1
+to 4, `--top access_mac` only. Every clock passes on all four seeds.
+
+| Seed | `rx_clk` before | `rx_clk` after | `core_clk` before | `core_clk` after |
+|---|---|---|---|---|
+| 1 | 214.87 | 191.61 | 185.56 | 181.88 |
+| 2 | 209.51 | 206.36 | 185.43 | 183.69 |
+| 3 | 219.59 | 191.35 | 184.03 | 185.49 |
+| 4 | 209.56 | 210.04 | 183.39 | 181.79 |
+
+The worst `rx_clk` path is still the room flag into the clock enables of the
+frame store, now 5.22 ns on seed 1 (4.65 ns before), because the drop flag is
+one more register behind that decision:
+
+```
+Info:      logic  0.18  4.62 Source room_LUT4_A_Z_LUT4_D_3.F
+Info:      setup  0.00  5.22 Source overflow_TRELLIS_FF_DI_Q_LUT4_B_Z_LUT4_C_Z_LUT4_Z_32_C_TRELLIS_FF_Q.CE
+Info: 1.58 ns logic, 3.64 ns routing
+```
+
+`access_mac` now takes 493 LUT4, 552 flip-flops, 50 CCU2C and one DP16KD (473
+and 532 before). The cross-domain maximum delays on seed 1 are 1.71 ns from
+`core_clk` to `rx_clk` and 0.97 ns from `rx_clk` to `core_clk`, which includes
+the new Gray count. `worker_mac` and the whole card were not run again.
