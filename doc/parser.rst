@@ -114,9 +114,9 @@ it starts is lost. An aborted frame that has no decision yet is a receive
 discard, and so is the frame whose start word was discarded. An aborted frame
 after its decision counts as received. With a tag it also gets a finish record
 marked bad, with the bytes received so far, and its end report is bad. When a
-start word aborts a frame without a decision, the two discards fall in one cycle
-and the second one is pulsed in the next cycle, which never has a discard of its
-own.
+start word aborts a frame without a decision, the two discards fall in one cycle.
+The second one is held over and pulsed in the next cycle without a discard, at
+the latest in the cycle in which the next frame begins.
 
 Store side
 ----------

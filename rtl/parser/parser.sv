@@ -271,7 +271,7 @@ module parser
   end
 
   // A frame aborted before its decision is a discard, and so is the frame whose start
-  // word aborts it. Two discards in one cycle leave one owed for the next cycle.
+  // word aborts it. Two discards in one cycle leave one owed for a later cycle.
   assign decided = has_tag || parse_state == DONE;
 
   always_comb begin
