@@ -968,9 +968,10 @@ receive discard when
 
 Every received frame has exactly one outcome, so ``RX_FRAMES`` equals the sum of
 ``PPPOE_FRAMES``, ``L2TP_FRAMES``, ``EXCEPTION_FRAMES``, ``PFC_DROPS``,
-``MALFORMED_DROPS``, ``REFUSED`` and ``REASSEMBLY_FRAGMENTS`` (counter 104 + p) of the port once
-no frame is in flight. ``FRAGMENTS``, the MAC error counters and
-``NO_CELL_DROPS`` count properties of frames already counted as received.
+``MALFORMED_DROPS``, ``REFUSED`` and ``REASSEMBLY_FRAGMENTS`` (counter
+104 + p) of the port once no frame is in flight. ``FRAGMENTS``, the MAC error
+counters and ``NO_CELL_DROPS`` count properties of frames already counted as
+received.
 
 A reset of the port's receive domain (``board_reset`` or a clock loss) or of the
 core loses the frames that are then in the receive FIFO or on the wire, and
