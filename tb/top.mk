@@ -5,6 +5,7 @@ RTL       := $(shell scripts/rtl_files.sh)
 INCLUDES  := $(sort $(dir $(shell find rtl -name '*.svh')))
 MODELS    := tb/models/ecp5_sim.sv tb/models/sram_model.sv tb/models/qspi_host.sv tb/models/rgmii_phy.sv
 BENCH     := tb/top/card_tb.sv
+BENCH_INCLUDES := $(wildcard tb/top/*.svh)
 SOURCES   := $(MODELS) $(RTL) $(BENCH)
 
 VERILATOR := verilator --binary --timing -O2 --timescale 1ns/1ps -Wno-fatal -Wno-SYMRSVDWORD -Wno-TIMESCALEMOD \
@@ -23,7 +24,15 @@ RUNS := \
   clock_stop:tests/cases/directed/clock_stop:clock_stop \
   tx_pll:tests/cases/directed/continue:tx_pll \
   core_pll:tests/cases/directed/restart:core_pll \
-  board_reset:tests/cases/directed/restart:board_reset
+  board_reset:tests/cases/directed/restart:board_reset \
+  pause_each:tests/cases/smoke:pause_each:+no_scrub_wait \
+  tail_drop:tests/cases/traffic/share:tail_drop:+no_scrub_wait \
+  overflow:tests/cases/traffic/overflow:overflow:+no_scrub_wait \
+  exhaust:tests/cases/traffic/exhaust:exhaust:+no_scrub_wait \
+  hole_expiry:tests/cases/traffic/hole:hole_expiry:+no_scrub_wait \
+  lookup_reset_5:tests/cases/traffic/reset:lookup_reset:+no_scrub_wait:+reset_cycle=5 \
+  lookup_reset_13:tests/cases/traffic/reset:lookup_reset:+no_scrub_wait:+reset_cycle=13 \
+  lookup_reset_16:tests/cases/traffic/reset:lookup_reset:+no_scrub_wait:+reset_cycle=16
 
 RUN_NAMES := $(foreach run,$(RUNS),$(word 1,$(subst :, ,$(run))))
 
@@ -46,9 +55,9 @@ sim: sim-build
 
 sim-build: $(SIMULATOR)
 
-$(SIMULATOR): $(SOURCES) $(shell find rtl -name '*.svh') tb/top.mk
+$(SIMULATOR): $(SOURCES) $(BENCH_INCLUDES) $(shell find rtl -name '*.svh') tb/top.mk
 	@mkdir -p $(BUILD)/verilator
-	$(VERILATOR) $(addprefix -I,$(INCLUDES)) --top-module card_tb -Mdir $(BUILD)/verilator -j $(JOBS) $(SOURCES) \
+	$(VERILATOR) $(addprefix -I,$(INCLUDES)) -Itb/top --top-module card_tb -Mdir $(BUILD)/verilator -j $(JOBS) $(SOURCES) \
 	  > $(BUILD)/verilator/build.log 2>&1 || { grep -E '%Error|error:' $(BUILD)/verilator/build.log | head -40; exit 1; }
 
 sim-runs: $(addprefix $(BUILD)/runs/,$(addsuffix .rc,$(RUN_NAMES)))
@@ -63,7 +72,7 @@ $(BUILD)/runs/%.rc: $(SIMULATOR)
 
 # Four-state run of the first frames of the smoke case. Every control output
 # of card_top is checked for X and Z from 1 us after the board reset ends.
-ICARUS      := iverilog -g2012 -DFOUR_STATE $(addprefix -I,$(INCLUDES)) -s card_tb
+ICARUS      := iverilog -g2012 -DFOUR_STATE $(addprefix -I,$(INCLUDES)) -Itb/top -s card_tb
 ICARUS_ARGS := +case=tests/cases/smoke +frames=3 +prefix +no_scrub_wait +timeout_us=150
 
 sim-icarus:

@@ -151,6 +151,7 @@ module card_tb;
   byte unsigned expected_data[$];
   int           expected_offset[$];
   int           expected_length[$];
+  bit           expected_seen[$];
   int           list_first [PORTS][QUEUES];
   int           list_count [PORTS][QUEUES];
   int           list_next [PORTS][QUEUES];
@@ -236,6 +237,7 @@ module card_tb;
       list_count[port][queue]++;
       expected_offset.push_back(expected_data.size());
       expected_length.push_back(frame_text.len() / 2);
+      expected_seen.push_back(1'b0);
       for (int position = 0; position + 1 < frame_text.len(); position += 2)
         expected_data.push_back(byte'(hex_digit(frame_text[position]) * 16 + hex_digit(frame_text[position + 1])));
       entry++;
@@ -454,12 +456,14 @@ module card_tb;
 
     if (found == position) begin
       pass();
+      expected_seen[list_first[port][queue] + found] = 1'b1;
       list_next[port][queue] = position + 1;
     end else if (found > position) begin
       pass();
       lost_frames += found - position;
       note($sformatf("worker %0d queue %0d: %0d first-phase frames lost before entry %0d", port, queue,
                      found - position, found));
+      expected_seen[list_first[port][queue] + found] = 1'b1;
       list_next[port][queue] = found + 1;
     end else begin
       // a later entry that matches shows which entries went missing
@@ -913,7 +917,8 @@ module card_tb;
     logic [15:0] advanced;
     int          uncorrectable = 0;
     exact = counter_listed[98] && counter_expected[98] == 0 && counter_listed[99] && counter_expected[99] == 0 &&
-            counter_listed[100] && counter_expected[100] == 0 && counter_listed[113] && counter_expected[113] == 0;
+            counter_listed[100] && counter_expected[100] == 0 && counter_listed[113] && counter_expected[113] == 0 &&
+            counter_listed[114] && counter_expected[114] == 0;
     for (int entry = 0; entry < context_index.size(); entry++) begin
       logic [143:0] code = sram.context_code(context_index[entry]);
       if (code_state(code) == 2 && !context_bad_before[entry]) begin
@@ -1276,6 +1281,8 @@ module card_tb;
                         new_value));
   endtask
 
+`include "scenarios_traffic.svh"
+
   // watchdog
 
   initial begin
@@ -1337,6 +1344,8 @@ module card_tb;
       disturb_transmit();
     end else if (scenario == "clock_stop") begin
       disturb_clock_stop();
+    end else if (traffic_scenario(scenario)) begin
+      run_traffic_scenario(scenario);
     end else begin
       fail($sformatf("unknown scenario %s", scenario));
     end
