@@ -36,7 +36,7 @@ RUNS := \
 
 RUN_NAMES := $(foreach run,$(RUNS),$(word 1,$(subst :, ,$(run))))
 
-.PHONY: sim sim-build sim-runs sim-icarus sim-icarus-fault
+.PHONY: sim sim-build sim-runs sim-icarus sim-icarus-fault sim-sweep
 
 sim: sim-build
 	@rm -f $(BUILD)/runs/*.log $(BUILD)/runs/*.rc
@@ -99,3 +99,12 @@ sim-icarus-fault:
 	  [ $$status -ne 0 ] && grep -qE '^[0-9]+ passed, 2 failed$$' $(BUILD)/icarus-fault/run.log && \
 	  grep -q 'FAIL control output host_irq_n is' $(BUILD)/icarus-fault/run.log && \
 	  grep -q 'FAIL control output worker_led is' $(BUILD)/icarus-fault/run.log
+
+# Board reset stepped through the lookup pipeline in half core cycles, outside
+# CI. Each point is one run of the reset case, and the sweep passes when every
+# run passes and one lookup met the reset in each of its cycles 0 to 16.
+SWEEP_JOBS ?= 3
+
+sim-sweep: sim-build
+	python3 scripts/reset_sweep.py --simulator $(SIMULATOR) --case tests/cases/traffic/reset --work $(BUILD)/sweep \
+	  --jobs $(SWEEP_JOBS) | tee $(BUILD)/sweep/summary.txt; exit $${PIPESTATUS[0]}

@@ -259,16 +259,17 @@ CASES = {
 }
 
 
-def main():
+def main(argv=None):
     parser = argparse.ArgumentParser(description="write the traffic cases of the top-level testbench")
     parser.add_argument("names", nargs="*", help=f"cases to write, all by default: {' '.join(sorted(CASES))}")
-    args = parser.parse_args()
+    parser.add_argument("--out", type=Path, default=HERE, help="folder of the case folders, this one by default")
+    args = parser.parse_args(argv)
     unknown = [name for name in args.names if name not in CASES]
     if unknown:
         parser.error(f"unknown case {' '.join(unknown)}")
     for name in args.names or sorted(CASES):
-        CASES[name](HERE / name)
-        print(f"{name}: written to {(HERE / name).relative_to(ROOT)}")
+        CASES[name](args.out / name)
+        print(f"{name}: written to {args.out / name}")
     return 0
 
 
