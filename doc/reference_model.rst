@@ -25,6 +25,8 @@ unit tests need pytest.
      - The stimulus generator, ``python3 -m model.generate``
    * - ``model.casefiles``
      - Readers of the case files and a replay of a case from its files alone
+   * - ``model.traffic``
+     - ``TrafficCard``, the card with frames that a case names as cut by a full receive FIFO or expired by the hole timer, and ``frame_types``, the frame types that a case contains
 
 Model
 -----
@@ -365,3 +367,11 @@ release), or the frame count and last-seen time left in the SRAM after a run.
 The tagging order rule and the timing limits above stand in for the card's
 timing, and a case that needs a timing-dependent outcome must say so and
 compare it separately.
+
+``model.traffic.TrafficCard`` takes two such outcomes as given, for frames that a
+case names by access port and position. A frame cut by a full receive FIFO is
+tagged with a bad end report and counts ``RX_OVERFLOWS``. A tagged frame whose
+entry the hole timer releases gives no output and counts ``HOLE_TIMEOUTS`` and
+``STALE_END_REPORTS`` of its port, not ``DROPPED_RELEASES``, as the concurrent
+requests table of the interface specification has it. Its verdict must be good,
+and ``LATE_VERDICTS`` stays decided.

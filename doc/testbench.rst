@@ -35,6 +35,12 @@ Structure
      - Build and regression targets ``sim``, ``sim-icarus`` and ``sim-icarus-fault``
    * - ``tests/cases/directed/``
      - Directed cases and ``make_cases.py``, which writes them with the reference model
+   * - ``tb/top/scenarios_traffic.svh``
+     - Scenarios of PAUSE, tail drops, receive FIFO overflow, packet buffer exhaustion, hole expiry and a board reset in mid-lookup, included by ``card_tb``
+   * - ``tests/cases/traffic/``
+     - Cases of those scenarios and ``make_cases.py``, which writes them with the reference model and ``model.traffic``
+   * - ``scripts/reset_sweep.py``
+     - Runs of the board reset stepped through the lookup pipeline, and their coverage of its cycles
 
 ``card_top`` is instantiated with ``PHY_RESET_CYCLES`` set to 250, so that the
 PHY reset ends 10 us after the board reset instead of 10.5 ms. Every other
@@ -159,8 +165,8 @@ and every counter in ``counters.txt`` must read its value. The SRAM is then
 read directly. No context of the expected output may hold an uncorrectable
 error that it did not hold before traffic, and its frame count must have
 advanced by the number of its output frames. That is an exact comparison when
-the case has no failed lookup and no dropped release (counters 98, 99, 100
-and 113 expected zero), and a lower bound otherwise. Finally every error count
+the case has no failed lookup, no dropped release and no hole release (counters
+98, 99, 100, 113 and 114 expected zero), and a lower bound otherwise. Finally every error count
 of the models must be zero.
 
 The watchdog ends a run that has not finished after 8 ms plus four times the
@@ -202,14 +208,127 @@ Scenarios
      - ``restart``
      - As ``core_pll``, with ``reset_n`` low for 2 us instead of the lock loss. Both PHY resets must be low during the board reset.
 
+The scenarios of ``scenarios_traffic.svh`` follow. Their runs are started with
+``+no_scrub_wait``, so traffic meets the scrub, which finds nothing in these
+cases. ``traffic.txt`` of a case gives the times and values that its scenario
+needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Scenario
+     - Case
+     - What is checked in addition to the run above
+   * - ``pause_each``
+     - ``smoke``
+     - From 15 us into traffic each worker port in turn receives a PAUSE of 65,535 quanta and, 20 us later, one of 0 quanta, 30 us apart. No frame may start on a held port from 1 us after the end of the first PAUSE frame until the end of the second, and the port must start a frame within 3 us after that. Every frame comes out exactly, and each port counts two PAUSE frames and no receive discard.
+   * - ``tail_drop``
+     - ``traffic/share``
+     - As ``pause_each``, with ``PORT_SHARE`` at 16 cells, so the held ports tail-drop. Which frames are dropped depends on timing, so the check is a rule: each list of worker port and queue must come out in order without repeats, every missing frame of worker port w is one event of its ``TAIL_DROPS`` counter and the rest are its ``TX_FRAMES``, and at least one frame must be missing.
+   * - ``overflow``
+     - ``traffic/overflow``
+     - ``registers.txt`` pauses the tagger, so three 1,600-byte frames fill the receive ring and FIFO of access port 0 and the third is cut. The scenario resumes the tagger at ``resume_ns``, before the next frame. The model names the cut frame, which is counted in ``RX_OVERFLOWS`` and consumes its sequence number.
+   * - ``exhaust``
+     - ``traffic/exhaust``
+     - ``registers.txt`` disables every worker port and sets ``PORT_SHARE`` to 2,047, so 1,600-byte frames from all four access ports fill the packet buffer. The scenario enables the worker ports at ``enable_ns``, after the last frame. The rule is that of ``tail_drop``, with every missing frame one ``NO_CELL_DROPS`` event of the access port in its tag, a dropped release instead of a release, and ``STALE_END_REPORTS`` and ``LATE_VERDICTS`` not compared. The free cells read just before the ports are enabled must equal 2,048 less the cells of every frame that came out.
+   * - ``hole_expiry``
+     - ``traffic/hole``
+     - R4 at the pins. No frame stays on the wire for the 15.1 us at which ``HOLE_TIMEOUT`` is clamped, so the clamped timeout inside the window unit is forced to ``hole_ticks`` (40 ticks, 7.1 us) for the whole run. Every 1,600-byte frame then expires while its parser is still writing it, about 11 of its 25 cells still to come. The model drops these frames, each counts one ``HOLE_TIMEOUTS`` and one ``STALE_END_REPORTS`` event and no dropped release, and all 2,048 cells must be free at the end.
+   * - ``lookup_reset``
+     - ``traffic/reset``
+     - R11 at the pins. A board reset, which asserts the core reset at once, at ``+event_ns`` into the first phase, or with ``+reset_cycle=n`` in the middle of cycle n (4 or more) of the next lookup whose read of word 0 reaches the SRAM pins after that time. Each lookup in flight is logged with the cycle of its pipeline that the reset met. 2 us into the reset and after the second phase every context of the case must decode without error, with data bits 107:0 as loaded. The second phase then runs as in ``board_reset``.
+
 The disturbance time is changed with ``+event_ns=``, the drift and offsets of
 the receive clocks with ``+seed=``. Every run uses drifting receive clocks.
+
+Lookup pipeline cycles
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pipeline table of the session lookup reference puts the read command of
+word 0 on the unit's outputs in cycle 2, so the ``sram_io`` registers put it on
+the pins in cycle 3 and the SRAM takes it 2.222 ns (``SRAM_PHASE`` 8) after the
+``core_clk`` edge that starts cycle 3. A reset at time t therefore meets a lookup
+whose word 0 read the SRAM takes at time r in cycle
+``floor((t - r + 2.222 ns) / 11.111 ns) + 3``. Only contexts of the case are
+traced. Their indices are 8,192 or more, which the scrub does not reach during
+a run, so every traced read belongs to a lookup.
+
+``make -f tb/top.mk sim-sweep`` steps ``+event_ns`` from 15,000 ns in 81 steps
+of half a core cycle (40 cycles in all), one run each, three at a time. The
+traffic up to the reset is the same in every run, so a read logged before the
+reset of one run places that lookup in all of them. The sweep passes when every
+run passes and at least one lookup met the reset in each of its cycles 0 to 16,
+from the burst start to the word 3 write data, in a passing run. The CI runs
+``lookup_reset_5``, ``lookup_reset_13`` and ``lookup_reset_16`` are three points
+of it, placed with ``+reset_cycle``: read data returning, the word 3 write
+issued, and the word 3 write data on the bus.
+
+Frame types
+~~~~~~~~~~~
+
+The table gives for each frame type the committed case that contains it. The
+unit test ``tests/unit/test_model_traffic.py`` replays each case in the
+reference model and checks the table with ``model.traffic.frame_types``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 30
+
+   * - Frame type
+     - Case
+     - Count in that case
+   * - Session frame with zero, one and two VLAN tags
+     - ``smoke``
+     - 118, 52, 54 of 224 session frames
+   * - PPP control frame (class 1), protocol codes 3 to 7 and 63
+     - ``smoke``
+     - 63
+   * - Classes 0 to 6 of the tag (2 to 6 go to the exception queue)
+     - ``smoke``
+     - 161, 63, 4, 4, 4, 16, 4
+   * - Session without a valid context (no context written, valid clear)
+     - ``errors``
+     - 8
+   * - Key, encapsulation or port mismatch
+     - ``errors``
+     - 12
+   * - Compressed PPP protocol (PFC drop)
+     - ``errors``
+     - 12
+   * - 1,600 bytes, delivered (session and class 5 exception, output up to 1,622 bytes)
+     - ``mixed``
+     - 8
+   * - 1,601 bytes, cut at 1,600
+     - ``errors``
+     - 4
+   * - Bad FCS
+     - ``errors``
+     - 4
+   * - Runt with a complete header (tagged, bad end report) and runt ending in its header (malformed)
+     - ``errors``
+     - 4 and 4
+
+Every type is in a committed case, so no case was added for frame types.
 
 Cases
 -----
 
 ``smoke``, ``errors``, ``minimum`` and ``mixed`` are the generated cases of the
-Reference Model. The directed cases are written with
+Reference Model. The traffic cases are written with
+
+.. code-block:: sh
+
+   python3 tests/cases/traffic/make_cases.py [NAME ...] [--out DIRECTORY]
+
+and a unit test checks that the command reproduces them byte for byte.
+``overflow`` holds the three frames of access port 0 and, from 64 us on, short
+frames on every port. ``exhaust`` holds 24 frames of 1,600 bytes per access port
+back to back, 2,394 cells in all. ``share`` is the smoke mix with ``PORT_SHARE``
+at 16. ``hole`` holds 28 session frames of up to 400 bytes and four of 1,600
+bytes per access port. ``reset`` is the minimum mix at 48 frames per port, held
+twice as in ``restart``. Each access port of ``overflow`` and ``exhaust`` uses
+queues of its own, so their tagging order across ports is free. The directed cases are written with
 
 .. code-block:: sh
 
@@ -232,6 +351,7 @@ How to run
 .. code-block:: sh
 
    make sim          # builds card_tb with Verilator and runs the regression, one process per run
+   make -f tb/top.mk BUILD=/var/cache/fumaria/tb sim-sweep   # reset sweep, outside CI
    make sim-icarus   # four-state run of the first three frames per port of the smoke case
 
 ``make -f tb/top.mk BUILD=/var/cache/fumaria/tb sim`` does the same into a
@@ -288,10 +408,12 @@ Not covered
 The testbench does not cover MDIO frames, queue remaps during traffic (R12),
 host context writes and reads during traffic, hash seed changes with traffic,
 random error injection, injection into write data, L2TP fragment reassembly
-(not built), refusal by a full window, hole timeouts (no case holds a frame
-back long enough, so R4's hole expiry in mid-write is not shown at the pins),
-tail drops, receive FIFO overflow, a core reset in each cycle of the lookup
-pipeline (one reset time per run, set by ``+event_ns``), the R6 wakeup case cycle by
+(not built), refusal by a full window, hole timeouts with a timeout within the
+clamp (``hole_expiry`` forces the window's internal timeout below it), the core
+reset of a PLL lock loss in each cycle of the lookup pipeline (the sweep uses the
+board reset, which asserts the core reset at once, while a lock loss reaches it
+on the 40 ns grid of ``osc_clk``), a tail drop or no-cell drop whose exact frame
+is named in advance (those runs check a counting rule), the R6 wakeup case cycle by
 cycle (the testbench cannot place a completion in each cycle of the read-back
 from the pins), and the counterexamples of the Murphi models. Setup and hold
 are checked only at the SRAM pins, where the clock phases of the PLL model

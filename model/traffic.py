@@ -23,12 +23,16 @@ class TrafficCard(card.Card):
     expired: (port, number) of tagged frames whose window entry the hole timer
     releases while the parser still writes them. The entry is released as
     dropped and the end report that follows is answered stale.
+    discarded: (port, number) of frames that find the receive FIFO full at
+    their start, so nothing of them is stored. They count as received frames
+    and as overflows and are never parsed.
     """
 
-    def __init__(self, registers=None, contexts=None, overflow=(), expired=()):
+    def __init__(self, registers=None, contexts=None, overflow=(), expired=(), discarded=()):
         super().__init__(registers, contexts)
         self.overflow = set(overflow)
         self.expired = set(expired)
+        self.discarded = set(discarded)
 
     def status(self, arrival, delivered, status):
         key = (arrival.port, arrival.number)
@@ -44,6 +48,10 @@ class TrafficCard(card.Card):
         registers = self.registers
         for port, stream in enumerate(streams):
             for arrival in stream:
+                if (port, arrival.number) in self.discarded:
+                    self.count(card.access_counter(port, card.CNT_RX_FRAMES))
+                    self.count(card.access_counter(port, card.CNT_RX_OVERFLOWS))
+                    continue
                 delivered, status = receive(arrival.wire, registers.frame_limit(), arrival.phy_error_at is not None)
                 status = self.status(arrival, delivered, status)
                 result = parse(delivered, registers.l2tp_port)

@@ -36,7 +36,11 @@ RUNS := \
 
 RUN_NAMES := $(foreach run,$(RUNS),$(word 1,$(subst :, ,$(run))))
 
-.PHONY: sim sim-build sim-runs sim-icarus sim-icarus-fault sim-sweep
+# runs that fail on the current design and stand in the known issues, outside CI
+MISSES := \
+  overflow_whole:tests/cases/traffic/overflow_whole:overflow:+no_scrub_wait
+
+.PHONY: sim sim-build sim-runs sim-icarus sim-icarus-fault sim-sweep sim-misses
 
 sim: sim-build
 	@rm -f $(BUILD)/runs/*.log $(BUILD)/runs/*.rc
@@ -99,6 +103,9 @@ sim-icarus-fault:
 	  [ $$status -ne 0 ] && grep -qE '^[0-9]+ passed, 2 failed$$' $(BUILD)/icarus-fault/run.log && \
 	  grep -q 'FAIL control output host_irq_n is' $(BUILD)/icarus-fault/run.log && \
 	  grep -q 'FAIL control output worker_led is' $(BUILD)/icarus-fault/run.log
+
+sim-misses:
+	@$(MAKE) --no-print-directory -f tb/top.mk BUILD=$(BUILD)/misses RUNS="$(MISSES)" sim
 
 # Board reset stepped through the lookup pipeline in half core cycles, outside
 # CI. Each point is one run of the reset case, and the sweep passes when every

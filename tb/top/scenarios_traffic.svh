@@ -224,10 +224,13 @@
   // Hole expiry of a long frame in mid-write (R4). No frame stays on the wire
   // for the 15.1 us at which HOLE_TIMEOUT is clamped, so the window's clamped
   // timeout is forced below it for the run.
+  logic [7:0] forced_timeout;
+
   task automatic scenario_hole_expiry();
     longint ticks;
     require_setting("hole_ticks", ticks);
-    force dut.core.windows.windows.timeout = 8'(ticks);
+    forced_timeout = 8'(ticks);
+    force dut.core.windows.windows.timeout = forced_timeout;
     note($sformatf("hole timeout forced to %0d ticks", ticks));
     wait_done();
     release dut.core.windows.windows.timeout;
@@ -293,13 +296,15 @@
   // its frame count may only have advanced.
   task automatic check_image(input string what);
     logic [143:0] code;
+    logic [143:0] original;
     int           bad = 0;
     for (int entry = 0; entry < image_index.size(); entry++) begin
       code = sram.context_code(image_index[entry]);
-      if (code_state(code) != 0 || code[107:0] !== image_code[entry][107:0]) begin
+      original = image_code[entry];
+      if (code_state(code) != 0 || code[107:0] !== original[107:0]) begin
         bad++;
         if (bad <= 10)
-          fail($sformatf("%s: context %0d reads %h, was %h", what, image_index[entry], code, image_code[entry]));
+          fail($sformatf("%s: context %0d reads %h, was %h", what, image_index[entry], code, original));
         else
           checks_failed++;
       end

@@ -9,7 +9,7 @@ from model import card, casefiles, frames, traffic
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 TRAFFIC = ROOT / "tests" / "cases" / "traffic"
-TRAFFIC_CASES = ["exhaust", "hole", "overflow", "reset", "share"]
+TRAFFIC_CASES = ["exhaust", "hole", "overflow", "overflow_whole", "reset", "share"]
 
 # the frame types of the testbench reference and the committed case that holds each
 COVERAGE = {
@@ -149,3 +149,13 @@ def test_hole_case_expires_only_long_frames():
     _, model = replay("traffic/hole", expired=long_frames)
     assert model.expected() == case["expected"]
     assert case["counters"][card.CNT_WINDOW_BASE + card.CNT_HOLE_TIMEOUTS] == len(long_frames)
+
+
+def test_discarded_frames_count_as_received_overflows_without_a_tag():
+    case, model = replay("traffic/overflow_whole", overflow={(0, 2)}, discarded={(0, 3), (0, 4)})
+    assert model.expected() == case["expected"]
+    counters = case["counters"]
+    assert counters[card.access_counter(0, card.CNT_RX_FRAMES)] == 6
+    assert counters[card.access_counter(0, card.CNT_RX_OVERFLOWS)] == 3
+    assert counters[card.access_counter(0, card.CNT_PPPOE_FRAMES)] == 4
+    assert [outcome.arrival.number for outcome in model.tagged if outcome.arrival.port == 0] == [0, 1, 2, 5]

@@ -129,6 +129,38 @@ def overflow_case(directory):
                 settings=[("resume_ns", release * card.BYTE_NS)])
 
 
+def overflow_whole_case(directory):
+    """As overflow, with two more frames while the FIFO is still full. The interface specification counts every
+    frame lost while the tagger is paused as an overflow, also one of which nothing could be stored."""
+    generator = session_generator(16)
+    taken = {}
+    sessions = [own_sessions(generator, port, taken, card.ENCAP_PPPOE) for port in range(card.ACCESS_PORTS)]
+    session = sessions[0][0]
+    streams = [[] for _ in range(card.ACCESS_PORTS)]
+    for number, size in enumerate([LONG, LONG, LONG, LONG, 300]):
+        wire = generator.pppoe(session, size, protocol=frames.PPP_IPV4, vlans=[])
+        streams[0].append(Arrival(0, number, wire, generate.INTERFRAME_GAP, label="held"))
+    release = stream_end(streams[0]) + 500
+    resume = release + 2600
+    streams[0].append(Arrival(0, 5, generator.pppoe(session, 300, protocol=frames.PPP_IPV4, vlans=[]),
+                              resume - stream_end(streams[0])))
+    for port in range(1, card.ACCESS_PORTS):
+        wire = generator.pppoe(sessions[port][0], generator.rng.randrange(64, 400))
+        streams[port].append(Arrival(port, 0, wire, resume + port * generate.PORT_STAGGER))
+    writes = [(CONTROL, card.CONTROL_RESET | card.TAGGER_PAUSE)]
+    image = generator.contexts.image()
+    model = TrafficCard(card.Registers(), card.ContextTable.from_image(image), overflow={(0, 2)},
+                        discarded={(0, 3), (0, 4)})
+    model.scrub()
+    model.write_registers(writes)
+    model.run(streams)
+    check_guard(model)
+    write_files(directory, "Access port 0 receives four 1,600-byte frames and a short one while the tagger is "
+                "paused. The third is cut by the full receive FIFO, and the fourth and fifth find it full from their "
+                "start. All three count as overflows, and only the cut one is tagged.", "overflow_whole", streams,
+                image, writes, model, settings=[("resume_ns", release * card.BYTE_NS)])
+
+
 def exhaust_case(directory, frames_per_port=24):
     """Every worker port disabled and its share raised to the whole buffer, so 1,600-byte frames from all four
     access ports fill the packet buffer and the later ones find no free cell."""
@@ -252,6 +284,7 @@ def reset_case(directory, frames_per_port=48):
 
 CASES = {
     "overflow": overflow_case,
+    "overflow_whole": overflow_whole_case,
     "exhaust": exhaust_case,
     "share": share_case,
     "hole": hole_case,
