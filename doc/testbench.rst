@@ -32,7 +32,7 @@ Structure
    * - ``tb/models/ecp5_sim.sv``
      - EHXPLLL, IDDRX1F, ODDRX1F, DELAYG, DELAYF, OFS1P3DX, OFS1P3BX, IFS1P3DX and BB, compiled only when ``SYNTHESIS`` is not defined
    * - ``tb/top.mk``
-     - Build and regression targets ``sim``, ``sim-icarus`` and ``sim-icarus-fault``
+     - Build and regression targets ``sim``, ``sim-icarus``, ``sim-icarus-fault``, ``sim-sweep`` and ``sim-misses``
    * - ``tests/cases/directed/``
      - Directed cases and ``make_cases.py``, which writes them with the reference model
    * - ``tb/top/scenarios_traffic.svh``
@@ -229,6 +229,9 @@ needs.
    * - ``overflow``
      - ``traffic/overflow``
      - ``registers.txt`` pauses the tagger, so three 1,600-byte frames fill the receive ring and FIFO of access port 0 and the third is cut. The scenario resumes the tagger at ``resume_ns``, before the next frame. The model names the cut frame, which is counted in ``RX_OVERFLOWS`` and consumes its sequence number.
+   * - ``overflow``
+     - ``traffic/overflow_whole``
+     - As above, with a fourth 1,600-byte frame and a short one arriving while the FIFO is still full. ``CONTROL`` counts every frame lost while the tagger is paused as an overflow, so the model counts both as received frames and overflows, untagged. The run is not in CI, because the design drops such frames without a count, and ``make -f tb/top.mk sim-misses`` runs it.
    * - ``exhaust``
      - ``traffic/exhaust``
      - ``registers.txt`` disables every worker port and sets ``PORT_SHARE`` to 2,047, so 1,600-byte frames from all four access ports fill the packet buffer. The scenario enables the worker ports at ``enable_ns``, after the last frame. The rule is that of ``tail_drop``, with every missing frame one ``NO_CELL_DROPS`` event of the access port in its tag, a dropped release instead of a release, and ``STALE_END_REPORTS`` and ``LATE_VERDICTS`` not compared. The free cells read just before the ports are enabled must equal 2,048 less the cells of every frame that came out.
@@ -323,7 +326,8 @@ Reference Model. The traffic cases are written with
 
 and a unit test checks that the command reproduces them byte for byte.
 ``overflow`` holds the three frames of access port 0 and, from 64 us on, short
-frames on every port. ``exhaust`` holds 24 frames of 1,600 bytes per access port
+frames on every port, and ``overflow_whole`` five frames of port 0 and one short
+frame on each port after the tagger resumes. ``exhaust`` holds 24 frames of 1,600 bytes per access port
 back to back, 2,394 cells in all. ``share`` is the smoke mix with ``PORT_SHARE``
 at 16. ``hole`` holds 28 session frames of up to 400 bytes and four of 1,600
 bytes per access port. ``reset`` is the minimum mix at 48 frames per port, held
@@ -352,6 +356,7 @@ How to run
 
    make sim          # builds card_tb with Verilator and runs the regression, one process per run
    make -f tb/top.mk BUILD=/var/cache/fumaria/tb sim-sweep   # reset sweep, outside CI
+   make -f tb/top.mk BUILD=/var/cache/fumaria/tb sim-misses  # runs that fail on the current design
    make sim-icarus   # four-state run of the first three frames per port of the smoke case
 
 ``make -f tb/top.mk BUILD=/var/cache/fumaria/tb sim`` does the same into a

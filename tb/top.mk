@@ -113,5 +113,6 @@ sim-misses:
 SWEEP_JOBS ?= 3
 
 sim-sweep: sim-build
+	@mkdir -p $(BUILD)/sweep
 	python3 scripts/reset_sweep.py --simulator $(SIMULATOR) --case tests/cases/traffic/reset --work $(BUILD)/sweep \
 	  --jobs $(SWEEP_JOBS) | tee $(BUILD)/sweep/summary.txt; exit $${PIPESTATUS[0]}
