@@ -318,21 +318,7 @@ Cases
 -----
 
 ``smoke``, ``errors``, ``minimum`` and ``mixed`` are the generated cases of the
-Reference Model. The traffic cases are written with
-
-.. code-block:: sh
-
-   python3 tests/cases/traffic/make_cases.py [NAME ...] [--out DIRECTORY]
-
-and a unit test checks that the command reproduces them byte for byte.
-``overflow`` holds the three frames of access port 0 and, from 64 us on, short
-frames on every port, and ``overflow_whole`` five frames of port 0 and one short
-frame on each port after the tagger resumes. ``exhaust`` holds 24 frames of 1,600 bytes per access port
-back to back, 2,394 cells in all. ``share`` is the smoke mix with ``PORT_SHARE``
-at 16. ``hole`` holds 28 session frames of up to 400 bytes and four of 1,600
-bytes per access port. ``reset`` is the minimum mix at 48 frames per port, held
-twice as in ``restart``. Each access port of ``overflow`` and ``exhaust`` uses
-queues of its own, so their tagging order across ports is free. The directed cases are written with
+Reference Model. The directed cases are written with
 
 .. code-block:: sh
 
@@ -348,6 +334,23 @@ same with a gap of 20,000 byte times after the cut frame, which is the last
 frame of port 1 in the first phase. Their ``phases.txt`` gives the first frame
 of the second phase on each port, the number of first-phase entries of each
 expected list, and the cut frame.
+
+The traffic cases are written with
+
+.. code-block:: sh
+
+   python3 tests/cases/traffic/make_cases.py [NAME ...] [--out DIRECTORY]
+
+and a unit test checks that the command reproduces them byte for byte.
+``overflow`` holds the three frames of access port 0 and, from 64 us on, short
+frames on every port, and ``overflow_whole`` five frames of port 0 and one short
+frame on each port after the tagger resumes. ``exhaust`` holds 24 frames of
+1,600 bytes per access port back to back, 2,394 cells in all. ``share`` is the
+smoke mix with ``PORT_SHARE`` at 16. ``hole`` holds, per access port, 28
+session frames of up to 400 bytes, three of 1,600 bytes and one class 5 frame
+of 1,600 bytes. ``reset`` is the minimum mix at 48 frames per port, held twice
+as in ``restart``. Each access port of ``overflow`` and ``exhaust`` uses
+queues of its own, so their tagging order across ports is free.
 
 How to run
 ----------

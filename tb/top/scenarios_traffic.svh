@@ -1,6 +1,3 @@
-  // traffic scenarios: PAUSE, tail drops, receive FIFO overflow, packet
-  // buffer exhaustion, hole expiry and a board reset in mid-lookup
-
   localparam logic [15:0] REG_CONTROL = 16'h0002;
   localparam logic [31:0] CONTROL_DEFAULT = 32'h00000FF0;
   localparam real         CORE_PERIOD = 1000.0 / 90.0;
@@ -135,9 +132,7 @@
     counter_listed[116] = 1'b0;
   endtask
 
-  // PAUSE on each worker port in turn, 20 us each. No frame may start on a held
-  // port from 1 us after the PAUSE until the PAUSE of 0 quanta that ends it, and
-  // the port must start a frame within 3 us after that.
+  // pause on each worker port in turn
   localparam real PAUSE_HOLD = 20000.0;
   localparam real PAUSE_SPACING = 30000.0;
   localparam real PAUSE_WIRE = 72 * 8.0;
@@ -182,9 +177,7 @@
     if (tail_drops) account_tail_drops();
   endtask
 
-  // The tagger is paused by registers.txt, so frames pile up in the receive
-  // ring and FIFO of access port 0 until the FIFO overflows. The model says
-  // which frame is cut.
+  // tagger paused by registers.txt
   task automatic scenario_overflow();
     longint resume_ns;
     require_setting("resume_ns", resume_ns);
@@ -194,11 +187,9 @@
     wait_done();
   endtask
 
-  // Worker ports disabled by registers.txt until every frame has arrived, so
-  // the packet buffer runs out of cells.
-  // Every frame that came out was held at a framer when the worker ports were
-  // enabled, so the free cells then are exactly the cells that those frames
-  // did not take.
+  // Worker ports are disabled by registers.txt. Every frame that came out was
+  // held at a framer when they were enabled, so the free cells then are
+  // exactly the cells that those frames did not take.
   task automatic scenario_exhaust();
     longint      enable_ns;
     logic [31:0] status_value;
@@ -292,8 +283,7 @@
     $fclose(file);
   endtask
 
-  // Every context must still decode clean with its host fields unchanged, and
-  // its frame count may only have advanced.
+  // every context clean, host fields unchanged
   task automatic check_image(input string what);
     logic [143:0] code;
     logic [143:0] original;

@@ -1,22 +1,24 @@
-# Top-level traffic runs at 5bbb9b3
+# Top-level traffic runs at 926dd7a
 
 The regression gained eight runs for PAUSE, tail drops, receive FIFO overflow,
 packet buffer exhaustion, hole expiry in mid-write (R4) and a board reset in
 mid-lookup (R11), and one run outside CI that fails on the design. The RTL is
-that of ed58100. All 19 runs of `make -f tb/top.mk BUILD=... JOBS=3 sim` passed,
-with the eight new runs taking 6 to 18 s each, because they skip the scrub
-wait. The existing eleven took 103 to 183 s each on a loaded machine, so the
-regression at 12 jobs is still bounded by its longest run.
+that of ed58100. All 19 runs of `make -f tb/top.mk BUILD=... JOBS=3 sim` passed
+in 10 min 14 s, with the eight new runs taking 7 to 25 s each, because they
+skip the scrub wait. The existing eleven took 119 to 215 s each on a loaded
+machine. At 12 jobs the regression is therefore still bounded by its longest
+run, and the new runs add about 90 s of processor time. The 12-job wall time
+itself was not measured.
 
 ```
-run pause_each passed (433 passed, 0 failed, 7 s)
-run tail_drop passed (417 passed, 0 failed, 8 s)
-run overflow passed (139 passed, 0 failed, 8 s)
-run exhaust passed (249 passed, 0 failed, 18 s)
-run hole_expiry passed (254 passed, 0 failed, 6 s)
-run lookup_reset_5 passed (465 passed, 0 failed, 7 s)
-run lookup_reset_13 passed (467 passed, 0 failed, 8 s)
-run lookup_reset_16 passed (467 passed, 0 failed, 8 s)
+run pause_each passed (433 passed, 0 failed, 10 s)
+run tail_drop passed (417 passed, 0 failed, 11 s)
+run overflow passed (139 passed, 0 failed, 7 s)
+run exhaust passed (249 passed, 0 failed, 25 s)
+run hole_expiry passed (254 passed, 0 failed, 9 s)
+run lookup_reset_5 passed (465 passed, 0 failed, 9 s)
+run lookup_reset_13 passed (467 passed, 0 failed, 10 s)
+run lookup_reset_16 passed (467 passed, 0 failed, 9 s)
 19 passed, 0 failed
 ```
 
@@ -50,7 +52,8 @@ the 80 frames that came out, which matched exactly.
 
 ## Checks shown to fail
 
-Each fault was planted in a copy of the RTL or the case, built and run alone.
+Each fault was planted in a copy of the RTL or the case at e9bbed3, built and
+run alone.
 
 | Fault | Run | Result |
 |---|---|---|
@@ -77,6 +80,6 @@ COUNTER[3] reads 1, expected 3
 119 passed, 2 failed
 ```
 
-The run stays out of CI and is run by `make -f tb/top.mk sim-misses`. Every
-other check of the run passed, so the frames around the lost ones came out in
-order.
+The run stays out of CI and is run by `make -f tb/top.mk sim-misses`, which
+failed as above at 926dd7a. Every other check of the run passed, so the frames
+around the lost ones came out in order.
