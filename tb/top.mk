@@ -4,7 +4,8 @@ JOBS      ?= 12
 RTL       := $(shell scripts/rtl_files.sh)
 INCLUDES  := $(sort $(dir $(shell find rtl -name '*.svh')))
 MODELS    := tb/models/ecp5_sim.sv tb/models/sram_model.sv tb/models/qspi_host.sv tb/models/rgmii_phy.sv
-BENCH     := tb/top/card_tb.sv
+BENCH     := tb/top/reset_check_pkg.sv tb/top/card_tb.sv
+CHECKS    := tb/top/reset_assertions.sv
 SOURCES   := $(MODELS) $(RTL) $(BENCH)
 
 VERILATOR := verilator --binary --timing -O2 --timescale 1ns/1ps -Wno-fatal -Wno-SYMRSVDWORD -Wno-TIMESCALEMOD \
@@ -46,9 +47,9 @@ sim: sim-build
 
 sim-build: $(SIMULATOR)
 
-$(SIMULATOR): $(SOURCES) $(shell find rtl -name '*.svh') tb/top.mk
+$(SIMULATOR): $(SOURCES) $(CHECKS) $(shell find rtl tb/top -name '*.svh') tb/top.mk
 	@mkdir -p $(BUILD)/verilator
-	$(VERILATOR) $(addprefix -I,$(INCLUDES)) --top-module card_tb -Mdir $(BUILD)/verilator -j $(JOBS) $(SOURCES) \
+	$(VERILATOR) $(addprefix -I,$(INCLUDES) tb/top) --top-module card_tb -Mdir $(BUILD)/verilator -j $(JOBS) $(SOURCES) $(CHECKS) \
 	  > $(BUILD)/verilator/build.log 2>&1 || { grep -E '%Error|error:' $(BUILD)/verilator/build.log | head -40; exit 1; }
 
 sim-runs: $(addprefix $(BUILD)/runs/,$(addsuffix .rc,$(RUN_NAMES)))
@@ -63,7 +64,7 @@ $(BUILD)/runs/%.rc: $(SIMULATOR)
 
 # Four-state run of the first frames of the smoke case. Every control output
 # of card_top is checked for X and Z from 1 us after the board reset ends.
-ICARUS      := iverilog -g2012 -DFOUR_STATE $(addprefix -I,$(INCLUDES)) -s card_tb
+ICARUS      := iverilog -g2012 -DFOUR_STATE $(addprefix -I,$(INCLUDES) tb/top) -s card_tb
 ICARUS_ARGS := +case=tests/cases/smoke +frames=3 +prefix +no_scrub_wait +timeout_us=150
 
 sim-icarus:

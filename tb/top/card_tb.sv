@@ -1276,6 +1276,8 @@ module card_tb;
                         new_value));
   endtask
 
+  `include "scenarios_reset.svh"
+
   // watchdog
 
   initial begin
