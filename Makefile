@@ -11,7 +11,7 @@ STAGE       := $(PYTHON) scripts/stage.py --stamp-dir $(BUILD)/stamps
 
 export TMPDIR ?= /tmp
 
-.PHONY: all test lint unit sim sim-icarus sim-icarus-fault synth pack pnr pins-check model faults clean
+.PHONY: all test lint unit sim sim-icarus sim-icarus-fault reset-faults synth pack pnr pins-check model faults clean
 
 all: test
 
@@ -37,6 +37,9 @@ sim-icarus:
 
 sim-icarus-fault:
 	$(MAKE) -f tb/top.mk BUILD=$(abspath $(BUILD))/sim-fault sim-icarus-fault
+
+reset-faults:
+	$(MAKE) -f tb/top.mk BUILD=$(abspath $(BUILD))/sim-fault JOBS=3 reset-faults
 
 synth: $(BUILD)/synth/$(TOP).json
 

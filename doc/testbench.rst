@@ -31,8 +31,12 @@ Structure
      - QSPI host of the register bus
    * - ``tb/models/ecp5_sim.sv``
      - EHXPLLL, IDDRX1F, ODDRX1F, DELAYG, DELAYF, OFS1P3DX, OFS1P3BX, IFS1P3DX and BB, compiled only when ``SYNTHESIS`` is not defined
+   * - ``tb/top/scenarios_reset.svh``
+     - Reset scenarios, included by ``card_tb``, and the report of the bound reset checks
+   * - ``tb/top/reset_assertions.sv``, ``tb/top/reset_check_pkg.sv``
+     - Reset checks bound into the design units, and the package that collects their failures
    * - ``tb/top.mk``
-     - Build and regression targets ``sim``, ``sim-icarus`` and ``sim-icarus-fault``
+     - Build and regression targets ``sim``, ``sim-icarus``, ``sim-icarus-fault`` and ``reset-faults``
    * - ``tests/cases/directed/``
      - Directed cases and ``make_cases.py``, which writes them with the reference model
 
@@ -202,8 +206,208 @@ Scenarios
      - ``restart``
      - As ``core_pll``, with ``reset_n`` low for 2 us instead of the lock loss. Both PHY resets must be low during the board reset.
 
+   * - ``receive_reset``
+     - ``clock_stop``
+     - The receive clock of access port 1 stops as in ``clock_stop``, with no fillers. A filler is placed so that its first RX_DV byte is what the receiver sees in its first cycle out of the receive reset, and not in the cycle before. The receiver waits for a gap after its reset, so the filler must leave no FIFO write, and the 16 counters of the port must read the same before and after it. Every frame of both phases must come out exactly. The port's frame and RX_ER counts are lowered by one, because the cut frame leaves the MAC without a status word, and its clock loss count is set to one.
+   * - ``worker_clock_stop``
+     - ``smoke``
+     - The receive clock of worker port 2 stops for 1.5 us in byte 10 of a PAUSE frame of 0 quanta, 15 us into traffic. The receive reset of the port must assert within 5 us, as the clock and reset plan states for every receive domain. A second such PAUSE frame after the port has rejoined must count as the only PAUSE frame of the port (counter 84). Its receive discard count is not compared.
+   * - ``qspi_front_reset``
+     - ``smoke``
+     - 10 us into traffic the host keeps CS_N high for 10 ns between transfers, the interface minimum, so each transfer has its first rising edge 10 ns after the end of the front end's reset. A write cut after rising edge 9 must leave ``INTERRUPT_ENABLE`` at zero, a following write and read must be carried out, and a write cut after rising edge 4 followed by a write cut right after edge 14 must leave the value of the second.
+   * - ``core_reset_host``
+     - ``restart``
+     - The core PLL loses lock three times, first 20 us into the first phase, while fillers run on all access ports. A read handed over at the second rising edge of ``qspi_sck`` after the core reset ends must be ignored with status bit 0. A read whose first rising edge is the first after the end must be carried out with bit 4 set and return ``IDENT``. A write of ``INTERRUPT_ENABLE`` handed over at the third rising edge must be carried out with bit 4 set and read back. Each hand-over edge is counted afterwards against the measured end of the reset. The second phase then runs as in ``core_pll``.
+   * - ``tx_reset_offer``
+     - ``continue``
+     - As ``tx_pll``. In the first core cycle after ``tx_reset`` falls at least one framer must offer a word to its transmit FIFO and every FIFO must still be not ready. Every frame whose start word a transmit FIFO takes after the transmit reset must come out good on its port, identified by queue and sequence number.
+
 The disturbance time is changed with ``+event_ns=``, the drift and offsets of
 the receive clocks with ``+seed=``. Every run uses drifting receive clocks.
+
+Access at a reset end
+~~~~~~~~~~~~~~~~~~~~~
+
+The pins do not show where a reset ends to the cycle, so the reset scenarios
+watch the reset synchronizers and the logic behind them through hierarchical
+references, and place the access at the pins from what they see. Each
+placement is checked afterwards against the measured end of the reset, and a
+missed placement fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Scenario
+     - Signals watched
+     - Placement
+   * - ``receive_reset``
+     - ``running`` and ``hold`` of the port's clock monitor, ``rx_reset`` of the MAC, ``in_dv`` of ``rgmii_rx``
+     - The hold ends one core edge after ``running`` reaches 9,000. The filler is requested 1 ns before the PHY edge that drives RX_DV for the receive edge ahead of the first synchronizer edge.
+   * - ``worker_clock_stop``
+     - ``rx_reset`` of the worker MAC
+     - None. A worker MAC has no clock monitor whose count could place a frame.
+   * - ``core_reset_host``
+     - ``core_settle`` and ``core_locked_seen`` of the reset sequencer, ``core_clk``, ``core_reset``
+     - ``core_hold`` falls one ``osc_clk`` edge after the settle count reaches 1,024 and ``core_reset`` two core edges later. The hand-over edge is aimed 10 ns after the start of its window, or 4.5 ns when a core edge falls on the ``osc_clk`` edge and the first synchronizer flop may take either value.
+   * - ``tx_reset_offer``
+     - ``tx_reset``, ``tx_valid``, ``tx_ready`` and ``tx_word`` of each framer
+     - Traffic runs through the transmit reset, so the framers hold frames when it ends.
+
+Reset checks
+------------
+
+``tb/top/reset_assertions.sv`` binds one check to each port below. At every
+rising edge of the port's clock the check fails when the port transfers while
+its reset is high. A transfer is valid and ready, or valid alone on a port
+without ready. The checks run in every Verilator run, their failures count in
+the closing line as ``reset assertion NAME``, and a run in which no check is
+bound fails. Icarus does not support ``bind``, so the four-state run carries no
+reset check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 34 30
+
+   * - Check
+     - Bound into
+     - Port
+     - Reset
+   * - ``access_to_parser``
+     - ``card_core``
+     - ``rx_valid``, ``rx_ready`` (4)
+     - ``core_reset``
+   * - ``tag_request``
+     - ``card_core``
+     - ``tag_request_valid``, ``tag_request_ready`` (4)
+     - ``core_reset``
+   * - ``tag_grant``
+     - ``card_core``
+     - ``grant_valid`` (4)
+     - ``core_reset``
+   * - ``end_report``
+     - ``card_core``
+     - ``end_valid``, ``end_ready`` (4)
+     - ``core_reset``
+   * - ``end_answer``
+     - ``card_core``
+     - ``end_answer_valid`` (4)
+     - ``core_reset``
+   * - ``buffer_write``
+     - ``card_core``
+     - ``buffer_write_valid``, ``buffer_write_ready`` (4)
+     - ``core_reset``
+   * - ``buffer_alloc``
+     - ``card_core``
+     - ``alloc_valid``, ``alloc_take`` (4)
+     - ``core_reset``
+   * - ``buffer_link``
+     - ``card_core``
+     - ``link_valid`` (4)
+     - ``core_reset``
+   * - ``free_request``
+     - ``card_core``
+     - ``free_valid``, ``free_ready`` (9)
+     - ``core_reset``
+   * - ``lookup_request``
+     - ``card_core``
+     - ``lookup_valid``, ``lookup_ready``
+     - ``core_reset``
+   * - ``verdict``
+     - ``card_core``
+     - ``verdict_valid``
+     - ``core_reset``
+   * - ``descriptor``
+     - ``card_core``
+     - ``descriptor_valid`` (4)
+     - ``core_reset``
+   * - ``epoch_write``
+     - ``card_core``
+     - ``epoch_write_valid``
+     - ``core_reset``
+   * - ``buffer_read``
+     - ``card_core``
+     - ``read_valid``, ``read_ready`` (4)
+     - ``core_reset``
+   * - ``buffer_read_data``
+     - ``card_core``
+     - ``read_data_valid`` (4)
+     - ``core_reset``
+   * - ``framer_to_mac``
+     - ``card_core``
+     - ``tx_valid``, ``tx_ready`` (4)
+     - ``core_reset``
+   * - ``map_write``
+     - ``card_core``
+     - ``map_write_valid``
+     - ``core_reset``
+   * - ``context_command``
+     - ``card_core``
+     - ``ctx_command_valid``, ``ctx_command_ready``
+     - ``core_reset``
+   * - ``context_response``
+     - ``card_core``
+     - ``ctx_response_valid``
+     - ``core_reset``
+   * - ``injector_arm``
+     - ``card_core``
+     - ``injector_arm``
+     - ``core_reset``
+   * - ``count_events``
+     - ``card_core``
+     - ``count_events`` (128)
+     - ``core_reset``
+   * - ``lookup_request_open``
+     - ``session_lookup``
+     - ``request_valid``, ``request_ready`` and ``ctx_command_valid``, ``ctx_command_ready``
+     - ``core_reset`` or the unit's synchronized reset, which ends two cycles later
+   * - ``fifo_write``
+     - ``async_fifo`` (8)
+     - ``write_valid``, ``write_ready``
+     - ``write_reset`` or ``write_held``
+   * - ``fifo_read``
+     - ``async_fifo`` (8)
+     - ``read_valid``, ``read_ready``
+     - ``read_reset`` or ``read_held``
+   * - ``toggle_pulse``
+     - ``toggle_sync`` (20)
+     - ``destination_pulse``
+     - ``destination_reset``
+   * - ``handshake_update``
+     - ``handshake_sync`` (8)
+     - ``destination_update``
+     - ``destination_reset``
+   * - ``qspi_handover``
+     - ``qspi_front``
+     - ``issue``, at rising edges of ``qspi_sck``
+     - ``core_reset``, the bridged ``bus_reset`` or ``qspi_cs_n`` high
+   * - ``register_capture``
+     - ``register_file``
+     - ``capture``
+     - ``core_reset``
+
+These are 68 bound instances. ``card_top`` has no valid or ready port between
+its own units. The SRAM command port has none either. Its behaviour in reset,
+in which issued writes complete before the chip is deselected, has no bound
+check.
+
+Each check is shown to fail by
+
+.. code-block:: sh
+
+   make reset-faults
+
+which copies the RTL, plants one fault for every check and builds the copy once
+with Verilator. Each fault is enabled by ``+reset_fault=NAME`` and makes the
+port transfer while its reset is high, for example a ``write_ready`` that
+ignores ``write_held`` together with a writer that ignores it too, a hand-over
+that ignores ``bus_reset``, or a valid and a ready driven high during
+``core_reset`` at the ports of ``card_core``. Every fault run covers the first
+70 us of the ``smoke`` case, whose power-up resets reach every check. The
+target passes when the run without a fault reports no check, and each fault
+run reports its own check and no other, except that a pulse planted in a
+``toggle_sync`` into ``core_clk`` is also a counter event in reset and is
+reported by ``count_events`` as well. The target runs outside CI.
 
 Cases
 -----
@@ -231,8 +435,9 @@ How to run
 
 .. code-block:: sh
 
-   make sim          # builds card_tb with Verilator and runs the regression, one process per run
-   make sim-icarus   # four-state run of the first three frames per port of the smoke case
+   make sim           # builds card_tb with Verilator and runs the regression, one process per run
+   make sim-icarus    # four-state run of the first three frames per port of the smoke case
+   make reset-faults  # planted faults of the reset checks, outside CI
 
 ``make -f tb/top.mk BUILD=/var/cache/fumaria/tb sim`` does the same into a
 chosen folder. Each run writes ``runs/NAME.log`` in the build folder and the
@@ -300,6 +505,17 @@ delay. In two-state simulation a bus conflict in which every differing bit is
 driven high by the SRAM and low by the card is seen only through the SRAM's
 read-after-write rule. The PHY models keep their receive clocks running while
 in reset.
+
+A lookup and a host register access are not placed in the first core cycle
+after a core reset. After the reset the access ports are disabled until the
+host configures them, and the windows initialise for 256 cycles, so no frame
+reaches the lookup unit from the pins near the end of the reset. The bus hands
+nothing over before the third rising edge of ``qspi_sck`` after the reset ends,
+so ``core_reset_host`` tests that edge and the one before it instead. The
+lookup ports at the end of the reset are covered only by the bound checks
+``lookup_request`` and ``lookup_request_open``. ``worker_clock_stop`` places no
+frame at the end of the worker receive reset, because no monitor count
+predicts that end.
 
 The four-state run covers only the ``plain`` scenario on the first three
 frames per port of the ``smoke`` case, without the scrub, the counters and the

@@ -24,11 +24,16 @@ RUNS := \
   clock_stop:tests/cases/directed/clock_stop:clock_stop \
   tx_pll:tests/cases/directed/continue:tx_pll \
   core_pll:tests/cases/directed/restart:core_pll \
-  board_reset:tests/cases/directed/restart:board_reset
+  board_reset:tests/cases/directed/restart:board_reset \
+  core_reset_host:tests/cases/directed/restart:core_reset_host \
+  receive_reset:tests/cases/directed/clock_stop:receive_reset \
+  worker_clock_stop:tests/cases/smoke:worker_clock_stop \
+  qspi_front_reset:tests/cases/smoke:qspi_front_reset \
+  tx_reset_offer:tests/cases/directed/continue:tx_reset_offer
 
 RUN_NAMES := $(foreach run,$(RUNS),$(word 1,$(subst :, ,$(run))))
 
-.PHONY: sim sim-build sim-runs sim-icarus sim-icarus-fault
+.PHONY: sim sim-build sim-runs sim-icarus sim-icarus-fault reset-faults
 
 sim: sim-build
 	@rm -f $(BUILD)/runs/*.log $(BUILD)/runs/*.rc
@@ -91,3 +96,12 @@ sim-icarus-fault:
 	  [ $$status -ne 0 ] && grep -qE '^[0-9]+ passed, 2 failed$$' $(BUILD)/icarus-fault/run.log && \
 	  grep -q 'FAIL control output host_irq_n is' $(BUILD)/icarus-fault/run.log && \
 	  grep -q 'FAIL control output worker_led is' $(BUILD)/icarus-fault/run.log
+
+# One copy of the RTL with a fault for every bound reset check, each enabled by
+# +reset_fault=NAME. The power-up resets exercise every check within 70 us.
+reset-faults:
+	@mkdir -p $(BUILD)
+	python3 scripts/reset_faults.py --work $(BUILD)/reset-faults --jobs $(JOBS) --expect-bound 68 \
+	  --verilator="$(VERILATOR)" --includes="$(addprefix -I,$(INCLUDES) tb/top)" \
+	  --models "$(MODELS)" --rtl "$(RTL)" --bench "$(BENCH) $(CHECKS)" \
+	  +case=tests/cases/smoke +scenario=plain +timeout_us=70

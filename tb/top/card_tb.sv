@@ -1339,6 +1339,16 @@ module card_tb;
       disturb_transmit();
     end else if (scenario == "clock_stop") begin
       disturb_clock_stop();
+    end else if (scenario == "receive_reset") begin
+      scenario_receive_reset();
+    end else if (scenario == "worker_clock_stop") begin
+      scenario_worker_clock_stop();
+    end else if (scenario == "qspi_front_reset") begin
+      scenario_qspi_front_reset();
+    end else if (scenario == "core_reset_host") begin
+      scenario_core_reset_host();
+    end else if (scenario == "tx_reset_offer") begin
+      scenario_tx_reset_offer();
     end else begin
       fail($sformatf("unknown scenario %s", scenario));
     end
