@@ -361,8 +361,9 @@
     placed = edges_since_reset(handover);
     if (core_reset_end < handover - (handover_edge - 1) * SCK_PERIOD - 200.0 || core_reset_end > handover)
       placed = 0;
-    note($sformatf("core_reset fell at %t, predicted %t%s, hand-over edge %0d after it", core_reset_end, reset_end,
-                   ambiguous ? " with a core edge on the osc_clk edge" : "", placed));
+    note($sformatf("core_reset fell at %t, predicted %t, hand-over edge %0d after it", core_reset_end, reset_end,
+                   placed));
+    if (ambiguous) note("a core edge fell on the osc_clk edge at which core_hold fell");
   endtask
 
   // The core PLL loses lock three times. A read handed over at the second
