@@ -260,9 +260,9 @@ Reset checks
 ``tb/top/reset_assertions.sv`` binds one check to each port below. At every
 rising edge of the port's clock the check fails when the port transfers while
 its reset is high. A transfer is valid and ready, or valid alone on a port
-without ready. The checks run in every Verilator run, their failures count in
-the closing line as ``reset assertion NAME``, and a run in which no check is
-bound fails. Icarus does not support ``bind``, so the four-state run carries no
+without ready. The checks run in every Verilator run, the first failure of
+each check counts in the closing line as ``reset assertion NAME``, and a run in
+which no check is bound fails. Icarus does not support ``bind``, so the four-state run carries no
 reset check.
 
 .. list-table::
@@ -407,7 +407,36 @@ that ignores ``bus_reset``, or a valid and a ready driven high during
 target passes when the run without a fault reports no check, and each fault
 run reports its own check and no other, except that a pulse planted in a
 ``toggle_sync`` into ``core_clk`` is also a counter event in reset and is
-reported by ``count_events`` as well. The target runs outside CI.
+reported by ``count_events`` as well.
+
+The same build carries five faults for the reset scenarios, each of which must
+make its scenario report the failure named in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Fault
+     - Change
+     - Scenario and failure
+   * - ``receiver_open``
+     - ``rgmii_rx`` leaves reset ready for a frame, and the access MAC stores a frame regardless of the configuration crossing and the FIFO hold
+     - ``receive_reset``, FIFO writes from the frame at the receive reset end
+   * - ``probe_late``
+     - none, the probe is moved by one receive period with ``+probe_shift_ns=8``
+     - ``receive_reset``, probe not placed (late)
+   * - ``bridge_short``
+     - the core reset bridge of ``qspi_front`` releases at the first ``qspi_sck`` edge
+     - ``core_reset_host``, read handed over at the second edge carried out
+   * - ``transmit_ready_held``
+     - ``write_ready`` of every asynchronous FIFO ignores the hold
+     - ``tx_reset_offer``, transmit FIFOs ready in the first core cycle after the transmit reset
+   * - ``count_kept_when_cut``
+     - CS_N high does not clear the bit counter of a transfer cut before its end
+     - ``qspi_front_reset``, read after a write cut at edge 9
+
+The target takes about 6 minutes with three runs at a time and runs outside
+CI.
 
 Cases
 -----
