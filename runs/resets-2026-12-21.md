@@ -112,10 +112,10 @@ pulse planted in `toggle_sync`, which is also a counter event in reset. With
 `bridge_short` the read at the second edge returned status 0x50, carried out
 with the reset-seen bit. With `count_kept_when_cut` the read after the cut
 write returned status 0xFF and data 0xFFFFFFFF. The run without a fault
-reported no check. The check that every frame entering a transmit FIFO after
-the transmit reset comes out, and the counter comparison of `receive_reset`
-alone, were not shown failing on a fault of their own (`receiver_open` also
-moved the counters).
+reported no check. `receiver_open` also moved counters 16 and 27 across the
+probe, so the counter comparison of `receive_reset` failed too. The check that
+every frame entering a transmit FIFO after the transmit reset comes out was not
+shown failing on a fault of its own.
 
 ## Not run or not checked
 
