@@ -4,8 +4,9 @@ JOBS      ?= 12
 RTL       := $(shell scripts/rtl_files.sh)
 INCLUDES  := $(sort $(dir $(shell find rtl -name '*.svh')))
 MODELS    := tb/models/ecp5_sim.sv tb/models/sram_model.sv tb/models/qspi_host.sv tb/models/rgmii_phy.sv
-BENCH     := tb/top/card_tb.sv
+BENCH     := tb/top/reset_check_pkg.sv tb/top/card_tb.sv
 BENCH_INCLUDES := $(wildcard tb/top/*.svh)
+CHECKS    := tb/top/reset_assertions.sv
 SOURCES   := $(MODELS) $(RTL) $(BENCH)
 
 VERILATOR := verilator --binary --timing -O2 --timescale 1ns/1ps -Wno-fatal -Wno-SYMRSVDWORD -Wno-TIMESCALEMOD \
@@ -33,15 +34,20 @@ RUNS := \
   hole_expiry:tests/cases/traffic/hole:hole_expiry:+no_scrub_wait \
   lookup_reset_5:tests/cases/traffic/reset:lookup_reset:+no_scrub_wait:+reset_cycle=5 \
   lookup_reset_13:tests/cases/traffic/reset:lookup_reset:+no_scrub_wait:+reset_cycle=13 \
-  lookup_reset_16:tests/cases/traffic/reset:lookup_reset:+no_scrub_wait:+reset_cycle=16
+  lookup_reset_16:tests/cases/traffic/reset:lookup_reset:+no_scrub_wait:+reset_cycle=16 \
+  receive_reset:tests/cases/directed/clock_stop:receive_reset \
+  qspi_front_reset:tests/cases/smoke:qspi_front_reset \
+  tx_reset_offer:tests/cases/directed/continue:tx_reset_offer
 
 RUN_NAMES := $(foreach run,$(RUNS),$(word 1,$(subst :, ,$(run))))
 
 # runs that fail on the current design and stand in the known issues, outside CI
 MISSES := \
-  overflow_whole:tests/cases/traffic/overflow_whole:overflow:+no_scrub_wait
+  overflow_whole:tests/cases/traffic/overflow_whole:overflow:+no_scrub_wait \
+  core_reset_host:tests/cases/directed/restart:core_reset_host \
+  worker_clock_stop:tests/cases/smoke:worker_clock_stop
 
-.PHONY: sim sim-build sim-runs sim-icarus sim-icarus-fault sim-sweep sim-misses
+.PHONY: sim sim-build sim-runs sim-icarus sim-icarus-fault sim-sweep sim-misses reset-faults
 
 sim: sim-build
 	@rm -f $(BUILD)/runs/*.log $(BUILD)/runs/*.rc
@@ -60,9 +66,9 @@ sim: sim-build
 
 sim-build: $(SIMULATOR)
 
-$(SIMULATOR): $(SOURCES) $(BENCH_INCLUDES) $(shell find rtl -name '*.svh') tb/top.mk
+$(SIMULATOR): $(SOURCES) $(CHECKS) $(BENCH_INCLUDES) $(shell find rtl -name '*.svh') tb/top.mk
 	@mkdir -p $(BUILD)/verilator
-	$(VERILATOR) $(addprefix -I,$(INCLUDES)) -Itb/top --top-module card_tb -Mdir $(BUILD)/verilator -j $(JOBS) $(SOURCES) \
+	$(VERILATOR) $(addprefix -I,$(INCLUDES)) -Itb/top --top-module card_tb -Mdir $(BUILD)/verilator -j $(JOBS) $(SOURCES) $(CHECKS) \
 	  > $(BUILD)/verilator/build.log 2>&1 || { grep -E '%Error|error:' $(BUILD)/verilator/build.log | head -40; exit 1; }
 
 sim-runs: $(addprefix $(BUILD)/runs/,$(addsuffix .rc,$(RUN_NAMES)))
@@ -117,3 +123,12 @@ sim-sweep: sim-build
 	@mkdir -p $(BUILD)/sweep
 	python3 scripts/reset_sweep.py --simulator $(SIMULATOR) --case tests/cases/traffic/reset --work $(BUILD)/sweep \
 	  --jobs $(SWEEP_JOBS) | tee $(BUILD)/sweep/summary.txt; exit $${PIPESTATUS[0]}
+
+# One copy of the RTL with a fault for every bound reset check, each enabled by
+# +reset_fault=NAME. The power-up resets exercise every check within 70 us.
+reset-faults:
+	@mkdir -p $(BUILD)
+	python3 scripts/reset_faults.py --work $(BUILD)/reset-faults --jobs $(JOBS) --expect-bound 68 \
+	  --verilator="$(VERILATOR)" --includes="$(addprefix -I,$(INCLUDES) tb/top)" \
+	  --models "$(MODELS)" --rtl "$(RTL)" --bench "$(BENCH) $(CHECKS)" \
+	  +case=tests/cases/smoke +scenario=plain +timeout_us=70

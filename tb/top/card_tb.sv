@@ -1389,7 +1389,8 @@ module card_tb;
                         new_value));
   endtask
 
-`include "scenarios_traffic.svh"
+  `include "scenarios_traffic.svh"
+  `include "scenarios_reset.svh"
 
   // watchdog
 
@@ -1454,6 +1455,16 @@ module card_tb;
       disturb_clock_stop();
     end else if (traffic_scenario(scenario)) begin
       run_traffic_scenario(scenario);
+    end else if (scenario == "receive_reset") begin
+      scenario_receive_reset();
+    end else if (scenario == "worker_clock_stop") begin
+      scenario_worker_clock_stop();
+    end else if (scenario == "qspi_front_reset") begin
+      scenario_qspi_front_reset();
+    end else if (scenario == "core_reset_host") begin
+      scenario_core_reset_host();
+    end else if (scenario == "tx_reset_offer") begin
+      scenario_tx_reset_offer();
     end else begin
       fail($sformatf("unknown scenario %s", scenario));
     end
