@@ -64,7 +64,7 @@ model:
 	$(MAKE) -C models BUILD=$(abspath $(BUILD))/model
 
 faults:
-	$(PYTHON) scripts/faults.py run --table tests/faults/table.tsv --work $(BUILD)/faults
+	$(PYTHON) scripts/faults.py run --table tests/faults/table.tsv --work $(BUILD)/faults --clean-passed $(FAULTS_CLEAN_PASSED)
 
 clean:
 	rm -rf $(BUILD)/*

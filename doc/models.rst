@@ -258,9 +258,14 @@ Every counterexample is run by a directed case of a unit testbench in ``make
 unit``, with the same order of events at the ports of the unit and the same
 property checked. Every case passes on the RTL as it stands. Each reorder case
 has been shown to fail, run alone, on a copy of the RTL with the fault in the
-table planted. The lookup case has not been shown to fail. With its fault
-planted, ``lookup_tb`` does not finish the host race phase that runs before
-it, so the case is not reached, and the testbench has no way to run it alone.
+table planted. The lookup case is shown to fail in every ``make unit``: the
+target ``lookup_unfenced`` of ``tb/unit/unit.mk`` builds ``lookup_tb`` on a copy
+of ``session_lookup`` with the fault of the table planted, runs the phase alone
+(``+only=host write during a lookup``, after the power-up scrub, because the host
+race phase does not finish on that copy) and passes only when the phase reports
+failures. On the copy the host words land before the lookup's word 3 write,
+the second lookup finds an uncorrectable context, and the stored context
+differs from the host's.
 
 .. list-table::
    :header-rows: 1

@@ -5,11 +5,23 @@ checks=(lint pins-check unit sim sim-icarus sim-icarus-fault synth pack faults)
 passed=0
 failed=0
 failures=()
+passed_checks=()
 for check in "${checks[@]}"; do
   started=$(date +%s)
   echo "=== $check"
-  if make --no-print-directory "$check"; then
+  if [ "$check" = faults ]; then
+    # the planted faults are judged against the clean checks that passed above
+    clean=()
+    for name in pins-check sim; do
+      [[ " ${passed_checks[*]} " == *" $name "* ]] && clean+=("$name")
+    done
+    set -- FAULTS_CLEAN_PASSED="${clean[*]}"
+  else
+    set --
+  fi
+  if make --no-print-directory "$check" "$@"; then
     passed=$((passed + 1))
+    passed_checks+=("$check")
     echo "=== $check passed in $(( $(date +%s) - started )) s"
   else
     failed=$((failed + 1))

@@ -128,6 +128,8 @@ def plant(root, work, row):
         os.makedirs(os.path.dirname(target), exist_ok=True)
         shutil.copy2(source, target)
     os.makedirs(os.path.join(work, "build"), exist_ok=True)
+    if not row["file"]:
+        return
     target = os.path.join(work, row["file"])
     with open(target) as handle:
         mutated = mutate(handle.read(), row)
@@ -141,7 +143,7 @@ def check(root, work, row):
     except (LookupError, FileNotFoundError) as error:
         return row, None, f"cannot be planted ({error})", 0.0
     started = time.time()
-    result = subprocess.run(row["check"], shell=True, cwd=work,
+    result = subprocess.run(row["check"], shell=True, cwd=work, env=dict(os.environ, FAIL_FAST="1"),
                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     with open(os.path.join(work, "check.log"), "w") as handle:
         handle.write(result.stdout)
@@ -154,6 +156,16 @@ def run(args):
         print(f"faults: table {args.table} has {len(rows)} rows, at least 3 are required", file=sys.stderr)
         return 1
     root = os.getcwd()
+
+    # a fault counts as caught only where its check passes on the clean design
+    for command in sorted({row["check"] for row in rows} - {f"make {name}" for name in args.clean_passed}):
+        work = os.path.abspath(os.path.join(args.work, "clean-" + re.sub(r"\W+", "-", command)))
+        row, status, problem, seconds = check(root, work, {"file": "", "check": command})
+        if status != 0:
+            print(f"faults: clean run of '{command}' fails (log {work}/check.log), no fault can be judged")
+            return 1
+        print(f"faults: clean run of '{command}' passed in {seconds:.0f} s")
+
     caught = 0
     missed = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
@@ -189,6 +201,8 @@ def main():
     run_parser.add_argument("--table", required=True)
     run_parser.add_argument("--work", required=True)
     run_parser.add_argument("--jobs", type=int, default=4)
+    run_parser.add_argument("--clean-passed", nargs="*", default=[], metavar="TARGET",
+                            help="make targets that already passed on the clean design in this test run")
     args = parser.parse_args()
     if args.command == "draw":
         draw(args)

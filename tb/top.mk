@@ -13,6 +13,9 @@ VERILATOR := verilator --binary --timing -O2 --timescale 1ns/1ps -Wno-fatal -Wno
              -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-IMPLICITSTATIC
 SIMULATOR := $(BUILD)/verilator/Vcard_tb
 
+# FAIL_FAST=1 stops starting runs after the first failure, for planted faults
+FAIL_FAST ?=
+
 # run name, case directory, scenario and extra arguments of each CI run
 RUNS := \
   smoke:tests/cases/smoke:plain \
@@ -78,8 +81,9 @@ $(BUILD)/runs/%.rc: $(SIMULATOR)
 	@run="$(filter $*:%,$(RUNS))"; fields=($${run//:/ }); \
 	started=$$(date +%s); \
 	$(SIMULATOR) +case=$${fields[1]} +scenario=$${fields[2]} $${fields[@]:3} > $(BUILD)/runs/$*.log 2>&1; \
-	echo $$? > $@; \
-	echo $$(( $$(date +%s) - started )) > $(BUILD)/runs/$*.time
+	status=$$?; echo $$status > $@; \
+	echo $$(( $$(date +%s) - started )) > $(BUILD)/runs/$*.time; \
+	[ -z "$(FAIL_FAST)" ] || [ $$status -eq 0 ] || { echo "run $* FAILED, stopping"; exit 1; }
 
 # Four-state run of the first frames of the smoke case. Every control output
 # of card_top is checked for X and Z from 1 us after the board reset ends.

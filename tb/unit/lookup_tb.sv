@@ -1198,38 +1198,72 @@ module lookup_tb #(
     last_verdict_cycle = 0;
   end
 
+  // +only=NAME runs the power-up scrub and the one phase of that name
+  string only_phase = "";
+
+  function automatic bit selected(input string name);
+    return only_phase == "" || only_phase == name;
+  endfunction
+
   initial begin
+    void'($value$plusargs("only=%s", only_phase));
     void'($urandom(2026));
     cycles(6);
 
     phase("power-up scrub");
     power_up_scrub();
-    phase("lookups with errors");
-    lookups_with_errors();
-    phase("host race");
-    host_race();
-    phase("host read");
-    host_read_keeps_errors();
-    phase("host command and lookup in one cycle");
-    same_cycle_host();
-    phase("host write during a lookup");
-    host_write_during_lookup();
-    phase("host read after reset");
-    host_after_reset();
-    phase("injection");
-    injection();
-    phase("seed");
-    seed_load();
-    phase("turnaround");
-    turnaround();
-    phase("throughput");
-    throughput();
-    phase("reset sweep");
-    reset_sweep();
-    phase("last-seen time");
-    last_seen();
-    phase("planted scrub");
-    planted_scrub();
+    if (selected("lookups with errors")) begin
+      phase("lookups with errors");
+      lookups_with_errors();
+    end
+    if (selected("host race")) begin
+      phase("host race");
+      host_race();
+    end
+    if (selected("host read")) begin
+      phase("host read");
+      host_read_keeps_errors();
+    end
+    if (selected("host command and lookup in one cycle")) begin
+      phase("host command and lookup in one cycle");
+      same_cycle_host();
+    end
+    if (selected("host write during a lookup")) begin
+      phase("host write during a lookup");
+      host_write_during_lookup();
+    end
+    if (selected("host read after reset")) begin
+      phase("host read after reset");
+      host_after_reset();
+    end
+    if (selected("injection")) begin
+      phase("injection");
+      injection();
+    end
+    if (selected("seed")) begin
+      phase("seed");
+      seed_load();
+    end
+    if (selected("turnaround")) begin
+      phase("turnaround");
+      turnaround();
+    end
+    if (selected("throughput")) begin
+      phase("throughput");
+      throughput();
+    end
+    if (selected("reset sweep")) begin
+      phase("reset sweep");
+      reset_sweep();
+    end
+    if (selected("last-seen time")) begin
+      phase("last-seen time");
+      last_seen();
+    end
+    if (selected("planted scrub")) begin
+      phase("planted scrub");
+      planted_scrub();
+    end
 
     check(sram.errors == 0, $sformatf("%0d sram protocol errors", sram.errors));
     check(read_after_write == 0, $sformatf("%0d reads right after a write", read_after_write));

@@ -30,10 +30,26 @@ async_fifo_FLAGS   := --timescale 1ns/1ps
 
 UNITS := framer register_bus reorder parser secded lookup mac async_fifo
 
-.PHONY: all $(UNITS)
-all: $(UNITS)
+.PHONY: all $(UNITS) lookup_unfenced
+all: $(UNITS) lookup_unfenced
 
 $(UNITS):
 	@mkdir -p $(BUILD)/$@
 	$(VERILATOR) $($@_FLAGS) --top-module $@_tb -Mdir $(BUILD)/$@ $($@_SOURCES) > $(BUILD)/$@/build.log 2>&1 || { tail -50 $(BUILD)/$@/build.log; exit 1; }
 	$(BUILD)/$@/V$@_tb
+
+# The counterexample of the message model, run on a copy of the lookup unit
+# whose host write no longer waits for the SRAM pipeline to drain. It passes
+# only when the directed case of that counterexample fails.
+UNFENCED := $(BUILD)/lookup_unfenced/session_lookup.sv
+
+lookup_unfenced:
+	@mkdir -p $(BUILD)/$@
+	sed 's/assign host_load = host_state == HOST_WAIT \&\& host_write \&\& host_clear;/assign host_load = host_state == HOST_WAIT \&\& host_write;/' \
+	  rtl/lookup/session_lookup.sv > $(UNFENCED)
+	@[ "$$(diff rtl/lookup/session_lookup.sv $(UNFENCED) | grep -c '^>')" = 1 ] || { echo "host write fence not found in session_lookup.sv"; exit 1; }
+	$(VERILATOR) $(lookup_FLAGS) --top-module lookup_tb -Mdir $(BUILD)/$@ $(patsubst rtl/lookup/session_lookup.sv,$(UNFENCED),$(lookup_SOURCES)) \
+	  > $(BUILD)/$@/build.log 2>&1 || { tail -50 $(BUILD)/$@/build.log; exit 1; }
+	timeout 900 $(BUILD)/$@/Vlookup_tb '+only=host write during a lookup' > $(BUILD)/$@/run.log 2>&1; \
+	  grep -E 'fail: host write during lookup|passed, ' $(BUILD)/$@/run.log; \
+	  grep -qE '^[0-9]+ passed, [1-9][0-9]* failed$$' $(BUILD)/$@/run.log && grep -q 'fail: host write during lookup' $(BUILD)/$@/run.log
