@@ -11,7 +11,7 @@ STAGE       := $(PYTHON) scripts/stage.py --stamp-dir $(BUILD)/stamps
 
 export TMPDIR ?= /tmp
 
-.PHONY: all test lint unit sim sim-icarus sim-icarus-fault synth pack pnr pins-check model faults clean
+.PHONY: all test lint unit sim sim-long sim-icarus sim-icarus-fault synth pack pnr pins-check model faults clean
 
 all: test
 
@@ -34,6 +34,9 @@ sim:
 
 sim-icarus:
 	$(MAKE) -f tb/top.mk BUILD=$(abspath $(BUILD))/sim sim-icarus
+
+sim-long:
+	$(MAKE) -f tb/top.mk BUILD=$(abspath $(BUILD))/sim JOBS=3 sim-long
 
 sim-icarus-fault:
 	$(MAKE) -f tb/top.mk BUILD=$(abspath $(BUILD))/sim-fault sim-icarus-fault

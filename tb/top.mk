@@ -6,6 +6,7 @@ INCLUDES  := $(sort $(dir $(shell find rtl -name '*.svh')))
 MODELS    := tb/models/ecp5_sim.sv tb/models/sram_model.sv tb/models/qspi_host.sv tb/models/rgmii_phy.sv
 BENCH     := tb/top/card_tb.sv
 SOURCES   := $(MODELS) $(RTL) $(BENCH)
+INCLUDES  += tb/top/
 
 VERILATOR := verilator --binary --timing -O2 --timescale 1ns/1ps -Wno-fatal -Wno-SYMRSVDWORD -Wno-TIMESCALEMOD \
              -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-IMPLICITSTATIC
@@ -27,7 +28,7 @@ RUNS := \
 
 RUN_NAMES := $(foreach run,$(RUNS),$(word 1,$(subst :, ,$(run))))
 
-.PHONY: sim sim-build sim-runs sim-icarus sim-icarus-fault
+.PHONY: sim sim-build sim-runs sim-icarus sim-icarus-fault sim-long sim-long-runs
 
 sim: sim-build
 	@rm -f $(BUILD)/runs/*.log $(BUILD)/runs/*.rc
@@ -46,7 +47,7 @@ sim: sim-build
 
 sim-build: $(SIMULATOR)
 
-$(SIMULATOR): $(SOURCES) $(shell find rtl -name '*.svh') tb/top.mk
+$(SIMULATOR): $(SOURCES) $(shell find rtl tb/top -name '*.svh') tb/top.mk
 	@mkdir -p $(BUILD)/verilator
 	$(VERILATOR) $(addprefix -I,$(INCLUDES)) --top-module card_tb -Mdir $(BUILD)/verilator -j $(JOBS) $(SOURCES) \
 	  > $(BUILD)/verilator/build.log 2>&1 || { grep -E '%Error|error:' $(BUILD)/verilator/build.log | head -40; exit 1; }
@@ -60,6 +61,43 @@ $(BUILD)/runs/%.rc: $(SIMULATOR)
 	$(SIMULATOR) +case=$${fields[1]} +scenario=$${fields[2]} $${fields[@]:3} > $(BUILD)/runs/$*.log 2>&1; \
 	echo $$? > $@; \
 	echo $$(( $$(date +%s) - started )) > $(BUILD)/runs/$*.time
+
+# Full-length runs, outside CI. Their cases take about 3.5 MB each, so they
+# are written into the build folder from the generator and its seed.
+LONG_SEED ?= 1
+LONG_JOBS ?= 3
+LONG_RUNS := spread:plain single_session:plain hot_queues:plain mixed_rate:plain host_writes:host_writes
+LONG_NAMES := $(foreach run,$(LONG_RUNS),$(word 1,$(subst :, ,$(run))))
+LONG_CASES := $(BUILD)/long/cases
+
+sim-long: sim-build
+	@rm -f $(BUILD)/long/*.log $(BUILD)/long/*.rc
+	@$(MAKE) --no-print-directory -f tb/top.mk BUILD=$(BUILD) -j$(LONG_JOBS) sim-long-runs
+	@passed=0; failed=0; \
+	for name in $(LONG_NAMES); do \
+	  line=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/long/$$name.log | tail -1); \
+	  if [ "$$(cat $(BUILD)/long/$$name.rc)" = 0 ] && [ "$${line##* passed, }" = "0 failed" ]; then \
+	    passed=$$((passed + 1)); echo "long run $$name passed ($$line, $$(cat $(BUILD)/long/$$name.time) s)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "long run $$name FAILED ($${line:-no closing line}, $$(cat $(BUILD)/long/$$name.time) s), log $(BUILD)/long/$$name.log"; \
+	  fi; \
+	  grep -E 'long: |window: ' $(BUILD)/long/$$name.log | sed 's/^ *[0-9.]* us /    /'; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+sim-long-runs: $(addprefix $(BUILD)/long/,$(addsuffix .rc,$(LONG_NAMES)))
+
+$(LONG_CASES)/%/case.txt: tests/cases/long/make_long.py $(wildcard model/*.py)
+	@mkdir -p $(LONG_CASES)
+	python3 tests/cases/long/make_long.py --case $* --out $(LONG_CASES)/$* --seed $(LONG_SEED) > $(LONG_CASES)/$*.log
+
+$(BUILD)/long/%.rc: $(SIMULATOR) $(LONG_CASES)/%/case.txt
+	@run="$(filter $*:%,$(LONG_RUNS))"; fields=($${run//:/ }); \
+	started=$$(date +%s); \
+	$(SIMULATOR) +case=$(LONG_CASES)/$* +scenario=$${fields[1]} +long +seed=$(LONG_SEED) > $(BUILD)/long/$*.log 2>&1; \
+	echo $$? > $@; \
+	echo $$(( $$(date +%s) - started )) > $(BUILD)/long/$*.time
 
 # Four-state run of the first frames of the smoke case. Every control output
 # of card_top is checked for X and Z from 1 us after the board reset ends.

@@ -1290,6 +1290,7 @@ module card_tb;
       note($sformatf("access frames sent %0d %0d %0d %0d, worker frames received %0d %0d %0d %0d, %0d outstanding",
                      access_sent[0], access_sent[1], access_sent[2], access_sent[3], worker_received[0],
                      worker_received[1], worker_received[2], worker_received[3], outstanding()));
+      check_window();
       check_models();
       summary();
     end
@@ -1338,6 +1339,8 @@ module card_tb;
       disturb_transmit();
     end else if (scenario == "clock_stop") begin
       disturb_clock_stop();
+    end else if (scenario == "host_writes") begin
+      scenario_host_writes();
     end else begin
       fail($sformatf("unknown scenario %s", scenario));
     end
@@ -1353,8 +1356,12 @@ module card_tb;
       check_counters("after traffic");
       check_contexts();
     end
+    check_window();
+    long_report();
     check_models();
     summary();
   end
+
+  `include "long_runs.svh"
 
 endmodule

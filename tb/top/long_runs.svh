@@ -1,0 +1,441 @@
+  // window wait, from the reservation of a sequence number to the release of its entry
+
+  real     window_limit_ns = 30000.0;
+  realtime window_reserved [QUEUES][$];
+  int      window_sequence [QUEUES][$];
+  bit      window_verdict_seen [QUEUES][$];
+  bit      window_end_seen [QUEUES][$];
+  bit      window_head_reported [QUEUES];
+  longint  window_reserves = 0;
+  longint  window_releases = 0;
+  int      window_overdue = 0;
+  int      window_order_errors = 0;
+  realtime window_wait_most = 0.0;
+  int      window_wait_queue = 0;
+  int      window_occupancy_most = 0;
+  int      window_occupancy_queue = 0;
+  longint  window_verdicts = 0;
+  longint  window_verdicts_early = 0;
+  longint  window_ends = 0;
+  longint  window_ends_early = 0;
+
+  task automatic window_fail(input string message);
+    if (window_overdue + window_order_errors <= 10) fail(message);
+    else checks_failed++;
+  endtask
+
+  task automatic window_reserve(input int queue, input int sequence_number);
+    window_reserves++;
+    window_reserved[queue].push_back($realtime);
+    window_sequence[queue].push_back(sequence_number);
+    window_verdict_seen[queue].push_back(1'b0);
+    window_end_seen[queue].push_back(1'b0);
+    if (window_reserved[queue].size() > window_occupancy_most) begin
+      window_occupancy_most = window_reserved[queue].size();
+      window_occupancy_queue = queue;
+    end
+  endtask
+
+  // releases leave a queue in sequence_number order, so the entry is always the oldest one
+  task automatic window_release(input int queue, input int sequence_number);
+    realtime waited;
+    window_releases++;
+    if (window_reserved[queue].size() == 0 || window_sequence[queue][0] != sequence_number) begin
+      window_order_errors++;
+      window_fail($sformatf("window: queue %0d released sequence_number %0d, oldest reserved is %0s", queue, sequence_number,
+                            window_reserved[queue].size() == 0 ? "none" : $sformatf("%0d", window_sequence[queue][0])));
+      return;
+    end
+    waited = $realtime - window_reserved[queue][0];
+    if (waited > window_wait_most) begin
+      window_wait_most = waited;
+      window_wait_queue = queue;
+    end
+    if (waited > window_limit_ns && !window_head_reported[queue]) begin
+      window_overdue++;
+      window_fail($sformatf("window: queue %0d sequence_number %0d waited %.3f us, limit %.3f us", queue, sequence_number,
+                            waited / 1000.0, window_limit_ns / 1000.0));
+    end
+    window_head_reported[queue] = 1'b0;
+    void'(window_reserved[queue].pop_front());
+    void'(window_sequence[queue].pop_front());
+    void'(window_verdict_seen[queue].pop_front());
+    void'(window_end_seen[queue].pop_front());
+  endtask
+
+  // marks that arrive while an older entry of the queue still lacks the same mark
+  function automatic bit window_mark(input int queue, input int sequence_number, input bit is_end);
+    int position;
+    bit early = 1'b0;
+    if (window_sequence[queue].size() == 0) return 1'b0;
+    position = 16'(sequence_number - window_sequence[queue][0]);
+    if (position >= window_sequence[queue].size()) return 1'b0;
+    for (int older = 0; older < position; older++)
+      if (!(is_end ? window_end_seen[queue][older] : window_verdict_seen[queue][older])) early = 1'b1;
+    if (is_end) window_end_seen[queue][position] = 1'b1;
+    else window_verdict_seen[queue][position] = 1'b1;
+    return early;
+  endfunction
+
+  initial void'($value$plusargs("window_limit_ns=%f", window_limit_ns));
+
+  always @(posedge dut.core.core_clk or posedge dut.core.core_reset)
+    if (dut.core.core_reset) begin
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        window_reserved[queue].delete();
+        window_sequence[queue].delete();
+        window_verdict_seen[queue].delete();
+        window_end_seen[queue].delete();
+        window_head_reported[queue] = 1'b0;
+      end
+    end else begin
+      if (dut.core.windows.verdict_valid) begin
+        window_verdicts++;
+        if (window_mark(dut.core.windows.verdict.queue, dut.core.windows.verdict.seq, 1'b0)) window_verdicts_early++;
+      end
+      for (int parser = 0; parser < PORTS; parser++)
+        if (dut.core.windows.end_valid[parser] && dut.core.windows.end_ready[parser]) begin
+          window_ends++;
+          if (window_mark(dut.core.windows.end_report[parser].queue, dut.core.windows.end_report[parser].seq, 1'b1))
+            window_ends_early++;
+        end
+      if (dut.core.windows.head_write)
+        window_release(dut.core.windows.head_write_queue, 16'(dut.core.windows.head_write_value - 16'd1));
+      if (dut.core.windows.reserve_valid)
+        window_reserve(dut.core.windows.reserve_queue, dut.core.windows.reserve_seq);
+    end
+
+  // an entry that is never released fails as soon as it is overdue
+  initial forever begin
+    #1000;
+    for (int queue = 0; queue < QUEUES; queue++)
+      if (window_reserved[queue].size() != 0 && !window_head_reported[queue] &&
+          $realtime - window_reserved[queue][0] > window_limit_ns) begin
+        window_head_reported[queue] = 1'b1;
+        window_overdue++;
+        window_fail($sformatf("window: queue %0d sequence_number %0d still waiting after %.3f us", queue,
+                              window_sequence[queue][0], window_limit_ns / 1000.0));
+      end
+  end
+
+  task automatic check_window();
+    if (window_overdue == 0 && window_order_errors == 0) pass();
+    note($sformatf("window: %0d reserved, %0d released, longest wait %.3f us (queue %0d), limit %.3f us, %0d overdue",
+                   window_reserves, window_releases, window_wait_most / 1000.0, window_wait_queue,
+                   window_limit_ns / 1000.0, window_overdue));
+  endtask
+
+  // full-length measurements, with +long
+
+  bit      long_run = 1'b0;
+  bit      measuring = 1'b0;
+  realtime measure_start = 0.0;
+  realtime measure_end = 0.0;
+  longint  sram_reads = 0;
+  longint  sram_writes = 0;
+  longint  core_cycles = 0;
+  int      access_sent_at_start [PORTS];
+
+  // a backlog that rises by more than this over the measured traffic fails
+  localparam int BACKLOG_DESCRIPTORS = 8;
+  localparam int BACKLOG_FRAMES = 4;
+
+  initial begin
+    long_run = $test$plusargs("long");
+    wait (access_running != '0);
+    for (int port = 0; port < PORTS; port++) access_sent_at_start[port] = access_sent[port];
+    measure_start = $realtime;
+    measuring = long_run;
+    while (!stimulus_done()) #100;
+    measure_end = $realtime;
+    measuring = 1'b0;
+  end
+
+  always @(posedge dut.core.core_clk)
+    if (measuring) begin
+      core_cycles++;
+      if (!dut.core.sram_ce_n) begin
+        if (dut.core.sram_we_n) sram_reads++;
+        else sram_writes++;
+      end
+    end
+
+  // PAUSE frames that take 5 % of worker link 0, to show the backlog check failing
+  initial if ($test$plusargs("backlog_fault")) begin
+    wait (measuring);
+    while (measuring) begin
+      worker_add_pause(0, 2, 1'b0);
+      #2000;
+    end
+  end
+
+  for (genvar w = 0; w < PORTS; w++) begin : link_probe
+    longint enabled = 0;
+    longint frames = 0;
+    logic   previous = 1'b0;
+    int     descriptors[$];
+    int     cells[$];
+    int     fifo_frames[$];
+
+    always @(posedge dut.core.tx_clk) begin
+      if (measuring) begin
+        enabled += dut.core.worker[w].mac.tx_ctl_rise;
+        if (dut.core.worker[w].mac.tx_ctl_rise && !previous) frames++;
+      end
+      previous = dut.core.worker[w].mac.tx_ctl_rise;
+    end
+
+    initial forever begin
+      #1000;
+      if (measuring) begin
+        descriptors.push_back(dut.core.worker[w].framing.queue_count);
+        cells.push_back(dut.core.worker[w].framing.held_cells);
+        fifo_frames.push_back(16'(dut.core.worker[w].mac.accepted_count - dut.core.worker[w].mac.sent_count));
+      end
+    end
+  end
+
+  // rise of the least-squares line through the samples after the first tenth
+  function automatic real backlog_rise(input int samples[$]);
+    int  first = samples.size() / 10;
+    int  count = samples.size() - first;
+    real mean_time = 0.0;
+    real mean_value = 0.0;
+    real covariance = 0.0;
+    real variance = 0.0;
+    if (count < 10) return 0.0;
+    for (int index = first; index < samples.size(); index++) begin
+      mean_time += real'(index);
+      mean_value += real'(samples[index]);
+    end
+    mean_time /= real'(count);
+    mean_value /= real'(count);
+    for (int index = first; index < samples.size(); index++) begin
+      covariance += (real'(index) - mean_time) * (real'(samples[index]) - mean_value);
+      variance += (real'(index) - mean_time) * (real'(index) - mean_time);
+    end
+    return covariance / variance * real'(count - 1);
+  endfunction
+
+  function automatic string backlog_summary(input int samples[$]);
+    int  most = 0;
+    real sum = 0.0;
+    foreach (samples[index]) begin
+      if (samples[index] > most) most = samples[index];
+      sum += real'(samples[index]);
+    end
+    return $sformatf("mean %.2f, largest %0d, rise %.2f", samples.size() ? sum / real'(samples.size()) : 0.0, most,
+                     backlog_rise(samples));
+  endfunction
+
+  task automatic link_figures(input int port, output longint enabled, output longint frames, output string backlog,
+                              output real descriptor_rise, output real fifo_rise);
+    case (port)
+      0: begin
+        enabled = link_probe[0].enabled; frames = link_probe[0].frames;
+        backlog = $sformatf("descriptors %s; cells %s; transmit fifo frames %s", backlog_summary(link_probe[0].descriptors),
+                            backlog_summary(link_probe[0].cells), backlog_summary(link_probe[0].fifo_frames));
+        descriptor_rise = backlog_rise(link_probe[0].descriptors); fifo_rise = backlog_rise(link_probe[0].fifo_frames);
+      end
+      1: begin
+        enabled = link_probe[1].enabled; frames = link_probe[1].frames;
+        backlog = $sformatf("descriptors %s; cells %s; transmit fifo frames %s", backlog_summary(link_probe[1].descriptors),
+                            backlog_summary(link_probe[1].cells), backlog_summary(link_probe[1].fifo_frames));
+        descriptor_rise = backlog_rise(link_probe[1].descriptors); fifo_rise = backlog_rise(link_probe[1].fifo_frames);
+      end
+      2: begin
+        enabled = link_probe[2].enabled; frames = link_probe[2].frames;
+        backlog = $sformatf("descriptors %s; cells %s; transmit fifo frames %s", backlog_summary(link_probe[2].descriptors),
+                            backlog_summary(link_probe[2].cells), backlog_summary(link_probe[2].fifo_frames));
+        descriptor_rise = backlog_rise(link_probe[2].descriptors); fifo_rise = backlog_rise(link_probe[2].fifo_frames);
+      end
+      default: begin
+        enabled = link_probe[3].enabled; frames = link_probe[3].frames;
+        backlog = $sformatf("descriptors %s; cells %s; transmit fifo frames %s", backlog_summary(link_probe[3].descriptors),
+                            backlog_summary(link_probe[3].cells), backlog_summary(link_probe[3].fifo_frames));
+        descriptor_rise = backlog_rise(link_probe[3].descriptors); fifo_rise = backlog_rise(link_probe[3].fifo_frames);
+      end
+    endcase
+  endtask
+
+  // host context writes at the highest rate of the register bus
+
+  int           host_context_index[$];
+  logic [134:0] host_context_data[$];
+  logic [143:0] host_context_code[$];
+  int           host_contexts_written = 0;
+  int           host_polls = 0;
+  realtime      host_writes_start = 0.0;
+  realtime      host_writes_end = 0.0;
+
+  localparam logic [15:0] REG_CTX_INDEX = 16'h0200;
+  localparam logic [15:0] REG_CTX_COMMAND = 16'h0201;
+  localparam logic [15:0] REG_CTX_DATA = 16'h0204;
+
+  task automatic load_host_contexts();
+    int           file;
+    string        index_text;
+    string        data_text;
+    string        code_text;
+    int           index;
+    logic [134:0] data;
+    logic [143:0] code;
+    bit           found;
+    file = open_case_file("host_contexts.txt");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s/host_contexts.txt", case_dir));
+      return;
+    end
+    forever begin
+      next_token(file, index_text, found);
+      if (!found) break;
+      next_token(file, data_text, found);
+      if (found) next_token(file, code_text, found);
+      if (!found || $sscanf(index_text, "%d", index) != 1 || $sscanf(data_text, "%h", data) != 1 ||
+          $sscanf(code_text, "%h", code) != 1) begin
+        fail("host_contexts.txt: bad line");
+        break;
+      end
+      host_context_index.push_back(index);
+      host_context_data.push_back(data);
+      host_context_code.push_back(code);
+    end
+    $fclose(file);
+    if (host_context_index.size() == 0) fail("host_contexts.txt: no contexts");
+  endtask
+
+  // Seven writes cut after their last data edge, then CTX_COMMAND is read
+  // until busy clears, because index and data writes are ignored while busy.
+  task automatic host_context_writer();
+    logic [31:0] value;
+    logic [7:0]  status;
+    host.select_high = 10.0;
+    host_writes_start = $realtime;
+    for (int entry = 0; entry < host_context_index.size() && !stimulus_done(); entry++) begin
+      host.write_cut(REG_CTX_INDEX, 32'(host_context_index[entry]), 5.0);
+      for (int word = 0; word < 5; word++)
+        host.write_cut(REG_CTX_DATA + 16'(word), 32'(host_context_data[entry] >> (32 * word)), 5.0);
+      host.write_cut(REG_CTX_COMMAND, 32'd2, 5.0);
+      do begin
+        host.read(REG_CTX_COMMAND, value, status);
+        host_polls++;
+      end while (status[2:0] != 3'b000 || value[0]);
+      host_contexts_written++;
+    end
+    host_writes_end = $realtime;
+    host.select_high = 20.0;
+    if (!stimulus_done()) fail($sformatf("host context writes ran out after %0d contexts", host_contexts_written));
+  endtask
+
+  task automatic check_host_contexts();
+    int wrong = 0;
+    for (int entry = 0; entry < host_contexts_written; entry++)
+      if (sram.context_code(host_context_index[entry]) !== host_context_code[entry]) begin
+        wrong++;
+        if (wrong <= 5) fail($sformatf("host context %0d: SRAM holds %h, written %h", host_context_index[entry],
+                                       sram.context_code(host_context_index[entry]), host_context_code[entry]));
+      end
+    if (wrong == 0 && host_contexts_written > 0) pass();
+    else if (wrong > 5) checks_failed += wrong - 5;
+  endtask
+
+  task automatic scenario_host_writes();
+    bit writer_done = 1'b0;
+    load_host_contexts();
+    fork
+      begin
+        host_context_writer();
+        writer_done = 1'b1;
+      end
+    join_none
+    wait_done();
+    wait (writer_done);
+    check_host_contexts();
+  endtask
+
+  // report of a full-length run
+
+  task automatic long_report();
+    real         interval;
+    logic [31:0] value;
+    longint      enabled;
+    longint      frames;
+    string       backlog;
+    real         descriptor_rise;
+    real         fifo_rise;
+    int          drops;
+    string       causes [COUNTERS];
+    if (!long_run) return;
+    interval = measure_end - measure_start;
+    note($sformatf("long: traffic measured over %.1f us", interval / 1000.0));
+
+    for (int port = 0; port < PORTS; port++) begin
+      read_register(REG_COUNTER + 16'(steer_pkg::CNT_ACCESS_BASE + port * steer_pkg::CNT_ACCESS_STRIDE), value);
+      note($sformatf("long: access %0d frames in %0d (%.4f Mpps offered), RX_FRAMES %0d", port,
+                     access_sent[port] - access_sent_at_start[port],
+                     real'(access_sent[port] - access_sent_at_start[port]) / interval * 1000.0, value));
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      link_figures(port, enabled, frames, backlog, descriptor_rise, fifo_rise);
+      read_register(REG_COUNTER + 16'(steer_pkg::CNT_WORKER_BASE + port * steer_pkg::CNT_WORKER_STRIDE), value);
+      note($sformatf("long: worker %0d frames out %0d, TX_FRAMES %0d, link occupancy %.2f %% (%.2f %% with gaps)", port,
+                     worker_received[port], value, real'(enabled) * 8.0 / interval * 100.0,
+                     real'(enabled + 12 * frames) * 8.0 / interval * 100.0));
+      note($sformatf("long: worker %0d backlog %s", port, backlog));
+      if (descriptor_rise <= BACKLOG_DESCRIPTORS && fifo_rise <= BACKLOG_FRAMES) pass();
+      else fail($sformatf("worker %0d backlog grows, descriptor queue by %.2f (limit %0d), transmit fifo by %.2f frames (limit %0d)",
+                          port, descriptor_rise, BACKLOG_DESCRIPTORS, fifo_rise, BACKLOG_FRAMES));
+    end
+
+    // drop counters by cause
+    for (int port = 0; port < PORTS; port++) begin
+      int base = steer_pkg::CNT_ACCESS_BASE + port * steer_pkg::CNT_ACCESS_STRIDE;
+      causes[base + 1] = $sformatf("access%0d_rx_fcs_errors", port);
+      causes[base + 2] = $sformatf("access%0d_rx_length_errors", port);
+      causes[base + 3] = $sformatf("access%0d_rx_overflows", port);
+      causes[base + 4] = $sformatf("access%0d_rx_phy_errors", port);
+      causes[base + 10] = $sformatf("access%0d_pfc_drops", port);
+      causes[base + 11] = $sformatf("access%0d_malformed_drops", port);
+      causes[base + 12] = $sformatf("access%0d_refused", port);
+      causes[base + 14] = $sformatf("access%0d_no_cell_drops", port);
+      base = steer_pkg::CNT_WORKER_BASE + port * steer_pkg::CNT_WORKER_STRIDE;
+      causes[base + 1] = $sformatf("worker%0d_stale_epoch", port);
+      causes[base + 2] = $sformatf("worker%0d_tail_drops", port);
+      causes[base + 3] = $sformatf("worker%0d_fence_discards", port);
+      causes[base + 6] = $sformatf("worker%0d_tx_underruns", port);
+    end
+    causes[steer_pkg::CNT_LOOKUP_BASE + 2] = "lookup_uncorrectable";
+    causes[steer_pkg::CNT_LOOKUP_BASE + 3] = "lookup_key_mismatches";
+    causes[steer_pkg::CNT_LOOKUP_BASE + 4] = "lookup_invalid_contexts";
+    causes[steer_pkg::CNT_WINDOW_BASE + 1] = "window_dropped_releases";
+    causes[steer_pkg::CNT_WINDOW_BASE + 2] = "window_hole_timeouts";
+    causes[steer_pkg::CNT_WINDOW_BASE + 3] = "window_verdict_drops";
+    causes[steer_pkg::CNT_WINDOW_BASE + 4] = "window_late_verdicts";
+    drops = 0;
+    for (int number = 0; number < COUNTERS; number++) begin
+      if (causes[number] == "") continue;
+      read_register(REG_COUNTER + 16'(number), value);
+      if (value != 0) begin
+        drops++;
+        fail($sformatf("long: drop counter %s reads %0d at balanced line rate", causes[number], value));
+      end
+    end
+    if (drops == 0) begin
+      pass();
+      note("long: drops 0 in every cause");
+    end
+    read_register(REG_COUNTER + 16'(steer_pkg::CNT_LOOKUP_BASE + 1), value);
+    note($sformatf("long: lookups corrected %0d", value));
+
+    note($sformatf("long: window occupancy largest %0d (queue %0d), wait largest %.3f us (queue %0d)",
+                   window_occupancy_most, window_occupancy_queue, window_wait_most / 1000.0, window_wait_queue));
+    note($sformatf("long: out of order, %0d of %0d verdicts and %0d of %0d end reports came before an older entry's",
+                   window_verdicts_early, window_verdicts, window_ends_early, window_ends));
+    note($sformatf("long: SRAM %0d reads and %0d writes, %.2f M words/s, %.1f %% of %0d core cycles",
+                   sram_reads, sram_writes, real'(sram_reads + sram_writes) / interval * 1000.0,
+                   real'(sram_reads + sram_writes) * 100.0 / real'(core_cycles), core_cycles));
+    if (host_contexts_written > 0)
+      note($sformatf("long: host context writes %0d in %.1f us, %.1f k/s, %0d CTX_COMMAND reads", host_contexts_written,
+                     (host_writes_end - host_writes_start) / 1000.0,
+                     real'(host_contexts_written) / (host_writes_end - host_writes_start) * 1.0e6, host_polls));
+  endtask
