@@ -1,10 +1,15 @@
   // window wait, from the reservation of a sequence number to the release of its entry
 
+  // entries of a queue are kept in a ring deeper than the 64-entry window
+  localparam int RING = 128;
+
   real     window_limit_ns = 30000.0;
-  realtime window_reserved [QUEUES][$];
-  int      window_sequence [QUEUES][$];
-  bit      window_verdict_seen [QUEUES][$];
-  bit      window_end_seen [QUEUES][$];
+  realtime window_reserved [QUEUES][RING];
+  int      window_sequence [QUEUES][RING];
+  bit      window_verdict_seen [QUEUES][RING];
+  bit      window_end_seen [QUEUES][RING];
+  int      window_head [QUEUES];
+  int      window_count [QUEUES];
   bit      window_head_reported [QUEUES];
   longint  window_reserves = 0;
   longint  window_releases = 0;
@@ -25,55 +30,71 @@
   endtask
 
   task automatic window_reserve(input int queue, input int sequence_number);
+    int slot;
     window_reserves++;
-    window_reserved[queue].push_back($realtime);
-    window_sequence[queue].push_back(sequence_number);
-    window_verdict_seen[queue].push_back(1'b0);
-    window_end_seen[queue].push_back(1'b0);
-    if (window_reserved[queue].size() > window_occupancy_most) begin
-      window_occupancy_most = window_reserved[queue].size();
+    if (window_count[queue] == RING) begin
+      window_order_errors++;
+      window_fail($sformatf("window: queue %0d holds more than %0d reserved entries", queue, RING));
+      return;
+    end
+    slot = (window_head[queue] + window_count[queue]) % RING;
+    window_reserved[queue][slot] = $realtime;
+    window_sequence[queue][slot] = sequence_number;
+    window_verdict_seen[queue][slot] = 1'b0;
+    window_end_seen[queue][slot] = 1'b0;
+    window_count[queue]++;
+    if (window_count[queue] > window_occupancy_most) begin
+      window_occupancy_most = window_count[queue];
       window_occupancy_queue = queue;
     end
   endtask
 
-  // releases leave a queue in sequence_number order, so the entry is always the oldest one
+  // releases leave a queue in sequence order, so the entry is always the oldest one
   task automatic window_release(input int queue, input int sequence_number);
     realtime waited;
+    int      head;
     window_releases++;
-    if (window_reserved[queue].size() == 0 || window_sequence[queue][0] != sequence_number) begin
+    head = window_head[queue];
+    if (window_count[queue] == 0 || window_sequence[queue][head] != sequence_number) begin
       window_order_errors++;
-      window_fail($sformatf("window: queue %0d released sequence_number %0d, oldest reserved is %0s", queue, sequence_number,
-                            window_reserved[queue].size() == 0 ? "none" : $sformatf("%0d", window_sequence[queue][0])));
+      if (window_count[queue] == 0)
+        window_fail($sformatf("window: queue %0d released sequence %0d, none reserved", queue, sequence_number));
+      else
+        window_fail($sformatf("window: queue %0d released sequence %0d, oldest reserved is %0d", queue, sequence_number,
+                              window_sequence[queue][head]));
       return;
     end
-    waited = $realtime - window_reserved[queue][0];
+    waited = $realtime - window_reserved[queue][head];
     if (waited > window_wait_most) begin
       window_wait_most = waited;
       window_wait_queue = queue;
     end
     if (waited > window_limit_ns && !window_head_reported[queue]) begin
       window_overdue++;
-      window_fail($sformatf("window: queue %0d sequence_number %0d waited %.3f us, limit %.3f us", queue, sequence_number,
+      window_fail($sformatf("window: queue %0d sequence %0d waited %.3f us, limit %.3f us", queue, sequence_number,
                             waited / 1000.0, window_limit_ns / 1000.0));
     end
     window_head_reported[queue] = 1'b0;
-    void'(window_reserved[queue].pop_front());
-    void'(window_sequence[queue].pop_front());
-    void'(window_verdict_seen[queue].pop_front());
-    void'(window_end_seen[queue].pop_front());
+    window_head[queue] = (head + 1) % RING;
+    window_count[queue]--;
   endtask
 
   // marks that arrive while an older entry of the queue still lacks the same mark
   function automatic bit window_mark(input int queue, input int sequence_number, input bit is_end);
     int position;
-    bit early = 1'b0;
-    if (window_sequence[queue].size() == 0) return 1'b0;
-    position = 16'(sequence_number - window_sequence[queue][0]);
-    if (position >= window_sequence[queue].size()) return 1'b0;
-    for (int older = 0; older < position; older++)
-      if (!(is_end ? window_end_seen[queue][older] : window_verdict_seen[queue][older])) early = 1'b1;
-    if (is_end) window_end_seen[queue][position] = 1'b1;
-    else window_verdict_seen[queue][position] = 1'b1;
+    int slot;
+    bit early;
+    early = 1'b0;
+    if (window_count[queue] == 0) return 1'b0;
+    position = 16'(sequence_number - window_sequence[queue][window_head[queue]]);
+    if (position >= window_count[queue]) return 1'b0;
+    for (int older = 0; older < position; older++) begin
+      slot = (window_head[queue] + older) % RING;
+      if (!(is_end ? window_end_seen[queue][slot] : window_verdict_seen[queue][slot])) early = 1'b1;
+    end
+    slot = (window_head[queue] + position) % RING;
+    if (is_end) window_end_seen[queue][slot] = 1'b1;
+    else window_verdict_seen[queue][slot] = 1'b1;
     return early;
   endfunction
 
@@ -82,10 +103,8 @@
   always @(posedge dut.core.core_clk or posedge dut.core.core_reset)
     if (dut.core.core_reset) begin
       for (int queue = 0; queue < QUEUES; queue++) begin
-        window_reserved[queue].delete();
-        window_sequence[queue].delete();
-        window_verdict_seen[queue].delete();
-        window_end_seen[queue].delete();
+        window_head[queue] = 0;
+        window_count[queue] = 0;
         window_head_reported[queue] = 1'b0;
       end
     end else begin
@@ -109,12 +128,12 @@
   initial forever begin
     #1000;
     for (int queue = 0; queue < QUEUES; queue++)
-      if (window_reserved[queue].size() != 0 && !window_head_reported[queue] &&
-          $realtime - window_reserved[queue][0] > window_limit_ns) begin
+      if (window_count[queue] != 0 && !window_head_reported[queue] &&
+          $realtime - window_reserved[queue][window_head[queue]] > window_limit_ns) begin
         window_head_reported[queue] = 1'b1;
         window_overdue++;
-        window_fail($sformatf("window: queue %0d sequence_number %0d still waiting after %.3f us", queue,
-                              window_sequence[queue][0], window_limit_ns / 1000.0));
+        window_fail($sformatf("window: queue %0d sequence %0d still waiting after %.3f us", queue,
+                              window_sequence[queue][window_head[queue]], window_limit_ns / 1000.0));
       end
   end
 
@@ -126,6 +145,8 @@
   endtask
 
   // full-length measurements, with +long
+
+`ifndef FOUR_STATE
 
   bit      long_run = 1'b0;
   bit      measuring = 1'b0;
@@ -439,3 +460,14 @@
                      (host_writes_end - host_writes_start) / 1000.0,
                      real'(host_contexts_written) / (host_writes_end - host_writes_start) * 1.0e6, host_polls));
   endtask
+
+`else
+  // Icarus passes no queue to a function, so the measurements are Verilator only
+  task automatic long_report();
+    if ($test$plusargs("long")) fail("full-length measurements are not built in the four-state simulation");
+  endtask
+
+  task automatic scenario_host_writes();
+    fail("host context writes are not built in the four-state simulation");
+  endtask
+`endif
