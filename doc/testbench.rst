@@ -31,10 +31,14 @@ Structure
      - QSPI host of the register bus
    * - ``tb/models/ecp5_sim.sv``
      - EHXPLLL, IDDRX1F, ODDRX1F, DELAYG, DELAYF, OFS1P3DX, OFS1P3BX, IFS1P3DX and BB, compiled only when ``SYNTHESIS`` is not defined
+   * - ``tb/top/long_runs.svh``
+     - Window wait assertion, full-length measurements and host context writer, included by ``card_tb``
    * - ``tb/top.mk``
-     - Build and regression targets ``sim``, ``sim-icarus`` and ``sim-icarus-fault``
+     - Build and regression targets ``sim``, ``sim-long``, ``sim-icarus`` and ``sim-icarus-fault``
    * - ``tests/cases/directed/``
      - Directed cases and ``make_cases.py``, which writes them with the reference model
+   * - ``tests/cases/long/``
+     - ``make_long.py``, which writes the full-length cases with the reference model
 
 ``card_top`` is instantiated with ``PHY_RESET_CYCLES`` set to 250, so that the
 PHY reset ends 10 us after the board reset instead of 10.5 ms. Every other
@@ -167,6 +171,27 @@ The watchdog ends a run that has not finished after 8 ms plus four times the
 traffic time of the case (``+timeout_us=`` overrides it), counts one failure
 and prints the closing line.
 
+Window wait
+~~~~~~~~~~~
+
+No frame may wait more than 30 us in the reorder window, and every run checks
+this, in Verilator and in Icarus. The testbench follows the reserve and release
+events between the tagger and the windows inside ``card_core`` by hierarchical
+reference (``reserve_valid``, ``reserve_queue`` and ``reserve_seq`` of the
+reservation, ``head_write`` and ``head_write_queue`` of the release, whose
+``head_write_value`` is the released sequence number plus one). Each
+reservation is stamped with the simulation time at the core clock edge. A
+release must be of the oldest reserved entry of its queue, and its wait, from
+the reservation to the release, must not exceed the limit. Every microsecond
+the oldest entry of every queue is also checked, so an entry that is never
+released fails too. A core reset empties the record. At the end of the run one
+check passes when no entry was late and no release came out of order, and the
+line ``window: N reserved, N released, longest wait ...`` gives the figures.
+The limit is 30 us and can be changed with ``+window_limit_ns=``.
+
+The check rests on the interface between ``reorder_tagger`` and
+``reorder_windows`` and on no signal inside the window's release threads.
+
 Scenarios
 ---------
 
@@ -201,6 +226,9 @@ Scenarios
    * - ``board_reset``
      - ``restart``
      - As ``core_pll``, with ``reset_n`` low for 2 us instead of the lock loss. Both PHY resets must be low during the board reset.
+   * - ``host_writes``
+     - ``host_writes`` of the full-length cases
+     - While the access ports send, the host writes the contexts of ``host_contexts.txt`` at the highest rate of the register bus (see Full-Length Runs). After the run every context written must hold exactly its code word in the SRAM.
 
 The disturbance time is changed with ``+event_ns=``, the drift and offsets of
 the receive clocks with ``+seed=``. Every run uses drifting receive clocks.
@@ -282,11 +310,104 @@ constructs, which the models and ``card_tb`` therefore avoid.
    * - ``$isunknown`` of a function result
      - Returns 1 for a known value
 
+Full-Length Runs
+----------------
+
+.. code-block:: sh
+
+   make sim-long
+
+writes five cases with ``tests/cases/long/make_long.py`` into the build folder
+and runs them with ``+long``, three at a time. The cases are about 3.5 MB each,
+so they are generated from the committed generator and the seed
+(``LONG_SEED``, default 1) and never committed. Every case holds at least 2 ms
+of traffic, which the generator checks, and every one is balanced, so that no
+worker link is asked for more than its line rate on average.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 10 10
+
+   * - Case
+     - Traffic on all four access ports
+     - Frames
+     - Traffic
+   * - ``spread``
+     - 64-byte PPPoE and L2TPv2 frames back to back (1.488 Mpps a port), 4,096 sessions over all 256 queues
+     - 12,800
+     - 2.155 ms
+   * - ``single_session``
+     - 64-byte PPPoE frames back to back, every frame of a port in one session, the four sessions on four worker ports
+     - 12,800
+     - 2.155 ms
+   * - ``hot_queues``
+     - 64-byte frames back to back, three quarters of the 1,024 sessions in a quarter of the queues (every queue with q mod 16 below 4, 16 per worker port), so that 72 % of the frames go to these 64 queues
+     - 12,800
+     - 2.155 ms
+   * - ``mixed_rate``
+     - PPPoE and L2TPv2 frames of 64 to 1,600 bytes back to back, 1,024 sessions of which 30 % are any-port, so that frames of one queue from different ports complete out of order, and a single-bit error injected into every lookup
+     - 2,080
+     - 2.097 ms
+   * - ``host_writes``
+     - The traffic of ``spread`` with the ``host_writes`` scenario
+     - 12,800
+     - 2.155 ms
+
+With ``+long`` the testbench measures from the start of traffic until the last
+access frame has been sent and adds these lines and checks to the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Line
+     - Content and check
+   * - ``long: access``
+     - Frames sent per access port, the offered rate and ``RX_FRAMES``
+   * - ``long: worker``
+     - Frames received per worker port, ``TX_FRAMES``, and the link occupancy, that is the share of transmit clock cycles with TX_EN high (preamble included), and the same with 12 bytes of gap per frame
+   * - ``long: worker N backlog``
+     - Mean, largest value and rise of the descriptor queue (``queue_count`` of the framer), of the cells held against the port share and of the frames in the transmit FIFO (accepted less sent), each sampled every microsecond. The rise is the least-squares line through the samples after the first tenth, taken over the sampled time. A rise above 8 descriptors or 4 FIFO frames on any port fails, because the load is balanced and such a backlog would keep growing.
+   * - ``long: drop counter``
+     - Every drop counter (receive errors, PFC and malformed drops, refusals, no-cell drops, stale epoch, tail drops, fence discards, underruns, uncorrectable, key mismatch and invalid lookups, dropped releases, hole timeouts, verdict drops, late verdicts) must read zero
+   * - ``long: window``
+     - Largest number of reserved entries of one queue and the longest wait in a window
+   * - ``long: out of order``
+     - Verdicts and end reports that arrived while an older entry of the same queue still lacked one
+   * - ``long: SRAM``
+     - Read and write commands of the SRAM controller, in words per second and as a share of the core cycles
+   * - ``long: host context writes``
+     - Contexts written, the rate and the number of ``CTX_COMMAND`` reads
+
+The Interface Specification gives no rate for host context writes, so the
+highest rate is derived from the register bus at 50 MHz. A context write is
+seven register writes (``CTX_INDEX``, ``CTX_DATA0`` to ``CTX_DATA4`` and
+``CTX_COMMAND``). A write takes effect at rising edge 14 and may end there.
+With ``qspi_cs_n`` falling 10 ns before the first edge, rising 5 ns after edge
+14 and high for 10 ns, each write takes 285 ns. Writes of ``CTX_INDEX`` and
+``CTX_DATA`` are ignored while the command is busy, so the host must then read
+``CTX_COMMAND`` until busy has cleared, and a read takes 24 cycles with the
+default 8 dummy cycles, 485 ns. A context write therefore takes at least
+2.48 us, which is 403,000 contexts or 1.61M SRAM words a second. The host
+model reads with ``qspi_cs_n`` rising 15 ns after the last edge, so its best
+is 2.49 us. Each further read while busy adds 495 ns. The contexts written use
+indices that carry no traffic, because the reference model does not model host
+writes during traffic.
+
+``make -f tb/top.mk BUILD=DIR sim-long`` runs the same into a chosen folder.
+Each run writes ``long/NAME.log`` and the target prints each run's result and
+its ``long:`` and ``window:`` lines, then ``N passed, N failed`` over the runs.
+``+backlog_fault`` sends a PAUSE of 2 quanta to worker port 0 every 20 us,
+which takes 5.1 % of its link, to show the backlog check failing. The
+measurements use queues as function arguments, which Icarus does not support,
+so they are built only for Verilator, and ``+long`` fails in Icarus.
+
 Not covered
 -----------
 
 The testbench does not cover MDIO frames, queue remaps during traffic (R12),
-host context writes and reads during traffic, hash seed changes with traffic,
+host context reads during traffic, host context writes to contexts that carry
+traffic, hash seed changes with traffic,
 random error injection, injection into write data, L2TP fragment reassembly
 (not built), refusal by a full window, hole timeouts (no case holds a frame
 back long enough, so R4's hole expiry in mid-write is not shown at the pins),

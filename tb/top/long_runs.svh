@@ -186,7 +186,7 @@
     wait (measuring);
     while (measuring) begin
       worker_add_pause(0, 2, 1'b0);
-      #2000;
+      #20000;
     end
   end
 
