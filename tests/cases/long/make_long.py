@@ -13,13 +13,13 @@ from model.generate import INTERFRAME_GAP, Generator, Profile  # noqa: E402
 
 COMMAND = "python3 tests/cases/long/make_long.py"
 
-# frames per access port, each case at least 2 ms of traffic
-MINIMUM_FRAMES = 3200
-MIXED_FRAMES = 520
+# frames per access port, about 5 ms of traffic, at least 2 ms
+MINIMUM_FRAMES = 7500
+MIXED_FRAMES = 1250
 SHORTEST_NS = 2_000_000
 
 # host context writes: enough for the whole run at the highest rate
-HOST_CONTEXTS = 1200
+HOST_CONTEXTS = 2600
 
 # a quarter of the queues, 16 on each worker port, take three quarters of the sessions
 HOT_QUEUES = {queue for queue in range(card.QUEUES) if queue % 16 < 4}
