@@ -320,9 +320,12 @@ Full-Length Runs
 writes five cases with ``tests/cases/long/make_long.py`` into the build folder
 and runs them with ``+long``, three at a time. The cases are about 3.5 MB each,
 so they are generated from the committed generator and the seed
-(``LONG_SEED``, default 1) and never committed. Every case holds at least 2 ms
-of traffic, which the generator checks, and every one is balanced, so that no
-worker link is asked for more than its line rate on average.
+(``LONG_SEED``, default 1) and never committed. Every case holds about 5 ms
+of traffic, at least 2 ms, which the generator checks, and every one is
+balanced, so that no worker link is asked for more than its line rate on
+average. The generator keeps frames of one queue from different ports 3 us
+apart, as in every case of the Reference Model, so windows stay shallow at
+minimum size.
 
 .. list-table::
    :header-rows: 1
@@ -334,24 +337,24 @@ worker link is asked for more than its line rate on average.
      - Traffic
    * - ``spread``
      - 64-byte PPPoE and L2TPv2 frames back to back (1.488 Mpps a port), 4,096 sessions over all 256 queues
-     - 12,800
-     - 2.155 ms
+     - 30,000
+     - 5.045 ms
    * - ``single_session``
      - 64-byte PPPoE frames back to back, every frame of a port in one session, the four sessions on four worker ports
-     - 12,800
-     - 2.155 ms
+     - 30,000
+     - 5.045 ms
    * - ``hot_queues``
-     - 64-byte frames back to back, three quarters of the 1,024 sessions in a quarter of the queues (every queue with q mod 16 below 4, 16 per worker port), so that 72 % of the frames go to these 64 queues
-     - 12,800
-     - 2.155 ms
+     - 64-byte frames back to back, three quarters of the 1,024 sessions in a quarter of the queues (every queue with q mod 16 below 4, 16 per worker port), so that 74 % of the frames go to these 64 queues
+     - 30,000
+     - 5.045 ms
    * - ``mixed_rate``
      - PPPoE and L2TPv2 frames of 64 to 1,600 bytes back to back, 1,024 sessions of which 30 % are any-port, so that frames of one queue from different ports complete out of order, and a single-bit error injected into every lookup
-     - 2,080
-     - 2.097 ms
+     - 5,000
+     - 4.979 ms
    * - ``host_writes``
      - The traffic of ``spread`` with the ``host_writes`` scenario
-     - 12,800
-     - 2.155 ms
+     - 30,000
+     - 5.045 ms
 
 With ``+long`` the testbench measures from the start of traffic until the last
 access frame has been sent and adds these lines and checks to the run.
