@@ -124,7 +124,7 @@
         window_reserve(dut.core.windows.reserve_queue, dut.core.windows.reserve_seq);
     end
 
-  // an entry that is never released fails as soon as it is overdue
+  // an entry that is never released fails within 1 us of becoming overdue
   initial forever begin
     #1000;
     for (int queue = 0; queue < QUEUES; queue++)
