@@ -318,7 +318,7 @@ Full-Length Runs
    make sim-long
 
 writes five cases with ``tests/cases/long/make_long.py`` into the build folder
-and runs them with ``+long``, three at a time. The cases are about 3.5 MB each,
+and runs them with ``+long``, three at a time. The cases are 8 to 9 MB each,
 so they are generated from the committed generator and the seed
 (``LONG_SEED``, default 1) and never committed. Every case holds about 5 ms
 of traffic, at least 2 ms, which the generator checks, and every one is

@@ -62,7 +62,7 @@ $(BUILD)/runs/%.rc: $(SIMULATOR)
 	echo $$? > $@; \
 	echo $$(( $$(date +%s) - started )) > $(BUILD)/runs/$*.time
 
-# Full-length runs, outside CI. Their cases take about 3.5 MB each, so they
+# Full-length runs, outside CI. Their cases take 8 to 9 MB each, so they
 # are written into the build folder from the generator and its seed.
 LONG_SEED ?= 1
 LONG_JOBS ?= 3
