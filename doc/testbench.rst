@@ -334,7 +334,7 @@ minimum size.
    * - Case
      - Traffic on all four access ports
      - Frames
-     - Traffic
+     - Traffic with seed 1
    * - ``spread``
      - 64-byte PPPoE and L2TPv2 frames back to back (1.488 Mpps a port), 4,096 sessions over all 256 queues
      - 30,000
@@ -344,7 +344,7 @@ minimum size.
      - 30,000
      - 5.045 ms
    * - ``hot_queues``
-     - 64-byte frames back to back, three quarters of the 1,024 sessions in a quarter of the queues (every queue with q mod 16 below 4, 16 per worker port), so that 74 % of the frames go to these 64 queues
+     - 64-byte frames back to back, three quarters of the 1,024 sessions in a quarter of the queues (every queue with q mod 16 below 4, 16 per worker port), so that about three quarters of the frames go to these 64 queues
      - 30,000
      - 5.045 ms
    * - ``mixed_rate``

@@ -72,6 +72,22 @@ busy time: the host needed 2,999 reads of `CTX_COMMAND` for 1,785 contexts,
 1.68 a context, because a host write waits for the lookup pipeline to drain. The lookups lost
 no frame to it, and every context written held its code word after the run.
 
+## Second seed
+
+The same target with `LONG_SEED=2` at commit 8a19578, which changed only a
+comment since 533e8c0, passed all five runs in 9 min 41 s.
+
+| Case | Longest wait | Largest window occupancy | SRAM words/s | Largest backlog rise (descriptors, FIFO frames) | Drops |
+|---|---|---|---|---|---|
+| `spread` | 0.544 us | 1 | 29.73M | 0.05, 1.17 | 0 |
+| `single_session` | 0.511 us | 1 | 29.73M | 0.01, 0.34 | 0 |
+| `hot_queues` | 0.533 us | 1 | 29.73M | 0.04, 1.05 | 0 |
+| `mixed_rate` | 12.778 us | 2 | 5.71M | -0.05, -1.34 | 0 |
+| `host_writes` | 0.556 us | 2 | 31.19M | 0.05, 1.18 | 0 |
+
+The host wrote 1,831 contexts at 362,900 a second with 2,813 reads of
+`CTX_COMMAND`.
+
 ## Checks shown failing
 
 Each new check was run once on a bad input at commit 4bd7be1.
@@ -95,4 +111,4 @@ about 0.5 us after tagging. These runs therefore show the rates and the
 release path at full load, not the 30 us bound under a deep window, a stalled
 free list or both release threads busy. Hole timeouts, refusal, tail drops,
 host context writes to contexts that carry traffic and host context reads were
-not exercised. Only seed 1 was run.
+not exercised. Seeds 1 and 2 were run.
