@@ -1405,6 +1405,7 @@ module card_tb;
       note($sformatf("access frames sent %0d %0d %0d %0d, worker frames received %0d %0d %0d %0d, %0d outstanding",
                      access_sent[0], access_sent[1], access_sent[2], access_sent[3], worker_received[0],
                      worker_received[1], worker_received[2], worker_received[3], outstanding()));
+      check_window();
       check_models();
       summary();
     end
@@ -1465,6 +1466,8 @@ module card_tb;
       scenario_core_reset_host();
     end else if (scenario == "tx_reset_offer") begin
       scenario_tx_reset_offer();
+    end else if (scenario == "host_writes") begin
+      scenario_host_writes();
     end else begin
       fail($sformatf("unknown scenario %s", scenario));
     end
@@ -1481,8 +1484,12 @@ module card_tb;
       check_frame_counts();
       check_contexts();
     end
+    check_window();
+    long_report();
     check_models();
     summary();
   end
+
+  `include "long_runs.svh"
 
 endmodule
