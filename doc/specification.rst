@@ -478,8 +478,9 @@ The rules are these.
 #. A dropped head entry is released at once. When its end report was accepted,
    the release frees the chain. Otherwise the later end report is answered Stale.
 #. A head entry that is neither ready nor dropped and is older than the hole
-   timeout, counted from tagging, is released as dropped with the same rule. A
-   ready head entry is released whatever its age.
+   timeout, counted from tagging, is released as dropped with the same rule. It
+   is counted as a hole timeout (counter 114), not as a dropped release
+   (counter 113). A ready head entry is released whatever its age.
 #. An end report and a release of the same entry in the same cycle: the release
    wins and the end report is Stale. A verdict for a released entry is ignored
    and counted as late.
