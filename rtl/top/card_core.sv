@@ -234,7 +234,8 @@ module card_core
     logic [1:0] discard_pending;
 
     assign parser_discard   = access_events[p][CNT_RX_DISCARDS];
-    assign discard_event[p] = mac_discard[p] || parser_discard || discard_pending != 2'd0;
+    // a discard that the mac reports during the core reset is lost with the counters
+    assign discard_event[p] = !core_reset && (mac_discard[p] || parser_discard || discard_pending != 2'd0);
 
     always_ff @(posedge core_clk or posedge core_reset) begin
       if (core_reset)
