@@ -19,9 +19,12 @@ module qspi_front (
   localparam logic [7:0] COMMAND_WRITE = 8'h02;
   localparam logic [7:0] COMMAND_READ  = 8'h0B;
   localparam logic [5:0] WRITE_ISSUE   = 6'd14;
-  localparam logic [5:0] WRITE_STATUS  = 6'd15;
-  localparam logic [5:0] WRITE_END     = 6'd17;
   localparam logic [5:0] READ_ISSUE    = 6'd6;
+
+  // counts at which the card loads its first nibble and turns its drive off,
+  // one rising edge before the host samples
+  localparam logic [5:0] WRITE_LAUNCH  = 6'd14;
+  localparam logic [5:0] WRITE_RELEASE = 6'd16;
 
   // core reset bridged into the bus clock
   // The bridged reset is also sampled at the issue edge. A core reset that is
@@ -49,8 +52,8 @@ module qspi_front (
   logic [3:0]  command_high;
   logic        write_command;
   logic        read_command;
-  logic [5:0]  status_at;
-  logic [5:0]  end_at;
+  logic [5:0]  launch_at;
+  logic [5:0]  release_at;
   logic        ignored_reset;
   logic        ignored_busy;
   logic        issued;
@@ -72,8 +75,8 @@ module qspi_front (
       command_high  <= '0;
       write_command <= 1'b0;
       read_command  <= 1'b0;
-      status_at     <= '0;
-      end_at        <= '0;
+      launch_at     <= '0;
+      release_at    <= '0;
       ignored_reset <= 1'b0;
       ignored_busy  <= 1'b0;
       issued        <= 1'b0;
@@ -87,13 +90,13 @@ module qspi_front (
       if (count == 6'd1) begin
         write_command <= {command_high, qspi_io_in} == COMMAND_WRITE;
         read_command  <= {command_high, qspi_io_in} == COMMAND_READ;
-        status_at     <= WRITE_STATUS;
-        end_at        <= WRITE_END;
+        launch_at     <= WRITE_LAUNCH;
+        release_at    <= WRITE_RELEASE;
       end
 
       if (read_command && count == READ_ISSUE - 6'd1) begin
-        status_at <= READ_ISSUE + 6'(dummy_sync);
-        end_at    <= READ_ISSUE + 6'd10 + 6'(dummy_sync);
+        launch_at  <= READ_ISSUE - 6'd1 + 6'(dummy_sync);
+        release_at <= READ_ISSUE + 6'd9 + 6'(dummy_sync);
       end
 
       if (issue_point) begin
@@ -133,7 +136,7 @@ module qspi_front (
       if (issue)
         request_toggle <= !request_toggle;
 
-      if ((write_command || read_command) && count == status_at)
+      if ((write_command || read_command) && count == launch_at)
         reset_seen <= 1'b0;
     end
 
@@ -144,38 +147,39 @@ module qspi_front (
       request_data  <= {data_shift, qspi_io_in};
     end
 
-  // Outputs change on the falling edge. The power-up value stands for the
-  // configuration state, because chip select may stay high from power-up to
-  // the first transfer and its reset then never sees an edge.
-  /* verilator lint_off PROCASSINIT */
-  logic [39:0] out_shift = '0;
-  logic        out_enable = 1'b0;
-  /* verilator lint_on PROCASSINIT */
+  // output towards the I/O registers
+  // qspi_io_out and qspi_io_oe are the values that the I/O registers take at
+  // the next rising edge, so a nibble appears on the pins right after the edge
+  // at which the host has sampled the one before it.
   logic [7:0]  status;
   logic        not_ready;
-  logic        load_status;
+  logic        card_transfer;
+  logic        send_status_high;
+  logic        send_status_low;
+  logic [31:0] read_shift;
 
-  assign not_ready   = read_command && !(issued && !pending);
-  assign status      = {2'b01, 1'b0, reset_seen, interrupt_sync, not_ready, ignored_busy, ignored_reset};
-  assign load_status = (write_command || read_command) && count == status_at;
+  assign card_transfer    = write_command || read_command;
+  assign send_status_high = card_transfer && count == launch_at;
+  assign send_status_low  = card_transfer && count == launch_at + 6'd1;
+  assign not_ready        = read_command && !(issued && !pending);
+  assign status           = {2'b01, 1'b0, reset_seen, interrupt_sync, not_ready, ignored_busy, ignored_reset};
 
-  always_ff @(negedge qspi_sck or posedge qspi_cs_n)
-    if (qspi_cs_n) begin
-      out_shift  <= '0;
-      out_enable <= 1'b0;
-    end else begin
-      if (load_status) begin
-        out_shift  <= {status, not_ready ? 32'd0 : read_data};
-        out_enable <= 1'b1;
-      end else begin
-        out_shift <= {out_shift[35:0], 4'd0};
-      end
+  always_ff @(posedge qspi_sck or posedge qspi_cs_n)
+    if (qspi_cs_n)
+      read_shift <= '0;
+    else if (send_status_low)
+      read_shift <= not_ready ? 32'd0 : read_data;
+    else
+      read_shift <= {read_shift[27:0], 4'd0};
 
-      if ((write_command || read_command) && count == end_at)
-        out_enable <= 1'b0;
-    end
+  always_comb begin
+    qspi_io_out = read_shift[31:28];
+    if (send_status_high)
+      qspi_io_out = status[7:4];
+    if (send_status_low)
+      qspi_io_out = status[3:0];
+  end
 
-  assign qspi_io_out = out_shift[39:36];
-  assign qspi_io_oe  = {4{out_enable}};
+  assign qspi_io_oe = {4{card_transfer && count >= launch_at && count < release_at}};
 
 endmodule

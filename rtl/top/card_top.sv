@@ -387,8 +387,16 @@ module card_top #(
   logic       mdio_out;
   logic       mdio_oe;
 
+  // Read data and its drive leave I/O registers on the rising edge of
+  // qspi_sck. Chip select high turns the drive off at once through the shared
+  // set/reset line of each I/O cell.
   for (genvar i = 0; i < 4; i++) begin : qspi_pad
-    BB pad (.I(qspi_io_out[i]), .T(!qspi_io_oe[i]), .O(qspi_io_in[i]), .B(qspi_io[i]));
+    logic pad_out;
+    logic pad_tristate;
+
+    OFS1P3DX out_register (.SCLK(qspi_sck), .SP(1'b1), .CD(qspi_cs_n), .D(qspi_io_out[i]), .Q(pad_out));
+    OFS1P3BX tristate_register (.SCLK(qspi_sck), .SP(1'b1), .PD(qspi_cs_n), .D(!qspi_io_oe[i]), .Q(pad_tristate));
+    BB pad (.I(pad_out), .T(pad_tristate), .O(qspi_io_in[i]), .B(qspi_io[i]));
   end
 
   BB mdio_pad (.I(mdio_out), .T(!mdio_oe), .O(mdio_in), .B(mdio));

@@ -73,7 +73,62 @@ module register_bus_tb;
   logic [3:0]  qspi_io_oe;
   logic [3:0]  qspi_line;
 
-  assign qspi_line = host_oe ? host_io : qspi_io_oe[0] ? qspi_io_out : 4'hF;
+  // I/O registers as card_top places them
+  logic [3:0] pad_out;
+  logic [3:0] pad_tristate;
+
+  for (genvar i = 0; i < 4; i++) begin : pad
+    OFS1P3DX out_register (.SCLK(qspi_sck), .SP(1'b1), .CD(qspi_cs_n), .D(qspi_io_out[i]), .Q(pad_out[i]));
+    OFS1P3BX tristate_register (.SCLK(qspi_sck), .SP(1'b1), .PD(qspi_cs_n), .D(!qspi_io_oe[i]), .Q(pad_tristate[i]));
+  end
+
+  // The card's output reaches the host from 4.5 to 7.5 ns after the rising
+  // edge at the host, board flight both ways included. Transfers alternate
+  // between the two ends.
+  int         card_delay_min = 4500;
+  int         card_delay_max = 7500;
+  int         card_delay = 4500;
+  logic [3:0] host_sees_out = 4'h0;
+  logic       host_sees_drive = 1'b0;
+
+  initial begin
+    void'($value$plusargs("card_delay_min=%d", card_delay_min));
+    void'($value$plusargs("card_delay_max=%d", card_delay_max));
+    card_delay = card_delay_min;
+  end
+
+  always @(pad_out)
+    host_sees_out <= #(card_delay) pad_out;
+  always @(pad_tristate)
+    host_sees_drive <= #(card_delay) pad_tristate == 4'h0;
+
+  assign qspi_line = host_oe ? host_io : host_sees_drive ? host_sees_out : 4'hF;
+
+  // host input setup 2.0 ns and hold 1.0 ns around every rising edge
+  localparam int HOST_SETUP = 2000;
+  localparam int HOST_HOLD  = 1000;
+
+  realtime sck_rise_last = -1.0e9;
+  realtime card_change_last = -1.0e9;
+  int      host_window_errors = 0;
+
+  always @(posedge qspi_sck) begin
+    if (!qspi_cs_n && $realtime - card_change_last < HOST_SETUP) begin
+      host_window_errors++;
+      $display("host setup violated at %0t ps, card output changed %0t ps before", $time,
+               $realtime - card_change_last);
+    end
+    sck_rise_last = $realtime;
+  end
+
+  always @(host_sees_out or host_sees_drive) begin
+    if (!qspi_cs_n && $realtime - sck_rise_last < HOST_HOLD) begin
+      host_window_errors++;
+      $display("host hold violated at %0t ps, card output changed %0t ps after the edge", $time,
+               $realtime - sck_rise_last);
+    end
+    card_change_last = $realtime;
+  end
 
   config_t          cfg;
   injector_config_t injector;
@@ -154,16 +209,17 @@ module register_bus_tb;
   always #500 monitor_clk = !monitor_clk;
 
   always @(posedge monitor_clk) begin
-    if (host_oe && qspi_io_oe != 4'h0)
+    if (host_oe && pad_tristate != 4'hF)
       contention++;
-    if (qspi_cs_n && qspi_io_oe != 4'h0)
+    if (qspi_cs_n && pad_tristate != 4'hF)
       idle_drive++;
-    if (qspi_io_oe != 4'h0 && qspi_io_oe != 4'hF)
+    if (pad_tristate != 4'h0 && pad_tristate != 4'hF)
       idle_drive++;
   end
 
   // qspi host
   int dummy = 8;
+  int transfer_number = 0;
 
   task automatic transfer(input bit write, input logic [15:0] addr, input logic [31:0] data,
                           input int dummy_cycles, input int stop_edge, input int cs_hold,
@@ -191,6 +247,8 @@ module register_bus_tb;
 
     status = 8'h00;
     value  = 32'h0;
+    card_delay = transfer_number % 2 == 0 ? card_delay_min : card_delay_max;
+    transfer_number++;
     qspi_cs_n = 1'b0;
     for (int k = 1; k <= total; k++) begin
       if (k <= host_nibbles) begin
@@ -1115,6 +1173,8 @@ module register_bus_tb;
 
     check(contention == 0, $sformatf("bus contention in %0d samples", contention));
     check(idle_drive == 0, $sformatf("card drove the bus outside its phases in %0d samples", idle_drive));
+    check(host_window_errors == 0, $sformatf("card output changed inside the host's sampling window %0d times",
+                                             host_window_errors));
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)

@@ -4,7 +4,7 @@ PKG       := rtl/common/steer_pkg.sv
 
 framer_SOURCES := $(PKG) rtl/common/sync_fifo.sv rtl/buffer/packet_buffer.sv rtl/framer/framer.sv tb/unit/framer_tb.sv
 
-register_bus_SOURCES := $(PKG) $(wildcard rtl/regbus/*.sv) tb/unit/register_bus_tb.sv
+register_bus_SOURCES := $(PKG) $(wildcard rtl/regbus/*.sv) tb/unit/ecp5_io_models.sv tb/unit/register_bus_tb.sv
 register_bus_FLAGS   := --timescale 1ps/1ps
 
 reorder_SOURCES := $(PKG) rtl/window/reorder_table.sv rtl/window/reorder_entry_ram.sv rtl/window/reorder_fifo.sv \
