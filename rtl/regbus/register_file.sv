@@ -141,26 +141,31 @@ module register_file
   logic [31:0] decode_data;
   logic        apply_valid;
   logic        merge_valid;
+  logic        result_valid;
   logic        answer_counter;
   logic        merge_counter;
+  logic        result_counter;
   logic        apply_write;
   logic        merge_write;
+  logic        result_write;
   logic        counter_wait;
   logic        answer;
 
-  assign answer = merge_valid && !(merge_counter && !merge_write) || counter_wait && counter_valid;
+  assign answer = result_valid && !(result_counter && !result_write) || counter_wait && counter_valid;
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
       decode_valid <= 1'b0;
       apply_valid  <= 1'b0;
       merge_valid  <= 1'b0;
+      result_valid <= 1'b0;
       counter_wait <= 1'b0;
       done_toggle  <= 1'b0;
     end else begin
       decode_valid <= capture;
       apply_valid  <= decode_valid;
       merge_valid  <= apply_valid;
+      result_valid <= merge_valid;
       if (merge_valid && merge_counter && !merge_write)
         counter_wait <= 1'b1;
       else if (counter_valid)
@@ -505,71 +510,110 @@ module register_file
       end
     end
 
+  // read, group index copies
+  // Each group that is indexed by the low address bits loads its own copy,
+  // and only for an address inside the group, so synthesis keeps the copies
+  // apart and each can be placed next to the registers that it selects.
+  logic [3:0] worker_index;
+  logic [2:0] context_index;
+  logic [7:0] map_index;
+
+  always_ff @(posedge core_clk) begin
+    if (is_worker)
+      worker_index <= capture_addr[3:0];
+    if (is_ctx_data)
+      context_index <= capture_addr[2:0];
+    if (is_queue_map)
+      map_index <= capture_addr[7:0];
+  end
+
   // read, first level
-  logic [31:0] small_read;
+  logic [31:0] plain_value;
+  logic [31:0] worker_words [16];
+
+  always_comb begin
+    plain_value = '0;
+    if (select[SELECT_IDENT])            plain_value |= IDENT_VALUE;
+    if (select[SELECT_VERSION])          plain_value |= VERSION_VALUE;
+    if (select[SELECT_CONTROL])          plain_value |= {20'd0, worker_enable, access_enable, 3'd0, tagger_pause};
+    if (select[SELECT_STATUS])           plain_value |= status_word;
+    if (select[SELECT_INTERRUPT_STATUS]) plain_value |= {28'd0, interrupt_status};
+    if (select[SELECT_INTERRUPT_ENABLE]) plain_value |= {28'd0, interrupt_enable};
+    if (select[SELECT_DUMMY_CYCLES])     plain_value |= {28'd0, dummy_cycles};
+    if (select[SELECT_MAX_FRAME_LENGTH]) plain_value |= {21'd0, max_frame_length};
+    if (select[SELECT_L2TP_PORT])        plain_value |= {16'd0, l2tp_port};
+    if (select[SELECT_EXCEPTION_QUEUE])  plain_value |= {24'd0, exception_queue};
+    if (select[SELECT_HASH_SEED])        plain_value |= {16'd0, hash_seed};
+    if (select[SELECT_HOLE_TIMEOUT])     plain_value |= {24'd0, hole_timeout};
+    if (select[SELECT_STEER_ETHERTYPE])  plain_value |= {16'd0, steer_ethertype};
+    if (select[SELECT_PORT_SHARE])       plain_value |= {21'd0, port_share};
+    if (select[SELECT_CTX_INDEX])        plain_value |= {16'd0, ctx_index};
+    if (select[SELECT_CTX_COMMAND])      plain_value |= {29'd0, ctx_uncorrectable_seen, ctx_corrected_seen, ctx_busy};
+    if (select[SELECT_INJECT_CONTROL])   plain_value |= {28'd0, injector.continuous, injector.target_write,
+                                                         injector.mode};
+    if (select[SELECT_INJECT_BIT_A])     plain_value |= {24'd0, injector.bit_a};
+    if (select[SELECT_INJECT_BIT_B])     plain_value |= {24'd0, injector.bit_b};
+    if (select[SELECT_INJECT_RATE])      plain_value |= injector.rate;
+    if (select[SELECT_INJECT_SEED])      plain_value |= injector.seed;
+    if (select[SELECT_SCRUB_STATUS])     plain_value |= scrub_word;
+    if (select[SELECT_MDIO_COMMAND])     plain_value |= {mdio_busy, 15'd0, mdio_read_data};
+  end
+
+  always_comb
+    for (int w = 0; w < 4; w++) begin
+      worker_words[4*w]     = {16'd0, destination[w][47:32]};
+      worker_words[4*w + 1] = destination[w][31:0];
+      worker_words[4*w + 2] = {16'd0, source[w][47:32]};
+      worker_words[4*w + 3] = source[w][31:0];
+    end
+
+  logic [31:0] plain_read;
+  logic [31:0] worker_read;
+  logic [31:0] context_read;
   logic [1:0]  map_partial [16];
+  logic [3:0]  map_group;
+  logic        worker_selected;
+  logic        context_selected;
   logic        map_selected;
 
   always_ff @(posedge core_clk) begin
-    small_read <= '0;
-    if (select[SELECT_IDENT])            small_read <= IDENT_VALUE;
-    if (select[SELECT_VERSION])          small_read <= VERSION_VALUE;
-    if (select[SELECT_CONTROL])          small_read <= {20'd0, worker_enable, access_enable,
-                                                        3'd0, tagger_pause};
-    if (select[SELECT_STATUS])           small_read <= status_word;
-    if (select[SELECT_INTERRUPT_STATUS]) small_read <= {28'd0, interrupt_status};
-    if (select[SELECT_INTERRUPT_ENABLE]) small_read <= {28'd0, interrupt_enable};
-    if (select[SELECT_DUMMY_CYCLES])     small_read <= {28'd0, dummy_cycles};
-    if (select[SELECT_MAX_FRAME_LENGTH]) small_read <= {21'd0, max_frame_length};
-    if (select[SELECT_L2TP_PORT])        small_read <= {16'd0, l2tp_port};
-    if (select[SELECT_EXCEPTION_QUEUE])  small_read <= {24'd0, exception_queue};
-    if (select[SELECT_HASH_SEED])        small_read <= {16'd0, hash_seed};
-    if (select[SELECT_HOLE_TIMEOUT])     small_read <= {24'd0, hole_timeout};
-    if (select[SELECT_STEER_ETHERTYPE])  small_read <= {16'd0, steer_ethertype};
-    if (select[SELECT_PORT_SHARE])       small_read <= {21'd0, port_share};
-    if (select[SELECT_WORKER])
-      case (decode_addr[1:0])
-        2'd0: small_read <= {16'd0, destination[decode_addr[3:2]][47:32]};
-        2'd1: small_read <= destination[decode_addr[3:2]][31:0];
-        2'd2: small_read <= {16'd0, source[decode_addr[3:2]][47:32]};
-        2'd3: small_read <= source[decode_addr[3:2]][31:0];
-      endcase
-    if (select[SELECT_CTX_INDEX])        small_read <= {16'd0, ctx_index};
-    if (select[SELECT_CTX_COMMAND])      small_read <= {29'd0, ctx_uncorrectable_seen,
-                                                        ctx_corrected_seen, ctx_busy};
-    if (select[SELECT_CTX_DATA])
-      case (decode_addr[2:0])
-        3'd4: small_read <= ctx_write_data[31:0];
-        3'd5: small_read <= ctx_write_data[63:32];
-        3'd6: small_read <= ctx_write_data[95:64];
-        3'd7: small_read <= ctx_write_data[127:96];
-        default: small_read <= {25'd0, ctx_write_data[134:128]};
-      endcase
-    if (select[SELECT_INJECT_CONTROL])   small_read <= {28'd0, injector.continuous,
-                                                        injector.target_write, injector.mode};
-    if (select[SELECT_INJECT_BIT_A])     small_read <= {24'd0, injector.bit_a};
-    if (select[SELECT_INJECT_BIT_B])     small_read <= {24'd0, injector.bit_b};
-    if (select[SELECT_INJECT_RATE])      small_read <= injector.rate;
-    if (select[SELECT_INJECT_SEED])      small_read <= injector.seed;
-    if (select[SELECT_SCRUB_STATUS])     small_read <= scrub_word;
-    if (select[SELECT_MDIO_COMMAND])     small_read <= {mdio_busy, 15'd0, mdio_read_data};
-
+    plain_read  <= plain_value;
+    worker_read <= worker_words[worker_index];
+    case (context_index)
+      3'd4:    context_read <= ctx_write_data[31:0];
+      3'd5:    context_read <= ctx_write_data[63:32];
+      3'd6:    context_read <= ctx_write_data[95:64];
+      3'd7:    context_read <= ctx_write_data[127:96];
+      default: context_read <= {25'd0, ctx_write_data[134:128]};
+    endcase
     for (int g = 0; g < 16; g++)
-      map_partial[g] <= queue_map[{4'(g), decode_addr[3:0]}];
-    map_selected <= select[SELECT_QUEUE_MAP];
-    answer_counter <= select[SELECT_COUNTER];
+      map_partial[g] <= queue_map[{4'(g), map_index[3:0]}];
+    map_group        <= map_index[7:4];
+    worker_selected  <= select[SELECT_WORKER];
+    context_selected <= select[SELECT_CTX_DATA];
+    map_selected     <= select[SELECT_QUEUE_MAP];
+    answer_counter   <= select[SELECT_COUNTER];
+    apply_write      <= decode_write;
   end
 
-  // read, second level and answer
+  // read, second level
+  logic [31:0] group_read;
+  logic [1:0]  map_read;
+
+  always_ff @(posedge core_clk) begin
+    group_read    <= plain_read | {32{worker_selected}} & worker_read | {32{context_selected}} & context_read;
+    map_read      <= map_selected ? map_partial[map_group] : 2'd0;
+    merge_counter <= answer_counter;
+    merge_write   <= apply_write;
+  end
+
+  // read, third level and answer
   logic [31:0] register_read;
 
   always_ff @(posedge core_clk) begin
-    register_read <= small_read;
-    if (map_selected)
-      register_read <= {30'd0, map_partial[decode_addr[7:4]]};
-    merge_counter <= answer_counter;
-    merge_write   <= apply_write;
-    apply_write   <= decode_write;
+    register_read  <= group_read | {30'd0, map_read};
+    result_counter <= merge_counter;
+    result_write   <= merge_write;
   end
 
   always_ff @(posedge core_clk)
