@@ -215,9 +215,14 @@ Host register bus
 The host reaches the registers through a QSPI target on ``qspi_sck``,
 ``qspi_cs_n`` and ``qspi_io``. Registers are 32 bits wide and each 16-bit
 address names one register. The bus uses SPI mode 0. ``qspi_sck`` is low when
-``qspi_cs_n`` falls, both sides sample ``qspi_io`` on the rising edge of
-``qspi_sck`` and change it after the falling edge. Every phase uses all four
-lines, so one clock cycle carries one nibble. Bytes, the address and the data
+``qspi_cs_n`` falls, and both sides sample ``qspi_io`` on the rising edge of
+``qspi_sck``. The host changes ``qspi_io`` after the falling edge. The card
+changes it after the rising edge at which the host samples the previous nibble,
+so each nibble of the card is valid for a whole clock period before the edge
+that samples it and is held past that edge by the card's clock-to-output delay.
+A host that is set to sample half a cycle late reads the following nibble
+instead, so such an option must stay off. Every phase uses all four lines, so
+one clock cycle carries one nibble. Bytes, the address and the data
 word are sent most significant nibble first, and ``qspi_io[3]`` carries the
 most significant bit of each nibble.
 
@@ -275,8 +280,10 @@ drives the status byte and the read data. The tables count rising edges of
 
 D is the dummy cycle count of the ``BUS_DUMMY_CYCLES`` register, 8 after reset.
 A write therefore takes 17 cycles of ``qspi_sck`` and a read 16 + D cycles. The
-card drives ``qspi_io`` from the falling edge before its first nibble to the
-falling edge after its last nibble and never while ``qspi_cs_n`` is high. Any
+card drives ``qspi_io`` from the rising edge before its first nibble (edge 15 of
+a write, 6 + D of a read) to the rising edge of its last nibble (edge 17 or
+16 + D) and never while ``qspi_cs_n`` is high. ``qspi_cs_n`` rising turns the
+drive off at once. Any
 command byte other than 0x02 and 0x0B is ignored, and the card then leaves
 ``qspi_io`` undriven until ``qspi_cs_n`` rises. Edges after the last nibble of a
 transfer are ignored.
@@ -338,15 +345,17 @@ A read crosses from ``qspi_sck`` into ``core_clk`` and back. From rising edge 6
 the request takes up to 3 ns to leave the bus clock domain and up to one
 ``core_clk`` cycle to reach the first synchronizer edge. Two cycles later the
 request is captured, and the answer follows six cycles after that for a counter
-and four cycles after that for any other register. It then takes up to 3 ns to
+and five cycles after that for any other register. It then takes up to 3 ns to
 reach the bus clock domain. At 90 MHz the round trip is 6 ns + 9 x 11.1 ns = 106
-ns for a counter and 84 ns for any other register. The answer is used when it
+ns for a counter and 95 ns for any other register. The answer is used when it
 has arrived before rising edge 5 + D, which is (D - 1) clock periods after edge
-6, so at 50 MHz D must be at least 7. The reset value of 8 leaves 34 ns of
-margin. With fewer dummy cycles, or a faster ``qspi_sck``, the status byte can
-report not ready, and the read is then repeated. A read that reported not ready
-is still completed by the core, and a transfer that follows within about 110 ns
-can report busy.
+6. It passes two synchronizer flops at edges 5 + D and 6 + D, and at edge 7 + D
+the card launches the status nibble that holds the not-ready bit and takes the
+read data into its shift register. At 50 MHz D must therefore be at least 7, and
+the reset value of 8 leaves 34 ns of margin. With fewer dummy cycles, or a
+faster ``qspi_sck``, the status byte can report not ready, and the read is then
+repeated. A read that reported not ready is still completed by the core, and a
+transfer that follows within about 110 ns can report busy.
 
 Resets
 ~~~~~~

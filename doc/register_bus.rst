@@ -19,7 +19,7 @@ Structure
      - Content
    * - ``qspi_front``
      - ``qspi_sck``
-     - Transfer decoder, held request, status byte, output shift register
+     - Transfer decoder, held request, status byte, read shift register, next value of the ``qspi_io`` I/O registers
    * - ``register_file``
      - ``core_clk``
      - Request capture, registers, queue map shadow, context sequencing, interrupt
@@ -35,8 +35,20 @@ decoder are reset by ``qspi_cs_n`` high. The request toggle, the held address,
 data and direction and the synchronizers towards the core are reset only by the
 core reset, bridged into ``qspi_sck`` (asserted at once, released on the second
 rising edge), so a write handed over at edge 14 survives ``qspi_cs_n`` rising
-right after it. The output register changes on the falling edge and is cleared
-by ``qspi_cs_n`` high.
+right after it. The read shift register is cleared by ``qspi_cs_n`` high as
+well.
+
+The inputs are sampled by fabric flops on the rising edge, which keeps the
+hand-over of a write at edge 14. The outputs leave the output and tristate
+registers of the four ``qspi_io`` I/O cells (OFS1P3DX and OFS1P3BX in
+``card_top``), clocked on the rising edge of ``qspi_sck``. ``qspi_front``
+therefore gives, on ``qspi_io_out`` and ``qspi_io_oe``, the nibble and the drive
+for the next rising edge: the status nibbles at counts 14 and 15 of a write and
+5 + D and 6 + D of a read, then the read shift register, and the drive from the
+first of these counts until the count of the last nibble. The I/O registers
+share one set/reset line per cell, which ``qspi_cs_n`` drives, so chip select
+high turns the drive off without a clock edge and the registers hold no state
+from one transfer to the next.
 
 Clock crossings
 ---------------
@@ -66,7 +78,7 @@ Clock crossings
      - none needed
    * - ``read_data``
      - core, bus
-     - Held until the next request, loaded on the falling edge after the synchronized toggle has arrived
+     - Held until the next request, loaded into the read shift register at rising edge 7 + D, after the synchronized toggle has arrived
      - below one ``qspi_sck`` period
    * - ``dummy_cycles``, ``host_irq``
      - core, bus
@@ -95,19 +107,19 @@ Request pipeline
      - Request captured
      - Counter selected, the scan skips this slot
    * - C + 1
-     - Address decoded, written values clamped
+     - Address decoded, written values clamped, group index copies loaded
      - First mux level, RAM read
    * - C + 2
-     - Write applied, first read mux level
+     - Write applied, first read level: one register per group
      - Second mux level
    * - C + 3
-     - Second read mux level
+     - Second read level: groups merged, queue map second level
      - Position from the LFSR state
    * - C + 4
-     - Answer and done toggle
+     - Third read level
      - Events since the stored position
    * - C + 5
-     -
+     - Answer and done toggle
      - New count
    * - C + 6
      -
@@ -116,6 +128,33 @@ Request pipeline
 Cycle C follows the second synchronizer edge. Reads have no side effect.
 Requests are handled one at a time, because the bus side hands over the next
 one only after the done toggle has arrived.
+
+The first read level forms four groups side by side, each into its own
+register: the plain registers as an AND-OR of their one-hot selects, the
+worker addresses, the context data words and the sixteen partial queue map
+multiplexers. The three indexed groups take their own copy of the low address
+bits, loaded only for an address inside the group, so that synthesis does not
+merge the copies and each can be placed by the registers it selects. No level
+has more than a 16-to-1 multiplexer or an OR of 23 terms between two registers.
+
+Read latency
+~~~~~~~~~~~~
+
+The host's dummy cycles must cover the longest read, which is a counter read.
+Counted from the first synchronizer edge of the request toggle, a counter read
+answers after 2 + 6 = 8 cycles and any other register after 2 + 5 = 7 cycles,
+so the register path, with its three read levels, stays one cycle shorter than
+the counter path. The toggle reaches the first synchronizer edge up to one cycle
+after it leaves the bus side, which gives 9 and 8 cycles, 100.0 ns and 88.9 ns
+at 90 MHz.
+
+The done toggle must arrive at the bus side before rising edge 5 + D, which is
+(D - 1) periods of ``qspi_sck`` after the hand-over at edge 6. At 50 MHz this
+is 120 ns for D = 7 and 140 ns for the reset value of 8. With the routed
+crossing delays, 3 ns each way, the counter read needs 106 ns and leaves 14 ns
+for D = 7 and 34 ns for D = 8. Taking the bounds of the clock plan instead
+(11.1 ns for the request, 20 ns for the response) the counter read needs
+131.1 ns, which only D = 8 covers, with 8.9 ns to spare.
 
 Statistics
 ----------
@@ -214,14 +253,21 @@ PHY model and event pulses. It reads and writes every register, checks the
 clamps, the reset values and the outputs towards the core, runs counters under
 random and full-rate events, cuts writes 5 ns and 10 ns after edge 14, sends
 transfers during a core reset, in the first cycle after a reset and around
-resets in mid-traffic, and uses too few dummy cycles. It is built and run with
-these commands.
+resets in mid-traffic, and uses too few dummy cycles.
+
+The front end's outputs pass through the same I/O registers as in
+``card_top``. Their value reaches the host 4.5 ns after the rising edge in one
+transfer and 7.5 ns in the next, the two ends of A13 and A14 of the interface
+timing budgets. The host samples at the rising edge, and every change of the
+card's output from 2.0 ns before to 1.0 ns after a rising edge is a failure.
+The plusargs ``+card_delay_min`` and ``+card_delay_max`` (ps) move the two
+delays. The testbench is built and run with these commands.
 
 .. code-block:: sh
 
    verilator --binary --timing -O2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
      --top-module register_bus_tb -Mdir obj_dir/regbus rtl/common/steer_pkg.sv \
-     rtl/regbus/*.sv tb/unit/register_bus_tb.sv
+     rtl/regbus/*.sv tb/unit/ecp5_io_models.sv tb/unit/register_bus_tb.sv
    obj_dir/regbus/Vregister_bus_tb
 
 Not covered are the wrap of a counter at 2\ :sup:`32`, the set-against-clear

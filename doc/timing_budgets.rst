@@ -4,7 +4,7 @@ Interface Timing Budgets
 Each external interface of the card has a budget that sets the timing of the
 FPGA pins against the assumed timing of the part on the other side and of the
 board. Every figure that is not fixed by the design is an assumption, marked with
-its label (A1 to A18) and listed below. Figures marked R are taken from the
+its label (A1 to A19) and listed below. Figures marked R are taken from the
 routed design in the nextpnr report; the fabric delays it gives are in the last
 section, Routed fabric delays. The margins below rest on the assumptions, with
 the routed fabric delays added only where a check says so. All times are in
@@ -16,7 +16,7 @@ pad-buffer delay, primary clock insertion delay or path inside the I/O logic
 (IDDRX1F, ODDRX1F and the I/O registers) appears. The constraint file cannot
 express interface timing either, because nextpnr-ecp5 ignores INPUT_SETUP,
 CLOCK_TO_OUT, MAXDELAY and MULTICYCLE without a message. The FPGA figures A3, A5,
-A6, A9, A10, A11, A14 and A15 are therefore to be replaced by the values of the
+A6, A9, A10, A11, A14, A15 and A19 are therefore to be replaced by the values of the
 ECP5 and ECP5-5G Family Data Sheet, section External Switching Characteristics,
 for speed grade 8, and the routed report supplies the fabric delays to and from
 the I/O cells.
@@ -64,13 +64,13 @@ Assumptions
      - FPGA capture window at the pad for an I/O input register on ``core_clk``
      - data stable from 1.5 to 3.0 after the PLL output edge
    * - A12
-     - host QSPI controller: output valid after its falling SCK edge, input setup and hold, CS_N low to first SCK edge
+     - host QSPI controller: output valid and output off after its falling SCK edge, input setup and hold, CS_N low to first SCK edge
      - 0.5 to 4.0, setup 2.0, hold 1.0, CS_N setup 10
    * - A13
      - QSPI board flight, each way
      - 0.5
    * - A14
-     - FPGA delay from the ``qspi_sck`` pin through PCLKT0_0, a primary clock and a falling-edge I/O register to a ``qspi_io`` pad
+     - FPGA delay from the ``qspi_sck`` pin through PCLKT0_0, a primary clock and an output or tristate I/O register to a ``qspi_io`` pad, output or turn-off
      - 3.5 to 6.5
    * - A15
      - FPGA input requirement at the ``qspi_io`` pins against the rising ``qspi_sck`` edge at its pin
@@ -84,6 +84,9 @@ Assumptions
    * - A18
      - MDC and MDIO pad delays and board flight, difference between the two
      - below 10
+   * - A19
+     - FPGA delay from the ``qspi_cs_n`` pin through the set/reset line of the ``qspi_io`` I/O registers to the pads turning off
+     - below 8.0
 
 RGMII receive
 -------------
@@ -214,9 +217,12 @@ QSPI host bus
 
 The host uses SPI mode 0. It changes CS_N, the data lines and the command on the
 falling edge of SCK and samples on the rising edge. The FPGA samples ``qspi_io``
-and ``qspi_cs_n`` on the rising edge of ``qspi_sck`` and launches its output data
-on the falling edge, from I/O registers. The clock enters on PCLKT0_0 and drives
-a primary clock. At 50 MHz the shortest low phase of SCK is 9.0 ns (A16).
+and ``qspi_cs_n`` on the rising edge of ``qspi_sck`` in fabric flops. Its read
+data and output enable leave the output and tristate registers of the
+``qspi_io`` I/O cells, also on the rising edge, one edge before the host samples
+them, so the read direction has a whole SCK period. The clock enters on
+PCLKT0_0 and drives a primary clock. At 50 MHz the period is 20.0 ns and the
+shortest low phase of SCK is 9.0 ns (A16).
 
 .. list-table::
    :header-rows: 1
@@ -231,24 +237,38 @@ a primary clock. At 50 MHz the shortest low phase of SCK is 9.0 ns (A16).
      - 9.0 + 0.5 (A12) + 0.5 (A13) - 0.5 (A13) - 3.0 (A15)
      - 6.5
    * - FPGA to host setup
-     - 9.0 - 0.5 (A13) - 6.5 (A14) - 0.5 (A13) - 2.0 (A12)
-     - -0.5
+     - 20.0 - 0.5 (A13) - 6.5 (A14) - 0.5 (A13) - 2.0 (A12)
+     - 10.5
    * - FPGA to host hold
-     - 9.0 + 0.5 + 3.5 (A14) + 0.5 - 1.0 (A12)
-     - 12.5
+     - 0.5 (A13) + 3.5 (A14) + 0.5 (A13) - 1.0 (A12)
+     - 3.5
+   * - bus free, host off to FPGA on (edge 15 of a write, 6 + D of a read), at the FPGA pin
+     - 9.0 + 0.5 (A13) + 3.5 (A14) - 4.0 (A12) - 0.5 (A13)
+     - 8.5
+   * - bus free, FPGA off after its last nibble to the next host drive
+     - 5 + 10 (CS_N hold and high time) - 0.5 (A13) - 6.5 (A14) - 0.5 (A13)
+     - 7.5
+   * - bus free, FPGA off after CS_N rises in mid-read to the next host drive
+     - 10 (CS_N high time) - 0.5 (A13) - 8.0 (A19) - 0.5 (A13)
+     - 1.0
    * - CS_N low to the first rising SCK edge
      - 10 (A12) - 2.06, the routed CS_N reset path with its recovery (R)
      - 7.9 less the pad buffer
 
-The read direction fails by 0.5 ns at 50 MHz with a 45 % low phase on the
-assumed figures alone. The output delay A14 includes the insertion delay of the
-primary clock from PCLKT0_0; through general routing the same path would have
-taken about 9.7 ns, which is why the clock enters on a clock pin. A14 assumes a
-falling-edge I/O register, but the read data and its enable leave fabric flops,
-and their routed share of up to 3.04 ns (Routed fabric delays) makes the
-failure about 3.5 ns. Reads meet the budget when the host samples its read data
-half a cycle later, an option of common QSPI controllers, or with SCK at about
-35 MHz or below.
+The read direction meets its budget at 50 MHz with 10.5 ns of setup margin,
+whatever the SCK duty cycle, and the setup check holds down to an SCK period of
+9.5 ns. The hold margin of 3.5 ns rests on the smallest clock-to-pad delay of
+A14, which includes the insertion delay of the primary clock from PCLKT0_0. A
+host that samples read data half a cycle late, an option of common QSPI
+controllers, would take the following nibble and must not use that option. The
+fabric path into the I/O registers has a whole period and is timed by nextpnr
+with the ``qspi_sck`` clock. The smallest margin of the bus is the turn-off
+after CS_N rises in the middle of a read, which rests on A19 alone.
+
+The inputs stay in fabric flops. Input I/O registers would move the hand-over
+of a write past rising edge 14 and lose a write whose CS_N rises right after
+it, so the routed pad-to-flop delay (Routed fabric delays) adds to the input
+requirement A15 and leaves part of the 4.5 ns setup margin.
 
 MDIO
 ----

@@ -1,6 +1,7 @@
 # nextpnr pre-place script: keeps the QSPI front end next to its pins in bank 8
-# (qspi_io and qspi_cs_n at X4 to X13 of row Y95), so that the pad-to-flop and
-# flop-to-pad paths of the host bus stay short.
+# (qspi_io and qspi_cs_n at X4 to X13 of row Y95), so that the paths from the
+# qspi_io and qspi_cs_n pads into the front end stay short. Read data leaves
+# I/O registers, which the region does not need to hold.
 ctx.createRectangularRegion("qspi_front", 2, 82, 22, 94)
 count = 0
 for name, cell in ctx.cells:

@@ -2,7 +2,11 @@
 
 // Host side of the register bus, SPI mode 0 with four data lines. The host
 // changes qspi_io after falling edges of qspi_sck and samples on rising edges.
-// The board pulls qspi_io up, so an undriven bus reads as all ones.
+// The card changes qspi_io right after the rising edge at which the host
+// samples, from I/O registers. The host reads io in the same time step as it
+// raises sck, before those zero-delay registers update, which stands for the
+// card's clock-to-output delay. The board pulls qspi_io up, so an undriven bus
+// reads as all ones.
 module qspi_host #(
   parameter real PERIOD = 20.0
 ) (
