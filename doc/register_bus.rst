@@ -212,9 +212,9 @@ Resources and timing
      - Flip-flops
      - DP16KD
    * - ``register_file``
-     - 1,854
-     - 45
-     - 1,616
+     - 1,739
+     - 61
+     - 1,738
      - 0
    * - ``statistics``
      - 1,084
@@ -222,9 +222,9 @@ Resources and timing
      - 1,551
      - 3
    * - ``qspi_front``
-     - 130
-     - 8
-     - 174
+     - 98
+     - 22
+     - 166
      - 0
    * - ``mdio_master``
      - 70
@@ -232,17 +232,21 @@ Resources and timing
      - 114
      - 0
    * - ``register_bus``
-     - 3,088
-     - 92
-     - 3,454
+     - 3,036
+     - 123
+     - 3,568
      - 3
 
 The figures are from ``synth_ecp5 -nowidelut`` of each module alone. The queue
 map shadow is held in flops, 512 flip-flops and about 680 LUTs, so that it
-returns to its defaults with the core reset. Out-of-context placement and
-routing meets 120 MHz on ``core_clk`` and 66 MHz on ``qspi_sck`` with margin on
-four seeds (run record of 21 December 2026). The routed timing of the QSPI pins
-belongs to the interface timing budget and was not part of that run.
+returns to its defaults with the core reset. The four I/O output and four
+tristate registers of ``qspi_io`` are in ``card_top`` and not counted here.
+Out-of-context placement and routing of commit aecc13e reaches 141.7 to
+147.2 MHz on ``core_clk`` against 120 MHz and 204.0 to 215.7 MHz on
+``qspi_sck`` against 66 MHz on seeds 1 to 4, with the worst ``core_clk`` path
+in the statistics block on every seed (run record of the pipelined read path).
+The routed timing of the QSPI pins belongs to the interface timing budget and
+was not part of that run.
 
 Verification
 ------------
