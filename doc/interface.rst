@@ -341,21 +341,19 @@ configures the card again.
 Dummy cycles
 ~~~~~~~~~~~~
 
-A read crosses from ``qspi_sck`` into ``core_clk`` and back. From rising edge 6
-the request takes up to 3 ns to leave the bus clock domain and up to one
-``core_clk`` cycle to reach the first synchronizer edge. Two cycles later the
-request is captured, and the answer follows six cycles after that for a counter
-and five cycles after that for any other register. It then takes up to 3 ns to
-reach the bus clock domain. At 90 MHz the round trip is 6 ns + 9 x 11.1 ns = 106
-ns for a counter and 95 ns for any other register. The answer is used when it
-has arrived before rising edge 5 + D, which is (D - 1) clock periods after edge
-6. It passes two synchronizer flops at edges 5 + D and 6 + D, and at edge 7 + D
-the card launches the status nibble that holds the not-ready bit and takes the
-read data into its shift register. At 50 MHz D must therefore be at least 7, and
-the reset value of 8 leaves 34 ns of margin. With fewer dummy cycles, or a
-faster ``qspi_sck``, the status byte can report not ready, and the read is then
-repeated. A read that reported not ready is still completed by the core, and a
-transfer that follows within about 110 ns can report busy.
+A read crosses from ``qspi_sck`` into ``core_clk`` and back. The answer is used
+when it has arrived at the bus side before rising edge 5 + D, which is (D - 1)
+clock periods after the hand-over at edge 6. It passes two synchronizer flops
+at edges 5 + D and 6 + D, and at edge 7 + D the card launches the status nibble
+that holds the not-ready bit and takes the read data into its shift register. A
+counter read, the longest, is answered within 107.9 ns with the routed crossing
+delays and within 131.1 ns at the crossing bounds of the clock plan (Register
+Bus Unit, Read latency). At 50 MHz D = 7 (120 ns) is therefore enough on the
+routed delays, and the reset value of 8 (140 ns) at the bounds as well. With
+fewer dummy cycles, or a faster ``qspi_sck``, the status byte can report not
+ready, and the read is then repeated. A read that reported not ready is still
+completed by the core, and a transfer that follows within about 110 ns can
+report busy.
 
 Resets
 ~~~~~~

@@ -144,17 +144,31 @@ The host's dummy cycles must cover the longest read, which is a counter read.
 Counted from the first synchronizer edge of the request toggle, a counter read
 answers after 2 + 6 = 8 cycles and any other register after 2 + 5 = 7 cycles,
 so the register path, with its three read levels, stays one cycle shorter than
-the counter path. The toggle reaches the first synchronizer edge up to one cycle
-after it leaves the bus side, which gives 9 and 8 cycles, 100.0 ns and 88.9 ns
-at 90 MHz.
+the counter path. The toggle reaches the first synchronizer edge within its
+routed delay and one cycle, which gives 9 and 8 cycles, 100.0 ns and 88.9 ns at
+90 MHz, plus the two routed crossing delays. The done toggle must reach the
+first bus-side synchronizer before rising edge 5 + D, (D - 1) periods of
+``qspi_sck`` after the hand-over at edge 6.
 
-The done toggle must arrive at the bus side before rising edge 5 + D, which is
-(D - 1) periods of ``qspi_sck`` after the hand-over at edge 6. At 50 MHz this
-is 120 ns for D = 7 and 140 ns for the reset value of 8. With the routed
-crossing delays, 3 ns each way, the counter read needs 106 ns and leaves 14 ns
-for D = 7 and 34 ns for D = 8. Taking the bounds of the clock plan instead
-(11.1 ns for the request, 20 ns for the response) the counter read needs
-131.1 ns, which only D = 8 covers, with 8.9 ns to spare.
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing delays
+     - Counter read
+     - D = 7 (120 ns)
+     - D = 8 (140 ns)
+   * - routed, commit aecc13e: 4.1 towards the core, 3.8 back
+     - 107.9 ns
+     - 12.1 ns to spare
+     - 32.1 ns to spare
+   * - clock plan bounds: 11.1 towards the core, 20 back
+     - 131.1 ns
+     - 11.1 ns short
+     - 8.9 ns to spare
+
+The routed figures are the worst of the out-of-context runs and the full-size
+runs of commit aecc13e (the run record of the pipelined read path). The reset
+value of 8 covers the bounds. A host that sets 7 relies on the routed delays.
 
 Statistics
 ----------

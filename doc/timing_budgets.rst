@@ -252,8 +252,8 @@ shortest low phase of SCK is 9.0 ns (A16).
      - 10 (CS_N high time) - 0.5 (A13) - 8.0 (A19) - 0.5 (A13)
      - 1.0
    * - CS_N low to the first rising SCK edge
-     - 10 (A12) - 2.06, the routed CS_N reset path with its recovery (R)
-     - 7.9 less the pad buffer
+     - 10 (A12) - 3.39, the routed CS_N reset path with its recovery (R)
+     - 6.6 less the pad buffer
 
 The read direction meets its budget at 50 MHz with 10.5 ns of setup margin,
 whatever the SCK duty cycle, and the setup check holds down to an SCK period of
@@ -306,11 +306,11 @@ holds the line while no device drives it.
 Routed fabric delays
 --------------------
 
-From the full-size run of commit 6a234b5, seeds 1 to 4, with the QSPI front
-end held in the bank-8 corner by ``flow/qspi_region.py``. nextpnr gives the
-delay from the pad's fabric port to the flop, or from the flop to the pad's
-fabric port, clock-to-output included. Pad buffers and the primary clock
-insertion delay are not in these figures.
+From the full-size runs of commit aecc13e, seeds 1, 3 and 4, with the QSPI
+front end held in the bank-8 corner by ``flow/qspi_region.py``. nextpnr gives
+the delay from the pad's fabric port to the flop, or from the flop to the I/O
+cell, clock-to-output included. Pad buffers, the primary clock insertion delay
+and the paths inside the I/O cells are not in these figures.
 
 .. list-table::
    :header-rows: 1
@@ -318,23 +318,25 @@ insertion delay are not in these figures.
    * - Path
      - Routed, ns
      - Used in
-   * - ``qspi_io`` pad to the first ``qspi_sck`` flop
-     - 2.57 to 3.31
-     - host to FPGA setup: the input requirement rises from A15 by up to 3.3,
-       which leaves 1.2 of the 4.5 margin
-   * - ``qspi_cs_n`` to the falling-edge flops it resets, recovery included
-     - 1.63 to 2.06
-     - CS_N low to the first rising SCK edge: within the 10 of A12
-   * - ``qspi_sck`` falling-edge flop to a ``qspi_io`` pad
-     - 2.68 to 3.04
-     - FPGA to host setup: the outputs leave fabric flops, not I/O registers,
-       so this adds to A14 and the read margin of -0.5 becomes about -3.5
+   * - ``qspi_io`` and ``qspi_cs_n`` pads to the ``qspi_sck`` flops, recovery
+       of the chip select resets included
+     - 3.09 to 3.39, the worst path of the pair
+     - host to FPGA setup: the input requirement rises from A15 by up to 3.4,
+       which leaves 1.1 of the 4.5 margin. CS_N low to the first rising SCK
+       edge: within the 10 of A12
+   * - front end to the data and tristate inputs of the ``qspi_io`` I/O
+       registers
+     - nets up to 4.19
+     - a whole ``qspi_sck`` period, timed with the clock (131.4 MHz and more)
+   * - ``qspi_cs_n`` pad to the set/reset line of the ``qspi_io`` I/O
+       registers
+     - 0.62 to 0.81
+     - part of A19
    * - ``core_clk`` flop to ``host_irq_n``
-     - 3.72 to 4.36
+     - 3.94 to 4.68
      - level output, no budget
 
 The RGMII and SRAM paths start and end in I/O logic (IDDRX1F, ODDRX1F and the
 I/O registers), which nextpnr does not time, so their budgets have no routed
-figure. The read direction of the host bus meets its budget with a host that
-samples read data half a cycle later, or with ``qspi_sck`` at about 35 MHz or
-below on these figures.
+figure. The read data of the host bus leaves I/O registers as well, so its
+clock-to-pad delay is A14 alone.
