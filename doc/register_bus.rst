@@ -157,7 +157,7 @@ first bus-side synchronizer before rising edge 5 + D, (D - 1) periods of
      - Counter read
      - D = 7 (120 ns)
      - D = 8 (140 ns)
-   * - routed, commit aecc13e: 4.1 towards the core, 3.8 back
+   * - routed, commit aecc13e: 4.08 towards the core, 3.82 back
      - 107.9 ns
      - 12.1 ns to spare
      - 32.1 ns to spare

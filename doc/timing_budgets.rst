@@ -306,7 +306,7 @@ holds the line while no device drives it.
 Routed fabric delays
 --------------------
 
-From the full-size runs of commit aecc13e, seeds 1, 3 and 4, with the QSPI
+From the full-size runs of commit aecc13e, seeds 1 to 4, with the QSPI
 front end held in the bank-8 corner by ``flow/qspi_region.py``. nextpnr gives
 the delay from the pad's fabric port to the flop, or from the flop to the I/O
 cell, clock-to-output included. Pad buffers, the primary clock insertion delay
@@ -320,7 +320,7 @@ and the paths inside the I/O cells are not in these figures.
      - Used in
    * - ``qspi_io`` and ``qspi_cs_n`` pads to the ``qspi_sck`` flops, recovery
        of the chip select resets included
-     - 3.09 to 3.39, the worst path of the pair
+     - 2.91 to 3.39, the worst path of the pair
      - host to FPGA setup: the input requirement rises from A15 by up to 3.4,
        which leaves 1.1 of the 4.5 margin. CS_N low to the first rising SCK
        edge: within the 10 of A12
@@ -333,7 +333,7 @@ and the paths inside the I/O cells are not in these figures.
      - 0.62 to 0.81
      - part of A19
    * - ``core_clk`` flop to ``host_irq_n``
-     - 3.94 to 4.68
+     - 3.40 to 4.68
      - level output, no budget
 
 The RGMII and SRAM paths start and end in I/O logic (IDDRX1F, ODDRX1F and the

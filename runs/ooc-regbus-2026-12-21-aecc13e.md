@@ -77,41 +77,54 @@ status launch flag, 4.64 to 4.90 ns against 15.2 ns.
 ## Full size
 
 `make synth` and `make pnr SEED=n` of commit aecc13e (`--placer static`, the
-pre-place script `flow/qspi_region.py`, no allow-fail option) for seeds 1, 3
-and 4. The netlist has 39,743 logic cells, 20,342 flip-flops, 134 DP16KD and
+pre-place script `flow/qspi_region.py`, no allow-fail option) for seeds 1 to
+4, seeds 2 to 4 side by side. The netlist has 39,743 logic cells, 20,342 flip-flops, 134 DP16KD and
 63 SIOLOGIC, four more than before, which are the `qspi_io` output and
 tristate registers packed into their I/O cells. The routed-run check passed
-on seed 3 and failed on seeds 1 and 4 for `core_clk` alone. Seed 2 was still
-routing when this record was written.
+on seeds 2 and 3, whose bitstreams packed, and failed on seeds 1 and 4 for
+`core_clk` alone.
 
-| Clock | Target | Seed 1 | Seed 3 | Seed 4 |
-|---|---|---|---|---|
-| `core_clk` | 90 | 88.2 | 94.7 | 89.8 |
-| `tx_clk` | 125 | 142.3 | 155.9 | 161.6 |
-| access `rxc`, lowest | 125 | 149.4 | 158.4 | 164.8 |
-| worker `rxc`, lowest | 125 | 164.6 | 152.0 | 159.3 |
-| `qspi_sck` | 50 | 140.3 | 131.4 | 134.9 |
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `core_clk` | 90 | 88.2 | 94.2 | 94.7 | 89.8 |
+| `tx_clk` | 125 | 142.3 | 147.4 | 155.9 | 161.6 |
+| access `rxc`, lowest | 125 | 149.4 | 168.7 | 158.4 | 164.8 |
+| worker `rxc`, lowest | 125 | 164.6 | 164.5 | 152.0 | 159.3 |
+| `qspi_sck` | 50 | 140.3 | 134.1 | 131.4 | 134.9 |
 
 ```
 seed 1 core_clk: 11.34 ns, 2.35 ns logic, 8.99 ns routing
   core.access[2].parse.start_records.pop -> core.access[0].parse.finish_records.pop
   through core.buffer.picked_request and core.windows.windows.m4_is_end
+seed 2 core_clk: 10.61 ns, 2.35 ns logic, 8.27 ns routing
+  core.access[2].parse.start_records.pop -> core.access[0].parse.finish_records.pop
 seed 3 core_clk: 10.56 ns, 2.18 ns logic, 8.38 ns routing
   core.worker[3].framing.head_epoch -> core.windows.windows.m4_is_end
 seed 4 core_clk: 11.14 ns, 2.18 ns logic, 8.96 ns routing
   core.worker[3].framing.head_epoch -> core.windows.windows.m4_is_end
 ```
 
-The register file is no longer the worst `core_clk` path on any of the three
+The register file is no longer the worst `core_clk` path on any of the four
 seeds, where it was on three of four at commit 6a234b5. The worst paths are now
 the parser, packet buffer, reorder window and framer handshakes, mostly routing,
 which were at 10.43 ns on seed 4 of 6a234b5 and come to 10.56 to 11.34 ns here
 as the placement moved. They fail 90 MHz on seeds 1 and 4 by 0.23 and 0.03 ns.
 These paths are outside the register bus and were not changed.
 
-Crossings between `qspi_sck` and `core_clk`, worst of the three seeds: 3.45 ns
-towards the core (bound 11.1) and 3.78 ns back (bound 20). The worst path from
-the QSPI pins into `qspi_sck` flops is 3.39 ns (bound 10).
+Crossings between `qspi_sck` and `core_clk`, worst of the four seeds: 3.45 ns
+towards the core (bound 11.1) and 3.82 ns back (bound 20). The worst path from
+the QSPI pins into `qspi_sck` flops is 3.39 ns (bound 10). Every crossing is
+within its bound on every seed (37 of 37).
+
+```
+seed 2:
+crossings within bound: 37 of 37; interface paths listed: 2
+pnr check: passed, 0 failures
+seed 1:
+crossings within bound: 37 of 37; interface paths listed: 2
+FAIL: clock $glbnet$core_clk at 88.18 MHz against 90.00 MHz
+pnr check: FAILED, 1 failures
+```
 
 ## Not checked
 
