@@ -168,6 +168,7 @@
   // in the FIFO and no count. Frames of both phases must come out exactly.
   task automatic scenario_receive_reset();
     int port;
+    int started_before;
     if (cut_port < 0) begin
       fail("receive reset scenario without a cut line in phases.txt");
       return;
@@ -175,6 +176,7 @@
     port = cut_port;
     access_set_cut(port, cut_frame, cut_offset, 1500.0);
     while (access_sent[port] <= cut_frame) #100;
+    started_before = access_started[port];
     access_paused[port] = 1'b1;
     note($sformatf("access %0d receive clock stopped in frame %0d", port, cut_frame));
     for (int step = 0; step < 500 && access_rx_hold[port] !== 1'b1; step++) #10;
@@ -196,11 +198,12 @@
       if (port_counts[1][number] == port_counts[0][number]) pass();
       else fail($sformatf("access %0d: COUNTER[%0d] moved from %0d to %0d with the frame at the receive reset end",
                           port, 16 * port + number, port_counts[0][number], port_counts[1][number]));
+    mark_frame_counts(port, "receive reset", started_before - 1, access_started[port]);
     access_paused[port] = 1'b0;
 
-    // The model counts the cut frame as received with RX_ER. It leaves the
-    // MAC without a status word, so the card counts it as neither.
-    counter_expected[16 * port + 0]--;
+    // The model counts the cut frame as received with RX_ER. It leaves the MAC
+    // without a status word, so the card counts it as received (the parser
+    // closes it after its tag decision) but not as a PHY error.
     counter_expected[16 * port + 4]--;
     counter_listed[16 * port + 5] = 1'b1;
     counter_expected[16 * port + 5] = 1;

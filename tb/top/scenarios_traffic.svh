@@ -307,6 +307,8 @@
     int      target_cycle = -1;
     realtime reset_time;
     int      first_read;
+    int      started_disturbed [PORTS];
+    int      started_ready [PORTS];
     if (!phases_present || !phase_restart) begin
       fail("lookup reset scenario on a case whose second phase is not modelled from reset");
       return;
@@ -331,6 +333,7 @@
     end
 
     reset_time = $realtime;
+    for (int port = 0; port < PORTS; port++) started_disturbed[port] = access_started[port];
     disturbed = 1'b1;
     access_running = '0;
     access_filler = '1;
@@ -362,16 +365,21 @@
     configure(1'b0);
     check_idle("board reset, before the second phase");
     if (!skip_scrub_wait) check_scrub("board reset");
+    for (int port = 0; port < PORTS; port++) started_ready[port] = access_started[port];
     #20000;
     access_filler = '0;
     wait (access_busy == '0);
+
+    // fillers after the card was ready are all counted, those before it at most
+    #5000;
+    for (int port = 0; port < PORTS; port++) begin
+      mark_frame_counts(port, "board reset", access_started[port] - started_ready[port],
+                        access_started[port] - started_disturbed[port]);
+      add_filler_counts(port);
+    end
     disturbed = 1'b0;
     disturbance_end = $realtime + 20000.0;
 
-    for (int port = 0; port < PORTS; port++) begin
-      counter_listed[16 * port + 0] = 1'b0;
-      counter_listed[16 * port + 11] = 1'b0;
-    end
     for (int port = 0; port < PORTS; port++)
       for (int queue = 0; queue < QUEUES; queue++)
         if (list_next[port][queue] < list_boundary[port][queue]) begin
