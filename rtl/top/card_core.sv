@@ -477,6 +477,10 @@ module card_core
     end
     count_events[CNT_LOOKUP_BASE +: 8] = lookup_events;
     count_events[CNT_WINDOW_BASE +: 8] = window_events;
+
+    // Pipeline registers without a reset can still show an event in the cycle
+    // the core reset is asserted, which the cleared counters must not take.
+    if (core_reset) count_events = '0;
   end
 
   // status lights
