@@ -2,8 +2,9 @@ SHELL     := /bin/bash
 BUILD     ?= /var/cache/fumaria/tb
 JOBS      ?= 12
 RTL       := $(shell scripts/rtl_files.sh)
-INCLUDES  := $(sort $(dir $(shell find rtl -name '*.svh')))
-MODELS    := tb/models/ecp5_sim.sv tb/models/sram_model.sv tb/models/qspi_host.sv tb/models/rgmii_phy.sv
+INCLUDES  := $(sort $(dir $(shell find rtl tb/top -name '*.svh')))
+MODELS    := tb/models/ecp5_sim.sv tb/models/sram_model.sv tb/models/qspi_host.sv tb/models/rgmii_phy.sv \
+             tb/models/mdio_phy.sv
 BENCH     := tb/top/card_tb.sv
 SOURCES   := $(MODELS) $(RTL) $(BENCH)
 
@@ -23,7 +24,14 @@ RUNS := \
   clock_stop:tests/cases/directed/clock_stop:clock_stop \
   tx_pll:tests/cases/directed/continue:tx_pll \
   core_pll:tests/cases/directed/restart:core_pll \
-  board_reset:tests/cases/directed/restart:board_reset
+  board_reset:tests/cases/directed/restart:board_reset \
+  mdio:tests/cases/smoke:mdio \
+  scrub:tests/cases/smoke:scrub \
+  seed_change:tests/cases/host/seed_change:seed_change \
+  remap:tests/cases/host/remap:remap \
+  context_write:tests/cases/host/context_write:context_write \
+  inject:tests/cases/host/inject:inject \
+  inject_rate:tests/cases/host/inject:inject_rate
 
 RUN_NAMES := $(foreach run,$(RUNS),$(word 1,$(subst :, ,$(run))))
 
@@ -46,7 +54,7 @@ sim: sim-build
 
 sim-build: $(SIMULATOR)
 
-$(SIMULATOR): $(SOURCES) $(shell find rtl -name '*.svh') tb/top.mk
+$(SIMULATOR): $(SOURCES) $(shell find rtl tb/top -name '*.svh') tb/top.mk
 	@mkdir -p $(BUILD)/verilator
 	$(VERILATOR) $(addprefix -I,$(INCLUDES)) --top-module card_tb -Mdir $(BUILD)/verilator -j $(JOBS) $(SOURCES) \
 	  > $(BUILD)/verilator/build.log 2>&1 || { grep -E '%Error|error:' $(BUILD)/verilator/build.log | head -40; exit 1; }

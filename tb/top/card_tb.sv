@@ -1276,6 +1276,8 @@ module card_tb;
                         new_value));
   endtask
 
+`include "scenarios_host.svh"
+
   // watchdog
 
   initial begin
@@ -1337,6 +1339,18 @@ module card_tb;
       disturb_transmit();
     end else if (scenario == "clock_stop") begin
       disturb_clock_stop();
+    end else if (scenario == "mdio") begin
+      scenario_mdio();
+    end else if (scenario == "scrub") begin
+      scenario_scrub();
+    end else if (scenario == "seed_change") begin
+      scenario_seed();
+    end else if (scenario == "remap") begin
+      scenario_remap();
+    end else if (scenario == "context_write") begin
+      scenario_context();
+    end else if (scenario == "inject" || scenario == "inject_rate") begin
+      scenario_inject(scenario == "inject_rate");
     end else begin
       fail($sformatf("unknown scenario %s", scenario));
     end
