@@ -778,9 +778,14 @@ numbers count code word bits ``c[143:0]`` as the specification lays them out.
      - Seed of the random mode sequence, loaded when the register is written
 
 Writing ``INJECT_CONTROL`` with a mode other than 0 and bit 3 clear arms one
-shot, which corrupts the next eligible access and then disarms. Every
-corrupted access counts once in counter 101. The bit positions of the random
-mode and its sequence are given in the session lookup reference.
+shot, which corrupts the next eligible access and then disarms. Every corrupted
+access counts once in counter 101. In random mode the number K of corrupted
+accesses among N eligible accesses is binomial with
+p = ``INJECT_RATE`` / 2\ :sup:`32`, and the injector meets its rate when K lies
+within Np ± (4 sqrt(Np (1 − p)) + 2). A correct injector falls outside this
+band with a probability below 10\ :sup:`-4` for N from 10 to 1,000. The bit
+positions of the random mode and its sequence are given in the session lookup
+reference.
 
 ``SCRUB_STATUS`` (0x0310, RO) reports the scrub that reads every context once
 after the core PLL has locked. Bit 0 is set when the scrub has finished, bit 1

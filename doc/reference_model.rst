@@ -25,6 +25,8 @@ unit tests need pytest.
      - The stimulus generator, ``python3 -m model.generate``
    * - ``model.casefiles``
      - Readers of the case files and a replay of a case from its files alone
+   * - ``model.host``
+     - The card with register writes before a chosen frame of the tagging order, the random injection mode, injection into write data and the lookup write-back word by word, and the output frame of a frame on another worker port
 
 Model
 -----
@@ -359,9 +361,10 @@ Limits
 
 The model predicts no timing. It does not model refusal by a full window, hole
 timeouts, tail drops, the receive FIFO, PAUSE, clock loss, resets, queue remaps
-during traffic, host context writes during traffic, random error injection,
-injection into write data, outer fragment reassembly (not built in this
-release), or the frame count and last-seen time left in the SRAM after a run.
+during traffic, host context writes during traffic, outer fragment reassembly
+(not built in this release), or the last-seen time left in the SRAM after a
+run. ``model.card`` leaves out the random injection mode and injection into
+write data, which ``model.host`` adds.
 The tagging order rule and the timing limits above stand in for the card's
 timing, and a case that needs a timing-dependent outcome must say so and
 compare it separately.

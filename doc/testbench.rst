@@ -23,18 +23,24 @@ Structure
      - Content
    * - ``tb/top/card_tb.sv``
      - Pins, board pull-ups, oscillator, board reset, case reader, host procedures, output checker, scenarios, watchdog
+   * - ``tb/top/scenarios_host.svh``
+     - Scenarios of the host functions (MDIO, scrub, hash seed, remap, context port, error injector), included by ``card_tb``
    * - ``tb/models/rgmii_phy.sv``
      - RGMII PHY, one per port, receive and transmit side
    * - ``tb/models/sram_model.sv``
      - Pipelined no-bus-latency SRAM, 512K x 36
    * - ``tb/models/qspi_host.sv``
      - QSPI host of the register bus
+   * - ``tb/models/mdio_phy.sv``
+     - Management side of the PHYs on ``mdc`` and ``mdio``
    * - ``tb/models/ecp5_sim.sv``
      - EHXPLLL, IDDRX1F, ODDRX1F, DELAYG, DELAYF, OFS1P3DX, OFS1P3BX, IFS1P3DX and BB, compiled only when ``SYNTHESIS`` is not defined
    * - ``tb/top.mk``
      - Build and regression targets ``sim``, ``sim-icarus`` and ``sim-icarus-fault``
    * - ``tests/cases/directed/``
      - Directed cases and ``make_cases.py``, which writes them with the reference model
+   * - ``tests/cases/host/``
+     - Cases of the host scenarios and ``make_cases.py``, which writes them with the reference model and ``model.host``
 
 ``card_top`` is instantiated with ``PHY_RESET_CYCLES`` set to 250, so that the
 PHY reset ends 10 us after the board reset instead of 10.5 ms. Every other
@@ -127,6 +133,30 @@ card's nibbles are known, that every status byte carries the marker 01 and
 that a read reporting not ready returns zero. It follows writes of
 ``BUS_DUMMY_CYCLES``. Ignored transfers are repeated.
 
+MDIO PHYs
+~~~~~~~~~
+
+One model answers clause 22 frames for PHY addresses 1 to 8 and leaves every
+other address to the board pull-up. Each address has 32 registers, zero after
+start except register 1 (0x796D) and the identifiers in registers 2 (0x0141)
+and 3 (0x0DD0 plus the address). Registers 0 to 3 ignore writes. The model
+takes each bit at the rising edge of ``mdc`` and drives the turnaround zero
+and the data of a read, each bit from ``valid_from`` after the rising edge
+before it. From ``valid_to`` on it drives the inverted bit, so a card that
+samples outside that window reads wrong data. By default the window is the
+whole bit time.
+
+The model reports a preamble bit that is not one, a start other than 01, an
+operation other than 01 or 10, a write turnaround other than 10, ``mdc`` high
+or low for other than 200 ns within 0.5 ns, a change of ``mdio`` driven by the
+card other than 11.1 ns (within 0.5 ns) after ``mdc`` fell, a change within
+10 ns of a rising edge, the card driving during the turnaround and data of a
+read, the card still driving 1 ns after the last falling edge, a frame whose
+first rising edge of ``mdc`` does not follow the card's drive by 200 ns, and
+the card and the model driving together. It sees the card's drive through the
+enable of the ``mdio`` pad (``dut.mdio_oe``), because in a two-state
+simulation the pull-up and a driven one look the same.
+
 Run
 ---
 
@@ -201,9 +231,37 @@ Scenarios
    * - ``board_reset``
      - ``restart``
      - As ``core_pll``, with ``reset_n`` low for 2 us instead of the lock loss. Both PHY resets must be low during the board reset.
+   * - ``mdio``
+     - ``smoke``
+     - During traffic, eleven frames through ``MDIO_COMMAND``: a write with a second command written while busy (ignored), reads of the written register and of identifiers, reads of the missing addresses 0 and 31 and a write and read of the missing address 9 (0xFFFF), and a write and two reads with read data valid only from 361 ns to 372 ns after the rising edge of ``mdc`` before each bit. For each frame ``MDIO_COMMAND`` must read busy after the command and not busy once the frame has ended (the last falling edge of ``mdc`` lies at most 250 ns after the start of the first read that shows it clear, and before the start of none that shows it busy), the frame must last 25.4 us from the first rising to the last falling edge of ``mdc``, carry the operation, addresses and data written, and bits 30:16 must read zero. Operations 0 and 3 must start no frame. Every report of the MDIO model fails the run.
+   * - ``scrub``
+     - ``smoke``
+     - After traffic the counters are checked, bit 77 of a session context of the run and bits 3 and 120 of a context that no frame uses are flipped in the SRAM model, and the core PLL loses lock. After the scrub ``SCRUB_STATUS`` must report the scrub finished and the second context as the first uncorrectable one, counters 102 and 103 must read one and every other counter zero, ``INTERRUPT_STATUS`` must read 0xA, enabling bit 3 must pull ``host_irq_n`` low and clearing it must release it. The first context must hold its code word from before the flip again, and the second its planted code word.
+   * - ``seed_change``
+     - ``seed_change``
+     - 2 us after the last frame of the first phase has started on every port, the host sets ``tagger_pause``, reads ``STATUS`` until ``windows_empty`` is set (it must not be set at the first read), writes ``HASH_SEED`` and clears the pause. No port may have started its second phase by then. The second phase must come out exactly under the new hash.
+   * - ``remap``
+     - ``remap``
+     - 30 us into traffic the held worker port receives a PAUSE of 100 quanta (51.2 us). 8 us later the first queue is remapped to the next port, 8 us after that the second queue to the port after it, and 100 us later the first queue returns to the held port. Frames of the two queues may be missing, and per port and queue the rest must come out in order. In order of their start on the wire, the sequence numbers of each queue must rise, and at least one frame of a remapped queue must leave the held port while its queue is mapped away. The frames missing from both queues must equal the stale epoch and fence discards of all worker ports, each port's ``TX_FRAMES`` must equal the frames it sent, and counter 112 must equal the released frames of the model less the fence discards.
+   * - ``context_write``
+     - ``context_write``
+     - 40 us into traffic a host read of the session's context must return the old context (frame count aside), and 40 us later the host writes the new one and reads it back at once. Afterwards the first client's frames must have passed exactly below one sequence number and the second client's exactly from it on, counters 72, 99, 112, 113 and 115 must agree with that cut, and a host read must return the new context with its frame count advanced by the lookups from the cut on. Its code word in the SRAM must be clean.
+   * - ``inject``
+     - ``inject``
+     - Access port 0 is held by ``paused`` and sends the frames of one step at a time. Before each step the host writes the injector settings of ``host.txt`` and reads them back, and after it counters 96, 97, 98 and 101 must read the model's values. ``INTERRUPT_STATUS`` bit 0 must be set exactly after a step with an uncorrectable lookup, and then enabling it must pull ``host_irq_n`` low and clearing it must release it. After traffic every context of the case must hold the model's bits 123:0 and error syndrome in the SRAM, and the context left uncorrectable by the two-bit write is then rewritten by the host.
+   * - ``inject_rate``
+     - ``inject``
+     - As ``inject``, and the count of corrupted accesses in the random read step must lie within the tolerance of the interface specification for ``INJECT_RATE``.
 
 The disturbance time is changed with ``+event_ns=``, the drift and offsets of
 the receive clocks with ``+seed=``. Every run uses drifting receive clocks.
+
+``+host_fault`` plants one wrong expectation in each host scenario, so that its
+checks can be seen to fail. The MDIO read data window moves to 100 ns to 300 ns,
+the scrub expects the next context index in ``SCRUB_STATUS``, the seed
+scenario writes the seed with bit 0 inverted, the remap scenario expects one
+more discard, the context scenario writes the old context again, and the
+injector scenarios leave the seed of the random read step unwritten.
 
 Cases
 -----
@@ -225,6 +283,33 @@ same with a gap of 20,000 byte times after the cut frame, which is the last
 frame of port 1 in the first phase. Their ``phases.txt`` gives the first frame
 of the second phase on each port, the number of first-phase entries of each
 expected list, and the cut frame.
+
+The host cases are written with
+
+.. code-block:: sh
+
+   python3 tests/cases/host/make_cases.py
+
+which runs the reference model through ``model.host``. It applies register
+writes before a chosen frame of the tagging order, injects into write data and
+in the random mode as the session lookup unit does, and writes back word 3,
+a corrected word and the words of chosen write bits, not the whole context.
+Each case has a ``host.txt`` that the scenario reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Case
+     - Content
+   * - ``seed_change``
+     - The ``smoke`` mix at 20 frames per port twice, 4,000 byte times apart. Each port ends its first phase with a 1,200-byte PPPoE frame. The second phase is modelled with hash seed 0xC3A5, which moves every session to another queue. ``host.txt`` gives the seed.
+   * - ``context_write``
+     - 160 PPPoE frames of one session on access port 0, from two clients in turn, and the ``smoke`` mix at 24 frames per port on the other ports, none of them on the session's queue. The session's list holds the frames of the first client as modelled with the old context and those of the second client as modelled with the new context, whose key is the second client's and whose frame count is 0x4000. ``host.txt`` gives the index, queue and port, both contexts, each frame's sequence number and client, and for counters 72, 99, 112, 113 and 115 the value without the session's frames.
+   * - ``remap``
+     - Twelve sessions, 60 frames per port with idle gaps of 150 to 350 byte times. Two queues of one worker port carry 30 frames each. Both are listed for the old port and again, with the new port's addresses, for the port each is moved to. The counters of ``TX_FRAMES``, stale epoch and fence discards and counter 112 are left out of ``counters.txt``.
+   * - ``inject``
+     - 350 PPPoE frames of eight sessions on access port 0 alone, so that the tagging order is the wire order, in eleven steps: no injection, one-shots of bit 77 and of bits 5 and 100 into read data, one-shots of bit 10 and of bits 40 and 80 into write data (the session is looked up again behind them), bit 130 continuously into read data, bit 140 continuously into write data, 256 frames at ``INJECT_RATE`` 0x00E38E39 into read data, 64 frames at that rate into write data, a random one-shot at the highest rate, and off. ``host.txt`` gives each step's writes, counters and interrupt, and the contexts after the run.
 
 How to run
 ----------
@@ -266,7 +351,7 @@ runs the same on a copy of ``card_top`` in which ``host_irq_n`` is X while
 the core is in reset and ``worker_led[0]`` is X while it is lit. The target
 passes only when the run fails with exactly these two outputs reported.
 
-The same sources run in both simulators. Icarus 13 mishandles three
+The same sources run in both simulators. Icarus 13 mishandles four
 constructs, which the models and ``card_tb`` therefore avoid.
 
 .. list-table::
@@ -281,13 +366,15 @@ constructs, which the models and ``card_tb`` therefore avoid.
      - The loop does not end (``break``) or the simulator crashes (``return``)
    * - ``$isunknown`` of a function result
      - Returns 1 for a known value
+   * - A queue declared inside a task
+     - ``vvp`` crashes when it loads the design, whether or not the task is called
 
 Not covered
 -----------
 
-The testbench does not cover MDIO frames, queue remaps during traffic (R12),
-host context writes and reads during traffic, hash seed changes with traffic,
-random error injection, injection into write data, L2TP fragment reassembly
+The testbench does not cover remaps that wrap the 4-bit map epoch (R12), a
+remap while its own queue's fence is live, MDIO frames cut by a core reset,
+host context commands written while busy, L2TP fragment reassembly
 (not built), refusal by a full window, hole timeouts (no case holds a frame
 back long enough, so R4's hole expiry in mid-write is not shown at the pins),
 tail drops, receive FIFO overflow, a core reset in each cycle of the lookup
@@ -331,7 +418,3 @@ These cases are part of the plan and wait for the logic they test.
      - a datagram whose last fragment never arrives
      - the open reassembly ends at its own timer, its cells are freed and
        counted, and all 2,048 cells are free at the end
-   * - Remap under PAUSE (R12, C5)
-     - a queue remapped from a worker port held by PAUSE to an idle one, 16
-       times, while its frames wait at the old port
-     - no frame of the queue after a newer one, every discarded frame counted

@@ -115,11 +115,6 @@
     context_wait(command);
   endtask
 
-  function automatic logic [134:0] words_to_data(input logic [31:0] word0, input logic [31:0] word1,
-                                                 input logic [31:0] word2, input logic [31:0] word3,
-                                                 input logic [31:0] word4);
-    return {word4[6:0], word3, word2, word1, word0};
-  endfunction
 
   // mdio
 
@@ -366,7 +361,7 @@
   task automatic scenario_remap();
     int      held = -1;
     int      moves = 0;
-    longint  released_total;
+    int      released_total;
     int      queue [2];
     int      source [2];
     int      target [2];
@@ -377,6 +372,10 @@
     int      frames_value;
     realtime remapped [2];
     realtime remapped_back;
+    int      count;
+    int      reversed;
+    int      late_old;
+    int      sent;
     int      held_frames = 0;
     int      fenced;
     int      discarded;
@@ -436,32 +435,29 @@
     // per queue, in order of the start on the wire, sequence numbers only rise
     missing = 0;
     for (int move = 0; move < 2; move++) begin
-      int      order[$];
-      int      late_old = 0;
-      int      held_entry;
-      for (int entry = 0; entry < output_queue.size(); entry++) begin
-        if (output_queue[entry] != queue[move]) continue;
-        if (output_port[entry] == source[move] && output_start[entry] > remapped[move] &&
-            (move == 1 || output_start[entry] < remapped_back)) late_old++;
-        held_entry = order.size();
-        order.push_back(entry);
-        while (held_entry > 0 && output_start[order[held_entry - 1]] > output_start[order[held_entry]]) begin
-          order[held_entry] = order[held_entry - 1];
-          order[held_entry - 1] = entry;
-          held_entry--;
-        end
+      count = 0;
+      late_old = 0;
+      reversed = 0;
+      for (int first = 0; first < output_queue.size(); first++) begin
+        if (output_queue[first] != queue[move]) continue;
+        count++;
+        if (output_port[first] == source[move] && output_start[first] > remapped[move] &&
+            (move == 1 || output_start[first] < remapped_back)) late_old++;
+        for (int second = 0; second < output_queue.size(); second++)
+          if (output_queue[second] == queue[move] && output_start[second] > output_start[first] &&
+              output_sequence[second] <= output_sequence[first]) begin
+            reversed++;
+            if (reversed <= 10)
+              fail($sformatf("queue %0d: sequence %0d started on worker %0d at %.3f us, after sequence %0d on worker %0d at %.3f us",
+                             queue[move], output_sequence[second], output_port[second], output_start[second] / 1000.0,
+                             output_sequence[first], output_port[first], output_start[first] / 1000.0));
+          end
       end
-      for (int position = 1; position < order.size(); position++)
-        if (output_sequence[order[position]] <= output_sequence[order[position - 1]])
-          fail($sformatf("queue %0d: sequence %0d started on worker %0d at %.3f us after sequence %0d on worker %0d at %.3f us",
-                         queue[move], output_sequence[order[position]], output_port[order[position]],
-                         output_start[order[position]] / 1000.0, output_sequence[order[position - 1]],
-                         output_port[order[position - 1]], output_start[order[position - 1]] / 1000.0));
-      if (order.size() > 1) pass();
+      if (reversed == 0 && count > 1) pass();
       note($sformatf("queue %0d: %0d of %0d frames sent, %0d of them by worker %0d while remapped away", queue[move],
-                     order.size(), frames[move], late_old, source[move]));
+                     count, frames[move], late_old, source[move]));
       held_frames += late_old;
-      missing += frames[move] - order.size();
+      missing += frames[move] - count;
     end
 
     // the case of the review: a frame past the epoch check waits out the PAUSE at the old port
@@ -472,7 +468,7 @@
     discarded = 0;
     fenced = 0;
     for (int port = 0; port < PORTS; port++) begin
-      int sent = 0;
+      sent = 0;
       read_register(REG_COUNTER + 16'(64 + 8 * port + 1), value);
       note($sformatf("worker %0d: %0d stale epoch discards", port, value));
       discarded += value;
@@ -500,11 +496,16 @@
 
   // host context write against lookups of the same index
 
+  // Icarus 13 crashes on queues declared inside a task, so these are static
+  bit context_sent [65536];
+  int frame_sequence [$];
+  bit frame_new [$];
+
   task automatic scenario_context();
     int           index = -1;
     int           queue = -1;
     int           worker_port = -1;
-    logic [31:0]  word [5];
+    logic [4:0][31:0] word;
     logic [134:0] old_data;
     logic [134:0] new_data;
     logic [134:0] data;
@@ -512,16 +513,14 @@
     logic [31:0]  value;
     int           sequence_value;
     string        kind;
-    int           frame_sequence[$];
-    bit           frame_new[$];
     int           counter_number;
-    longint       counter_base;
+    int           counter_base;
     int           cut;
     int           passed_after;
     int           mismatches;
     int           passes;
     int           wrong;
-    bit           sent [65536];
+    bit           expected;
     string        key;
 
     load_host_lines();
@@ -531,8 +530,8 @@
       if (key == "queue") void'($sscanf(host_lines[line], "queue %d %d", queue, worker_port));
       if (key == "old" || key == "new") begin
         void'($sscanf(host_lines[line], "%s %h %h %h %h %h", kind, word[0], word[1], word[2], word[3], word[4]));
-        if (key == "old") old_data = words_to_data(word[0], word[1], word[2], word[3], word[4]);
-        else new_data = words_to_data(word[0], word[1], word[2], word[3], word[4]);
+        if (key == "old") old_data = {word[4][6:0], word[3], word[2], word[1], word[0]};
+        else new_data = {word[4][6:0], word[3], word[2], word[1], word[0]};
       end
       if (key == "frame" && $sscanf(host_lines[line], "frame %d %s", sequence_value, kind) == 2) begin
         frame_sequence.push_back(sequence_value);
@@ -564,28 +563,34 @@
     wait_done();
 
     // one cut: the old key passes below it and the new key from it on
-    for (int number = 0; number < 65536; number++) sent[number] = 1'b0;
+    for (int number = 0; number < 65536; number++) context_sent[number] = 1'b0;
     for (int entry = 0; entry < output_queue.size(); entry++)
-      if (output_queue[entry] == queue && output_port[entry] == worker_port) sent[output_sequence[entry]] = 1'b1;
+      if (output_queue[entry] == queue && output_port[entry] == worker_port) begin
+        sequence_value = output_sequence[entry];
+        context_sent[sequence_value] = 1'b1;
+      end
     cut = 65536;
-    foreach (frame_sequence[frame])
-      if (frame_new[frame] == sent[frame_sequence[frame]] && frame_sequence[frame] < cut) cut = frame_sequence[frame];
+    foreach (frame_sequence[frame]) begin
+      sequence_value = frame_sequence[frame];
+      if (frame_new[frame] == context_sent[sequence_value] && sequence_value < cut) cut = sequence_value;
+    end
     wrong = 0;
     mismatches = 0;
     passes = 0;
     passed_after = 0;
     foreach (frame_sequence[frame]) begin
-      bit expected = frame_new[frame] ? frame_sequence[frame] >= cut : frame_sequence[frame] < cut;
-      if (sent[frame_sequence[frame]] != expected) begin
+      sequence_value = frame_sequence[frame];
+      expected = frame_new[frame] ? sequence_value >= cut : sequence_value < cut;
+      if (context_sent[sequence_value] != expected) begin
         wrong++;
         if (wrong <= 10)
-          fail($sformatf("sequence %0d of the %s client %s, the first frame of the new key passed at %0d",
-                         frame_sequence[frame], frame_new[frame] ? "second" : "first",
-                         sent[frame_sequence[frame]] ? "passed" : "was dropped", cut));
+          fail($sformatf("sequence %0d of the %s client %s, the context write took effect at %0d", sequence_value,
+                         frame_new[frame] ? "second" : "first", context_sent[sequence_value] ? "passed" : "was dropped",
+                         cut));
       end
-      if (sent[frame_sequence[frame]]) passes++;
+      if (context_sent[sequence_value]) passes++;
       else mismatches++;
-      if (frame_sequence[frame] >= cut) passed_after++;
+      if (sequence_value >= cut) passed_after++;
     end
     if (cut == 65536) fail("every frame of the session was looked up in the old context");
     else if (wrong == 0) pass();
@@ -619,7 +624,7 @@
     int          address;
     logic [31:0] data;
     int          number;
-    longint      count;
+    int          count;
     logic [31:0] value;
     logic [31:0] before_lookups;
     logic [31:0] before_injected;
@@ -630,7 +635,7 @@
     logic [8:0]  syndrome;
     logic [123:0] bits;
     logic [143:0] code;
-    logic [31:0] word [5];
+    logic [4:0][31:0] word;
     string       key;
     realtime     started;
     real         lookups;
@@ -732,7 +737,7 @@
       end else if (key == "repair") begin
         void'($sscanf(host_lines[line], "repair %d %h %h %h %h %h", index, word[0], word[1], word[2], word[3],
                       word[4]));
-        context_write(index, words_to_data(word[0], word[1], word[2], word[3], word[4]));
+        context_write(index, {word[4][6:0], word[3], word[2], word[1], word[0]});
       end
     end
     note($sformatf("%0d injector steps", step));
