@@ -242,7 +242,7 @@ Scenarios
      - 2 us after the last frame of the first phase has started on every port, the host sets ``tagger_pause``, reads ``STATUS`` until ``windows_empty`` is set (it must not be set at the first read), writes ``HASH_SEED`` and clears the pause. No port may have started its second phase by then. The second phase must come out exactly under the new hash.
    * - ``remap``
      - ``remap``
-     - 30 us into traffic the held worker port receives a PAUSE of 100 quanta (51.2 us). 8 us later the first queue is remapped to the next port, 8 us after that the second queue to the port after it, and 100 us later the first queue returns to the held port. Frames of the two queues may be missing, and per port and queue the rest must come out in order. In order of their start on the wire, the sequence numbers of each queue must rise, and at least one frame of a remapped queue must leave the held port while its queue is mapped away. The frames missing from both queues must equal the stale epoch and fence discards of all worker ports, each port's ``TX_FRAMES`` must equal the frames it sent, and counter 112 must equal the released frames of the model less the fence discards.
+     - 30 us into traffic the held worker port receives a PAUSE of 100 quanta (51.2 us). 28 us later, when its transmit FIFO is full and further descriptors wait in its queue, the first queue is remapped to the next port, 8 us after that the second queue to the port after it, and 60 us later the first queue returns to the held port. Frames of the two queues may be missing, and per port and queue the rest must come out in order. In order of their start on the wire, the sequence numbers of each queue must rise, and at least one frame of a remapped queue must leave the held port while its queue is mapped away. The frames missing from both queues must equal the stale epoch and fence discards of all worker ports, each port's ``TX_FRAMES`` must equal the frames it sent, and counter 112 must equal the released frames of the model less the fence discards.
    * - ``context_write``
      - ``context_write``
      - 40 us into traffic a host read of the session's context must return the old context (frame count aside), and 40 us later the host writes the new one and reads it back at once. Afterwards the first client's frames must have passed exactly below one sequence number and the second client's exactly from it on, counters 72, 99, 112, 113 and 115 must agree with that cut, and a host read must return the new context with its frame count advanced by the lookups from the cut on. Its code word in the SRAM must be clean.
@@ -255,6 +255,14 @@ Scenarios
 
 The disturbance time is changed with ``+event_ns=``, the drift and offsets of
 the receive clocks with ``+seed=``. Every run uses drifting receive clocks.
+
+The runs ``mdio``, ``seed_change``, ``remap`` and ``context_write`` pass
+``+no_scrub_wait``, so their traffic starts once the windows have finished
+their initialisation and runs while the scrub reads the contexts, and
+``SCRUB_STATUS`` is not checked before traffic. Their cases hold no context
+with an error, so the scrub changes nothing, and the runs save the 2.9 ms of
+simulated scrub time. The injector runs wait for the scrub, which would
+otherwise correct the errors that the write injection leaves in the SRAM.
 
 ``+host_fault`` plants one wrong expectation in each host scenario, so that its
 checks can be seen to fail. The MDIO read data window moves to 100 ns to 300 ns,
@@ -307,7 +315,7 @@ Each case has a ``host.txt`` that the scenario reads.
    * - ``context_write``
      - 160 PPPoE frames of one session on access port 0, from two clients in turn, and the ``smoke`` mix at 24 frames per port on the other ports, none of them on the session's queue. The session's list holds the frames of the first client as modelled with the old context and those of the second client as modelled with the new context, whose key is the second client's and whose frame count is 0x4000. ``host.txt`` gives the index, queue and port, both contexts, each frame's sequence number and client, and for counters 72, 99, 112, 113 and 115 the value without the session's frames.
    * - ``remap``
-     - Twelve sessions, 60 frames per port with idle gaps of 150 to 350 byte times. Two queues of one worker port carry 30 frames each. Both are listed for the old port and again, with the new port's addresses, for the port each is moved to. The counters of ``TX_FRAMES``, stale epoch and fence discards and counter 112 are left out of ``counters.txt``.
+     - Twelve sessions, 60 frames per port with idle gaps of 40 to 150 byte times. Two queues of one worker port carry 30 frames each. Both are listed for the old port and again, with the new port's addresses, for the port each is moved to. The counters of ``TX_FRAMES``, stale epoch and fence discards and counter 112 are left out of ``counters.txt``.
    * - ``inject``
      - 350 PPPoE frames of eight sessions on access port 0 alone, so that the tagging order is the wire order, in eleven steps: no injection, one-shots of bit 77 and of bits 5 and 100 into read data, one-shots of bit 10 and of bits 40 and 80 into write data (the session is looked up again behind them), bit 130 continuously into read data, bit 140 continuously into write data, 256 frames at ``INJECT_RATE`` 0x00E38E39 into read data, 64 frames at that rate into write data, a random one-shot at the highest rate, and off. ``host.txt`` gives each step's writes, counters and interrupt, and the contexts after the run.
 

@@ -25,11 +25,11 @@ RUNS := \
   tx_pll:tests/cases/directed/continue:tx_pll \
   core_pll:tests/cases/directed/restart:core_pll \
   board_reset:tests/cases/directed/restart:board_reset \
-  mdio:tests/cases/smoke:mdio \
+  mdio:tests/cases/smoke:mdio:+no_scrub_wait \
   scrub:tests/cases/smoke:scrub \
-  seed_change:tests/cases/host/seed_change:seed_change \
-  remap:tests/cases/host/remap:remap \
-  context_write:tests/cases/host/context_write:context_write \
+  seed_change:tests/cases/host/seed_change:seed_change:+no_scrub_wait \
+  remap:tests/cases/host/remap:remap:+no_scrub_wait \
+  context_write:tests/cases/host/context_write:context_write:+no_scrub_wait \
   inject:tests/cases/host/inject:inject \
   inject_rate:tests/cases/host/inject:inject_rate
 

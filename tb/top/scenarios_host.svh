@@ -6,7 +6,6 @@
   localparam logic [15:0] REG_CTX_INDEX = 16'h0200;
   localparam logic [15:0] REG_CTX_COMMAND = 16'h0201;
   localparam logic [15:0] REG_CTX_DATA = 16'h0204;
-  localparam logic [15:0] REG_INJECT_CONTROL = 16'h0300;
   localparam logic [15:0] REG_MDIO_COMMAND = 16'h0400;
   localparam logic [31:0] CONTROL_DEFAULT = 32'h00000FF0;
 
@@ -48,7 +47,7 @@
     end
   end
 
-  // host.txt of a host case, one line a entry
+  // host.txt of a host case, one entry a line
 
   string host_lines[$];
 
@@ -408,10 +407,11 @@
     released_total = counter_expected[112];
     counter_listed[112] = 1'b0;
 
-    // PAUSE of 100 quanta, 51.2 us, then both queues move while the port is held
+    // PAUSE of 100 quanta, 51.2 us. Both queues move once the transmit FIFO of
+    // the held port is full, so that descriptors also wait in its queue.
     #30000;
     worker_add_pause(held, 100, 1'b0);
-    #8000;
+    #28000;
     write_register(REG_QUEUE_MAP + 16'(queue[0]), 32'(target[0]));
     remapped[0] = $realtime;
     #8000;
@@ -423,7 +423,7 @@
                    target[0], target[1]));
 
     // the first queue moves back once its fence is long over
-    #100000;
+    #60000;
     write_register(REG_QUEUE_MAP + 16'(queue[0]), 32'(source[0]));
     remapped_back = $realtime;
     note($sformatf("queue %0d remapped back to worker %0d", queue[0], source[0]));

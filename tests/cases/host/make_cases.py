@@ -231,7 +231,7 @@ def remap_case(directory):
     """Light traffic on few sessions, so that two queues of one worker port carry a steady stream."""
     kinds = dict(pppoe=30, l2tp=30)
     profile = generate.Profile("Few sessions with a steady stream on each queue.", kinds, sizes="small",
-                               idle=(150, 350), sessions=12, any_port_share=0.0)
+                               idle=(40, 150), sessions=12, any_port_share=0.0)
     for seed in range(20, 60):
         generator = generate.Generator(profile, seed)
         try:
