@@ -233,7 +233,7 @@ Scenarios
      - As ``core_pll``, with ``reset_n`` low for 2 us instead of the lock loss. Both PHY resets must be low during the board reset.
    * - ``mdio``
      - ``smoke``
-     - During traffic, eleven frames through ``MDIO_COMMAND``: a write with a second command written while busy (ignored), reads of the written register and of identifiers, reads of the missing addresses 0 and 31 and a write and read of the missing address 9 (0xFFFF), and a write and two reads with read data valid only from 361 ns to 372 ns after the rising edge of ``mdc`` before each bit. For each frame ``MDIO_COMMAND`` must read busy after the command and not busy once the frame has ended (the last falling edge of ``mdc`` lies at most 250 ns after the start of the first read that shows it clear, and before the start of none that shows it busy), the frame must last 25.4 us from the first rising to the last falling edge of ``mdc``, carry the operation, addresses and data written, and bits 30:16 must read zero. Operations 0 and 3 must start no frame. Every report of the MDIO model fails the run.
+     - During traffic, eleven frames through ``MDIO_COMMAND``: a write with a second command written while busy (ignored), reads of the written register and of identifiers, reads of the missing addresses 0 and 31 and a write and read of the missing address 9 (0xFFFF), and a write followed by two reads whose data the model drives valid only from 361 ns to 372 ns after the rising edge of ``mdc`` before each bit. For each frame ``MDIO_COMMAND`` must read busy after the command and not busy once the frame has ended (the last falling edge of ``mdc`` lies at most 250 ns after the start of the first read that shows it clear, and before the start of none that shows it busy), the frame must last 25.4 us from the first rising to the last falling edge of ``mdc``, carry the operation, addresses and data written, and bits 30:16 must read zero. Operations 0 and 3 must start no frame. Every report of the MDIO model fails the run.
    * - ``scrub``
      - ``smoke``
      - After traffic the counters are checked, bit 77 of a session context of the run and bits 3 and 120 of a context that no frame uses are flipped in the SRAM model, and the core PLL loses lock. After the scrub ``SCRUB_STATUS`` must report the scrub finished and the second context as the first uncorrectable one, counters 102 and 103 must read one and every other counter zero, ``INTERRUPT_STATUS`` must read 0xA, enabling bit 3 must pull ``host_irq_n`` low and clearing it must release it. The first context must hold its code word from before the flip again, and the second its planted code word.
