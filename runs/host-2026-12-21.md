@@ -70,7 +70,8 @@ on what `INJECT_RATE` means.
 Each check of the new runs was made to fail once. `+host_fault` plants one
 wrong expectation per scenario. The MDIO model's own checks were shown with a
 copy of `mdio_master` in which `mdio` changes one cycle later and the card
-keeps driving through the turnaround of a read.
+keeps driving through the turnaround of a read, and the ordering check of
+the remap run with a copy of `reorder_windows` whose fence never holds.
 
 | Run | Fault | Failures seen |
 |---|---|---|
@@ -79,6 +80,7 @@ keeps driving through the turnaround of a read.
 | `scrub` | `+host_fault`, the next context index expected | `SCRUB_STATUS 1d960003, expected context 7574 reported uncorrectable` |
 | `seed_change` | `+host_fault`, seed written with bit 0 inverted | frames on unexpected queues from the second phase on |
 | `remap` | `+host_fault`, one more discard expected | `24 frames of the remapped queues missing, 23 counted as stale epoch or fence discards` |
+| `remap` | copy of `reorder_windows` with `fence_live` tied low | frames of both queues leave the held port after newer ones on the new ports, for example `queue 181: sequence 4 started on worker 1 at 136.426 us, after sequence 14 on worker 2 at 130.506 us` |
 | `context_write` | `+host_fault`, the old context written again | the read-back, the cut (`every frame of the session was looked up in the old context`), the final context and its frame count |
 | `inject` | `+host_fault`, seed of the random read step not written | outputs of the random read step, and counters 97, 98 and 101 of every later step |
 
