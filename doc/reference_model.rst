@@ -27,6 +27,8 @@ unit tests need pytest.
      - Readers of the case files and a replay of a case from its files alone
    * - ``model.traffic``
      - ``TrafficCard``, the card with frames that a case names as cut by a full receive FIFO or expired by the hole timer, and ``frame_types``, the frame types that a case contains
+   * - ``model.host``
+     - The card with register writes before a chosen frame of the tagging order, the random injection mode, injection into write data and the lookup write-back word by word, and the output frame of a frame on another worker port
 
 Model
 -----
@@ -363,9 +365,10 @@ Limits
 
 The model predicts no timing. It does not model refusal by a full window, hole
 timeouts, tail drops, the receive FIFO, PAUSE, clock loss, resets, queue remaps
-during traffic, host context writes during traffic, random error injection,
-injection into write data, outer fragment reassembly (not built in this
-release), or the frame count and last-seen time left in the SRAM after a run.
+during traffic, host context writes during traffic, outer fragment reassembly
+(not built in this release), or the last-seen time left in the SRAM after a
+run. ``model.card`` leaves out the random injection mode and injection into
+write data, which ``model.host`` adds.
 The tagging order rule and the timing limits above stand in for the card's
 timing, and a case that needs a timing-dependent outcome must say so and
 compare it separately.

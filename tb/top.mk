@@ -3,7 +3,8 @@ BUILD     ?= /var/cache/fumaria/tb
 JOBS      ?= 12
 RTL       := $(shell scripts/rtl_files.sh)
 INCLUDES  := $(sort $(dir $(shell find rtl -name '*.svh')))
-MODELS    := tb/models/ecp5_sim.sv tb/models/sram_model.sv tb/models/qspi_host.sv tb/models/rgmii_phy.sv
+MODELS    := tb/models/ecp5_sim.sv tb/models/sram_model.sv tb/models/qspi_host.sv tb/models/rgmii_phy.sv \
+             tb/models/mdio_phy.sv
 BENCH     := tb/top/reset_check_pkg.sv tb/top/card_tb.sv
 BENCH_INCLUDES := $(wildcard tb/top/*.svh)
 CHECKS    := tb/top/reset_assertions.sv
@@ -41,7 +42,14 @@ RUNS := \
   lookup_reset_16:tests/cases/traffic/reset:lookup_reset:+no_scrub_wait:+reset_cycle=16 \
   receive_reset:tests/cases/directed/clock_stop:receive_reset \
   qspi_front_reset:tests/cases/smoke:qspi_front_reset \
-  tx_reset_offer:tests/cases/directed/continue:tx_reset_offer
+  tx_reset_offer:tests/cases/directed/continue:tx_reset_offer \
+  mdio:tests/cases/smoke:mdio:+no_scrub_wait \
+  scrub:tests/cases/smoke:scrub \
+  seed_change:tests/cases/host/seed_change:seed_change:+no_scrub_wait \
+  remap:tests/cases/host/remap:remap:+no_scrub_wait \
+  context_write:tests/cases/host/context_write:context_write:+no_scrub_wait \
+  inject:tests/cases/host/inject:inject \
+  inject_rate:tests/cases/host/inject:inject_rate
 
 RUN_NAMES := $(foreach run,$(RUNS),$(word 1,$(subst :, ,$(run))))
 

@@ -1391,6 +1391,7 @@ module card_tb;
 
   `include "scenarios_traffic.svh"
   `include "scenarios_reset.svh"
+  `include "scenarios_host.svh"
 
   // watchdog
 
@@ -1468,6 +1469,18 @@ module card_tb;
       scenario_tx_reset_offer();
     end else if (scenario == "host_writes") begin
       scenario_host_writes();
+    end else if (scenario == "mdio") begin
+      scenario_mdio();
+    end else if (scenario == "scrub") begin
+      scenario_scrub();
+    end else if (scenario == "seed_change") begin
+      scenario_seed();
+    end else if (scenario == "remap") begin
+      scenario_remap();
+    end else if (scenario == "context_write") begin
+      scenario_context();
+    end else if (scenario == "inject" || scenario == "inject_rate") begin
+      scenario_inject(scenario == "inject_rate");
     end else begin
       fail($sformatf("unknown scenario %s", scenario));
     end
