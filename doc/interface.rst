@@ -777,7 +777,7 @@ numbers count code word bits ``c[143:0]`` as the specification lays them out.
      - ``INJECT_RATE``
      - 31:0
      - 0
-     - Random mode corrupts an eligible access with probability ``INJECT_RATE`` / 2\ :sup:`32`
+     - Random mode flips each code word bit of an eligible access with probability ``INJECT_RATE`` / 2\ :sup:`32`, drawn once per 36-bit word
    * - 0x0304
      - ``INJECT_SEED``
      - 31:0
@@ -786,13 +786,15 @@ numbers count code word bits ``c[143:0]`` as the specification lays them out.
 
 Writing ``INJECT_CONTROL`` with a mode other than 0 and bit 3 clear arms one
 shot, which corrupts the next eligible access and then disarms. Every corrupted
-access counts once in counter 101. In random mode the number K of corrupted
-accesses among N eligible accesses is binomial with
-p = ``INJECT_RATE`` / 2\ :sup:`32`, and the injector meets its rate when K lies
-within Np ± (4 sqrt(Np (1 − p)) + 2). A correct injector falls outside this
-band with a probability below 10\ :sup:`-4` for N from 10 to 1,000. The bit
-positions of the random mode and its sequence are given in the session lookup
-reference.
+access counts once in counter 101. ``INJECT_RATE`` is a rate per bit. In
+random mode each 36-bit word of an access draws once and has one bit flipped
+with probability q = min(1, 36 r), where r = ``INJECT_RATE`` / 2\ :sup:`32`, so
+a read access of four words is corrupted with probability
+p = 1 − (1 − q)\ :sup:`4`. The number K of corrupted read accesses among N is
+binomial, and the injector meets its rate when K lies within
+Np ± (4 sqrt(Np (1 − p)) + 2), a band at least four standard deviations wide.
+The bit positions of the random mode and its sequence are given in the session
+lookup reference.
 
 ``SCRUB_STATUS`` (0x0310, RO) reports the scrub that reads every context once
 after the core PLL has locked. Bit 0 is set when the scrub has finished, bit 1

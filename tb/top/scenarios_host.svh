@@ -708,14 +708,14 @@
         lookups = real'(value - before_lookups);
         read_register(REG_COUNTER + 16'd101, value);
         injected = real'(value - before_injected);
-        chance = real'(rate) / 4294967296.0;
+        // per-bit rate, one draw per word, four words per read access
+        per_word = 36.0 * real'(rate) / 4294967296.0;
+        if (per_word > 1.0) per_word = 1.0;
+        chance = 1.0 - (1.0 - per_word) ** 4;
         expected = lookups * chance;
         tolerance = 4.0 * $sqrt(expected * (1.0 - chance)) + 2.0;
-        per_word = 36.0 * chance > 1.0 ? 1.0 : 36.0 * chance;
         note($sformatf("random injection: %0.0f of %0.0f accesses corrupted at INJECT_RATE %h, %.1f +- %.1f expected",
                        injected, lookups, rate, expected, tolerance));
-        note($sformatf("random injection: per-bit reading of the rate gives %.1f",
-                       lookups * (1.0 - (1.0 - per_word) ** 4)));
         if (!judge_rate) note("random injection rate not judged in this scenario");
         else if (injected >= expected - tolerance && injected <= expected + tolerance) pass();
         else fail($sformatf("random injection rate %.4f per access, INJECT_RATE gives %.4f, tolerance %.4f",
