@@ -717,6 +717,11 @@ module card_tb;
   localparam logic [15:0] REG_EXCEPTION_QUEUE = 16'h0012;
   localparam logic [15:0] REG_SCRUB_STATUS = 16'h0310;
   localparam logic [15:0] REG_COUNTER = 16'h1000;
+  localparam logic [15:0] REG_CONTROL = 16'h0002;
+  localparam logic [15:0] REG_CTX_INDEX = 16'h0200;
+  localparam logic [15:0] REG_CTX_COMMAND = 16'h0201;
+  localparam logic [15:0] REG_CTX_DATA = 16'h0204;
+  localparam logic [31:0] CONTROL_DEFAULT = 32'h00000FF0;
 
   // the value a register reads back after a write, bit 32 set where it is known
   function automatic logic [32:0] readback_value(input int address, input logic [31:0] value);

@@ -289,9 +289,6 @@
   realtime      host_writes_start = 0.0;
   realtime      host_writes_end = 0.0;
 
-  localparam logic [15:0] REG_CTX_INDEX = 16'h0200;
-  localparam logic [15:0] REG_CTX_COMMAND = 16'h0201;
-  localparam logic [15:0] REG_CTX_DATA = 16'h0204;
 
   task automatic load_host_contexts();
     int           file;

@@ -1,13 +1,8 @@
   // host-side scenarios
 
-  localparam logic [15:0] REG_CONTROL = 16'h0002;
   localparam logic [15:0] REG_HASH_SEED = 16'h0013;
   localparam logic [15:0] REG_QUEUE_MAP = 16'h0100;
-  localparam logic [15:0] REG_CTX_INDEX = 16'h0200;
-  localparam logic [15:0] REG_CTX_COMMAND = 16'h0201;
-  localparam logic [15:0] REG_CTX_DATA = 16'h0204;
   localparam logic [15:0] REG_MDIO_COMMAND = 16'h0400;
-  localparam logic [31:0] CONTROL_DEFAULT = 32'h00000FF0;
 
   bit host_fault = 1'b0;
 

@@ -1,5 +1,3 @@
-  localparam logic [15:0] REG_CONTROL = 16'h0002;
-  localparam logic [31:0] CONTROL_DEFAULT = 32'h00000FF0;
   localparam real         CORE_PERIOD = 1000.0 / 90.0;
   localparam real         SRAM_CLOCK_LAG = 2.222;
 
