@@ -14,23 +14,38 @@ module reorder_fifo #(
 
   localparam int AW = $clog2(DEPTH);
 
-  (* ram_style = "distributed" *)
-  logic [WIDTH-1:0] cells [DEPTH];
-  logic [AW-1:0]    write_pointer;
-  logic [AW-1:0]    read_pointer;
-  logic [AW:0]      stored;
-  logic             load;
+  logic [AW-1:0] write_pointer;
+  logic [AW-1:0] read_pointer;
+  logic [AW:0]   stored;
+  logic          load;
 
   assign load  = stored != 0 && (!out_valid || out_ready);
   assign count = stored + (AW+1)'(out_valid);
 
-  always_ff @(posedge clk)
-    if (push)
-      cells[write_pointer] <= push_data;
+  // deep fifos go to block ram, whose output register is the fifo head
+  if (DEPTH > 64) begin : block
+    (* ram_style = "block" *)
+    logic [WIDTH-1:0] cells [DEPTH];
 
-  always_ff @(posedge clk)
-    if (load)
-      out_data <= cells[read_pointer];
+    always_ff @(posedge clk)
+      if (push)
+        cells[write_pointer] <= push_data;
+
+    always_ff @(posedge clk)
+      if (load)
+        out_data <= cells[read_pointer];
+  end else begin : distributed
+    (* ram_style = "distributed" *)
+    logic [WIDTH-1:0] cells [DEPTH];
+
+    always_ff @(posedge clk)
+      if (push)
+        cells[write_pointer] <= push_data;
+
+    always_ff @(posedge clk)
+      if (load)
+        out_data <= cells[read_pointer];
+  end
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin

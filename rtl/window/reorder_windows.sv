@@ -1,7 +1,7 @@
 module reorder_windows
   import steer_pkg::*;
 #(
-  parameter int FREE_DEPTH = 32
+  parameter int FREE_DEPTH = CELLS
 ) (
   input  logic              clk,
   input  logic              reset,
@@ -60,8 +60,6 @@ module reorder_windows
   localparam logic [1:0] KIND_DROPPED = 2'd1;
   localparam logic [1:0] KIND_HOLE    = 2'd2;
 
-  localparam int FREE_HOLD = FREE_DEPTH - 4;
-
   // copies of the decision terms, one per next-state bit
   localparam int COPY_RELEASE = 0;
   localparam int COPY_STAY    = 1;
@@ -79,7 +77,9 @@ module reorder_windows
 
   logic        hold;
   logic        map_busy;
-  logic        free_full;
+  logic [$clog2(FREE_DEPTH):0] free_count;
+  logic        free_push_held;
+  logic [16:0] free_data_held;
 
   logic [3:0]  prescale;
   logic [7:0]  now;
@@ -87,6 +87,11 @@ module reorder_windows
 
   logic [255:0] wake;
   logic [255:0] busy;
+  logic [255:0] urgent;
+  logic [255:0] candidate;
+  logic         candidate_urgent;
+  logic         urgent_first;
+  logic         urgent_waiting;
 
   // release records, one and two cycles after the decision
   logic        rel_valid;
@@ -112,6 +117,7 @@ module reorder_windows
   length_t     out_length;
   logic        out_corrected;
   logic        out_owned;
+  logic        out_chain;
   map_word_t   out_map;
 
   // end of a run
@@ -446,6 +452,10 @@ module reorder_windows
   endfunction
 
   logic               p2_valid;
+  logic               p2_urgent;
+  logic               p3_urgent;
+  logic               p4_urgent;
+  logic               choice_urgent;
   logic [15:0]        p2_group;
   logic [15:0][3:0]   p2_choice;
   logic               p3_valid;
@@ -468,13 +478,10 @@ module reorder_windows
   logic               pick_space;
   queue_t             p2_queue;
 
-  // p0, within groups
+  // p0, within groups; CANDIDATE already leaves out the queue now in P3
   logic [15:0] p3_group;
-  logic [15:0] p3_member;
 
-  always_comb
-    for (int q = 0; q < 256; q++)
-      eligible[q] = wake[q] && !busy[q] && !(p3_group[q / 16] && p3_member[q % 16]);
+  assign eligible = candidate;
 
   for (genvar g = 0; g < 16; g++) begin : group
     assign group_any[g]    = |eligible[16*g +: 16];
@@ -484,6 +491,7 @@ module reorder_windows
   always_ff @(posedge clk) begin
     group_any_held    <= group_any;
     group_choice_held <= group_choice;
+    choice_urgent     <= candidate_urgent;
   end
 
   // p1, between groups; the choices of the groups picked in the last two
@@ -498,10 +506,12 @@ module reorder_windows
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       p2_valid   <= 1'b0;
+      p2_urgent  <= 1'b0;
       p2_group   <= '0;
       group_from <= '1;
     end else begin
       p2_valid <= pick;
+      p2_urgent <= pick && choice_urgent;
       p2_group <= pick ? group_chosen : '0;
       if (p2_valid)
         group_from <= above(p2_group);
@@ -521,9 +531,11 @@ module reorder_windows
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       p3_valid    <= 1'b0;
+      p3_urgent   <= 1'b0;
       member_from <= '1;
     end else begin
-      p3_valid <= p2_valid;
+      p3_valid  <= p2_valid;
+      p3_urgent <= p2_urgent;
       for (int g = 0; g < 16; g++)
         if (p2_group[g])
           member_from[g] <= 16'hFFFF << (p2_choice[g] + 1'b1);
@@ -533,23 +545,23 @@ module reorder_windows
     p3_queue <= p2_queue;
 
   always_ff @(posedge clk or posedge reset)
-    if (reset) begin
-      p3_group  <= '0;
-      p3_member <= '0;
-    end else begin
-      p3_group  <= p2_valid ? p2_group : '0;
-      p3_member <= 16'(1) << p2_queue[3:0];
-    end
+    if (reset)
+      p3_group <= '0;
+    else
+      p3_group <= p2_valid ? p2_group : '0;
 
   // p3, table read; p4, push into the pick fifo
   seq_t   p3_head;
   seq_t   p3_tail;
 
   always_ff @(posedge clk or posedge reset)
-    if (reset)
-      p4_valid <= 1'b0;
-    else
-      p4_valid <= p3_valid;
+    if (reset) begin
+      p4_valid  <= 1'b0;
+      p4_urgent <= 1'b0;
+    end else begin
+      p4_valid  <= p3_valid;
+      p4_urgent <= p3_urgent;
+    end
 
   always_ff @(posedge clk) begin
     p4_queue <= p3_queue;
@@ -580,6 +592,7 @@ module reorder_windows
     seq_t   head;
     seq_t   tail;
     logic   reserved;
+    logic   urgent;
   } pick_t;
 
   pick_t       pick_head;
@@ -591,7 +604,7 @@ module reorder_windows
     .clk       (clk),
     .reset     (reset),
     .push      (p4_valid),
-    .push_data ({p4_queue, p4_head, p4_tail, p4_head != p4_tail}),
+    .push_data ({p4_queue, p4_head, p4_tail, p4_head != p4_tail, p4_urgent}),
     .out_valid (pick_ready),
     .out_data  (pick_head),
     .out_ready (pick_pop),
@@ -629,8 +642,13 @@ module reorder_windows
   logic        a_forward_end;
   logic        a_forced_drop;
   logic        a_gate;
+  logic        a_urgent;
+  logic        a_urgent_now;
+  logic        a_expired;
+  logic        a_hold;
 
   logic        b_hold;
+  logic        b_urgent;
   queue_t      b_queue;
   seq_t        b_head;
   seq_t        b_tail;
@@ -658,7 +676,14 @@ module reorder_windows
   assign a_tail_now   = a_live ? a_tail : pick_head.tail;
   assign a_reserved   = !a_live ? pick_head.reserved : a_advance ? a_reserved_next : a_reserved_same;
   assign a_check_now  = a_live && a_check;
+  assign a_urgent_now = a_live ? a_urgent : pick_head.urgent;
   assign read_address = {a_queue_now, a_head_now[5:0]};
+
+  // An ordinary run gives way while an expired queue waits, and an expired
+  // queue's run stops behind the first entry it releases that has not expired
+  // itself. Both end the run as a hold does, so the queue is woken again.
+  assign a_expired = 8'(now - a_stamp) > timeout;
+  assign a_hold    = hold || (a_urgent_now ? a_live && a_advance && !a_expired : urgent_waiting);
 
   // the write of m3 is compared with the three addresses a read can take
   logic same_continue;
@@ -675,14 +700,11 @@ module reorder_windows
   assign a_forward_end     = write_end && same_address;
   assign a_forced_drop     = same_address && ((write_verdict && m3_code == VERDICT_DROP)
                                            || (write_end && m3_code == END_BAD));
-  assign a_gate            = a_read && a_reserved && !hold;
+  assign a_gate            = a_read && a_reserved && !a_hold;
 
   // the marks matter to release unless forced, to stay only in a second look
   // that has not expired, to a second look only in a first look
-  logic       a_expired;
   logic [3:0] a_copy_gate;
-
-  assign a_expired = 8'(now - a_stamp) > timeout;
 
   always_comb begin
     a_copy_gate               = '1;
@@ -692,7 +714,8 @@ module reorder_windows
   end
 
   always_ff @(posedge clk) begin
-    b_hold              <= hold;
+    b_hold              <= a_hold;
+    b_urgent            <= a_urgent_now;
     b_queue             <= a_queue_now;
     b_head              <= a_head_now;
     b_tail              <= a_tail_now;
@@ -756,6 +779,7 @@ module reorder_windows
 
   always_ff @(posedge clk) begin
     a_check         <= second_look;
+    a_urgent        <= b_urgent;
     a_advance       <= release_entry;
     a_stamp         <= ram_stamp;
     a_queue         <= b_queue;
@@ -802,14 +826,21 @@ module reorder_windows
     end else begin
       outstanding   <= outstanding + 15'(reserve_valid) - 15'(rel_valid);
       windows_empty <= outstanding == '0 && tagger_idle && !init_active && !reserve_valid
-                    && !out_valid && descriptor_valid == '0;
+                    && !out_valid && descriptor_valid == '0
+                    && !free_push_held && free_count == '0;
     end
 
-  // wake and busy
+  // wake, urgent and busy
 
   logic [4:0]        hole_index;
   logic [7:0]        hole_expired;
   logic [255:0]      wake_set;
+  logic [255:0]      urgent_set;
+  logic [255:0]      wake_next;
+  logic [255:0]      urgent_next;
+  logic [255:0]      busy_next;
+  logic [255:0]      picked;
+  logic [2:0]        urgent_queued;
   logic              reserve_wake;
   queue_t            reserve_wake_queue;
   logic              mark_wake;
@@ -840,21 +871,46 @@ module reorder_windows
       wake_set[mark_wake_queue] = 1'b1;
     if (end_run_valid && end_run_hold)
       wake_set[end_run_queue] = 1'b1;
+    urgent_set = '0;
     for (int b = 0; b < 8; b++)
       if (hole_expired[b])
-        wake_set[{hole_index, 3'(b)}] = 1'b1;
+        urgent_set[{hole_index, 3'(b)}] = 1'b1;
   end
 
+  // only a pick made among the urgent queues clears URGENT; the queue in P2
+  // is decoded from its group and member, not from the formed queue number
+  always_comb
+    for (int q = 0; q < 256; q++) begin
+      picked[q]      = p2_group[q / 16] && p2_choice[q / 16] == 4'(q % 16);
+      wake_next[q]   = wake_set[q] || (wake[q] && !(p3_valid && p3_queue == 8'(q)));
+      urgent_next[q] = urgent_set[q] || (urgent[q] && !(p3_valid && p3_urgent && p3_queue == 8'(q)));
+      busy_next[q]   = (p3_valid && p3_queue == 8'(q))
+                    || (busy[q] && !(end_run_valid && end_run_queue == 8'(q)));
+    end
+
+  // The arbiter sees the urgent queues alone while one of them is free, one
+  // cycle late, which at worst delays a pick, and never picks an urgent queue
+  // as an ordinary one. Ordinary runs give way while any queue is urgent, also
+  // one that an ordinary pick made before it expired holds in the fifo.
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
-      wake <= '0;
-      busy <= '0;
+      wake             <= '0;
+      urgent           <= '0;
+      busy             <= '0;
+      candidate        <= '0;
+      candidate_urgent <= 1'b0;
+      urgent_first     <= 1'b0;
+      urgent_queued    <= '0;
+      urgent_waiting   <= 1'b0;
     end else begin
-      for (int q = 0; q < 256; q++) begin
-        wake[q] <= wake_set[q] || (wake[q] && !(p3_valid && p3_queue == 8'(q)));
-        busy[q] <= (p3_valid && p3_queue == 8'(q))
-                || (busy[q] && !(end_run_valid && end_run_queue == 8'(q)));
-      end
+      wake             <= wake_next;
+      urgent           <= urgent_next;
+      busy             <= busy_next;
+      candidate        <= (urgent_first ? urgent_next : wake_next & ~urgent_next) & ~busy_next & ~picked;
+      candidate_urgent <= urgent_first;
+      urgent_first     <= (urgent & ~busy) != '0;
+      urgent_queued    <= urgent_queued + 3'(p4_valid && p4_urgent) - 3'(pick_pop && pick_head.urgent);
+      urgent_waiting   <= urgent != '0 || p2_urgent || p3_urgent || p4_urgent || urgent_queued != '0;
     end
 
   // hole sweeper
@@ -1098,7 +1154,6 @@ module reorder_windows
   logic        fence_live;
   logic        free_push;
   logic [16:0] free_data;
-  logic [$clog2(FREE_DEPTH):0] free_count;
 
   // kind of the release, from the registered memory data and gating
   logic        rel_dropped;
@@ -1108,11 +1163,16 @@ module reorder_windows
   assign rel_ready   = (rel_verdict_good || (rel_use_verdict && rel_verdict_bits[0]))
                     && (rel_end_good || (rel_use_end && rel_end_bits[0]));
 
+  // a chain of no cells is not passed to the free list, so every request in
+  // the free fifo holds a cell and the fifo cannot fill
   always_ff @(posedge clk or posedge reset)
-    if (reset)
+    if (reset) begin
       out_valid <= 1'b0;
-    else
+      out_chain <= 1'b0;
+    end else begin
       out_valid <= rel_valid;
+      out_chain <= rel_valid && rel_length != '0;
+    end
 
   always_ff @(posedge clk) begin
     out_queue     <= rel_queue;
@@ -1135,8 +1195,19 @@ module reorder_windows
       port_short[w] = 16'(sent_count[w] - out_map.target) >= 16'h8000;
 
   assign fence_live = out_map.fence_active && (out_map.fence_checking || port_short[out_map.fence_port]);
-  assign free_push  = out_valid && (out_kind == KIND_READY ? fence_live : out_owned);
+  assign free_push  = out_chain && (out_kind == KIND_READY ? fence_live : out_owned);
   assign free_data  = {cell_count(out_length), out_first};
+
+  // the push is registered, so the fence compare does not reach the block ram
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset)
+      free_push_held <= 1'b0;
+    else
+      free_push_held <= free_push;
+
+  always_ff @(posedge clk)
+    free_data_held <= free_data;
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
@@ -1172,20 +1243,21 @@ module reorder_windows
   reorder_fifo #(.WIDTH(17), .DEPTH(FREE_DEPTH)) free_fifo (
     .clk       (clk),
     .reset     (reset),
-    .push      (free_push),
-    .push_data (free_data),
+    .push      (free_push_held),
+    .push_data (free_data_held),
     .out_valid (free_valid),
     .out_data  (free_request),
     .out_ready (free_ready),
     .count     (free_count)
   );
 
+`ifndef SYNTHESIS
   always_ff @(posedge clk or posedge reset)
-    if (reset)
-      free_full <= 1'b0;
-    else
-      free_full <= free_count >= ($clog2(FREE_DEPTH)+1)'(FREE_HOLD);
+    if (!reset)
+      assert (free_count <= ($clog2(FREE_DEPTH)+1)'(FREE_DEPTH))
+        else $error("reorder_windows: more free requests than cells");
+`endif
 
-  assign hold = init_active || free_full || map_busy;
+  assign hold = init_active || map_busy;
 
 endmodule

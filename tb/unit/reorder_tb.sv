@@ -132,7 +132,9 @@ module reorder_tb;
   int          first_epoch_write;
   int          init_map_writes;
   longint      last_descriptor_cycle;
+  longint      last_free_cycle;
   longint      empty_rise_cycle;
+  int          window_owed;
 
   task automatic fail(input string message);
     errors++;
@@ -271,6 +273,8 @@ module reorder_tb;
       for (int p = 0; p < 4; p++)
         if (requesting[p])
           fail($sformatf("windows_empty while the tagger holds the request of parser %0d", p));
+      if (window_owed != 0)
+        fail($sformatf("windows_empty while %0d chains wait for the free list", window_owed));
       if (empty_rise_cycle == NOT_YET)
         empty_rise_cycle = cycle;
     end else
@@ -343,10 +347,10 @@ module reorder_tb;
         if (int'(descriptor.epoch) != tb_epoch[descriptor.queue] || w != tb_epoch_port[descriptor.queue])
           fail($sformatf("descriptor of queue %0d on port %0d epoch %0d, map says port %0d epoch %0d",
                          descriptor.queue, w, descriptor.epoch, tb_epoch_port[descriptor.queue], tb_epoch[descriptor.queue]));
-        if (cycle - f_grant[frame] > longint'(max_wait))
-          max_wait = int'(cycle - f_grant[frame]);
-        if (cycle - f_grant[frame] > WAIT_LIMIT)
-          fail($sformatf("queue %0d seq %0d waited %0d cycles", descriptor.queue, descriptor.seq, cycle - f_grant[frame]));
+        if (cycle - f_grant[frame] + 1 > longint'(max_wait))
+          max_wait = int'(cycle - f_grant[frame] + 1);
+        if (cycle - f_grant[frame] + 1 > WAIT_LIMIT)
+          fail($sformatf("queue %0d seq %0d waited %0d cycles", descriptor.queue, descriptor.seq, cycle - f_grant[frame] + 1));
         port_queue[w].push_back(frame);
         port_epoch[w].push_back(int'(descriptor.epoch));
         accepted[w]++;
@@ -366,7 +370,9 @@ module reorder_tb;
         if (f_kind[frame] == KIND_READY && !f_fenced[frame])
           fail($sformatf("window frees chain of released queue %0d seq %0d", f_queue[frame], f_seq[frame]));
         free_chain(int'(free_request.first_cell), int'(free_request.count), "window");
+        window_owed--;
       end
+      last_free_cycle = cycle;
     end
 
     // grants
@@ -541,8 +547,12 @@ module reorder_tb;
       if (cycle - f_grant[frame] < longint'(16 * clamped_timeout()))
         fail($sformatf("queue %0d seq %0d hole released after %0d cycles", queue, seq, cycle - f_grant[frame]));
     end
-    if (cycle - f_grant[frame] > WAIT_LIMIT)
-      fail($sformatf("queue %0d seq %0d released after %0d cycles", queue, seq, cycle - f_grant[frame]));
+    // the wait of a dropped frame ends at this stage, that of a ready frame
+    // with its descriptor in the next cycle, which is checked there
+    if (kind != KIND_READY && cycle - f_grant[frame] + 1 > longint'(max_wait))
+      max_wait = int'(cycle - f_grant[frame] + 1);
+    if (cycle - f_grant[frame] + 1 + int'(kind == KIND_READY) > WAIT_LIMIT)
+      fail($sformatf("queue %0d seq %0d released after %0d cycles", queue, seq, cycle - f_grant[frame] + 1));
 
     f_release_at[frame] = cycle;
     f_kind[frame] = kind;
@@ -550,8 +560,11 @@ module reorder_tb;
     if (kind == KIND_READY) begin
       ready_release_frame.push_back(frame);
       ready_release_cycle.push_back(cycle);
-    end else
+    end else begin
       resolve(frame, "dropped release");
+      if (f_accepted[frame])
+        owe_chain(frame);
+    end
     if (f_verdict_at[frame] != NOT_YET && !verdict_seen && !f_exception[frame])
       count_late(frame);
     tb_outstanding--;
@@ -574,8 +587,18 @@ module reorder_tb;
         f_fenced[frame] = 1'b1;
         tb_fence_discards++;
         resolve(frame, "fence discard");
+        owe_chain(frame);
       end
     end
+  endtask
+
+  // the window passes a chain of cells to the free list; a chain of no cells
+  // is freed at once
+  task automatic owe_chain(input int frame);
+    if (cells_of(f_length[frame]) == 0)
+      free_chain(f_first[frame], 0, "window");
+    else
+      window_owed++;
   endtask
 
   function automatic bit port_has_tail(input int frame);
@@ -841,12 +864,12 @@ module reorder_tb;
   endtask
 
   // order frames of one queue and wait until all are granted, marks held
-  task automatic fill_queue(input int queue, input int count, input int length = 64);
+  task automatic fill_queue(input int queue, input int count, input int length = 64, input int frame_class = 0);
     int start;
     start = frame_count;
     hold_marks = 1'b1;
     for (int i = 0; i < count; i++)
-      order_frame(i % 4, 0, queue, length);
+      order_frame(i % 4, frame_class, queue, length);
     while (frame_count < start + count)
       @(posedge core_clk);
     directed_frames.delete();
@@ -982,6 +1005,140 @@ module reorder_tb;
     drain("hole window");
     hole_timeout = 8'd0;
     finish_test("hole_full_window", errors_before);
+  endtask
+
+  // a queue whose head is lost and whose other 63 entries are complete, at the
+  // longest timeout; returns its head
+  task automatic fill_hole_queue(input int queue, output int head, output int hole_frames [$]);
+    fill_queue(queue, 64);
+    head = frame_of_seq(0);
+    hole_frames = directed_frames;
+    foreach (hole_frames[i]) begin
+      f_verdict[hole_frames[i]] = hole_frames[i] == head ? 0 : 1;
+      f_end_bad[hole_frames[i]] = 1'b0;
+      deliver_end(hole_frames[i]);
+      if (hole_frames[i] != head)
+        deliver_verdict(hole_frames[i]);
+    end
+  endtask
+
+  // six full windows become releasable shortly before the hole expires, so
+  // both threads hold runs of a whole window and the pick fifo holds the
+  // other four
+  task automatic test_bound_busy();
+    int errors_before;
+    int head;
+    int hole_frames [$];
+    int busy_frames [$];
+    longint expiry;
+    longint start;
+    longint due;
+    int busy_at_expiry;
+    errors_before = errors;
+    clean_fates(1'b1);
+    hole_timeout = 8'd255;
+    max_wait = 0;
+    wait_cycles(4);
+    fill_hole_queue(80, head, hole_frames);
+
+    // exception frames, which need no verdict, so the marks leave the tagger room
+    for (int k = 0; k < 6; k++) begin
+      wait_cycles(4);
+      exception_queue = 8'(81 + 17 * k);
+      fill_queue(81 + 17 * k, 64, 64, 2);
+      foreach (directed_frames[i]) begin
+        f_end_bad[directed_frames[i]] = 1'b0;
+        if (i != 0)
+          deliver_end(directed_frames[i]);
+        busy_frames.push_back(directed_frames[i]);
+      end
+    end
+    exception_queue = 8'd255;
+    expiry = f_grant[head] - 1 + 16 * (clamped_timeout() + 1);
+    start = expiry - 30;
+    while (cycle < start - 80)
+      @(posedge core_clk);
+    for (int i = 0; i < 6; i++) begin
+      due = start + i;
+      f_end_due[busy_frames[64 * i]] = due;
+    end
+
+    // both threads continue runs of other queues, in two successive read
+    // cycles, when the sweeper finds the head expired
+    busy_at_expiry = NOT_YET;
+    while (f_kind[head] == NOT_YET && cycle < expiry + WAIT_LIMIT) begin
+      @(posedge core_clk);
+      if (busy_at_expiry == NOT_YET && dut.windows.hole_expired[0] && dut.windows.hole_index == 5'd10) begin
+        busy_at_expiry = int'(dut.windows.a_live && dut.windows.a_queue != 8'd80);
+        @(posedge core_clk);
+        busy_at_expiry += int'(dut.windows.a_live && dut.windows.a_queue != 8'd80);
+      end
+    end
+    if (busy_at_expiry != 2)
+      fail($sformatf("bound busy: %0d threads in runs of other queues when the head expired", busy_at_expiry));
+    wait_cycles(WAIT_LIMIT);
+    if (f_kind[head] != KIND_HOLE)
+      fail("bound busy: head not released by the hole timer");
+    foreach (hole_frames[i])
+      if (hole_frames[i] != head && f_kind[hole_frames[i]] != KIND_READY)
+        fail("bound busy: entry behind the hole not released ready");
+    foreach (busy_frames[i])
+      if (f_kind[busy_frames[i]] != KIND_READY)
+        fail("bound busy: entry of a busy queue not released ready");
+    $display("bound busy: hole released %0d cycles after its reservation, longest wait %0d cycles (%0.2f us)",
+             f_release_at[head] - f_grant[head] + 1, max_wait, real'(max_wait) / 90.0);
+    drain("bound busy");
+    hole_timeout = 8'd0;
+    finish_test("bound_busy_threads", errors_before);
+  endtask
+
+  // the free list takes nothing for more than 60 us while 40 dropped chains
+  // wait for it, a hole expires at the longest timeout and traffic goes on
+  task automatic test_bound_stall();
+    int errors_before;
+    int head;
+    int hole_frames [$];
+    int released_before;
+    longint stall_end;
+    errors_before = errors;
+    clean_fates(1'b1);
+    hole_timeout = 8'd255;
+    max_wait = 0;
+    wait_cycles(4);
+    free_ready_percent = 0;
+    stall_end = cycle + 2 * WAIT_LIMIT + 500;
+
+    fill_queue(60, 40);
+    foreach (directed_frames[i]) begin
+      f_verdict[directed_frames[i]] = 3;
+      f_end_bad[directed_frames[i]] = 1'b0;
+      deliver_end(directed_frames[i]);
+    end
+    wait_cycles(100);
+    foreach (directed_frames[i])
+      deliver_verdict(directed_frames[i]);
+    fill_hole_queue(61, head, hole_frames);
+
+    released_before = tb_released[KIND_READY];
+    hold_marks = 1'b0;
+    traffic = 1'b1;
+    index_span = 65535;
+    index_base = 1;
+    while (cycle < stall_end)
+      @(posedge core_clk);
+    if (window_owed < 40 || free_valid == 1'b0 || windows_empty)
+      fail($sformatf("bound stall: %0d chains wait for the stalled free list", window_owed));
+    if (f_kind[head] != KIND_HOLE)
+      fail("bound stall: head not released by the hole timer during the stall");
+    if (tb_released[KIND_READY] - released_before < 500)
+      fail($sformatf("bound stall: only %0d ready releases during the stall", tb_released[KIND_READY] - released_before));
+    $display("bound stall: %0d chains held, %0d ready releases, hole released %0d cycles after its reservation, longest wait %0d cycles (%0.2f us)",
+             window_owed, tb_released[KIND_READY] - released_before, f_release_at[head] - f_grant[head] + 1,
+             max_wait, real'(max_wait) / 90.0);
+    free_ready_percent = 70;
+    drain("bound stall");
+    hole_timeout = 8'd0;
+    finish_test("bound_free_stall", errors_before);
   endtask
 
   // remap under pause: no frame of the queue overtakes the old port
@@ -1280,7 +1437,7 @@ module reorder_tb;
       watch_address = f_queue[frame] * 64 + f_seq[frame] % 64;
       trigger_queue = f_queue[frame];
       trigger_delay = 0;
-      trigger_after = f_grant[frame] + 16 * (clamped_timeout() + 1);
+      trigger_after = f_grant[frame] - 1 + 16 * (clamped_timeout() + 1) - 15;
       trigger_frame = frame;
       guard = 0;
       while (f_kind[frame] == NOT_YET && guard < WAIT_LIMIT) begin
@@ -1356,6 +1513,7 @@ module reorder_tb;
     int errors_before;
     errors_before = errors;
     hole_timeout         = 8'(timeout_register);
+    clean_fates(1'b0);
     traffic              = 1'b1;
     hold_marks           = 1'b0;
     index_span           = span;
@@ -1401,13 +1559,15 @@ module reorder_tb;
   endtask
 
   // windows_empty falls when a request is taken and rises two cycles after the
-  // descriptor of the last entry, one cycle earlier for an entry without one
+  // descriptor of the last entry, one cycle earlier for an entry without one,
+  // and two cycles after the free list takes the last chain the window frees
   task automatic test_empty_flag();
     int errors_before;
     int frame;
+    int expected;
     errors_before = errors;
     clean_fates(1'b1);
-    for (int variant = 0; variant < 2; variant++) begin
+    for (int variant = 0; variant < 3; variant++) begin
       wait_cycles(4);
       if (!windows_empty)
         fail("windows not empty before the empty flag case");
@@ -1415,18 +1575,32 @@ module reorder_tb;
       if (variant == 0)
         order_frame(1, 4, 0, 80);
       else begin
-        fill_queue(150, 1);
+        fill_queue(150 + variant, 1);
         f_verdict[frame] = 3;
+        if (variant == 2) begin
+          deliver_end(frame);
+          wait_cycles(40);
+          free_ready_percent = 0;
+        end
         deliver_verdict(frame);
+        wait_cycles(40);
+        if (variant == 2) begin
+          wait_cycles(1000);
+          if (windows_empty || window_owed != 1)
+            fail("empty flag: the chain of a dropped entry is not waiting for the free list");
+          free_ready_percent = 70;
+        end
       end
       drain("empty flag");
+      expected = variant == 0 ? f_release_at[frame] + 3 : variant == 1 ? f_release_at[frame] + 2 : last_free_cycle + 2;
       if (frame >= frame_count)
         fail("empty flag: no frame granted");
-      else if (f_kind[frame] != (variant == 0 ? KIND_READY : KIND_DROPPED))
-        fail($sformatf("empty flag: frame released as kind %0d", f_kind[frame]));
-      else if (empty_rise_cycle != f_release_at[frame] + (variant == 0 ? 3 : 2))
-        fail($sformatf("empty flag: rises %0d cycles after the release, the descriptor was %0d cycles after it",
-                       empty_rise_cycle - f_release_at[frame], last_descriptor_cycle - f_release_at[frame]));
+      else if (f_kind[frame] != (variant == 0 ? KIND_READY : KIND_DROPPED) || f_accepted[frame] != (variant != 1))
+        fail($sformatf("empty flag: frame released as kind %0d, accepted %0d", f_kind[frame], f_accepted[frame]));
+      else if (empty_rise_cycle != expected)
+        fail($sformatf("empty flag: rises %0d cycles after the release, the descriptor was %0d and the free request %0d cycles after it",
+                       empty_rise_cycle - f_release_at[frame], last_descriptor_cycle - f_release_at[frame],
+                       last_free_cycle - f_release_at[frame]));
     end
     finish_test("empty_flag", errors_before);
   endtask
@@ -1622,7 +1796,9 @@ module reorder_tb;
     first_epoch_write     = NOT_YET;
     init_map_writes       = 0;
     last_descriptor_cycle = NOT_YET;
+    last_free_cycle       = NOT_YET;
     empty_rise_cycle      = NOT_YET;
+    window_owed           = 0;
     map_spacing           = 16;
     next_map_cycle        = 0;
 
@@ -1647,6 +1823,8 @@ module reorder_tb;
     if (test == "all" || test == "readback") test_readback();
     if (test == "all" || test == "drain") test_drain();
     if (test == "all" || test == "hole") test_hole_window();
+    if (test == "all" || test == "bound_busy") test_bound_busy();
+    if (test == "all" || test == "bound_stall") test_bound_stall();
     if (test == "all" || test == "pause") test_pause();
     if (test == "all" || test == "remap") test_remap_fence();
     if (test == "all" || test == "remap_wrap") test_remap_wrap();
