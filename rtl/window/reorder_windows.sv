@@ -126,6 +126,7 @@ module reorder_windows
   logic        end_run_reserved;
   logic [7:0]  end_run_stamp;
   logic        end_run_hold;
+  logic        end_run_urgent;
 
   // tick and timeout
 
@@ -648,6 +649,7 @@ module reorder_windows
   logic        a_hold;
 
   logic        b_hold;
+  logic        b_held_urgent;
   logic        b_urgent;
   queue_t      b_queue;
   seq_t        b_head;
@@ -715,6 +717,7 @@ module reorder_windows
 
   always_ff @(posedge clk) begin
     b_hold              <= a_hold;
+    b_held_urgent       <= hold && a_urgent_now;
     b_urgent            <= a_urgent_now;
     b_queue             <= a_queue_now;
     b_head              <= a_head_now;
@@ -807,6 +810,7 @@ module reorder_windows
     end_run_reserved <= b_reserved;
     end_run_stamp    <= ram_stamp;
     end_run_hold     <= b_hold;
+    end_run_urgent   <= b_held_urgent;
   end
 
   // write-back
@@ -869,9 +873,11 @@ module reorder_windows
       wake_set[reserve_wake_queue] = 1'b1;
     if (mark_wake)
       wake_set[mark_wake_queue] = 1'b1;
-    if (end_run_valid && end_run_hold)
+    if (end_run_valid && end_run_hold && !end_run_urgent)
       wake_set[end_run_queue] = 1'b1;
     urgent_set = '0;
+    if (end_run_valid && end_run_urgent)
+      urgent_set[end_run_queue] = 1'b1;
     for (int b = 0; b < 8; b++)
       if (hole_expired[b])
         urgent_set[{hole_index, 3'(b)}] = 1'b1;

@@ -1072,6 +1072,13 @@ module reorder_tb;
         busy_at_expiry = int'(dut.windows.a_live && dut.windows.a_queue != 8'd80);
         @(posedge core_clk);
         busy_at_expiry += int'(dut.windows.a_live && dut.windows.a_queue != 8'd80);
+
+        // map writes of idle queues at the fastest host rate hold the
+        // scheduler while the hole waits for its release
+        for (int q = 0; q < 12; q++)
+          pending_remaps.push_back((200 + q) * 4 + (tb_map[200 + q] + 1) % 4);
+        map_spacing    = MAP_SPACING;
+        next_map_cycle = cycle;
       end
     end
     if (busy_at_expiry != 2)
@@ -1088,6 +1095,7 @@ module reorder_tb;
     $display("bound busy: hole released %0d cycles after its reservation, longest wait %0d cycles (%0.2f us)",
              f_release_at[head] - f_grant[head] + 1, max_wait, real'(max_wait) / 90.0);
     drain("bound busy");
+    map_spacing = 16;
     hole_timeout = 8'd0;
     finish_test("bound_busy_threads", errors_before);
   endtask
