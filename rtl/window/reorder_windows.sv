@@ -941,25 +941,39 @@ module reorder_windows
     );
   end
 
-  logic [7:0] hole_expiring;
+  // An entry read while its queue is in an urgent run, or rewritten by the end
+  // of a run after the read, is not reported, so no urgent pick finds an entry
+  // that has already been served.
+  logic [7:0]   hole_expiring;
+  logic [7:0]   hole_rewritten;
+  logic [7:0]   hole_stale;
+  logic [255:0] urgent_run;
 
   for (genvar b = 0; b < 8; b++) begin : expiry
-    assign hole_expiring[b] = hole_held[b][8] && 8'(now - hole_held[b][7:0]) > timeout && !init_active;
+    assign hole_expiring[b] = hole_held[b][8] && 8'(now - hole_held[b][7:0]) > timeout && !init_active
+                           && !hole_rewritten[b] && !(end_run_valid && end_run_queue == {hole_held_index, 3'(b)})
+                           && !urgent_run[{hole_held_index, 3'(b)}];
+    assign hole_stale[b]    = end_run_valid && end_run_queue == {sweep_index, 3'(b)};
   end
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       sweep_index  <= '0;
       hole_expired <= '0;
+      urgent_run   <= '0;
     end else begin
       sweep_index  <= sweep_index + 1'b1;
       hole_expired <= hole_expiring;
+      for (int q = 0; q < 256; q++)
+        urgent_run[q] <= (p3_valid && p3_urgent && p3_queue == 8'(q))
+                      || (urgent_run[q] && !(end_run_valid && end_run_queue == 8'(q)));
     end
 
   always_ff @(posedge clk) begin
     hole_held       <= hole_word;
     hole_held_index <= sweep_index;
     hole_index      <= hole_held_index;
+    hole_rewritten  <= hole_stale;
   end
 
   // map and fences
