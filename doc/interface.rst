@@ -541,7 +541,7 @@ Control and status
      - The context scrub after the last core reset has finished
    * - 3
      - ``windows_empty``
-     - No reorder window holds an entry, the tagger holds no request, no descriptor waits at a framer and every frame that passed a framer's epoch check has been sent
+     - No reorder window holds an entry, the tagger holds no request, no chain that the windows free waits for the free list, no descriptor waits at a framer and every frame that passed a framer's epoch check has been sent
    * - 7:4
      - ``access_clock_present``
      - Bit n is set while the receive clock of access port n runs and its receive side is not held in reset after a clock loss

@@ -64,15 +64,18 @@ Rates and sizes
    * - Longest frame on the wire
      - 1,600 bytes x 8 ns
      - 12.8 us
-   * - Window wait bound
+   * - Window wait bound, from tagging to release
      - driver loss timeout
      - 30 us
    * - Drain of a full window
-     - 64 entries, one release per cycle
-     - 0.71 us, within the 2 us allowance
+     - 64 entries, one release every two cycles, plus mark and pick latency
+     - 1.58 us, within the 2 us allowance
    * - Hole timeout clamp
-     - 13 us frame + crossing and lookup latency, 30 us less 2 us drain less margin
+     - floor 12.8 us frame plus crossing and lookup latency, ceiling 30 us less 1.7 us release latency less margin
      - 15 us to 27 us
+   * - Window wait at the clamp ceiling
+     - 2,432 cycles to expiry plus 151 cycles of sweep, pick, map holds and expired heads of other queues
+     - 28.7 us
    * - Timestamp tick
      - 16 core cycles
      - 0.178 us

@@ -59,8 +59,9 @@ reservation, which clears the entry.
 
 An entry is ready when the good bits of VERDICT and END are both set, and it is
 dropped when either drop or bad is set. The marks are kept as separate bits so
-that the release decision needs no decoding. The 35 entry blocks and the two
-blocks of the MAP table make 37 blocks for the unit. An entry holds a reserved
+that the release decision needs no decoding. The 35 entry blocks, the two
+blocks of the MAP table and the two of the free FIFO make 39 blocks for the
+unit. An entry holds a reserved
 frame when its sequence number lies between the head and the tail of its queue.
 The bits of a slot that is not reserved are left over from its previous frame
 and are never used.
@@ -93,11 +94,11 @@ and are never used.
      - map sequencer (port A)
      - map sequencer, fence sweeper (port A), output stage (port B)
      - worker port, map epoch, fence active, fence phase, fence port, fence target
-   * - WAKE, BUSY
+   * - WAKE, URGENT, BUSY
      - registers
      - see below
-     - arbiter
-     - head-ready request and ownership by the scheduler
+     - arbiter, threads
+     - head-ready request, expired-head request and ownership by the scheduler
 
 A block RAM read presented in cycle *n* delivers its data in cycle *n* + 1 and
 returns the content written up to cycle *n* - 1. A read of an entry address
@@ -122,8 +123,7 @@ pick until the end of the run.
 
 The WAKE bit of a queue asks the scheduler to look at the queue. It is set by a
 reservation in the queue, by every mark accepted into a live entry of the
-queue, by the hole sweeper when the armed head of the queue has expired, and by
-a thread that ends a run because of a hold. A reservation and a mark set it in
+queue, and by a thread that ends an ordinary run because of a hold. A reservation and a mark set it in
 the cycle after their write, so that neither the tagger nor the mark liveness
 drives the arbiter directly. It is cleared only by a pick. When a set and the
 pick meet in the same cycle the bit stays set. A WAKE bit can therefore be set
@@ -132,15 +132,40 @@ Because every accepted mark sets WAKE and every pick that clears it afterwards
 is followed by reads in later cycles, a mark is either seen by a read of the
 thread that owns the queue or leaves the WAKE bit set, so no wakeup is lost.
 
+The URGENT bit of a queue is set by the hole sweeper when the armed head of the
+queue has expired, and by a thread whose urgent run ends under ``hold``. It is
+cleared only by a pick made among the urgent queues. Expired heads are served
+ahead of everything else in three ways.
+
+* The arbiter considers only the urgent queues while one of them is not BUSY,
+  and it never picks an urgent queue as an ordinary one.
+* While any URGENT bit is set or an urgent pick is on its way through P2 to
+  P4 or the pick FIFO, every read of an ordinary run is made as under
+  ``hold``. The run ends, releases nothing in that read and sets WAKE, and an
+  ordinary pick taken from the FIFO ends in its first read. A queue that an
+  ordinary pick made before its expiry holds in the FIFO is released this
+  way too.
+* An urgent run releases its expired entries and stops behind the first entry
+  it releases that has not expired itself. The next read is made as under
+  ``hold``, which sets WAKE, and the entries behind are left to an ordinary
+  run or to their own expiry. The young entries of a full window behind a hole
+  therefore do not delay the expired head of another queue.
+
+Each of these signals is registered, so each takes effect one cycle late. This
+costs at most a cycle of a pick or one read of a run that gives way.
+
 The stages are listed with the cycle in which they act. P0 is cycle *t* of a
 pick, and A is cycle *a* of a read.
 
 P0, arbitration within groups (cycle *t*)
    The 256 queues form 16 groups of 16 (group ``queue[7:4]``). The eligible
-   queues are those with WAKE set and BUSY clear, less the queue in P3, whose
-   WAKE and BUSY are not updated yet. For every group a round-robin pointer
-   chooses one eligible queue. The choice and an any-eligible flag per group
-   are registered.
+   queues are held in a register that is formed from the next values of WAKE,
+   URGENT and BUSY. While an urgent queue was free in the previous cycle they
+   are the queues with URGENT set and BUSY clear, otherwise those with WAKE
+   set and URGENT and BUSY clear, in both cases less the queue in P2, which is
+   decoded from its group and its member. For every group a round-robin
+   pointer chooses one eligible queue. The choice and an any-eligible flag per
+   group are registered, with the flag that the choice is urgent.
 
 P1, arbitration between groups (*t* + 1)
    A round-robin pointer chooses a group among those with an eligible queue.
@@ -158,13 +183,14 @@ P2, queue number (*t* + 2)
 
 P3, table read (*t* + 3)
    HEAD_P and TAIL_P of the picked queue are read and registered. WAKE of the
-   queue is cleared and BUSY set at the end of the cycle. The queue is BUSY
+   queue is cleared, URGENT is cleared for an urgent pick, and BUSY is set at
+   the end of the cycle. The queue is BUSY
    from then on, so its head cannot change until its thread ends the run. The
    tail can grow, and such a reservation sets WAKE again.
 
 P4, pick FIFO (*t* + 4)
-   Queue, head, tail and ``reserved = (head != tail)`` are pushed into the pick
-   FIFO. The head of the FIFO is a register, so the pick can be taken by a
+   Queue, head, tail, ``reserved = (head != tail)`` and the urgent flag are
+   pushed into the pick FIFO. The head of the FIFO is a register, so the pick can be taken by a
    thread from cycle *t* + 6.
 
 A, read (cycle *a*, the thread's phase)
@@ -213,7 +239,9 @@ B, decision (*a* + 1)
       The end is registered and takes effect in *a* + 2. BUSY of the queue is
       cleared. HOLE of the queue is written with armed set and the tagging time
       of the entry when the entry is reserved and with armed clear otherwise.
-      WAKE of the queue is set when the run ended under ``hold``.
+      When the run ended under ``hold``, or gave way as described above, WAKE
+      of the queue is set, except that an urgent run ended by ``hold`` itself
+      sets URGENT again.
 
 W and O1, write-back and map read (*a* + 2)
    For a release, HEAD_T, HEAD_M and HEAD_P of the queue are written with
@@ -237,11 +265,11 @@ A release in B of cycle *b* is visible in HEAD from cycle *b* + 2 on. Every stag
 that compares against HEAD also compares against the release records of the
 cycles in between, which are kept for two cycles after B.
 
-``hold`` is the OR of three registers: the reset initialisation, a free FIFO that
-holds 28 or more of its 32 requests, and the map sequencer while it applies a
-map write. While ``hold`` is set no pick is made, no thread pops the pick FIFO,
-and the decisions of reads made in that cycle release nothing. The decision of
-the cycle in which ``hold`` rises can still release.
+``hold`` is the OR of two registers: the reset initialisation and the map
+sequencer while it applies a map write. While ``hold`` is set no pick is made,
+no thread pops the pick FIFO, and the decisions of reads made in that cycle
+release nothing. The decision of the cycle in which ``hold`` rises can still
+release. The free list never holds the scheduler.
 
 The throughput follows from the structure. One decision is made per cycle when
 two queues are available in different groups. A single queue releases one entry
@@ -344,11 +372,14 @@ above the clamped timeout, so it expires between 16 x (timeout + 1) - 15 and
 The HOLE table keeps, for every queue, the tagging time of the head entry at
 which the last run ended and an armed flag. Its eight banks of 32 entries are
 read at the same index every cycle, so all 256 queues are checked every 32
-cycles. An armed entry that has expired sets WAKE of its queue two cycles after
-the read. The thread that then takes the queue releases the head as a hole at
-its second look, and continues with the entries behind it, each of which is
-checked against its own tagging time. A head that became ready or dropped in the
-meantime is released as such. Because the HOLE table is only written at the end
+cycles. An armed entry that has expired sets URGENT of its queue two cycles
+after the read. The thread that then takes the queue releases the head as a
+hole at its second look, and continues with the entries behind it, each of
+which is checked against its own tagging time, until it has released one that
+has not expired. A head that became ready or dropped in the meantime is
+released as such. An urgent run that ends at a reserved entry arms HOLE with
+that entry, so every head of a queue is armed from the end of the run that
+stopped at it. Because the HOLE table is only written at the end
 of a run, and only one thread owns a queue, the table has a single writer.
 
 Queue map, epochs and fences
@@ -457,25 +488,32 @@ Free requests
 
 The window frees a chain when it owns it and does not pass it on: a dropped or
 hole release whose END bits show an accepted end report, and a fence discard.
-The request carries the first cell and ``cell_count(length)``. Requests wait in
-a 32-entry FIFO in front of ``free_request``, which ``free_ready`` may stall for
-any time. At 28 entries the FIFO sets ``hold``, which stops releases before it
-can overflow, so no request is lost.
+The request carries the first cell and ``cell_count(length)``. A chain of no
+cells (stored length 0) is freed by not queueing it. The output stage
+registers the request, which then waits in a FIFO of 2,048 entries in block
+RAM in front of ``free_request``. ``free_ready`` may stall it for any time.
+Every queued request holds at least one of the 2,048 cells and every cell is in
+at most one chain, so the FIFO cannot overflow and releases never wait for the
+free list. A simulation assertion reports a count above 2,048.
 
 Empty flag
 ----------
 
 ``windows_empty`` is set when every queue has zero outstanding entries (its
 tail equals its head), the tagger neither holds a tag request nor takes one,
-and the descriptor of the last released entry has left the unit. The flag is
+the descriptor of the last released entry has left the unit, and no free
+request of the window is registered or waits in the free FIFO. The flag is
 registered. It falls in the cycle after a tag request is taken. It rises two
 cycles after the descriptor of the last outstanding entry, or one cycle after
 the cycle in which that descriptor would have appeared when the entry leaves
-without one (dropped, hole or fence discard). A framer shows a descriptor as
-busy from the cycle after ``descriptor_valid``, so the AND of ``windows_empty``
-and the framers' idle state is never set while a released frame is between the
-unit and a framer. The flag says nothing about end reports or verdicts still to
-come for released entries, or about free requests waiting in the free FIFO.
+without one (dropped, hole or fence discard) and frees no chain. When the last
+entry frees a chain, the flag rises two cycles after the free list takes that
+request (``free_valid`` and ``free_ready`` both high), so a stalled free list
+keeps it low. A framer shows a descriptor as busy from the cycle after
+``descriptor_valid``, so the AND of ``windows_empty`` and the framers' idle
+state is never set while a released frame is between the unit and a framer.
+The flag says nothing about end reports or verdicts still to come for released
+entries.
 
 Reset and initialisation
 ------------------------
@@ -589,9 +627,8 @@ counts in ``CNT_VERDICT_DROPS``. A late verdict counts in ``CNT_LATE_VERDICTS``
 whatever its drop bit, and a late drop verdict is not a verdict drop. A good
 verdict for a live entry is not counted. Every stale answer is counted, also
 for an end report of stored length 0, which leaves the parser no cell to free.
-A dropped or hole release whose accepted end report had stored length 0 pushes
-a free request of zero cells, which the free list completes without freeing a
-cell.
+A dropped or hole release whose accepted end report had stored length 0 frees
+its empty chain without a free request.
 
 Performance and limits
 ----------------------
@@ -602,15 +639,82 @@ cycle would hold off the end reports, and a mark in every cycle would hold off
 reservations. The lookup unit delivers at most one verdict per five cycles, which
 leaves room for both.
 
-A frame's wait in the window is bounded by the hole timeout of the oldest hole
-in front of it plus the drain of the entries in between. With the largest
-timeout the hole expires at most 16 x 152 = 2,432 cycles after its reservation,
-the sweeper sees it within 34 cycles, the pick and the two looks take about
-twelve, and 63 entries behind it leave in 126 cycles. That is about 2,600 cycles
-or 28.9 us, within the 30 us bound. The figure assumes that the queue finds a
-free thread. When both threads are busy with long runs of other queues it can
-wait up to about 130 cycles more, and a free list that stalls the free FIFO
-stops releases for as long as it stalls. Neither case is bounded by the unit.
+Wait bound
+~~~~~~~~~~
+
+A frame's wait is counted from its tagging, the cycle in which the tagger
+writes its reservation (one cycle before the grant), to its release, the cycle
+of its descriptor or, for a frame that leaves without one, the output stage.
+The longest wait is that of an entry that is itself the armed head of its
+queue and a hole at the largest timeout, *T* = 151 ticks. Every entry is either
+released earlier or becomes such a head, so the steps below, counted from the
+entry's own reservation, bound every frame.
+
+.. list-table:: Wait of an expired head, reserved in cycle *r*
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Reason
+   * - expiry
+     - 16 x (*T* + 1) = 2,432
+     - ``now - stamp`` exceeds *T* at most this long after the reservation
+   * - sweep
+     - 33
+     - the HOLE entry is compared within 32 cycles, and URGENT is set two cycles after the read
+   * - pick
+     - 10
+     - URGENT to the first-look read, with both threads in ordinary runs and four ordinary picks ahead, each of which ends in one read
+   * - two looks and output
+     - 6
+     - release decided three cycles after the first look, output stage two cycles and descriptor one cycle later
+   * - map writes
+     - 50
+     - at most two map writes apply during the steps above, each holding the scheduler eight cycles and restarting the urgent pick
+   * - other urgent queues
+     - 52
+     - see below
+   * - total
+     - 2,583 (28.7 us)
+     - against 2,700 (30 us), 117 cycles of margin
+
+The unit testbench measures this path in ``bound_busy_threads`` at up to 2,482
+cycles for the head and 2,512 cycles (27.9 us) for any entry, with both
+threads in runs of full windows of other queues, four picks of them ahead and
+twelve map writes at the fastest host rate, on seeds 1 to 15 at commit
+53154bf.
+
+Entries behind an expired head were reserved at least four cycles apart, one
+per tagger slot, and the urgent run releases the expired ones two cycles apart,
+so none of them waits longer than the head. An entry that the urgent run
+leaves behind, because it has not expired, is released by an ordinary run, or
+its queue's next urgent run reaches it once it has expired, or it becomes the
+armed head itself. In each case the steps of the table apply from its own
+reservation.
+
+Ordinary work never delays an urgent queue by more than the one read in which
+an ordinary run gives way. Urgent runs of other queues can. Entries expire in
+the order and at the spacing of their reservations, at most one every four
+cycles, and the urgent run of an expired entry takes at most four reads (two
+looks for an expired hole, two for the young hole behind it). The urgent load
+is therefore never above the one read per cycle that the two threads give, and
+urgent work does not accumulate. A queue waits at most for the urgent runs of
+the entries that expired in the 48 cycles of its own sweep and tick rounding,
+at most 13 entries of four reads.
+
+The free list does not appear in the bound. Requests wait in the free FIFO,
+which cannot fill, so a free list that stalls for any time stops no release.
+
+An outer-fragmented datagram is tagged when its last fragment has arrived, so
+its window wait follows the same bound. The time that its first fragments
+spend in reassembly before the tag is bounded by the parser's reassembly
+timeout, defined in the specification's Outer IPv4 fragments section.
+
+The clamp floor of 85 ticks expires an entry no earlier than
+16 x 86 - 15 = 1,361 cycles (15.1 us) after its reservation. That leaves a
+1,600-byte frame its 12.8 us on the wire plus 2.3 us for the receive crossing,
+the lookup and the end report, so a frame that is still arriving is never
+released as a hole.
 
 The map write FIFO has 16 entries and no flow control, because the interface
 has no ready. The register bus hands a write to the core at rising edge 14 of
@@ -638,35 +742,49 @@ the decision, that a hole has reached its timeout, and, for every end report and
 verdict, the exact cycle rule for stale answers and late verdicts given above.
 It checks every descriptor against its frame, port and epoch, that every chain is
 freed exactly once by its owner, that no worker port sends a frame of a queue
-after a newer one, that no frame waits longer than 30 us, and that every counter
-agrees with the events it counts. In every cycle it checks that
-``windows_empty`` is low while an entry is outstanding, while the tagger holds a
-request and while a descriptor is presented, and that nothing is taken or issued
-during the initialisation. Directed cases complete the next entry in each of 24
+after a newer one, that no frame waits more than 2,700 cycles (30 us) from its
+reservation to its descriptor or output stage, and that every counter agrees
+with the events it counts. In every cycle it checks that ``windows_empty`` is
+low while an entry is outstanding, while the tagger holds a request, while a
+descriptor is presented and while a chain that the window frees has not been
+taken by the free list, and that nothing is taken or issued during the
+initialisation. Directed cases complete the next entry in each of 24
 cycles around the read-back of a release
 (with the verdict and with the end report as completing mark), drain a full
-window, release a hole at the longest timeout in front of a full window, remap a
+window, release a hole at the longest timeout in front of a full window, release
+it again while both threads hold runs of full windows of other queues, four
+picks of such queues wait in the pick FIFO and twelve map writes arrive at the
+fastest host rate (``bound_busy_threads``), keep releasing random traffic and
+such a hole while the free list takes nothing for 5,900 cycles and 40 dropped
+chains wait for it (``bound_free_stall``), remap a
 queue three times under pause, remap a queue sixteen times while a descriptor
 of it waits unchecked at the old port, and exercise exception frames, the tagger pause,
-the exact cycles in which ``windows_empty`` rises, the counting of stale end
-reports of length 0 and of late drop verdicts, and a core reset followed by tag
+the exact cycles in which ``windows_empty`` rises, also behind a free request
+that a stalled free list holds, the counting of stale end reports of length 0 and of late drop verdicts, and a core reset followed by tag
 requests from cycle 0 and 14 map writes 25 cycles apart, 11 of them during the
-initialisation. The core reset is applied once, after the traffic has drained.
-A reset in mid-traffic is not exercised by this testbench.
+initialisation. Two random cases run 60,000 cycles each with lost and drop
+verdicts, bad and late end reports, remaps and stalls of the free list. The
+core reset is applied once, after the traffic has drained. A reset in
+mid-traffic is not exercised by this testbench.
 
 Resources and timing
 --------------------
 
-Synthesized alone with ``synth_ecp5 -nowidelut``, the unit takes 6,151 LUT4,
-489 CCU2C, 392 TRELLIS_DPR16X4, 2,329 flip-flops and 37 DP16KD, which nextpnr
-counts as 9,723 logic cells. Placed and routed out of context with the static
-placer at 120 MHz, it reaches the figures below. The release decision is mapped
+Synthesized alone with ``synth_ecp5 -nowidelut``, the unit takes 8,207 LUT4,
+501 CCU2C, 382 TRELLIS_DPR16X4, 3,159 flip-flops and 39 DP16KD, which nextpnr
+counts as 11,743 logic cells. Placed and routed out of context with the static
+placer at 120 MHz, it reaches the figures below, which are run 25 of the
+out-of-context timing record of the reorder unit, on the sources of commit
+53154bf. The release decision is mapped
 as two lookup tables behind the block RAM output (4.26 ns clock to output). The
 output stage compares the sent count of every port with the fence target and
 selects the result by the fence port afterwards, which keeps the port select
-out of the carry chain. The slowest paths are the fence compare of the output
-stage into the free FIFO and the round robin within a group into the
-registered group choice.
+out of the carry chain, and the free request is registered before the block
+RAM of the free FIFO. The queue in P2 is excluded from the eligible queues by
+its group and member, without the queue number. The slowest paths are the
+release decision into the end-of-run bit (seeds 1 and 2), ``hold`` into the
+pick registers of P2 (seed 3) and the P3 queue through BUSY into the group
+choice (seed 4).
 
 .. list-table::
    :header-rows: 1
@@ -674,10 +792,10 @@ registered group choice.
    * - Seed
      - Fmax
    * - 1
-     - 121.24 MHz
+     - 123.92 MHz
    * - 2
-     - 129.82 MHz
+     - 123.41 MHz
    * - 3
-     - 128.44 MHz
+     - 127.42 MHz
    * - 4
-     - 127.10 MHz
+     - 128.14 MHz

@@ -351,3 +351,124 @@ The testbench's framer model has no tail drops, so the fence is not exercised
 with tail drops in the unit testbench. A remap that loses the recheck register
 to a later remap while its check phase is still open is left to the regular
 sweep, and no directed case covers it. Hold time was not examined.
+
+# Expired queues first and a free FIFO that cannot fill
+
+The window bound of 30 us from tagging to release held only when the queue of
+an expired hole found a free thread. With both threads in runs of full windows
+and four picks of other full windows in the pick FIFO, the hole waited behind
+them in the round robin, and a free list that did not take requests filled the
+32-entry free FIFO, whose `hold` then stopped every release. The new unit
+testbench cases show both on the committed sources (commit ed58100), as
+quoted under Tests below.
+
+The hole sweeper now sets a separate URGENT bit. The arbiter picks only urgent
+queues while one is free, ordinary runs and ordinary picks give way in their
+next read while any queue is urgent, and an urgent run stops behind the first
+entry it releases that has not expired, so the young part of a full window
+does not delay the expired head of another queue. The free FIFO holds 2,048
+requests in block RAM, one per cell at most, because a chain of no cells is no
+longer queued. It no longer sets `hold`, and `windows_empty` now waits for it.
+With the same cases the hole is released 2,456 to 2,482 cycles after its
+reservation on seeds 1 to 15 and no frame waits more than 2,512 cycles.
+
+Three problems were found on the way. The first urgent arbiter picked an urgent
+queue as an ordinary one whenever its registered mode bit lagged, so the
+ordinary run gave way to its own queue and the two repeated without end
+(seeds 2 to 13 failed `hole_full_window`); urgent queues are now never
+eligible as ordinary ones. A queue that an ordinary pick held in the pick FIFO
+when it expired was not urgent enough to make other runs give way, and a
+follower waited 2,692 cycles on seed 4; ordinary runs now give way while any
+URGENT bit is set. And the sweeper set URGENT again for a queue whose urgent
+run was still in progress, which cost a second run of two reads; an entry read
+during an urgent run of its queue, or rewritten by the end of a run after the
+read, is no longer reported. A map write ends every run, and an urgent run
+ended that way now sets URGENT again rather than WAKE, so it does not wait for
+the next sweep.
+
+## Timing
+
+```
+flow/ooc_reorder.sh DIR 120 SEED
+```
+
+was run on a copy of the sources taken before each run, three seeds side by
+side.
+
+| Run | Seed 1 | Seed 2 | Seed 3 | Seed 4 | LUT4 | FF | DPR16X4 | DP16KD |
+|---|---|---|---|---|---|---|---|---|
+| 20, committed before | 121.24 | 129.82 | 128.44 | 127.10 | 6,151 | 2,329 | 392 | 37 |
+| 21, URGENT, free FIFO in block RAM | 120.16 | 107.34 | 119.53 | | 6,763 | 2,891 | 382 | 39 |
+| 22, registered free push, P2 decoded by group | 124.39 | 121.04 | 124.18 | | 7,124 | 2,893 | 382 | 39 |
+| 23, no ordinary pick of an urgent queue | 131.80 | 125.77 | 126.12 | | 7,154 | 2,893 | 382 | 39 |
+| 24, urgent run cut by `hold` stays urgent | 123.73 | | | | | | | |
+| 25, no stale URGENT from the sweeper | 123.92 | 123.41 | 127.42 | 128.14 | 8,207 | 3,159 | 382 | 39 |
+
+Figures are core_clk Fmax in MHz. Run 22 still had the arbiter that could
+pick an urgent queue as an ordinary one, and seeds 2 and 3 of run 24 were
+stopped when run 25 replaced it, so only run 25 is the final version (commit
+53154bf), and its seed 4 ran alone after the other three. Run 25 meets 120 MHz
+on all four seeds, the worst by 0.23 ns. Its worst paths are the release
+decision behind the verdict block RAM into the end-of-run bit (seeds 1 and 2,
+8.07 ns and 8.10 ns, 4.62 ns of it logic with the 4.26 ns block RAM output),
+`hold` into the clock enable of the P2 choice registers (seed 3, 7.85 ns,
+6.73 ns routing) and the P3 queue through BUSY into the group choice (seed 4,
+7.80 ns).
+
+```
+clk-to-q  4.26  4.26 Source windows.verdict_ram.lane[1].cells.0.0.DOB0
+routing   1.79  7.80 Net windows.entry_dropped[3] (49,43) -> (78,43)
+routing   0.12  8.10 Net windows.run_ends (78,43) -> (78,43)
+setup     0.00  8.10 Source windows.run_ends.DI
+4.62 ns logic, 3.48 ns routing
+```
+
+```
+     8207   LUT4
+      501   CCU2C
+      382   TRELLIS_DPR16X4
+     3159   TRELLIS_FF
+       39   DP16KD
+Info:         TRELLIS_COMB:   11743/  83640    14%
+```
+
+Run 21 missed on seed 2 (107.34 MHz) through the fence compare of the output
+stage into the free FIFO, whose 12-bit count and block RAM write enable were
+now behind it with 6.5 ns of routing; the request is now registered before the
+FIFO. Seeds 1 and 3 ran through the P2 queue number into the P3 member decode
+of the P0 exclusion; the registered eligible mask now leaves out the queue in
+P2, decoded from its group bit and member, so the queue number no longer feeds
+P0. The unit grew by 2,020 logic cells and 830 flip-flops over run 20: the
+URGENT, eligible and urgent-run bits of the 256 queues and their next-state
+logic. The two new blocks are the free FIFO (2,048 x 17 bits).
+
+## Tests
+
+The unit testbench passes all 17 cases on seeds 1 to 15 with the sources of
+run 25, with waits of at most 2,512 cycles (27.9 us). On the committed sources
+of commit ed58100, the same testbench fails 12 of 17 cases; besides the two
+bound cases, the owed-chain check fails every case with a window free in
+flight (the old flag did not cover the free FIFO), and the random cases now
+run with drops and losses and hit the stall of the full free FIFO. The two
+bound cases fail as follows.
+
+```
+bound busy: hole released 2525 cycles after its reservation, longest wait 2843 cycles (31.59 us)
+error at cycle 3214: queue 80 seq 15 released after 2842 cycles
+FAIL bound_busy_threads
+bound stall: 30 chains held, 0 ready releases, hole released -585 cycles after its reservation
+error at cycle 6223: queue 64 seq 0 released after 5112 cycles
+FAIL bound_free_stall
+```
+
+In `bound_free_stall` the old unit released nothing after its free FIFO
+reached 28 requests, so the hole was still unreleased when the case ended (the
+negative figure).
+
+## Not checked
+
+The wait bound of the unit page rests on the tagger's limit of one
+reservation every four cycles for the load of the urgent runs; a sustained
+stream at that limit in which every entry becomes a hole loads the two threads
+fully and was not simulated. Hold time was not examined. The unit was not
+placed with the rest of the design.
