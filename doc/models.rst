@@ -113,8 +113,8 @@ Release pipeline model
 
 The model in ``models/release.m`` has a single rule, one ``core_clk`` cycle.
 Its parameters are the inputs of the cycle: a mark entering M0, a reservation,
-a wake from the hole sweeper, ``hold``, and the expiry that a second-look read
-registers. Every register of the stages below is state, and the next state is
+a wake from the hole sweeper, ``hold``, a read that gives way, and the expiry
+that a second-look read registers. Every register of the stages below is state, and the next state is
 computed from the present one as the hardware does.
 
 .. list-table:: Modelled stages
@@ -149,7 +149,14 @@ computed from the present one as the hardware does.
      - Reservation held off while M3 holds a mark, clearing the entry and
        setting WAKE in the next cycle.
    * - Hole sweeper
-     - WAKE of an armed queue in any cycle.
+     - WAKE of an armed queue in any cycle. The design sets URGENT, which the
+       model takes as WAKE, so the priority of expired queues is not modelled,
+       and any pick order that a sweeper wake in some cycle gives is explored.
+   * - Giving way
+     - A read of a thread in any cycle can be made as under ``hold`` without
+       stopping pops and picks, which covers an ordinary run that gives way to
+       an urgent queue and an urgent run that stops behind its first young
+       release. Enabled in the run release-give-way only.
 
 The model checks that every release of a queue has the next sequence number
 and a reserved entry, that a ready entry is never released as dropped or as a
@@ -188,9 +195,17 @@ modular terms.
        wake, and no ``hold``.
      - 4,513,024
      - 83
+   * - release-give-way
+     - 1 queue, window 2, sequence numbers modulo 4, good and bad end reports,
+       hole expiry, ``hold``, hole sweeper, and reads that give way.
+     - 68,092
+     - 8
 
 The times are verifier times on the 15-core machine while other jobs were
-running. At a load average of 20 the two-queue run took 112 s, and it has the
+running. The give-way run with sequence numbers modulo 6, the size of
+release-one-queue, passed with 1,828,528 states in 288 s on three verifier
+threads, too close to the 300 s limit for the target, which therefore runs it
+modulo 4. At a load average of 20 the two-queue run took 112 s, and it has the
 least margin to the 300 s limit.
 
 Counterexamples

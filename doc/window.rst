@@ -702,6 +702,14 @@ urgent work does not accumulate. A queue waits at most for the urgent runs of
 the entries that expired in the 48 cycles of its own sweep and tick rounding,
 at most 13 entries of four reads.
 
+The sweep step assumes that the head was armed before it expired. A head is
+armed by the end of the first run of its queue after its reservation, which is
+an ordinary pick. With every queue woken and every other run fruitless (four
+reads), the round robin reaches the queue within 255 picks, about 1,020 cycles,
+long before the expiry. Ordinary picks are made only while no urgent queue
+waits, so a stream of expiring entries at the tagger's limit in which every
+entry is a hole could hold them off, and this case is not covered by the bound.
+
 The free list does not appear in the bound. Requests wait in the free FIFO,
 which cannot fill, so a free list that stalls for any time stops no release.
 

@@ -17,6 +17,7 @@ messages:
 release:
 	$(RUN) release-one-queue release.m pass
 	$(RUN) release-two-queues release.m pass QUEUES=2 SEQS=4 HOLD=false DROPS=false HOLES=false
+	$(RUN) release-give-way release.m pass SEQS=4 GIVE_WAY=true
 
 # each of these runs must find its counterexample; one thread gives the
 # shortest trace and the same first error every time

@@ -7,6 +7,7 @@ const
 
   VERDICT_MARKS: false;
   HOLD: true;
+  GIVE_WAY: false;
   DROPS: true;
   HOLES: true;
 
@@ -290,9 +291,10 @@ end;
 -- one rule is one core_clk cycle; its parameters are the inputs of the cycle
 
 ruleset mark_input: 0..QUEUES * SEQS * 3; reserve_input: 0..QUEUES;
-        sweep_input: 0..QUEUES; hold: boolean; expire: boolean do
+        sweep_input: 0..QUEUES; hold: boolean; give_way: boolean; expire: boolean do
 rule "cycle"
   (!hold | HOLD)
+  & (!give_way | GIVE_WAY)
   & (!expire | (HOLES & second_look_read()))
   & (sweep_input = 0 | (HOLES & st.queues[sweep_input - 1].armed))
   & (reserve_input = 0 | (!st.m3.valid & may_reserve(reserve_input - 1)))
@@ -467,7 +469,9 @@ begin
     s := t.h;
     nx.threads[reader].read := true;
     nx.threads[reader].reserved := s != t.tail;
-    nx.threads[reader].held := hold;
+    -- a read that gives way to an urgent queue, or stops an urgent run behind
+    -- its first young release, is made as under hold but stops no pop or pick
+    nx.threads[reader].held := hold | give_way;
     nx.threads[reader].verdict := st.queues[q].entries[slot(s)].verdict;
     nx.threads[reader].ending := st.queues[q].entries[slot(s)].ending;
     if FORWARD & st.m3.valid & st.m3.queue = q & slot(st.m3.seq) = slot(s)

@@ -109,3 +109,36 @@ for release-two-queues-full (`QUEUES=2`), which did not finish within 300 s.
 Verdict marks in the release model, the two-queue release model with holes,
 drops and `hold`, more than one queue in the message model, other queues
 sharing the old port in a remap, and host context reads.
+
+# Release model with reads that give way
+
+The release scheduler now serves expired queues first. An ordinary run gives
+way to an urgent queue, and an urgent run stops behind its first release that
+has not expired, in both cases by a read that is made as under `hold` but
+stops no pop or pick. The release model gained the input `give_way` and the
+constant `GIVE_WAY`, which lets any read give way in any cycle. The sweeper's
+URGENT bit is modelled as the WAKE set that the model already had in any
+cycle, so the priority itself is not checked. The new make target run
+release-give-way uses sequence numbers modulo 4.
+
+Runs on three verifier threads (the machine is shared by several engineers),
+at commit 53154bf with the model change:
+
+| Run | Constants | States | Rules fired | Seconds | Result |
+|---|---|---|---|---|---|
+| release-give-way | SEQS=4 GIVE_WAY=true | 68,092 | 682,656 | 8 | pass |
+| release-give-way, size of release-one-queue | GIVE_WAY=true | 1,828,528 | 30,542,976 | 288 | pass |
+| release-one-queue | | 1,619,392 | 13,764,576 | 215 | pass |
+| release-no-forwarding | FORWARD=false | 6,199 | 13,080 | 1 | counterexample as expected |
+| release-no-wake-on-mark | WAKE_ON_MARK=false | 5,993 | 16,537 | 2 | counterexample as expected |
+| release-give-way, planted fault | SEQS=4 GIVE_WAY=true, a run ended by giving way sets no WAKE | 8,389 | 40,989 | 2 | "no wakeup is lost" found as expected |
+
+release-one-queue explores the same states as before, so the new input with
+`GIVE_WAY=false` changes nothing. The planted fault was made in a copy of the
+model and shows that the lost-wakeup invariant sees a run that gives way
+without waking its queue.
+
+Not run: release-two-queues and the message model runs, because with three
+verifier threads release-two-queues would exceed the 300 s limit (83 s on 15
+threads before); the change does not touch the message model. `make model` as
+a whole was not run.
