@@ -379,7 +379,11 @@ which is checked against its own tagging time, until it has released one that
 has not expired. A head that became ready or dropped in the meantime is
 released as such. An urgent run that ends at a reserved entry arms HOLE with
 that entry, so every head of a queue is armed from the end of the run that
-stopped at it. Because the HOLE table is only written at the end
+stopped at it. The sweeper does not report an entry whose queue is in an
+urgent run (a register per queue, set by the urgent pick in P3 and cleared at
+the end of the run), nor one that the end of a run rewrote in the cycle of the
+read or the cycle after, so every urgent pick finds an entry that has not been
+served yet. Because the HOLE table is only written at the end
 of a run, and only one thread owns a queue, the table has a single writer.
 
 Queue map, epochs and fences
