@@ -514,7 +514,7 @@ Control and status
    * - 0
      - ``tagger_pause``
      - 0
-     - While set, the tagger grants no tag. Frames wait in the receive FIFOs and are counted as overflows when those fill.
+     - While set, the tagger grants no tag. Frames wait in the receive FIFOs. A frame cut when its FIFO fills is counted as an overflow, and a frame whose first word finds no room as a receive discard.
    * - 7:4
      - ``access_enable``
      - 0xF

@@ -245,7 +245,7 @@ needs.
      - ``registers.txt`` pauses the tagger, so three 1,600-byte frames fill the receive ring and FIFO of access port 0 and the third is cut. The scenario resumes the tagger at ``resume_ns``, before the next frame. The model names the cut frame, which is counted in ``RX_OVERFLOWS`` and consumes its sequence number.
    * - ``overflow``
      - ``traffic/overflow_whole``
-     - As above, with a fourth 1,600-byte frame and a short one arriving while the FIFO is still full. ``CONTROL`` counts every frame lost while the tagger is paused as an overflow, so the model counts both as received frames and overflows, untagged. The run is not in CI, because the design drops such frames without a count, and ``make -f tb/top.mk sim-misses`` runs it.
+     - As above, with a fourth 1,600-byte frame and a short one arriving while the FIFO is still full. Their first words find no room, so the model counts both as receive discards, untagged, and only the third frame as an overflow.
    * - ``exhaust``
      - ``traffic/exhaust``
      - ``registers.txt`` disables every worker port and sets ``PORT_SHARE`` to 2,047, so 1,600-byte frames from all four access ports fill the packet buffer. The scenario enables the worker ports at ``enable_ns``, after the last frame. The rule is that of ``tail_drop``, with every missing frame one ``NO_CELL_DROPS`` event of the access port in its tag, a dropped release instead of a release, and ``STALE_END_REPORTS`` and ``LATE_VERDICTS`` not compared. The free cells read just before the ports are enabled must equal 2,048 less the cells of every frame that came out.

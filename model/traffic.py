@@ -24,8 +24,8 @@ class TrafficCard(card.Card):
     releases while the parser still writes them. The entry is released as
     dropped and the end report that follows is answered stale.
     discarded: (port, number) of frames that find the receive FIFO full at
-    their start, so nothing of them is stored. They count as received frames
-    and as overflows and are never parsed.
+    their start, so nothing of them is stored. They are receive discards and
+    are never parsed.
     """
 
     def __init__(self, registers=None, contexts=None, overflow=(), expired=(), discarded=()):
@@ -49,8 +49,7 @@ class TrafficCard(card.Card):
         for port, stream in enumerate(streams):
             for arrival in stream:
                 if (port, arrival.number) in self.discarded:
-                    self.count(card.access_counter(port, card.CNT_RX_FRAMES))
-                    self.count(card.access_counter(port, card.CNT_RX_OVERFLOWS))
+                    self.count(card.access_counter(port, card.CNT_RX_DISCARDS))
                     continue
                 delivered, status = receive(arrival.wire, registers.frame_limit(), arrival.phy_error_at is not None)
                 status = self.status(arrival, delivered, status)

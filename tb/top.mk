@@ -37,13 +37,13 @@ RUNS := \
   lookup_reset_16:tests/cases/traffic/reset:lookup_reset:+no_scrub_wait:+reset_cycle=16 \
   receive_reset:tests/cases/directed/clock_stop:receive_reset \
   qspi_front_reset:tests/cases/smoke:qspi_front_reset \
-  tx_reset_offer:tests/cases/directed/continue:tx_reset_offer
+  tx_reset_offer:tests/cases/directed/continue:tx_reset_offer \
+  overflow_whole:tests/cases/traffic/overflow_whole:overflow:+no_scrub_wait
 
 RUN_NAMES := $(foreach run,$(RUNS),$(word 1,$(subst :, ,$(run))))
 
 # runs that fail on the current design and stand in the known issues, outside CI
 MISSES := \
-  overflow_whole:tests/cases/traffic/overflow_whole:overflow:+no_scrub_wait \
   core_reset_host:tests/cases/directed/restart:core_reset_host \
   worker_clock_stop:tests/cases/smoke:worker_clock_stop
 

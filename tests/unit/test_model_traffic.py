@@ -151,11 +151,12 @@ def test_hole_case_expires_only_long_frames():
     assert case["counters"][card.CNT_WINDOW_BASE + card.CNT_HOLE_TIMEOUTS] == len(long_frames)
 
 
-def test_discarded_frames_count_as_received_overflows_without_a_tag():
+def test_discarded_frames_count_as_receive_discards_without_a_tag():
     case, model = replay("traffic/overflow_whole", overflow={(0, 2)}, discarded={(0, 3), (0, 4)})
     assert model.expected() == case["expected"]
     counters = case["counters"]
-    assert counters[card.access_counter(0, card.CNT_RX_FRAMES)] == 6
-    assert counters[card.access_counter(0, card.CNT_RX_OVERFLOWS)] == 3
+    assert counters[card.access_counter(0, card.CNT_RX_FRAMES)] == 4
+    assert counters[card.access_counter(0, card.CNT_RX_OVERFLOWS)] == 1
+    assert counters[card.access_counter(0, card.CNT_RX_DISCARDS)] == 2
     assert counters[card.access_counter(0, card.CNT_PPPOE_FRAMES)] == 4
     assert [outcome.arrival.number for outcome in model.tagged if outcome.arrival.port == 0] == [0, 1, 2, 5]

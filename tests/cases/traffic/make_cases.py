@@ -130,8 +130,8 @@ def overflow_case(directory):
 
 
 def overflow_whole_case(directory):
-    """As overflow, with two more frames while the FIFO is still full. The interface specification counts every
-    frame lost while the tagger is paused as an overflow, also one of which nothing could be stored."""
+    """As overflow, with two more frames while the FIFO is still full. A frame whose first word finds no room is
+    stored not at all and is a receive discard, not an overflow."""
     generator = session_generator(16)
     taken = {}
     sessions = [own_sessions(generator, port, taken, card.ENCAP_PPPOE) for port in range(card.ACCESS_PORTS)]
@@ -156,8 +156,8 @@ def overflow_whole_case(directory):
     model.run(streams)
     check_guard(model)
     write_files(directory, "Access port 0 receives four 1,600-byte frames and a short one while the tagger is "
-                "paused. The third is cut by the full receive FIFO, and the fourth and fifth find it full from their "
-                "start. All three count as overflows, and only the cut one is tagged.", "overflow_whole", streams,
+                "paused. The third is cut by the full receive FIFO, counted as an overflow and tagged. The fourth and "
+                "fifth find it full from their start and are receive discards.", "overflow_whole", streams,
                 image, writes, model, settings=[("resume_ns", release * card.BYTE_NS)])
 
 
