@@ -497,7 +497,8 @@ either clock the faster and resets either side, both sides, and one side while
 the other side's clock is stopped. It checks that values arrive in order without
 duplicates, that gaps occur only across a pair reset, that nothing written before
 a pair reset is read after it, that each side is held while the other is in
-reset or its clock is stopped, that the FIFO fills to 512 words and drains, and
+reset or its clock is stopped, that ``read_valid`` is low in every cycle in
+which ``read_held`` is high, that the FIFO fills to 512 words and drains, and
 that ``read_marked`` never claims a mark that is not there.
 
 ``tb/unit/mac_tb.sv`` drives both MACs. Access frames of every kind (good, bad

@@ -281,7 +281,8 @@ module async_fifo #(
   assign consume     = read_valid && read_ready;
   assign remaining   = held_words - 2'(consume);
   assign advance     = memory_valid && remaining != 2'd2;
-  assign read_valid  = held_words != 2'd0;
+  // held_words clears a cycle after the hold rises, so the hold masks it
+  assign read_valid  = held_words != 2'd0 && !read_hold;
 
   always_ff @(posedge read_clk or posedge read_reset) begin
     if (read_reset) begin

@@ -377,6 +377,8 @@
     logic [31:0] value;
     logic [7:0]  status;
     int          placed;
+    int          started_disturbed [PORTS];
+    int          started_ready [PORTS];
     if (!phases_present || !phase_restart) begin
       fail("core reset scenario on a case whose second phase is not modelled from reset");
       return;
@@ -407,6 +409,7 @@
     #2000;
 
     // write handed over at the third edge
+    for (int port = 0; port < PORTS; port++) started_disturbed[port] = access_started[port];
     core_lock_loss("third lock loss");
     handover_at(3, 1'b1, REG_INTERRUPT_ENABLE, 32'h9, data, status, placed);
     if (placed != 3) begin
@@ -426,15 +429,20 @@
     configure(1'b0);
     check_idle("core reset, before the second phase");
     check_scrub("core reset");
+    for (int port = 0; port < PORTS; port++) started_ready[port] = access_started[port];
     #20000;
     access_filler = '0;
     wait (access_busy == '0);
+
+    // fillers after the card was ready are all counted, those before it at most
+    #5000;
+    for (int port = 0; port < PORTS; port++) begin
+      mark_frame_counts(port, "core reset", access_started[port] - started_ready[port],
+                        access_started[port] - started_disturbed[port]);
+      add_filler_counts(port);
+    end
     disturbed = 1'b0;
     disturbance_end = $realtime + 20000.0;
-    for (int port = 0; port < PORTS; port++) begin
-      counter_listed[16 * port + 0] = 1'b0;
-      counter_listed[16 * port + 11] = 1'b0;
-    end
     for (int port = 0; port < PORTS; port++)
       for (int queue = 0; queue < QUEUES; queue++)
         if (list_next[port][queue] < list_boundary[port][queue]) begin

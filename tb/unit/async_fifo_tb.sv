@@ -108,6 +108,7 @@ module async_fifo_tb;
       check(!read_valid, "read_valid high during read reset");
     if (read_held) begin
       reset_since_read <= 1;
+      check(!read_valid, "read_valid high while the read side is held");
     end
     if (read_held_last && !read_held)
       reset_boundary <= boundary_pending;
