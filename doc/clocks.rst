@@ -350,7 +350,7 @@ synchronized toggle when its reset ends, so no request is replayed.
      - Effect
    * - one ``rx_clk[n]`` domain
      - card reset, or loss of that receive clock
-     - The receive MAC of port n and the write side of its FIFO reset. The FIFO resets as a pair, the core side raises ``flush`` and the parser of an access port ends its frame in progress with a bad end report, so its window entry is dropped. The other seven ports carry on.
+     - The receive MAC of port n and the write side of its FIFO reset. The FIFO resets as a pair, the core side raises ``flush`` and the parser of an access port ends its frame in progress with a bad end report, so its window entry is dropped. A worker port has no receive FIFO. Its PAUSE receiver resets, a PAUSE frame in progress takes no effect and the PAUSE timer in ``tx_clk`` keeps running. The other seven ports carry on.
    * - ``tx_clk``
      - card reset, or PLL B unlocked
      - Every transmitter and the read side of every transmit FIFO reset. The frame on the wire is cut short and counted as lost. The framers see their FIFOs not ready and hold their descriptors until the pair reset is acknowledged. PAUSE state is cleared.
@@ -365,7 +365,7 @@ synchronized toggle when its reset ends, so no request is replayed.
      - The domains of that PLL are held in reset, as above, until the lock has held for the settle count. ``osc_clk`` and the receive domains are not affected.
    * - receive clock loss
      - no edge of ``rx_clk[n]`` seen in ``core_clk`` for the monitor's count
-     - ``clock_lost`` pulses once, the port's receive domain is held in reset until its clock has run again for the set time, and the port rejoins without a device reset. No queue waits longer than the hole timeout.
+     - ``clock_lost`` pulses once, the port's receive domain is held in reset until its clock has run again for the set time, and the port rejoins without a device reset. No queue waits longer than the hole timeout. The loss is counted, shown in ``STATUS`` and raises an interrupt, for access and worker ports alike.
 
 No port accepts a transfer while the logic behind it is in reset. Each FIFO
 side reports not ready (write side) or empty (read side) from the assertion of

@@ -545,6 +545,9 @@ Control and status
    * - 7:4
      - ``access_clock_present``
      - Bit n is set while the receive clock of access port n runs and its receive side is not held in reset after a clock loss
+   * - 11:8
+     - ``worker_clock_present``
+     - Bit n is set while the receive clock of worker port n runs and its receive side is not held in reset after a clock loss
    * - 27:16
      - ``free_cells``
      - Free cells of the packet buffer, 0 to 2,048
@@ -564,8 +567,10 @@ Every field is sampled when the read reaches the core.
      - An access port lost its receive clock (every event of counters 5, 21, 37 and 53)
    * - 3
      - The context scrub found an uncorrectable context (``SCRUB_STATUS`` bit 1 became set)
+   * - 4
+     - A worker port lost its receive clock (every event of counters 71, 79, 87 and 95)
 
-Both registers reset to zero and use bits 3:0. ``host_irq_n`` is low while
+Both registers reset to zero and use bits 4:0. ``host_irq_n`` is low while
 ``INTERRUPT_STATUS & INTERRUPT_ENABLE`` is not zero, and that condition is also
 bit 3 of the status byte. A bit is set by its event whether or not it is
 enabled, so enabling a bit that is already set asserts the interrupt at once.
@@ -912,6 +917,9 @@ zero. Access port p uses counters 16p to 16p + 15 and worker port w counters 64
    * - 64 + 8w + 6
      - ``TX_UNDERRUNS``
      - A frame was cut because the transmit FIFO ran empty
+   * - 64 + 8w + 7
+     - ``WORKER_RX_CLOCK_LOSSES``
+     - The receive clock of worker port w stopped
    * - 96
      - ``LOOKUPS``
      - A lookup completed

@@ -7,7 +7,8 @@ as 36-bit words through an asynchronous FIFO into ``core_clk``. It transmits idl
 only. A worker port (``worker_mac``) takes output frames from its framer in
 ``core_clk`` through an asynchronous FIFO into ``tx_clk``, sends them with
 preamble, padding and FCS, and obeys PAUSE frames that arrive on its receive
-side. The crossing cells of ``rtl/common`` are shared with the other units.
+side. Both kinds of port watch their receive clock with the same monitor. The
+crossing cells of ``rtl/common`` are shared with the other units.
 ``card_top`` holds the two PLLs, the reset sequencer, the I/O cells and the
 instances of ``card_core`` and ``sram_io``.
 
@@ -155,6 +156,12 @@ The receive reset makes the FIFO reset as a pair, so the core side raises
 again and the pair reset has been acknowledged. A receive clock slower than one
 heartbeat edge per microsecond, such as 10 or 100 Mb/s RGMII, reads as lost.
 
+A worker MAC has a monitor of its own with the same parameters. Its hold resets
+the PAUSE receiver and the station address crossing through the receive reset
+synchronizer, so a PAUSE frame cut by the loss takes no effect, while the PAUSE
+timer in ``tx_clk`` keeps running. ``clock_held`` is the hold, in ``core_clk``,
+for the status register, and ``clock_lost`` is counter event 7.
+
 Worker MAC
 ----------
 
@@ -231,7 +238,7 @@ Counter events
 ~~~~~~~~~~~~~~
 
 ``events`` carries one-cycle pulses in ``core_clk`` at the worker counter offsets.
-Bits 1, 2, 3 and 7 are zero.
+Bits 1, 2 and 3 are zero.
 
 .. list-table::
    :header-rows: 1
@@ -251,6 +258,9 @@ Bits 1, 2, 3 and 7 are zero.
    * - 6
      - ``TX_UNDERRUNS``
      - A frame was ended with TX_ER because a pair reset emptied the FIFO
+   * - 7
+     - ``WORKER_RX_CLOCK_LOSSES``
+     - The monitor found the receive clock stopped (``clock_lost``)
 
 An event whose pulse arrives while ``core_reset`` is asserted is lost.
 
@@ -475,14 +485,14 @@ Resources and timing
      - Flip-flops
      - EBR
    * - ``access_mac``
-     - 493
+     - 494
      - 50
      - 552
      - 1
    * - ``worker_mac``
-     - 747
-     - 73
-     - 820
+     - 779
+     - 84
+     - 854
      - 1
 
 The out-of-context runs of both units with ``rx_clk`` and ``tx_clk`` at
@@ -523,7 +533,12 @@ crossed, must each be counted. On the worker side a transmit monitor
 checks preamble, padding, FCS, order and the gap of 12, and the bench checks
 ``sent_count`` against the frames handed over after traffic drains, the counter
 events, the hold of a PAUSE frame of quanta 100, a PAUSE to the station address
-cancelled by quanta 0, and four frames that must not pause.
+cancelled by quanta 0, and four frames that must not pause. The worker receive
+clock then stops for 1.5 us in byte 10 of a PAUSE frame. The receive domain must
+be in reset and ``clock_held`` high while it is stopped, the hold must end within
+30,000 core cycles of its return, exactly one clock loss event must arrive, the
+cut frame must neither count nor pause, and a PAUSE frame after the port rejoins
+must count.
 
 Both benches print one closing line with the numbers passed and failed and exit
 non-zero on a failure.

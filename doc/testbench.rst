@@ -261,7 +261,7 @@ needs.
      - The receive clock of access port 1 stops as in ``clock_stop``, with no fillers. A filler is placed so that its first RX_DV byte is what the receiver sees in its first cycle out of the receive reset, and not in the cycle before. The receiver waits for a gap after its reset, so the filler must leave no FIFO write, and the 16 counters of the port must read the same before and after it. Every frame of both phases must come out exactly. The port's frame and RX_ER counts are lowered by one, because the cut frame leaves the MAC without a status word, and its clock loss count is set to one.
    * - ``worker_clock_stop``
      - ``smoke``
-     - The receive clock of worker port 2 stops for 1.5 us in byte 10 of a PAUSE frame of 0 quanta, 15 us into traffic. The receive reset of the port must assert within 5 us, as the clock and reset plan states for every receive domain. A second such PAUSE frame after the port has rejoined must count as the only PAUSE frame of the port (counter 84). Its receive discard count is not compared.
+     - The receive clock of worker port 2 stops for 1.5 us in byte 10 of a PAUSE frame of 0 quanta, 15 us into traffic. The receive reset of the port must assert within 5 us, as the clock and reset plan states for every receive domain. While it is asserted ``STATUS`` bit 10 must be clear and ``INTERRUPT_STATUS`` bit 4 set, and once it has ended ``STATUS`` bit 10 must be set. A second such PAUSE frame after the port has rejoined must count as the only PAUSE frame of the port (counter 84), and counter 87 must show one clock loss. Its receive discard count is not compared.
    * - ``qspi_front_reset``
      - ``smoke``
      - 10 us into traffic the host keeps CS_N high for 10 ns between transfers, the interface minimum, so each transfer has its first rising edge 10 ns after the end of the front end's reset. A write cut after rising edge 9 must leave ``INTERRUPT_ENABLE`` at zero, a following write and read must be carried out, and a write cut after rising edge 4 followed by a write cut right after edge 14 must leave the value of the second.
@@ -365,7 +365,7 @@ missed placement fails.
      - The hold ends one core edge after ``running`` reaches 9,000. The filler is requested 1 ns before the PHY edge that drives RX_DV for the receive edge ahead of the first synchronizer edge.
    * - ``worker_clock_stop``
      - ``rx_reset`` of the worker MAC
-     - None. A worker MAC has no clock monitor whose count could place a frame.
+     - None. No frame is placed at the end of the worker receive reset.
    * - ``core_reset_host``
      - ``core_settle`` and ``core_locked_seen`` of the reset sequencer, ``core_clk``, ``core_reset``
      - ``core_hold`` falls one ``osc_clk`` edge after the settle count reaches 1,024 and ``core_reset`` two core edges later. The hand-over edge is aimed 10 ns after the start of its window, or 4.5 ns when a core edge falls on the ``osc_clk`` edge and the first synchronizer flop may take either value.
@@ -697,8 +697,9 @@ nothing over before the third rising edge of ``qspi_sck`` after the reset ends,
 so ``core_reset_host`` tests that edge and the one before it instead. The
 lookup ports at the end of the reset are covered only by the bound checks
 ``lookup_request`` and ``lookup_request_open``. ``worker_clock_stop`` places no
-frame at the end of the worker receive reset, because no monitor count
-predicts that end.
+frame at the end of the worker receive reset, and neither does the MAC unit
+testbench, so an access in the first receive cycle after a worker receive reset
+is not tested.
 
 The four-state run covers only the ``plain`` scenario on the first three
 frames per port of the ``smoke`` case, without the scrub, the counters and the

@@ -30,8 +30,8 @@ CLOCKS = [
 BOUNDS = {
     ("access_rx", "core"): (8.0, "receive FIFO write pointer, clock-loss monitor, receive discards"),
     ("core", "access_rx"): (8.0, "receive FIFO read pointer, pair reset, flush, configuration"),
-    ("worker_rx", "core"): (8.0, "receive FIFO pointer, clock-loss monitor, receive events"),
-    ("core", "worker_rx"): (8.0, "receive FIFO pointer, pair reset, station address"),
+    ("worker_rx", "core"): (8.0, "clock-loss monitor, receive events"),
+    ("core", "worker_rx"): (8.0, "station address, clock-loss hold"),
     ("worker_rx", "tx"): (8.0, "PAUSE request"),
     ("core", "tx"): (8.0, "transmit FIFO pointers"),
     ("tx", "core"): (8.0, "transmit FIFO pointers, sent count, transmit events"),

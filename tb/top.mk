@@ -39,13 +39,13 @@ RUNS := \
   qspi_front_reset:tests/cases/smoke:qspi_front_reset \
   tx_reset_offer:tests/cases/directed/continue:tx_reset_offer \
   overflow_whole:tests/cases/traffic/overflow_whole:overflow:+no_scrub_wait \
-  core_reset_host:tests/cases/directed/restart:core_reset_host
+  core_reset_host:tests/cases/directed/restart:core_reset_host \
+  worker_clock_stop:tests/cases/smoke:worker_clock_stop
 
 RUN_NAMES := $(foreach run,$(RUNS),$(word 1,$(subst :, ,$(run))))
 
 # runs that fail on the current design and stand in the known issues, outside CI
-MISSES := \
-  worker_clock_stop:tests/cases/smoke:worker_clock_stop
+MISSES :=
 
 .PHONY: sim sim-build sim-runs sim-icarus sim-icarus-fault sim-sweep sim-misses reset-faults
 

@@ -243,6 +243,7 @@ package steer_pkg;
   localparam int CNT_PAUSE_FRAMES       = 4;
   localparam int CNT_WORKER_RX_DISCARDS = 5;
   localparam int CNT_TX_UNDERRUNS       = 6;
+  localparam int CNT_WORKER_RX_CLOCK_LOSSES = 7;
 
   localparam int CNT_LOOKUP_BASE        = 96;
   localparam int CNT_LOOKUPS            = 0;

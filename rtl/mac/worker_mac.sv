@@ -2,8 +2,10 @@ module worker_mac
   import steer_pkg::*;
 #(
   /* verilator lint_off UNUSEDPARAM */
-  parameter int PORT = 0
+  parameter int PORT           = 0,
   /* verilator lint_on UNUSEDPARAM */
+  parameter int LOSS_CYCLES    = 90,
+  parameter int RESTART_CYCLES = 9000
 ) (
   input  logic        rx_clk,
   input  logic        board_reset,
@@ -26,17 +28,35 @@ module worker_mac
   input  logic        word_valid,
   output logic        word_ready,
   output logic [15:0] sent_count,
+  output logic        clock_lost,
+  output logic        clock_held,
   output logic [7:0]  events
 );
 
   localparam int ADDR_BITS = 9;
+
+  // clock loss
+  logic rx_hold;
+
+  clock_monitor #(
+    .LOSS_CYCLES    (LOSS_CYCLES),
+    .RESTART_CYCLES (RESTART_CYCLES)
+  ) monitor (
+    .monitored_clk (rx_clk),
+    .clk           (core_clk),
+    .reset         (core_reset),
+    .hold          (rx_hold),
+    .lost          (clock_lost)
+  );
+
+  assign clock_held = rx_hold;
 
   // receive domain reset
   logic rx_reset;
 
   reset_sync rx_reset_sync (
     .clk       (rx_clk),
-    .reset_in  (board_reset),
+    .reset_in  (board_reset || rx_hold),
     .reset_out (rx_reset)
   );
 
@@ -381,6 +401,7 @@ module worker_mac
     events[CNT_PAUSE_FRAMES]       = pause_event;
     events[CNT_WORKER_RX_DISCARDS] = discard_event;
     events[CNT_TX_UNDERRUNS]       = underrun_event;
+    events[CNT_WORKER_RX_CLOCK_LOSSES] = clock_lost;
   end
 
 endmodule

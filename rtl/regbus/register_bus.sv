@@ -46,7 +46,9 @@ module register_bus
   output logic                host_irq,
 
   // receive side of each access port held in reset after a clock loss
-  input  logic [3:0]          access_flush = 4'b0000
+  input  logic [3:0]          access_flush = 4'b0000,
+  input  logic [3:0]          worker_clock_lost,
+  input  logic [3:0]          worker_clock_held
 );
 
   logic        request_toggle;
@@ -121,6 +123,8 @@ module register_bus
     .free_cells         (free_cells),
     .access_clock_lost  (access_clock_lost),
     .access_flush       (access_flush),
+    .worker_clock_lost  (worker_clock_lost),
+    .worker_clock_held  (worker_clock_held),
     .uncorrectable_event(count_events[CNT_LOOKUP_BASE + CNT_UNCORRECTABLE]),
     .counter_request    (counter_request),
     .counter_index      (counter_index),

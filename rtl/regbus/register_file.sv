@@ -39,6 +39,8 @@ module register_file
   input  logic [11:0]  free_cells,
   input  logic [3:0]   access_clock_lost,
   input  logic [3:0]   access_flush,
+  input  logic [3:0]   worker_clock_lost,
+  input  logic [3:0]   worker_clock_held,
   input  logic         uncorrectable_event,
 
   output logic         counter_request,
@@ -273,15 +275,15 @@ module register_file
   logic [31:0] scrub_word;
 
   always_ff @(posedge core_clk) begin
-    status_word <= {4'd0, free_cells, 8'd0, ~access_flush, windows_empty, scrub_done,
+    status_word <= {4'd0, free_cells, 4'd0, ~worker_clock_held, ~access_flush, windows_empty, scrub_done,
                     pll_tx_sync, pll_core_sync};
     scrub_word  <= {scrub_first_bad, 14'd0, scrub_bad_seen, scrub_done};
   end
 
   // interrupt
-  logic [3:0] interrupt_status;
-  logic [3:0] interrupt_enable;
-  logic [3:0] interrupt_set;
+  logic [4:0] interrupt_status;
+  logic [4:0] interrupt_enable;
+  logic [4:0] interrupt_set;
   logic       scrub_done_last;
   logic       scrub_bad_last;
 
@@ -293,7 +295,7 @@ module register_file
     end else begin
       scrub_done_last <= scrub_done;
       scrub_bad_last  <= scrub_bad_seen;
-      interrupt_set   <= {scrub_bad_seen && !scrub_bad_last, |access_clock_lost,
+      interrupt_set   <= {|worker_clock_lost, scrub_bad_seen && !scrub_bad_last, |access_clock_lost,
                           scrub_done && !scrub_done_last, uncorrectable_event};
     end
 
@@ -388,9 +390,9 @@ module register_file
           worker_enable <= decode_data[11:8];
         end
         if (select[SELECT_INTERRUPT_STATUS])
-          interrupt_status <= (interrupt_status & ~decode_data[3:0]) | interrupt_set;
+          interrupt_status <= (interrupt_status & ~decode_data[4:0]) | interrupt_set;
         if (select[SELECT_INTERRUPT_ENABLE])
-          interrupt_enable <= decode_data[3:0];
+          interrupt_enable <= decode_data[4:0];
         if (select[SELECT_DUMMY_CYCLES])
           dummy_cycles <= clamped_dummy_cycles;
         if (select[SELECT_MAX_FRAME_LENGTH])
@@ -517,8 +519,8 @@ module register_file
     if (select[SELECT_CONTROL])          small_read <= {20'd0, worker_enable, access_enable,
                                                         3'd0, tagger_pause};
     if (select[SELECT_STATUS])           small_read <= status_word;
-    if (select[SELECT_INTERRUPT_STATUS]) small_read <= {28'd0, interrupt_status};
-    if (select[SELECT_INTERRUPT_ENABLE]) small_read <= {28'd0, interrupt_enable};
+    if (select[SELECT_INTERRUPT_STATUS]) small_read <= {27'd0, interrupt_status};
+    if (select[SELECT_INTERRUPT_ENABLE]) small_read <= {27'd0, interrupt_enable};
     if (select[SELECT_DUMMY_CYCLES])     small_read <= {28'd0, dummy_cycles};
     if (select[SELECT_MAX_FRAME_LENGTH]) small_read <= {21'd0, max_frame_length};
     if (select[SELECT_L2TP_PORT])        small_read <= {16'd0, l2tp_port};

@@ -76,6 +76,8 @@ module card_core
   logic [3:0]       rx_ready;
   logic [3:0]       rx_flush;
   logic [3:0]       rx_clock_lost;
+  logic [3:0]       worker_clock_lost;
+  logic [3:0]       worker_clock_held;
   logic [3:0]       mac_discard;
   logic [3:0]       discard_event;
 
@@ -408,6 +410,8 @@ module card_core
       .word_valid     (tx_valid[w]),
       .word_ready     (tx_ready[w]),
       .sent_count     (sent_count[w]),
+      .clock_lost     (worker_clock_lost[w]),
+      .clock_held     (worker_clock_held[w]),
       .events         (mac_events[w])
     );
   end
@@ -445,6 +449,8 @@ module card_core
     .free_cells        (free_cells),
     .access_clock_lost (rx_clock_lost),
     .access_flush      (rx_flush),
+    .worker_clock_lost (worker_clock_lost),
+    .worker_clock_held (worker_clock_held),
     .count_events      (count_events),
     .mdc               (mdc),
     .mdio_out          (mdio_out),

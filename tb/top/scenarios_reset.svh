@@ -222,8 +222,9 @@
   localparam int STOP_WORKER = 2;
 
   task automatic scenario_worker_clock_stop();
-    int      frame;
-    realtime reset_end;
+    int          frame;
+    realtime     reset_end;
+    logic [31:0] value;
     #15000;
     frame = worker[2].phy.frames_queued;
     worker[2].phy.set_stop(frame, 10, 1500.0);
@@ -233,10 +234,19 @@
     for (int step = 0; step < 500 && worker_rx_reset[STOP_WORKER] !== 1'b1; step++) #10;
     if (worker_rx_reset[STOP_WORKER] === 1'b1) begin
       pass();
+      read_register(REG_STATUS, value);
+      if (!value[8 + STOP_WORKER]) pass();
+      else fail($sformatf("STATUS %h shows worker %0d present while its receive side is held", value, STOP_WORKER));
+      read_register(REG_INTERRUPT_STATUS, value);
+      if (value[4]) pass();
+      else fail($sformatf("INTERRUPT_STATUS %h without the worker clock loss bit", value));
       wait (worker_rx_reset[STOP_WORKER] === 1'b0);
       reset_end = $realtime;
       note($sformatf("worker %0d receive reset ended %.1f us after the clock returned", STOP_WORKER,
                      (reset_end - worker[2].phy.stop_ended) / 1000.0));
+      read_register(REG_STATUS, value);
+      if (value[8 + STOP_WORKER]) pass();
+      else fail($sformatf("STATUS %h does not show worker %0d present after it rejoined", value, STOP_WORKER));
     end else begin
       fail($sformatf("worker %0d: receive domain not in reset within 5 us of a receive clock loss", STOP_WORKER));
       #120000;
@@ -246,6 +256,8 @@
     // the second PAUSE frame counts, the cut one does not
     counter_listed[64 + 8 * STOP_WORKER + 4] = 1'b1;
     counter_expected[64 + 8 * STOP_WORKER + 4] = 1;
+    counter_listed[64 + 8 * STOP_WORKER + 7] = 1'b1;
+    counter_expected[64 + 8 * STOP_WORKER + 7] = 1;
     counter_listed[64 + 8 * STOP_WORKER + 5] = 1'b0;
     wait_done();
   endtask

@@ -36,6 +36,7 @@ module mac_tb;
   // 125 MHz, worker receive 100 ppm slow
   real  access_half = 4.0;
   bit   access_run  = 1;
+  bit   worker_run  = 1;
   logic core_clk = 0;
   logic access_rx_clk = 0;
   logic tx_clk = 0;
@@ -43,7 +44,12 @@ module mac_tb;
 
   always #5.5555 core_clk = !core_clk;
   always #4.0 tx_clk = !tx_clk;
-  always #4.0004 worker_rx_clk = !worker_rx_clk;
+
+  always begin
+    #4.0004;
+    if (worker_run)
+      worker_rx_clk = !worker_rx_clk;
+  end
 
   always begin
     #(access_half);
@@ -114,6 +120,8 @@ module mac_tb;
   logic        tx_ready;
   logic [15:0] sent_count;
   logic [7:0]  events;
+  logic        worker_clock_lost;
+  logic        worker_clock_held;
 
   worker_mac #(.PORT(0)) worker (
     .rx_clk          (worker_rx_clk),
@@ -135,6 +143,8 @@ module mac_tb;
     .word_valid      (tx_valid),
     .word_ready      (tx_ready),
     .sent_count      (sent_count),
+    .clock_lost      (worker_clock_lost),
+    .clock_held      (worker_clock_held),
     .events          (events)
   );
 
@@ -1005,6 +1015,30 @@ module mac_tb;
     wait_core(100);
     check(event_count[CNT_WORKER_RX_DISCARDS] == sent_before + 4,
           $sformatf("%0d WORKER_RX_DISCARDS events", event_count[CNT_WORKER_RX_DISCARDS] - sent_before));
+
+    // worker receive clock stops in byte 10 of a pause frame
+    losses_before = event_count[CNT_WORKER_RX_CLOCK_LOSSES];
+    sent_before = event_count[CNT_PAUSE_FRAMES];
+    fork
+      send_worker_rx(48'h0180C2000001, 16'h8808, 16'h0001, 16'd1000);
+      begin
+        repeat (18) @(posedge worker_rx_clk);
+        worker_run = 0;
+        #1500;
+        check(worker.rx_reset && worker_clock_held, "worker receive side not held while its clock is stopped");
+        worker_run = 1;
+      end
+    join
+    for (int i = 0; i < 300 && worker_clock_held; i++) wait_core(100);
+    check(!worker_clock_held, "worker receive side held 30,000 core cycles after its clock returned");
+    repeat (3) @(posedge worker_rx_clk);
+    check(!worker.rx_reset, "worker receive reset outlasts the hold");
+    check(event_count[CNT_WORKER_RX_CLOCK_LOSSES] == losses_before + 1,
+          $sformatf("%0d worker clock loss events", event_count[CNT_WORKER_RX_CLOCK_LOSSES] - losses_before));
+    check(event_count[CNT_PAUSE_FRAMES] == sent_before && !worker.pause_active, "a cut pause frame took effect");
+    send_worker_rx(48'h0180C2000001, 16'h8808, 16'h0001, 16'd0);
+    wait_core(100);
+    check(event_count[CNT_PAUSE_FRAMES] == sent_before + 1, "no pause frame received after the worker rejoined");
     drain();
     check_drained("pause");
     check(worker_aborted > 0, "no frame was cut by a reset");

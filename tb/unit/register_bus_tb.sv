@@ -99,6 +99,8 @@ module register_bus_tb;
   logic [11:0]      free_cells = 12'd2048;
   logic [3:0]       access_clock_lost = 4'h0;
   logic [3:0]       access_flush = 4'h0;
+  logic [3:0]       worker_clock_lost = 4'h0;
+  logic [3:0]       worker_clock_held = 4'h0;
   logic [COUNTERS-1:0] count_events = '0;
   logic             mdc;
   logic             mdio_out;
@@ -143,7 +145,9 @@ module register_bus_tb;
     .mdio_oe           (mdio_oe),
     .mdio_in           (mdio_in),
     .host_irq          (host_irq),
-    .access_flush      (access_flush)
+    .access_flush      (access_flush),
+    .worker_clock_lost (worker_clock_lost),
+    .worker_clock_held (worker_clock_held)
   );
 
   // bus monitors
@@ -654,7 +658,7 @@ module register_bus_tb;
     expect_read(CONTROL, 32'h0000_0A50, "CONTROL");
     check(!cfg.tagger_pause && cfg.access_enable == 4'h5 && cfg.worker_enable == 4'hA, "cfg control");
     write_ok(INTERRUPT_ENABLE, 32'hFFFF_FFFA);
-    expect_read(INTERRUPT_ENABLE, 32'h0000_000A, "INTERRUPT_ENABLE");
+    expect_read(INTERRUPT_ENABLE, 32'h0000_001A, "INTERRUPT_ENABLE");
     write_ok(INTERRUPT_ENABLE, 32'h0);
 
     // a count below seven cannot answer in time, so its status byte position shows it
@@ -779,15 +783,17 @@ module register_bus_tb;
     windows_empty = 1'b1;
     free_cells = 12'd1234;
     access_flush = 4'b0101;
+    worker_clock_held = 4'b1100;
     core_cycles(4);
-    expect_read(STATUS, {4'd0, 12'd1234, 8'd0, 4'b1010, 4'b1001}, "STATUS");
+    expect_read(STATUS, {4'd0, 12'd1234, 4'd0, 4'b0011, 4'b1010, 4'b1001}, "STATUS");
     pll_core_locked = 1'b0;
     pll_tx_locked = 1'b1;
     windows_empty = 1'b0;
     free_cells = 12'd2048;
     access_flush = 4'b0000;
+    worker_clock_held = 4'b0000;
     core_cycles(4);
-    expect_read(STATUS, {4'd0, 12'd2048, 8'd0, 4'b1111, 4'b0010}, "STATUS");
+    expect_read(STATUS, {4'd0, 12'd2048, 4'd0, 4'b1111, 4'b1111, 4'b0010}, "STATUS");
     pll_core_locked = 1'b1;
     windows_empty = 1'b1;
     scrub_first_bad = 16'hBEEF;
@@ -795,7 +801,7 @@ module register_bus_tb;
     scrub_done = 1'b1;
     core_cycles(4);
     expect_read(SCRUB_STATUS, 32'hBEEF_0003, "SCRUB_STATUS");
-    expect_read(STATUS, {4'd0, 12'd2048, 8'd0, 4'b1111, 4'b1111}, "STATUS");
+    expect_read(STATUS, {4'd0, 12'd2048, 4'd0, 4'b1111, 4'b1111, 4'b1111}, "STATUS");
   endtask
 
   task automatic test_interrupts();
@@ -813,7 +819,7 @@ module register_bus_tb;
     expect_read(INTERRUPT_STATUS, 32'h8, "W1C clears only the bits written");
     write_ok(INTERRUPT_STATUS, 32'hF);
     expect_read(INTERRUPT_STATUS, 32'h0, "W1C all");
-    write_ok(INTERRUPT_ENABLE, 32'hF);
+    write_ok(INTERRUPT_ENABLE, 32'h1F);
     @(posedge core_clk);
     #1;
     access_clock_lost = 4'b0100;
@@ -824,6 +830,18 @@ module register_bus_tb;
     check(host_irq, "clock loss interrupt");
     expect_read(INTERRUPT_STATUS, 32'h4, "clock loss bit");
     write_ok(INTERRUPT_STATUS, 32'h4);
+    core_cycles(3);
+    check(!host_irq, "clock loss interrupt cleared");
+    @(posedge core_clk);
+    #1;
+    worker_clock_lost = 4'b0010;
+    @(posedge core_clk);
+    #1;
+    worker_clock_lost = 4'b0000;
+    core_cycles(3);
+    check(host_irq, "worker clock loss interrupt");
+    expect_read(INTERRUPT_STATUS, 32'h10, "worker clock loss bit");
+    write_ok(INTERRUPT_STATUS, 32'h10);
     @(posedge core_clk);
     #1;
     count_events[CNT_LOOKUP_BASE + CNT_UNCORRECTABLE] = 1'b1;
