@@ -160,6 +160,8 @@ Neighbouring units
      - Bits 47:40 hold byte 0 of the address, the first byte on the wire.
    * - ``access_flush``
      - Receive side of each access port held in reset after a clock loss (the MAC's ``flush``). The port has a default of zero, so until it is connected ``STATUS`` reports every access clock present.
+   * - ``worker_clock_held``, ``worker_clock_lost``
+     - The hold of each worker MAC's clock monitor, level in ``core_clk``, and its one-cycle loss pulse. These ports have no default.
 
 Resources and timing
 --------------------
