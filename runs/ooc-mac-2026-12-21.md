@@ -187,3 +187,49 @@ Info: 1.58 ns logic, 3.64 ns routing
 and 532 before). The cross-domain maximum delays on seed 1 are 1.71 ns from
 `core_clk` to `rx_clk` and 0.97 ns from `rx_clk` to `core_clk`, which includes
 the new Gray count. `worker_mac` and the whole card were not run again.
+
+## FIFO read side and worker clock monitor (commit 087bcf4)
+
+`read_valid` of `async_fifo` was `held_words != 0` and fell one read-clock edge
+after `read_held` rose, so the reader could take one more word in the first
+held cycle. The bound reset check of the `core_reset_host` run caught it on the
+transmit FIFO of worker port 0:
+
+```
+2984.940 us FAIL reset assertion fifo_read: transfer on lanes 1 while in reset at 2984.924 us, card_tb.dut.core.worker[0].mac.fifo.fifo_read_check
+```
+
+The hold now masks `read_valid`. `read_busy` and `read_peer_seen` are flops, so
+`read_valid` stays one LUT4 of four flop outputs, and `read_ready` still has no
+path to the RAM. In the same commit `worker_mac` gained the receive clock-loss
+monitor of `access_mac`, whose hold drives the worker receive reset.
+
+Both units were synthesized and placed again with the commands and `mac.sdc`
+above, seeds 1 to 4. Every clock passes on all four seeds. The "before" columns
+are the figures recorded above (`access_mac` after the receive discards,
+`worker_mac` final). They were not run again.
+
+| Seed | `access_mac` `rx_clk` | `access_mac` `core_clk` | `worker_mac` `rx_clk` | `worker_mac` `tx_clk` | `worker_mac` `core_clk` |
+|---|---|---|---|---|---|
+| 1 | 191.61 → 216.31 | 181.88 → 179.21 | 195.08 → 208.20 | 181.52 → 178.92 | 197.59 → 211.28 |
+| 2 | 206.36 → 186.36 | 183.69 → 180.96 | 198.81 → 208.81 | 181.03 → 180.05 | 196.85 → 185.77 |
+| 3 | 191.35 → 209.47 | 185.49 → 185.56 | 197.90 → 200.36 | 183.02 → 181.16 | 177.02 → 194.89 |
+| 4 | 210.04 → 200.04 | 181.79 → 174.22 | 195.69 → 193.46 | 183.42 → 182.32 | 192.09 → 177.90 |
+
+The lowest figures are 174.22 MHz for `core_clk` (45 % over 120 MHz) and
+178.92 MHz for `tx_clk` (7 % over 166.67 MHz), so the third of margin over
+90 MHz and 125 MHz holds. No worst path of seed 1 passes through `read_valid`:
+
+```
+access_mac core_clk 5.58 ns  DP16KD DOB17 (4.26 ns clock-to-output) to read_data
+worker_mac tx_clk   5.59 ns  write pointer synchronizer to the RAM fetch enable, 3.93 ns routing
+worker_mac core_clk 4.73 ns  read pointer synchronizer to the write count carry chain
+```
+
+`worker_mac` now takes 779 LUT4, 854 flip-flops, 84 CCU2C and one DP16KD (747,
+820 and 73 before), the monitor's divider, gap and restart counters. `access_mac`
+takes 494 LUT4. The cross-domain maximum delays on seed 1 are at most 1.73 ns
+(`access_mac`, `core_clk` to `rx_clk`) and 2.99 ns (`worker_mac`, `rx_clk` to
+`tx_clk`), and 1.45 ns from `core_clk` to the worker `rx_clk`, which now
+includes the clock-loss hold. The whole card was not placed and routed again,
+and hold was not analysed.
