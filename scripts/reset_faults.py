@@ -66,8 +66,8 @@ LINE_EDITS = {
          "    .write_valid (write_valid || FAULT && write_held),\n"),
     ],
     "fifo_read": [
-        ("rtl/common/async_fifo.sv", "  assign read_valid  = held_words != 2'd0;\n",
-         "  assign read_valid  = held_words != 2'd0 || FAULT && read_hold;\n"),
+        ("rtl/common/async_fifo.sv", "  assign read_valid  = held_words != 2'd0 && !read_hold;\n",
+         "  assign read_valid  = held_words != 2'd0 && !read_hold || FAULT && read_hold;\n"),
     ],
     "toggle_pulse": [
         ("rtl/common/toggle_sync.sv", "      destination_pulse <= 1'b0;\n", "      destination_pulse <= FAULT;\n"),
@@ -91,8 +91,8 @@ LINE_EDITS = {
 SCENARIO_FAULTS = {
     "receiver_open": (
         [("rtl/mac/rgmii_rx.sv", "      state         <= GAP;\n", "      state         <= FAULT ? IDLE : GAP;\n"),
-         ("rtl/mac/access_mac.sv", "        if (rx_enable && config_valid && !write_held)\n",
-          "        if (rx_enable && config_valid && !write_held || FAULT)\n")],
+         ("rtl/mac/access_mac.sv", "        if (rx_enable && config_valid && !write_held) begin\n",
+          "        if (rx_enable && config_valid && !write_held || FAULT) begin\n")],
         "tests/cases/directed/clock_stop", "receive_reset", [],
         r"FIFO writes from the frame that started with the receive reset end"),
     "probe_late": (
