@@ -49,15 +49,15 @@ RUNS := \
   remap:tests/cases/host/remap:remap:+no_scrub_wait \
   context_write:tests/cases/host/context_write:context_write:+no_scrub_wait \
   inject:tests/cases/host/inject:inject \
-  inject_rate:tests/cases/host/inject:inject_rate
+  inject_rate:tests/cases/host/inject:inject_rate \
+  overflow_whole:tests/cases/traffic/overflow_whole:overflow:+no_scrub_wait \
+  core_reset_host:tests/cases/directed/restart:core_reset_host \
+  worker_clock_stop:tests/cases/smoke:worker_clock_stop
 
 RUN_NAMES := $(foreach run,$(RUNS),$(word 1,$(subst :, ,$(run))))
 
 # runs that fail on the current design and stand in the known issues, outside CI
-MISSES := \
-  overflow_whole:tests/cases/traffic/overflow_whole:overflow:+no_scrub_wait \
-  core_reset_host:tests/cases/directed/restart:core_reset_host \
-  worker_clock_stop:tests/cases/smoke:worker_clock_stop
+MISSES :=
 
 .PHONY: sim sim-build sim-runs sim-icarus sim-icarus-fault sim-sweep sim-misses reset-faults sim-long sim-long-runs
 

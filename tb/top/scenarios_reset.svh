@@ -225,8 +225,9 @@
   localparam int STOP_WORKER = 2;
 
   task automatic scenario_worker_clock_stop();
-    int      frame;
-    realtime reset_end;
+    int          frame;
+    realtime     reset_end;
+    logic [31:0] value;
     #15000;
     frame = worker[2].phy.frames_queued;
     worker[2].phy.set_stop(frame, 10, 1500.0);
@@ -236,10 +237,19 @@
     for (int step = 0; step < 500 && worker_rx_reset[STOP_WORKER] !== 1'b1; step++) #10;
     if (worker_rx_reset[STOP_WORKER] === 1'b1) begin
       pass();
+      read_register(REG_STATUS, value);
+      if (!value[8 + STOP_WORKER]) pass();
+      else fail($sformatf("STATUS %h shows worker %0d present while its receive side is held", value, STOP_WORKER));
+      read_register(REG_INTERRUPT_STATUS, value);
+      if (value[4]) pass();
+      else fail($sformatf("INTERRUPT_STATUS %h without the worker clock loss bit", value));
       wait (worker_rx_reset[STOP_WORKER] === 1'b0);
       reset_end = $realtime;
       note($sformatf("worker %0d receive reset ended %.1f us after the clock returned", STOP_WORKER,
                      (reset_end - worker[2].phy.stop_ended) / 1000.0));
+      read_register(REG_STATUS, value);
+      if (value[8 + STOP_WORKER]) pass();
+      else fail($sformatf("STATUS %h does not show worker %0d present after it rejoined", value, STOP_WORKER));
     end else begin
       fail($sformatf("worker %0d: receive domain not in reset within 5 us of a receive clock loss", STOP_WORKER));
       #120000;
@@ -249,6 +259,8 @@
     // the second PAUSE frame counts, the cut one does not
     counter_listed[64 + 8 * STOP_WORKER + 4] = 1'b1;
     counter_expected[64 + 8 * STOP_WORKER + 4] = 1;
+    counter_listed[64 + 8 * STOP_WORKER + 7] = 1'b1;
+    counter_expected[64 + 8 * STOP_WORKER + 7] = 1;
     counter_listed[64 + 8 * STOP_WORKER + 5] = 1'b0;
     wait_done();
   endtask
@@ -380,6 +392,8 @@
     logic [31:0] value;
     logic [7:0]  status;
     int          placed;
+    int          started_disturbed [PORTS];
+    int          started_ready [PORTS];
     if (!phases_present || !phase_restart) begin
       fail("core reset scenario on a case whose second phase is not modelled from reset");
       return;
@@ -410,6 +424,7 @@
     #2000;
 
     // write handed over at the third edge
+    for (int port = 0; port < PORTS; port++) started_disturbed[port] = access_started[port];
     core_lock_loss("third lock loss");
     handover_at(3, 1'b1, REG_INTERRUPT_ENABLE, 32'h9, data, status, placed);
     if (placed != 3) begin
@@ -429,15 +444,20 @@
     configure(1'b0);
     check_idle("core reset, before the second phase");
     check_scrub("core reset");
+    for (int port = 0; port < PORTS; port++) started_ready[port] = access_started[port];
     #20000;
     access_filler = '0;
     wait (access_busy == '0);
+
+    // fillers after the card was ready are all counted, those before it at most
+    #5000;
+    for (int port = 0; port < PORTS; port++) begin
+      mark_frame_counts(port, "core reset", access_started[port] - started_ready[port],
+                        access_started[port] - started_disturbed[port]);
+      add_filler_counts(port);
+    end
     disturbed = 1'b0;
     disturbance_end = $realtime + 20000.0;
-    for (int port = 0; port < PORTS; port++) begin
-      counter_listed[16 * port + 0] = 1'b0;
-      counter_listed[16 * port + 11] = 1'b0;
-    end
     for (int port = 0; port < PORTS; port++)
       for (int queue = 0; queue < QUEUES; queue++)
         if (list_next[port][queue] < list_boundary[port][queue]) begin
