@@ -177,7 +177,7 @@ serve the SRAM and the host.
      - 1
      - own, up to 50 MHz
      - LVCMOS33
-     - Host bus clock, low while ``qspi_cs_n`` is high
+     - Host bus clock, low from its last falling edge of a transfer until the first rising edge of the next
    * - ``qspi_cs_n``
      - in
      - 1
@@ -295,8 +295,11 @@ has no effect. A read is handed to the core at rising edge 6. Reads have no side
 effects, so a read may be cut short at any point.
 
 ``qspi_cs_n`` must fall at least 10 ns before the first rising edge and may rise
-5 ns after the last rising edge of ``qspi_sck``. It must stay high for at least
-10 ns between transfers.
+5 ns after the last rising edge of ``qspi_sck``, while ``qspi_sck`` is still
+high. The card changes state only on rising edges of ``qspi_sck``, and
+``qspi_cs_n`` high resets the transfer state at its level, so the falling edge
+of ``qspi_sck`` that follows has no effect. ``qspi_cs_n`` must stay high for at
+least 10 ns between transfers.
 
 Status byte
 ~~~~~~~~~~~
