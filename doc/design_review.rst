@@ -167,6 +167,69 @@ Findings
        discarded and counted.
      - ``reorder_tb`` remap cases passed; Murphi model: see C5
 
+Release scheduler and QSPI read launch
+--------------------------------------
+
+The release scheduler with urgent queues and the deep free FIFO, and the QSPI
+read launch from the I/O output registers with the three-level read path of the
+register file, were reviewed against the requirements, the specification, the
+interface specification, the window and register bus references and the
+interface timing budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - W1
+     - Urgent queues are served round robin by group and member, not in expiry
+       order. Sixty expiries in other groups within about 250 cycles, one every
+       4.2 cycles, put 63 runs of four reads ahead of queue Q, whose frame then
+       waits 2,432 + 33 + 10 + 252 + 6 = 2,733 cycles (30.4 us). Holes at the
+       tagger's limit can also starve the ordinary pick that arms a head.
+     - major
+     - Urgent queues served in the order they became urgent, with a share of
+       picks kept for ordinary queues (window reference, wait bound).
+     - ``reorder_tb`` burst case, see the README known issues for its state
+   * - W2
+     - Q's own ordinary pick waits in the pick FIFO at its expiry, so its urgent
+       pick is taken at u + 15, not u + 10.
+     - minor
+     - Budgeted or removed with W1.
+     - As W1
+   * - W3
+     - An ordinary run's give-way rewrites HOLE[Q] in the cycle of Q's sweep
+       read, so the sweeper skips Q once and URGENT is set at X + 65, not X + 33.
+     - minor
+     - Budgeted or removed with W1.
+     - As W1
+   * - W4
+     - Map writes every 25 cycles, each charged 25 cycles, never close the
+       "two writes" term of the bound.
+     - minor
+     - Derived as lost capacity with W1.
+     - As W1
+   * - W5
+     - The tagger and windows take 39 block RAMs and 11,743 logic cells against
+       the 2 + 36 block RAMs and 10,000 LUTs of the requirements table.
+     - minor
+     - None. The device has room, and the estimate is not a target to pad or
+       cut to. Recorded in the README.
+     - Full-size run record
+   * - Q1
+     - ``qspi_cs_n`` may rise 5 ns after the last rising edge, while
+       ``qspi_sck`` is still high, yet the port table said the clock is low
+       while ``qspi_cs_n`` is high.
+     - minor
+     - The interface specification now allows ``qspi_cs_n`` to rise while the
+       clock is high. The card changes state only on rising edges, so the
+       falling edge after it has no effect.
+     - ``register_bus_tb`` cuts at 5 ns after edge 14, passed
+
 Departures from the architecture
 --------------------------------
 
