@@ -233,6 +233,7 @@
 
     wait_done();
     check_counters("before the lock loss");
+    check_frame_counts();
     for (int number = 0; number < COUNTERS; number++) counter_listed[number] = 1'b0;
 
     // a single-bit error in a session of the run, a double-bit error in a context outside it
@@ -254,6 +255,9 @@
     else fail("no PLL instance named pll_core took the lock loss");
     wait_core("core PLL lock loss", 1'b1);
     wait_ready("core PLL lock loss");
+
+    // the core reset cleared the counters, and no frame is sent after it
+    for (int port = 0; port < PORTS; port++) mark_frame_counts(port, "core PLL lock loss", 0, 0);
 
     read_register(REG_SCRUB_STATUS, value);
     if (value === {16'(host_fault ? bad_index + 1 : bad_index), 14'd0, 2'b11}) pass();
