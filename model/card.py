@@ -83,6 +83,13 @@ CNT_HOLE_TIMEOUTS = 2
 CNT_VERDICT_DROPS = 3
 CNT_LATE_VERDICTS = 4
 
+CNT_REASSEMBLY_FRAGMENTS = 104
+CNT_REASSEMBLED = 108
+CNT_REASSEMBLY_TIMEOUTS = 117
+CNT_REASSEMBLY_ORDER_DROPS = 118
+CNT_REASSEMBLY_LIMIT_DROPS = 119
+CNT_REASSEMBLY_DROPS = 120
+
 COUNTER_NAMES = {}
 for _port in range(ACCESS_PORTS):
     for _name, _offset in [("rx_frames", 0), ("rx_fcs_errors", 1), ("rx_length_errors", 2),
@@ -102,6 +109,13 @@ for _name, _offset in [("lookups", 0), ("corrected", 1), ("uncorrectable", 2), (
 for _name, _offset in [("released", 0), ("dropped_releases", 1), ("hole_timeouts", 2), ("verdict_drops", 3),
                        ("late_verdicts", 4)]:
     COUNTER_NAMES[CNT_WINDOW_BASE + _offset] = f"window_{_name}"
+for _port in range(ACCESS_PORTS):
+    COUNTER_NAMES[CNT_REASSEMBLY_FRAGMENTS + _port] = f"access{_port}_reassembly_fragments"
+    COUNTER_NAMES[CNT_REASSEMBLED + _port] = f"access{_port}_reassembled"
+    COUNTER_NAMES[CNT_REASSEMBLY_DROPS + _port] = f"access{_port}_reassembly_drops"
+COUNTER_NAMES[CNT_REASSEMBLY_TIMEOUTS] = "reassembly_timeouts"
+COUNTER_NAMES[CNT_REASSEMBLY_ORDER_DROPS] = "reassembly_order_drops"
+COUNTER_NAMES[CNT_REASSEMBLY_LIMIT_DROPS] = "reassembly_limit_drops"
 
 
 def access_counter(port, offset):
@@ -414,6 +428,21 @@ class Parse:
     header_end: int = 0          # bytes of the frame read before the tag request
     packet: bytes = b""
     short: bool = False
+    fragment: "Fragment" = None  # udp fragment fields, for the reassembly
+
+
+@dataclass
+class Fragment:
+    key: tuple                   # outer source, destination and identification
+    offset: int                  # in bytes
+    more: bool
+    payload: bytes               # ip payload delivered, up to the total length
+    payload_length: int          # ip payload that the total length gives
+    header_bytes: int            # ethernet, vlan and ip header bytes
+
+    @property
+    def first(self):
+        return self.offset == 0 and self.more
 
 
 def _word(frame, position):
@@ -490,25 +519,33 @@ def _parse_ipv4(frame, ip, l2tp_port):
     if version != 4 or ihl < 5:
         return Parse("malformed")
     total_length = _word(frame, ip + 2)
-    if total_length < ihl * 4 + 8:
+    flags_offset = _word(frame, ip + 6)
+    # a later fragment has no udp header and may carry a single byte
+    if total_length < ihl * 4 + (1 if flags_offset & 0x1FFF else 8):
         return Parse("malformed")
     ip_end = ip + total_length
-    fragment = _word(frame, ip + 6)
     protocol = _byte(frame, ip + 9)
     if protocol != frames.IP_UDP:
         return _exception(frame, CLASS_OTHER, ip + 10, ip_end)
-    if fragment & 0x3FFF:
-        return _exception(frame, CLASS_FRAGMENT, ip + 10, ip_end)
     udp = ip + ihl * 4
+    fragment = None
+    if flags_offset & 0x3FFF:
+        # the reassembly key needs both addresses, and the payload starts after the options
+        _byte(frame, udp - 1)
+        fragment = Fragment(key=(frame[ip + 12:ip + 16], frame[ip + 16:ip + 20], _word(frame, ip + 4)),
+                            offset=(flags_offset & 0x1FFF) * 8, more=bool(flags_offset & 0x2000),
+                            payload=frame[udp:ip_end], payload_length=total_length - ihl * 4, header_bytes=udp)
+        if not fragment.first:
+            return _fragment_exception(frame, udp, ip_end, fragment)
     if _word(frame, udp + 2) != l2tp_port:
-        return _exception(frame, CLASS_OTHER, udp + 4, ip_end)
+        return _fragment_exception(frame, udp + 4, ip_end, fragment, CLASS_OTHER)
 
     l2tp = udp + 8
     flags = _word(frame, l2tp)
     if flags & frames.L2TP_TYPE:
-        return _exception(frame, CLASS_L2TP_CONTROL, l2tp + 2, ip_end)
+        return _fragment_exception(frame, l2tp + 2, ip_end, fragment, CLASS_L2TP_CONTROL)
     if flags & 0xF != 2:
-        return _exception(frame, CLASS_OTHER, l2tp + 2, ip_end)
+        return _fragment_exception(frame, l2tp + 2, ip_end, fragment, CLASS_OTHER)
     position = l2tp + 2
     if flags & frames.L2TP_LENGTH:
         position += 2
@@ -533,7 +570,118 @@ def _parse_ipv4(frame, ip, l2tp_port):
     key = int.from_bytes(frame[ip + 12:ip + 16], "big") << 16 | tunnel
     return Parse("tagged", frame_class=_session_class(protocol), encap=ENCAP_L2TPV2, index=session,
                  protocol=protocol_code(protocol), key=key, header_end=start, packet=frame[start:ip_end],
-                 short=len(frame) < ip_end)
+                 short=len(frame) < ip_end, fragment=fragment)
+
+
+def _fragment_exception(frame, header_end, ip_end, fragment, frame_class=CLASS_FRAGMENT):
+    result = _exception(frame, CLASS_FRAGMENT if fragment else frame_class, header_end, ip_end)
+    result.fragment = fragment
+    return result
+
+
+# outer fragment reassembly
+
+REASSEMBLY_ENTRIES = 4
+REASSEMBLY_CELLS = 40
+TICK_CYCLES = 256
+TIMEOUT_TICKS = 36
+CORE_MHZ = 90
+# the timer counts whole ticks of a free-running counter, so it expires after 35 to 36 ticks; the
+# margin covers the receive fifo and clock crossing between the wire and the parser
+TIMEOUT_EARLIEST = (TIMEOUT_TICKS - 1) * TICK_CYCLES * 1000 // (CORE_MHZ * BYTE_NS)
+TIMEOUT_LATEST = -(-TIMEOUT_TICKS * TICK_CYCLES * 1000 // (CORE_MHZ * BYTE_NS))
+TIMER_MARGIN = 125
+
+
+def cell_count(length):
+    return -(-length // CELL_BYTES)
+
+
+@dataclass
+class Reassembly:
+    key: tuple
+    opened: int                  # decision time of the first fragment, byte times
+    first: Parse
+    header_bytes: int
+    received: int = 0            # ip payload bytes taken so far
+    packet: bytes = b""
+    dropped: bool = False
+
+    @property
+    def cells(self):
+        return 0 if self.dropped else cell_count(TAG_BYTES + len(self.packet))
+
+
+class ReassemblyTable:
+    """Open reassemblies of one access port, fed in arrival order."""
+
+    def __init__(self, card, port):
+        self.card = card
+        self.port = port
+        self.entries = []
+
+    def drop(self, entry, counter=None):
+        entry.dropped = True
+        entry.packet = b""
+        if counter is not None:
+            self.card.count(counter)
+        self.card.count(CNT_REASSEMBLY_DROPS + self.port)
+
+    def expire(self, time):
+        for entry in list(self.entries):
+            age = time - entry.opened
+            if age > TIMEOUT_LATEST + TIMER_MARGIN:
+                self.entries.remove(entry)
+                if not entry.dropped:
+                    self.drop(entry, CNT_REASSEMBLY_TIMEOUTS)
+            elif age >= TIMEOUT_EARLIEST - TIMER_MARGIN:
+                raise RuntimeError(f"port {self.port}: a fragment {age} byte times after its first fragment "
+                                   f"meets the reassembly timeout, whose outcome is not certain")
+
+    def finish(self):
+        for entry in self.entries:
+            if not entry.dropped:
+                self.drop(entry, CNT_REASSEMBLY_TIMEOUTS)
+        self.entries = []
+
+    def take(self, outcome, delivered, time):
+        """Decide a udp fragment. Returns 'exception', 'taken' or the parse of the completed datagram."""
+        result = outcome.parse
+        fragment = result.fragment
+        self.expire(time)
+        entry = next((entry for entry in self.entries if entry.key == fragment.key), None)
+        if entry is None:
+            if not fragment.first or result.encap != ENCAP_L2TPV2 or len(self.entries) == REASSEMBLY_ENTRIES:
+                return "exception"
+            entry = Reassembly(fragment.key, time, result, fragment.header_bytes)
+            self.entries.append(entry)
+            payload = result.packet
+        else:
+            payload = fragment.payload
+
+        if not entry.dropped:
+            limit = self.card.registers.frame_limit()
+            others = sum(other.cells for other in self.entries if other is not entry)
+            if fragment.offset != entry.received or (fragment.more and fragment.payload_length % 8):
+                self.drop(entry, CNT_REASSEMBLY_ORDER_DROPS)
+            elif entry.header_bytes + fragment.offset + fragment.payload_length + frames.FCS_BYTES > limit:
+                self.drop(entry, CNT_REASSEMBLY_LIMIT_DROPS)
+            elif others + cell_count(TAG_BYTES + len(entry.packet) + len(payload)) > REASSEMBLY_CELLS:
+                self.drop(entry, CNT_REASSEMBLY_LIMIT_DROPS)
+            elif outcome.status.bad or result.short:
+                self.drop(entry)
+            else:
+                entry.received += fragment.payload_length
+                entry.packet += payload
+
+        if fragment.more:
+            return "taken"
+        self.entries.remove(entry)
+        if entry.dropped:
+            return "taken"
+        first = entry.first
+        return Parse("tagged", frame_class=first.frame_class, encap=ENCAP_L2TPV2, index=first.index,
+                     protocol=first.protocol, key=first.key, header_end=len(delivered), packet=entry.packet)
 
 
 # card
@@ -562,6 +710,7 @@ class Outcome:
     corrected: bool = False
     worker_port: int = None
     output: bytes = None
+    reassembly: str = None       # taken by a reassembly, or the fragment that completed one
 
     @property
     def bad_end(self):
@@ -638,15 +787,20 @@ class Card:
         schedule(streams)
         registers = self.registers
         for port, stream in enumerate(streams):
+            table = ReassemblyTable(self, port)
             for arrival in stream:
                 delivered, status = receive(arrival.wire, registers.frame_limit(), arrival.phy_error_at is not None)
                 result = parse(delivered, registers.l2tp_port)
                 outcome = Outcome(arrival, status, result)
-                self.count_receive(port, status, result)
-                if result.outcome == "tagged":
-                    arrival.tag_time = arrival.start + PREAMBLE_BYTES + result.header_end
+                if result.outcome == "tagged" and result.fragment is not None:
+                    self.reassemble(table, outcome, delivered)
+                self.count_receive(port, status, outcome)
+                if outcome.parse.outcome == "tagged":
+                    end = len(arrival.wire) if outcome.reassembly == "completed" else outcome.parse.header_end
+                    arrival.tag_time = arrival.start + PREAMBLE_BYTES + end
                     self.tagged.append(outcome)
                 self.outcomes.append(outcome)
+            table.finish()
 
         # tagging order across ports is the order of header end times
         self.tagged.sort(key=lambda outcome: (outcome.arrival.tag_time, outcome.arrival.port))
@@ -655,7 +809,20 @@ class Card:
             self.tag(outcome)
         return self.outcomes
 
-    def count_receive(self, port, status, result):
+    def reassemble(self, table, outcome, delivered):
+        result = outcome.parse
+        time = outcome.arrival.start + PREAMBLE_BYTES + result.header_end
+        decision = table.take(outcome, delivered, time)
+        if decision == "exception":
+            if result.frame_class != CLASS_FRAGMENT:
+                outcome.parse = _fragment_exception(delivered, result.header_end, None, result.fragment)
+                outcome.parse.short = len(delivered) < result.fragment.header_bytes + result.fragment.payload_length
+            return
+        outcome.reassembly = "taken" if decision == "taken" else "completed"
+        outcome.parse = Parse("reassembly", fragment=result.fragment) if decision == "taken" else decision
+
+    def count_receive(self, port, status, outcome):
+        result = outcome.parse
         self.count(access_counter(port, CNT_RX_FRAMES))
         if status.fcs_error:
             self.count(access_counter(port, CNT_RX_FCS_ERRORS))
@@ -666,7 +833,11 @@ class Card:
             self.count(access_counter(port, CNT_RX_LENGTH_ERRORS))
         if status.phy_error:
             self.count(access_counter(port, CNT_RX_PHY_ERRORS))
-        if result.outcome == "pfc_drop":
+        if outcome.reassembly is not None:
+            self.count(CNT_REASSEMBLY_FRAGMENTS + port)
+            if outcome.reassembly == "completed":
+                self.count(CNT_REASSEMBLED + port)
+        elif result.outcome == "pfc_drop":
             self.count(access_counter(port, CNT_PFC_DROPS))
         elif result.outcome == "malformed":
             self.count(access_counter(port, CNT_MALFORMED_DROPS))

@@ -275,6 +275,33 @@ def l2tp_frame(destination, source, lac, lns, l2tp, vlans=(), source_port=L2TP_P
     return ethernet_frame(destination, source, ETHERTYPE_IPV4, packet, vlans, padded)
 
 
+def ipv4_fragments(source, destination, protocol, payload, sizes, identification=0, options=b"", ttl=64):
+    """Split an ip payload into fragments of the given payload sizes, the last taking the rest."""
+    packets = []
+    offset = 0
+    payload = bytes(payload)
+    for number, size in enumerate(list(sizes) + [None]):
+        piece = payload[offset:] if size is None else payload[offset:offset + size]
+        more = size is not None and offset + size < len(payload)
+        packets.append(ipv4_packet(source, destination, protocol, piece, identification=identification,
+                                   more_fragments=more, fragment_offset=offset // 8,
+                                   options=options if number == 0 else b"", ttl=ttl))
+        if size is None or not more:
+            break
+        if size % 8:
+            raise ValueError("fragments other than the last carry a multiple of 8 bytes")
+        offset += size
+    return packets
+
+
+def l2tp_fragments(destination, source, lac, lns, l2tp, sizes, vlans=(), source_port=L2TP_PORT,
+                   destination_port=L2TP_PORT, identification=0, options=b""):
+    """Ethernet frames of an l2tp datagram sent as outer ipv4 fragments, without fcs."""
+    datagram = udp_datagram(source_port, destination_port, l2tp)
+    return [ethernet_frame(destination, source, ETHERTYPE_IPV4, packet, vlans)
+            for packet in ipv4_fragments(lac, lns, IP_UDP, datagram, sizes, identification, options)]
+
+
 def arp_frame(destination, source, sender_ip, target_ip, operation=1, vlans=()):
     body = struct.pack(">HHBBH", 1, ETHERTYPE_IPV4, 6, 4, operation) + mac(source) + ip_address(sender_ip) \
         + bytes(6) + ip_address(target_ip)

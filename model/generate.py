@@ -24,6 +24,8 @@ ERROR_KINDS = ["bad_fcs", "runt_tagged", "runt_untagged", "too_long", "rx_error"
                "pfc_l2tp_bare", "malformed_pppoe_version", "malformed_pppoe_code", "malformed_ip_version",
                "malformed_ihl", "malformed_total_length", "malformed_address", "malformed_offset", "short_pppoe",
                "short_ipv4"]
+# an l2tp datagram sent as two or three outer fragments back to back
+REASSEMBLY_KINDS = {"reassembled_two": 2, "reassembled_three": 3}
 LOOKUP_KINDS = ["no_context", "invalid_context", "encap_mismatch", "port_mismatch", "key_mismatch", "uncorrectable"]
 
 # parser outcome and bad end report that each kind must produce
@@ -354,6 +356,30 @@ class Generator:
                                   ihl=ihl)
         return frames.append_fcs(frame)
 
+    def fragmented(self, session, size, count, protocol=None):
+        """Outer fragments of one l2tp datagram whose unfragmented frame has the given size."""
+        rng = self.rng
+        protocol = self.protocol() if protocol is None else protocol
+        vlans = self.vlans()
+        options = self.l2tp_options()
+        header = frames.l2tp_message(session.tunnel, session.index, b"", **options)
+        overhead = 14 + 4 * len(vlans) + 20 + 8 + len(header) + 2 + 2 + frames.FCS_BYTES
+        ppp = frames.ppp_in_l2tp(protocol, self.inner(protocol, max(size, 160) - overhead))
+        if len(ppp) < 64:
+            # control packets ignore the size asked for
+            ppp = frames.ppp_in_l2tp(frames.PPP_IPV4, self.inner(frames.PPP_IPV4, max(size, 160) - overhead))
+        message = frames.l2tp_message(session.tunnel, session.index, ppp, **options)
+
+        # split on 8-byte boundaries, the first fragment holding the udp, l2tp and ppp headers
+        payload = 8 + len(message)
+        smallest = -(-(8 + len(header) + 4) // 8) * 8
+        blocks = (payload - 1) // 8
+        cuts = sorted(rng.sample(range(smallest // 8, blocks + 1), count - 1))
+        sizes = [8 * (cut - previous) for previous, cut in zip([0] + cuts, cuts)]
+        pieces = frames.l2tp_fragments(session.server, session.client, session.lac, session.lns, message, sizes,
+                                       vlans, identification=rng.randrange(65536))
+        return [frames.append_fcs(piece) for piece in pieces]
+
     def session_frame(self, session, size, protocol=None):
         if session.encap == card.ENCAP_PPPOE:
             return self.pppoe(session, size, protocol)
@@ -419,8 +445,10 @@ class Generator:
             session = rng.choice([s for s in self.sessions if s.encap == card.ENCAP_L2TPV2])
             ppp = frames.ppp_in_l2tp(frames.PPP_IPV4, self.inner(frames.PPP_IPV4, max(28, size - 66)))
             message = frames.l2tp_message(session.tunnel, session.index, ppp)
+            # a first fragment to the l2tp port would open a reassembly, so it goes to another port
             if rng.random() < 0.5:
                 return frames.l2tp_frame(session.server, session.client, session.lac, session.lns, message,
+                                         destination_port=self.registers.l2tp_port + 1,
                                          identification=rng.randrange(65536), more_fragments=True)
             packet = frames.ipv4_packet(session.lac, session.lns, frames.IP_UDP, message,
                                         identification=rng.randrange(65536), fragment_offset=185)
@@ -597,6 +625,20 @@ class Generator:
             delay = self.delay_needed(queue, port, tag_time)
         return wire, error_at, start, (queue, tag_time)
 
+    def place_datagram(self, port, kind, start):
+        """Fragments of a datagram placed back to back, delayed as a whole so that its tag time is certain."""
+        session = self.rng.choice(self.sessions_for(port, card.ENCAP_L2TPV2))
+        pieces = self.fragmented(session, self.size(), REASSEMBLY_KINDS[kind])
+        span = sum(card.PREAMBLE_BYTES + len(piece) for piece in pieces) + INTERFRAME_GAP * (len(pieces) - 1)
+        queue = card.queue_hash(session.index, self.registers.hash_seed)
+        tag_time = start + span
+        delay = self.delay_needed(queue, port, tag_time)
+        while delay:
+            start += delay
+            tag_time += delay
+            delay = self.delay_needed(queue, port, tag_time)
+        return pieces, start, (queue, tag_time)
+
     def worker_of(self, index):
         return self.registers.queue_map[card.queue_hash(index, self.registers.hash_seed)]
 
@@ -623,6 +665,14 @@ class Generator:
             kind = self.kinds[port][positions[port]]
             idle = FIRST_IDLE + port * PORT_STAGGER if positions[port] == 0 else rng.randint(low, high)
             positions[port] += 1
+            if kind in REASSEMBLY_KINDS:
+                pieces, start, tagged = self.place_datagram(port, kind, ends[port] + idle)
+                for number, piece in enumerate(pieces):
+                    gap = start - ends[port] if number == 0 else INTERFRAME_GAP
+                    self.streams[port].append(Arrival(port, len(self.streams[port]), piece, gap, label=kind))
+                    ends[port] += gap + card.PREAMBLE_BYTES + len(piece)
+                self.record(tagged[0], port, tagged[1], ends[port], sum(len(piece) for piece in pieces), min(ends))
+                continue
             wire, error_at, start, tagged = self.place(port, kind, ends[port] + idle)
             self.streams[port].append(Arrival(port, len(self.streams[port]), wire, start - ends[port], error_at,
                                               label=kind))
@@ -639,6 +689,9 @@ class Generator:
 
     def audit(self):
         """Check the timing limits on the finished schedule, and fail rather than write a doubtful case."""
+        for outcome in self.model.outcomes:
+            if outcome.arrival.label in REASSEMBLY_KINDS and outcome.reassembly is None:
+                raise RuntimeError(f"{outcome.arrival.label} fragment on port {outcome.arrival.port} not reassembled")
         for outcome in self.model.tagged:
             expected = EXPECTED_VERDICT.get(outcome.arrival.label, "pass")
             if outcome.verdict != expected:

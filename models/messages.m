@@ -19,6 +19,8 @@ const
   HOST_WAITS: true;
   FULL_SEQ_COMPARE: true;
   DRAIN_CHECK: true;
+  REASSEMBLY: false;
+  REFUSAL_FREES: true;
 
 type
   Parser: scalarset(PARSERS);
@@ -33,7 +35,7 @@ type
   FrameIndex: 0..MAC_DEPTH-1;
 
   Mark: enum {NONE, GOOD, BAD};
-  ParserPhase: enum {IDLE, ASKING, WRITING, ENDING};
+  ParserPhase: enum {IDLE, GATHERING, ASKING, WRITING, ENDING};
   Answer: enum {NO_ANSWER, GRANT, REFUSE, ACCEPTED, STALE};
   LookupPhase: enum {NOT_REQUESTED, QUEUED, IN_PIPE, IN_PIPE_OVERWRITTEN};
 
@@ -41,6 +43,7 @@ type
     phase: ParserPhase;
     answer: Answer;
     exception: boolean;
+    reassembled: boolean;
     queue: Queue;
     seq: Seq;
     chain: Chain;
@@ -191,7 +194,8 @@ var n: 0..PARSERS + QUEUES * WINDOW + PORTS * DESC_DEPTH;
 begin
   n := 0;
   for p: Parser do
-    if parsers[p].phase = WRITING | parsers[p].phase = ENDING then
+    if parsers[p].phase = WRITING | parsers[p].phase = ENDING | parsers[p].phase = GATHERING
+       | (parsers[p].phase = ASKING & parsers[p].reassembled) then
       if parsers[p].chain[c] then n := n + 1; endif;
     endif;
   endfor;
@@ -249,7 +253,7 @@ function can_progress(): boolean;
 begin
   for p: Parser do
     switch parsers[p].phase
-    case WRITING, ENDING:
+    case WRITING, ENDING, GATHERING:
       return true;
     case ASKING:
       if parsers[p].answer != NO_ANSWER | outstanding(parsers[p].queue) = WINDOW
@@ -282,6 +286,57 @@ ruleset p: Parser; q: Queue; exception: boolean do
     parsers[p].phase := ASKING;
     parsers[p].queue := q;
     parsers[p].exception := exception;
+    parsers[p].reassembled := false;
+  end;
+end;
+
+-- a reassembly stores its fragments before it asks for the tag, so its cells
+-- belong to no sequence number until the grant
+ruleset p: Parser; q: Queue do
+  rule "first fragment opens reassembly"
+    REASSEMBLY & parsers[p].phase = IDLE
+  ==>
+  begin
+    parsers[p].phase := GATHERING;
+    parsers[p].queue := q;
+    parsers[p].exception := false;
+    parsers[p].reassembled := true;
+    parsers[p].chain := empty_chain();
+    parsers[p].cells := 0;
+  end;
+end;
+
+ruleset p: Parser; c: Cell do
+  rule "reassembly appends cell"
+    parsers[p].phase = GATHERING & parsers[p].cells < FRAME_CELLS & free[c]
+  ==>
+  begin
+    free[c] := false;
+    parsers[p].chain[c] := true;
+    parsers[p].cells := parsers[p].cells + 1;
+  end;
+end;
+
+ruleset p: Parser do
+  -- timer, order error, cell limit, bad fragment or no free cell
+  rule "reassembly dropped"
+    parsers[p].phase = GATHERING
+  ==>
+  begin
+    free_chain(parsers[p].chain);
+    parsers[p].phase := IDLE;
+    undefine parsers[p].queue;
+    undefine parsers[p].exception;
+    undefine parsers[p].reassembled;
+    undefine parsers[p].chain;
+    parsers[p].cells := 0;
+  end;
+
+  rule "last fragment stored"
+    parsers[p].phase = GATHERING & parsers[p].cells > 0
+  ==>
+  begin
+    parsers[p].phase := ASKING;
   end;
 end;
 
@@ -329,10 +384,16 @@ ruleset p: Parser do
     parsers[p].phase = ASKING & parsers[p].answer = REFUSE
   ==>
   begin
+    if parsers[p].reassembled & REFUSAL_FREES then
+      free_chain(parsers[p].chain);
+    endif;
     parsers[p].phase := IDLE;
     parsers[p].answer := NO_ANSWER;
     undefine parsers[p].queue;
     undefine parsers[p].exception;
+    undefine parsers[p].reassembled;
+    undefine parsers[p].chain;
+    parsers[p].cells := 0;
   end;
 
   rule "parser takes grant"
@@ -341,14 +402,23 @@ ruleset p: Parser do
   begin
     parsers[p].phase := WRITING;
     parsers[p].answer := NO_ANSWER;
-    parsers[p].chain := empty_chain();
-    parsers[p].cells := 0;
     parsers[p].stopped := false;
+    if parsers[p].reassembled then
+      for c: Cell do
+        if parsers[p].chain[c] then
+          cell_queue[c] := parsers[p].queue;
+          cell_seq[c] := parsers[p].seq;
+        endif;
+      endfor;
+    else
+      parsers[p].chain := empty_chain();
+      parsers[p].cells := 0;
+    endif;
   end;
 
   -- the parser never waits for a cell, because its receive FIFO would overflow
   rule "parser finds no free cell"
-    parsers[p].phase = WRITING & !parsers[p].stopped & parsers[p].cells < FRAME_CELLS
+    parsers[p].phase = WRITING & !parsers[p].stopped & !parsers[p].reassembled & parsers[p].cells < FRAME_CELLS
     & forall c: Cell do !free[c] endforall
   ==>
   begin
@@ -406,6 +476,7 @@ ruleset p: Parser do
     undefine parsers[p].queue;
     undefine parsers[p].seq;
     undefine parsers[p].chain;
+    undefine parsers[p].reassembled;
     parsers[p].cells := 0;
     undefine parsers[p].stopped;
     undefine parsers[p].report;
@@ -414,7 +485,7 @@ end;
 
 ruleset p: Parser; c: Cell do
   rule "parser writes cell"
-    parsers[p].phase = WRITING & !parsers[p].stopped & parsers[p].cells < FRAME_CELLS
+    parsers[p].phase = WRITING & !parsers[p].stopped & !parsers[p].reassembled & parsers[p].cells < FRAME_CELLS
     & free[c]
   ==>
   begin

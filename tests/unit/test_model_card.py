@@ -100,8 +100,10 @@ def test_l2tp_ipv4_options_and_register_port():
      card.CLASS_OTHER),
     ("third vlan", frames.ethernet_frame(SERVER, CLIENT, frames.ETHERTYPE_PPPOE_SESSION, bytes(40), vlans=[
         (frames.TPID_SERVICE, 1), (frames.TPID_CUSTOMER, 2), (frames.TPID_CUSTOMER, 3)]), card.CLASS_OTHER),
-    ("first fragment", frames.l2tp_frame(SERVER, CLIENT, LAC, LNS, frames.l2tp_message(1, 2, bytes(40)),
-                                         more_fragments=True), card.CLASS_FRAGMENT),
+    ("first fragment to another port", frames.l2tp_frame(SERVER, CLIENT, LAC, LNS, frames.l2tp_message(
+        1, 2, bytes(40)), more_fragments=True, destination_port=1702), card.CLASS_FRAGMENT),
+    ("first fragment of l2tp control", frames.l2tp_frame(SERVER, CLIENT, LAC, LNS, frames.l2tp_message(
+        1, 0, bytes(8), control=True), more_fragments=True), card.CLASS_FRAGMENT),
     ("later fragment", frames.ethernet_frame(SERVER, CLIENT, frames.ETHERTYPE_IPV4, frames.ipv4_packet(
         LAC, LNS, frames.IP_UDP, bytes(40), fragment_offset=100)), card.CLASS_FRAGMENT),
     ("tcp fragment", frames.ethernet_frame(SERVER, CLIENT, frames.ETHERTYPE_IPV4, frames.ipv4_packet(

@@ -183,3 +183,10 @@ def test_reader_rejects_malformed_lines(tmp_path):
     path.write_text("0 5 worker0_tx_frames\n")
     with pytest.raises(ValueError):
         casefiles.read_counters(path)
+
+
+@pytest.mark.parametrize("name", CASES)
+def test_committed_fragments_stay_class_6(name, committed):
+    model = committed[name]["model"]
+    assert all(outcome.reassembly is None for outcome in model.outcomes)
+    assert not any(model.counters[number] for number in card.COUNTER_NAMES if "reassem" in card.COUNTER_NAMES[number])
