@@ -618,7 +618,7 @@ class ReassemblyTable:
     def __init__(self, card, port):
         self.card = card
         self.port = port
-        self.entries = []
+        self.entries = [None] * REASSEMBLY_ENTRIES
 
     def drop(self, entry, counter=None):
         entry.dropped = True
@@ -628,10 +628,10 @@ class ReassemblyTable:
         self.card.count(CNT_REASSEMBLY_DROPS + self.port)
 
     def expire(self, time):
-        for entry in list(self.entries):
+        for entry in [entry for entry in self.entries if entry is not None]:
             age = time - entry.opened
             if age > TIMEOUT_LATEST + TIMER_MARGIN:
-                self.entries.remove(entry)
+                self.entries[self.entries.index(entry)] = None
                 if not entry.dropped:
                     self.drop(entry, CNT_REASSEMBLY_TIMEOUTS)
             elif age >= TIMEOUT_EARLIEST - TIMER_MARGIN:
@@ -640,7 +640,7 @@ class ReassemblyTable:
 
     def finish(self):
         for entry in self.entries:
-            if not entry.dropped:
+            if entry is not None and not entry.dropped:
                 self.drop(entry, CNT_REASSEMBLY_TIMEOUTS)
         self.entries = []
 
@@ -649,19 +649,25 @@ class ReassemblyTable:
         result = outcome.parse
         fragment = result.fragment
         self.expire(time)
-        entry = next((entry for entry in self.entries if entry.key == fragment.key), None)
+        entry = next((entry for entry in self.entries if entry is not None and entry.key == fragment.key), None)
         if entry is None:
-            if not fragment.first or result.encap != ENCAP_L2TPV2 or len(self.entries) == REASSEMBLY_ENTRIES:
+            if not fragment.first or result.encap != ENCAP_L2TPV2:
                 return "exception"
+            if None not in self.entries:
+                # a dropped entry holds no cells and gives way to a new datagram, lowest slot first
+                dropped = [entry for entry in self.entries if entry.dropped]
+                if not dropped:
+                    return "exception"
+                self.entries[self.entries.index(dropped[0])] = None
             entry = Reassembly(fragment.key, time, result, fragment.header_bytes)
-            self.entries.append(entry)
+            self.entries[self.entries.index(None)] = entry
             payload = result.packet
         else:
             payload = fragment.payload
 
         if not entry.dropped:
             limit = self.card.registers.frame_limit()
-            others = sum(other.cells for other in self.entries if other is not entry)
+            others = sum(other.cells for other in self.entries if other is not None and other is not entry)
             if fragment.offset != entry.received or (fragment.more and fragment.payload_length % 8):
                 self.drop(entry, CNT_REASSEMBLY_ORDER_DROPS)
             elif entry.header_bytes + fragment.offset + fragment.payload_length + frames.FCS_BYTES > limit:
@@ -676,7 +682,7 @@ class ReassemblyTable:
 
         if fragment.more:
             return "taken"
-        self.entries.remove(entry)
+        self.entries[self.entries.index(entry)] = None
         if entry.dropped:
             return "taken"
         first = entry.first

@@ -221,3 +221,19 @@ def test_generator_builds_reassembled_datagrams(seed):
                     offset += length
                 pieces = []
         assert pieces == []
+
+
+def test_first_fragment_takes_a_dropped_entry():
+    # four datagrams dropped for order errors keep their entries, a fifth first fragment replaces the lowest
+    stream = []
+    for number in range(4):
+        pieces = fragments([200, 200], identification=number)
+        stream += [(12, pieces[0]), (12, pieces[2])]
+    fresh = fragments([200], identification=9)
+    stream += [(12, fresh[0]), (12, fresh[1]), (12, fragments([200, 200], identification=0)[1])]
+    model = run(stream)
+    assert len(outputs(model)) == 2
+    classes = sorted(frames.dissect_output(output)["tag"]["class"] for output in outputs(model))
+    assert classes == [card.CLASS_SESSION_DATA, card.CLASS_FRAGMENT]
+    counts = reassembly_counts(model)
+    assert (counts["reassembled"], counts["order"], counts["class6"]) == (1, 4, 1)
