@@ -260,5 +260,32 @@ package steer_pkg;
   localparam int CNT_VERDICT_DROPS      = 3;
   localparam int CNT_LATE_VERDICTS      = 4;
 
+  // outer fragment reassembly, counters 104 + p, 108 + p, 117 to 119 and 120 + p
+  localparam int CNT_REASSEMBLY_FRAGMENTS   = 104;
+  localparam int CNT_REASSEMBLED            = 108;
+  localparam int CNT_REASSEMBLY_TIMEOUTS    = 117;
+  localparam int CNT_REASSEMBLY_ORDER_DROPS = 118;
+  localparam int CNT_REASSEMBLY_LIMIT_DROPS = 119;
+  localparam int CNT_REASSEMBLY_DROPS       = 120;
+  localparam int REASSEMBLY_CELLS           = 40;
+
+  // bits of a parser's reassembly events
+  localparam int RE_FRAGMENT    = 0;
+  localparam int RE_REASSEMBLED = 1;
+  localparam int RE_DROP        = 2;
+  localparam int RE_TIMEOUT     = 3;
+  localparam int RE_ORDER       = 4;
+  localparam int RE_LIMIT       = 5;
+
+  typedef enum logic [2:0] {
+    ACT_NONE,
+    ACT_OPEN,
+    ACT_APPEND,
+    ACT_LAST,
+    ACT_DISCARD,
+    ACT_DROP,
+    ACT_DROP_NEW
+  } reassembly_action_t;
+
 endpackage
 /* verilator lint_on UNUSEDPARAM */

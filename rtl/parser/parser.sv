@@ -8,6 +8,7 @@ module parser
   input  logic          core_reset,
   input  logic [15:0]   l2tp_port,
   input  logic          enable,
+  input  logic [10:0]   max_frame_length,
 
   input  fifo_word_t    rx_word,
   input  logic          rx_valid,
@@ -42,7 +43,9 @@ module parser
   output logic          free_valid,
   input  logic          free_ready,
 
-  output logic [15:0]   events
+  output logic [15:0]   events,
+  output logic [5:0]    reassembly_events,
+  output logic          reassembly_request
 );
 
   localparam logic [10:0] LIMIT_BYTES = 11'(FRAME_LIMIT);
@@ -96,6 +99,9 @@ module parser
     logic [1:0]   offset;
     logic         session;
     logic [10:0]  expected;
+    reassembly_action_t action;
+    logic [1:0]   entry;
+    logic         cause_limit;
   } start_record_t;
 
   typedef struct packed {
@@ -174,6 +180,19 @@ module parser
   logic         ip_ok;
   logic         ipv4;
   logic         fragment;
+  logic         udp_fragment;
+  logic         later_fragment;
+  logic         more_fragments;
+  logic [12:0]  fragment_offset;
+  logic [15:0]  identification;
+  logic [31:0]  ip_destination;
+  logic         settled;
+  logic         decide_wait;
+  logic         decide;
+  reassembly_action_t action;
+  logic [1:0]   action_entry;
+  logic         action_limit;
+  logic         reassembling;
   logic [3:0]   options_left;
   logic         l2tp_sequence;
   logic         l2tp_offset;
@@ -212,6 +231,14 @@ module parser
 
   logic [15:0]  receive_events;
   logic [15:0]  store_events;
+  logic [5:0]   store_reassembly_events;
+  logic         fragment_taken;
+  logic [3:0]   store_drop;
+  logic         record_done;
+  logic [1:0]   record_entry;
+  logic [3:0]   expire_request;
+  logic         expire_ack;
+  logic [1:0]   expire_entry;
 
   logic         tag_session;
   frame_class_t tag_class;
@@ -360,14 +387,20 @@ module parser
     end
   end
 
+  // ip_ok is used in the IP_FRAGMENT step, where b2 and b3 hold the fragment offset
   assign ip_ok = ip_version == 4'd4 && ip_words >= 4'd5
-              && ip_total >= 16'({ip_words, 2'b00}) + 16'd8;
+              && ip_total >= 16'({ip_words, 2'b00}) + (({b2[4:0], b3} != 13'd0) ? 16'd1 : 16'd8);
 
   assign pad_after = pad_left - {13'd0, pad_need};
 
+  // a udp fragment waits one cycle in TAG for the key compare of the reassembly table
+  assign settled = !udp_fragment || parse_state == TAG && decide_wait;
+  assign decide  = parse_state == TAG && udp_fragment && decide_wait && !abort && !tag_inconsistent;
+  assign reassembling = action != ACT_NONE;
+
   // tag decision
   always_comb begin
-    tag_session = encap != ENCAP_NONE;
+    tag_session = encap != ENCAP_NONE && !(udp_fragment && !reassembling);
     tag_class   = frame_class;
     if (tag_session && protocol[15])
       tag_class = CLASS_SESSION_CONTROL;
@@ -383,21 +416,51 @@ module parser
       tag_need_length = ip_end;
     end
     tag_inconsistent = encap == ENCAP_L2TPV2 && {1'b0, position} > ip_end;
-    tag_word = tag_session ? frame_word + {1'b0, position[10:2]} : frame_word;
+    tag_word = (tag_session || reassembling) ? frame_word + {1'b0, position[10:2]} : frame_word;
   end
 
-  assign start_push = parse_state == TAG && !abort && !tag_inconsistent;
+  assign start_push = parse_state == TAG && settled && !abort && !tag_inconsistent;
   always_comb begin
     start_data.frame_class = tag_class;
-    start_data.encap       = encap;
+    start_data.encap       = tag_session ? encap : ENCAP_NONE;
     start_data.protocol    = tag_session ? protocol_code(protocol) : PROTO_NONE;
     start_data.index       = tag_session ? index : 16'd0;
     start_data.key         = tag_session ? key : 48'd0;
     start_data.word        = tag_word;
-    start_data.offset      = tag_session ? position[1:0] : 2'd0;
-    start_data.session     = tag_session;
+    start_data.offset      = (tag_session || reassembling) ? position[1:0] : 2'd0;
+    start_data.session     = tag_session || reassembling;
     start_data.expected    = tag_expected;
+    start_data.action      = action;
+    start_data.entry       = action_entry;
+    start_data.cause_limit = action_limit;
   end
+
+  reassembly reassemblies (
+    .core_clk       (core_clk),
+    .core_reset     (core_reset),
+    .source         (key[47:16]),
+    .destination    (ip_destination),
+    .identification (identification),
+    .decide         (decide),
+    .first          (fragment_offset == 13'd0),
+    .session        (encap == ENCAP_L2TPV2),
+    .more           (more_fragments),
+    .offset_bytes   ({fragment_offset, 3'b000}),
+    .payload_length (ip_total - 16'({ip_words, 2'b00})),
+    .header_bytes   (ip_start + 11'({ip_words, 2'b00})),
+    .max_length     (max_frame_length),
+    .action         (action),
+    .entry          (action_entry),
+    .cause_limit    (action_limit),
+    .store_drop     (store_drop),
+    .record_done    (record_done),
+    .record_entry   (record_entry),
+    .expire_request (expire_request),
+    .expire_ack     (expire_ack),
+    .expire_entry   (expire_entry)
+  );
+
+  assign fragment_taken = start_push && reassembling;
 
   // end record
   assign mac_error = status_errors != 6'd0;
@@ -441,6 +504,7 @@ module parser
       frame_length    <= '0;
       oversize        <= 1'b0;
       drop_pfc        <= 1'b0;
+      decide_wait     <= 1'b0;
       receive_events  <= '0;
     end else begin
       receive_events <= '0;
@@ -554,7 +618,7 @@ module parser
               parse_state <= DROP;
           end
           IP_PROTOCOL:
-            if (b1 != 8'd17 || fragment)
+            if (b1 != 8'd17)
               parse_state <= TAG;
             else
               parse_state <= IP_CHECKSUM;
@@ -563,12 +627,14 @@ module parser
           IP_DESTINATION:
             if (options_left != 4'd0)
               parse_state <= IP_OPTIONS;
+            else if (later_fragment)
+              parse_state <= TAG;
             else
               parse_state <= UDP_PORTS;
           IP_OPTIONS: begin
             options_left <= options_left - 4'd1;
             if (options_left == 4'd1)
-              parse_state <= UDP_PORTS;
+              parse_state <= later_fragment ? TAG : UDP_PORTS;
           end
           UDP_PORTS:
             if ({b2, b3} == udp_port)
@@ -638,11 +704,12 @@ module parser
       end
 
       // decisions
+      decide_wait <= parse_state == TAG;
       if (parse_state == TAG) begin
         if (tag_inconsistent) begin
           drop_pfc    <= 1'b0;
           parse_state <= DROP;
-        end else begin
+        end else if (settled) begin
           has_tag      <= 1'b1;
           parse_state <= DONE;
         end
@@ -686,10 +753,12 @@ module parser
   // captured header fields
   always_ff @(posedge core_clk) begin
     if (begin_frame) begin
-      udp_port    <= l2tp_port;
-      encap       <= ENCAP_NONE;
-      frame_class <= CLASS_OTHER;
-      ipv4        <= 1'b0;
+      udp_port       <= l2tp_port;
+      encap          <= ENCAP_NONE;
+      frame_class    <= CLASS_OTHER;
+      ipv4           <= 1'b0;
+      udp_fragment   <= 1'b0;
+      later_fragment <= 1'b0;
     end
 
     if (fire) begin
@@ -717,18 +786,30 @@ module parser
           ip_start   <= position;
         end
         IP_FRAGMENT: begin
-          fragment <= b2[5] || b2[4:0] != 5'd0 || b3 != 8'd0;
+          fragment        <= b2[5] || b2[4:0] != 5'd0 || b3 != 8'd0;
+          later_fragment  <= b2[4:0] != 5'd0 || b3 != 8'd0;
+          more_fragments  <= b2[5];
+          fragment_offset <= {b2[4:0], b3};
+          identification  <= {b0, b1};
           ip_end   <= {1'b0, ip_start} + ((ip_total[15:11] != 5'd0) ? 12'h7FF : {1'b0, ip_total[10:0]});
           ipv4     <= ip_ok;
         end
-        IP_PROTOCOL:
+        IP_PROTOCOL: begin
+          udp_fragment <= b1 == 8'd17 && fragment;
           if (b1 == 8'd17 && fragment)
             frame_class <= CLASS_FRAGMENT;
           else
             frame_class <= CLASS_OTHER;
-        IP_SOURCE: key[47:16] <= {b0, b1, b2, b3};
+          // only udp fragments go on past the protocol, to their key and headers
+          if (b1 != 8'd17)
+            later_fragment <= 1'b0;
+        end
+        IP_SOURCE:      key[47:16] <= {b0, b1, b2, b3};
+        IP_DESTINATION: ip_destination <= {b0, b1, b2, b3};
         L2TP_FLAGS: begin
-          if (b0[7])
+          if (udp_fragment)
+            frame_class <= CLASS_FRAGMENT;
+          else if (b0[7])
             frame_class <= CLASS_L2TP_CONTROL;
           else
             frame_class <= CLASS_OTHER;
@@ -753,7 +834,7 @@ module parser
     end
 
     if (parse_state == TAG) begin
-      session       <= tag_session;
+      session       <= tag_session || reassembling;
       payload_start <= position;
       expected      <= tag_expected;
       need_length   <= tag_need_length;
@@ -797,6 +878,9 @@ module parser
     .start_offset      (start_head.offset),
     .start_session     (start_head.session),
     .start_expected    (start_head.expected),
+    .start_action      (start_head.action),
+    .start_entry       (start_head.entry),
+    .start_limit       (start_head.cause_limit),
     .finish_valid      (finish_head_valid),
     .finish_pop        (finish_pop),
     .finish_length     (finish_head.length),
@@ -830,14 +914,52 @@ module parser
     .free_request      (free_request),
     .free_valid        (free_valid),
     .free_ready        (free_ready),
-    .events            (store_events)
+    .events            (store_events),
+    .store_drop        (store_drop),
+    .record_done       (record_done),
+    .record_entry      (record_entry),
+    .expire_request    (expire_request),
+    .expire_ack        (expire_ack),
+    .expire_entry      (expire_entry),
+    .reassembly_events (store_reassembly_events),
+    .reassembly_request(reassembly_request)
   );
 
+  // Timeout, order and limit drops go to counters that the four parsers share, so each
+  // parser holds them and pulses them only in its own cycle of four.
+  logic [1:0] shared_slot;
+  logic [1:0] held_timeouts;
+  logic [1:0] held_orders;
+  logic [1:0] held_limits;
+  logic       slot_now;
+
+  assign slot_now = shared_slot == 2'(PORT);
+
   always_ff @(posedge core_clk or posedge core_reset) begin
-    if (core_reset)
-      events <= '0;
-    else
-      events <= receive_events | store_events;
+    if (core_reset) begin
+      events            <= '0;
+      reassembly_events <= '0;
+      shared_slot       <= '0;
+      held_timeouts     <= '0;
+      held_orders       <= '0;
+      held_limits       <= '0;
+    end else begin
+      events      <= receive_events | store_events;
+      shared_slot <= shared_slot + 2'd1;
+
+      reassembly_events[RE_FRAGMENT]    <= fragment_taken;
+      reassembly_events[RE_REASSEMBLED] <= store_reassembly_events[RE_REASSEMBLED];
+      reassembly_events[RE_DROP]        <= store_reassembly_events[RE_DROP];
+      reassembly_events[RE_TIMEOUT]     <= slot_now && (held_timeouts != 2'd0 || store_reassembly_events[RE_TIMEOUT]);
+      reassembly_events[RE_ORDER]       <= slot_now && (held_orders != 2'd0 || store_reassembly_events[RE_ORDER]);
+      reassembly_events[RE_LIMIT]       <= slot_now && (held_limits != 2'd0 || store_reassembly_events[RE_LIMIT]);
+      held_timeouts <= held_timeouts + 2'(store_reassembly_events[RE_TIMEOUT])
+                     - 2'(slot_now && (held_timeouts != 2'd0 || store_reassembly_events[RE_TIMEOUT]));
+      held_orders   <= held_orders + 2'(store_reassembly_events[RE_ORDER])
+                     - 2'(slot_now && (held_orders != 2'd0 || store_reassembly_events[RE_ORDER]));
+      held_limits   <= held_limits + 2'(store_reassembly_events[RE_LIMIT])
+                     - 2'(slot_now && (held_limits != 2'd0 || store_reassembly_events[RE_LIMIT]));
+    end
   end
 
 endmodule

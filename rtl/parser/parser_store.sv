@@ -18,6 +18,9 @@ module parser_store
   input  logic [1:0]    start_offset,
   input  logic          start_session,
   input  logic [10:0]   start_expected,
+  input  reassembly_action_t start_action,
+  input  logic [1:0]    start_entry,
+  input  logic          start_limit,
 
   input  logic          finish_valid,
   output logic          finish_pop,
@@ -61,10 +64,19 @@ module parser_store
   output logic          free_valid,
   input  logic          free_ready,
 
-  output logic [15:0]   events
+  output logic [15:0]   events,
+
+  output logic [3:0]    store_drop,
+  output logic          record_done,
+  output logic [1:0]    record_entry,
+  input  logic [3:0]    expire_request,
+  output logic          expire_ack,
+  output logic [1:0]    expire_entry,
+  output logic [5:0]    reassembly_events,
+  output logic          reassembly_request
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     REQUEST,
     GRANT,
@@ -72,8 +84,28 @@ module parser_store
     REPORT,
     ANSWER,
     FREE,
-    DISCARD
+    DISCARD,
+    TAG_WORD
   } store_state_t;
+
+  typedef enum logic [1:0] {
+    THEN_RETIRE,
+    THEN_DISCARD,
+    THEN_IDLE
+  } free_next_t;
+
+  // stored part of an open reassembly; word 0 of the first cell is left for the tag
+  typedef struct packed {
+    cell_t        first_cell;
+    cell_t        last_cell;
+    logic [10:0]  stored;
+    logic [5:0]   cells;
+    logic [55:0]  partial;
+    frame_class_t frame_class;
+    logic [5:0]   protocol;
+    logic [15:0]  index;
+    logic [47:0]  key;
+  } chain_state_t;
 
   // what the next emitted word needs, kept in flops so that emission starts from registers
   typedef struct packed {
@@ -164,6 +196,38 @@ module parser_store
   logic [2:0]    staging_count;
   logic          staging_pop;
 
+  // reassembly
+  chain_state_t  chain [4];
+  logic [3:0]    chain_open;
+  // each view uses only the fields of its own step
+  /* verilator lint_off UNUSEDSIGNAL */
+  chain_state_t  start_chain;
+  chain_state_t  entry_chain;
+  /* verilator lint_on UNUSEDSIGNAL */
+  reassembly_action_t record_action;
+  logic [1:0]    entry;
+  logic          reassembly;
+  logic          datagram;
+  logic          chain_empty;
+  logic          rewrite;
+  logic [2:0]    prefix;
+  logic [2:0]    start_prefix;
+  logic [11:0]   start_address;
+  logic [55:0]   partial;
+  logic [5:0]    chain_cells;
+  logic [5:0]    cells_held;
+  logic          cell_blocked;
+  logic          limit_hit;
+  logic          fragment_bad;
+  logic          release_held;
+  logic [5:0]    release_cells;
+  free_next_t    free_next;
+  logic          expire_start;
+  logic [1:0]    expire_pick;
+  logic          reassembly_start;
+  logic          tag_written;
+  logic          tag_write;
+
   // notices
   logic          notice_hit;
   queue_t        notice_queue;
@@ -172,6 +236,24 @@ module parser_store
   logic          notice_match;
   logic          complete;
   logic          retire;
+
+  assign start_chain  = chain[start_entry];
+  assign entry_chain  = chain[entry];
+  assign start_prefix = (start_action == ACT_OPEN) ? 3'd0 : start_chain.stored[2:0];
+  // an appended fragment is read from prefix bytes before its payload, which the saved partial word replaces
+  assign start_address = {start_word, start_offset} - {9'd0, start_prefix};
+  assign reassembly_start = start_pop && (start_action == ACT_OPEN
+                         || ((start_action == ACT_APPEND || start_action == ACT_LAST) && chain_open[start_entry]));
+
+  always_comb begin
+    expire_start = 1'b0;
+    expire_pick  = '0;
+    for (int e = 3; e >= 0; e--)
+      if (expire_request[e]) begin
+        expire_start = state == IDLE;
+        expire_pick  = 2'(e);
+      end
+  end
 
   assign end_new = finish_valid && !end_seen && (state == REQUEST || state == GRANT || state == STORE);
 
@@ -187,7 +269,9 @@ module parser_store
   // emission decision, with an end record applied the cycle after it is seen
   always_comb begin
     plan_next = plan;
-    if (start_pop)
+    if (reassembly_start)
+      plan_next = make_plan(1'b0, 1'b1, start_expected + 11'(start_prefix), start_address[1:0]);
+    else if (start_pop)
       plan_next = make_plan(1'b1, start_session, start_expected, start_offset);
     else if (end_settle)
       plan_next = make_plan(tag_pending, 1'b1, end_left, offset);
@@ -200,11 +284,12 @@ module parser_store
   assign final_word   = plan.last;
   assign word_bytes   = plan.bytes;
   assign data_ready   = slot_count >= plan.slots;
-  assign need_cell    = word_index[2:0] == 3'd0;
+  assign need_cell    = (word_index[2:0] == 3'd0 || chain_empty) && !rewrite;
   assign staging_open = staging_count != 3'd4;
   assign emit_ready   = state == STORE && !stopped && !done && !end_new && !end_settle && plan.more
                      && data_ready && staging_open;
-  assign emit         = emit_ready && (!need_cell || alloc_valid);
+  assign cell_blocked = reassembly && cells_held >= 6'(REASSEMBLY_CELLS);
+  assign emit         = emit_ready && (!need_cell || (alloc_valid && !cell_blocked));
   assign alloc_take   = emit && need_cell;
 
   assign slot_window = {slot_word[2], slot_word[1], slot_word[0]};
@@ -212,9 +297,12 @@ module parser_store
 
   always_comb begin
     word_data = tag_pending ? tag_word : aligned;
-    for (int k = 0; k < 8; k++)
+    for (int k = 0; k < 8; k++) begin
       if (4'(k) >= word_bytes)
         word_data[8*k +: 8] = 8'd0;
+      if (rewrite && 3'(k) < prefix)
+        word_data[8*k +: 8] = partial[8*k +: 8];
+    end
     word_cell = need_cell ? alloc_cell : current_cell;
   end
 
@@ -240,11 +328,21 @@ module parser_store
   assign write_valid = staging_count != 3'd0;
   assign staging_pop = write_valid && write_ready;
 
-  assign staged.addr = {word_cell, word_index[2:0]};
-  assign staged.data = {4'd0, 3'(word_bytes - 4'd1), final_word, word_data};
+  always_comb begin
+    if (state == TAG_WORD) begin
+      staged.addr = {first_cell, 3'd0};
+      staged.data = {4'd0, 3'd7, 1'b0, tag_word};
+    end else begin
+      staged.addr = {word_cell, word_index[2:0]};
+      staged.data = {4'd0, 3'(word_bytes - 4'd1), final_word && (!reassembly || record_action == ACT_LAST),
+                     word_data};
+    end
+  end
+
+  assign tag_write = state == TAG_WORD && !tag_written && staging_open;
 
   always_ff @(posedge core_clk) begin
-    if (emit)
+    if (emit || tag_write)
       staging[staging_tail] <= staged;
   end
 
@@ -261,7 +359,8 @@ module parser_store
     notice_seq   <= notice.seq;
   end
 
-  assign notice_match = state == STORE && notice_hit && notice_queue == queue && notice_seq == seq;
+  assign notice_match = ((state == STORE && !reassembly) || state == TAG_WORD)
+                     && notice_hit && notice_queue == queue && notice_seq == seq;
 
   // every frame whose storage ended waits until its words have left the staging fifo
   assign complete = state == STORE && end_seen && !end_new && !end_settle
@@ -269,11 +368,33 @@ module parser_store
                  && staging_count == 3'd0;
 
   assign retire = (state == ANSWER && end_answer_valid && (end_accepted || stored_length == 11'd0))
-               || (state == FREE && free_ready)
+               || (state == FREE && free_ready && free_next == THEN_RETIRE)
                || (state == DISCARD && finish_valid);
 
-  assign start_pop  = state == IDLE && start_valid;
+  assign start_pop  = state == IDLE && start_valid && !expire_start && !(|expire_request);
   assign finish_pop = retire;
+
+  assign fragment_bad = finish_bad || no_cell || limit_hit || !done;
+  assign reassembly_request = reassembly;
+
+  // cells of open reassemblies leave the port's count when freed or handed to the window
+  always_comb begin
+    release_held  = 1'b0;
+    release_cells = chain_cells;
+    if (expire_start) begin
+      release_held  = chain_open[expire_pick];
+      release_cells = chain[expire_pick].cells;
+    end else if (start_pop && start_action == ACT_DROP) begin
+      release_held  = chain_open[start_entry];
+      release_cells = start_chain.cells;
+    end else if (complete && reassembly && fragment_bad) begin
+      release_held = 1'b1;
+    end else if (state == GRANT && grant_valid && datagram && grant.refused) begin
+      release_held = 1'b1;
+    end else if (state == ANSWER && end_answer_valid && datagram) begin
+      release_held = 1'b1;
+    end
+  end
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
@@ -307,9 +428,33 @@ module parser_store
       staging_tail      <= '0;
       staging_count     <= '0;
       events            <= '0;
+      reassembly        <= 1'b0;
+      datagram          <= 1'b0;
+      chain_empty       <= 1'b0;
+      rewrite           <= 1'b0;
+      prefix            <= '0;
+      limit_hit         <= 1'b0;
+      cells_held        <= '0;
+      tag_written       <= 1'b0;
+      free_next         <= THEN_RETIRE;
+      record_action     <= ACT_NONE;
+      entry             <= '0;
+      store_drop        <= '0;
+      record_done       <= 1'b0;
+      expire_ack        <= 1'b0;
+      reassembly_events <= '0;
+      chain_open        <= '0;
     end else begin
       events     <= '0;
       link_valid <= 1'b0;
+      store_drop        <= '0;
+      record_done       <= 1'b0;
+      expire_ack        <= 1'b0;
+      reassembly_events <= '0;
+
+      cells_held <= cells_held + 6'(emit && need_cell && reassembly) - (release_held ? release_cells : 6'd0);
+      if (tag_write)
+        tag_written <= 1'b1;
 
       plan <= plan_next;
 
@@ -327,8 +472,8 @@ module parser_store
       end_settle <= end_new;
       if (end_new) begin
         end_seen     <= 1'b1;
-        end_left     <= finish_length - payload_stored;
-        words_needed <= 10'(({9'd0, offset} + {1'b0, finish_length} + 12'd3) >> 2);
+        end_left     <= finish_length + 11'(prefix) - payload_stored;
+        words_needed <= 10'(({9'd0, offset} + {1'b0, finish_length} + 12'(prefix) + 12'd3) >> 2);
         if (finish_bad)
           stopped <= 1'b1;
       end
@@ -340,7 +485,10 @@ module parser_store
       // emitted words
       if (emit) begin
         tag_pending   <= 1'b0;
+        rewrite       <= 1'b0;
         word_index    <= word_index + 8'd1;
+        if (final_word)
+          partial <= word_data[55:0];
         stored_length <= stored_length + {7'd0, word_bytes};
         if (!tag_pending) begin
           payload_stored <= payload_stored + {7'd0, word_bytes};
@@ -350,15 +498,22 @@ module parser_store
           done <= 1'b1;
         if (need_cell) begin
           current_cell <= alloc_cell;
-          if (word_index == 8'd0)
+          chain_empty  <= 1'b0;
+          chain_cells  <= chain_cells + 6'd1;
+          if (chain_empty)
             first_cell <= alloc_cell;
           else
             link_valid <= 1'b1;
         end
       end
 
+      if (emit_ready && need_cell && cell_blocked) begin
+        stopped   <= 1'b1;
+        limit_hit <= 1'b1;
+      end
+
       // a cell that does not come within the wait ends the frame
-      if (emit_ready && need_cell && !alloc_valid) begin
+      if (emit_ready && need_cell && !alloc_valid && !cell_blocked) begin
         alloc_wait <= alloc_wait + 1'b1;
         if (alloc_wait == ($clog2(ALLOC_WAIT))'(ALLOC_WAIT - 1)) begin
           stopped <= 1'b1;
@@ -375,32 +530,96 @@ module parser_store
       end
 
       // staging
-      if (emit)
+      if (emit || tag_write)
         staging_tail <= staging_tail + 2'd1;
       if (staging_pop)
         staging_head <= staging_head + 2'd1;
-      staging_count <= staging_count + {2'b00, emit} - {2'b00, staging_pop};
+      staging_count <= staging_count + {2'b00, emit || tag_write} - {2'b00, staging_pop};
 
       case (state)
         IDLE: begin
-          if (start_valid) begin
-            state             <= REQUEST;
-            tag_request_valid <= 1'b1;
-            fetch_word        <= start_word;
-            fetched           <= '0;
-            finite            <= start_session;
-            remaining         <= start_expected;
-            words_needed      <= 10'(({9'd0, start_offset} + {1'b0, start_expected} + 12'd3) >> 2);
-            payload_stored    <= '0;
-            stored_length     <= '0;
-            word_index        <= '0;
-            tag_pending       <= 1'b1;
-            done              <= 1'b0;
-            stopped           <= 1'b0;
-            noticed           <= 1'b0;
-            no_cell           <= 1'b0;
-            end_seen          <= 1'b0;
-            slot_count        <= '0;
+          if (expire_start) begin
+            expire_ack   <= 1'b1;
+            expire_entry <= expire_pick;
+            if (chain_open[expire_pick]) begin
+              chain_open[expire_pick]       <= 1'b0;
+              reassembly_events[RE_DROP]    <= 1'b1;
+              reassembly_events[RE_TIMEOUT] <= 1'b1;
+              if (chain[expire_pick].cells != 6'd0) begin
+                state      <= FREE;
+                free_valid <= 1'b1;
+                free_next  <= THEN_IDLE;
+              end
+            end
+          end else if (start_pop) begin
+            fetched        <= '0;
+            payload_stored <= '0;
+            done           <= 1'b0;
+            stopped        <= 1'b0;
+            noticed        <= 1'b0;
+            no_cell        <= 1'b0;
+            limit_hit      <= 1'b0;
+            end_seen       <= 1'b0;
+            slot_count     <= '0;
+            tag_written    <= 1'b0;
+            record_action  <= start_action;
+            entry          <= start_entry;
+            reassembly     <= start_action != ACT_NONE;
+            datagram       <= 1'b0;
+
+            if (start_action == ACT_NONE) begin
+              state             <= REQUEST;
+              tag_request_valid <= 1'b1;
+              fetch_word        <= start_word;
+              finite            <= start_session;
+              remaining         <= start_expected;
+              words_needed      <= 10'(({9'd0, start_offset} + {1'b0, start_expected} + 12'd3) >> 2);
+              stored_length     <= '0;
+              word_index        <= '0;
+              tag_pending       <= 1'b1;
+              chain_empty       <= 1'b1;
+              chain_cells       <= '0;
+              rewrite           <= 1'b0;
+              prefix            <= '0;
+            end else if (reassembly_start) begin
+              state        <= STORE;
+              fetch_word   <= start_address[11:2];
+              finite       <= 1'b1;
+              remaining    <= start_expected + 11'(start_prefix);
+              words_needed <= 10'(({10'd0, start_address[1:0]} + {1'b0, start_expected} + 12'(start_prefix)
+                                   + 12'd3) >> 2);
+              tag_pending  <= 1'b0;
+              prefix       <= start_prefix;
+              rewrite      <= start_prefix != 3'd0;
+              partial      <= start_chain.partial;
+              if (start_action == ACT_OPEN) begin
+                chain_open[start_entry] <= 1'b1;
+                word_index    <= 8'd1;
+                stored_length <= 11'd8;
+                chain_empty   <= 1'b1;
+                chain_cells   <= '0;
+              end else begin
+                word_index    <= start_chain.stored[10:3];
+                stored_length <= {start_chain.stored[10:3], 3'b000};
+                chain_empty   <= 1'b0;
+                chain_cells   <= start_chain.cells;
+                current_cell  <= start_chain.last_cell;
+                first_cell    <= start_chain.first_cell;
+              end
+            end else if ((start_action == ACT_DROP && chain_open[start_entry]) || start_action == ACT_DROP_NEW) begin
+              chain_open[start_entry]    <= 1'b0;
+              reassembly_events[RE_DROP] <= 1'b1;
+              reassembly_events[start_limit ? RE_LIMIT : RE_ORDER] <= 1'b1;
+              if (start_action == ACT_DROP && start_chain.cells != 6'd0) begin
+                state      <= FREE;
+                free_valid <= 1'b1;
+                free_next  <= THEN_DISCARD;
+              end else begin
+                state <= DISCARD;
+              end
+            end else begin
+              state <= DISCARD;
+            end
           end
         end
 
@@ -413,8 +632,16 @@ module parser_store
 
         GRANT: begin
           if (grant_valid) begin
-            if (grant.refused) begin
+            if (grant.refused && datagram) begin
+              reassembly_events[RE_DROP] <= 1'b1;
+              state      <= FREE;
+              free_valid <= 1'b1;
+              free_next  <= THEN_RETIRE;
+            end else if (grant.refused) begin
               state <= DISCARD;
+            end else if (datagram) begin
+              state <= TAG_WORD;
+              reassembly_events[RE_REASSEMBLED] <= 1'b1;
             end else begin
               state <= STORE;
               events[CNT_PPPOE_FRAMES]     <= encap == ENCAP_PPPOE;
@@ -426,7 +653,33 @@ module parser_store
         end
 
         STORE: begin
-          if (complete) begin
+          if (complete && !reassembly) begin
+            state     <= REPORT;
+            end_valid <= 1'b1;
+          end else if (complete && fragment_bad) begin
+            chain_open[entry]          <= 1'b0;
+            store_drop[entry]          <= 1'b1;
+            reassembly_events[RE_DROP] <= 1'b1;
+            reassembly_events[RE_LIMIT] <= limit_hit;
+            if (chain_cells != 6'd0) begin
+              state      <= FREE;
+              free_valid <= 1'b1;
+              free_next  <= THEN_RETIRE;
+            end else begin
+              state <= DISCARD;
+            end
+          end else if (complete && record_action == ACT_LAST) begin
+            chain_open[entry] <= 1'b0;
+            datagram          <= 1'b1;
+            state             <= REQUEST;
+            tag_request_valid <= 1'b1;
+          end else if (complete) begin
+            state <= DISCARD;
+          end
+        end
+
+        TAG_WORD: begin
+          if (tag_written && staging_count == 3'd0) begin
             state     <= REPORT;
             end_valid <= 1'b1;
           end
@@ -444,13 +697,19 @@ module parser_store
             if (!end_accepted && stored_length != 11'd0) begin
               state      <= FREE;
               free_valid <= 1'b1;
+              free_next  <= THEN_RETIRE;
             end
           end
         end
 
         FREE: begin
-          if (free_ready)
+          if (free_ready) begin
             free_valid <= 1'b0;
+            if (free_next == THEN_DISCARD)
+              state <= DISCARD;
+            else if (free_next == THEN_IDLE)
+              state <= IDLE;
+          end
         end
 
         default: ;
@@ -459,6 +718,10 @@ module parser_store
       if (retire) begin
         state     <= IDLE;
         ring_free <= finish_word;
+        if (reassembly) begin
+          record_done  <= 1'b1;
+          record_entry <= entry;
+        end
       end
     end
   end
@@ -470,12 +733,25 @@ module parser_store
       encap                   <= start_encap;
       protocol                <= start_protocol;
       index                   <= start_index;
-      offset                  <= start_offset;
+      offset                  <= reassembly_start ? start_address[1:0] : start_offset;
       tag_request.key         <= {48'd0, start_key};
       tag_request.index       <= start_index;
       tag_request.protocol    <= start_protocol;
       tag_request.encap       <= start_encap;
       tag_request.frame_class <= start_class;
+    end
+
+    // the tag request of a datagram carries the fields of its first fragment
+    if (complete && reassembly && !fragment_bad && record_action == ACT_LAST) begin
+      frame_class             <= entry_chain.frame_class;
+      encap                   <= ENCAP_L2TPV2;
+      protocol                <= entry_chain.protocol;
+      index                   <= entry_chain.index;
+      tag_request.key         <= {48'd0, entry_chain.key};
+      tag_request.index       <= entry_chain.index;
+      tag_request.protocol    <= entry_chain.protocol;
+      tag_request.encap       <= ENCAP_L2TPV2;
+      tag_request.frame_class <= entry_chain.frame_class;
     end
 
     if (state == GRANT && grant_valid) begin
@@ -493,14 +769,47 @@ module parser_store
       end_report.bad        <= finish_bad || noticed || notice_match || no_cell || !done;
     end
 
-    if (state == ANSWER && end_answer_valid) begin
-      free_request.first_cell <= first_cell;
-      free_request.count      <= cell_count(stored_length);
+    if (state == TAG_WORD) begin
+      end_report.queue      <= queue;
+      end_report.seq        <= seq;
+      end_report.first_cell <= first_cell;
+      end_report.length     <= stored_length;
+      end_report.bad        <= noticed || notice_match;
     end
 
-    if (emit && need_cell && word_index != 8'd0) begin
+    // chain frees
+    if (expire_start) begin
+      free_request.first_cell <= chain[expire_pick].first_cell;
+      free_request.count      <= chain[expire_pick].cells;
+    end else if (start_pop && start_action == ACT_DROP) begin
+      free_request.first_cell <= start_chain.first_cell;
+      free_request.count      <= start_chain.cells;
+    end else if ((complete && reassembly) || (state == GRANT && grant_valid && datagram)) begin
+      free_request.first_cell <= first_cell;
+      free_request.count      <= chain_cells;
+    end else if (state == ANSWER && end_answer_valid) begin
+      free_request.first_cell <= first_cell;
+      free_request.count      <= datagram ? chain_cells : cell_count(stored_length);
+    end
+
+    if (emit && need_cell && !chain_empty) begin
       link_cell <= current_cell;
       link_next <= alloc_cell;
+    end
+
+    // open reassemblies
+    if (start_pop && start_action == ACT_OPEN) begin
+      chain[start_entry].frame_class <= start_class;
+      chain[start_entry].protocol    <= start_protocol;
+      chain[start_entry].index       <= start_index;
+      chain[start_entry].key         <= start_key;
+    end
+    if (complete && reassembly && !fragment_bad) begin
+      chain[entry].first_cell <= first_cell;
+      chain[entry].last_cell  <= current_cell;
+      chain[entry].stored     <= stored_length;
+      chain[entry].cells      <= chain_cells;
+      chain[entry].partial    <= partial;
     end
   end
 

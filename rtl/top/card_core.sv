@@ -140,6 +140,8 @@ module card_core
   logic [3:0][7:0]  mac_events;
   logic [3:0]       fence_discard_events;
   logic [3:0]       refused_events;
+  logic [3:0][5:0]  reassembly_events;
+  logic [3:0]       reassembly_request;
   logic [3:0]       stale_end_events;
   logic [7:0]       window_events;
   logic [7:0]       lookup_events;
@@ -194,6 +196,7 @@ module card_core
       .core_reset        (core_reset),
       .l2tp_port         (cfg.l2tp_port),
       .enable            (cfg.access_enable[p]),
+      .max_frame_length  (cfg.max_frame_length),
       .rx_word           (rx_word[p]),
       .rx_valid          (rx_valid[p]),
       .rx_ready          (rx_ready[p]),
@@ -222,7 +225,9 @@ module card_core
       .free_request      (free_request[p]),
       .free_valid        (free_valid[p]),
       .free_ready        (free_ready[p]),
-      .events            (access_events[p])
+      .events            (access_events[p]),
+      .reassembly_events (reassembly_events[p]),
+      .reassembly_request(reassembly_request[p])
     );
   end
 
@@ -440,7 +445,13 @@ module card_core
     count_events = '0;
     for (int p = 0; p < 4; p++) begin
       count_events[CNT_ACCESS_BASE + p*CNT_ACCESS_STRIDE +: 16] = access_events[p];
-      count_events[CNT_ACCESS_BASE + p*CNT_ACCESS_STRIDE + CNT_REFUSED] = refused_events[p];
+      count_events[CNT_ACCESS_BASE + p*CNT_ACCESS_STRIDE + CNT_REFUSED] = refused_events[p] && !reassembly_request[p];
+      count_events[CNT_REASSEMBLY_FRAGMENTS + p] = reassembly_events[p][RE_FRAGMENT];
+      count_events[CNT_REASSEMBLED + p]          = reassembly_events[p][RE_REASSEMBLED];
+      count_events[CNT_REASSEMBLY_DROPS + p]     = reassembly_events[p][RE_DROP];
+      count_events[CNT_REASSEMBLY_TIMEOUTS]    |= reassembly_events[p][RE_TIMEOUT];
+      count_events[CNT_REASSEMBLY_ORDER_DROPS] |= reassembly_events[p][RE_ORDER];
+      count_events[CNT_REASSEMBLY_LIMIT_DROPS] |= reassembly_events[p][RE_LIMIT];
       count_events[CNT_ACCESS_BASE + p*CNT_ACCESS_STRIDE + CNT_STALE_END_REPORTS] = stale_end_events[p];
       count_events[CNT_ACCESS_BASE + p*CNT_ACCESS_STRIDE + CNT_RX_CLOCK_LOSSES] = rx_clock_lost[p];
     end

@@ -44,9 +44,12 @@ module parser_tb;
   logic          free_valid;
   logic          free_ready = 1'b0;
   logic [15:0]   events;
+  logic [5:0]    reassembly_events;
+  logic          reassembly_request;
+  logic [10:0]   max_frame_length = 11'd1600;
 
   parser #(.PORT(PORT)) dut (
-    .core_clk, .core_reset, .l2tp_port(L2TP_PORT), .enable(1'b1),
+    .core_clk, .core_reset, .l2tp_port(L2TP_PORT), .enable(1'b1), .max_frame_length,
     .rx_word, .rx_valid, .rx_ready, .rx_flush,
     .tag_request, .tag_request_valid, .tag_request_ready, .grant, .grant_valid,
     .notice, .notice_valid,
@@ -54,7 +57,7 @@ module parser_tb;
     .write, .write_valid, .write_ready, .alloc_cell, .alloc_valid, .alloc_take,
     .link_cell, .link_next, .link_valid,
     .free_request, .free_valid, .free_ready,
-    .events
+    .events, .reassembly_events, .reassembly_request
   );
 
   // frames and what each should do

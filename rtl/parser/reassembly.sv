@@ -1,0 +1,191 @@
+module reassembly
+  import steer_pkg::*;
+#(
+  parameter int ENTRIES       = 4,
+  parameter int TIMEOUT_TICKS = 36,
+  parameter int TICK_CYCLES   = 256
+) (
+  input  logic                core_clk,
+  input  logic                core_reset,
+
+  // fragment fields, stable from the cycle before decide
+  input  logic [31:0]         source,
+  input  logic [31:0]         destination,
+  input  logic [15:0]         identification,
+  input  logic                decide,
+  input  logic                first,
+  input  logic                session,
+  input  logic                more,
+  input  logic [15:0]         offset_bytes,
+  input  logic [15:0]         payload_length,
+  input  logic [10:0]         header_bytes,
+  input  logic [10:0]         max_length,
+  output reassembly_action_t  action,
+  output logic [1:0]          entry,
+  output logic                cause_limit,
+
+  // store side
+  input  logic [ENTRIES-1:0]  store_drop,
+  input  logic                record_done,
+  input  logic [1:0]          record_entry,
+  output logic [ENTRIES-1:0]  expire_request,
+  input  logic                expire_ack,
+  input  logic [1:0]          expire_entry
+);
+
+  typedef enum logic [1:0] {
+    FREE,
+    OPEN,
+    DROPPED,
+    CLOSED
+  } entry_state_t;
+
+  entry_state_t state [ENTRIES];
+  logic [79:0]  key [ENTRIES];
+  logic [15:0]  received [ENTRIES];
+  logic [10:0]  header [ENTRIES];
+  logic [5:0]   timer [ENTRIES];
+  logic [2:0]   pending [ENTRIES];
+  logic [ENTRIES-1:0] match;
+
+  logic [$clog2(TICK_CYCLES)-1:0] tick_count;
+  logic         tick;
+
+  logic         hit;
+  logic [1:0]   hit_entry;
+  logic         free_found;
+  logic [1:0]   free_entry;
+  logic         dropped_found;
+  logic [1:0]   dropped_entry;
+  logic [16:0]  whole_length;
+  logic         order_error;
+  logic         length_error;
+  logic         taken;
+
+  // key compare a cycle ahead of the decision
+  always_ff @(posedge core_clk) begin
+    for (int e = 0; e < ENTRIES; e++)
+      match[e] <= key[e] == {source, destination, identification};
+  end
+
+  always_comb begin
+    hit = 1'b0;
+    hit_entry = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--)
+      if (match[e] && (state[e] == OPEN || state[e] == DROPPED)) begin
+        hit = 1'b1;
+        hit_entry = 2'(e);
+      end
+
+    free_found = 1'b0;
+    free_entry = '0;
+    dropped_found = 1'b0;
+    dropped_entry = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (state[e] == FREE) begin
+        free_found = 1'b1;
+        free_entry = 2'(e);
+      end
+      if (state[e] == DROPPED && pending[e] == 3'd0) begin
+        dropped_found = 1'b1;
+        dropped_entry = 2'(e);
+      end
+    end
+  end
+
+  // checks of the fragment against its entry, or against itself for a first fragment
+  always_comb begin
+    if (hit)
+      whole_length = 17'(header[hit_entry]) + 17'(offset_bytes) + 17'(payload_length) + 17'd4;
+    else
+      whole_length = 17'(header_bytes) + 17'(payload_length) + 17'd4;
+    order_error  = (more && payload_length[2:0] != 3'd0) || (hit && offset_bytes != received[hit_entry]);
+    length_error = whole_length > 17'(max_length);
+  end
+
+  always_comb begin
+    action      = ACT_NONE;
+    entry       = hit_entry;
+    cause_limit = !order_error && length_error;
+    if (decide) begin
+      if (hit && state[hit_entry] == DROPPED)
+        action = ACT_DISCARD;
+      else if (hit && (order_error || length_error))
+        action = ACT_DROP;
+      else if (hit)
+        action = more ? ACT_APPEND : ACT_LAST;
+      else if (first && session && (free_found || dropped_found)) begin
+        entry  = free_found ? free_entry : dropped_entry;
+        action = (order_error || length_error) ? ACT_DROP_NEW : ACT_OPEN;
+      end
+    end
+  end
+
+  assign taken = action != ACT_NONE;
+
+  // timer ticks
+  assign tick = tick_count == '0;
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      tick_count     <= '0;
+      expire_request <= '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        state[e]   <= FREE;
+        timer[e]   <= '0;
+        pending[e] <= '0;
+      end
+    end else begin
+      tick_count <= tick_count + 1'b1;
+
+      for (int e = 0; e < ENTRIES; e++) begin
+        pending[e] <= pending[e] + 3'(taken && entry == 2'(e)) - 3'(record_done && record_entry == 2'(e));
+
+        if (tick && (state[e] == OPEN || state[e] == DROPPED) && timer[e] != 6'(TIMEOUT_TICKS))
+          timer[e] <= timer[e] + 6'd1;
+
+        if (store_drop[e] && state[e] == OPEN)
+          state[e] <= DROPPED;
+
+        // expiry waits for fragments of the entry still in store
+        if (timer[e] == 6'(TIMEOUT_TICKS) && pending[e] == 3'd0 && !(taken && entry == 2'(e))) begin
+          if (state[e] == OPEN) begin
+            state[e]          <= CLOSED;
+            expire_request[e] <= 1'b1;
+          end else if (state[e] == DROPPED) begin
+            state[e] <= CLOSED;
+          end
+        end
+
+        if (state[e] == CLOSED && pending[e] == 3'd0 && !expire_request[e])
+          state[e] <= FREE;
+
+        if (expire_ack && expire_entry == 2'(e))
+          expire_request[e] <= 1'b0;
+      end
+
+      // decision
+      case (action)
+        ACT_OPEN, ACT_DROP_NEW: begin
+          state[entry]    <= (action == ACT_OPEN) ? OPEN : DROPPED;
+          received[entry] <= payload_length;
+          header[entry]   <= header_bytes;
+          timer[entry]    <= '0;
+        end
+        ACT_APPEND: received[entry] <= received[entry] + payload_length;
+        ACT_LAST:   state[entry] <= CLOSED;
+        ACT_DROP:   state[entry] <= more ? DROPPED : CLOSED;
+        ACT_DISCARD:
+          if (!more)
+            state[entry] <= CLOSED;
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (action == ACT_OPEN || action == ACT_DROP_NEW)
+      key[entry] <= {source, destination, identification};
+  end
+
+endmodule
