@@ -85,6 +85,7 @@ module parser_tb;
     bit           lost;
     answer_t      answer;
     int           ip_start;
+    bit           datagram;
 
     bit           granted;
     queue_t       queue;
@@ -678,19 +679,26 @@ module parser_tb;
         grant.refused <= f.refuse;
         grant.queue   <= f.queue;
         grant.seq     <= f.seq;
+        if (f.datagram && !reassembly_request)
+          fail(f, "reassembly_request low during the request of a datagram");
+        if (!f.datagram && reassembly_request)
+          fail(f, "reassembly_request high during the request of an unfragmented frame");
         if (!f.refuse) begin
           next_seq[f.queue] = next_seq[f.queue] + 16'd1;
           f.granted = 1'b1;
           end_expect.push_back(f);
           storing = f;
+          if (f.datagram) expected_reassembly[RE_REASSEMBLED]++;
           if (f.encap == ENCAP_PPPOE) expected_count[CNT_PPPOE_FRAMES]++;
-          if (f.encap == ENCAP_L2TPV2) expected_count[CNT_L2TP_FRAMES]++;
+          if (f.encap == ENCAP_L2TPV2 && !f.datagram) expected_count[CNT_L2TP_FRAMES]++;
           if (f.encap == ENCAP_NONE) expected_count[CNT_EXCEPTION_FRAMES]++;
           if (f.frame_class == CLASS_FRAGMENT) expected_count[CNT_FRAGMENTS]++;
           if (f.starve_after >= 0 && f.expect_bad() && f.errors == 0 && !f.short_frame
               && f.flush_at < 0 && f.cut_at < 0 && !f.drop_notice)
             expected_count[CNT_NO_CELL_DROPS]++;
         end else begin
+          if (f.datagram)
+            expected_reassembly[RE_DROP]++;
           seen_refused++;
           frames_checked++;
           if (f.failed) failed++; else passed++;
@@ -760,6 +768,9 @@ module parser_tb;
   end
 
   // packet buffer model
+  bit          reassembly_phase;
+  bit          starve_all;
+  int          reassembly_frees [$];
   cell_t       free_list [$];
   bit          cell_held [POOL];
   logic [71:0] memory [16384];
@@ -771,6 +782,8 @@ module parser_tb;
   length_t     freeing_length;
 
   function automatic bit starving();
+    if (starve_all)
+      return 1'b1;
     if (storing == null)
       return 1'b0;
     return storing.starve_after >= 0 && storing.cells.size() >= storing.starve_after;
@@ -798,7 +811,15 @@ module parser_tb;
         if (!alloc_valid) begin
           fail(storing, "cell taken without alloc_valid");
         end else if (storing == null) begin
-          fail(null, "cell taken outside a granted frame");
+          automatic cell_t cell_number = free_list.pop_front();
+          if (!reassembly_phase)
+            fail(null, "cell taken outside a granted frame");
+          if (cell_number !== alloc_cell)
+            fail(null, "taken cell differs from the offered one");
+          if (cell_held[cell_number])
+            fail(null, $sformatf("cell %0d handed out twice", cell_number));
+          cell_held[cell_number] = 1'b1;
+          alloc_gap = pick(0, 3);
         end else begin
           automatic cell_t cell_number = free_list.pop_front();
           if (cell_number !== alloc_cell)
@@ -815,7 +836,7 @@ module parser_tb;
 
       if (write_valid && write_ready) begin
         automatic cell_t cell_number = write.addr[13:3];
-        if (!held_by_storing(cell_number))
+        if (reassembly_phase ? !cell_held[cell_number] : !held_by_storing(cell_number))
           fail(storing, $sformatf("write to cell %0d not held by the frame", cell_number));
         if (write.data[71:68] != 4'd0)
           fail(storing, "sideband bits 71:68 set");
@@ -828,14 +849,26 @@ module parser_tb;
           foreach (storing.cells[k])
             if (storing.cells[k] == link_next)
               position = k;
-        if (position < 1 || storing.cells[position - 1] != link_cell)
+        if (storing == null) begin
+          if (!reassembly_phase || !cell_held[link_cell] || !cell_held[link_next])
+            fail(null, $sformatf("link %0d to %0d between cells not held", link_cell, link_next));
+        end else if (position < 1 || storing.cells[position - 1] != link_cell) begin
           fail(storing, $sformatf("link %0d to %0d out of chain order", link_cell, link_next));
+        end
         links[link_cell] = link_next;
       end
 
       if (free_valid && free_ready) begin
         if (freeing == null) begin
-          fail(null, "free request without a stale answer");
+          // a chain freed by the parser itself, which only a reassembly does
+          automatic cell_t cell_number = free_request.first_cell;
+          if (!reassembly_phase)
+            fail(null, "free request without a stale answer");
+          reassembly_frees.push_back(int'(free_request.count));
+          for (int k = 0; k < int'(free_request.count); k++) begin
+            release_cell(null, cell_number);
+            cell_number = links[cell_number];
+          end
         end else begin
           automatic cell_t cell_number = free_request.first_cell;
           if (free_request.first_cell !== freeing.cells[0]
@@ -927,6 +960,16 @@ module parser_tb;
         automatic frame_t f = end_expect.pop_front();
         if (f != storing)
           fail(f, "end report for a frame that is not being stored");
+        if (f.datagram) begin
+          automatic cell_t cell_number = end_report.first_cell;
+          f.cells = {};
+          for (int k = 0; k < int'(cell_count(end_report.length)); k++) begin
+            if (!cell_held[cell_number])
+              fail(f, $sformatf("chain of the datagram reaches free cell %0d", cell_number));
+            f.cells.push_back(cell_number);
+            cell_number = links[cell_number];
+          end
+        end
         check_report(f);
         seen_class[f.frame_class]++;
         if (f.encap != ENCAP_NONE) seen_offsets[f.payload_start % 4]++;
@@ -957,6 +1000,8 @@ module parser_tb;
         end else begin
           freeing = answering;
           freeing_length = answer_length;
+          if ($test$plusargs("trace"))
+            $display("%0t stale answer for %s", $time, freeing.name);
         end
         answering = null;
       end else begin
@@ -967,11 +1012,18 @@ module parser_tb;
   end
 
   always @(posedge core_clk) begin
-    if (!core_reset)
+    if (!core_reset) begin
       for (int b = 0; b < 16; b++)
         if (events[b])
           seen_count[b]++;
+      for (int b = 0; b < 6; b++)
+        if (reassembly_events[b])
+          seen_reassembly[b]++;
+    end
   end
+
+  int seen_reassembly [6];
+  int expected_reassembly [6];
 
   // dropped frames are checked by the absence of their tag request
   function automatic void settle_drops(frame_t stream [$]);
@@ -992,8 +1044,10 @@ module parser_tb;
     end
     repeat (20) @(posedge core_clk);
     if (cycles >= limit)
-      fail(null, $sformatf("traffic did not drain: queue %0d, tags %0d, ends %0d",
-                           rx_queue.size(), tag_expect.size(), end_expect.size()));
+      fail(null, $sformatf("traffic did not drain: queue %0d, tags %0d, ends %0d, %s%s%s%s",
+                           rx_queue.size(), tag_expect.size(), end_expect.size(),
+                           granting == null ? "" : " granting", answering == null ? "" : " answering",
+                           freeing == null ? "" : " freeing", storing == null ? "" : {" storing ", storing.name}));
   endtask
 
   function automatic void global_check(bit ok, string message);
@@ -1192,6 +1246,347 @@ module parser_tb;
     end
   endtask
 
+  // outer fragments: a datagram is the frame expected at the tag request, its fragments are wire frames
+  class datagram_t;
+    frame_t       whole;
+    byte unsigned ip_payload [$];
+    logic [31:0]  lac;
+    logic [31:0]  lns;
+    logic [15:0]  identification;
+  endclass
+
+  int timer_delays [$];
+  logic [3:0] store_state_seen;
+  int cycle_count;
+  int open_cycle [4];
+  logic [3:0] expire_seen;
+
+  always @(posedge core_clk) begin
+    if ($test$plusargs("trace") && dut.reassemblies.action != ACT_NONE)
+      $display("%0t decide %s entry %0d", $time, dut.reassemblies.action.name(), dut.reassemblies.entry);
+    if ($test$plusargs("trace") && dut.store.state != store_state_seen)
+      $display("%0t store %s", $time, dut.store.state.name());
+    store_state_seen <= dut.store.state;
+    if ($test$plusargs("trace") && free_valid && free_ready)
+      $display("%0t free %0d+%0d", $time, free_request.first_cell, free_request.count);
+    if ($test$plusargs("trace") && reassembly_events != 0)
+      $display("%0t reassembly events %b", $time, reassembly_events);
+    cycle_count++;
+    if (dut.reassemblies.action == ACT_OPEN)
+      open_cycle[dut.reassemblies.entry] = cycle_count;
+    for (int e = 0; e < 4; e++)
+      if (dut.reassemblies.expire_request[e] && !expire_seen[e])
+        timer_delays.push_back(cycle_count - open_cycle[e]);
+    expire_seen <= dut.reassemblies.expire_request;
+  end
+
+  function automatic datagram_t make_datagram(int payload, bit with_length = 1'b0, bit with_sequence = 1'b0,
+                                              bit address_control = 1'b1, logic [15:0] protocol = 16'h0021);
+    datagram_t d = new;
+    frame_t body = new;
+    frame_t f = new;
+    logic [15:0] tunnel = 16'($urandom);
+    logic [15:0] session = 16'($urandom);
+    int flags = 16'h0002 | (with_length ? 16'h4000 : 0) | (with_sequence ? 16'h0800 : 0);
+    int l2tp_bytes = 6 + (with_length ? 2 : 0) + (with_sequence ? 4 : 0);
+    int ppp_bytes = (address_control ? 2 : 0) + 2 + payload;
+    d.lac = $urandom;
+    d.lns = $urandom;
+    d.identification = 16'($urandom);
+    body.put16(1701);
+    body.put16(int'(L2TP_PORT));
+    body.put16(8 + l2tp_bytes + ppp_bytes);
+    body.put16(0);
+    body.put16(flags);
+    if (with_length)
+      body.put16(l2tp_bytes + ppp_bytes);
+    body.put16(int'(tunnel));
+    body.put16(int'(session));
+    if (with_sequence)
+      body.put32($urandom);
+    if (address_control) begin
+      body.put8(8'hFF);
+      body.put8(8'h03);
+    end
+    body.put16(int'(protocol));
+    f.payload_start = 0;
+    for (int k = 0; k < payload; k++) begin
+      body.put8(int'($urandom));
+      f.data.push_back(body.data[body.data.size() - 1]);
+    end
+    d.ip_payload = body.data;
+    f.name = $sformatf("datagram#%0d", frames_built);
+    frames_built++;
+    f.datagram = 1'b1;
+    f.outcome = GOOD_TAG;
+    f.errors = '0;
+    f.answer = ANSWER_RANDOM;
+    f.payload_length = payload;
+    f.frame_class = protocol[15] ? CLASS_SESSION_CONTROL : CLASS_SESSION_DATA;
+    f.encap = ENCAP_L2TPV2;
+    f.protocol = protocol_code(protocol);
+    f.index = session;
+    f.key = {d.lac, tunnel};
+    d.whole = f;
+    return d;
+  endfunction
+
+  // one fragment carrying ip payload bytes first to first + length - 1; taken by a reassembly unless told
+  function automatic frame_t fragment(datagram_t d, int first, int length, bit more, int vlans = 0,
+                                      int ip_words = 5, int ip_protocol = 17, bit taken = 1'b1);
+    frame_t f = ethernet("fragment", vlans, 16'h0800, {$urandom, 16'($urandom)});
+    f.name = $sformatf("%s_%0d+%0d", f.name, first, length);
+    f.ip_start = f.data.size();
+    f.put8(8'h40 | ip_words);
+    f.put8(0);
+    f.put16(4 * ip_words + length);
+    f.put16(int'(d.identification));
+    f.put16((more ? 16'h2000 : 0) | (first / 8));
+    f.put8(64);
+    f.put8(ip_protocol);
+    f.put16(int'($urandom));
+    f.put32(d.lac);
+    f.put32(d.lns);
+    f.put_random(4 * (ip_words - 5));
+    for (int k = first; k < first + length; k++)
+      f.put8(int'(d.ip_payload[k]));
+    f.pad_to(60);
+    if (taken) begin
+      f.outcome = NO_TAG;
+    end else begin
+      ip_exception(f, ip_protocol == 17 ? CLASS_FRAGMENT : CLASS_OTHER);
+    end
+    return f;
+  endfunction
+
+  // the datagram's tag request follows its last fragment, before any later frame
+  task automatic send(frame_t f, datagram_t completes = null);
+    if (f.outcome == NO_TAG)
+      expected_reassembly[RE_FRAGMENT]++;
+    stream.push_back(f);
+    deliver(f);
+    if (completes != null) begin
+      stream.push_back(completes.whole);
+      tag_expect.push_back(completes.whole);
+    end
+  endtask
+
+  task automatic send_datagram(datagram_t d, int sizes [$], int vlans = 0, int ip_words = 5);
+    int first = 0;
+    foreach (sizes[k]) begin
+      send(fragment(d, first, sizes[k], 1'b1, vlans, ip_words));
+      first += sizes[k];
+    end
+    send(fragment(d, first, d.ip_payload.size() - first, 1'b0, vlans, ip_words), d);
+  endtask
+
+  task automatic wait_timeouts();
+    wait_idle(100000);
+    repeat (37 * 256) @(posedge core_clk);
+    wait_idle(100000);
+  endtask
+
+  function automatic void expect_drop(int timeouts, int orders, int limits, int drops);
+    expected_reassembly[RE_TIMEOUT] += timeouts;
+    expected_reassembly[RE_ORDER]   += orders;
+    expected_reassembly[RE_LIMIT]   += limits;
+    expected_reassembly[RE_DROP]    += drops;
+  endfunction
+
+  task automatic reassembly_cases();
+    datagram_t d;
+    datagram_t other [4];
+    frame_t f;
+    int frees;
+    int sizes [$];
+
+    reassembly_phase = 1'b1;
+    stream = {};
+
+    // two and three fragments, every partial word length and ring offset, vlans and ip options
+    for (int k = 0; k < 48; k++) begin
+      d = make_datagram(pick(40, 900), 1'(k % 2), 1'(k / 2 % 2), 1'(k / 4 % 2), ppp_protocol());
+      sizes = {8 * pick(4, 16)};
+      if (k % 3 == 2)
+        sizes.push_back(8 * pick(1, 12));
+      if (sizes[0] + (sizes.size() > 1 ? sizes[1] : 0) >= d.ip_payload.size())
+        sizes = {32};
+      send_datagram(d, sizes, k % 3, (k % 4 == 3) ? 6 : 5);
+    end
+    wait_idle(200000);
+
+    // an 8-byte middle fragment and last fragments of 1 to 7 bytes
+    for (int last = 1; last <= 7; last++) begin
+      d = make_datagram(88 + last);
+      send_datagram(d, '{88, 8});
+    end
+
+    // other frames between the fragments of a datagram
+    d = make_datagram(600);
+    send(fragment(d, 0, 304, 1'b1));
+    for (int k = 0; k < 3; k++) begin
+      f = pppoe(0, 16'h0021, pick(100, 1400));
+      stream.push_back(f);
+      deliver(f);
+    end
+    send(fragment(d, 304, d.ip_payload.size() - 304, 1'b0), d);
+    wait_idle(200000);
+    global_check(reassembly_frees.size() == 0,
+                 $sformatf("%0d chains freed by complete datagrams", reassembly_frees.size()));
+
+    // a udp fragment of another protocol with the same key is class 5 and leaves the reassembly alone
+    d = make_datagram(300);
+    send(fragment(d, 0, 200, 1'b1));
+    send(fragment(d, 200, 40, 1'b0, 0, 5, 6, 1'b0));
+    send(fragment(d, 200, d.ip_payload.size() - 200, 1'b0), d);
+    wait_idle(200000);
+
+    // missing middle fragment, duplicate, duplicate first fragment, overlap, a payload not a multiple of 8
+    d = make_datagram(600);
+    send(fragment(d, 0, 200, 1'b1));
+    send(fragment(d, 400, d.ip_payload.size() - 400, 1'b0));
+    expect_drop(0, 1, 0, 1);
+    d = make_datagram(600);
+    send(fragment(d, 0, 200, 1'b1));
+    send(fragment(d, 200, 200, 1'b1));
+    send(fragment(d, 200, 200, 1'b1));
+    send(fragment(d, 400, d.ip_payload.size() - 400, 1'b0));
+    expect_drop(0, 1, 0, 1);
+    d = make_datagram(600);
+    send(fragment(d, 0, 200, 1'b1));
+    send(fragment(d, 0, 200, 1'b1));
+    send(fragment(d, 200, d.ip_payload.size() - 200, 1'b0));
+    expect_drop(0, 1, 0, 1);
+    d = make_datagram(600);
+    send(fragment(d, 0, 200, 1'b1));
+    send(fragment(d, 192, d.ip_payload.size() - 192, 1'b0));
+    expect_drop(0, 1, 0, 1);
+    wait_idle(200000);
+    frees = reassembly_frees.size();
+    global_check(frees == 4, $sformatf("%0d chains freed for four order errors", frees));
+    d = make_datagram(600);
+    send(fragment(d, 0, 203, 1'b1));
+    expect_drop(0, 1, 0, 1);
+    wait_idle(200000);
+    global_check(reassembly_frees.size() == frees, "a first fragment dropped at its header freed cells");
+
+    // fragments after the drop are taken until the last one; the dropped entry gives way to a new datagram
+    for (int k = 0; k < 3; k++) begin
+      other[k] = make_datagram(600);
+      send(fragment(other[k], 0, 203, 1'b1));
+      expect_drop(0, 1, 0, 1);
+    end
+    d = make_datagram(400);
+    send_datagram(d, '{200});
+    send(fragment(other[1], 200, 200, 1'b1, 0, 5, 17, 1'b1));
+    wait_idle(200000);
+    wait_timeouts();
+
+    // reverse order: the last fragment is an exception, the first times out
+    d = make_datagram(400);
+    send(fragment(d, 200, d.ip_payload.size() - 200, 1'b0, 0, 5, 17, 1'b0));
+    send(fragment(d, 0, 200, 1'b1));
+    expect_drop(1, 0, 0, 1);
+    wait_timeouts();
+
+    // four open reassemblies, a fifth first fragment is an exception, and the timer of each
+    timer_delays = {};
+    for (int k = 0; k < 4; k++) begin
+      other[k] = make_datagram(600);
+      send(fragment(other[k], 0, 200, 1'b1));
+    end
+    d = make_datagram(600);
+    send(fragment(d, 0, 200, 1'b1, 0, 5, 17, 1'b0));
+    expect_drop(4, 0, 0, 4);
+    wait_timeouts();
+    global_check(timer_delays.size() == 4, $sformatf("%0d timer expiries for four reassemblies", timer_delays.size()));
+    foreach (timer_delays[k])
+      global_check(timer_delays[k] >= 35 * 256 && timer_delays[k] <= 36 * 256 + 2,
+                   $sformatf("timer expired %0d cycles after the first fragment", timer_delays[k]));
+    $display("reassembly timer: expiries after %p cycles", timer_delays);
+
+    // the last fragment just within the timer is taken, just beyond it is an exception
+    d = make_datagram(400);
+    send(fragment(d, 0, 200, 1'b1));
+    wait_idle(10000);
+    repeat (35 * 256 - 400) @(posedge core_clk);
+    send(fragment(d, 200, d.ip_payload.size() - 200, 1'b0), d);
+    d = make_datagram(400);
+    send(fragment(d, 0, 200, 1'b1));
+    wait_idle(10000);
+    repeat (36 * 256 + 10) @(posedge core_clk);
+    send(fragment(d, 200, d.ip_payload.size() - 200, 1'b0, 0, 5, 17, 1'b0));
+    expect_drop(1, 0, 0, 1);
+    wait_idle(200000);
+
+    // cell limit: two first fragments of 19 cells fit, a third takes 2 more and is dropped with them
+    frees = reassembly_frees.size();
+    for (int k = 0; k < 3; k++) begin
+      other[k] = make_datagram(1300);
+      send(fragment(other[k], 0, 1200, 1'b1));
+    end
+    expect_drop(2, 0, 1, 3);
+    wait_idle(200000);
+    global_check(reassembly_frees.size() == frees + 1 && reassembly_frees[$] == 2,
+                 $sformatf("cell limit freed %p", reassembly_frees[frees:$]));
+    wait_timeouts();
+
+    // the unfragmented frame over MAX_FRAME_LENGTH
+    max_frame_length = 11'd400;
+    d = make_datagram(420);
+    send(fragment(d, 0, 248, 1'b1));
+    send(fragment(d, 248, d.ip_payload.size() - 248, 1'b0));
+    expect_drop(0, 0, 1, 1);
+    wait_idle(200000);
+    max_frame_length = 11'd1600;
+
+    // a refused tag frees the chain and is not counted as refused
+    d = make_datagram(500);
+    d.whole.refuse = 1'b1;
+    frees = reassembly_frees.size();
+    send_datagram(d, '{256});
+    wait_idle(200000);
+    global_check(reassembly_frees.size() == frees + 1 && reassembly_frees[$] == cell_count(length_t'(508)),
+                 "refused datagram did not free its chain once");
+
+    // a bad fragment, a missing cell and a flush each drop the reassembly
+    d = make_datagram(600);
+    send(fragment(d, 0, 200, 1'b1));
+    f = fragment(d, 200, 200, 1'b1);
+    f.errors = 6'h01;
+    send(f);
+    send(fragment(d, 400, d.ip_payload.size() - 400, 1'b0));
+    expect_drop(0, 0, 0, 1);
+    d = make_datagram(600);
+    send(fragment(d, 0, 56, 1'b1));
+    wait_idle(200000);
+    starve_all = 1'b1;
+    send(fragment(d, 56, 200, 1'b1));
+    wait_idle(200000);
+    starve_all = 1'b0;
+    send(fragment(d, 256, d.ip_payload.size() - 256, 1'b0));
+    expected_count[CNT_NO_CELL_DROPS]++;
+    expect_drop(0, 0, 0, 1);
+    d = make_datagram(600);
+    send(fragment(d, 0, 200, 1'b1));
+    f = fragment(d, 200, d.ip_payload.size() - 200, 1'b0);
+    f.flush_at = 20;
+    f.flush_late = 1'b1;
+    send(f);
+    expect_drop(0, 0, 0, 1);
+    wait_idle(200000);
+    wait_timeouts();
+
+    settle_drops(stream);
+    for (int b = 0; b < 6; b++)
+      global_check(seen_reassembly[b] == expected_reassembly[b],
+                   $sformatf("reassembly event %0d counted %0d times, expected %0d", b, seen_reassembly[b],
+                             expected_reassembly[b]));
+    $display("reassembly: %0d frames, events %p, chains freed by drops %p", stream.size(), seen_reassembly,
+             reassembly_frees);
+    reassembly_phase = 1'b0;
+  endtask
+
   initial begin
     automatic int seed = 1;
     automatic int random_frames = 3000;
@@ -1211,6 +1606,8 @@ module parser_tb;
     core_reset <= 1'b0;
     repeat (5) @(negedge core_clk);
 
+    // +reassembly_only runs the fragment cases alone
+    if (!$test$plusargs("reassembly_only")) begin
     build_directed();
     for (int k = 0; k < random_frames; k++)
       add(random_frame());
@@ -1268,6 +1665,15 @@ module parser_tb;
       end
       wait_idle(100000);
     end
+
+    end
+
+    // outer fragments at the usual port rates
+    valid_percent = 80;
+    write_ready_percent = 70;
+    request_ready_percent = 70;
+    grant_latest = 6;
+    reassembly_cases();
 
     global_check(free_list.size() == POOL, $sformatf("%0d of %0d cells free at the end", free_list.size(), POOL));
     for (int b = 0; b < 16; b++)
