@@ -23,7 +23,10 @@ RUNS := \
   clock_stop:tests/cases/directed/clock_stop:clock_stop \
   tx_pll:tests/cases/directed/continue:tx_pll \
   core_pll:tests/cases/directed/restart:core_pll \
-  board_reset:tests/cases/directed/restart:board_reset
+  board_reset:tests/cases/directed/restart:board_reset \
+  reassembly:tests/cases/reassembly/plain:plain \
+  reassembly_clock_stop:tests/cases/reassembly/clock_stop:clock_stop \
+  reassembly_core_pll:tests/cases/reassembly/restart:core_pll
 
 RUN_NAMES := $(foreach run,$(RUNS),$(word 1,$(subst :, ,$(run))))
 

@@ -444,6 +444,12 @@ module parser_store
       expire_ack        <= 1'b0;
       reassembly_events <= '0;
       chain_open        <= '0;
+      chain_cells       <= '0;
+      current_cell      <= '0;
+      first_cell        <= '0;
+      partial           <= '0;
+      expire_entry      <= '0;
+      record_entry      <= '0;
     end else begin
       events     <= '0;
       link_valid <= 1'b0;

@@ -237,3 +237,19 @@ def test_first_fragment_takes_a_dropped_entry():
     assert classes == [card.CLASS_SESSION_DATA, card.CLASS_FRAGMENT]
     counts = reassembly_counts(model)
     assert (counts["reassembled"], counts["order"], counts["class6"]) == (1, 4, 1)
+
+
+def test_committed_reassembly_cases_regenerate(tmp_path):
+    import importlib.util
+    import pathlib
+    root = pathlib.Path(__file__).resolve().parents[2]
+    spec = importlib.util.spec_from_file_location("reassembly_cases", root / "tests/cases/reassembly/make_cases.py")
+    cases = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(cases)
+    for name, build in cases.CASES.items():
+        build(str(tmp_path / name))
+        committed = root / "tests/cases/reassembly" / name
+        files = sorted(path.name for path in committed.iterdir())
+        assert files == sorted(path.name for path in (tmp_path / name).iterdir())
+        for file_name in files:
+            assert (committed / file_name).read_text() == (tmp_path / name / file_name).read_text(), file_name
