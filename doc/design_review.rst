@@ -26,9 +26,9 @@ Findings
        reaches another core.
      - major
      - Reassembly in the parser, with the tag requested when the last fragment
-       has arrived (see C2). Not built in this release: fragments are exceptions
-       of class 6.
-     - Not built. Listed in the known issues.
+       has arrived (see C2 and the reassembly review below).
+     - ``parser_tb`` reassembly cases and top-level ``reassembly``, see the
+       reassembly review
    * - R2
      - A double-tagged PPPoE frame with a 1,492-byte packet is 1,526 bytes and an
        unfragmented L2TP frame about 1,558, so a 1,522-byte limit drops every
@@ -141,7 +141,9 @@ Findings
      - major
      - Tag requested only when the last fragment has arrived, with a longer timer
        and a cell limit for open reassemblies.
-     - Not built (R1)
+     - Top-level ``reassembly`` with 0, 1 and 2 full-size frames between the
+       fragments of a datagram on port 1, the last ending 39 us after the
+       first; ``parser_tb`` with three frames between
    * - C3
      - CS_N rises 10 to 20 ns after the last SCK edge of a write and clears the
        request toggle before the core, two or three cycles later, has seen it.
@@ -187,8 +189,134 @@ Departures from the architecture
        the byte count of the last word.
    * - Accepted end reports move chain ownership to the window
      - C1.
-   * - Outer fragments are exceptions in this release
-     - R1 and C2 are specified but not built.
+   * - Outer fragments reassembled per access port, not across ports
+     - F3 of the reassembly review. A table shared by the four parsers would make
+       them append to one chain from four ports.
    * - Two-phase remap fence in addition to the map epoch, with accepted and
        checked counts from every framer
      - C5.
+
+Reassembly review
+-----------------
+
+The reassembly specification (Outer IPv4 fragments, the first ordering rule,
+the packet buffer budget, the class 6 row and counters 104 to 127) was reviewed
+in the same way. The reference datagram is L2TP without the L and S bits and
+with address and control, so 18 bytes of UDP, L2TP and PPP header follow the IP
+header. With a 1,500-byte MTU its first fragment carries 1,480 payload bytes and
+holds 23 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - An L2TP datagram and an ICMP datagram of the same LAC share identification
+       0x1234. The ICMP last fragment has the offset that the L2TP reassembly
+       expects and completes it with 80 ICMP bytes, which go to the subscriber as
+       a good frame.
+     - major
+     - Only protocol 17 fragments take part, so the protocol is part of the key.
+       Other fragments are class 5.
+     - ``parser_tb`` (a TCP fragment with the key and offset of an open
+       reassembly), ``test_model_reassembly.py``, passed
+   * - F2
+     - A datagram of 1,484 payload bytes is cut into 1,480 and 4. The 4-byte last
+       fragment has total length 24, below IHL x 4 + 8, is a malformed drop, and
+       the reassembly times out. Every inner packet of 1,463 to 1,469 bytes is
+       lost.
+     - major
+     - A fragment with a non-zero offset needs a total length of IHL x 4 + 1
+       only.
+     - ``parser_tb`` (last fragments of 1 to 7 bytes) and top-level
+       ``reassembly`` (a 5-byte last fragment), passed
+   * - F3
+     - An aggregation switch hashing on UDP ports sends the first fragment to
+       port 0 and the rest to port 1. Port 1 sends them as class 6 to the
+       exception queue and port 0 times out, so the datagram misses the
+       subscriber's core.
+     - major
+     - None in this release. A shared table would need a fragment on one port to
+       wait for, and append to, a chain being stored by another. The limit is
+       stated in the specification and needs the customer's agreement.
+     - Known issue, not tested
+   * - F4
+     - The last fragment arrives before the first. The last becomes class 6, the
+       first opens a reassembly that times out, so the host cannot rebuild the
+       datagram although every fragment arrived.
+     - minor
+     - None. The loss is stated and the claim that the host can reassemble
+       class 6 fragments is withdrawn. Reverse order needs a fault in the path,
+       as a lost fragment does.
+     - Top-level ``reassembly`` and ``parser_tb`` (reverse order), passed
+   * - F5
+     - A lost fragment leaves 23 cells open for 100 us, so every full-size
+       datagram after it passes the 40-cell limit. Four dropped entries without
+       cells keep every later datagram out for 100 us.
+     - minor
+     - A new first fragment takes the lowest entry of a dropped reassembly when
+       none is free. The cell limit still drops the newest reassembly, and the
+       limit of one open full-size datagram is stated.
+     - ``parser_tb`` (dropped entries replaced, cell limit) and top-level
+       ``reassembly`` (cell limit), passed
+   * - F6
+     - An 8-byte middle fragment is padded to 60 bytes. Appending it without its
+       headers would store 18 pad bytes inside the datagram.
+     - minor
+     - Exactly the total length less IHL x 4 bytes are appended.
+     - ``parser_tb`` (8-byte middle fragments), top-level ``reassembly``,
+       passed
+   * - F7
+     - A refused datagram counted ``REFUSED`` and ``REASSEMBLY_FRAGMENTS``, and a
+       dropped entry could count ``REASSEMBLY_TIMEOUTS`` again when its timer ran
+       out.
+     - minor
+     - A refused datagram counts only ``REASSEMBLY_DROPS``. A timeout counts only
+       for an entry that holds cells. ``FRAGMENTS`` is part of
+       ``EXCEPTION_FRAMES``.
+     - ``parser_tb`` event counts (refusal, dropped entries at their timer),
+       passed
+   * - F8
+     - The cell limit row gave 26 cells for a 1,600-byte datagram, but 54 header
+       bytes leave at most 1,554 stored bytes, 25 cells.
+     - minor
+     - 25 cells and 15 more.
+     - Arithmetic, no test
+
+The review also named points that the specification left open. They are decided
+as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Point
+     - Decision
+   * - Cells of a complete datagram waiting for its grant
+     - Counted against the port's 40 until the end report is answered.
+   * - Receive side while a datagram waits for its tag
+     - Goes on up to four frames ahead, as for any frame.
+   * - Order drop by a fragment with MF clear
+     - Ends the entry at once.
+   * - Timer running out while a fragment is stored
+     - The fragment is stored whole and the entry expires afterwards.
+   * - PFC or malformed first fragment
+     - Dropped as unfragmented. No entry is opened, so its later fragments are
+       class 6.
+   * - ``MAX_FRAME_LENGTH`` changed during a reassembly
+     - The value at each fragment's decision is used.
+   * - Timers while ``tagger_pause`` is set
+     - They run, and the loss of incomplete datagrams is stated.
+   * - End report after the tag word
+     - Sent after the packet buffer has taken the tag word.
+   * - Duplicate last fragment after completion
+     - Class 6, stated.
+   * - Message model
+     - Extended before the RTL (``messages-reassembly``).
+   * - Resources
+     - Given in the parser description from the out-of-context run.

@@ -881,7 +881,7 @@ zero. Access port p uses counters 16p to 16p + 15 and worker port w counters 64
      - A frame with an inconsistent or short header was dropped without a tag
    * - 16p + 12
      - ``REFUSED``
-     - A frame was discarded because its queue had 64 entries outstanding
+     - A frame was discarded because its queue had 64 entries outstanding (a refused reassembled datagram counts 120 + p instead)
    * - 16p + 13
      - ``STALE_END_REPORTS``
      - An end report was answered stale and the port freed the chain
@@ -956,7 +956,7 @@ zero. Access port p uses counters 16p to 16p + 15 and worker port w counters 64
      - A verdict, good or drop, arrived for an entry already released, including verdicts during the initialisation after a core reset
    * - 117
      - ``REASSEMBLY_TIMEOUTS``
-     - An open reassembly was dropped because its timer expired
+     - An open reassembly that holds cells was dropped because its timer expired
    * - 118
      - ``REASSEMBLY_ORDER_DROPS``
      - An open reassembly was dropped for a fragment out of order, overlapping or duplicated, or a fragment other than the last whose payload is not a multiple of 8 bytes

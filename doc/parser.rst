@@ -3,9 +3,10 @@ Outer-Header Parser and Stripper
 
 Each access port has its own ``parser``, which reads the port's receive FIFO in
 ``core_clk``, classifies every frame, asks the tagger for a steering tag and
-writes the tag and the stored packet into the packet buffer. It implements the
-rules of the specification, sections Outer-header parser, Formats and Ordering
-and ownership. The unit is split into a receive side and a store side, which are
+writes the tag and the stored packet into the packet buffer. It also reassembles
+L2TP datagrams that arrive as outer IPv4 fragments. It implements the rules of
+the specification, sections Outer-header parser, Formats, Ordering and ownership
+and Outer IPv4 fragments. The unit is split into a receive side and a store side, which are
 joined by a receive ring and two small record FIFOs, so that the header of one
 frame can be parsed while the previous frame is still being stored.
 
@@ -31,10 +32,17 @@ Structure
        flag and the packet length that the header gives.
    * - Finish records (``parser_fifo``, 4 entries)
      - Stored packet length, bad flag and the ring word after the frame.
+   * - Reassembly table (``reassembly``)
+     - Four entries of key, state, IP payload bytes received, first fragment's
+       header length, timer and count of records in flight, the key compare and
+       the fragment decision.
    * - Store side (``parser_store``)
      - Sends the tag request, waits for the grant, aligns the packet from the ring
        into 64-bit words, takes cells, records links, writes through a four-word
        staging FIFO, sends the end report and frees the chain on a stale answer.
+       It keeps the stored part of each open reassembly (first and last cell,
+       stored length, cell count, the partly filled last word and the tag request
+       fields) and the port's count of reassembly cells.
 
 The receive side can run up to four frames ahead of the store side. A frame is
 described to the store side only after its header has been decided, so the ring
@@ -70,9 +78,12 @@ issued then.
    * - PPPoE session (0x8864)
      - the 2-byte PPP protocol
      - tag, class 0 or 1, or drop
-   * - IPv4 that is not UDP, or a UDP fragment
+   * - IPv4 that is not UDP
      - the IPv4 protocol byte (ten bytes of IPv4 header)
-     - tag, class 5 or 6
+     - tag, class 5
+   * - UDP fragment with a non-zero offset
+     - the IPv4 header with its options, and one cycle for the key compare
+     - reassembly, or tag, class 6
    * - IPv4 UDP to another port
      - the UDP destination port
      - tag, class 5
@@ -82,6 +93,9 @@ issued then.
    * - L2TP session
      - the 2-byte PPP protocol
      - tag, class 0 or 1, or drop
+   * - First UDP fragment
+     - as unfragmented, and one cycle for the key compare
+     - reassembly, or tag, class 6, or drop
 
 A frame is a malformed drop, without a tag, when it ends before its decision
 point, when PPPoE version and type are not 0x11 or the code is not 0, when the
@@ -102,6 +116,45 @@ not written.
 
 ``l2tp_port`` and ``enable`` are sampled when a frame starts. A frame that starts
 while ``enable`` is low is discarded without a count.
+
+Fragment decision
+~~~~~~~~~~~~~~~~~
+
+The key of source address, destination address and identification is compared
+with the four entries in the cycle before the decision, so a UDP fragment stays
+one extra cycle in ``TAG``. The decision gives one of these actions to the start
+record. Every action other than a tag counts ``REASSEMBLY_FRAGMENTS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Action
+     - When
+   * - ``ACT_OPEN``
+     - A first fragment of class 0 or 1 with no match takes the lowest free entry,
+       or the lowest dropped entry with no record in flight.
+   * - ``ACT_DROP_NEW``
+     - As ``ACT_OPEN``, but the fragment fails the order or length check, so the
+       entry opens dropped.
+   * - ``ACT_APPEND``, ``ACT_LAST``
+     - A match on an open entry with the right offset, MF set or clear.
+   * - ``ACT_DROP``
+     - A match on an open entry with another offset, a payload that is not a
+       multiple of 8 with MF set, or an unfragmented length over
+       ``max_frame_length``.
+   * - ``ACT_DISCARD``
+     - A match on a dropped entry.
+   * - ``ACT_NONE``
+     - No match and no entry opened. The fragment is tagged as class 6.
+
+An entry is ``FREE``, ``OPEN``, ``DROPPED`` or ``CLOSED``. ``ACT_LAST``, and a
+drop or discard with MF clear, close it. The store side drops an open entry for a
+bad fragment, a missing cell or the cell limit. A closed entry becomes free when
+no record of it is in flight. The timer of an open or dropped entry counts ticks
+of a free-running 8-bit counter and ends it at 36 ticks, but only once no record
+of the entry is in flight, so a fragment that has been taken is stored whole. An
+open entry that ends by its timer asks the store side to free its chain.
 
 Flush and order errors
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -161,7 +214,24 @@ slot after another take.
      - ``free_valid`` with the first cell and ``cell_count(length)`` until
        ``free_ready``.
    * - ``DISCARD``
-     - Waits for the finish record of a refused frame.
+     - Waits for the finish record of a refused frame, or of a fragment that was
+       discarded, dropped or appended.
+   * - ``TAG_WORD``
+     - Writes the tag of a granted datagram into word 0 of its first cell.
+
+A reassembly record goes from ``IDLE`` straight to ``STORE`` without a tag
+request. The fragment is read from the ring from as many bytes before its payload
+as the saved partial word holds, so the alignment stays a fixed selection, and
+the first output word takes those bytes from the saved word instead. It rewrites
+the last, partly filled word of the chain, or takes a new cell at a cell edge,
+and links it from the chain's last cell. A first fragment starts at word 1 of a
+new cell. When the fragment ends the store side saves the chain, or drops the
+reassembly and frees the cells. After the last fragment it sends the tag request
+with the first fragment's fields, writes the tag into word 0 of the first cell
+in ``TAG_WORD`` on the grant, waits until the packet buffer has taken that word
+and sends the end report. A refused datagram's chain is freed. Expiry requests
+of the table are taken in ``IDLE`` before the next record. A take that would pass
+40 reassembly cells stops the fragment at once, without the cell wait.
 
 The end report carries the stored length, which is 8 plus the packet bytes
 actually written. A frame cut by a notice, a bad finish record or a missing cell
@@ -185,6 +255,9 @@ The ports are those of the ``parser`` instance in ``card_core``.
    * - ``l2tp_port``, ``enable``
      - in
      - Register values, sampled at each frame start
+   * - ``max_frame_length``
+     - in
+     - Register value, used at each fragment decision
    * - ``rx_word``, ``rx_valid``, ``rx_ready``, ``rx_flush``
      - in, out
      - Receive FIFO read side, ``rx_ready`` low during ``core_reset``
@@ -218,6 +291,13 @@ The ports are those of the ``parser`` instance in ``card_core``.
    * - ``events``
      - out
      - Counter events, registered one-cycle pulses
+   * - ``reassembly_events``
+     - out
+     - Reassembly counter events, registered one-cycle pulses
+   * - ``reassembly_request``
+     - out
+     - High while the store side handles a reassembly record, so that the refusal
+       of a datagram is not counted as ``REFUSED``
 
 The parameters are ``PORT``, the access port number in byte 6 of the tag, and
 ``ALLOC_WAIT``, the cell wait in cycles (32, at least 2).
@@ -259,6 +339,26 @@ are counted by other units.
 A frame that is shorter than its length fields is tagged and reported bad but
 has no parser count of its own, because the interface specification counts
 malformed drops only for frames dropped without a tag.
+
+.. list-table:: Bits of ``reassembly_events``
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bit
+     - Pulse
+   * - 0, counter 104 + p
+     - A fragment taken by an open or dropped reassembly
+   * - 1, counter 108 + p
+     - A grant for a reassembled datagram
+   * - 2, counter 120 + p
+     - A reassembly dropped, for any cause
+   * - 3, 4, 5, counters 117, 118, 119
+     - A drop for the timer, an order error, or the cell or length limit
+
+Counters 117 to 119 are shared by the four parsers, and the statistics block
+counts one event of a counter in a cycle. A parser therefore holds these events
+in a two-bit count each and pulses them only in its own cycle of four
+(``PORT``), which the four parsers share from reset.
 
 Rates and resources
 -------------------
@@ -317,7 +417,8 @@ L2TP frames with two VLAN tags and odd pad sizes.
 Limits
 ------
 
-Outer IPv4 fragments are not reassembled, and L2TPv3 is not parsed. A frame of
+Fragments of one datagram are reassembled only when they arrive on one access
+port, and L2TPv3 is not parsed. A frame of
 four bytes or less cannot be told from a status word in the FIFO format, and a
 start word inside a frame loses the frame it starts. Reset of ``core_clk`` alone
 with traffic in flight is not covered by the unit testbench.

@@ -396,9 +396,11 @@ The parser reads the frame bytes and the status word and works in this order.
    tag (PFC drop). The stored packet is the ``length - 2`` bytes after the
    protocol. Ethernet padding beyond it is discarded.
 #. EtherType 0x0800 is IPv4. Version 4, IHL of at least 5 and a total length of at
-   least IHL x 4 + 8 are required. Protocol 17 with the MF flag set or a non-zero
-   fragment offset is class 6. Protocol 17 to the UDP destination port of the L2TP
-   port register (default 1701) is L2TP. Header and UDP checksums are not checked.
+   least IHL x 4 + 8 are required, or of at least IHL x 4 + 1 for a fragment with a
+   non-zero offset, which has no UDP header. Protocol 17 with the MF flag set or a
+   non-zero fragment offset is an outer fragment and follows the rules of Outer IPv4
+   fragments. Protocol 17 to the UDP destination port of the L2TP port register
+   (default 1701) is L2TP. Header and UDP checksums are not checked.
 #. The L2TP header is the flags word (T 0x8000, L 0x4000, S 0x0800, O 0x0200,
    version in bits 3:0), the length if L, tunnel and session ID, Ns and Nr if S,
    and the offset size and that many pad bytes if O. T set is class 3. Version
@@ -456,9 +458,10 @@ Ordering and ownership
 
 The rules are these.
 
-#. The parser writes no cell of an unfragmented frame before its grant. On
-   Refuse it discards the frame. A reassembled datagram is stored before its
-   grant (see Outer IPv4 fragments), and on Refuse the parser frees its chain.
+#. The parser writes no cell of a frame that is not taken by a reassembly before
+   its grant. On Refuse it discards the frame. A reassembled datagram is stored
+   before its grant (see Outer IPv4 fragments), and on Refuse the parser frees its
+   chain.
 #. An entry is ready when a good verdict and a good end report have both
    arrived. It is dropped when either is bad.
 #. Accepted passes ownership of the cell chain to the window. Stale, which is
@@ -544,68 +547,131 @@ time of the frames between its fragments.
    * - Open reassemblies
      - 4
    * - Cells held by open reassemblies
-     - 40 (one 1,600-byte datagram of 26 cells and 14 more)
+     - 40 (one 1,600-byte datagram of 25 cells and 15 more)
    * - Reassembly timeout, from the decision on the first fragment
      - 36 ticks of 256 core cycles, so it expires 99.6 to 102.4 us after the first fragment
    * - Longest reassembled datagram
      - the frame it would have been unfragmented may not exceed ``MAX_FRAME_LENGTH``
 
 A fragment is an IPv4 frame with the MF flag set or a non-zero fragment offset.
-An open reassembly is keyed by the outer source address, destination address
-and identification.
+Only fragments of protocol 17 take part in reassembly. An open reassembly is keyed
+by the outer source address, destination address and identification of such
+fragments, so a fragment of another protocol never matches one and is class 5.
+The parser decides on a fragment with a non-zero offset once its IP header and
+options have arrived, and on a first fragment at the decision point that the
+frame would have unfragmented.
 
 #. A first fragment (offset 0, MF set) of UDP to the L2TP port whose L2TP and PPP
    headers parse as a session data or control frame (class 0 or 1) opens a
-   reassembly, when one of the port's four is free. The parser keeps the tag
-   request fields of the first fragment (session index, key, class, protocol
-   code), writes no tag, and stores the packet from word 1 of a new chain's first
-   cell, leaving word 0 for the tag. The packet is the bytes after the PPP
-   protocol, as for an unfragmented frame.
+   reassembly when one of the port's four entries is free, or else in place of the
+   lowest-numbered entry of a dropped reassembly. The parser keeps the tag request
+   fields of the first fragment (session index, key, class, protocol code), writes
+   no tag, and stores the packet from word 1 of a new chain's first cell, leaving
+   word 0 for the tag. The packet is the bytes after the PPP protocol, as for an
+   unfragmented frame. The first fragment is checked by rule 4 as a later fragment
+   is.
 #. A later fragment whose key matches an open reassembly and whose offset times
-   8 equals the IP payload bytes received so far is appended without its
-   Ethernet and IP headers (options included). The bytes of a partly filled
-   64-bit word at the end of a fragment are kept with the reassembly and written
-   again, whole, with the first bytes of the next fragment.
+   8 equals the IP payload bytes received so far is appended. Exactly its total
+   length less IHL x 4 bytes are appended, so its Ethernet and IP headers, options
+   and Ethernet padding are not stored. The bytes of a partly filled 64-bit word
+   at the end of a fragment are kept with the reassembly and written again, whole,
+   with the first bytes of the next fragment.
 #. When a fragment with MF clear completes the datagram, the parser requests the
    tag with the fields of the first fragment. On the grant it writes the tag into
-   word 0 of the first cell and sends the end report with the first cell and the
-   stored length of the whole datagram (8 plus the packet bytes up to the end of
-   the last fragment's IP total length). From then on the datagram is an ordinary
-   frame of the window. A refusal frees the chain.
-#. An open reassembly is dropped, its cells freed by the parser and counted,
-   when its timer expires before the last fragment; when a matching fragment
-   has another offset (a gap, an overlap, a duplicate or reverse order) or a
-   fragment other than the last carries a payload that is not a multiple of 8
-   bytes; when its next cell would pass the port's cell limit; when the frame it
-   would have been unfragmented (the first fragment's Ethernet, VLAN and IP
-   headers, the whole IP payload and 4 FCS bytes) would exceed
-   ``MAX_FRAME_LENGTH``; when a fragment is bad (a MAC error in its status word,
-   shorter than its IP total length, aborted by a flush or a start word inside
-   it); when a fragment finds no free cell; and when the datagram's tag is
-   refused.
+   word 0 of the first cell and, once the packet buffer has taken that write,
+   sends the end report with the first cell and the stored length of the whole
+   datagram (8 plus the packet bytes up to the end of the last fragment's IP total
+   length). From then on the datagram is an ordinary frame of the window. A
+   refusal frees the chain.
+#. An open reassembly is dropped, its cells freed by the parser and counted once,
+   when its timer expires before the last fragment (``REASSEMBLY_TIMEOUTS``); when
+   a matching fragment has another offset (a gap, an overlap, a duplicate or
+   reverse order) or a fragment other than the last carries a payload that is not
+   a multiple of 8 bytes (``REASSEMBLY_ORDER_DROPS``); when its next cell would
+   pass the port's cell limit, or when the frame it would have been unfragmented
+   (the first fragment's Ethernet, VLAN and IP headers, the whole IP payload and 4
+   FCS bytes) would exceed ``MAX_FRAME_LENGTH`` as it is at the fragment's decision
+   (``REASSEMBLY_LIMIT_DROPS``); when a fragment is bad (a MAC error in its status
+   word, shorter than its IP total length, aborted by a flush or a start word
+   inside it); when a fragment finds no free cell (``NO_CELL_DROPS`` as well); and
+   when the datagram's tag is refused. Every drop counts ``REASSEMBLY_DROPS``.
 #. A dropped reassembly keeps its entry, without cells, until a matching
-   fragment with MF clear or its timer ends it. Matching fragments in between
-   are taken and discarded, so the rest of a dropped datagram never reaches the
-   exception queue.
-#. Every other fragment is an exception frame of class 6, stored whole: a
-   fragment that matches no open reassembly, a first fragment when all four are
-   open, and a first fragment that is not UDP to the L2TP port or whose L2TP
-   header is of class 3 or 5. The host can reassemble these. A first fragment
-   that ends before its PPP protocol is a malformed drop, as an unfragmented
-   frame is.
-#. A reassembly's timer stops when its last fragment has been stored, so a
-   complete datagram waiting for its tag (for example while ``tagger_pause`` is
-   set) is never dropped by the timer.
-#. A core reset ends every reassembly. Cells are not freed one by one, because the
-   free list is set up again. A receive clock loss drops only the reassembly of a
-   fragment in progress. The others end by their own rules.
+   fragment with MF clear or its timer ends it, or a new first fragment takes its
+   entry. Matching fragments in between are taken and discarded, so the rest of a
+   dropped datagram never reaches the exception queue. A fragment with MF clear
+   that causes an order drop ends the entry at once. The timer of a dropped entry
+   counts nothing.
+#. Every other UDP fragment is an exception frame of class 6, stored whole: a
+   fragment that matches no open reassembly (a duplicate last fragment after the
+   datagram completed is one), a first fragment when all four entries hold open
+   reassemblies, and a first fragment that is not UDP to the L2TP port or whose
+   L2TP header is of class 3 or 5. The host receives these but cannot always
+   rebuild the datagram. When the last fragment arrives before the first, the last
+   is class 6 and the first opens a reassembly that times out. A first fragment
+   that is a PFC drop, or a malformed drop because it ends before its PPP protocol
+   or its PPP frame starts with 0xFF not followed by 0x03, is dropped as an
+   unfragmented frame is, and its later fragments are class 6.
+#. The timer counts ticks of a free-running counter of 256 core cycles and stops
+   when the last fragment has been taken, so a complete datagram waiting for its
+   tag (for example while ``tagger_pause`` is set) is never dropped by the timer. A
+   fragment that has been taken is always stored whole. An entry whose timer runs
+   out while one of its fragments is being stored expires when that fragment has
+   been stored.
+#. A core reset ends every reassembly without a count. Cells are not freed one by
+   one, because the free list is set up again. A receive clock loss drops only the
+   reassembly of a fragment in progress, which is aborted by the flush. The others
+   end by their own rules.
 
-Cells of an open reassembly are owned by the parser from the first write until
-the end report is accepted, so the first ordering rule applies to unfragmented
-frames only. The counters are listed in the interface specification.
-``REASSEMBLY_FRAGMENTS`` counts every fragment taken by a reassembly, so that
-per port ``RX_FRAMES`` is the sum of the frame outcomes. A reassembled datagram
-counts ``REASSEMBLED`` and not ``L2TP_FRAMES``.
+Cells of a reassembly are owned by the parser from the first write until the
+end report of the datagram is answered, and they count against the port's 40
+cells until then. The store side of the parser handles a datagram's tag request,
+tag word and end report as it handles any frame, while the receive side goes on
+up to four frames ahead. Incomplete reassemblies still expire while
+``tagger_pause`` is set, so a hash seed change that lasts longer than the timeout
+loses the datagrams that are incomplete at its start.
+
+The counters are listed in the interface specification. ``REASSEMBLY_FRAGMENTS``
+counts every fragment taken by an open or dropped reassembly, and it takes the
+place of ``PPPOE_FRAMES``, ``L2TP_FRAMES``, ``EXCEPTION_FRAMES`` (of which
+``FRAGMENTS`` is a part), ``PFC_DROPS``, ``MALFORMED_DROPS`` and ``REFUSED`` for
+those frames in the sum of frame outcomes that ``RX_FRAMES`` counts. A
+reassembled datagram counts ``REASSEMBLED`` and not ``L2TP_FRAMES``. A refused
+datagram counts ``REASSEMBLY_DROPS`` and not ``REFUSED``.
+
+.. list-table:: Outcome of each fragment case
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Two or three fragments in order, with or without other frames between them
+     - One frame delivered, tagged at the last fragment, ``REASSEMBLED``
+   * - Last fragment before the first
+     - The last is class 6 and delivered to the exception queue, the first times
+       out (``REASSEMBLY_TIMEOUTS``)
+   * - A missing, duplicate or overlapping fragment
+     - Dropped at the fragment with the wrong offset (``REASSEMBLY_ORDER_DROPS``),
+       the rest of the datagram taken and discarded
+   * - A first fragment while four reassemblies are open
+     - Class 6
+   * - The port's 41st reassembly cell
+     - The reassembly that needs it is dropped (``REASSEMBLY_LIMIT_DROPS``)
+   * - A datagram whose unfragmented frame exceeds ``MAX_FRAME_LENGTH``
+     - Dropped at the fragment that passes the limit (``REASSEMBLY_LIMIT_DROPS``)
+   * - No last fragment within the timeout
+     - Dropped (``REASSEMBLY_TIMEOUTS``), later fragments class 6
+   * - A bad or flushed fragment, no free cell, a refused tag
+     - Dropped (``REASSEMBLY_DROPS`` only, and ``NO_CELL_DROPS`` for no cell)
+   * - Receive clock loss inside a fragment
+     - That reassembly dropped as a bad fragment, the port's others go on
+   * - Core reset
+     - Every reassembly ends, the counters are cleared
+
+Two limits follow from the per-port table. Fragments of one datagram that arrive
+on different access ports are not reassembled. The first fragment times out and
+the others reach the exception queue as class 6, so such a datagram does not reach
+the subscriber's core. With a full-size datagram open, a second full-size datagram
+that starts before the first completes passes the cell limit and is dropped.
 
 The packet buffer is shared as follows, with ``PORT_SHARE`` at its default.
 

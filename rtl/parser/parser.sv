@@ -218,6 +218,9 @@ module parser
   // records to the store side
   logic           start_push;
   start_record_t  start_data;
+  start_record_t  tag_data;
+  start_record_t  decided_data;
+  logic           decided;
   start_record_t  start_head;
   logic         start_head_valid;
   logic         start_room;
@@ -395,8 +398,10 @@ module parser
 
   // a udp fragment waits one cycle in TAG for the key compare of the reassembly table
   assign settled = !udp_fragment || parse_state == TAG && decide_wait;
-  assign decide  = parse_state == TAG && udp_fragment && decide_wait && !abort && !tag_inconsistent;
-  assign reassembling = action != ACT_NONE;
+  // A fragment aborted in its decision cycle is still decided, and its bad finish record
+  // follows at once. This keeps the abort out of the table's decision path. An inconsistent
+  // header has already left TAG in the cycle before.
+  assign decide  = parse_state == TAG && udp_fragment && decide_wait;
 
   // tag decision
   always_comb begin
@@ -419,20 +424,34 @@ module parser
     tag_word = (tag_session || reassembling) ? frame_word + {1'b0, position[10:2]} : frame_word;
   end
 
-  assign start_push = parse_state == TAG && settled && !abort && !tag_inconsistent;
+  // the record of a udp fragment is pushed from registers in the cycle after its decision
+  assign start_push = (parse_state == TAG && !udp_fragment && !abort && !tag_inconsistent) || decided;
+  assign start_data = decided ? decided_data : tag_data;
+
+  always_ff @(posedge core_clk) begin
+    decided_data <= tag_data;
+  end
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset)
+      decided <= 1'b0;
+    else
+      decided <= decide;
+  end
+
   always_comb begin
-    start_data.frame_class = tag_class;
-    start_data.encap       = tag_session ? encap : ENCAP_NONE;
-    start_data.protocol    = tag_session ? protocol_code(protocol) : PROTO_NONE;
-    start_data.index       = tag_session ? index : 16'd0;
-    start_data.key         = tag_session ? key : 48'd0;
-    start_data.word        = tag_word;
-    start_data.offset      = (tag_session || reassembling) ? position[1:0] : 2'd0;
-    start_data.session     = tag_session || reassembling;
-    start_data.expected    = tag_expected;
-    start_data.action      = action;
-    start_data.entry       = action_entry;
-    start_data.cause_limit = action_limit;
+    tag_data.frame_class = tag_class;
+    tag_data.encap       = tag_session ? encap : ENCAP_NONE;
+    tag_data.protocol    = tag_session ? protocol_code(protocol) : PROTO_NONE;
+    tag_data.index       = tag_session ? index : 16'd0;
+    tag_data.key         = tag_session ? key : 48'd0;
+    tag_data.word        = tag_word;
+    tag_data.offset      = (tag_session || reassembling) ? position[1:0] : 2'd0;
+    tag_data.session     = tag_session || reassembling;
+    tag_data.expected    = tag_expected;
+    tag_data.action      = action;
+    tag_data.entry       = action_entry;
+    tag_data.cause_limit = action_limit;
   end
 
   reassembly reassemblies (
@@ -450,6 +469,7 @@ module parser
     .header_bytes   (ip_start + 11'({ip_words, 2'b00})),
     .max_length     (max_frame_length),
     .action         (action),
+    .taking         (reassembling),
     .entry          (action_entry),
     .cause_limit    (action_limit),
     .store_drop     (store_drop),
@@ -460,7 +480,7 @@ module parser
     .expire_entry   (expire_entry)
   );
 
-  assign fragment_taken = start_push && reassembling;
+  assign fragment_taken = decide && reassembling;
 
   // end record
   assign mac_error = status_errors != 6'd0;
@@ -474,7 +494,7 @@ module parser
       actual_length = expected;
   end
 
-  assign finish_push = has_tag && (finish || abort);
+  assign finish_push = (has_tag || decide) && (finish || abort);
 
   assign finish_data.length = actual_length;
   assign finish_data.bad    = abort || mac_error || short_frame || oversize;
@@ -738,7 +758,7 @@ module parser
         receive_state <= RECEIVE_HUNT;
         parse_state   <= DONE;
         has_tag        <= 1'b0;
-        if (has_tag) begin
+        if (has_tag || decide) begin
           visible_pointer <= write_pointer;
         end else begin
           write_pointer   <= frame_word;

@@ -85,7 +85,8 @@ module parser_store
     ANSWER,
     FREE,
     DISCARD,
-    TAG_WORD
+    TAG_WORD,
+    PREPARE
   } store_state_t;
 
   typedef enum logic [1:0] {
@@ -269,8 +270,8 @@ module parser_store
   // emission decision, with an end record applied the cycle after it is seen
   always_comb begin
     plan_next = plan;
-    if (reassembly_start)
-      plan_next = make_plan(1'b0, 1'b1, start_expected + 11'(start_prefix), start_address[1:0]);
+    if (state == PREPARE)
+      plan_next = make_plan(1'b0, 1'b1, remaining, offset);
     else if (start_pop)
       plan_next = make_plan(1'b1, start_session, start_expected, start_offset);
     else if (end_settle)
@@ -588,12 +589,10 @@ module parser_store
               rewrite           <= 1'b0;
               prefix            <= '0;
             end else if (reassembly_start) begin
-              state        <= STORE;
+              state        <= PREPARE;
               fetch_word   <= start_address[11:2];
               finite       <= 1'b1;
               remaining    <= start_expected + 11'(start_prefix);
-              words_needed <= 10'(({10'd0, start_address[1:0]} + {1'b0, start_expected} + 12'(start_prefix)
-                                   + 12'd3) >> 2);
               tag_pending  <= 1'b0;
               prefix       <= start_prefix;
               rewrite      <= start_prefix != 3'd0;
@@ -627,6 +626,12 @@ module parser_store
               state <= DISCARD;
             end
           end
+        end
+
+        // the plan of the first word of a fragment starts from registers
+        PREPARE: begin
+          state        <= STORE;
+          words_needed <= 10'(({10'd0, offset} + {1'b0, remaining} + 12'd3) >> 2);
         end
 
         REQUEST: begin

@@ -21,6 +21,7 @@ module reassembly
   input  logic [10:0]         header_bytes,
   input  logic [10:0]         max_length,
   output reassembly_action_t  action,
+  output logic                taking,
   output logic [1:0]          entry,
   output logic                cause_limit,
 
@@ -47,6 +48,10 @@ module reassembly
   logic [5:0]   timer [ENTRIES];
   logic [2:0]   pending [ENTRIES];
   logic [ENTRIES-1:0] match;
+  logic [ENTRIES-1:0] entry_order_bad;
+  logic [ENTRIES-1:0] entry_length_bad;
+  logic         own_order_bad;
+  logic         own_length_bad;
 
   logic [$clog2(TICK_CYCLES)-1:0] tick_count;
   logic         tick;
@@ -57,15 +62,21 @@ module reassembly
   logic [1:0]   free_entry;
   logic         dropped_found;
   logic [1:0]   dropped_entry;
-  logic [16:0]  whole_length;
   logic         order_error;
   logic         length_error;
   logic         taken;
+  reassembly_action_t decided_action;
+  logic [1:0]   decided_entry;
 
-  // key compare a cycle ahead of the decision
+  // key compare and the checks against every entry a cycle ahead of the decision
   always_ff @(posedge core_clk) begin
-    for (int e = 0; e < ENTRIES; e++)
-      match[e] <= key[e] == {source, destination, identification};
+    for (int e = 0; e < ENTRIES; e++) begin
+      match[e]            <= key[e] == {source, destination, identification};
+      entry_order_bad[e]  <= (more && payload_length[2:0] != 3'd0) || offset_bytes != received[e];
+      entry_length_bad[e] <= 17'(header[e]) + 17'(offset_bytes) + 17'(payload_length) + 17'd4 > 17'(max_length);
+    end
+    own_order_bad  <= more && payload_length[2:0] != 3'd0;
+    own_length_bad <= 17'(header_bytes) + 17'(payload_length) + 17'd4 > 17'(max_length);
   end
 
   always_comb begin
@@ -77,31 +88,31 @@ module reassembly
         hit_entry = 2'(e);
       end
 
-    free_found = 1'b0;
-    free_entry = '0;
-    dropped_found = 1'b0;
-    dropped_entry = '0;
+  end
+
+  // Entries for a new first fragment are chosen in the cycle before the decision. An entry
+  // can only leave FREE by a decision, and a dropped entry that expires meanwhile is closed
+  // with nothing in flight, so it may still be taken.
+  always_ff @(posedge core_clk) begin
+    free_found    <= 1'b0;
+    free_entry    <= '0;
+    dropped_found <= 1'b0;
+    dropped_entry <= '0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
       if (state[e] == FREE) begin
-        free_found = 1'b1;
-        free_entry = 2'(e);
+        free_found <= 1'b1;
+        free_entry <= 2'(e);
       end
       if (state[e] == DROPPED && pending[e] == 3'd0) begin
-        dropped_found = 1'b1;
-        dropped_entry = 2'(e);
+        dropped_found <= 1'b1;
+        dropped_entry <= 2'(e);
       end
     end
   end
 
   // checks of the fragment against its entry, or against itself for a first fragment
-  always_comb begin
-    if (hit)
-      whole_length = 17'(header[hit_entry]) + 17'(offset_bytes) + 17'(payload_length) + 17'd4;
-    else
-      whole_length = 17'(header_bytes) + 17'(payload_length) + 17'd4;
-    order_error  = (more && payload_length[2:0] != 3'd0) || (hit && offset_bytes != received[hit_entry]);
-    length_error = whole_length > 17'(max_length);
-  end
+  assign order_error  = hit ? entry_order_bad[hit_entry] : own_order_bad;
+  assign length_error = hit ? entry_length_bad[hit_entry] : own_length_bad;
 
   always_comb begin
     action      = ACT_NONE;
@@ -121,10 +132,22 @@ module reassembly
     end
   end
 
-  assign taken = action != ACT_NONE;
+  assign taken  = action != ACT_NONE;
+  assign taking = decide && (hit || (first && session && (free_found || dropped_found)));
 
   // timer ticks
   assign tick = tick_count == '0;
+
+  // the entry is updated in the cycle after the decision, from registers
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      decided_action <= ACT_NONE;
+      decided_entry  <= '0;
+    end else begin
+      decided_action <= action;
+      decided_entry  <= entry;
+    end
+  end
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
@@ -139,7 +162,8 @@ module reassembly
       tick_count <= tick_count + 1'b1;
 
       for (int e = 0; e < ENTRIES; e++) begin
-        pending[e] <= pending[e] + 3'(taken && entry == 2'(e)) - 3'(record_done && record_entry == 2'(e));
+        pending[e] <= pending[e] + 3'(decided_action != ACT_NONE && decided_entry == 2'(e))
+                    - 3'(record_done && record_entry == 2'(e));
 
         if (tick && (state[e] == OPEN || state[e] == DROPPED) && timer[e] != 6'(TIMEOUT_TICKS))
           timer[e] <= timer[e] + 6'd1;
@@ -148,7 +172,8 @@ module reassembly
           state[e] <= DROPPED;
 
         // expiry waits for fragments of the entry still in store
-        if (timer[e] == 6'(TIMEOUT_TICKS) && pending[e] == 3'd0 && !(taken && entry == 2'(e))) begin
+        if (timer[e] == 6'(TIMEOUT_TICKS) && pending[e] == 3'd0 && !(taken && entry == 2'(e))
+            && !(decided_action != ACT_NONE && decided_entry == 2'(e))) begin
           if (state[e] == OPEN) begin
             state[e]          <= CLOSED;
             expire_request[e] <= 1'b1;
@@ -164,28 +189,28 @@ module reassembly
           expire_request[e] <= 1'b0;
       end
 
-      // decision
-      case (action)
+      // decision of the cycle before; the fragment fields are still those of its frame
+      case (decided_action)
         ACT_OPEN, ACT_DROP_NEW: begin
-          state[entry]    <= (action == ACT_OPEN) ? OPEN : DROPPED;
-          received[entry] <= payload_length;
-          header[entry]   <= header_bytes;
-          timer[entry]    <= '0;
+          state[decided_entry]    <= (decided_action == ACT_OPEN) ? OPEN : DROPPED;
+          received[decided_entry] <= payload_length;
+          header[decided_entry]   <= header_bytes;
+          timer[decided_entry]    <= '0;
         end
-        ACT_APPEND: received[entry] <= received[entry] + payload_length;
-        ACT_LAST:   state[entry] <= CLOSED;
-        ACT_DROP:   state[entry] <= more ? DROPPED : CLOSED;
+        ACT_APPEND: received[decided_entry] <= received[decided_entry] + payload_length;
+        ACT_LAST:   state[decided_entry] <= CLOSED;
+        ACT_DROP:   state[decided_entry] <= more ? DROPPED : CLOSED;
         ACT_DISCARD:
           if (!more)
-            state[entry] <= CLOSED;
+            state[decided_entry] <= CLOSED;
         default: ;
       endcase
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (action == ACT_OPEN || action == ACT_DROP_NEW)
-      key[entry] <= {source, destination, identification};
+    if (decided_action == ACT_OPEN || decided_action == ACT_DROP_NEW)
+      key[decided_entry] <= {source, destination, identification};
   end
 
 endmodule
