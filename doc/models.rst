@@ -39,6 +39,14 @@ The framer checks the epoch, reads the chain and frees it, and the transmit
 FIFO sends at any later time, which covers PAUSE of any length. The host may
 write a context and remap a queue at any time its rules allow.
 
+With ``REASSEMBLY`` set, an idle parser may also open a reassembly. It then
+takes cells before it has a sequence number, which no other frame does, drops
+the reassembly and frees its cells at any time (timer, order error, cell limit,
+bad fragment or no free cell), or asks for the tag once it holds a cell. On
+Refuse it frees the chain. On the grant the chain becomes the granted frame's,
+the parser writes no further cell (only word 0 of the first), and the frame
+continues as any other, drop notice and end report included.
+
 A message that a state does not expect stops the run with an assertion: a second
 verdict or end report for an entry, or a verdict or end report that misses the
 slot of an outstanding entry. The model keeps a ghost record of every tagged
@@ -107,6 +115,16 @@ The parsers and cells are symmetric (scalarsets).
        two-phase fence described under the decisions below.
      - 640,672
      - 24
+   * - messages-reassembly
+     - As messages-window with reassemblies, 2 cells and frames and datagrams
+       of up to 2 cells.
+     - 4,071,300
+     - 158
+   * - messages-reassembly-drain
+     - As messages-reassembly with frames of one cell, with the drain liveness
+       check.
+     - 2,427,632
+     - 163
 
 Release pipeline model
 ----------------------
@@ -209,6 +227,11 @@ scenario of each trace is kept as a directed case description in
    * - Run
      - Property that fails
      - Scenario
+   * - messages-reassembly-refusal
+     - every allocated cell has exactly one owner
+     - A datagram is refused and the parser keeps its chain, which then has no
+       owner. Its regression case is the refusal case of ``parser_tb``, shown
+       failing with the same fault planted.
    * - messages-slot-compare
      - second verdict for an entry
      - ``late_verdict_reused_slot.txt``. A drop verdict that arrives after its
@@ -313,7 +336,9 @@ What the models leave out
 -------------------------
 
 The message model leaves out the packet buffer data path and the cell links (a
-chain is a set of cells), the free FIFO and its ``hold``, host context reads,
+chain is a set of cells), more than one open reassembly per parser, the
+reassembly cell limit as a number and the timer as a clock (each is a drop at
+any time before the tag request), the reassembly of three cells or more, the free FIFO and its ``hold``, host context reads,
 the map sequencer steps and the delay of the epoch broadcast (a remap takes
 effect in one step), other queues sharing the old port in a remap, and more
 than one queue in any configuration. The drain liveness check runs only with
@@ -380,3 +405,9 @@ them, and the specification must state them.
 #. The read-back bypass captures by address ``{queue, h[5:0]}``. A live mark of
    another sequence number in the same slot can only meet a read of ``h`` equal
    to the tail, which is not reserved.
+#. The cells of a reassembly belong to the parser, with no sequence number,
+   from the first write until the datagram's end report is answered. The parser
+   frees them on a drop and on Refuse, and writes no cell after the grant except
+   word 0 of the first cell.
+#. A datagram asks for its tag only while it holds at least one cell, so its end
+   report never carries an empty chain.

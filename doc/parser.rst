@@ -407,11 +407,30 @@ cells, drop notices and both answers. A random stream of 3,000 frames follows,
 then 2,000 minimum-size frames at line rate, 400 back to back, and 200 back-to-back
 L2TP frames with two VLAN tags and odd pad sizes.
 
+The reassembly cases come last. Their packet buffer model lets the parser take,
+write and link cells outside a granted frame, walks every chain that the parser
+frees on its own and fails a second free of a cell, and builds the chain of a
+datagram from its first cell through the links before the bytes are compared.
+They cover 48 datagrams of two and three fragments with every partial word
+length and ring offset, 0 to 2 VLAN tags, IP options and every L2TP header form,
+an 8-byte middle fragment with last fragments of 1 to 7 bytes, three PPPoE
+frames between two fragments, a TCP fragment with the key and offset of an open
+reassembly, a missing, a duplicate, a duplicate first and an overlapping
+fragment, a first fragment whose payload is not a multiple of 8, dropped
+entries replaced by a new datagram and the rest of a dropped datagram taken,
+reverse order, a fifth first fragment, the timer of four reassemblies in
+cycles, a last fragment just inside and just beyond the timer, the cell limit,
+an unfragmented length over ``max_frame_length``, a refused datagram, a bad
+fragment, a missing cell and a flush. The event counts, the chain frees of each
+drop and, at the end, all 2,048 cells free are checked. ``+reassembly_only``
+runs these cases alone.
+
 .. code-block:: sh
 
    verilator --binary --timing -O2 -Wall -Wno-fatal -Wno-SYMRSVDWORD -Wno-UNUSEDSIGNAL \
      -Wno-UNUSEDPARAM --top-module parser_tb -Mdir build/unit/parser rtl/common/steer_pkg.sv \
-     rtl/parser/parser_fifo.sv rtl/parser/parser_store.sv rtl/parser/parser.sv tb/unit/parser_tb.sv
+     rtl/parser/parser_fifo.sv rtl/parser/parser_store.sv rtl/parser/reassembly.sv rtl/parser/parser.sv \
+     tb/unit/parser_tb.sv
    build/unit/parser/Vparser_tb +seed=1 +frames=3000 +wire=2000
 
 Limits

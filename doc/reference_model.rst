@@ -18,9 +18,9 @@ unit tests need pytest.
    * - Module
      - Content
    * - ``model.frames``
-     - Builders of PPPoE, L2TPv2, IPv4, IPv6, PPP control, ARP and discovery frames, the Ethernet FCS, a generic frame dissector and the steering tag
+     - Builders of PPPoE, L2TPv2, IPv4, IPv6, PPP control, ARP and discovery frames, outer IPv4 fragments of a datagram, the Ethernet FCS, a generic frame dissector and the steering tag
    * - ``model.card``
-     - The card: receive MAC status, outer-header parser, queue hash, sequence numbers, context table with its Hsiao code and scrub, lookup verdicts, error injector, registers, output frames and counters
+     - The card: receive MAC status, outer-header parser, outer fragment reassembly, queue hash, sequence numbers, context table with its Hsiao code and scrub, lookup verdicts, error injector, registers, output frames and counters
    * - ``model.generate``
      - The stimulus generator, ``python3 -m model.generate``
    * - ``model.casefiles``
@@ -37,6 +37,18 @@ the delivered bytes alone, whether the frame is tagged, dropped for PFC or
 dropped as malformed, and for a tagged frame its class, encapsulation, session
 index, protocol code, key, stored packet and whether it is shorter than its
 PPPoE length or IPv4 total length.
+
+UDP fragments then pass the reassembly table of their access port, in the
+order in which the port received them. The table follows the rules of Outer
+IPv4 fragments in the specification. A fragment is decided at its header end
+time (after its IP header and options, or at the decision point of a first
+fragment). An entry opens at the decision of its first fragment and expires
+when a later decision of the port finds it older than the reassembly timeout.
+The fragment that completes a datagram gives one tagged frame with the tag
+request fields of the first fragment and the packet bytes of every fragment,
+and its tagging time is the end of that last fragment on the wire. A fragment
+taken by a reassembly is not tagged. Entries still open after the last frame
+of the port are counted as timed out.
 
 Tagged frames are then taken in tagging order. Each one receives the queue of
 the queue hash (or ``EXCEPTION_QUEUE``) and the next 16-bit sequence number of
@@ -126,6 +138,12 @@ marked as avoided.
      - One access is the read of one lookup's code word, so modes 1 and 2 flip one or two bits of the 144-bit code word of a lookup and count 101 once, also for a bit number above 143. A one-shot armed before traffic hits the first lookup in tagging order. The random mode and the write target are not modelled.
    * - Hash seed procedure
      - The windows are empty before traffic, so ``registers.txt`` writes ``CONTROL`` with ``tagger_pause``, ``HASH_SEED`` and ``CONTROL`` again, without the ``STATUS`` poll.
+   * - Reassembly timer
+     - The card's timer expires 12,444 to 12,800 byte times after the first fragment's decision, and the crossing from the wire to the parser adds up to about a microsecond. The model takes an entry as expired from 12,925 byte times and as open below 12,319, and it stops with an error for a fragment decided in between. Avoided.
+   * - Cells of a reassembly
+     - Counted from the first fragment until the datagram completes. The card holds them until the datagram's end report is answered, which is at most a few microseconds later. A first fragment right after a completion while all four entries are busy is avoided.
+   * - Reassembly cell limit
+     - A fragment that would take the port past 40 cells drops its reassembly. The card drops it at the first cell beyond the limit, with the same counts.
 
 Stimulus generator
 ------------------
@@ -169,6 +187,15 @@ test checks that the command reproduces them.
      - The mix of ``mixed`` with 20,000 frames per access port by default, for full-length runs. It is not committed.
      - 80,000
      - 90 ms
+
+The ``fragment`` kind of these profiles makes, with equal chance, a first
+fragment to the UDP port after ``L2TP_PORT`` or a later fragment, so that every
+committed fragment matches no reassembly and stays class 6. The kinds
+``reassembled_two`` and ``reassembled_three`` make an L2TP datagram cut into two
+or three outer fragments on 8-byte boundaries, sent back to back, with the first
+fragment holding the UDP, L2TP and PPP headers. No committed profile uses them.
+The reassembly cases of the top-level testbench are written by
+``tests/cases/reassembly/make_cases.py`` from the same modules.
 
 The long case is written with
 
@@ -360,8 +387,8 @@ Limits
 The model predicts no timing. It does not model refusal by a full window, hole
 timeouts, tail drops, the receive FIFO, PAUSE, clock loss, resets, queue remaps
 during traffic, host context writes during traffic, random error injection,
-injection into write data, outer fragment reassembly (not built in this
-release), or the frame count and last-seen time left in the SRAM after a run.
+injection into write data, a refused datagram, a fragment cut for lack of a
+cell, or the frame count and last-seen time left in the SRAM after a run.
 The tagging order rule and the timing limits above stand in for the card's
 timing, and a case that needs a timing-dependent outcome must say so and
 compare it separately.

@@ -179,6 +179,10 @@ module parser
   logic [11:0]  ip_end;
   logic         ip_ok;
   logic         ipv4;
+  logic         ip_whole_ok;
+  logic [15:0]  ip_payload_length;
+  logic [10:0]  ip_header_end;
+  logic         ip_later_ok;
   logic         fragment;
   logic         udp_fragment;
   logic         later_fragment;
@@ -193,6 +197,10 @@ module parser
   logic [1:0]   action_entry;
   logic         action_limit;
   logic         reassembling;
+  logic         taking;
+  reassembly_action_t decided_action;
+  logic [1:0]   decided_entry;
+  logic         decided_limit;
   logic [3:0]   options_left;
   logic         l2tp_sequence;
   logic         l2tp_offset;
@@ -203,6 +211,7 @@ module parser
   logic         pfc_truncated;
 
   // frame bookkeeping for the end record
+  logic         record_session;
   logic         has_tag;
   logic         session;
   logic [10:0]  frame_length;
@@ -219,7 +228,9 @@ module parser
   logic           start_push;
   start_record_t  start_data;
   start_record_t  tag_data;
-  start_record_t  decided_data;
+  start_record_t  immediate_data;
+  logic           plain_session;
+  frame_class_t   plain_class;
   logic           decided;
   start_record_t  start_head;
   logic         start_head_valid;
@@ -390,9 +401,12 @@ module parser
     end
   end
 
-  // ip_ok is used in the IP_FRAGMENT step, where b2 and b3 hold the fragment offset
+  // ip_ok is used in the IP_FRAGMENT step, where b2 and b3 hold the fragment offset; both length
+  // compares come from flops and the offset selects between them last
+  assign ip_whole_ok = ip_total >= 16'({ip_words, 2'b00}) + 16'd8;
+  assign ip_later_ok = ip_total > 16'({ip_words, 2'b00});
   assign ip_ok = ip_version == 4'd4 && ip_words >= 4'd5
-              && ip_total >= 16'({ip_words, 2'b00}) + (({b2[4:0], b3} != 13'd0) ? 16'd1 : 16'd8);
+              && ((b2[4:0] != 5'd0 || b3 != 8'd0) ? ip_later_ok : ip_whole_ok);
 
   assign pad_after = pad_left - {13'd0, pad_need};
 
@@ -424,19 +438,25 @@ module parser
     tag_word = (tag_session || reassembling) ? frame_word + {1'b0, position[10:2]} : frame_word;
   end
 
-  // the record of a udp fragment is pushed from registers in the cycle after its decision
+  // the record of a udp fragment is built and pushed in the cycle after its decision, from the
+  // registered decision; the frame's fields do not change before the next frame's header
   assign start_push = (parse_state == TAG && !udp_fragment && !abort && !tag_inconsistent) || decided;
-  assign start_data = decided ? decided_data : tag_data;
-
-  always_ff @(posedge core_clk) begin
-    decided_data <= tag_data;
-  end
+  assign start_data = decided ? tag_data : immediate_data;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
-    if (core_reset)
-      decided <= 1'b0;
-    else
-      decided <= decide;
+    if (core_reset) begin
+      decided        <= 1'b0;
+      reassembling   <= 1'b0;
+      decided_action <= ACT_NONE;
+      decided_entry  <= '0;
+      decided_limit  <= 1'b0;
+    end else begin
+      decided        <= decide;
+      reassembling   <= taking;
+      decided_action <= action;
+      decided_entry  <= action_entry;
+      decided_limit  <= action_limit;
+    end
   end
 
   always_comb begin
@@ -449,9 +469,31 @@ module parser
     tag_data.offset      = (tag_session || reassembling) ? position[1:0] : 2'd0;
     tag_data.session     = tag_session || reassembling;
     tag_data.expected    = tag_expected;
-    tag_data.action      = action;
-    tag_data.entry       = action_entry;
-    tag_data.cause_limit = action_limit;
+    tag_data.action      = decided_action;
+    tag_data.entry       = decided_entry;
+    tag_data.cause_limit = decided_limit;
+  end
+
+  // a frame that is not a udp fragment is pushed at once, and its record never depends on the table
+  always_comb begin
+    plain_session = encap != ENCAP_NONE;
+    plain_class   = frame_class;
+    if (plain_session && protocol[15])
+      plain_class = CLASS_SESSION_CONTROL;
+    else if (plain_session)
+      plain_class = CLASS_SESSION_DATA;
+    immediate_data.frame_class = plain_class;
+    immediate_data.encap       = encap;
+    immediate_data.protocol    = plain_session ? protocol_code(protocol) : PROTO_NONE;
+    immediate_data.index       = plain_session ? index : 16'd0;
+    immediate_data.key         = plain_session ? key : 48'd0;
+    immediate_data.word        = plain_session ? frame_word + {1'b0, position[10:2]} : frame_word;
+    immediate_data.offset      = plain_session ? position[1:0] : 2'd0;
+    immediate_data.session     = plain_session;
+    immediate_data.expected    = tag_expected;
+    immediate_data.action      = ACT_NONE;
+    immediate_data.entry       = '0;
+    immediate_data.cause_limit = 1'b0;
   end
 
   reassembly reassemblies (
@@ -465,11 +507,11 @@ module parser
     .session        (encap == ENCAP_L2TPV2),
     .more           (more_fragments),
     .offset_bytes   ({fragment_offset, 3'b000}),
-    .payload_length (ip_total - 16'({ip_words, 2'b00})),
-    .header_bytes   (ip_start + 11'({ip_words, 2'b00})),
+    .payload_length (ip_payload_length),
+    .header_bytes   (ip_header_end),
     .max_length     (max_frame_length),
     .action         (action),
-    .taking         (reassembling),
+    .taking         (taking),
     .entry          (action_entry),
     .cause_limit    (action_limit),
     .store_drop     (store_drop),
@@ -480,17 +522,20 @@ module parser
     .expire_entry   (expire_entry)
   );
 
-  assign fragment_taken = decide && reassembling;
+  assign fragment_taken = decided && reassembling;
 
   // end record
   assign mac_error = status_errors != 6'd0;
   assign short_frame = {1'b0, frame_length} < need_length;
 
+  // a fragment's finish record can follow in the cycle after its decision, before session is captured
+  assign record_session = decided ? tag_session || reassembling : session;
+
   always_comb begin
     actual_length = frame_length;
-    if (session && frame_length - payload_start < expected)
+    if (record_session && frame_length - payload_start < expected)
       actual_length = frame_length - payload_start;
-    else if (session)
+    else if (record_session)
       actual_length = expected;
   end
 
@@ -772,6 +817,10 @@ module parser
 
   // captured header fields
   always_ff @(posedge core_clk) begin
+    // from fields taken at IP_LENGTH, long before a fragment decision
+    ip_payload_length <= ip_total - 16'({ip_words, 2'b00});
+    ip_header_end     <= ip_start + 11'({ip_words, 2'b00});
+
     if (begin_frame) begin
       udp_port       <= l2tp_port;
       encap          <= ENCAP_NONE;
@@ -853,7 +902,7 @@ module parser
       endcase
     end
 
-    if (parse_state == TAG) begin
+    if (parse_state == TAG || decided) begin
       session       <= tag_session || reassembling;
       payload_start <= position;
       expected      <= tag_expected;

@@ -213,10 +213,11 @@ module parser_store
   logic          rewrite;
   logic [2:0]    prefix;
   logic [2:0]    start_prefix;
-  logic [11:0]   start_address;
+  logic [1:0]    start_offset_held;
   logic [55:0]   partial;
   logic [5:0]    chain_cells;
   logic [5:0]    cells_held;
+  logic [5:0]    released;
   logic          cell_blocked;
   logic          limit_hit;
   logic          fragment_bad;
@@ -241,8 +242,8 @@ module parser_store
   assign start_chain  = chain[start_entry];
   assign entry_chain  = chain[entry];
   assign start_prefix = (start_action == ACT_OPEN) ? 3'd0 : start_chain.stored[2:0];
-  // an appended fragment is read from prefix bytes before its payload, which the saved partial word replaces
-  assign start_address = {start_word, start_offset} - {9'd0, start_prefix};
+  // An appended fragment is read from prefix bytes before its payload, which the saved partial
+  // word replaces. Its first ring word is found in PREPARE.
   assign reassembly_start = start_pop && (start_action == ACT_OPEN
                          || ((start_action == ACT_APPEND || start_action == ACT_LAST) && chain_open[start_entry]));
 
@@ -270,13 +271,11 @@ module parser_store
   // emission decision, with an end record applied the cycle after it is seen
   always_comb begin
     plan_next = plan;
-    if (state == PREPARE)
-      plan_next = make_plan(1'b0, 1'b1, remaining, offset);
-    else if (start_pop)
+    if (start_pop)
       plan_next = make_plan(1'b1, start_session, start_expected, start_offset);
     else if (end_settle)
       plan_next = make_plan(tag_pending, 1'b1, end_left, offset);
-    else if (emit && tag_pending)
+    else if ((emit && tag_pending) || state == PREPARE)
       plan_next = make_plan(1'b0, finite, remaining, offset);
     else if (emit)
       plan_next = make_plan(1'b0, finite, remaining - 11'd8, offset);
@@ -436,6 +435,7 @@ module parser_store
       prefix            <= '0;
       limit_hit         <= 1'b0;
       cells_held        <= '0;
+      released          <= '0;
       tag_written       <= 1'b0;
       free_next         <= THEN_RETIRE;
       record_action     <= ACT_NONE;
@@ -459,7 +459,9 @@ module parser_store
       expire_ack        <= 1'b0;
       reassembly_events <= '0;
 
-      cells_held <= cells_held + 6'(emit && need_cell && reassembly) - (release_held ? release_cells : 6'd0);
+      // a release reaches the count a cycle late, which is never in the cycle of a take
+      released   <= release_held ? release_cells : 6'd0;
+      cells_held <= cells_held + 6'(emit && need_cell && reassembly) - released;
       if (tag_write)
         tag_written <= 1'b1;
 
@@ -590,7 +592,7 @@ module parser_store
               prefix            <= '0;
             end else if (reassembly_start) begin
               state        <= PREPARE;
-              fetch_word   <= start_address[11:2];
+              fetch_word   <= start_word;
               finite       <= 1'b1;
               remaining    <= start_expected + 11'(start_prefix);
               tag_pending  <= 1'b0;
@@ -631,6 +633,7 @@ module parser_store
         // the plan of the first word of a fragment starts from registers
         PREPARE: begin
           state        <= STORE;
+          fetch_word   <= 10'(({fetch_word, start_offset_held} - {9'd0, prefix}) >> 2);
           words_needed <= 10'(({10'd0, offset} + {1'b0, remaining} + 12'd3) >> 2);
         end
 
@@ -744,7 +747,8 @@ module parser_store
       encap                   <= start_encap;
       protocol                <= start_protocol;
       index                   <= start_index;
-      offset                  <= reassembly_start ? start_address[1:0] : start_offset;
+      offset                  <= reassembly_start ? start_offset - start_prefix[1:0] : start_offset;
+      start_offset_held       <= start_offset;
       tag_request.key         <= {48'd0, start_key};
       tag_request.index       <= start_index;
       tag_request.protocol    <= start_protocol;

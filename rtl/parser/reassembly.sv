@@ -64,7 +64,6 @@ module reassembly
   logic [1:0]   dropped_entry;
   logic         order_error;
   logic         length_error;
-  logic         taken;
   reassembly_action_t decided_action;
   logic [1:0]   decided_entry;
 
@@ -132,7 +131,6 @@ module reassembly
     end
   end
 
-  assign taken  = action != ACT_NONE;
   assign taking = decide && (hit || (first && session && (free_found || dropped_found)));
 
   // timer ticks
@@ -171,8 +169,9 @@ module reassembly
         if (store_drop[e] && state[e] == OPEN)
           state[e] <= DROPPED;
 
-        // expiry waits for fragments of the entry still in store
-        if (timer[e] == 6'(TIMEOUT_TICKS) && pending[e] == 3'd0 && !(taken && entry == 2'(e))
+        // Expiry waits for fragments of the entry still in store. A fragment decided in the
+        // cycle of the expiry is discarded by the store side, as the datagram is lost anyway.
+        if (timer[e] == 6'(TIMEOUT_TICKS) && pending[e] == 3'd0
             && !(decided_action != ACT_NONE && decided_entry == 2'(e))) begin
           if (state[e] == OPEN) begin
             state[e]          <= CLOSED;

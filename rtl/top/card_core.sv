@@ -449,9 +449,6 @@ module card_core
       count_events[CNT_REASSEMBLY_FRAGMENTS + p] = reassembly_events[p][RE_FRAGMENT];
       count_events[CNT_REASSEMBLED + p]          = reassembly_events[p][RE_REASSEMBLED];
       count_events[CNT_REASSEMBLY_DROPS + p]     = reassembly_events[p][RE_DROP];
-      count_events[CNT_REASSEMBLY_TIMEOUTS]    |= reassembly_events[p][RE_TIMEOUT];
-      count_events[CNT_REASSEMBLY_ORDER_DROPS] |= reassembly_events[p][RE_ORDER];
-      count_events[CNT_REASSEMBLY_LIMIT_DROPS] |= reassembly_events[p][RE_LIMIT];
       count_events[CNT_ACCESS_BASE + p*CNT_ACCESS_STRIDE + CNT_STALE_END_REPORTS] = stale_end_events[p];
       count_events[CNT_ACCESS_BASE + p*CNT_ACCESS_STRIDE + CNT_RX_CLOCK_LOSSES] = rx_clock_lost[p];
     end
@@ -461,6 +458,12 @@ module card_core
     end
     count_events[CNT_LOOKUP_BASE +: 8] = lookup_events;
     count_events[CNT_WINDOW_BASE +: 8] = window_events;
+    // the window's bits 5 to 7 are unused, and the parsers take turns on these three
+    for (int p = 0; p < 4; p++) begin
+      count_events[CNT_REASSEMBLY_TIMEOUTS]    |= reassembly_events[p][RE_TIMEOUT];
+      count_events[CNT_REASSEMBLY_ORDER_DROPS] |= reassembly_events[p][RE_ORDER];
+      count_events[CNT_REASSEMBLY_LIMIT_DROPS] |= reassembly_events[p][RE_LIMIT];
+    end
   end
 
   // status lights
