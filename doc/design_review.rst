@@ -142,8 +142,8 @@ Findings
      - Tag requested only when the last fragment has arrived, with a longer timer
        and a cell limit for open reassemblies.
      - Top-level ``reassembly`` with 0, 1 and 2 full-size frames between the
-       fragments of a datagram on port 1, the last ending 39 us after the
-       first; ``parser_tb`` with three frames between
+       fragments of a datagram on port 1, the last ending 37.6 us after the
+       first starts; ``parser_tb`` with three frames between
    * - C3
      - CS_N rises 10 to 20 ns after the last SCK edge of a write and clears the
        request toggle before the core, two or three cycles later, has seen it.

@@ -121,9 +121,14 @@ Fragment decision
 ~~~~~~~~~~~~~~~~~
 
 The key of source address, destination address and identification is compared
-with the four entries in the cycle before the decision, so a UDP fragment stays
-one extra cycle in ``TAG``. The decision gives one of these actions to the start
-record. Every action other than a tag counts ``REASSEMBLY_FRAGMENTS``.
+with the four entries in the cycle before the decision, together with the order
+and length checks against every entry and the choice of an entry for a new first
+fragment, so a UDP fragment stays one extra cycle in ``TAG``. The decision is
+registered. In the next cycle the table is updated, and the start record is built
+from the registered decision and pushed. Every action other than a tag counts
+``REASSEMBLY_FRAGMENTS``. A fragment aborted in its decision cycle is still
+decided, and its bad finish record follows, which keeps the abort out of the
+decision path.
 
 .. list-table::
    :header-rows: 1
@@ -368,7 +373,15 @@ every 60.5 core cycles. Back to back from a full FIFO, with a quarter of the
 packet buffer write port, grants after up to 10 cycles and answers after up to 6,
 the parser takes 39.8 to 40.9 cycles a frame (five seeds) for a mix of PPPoE,
 L2TP and ARP frames of 60 bytes. At line rate with the same latencies the receive FIFO never holds more
-than one word.
+than one word. With the reassembly table the back-to-back figure of seed 1 is
+40.4 cycles a frame, as before it. A UDP fragment spends two more cycles in the
+receive side (the key compare and the decision), and a fragment that is appended
+one more in the store side (``PREPARE``).
+
+The figures below come from the out-of-context run of the parser with
+reassembly on 21 December 2026. The 120 MHz target is missed on seeds 2 and 4,
+which is a listed miss, and the reassembly table nearly doubled the parser's
+logic, from 2,891 to 5,049 TRELLIS_COMB.
 
 .. list-table:: One parser, ``synth_ecp5 -nowidelut`` and out-of-context placement
    :header-rows: 1
@@ -376,17 +389,17 @@ than one word.
    * - Resource
      - Count
    * - LUT4
-     - 2,027
+     - 3,509
    * - CCU2C
-     - 200
+     - 342
    * - TRELLIS_DPR16X4
-     - 52
+     - 102
    * - Flip-flops
-     - 1,138
+     - 1,893
    * - DP16KD
      - 1
    * - Fmax, placement seeds 1 to 4 at 120 MHz
-     - 135.3, 129.5, 138.8 and 136.4 MHz
+     - 123.5, 112.7, 126.4 and 114.8 MHz
 
 Verification
 ------------

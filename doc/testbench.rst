@@ -201,6 +201,15 @@ Scenarios
    * - ``board_reset``
      - ``restart``
      - As ``core_pll``, with ``reset_n`` low for 2 us instead of the lock loss. Both PHY resets must be low during the board reset.
+   * - ``plain`` (run ``reassembly``)
+     - ``reassembly/plain``
+     - Nothing beyond the run. The case holds every fragment outcome of the specification's table of fragment cases except refusal, a bad or flushed fragment and no cell, with the counters 104 to 123.
+   * - ``clock_stop`` (run ``reassembly_clock_stop``)
+     - ``reassembly/clock_stop``
+     - As ``clock_stop``, with the clock of port 1 stopping inside the last fragment of a datagram while another reassembly of the port is open. The stop drops only that reassembly, the open one times out, and every datagram of the second phase comes out.
+   * - ``core_pll`` (run ``reassembly_core_pll``)
+     - ``reassembly/restart``
+     - As ``core_pll``. The reset 20 us into the first phase finds a reassembly open on every port, and the second phase, modelled from reset, must come out exactly, so no reassembly state survives the reset.
 
 The disturbance time is changed with ``+event_ns=``, the drift and offsets of
 the receive clocks with ``+seed=``. Every run uses drifting receive clocks.
@@ -225,6 +234,27 @@ same with a gap of 20,000 byte times after the cut frame, which is the last
 frame of port 1 in the first phase. Their ``phases.txt`` gives the first frame
 of the second phase on each port, the number of first-phase entries of each
 expected list, and the cut frame.
+
+The reassembly cases are written with
+
+.. code-block:: sh
+
+   python3 tests/cases/reassembly/make_cases.py
+
+from the same modules and the sessions of the ``smoke`` mix. Each access port
+closes with an ARP frame 14,000 byte times (112 us) after its last fragment, so
+that every reassembly timer has run out before the counters are read. In
+``plain`` port 0 sends datagrams of two and three fragments back to back (an
+8-byte middle fragment, a 5-byte last fragment). Port 1 sends three datagrams
+whose fragments have 0, 1 and 2 full-size frames of other subscribers between
+them, so that the last fragment ends 13.0, 25.3 and 37.6 us after the first
+starts (review case C2). Port 2 sends a
+datagram in reverse order, a missing, a duplicate and an overlapping fragment,
+five first fragments while one reassembly is still open, so that the last two
+are class 6, and a datagram whose last fragment comes after the timer. Port 3
+sends two full-size first fragments, so that the second passes the cell limit,
+and a datagram whose unfragmented frame would be 1,718 bytes. A queue is used
+by one access port only, so the tagging order of every queue is certain.
 
 How to run
 ----------
@@ -287,8 +317,9 @@ Not covered
 
 The testbench does not cover MDIO frames, queue remaps during traffic (R12),
 host context writes and reads during traffic, hash seed changes with traffic,
-random error injection, injection into write data, L2TP fragment reassembly
-(not built), refusal by a full window, hole timeouts (no case holds a frame
+random error injection, injection into write data, the refusal of a
+reassembled datagram, a bad or flushed fragment and a fragment without a free
+cell (these four in ``parser_tb`` only), refusal by a full window, hole timeouts (no case holds a frame
 back long enough, so R4's hole expiry in mid-write is not shown at the pins),
 tail drops, receive FIFO overflow, a core reset in each cycle of the lookup
 pipeline (one reset time per run, set by ``+event_ns``), the R6 wakeup case cycle by
@@ -321,16 +352,6 @@ These cases are part of the plan and wait for the logic they test.
    * - Case
      - Stimulus
      - Expected result
-   * - Two-fragment and three-fragment L2TP datagrams (R1)
-     - outer IPv4 fragments of one datagram, in order, interleaved with other
-       sessions' full-size frames, the last fragment ending 25 us and 37 us
-       after the first
-     - one frame on the session's queue per datagram, in order, nothing
-       released by the hole timer
-   * - Lost last fragment (R1)
-     - a datagram whose last fragment never arrives
-     - the open reassembly ends at its own timer, its cells are freed and
-       counted, and all 2,048 cells are free at the end
    * - Remap under PAUSE (R12, C5)
      - a queue remapped from a worker port held by PAUSE to an idle one, 16
        times, while its frames wait at the old port
