@@ -159,7 +159,10 @@ bad fragment, a missing cell or the cell limit. A closed entry becomes free when
 no record of it is in flight. The timer of an open or dropped entry counts ticks
 of a free-running 8-bit counter and ends it at 36 ticks, but only once no record
 of the entry is in flight, so a fragment that has been taken is stored whole. An
-open entry that ends by its timer asks the store side to free its chain.
+open entry that ends by its timer asks the store side to free its chain. A
+fragment decided in the very cycle in which its entry expires is taken and then
+discarded by the store side, because the chain is freed first. Its datagram is
+lost either way, and the fragment does not reach the exception queue.
 
 Flush and order errors
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -223,6 +226,9 @@ slot after another take.
        discarded, dropped or appended.
    * - ``TAG_WORD``
      - Writes the tag of a granted datagram into word 0 of its first cell.
+   * - ``PREPARE``
+     - One cycle before a fragment is stored, in which its first ring word,
+       its word count and the plan of its first word are formed from registers.
 
 A reassembly record goes from ``IDLE`` straight to ``STORE`` without a tag
 request. The fragment is read from the ring from as many bytes before its payload

@@ -461,7 +461,9 @@ module parser
 
   always_comb begin
     tag_data.frame_class = tag_class;
-    tag_data.encap       = tag_session ? encap : ENCAP_NONE;
+    tag_data.encap       = encap;
+    if (!tag_session)
+      tag_data.encap = ENCAP_NONE;
     tag_data.protocol    = tag_session ? protocol_code(protocol) : PROTO_NONE;
     tag_data.index       = tag_session ? index : 16'd0;
     tag_data.key         = tag_session ? key : 48'd0;
@@ -699,7 +701,10 @@ module parser
           IP_OPTIONS: begin
             options_left <= options_left - 4'd1;
             if (options_left == 4'd1)
-              parse_state <= later_fragment ? TAG : UDP_PORTS;
+              if (later_fragment)
+                parse_state <= TAG;
+              else
+                parse_state <= UDP_PORTS;
           end
           UDP_PORTS:
             if ({b2, b3} == udp_port)
@@ -892,11 +897,11 @@ module parser
         PPP_START: begin
           protocol <= {b0, b1};
           if (b0 != 8'hFF)
-            encap <= ENCAP_L2TPV2;
+            encap <= encap_t'(2'd2);
         end
         PPP_PROTOCOL: begin
           protocol <= {b0, b1};
-          encap    <= ENCAP_L2TPV2;
+          encap    <= encap_t'(2'd2);
         end
         default: ;
       endcase

@@ -204,6 +204,9 @@ module parser_store
   /* verilator lint_off UNUSEDSIGNAL */
   chain_state_t  start_chain;
   chain_state_t  entry_chain;
+  chain_state_t  expire_chain;
+  chain_state_t  opened_chain;
+  chain_state_t  saved_chain;
   /* verilator lint_on UNUSEDSIGNAL */
   reassembly_action_t record_action;
   logic [1:0]    entry;
@@ -239,8 +242,24 @@ module parser_store
   logic          complete;
   logic          retire;
 
+  // whole entries are read and written, because Icarus cannot select a field of an indexed entry
   assign start_chain  = chain[start_entry];
   assign entry_chain  = chain[entry];
+  assign expire_chain = chain[expire_pick];
+
+  always_comb begin
+    opened_chain             = start_chain;
+    opened_chain.frame_class = start_class;
+    opened_chain.protocol    = start_protocol;
+    opened_chain.index       = start_index;
+    opened_chain.key         = start_key;
+    saved_chain              = entry_chain;
+    saved_chain.first_cell   = first_cell;
+    saved_chain.last_cell    = current_cell;
+    saved_chain.stored       = stored_length;
+    saved_chain.cells        = chain_cells;
+    saved_chain.partial      = partial;
+  end
   assign start_prefix = (start_action == ACT_OPEN) ? 3'd0 : start_chain.stored[2:0];
   // An appended fragment is read from prefix bytes before its payload, which the saved partial
   // word replaces. Its first ring word is found in PREPARE.
@@ -383,7 +402,7 @@ module parser_store
     release_cells = chain_cells;
     if (expire_start) begin
       release_held  = chain_open[expire_pick];
-      release_cells = chain[expire_pick].cells;
+      release_cells = expire_chain.cells;
     end else if (start_pop && start_action == ACT_DROP) begin
       release_held  = chain_open[start_entry];
       release_cells = start_chain.cells;
@@ -554,7 +573,7 @@ module parser_store
               chain_open[expire_pick]       <= 1'b0;
               reassembly_events[RE_DROP]    <= 1'b1;
               reassembly_events[RE_TIMEOUT] <= 1'b1;
-              if (chain[expire_pick].cells != 6'd0) begin
+              if (expire_chain.cells != 6'd0) begin
                 state      <= FREE;
                 free_valid <= 1'b1;
                 free_next  <= THEN_IDLE;
@@ -794,8 +813,8 @@ module parser_store
 
     // chain frees
     if (expire_start) begin
-      free_request.first_cell <= chain[expire_pick].first_cell;
-      free_request.count      <= chain[expire_pick].cells;
+      free_request.first_cell <= expire_chain.first_cell;
+      free_request.count      <= expire_chain.cells;
     end else if (start_pop && start_action == ACT_DROP) begin
       free_request.first_cell <= start_chain.first_cell;
       free_request.count      <= start_chain.cells;
@@ -813,19 +832,10 @@ module parser_store
     end
 
     // open reassemblies
-    if (start_pop && start_action == ACT_OPEN) begin
-      chain[start_entry].frame_class <= start_class;
-      chain[start_entry].protocol    <= start_protocol;
-      chain[start_entry].index       <= start_index;
-      chain[start_entry].key         <= start_key;
-    end
-    if (complete && reassembly && !fragment_bad) begin
-      chain[entry].first_cell <= first_cell;
-      chain[entry].last_cell  <= current_cell;
-      chain[entry].stored     <= stored_length;
-      chain[entry].cells      <= chain_cells;
-      chain[entry].partial    <= partial;
-    end
+    if (start_pop && start_action == ACT_OPEN)
+      chain[start_entry] <= opened_chain;
+    if (complete && reassembly && !fragment_bad)
+      chain[entry] <= saved_chain;
   end
 
 endmodule

@@ -122,11 +122,16 @@ module reassembly
         action = ACT_DISCARD;
       else if (hit && (order_error || length_error))
         action = ACT_DROP;
+      else if (hit && more)
+        action = ACT_APPEND;
       else if (hit)
-        action = more ? ACT_APPEND : ACT_LAST;
+        action = ACT_LAST;
       else if (first && session && (free_found || dropped_found)) begin
-        entry  = free_found ? free_entry : dropped_entry;
-        action = (order_error || length_error) ? ACT_DROP_NEW : ACT_OPEN;
+        entry = free_found ? free_entry : dropped_entry;
+        if (order_error || length_error)
+          action = ACT_DROP_NEW;
+        else
+          action = ACT_OPEN;
       end
     end
   end
@@ -191,14 +196,21 @@ module reassembly
       // decision of the cycle before; the fragment fields are still those of its frame
       case (decided_action)
         ACT_OPEN, ACT_DROP_NEW: begin
-          state[decided_entry]    <= (decided_action == ACT_OPEN) ? OPEN : DROPPED;
+          if (decided_action == ACT_OPEN)
+            state[decided_entry] <= OPEN;
+          else
+            state[decided_entry] <= DROPPED;
           received[decided_entry] <= payload_length;
           header[decided_entry]   <= header_bytes;
           timer[decided_entry]    <= '0;
         end
         ACT_APPEND: received[decided_entry] <= received[decided_entry] + payload_length;
         ACT_LAST:   state[decided_entry] <= CLOSED;
-        ACT_DROP:   state[decided_entry] <= more ? DROPPED : CLOSED;
+        ACT_DROP:
+          if (more)
+            state[decided_entry] <= DROPPED;
+          else
+            state[decided_entry] <= CLOSED;
         ACT_DISCARD:
           if (!more)
             state[decided_entry] <= CLOSED;

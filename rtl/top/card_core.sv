@@ -142,6 +142,7 @@ module card_core
   logic [3:0]       refused_events;
   logic [3:0][5:0]  reassembly_events;
   logic [3:0]       reassembly_request;
+  logic [5:0]       port_reassembly;
   logic [3:0]       stale_end_events;
   logic [7:0]       window_events;
   logic [7:0]       lookup_events;
@@ -446,9 +447,10 @@ module card_core
     for (int p = 0; p < 4; p++) begin
       count_events[CNT_ACCESS_BASE + p*CNT_ACCESS_STRIDE +: 16] = access_events[p];
       count_events[CNT_ACCESS_BASE + p*CNT_ACCESS_STRIDE + CNT_REFUSED] = refused_events[p] && !reassembly_request[p];
-      count_events[CNT_REASSEMBLY_FRAGMENTS + p] = reassembly_events[p][RE_FRAGMENT];
-      count_events[CNT_REASSEMBLED + p]          = reassembly_events[p][RE_REASSEMBLED];
-      count_events[CNT_REASSEMBLY_DROPS + p]     = reassembly_events[p][RE_DROP];
+      port_reassembly = reassembly_events[p];
+      count_events[CNT_REASSEMBLY_FRAGMENTS + p] = port_reassembly[RE_FRAGMENT];
+      count_events[CNT_REASSEMBLED + p]          = port_reassembly[RE_REASSEMBLED];
+      count_events[CNT_REASSEMBLY_DROPS + p]     = port_reassembly[RE_DROP];
       count_events[CNT_ACCESS_BASE + p*CNT_ACCESS_STRIDE + CNT_STALE_END_REPORTS] = stale_end_events[p];
       count_events[CNT_ACCESS_BASE + p*CNT_ACCESS_STRIDE + CNT_RX_CLOCK_LOSSES] = rx_clock_lost[p];
     end
@@ -460,9 +462,10 @@ module card_core
     count_events[CNT_WINDOW_BASE +: 8] = window_events;
     // the window's bits 5 to 7 are unused, and the parsers take turns on these three
     for (int p = 0; p < 4; p++) begin
-      count_events[CNT_REASSEMBLY_TIMEOUTS]    |= reassembly_events[p][RE_TIMEOUT];
-      count_events[CNT_REASSEMBLY_ORDER_DROPS] |= reassembly_events[p][RE_ORDER];
-      count_events[CNT_REASSEMBLY_LIMIT_DROPS] |= reassembly_events[p][RE_LIMIT];
+      port_reassembly = reassembly_events[p];
+      count_events[CNT_REASSEMBLY_TIMEOUTS]    |= port_reassembly[RE_TIMEOUT];
+      count_events[CNT_REASSEMBLY_ORDER_DROPS] |= port_reassembly[RE_ORDER];
+      count_events[CNT_REASSEMBLY_LIMIT_DROPS] |= port_reassembly[RE_LIMIT];
     end
   end
 
