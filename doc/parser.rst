@@ -385,9 +385,9 @@ receive side (the key compare and the decision), and a fragment that is appended
 one more in the store side (``PREPARE``).
 
 The figures below come from the out-of-context run of the parser with
-reassembly on 21 December 2026. The 120 MHz target is missed on seeds 2 and 4,
-which is a listed miss, and the reassembly table nearly doubled the parser's
-logic, from 2,891 to 5,049 TRELLIS_COMB.
+reassembly on 21 December 2026. The 120 MHz target is met on the four seeds,
+on seed 1 by 0.05 MHz, and the reassembly table nearly doubled the parser's
+logic, from 2,891 to 5,273 TRELLIS_COMB.
 
 .. list-table:: One parser, ``synth_ecp5 -nowidelut`` and out-of-context placement
    :header-rows: 1
@@ -395,7 +395,7 @@ logic, from 2,891 to 5,049 TRELLIS_COMB.
    * - Resource
      - Count
    * - LUT4
-     - 3,509
+     - 3,733
    * - CCU2C
      - 342
    * - TRELLIS_DPR16X4
@@ -405,7 +405,7 @@ logic, from 2,891 to 5,049 TRELLIS_COMB.
    * - DP16KD
      - 1
    * - Fmax, placement seeds 1 to 4 at 120 MHz
-     - 123.5, 112.7, 126.4 and 114.8 MHz
+     - 120.05, 123.9, 123.4 and 122.7 MHz
 
 Verification
 ------------

@@ -18,17 +18,17 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static
 
 | Resource | Without reassembly | With reassembly |
 |---|---|---|
-| LUT4 | 2,027 | 3,509 |
+| LUT4 | 2,027 | 3,733 |
 | CCU2C | 200 | 342 |
 | TRELLIS_DPR16X4 | 52 | 102 |
 | Flip-flops | 1,138 | 1,893 |
 | DP16KD | 1 | 1 |
-| TRELLIS_COMB after packing | 2,891 | 5,049 |
+| TRELLIS_COMB after packing | 2,891 | 5,273 |
 
 The EBR count is unchanged. The distributed RAM added holds the stored part of
 the four reassemblies in the store side. The table of the receive side (keys of
 80 bits, counts, timers) and the per-entry checks are in flip-flops and LUTs.
-Four parsers now take about 20,200 TRELLIS_COMB against the 8,800 LUTs that the
+Four parsers now take about 21,100 TRELLIS_COMB against the 8,800 LUTs that the
 requirements estimate for them.
 
 ## Timing
@@ -51,34 +51,34 @@ previous run reported.
 | 11 | first ring word of a fragment found in `PREPARE` | allocation and answer into the release count | 111.93, 111.48 MHz (1, 2) |
 | 12 | plan of `PREPARE` shared with the plan after the tag word, release count a cycle late | decision into the expiry guard | 110.61, 111.25 MHz (1, 2) |
 | 13 | expiry guard on the decision cycle removed | IP header length into the entry length checks | 117.77, 123.70, 119.42, 123.09 MHz (1 to 4) |
-| 14 | payload length and header end registered | start record read into `fetch_word` | see below |
+| 14 | payload length and header end registered | start record read into `fetch_word` | 123.46, 112.73, 126.44, 114.77 MHz (1 to 4) |
+| 15 | the same logic written for Icarus 13 (enum ternaries as `if`, whole chain entries read and written) | start record read into `fetch_word` | see below |
 
-Runs 8 to 14 moved the worst path between the decision, the record and the
+Runs 8 to 15 moved the worst path between the decision, the record and the
 store side's start, and the seeds scatter by up to 12 MHz between runs of the
-same logic depth, so run 14 is not better than run 13 on its worst seed.
+same logic depth. Run 15 adds no logic level, but its whole-entry writes cost
+about 220 LUT4, and it happens to place better on all four seeds.
 
-Run 14 on four seeds, the committed state:
+Run 15 on four seeds, commit d2c864e:
 
 | Seed | Fmax | Worst path |
 |---|---|---|
-| 1 | 123.46 MHz | `free_ready` to `store.fetch_word` |
-| 2 | 112.73 MHz | start record read pointer to `store.fetch_word` |
-| 3 | 126.44 MHz | `free_ready` to `store.fetch_word` |
-| 4 | 114.77 MHz | start record read pointer through the record LUT RAM |
+| 1 | 120.05 MHz | start record read pointer to `store.fetch_word` |
+| 2 | 123.90 MHz | start record read pointer to `store.fetch_word` |
+| 3 | 123.44 MHz | `reassembly_request` to the enables of `store.slot_word` |
+| 4 | 122.74 MHz | start record read pointer to `store.fetch_word` |
 
 ```
-seed 2: Info: Max frequency for clock 'core_clk': 112.73 MHz (FAIL at 120.00 MHz)
-        Info: 2.02 ns logic, 6.86 ns routing
+seed 1: Info: Max frequency for clock 'core_clk': 120.05 MHz (PASS at 120.00 MHz)
 ```
 
-The 120 MHz target is met on seeds 1 and 3 and missed on seeds 2 and 4, by
-6.1 % at worst. The worst paths now start at the store side's own record FIFO
-and end at `fetch_word`, which is loaded from the start record, incremented by
-every fetch and set again in `PREPARE`. They have few logic levels (2.02 ns)
-and long routing, so they depend on placement. Loading `fetch_word` from a
-register of the start record one cycle later, as `PREPARE` already does for the
-prefix, is the next change to try. The parser is not placed at full size with
-this version.
+The target is met on all four seeds, on seed 1 by 0.05 MHz. Run 14, logically
+the same, missed it on two seeds by up to 6.1 %, so the margin rests on
+placement. The worst paths start at the store side's own record FIFO and end
+at `fetch_word`, which is loaded from the start record, incremented by every
+fetch and set again in `PREPARE`. Loading `fetch_word` from a register of the
+start record one cycle later is the next change if a full-size run misses. The
+parser is not placed at full size with this version.
 
 ## Not run
 
