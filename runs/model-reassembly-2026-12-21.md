@@ -32,6 +32,22 @@ release-two-queues, which is not changed, took 83 to 112 s with 15 threads and
 does not finish with 3. `make` stopped there, so the counterexample runs were
 started on their own (below).
 
+The counterexample runs, one thread each, all found their error:
+
+```
+make -C models counterexamples BUILD=/var/cache/fumaria/reassembly/model-cx
+```
+
+| Run | States | Seconds | Result |
+|---|---|---|---|
+| messages-slot-compare | 4,970 | 0 | counterexample as expected |
+| messages-host-unordered | 32 | 0 | counterexample as expected |
+| messages-remap-unfenced | 9,940 | 1 | counterexample as expected |
+| messages-remap-passed-fence | 1,423,439 | 96 | counterexample as expected |
+| messages-reassembly-refusal | 9,467 | 1 | counterexample as expected |
+| release-no-forwarding | 6,199 | 1 | counterexample as expected |
+| release-no-wake-on-mark | 5,993 | 1 | counterexample as expected |
+
 ## Sizing
 
 The first reassembly configuration kept 3 cells, as messages-window does. With
