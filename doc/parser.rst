@@ -3,9 +3,10 @@ Outer-Header Parser and Stripper
 
 Each access port has its own ``parser``, which reads the port's receive FIFO in
 ``core_clk``, classifies every frame, asks the tagger for a steering tag and
-writes the tag and the stored packet into the packet buffer. It implements the
-rules of the specification, sections Outer-header parser, Formats and Ordering
-and ownership. The unit is split into a receive side and a store side, which are
+writes the tag and the stored packet into the packet buffer. It also reassembles
+L2TP datagrams that arrive as outer IPv4 fragments. It implements the rules of
+the specification, sections Outer-header parser, Formats, Ordering and ownership
+and Outer IPv4 fragments. The unit is split into a receive side and a store side, which are
 joined by a receive ring and two small record FIFOs, so that the header of one
 frame can be parsed while the previous frame is still being stored.
 
@@ -31,10 +32,17 @@ Structure
        flag and the packet length that the header gives.
    * - Finish records (``parser_fifo``, 4 entries)
      - Stored packet length, bad flag and the ring word after the frame.
+   * - Reassembly table (``reassembly``)
+     - Four entries of key, state, IP payload bytes received, first fragment's
+       header length, timer and count of records in flight, the key compare and
+       the fragment decision.
    * - Store side (``parser_store``)
      - Sends the tag request, waits for the grant, aligns the packet from the ring
        into 64-bit words, takes cells, records links, writes through a four-word
        staging FIFO, sends the end report and frees the chain on a stale answer.
+       It keeps the stored part of each open reassembly (first and last cell,
+       stored length, cell count, the partly filled last word and the tag request
+       fields) and the port's count of reassembly cells.
 
 The receive side can run up to four frames ahead of the store side. A frame is
 described to the store side only after its header has been decided, so the ring
@@ -70,9 +78,12 @@ issued then.
    * - PPPoE session (0x8864)
      - the 2-byte PPP protocol
      - tag, class 0 or 1, or drop
-   * - IPv4 that is not UDP, or a UDP fragment
+   * - IPv4 that is not UDP
      - the IPv4 protocol byte (ten bytes of IPv4 header)
-     - tag, class 5 or 6
+     - tag, class 5
+   * - UDP fragment with a non-zero offset
+     - the IPv4 header with its options, and one cycle for the key compare
+     - reassembly, or tag, class 6
    * - IPv4 UDP to another port
      - the UDP destination port
      - tag, class 5
@@ -82,6 +93,9 @@ issued then.
    * - L2TP session
      - the 2-byte PPP protocol
      - tag, class 0 or 1, or drop
+   * - First UDP fragment
+     - as unfragmented, and one cycle for the key compare
+     - reassembly, or tag, class 6, or drop
 
 A frame is a malformed drop, without a tag, when it ends before its decision
 point, when PPPoE version and type are not 0x11 or the code is not 0, when the
@@ -102,6 +116,53 @@ not written.
 
 ``l2tp_port`` and ``enable`` are sampled when a frame starts. A frame that starts
 while ``enable`` is low is discarded and counted as a receive discard.
+
+Fragment decision
+~~~~~~~~~~~~~~~~~
+
+The key of source address, destination address and identification is compared
+with the four entries in the cycle before the decision, together with the order
+and length checks against every entry and the choice of an entry for a new first
+fragment, so a UDP fragment stays one extra cycle in ``TAG``. The decision is
+registered. In the next cycle the table is updated, and the start record is built
+from the registered decision and pushed. Every action other than a tag counts
+``REASSEMBLY_FRAGMENTS``. A fragment aborted in its decision cycle is still
+decided, and its bad finish record follows, which keeps the abort out of the
+decision path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Action
+     - When
+   * - ``ACT_OPEN``
+     - A first fragment of class 0 or 1 with no match takes the lowest free entry,
+       or the lowest dropped entry with no record in flight.
+   * - ``ACT_DROP_NEW``
+     - As ``ACT_OPEN``, but the fragment fails the order or length check, so the
+       entry opens dropped.
+   * - ``ACT_APPEND``, ``ACT_LAST``
+     - A match on an open entry with the right offset, MF set or clear.
+   * - ``ACT_DROP``
+     - A match on an open entry with another offset, a payload that is not a
+       multiple of 8 with MF set, or an unfragmented length over
+       ``max_frame_length``.
+   * - ``ACT_DISCARD``
+     - A match on a dropped entry.
+   * - ``ACT_NONE``
+     - No match and no entry opened. The fragment is tagged as class 6.
+
+An entry is ``FREE``, ``OPEN``, ``DROPPED`` or ``CLOSED``. ``ACT_LAST``, and a
+drop or discard with MF clear, close it. The store side drops an open entry for a
+bad fragment, a missing cell or the cell limit. A closed entry becomes free when
+no record of it is in flight. The timer of an open or dropped entry counts ticks
+of a free-running 8-bit counter and ends it at 36 ticks, but only once no record
+of the entry is in flight, so a fragment that has been taken is stored whole. An
+open entry that ends by its timer asks the store side to free its chain. A
+fragment decided in the very cycle in which its entry expires is taken and then
+discarded by the store side, because the chain is freed first. Its datagram is
+lost either way, and the fragment does not reach the exception queue.
 
 Flush and order errors
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -165,7 +226,27 @@ slot after another take.
      - ``free_valid`` with the first cell and ``cell_count(length)`` until
        ``free_ready``.
    * - ``DISCARD``
-     - Waits for the finish record of a refused frame.
+     - Waits for the finish record of a refused frame, or of a fragment that was
+       discarded, dropped or appended.
+   * - ``TAG_WORD``
+     - Writes the tag of a granted datagram into word 0 of its first cell.
+   * - ``PREPARE``
+     - One cycle before a fragment is stored, in which its first ring word,
+       its word count and the plan of its first word are formed from registers.
+
+A reassembly record goes from ``IDLE`` straight to ``STORE`` without a tag
+request. The fragment is read from the ring from as many bytes before its payload
+as the saved partial word holds, so the alignment stays a fixed selection, and
+the first output word takes those bytes from the saved word instead. It rewrites
+the last, partly filled word of the chain, or takes a new cell at a cell edge,
+and links it from the chain's last cell. A first fragment starts at word 1 of a
+new cell. When the fragment ends the store side saves the chain, or drops the
+reassembly and frees the cells. After the last fragment it sends the tag request
+with the first fragment's fields, writes the tag into word 0 of the first cell
+in ``TAG_WORD`` on the grant, waits until the packet buffer has taken that word
+and sends the end report. A refused datagram's chain is freed. Expiry requests
+of the table are taken in ``IDLE`` before the next record. A take that would pass
+40 reassembly cells stops the fragment at once, without the cell wait.
 
 The end report carries the stored length, which is 8 plus the packet bytes
 actually written. A frame cut by a notice, a bad finish record or a missing cell
@@ -189,6 +270,9 @@ The ports are those of the ``parser`` instance in ``card_core``.
    * - ``l2tp_port``, ``enable``
      - in
      - Register values, sampled at each frame start
+   * - ``max_frame_length``
+     - in
+     - Register value, used at each fragment decision
    * - ``rx_word``, ``rx_valid``, ``rx_ready``, ``rx_flush``
      - in, out
      - Receive FIFO read side, ``rx_ready`` low during ``core_reset``
@@ -222,6 +306,13 @@ The ports are those of the ``parser`` instance in ``card_core``.
    * - ``events``
      - out
      - Counter events, registered one-cycle pulses
+   * - ``reassembly_events``
+     - out
+     - Reassembly counter events, registered one-cycle pulses
+   * - ``reassembly_request``
+     - out
+     - High while the store side handles a reassembly record, so that the refusal
+       of a datagram is not counted as ``REFUSED``
 
 The parameters are ``PORT``, the access port number in byte 6 of the tag, and
 ``ALLOC_WAIT``, the cell wait in cycles (32, at least 2).
@@ -268,6 +359,26 @@ A frame that is shorter than its length fields is tagged and reported bad but
 has no parser count of its own, because the interface specification counts
 malformed drops only for frames dropped without a tag.
 
+.. list-table:: Bits of ``reassembly_events``
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bit
+     - Pulse
+   * - 0, counter 104 + p
+     - A fragment taken by an open or dropped reassembly
+   * - 1, counter 108 + p
+     - A grant for a reassembled datagram
+   * - 2, counter 120 + p
+     - A reassembly dropped, for any cause
+   * - 3, 4, 5, counters 117, 118, 119
+     - A drop for the timer, an order error, or the cell or length limit
+
+Counters 117 to 119 are shared by the four parsers, and the statistics block
+counts one event of a counter in a cycle. A parser therefore holds these events
+in a two-bit count each and pulses them only in its own cycle of four
+(``PORT``), which the four parsers share from reset.
+
 Rates and resources
 -------------------
 
@@ -276,7 +387,15 @@ every 60.5 core cycles. Back to back from a full FIFO, with a quarter of the
 packet buffer write port, grants after up to 10 cycles and answers after up to 6,
 the parser takes 39.8 to 40.9 cycles a frame (five seeds) for a mix of PPPoE,
 L2TP and ARP frames of 60 bytes. At line rate with the same latencies the receive FIFO never holds more
-than one word.
+than one word. With the reassembly table the back-to-back figure of seed 1 is
+40.4 cycles a frame, as before it. A UDP fragment spends two more cycles in the
+receive side (the key compare and the decision), and a fragment that is appended
+one more in the store side (``PREPARE``).
+
+The figures below come from the out-of-context run of the parser with
+reassembly on 21 December 2026. The 120 MHz target is met on the four seeds,
+on seed 1 by 0.05 MHz, and the reassembly table nearly doubled the parser's
+logic, from 2,891 to 5,273 TRELLIS_COMB.
 
 .. list-table:: One parser, ``synth_ecp5 -nowidelut`` and out-of-context placement
    :header-rows: 1
@@ -284,17 +403,17 @@ than one word.
    * - Resource
      - Count
    * - LUT4
-     - 2,027
+     - 3,733
    * - CCU2C
-     - 200
+     - 342
    * - TRELLIS_DPR16X4
-     - 52
+     - 102
    * - Flip-flops
-     - 1,138
+     - 1,893
    * - DP16KD
      - 1
    * - Fmax, placement seeds 1 to 4 at 120 MHz
-     - 135.3, 129.5, 138.8 and 136.4 MHz
+     - 120.05, 123.9, 123.4 and 122.7 MHz
 
 Verification
 ------------
@@ -316,17 +435,37 @@ cells, drop notices and both answers. A random stream of 3,000 frames follows,
 then 2,000 minimum-size frames at line rate, 400 back to back, and 200 back-to-back
 L2TP frames with two VLAN tags and odd pad sizes.
 
+The reassembly cases come last. Their packet buffer model lets the parser take,
+write and link cells outside a granted frame, walks every chain that the parser
+frees on its own and fails a second free of a cell, and builds the chain of a
+datagram from its first cell through the links before the bytes are compared.
+They cover 48 datagrams of two and three fragments with every partial word
+length and ring offset, 0 to 2 VLAN tags, IP options and every L2TP header form,
+an 8-byte middle fragment with last fragments of 1 to 7 bytes, three PPPoE
+frames between two fragments, a TCP fragment with the key and offset of an open
+reassembly, a missing, a duplicate, a duplicate first and an overlapping
+fragment, a first fragment whose payload is not a multiple of 8, dropped
+entries replaced by a new datagram and the rest of a dropped datagram taken,
+reverse order, a fifth first fragment, the timer of four reassemblies in
+cycles, a last fragment just inside and just beyond the timer, the cell limit,
+an unfragmented length over ``max_frame_length``, a refused datagram, a bad
+fragment, a missing cell and a flush. The event counts, the chain frees of each
+drop and, at the end, all 2,048 cells free are checked. ``+reassembly_only``
+runs these cases alone.
+
 .. code-block:: sh
 
    verilator --binary --timing -O2 -Wall -Wno-fatal -Wno-SYMRSVDWORD -Wno-UNUSEDSIGNAL \
      -Wno-UNUSEDPARAM --top-module parser_tb -Mdir build/unit/parser rtl/common/steer_pkg.sv \
-     rtl/parser/parser_fifo.sv rtl/parser/parser_store.sv rtl/parser/parser.sv tb/unit/parser_tb.sv
+     rtl/parser/parser_fifo.sv rtl/parser/parser_store.sv rtl/parser/reassembly.sv rtl/parser/parser.sv \
+     tb/unit/parser_tb.sv
    build/unit/parser/Vparser_tb +seed=1 +frames=3000 +wire=2000
 
 Limits
 ------
 
-Outer IPv4 fragments are not reassembled, and L2TPv3 is not parsed. A frame of
+Fragments of one datagram are reassembled only when they arrive on one access
+port, and L2TPv3 is not parsed. A frame of
 four bytes or less cannot be told from a status word in the FIFO format, and a
 start word inside a frame loses the frame it starts. Reset of ``core_clk`` alone
 with traffic in flight is not covered by the unit testbench.

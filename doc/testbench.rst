@@ -280,6 +280,15 @@ Scenarios
    * - ``host_writes``
      - ``host_writes`` of the full-length cases
      - While the access ports send, the host writes the contexts of ``host_contexts.txt`` at the highest rate of the register bus (see Full-Length Runs). After the run every context written must hold exactly its code word in the SRAM.
+   * - ``plain`` (run ``reassembly``)
+     - ``reassembly/plain``
+     - Nothing beyond the run. The case holds every fragment outcome of the specification's table of fragment cases except refusal, a bad or flushed fragment and no cell, with the counters 104 to 123.
+   * - ``clock_stop`` (run ``reassembly_clock_stop``)
+     - ``reassembly/clock_stop``
+     - As ``clock_stop``, with the clock of port 1 stopping inside the last fragment of a datagram while another reassembly of the port is open. The stop drops only that reassembly, the open one times out, and every datagram of the second phase comes out.
+   * - ``core_pll`` (run ``reassembly_core_pll``)
+     - ``reassembly/restart``
+     - As ``core_pll``. The reset 20 us into the first phase finds a reassembly open on every port, and the second phase, modelled from reset, must come out exactly, so no reassembly state survives the reset.
 
 The scenarios of ``scenarios_traffic.svh`` follow. Their runs are started with
 ``+no_scrub_wait``, so traffic meets the scrub, which finds nothing in these
@@ -720,6 +729,27 @@ Each case has a ``host.txt`` that the scenario reads.
    * - ``inject``
      - 350 PPPoE frames of eight sessions on access port 0 alone, so that the tagging order is the wire order, in eleven steps: no injection, one-shots of bit 77 and of bits 5 and 100 into read data, one-shots of bit 10 and of bits 40 and 80 into write data (the session is looked up again behind them), bit 130 continuously into read data, bit 140 continuously into write data, 256 frames at ``INJECT_RATE`` 0x00E38E39 into read data, 64 frames at that rate into write data, a random one-shot at the highest rate, and off. ``host.txt`` gives each step's writes, counters and interrupt, and the contexts after the run.
 
+The reassembly cases are written with
+
+.. code-block:: sh
+
+   python3 tests/cases/reassembly/make_cases.py
+
+from the same modules and the sessions of the ``smoke`` mix. Each access port
+closes with an ARP frame 14,000 byte times (112 us) after its last fragment, so
+that every reassembly timer has run out before the counters are read. In
+``plain`` port 0 sends datagrams of two and three fragments back to back (an
+8-byte middle fragment, a 5-byte last fragment). Port 1 sends three datagrams
+whose fragments have 0, 1 and 2 full-size frames of other subscribers between
+them, so that the last fragment ends 13.0, 25.3 and 37.6 us after the first
+starts (review case C2). Port 2 sends a
+datagram in reverse order, a missing, a duplicate and an overlapping fragment,
+five first fragments while one reassembly is still open, so that the last two
+are class 6, and a datagram whose last fragment comes after the timer. Port 3
+sends two full-size first fragments, so that the second passes the cell limit,
+and a datagram whose unfragmented frame would be 1,718 bytes. A queue is used
+by one access port only, so the tagging order of every queue is certain.
+
 How to run
 ----------
 
@@ -894,6 +924,8 @@ Not covered
 The testbench does not cover remaps that wrap the 4-bit map epoch (R12), a
 remap while its own queue's fence is live, MDIO frames cut by a core reset,
 host context commands written while busy, host context reads during traffic,
+the refusal of a reassembled datagram, a bad or flushed fragment and a
+fragment without a free cell (these four in ``parser_tb`` only),
 host context writes to contexts that carry traffic in the full-length runs,
 refusal by a full window, hole timeouts with a timeout within the
 clamp (``hole_expiry`` forces the window's internal timeout below it), the core
@@ -930,25 +962,3 @@ unknown in simulation, where the device starts them at their initial value.
 Icarus 13 makes the ``always_comb`` blocks with constant part selects
 sensitive to the whole vector and warns about it, which costs time but not
 correctness.
-
-Planned cases
--------------
-
-These cases are part of the plan and wait for the logic they test.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Case
-     - Stimulus
-     - Expected result
-   * - Two-fragment and three-fragment L2TP datagrams (R1)
-     - outer IPv4 fragments of one datagram, in order, interleaved with other
-       sessions' full-size frames, the last fragment ending 25 us and 37 us
-       after the first
-     - one frame on the session's queue per datagram, in order, nothing
-       released by the hole timer
-   * - Lost last fragment (R1)
-     - a datagram whose last fragment never arrives
-     - the open reassembly ends at its own timer, its cells are freed and
-       counted, and all 2,048 cells are free at the end

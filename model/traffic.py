@@ -57,7 +57,7 @@ class TrafficCard(card.Card):
                 if (port, arrival.number) in self.expired and result.outcome != "tagged":
                     raise ValueError(f"port {port} frame {arrival.number} is not tagged, so it cannot expire")
                 outcome = card.Outcome(arrival, status, result)
-                self.count_receive(port, status, result)
+                self.count_receive(port, status, outcome)
                 if result.outcome == "tagged":
                     arrival.tag_time = arrival.start + PREAMBLE_BYTES + result.header_end
                     self.tagged.append(outcome)
@@ -68,8 +68,8 @@ class TrafficCard(card.Card):
             self.tag(outcome)
         return self.outcomes
 
-    def count_receive(self, port, status, result):
-        super().count_receive(port, status, result)
+    def count_receive(self, port, status, outcome):
+        super().count_receive(port, status, outcome)
         if getattr(status, "overflow", False):
             self.count(card.access_counter(port, card.CNT_RX_OVERFLOWS))
 

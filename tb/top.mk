@@ -52,7 +52,10 @@ RUNS := \
   inject_rate:tests/cases/host/inject:inject_rate \
   overflow_whole:tests/cases/traffic/overflow_whole:overflow:+no_scrub_wait \
   core_reset_host:tests/cases/directed/restart:core_reset_host \
-  worker_clock_stop:tests/cases/smoke:worker_clock_stop
+  worker_clock_stop:tests/cases/smoke:worker_clock_stop \
+  reassembly:tests/cases/reassembly/plain:plain \
+  reassembly_clock_stop:tests/cases/reassembly/clock_stop:clock_stop \
+  reassembly_core_pll:tests/cases/reassembly/restart:core_pll
 
 RUN_NAMES := $(foreach run,$(RUNS),$(word 1,$(subst :, ,$(run))))
 

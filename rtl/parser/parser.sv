@@ -8,6 +8,7 @@ module parser
   input  logic          core_reset,
   input  logic [15:0]   l2tp_port,
   input  logic          enable,
+  input  logic [10:0]   max_frame_length,
 
   input  fifo_word_t    rx_word,
   input  logic          rx_valid,
@@ -42,7 +43,9 @@ module parser
   output logic          free_valid,
   input  logic          free_ready,
 
-  output logic [15:0]   events
+  output logic [15:0]   events,
+  output logic [5:0]    reassembly_events,
+  output logic          reassembly_request
 );
 
   localparam logic [10:0] LIMIT_BYTES = 11'(FRAME_LIMIT);
@@ -96,6 +99,9 @@ module parser
     logic [1:0]   offset;
     logic         session;
     logic [10:0]  expected;
+    reassembly_action_t action;
+    logic [1:0]   entry;
+    logic         cause_limit;
   } start_record_t;
 
   typedef struct packed {
@@ -153,7 +159,7 @@ module parser
   logic        data_word;
   logic        abort;
   logic        disabled_start;
-  logic        decided;
+  logic        header_decided;
   logic [1:0]  discards;
   logic        discard_owed;
   logic        status_taken;
@@ -177,7 +183,28 @@ module parser
   logic [11:0]  ip_end;
   logic         ip_ok;
   logic         ipv4;
+  logic         ip_whole_ok;
+  logic [15:0]  ip_payload_length;
+  logic [10:0]  ip_header_end;
+  logic         ip_later_ok;
   logic         fragment;
+  logic         udp_fragment;
+  logic         later_fragment;
+  logic         more_fragments;
+  logic [12:0]  fragment_offset;
+  logic [15:0]  identification;
+  logic [31:0]  ip_destination;
+  logic         settled;
+  logic         decide_wait;
+  logic         decide;
+  reassembly_action_t action;
+  logic [1:0]   action_entry;
+  logic         action_limit;
+  logic         reassembling;
+  logic         taking;
+  reassembly_action_t decided_action;
+  logic [1:0]   decided_entry;
+  logic         decided_limit;
   logic [3:0]   options_left;
   logic         l2tp_sequence;
   logic         l2tp_offset;
@@ -188,6 +215,7 @@ module parser
   logic         pfc_truncated;
 
   // frame bookkeeping for the end record
+  logic         record_session;
   logic         has_tag;
   logic         session;
   logic [10:0]  frame_length;
@@ -203,6 +231,11 @@ module parser
   // records to the store side
   logic           start_push;
   start_record_t  start_data;
+  start_record_t  tag_data;
+  start_record_t  immediate_data;
+  logic           plain_session;
+  frame_class_t   plain_class;
+  logic           decided;
   start_record_t  start_head;
   logic         start_head_valid;
   logic         start_room;
@@ -216,6 +249,14 @@ module parser
 
   logic [15:0]  receive_events;
   logic [15:0]  store_events;
+  logic [5:0]   store_reassembly_events;
+  logic         fragment_taken;
+  logic [3:0]   store_drop;
+  logic         record_done;
+  logic [1:0]   record_entry;
+  logic [3:0]   expire_request;
+  logic         expire_ack;
+  logic [1:0]   expire_entry;
 
   logic         tag_session;
   frame_class_t tag_class;
@@ -272,11 +313,11 @@ module parser
 
   // A frame aborted before its decision is a discard, and so is the frame whose start
   // word aborts it. Two discards in one cycle leave one owed for a later cycle.
-  assign decided = has_tag || parse_state == DONE;
+  assign header_decided = has_tag || decide || parse_state == DONE;
 
   always_comb begin
     discards = {1'b0, disabled_start};
-    if (abort && !decided)
+    if (abort && !header_decided)
       discards = discards + 2'd1;
     if (abort && !rx_flush && take && word_start)
       discards = discards + 2'd1;
@@ -377,14 +418,25 @@ module parser
     end
   end
 
+  // ip_ok is used in the IP_FRAGMENT step, where b2 and b3 hold the fragment offset; both length
+  // compares come from flops and the offset selects between them last
+  assign ip_whole_ok = ip_total >= 16'({ip_words, 2'b00}) + 16'd8;
+  assign ip_later_ok = ip_total > 16'({ip_words, 2'b00});
   assign ip_ok = ip_version == 4'd4 && ip_words >= 4'd5
-              && ip_total >= 16'({ip_words, 2'b00}) + 16'd8;
+              && ((b2[4:0] != 5'd0 || b3 != 8'd0) ? ip_later_ok : ip_whole_ok);
 
   assign pad_after = pad_left - {13'd0, pad_need};
 
+  // a udp fragment waits one cycle in TAG for the key compare of the reassembly table
+  assign settled = !udp_fragment || parse_state == TAG && decide_wait;
+  // A fragment aborted in its decision cycle is still decided, and its bad finish record
+  // follows at once. This keeps the abort out of the table's decision path. An inconsistent
+  // header has already left TAG in the cycle before.
+  assign decide  = parse_state == TAG && udp_fragment && decide_wait;
+
   // tag decision
   always_comb begin
-    tag_session = encap != ENCAP_NONE;
+    tag_session = encap != ENCAP_NONE && !(udp_fragment && !reassembling);
     tag_class   = frame_class;
     if (tag_session && protocol[15])
       tag_class = CLASS_SESSION_CONTROL;
@@ -400,35 +452,113 @@ module parser
       tag_need_length = ip_end;
     end
     tag_inconsistent = encap == ENCAP_L2TPV2 && {1'b0, position} > ip_end;
-    tag_word = tag_session ? frame_word + {1'b0, position[10:2]} : frame_word;
+    tag_word = (tag_session || reassembling) ? frame_word + {1'b0, position[10:2]} : frame_word;
   end
 
-  assign start_push = parse_state == TAG && !abort && !tag_inconsistent;
-  always_comb begin
-    start_data.frame_class = tag_class;
-    start_data.encap       = encap;
-    start_data.protocol    = tag_session ? protocol_code(protocol) : PROTO_NONE;
-    start_data.index       = tag_session ? index : 16'd0;
-    start_data.key         = tag_session ? key : 48'd0;
-    start_data.word        = tag_word;
-    start_data.offset      = tag_session ? position[1:0] : 2'd0;
-    start_data.session     = tag_session;
-    start_data.expected    = tag_expected;
+  // the record of a udp fragment is built and pushed in the cycle after its decision, from the
+  // registered decision; the frame's fields do not change before the next frame's header
+  assign start_push = (parse_state == TAG && !udp_fragment && !abort && !tag_inconsistent) || decided;
+  assign start_data = decided ? tag_data : immediate_data;
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      decided        <= 1'b0;
+      reassembling   <= 1'b0;
+      decided_action <= ACT_NONE;
+      decided_entry  <= '0;
+      decided_limit  <= 1'b0;
+    end else begin
+      decided        <= decide;
+      reassembling   <= taking;
+      decided_action <= action;
+      decided_entry  <= action_entry;
+      decided_limit  <= action_limit;
+    end
   end
+
+  always_comb begin
+    tag_data.frame_class = tag_class;
+    tag_data.encap       = encap;
+    if (!tag_session)
+      tag_data.encap = ENCAP_NONE;
+    tag_data.protocol    = tag_session ? protocol_code(protocol) : PROTO_NONE;
+    tag_data.index       = tag_session ? index : 16'd0;
+    tag_data.key         = tag_session ? key : 48'd0;
+    tag_data.word        = tag_word;
+    tag_data.offset      = (tag_session || reassembling) ? position[1:0] : 2'd0;
+    tag_data.session     = tag_session || reassembling;
+    tag_data.expected    = tag_expected;
+    tag_data.action      = decided_action;
+    tag_data.entry       = decided_entry;
+    tag_data.cause_limit = decided_limit;
+  end
+
+  // a frame that is not a udp fragment is pushed at once, and its record never depends on the table
+  always_comb begin
+    plain_session = encap != ENCAP_NONE;
+    plain_class   = frame_class;
+    if (plain_session && protocol[15])
+      plain_class = CLASS_SESSION_CONTROL;
+    else if (plain_session)
+      plain_class = CLASS_SESSION_DATA;
+    immediate_data.frame_class = plain_class;
+    immediate_data.encap       = encap;
+    immediate_data.protocol    = plain_session ? protocol_code(protocol) : PROTO_NONE;
+    immediate_data.index       = plain_session ? index : 16'd0;
+    immediate_data.key         = plain_session ? key : 48'd0;
+    immediate_data.word        = plain_session ? frame_word + {1'b0, position[10:2]} : frame_word;
+    immediate_data.offset      = plain_session ? position[1:0] : 2'd0;
+    immediate_data.session     = plain_session;
+    immediate_data.expected    = tag_expected;
+    immediate_data.action      = ACT_NONE;
+    immediate_data.entry       = '0;
+    immediate_data.cause_limit = 1'b0;
+  end
+
+  reassembly reassemblies (
+    .core_clk       (core_clk),
+    .core_reset     (core_reset),
+    .source         (key[47:16]),
+    .destination    (ip_destination),
+    .identification (identification),
+    .decide         (decide),
+    .first          (fragment_offset == 13'd0),
+    .session        (encap == ENCAP_L2TPV2),
+    .more           (more_fragments),
+    .offset_bytes   ({fragment_offset, 3'b000}),
+    .payload_length (ip_payload_length),
+    .header_bytes   (ip_header_end),
+    .max_length     (max_frame_length),
+    .action         (action),
+    .taking         (taking),
+    .entry          (action_entry),
+    .cause_limit    (action_limit),
+    .store_drop     (store_drop),
+    .record_done    (record_done),
+    .record_entry   (record_entry),
+    .expire_request (expire_request),
+    .expire_ack     (expire_ack),
+    .expire_entry   (expire_entry)
+  );
+
+  assign fragment_taken = decided && reassembling;
 
   // end record
   assign mac_error = status_errors != 6'd0;
   assign short_frame = {1'b0, frame_length} < need_length;
 
+  // a fragment's finish record can follow in the cycle after its decision, before session is captured
+  assign record_session = decided ? tag_session || reassembling : session;
+
   always_comb begin
     actual_length = frame_length;
-    if (session && frame_length - payload_start < expected)
+    if (record_session && frame_length - payload_start < expected)
       actual_length = frame_length - payload_start;
-    else if (session)
+    else if (record_session)
       actual_length = expected;
   end
 
-  assign finish_push = has_tag && (finish || abort);
+  assign finish_push = (has_tag || decide) && (finish || abort);
 
   assign finish_data.length = actual_length;
   assign finish_data.bad    = abort || mac_error || short_frame || oversize;
@@ -458,6 +588,7 @@ module parser
       frame_length    <= '0;
       oversize        <= 1'b0;
       drop_pfc        <= 1'b0;
+      decide_wait     <= 1'b0;
       receive_events  <= '0;
       discard_owed    <= 1'b0;
     end else begin
@@ -574,7 +705,7 @@ module parser
               parse_state <= DROP;
           end
           IP_PROTOCOL:
-            if (b1 != 8'd17 || fragment)
+            if (b1 != 8'd17)
               parse_state <= TAG;
             else
               parse_state <= IP_CHECKSUM;
@@ -583,12 +714,17 @@ module parser
           IP_DESTINATION:
             if (options_left != 4'd0)
               parse_state <= IP_OPTIONS;
+            else if (later_fragment)
+              parse_state <= TAG;
             else
               parse_state <= UDP_PORTS;
           IP_OPTIONS: begin
             options_left <= options_left - 4'd1;
             if (options_left == 4'd1)
-              parse_state <= UDP_PORTS;
+              if (later_fragment)
+                parse_state <= TAG;
+              else
+                parse_state <= UDP_PORTS;
           end
           UDP_PORTS:
             if ({b2, b3} == udp_port)
@@ -658,11 +794,12 @@ module parser
       end
 
       // decisions
+      decide_wait <= parse_state == TAG;
       if (parse_state == TAG) begin
         if (tag_inconsistent) begin
           drop_pfc    <= 1'b0;
           parse_state <= DROP;
-        end else begin
+        end else if (settled) begin
           has_tag      <= 1'b1;
           parse_state <= DONE;
         end
@@ -691,7 +828,7 @@ module parser
         receive_state <= RECEIVE_HUNT;
         parse_state   <= DONE;
         has_tag        <= 1'b0;
-        if (has_tag) begin
+        if (has_tag || decide) begin
           visible_pointer <= write_pointer;
         end else begin
           write_pointer   <= frame_word;
@@ -699,18 +836,24 @@ module parser
         end
         receive_events[CNT_PFC_DROPS]       <= 1'b0;
         receive_events[CNT_MALFORMED_DROPS] <= 1'b0;
-        receive_events[CNT_RX_FRAMES]       <= decided;
+        receive_events[CNT_RX_FRAMES]       <= header_decided;
       end
     end
   end
 
   // captured header fields
   always_ff @(posedge core_clk) begin
+    // from fields taken at IP_LENGTH, long before a fragment decision
+    ip_payload_length <= ip_total - 16'({ip_words, 2'b00});
+    ip_header_end     <= ip_start + 11'({ip_words, 2'b00});
+
     if (begin_frame) begin
-      udp_port    <= l2tp_port;
-      encap       <= ENCAP_NONE;
-      frame_class <= CLASS_OTHER;
-      ipv4        <= 1'b0;
+      udp_port       <= l2tp_port;
+      encap          <= ENCAP_NONE;
+      frame_class    <= CLASS_OTHER;
+      ipv4           <= 1'b0;
+      udp_fragment   <= 1'b0;
+      later_fragment <= 1'b0;
     end
 
     if (fire) begin
@@ -738,18 +881,30 @@ module parser
           ip_start   <= position;
         end
         IP_FRAGMENT: begin
-          fragment <= b2[5] || b2[4:0] != 5'd0 || b3 != 8'd0;
+          fragment        <= b2[5] || b2[4:0] != 5'd0 || b3 != 8'd0;
+          later_fragment  <= b2[4:0] != 5'd0 || b3 != 8'd0;
+          more_fragments  <= b2[5];
+          fragment_offset <= {b2[4:0], b3};
+          identification  <= {b0, b1};
           ip_end   <= {1'b0, ip_start} + ((ip_total[15:11] != 5'd0) ? 12'h7FF : {1'b0, ip_total[10:0]});
           ipv4     <= ip_ok;
         end
-        IP_PROTOCOL:
+        IP_PROTOCOL: begin
+          udp_fragment <= b1 == 8'd17 && fragment;
           if (b1 == 8'd17 && fragment)
             frame_class <= CLASS_FRAGMENT;
           else
             frame_class <= CLASS_OTHER;
-        IP_SOURCE: key[47:16] <= {b0, b1, b2, b3};
+          // only udp fragments go on past the protocol, to their key and headers
+          if (b1 != 8'd17)
+            later_fragment <= 1'b0;
+        end
+        IP_SOURCE:      key[47:16] <= {b0, b1, b2, b3};
+        IP_DESTINATION: ip_destination <= {b0, b1, b2, b3};
         L2TP_FLAGS: begin
-          if (b0[7])
+          if (udp_fragment)
+            frame_class <= CLASS_FRAGMENT;
+          else if (b0[7])
             frame_class <= CLASS_L2TP_CONTROL;
           else
             frame_class <= CLASS_OTHER;
@@ -763,18 +918,18 @@ module parser
         PPP_START: begin
           protocol <= {b0, b1};
           if (b0 != 8'hFF)
-            encap <= ENCAP_L2TPV2;
+            encap <= encap_t'(2'd2);
         end
         PPP_PROTOCOL: begin
           protocol <= {b0, b1};
-          encap    <= ENCAP_L2TPV2;
+          encap    <= encap_t'(2'd2);
         end
         default: ;
       endcase
     end
 
-    if (parse_state == TAG) begin
-      session       <= tag_session;
+    if (parse_state == TAG || decided) begin
+      session       <= tag_session || reassembling;
       payload_start <= position;
       expected      <= tag_expected;
       need_length   <= tag_need_length;
@@ -818,6 +973,9 @@ module parser
     .start_offset      (start_head.offset),
     .start_session     (start_head.session),
     .start_expected    (start_head.expected),
+    .start_action      (start_head.action),
+    .start_entry       (start_head.entry),
+    .start_limit       (start_head.cause_limit),
     .finish_valid      (finish_head_valid),
     .finish_pop        (finish_pop),
     .finish_length     (finish_head.length),
@@ -851,14 +1009,52 @@ module parser
     .free_request      (free_request),
     .free_valid        (free_valid),
     .free_ready        (free_ready),
-    .events            (store_events)
+    .events            (store_events),
+    .store_drop        (store_drop),
+    .record_done       (record_done),
+    .record_entry      (record_entry),
+    .expire_request    (expire_request),
+    .expire_ack        (expire_ack),
+    .expire_entry      (expire_entry),
+    .reassembly_events (store_reassembly_events),
+    .reassembly_request(reassembly_request)
   );
 
+  // Timeout, order and limit drops go to counters that the four parsers share, so each
+  // parser holds them and pulses them only in its own cycle of four.
+  logic [1:0] shared_slot;
+  logic [1:0] held_timeouts;
+  logic [1:0] held_orders;
+  logic [1:0] held_limits;
+  logic       slot_now;
+
+  assign slot_now = shared_slot == 2'(PORT);
+
   always_ff @(posedge core_clk or posedge core_reset) begin
-    if (core_reset)
-      events <= '0;
-    else
-      events <= receive_events | store_events;
+    if (core_reset) begin
+      events            <= '0;
+      reassembly_events <= '0;
+      shared_slot       <= '0;
+      held_timeouts     <= '0;
+      held_orders       <= '0;
+      held_limits       <= '0;
+    end else begin
+      events      <= receive_events | store_events;
+      shared_slot <= shared_slot + 2'd1;
+
+      reassembly_events[RE_FRAGMENT]    <= fragment_taken;
+      reassembly_events[RE_REASSEMBLED] <= store_reassembly_events[RE_REASSEMBLED];
+      reassembly_events[RE_DROP]        <= store_reassembly_events[RE_DROP];
+      reassembly_events[RE_TIMEOUT]     <= slot_now && (held_timeouts != 2'd0 || store_reassembly_events[RE_TIMEOUT]);
+      reassembly_events[RE_ORDER]       <= slot_now && (held_orders != 2'd0 || store_reassembly_events[RE_ORDER]);
+      reassembly_events[RE_LIMIT]       <= slot_now && (held_limits != 2'd0 || store_reassembly_events[RE_LIMIT]);
+      held_timeouts <= held_timeouts + 2'(store_reassembly_events[RE_TIMEOUT])
+                     - 2'(slot_now && (held_timeouts != 2'd0 || store_reassembly_events[RE_TIMEOUT]));
+      held_orders   <= held_orders + 2'(store_reassembly_events[RE_ORDER])
+                     - 2'(slot_now && (held_orders != 2'd0 || store_reassembly_events[RE_ORDER]));
+      held_limits   <= held_limits + 2'(store_reassembly_events[RE_LIMIT])
+                     - 2'(slot_now && (held_limits != 2'd0 || store_reassembly_events[RE_LIMIT]));
+    end
   end
 
 `ifndef SYNTHESIS

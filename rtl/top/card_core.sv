@@ -144,6 +144,9 @@ module card_core
   logic [3:0][7:0]  mac_events;
   logic [3:0]       fence_discard_events;
   logic [3:0]       refused_events;
+  logic [3:0][5:0]  reassembly_events;
+  logic [3:0]       reassembly_request;
+  logic [5:0]       port_reassembly;
   logic [3:0]       stale_end_events;
   logic [7:0]       window_events;
   logic [7:0]       lookup_events;
@@ -199,6 +202,7 @@ module card_core
       .core_reset        (core_reset),
       .l2tp_port         (cfg.l2tp_port),
       .enable            (cfg.access_enable[p]),
+      .max_frame_length  (cfg.max_frame_length),
       .rx_word           (rx_word[p]),
       .rx_valid          (rx_valid[p]),
       .rx_ready          (rx_ready[p]),
@@ -227,7 +231,9 @@ module card_core
       .free_request      (free_request[p]),
       .free_valid        (free_valid[p]),
       .free_ready        (free_ready[p]),
-      .events            (access_events[p])
+      .events            (access_events[p]),
+      .reassembly_events (reassembly_events[p]),
+      .reassembly_request(reassembly_request[p])
     );
 
     // receive discards of the mac and the parser
@@ -472,7 +478,11 @@ module card_core
     count_events = '0;
     for (int p = 0; p < 4; p++) begin
       count_events[CNT_ACCESS_BASE + p*CNT_ACCESS_STRIDE +: 16] = access_events[p];
-      count_events[CNT_ACCESS_BASE + p*CNT_ACCESS_STRIDE + CNT_REFUSED] = refused_events[p];
+      count_events[CNT_ACCESS_BASE + p*CNT_ACCESS_STRIDE + CNT_REFUSED] = refused_events[p] && !reassembly_request[p];
+      port_reassembly = reassembly_events[p];
+      count_events[CNT_REASSEMBLY_FRAGMENTS + p] = port_reassembly[RE_FRAGMENT];
+      count_events[CNT_REASSEMBLED + p]          = port_reassembly[RE_REASSEMBLED];
+      count_events[CNT_REASSEMBLY_DROPS + p]     = port_reassembly[RE_DROP];
       count_events[CNT_ACCESS_BASE + p*CNT_ACCESS_STRIDE + CNT_STALE_END_REPORTS] = stale_end_events[p];
       count_events[CNT_ACCESS_BASE + p*CNT_ACCESS_STRIDE + CNT_RX_CLOCK_LOSSES] = rx_clock_lost[p];
       count_events[CNT_ACCESS_BASE + p*CNT_ACCESS_STRIDE + CNT_RX_DISCARDS] = discard_event[p];
@@ -483,6 +493,13 @@ module card_core
     end
     count_events[CNT_LOOKUP_BASE +: 8] = lookup_events;
     count_events[CNT_WINDOW_BASE +: 8] = window_events;
+    // the window's bits 5 to 7 are unused, and the parsers take turns on these three
+    for (int p = 0; p < 4; p++) begin
+      port_reassembly = reassembly_events[p];
+      count_events[CNT_REASSEMBLY_TIMEOUTS]    |= port_reassembly[RE_TIMEOUT];
+      count_events[CNT_REASSEMBLY_ORDER_DROPS] |= port_reassembly[RE_ORDER];
+      count_events[CNT_REASSEMBLY_LIMIT_DROPS] |= port_reassembly[RE_LIMIT];
+    end
 
     // Pipeline registers without a reset can still show an event in the cycle
     // the core reset is asserted, which the cleared counters must not take.
