@@ -80,7 +80,12 @@ module async_fifo #(
     .q     (write_peer_seen)
   );
 
-  assign write_hold = write_busy || write_peer_seen;
+  // The hold is registered, a cycle after busy or the peer's busy, so that the
+  // ready and valid of both sides come from flops.
+  always_ff @(posedge write_clk or posedge write_reset)
+    if (write_reset) write_hold <= 1'b1;
+    else write_hold <= write_busy || write_peer_seen;
+
   assign write_held = write_hold;
 
   always_ff @(posedge write_clk) begin
@@ -123,7 +128,10 @@ module async_fifo #(
     .q     (read_peer_seen)
   );
 
-  assign read_hold = read_busy || read_peer_seen;
+  always_ff @(posedge read_clk or posedge read_reset)
+    if (read_reset) read_hold <= 1'b1;
+    else read_hold <= read_busy || read_peer_seen;
+
   assign read_held = read_hold;
 
   always_ff @(posedge read_clk) begin
@@ -206,9 +214,27 @@ module async_fifo #(
     .q     (read_gray_seen)
   );
 
-  assign full         = write_gray == {~read_gray_seen[P-1:P-2], read_gray_seen[P-3:0]};
-  assign write_ready  = !write_hold && !full;
-  assign write_accept = write_valid && write_ready;
+  // Full is registered, so write_ready is a flop and the writer's logic does not
+  // run through the pointer compare. It is found from the read pointer seen one
+  // cycle earlier, which can only hold it one cycle longer, never shorter.
+  logic [P-1:0] full_pattern;
+  logic         full_after_write;
+  logic         full_after_idle;
+
+  assign full_pattern     = {~read_gray_seen[P-1:P-2], read_gray_seen[P-3:0]};
+  assign full_after_write = to_gray(write_pointer + 1'b1) == full_pattern;
+  assign full_after_idle  = write_gray == full_pattern;
+  assign write_ready      = !write_hold && !full;
+  assign write_accept     = write_valid && write_ready;
+
+  always_ff @(posedge write_clk or posedge write_reset) begin
+    if (write_reset)
+      full <= 1'b0;
+    else if (write_hold)
+      full <= 1'b0;
+    else
+      full <= write_accept ? full_after_write : full_after_idle;
+  end
 
   always_ff @(posedge write_clk or posedge write_reset) begin
     if (write_reset) begin
