@@ -152,6 +152,9 @@ computed from the present one as the hardware does.
      - WAKE of an armed queue in any cycle. The design sets URGENT, which the
        model takes as WAKE, so the priority of expired queues is not modelled,
        and any pick order that a sweeper wake in some cycle gives is explored.
+       The urgent FIFO, the retry FIFO and the urgent stage of P1 are not
+       modelled either. That an urgent pick never takes a BUSY queue is
+       checked by a simulation assertion in the unit testbench only.
    * - Giving way
      - A read of a thread in any cycle can be made as under ``hold`` without
        stopping pops and picks, which covers an ordinary run that gives way to

@@ -60,7 +60,8 @@ reservation, which clears the entry.
 An entry is ready when the good bits of VERDICT and END are both set, and it is
 dropped when either drop or bad is set. The marks are kept as separate bits so
 that the release decision needs no decoding. The 35 entry blocks, the two
-blocks of the MAP table and the two of the free FIFO make 39 blocks for the
+blocks of the MAP table, the two of the free FIFO and the one of the urgent
+FIFO make 40 blocks for the
 unit. An entry holds a reserved
 frame when its sequence number lies between the head and the tail of its queue.
 The bits of a slot that is not reserved are left over from its previous frame
@@ -99,6 +100,11 @@ and are never used.
      - see below
      - arbiter, threads
      - head-ready request, expired-head request and ownership by the scheduler
+   * - urgent FIFO
+     - block RAM, 256 x 13 in one block
+     - hole sweeper
+     - urgent stage of P1
+     - index and mask of the queues found expired in one sweeper read
 
 A block RAM read presented in cycle *n* delivers its data in cycle *n* + 1 and
 returns the content written up to cycle *n* - 1. A read of an entry address
@@ -134,11 +140,13 @@ thread that owns the queue or leaves the WAKE bit set, so no wakeup is lost.
 
 The URGENT bit of a queue is set by the hole sweeper when the armed head of the
 queue has expired, and by a thread whose urgent run ends under ``hold``. It is
-cleared only by a pick made among the urgent queues. Expired heads are served
-ahead of everything else in three ways.
+cleared in P3 of the urgent pick of the queue. Urgent queues are served in the
+order in which their URGENT bits were set, through the urgent FIFO described
+under P1, and expired heads are served ahead of everything else in three ways.
 
-* The arbiter considers only the urgent queues while one of them is not BUSY,
-  and it never picks an urgent queue as an ordinary one.
+* While urgent work waits, the arbiter makes urgent picks only, except that
+  every fourth pick is an ordinary one when a queue has WAKE set. It never
+  picks an urgent queue as an ordinary one.
 * While any URGENT bit is set or an urgent pick is on its way through P2 to
   P4 or the pick FIFO, every read of an ordinary run is made as under
   ``hold``. The run ends, releases nothing in that read and sets WAKE, and an
@@ -160,12 +168,10 @@ pick, and A is cycle *a* of a read.
 P0, arbitration within groups (cycle *t*)
    The 256 queues form 16 groups of 16 (group ``queue[7:4]``). The eligible
    queues are held in a register that is formed from the next values of WAKE,
-   URGENT and BUSY. While an urgent queue was free in the previous cycle they
-   are the queues with URGENT set and BUSY clear, otherwise those with WAKE
-   set and URGENT and BUSY clear, in both cases less the queue in P2, which is
-   decoded from its group and its member. For every group a round-robin
-   pointer chooses one eligible queue. The choice and an any-eligible flag per
-   group are registered, with the flag that the choice is urgent.
+   URGENT and BUSY. They are the queues with WAKE set and URGENT and BUSY
+   clear, less the queue in P2, which is decoded from its group and its
+   member. For every group a round-robin pointer chooses one eligible queue.
+   The choice and an any-eligible flag per group are registered.
 
 P1, arbitration between groups (*t* + 1)
    A round-robin pointer chooses a group among those with an eligible queue.
@@ -175,8 +181,25 @@ P1, arbitration between groups (*t* + 1)
    set or when the pick FIFO (four entries) and the picks in P2, P3 and P4
    leave no space. The choices of all groups are copied for P2.
 
+   The urgent queue to be picked next is staged in a register. The hole
+   sweeper pushes the queues that it finds expired in one read into the urgent
+   FIFO (256 entries of an index and a mask of eight queues, in one block
+   RAM). Only queues with URGENT clear are pushed, so a queue is in the FIFO
+   at most once. The stage takes the lowest queue of the mask at the FIFO
+   head, or first a queue from the retry FIFO (four entries), into which a
+   thread pushes its urgent run when ``hold`` ends it. A staged queue is
+   checked against BUSY through a one-hot register and against the queues in
+   P2 and P3, and can be picked from the second cycle after staging. It is not
+   picked while it is BUSY, in the cycle after an ordinary pick, or when an
+   ordinary pick is due. An ordinary pick is due after three urgent picks in
+   a row when a group has an eligible queue. While any urgent queue is staged
+   or waits in either FIFO, ordinary picks are made only when they are due, so
+   a busy staged queue blocks the arbiter until its ordinary run has given
+   way. An urgent pick leaves both round-robin pointers where they are.
+
 P2, queue number (*t* + 2)
-   The queue number is formed from the chosen group and its copied choice. The
+   The queue number is the staged urgent queue, or it is formed from the
+   chosen group and its copied choice. The
    group pointer moves past the chosen group and the pointer of that group past
    the chosen queue. The group pointer therefore lags one pick, which only
    affects fairness, because the group just picked is excluded in P1.
@@ -373,13 +396,13 @@ The HOLE table keeps, for every queue, the tagging time of the head entry at
 which the last run ended and an armed flag. Its eight banks of 32 entries are
 read at the same index every cycle, so all 256 queues are checked every 32
 cycles. An armed entry that has expired sets URGENT of its queue two cycles
-after the read. The thread that then takes the queue releases the head as a
+after the read and is pushed into the urgent FIFO in the cycle before. The thread that then takes the queue releases the head as a
 hole at its second look, and continues with the entries behind it, each of
 which is checked against its own tagging time, until it has released one that
 has not expired. A head that became ready or dropped in the meantime is
 released as such. An urgent run that ends at a reserved entry arms HOLE with
 that entry, so every head of a queue is armed from the end of the run that
-stopped at it. The sweeper does not report an entry whose queue is in an
+stopped at it. The sweeper does not report an entry whose queue has URGENT set or is in an
 urgent run (a register per queue, set by the urgent pick in P3 and cleared at
 the end of the run), nor one that the end of a run rewrote in the cycle of the
 read or the cycle after, so every urgent pick finds an entry that has not been
@@ -664,29 +687,68 @@ entry's own reservation, bound every frame.
      - 16 x (*T* + 1) = 2,432
      - ``now - stamp`` exceeds *T* at most this long after the reservation
    * - sweep
-     - 33
-     - the HOLE entry is compared within 32 cycles, and URGENT is set two cycles after the read
+     - 65
+     - the HOLE entry is compared every 32 cycles, a run that gives way at the head can rewrite it in the cycle of one read, which is then skipped, and URGENT is set two cycles after the read
    * - pick
-     - 10
-     - URGENT to the first-look read, with both threads in ordinary runs and four ordinary picks ahead, each of which ends in one read
+     - 16
+     - URGENT to the first-look read with no urgent queue ahead, both threads in ordinary runs, four ordinary picks ahead and the queue's own ordinary pick among them, which holds the urgent stage until it has given way
    * - two looks and output
      - 6
      - release decided three cycles after the first look, output stage two cycles and descriptor one cycle later
+   * - urgent queues ahead
+     - 4.33 x (16 + *B*)
+     - see below, *B* is the backlog of urgent runs when the head expires
    * - map writes
-     - 50
-     - at most two map writes apply during the steps above, each holding the scheduler eight cycles and restarting the urgent pick
-   * - other urgent queues
-     - 52
+     - 12 per write
      - see below
-   * - total
-     - 2,583 (28.7 us)
-     - against 2,700 (30 us), 117 cycles of margin
+   * - total without map writes
+     - 2,589 + 4.33 x *B*
+     - within 2,700 (30 us) for *B* up to 25
+   * - total with map writes at the fastest host rate
+     - 2,697 (29.97 us) for *B* = 0
+     - 3 cycles of margin
 
-The unit testbench measures this path in ``bound_busy_threads`` at up to 2,482
-cycles for the head and 2,512 cycles (27.9 us) for any entry, with both
-threads in runs of full windows of other queues, four picks of them ahead and
-twelve map writes at the fastest host rate, on seeds 1 to 15 at commit
-53154bf.
+On seeds 1 to 8 of the unit testbench, with the sources of the commit that
+added the urgent FIFO, ``bound_busy_threads`` measures up to 2,512 cycles
+(27.9 us), with both threads in runs of full windows of other queues, four
+picks of them ahead and twelve map writes at the fastest host rate. In
+``bound_urgent_order`` 248 holes of 38 queues in all 16 groups expire about
+one every 4.25 cycles while twelve map writes hold the scheduler, and the
+longest wait is 2,567 to 2,599 cycles (28.9 us). A scheduler that serves
+urgent queues by round robin by group and member takes 2,971 cycles (33.0 us)
+in that case on seed 1.
+
+Urgent queues are picked in the order in which their URGENT bits were set. A
+queue ahead of the studied one had its URGENT bit set no later, so its entry
+either expired at most 63 cycles after the studied head (URGENT is set 2 to 65
+cycles after the expiry) or belongs to the backlog *B* that was already
+waiting at the expiry. Entries expire in the order and at the spacing of their
+reservations, at least four cycles apart, so at most 16 fall into those 63
+cycles. An urgent run takes at most four reads (two looks for the expired
+hole, two for the young hole behind it), which is eight cycles of one thread.
+While urgent work waits, every fourth pick is ordinary and ends in its first
+read, so each urgent run costs the two threads at most 4.33 cycles. Urgent
+picks are at least three cycles apart and are not the limit.
+
+The backlog grows only while entries expire faster than one per 4.33 cycles,
+by 0.08 runs per entry at the tagger limit of one per four cycles. The bound
+therefore holds for a hole burst of up to 300 holes at the tagger limit, when
+the expiry rate afterwards stays at or below one per 4.33 cycles until the
+backlog has cleared. This is the hole-burst limit of the bound. At line rate
+(one tag per 15.1 cycles) urgent work takes at most 0.29 of the scheduler, so
+a backlog arises only from a burst after a tagger stall or from faults.
+
+Map writes arrive at least 25 cycles apart. A write holds the scheduler for
+nine cycles and ends the run of each thread, whose urgent queue returns
+through the retry FIFO and repeats at most its first look. The write is
+charged 12 cycles, nine of hold and three for the repeated reads. The three
+cycles are an estimate and are not derived cycle by cycle. Over a span of *L*
+cycles from URGENT to the release, at most *L* / 25 + 1 writes apply, so
+*L* = 22 + *W* + 12 x (*L* / 25 + 1), where 22 cycles are the pick and the
+looks and *W* = 4.33 x (16 + *B*) is the urgent work ahead. That gives
+*L* = (34 + *W*) / 0.52, which is 200 cycles for *B* = 0. With writes at the
+fastest host rate the bound therefore holds only without a backlog, and the
+expiry rate must stay at or below one per 8.4 cycles while the writes go on.
 
 Entries behind an expired head were reserved at least four cycles apart, one
 per tagger slot, and the urgent run releases the expired ones two cycles apart,
@@ -697,22 +759,19 @@ armed head itself. In each case the steps of the table apply from its own
 reservation.
 
 Ordinary work never delays an urgent queue by more than the one read in which
-an ordinary run gives way. Urgent runs of other queues can. Entries expire in
-the order and at the spacing of their reservations, at most one every four
-cycles, and the urgent run of an expired entry takes at most four reads (two
-looks for an expired hole, two for the young hole behind it). The urgent load
-is therefore never above the one read per cycle that the two threads give, and
-urgent work does not accumulate. A queue waits at most for the urgent runs of
-the entries that expired in the 48 cycles of its own sweep and tick rounding,
-at most 13 entries of four reads.
+an ordinary run gives way and the ordinary picks counted above.
 
 The sweep step assumes that the head was armed before it expired. A head is
 armed by the end of the first run of its queue after its reservation, which is
-an ordinary pick. With every queue woken and every other run fruitless (four
-reads), the round robin reaches the queue within 255 picks, about 1,020 cycles,
-long before the expiry. Ordinary picks are made only while no urgent queue
-waits, so a stream of expiring entries at the tagger's limit in which every
-entry is a hole could hold them off, and this case is not covered by the bound.
+an ordinary pick. While urgent work waits, an ordinary pick is made at least
+once in 13 cycles (three urgent runs and the ordinary read), and the round
+robin reaches a woken queue within as many ordinary picks as there are woken
+queues. A head reserved into an empty queue is therefore armed within 13
+cycles per woken queue, which is before its earliest expiry (2,417 cycles)
+when at most 185 queues are woken at once during a hole burst. This is the
+second part of the hole-burst limit. A burst that wakes all 256 queues can
+leave a head unarmed for up to 3,328 cycles, and such a head is not covered by
+the bound.
 
 The free list does not appear in the bound. Requests wait in the free FIFO,
 which cannot fill, so a free list that stalls for any time stops no release.
@@ -766,7 +825,10 @@ cycles around the read-back of a release
 window, release a hole at the longest timeout in front of a full window, release
 it again while both threads hold runs of full windows of other queues, four
 picks of such queues wait in the pick FIFO and twelve map writes arrive at the
-fastest host rate (``bound_busy_threads``), keep releasing random traffic and
+fastest host rate (``bound_busy_threads``), expire 248 holes of 38 queues in
+all groups about one every 4.25 cycles under twelve map writes, with eight
+queues of one group expiring together and the last of them studied
+(``bound_urgent_order``), keep releasing random traffic and
 such a hole while the free list takes nothing for 5,900 cycles and 40 dropped
 chains wait for it (``bound_free_stall``), remap a
 queue three times under pause, remap a queue sixteen times while a descriptor
@@ -782,21 +844,23 @@ mid-traffic is not exercised by this testbench.
 Resources and timing
 --------------------
 
-Synthesized alone with ``synth_ecp5 -nowidelut``, the unit takes 8,207 LUT4,
-501 CCU2C, 382 TRELLIS_DPR16X4, 3,159 flip-flops and 39 DP16KD, which nextpnr
-counts as 11,743 logic cells. Placed and routed out of context with the static
-placer at 120 MHz, it reaches the figures below, which are run 25 of the
-out-of-context timing record of the reorder unit, on the sources of commit
-53154bf. The release decision is mapped
-as two lookup tables behind the block RAM output (4.26 ns clock to output). The
-output stage compares the sent count of every port with the fence target and
-selects the result by the fence port afterwards, which keeps the port select
-out of the carry chain, and the free request is registered before the block
-RAM of the free FIFO. The queue in P2 is excluded from the eligible queues by
-its group and member, without the queue number. The slowest paths are the
-release decision into the end-of-run bit (seeds 1 and 2), ``hold`` into the
-pick registers of P2 (seed 3) and the P3 queue through BUSY into the group
-choice (seed 4).
+Synthesized alone with ``synth_ecp5 -nowidelut``, the unit takes 8,568 LUT4,
+514 CCU2C, 384 TRELLIS_DPR16X4, 3,523 flip-flops and 40 DP16KD, which nextpnr
+counts as 12,154 logic cells. Placed and routed out of context with the
+static placer at 120 MHz, it reaches the figures below, which are run 29 of
+the out-of-context timing record of the reorder unit. The release decision is
+mapped as two lookup tables behind the block RAM output (4.26 ns clock to
+output). The output stage compares the sent count of every port with the
+fence target and selects the result by the fence port afterwards, which keeps
+the port select out of the carry chain, and the free request is registered
+before the block RAM of the free FIFO. The queue in P2 is excluded from the
+eligible queues by its group and member, without the queue number. The staged
+urgent queue is checked against BUSY through its one-hot register, and the P2
+registers load in every cycle, so ``pick`` drives no clock enable. The slowest
+paths are the release decision into the end-of-run bit (seed 1), the P3 queue
+through the TAIL_P read into P4 (seed 2), the MAP word of the output stage
+into ``descriptor_valid`` (seed 3) and the tick counter through the expiry
+compare of the sweeper (seed 4).
 
 .. list-table::
    :header-rows: 1
@@ -804,10 +868,10 @@ choice (seed 4).
    * - Seed
      - Fmax
    * - 1
-     - 123.92 MHz
+     - 125.96 MHz
    * - 2
-     - 123.41 MHz
+     - 129.03 MHz
    * - 3
-     - 127.42 MHz
+     - 128.50 MHz
    * - 4
-     - 128.14 MHz
+     - 121.95 MHz

@@ -89,8 +89,6 @@ module reorder_windows
   logic [255:0] busy;
   logic [255:0] urgent;
   logic [255:0] candidate;
-  logic         candidate_urgent;
-  logic         urgent_first;
   logic         urgent_waiting;
 
   // release records, one and two cycles after the decision
@@ -456,7 +454,6 @@ module reorder_windows
   logic               p2_urgent;
   logic               p3_urgent;
   logic               p4_urgent;
-  logic               choice_urgent;
   logic [15:0]        p2_group;
   logic [15:0][3:0]   p2_choice;
   logic               p3_valid;
@@ -492,7 +489,6 @@ module reorder_windows
   always_ff @(posedge clk) begin
     group_any_held    <= group_any;
     group_choice_held <= group_choice;
-    choice_urgent     <= candidate_urgent;
   end
 
   // p1, between groups; the choices of the groups picked in the last two
@@ -502,29 +498,57 @@ module reorder_windows
 
   assign group_chosen = round_robin(group_request, group_from);
   assign pick_space   = 4'(pick_count) + 4'(p2_valid) + 4'(p3_valid) + 4'(p4_valid) < 4'd4;
-  assign pick         = group_request != '0 && !hold && pick_space;
+
+  // Urgent queues are taken from the urgent fifo in the order the sweeper
+  // found them, ahead of the group arbiter. After three urgent picks in a row
+  // an ordinary pick goes first, so heads are still armed during a hole burst.
+  // A busy urgent head waits and blocks ordinary picks meanwhile, because its
+  // ordinary run gives way within a few cycles. The next urgent queue is
+  // staged in a register with its free flag, so an urgent pick needs no
+  // decode, and urgent picks are at least three cycles apart.
+  logic               urgent_present;
+  queue_t             urgent_queue;
+  logic               urgent_valid;
+  logic               urgent_free;
+  logic               ordinary_due;
+  logic [1:0]         urgent_streak;
+  logic               take_urgent;
+  logic               take_ordinary;
+  queue_t             p2_urgent_queue;
+
+  assign ordinary_due   = urgent_streak == 2'd3 && group_request != '0;
+  assign take_urgent    = urgent_valid && urgent_free && !(p2_valid && !p2_urgent) && !ordinary_due;
+  assign take_ordinary  = group_request != '0 && (!urgent_present || ordinary_due);
+  assign pick           = !hold && pick_space && (take_urgent || take_ordinary);
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
-      p2_valid   <= 1'b0;
-      p2_urgent  <= 1'b0;
-      p2_group   <= '0;
-      group_from <= '1;
+      p2_valid      <= 1'b0;
+      p2_urgent     <= 1'b0;
+      p2_group      <= '0;
+      group_from    <= '1;
+      urgent_streak <= '0;
     end else begin
-      p2_valid <= pick;
-      p2_urgent <= pick && choice_urgent;
-      p2_group <= pick ? group_chosen : '0;
-      if (p2_valid)
+      p2_valid  <= pick;
+      p2_urgent <= pick && take_urgent;
+      p2_group  <= pick && take_ordinary ? group_chosen : '0;
+      if (p2_valid && !p2_urgent)
         group_from <= above(p2_group);
+      if (pick && take_ordinary)
+        urgent_streak <= '0;
+      else if (pick && urgent_streak != 2'd3)
+        urgent_streak <= urgent_streak + 1'b1;
     end
 
-  always_ff @(posedge clk)
-    if (pick)
-      p2_choice <= group_choice_held;
+  // both are read only in the cycle after a pick, so they load in every cycle
+  always_ff @(posedge clk) begin
+    p2_choice       <= group_choice_held;
+    p2_urgent_queue <= urgent_queue;
+  end
 
   // p2, queue number of the pick
   always_comb begin
-    p2_queue = '0;
+    p2_queue = p2_urgent ? p2_urgent_queue : '0;
     for (int g = 0; g < 16; g++)
       p2_queue |= {4'(g), p2_choice[g]} & {8{p2_group[g]}};
   end
@@ -894,27 +918,22 @@ module reorder_windows
                     || (busy[q] && !(end_run_valid && end_run_queue == 8'(q)));
     end
 
-  // The arbiter sees the urgent queues alone while one of them is free, one
-  // cycle late, which at worst delays a pick, and never picks an urgent queue
-  // as an ordinary one. Ordinary runs give way while any queue is urgent, also
-  // one that an ordinary pick made before it expired holds in the fifo.
+  // The arbiter never picks an urgent queue as an ordinary one. Ordinary runs
+  // give way while any queue is urgent, also one that an ordinary pick made
+  // before it expired holds in the fifo.
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       wake             <= '0;
       urgent           <= '0;
       busy             <= '0;
       candidate        <= '0;
-      candidate_urgent <= 1'b0;
-      urgent_first     <= 1'b0;
       urgent_queued    <= '0;
       urgent_waiting   <= 1'b0;
     end else begin
       wake             <= wake_next;
       urgent           <= urgent_next;
       busy             <= busy_next;
-      candidate        <= (urgent_first ? urgent_next : wake_next & ~urgent_next) & ~busy_next & ~picked;
-      candidate_urgent <= urgent_first;
-      urgent_first     <= (urgent & ~busy) != '0;
+      candidate        <= wake_next & ~urgent_next & ~busy_next & ~picked;
       urgent_queued    <= urgent_queued + 3'(p4_valid && p4_urgent) - 3'(pick_pop && pick_head.urgent);
       urgent_waiting   <= urgent != '0 || p2_urgent || p3_urgent || p4_urgent || urgent_queued != '0;
     end
@@ -952,7 +971,7 @@ module reorder_windows
   for (genvar b = 0; b < 8; b++) begin : expiry
     assign hole_expiring[b] = hole_held[b][8] && 8'(now - hole_held[b][7:0]) > timeout && !init_active
                            && !hole_rewritten[b] && !(end_run_valid && end_run_queue == {hole_held_index, 3'(b)})
-                           && !urgent_run[{hole_held_index, 3'(b)}];
+                           && !urgent_run[{hole_held_index, 3'(b)}] && !urgent[{hole_held_index, 3'(b)}];
     assign hole_stale[b]    = end_run_valid && end_run_queue == {sweep_index, 3'(b)};
   end
 
@@ -975,6 +994,129 @@ module reorder_windows
     hole_index      <= hole_held_index;
     hole_rewritten  <= hole_stale;
   end
+
+  // urgent fifo
+
+  // The sweeper pushes the queues it finds expired in one read as one entry,
+  // an index and a mask of eight. A queue is pushed only while its URGENT bit
+  // is clear, so it is in the fifo at most once and 256 entries always fit.
+  typedef struct packed {
+    logic [4:0] index;
+    logic [7:0] mask;
+  } urgent_entry_t;
+
+  urgent_entry_t urgent_head;
+  logic          urgent_head_valid;
+  logic          urgent_load;
+  logic [4:0]    urgent_index;
+  logic [7:0]    urgent_mask;
+  logic [7:0]    urgent_lowest;
+  logic [7:0]    urgent_rest;
+  logic [8:0]    urgent_count;
+
+  reorder_fifo #(.WIDTH($bits(urgent_entry_t)), .DEPTH(256)) urgent_fifo (
+    .clk       (clk),
+    .reset     (reset),
+    .push      (hole_expired != '0),
+    .push_data ({hole_index, hole_expired}),
+    .out_valid (urgent_head_valid),
+    .out_data  (urgent_head),
+    .out_ready (urgent_load),
+    .count     (urgent_count)
+  );
+
+  always_comb begin
+    urgent_lowest = '0;
+    for (int b = 7; b >= 0; b--)
+      if (urgent_mask[b])
+        urgent_lowest = 8'(1) << b;
+  end
+
+  assign urgent_rest = urgent_mask & ~urgent_lowest;
+
+  // urgent runs ended by hold come back ahead of the fifo; at most one per
+  // thread waits
+  queue_t     retry_queue;
+  logic       retry_valid;
+  logic       retry_take;
+  logic [2:0] retry_count;
+
+  reorder_fifo #(.WIDTH(8), .DEPTH(4)) retry_fifo (
+    .clk       (clk),
+    .reset     (reset),
+    .push      (end_run_valid && end_run_urgent),
+    .push_data (end_run_queue),
+    .out_valid (retry_valid),
+    .out_data  (retry_queue),
+    .out_ready (retry_take),
+    .count     (retry_count)
+  );
+
+  // stage the next urgent queue
+  logic   urgent_stage;
+  logic   mask_take;
+  queue_t urgent_source;
+  logic   check_busy;
+  logic [255:0] urgent_onehot;
+
+  assign urgent_stage = !urgent_valid && (retry_valid || urgent_mask != '0);
+  assign retry_take   = urgent_stage && retry_valid;
+  assign mask_take    = urgent_stage && !retry_valid;
+  assign urgent_load  = urgent_head_valid && (urgent_mask == '0 || (mask_take && urgent_rest == '0));
+
+  always_comb begin
+    urgent_source = {urgent_index, 3'd0};
+    for (int b = 0; b < 8; b++)
+      if (urgent_lowest[b])
+        urgent_source[2:0] = 3'(b);
+    if (retry_valid)
+      urgent_source = retry_queue;
+  end
+
+  // The staged queue is checked against BUSY through a one-hot register, not
+  // a 256-way multiplexer. A run that ends in the same cycle still counts as
+  // busy, which costs a cycle.
+  assign check_busy = (busy & urgent_onehot) != '0 || (p3_valid && p3_queue == urgent_queue)
+                   || (p2_valid && p2_queue == urgent_queue);
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      urgent_index <= '0;
+      urgent_mask  <= '0;
+      urgent_valid <= 1'b0;
+      urgent_free  <= 1'b0;
+    end else begin
+      if (urgent_load) begin
+        urgent_index <= urgent_head.index;
+        urgent_mask  <= urgent_head.mask;
+      end else if (mask_take)
+        urgent_mask <= urgent_rest;
+      if (urgent_stage)
+        urgent_valid <= 1'b1;
+      else if (pick && take_urgent)
+        urgent_valid <= 1'b0;
+      urgent_free <= !urgent_stage && !check_busy;
+    end
+
+  always_ff @(posedge clk)
+    if (urgent_stage) begin
+      urgent_queue  <= urgent_source;
+      urgent_onehot <= 256'(1) << urgent_source;
+    end
+
+  assign urgent_present = urgent_valid || retry_valid || urgent_mask != '0;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk or posedge reset)
+    if (!reset)
+      assert (!(end_run_valid && end_run_urgent && retry_count == 3'd4 && !retry_take))
+        else $error("reorder_windows: urgent retry fifo overflow");
+
+  always_ff @(posedge clk or posedge reset)
+    if (!reset)
+      assert (!(p3_valid && busy[p3_queue]))
+        else $error("reorder_windows: queue %0d picked while busy", p3_queue);
+`endif
 
   // map and fences
 

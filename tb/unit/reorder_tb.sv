@@ -1100,6 +1100,91 @@ module reorder_tb;
     finish_test("bound_busy_threads", errors_before);
   endtask
 
+  // A burst of holes at the longest timeout, about one every 4.25 cycles,
+  // expires in 30 queues of the 15 other groups and in queues 80 to 87 of
+  // group 5. Most runs meet the young hole behind their head, so they take
+  // four reads. Queue 87 comes last in the member order of its group, so a
+  // round robin among urgent queues serves it one group rotation after each
+  // of the other seven, behind about a hundred runs of queues that expired
+  // after it.
+  task automatic test_bound_urgent_order();
+    int     errors_before;
+    int     stream [$];
+    int     studied;
+    int     marker;
+    int     first;
+    int     spacing;
+    int     writes;
+    int     lead;
+    longint start;
+    errors_before = errors;
+    clean_fates(1'b1);
+    hole_timeout = 8'd255;
+    max_wait = 0;
+    hold_marks = 1'b1;
+    if (!$value$plusargs("urgent_spacing=%d", spacing))
+      spacing = 17;
+
+    for (int round = 0; round < 16; round++) begin
+      for (int g = 0; g < 16; g++)
+        if (g != 5)
+          stream.push_back(16 * g + 8 + round % 2);
+      if (round == 6)
+        for (int m = 80; m < 88; m++)
+          stream.push_back(m);
+      if (round == 7)
+        stream.push_back(90);
+    end
+
+    // orders on a fixed schedule
+    start = cycle;
+    first = frame_count;
+    foreach (stream[i]) begin
+      while (cycle < start + (i * spacing) / 4)
+        @(posedge core_clk);
+      order_frame(i % 4, 0, stream[i], 64);
+    end
+    while (frame_count < first + stream.size())
+      @(posedge core_clk);
+
+    studied = NOT_YET;
+    marker = NOT_YET;
+    for (int frame = first; frame < frame_count; frame++) begin
+      f_end_bad[frame] = 1'b0;
+      if (f_queue[frame] == 90) begin
+        marker = frame;
+        deliver_end(frame);
+        deliver_verdict(frame);
+      end else
+        f_verdict[frame] = 0;
+      if (f_queue[frame] == 87)
+        studied = frame;
+    end
+
+    // map writes of idle queues at the fastest host rate hold the scheduler
+    // while the burst expires, so urgent work backs up ahead of the studied head
+    if (!$value$plusargs("urgent_writes=%d", writes))
+      writes = 12;
+    if (!$value$plusargs("urgent_lead=%d", lead))
+      lead = 150;
+    while (cycle < f_grant[studied] + 2432 - lead)
+      @(posedge core_clk);
+    for (int q = 0; q < writes; q++)
+      pending_remaps.push_back((16 * q + 2) * 4 + (tb_map[16 * q + 2] + 1) % 4);
+    map_spacing    = MAP_SPACING;
+    next_map_cycle = cycle;
+    wait_cycles(lead + WAIT_LIMIT);
+    if (studied == NOT_YET || f_kind[studied] != KIND_HOLE)
+      fail("urgent order: studied head not released by the hole timer");
+    else
+      $display("urgent order: %0d holes, queue 87 released %0d cycles after its reservation, longest wait %0d cycles (%0.2f us)",
+               stream.size() - 1, f_release_at[studied] - f_grant[studied] + 1, max_wait, real'(max_wait) / 90.0);
+    drain("urgent order");
+    map_spacing = 16;
+    hole_timeout = 8'd0;
+    finish_test("bound_urgent_order", errors_before);
+  endtask
+
   // the free list takes nothing for more than 60 us while 40 dropped chains
   // wait for it, a hole expires at the longest timeout and traffic goes on
   task automatic test_bound_stall();
@@ -1832,6 +1917,7 @@ module reorder_tb;
     if (test == "all" || test == "drain") test_drain();
     if (test == "all" || test == "hole") test_hole_window();
     if (test == "all" || test == "bound_busy") test_bound_busy();
+    if (test == "all" || test == "bound_urgent") test_bound_urgent_order();
     if (test == "all" || test == "bound_stall") test_bound_stall();
     if (test == "all" || test == "pause") test_pause();
     if (test == "all" || test == "remap") test_remap_fence();

@@ -472,3 +472,87 @@ reservation every four cycles for the load of the urgent runs; a sustained
 stream at that limit in which every entry becomes a hole loads the two threads
 fully and was not simulated. Hold time was not examined. The unit was not
 placed with the rest of the design.
+
+# Urgent queues in expiry order
+
+Urgent queues were picked by the same round robin as ordinary ones, by group
+and then by member. With a backlog of urgent runs, an expired head whose
+group held other urgent queues ahead of it in member order waited one group
+rotation for each of them, behind runs of queues that expired after it. The
+hole sweeper now pushes the queues that it finds expired in one read into a
+256-entry urgent FIFO (index and mask of eight, one block RAM), a queue only
+while its URGENT bit is clear. P1 takes the next urgent queue from a staging
+register, fed by the FIFO and by a four-entry retry FIFO for urgent runs that
+`hold` ended. After three urgent picks in a row an ordinary pick is due, so
+heads are still armed while urgent work waits, and no other ordinary pick is
+made while urgent work waits. The sweeper also skips a queue whose URGENT bit
+is set, which keeps every queue in the FIFO at most once.
+
+## Timing
+
+| Run | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Worst path |
+|---|---|---|---|---|---|
+| 26, FIFO head decoded in P1 | 68.28 | | | | urgent mask, lowest bit, BUSY select, `pick`, mask update |
+| 27, staged queue, BUSY by 256-way select | 94.42 | | | | staging multiplexer through the BUSY select, 11 LUT levels, 8.04 ns routing |
+| 28, BUSY through a one-hot register | 115.19 | | | | `p2_valid` through `pick` into the clock enable of `p2_choice`, 7.21 ns routing |
+| 29, P2 registers load in every cycle | 125.96 | 129.03 | 128.50 | 121.95 | see below |
+
+Figures are core_clk Fmax in MHz from `flow/ooc_reorder.sh DIR 120 SEED`.
+Runs 26 to 28 used seed 1 only. Run 29 is the committed version and meets
+120 MHz on all four seeds. Its worst paths are the release decision into the
+end-of-run bit (seed 1, 7.94 ns), the P3 queue through the TAIL_P read into P4
+(seed 2, 7.75 ns), the MAP word of the output stage into `descriptor_valid`
+(seed 3, 7.78 ns) and the tick counter through the sweeper's expiry compare,
+which now also tests URGENT, into `hole_expired` (seed 4, 8.20 ns, 2.59 ns
+logic and 5.61 ns routing).
+
+```
+      8568   LUT4
+       514   CCU2C
+       384   TRELLIS_DPR16X4
+      3523   TRELLIS_FF
+        40   DP16KD
+Info:         TRELLIS_COMB:   12154/  83640    14%
+```
+
+Against run 25 the unit grew by 361 LUT4, 364 flip-flops (mostly the one-hot
+register of the staged queue) and one DP16KD. It stays above the requirements
+table's 7,500 LUTs and 36 block RAMs for this unit.
+
+## Tests
+
+The new case `bound_urgent_order` expires 248 holes of 38 queues, about one
+every 4.25 cycles, while twelve map writes at the fastest host rate hold the
+scheduler. Queues 80 to 87 of group 5 expire together, and queue 87 comes last
+in the member order of its group. On a copy of the windows from before the
+change the case fails on seed 1:
+
+```
+error at cycle 19162: queue 86 seq 0 released after 2917 cycles
+error at cycle 19221: queue 87 seq 0 released after 2971 cycles
+urgent order: 248 holes, queue 87 released 2971 cycles after its reservation, longest wait 2971 cycles (33.01 us)
+FAIL bound_urgent_order
+```
+
+Run alone, with map writes starting 100 to 400 cycles before the studied
+expiry, the old windows take 2,888 to 2,972 cycles. With the urgent FIFO all
+18 cases pass on seeds 1 to 8, the new case with 2,567 to 2,599 cycles and
+`bound_busy_threads` with at most 2,512 cycles.
+
+A simulation assertion now reports a pick that reaches P3 while its queue is
+BUSY. With the BUSY check of the staged queue removed from a copy of the
+windows, the assertion stops the testbench:
+
+```
+%Error: planted_windows.sv:1116: Assertion failed in reorder_tb.dut.windows: reorder_windows: queue 38 picked while busy
+```
+
+## Not checked
+
+The release model was not changed and was not run, because the urgent FIFO and
+the urgent stage are not part of it. A sustained stream at the tagger limit in
+which every entry becomes a hole exceeds the capacity of the threads and is
+outside the hole-burst limit of the wait bound. A burst that wakes more than
+about 185 queues while urgent work waits can leave a head unarmed past its
+expiry, and was not simulated. The charge of 12 cycles per map write in the
+wait bound is an estimate. Hold time was not examined.
