@@ -1114,6 +1114,11 @@ module reorder_windows
 
   always_ff @(posedge clk or posedge reset)
     if (!reset)
+      assert (!(hole_expired != '0 && urgent_count == 9'd256 && !urgent_load))
+        else $error("reorder_windows: urgent fifo overflow");
+
+  always_ff @(posedge clk or posedge reset)
+    if (!reset)
       assert (!(p3_valid && busy[p3_queue]))
         else $error("reorder_windows: queue %0d picked while busy", p3_queue);
 `endif

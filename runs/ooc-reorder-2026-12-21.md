@@ -539,12 +539,13 @@ expiry, the old windows take 2,888 to 2,972 cycles. With the urgent FIFO all
 18 cases pass on seeds 1 to 8, the new case with 2,567 to 2,599 cycles and
 `bound_busy_threads` with at most 2,512 cycles.
 
-A simulation assertion now reports a pick that reaches P3 while its queue is
-BUSY. With the BUSY check of the staged queue removed from a copy of the
-windows, the assertion stops the testbench:
+Simulation assertions now report a push into a full urgent FIFO or retry FIFO
+and a pick that reaches P3 while its queue is BUSY. With the BUSY check of the staged queue removed from a copy of the
+windows (the free flag dropped from `take_urgent`), the assertion stops the
+testbench in `bound_urgent_order`:
 
 ```
-%Error: planted_windows.sv:1116: Assertion failed in reorder_tb.dut.windows: reorder_windows: queue 38 picked while busy
+%Error: planted_windows.sv:1118: Assertion failed in reorder_tb.dut.windows: reorder_windows: queue 61 picked while busy
 ```
 
 ## Not checked
