@@ -194,29 +194,36 @@ interface timing budgets.
        waits 2,432 + 33 + 10 + 252 + 6 = 2,733 cycles (30.4 us). Holes at the
        tagger's limit can also starve the ordinary pick that arms a head.
      - major
-     - Urgent queues served in the order they became urgent, with a share of
-       picks kept for ordinary queues (window reference, wait bound).
-     - ``reorder_tb`` burst case, see the README known issues for its state
+     - Urgent queues are served in the order the sweeper found them, from a
+       256-entry urgent FIFO, with one pick in four kept for ordinary queues
+       while urgent work waits. The bound is derived again within a stated
+       hole-burst limit (window reference, wait bound).
+     - ``reorder_tb`` case ``bound_urgent_order``: 2,971 cycles on the
+       round-robin windows, at most 2,599 on the new ones (seeds 1 to 8),
+       passed
    * - W2
      - Q's own ordinary pick waits in the pick FIFO at its expiry, so its urgent
        pick is taken at u + 15, not u + 10.
      - minor
-     - Budgeted or removed with W1.
+     - No ordinary pick is made while urgent work waits, except the one in
+       four, so the urgent pick is budgeted at 16 cycles.
      - As W1
    * - W3
      - An ordinary run's give-way rewrites HOLE[Q] in the cycle of Q's sweep
        read, so the sweeper skips Q once and URGENT is set at X + 65, not X + 33.
      - minor
-     - Budgeted or removed with W1.
+     - Budgeted at 65 cycles in the bound. The RTL is unchanged.
      - As W1
    * - W4
      - Map writes every 25 cycles, each charged 25 cycles, never close the
        "two writes" term of the bound.
      - minor
-     - Derived as lost capacity with W1.
-     - As W1
+     - Charged at 12 cycles per map write, an estimate that is not derived
+       cycle by cycle. With writes at the host's fastest rate the bound closes
+       at 29.97 us only without a backlog of urgent runs.
+     - ``reorder_tb`` ``bound_urgent_order`` with twelve map writes, passed
    * - W5
-     - The tagger and windows take 39 block RAMs and 11,743 logic cells against
+     - The tagger and windows take 40 block RAMs and 12,154 logic cells against
        the 2 + 36 block RAMs and 10,000 LUTs of the requirements table.
      - minor
      - None. The device has room, and the estimate is not a target to pad or
