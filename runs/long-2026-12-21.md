@@ -112,3 +112,28 @@ release path at full load, not the 30 us bound under a deep window, a stalled
 free list or both release threads busy. Hole timeouts, refusal, tail drops,
 host context writes to contexts that carry traffic and host context reads were
 not exercised. Seeds 1 and 2 were run.
+
+## Seed 1 again at b254868
+
+The five runs were repeated on the merged design of commit b254868 (outer
+fragment reassembly, the urgent FIFO of the release scheduler, registered FIFO
+flags, the pipelined register read), with `make -f tb/top.mk sim-long` at five
+runs at a time. 5 passed, 0 failed, 300 to 317 s each.
+
+| Case | Longest wait | Largest window occupancy | SRAM words/s | Worker link (with gaps) | Drops |
+|---|---|---|---|---|---|
+| `spread` | 0.522 us | 1 | 29.73M | 99.85 to 99.96 % | 0 |
+| `single_session` | 0.489 us | 1 | 29.73M | 99.88 to 99.90 % | 0 |
+| `hot_queues` | 0.511 us | 1 | 29.73M | 99.85 to 99.95 % | 0 |
+| `mixed_rate` | 12.767 us | 2 | 6.03M | 94.08 to 94.51 % | 0 |
+| `host_writes` | 0.533 us | 1 | 31.13M | 99.85 to 99.96 % | 0 |
+
+```
+long: access 0 frames in 7500 (1.4866 Mpps offered), RX_FRAMES 7500
+long: worker 0 backlog descriptors mean 0.07, largest 1, rise 0.02; cells mean 0.36, largest 2, rise -0.02; transmit fifo frames mean 2.15, largest 5, rise 0.52
+long: SRAM 120000 reads and 30000 writes, 29.73 M words/s, 33.0 % of 454041 core cycles
+long: host context writes 1757 in 5046.1 us, 348.2 k/s, 3113 CTX_COMMAND reads
+```
+
+No worker backlog grows on any run; the largest fitted rise is 0.72 transmit
+FIFO frames over a run. The windows stay as shallow as before.
