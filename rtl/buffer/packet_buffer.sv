@@ -29,6 +29,14 @@ module packet_buffer
   output logic [11:0]           free_cells
 );
 
+  // The ports close through a local flop, set at once by the core reset and
+  // cleared a cycle after it, so the reset net does not feed the port logic.
+  logic reset_hold;
+
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (core_reset) reset_hold <= 1'b1;
+    else reset_hold <= 1'b0;
+
   // cell store
   logic [71:0] store [16384];
 
@@ -49,7 +57,7 @@ module packet_buffer
       end
     end
     write_ready = '0;
-    if (write_any && !core_reset)
+    if (write_any && !reset_hold)
       write_ready[write_grant] = 1'b1;
   end
 
@@ -87,7 +95,7 @@ module packet_buffer
   logic [3:0]       read_stage;
   logic [3:0]       read_stage_two;
 
-  assign read_ready = core_reset ? 4'b0000 : ~parked;
+  assign read_ready = reset_hold ? 4'b0000 : ~parked;
 
   always_comb begin
     read_any = 1'b0;
@@ -283,7 +291,7 @@ module packet_buffer
 
   // Each requester hands its request to a slot of its own, so free_ready is a
   // flop and the round robin below never reaches back into a requester.
-  assign free_ready = core_reset ? '0 : ~slot_valid;
+  assign free_ready = reset_hold ? '0 : ~slot_valid;
 
   // round robin by mask: slots at and above the last winner's successor first
   always_comb begin

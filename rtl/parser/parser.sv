@@ -160,6 +160,7 @@ module parser
   logic        abort;
   logic        disabled_start;
   logic        header_decided;
+  logic        reset_hold;
   logic [1:0]  discards;
   logic        discard_owed;
   logic        status_taken;
@@ -284,9 +285,15 @@ module parser
     endcase
     if (rx_flush && receive_state != RECEIVE_CLOSE)
       rx_ready = 1'b1;
-    if (core_reset)
+    if (reset_hold)
       rx_ready = 1'b0;
   end
+
+  // The port closes through a local flop, set at once by the core reset and
+  // cleared a cycle after it, so the reset net does not feed the receive logic.
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (core_reset) reset_hold <= 1'b1;
+    else reset_hold <= 1'b0;
 
   assign take         = rx_valid && rx_ready;
   assign begin_frame  = take && !rx_flush && receive_state == RECEIVE_HUNT && word_start && enable;
