@@ -602,3 +602,89 @@ as follows.
    * - ``REASSEMBLY_CELL_LIMIT`` and ``PORT_SHARE`` beyond the budget
      - Accepted without a clamp against each other. The outcome is stated in the
        interface specification.
+
+L2TPv3 over IP
+--------------
+
+The change that adds L2TPv3 over IP to the parser was reviewed against the
+requirements and the plan in the same way before the specification was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - The L2TPv3 data header names no pseudowire type. An Ethernet pseudowire
+       on session 0x0001_0200 under prefix 0x0001 carrying a broadcast ARP
+       starts 0xFF 0xFF and was a malformed drop, a multicast frame starts with
+       an odd byte and was a PFC drop, and a unicast frame to 00:1B:21:.. was read
+       as PPP protocol 0x001B and stripped by two bytes. None reached the
+       exception queue.
+     - major
+     - Sessions inside the card-wide session prefix are PPP, and the servers give
+       every other session an ID outside it. A frame outside the prefix goes
+       unstripped to the exception queue as class 5, its fragments as class 6.
+     - ``parser_tb`` prefix cases and top-level ``l2tpv3_exceptions`` (Ethernet
+       and HDLC pseudowire frames outside the prefix, broadcast, multicast and
+       unicast, arrive whole)
+   * - L2
+     - A good L2TPv3 frame fell in no term of the per-port sum of frame
+       outcomes, and the access counter block of a port has no free counter.
+     - minor
+     - An L2TPv3 session frame counts in ``L2TP_FRAMES`` with the L2TPv2 session
+       frames. Frames outside the prefix and control messages are exceptions,
+       not drops.
+     - the per-port balance check of every top-level run, the L2TPv3 runs
+       included
+   * - L3
+     - An L2TPv3 control message over UDP (flags 0xC803) was planned as class 5,
+       but the parser tests the T bit before the version, so it is class 3.
+     - minor
+     - Class 3 for any L2TP control message over UDP, class 5 for L2TP data over
+       UDP with a version other than 2, both stated in the class table.
+     - ``parser_tb`` and top-level ``l2tpv3_exceptions`` (an L2TPv3-over-UDP
+       control message and data frame arrive as class 3 and class 5)
+   * - L4
+     - The plan said a stored L2TPv3 packet is never longer than an L2TPv2 one.
+       At the 1,600-byte limit it is 1,564 bytes with the tag, against 1,554.
+     - reason
+     - It is still 25 cells, and PPPoE at 1,582 bytes bounds the packet buffer
+       budget, so the cell limit and the budget stand. The frame lengths are
+       derived in the specification's section L2TPv3 over IP.
+     - ``parser_tb`` longest L2TPv3 frames, top-level ``l2tpv3_reassembly``
+       (full-size datagrams of 25 cells)
+
+Writing the specification decided these further points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Point
+     - Decision
+   * - A first L2TPv3 fragment whose payload does not hold the whole header
+     - Class 6, tested on lengths before the PPP tests, with the longest PPP
+       header. For the payload of a fragment that is not the last, a multiple of
+       8 bytes, the result is the same as with the header that it holds.
+   * - Settings written during traffic
+     - Sampled at each frame start, like ``L2TP_PORT``. An open reassembly goes
+       on. A port whose L2TPv3 enable is cleared leaves its open L2TPv3
+       reassemblies to their timer, because the later fragments are class 5.
+   * - Prefix 0
+     - Allowed and the reset value. Session ID 0 is a control message whatever
+       the prefix, so under prefix 0 index 0 cannot carry an L2TPv3 session.
+   * - Reassembly key
+     - The protocol is held as one bit, because only protocols 17 and 115 take
+       part. The destination address stays in the key.
+   * - Ordering rules
+     - Unchanged. L2TPv3 adds no message, owner of cells or way for a
+       reassembly to end, so the Murphi models stay as they are (see the models
+       page).
+   * - ``VERSION``
+     - 0x00010001 from the release that adds L2TPv3, so that a host can tell
+       whether the registers exist.

@@ -397,7 +397,7 @@ with 0x and in decimal otherwise.
    * - 0x0001
      - ``VERSION``
      - RO
-     - 0x00010000
+     - 0x00010001, release 1.1 (major number in bits 31:16, minor in 15:0)
    * - 0x0002
      - ``CONTROL``
      - RW
@@ -450,6 +450,14 @@ with 0x and in decimal otherwise.
      - ``REASSEMBLY_CELL_LIMIT``
      - RW
      - Reassembly cells of each access port
+   * - 0x0018
+     - ``L2TPV3_SESSION_PREFIX``
+     - RW
+     - Upper half of the session ID of every L2TPv3 PPP session
+   * - 0x001C + p
+     - ``L2TPV3_CONTROL[p]``
+     - RW
+     - L2TPv3 enable, cookie length and sublayer of access port p
    * - 0x0020 + 4w
      - ``WORKER_DESTINATION_HIGH[w]``
      - RW
@@ -661,6 +669,36 @@ Data path settings
      - 6:0
      - 100
      - Cells that the open reassemblies of one access port may hold. A written value above 100 is clamped to 100.
+
+   * - 0x0018
+     - ``L2TPV3_SESSION_PREFIX``
+     - 15:0
+     - 0
+     - Bits 31:16 of the session ID of every L2TPv3 session that carries PPP. Sessions outside it go to the exception queue.
+
+.. list-table:: ``L2TPV3_CONTROL[p]`` (0x001C + p, p = 0 to 3)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Reset
+     - Meaning
+   * - 0
+     - ``enable``
+     - 0
+     - Access port p takes IPv4 protocol 115 as L2TPv3. While clear, such frames are class 5.
+   * - 2:1
+     - ``cookie_length``
+     - 0
+     - Cookie of every L2TPv3 session of the port, 0 none, 1 four bytes, 2 eight bytes. A written 3 is clamped to 2.
+   * - 3
+     - ``sublayer``
+     - 0
+     - Every L2TPv3 session of the port carries the 4-byte L2-specific sublayer
+
+At reset L2TPv3 is disabled on every port, and the card treats protocol 115 as
+release 1.0 did. The specification's section L2TPv3 over IP gives the parse, and
+the host sets the three fields of a port to what its LACs send.
 
 ``PORT_SHARE`` and ``REASSEMBLY_CELL_LIMIT`` share the 2,048 cells of the packet
 buffer with the frames in the windows. The specification's packet buffer budget
@@ -1133,7 +1171,7 @@ zero. Access port p uses counters 16p to 16p + 15 and worker port w counters 64
      - A PPPoE session frame was tagged
    * - 16p + 7
      - ``L2TP_FRAMES``
-     - An L2TPv2 session frame was tagged
+     - An L2TPv2 or L2TPv3 session frame was tagged
    * - 16p + 8
      - ``EXCEPTION_FRAMES``
      - A frame was tagged for the exception queue
@@ -1352,6 +1390,18 @@ both are correct.
    * - ``MAX_FRAME_LENGTH``, ``L2TP_PORT`` against traffic
      - Take effect at the next frame start of each access port. A frame in
        progress keeps the old value.
+   * - ``L2TPV3_CONTROL[p]``, ``L2TPV3_SESSION_PREFIX`` against traffic
+     - Take effect at the next frame start of each access port. A frame in
+       progress keeps the values it started with, and a granted tag, its index
+       and its key are kept.
+   * - ``L2TPV3_CONTROL[p]``, ``L2TPV3_SESSION_PREFIX`` against an open reassembly
+     - The reassembly goes on. Its first fragment was parsed with the values at
+       its start, and later fragments carry no L2TPv3 header. A fragment that
+       starts after ``enable`` has been cleared is class 5 and joins no
+       reassembly, so the port's open L2TPv3 reassemblies end by their timer.
+   * - L2TPv2 and L2TPv3 fragments of one LAC with equal identification
+     - Kept apart by the protocol in the reassembly key. Each datagram is
+       reassembled on its own.
    * - ``access_enable``, ``worker_enable`` against traffic
      - Take effect at the next frame start of each port. A frame in progress is
        completed.

@@ -410,6 +410,17 @@ trial stages a BUSY queue. The reorder unit has no drop notice
 port, so ``late_verdict_reused_slot`` checks the entry of frame *n* + 64, its
 descriptor and the verdict counters instead of the notice to the parser.
 
+L2TPv3 over IP
+--------------
+
+L2TPv3 over IP changes what the parser reads and which key it sends, but not the
+ordering rules. It adds no message between the units, no new owner of a cell
+chain and no new way for a reassembly to end. A frame outside the session prefix
+or a control message is an exception frame, which the models already have, and
+an L2TPv3 datagram is reassembled by the same table, whose key gains the
+protocol. The models are therefore unchanged, and ``make model`` was run as a
+whole on the L2TPv3 design (runs/ gives the result and its commit).
+
 What the models leave out
 -------------------------
 

@@ -2,7 +2,7 @@ Session-Steering Card Specification
 ===================================
 
 The card takes subscriber traffic from four access gigabit ports, removes the
-PPPoE or L2TPv2 encapsulation, finds the session context in an external SRAM and
+PPPoE, L2TPv2 or L2TPv3 encapsulation, finds the session context in an external SRAM and
 sends each frame, with an 8-byte steering tag in front of the inner packet, to one
 of 256 worker queues on four worker gigabit ports. Frames of one queue leave in
 the order in which they were tagged. The device is an LFE5U-85F-8 in CABGA381.
@@ -243,16 +243,16 @@ Steering tag
      - PPPoE discovery (EtherType 0x8863)
      - tag and whole frame
    * - 3
-     - L2TP control (T bit set)
+     - L2TP control (T bit set over UDP, whatever the version, or L2TPv3 session ID 0 over IP)
      - tag and whole frame
    * - 4
      - ARP (EtherType 0x0806)
      - tag and whole frame
    * - 5
-     - other (any other EtherType, IPv4 that is not UDP to the L2TP port, L2TP version other than 2, a third VLAN tag)
+     - other (any other EtherType, outer IPv6, IPv4 that is neither UDP to the L2TP port nor L2TPv3 on a port where it is enabled, L2TP over UDP with T clear and a version other than 2, L2TPv3 over IP outside the session prefix, a third VLAN tag)
      - tag and whole frame
    * - 6
-     - outer IPv4 fragment of a UDP datagram that is not reassembled
+     - outer IPv4 fragment of a UDP or L2TPv3 datagram that is not reassembled
      - tag and whole frame
    * - 7
      - reserved
@@ -277,7 +277,7 @@ Steering tag
      - 2
      - LCP 0xC021
      - 3
-   * - L2TPv3 (later)
+   * - L2TPv3 over IP
      - 3
      - PAP 0xC023, CHAP 0xC223
      - 4, 5
@@ -344,7 +344,7 @@ and bits 26:0 of word 3 hold the 135 data bits ``d[134:0]`` in order, and bits
      - valid
      - host
    * - 2:1
-     - encapsulation (1 PPPoE, 2 L2TPv2)
+     - encapsulation (1 PPPoE, 2 L2TPv2, 3 L2TPv3)
      - host
    * - 4:3
      - access port
@@ -353,7 +353,7 @@ and bits 26:0 of word 3 hold the 135 data bits ``d[134:0]`` in order, and bits
      - flags, bit 5 is any-port (skip the access port check), others zero
      - host
    * - 107:12
-     - key, 96 bits; bits 59:12 hold the 48-bit key and 107:60 are zero
+     - key, 96 bits, key bit k in data bit 12 + k
      - host
    * - 123:108
      - frame count, wrapping
@@ -362,9 +362,30 @@ and bits 26:0 of word 3 hold the 135 data bits ``d[134:0]`` in order, and bits
      - last-seen time in units of 2\ :sup:`20` core cycles, wrapping
      - lookup
 
-The PPPoE key is the client (source) MAC address, its first byte in key bits
-47:40. The L2TPv2 key is the LAC IPv4 source address in key bits 47:16 and the
-tunnel ID in key bits 15:0.
+Each key is a big-endian number, so the first byte of each field on the wire is
+its most significant byte, and key bits not listed are zero.
+
+.. list-table:: Context keys
+   :header-rows: 1
+
+   * - Encapsulation
+     - Key bits
+     - Field
+   * - PPPoE
+     - 47:0
+     - client (source) MAC address
+   * - L2TPv2
+     - 47:16
+     - LAC IPv4 source address
+   * - L2TPv2
+     - 15:0
+     - tunnel ID
+   * - L2TPv3
+     - 95:64
+     - LAC IPv4 source address
+   * - L2TPv3
+     - 63:0
+     - cookie of 8 bytes, or a 4-byte cookie in bits 31:0 with bits 63:32 zero, or zero without a cookie
 
 The code is a Hsiao (144,135) SECDED code. Check bit ``k`` is the even parity of
 the data bits whose column has bit ``k`` set. The 135 data columns are the 84
@@ -404,14 +425,18 @@ The parser reads the frame bytes and the status word and works in this order.
    protocol. Ethernet padding beyond it is discarded.
 #. EtherType 0x0800 is IPv4. Version 4, IHL of at least 5 and a total length of at
    least IHL x 4 + 8 are required, or of at least IHL x 4 + 1 for a fragment with a
-   non-zero offset, which has no UDP header. Protocol 17 with the MF flag set or a
-   non-zero fragment offset is an outer fragment and follows the rules of Outer IPv4
-   fragments. Protocol 17 to the UDP destination port of the L2TP port register
-   (default 1701) is L2TP. Header and UDP checksums are not checked.
+   non-zero offset, which has no UDP header. Protocol 17, or protocol 115 on a port
+   with L2TPv3 enabled, with the MF flag set or a non-zero fragment offset is an
+   outer fragment and follows the rules of Outer IPv4 fragments. Protocol 17 to the
+   UDP destination port of the L2TP port register (default 1701) is L2TP. Protocol
+   115 is L2TPv3 over IP (L2TPv3 over IP below) on a port with L2TPv3 enabled, and
+   class 5 on any other port. Header and UDP checksums are not checked.
 #. The L2TP header is the flags word (T 0x8000, L 0x4000, S 0x0800, O 0x0200,
    version in bits 3:0), the length if L, tunnel and session ID, Ns and Nr if S,
-   and the offset size and that many pad bytes if O. T set is class 3. Version
-   other than 2 is class 5. The L2TP length field is not used.
+   and the offset size and that many pad bytes if O. T set is class 3, whatever
+   the version, so an L2TPv3 control message over UDP (flags 0xC803) is class 3.
+   With T clear, a version other than 2 is class 5, L2TPv3 data over UDP among
+   them. The L2TP length field is not used.
 #. The PPP frame inside L2TP may start with address and control 0xFF 0x03, which
    are removed. A first byte 0xFF not followed by 0x03 is malformed. The protocol
    is two bytes, and a compressed protocol is a PFC drop. The stored packet runs
@@ -435,6 +460,103 @@ whose start word aborts another, are receive discards. A frame aborted after its
 decision is counted as received. Every frame on the wire of an access port is
 thus counted once, by the rule and the exceptions for resets that the interface
 specification gives with the counters.
+
+L2TPv3 over IP
+~~~~~~~~~~~~~~
+
+An access port takes L2TPv3 over IPv4 (IP protocol 115) from its LACs when its
+L2TPv3 enable bit is set. The data header follows the IPv4 header and its
+options directly.
+
+.. list-table:: L2TPv3 data header
+   :header-rows: 1
+
+   * - Field
+     - Bytes
+     - Rule
+   * - Session ID
+     - 4
+     - 0 is a control message. Otherwise bits 31:16 must equal the session prefix and bits 15:0 are the session index.
+   * - Cookie
+     - 0, 4 or 8
+     - Length set per port. It is not checked by the parser and forms the lower 64 bits of the context key.
+   * - L2-specific sublayer
+     - 0 or 4
+     - Present when set per port. Its sequence bits are skipped, because the card orders frames by its own tags.
+   * - PPP frame
+     - rest of the IPv4 payload
+     - As inside L2TPv2: an optional 0xFF 0x03, the 2-byte protocol and the payload
+
+The cookie length and the sublayer are not shown in the header, so every
+L2TPv3 session of one access port must use the settings of that port's
+``L2TPV3_CONTROL`` register. The data header names no pseudowire type either.
+The servers therefore give every PPP session an ID whose upper half is the
+card-wide ``L2TPV3_SESSION_PREFIX`` and whose lower half is the 16-bit session
+index, unique across all three encapsulations, and they give every other
+session (an Ethernet or HDLC pseudowire, for example) an ID outside the prefix.
+The parser of a port with L2TPv3 enabled works in this order on a frame of
+protocol 115 that is not an outer fragment.
+
+#. Session ID 0 is class 3, stored whole. This test comes before the prefix
+   test.
+#. A session ID whose bits 31:16 differ from the prefix is class 5, stored
+   whole, so a pseudowire of another type reaches the exception queue unchanged.
+#. The cookie and the sublayer are skipped.
+#. The PPP frame follows the L2TPv2 rules. 0xFF 0x03 are removed, 0xFF not
+   followed by 0x03 is a malformed drop, a protocol whose first byte is odd is a
+   PFC drop, and a header that ends beyond the IPv4 total length is a malformed
+   drop, in that order. The stored packet runs from the byte after the protocol
+   to the end of the IPv4 total length.
+#. The frame is tagged with encapsulation 3, the session index, the protocol
+   code and class 0 or 1 by the protocol. The key to the lookup is the IPv4
+   source address and the cookie, laid out as the context key table gives. The
+   queue hash is that of the other encapsulations.
+
+The settings (enable, cookie length, sublayer and the prefix) are sampled when
+a frame starts, so a frame in progress keeps the values it started with and a
+write applies from the next frame of the port. An open reassembly is not
+affected by a write. Its first fragment was parsed with the values at its own
+start, and its later fragments carry no L2TPv3 header. A fragment of protocol
+115 that starts while L2TPv3 is disabled is an IPv4 frame that is not UDP
+(class 5), so disabling L2TPv3 leaves the port's open L2TPv3 reassemblies to
+their timer.
+
+An L2TPv3 session frame counts in ``L2TP_FRAMES`` with the L2TPv2 session frames,
+a control message and a frame outside the prefix in ``EXCEPTION_FRAMES``, and
+a reassembled datagram in ``REASSEMBLED``, so the per-port sum of frame outcomes
+is that of the interface specification.
+
+.. list-table:: Frame lengths with L2TPv3 over IP
+   :header-rows: 1
+
+   * - Frame
+     - Derivation
+     - Bytes
+   * - Unfragmented, 1,500-byte PPP payload, two VLAN tags, 8-byte cookie, sublayer, 0xFF 0x03
+     - 14 + 8 + 20 + 4 + 8 + 4 + 2 + 2 + 1,500 + 4 FCS
+     - 1,566
+   * - The same with 32 bytes of IPv4 options
+     - 1,566 + 32
+     - 1,598, within the 1,600-byte frame limit
+   * - The same with 36 bytes of IPv4 options
+     - 1,566 + 36
+     - 1,602, cut at the limit
+   * - Longest stored L2TPv3 frame, shortest header at the 1,600-byte limit
+     - 8 tag + 1,596 delivered - 14 - 20 - 4 - 2
+     - 1,564, 25 cells
+   * - Longest stored L2TPv2 frame, for comparison
+     - 8 tag + 1,596 - 14 - 20 - 8 - 6 - 2
+     - 1,554, 25 cells
+   * - Longest stored PPPoE frame
+     - 8 tag + 1,596 - 14 - 6 - 2
+     - 1,582, 25 cells
+
+PPPoE still gives the longest stored frame, so the cells of a stored frame, the
+reassembly cell limit and the packet buffer budget are unchanged. At minimum
+size an L2TPv3 frame with an 8-byte cookie, the sublayer and 0xFF 0x03 has a
+54-byte header (Ethernet, IPv4, 16 bytes of L2TPv3 and 4 bytes of PPP), which
+the parser must take within the 60.5 core cycles that a minimum-size frame lasts
+on the wire of one port.
 
 Ordering and ownership
 ----------------------
@@ -543,9 +665,9 @@ RTL share.
 Outer IPv4 fragments
 ~~~~~~~~~~~~~~~~~~~~
 
-An L2TPv2 datagram larger than the path MTU between the LAC and the card arrives
-as two or more outer IPv4 fragments, and only the first carries the UDP, L2TP and
-PPP headers. Each parser reassembles such datagrams itself, so that every frame
+An L2TPv2 or L2TPv3 datagram larger than the path MTU between the LAC and the
+card arrives as two or more outer IPv4 fragments, and only the first carries the
+L2TP and PPP headers. Each parser reassembles such datagrams itself, so that every frame
 of a subscriber reaches the subscriber's queue. A reassembled datagram takes its
 tag only when its last fragment has been stored, so it is ordered with the
 port's other frames by that time, and its window wait does not include the wire
@@ -566,15 +688,19 @@ time of the frames between its fragments.
      - the frame it would have been unfragmented may not exceed ``MAX_FRAME_LENGTH``
 
 A fragment is an IPv4 frame with the MF flag set or a non-zero fragment offset.
-Only fragments of protocol 17 take part in reassembly. An open reassembly is keyed
-by the outer source address, destination address and identification of such
-fragments, so a fragment of another protocol never matches one and is class 5.
+Fragments of protocol 17, and of protocol 115 on a port whose L2TPv3 enable bit is
+set when the fragment starts, take part in reassembly. An open reassembly is
+keyed by the outer source address, destination address, identification and
+protocol of such fragments. The protocol is held as one bit, 17 or 115, so an
+L2TPv2 and an L2TPv3 datagram of one LAC with equal identification stay apart.
+A fragment of any other protocol never matches a reassembly and is class 5.
 The parser decides on a fragment with a non-zero offset once its IP header and
 options have arrived, and on a first fragment at the decision point that the
 frame would have unfragmented.
 
-#. A first fragment (offset 0, MF set) of UDP to the L2TP port whose L2TP and PPP
-   headers parse as a session data or control frame (class 0 or 1) opens a
+#. A first fragment (offset 0, MF set) of UDP to the L2TP port, or of L2TPv3
+   inside the session prefix, whose L2TP and PPP headers parse as a session data
+   or control frame (class 0 or 1) opens a
    reassembly when one of the port's four entries is free, or else in place of the
    lowest-numbered entry of a dropped reassembly. The parser keeps the tag request
    fields of the first fragment (session index, key, class, protocol code), writes
@@ -613,16 +739,24 @@ frame would have unfragmented.
    dropped datagram never reaches the exception queue. A fragment with MF clear
    that causes an order drop ends the entry at once. The timer of a dropped entry
    counts nothing.
-#. Every other UDP fragment is an exception frame of class 6, stored whole: a
-   fragment that matches no open reassembly (a duplicate last fragment after the
-   datagram completed is one), a first fragment when all four entries hold open
-   reassemblies, and a first fragment that is not UDP to the L2TP port or whose
-   L2TP header is of class 3 or 5. The host receives these but cannot always
+#. Every other UDP or L2TPv3 fragment is an exception frame of class 6, stored
+   whole: a fragment that matches no open reassembly (a duplicate last fragment
+   after the datagram completed is one), a first fragment when all four entries
+   hold open reassemblies, a first fragment that is not UDP to the L2TP port or
+   whose L2TP header is of class 3 or 5, a first L2TPv3 fragment of session ID 0
+   or outside the session prefix, and a first L2TPv3 fragment inside the prefix
+   whose IP payload (total length less IHL x 4) is shorter than its session ID,
+   cookie and sublayer and four bytes of PPP header. The last test comes before
+   the PPP tests. It is made on lengths alone, because the payload of every
+   fragment but the last is a multiple of 8 bytes, and such a payload holds the
+   header with the two-byte PPP header exactly when it holds it with the
+   four-byte one. The host receives these but cannot always
    rebuild the datagram. When the last fragment arrives before the first, the last
    is class 6 and the first opens a reassembly that times out. A first fragment
    that is a PFC drop, or a malformed drop because it ends before its PPP protocol
    or its PPP frame starts with 0xFF not followed by 0x03, is dropped as an
-   unfragmented frame is, and its later fragments are class 6.
+   unfragmented frame is, and its later fragments are class 6. These rules are
+   the same for L2TPv2 and L2TPv3 fragments.
 #. The timer counts ticks of a free-running counter of 256 core cycles and stops
    when the last fragment has been taken, so a complete datagram waiting for its
    tag (for example while ``tagger_pause`` is set) is never dropped by the timer. A
