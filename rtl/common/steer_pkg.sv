@@ -185,6 +185,10 @@ package steer_pkg;
   typedef struct packed {
     logic [WORKER_PORTS-1:0][47:0] worker_source;
     logic [WORKER_PORTS-1:0][47:0] worker_destination;
+    logic [15:0]  l2tpv3_prefix;
+    logic [3:0]   l2tpv3_enable;
+    logic [3:0][1:0] l2tpv3_cookie_length;
+    logic [3:0]   l2tpv3_sublayer;
     logic [6:0]   reassembly_cell_limit;
     logic [10:0]  port_share;
     logic [15:0]  steer_ethertype;
@@ -212,6 +216,15 @@ package steer_pkg;
   localparam logic [1:0] INJECT_ONE    = 2'd1;
   localparam logic [1:0] INJECT_TWO    = 2'd2;
   localparam logic [1:0] INJECT_RANDOM = 2'd3;
+
+  // l2tpv3 over ip
+  localparam logic [7:0] IP_PROTOCOL_UDP    = 8'd17;
+  localparam logic [7:0] IP_PROTOCOL_L2TPV3 = 8'd115;
+
+  // cookie length codes of L2TPV3_CONTROL
+  localparam logic [1:0] COOKIE_NONE  = 2'd0;
+  localparam logic [1:0] COOKIE_FOUR  = 2'd1;
+  localparam logic [1:0] COOKIE_EIGHT = 2'd2;
 
   // counter numbers
   localparam int COUNTERS = 128;

@@ -70,7 +70,7 @@ module register_file
 );
 
   localparam logic [31:0] IDENT_VALUE   = 32'h4642_4E47;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0001;
 
   localparam logic [15:0] ADDR_IDENT            = 16'h0000;
   localparam logic [15:0] ADDR_VERSION          = 16'h0001;
@@ -87,6 +87,8 @@ module register_file
   localparam logic [15:0] ADDR_STEER_ETHERTYPE  = 16'h0015;
   localparam logic [15:0] ADDR_PORT_SHARE       = 16'h0016;
   localparam logic [15:0] ADDR_REASSEMBLY_CELL_LIMIT = 16'h0017;
+  localparam logic [15:0] ADDR_L2TPV3_SESSION_PREFIX = 16'h0018;
+  localparam logic [15:0] ADDR_L2TPV3_CONTROL   = 16'h001C;
   localparam logic [15:0] ADDR_WORKER           = 16'h0020;
   localparam logic [15:0] ADDR_RX_DELAY         = 16'h0030;
   localparam logic [15:0] ADDR_QUEUE_MAP        = 16'h0100;
@@ -196,10 +198,12 @@ module register_file
   logic is_queue_map;
   logic is_ctx_data;
   logic is_rx_delay;
+  logic is_l2tpv3_control;
 
   assign is_counter   = capture_addr[15:7] == ADDR_COUNTER[15:7];
   assign is_worker    = capture_addr[15:4] == ADDR_WORKER[15:4];
   assign is_rx_delay  = capture_addr[15:3] == ADDR_RX_DELAY[15:3];
+  assign is_l2tpv3_control = capture_addr[15:2] == ADDR_L2TPV3_CONTROL[15:2];
   assign is_queue_map = capture_addr[15:8] == ADDR_QUEUE_MAP[15:8];
   assign is_ctx_data  = capture_addr[15:3] == ADDR_CTX_DATA[15:3] && capture_addr[2:0] >= 3'd4
                      || capture_addr == ADDR_CTX_DATA + 16'd4;
@@ -215,6 +219,7 @@ module register_file
   logic [7:0]  clamped_hole_timeout;
   logic [3:0]  clamped_dummy_cycles;
   logic [6:0]  clamped_cell_limit;
+  logic [3:0]  clamped_l2tpv3_control;
 
   always_ff @(posedge core_clk) begin
     decode_write <= capture_write;
@@ -230,6 +235,8 @@ module register_file
                           : capture_data[3:0];
     clamped_cell_limit   <= capture_data > 32'(REASSEMBLY_CELL_LIMIT_MAX) ? 7'(REASSEMBLY_CELL_LIMIT_MAX)
                                                                          : capture_data[6:0];
+    clamped_l2tpv3_control <= {capture_data[3], capture_data[2:1] == 2'd3 ? COOKIE_EIGHT : capture_data[2:1],
+                               capture_data[0]};
   end
 
   // read select, one bit per register group
@@ -238,7 +245,7 @@ module register_file
     SELECT_INTERRUPT_STATUS, SELECT_INTERRUPT_ENABLE, SELECT_DUMMY_CYCLES,
     SELECT_MAX_FRAME_LENGTH, SELECT_L2TP_PORT, SELECT_EXCEPTION_QUEUE,
     SELECT_HASH_SEED, SELECT_HOLE_TIMEOUT, SELECT_STEER_ETHERTYPE,
-    SELECT_REASSEMBLY_CELL_LIMIT,
+    SELECT_REASSEMBLY_CELL_LIMIT, SELECT_L2TPV3_SESSION_PREFIX, SELECT_L2TPV3_CONTROL,
     SELECT_PORT_SHARE, SELECT_WORKER, SELECT_RX_DELAY, SELECT_QUEUE_MAP, SELECT_CTX_INDEX,
     SELECT_CTX_COMMAND, SELECT_CTX_DATA, SELECT_INJECT_CONTROL,
     SELECT_INJECT_BIT_A, SELECT_INJECT_BIT_B, SELECT_INJECT_RATE,
@@ -265,6 +272,8 @@ module register_file
     select[SELECT_STEER_ETHERTYPE]  <= capture_addr == ADDR_STEER_ETHERTYPE;
     select[SELECT_PORT_SHARE]       <= capture_addr == ADDR_PORT_SHARE;
     select[SELECT_REASSEMBLY_CELL_LIMIT] <= capture_addr == ADDR_REASSEMBLY_CELL_LIMIT;
+    select[SELECT_L2TPV3_SESSION_PREFIX] <= capture_addr == ADDR_L2TPV3_SESSION_PREFIX;
+    select[SELECT_L2TPV3_CONTROL]   <= is_l2tpv3_control;
     select[SELECT_WORKER]           <= is_worker;
     select[SELECT_RX_DELAY]         <= is_rx_delay;
     select[SELECT_QUEUE_MAP]        <= is_queue_map;
@@ -340,6 +349,8 @@ module register_file
   logic [15:0] steer_ethertype;
   logic [10:0] port_share;
   logic [6:0]  reassembly_cell_limit;
+  logic [15:0] l2tpv3_prefix;
+  logic [3:0]  l2tpv3_control [4];
   logic [47:0] destination [4];
   logic [47:0] source [4];
 
@@ -356,6 +367,12 @@ module register_file
     cfg.steer_ethertype  = steer_ethertype;
     cfg.port_share       = port_share;
     cfg.reassembly_cell_limit = reassembly_cell_limit;
+    cfg.l2tpv3_prefix    = l2tpv3_prefix;
+    for (int p = 0; p < 4; p++) begin
+      cfg.l2tpv3_enable[p]        = l2tpv3_control[p][0];
+      cfg.l2tpv3_cookie_length[p] = l2tpv3_control[p][2:1];
+      cfg.l2tpv3_sublayer[p]      = l2tpv3_control[p][3];
+    end
     cfg.worker_destination[0] = destination[0];
     cfg.worker_destination[1] = destination[1];
     cfg.worker_destination[2] = destination[2];
@@ -388,6 +405,9 @@ module register_file
       steer_ethertype  <= 16'h88B5;
       port_share       <= 11'd320;
       reassembly_cell_limit <= 7'(REASSEMBLY_CELL_LIMIT_MAX);
+      l2tpv3_prefix    <= 16'd0;
+      for (int p = 0; p < 4; p++)
+        l2tpv3_control[p] <= 4'd0;
       for (int w = 0; w < 4; w++) begin
         destination[w] <= {40'h02_6662_0000, 8'(w)};
         source[w]      <= {40'h02_6662_0001, 8'(w)};
@@ -443,6 +463,10 @@ module register_file
           port_share <= decode_data[10:0];
         if (select[SELECT_REASSEMBLY_CELL_LIMIT])
           reassembly_cell_limit <= clamped_cell_limit;
+        if (select[SELECT_L2TPV3_SESSION_PREFIX])
+          l2tpv3_prefix <= decode_data[15:0];
+        if (select[SELECT_L2TPV3_CONTROL])
+          l2tpv3_control[decode_addr[1:0]] <= clamped_l2tpv3_control;
         if (select[SELECT_WORKER])
           for (int w = 0; w < 4; w++)
             if (worker_select[w])
@@ -580,6 +604,7 @@ module register_file
   // apart and each can be placed next to the registers that it selects.
   logic [3:0] worker_index;
   logic [2:0] rx_delay_index;
+  logic [1:0] l2tpv3_index;
   logic [2:0] context_index;
   logic [7:0] map_index;
 
@@ -588,6 +613,8 @@ module register_file
       worker_index <= capture_addr[3:0];
     if (is_rx_delay)
       rx_delay_index <= capture_addr[2:0];
+    if (is_l2tpv3_control)
+      l2tpv3_index <= capture_addr[1:0];
     if (is_ctx_data)
       context_index <= capture_addr[2:0];
     if (is_queue_map)
@@ -615,6 +642,8 @@ module register_file
     if (select[SELECT_STEER_ETHERTYPE])  plain_value |= {16'd0, steer_ethertype};
     if (select[SELECT_PORT_SHARE])       plain_value |= {21'd0, port_share};
     if (select[SELECT_REASSEMBLY_CELL_LIMIT]) plain_value |= {25'd0, reassembly_cell_limit};
+    if (select[SELECT_L2TPV3_SESSION_PREFIX]) plain_value |= {16'd0, l2tpv3_prefix};
+    if (select[SELECT_L2TPV3_CONTROL])   plain_value |= {28'd0, l2tpv3_control[l2tpv3_index]};
     if (select[SELECT_CTX_INDEX])        plain_value |= {16'd0, ctx_index};
     if (select[SELECT_CTX_COMMAND])      plain_value |= {29'd0, ctx_uncorrectable_seen, ctx_corrected_seen, ctx_busy};
     if (select[SELECT_INJECT_CONTROL])   plain_value |= {28'd0, injector.continuous, injector.target_write,
