@@ -419,6 +419,31 @@ built. They have not been through a review by others.
      - The routed-run check rebuilds the worst hold slack of each clock from the
        routed net delays and fails below the assumed skew A22.
      - ``test_pnr_report.py`` hold cases; slacks in the run record
+   * - D5
+     - The delay that nextpnr reports for an endpoint is its arrival, with the
+       least clock-to-output already in it. The routed-run check added 0.328 ns
+       of clock-to-output once more, and on a path through logic also the
+       shortest first net of the clock, so it reported 0.655 ns on all four
+       seeds of e468c99, where the arrivals give 0.407 ns on seed 1 and 0.327 ns
+       on seeds 2 to 4.
+     - major
+     - The slack is the least arrival less the largest hold of the capturing
+       port, with no figure added.
+     - ``test_pnr_report.py`` hold cases on arrivals; hold check run record
+   * - D6
+     - The check left 19,396 ``core_clk`` endpoints of e468c99 seed 1 without a
+       hold check (19,304 distributed RAM write ports and 92 I/O register
+       inputs), and 48 endpoints that several clocks reach were skipped as
+       crossings, because nextpnr names one launching clock for all arrivals
+       on a net.
+     - major
+     - Cell type and mode come from the routed netlist and every endpoint
+       kind has a rule with its database figure, or the assumed A24 for the
+       ODDRX1F data. An endpoint that several clocks reach is checked with
+       every arrival. Crossings and pins stay unchecked and are counted with
+       their reasons, and an endpoint without a rule stops the check.
+     - ``test_pnr_report.py`` kind cases, each failing below the skew; hold
+       check run record
 
 Reassembly review
 -----------------

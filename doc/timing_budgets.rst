@@ -4,7 +4,7 @@ Interface Timing Budgets
 Each external interface of the card has a budget that sets the timing of the
 FPGA pins against the assumed timing of the part on the other side and of the
 board. Every figure that is not fixed by the design is an assumption, marked with
-its label (A1 to A19) and listed below. Figures marked R are taken from the
+its label (A1 to A24) and listed below. Figures marked R are taken from the
 routed design in the nextpnr report; the fabric delays it gives are in the last
 section, Routed fabric delays. The margins below rest on the assumptions, with
 the routed fabric delays added only where a check says so. All times are in
@@ -107,6 +107,9 @@ Assumptions
    * - A23
      - input delay cell controls: least LOADN low and MOVE high time, DIRECTION setup before MOVE rises and hold after it falls, not found in the technical note
      - below 11.1 each
+   * - A24
+     - hold of the ODDRX1F data inputs and of the input delay cell controls against the I/O logic clock, not found in the Trellis database, taken as the largest hold of any I/O logic input in it (T9)
+     - 0.26
 
 Cell figures
 ------------
@@ -133,8 +136,17 @@ Cell figures
      - I/O logic output to the pad (PADDO to PAD), LVCMOS33 and LVCMOS25, and turn-off (PADDT to PAD), LVCMOS33
      - 1.82 to 2.19, 1.74 to 1.77, and 2.11 to 2.54
    * - T6
-     - slice flip-flop clock to output, least, and largest hold of its data, clock enable and set/reset inputs
+     - slice flip-flop clock to output, least, and largest hold of its data (DI, M), clock enable and set/reset inputs
      - 0.328, and 0.232, 0.116, 0
+   * - T7
+     - distributed RAM (SDPRAME), largest hold against WCK of write data, write address 0 to 3 and write enable
+     - 0.224, 0.272, 0.278, 0.267, 0.275, 0
+   * - T8
+     - block RAM (DP16KD), largest hold over its register and write modes of the port A and port B inputs: address, data, clock enable, write enable, chip select, output enable and reset
+     - 0.005 and 0.086, 0.030 and 0.197, 0.074 and 0.071, 0.088 and 0.323, 0.154 and 0.297, 0, 0
+   * - T9
+     - I/O registers, largest hold of the output data (OREG), the tristate control (TSREG), the input data (IREG), the clock enable and set/reset
+     - 0, 0, 0.258, 0.062, 0
 
 The database has no figure for the primary clock network, which is why nextpnr
 takes it at zero delay. Each FPGA assumption that contains the network can
@@ -404,26 +416,72 @@ Hold within one clock
 ---------------------
 
 nextpnr takes every ECP5 primary clock net at zero delay, so its hold check
-compares clock-to-output and routing with the hold time of the capturing cell and
-leaves the clock skew out. It prints hold violations only, never a slack.
-``scripts/pnr_report.py``, run by ``make pnr``, therefore rebuilds the worst hold
-slack of each clock from the routed net delays of the report. A path from a
-launching port straight to a capturing port gets its own slack, least
-clock-to-output (T3, T6) plus the least routed delay of the net less the largest
-hold of the capturing port (T6, and the block RAM inputs of the database). A
-path through logic is bounded below by the least clock-to-output of the clock,
-the shortest net out of any of its launching ports and the net into the capturing
-port, with the logic itself at zero delay. The check fails when the worst slack
-of a clock is below A22, the skew allowed between two loads of one primary
-clock. A22 was not found in the data sheet and is an assumption of 0.30.
+compares the data arrival with the hold time of the capturing cell and leaves
+the clock skew out. It prints hold violations only, never a slack. For every
+endpoint its report gives the least and largest arrival after the launching
+clock edge, with clock-to-output, logic and routing included.
+``scripts/pnr_report.py``, run by ``make pnr``, reads these arrivals, takes the
+cell type and I/O logic mode of each endpoint from the routed netlist, and
+takes the hold slack as the least arrival less the largest hold of the capturing
+port over the modes of its cell in the Trellis database. Where the capturing
+edge is the other edge of the launching clock, half a period is added. The
+check fails when the slack of any endpoint is below A22, the skew allowed
+between two loads of one primary clock. A22 was not found in the data sheet and
+is an assumption of 0.30. It is applied to the block RAM and I/O logic loads of
+a primary clock as well.
 
-The check does not cover paths between the rising and falling edges of one
-clock, the write ports of distributed RAM and the outputs of the I/O logic, for
-which the database gives no hold figure, the capture of the pins, which the
-budgets above own, and the crossings between clocks, which are bounded in the
-clock plan. The pairs ``core_clk`` and ``sram_clk_pll``, and ``tx_clk`` and
-``tx_clk_90``, share no fabric path. Their phase relation at the pins is
-checked in the SRAM and RGMII transmit budgets above, through A10 and A5.
+.. list-table:: Endpoints of the hold check
+   :header-rows: 1
+
+   * - Endpoints
+     - Hold figure
+     - Checked
+   * - Flip-flop data, clock enable and set/reset
+     - T6
+     - yes
+   * - Distributed RAM write data, write address and write enable
+     - T7
+     - yes
+   * - Block RAM inputs
+     - T8
+     - yes
+   * - I/O registers of the SRAM and QSPI pins (OREG, TSREG)
+     - T9
+     - yes
+   * - ODDRX1F data of the RGMII transmit pins
+     - A24
+     - yes
+   * - Endpoints that arrivals of several clocks reach
+     - as their kind
+     - yes, every arrival as if the capturing clock had launched it
+   * - Crossings between clocks, the input delay cell controls included
+     - none
+     - no, the clocks have no phase relation and the clock plan bounds the routed delay
+   * - Pins: paths from a pad, into a pad, and the capture of input pins in the I/O logic (IDDRX1F, IREG)
+     - none
+     - no, the budgets above own them
+
+nextpnr names one launching clock for all arrivals on a net, also where the
+driver is reached from several clocks, so such an endpoint is listed with
+several arrivals under one name. The check then takes each arrival as if the
+capturing clock had launched it, which can only be stricter than the true
+relation. An INDD output carries the pad's data past the input delay, and
+nextpnr times it as if the I/O logic clock had launched it, so it counts as a
+pin. The report lists every kind of endpoint with its count, the number
+checked, the worst slack and the figure used, and every kind not checked with
+its reason. An endpoint cell missing from the routed netlist, a cell type, mode
+or port without a rule, a hold figure missing from the database and an
+unreadable arrival stop the check, which then cannot pass.
+
+The pairs ``core_clk`` and ``sram_clk_pll``, and ``tx_clk`` and ``tx_clk_90``,
+share no fabric path. Their phase relation at the pins is checked in the SRAM
+and RGMII transmit budgets above, through A10 and A5.
+
+On the routed outputs of release 1.0 (commit e468c99, seeds 1 to 4), read again
+by this check (hold check run record), the worst slack is 0.407 ns on seed 1 (a
+flip-flop M input on ``core_clk``) and 0.327 ns on seeds 2, 3 and 4 (block RAM
+address inputs on ``core_clk`` and, on seed 4, ``tx_clk``). Of the 79,425
+endpoints of each seed, 78,487 are checked, 806 are crossings and 132 are pins.
 
 Routed fabric delays
 --------------------

@@ -17,6 +17,7 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
 
 # clocks, hold and crossing bounds, also for a run that nextpnr failed
 python3 "$(dirname "$0")/../scripts/pnr_report.py" --report "$out/report.json" --log "$out/pnr.log" \
+  --netlist "$out/placed.json" \
   > "$out/check.md" || check=$?
 tail -n 1 "$out/check.md"
 [ "${status:-0}" -eq 0 ] || { echo "nextpnr failed with status $status"; exit 1; }
