@@ -16,7 +16,7 @@ it out one of four worker ports. All RTL is SystemVerilog.
 | `doc/pins.rst` | pin and bank plan (generated from the Trellis database) |
 | `doc/clocks.rst` | clocks, PLL settings, clock-domain crossings, reset of each domain |
 | `doc/timing_budgets.rst` | RGMII, SRAM, QSPI and MDIO budgets with their assumptions |
-| `doc/design_review.rst` | review findings with fixes and tests: the architecture (R1 to R12, C1 to C5), fragment reassembly (F1 to F13), the release scheduler and the QSPI read launch (W1 to W6, Q1), the power-up clear and counters (P1 to P5, K1 to K3), the receive input delay and hold (D1 to D4) |
+| `doc/design_review.rst` | review findings with fixes and tests: the architecture (R1 to R12, C1 to C5), fragment reassembly (F1 to F13), the release scheduler and the QSPI read launch (W1 to W6, Q1), the power-up clear and counters (P1 to P5, K1 to K3), the receive input delay and hold (D1 to D6) |
 | `doc/floorplan.rst` | placement of each unit against its banks, placement regions, utilization by unit, worst paths of each clock |
 | `doc/models.rst` | Murphi models of the ordering rules |
 | `doc/reference_model.rst` | Python reference model and stimulus file formats |
@@ -61,7 +61,11 @@ changes.
 Release 1.0 is commit e468c99. The figures below come from the release runs
 made from clean clones of that commit (`runs/release-1.0-2026-12-22.md`,
 `runs/pnr-2026-12-22-e468c99.md`), unless a line names another commit. Later
-commits change only documents and run records.
+commits change documents and run records, and two checks: `make pins-check`
+also compares the pins with those frozen at the release, and the routed-run
+check takes hold from nextpnr's arrivals at every endpoint kind. The hold
+figures below come from that check run on the release's routed outputs
+(`runs/hold-2026-12-22-e468c99.md`).
 
 ### Met
 
@@ -85,11 +89,11 @@ commits change only documents and run records.
 | No unknown control output after reset | `make sim-icarus` (four-state, Icarus), shown failing on planted unknowns by `make sim-icarus-fault` |
 | SECDED | every single- and double-bit error of the 144 bits on 12 patterns (`secded_tb`, 125,292 checks) |
 | Ordering rules model-checked | `make model` at e468c99: 19 of 19 runs as expected within 300 s each (longest 191 s), the release model with the urgent FIFO included |
-| Pin and bank plan | `make pins-check` on the LPF generated from the Trellis database; 17 bad cases each rejected |
+| Pin and bank plan | `make pins-check` on the LPF generated from the Trellis database, and against the pin, bank, IO_TYPE and bank voltage of every port bit frozen at release 1.0 (`constraints/frozen_pins.tsv`); 20 bad cases each rejected, and a plan rewritten together with its LPF caught |
 | Planted faults | 4 of 4 caught (`tests/faults/table.tsv`), each judged only where its check passes on the clean design |
 | Units out of context at a third over their clocks | parser 121.23 MHz (39162d9, worst of eight seeds), reorder 122.73 MHz (0fa7d2a), register bus 141.7 MHz, MACs 174.2 MHz (`core_clk`), worst of four seeds each (`runs/ooc-*.md`) |
 | Full-size place and route | every clock met, no hold slack below the assumed skew, every crossing within its bound and the bitstream packed on the committed seed 1 (`core_clk` 102.6 MHz against 90, `tx_clk` 157.7 against 125) and on seeds 3 and 4 (`core_clk` 90.9 and 101.8); seed 2 misses `tx_clk` (known issue 1); 54,072 logic cells, 137 EBR, 173 I/O |
-| Hold | worst hold slack 0.655 ns on every seed, rebuilt from the routed net delays against an assumed skew of 0.30 ns within one global clock (`scripts/pnr_report.py`, run by `make pnr`) |
+| Hold | worst hold slack 0.407 ns on seed 1 and 0.327 ns on seeds 2 to 4, the least arrival less the database hold of each endpoint against an assumed skew of 0.30 ns within one global clock; 78,487 of 79,425 endpoints checked, flip-flops, distributed and block RAM and I/O registers included (`scripts/pnr_report.py`, run by `make pnr`) |
 | Clock-domain crossings bounded in the routed delays | 37 of 37 worst paths between clock domains within the bounds of the clock plan on each of the four seeds |
 | Floorplan | `doc/floorplan.rst`: placement of each unit against its banks and clock inputs, the placement regions and their reasons, utilization by unit against the estimates, worst paths of each clock |
 
@@ -135,10 +139,14 @@ Known issues, each with its reason. None of them is hidden by an eased target.
    from the cell's description and are not measured on a board, the tap count
    read back is the card's own count, and the DELAYF simulation model does not
    delay data.
-5. Hold: `make pnr` rebuilds the worst hold slack of each clock from the
-   routed net delays (0.655 ns) against an assumed skew of 0.30 ns within one
-   global clock (A22). Distributed RAM write ports, I/O logic, the pins, paths
-   between the two edges of one clock and crossings are not in that check.
+5. Hold: `make pnr` takes the hold slack of every endpoint within one clock
+   from nextpnr's least arrival and the database hold (worst 0.327 ns on seeds
+   2 to 4) against an assumed skew of 0.30 ns within one global clock (A22),
+   which leaves 0.027 ns. The 806 crossings and 132 pin endpoints are not in
+   that check, the ODDRX1F data hold is assumed (A24), and endpoints reached
+   from several clocks are checked with every arrival because nextpnr does
+   not tell their launching clocks apart. Before this check the reported
+   slack carried the clock-to-output twice (0.655 ns, review D5).
 6. The interface timing budgets carry the routed fabric delays of the QSPI
    pins only. nextpnr reports no pad-buffer or clock-insertion delay and does
    not time the RGMII and SRAM I/O logic.
