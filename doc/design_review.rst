@@ -433,9 +433,9 @@ built. They have not been through a review by others.
    * - D6
      - The check left 19,396 ``core_clk`` endpoints of e468c99 seed 1 without a
        hold check (19,304 distributed RAM write ports and 92 I/O register
-       inputs), and 48 endpoints that several clocks reach were skipped as
-       crossings, because nextpnr names one launching clock for all arrivals
-       on a net.
+       inputs), and 50 endpoints that several clocks reach were skipped as
+       crossings or pins, because nextpnr names one launching clock for all
+       arrivals on a net.
      - major
      - Cell type and mode come from the routed netlist and every endpoint
        kind has a rule with its database figure, or the assumed A24 for the

@@ -481,7 +481,7 @@ On the routed outputs of release 1.0 (commit e468c99, seeds 1 to 4), read again
 by this check (hold check run record), the worst slack is 0.407 ns on seed 1 (a
 flip-flop M input on ``core_clk``) and 0.327 ns on seeds 2, 3 and 4 (block RAM
 address inputs on ``core_clk`` and, on seed 4, ``tx_clk``). Of the 79,425
-endpoints of each seed, 78,487 are checked, 806 are crossings and 132 are pins.
+endpoints of each seed, 78,489 are checked, 806 are crossings and 130 are pins.
 
 Routed fabric delays
 --------------------

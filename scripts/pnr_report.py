@@ -214,7 +214,7 @@ def arrivals(nets):
         try:
             launch, driver, sinks = net["event"], net["port"], net["endpoints"]
             for sink in sinks:
-                least, largest = sink["delay"]
+                least, _ = sink["delay"]
                 key = (sink["cell"], sink["port"], sink["event"])
                 found.setdefault(key, []).append((launch, float(least), driver in PAD_SOURCES))
         except (KeyError, TypeError, ValueError):
@@ -231,32 +231,32 @@ def hold_check(nets, cells, rules, periods):
         cell_type, mode = cells[cell]
         kind, _ = rules.match(cell_type, mode, port)
         least = min(arrival for _, arrival, _ in entries)
-        launches = {launch for launch, _, _ in entries}
         endpoint = {"name": f"{cell}.{port}", "kind": kind, "capture": capture, "slack": None}
         endpoints.append(endpoint)
 
-        if kind == PAD or capture == "<async>" or any(pad for _, _, pad in entries) or launches == {"<async>"}:
+        # nextpnr names one launching event for every arrival on a net, so an
+        # endpoint reached from several clocks, a pin among them, is checked
+        # with every arrival as if the capturing clock had launched it
+        pad = any(from_pad for _, _, from_pad in entries)
+        if kind == PAD or capture == "<async>" or pad or (len(entries) == 1 and entries[0][0] == "<async>"):
             endpoint["relation"] = PIN
             continue
         capture_edge, capture_clock = clock_edge(capture)
-        hold, assumed = rules.hold(cell_type, mode, port)
-        endpoint.update(hold=hold, assumed=assumed)
-
-        # nextpnr names one launching event for every arrival on a net, so an
-        # endpoint reached from several clocks is checked as if each arrival
-        # came from its own clock
         if len(entries) > 1:
-            endpoint.update(relation=SEVERAL, slack=least - hold)
-            continue
-        launch_edge, launch_clock = clock_edge(entries[0][0])
-        if launch_clock != capture_clock:
-            endpoint["relation"] = CROSSING
-        elif launch_edge == capture_edge:
-            endpoint.update(relation=ONE_CLOCK, slack=least - hold)
+            relation, offset = SEVERAL, 0.0
         else:
-            if capture_clock not in periods:
+            launch_edge, launch_clock = clock_edge(entries[0][0])
+            if launch_clock != capture_clock:
+                endpoint["relation"] = CROSSING
+                continue
+            if launch_edge == capture_edge:
+                relation, offset = ONE_CLOCK, 0.0
+            elif capture_clock in periods:
+                relation, offset = TWO_EDGES, periods[capture_clock] / 2
+            else:
                 raise CheckError(f"clock {capture_clock} has no frequency in the report")
-            endpoint.update(relation=TWO_EDGES, slack=least + periods[capture_clock] / 2 - hold)
+        hold, assumed = rules.hold(cell_type, mode, port)
+        endpoint.update(relation=relation, slack=least + offset - hold, hold=hold, assumed=assumed)
     return endpoints
 
 

@@ -180,6 +180,16 @@ def test_hold_slack_below_skew_fails(tmp_path, cell, port, value, slack):
     assert f"below the allowed hold skew of 0.3 ns, worst {slack} ns at {cell}.{port}" in result.stdout
 
 
+def test_several_arrivals_named_as_from_a_pin_are_checked(tmp_path):
+    report = copy.deepcopy(GOOD_REPORT)
+    report["detailed_net_timings"][14]["event"] = "<async>"
+    report = arrival(report, "reset_ff", "LSR", 0.2)
+    result = run(tmp_path, report, GOOD_LOG)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "| flip-flop inputs | several launching clocks | 1 | 1 | 0.200 |" in result.stdout
+    assert "below the allowed hold skew of 0.3 ns, worst 0.200 ns at reset_ff.LSR" in result.stdout
+
+
 def test_half_period_is_added_between_edges(tmp_path):
     report = arrival(copy.deepcopy(GOOD_REPORT), "qspi_ff", "DI", 0.0)
     result = run(tmp_path, report, GOOD_LOG)
