@@ -93,7 +93,7 @@ figures below come from that check run on the release's routed outputs
 | Planted faults | 4 of 4 caught (`tests/faults/table.tsv`), each judged only where its check passes on the clean design |
 | Units out of context at a third over their clocks | parser 121.23 MHz (39162d9, worst of eight seeds), reorder 122.73 MHz (0fa7d2a), register bus 141.7 MHz, MACs 174.2 MHz (`core_clk`), worst of four seeds each (`runs/ooc-*.md`) |
 | Full-size place and route | every clock met, no hold slack below the assumed skew, every crossing within its bound and the bitstream packed on the committed seed 1 (`core_clk` 102.6 MHz against 90, `tx_clk` 157.7 against 125) and on seeds 3 and 4 (`core_clk` 90.9 and 101.8); seed 2 misses `tx_clk` (known issue 1); 54,072 logic cells, 137 EBR, 173 I/O |
-| Hold | worst hold slack 0.407 ns on seed 1 and 0.327 ns on seeds 2 to 4, the least arrival less the database hold of each endpoint against an assumed skew of 0.30 ns within one global clock; 78,487 of 79,425 endpoints checked, flip-flops, distributed and block RAM and I/O registers included (`scripts/pnr_report.py`, run by `make pnr`) |
+| Hold | worst hold slack 0.407 ns on seed 1 and 0.327 ns on seeds 2 to 4, the least arrival less the database hold of each endpoint against an assumed skew of 0.30 ns within one global clock; 78,489 of 79,425 endpoints checked, flip-flops, distributed and block RAM and I/O registers included (`scripts/pnr_report.py`, run by `make pnr`) |
 | Clock-domain crossings bounded in the routed delays | 37 of 37 worst paths between clock domains within the bounds of the clock plan on each of the four seeds |
 | Floorplan | `doc/floorplan.rst`: placement of each unit against its banks and clock inputs, the placement regions and their reasons, utilization by unit against the estimates, worst paths of each clock |
 
@@ -142,7 +142,7 @@ Known issues, each with its reason. None of them is hidden by an eased target.
 5. Hold: `make pnr` takes the hold slack of every endpoint within one clock
    from nextpnr's least arrival and the database hold (worst 0.327 ns on seeds
    2 to 4) against an assumed skew of 0.30 ns within one global clock (A22),
-   which leaves 0.027 ns. The 806 crossings and 132 pin endpoints are not in
+   which leaves 0.027 ns. The 806 crossings and 130 pin endpoints are not in
    that check, the ODDRX1F data hold is assumed (A24), and endpoints reached
    from several clocks are checked with every arrival because nextpnr does
    not tell their launching clocks apart. Before this check the reported

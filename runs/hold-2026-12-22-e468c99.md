@@ -1,7 +1,7 @@
 # Hold check on the routed outputs of release 1.0, commit e468c99
 
 No place and route was run. The routed-run check `scripts/pnr_report.py` of
-commit a886429 was run on the `report.json`, `pnr.log` and routed netlist
+commit 3696ba8 was run on the `report.json`, `pnr.log` and routed netlist
 `placed.json` that `make release` left for seeds 1 to 4 of commit e468c99 (the
 runs of the full-size run record of that commit), with the speed-grade 8 cell
 timing of the installed Trellis database.
@@ -19,9 +19,9 @@ further first net on paths through logic.
 
 The check also skipped every endpoint that had no hold figure in its tables.
 On seed 1 these were 19,396 `core_clk` endpoints, 40 on `tx_clk` and 8 on
-`qspi_sck`. Crossings and pins were skipped without a count, and 48 endpoints
-that arrivals of several clocks reach were taken as crossings, because nextpnr
-names one launching clock for all arrivals on a net.
+`qspi_sck`. Crossings and pins were skipped without a count, and 50 endpoints
+that arrivals of several clocks reach were taken as crossings or pins, because
+nextpnr names one launching clock for all arrivals on a net.
 
 ## Fix
 
@@ -38,8 +38,8 @@ them by kind with the reason.
 | posedge $glbnet$core_clk | 0.407 | core.access[0].mac.fifo.read_hold_delay_TRELLIS_FF_Q_1.M | flip-flop inputs | 0.232 | 0.3 | yes | 69677 | 281 |
 | distributed RAM write ports | one clock | 19304 | 19304 | 0.489 | timing database |
 | I/O DDR registers (IDDRX1F, ODDRX1F) | one clock | 40 | 40 | 0.956 | assumed (A24) |
-| flip-flop inputs | several launching clocks | 135 | 135 | 0.669 | timing database, every arrival taken as launched by the capturing clock |
-hold checked at 78487 of 79425 endpoints, not checked: crossing between clocks: 806, launched or captured at a pin: 132
+| flip-flop inputs | several launching clocks | 137 | 137 | 0.669 | timing database, every arrival taken as launched by the capturing clock |
+hold checked at 78489 of 79425 endpoints, not checked: crossing between clocks: 806, launched or captured at a pin: 130
 pnr check: passed, 0 failures
 ```
 
@@ -53,11 +53,11 @@ same endpoints. An endpoint counts once however many arrivals it has.
 | Distributed RAM write ports | 19,304 | 0 | 19,304 | 0 | |
 | I/O registers (OREG, TSREG) | 92 | 0 | 100 | 0 | |
 | ODDRX1F data | 0 | 0 | 40 | 0 | |
-| Reached from several clocks | 0 | 0 | 48 | 0 | |
+| Reached from several clocks | 0 | 0 | 50 | 0 | |
 | Block RAM inputs | 0 | 0 | 0 | 0 | |
 | Crossings between clocks (DELAYF controls included) | 280 | 280 | 806 | 806 | no phase relation, bounded in the clock plan |
-| Pins (IDDRX1F and IREG capture, pads, pin resets) | 1 | 1 | 132 | 132 | interface timing budgets |
-| Total | 19,677 | 281 | 20,430 | 938 | |
+| Pins (IDDRX1F and IREG capture, pads, pin resets) | 1 | 1 | 130 | 130 | interface timing budgets |
+| Total | 19,677 | 281 | 20,430 | 936 | |
 
 Seeds 2 to 4 have the same endpoints and the same counts.
 
