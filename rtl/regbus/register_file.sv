@@ -108,30 +108,31 @@ module register_file
   localparam int HOLE_TIMEOUT_MAX   = 151;
 
   // request crossing from the bus clock
+  // The core reset also holds the bus side's request toggle low, so the
+  // synchronizer is cleared with it and holds no stale toggle afterwards.
   logic       request_meta;
   logic       request_sync;
   logic       request_seen;
-  logic [1:0] settle;
+  logic       units_ready;
+  logic [7:0] rx_delay_busy;
   logic       capture;
 
-  always_ff @(posedge core_clk)
-    {request_sync, request_meta} <= {request_meta, request_toggle};
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (core_reset) {request_sync, request_meta} <= 2'b00;
+    else            {request_sync, request_meta} <= {request_meta, request_toggle};
 
-  // After reset the edge detector and the done toggle load from the
-  // synchronized request for three cycles, so a stale synchronizer value is
-  // neither replayed nor left unanswered. The bus side hands nothing over
-  // before its third clock edge after the reset, and the request then needs
-  // two more cycles here to pass the synchronizer, so none is absorbed.
+  // A request is held, neither taken nor answered, until the receive delay
+  // controllers have ended the load that the core reset starts, because a
+  // command that meets that load is dropped.
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
-      settle       <= '0;
+      units_ready  <= 1'b0;
       request_seen <= 1'b0;
       capture      <= 1'b0;
     end else begin
       capture <= 1'b0;
-      if (settle != 2'd3) begin
-        settle       <= settle + 2'd1;
-        request_seen <= request_sync;
+      if (!units_ready) begin
+        units_ready <= rx_delay_busy == '0;
       end else if (request_sync != request_seen) begin
         request_seen <= request_sync;
         capture      <= 1'b1;
@@ -185,9 +186,7 @@ module register_file
         counter_wait <= 1'b1;
       else if (counter_valid)
         counter_wait <= 1'b0;
-      if (settle != 2'd3)
-        done_toggle <= request_sync;
-      else if (answer)
+      if (answer)
         done_toggle <= request_seen;
     end
 
@@ -206,7 +205,7 @@ module register_file
 
   // The statistics block takes the request straight from the held bus
   // fields, in the cycle of the capture, to save a cycle of read latency.
-  assign counter_request = settle == 2'd3 && request_sync != request_seen && !request_write
+  assign counter_request = units_ready && request_sync != request_seen && !request_write
                         && request_addr[15:7] == ADDR_COUNTER[15:7];
   assign counter_index   = request_addr[6:0];
 
@@ -526,6 +525,8 @@ module register_file
       .cell_direction   (rx_delay_direction[n]),
       .cell_flag        (rx_delay_flag[n])
     );
+
+    assign rx_delay_busy[n] = rx_delay_status[n][15];
   end
 
   // context access
@@ -695,6 +696,11 @@ module register_file
       read_data <= counter_wait ? counter_value : register_read;
 
 `ifndef SYNTHESIS
+  // the bus side clears its request toggle with the core reset
+  always @(posedge core_clk)
+    if (core_reset)
+      assert (request_toggle !== 1'b1) else $error("request toggle high during a core reset");
+
   // the counter answer arrives two cycles after the merge
   always @(posedge core_clk)
     if (counter_valid)

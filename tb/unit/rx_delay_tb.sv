@@ -329,7 +329,7 @@ module rx_delay_tb;
   // core reset in every cycle of a step
   task automatic test_reset_in_step();
     for (int at = 0; at < 6; at++) begin
-      // the request is left unanswered, the reset takes it
+      // the reset takes the unanswered request and clears the toggle, as qspi_front does
       @(negedge core_clk);
       request_write  = 1'b1;
       request_addr   = RX_DELAY + 16'd3;
@@ -341,6 +341,7 @@ module rx_delay_tb;
       expected_decrease[3] = 1'b0;
       @(negedge core_clk);
       core_reset = 1'b1;
+      request_toggle = 1'b0;
       repeat (2) @(negedge core_clk);
       core_reset = 1'b0;
       for (int n = 0; n < 8; n++) begin

@@ -29,10 +29,13 @@ mac_FLAGS   := --timescale 1ns/1ps
 rx_delay_SOURCES := $(PKG) $(wildcard rtl/regbus/*.sv) tb/models/ecp5_sim.sv tb/unit/rx_delay_tb.sv
 rx_delay_FLAGS   := --timescale 1ns/1ps
 
+register_reset_SOURCES := $(PKG) $(wildcard rtl/regbus/*.sv) tb/unit/register_reset_tb.sv
+register_reset_FLAGS   := --timescale 1ns/1ps
+
 async_fifo_SOURCES := rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/common/async_fifo.sv tb/unit/async_fifo_tb.sv
 async_fifo_FLAGS   := --timescale 1ns/1ps
 
-UNITS := framer register_bus reorder parser secded lookup mac async_fifo rx_delay
+UNITS := framer register_bus reorder parser secded lookup mac async_fifo rx_delay register_reset
 
 .PHONY: all $(UNITS) lookup_unfenced
 all: $(UNITS) lookup_unfenced
