@@ -227,7 +227,7 @@ first synchronizer flop, clock-to-output and routing included.
      - toggle and held data below 8.0 ns
    * - QSPI request
      - ``qspi_sck`` to ``core_clk``
-     - request toggle with command, address and write data held until acknowledged, two flops
+     - request toggle with command, address and write data held until acknowledged, two flops, toggle and flops cleared by the core reset
      - toggle and held data below 11.1 ns
    * - QSPI response
      - ``core_clk`` to ``qspi_sck``
@@ -359,7 +359,10 @@ that domain. A reset of either domain of a crossing resets both sides of that
 crossing. An asynchronous FIFO is reset as a pair, its reader discards words
 until the next start flag, and neither side resumes until the other has
 acknowledged the reset. A toggle synchronizer loads its edge detector from the
-synchronized toggle when its reset ends, so no request is replayed.
+synchronized toggle when its reset ends, so no request is replayed. The QSPI
+request is the exception, because the core reset also holds its toggle low in
+``qspi_sck``. Its synchronizer flops are cleared with the core, and nothing is
+loaded.
 
 .. list-table::
    :header-rows: 1
@@ -391,5 +394,8 @@ side reports not ready (write side) or empty (read side) from the assertion of
 its pair reset until the acknowledge, each unit's ``ready`` is low and its
 ``valid`` outputs are low during its reset, the transmit MACs send idle, the SRAM
 stays deselected, and the QSPI front end marks a transfer that met a core reset
-as ignored in its status byte. Verification tests each of these resets alone in
+as ignored in its status byte. The register file holds a request until its
+receive delay controllers have ended the load that the core reset starts, which
+is cycle 5 when the first cycle out of reset is cycle 0 (Register Bus Unit,
+After a core reset). Verification tests each of these resets alone in
 mid-traffic and an access in the first cycle after each reset ends.

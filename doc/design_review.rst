@@ -105,10 +105,11 @@ Findings
        one-sided toggle reset replayed a command, and a write during core reset
        was applied afterwards.
      - major
-     - CS_N resets only the bit counter and decoder, edge detectors load from the
-       synchronized toggle, the status byte reports an ignored transfer (C3).
+     - CS_N resets only the bit counter and decoder, the core reset clears the
+       request toggle and its synchronizer at both ends, the status byte reports
+       an ignored transfer (C3).
      - ``register_bus_tb`` (first transfer after each reset, transfer during
-       core reset) and top-level ``qspi_cut``, passed
+       core reset), ``register_reset_tb`` and top-level ``qspi_cut``, passed
    * - R11
      - An asynchronous core reset right after a word 3 write command lost the
        data that the SRAM takes two edges later.

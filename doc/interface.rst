@@ -368,11 +368,13 @@ that begins after the core reset has ended is carried out, and the first status
 byte after the reset has bit 4 set. A transfer that is in progress when the core
 reset ends is carried out if its hand-over edge (edge 6 of a read, edge 14 of a
 write) is the third or a later rising edge of ``qspi_sck`` after the end of the
-reset, and ignored with bit 0 set otherwise. A write that was handed to the core
-shortly before a core reset is either completed or lost to the reset, which sets
-every register to its reset value in either case. The configuration image
-brings the card up with the core in reset, so the first status byte has bit 4
-set.
+reset, and ignored with bit 0 set otherwise. The core holds a request until
+every unit behind the registers has left its reset, but a transfer handed over
+at the third edge at up to 50 MHz reaches the core after that, so the hold adds
+no latency. A write that was handed to the core shortly before a core reset is
+either completed or lost to the reset, which sets every register to its reset
+value in either case. The configuration image brings the card up with the core
+in reset, so the first status byte has bit 4 set.
 
 Registers
 ---------
@@ -782,9 +784,9 @@ DIRECTION high, so after a step it equals ``at_limit``, and a difference shows
 that the count and the cells disagree.
 
 A core reset loads every port, so after the reset every register reads
-``RX_DELAY_VALUE`` in ``taps``, zero in bits 8 and 10, and ``busy`` for the
-first three cycles. The value that the cells hold after configuration is not
-used. A reset of a receive clock domain leaves the setting unchanged.
+``RX_DELAY_VALUE`` in ``taps`` and zero in bits 8, 10 and 15. The core takes no
+register access until that load has ended, so neither a read nor a write meets
+it. The value that the cells hold after configuration is not used. A reset of a receive clock domain leaves the setting unchanged.
 
 A frame that is on the wire while its port's setting changes can be received
 with errors, which are counted like any other receive error.

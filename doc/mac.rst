@@ -572,7 +572,8 @@ its own count. Cycle by cycle it checks that LOADN and MOVE are low or high for
 exactly two cycles and that DIRECTION never changes within two cycles of a MOVE
 pulse. A second controller, driven every cycle, shows busy for three cycles after
 a load and five after a step and takes only the commands that find it idle. A
-core reset in each of the six cycles of a step leaves every cell at 39 taps.
+core reset in each of the six cycles of a step leaves every cell at 39 taps. The
+bench clears its request toggle with the core reset, as the QSPI front end does.
 Copies of the controller without the load at reset and with a MOVE pulse of one
 cycle each fail it (run record of the receive delay).
 

@@ -66,7 +66,7 @@ Clock crossings
      - none needed
    * - ``request_toggle``
      - bus, core
-     - Two-flop toggle synchronizer
+     - Two-flop toggle synchronizer, cleared at both ends by the core reset
      - none needed
    * - ``request_addr``, ``request_data``, ``request_write``
      - bus, core
@@ -88,11 +88,6 @@ Clock crossings
      - pins or PLL, core
      - Two-flop synchronizers
      - none needed
-
-After its reset the core side loads the edge detector and the done toggle from
-the synchronized request for three cycles, so a stale synchronizer value is
-neither replayed nor left without an answer. The bus side hands over nothing
-earlier than three ``qspi_sck`` edges after the core reset has ended.
 
 Request pipeline
 ----------------
@@ -169,6 +164,58 @@ first bus-side synchronizer before rising edge 5 + D, (D - 1) periods of
 The routed figures are the worst of the out-of-context runs and the full-size
 runs of commit aecc13e (the run record of the pipelined read path). The reset
 value of 8 covers the bounds. A host that sets 7 relies on the routed delays.
+
+After a core reset
+------------------
+
+The core reset clears both ends of the request crossing. Through the reset
+bridge it holds the request toggle low in ``qspi_sck``, and in ``core_clk`` it
+clears both synchronizer flops, the edge detector and the done toggle. No stale
+toggle is left, so nothing is replayed and nothing needs to be absorbed. A
+simulation assertion in ``register_file`` fails when the request toggle is high
+at a core edge during the core reset.
+
+The units behind the register file leave the core reset at different times.
+Cycle 0 is the first ``core_clk`` cycle with ``core_reset`` low, and core edge n
+is the n-th rising edge after ``core_reset`` fell, the one that ends cycle
+n - 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - After the core reset
+     - Request handling
+   * - Registers, queue map shadow, interrupt logic
+     - Reset values from cycle 0
+     - None needed
+   * - ``rx_delay_control`` (8)
+     - Load of ``RX_DELAY_VALUE``, ``busy`` set in cycles 0 to 3. A command that meets ``busy`` is dropped.
+     - No request is taken until every controller has cleared ``busy``
+   * - ``statistics``
+     - Host reads served from cycle 0, stored counts taken as zero for 192 cycles
+     - None needed
+   * - ``session_lookup``, context port
+     - ``ctx_command_ready`` low in cycles 0 and 1, a command taken during the context table clear waits for its end
+     - ``ctx_command_valid`` held until ``ctx_command_ready``, ``CTX_COMMAND`` reads busy until the response
+   * - ``mdio_master``
+     - Idle from cycle 0
+     - None needed
+
+``units_ready`` is set in the cycle after every receive delay controller shows
+``busy`` clear, which is cycle 5, and a request that reaches the edge detector
+earlier is held there, neither taken nor answered. The flag follows the
+controllers' own ``busy``, so a longer load holds requests longer. A request
+whose toggle changes in cycle 0, 1, 2 or 3 is taken in cycle 5 and its done
+toggle changes at core edge 11. One that changes in a later cycle k passes the
+pipeline without waiting, and its done toggle changes at edge k + 8, or k + 9
+for a counter read.
+
+The bus side hands nothing over before the third rising edge of ``qspi_sck``
+after the end of the core reset. At 50 MHz that edge lies at least 40 ns after
+the end, so its request reaches the first synchronizer flop at core edge 4 and
+the edge detector in cycle 5. A transfer therefore never waits for
+``units_ready`` and the hold is not visible at the pins.
 
 Statistics
 ----------
@@ -289,6 +336,30 @@ delays. The testbench is built and run with these commands.
      --top-module register_bus_tb -Mdir obj_dir/regbus rtl/common/steer_pkg.sv \
      rtl/regbus/*.sv tb/unit/ecp5_io_models.sv tb/unit/register_bus_tb.sv
    obj_dir/regbus/Vregister_bus_tb
+
+The QSPI front end cannot place a request in the first cycles after a core
+reset, so a second testbench (``tb/unit/register_reset_tb.sv``) drives
+``register_file`` through its bus-side port, with ``statistics``,
+``mdio_master``, the eight receive delay controllers and a model of the
+lookup's context port, which stays closed for two cycles after the reset. Like
+the front end, its bus side clears the request toggle with the core reset. After
+each reset it places one read or one write of ``MAX_FRAME_LENGTH``, a counter
+that counts in every cycle, ``RX_DELAY[5]``, ``CTX_COMMAND`` or
+``MDIO_COMMAND`` in cycle 0 to 10, 12, 16 or 40. Every request must be answered
+within 200 cycles and captured exactly once before its answer. At the answer a
+write must already show at its unit (``cfg``, the controller busy or stepped,
+the context command pending or taken, the MDIO frame started) and a read must
+return the reset value or, for the counter, a count inside the window of the
+request. A read afterwards must show the write carried out (a counter write
+changes nothing), and no receive delay command may meet a busy controller. The
+register file of commit 192ec36 answers every request placed in cycle 0 at core
+edge 3 without capturing it and fails 23 checks. A copy of commit 842fa73 whose
+controllers take three more cycles for the reset load fails 8 checks when
+``units_ready`` is set at once, and passes with the flag as built.
+
+.. code-block:: sh
+
+   make -f tb/unit/unit.mk BUILD=$PWD/build/unit register_reset
 
 Not covered are the wrap of a counter at 2\ :sup:`32`, the set-against-clear
 collision of an interrupt bit in one cycle, and a core clock that stops during

@@ -1385,10 +1385,10 @@ edge of ``qspi_sck`` after the reset ends, which at 50 MHz lies at least 40 ns,
 3.6 core cycles, after the end, and the request then passes two synchronizer
 flops. ``first_host`` therefore places a read and a write at the earliest
 crossing, core edge 4, and ``core_reset_host`` tests the hand-over at the third
-edge and the one before it. ``register_file`` loads its edge detector from the
-synchronizer during the first three cycles after the reset, and a request that
-reached it then would be answered without being carried out. No transfer that
-follows the interface specification gets there, and none is tested there. The
+edge and the one before it. ``register_file`` holds a request that reaches it
+before cycle 5 after the reset. No transfer from the pins gets there, so the
+unit testbench ``register_reset_tb`` places requests in cycles 0 to 10 at the
+register file's bus-side port instead (Register Bus Unit, Verification). The
 lookup ports at the end of the reset are covered only by the bound checks
 ``lookup_request`` and ``lookup_request_open``.
 
