@@ -45,43 +45,47 @@ CORE_PORTS = {
     "injector_arm": [("registers", "injector_arm", "injector_arm")],
 }
 
-# Line edits: fault name -> [(file, exact text, replacement)]. FAULT stands for
-# the fault's enable.
+# Line edits: fault name -> [(file, statement, replacement)]. A statement is
+# found wherever it stands, with any spacing, and must occur exactly once. FAULT
+# stands for the fault's enable.
 LINE_EDITS = {
+    # The core reset clears the event vector as its last assignment, so the
+    # planted event follows that assignment.
     "count_events": [
-        ("rtl/top/card_core.sv", "    count_events[CNT_WINDOW_BASE +: 8] = window_events;\n",
-         "    count_events[CNT_WINDOW_BASE +: 8] = window_events;\n    if (FAULT && core_reset) count_events[0] = 1'b1;\n"),
+        ("rtl/top/card_core.sv", "if (core_reset) count_events = '0;",
+         "if (core_reset) count_events = '0;\n    if (FAULT && core_reset) count_events[0] = 1'b1;"),
     ],
     "lookup_request_open": [
         ("rtl/lookup/session_lookup.sv",
-         "  assign request_ready = !input_valid && host_state == HOST_IDLE && !reset && !core_reset;\n",
-         "  assign request_ready = !input_valid && host_state == HOST_IDLE && (!reset || FAULT) && !core_reset;\n"),
-        ("rtl/top/card_core.sv", "    .request_valid     (lookup_valid),\n",
-         "    .request_valid     (lookup_valid || FAULT && lookup.reset && !core_reset),\n"),
+         "assign request_ready = !input_valid && (host_state == HOST_IDLE || !table_cleared) && !reset && !core_reset;",
+         "assign request_ready = !input_valid && (host_state == HOST_IDLE || !table_cleared) && (!reset || FAULT) "
+         "&& !core_reset;"),
+        ("rtl/top/card_core.sv", ".request_valid (lookup_valid),",
+         ".request_valid (lookup_valid || FAULT && lookup.reset && !core_reset),"),
     ],
     "fifo_write": [
-        ("rtl/common/async_fifo.sv", "  assign write_ready  = !write_hold && !full;\n",
-         "  assign write_ready  = (!write_hold || FAULT) && !full;\n"),
-        ("rtl/mac/access_mac.sv", "    .write_valid (write_valid),\n",
-         "    .write_valid (write_valid || FAULT && write_held),\n"),
+        ("rtl/common/async_fifo.sv", "assign write_ready = !write_hold && !full;",
+         "assign write_ready = (!write_hold || FAULT) && !full;"),
+        ("rtl/mac/access_mac.sv", ".write_valid (write_valid),", ".write_valid (write_valid || FAULT && write_held),"),
     ],
     "fifo_read": [
-        ("rtl/common/async_fifo.sv", "  assign read_valid  = held_words != 2'd0 && !read_hold;\n",
-         "  assign read_valid  = held_words != 2'd0 && !read_hold || FAULT && read_hold;\n"),
+        ("rtl/common/async_fifo.sv", "assign read_valid = held_words != 2'd0 && !read_hold;",
+         "assign read_valid = held_words != 2'd0 && !read_hold || FAULT && read_hold;"),
     ],
     "toggle_pulse": [
-        ("rtl/common/toggle_sync.sv", "      destination_pulse <= 1'b0;\n", "      destination_pulse <= FAULT;\n"),
+        ("rtl/common/toggle_sync.sv", "destination_pulse <= 1'b0;", "destination_pulse <= FAULT;"),
     ],
     "handshake_update": [
-        ("rtl/common/handshake_sync.sv", "      destination_update <= 1'b0;\n", "      destination_update <= FAULT;\n"),
+        ("rtl/common/handshake_sync.sv", "destination_update <= 1'b0;", "destination_update <= FAULT;"),
     ],
     "qspi_handover": [
-        ("rtl/regbus/qspi_front.sv", "  assign issue       = issue_point && !bus_reset && !pending;\n",
-         "  assign issue       = issue_point && (!bus_reset || FAULT) && !pending;\n"),
+        ("rtl/regbus/qspi_front.sv", "assign issue = issue_point && !bus_reset && !pending;",
+         "assign issue = issue_point && (!bus_reset || FAULT) && !pending;"),
     ],
+    # capture is also cleared outside the reset branch, which is found by the statement before it
     "register_capture": [
-        ("rtl/regbus/register_file.sv", "      request_seen <= 1'b0;\n      capture      <= 1'b0;\n",
-         "      request_seen <= 1'b0;\n      capture      <= FAULT;\n"),
+        ("rtl/regbus/register_file.sv", "request_seen <= 1'b0; capture <= 1'b0;",
+         "request_seen <= 1'b0;\n      capture      <= FAULT;"),
     ],
 }
 
@@ -90,35 +94,41 @@ LINE_EDITS = {
 # scenario, extra run arguments, text of the failure that the run must report).
 SCENARIO_FAULTS = {
     "receiver_open": (
-        [("rtl/mac/rgmii_rx.sv", "      state         <= GAP;\n", "      state         <= FAULT ? IDLE : GAP;\n"),
-         ("rtl/mac/access_mac.sv", "        if (rx_enable && config_valid && !write_held) begin\n",
-          "        if (rx_enable && config_valid && !write_held || FAULT) begin\n")],
+        [("rtl/mac/rgmii_rx.sv", "if (reset) begin state <= GAP;",
+          "if (reset) begin\n      state <= FAULT ? IDLE : GAP;"),
+         ("rtl/mac/access_mac.sv", "if (rx_enable && config_valid && !write_held) begin",
+          "if (rx_enable && config_valid && !write_held || FAULT) begin")],
         "tests/cases/directed/clock_stop", "receive_reset", [],
         r"FIFO writes from the frame that started with the receive reset end"),
     "probe_late": (
         [], "tests/cases/directed/clock_stop", "receive_reset", ["+probe_shift_ns=8"],
         r"probe frame not placed in the first receive cycle after the receive reset \(late\)"),
     "bridge_short": (
-        [("rtl/regbus/qspi_front.sv", "    else            {bus_reset, reset_meta} <= {reset_meta, 1'b0};\n",
-          "    else            {bus_reset, reset_meta} <= FAULT ? 2'b00 : {reset_meta, 1'b0};\n")],
+        [("rtl/regbus/qspi_front.sv", "else {bus_reset, reset_meta} <= {reset_meta, 1'b0};",
+          "else {bus_reset, reset_meta} <= FAULT ? 2'b00 : {reset_meta, 1'b0};")],
         "tests/cases/directed/restart", "core_reset_host", [],
         r"read handed over at the second edge after the core reset: status"),
+    # The write pointer stays at zero while held, so a FIFO that ignores its
+    # hold takes and drops every word of the transmit reset and the framers have
+    # nothing left to offer when it ends.
     "transmit_ready_held": (
-        [("rtl/common/async_fifo.sv", "  assign write_ready  = (!write_hold || reset_fault_fifo_write) && !full;\n",
-          "  assign write_ready  = (!write_hold || reset_fault_fifo_write || FAULT) && !full;\n")],
+        [("rtl/common/async_fifo.sv", "assign write_ready = (!write_hold || reset_fault_fifo_write) && !full;",
+          "assign write_ready = (!write_hold || reset_fault_fifo_write || FAULT) && !full;")],
+        "tests/cases/directed/continue", "tx_reset_offer", [],
+        r"no framer offers a word in the first core cycle after the transmit reset"),
+    "transmit_open_early": (
+        [("rtl/common/async_fifo.sv",
+          "assign write_ready = (!write_hold || reset_fault_fifo_write || reset_fault_transmit_ready_held) && !full;",
+          "assign write_ready = (!write_hold || reset_fault_fifo_write || reset_fault_transmit_ready_held\n"
+          "                      || FAULT && !write_reset && !read_reset) && !full;")],
         "tests/cases/directed/continue", "tx_reset_offer", [],
         r"transmit FIFOs ready \d+ in the first core cycle after the transmit reset"),
     "count_kept_when_cut": (
-        [("rtl/regbus/qspi_front.sv", "      count         <= '0;\n",
-          "      count         <= FAULT && count < end_at ? count : '0;\n")],
+        [("rtl/regbus/qspi_front.sv", "if (qspi_cs_n) begin count <= '0;",
+          "if (qspi_cs_n) begin\n      count <= FAULT && count < release_at ? count : '0;")],
         "tests/cases/smoke", "qspi_front_reset", [],
         r"read after a write cut at edge 9"),
 }
-
-# A toggle synchronizer into core_clk feeds the statistics block, so a pulse
-# planted there is also a counter event in reset.
-ALSO_REPORTED = {"toggle_pulse": ["count_events"]}
-
 
 def enable_name(fault):
     return f"reset_fault_{fault}"
@@ -139,13 +149,29 @@ def declare_enables(text, faults):
     return text[:match.end()] + "\n" + "".join(lines) + text[match.end():]
 
 
+def statement_pattern(statement):
+    """Regular expression of a statement written with single spaces, which matches
+    it with any spacing and line breaks and only as whole tokens."""
+    pieces = statement.split()
+    pattern = re.escape(pieces[0])
+    for before, after in zip(pieces, pieces[1:]):
+        gap = r"\s+" if re.match(r"\w", before[-1]) and re.match(r"\w", after[0]) else r"\s*"
+        pattern += gap + re.escape(after)
+    if re.match(r"\w", pieces[0][0]):
+        pattern = r"(?<![\w$])" + pattern
+    if re.match(r"\w", pieces[-1][-1]):
+        pattern += r"(?!\w)"
+    return re.compile(pattern)
+
+
 def force_core_ports(text, fault, ports):
     """Rename each driving connection to NET_unit and drive NET high while core_reset is asserted."""
     instance = None
     renamed = set()
     output = []
     for line in text.splitlines(keepends=True):
-        header = re.match(r"^\s*\w+\s+(?:#\(.*\)\s+)?(\w+)\s*\($", line)
+        header = (re.match(r"^\s*\w+\s+(?:#\(.*\)\s+)?(\w+)\s*\($", line)
+                  or re.match(r"^\s*\)\s*(\w+)\s*\($", line))
         if header:
             instance = header.group(1)
         for owner, port, net in ports:
@@ -185,11 +211,13 @@ def plant(rtl_files, work):
     copies[core].write_text(text)
     edit_lists = list(LINE_EDITS.items()) + [(fault, entry[0]) for fault, entry in SCENARIO_FAULTS.items()]
     for fault, edits in edit_lists:
-        for path, old, new in edits:
+        for path, statement, replacement in edits:
             text = copies[path].read_text()
-            if text.count(old) != 1:
-                raise RuntimeError(f"{fault}: {path} holds the line {old.strip()!r} {text.count(old)} times")
-            copies[path].write_text(text.replace(old, new.replace("FAULT", enable_name(fault))))
+            found = list(statement_pattern(statement).finditer(text))
+            if len(found) != 1:
+                raise RuntimeError(f"{fault}: {path} holds the statement {statement!r} {len(found)} times")
+            replacement = replacement.replace("FAULT", enable_name(fault))
+            copies[path].write_text(text[:found[0].start()] + replacement + text[found[0].end():])
             if fault not in by_file.setdefault(path, []):
                 by_file[path].append(fault)
     for path, faults in by_file.items():
@@ -224,7 +252,11 @@ def main():
     work = args.work.resolve()
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)
-    rtl = plant(args.rtl.split(), work)
+    try:
+        rtl = plant(args.rtl.split(), work)
+    except RuntimeError as error:
+        print(f"fault not planted: {error}")
+        return 1
     faults = list(CORE_PORTS) + list(LINE_EDITS)
 
     build = work / "verilator"
@@ -245,7 +277,7 @@ def main():
     failed = 0
     for fault in names:
         reported, bound, closing = results[fault]
-        expected = sorted([fault] + ALSO_REPORTED.get(fault, [])) if fault else []
+        expected = [fault] if fault else []
         good = reported == expected and bound == args.expect_bound and closing
         failed += not good
         label = fault or "no fault"
