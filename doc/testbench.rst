@@ -680,7 +680,7 @@ reset check.
      - ``read_valid``, ``read_ready``
      - ``read_reset`` or ``read_held``
    * - ``toggle_pulse``
-     - ``toggle_sync`` (20)
+     - ``toggle_sync`` (16)
      - ``destination_pulse``
      - ``destination_reset``
    * - ``handshake_update``
@@ -696,7 +696,12 @@ reset check.
      - ``capture``
      - ``core_reset``
 
-These are 68 bound instances. ``card_top`` has no valid or ready port between
+These are 64 bound instances, four toggle synchronizers in each worker MAC
+and none in an access MAC. The receive discards of every port cross into
+``core_clk`` as a 3-bit Gray count through ``sync_bit``, which carries no check
+of its own, because a toggle cannot carry discards closer than three core
+cycles. Their event reaches the statistics block only through
+``count_events``. ``card_top`` has no valid or ready port between
 its own units. The SRAM command port has none either. Its behaviour in reset,
 in which issued writes complete before the chip is deselected, has no bound
 check.

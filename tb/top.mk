@@ -249,7 +249,7 @@ sim-sweep: sim-build
 # +reset_fault=NAME. The power-up resets exercise every check within 70 us.
 reset-faults:
 	@mkdir -p $(BUILD)
-	python3 scripts/reset_faults.py --work $(BUILD)/reset-faults --jobs $(JOBS) --expect-bound 68 \
+	python3 scripts/reset_faults.py --work $(BUILD)/reset-faults --jobs $(JOBS) --expect-bound 64 \
 	  --verilator="$(VERILATOR)" --includes="$(addprefix -I,$(INCLUDES) tb/top)" \
 	  --models "$(MODELS)" --rtl "$(RTL)" --bench "$(BENCH) $(CHECKS)" \
 	  +case=tests/cases/smoke +scenario=plain +timeout_us=70
