@@ -719,12 +719,23 @@ ignores ``write_held`` together with a writer that ignores it too, a hand-over
 that ignores ``bus_reset``, or a valid and a ready driven high during
 ``core_reset`` at the ports of ``card_core``. Every fault run covers the first
 70 us of the ``smoke`` case, whose power-up resets reach every check. The
-target passes when the run without a fault reports no check, and each fault
-run reports its own check and no other, except that a pulse planted in a
-``toggle_sync`` into ``core_clk`` is also a counter event in reset and is
-reported by ``count_events`` as well.
+target passes when the run without a fault reports no check, each fault run
+reports its own check and no other, and every run reports exactly 64 bound
+checks. The counter event of ``count_events`` is planted after the statement
+that clears the event vector during ``core_reset``, because an event planted
+ahead of it is cleared and never reaches the check. The same clear keeps a
+pulse planted in a ``toggle_sync`` into ``core_clk`` from the statistics block,
+so ``toggle_pulse`` is reported alone.
 
-The same build carries five faults for the reset scenarios, each of which must
+Each fault edit names the statement that it changes, and the statement is found
+with any spacing and line breaks, wherever it stands in its file. A statement
+that is not found exactly once stops the target before the build. The unit
+test ``tests/unit/test_reset_faults.py`` plants every fault on the checkout in
+CI, so a change that moves a fault off its statement fails there first. A fault
+follows its statement when the statement is renamed, moved or rewritten, and
+leaves the table only when its logic is deleted.
+
+The same build carries six faults for the reset scenarios, each of which must
 make its scenario report the failure named in the table.
 
 .. list-table::
@@ -745,13 +756,25 @@ make its scenario report the failure named in the table.
      - ``core_reset_host``, read handed over at the second edge carried out
    * - ``transmit_ready_held``
      - ``write_ready`` of every asynchronous FIFO ignores the hold
+     - ``tx_reset_offer``, no framer offers a word in the first core cycle after the transmit reset
+   * - ``transmit_open_early``
+     - ``write_ready`` of every asynchronous FIFO ignores the hold once neither side is in reset
      - ``tx_reset_offer``, transmit FIFOs ready in the first core cycle after the transmit reset
    * - ``count_kept_when_cut``
      - CS_N high does not clear the bit counter of a transfer cut before its end
      - ``qspi_front_reset``, read after a write cut at edge 9
 
-The target takes about 6 minutes with three runs at a time and runs outside
-CI.
+A FIFO whose write side ignores the hold keeps its write pointer at zero and
+drops every word that the framers offer during the transmit reset, so the
+framers have no word left to offer when it ends. ``transmit_ready_held`` is
+therefore caught by the missing offer and by the ``fifo_write`` check during
+the reset, and ``transmit_open_early``, which opens the write side only once
+both resets have ended, shows the check of the first cycle failing.
+
+The target runs outside CI. At fab25f6 its 35 runs went as expected, the run
+without a fault clean and 34 planted faults caught, in 8 min 27 s with the
+build, three runs at a time on a shared machine
+(``runs/resets-2026-12-22.md``).
 
 The card clears the context table after configuration (interface
 specification, context table clear and scrub), which would wipe the contexts

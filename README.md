@@ -78,7 +78,7 @@ figures below come from that check run on the release's routed outputs
 | 30 us window bound | derived at 29.97 us within the hole-burst limit of the window reference; `reorder_tb` worst wait 28.9 us; a top-level assertion measures every frame from tagging to release in every run, full-length runs included; longest wait in any release run 12.767 us |
 | Full-length runs at the stated rates | `make sim-long`, 8 of 8 pass: minimum size at 4 x 1.488 Mpps over 256 queues, one session per port, hot queues, mixed sizes with out-of-order completion, host context writes, full windows with and without drops, reassembled fragments of several LACs; no unplanned drop, no growing backlog, SRAM 29.73M words a second at minimum size |
 | Every unit at the top level | runs `mdio`, `remap`, `remap_wrap` (16 remaps wrap the map epoch), `seed_change`, `context_write` (a context read during its session's traffic and a write to a context that carries traffic), `inject`, `inject_rate`, `scrub`, `power_up`, `pause_each`, `tail_drop`, `overflow`, `overflow_whole`, `exhaust`, `hole_expiry` (R4), `lookup_reset_5/13/16` (R11), `rx_delay`, `registers`, `counters`; `make -f tb/top.mk sim-sweep`, board reset 81 of 81 with two lookups met in every cycle 0 to 16, PLL A lock loss 81 of 81 with every cycle 0 to 16 met by 20 lookups |
-| Each reset alone, and the first cycle after it | runs `receive_reset`, `qspi_front_reset`, `tx_reset_offer`, `core_reset_host`, `worker_clock_stop`, `clock_stop`, `core_pll`, `tx_pll`, `board_reset`; `first_host` places a read and a write at the earliest core edge the interface allows after a core reset and asserts that edge; `register_reset_tb` places a read and a write behind each unit of the register bus in each cycle 0 to 10 after a core reset at the register file's own port; `worker_first_cycle` starts a PAUSE in the first receive cycle after a worker receive reset; 68 reset checks bound at every unit boundary, each shown failing on its own planted fault at an earlier commit (`make reset-faults`, 34 of 34, `runs/resets-2026-12-21.md`) |
+| Each reset alone, and the first cycle after it | runs `receive_reset`, `qspi_front_reset`, `tx_reset_offer`, `core_reset_host`, `worker_clock_stop`, `clock_stop`, `core_pll`, `tx_pll`, `board_reset`; `first_host` places a read and a write at the earliest core edge the interface allows after a core reset and asserts that edge; `register_reset_tb` places a read and a write behind each unit of the register bus in each cycle 0 to 10 after a core reset at the register file's own port; `worker_first_cycle` starts a PAUSE in the first receive cycle after a worker receive reset; 64 reset checks bound at every unit boundary, each shown failing on its own planted fault at fab25f6 (`make reset-faults`, 35 of 35 runs as expected, `runs/resets-2026-12-22.md`) |
 | Power-up | the context table is cleared once after configuration with no error reported, and scrubbed with real error reports after every later core reset; `power_up` starts from random SRAM contents, checks the clean clear and then a PLL A relock that reports a planted uncorrectable context and corrects a single-bit error; `lookup_tb` 13,856 checks |
 | Counters without gaps | every frame that starts on an access port counts once, received or discarded, checked per port after every run; worker receive discards cross as a Gray count (`mac_tb`); 106 of the 125 counters are compared with a value other than zero in at least one run, the other 19 listed with their reasons (`tb/top/uncovered_counters.txt`) |
 | Line coverage | 98.29 % of the 3,795 source lines of `rtl/` covered by the regression, every unit at 96.04 % or more (`make coverage`) |
