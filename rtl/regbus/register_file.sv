@@ -349,7 +349,9 @@ module register_file
   logic [10:0] port_share;
   logic [6:0]  reassembly_cell_limit;
   logic [15:0] l2tpv3_prefix;
-  logic [3:0]  l2tpv3_control [4];
+  logic [3:0]  l2tpv3_enable;
+  logic [3:0][1:0] l2tpv3_cookie_length;
+  logic [3:0]  l2tpv3_sublayer;
   logic [47:0] destination [4];
   logic [47:0] source [4];
 
@@ -367,11 +369,9 @@ module register_file
     cfg.port_share       = port_share;
     cfg.reassembly_cell_limit = reassembly_cell_limit;
     cfg.l2tpv3_prefix    = l2tpv3_prefix;
-    for (int p = 0; p < 4; p++) begin
-      cfg.l2tpv3_enable[p]        = l2tpv3_control[p][0];
-      cfg.l2tpv3_cookie_length[p] = l2tpv3_control[p][2:1];
-      cfg.l2tpv3_sublayer[p]      = l2tpv3_control[p][3];
-    end
+    cfg.l2tpv3_enable    = l2tpv3_enable;
+    cfg.l2tpv3_cookie_length = l2tpv3_cookie_length;
+    cfg.l2tpv3_sublayer  = l2tpv3_sublayer;
     cfg.worker_destination[0] = destination[0];
     cfg.worker_destination[1] = destination[1];
     cfg.worker_destination[2] = destination[2];
@@ -405,8 +405,9 @@ module register_file
       port_share       <= 11'd320;
       reassembly_cell_limit <= 7'(REASSEMBLY_CELL_LIMIT_MAX);
       l2tpv3_prefix    <= 16'd0;
-      for (int p = 0; p < 4; p++)
-        l2tpv3_control[p] <= 4'd0;
+      l2tpv3_enable    <= '0;
+      l2tpv3_cookie_length <= '0;
+      l2tpv3_sublayer  <= '0;
       for (int w = 0; w < 4; w++) begin
         destination[w] <= {40'h02_6662_0000, 8'(w)};
         source[w]      <= {40'h02_6662_0001, 8'(w)};
@@ -464,8 +465,11 @@ module register_file
           reassembly_cell_limit <= clamped_cell_limit;
         if (select[SELECT_L2TPV3_SESSION_PREFIX])
           l2tpv3_prefix <= decode_data[15:0];
-        if (select[SELECT_L2TPV3_CONTROL])
-          l2tpv3_control[decode_addr[1:0]] <= clamped_l2tpv3_control;
+        if (select[SELECT_L2TPV3_CONTROL]) begin
+          l2tpv3_enable[decode_addr[1:0]]        <= clamped_l2tpv3_control[0];
+          l2tpv3_cookie_length[decode_addr[1:0]] <= clamped_l2tpv3_control[2:1];
+          l2tpv3_sublayer[decode_addr[1:0]]      <= clamped_l2tpv3_control[3];
+        end
         if (select[SELECT_WORKER])
           for (int w = 0; w < 4; w++)
             if (worker_select[w])
@@ -644,7 +648,9 @@ module register_file
     if (select[SELECT_PORT_SHARE])       plain_value |= {21'd0, port_share};
     if (select[SELECT_REASSEMBLY_CELL_LIMIT]) plain_value |= {25'd0, reassembly_cell_limit};
     if (select[SELECT_L2TPV3_SESSION_PREFIX]) plain_value |= {16'd0, l2tpv3_prefix};
-    if (select[SELECT_L2TPV3_CONTROL])   plain_value |= {28'd0, l2tpv3_control[l2tpv3_index]};
+    if (select[SELECT_L2TPV3_CONTROL])   plain_value |= {28'd0, l2tpv3_sublayer[l2tpv3_index],
+                                                         l2tpv3_cookie_length[l2tpv3_index],
+                                                         l2tpv3_enable[l2tpv3_index]};
     if (select[SELECT_CTX_INDEX])        plain_value |= {16'd0, ctx_index};
     if (select[SELECT_CTX_COMMAND])      plain_value |= {29'd0, ctx_uncorrectable_seen, ctx_corrected_seen, ctx_busy};
     if (select[SELECT_INJECT_CONTROL])   plain_value |= {28'd0, injector.continuous, injector.target_write,
