@@ -7,6 +7,7 @@ module reorder_tb;
   localparam int NOT_YET      = -1;
   localparam int INIT_CYCLES  = 256;
   localparam int MAP_SPACING  = 25;     // fastest host register writes
+  localparam int MAP_CHARGE   = 18;     // cycles of the wait bound per map write
 
   localparam int KIND_READY   = 0;
   localparam int KIND_DROPPED = 1;
@@ -791,6 +792,11 @@ module reorder_tb;
     wait_cycles(40);
     if (!(windows_empty && idle_models()))
       fail($sformatf("%s does not drain", name));
+
+    // lost verdicts of released entries never come, so they leave the lookup model
+    for (int i = lookups.size() - 1; i >= 0; i--)
+      if (f_verdict[lookups[i]] == 0 && f_release_at[lookups[i]] != NOT_YET)
+        lookups.delete(i);
   endtask
 
   function automatic bit idle_models();
@@ -1235,6 +1241,190 @@ module reorder_tb;
     drain("bound stall");
     hole_timeout = 8'd0;
     finish_test("bound_free_stall", errors_before);
+  endtask
+
+  // QUEUE_MAP writes at the fastest host rate run across the urgent release of
+  // a studied hole, starting at each of 25 cycle offsets. The delay that they
+  // add to the release, over the same case without writes, divided by the
+  // writes whose hold falls between the studied head's expiry and its release,
+  // is the charge per write that the wait bound uses.
+  int     hold_start [$];
+  int     hold_end [$];
+  int     now_history [4096];
+  int     studied_stamp = NOT_YET;
+  longint studied_expiry;
+
+  always @(posedge core_clk)
+    if (!core_reset) begin
+      if (dut.windows.map_busy && hold_start.size() == hold_end.size())
+        hold_start.push_back(int'(cycle));
+      if (!dut.windows.map_busy && hold_start.size() != hold_end.size())
+        hold_end.push_back(int'(cycle) - 1);
+      now_history[cycle % 4096] = int'(dut.windows.now);
+      if (studied_stamp != NOT_YET && studied_expiry == NOT_YET
+          && 8'(dut.windows.now - 8'(studied_stamp)) > dut.windows.timeout)
+        studied_expiry = cycle;
+    end
+
+  typedef struct {
+    string name;
+    int    base;
+    int    ahead;
+    int    behind;
+    int    spacing;
+    bit    young;
+    int    busy;
+  } charge_case_t;
+
+  // Holes of queues from base onwards are tagged spacing cycles apart around
+  // the studied one, whose bank index sets the delay from its expiry to its
+  // sweep read. A young lost entry behind every head makes each urgent run
+  // read on past its release, and busy full windows keep both threads in
+  // ordinary runs at the first expiry.
+  task automatic charge_trial(input charge_case_t setup, input int offset, input bit writes,
+                              output int released, output int holds);
+    int     busy_frames [$];
+    int     studied;
+    int     first;
+    int     count;
+    longint start;
+    longint expiry;
+    hold_marks = 1'b1;
+
+    for (int k = 0; k < setup.busy; k++) begin
+      exception_queue = 8'(160 + 17 * k);
+      fill_queue(160 + 17 * k, 64, 64, 2);
+      foreach (directed_frames[i]) begin
+        f_end_bad[directed_frames[i]] = 1'b0;
+        if (i != 0)
+          deliver_end(directed_frames[i]);
+        busy_frames.push_back(directed_frames[i]);
+      end
+    end
+    exception_queue = 8'd255;
+    if (setup.busy != 0)
+      wait_cycles(800);
+
+    // tagging on a fixed schedule from a fixed phase of the tick and the sweep
+    while (cycle % 32 != 0)
+      @(posedge core_clk);
+    start = cycle;
+    first = frame_count;
+    count = setup.ahead + setup.behind + 1;
+    for (int i = 0; i < count; i++) begin
+      while (cycle < start + i * setup.spacing)
+        @(posedge core_clk);
+      order_frame(i % 4, 0, setup.base + i, 64);
+    end
+    while (frame_count < first + count)
+      @(posedge core_clk);
+    if (setup.young) begin
+      wait_cycles(200);
+      for (int i = 0; i < count; i++)
+        order_frame(i % 4, 0, setup.base + i, 64);
+      while (frame_count < first + 2 * count)
+        @(posedge core_clk);
+    end
+
+    studied = NOT_YET;
+    for (int frame = first; frame < frame_count; frame++) begin
+      f_verdict[frame] = 0;
+      f_end_bad[frame] = 1'b0;
+      deliver_end(frame);
+      if (f_queue[frame] == setup.base + setup.ahead && studied == NOT_YET)
+        studied = frame;
+    end
+    studied_stamp  = now_history[(f_grant[studied] - 1) % 4096];
+    studied_expiry = NOT_YET;
+
+    expiry = f_grant[first] + 16 * (clamped_timeout() + 1);
+    while (cycle < expiry - 60)
+      @(posedge core_clk);
+    for (int k = 0; k < setup.busy; k++)
+      f_end_due[busy_frames[64 * k]] = expiry - 30 + k;
+    hold_start.delete();
+    hold_end.delete();
+    if (writes) begin
+      map_spacing    = MAP_SPACING;
+      next_map_cycle = cycle + offset;
+      for (int q = 0; q < 12; q++)
+        pending_remaps.push_back((232 + q) * 4 + (tb_map[232 + q] + 1) % 4);
+    end
+    while (f_kind[studied] == NOT_YET && cycle < expiry + WAIT_LIMIT)
+      @(posedge core_clk);
+    if (f_kind[studied] != KIND_HOLE || studied_expiry == NOT_YET)
+      fail($sformatf("map charge, %s: studied head not released by the hole timer", setup.name));
+
+    released = int'(f_release_at[studied] - start);
+    holds = 0;
+    foreach (hold_end[i])
+      if (hold_start[i] <= f_release_at[studied] && hold_end[i] >= studied_expiry)
+        holds++;
+    studied_stamp = NOT_YET;
+    while (pending_remaps.size() != 0)
+      @(posedge core_clk);
+    drain("map charge");
+    map_spacing = 16;
+  endtask
+
+  task automatic test_map_charge();
+    int           errors_before;
+    int           limit;
+    int           release_quiet;
+    int           release_again;
+    int           release_loaded;
+    int           holds;
+    int           unused;
+    real          charge;
+    real          worst;
+    real          case_worst;
+    string        worst_case;
+    charge_case_t cases [$];
+    errors_before = errors;
+    clean_fates(1'b1);
+    hole_timeout = 8'd0;
+    lookup_ready_percent = 100;
+    if (!$value$plusargs("charge_limit=%d", limit))
+      limit = MAP_CHARGE;
+
+    cases.push_back('{"alone", 8, 0, 0, 4, 1'b0, 0});
+    cases.push_back('{"behind_one", 0, 1, 0, 4, 1'b0, 0});
+    cases.push_back('{"cluster", 128, 16, 3, 4, 1'b1, 0});
+    cases.push_back('{"cluster_spaced", 120, 12, 12, 5, 1'b1, 0});
+    cases.push_back('{"cluster_busy", 120, 12, 12, 5, 1'b1, 6});
+    cases.push_back('{"spread_busy", 80, 16, 6, 8, 1'b1, 6});
+
+    worst = 0.0;
+    foreach (cases[c]) begin
+      charge_trial(cases[c], 0, 1'b0, release_quiet, unused);
+      case_worst = 0.0;
+      for (int offset = 0; offset < MAP_SPACING; offset++) begin
+        charge_trial(cases[c], offset, 1'b1, release_loaded, holds);
+        if (holds == 0)
+          continue;
+        charge = real'(release_loaded - release_quiet) / real'(holds);
+        if (charge > case_worst)
+          case_worst = charge;
+        if (charge > worst) begin
+          worst = charge;
+          worst_case = $sformatf("%s, offset %0d, %0d cycles over %0d writes", cases[c].name, offset,
+                                 release_loaded - release_quiet, holds);
+        end
+      end
+      charge_trial(cases[c], 0, 1'b0, release_again, unused);
+      if (release_again != release_quiet)
+        fail($sformatf("map charge, %s: release without writes moved from %0d to %0d cycles",
+                       cases[c].name, release_quiet, release_again));
+      $display("map charge, %s: release %0d cycles after the first tag without writes, at most %0.2f cycles a write",
+               cases[c].name, release_quiet, case_worst);
+    end
+    $display("map charge: at most %0.2f cycles a write (%s), bound charges %0d", worst, worst_case, limit);
+    if (worst == 0.0)
+      fail("map charge: no write delayed a release");
+    if (worst > real'(limit))
+      fail($sformatf("map charge: %0.2f cycles a write exceed the %0d of the bound", worst, limit));
+    lookup_ready_percent = 90;
+    finish_test("map_write_charge", errors_before);
   endtask
 
   // remap under pause: no frame of the queue overtakes the old port
@@ -1974,6 +2164,7 @@ module reorder_tb;
     if (test == "all" || test == "bound_busy") test_bound_busy();
     if (test == "all" || test == "bound_urgent") test_bound_urgent_order();
     if (test == "all" || test == "bound_stall") test_bound_stall();
+    if (test == "all" || test == "map_charge") test_map_charge();
     if (test == "all" || test == "pause") test_pause();
     if (test == "all" || test == "remap") test_remap_fence();
     if (test == "all" || test == "remap_wrap") test_remap_wrap();
