@@ -349,7 +349,7 @@ class Registers:
             elif name == "HASH_SEED":
                 self.hash_seed = value & 0xFFFF
             elif name == "HOLE_TIMEOUT":
-                self.hole_timeout = min(max(value, 85), 151)
+                self.hole_timeout = min(max(value, 85), 126)
             elif name == "STEER_ETHERTYPE":
                 self.steer_ethertype = value & 0xFFFF
             elif name == "PORT_SHARE":

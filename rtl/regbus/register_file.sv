@@ -105,7 +105,7 @@ module register_file
 
   localparam int FRAME_LENGTH_LIMIT = 1600;
   localparam int HOLE_TIMEOUT_MIN   = 85;
-  localparam int HOLE_TIMEOUT_MAX   = 151;
+  localparam int HOLE_TIMEOUT_MAX   = 126;
 
   // request crossing from the bus clock
   logic       request_meta;

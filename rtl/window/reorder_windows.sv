@@ -155,11 +155,11 @@ module reorder_windows
         else $error("reorder_windows: now_next %0d is not the next value of now %0d", now_next, now);
 `endif
 
-  // The timeout is clamped to 15 to 27 us. The clamp is registered once more
-  // ahead of timeout, so the sweeper's compare against timeout_next starts at
-  // a flop; a written timeout reaches the compares one cycle later.
+  // The timeout is clamped to 15.1 to 22.4 us. The clamp is registered once
+  // more ahead of timeout, so the sweeper's compare against timeout_next starts
+  // at a flop; a written timeout reaches the compares one cycle later.
   always_ff @(posedge clk) begin
-    timeout_next <= hole_timeout < 8'd85 ? 8'd85 : hole_timeout > 8'd151 ? 8'd151 : hole_timeout;
+    timeout_next <= hole_timeout < 8'd85 ? 8'd85 : hole_timeout > 8'd126 ? 8'd126 : hole_timeout;
     timeout      <= timeout_next;
   end
 

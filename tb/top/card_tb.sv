@@ -742,7 +742,7 @@ module card_tb;
     else if (address == 16'h0010) expected = value > 1600 ? 1600 : value;
     else if (address == 16'h0011 || address == 16'h0013 || address == 16'h0015) expected = value & 32'h0000FFFF;
     else if (address == 16'h0012) expected = value & 32'h000000FF;
-    else if (address == 16'h0014) expected = value < 85 ? 85 : value > 151 ? 151 : value;
+    else if (address == 16'h0014) expected = value < 85 ? 85 : value > 126 ? 126 : value;
     else if (address == 16'h0016) expected = value & 32'h000007FF;
     else if (address == 16'h0017) expected = value > 100 ? 100 : value;
     else if (address >= 16'h0020 && address < 16'h0030) expected = address[0] ? value : value & 32'h0000FFFF;

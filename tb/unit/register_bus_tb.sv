@@ -755,8 +755,8 @@ module register_bus_tb;
     end
 
     begin
-      int written_value [8] = '{0, 84, 85, 112, 151, 152, 255, 32'h0100_0064};
-      int read_value [8]    = '{85, 85, 85, 112, 151, 151, 151, 151};
+      int written_value [8] = '{0, 84, 85, 112, 126, 127, 255, 32'h0100_0064};
+      int read_value [8]    = '{85, 85, 85, 112, 126, 126, 126, 126};
       for (int i = 0; i < 8; i++) begin
         write_ok(HOLE_TIMEOUT, 32'(written_value[i]));
         expect_read(HOLE_TIMEOUT, 32'(read_value[i]), "HOLE_TIMEOUT clamp");

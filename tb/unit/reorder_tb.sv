@@ -2,12 +2,15 @@ module reorder_tb;
   import steer_pkg::*;
 
   localparam int MAX_FRAMES   = 262144;
-  localparam int WAIT_LIMIT   = 2700;   // 30 us of core_clk
+  localparam int WAIT_LIMIT   = 2655;   // derived worst wait, 29.5 us of core_clk
   localparam int DRAIN_LIMIT  = 180;    // 2 us of core_clk
   localparam int NOT_YET      = -1;
   localparam int INIT_CYCLES  = 256;
   localparam int MAP_SPACING  = 25;     // fastest host register writes
   localparam int MAP_CHARGE   = 18;     // cycles of the wait bound per map write
+  localparam int TIMEOUT_MIN  = 85;     // hole timeout clamp, ticks
+  localparam int TIMEOUT_MAX  = 126;
+  localparam int BUSY_ENTRIES = 48;     // six such windows are tagged within an expiry at the ceiling
 
   localparam int KIND_READY   = 0;
   localparam int KIND_DROPPED = 1;
@@ -612,7 +615,7 @@ module reorder_tb;
   endfunction
 
   function automatic int clamped_timeout();
-    return hole_timeout < 85 ? 85 : hole_timeout > 151 ? 151 : int'(hole_timeout);
+    return hole_timeout < TIMEOUT_MIN ? TIMEOUT_MIN : hole_timeout > TIMEOUT_MAX ? TIMEOUT_MAX : int'(hole_timeout);
   endfunction
 
   task automatic check_answer(input int frame, input bit accepted);
@@ -1009,6 +1012,10 @@ module reorder_tb;
     foreach (directed_frames[i])
       if (directed_frames[i] != head && f_kind[directed_frames[i]] != KIND_READY)
         fail("hole window: entry behind the hole not released ready");
+    // with no other urgent work only the sweep, the pick and the looks follow the expiry
+    if (f_release_at[head] - f_grant[head] + 1 > 16 * (clamped_timeout() + 1) + 87)
+      fail($sformatf("hole window: hole released %0d cycles after tagging at a timeout of %0d ticks",
+                     f_release_at[head] - f_grant[head] + 1, clamped_timeout()));
     $display("hole window: hole released %0d cycles after tagging, longest wait %0d cycles",
              f_release_at[head] - f_grant[head], max_wait);
     drain("hole window");
@@ -1031,9 +1038,9 @@ module reorder_tb;
     end
   endtask
 
-  // six full windows become releasable shortly before the hole expires, so
-  // both threads hold runs of a whole window and the pick fifo holds the
-  // other four
+  // six windows of BUSY_ENTRIES entries become releasable shortly before the hole
+  // expires, so both threads hold runs of a whole window and the pick fifo
+  // holds the other four
   task automatic test_bound_busy();
     int errors_before;
     int head;
@@ -1054,7 +1061,7 @@ module reorder_tb;
     for (int k = 0; k < 6; k++) begin
       wait_cycles(4);
       exception_queue = 8'(81 + 17 * k);
-      fill_queue(81 + 17 * k, 64, 64, 2);
+      fill_queue(81 + 17 * k, BUSY_ENTRIES, 64, 2);
       foreach (directed_frames[i]) begin
         f_end_bad[directed_frames[i]] = 1'b0;
         if (i != 0)
@@ -1065,11 +1072,13 @@ module reorder_tb;
     exception_queue = 8'd255;
     expiry = f_grant[head] - 1 + 16 * (clamped_timeout() + 1);
     start = expiry - 30;
+    if (cycle >= start - 80)
+      fail($sformatf("bound busy: windows tagged only %0d cycles before the expiry", expiry - cycle));
     while (cycle < start - 80)
       @(posedge core_clk);
     for (int i = 0; i < 6; i++) begin
       due = start + i;
-      f_end_due[busy_frames[64 * i]] = due;
+      f_end_due[busy_frames[BUSY_ENTRIES * i]] = due;
     end
 
     // both threads continue runs of other queues, in two successive read
@@ -1176,7 +1185,7 @@ module reorder_tb;
       writes = 12;
     if (!$value$plusargs("urgent_lead=%d", lead))
       lead = 150;
-    while (cycle < f_grant[studied] + 2432 - lead)
+    while (cycle < f_grant[studied] + 16 * (clamped_timeout() + 1) - lead)
       @(posedge core_clk);
     for (int q = 0; q < writes; q++)
       pending_remaps.push_back((16 * q + 2) * 4 + (tb_map[16 * q + 2] + 1) % 4);
@@ -1268,6 +1277,7 @@ module reorder_tb;
 
   typedef struct {
     string name;
+    int    timeout;
     int    base;
     int    ahead;
     int    behind;
@@ -1279,8 +1289,9 @@ module reorder_tb;
   // Holes of queues from base onwards are tagged spacing cycles apart around
   // the studied one, whose bank index sets the delay from its expiry to its
   // sweep read. A young lost entry behind every head makes each urgent run
-  // read on past its release, and busy full windows keep both threads in
-  // ordinary runs at the first expiry.
+  // read on past its release, and windows of exception frames become
+  // releasable just before the first expiry, so both threads are in ordinary
+  // runs then.
   task automatic charge_trial(input charge_case_t setup, input int offset, input bit writes,
                               output int released, output int holds);
     int     busy_frames [$];
@@ -1290,20 +1301,7 @@ module reorder_tb;
     longint start;
     longint expiry;
     hold_marks = 1'b1;
-
-    for (int k = 0; k < setup.busy; k++) begin
-      exception_queue = 8'(160 + 17 * k);
-      fill_queue(160 + 17 * k, 64, 64, 2);
-      foreach (directed_frames[i]) begin
-        f_end_bad[directed_frames[i]] = 1'b0;
-        if (i != 0)
-          deliver_end(directed_frames[i]);
-        busy_frames.push_back(directed_frames[i]);
-      end
-    end
-    exception_queue = 8'd255;
-    if (setup.busy != 0)
-      wait_cycles(800);
+    hole_timeout = 8'(setup.timeout);
 
     // tagging on a fixed schedule from a fixed phase of the tick and the sweep
     while (cycle % 32 != 0)
@@ -1337,11 +1335,25 @@ module reorder_tb;
     studied_stamp  = now_history[(f_grant[studied] - 1) % 4096];
     studied_expiry = NOT_YET;
 
+    for (int k = 0; k < setup.busy; k++) begin
+      exception_queue = 8'(160 + 17 * k);
+      fill_queue(160 + 17 * k, BUSY_ENTRIES, 64, 2);
+      foreach (directed_frames[i]) begin
+        f_end_bad[directed_frames[i]] = 1'b0;
+        if (i != 0)
+          deliver_end(directed_frames[i]);
+        busy_frames.push_back(directed_frames[i]);
+      end
+    end
+    exception_queue = 8'd255;
+
     expiry = f_grant[first] + 16 * (clamped_timeout() + 1);
+    if (cycle >= expiry - 60)
+      fail($sformatf("map charge, %s: tagged only %0d cycles before the first expiry", setup.name, expiry - cycle));
     while (cycle < expiry - 60)
       @(posedge core_clk);
     for (int k = 0; k < setup.busy; k++)
-      f_end_due[busy_frames[64 * k]] = expiry - 30 + k;
+      f_end_due[busy_frames[BUSY_ENTRIES * k]] = expiry - 30 + k;
     hold_start.delete();
     hold_end.delete();
     if (writes) begin
@@ -1364,6 +1376,10 @@ module reorder_tb;
     while (pending_remaps.size() != 0)
       @(posedge core_clk);
     drain("map charge");
+    for (int k = 0; k < setup.busy; k++)
+      if (f_kind[busy_frames[BUSY_ENTRIES * k]] != KIND_READY)
+        fail($sformatf("map charge, %s: head of window %0d released as kind %0d", setup.name, k,
+                       f_kind[busy_frames[BUSY_ENTRIES * k]]));
     map_spacing = 16;
   endtask
 
@@ -1382,17 +1398,18 @@ module reorder_tb;
     charge_case_t cases [$];
     errors_before = errors;
     clean_fates(1'b1);
-    hole_timeout = 8'd0;
     lookup_ready_percent = 100;
     if (!$value$plusargs("charge_limit=%d", limit))
       limit = MAP_CHARGE;
 
-    cases.push_back('{"alone", 8, 0, 0, 4, 1'b0, 0});
-    cases.push_back('{"behind_one", 0, 1, 0, 4, 1'b0, 0});
-    cases.push_back('{"cluster", 128, 16, 3, 4, 1'b1, 0});
-    cases.push_back('{"cluster_spaced", 120, 12, 12, 5, 1'b1, 0});
-    cases.push_back('{"cluster_busy", 120, 12, 12, 5, 1'b1, 6});
-    cases.push_back('{"spread_busy", 80, 16, 6, 8, 1'b1, 6});
+    cases.push_back('{"alone", TIMEOUT_MIN, 8, 0, 0, 4, 1'b0, 0});
+    cases.push_back('{"behind_one", TIMEOUT_MIN, 0, 1, 0, 4, 1'b0, 0});
+    cases.push_back('{"behind_one_longest", TIMEOUT_MAX, 128, 1, 0, 4, 1'b0, 0});
+    cases.push_back('{"cluster", TIMEOUT_MIN, 128, 16, 3, 4, 1'b1, 0});
+    cases.push_back('{"cluster_spaced", TIMEOUT_MIN, 120, 12, 12, 5, 1'b1, 0});
+    cases.push_back('{"cluster_spaced_longest", TIMEOUT_MAX, 0, 12, 12, 5, 1'b1, 0});
+    cases.push_back('{"cluster_busy_longest", TIMEOUT_MAX, 120, 12, 12, 5, 1'b1, 4});
+    cases.push_back('{"spread_busy_longest", TIMEOUT_MAX, 80, 16, 6, 8, 1'b1, 4});
 
     worst = 0.0;
     foreach (cases[c]) begin
@@ -1424,6 +1441,7 @@ module reorder_tb;
     if (worst > real'(limit))
       fail($sformatf("map charge: %0.2f cycles a write exceed the %0d of the bound", worst, limit));
     lookup_ready_percent = 90;
+    hole_timeout = 8'd0;
     finish_test("map_write_charge", errors_before);
   endtask
 

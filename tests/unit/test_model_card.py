@@ -334,6 +334,8 @@ def test_register_writes():
     registers.write(0x0010, 0x10000)
     registers.write(0x0014, 10)
     assert registers.max_frame_length == 1600 and registers.hole_timeout == 85
+    registers.write(0x0014, 127)
+    assert registers.hole_timeout == 126
     for address, value in card.worker_address_writes(2, 0x0A0B0C0D0E0F, 0x111213141516):
         registers.write(address, value)
     assert registers.worker_destination[2] == 0x0A0B0C0D0E0F and registers.worker_source[2] == 0x111213141516
