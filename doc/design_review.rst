@@ -218,10 +218,13 @@ interface timing budgets.
      - Map writes every 25 cycles, each charged 25 cycles, never close the
        "two writes" term of the bound.
      - minor
-     - Charged at 12 cycles per map write, an estimate that is not derived
-       cycle by cycle. With writes at the host's fastest rate the bound closes
-       at 29.97 us only without a backlog of urgent runs.
-     - ``reorder_tb`` ``bound_urgent_order`` with twelve map writes, passed
+     - Charged at 18 cycles per map write, the largest charge measured over
+       the testbench's cases, with writes counted from the expiry. The hole
+       timeout ceiling is lowered to 126 ticks, so with writes at the host's
+       fastest rate the bound closes at 29.50 us, only without a backlog of
+       urgent runs.
+     - ``reorder_tb`` ``map_write_charge`` and ``bound_urgent_order`` with
+       twelve map writes, passed
    * - W5
      - The tagger and windows take 40 block RAMs and 12,154 logic cells against
        the 2 + 36 block RAMs and 10,000 LUTs of the requirements table.

@@ -645,7 +645,7 @@ Data path settings
      - ``HOLE_TIMEOUT``
      - 7:0
      - 112
-     - Hole timeout in ticks of 16 ``core_clk`` cycles (112 ticks are 19.9 us). A written value is clamped to 85 to 151 (15.1 us to 26.8 us).
+     - Hole timeout in ticks of 16 ``core_clk`` cycles (112 ticks are 19.9 us). A written value is clamped to 85 to 126 (15.1 us to 22.4 us).
    * - 0x0015
      - ``STEER_ETHERTYPE``
      - 15:0

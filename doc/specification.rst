@@ -71,11 +71,11 @@ Rates and sizes
      - 64 entries, one release every two cycles, plus mark and pick latency
      - 1.58 us, within the 2 us allowance
    * - Hole timeout clamp
-     - floor 12.8 us frame plus crossing and lookup latency, ceiling 30 us less 2.9 us release latency
-     - 15 us to 27 us
+     - floor 12.8 us frame plus crossing and lookup latency, ceiling 30 us less 0.5 us margin and 6.9 us release latency
+     - 15.1 us to 22.4 us
    * - Window wait at the clamp ceiling
-     - 2,432 cycles to expiry plus 265 cycles of sweep, pick, map holds and urgent queues served ahead in expiry order, within the hole-burst limit of the reorder unit
-     - 29.97 us
+     - 2,032 cycles to expiry plus 623 cycles of sweep, pick, urgent queues served ahead in expiry order and map writes at 18 cycles each, within the hole-burst limit of the reorder unit
+     - 29.50 us
    * - Timestamp tick
      - 16 core cycles
      - 0.178 us

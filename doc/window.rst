@@ -387,8 +387,8 @@ Hole timer
 ----------
 
 The tick counter advances every 16 core cycles, and ``now`` is its 8-bit value.
-The hole timeout register is clamped in the unit to 85 to 151 ticks (15.1 us to
-26.8 us). An entry has expired when ``now - stamp``, as an 8-bit difference, is
+The hole timeout register is clamped in the unit to 85 to 126 ticks (15.1 us to
+22.4 us). An entry has expired when ``now - stamp``, as an 8-bit difference, is
 above the clamped timeout, so it expires between 16 x (timeout + 1) - 15 and
 16 x (timeout + 1) cycles after its reservation.
 
@@ -582,7 +582,7 @@ Ports
      - queue hash seed and the queue of exception frames
    * - ``hole_timeout``
      - in
-     - hole timeout in ticks, clamped to 85 to 151
+     - hole timeout in ticks, clamped to 85 to 126
    * - ``tag_request``, ``_valid``, ``_ready``
      - in, in, out
      - one request per parser
@@ -675,7 +675,7 @@ A frame's wait is counted from its tagging, the cycle in which the tagger
 writes its reservation (one cycle before the grant), to its release, the cycle
 of its descriptor or, for a frame that leaves without one, the output stage.
 The longest wait is that of an entry that is itself the armed head of its
-queue and a hole at the largest timeout, *T* = 151 ticks. Every entry is either
+queue and a hole at the largest timeout, *T* = 126 ticks. Every entry is either
 released earlier or becomes such a head, so the steps below, counted from the
 entry's own reservation, bound every frame.
 
@@ -686,7 +686,7 @@ entry's own reservation, bound every frame.
      - Cycles
      - Reason
    * - expiry
-     - 16 x (*T* + 1) = 2,432
+     - 16 x (*T* + 1) = 2,032
      - ``now - stamp`` exceeds *T* at most this long after the reservation
    * - sweep
      - 65
@@ -701,24 +701,24 @@ entry's own reservation, bound every frame.
      - 4.33 x (16 + *B*)
      - see below, *B* is the backlog of urgent runs when the head expires
    * - map writes
-     - 12 per write
+     - 18 per write
      - see below
    * - total without map writes
-     - 2,589 + 4.33 x *B*
-     - within 2,700 (30 us) for *B* up to 25
+     - 2,189 + 4.33 x *B*
+     - within 2,655 (29.5 us) for *B* up to 107
    * - total with map writes at the fastest host rate
-     - 2,697 (29.97 us) for *B* = 0
-     - 3 cycles of margin
+     - 2,655 (29.50 us) for *B* = 0
+     - 0.50 us of margin below 30 us
 
-On seeds 1 to 8 of the unit testbench, with the sources of the commit that
-added the urgent FIFO, ``bound_busy_threads`` measures up to 2,512 cycles
-(27.9 us), with both threads in runs of full windows of other queues, four
-picks of them ahead and twelve map writes at the fastest host rate. In
-``bound_urgent_order`` 248 holes of 38 queues in all 16 groups expire about
-one every 4.25 cycles while twelve map writes hold the scheduler, and the
-longest wait is 2,567 to 2,599 cycles (28.9 us). A scheduler that serves
-urgent queues by round robin by group and member takes 2,971 cycles (33.0 us)
-in that case on seed 1.
+On seeds 1 to 8 of the unit testbench at commit c0d2f15,
+``bound_busy_threads`` measures up to 2,108 cycles (23.4 us), with both threads
+in runs of 48-entry windows of other queues, four picks of them ahead and
+twelve map writes at the fastest host rate. In ``bound_urgent_order`` 248
+holes of 38 queues in all 16 groups expire about one every 4.25 cycles while
+twelve map writes hold the scheduler, and the longest wait is 2,158 to 2,172
+cycles (24.1 us). A scheduler that served urgent queues by round robin by
+group and member took 2,971 cycles (33.0 us) in that case on seed 1, with the
+ceiling then at 151 ticks.
 
 Urgent queues are picked in the order in which their URGENT bits were set. A
 queue ahead of the studied one had its URGENT bit set no later, so its entry
@@ -734,23 +734,53 @@ picks are at least three cycles apart and are not the limit.
 
 The backlog grows only while entries expire faster than one per 4.33 cycles,
 by 0.08 runs per entry at the tagger limit of one per four cycles. The bound
-therefore holds for a hole burst of up to 300 holes at the tagger limit, when
+therefore holds for a hole burst of up to 1,300 holes at the tagger limit, when
 the expiry rate afterwards stays at or below one per 4.33 cycles until the
 backlog has cleared. This is the hole-burst limit of the bound. At line rate
 (one tag per 15.1 cycles) urgent work takes at most 0.29 of the scheduler, so
 a backlog arises only from a burst after a tagger stall or from faults.
 
 Map writes arrive at least 25 cycles apart. A write holds the scheduler for
-nine cycles and ends the run of each thread, whose urgent queue returns
-through the retry FIFO and repeats at most its first look. The write is
-charged 12 cycles, nine of hold and three for the repeated reads. The three
-cycles are an estimate and are not derived cycle by cycle. Over a span of *L*
-cycles from URGENT to the release, at most *L* / 25 + 1 writes apply, so
-*L* = 22 + *W* + 12 x (*L* / 25 + 1), where 22 cycles are the pick and the
-looks and *W* = 4.33 x (16 + *B*) is the urgent work ahead. That gives
-*L* = (34 + *W*) / 0.52, which is 200 cycles for *B* = 0. With writes at the
+eight cycles, steps 0 to 7 of the map sequencer. No pick and no read is made
+during the hold, and every run that reads in it ends, so an urgent queue in a
+run returns through the retry FIFO. A retried queue is picked at the end of
+the hold at the earliest and makes its first read five cycles after its pick,
+and the second of two retried queues is picked three cycles after the first.
+A head whose second look falls into the hold, in the thread whose run ends
+second, made its first look in the cycle before the hold, so one write delays
+it by 1 + 8 + 3 + 5 = 17 cycles. A retried queue also goes behind the urgent
+picks already in the pick pipeline and behind the staged urgent queue, whose
+runs are then made first although their holes expired later. That term is not
+derived cycle by cycle. The bound charges each write 18 cycles, the largest
+charge measured by the unit testbench (below).
+
+A write also delays the urgent queues ahead while the head still waits for
+the sweep, so writes are counted over the whole span of *X* cycles from the
+expiry to the release. At most *X* / 25 + 1 writes apply, so
+*X* = 87 + *W* + 18 x (*X* / 25 + 1), where 87 cycles are the sweep, the pick
+and the looks and *W* = 4.33 x (16 + *B*) is the urgent work ahead. That gives
+*X* = (105 + *W*) / 0.28, which is 623 cycles for *B* = 0. With writes at the
 fastest host rate the bound therefore holds only without a backlog, and the
-expiry rate must stay at or below one per 8.4 cycles while the writes go on.
+expiry rate must stay at or below one per 15.5 cycles while the writes go on.
+A charge of 25 cycles or more would leave no finite bound at this write rate.
+
+The charge is measured by ``map_write_charge``. Twelve writes 25 cycles apart
+run across the urgent release of a studied hole, starting at each of the 25
+cycle offsets, and the release is compared with that of the same case without
+writes. The charge of a trial is the added delay divided by the writes whose
+hold falls between the studied head's expiry and its release. The cases are a
+hole alone, a hole behind one other, and clusters of 20 to 25 holes tagged
+four, five and eight cycles apart with a young hole behind every head, two of
+them with windows of 48 entries that keep both threads in ordinary runs at
+the first expiry. They run at the clamp floor and at the ceiling, with the
+studied head in banks whose sweep read follows its expiry closely. On seeds 1
+to 8 at commit c0d2f15 the largest charge is 18.00 cycles (``cluster_spaced``,
+seed 8, 36 cycles over two writes), and a hole behind one other loses the 17
+cycles derived above to one write. The check fails when a charge exceeds the
+18 cycles of the bound, and was seen to fail with the bound given as 17 cycles
+(``+charge_limit=17``, 17.50 cycles on seed 1). The figure covers these cases
+only, because a retried head can find up to four picks in the pick pipeline
+and the staged queue ahead of it.
 
 Entries behind an expired head were reserved at least four cycles apart, one
 per tagger slot, and the urgent run releases the expired ones two cycles apart,
@@ -769,8 +799,8 @@ an ordinary pick. While urgent work waits, an ordinary pick is made at least
 once in 13 cycles (three urgent runs and the ordinary read), and the round
 robin reaches a woken queue within as many ordinary picks as there are woken
 queues. A head reserved into an empty queue is therefore armed within 13
-cycles per woken queue, which is before its earliest expiry (2,417 cycles)
-when at most 185 queues are woken at once during a hole burst. This is the
+cycles per woken queue, which is before its earliest expiry (2,017 cycles)
+when at most 155 queues are woken at once during a hole burst. This is the
 second part of the hole-burst limit. A burst that wakes all 256 queues can
 leave a head unarmed for up to 3,328 cycles, and such a head is not covered by
 the bound.
@@ -815,24 +845,26 @@ the decision, that a hole has reached its timeout, and, for every end report and
 verdict, the exact cycle rule for stale answers and late verdicts given above.
 It checks every descriptor against its frame, port and epoch, that every chain is
 freed exactly once by its owner, that no worker port sends a frame of a queue
-after a newer one, that no frame waits more than 2,700 cycles (30 us) from its
-reservation to its descriptor or output stage, and that every counter agrees
-with the events it counts. In every cycle it checks that ``windows_empty`` is
+after a newer one, that no frame waits more than the 2,655 cycles (29.5 us) of
+the wait bound from its reservation to its descriptor or output stage, and
+that every counter agrees with the events it counts. In every cycle it checks that ``windows_empty`` is
 low while an entry is outstanding, while the tagger holds a request, while a
 descriptor is presented and while a chain that the window frees has not been
 taken by the free list, and that nothing is taken or issued during the
 initialisation. Directed cases complete the next entry in each of 24
 cycles around the read-back of a release
 (with the verdict and with the end report as completing mark), drain a full
-window, release a hole at the longest timeout in front of a full window, release
-it again while both threads hold runs of full windows of other queues, four
-picks of such queues wait in the pick FIFO and twelve map writes arrive at the
-fastest host rate (``bound_busy_threads``), expire 248 holes of 38 queues in
+window, release a hole at the longest timeout in front of a full window within
+87 cycles of its expiry, release it again while both threads hold runs of
+48-entry windows of other queues, four picks of such queues wait in the pick
+FIFO and twelve map writes arrive at the fastest host rate
+(``bound_busy_threads``), expire 248 holes of 38 queues in
 all groups about one every 4.25 cycles under twelve map writes, with eight
 queues of one group expiring together and the last of them studied
 (``bound_urgent_order``), keep releasing random traffic and
-such a hole while the free list takes nothing for 5,900 cycles and 40 dropped
-chains wait for it (``bound_free_stall``), remap a
+such a hole while the free list takes nothing for 5,810 cycles and 40 dropped
+chains wait for it (``bound_free_stall``), measure the charge of a map write
+(``map_write_charge``, above), remap a
 queue three times under pause, remap a queue sixteen times while a descriptor
 of it waits unchecked at the old port, and exercise exception frames, the tagger pause,
 the exact cycles in which ``windows_empty`` rises, also behind a free request
@@ -846,23 +878,23 @@ mid-traffic is not exercised by this testbench.
 Resources and timing
 --------------------
 
-Synthesized alone with ``synth_ecp5 -nowidelut``, the unit takes 8,568 LUT4,
-514 CCU2C, 384 TRELLIS_DPR16X4, 3,523 flip-flops and 40 DP16KD, which nextpnr
-counts as 12,154 logic cells. Placed and routed out of context with the
-static placer at 120 MHz, it reaches the figures below, which are run 29 of
-the out-of-context timing record of the reorder unit. The release decision is
-mapped as two lookup tables behind the block RAM output (4.26 ns clock to
-output). The output stage compares the sent count of every port with the
+Synthesized alone with ``synth_ecp5 -nowidelut`` at commit c0d2f15, the unit
+takes 8,592 LUT4, 517 CCU2C, 384 TRELLIS_DPR16X4, 3,475 flip-flops and 40
+DP16KD, which nextpnr counts as 12,188 logic cells. Placed and routed out of
+context with the static placer at 120 MHz, it reaches the figures below, from
+the run record of the wait bound margin, and misses the target on seed 2. The
+release decision is mapped as two lookup tables behind the block RAM output
+(4.26 ns clock to output). The output stage compares the sent count of every port with the
 fence target and selects the result by the fence port afterwards, which keeps
 the port select out of the carry chain, and the free request is registered
 before the block RAM of the free FIFO. The queue in P2 is excluded from the
 eligible queues by its group and member, without the queue number. The staged
 urgent queue is checked against BUSY through its one-hot register, and the P2
 registers load in every cycle, so ``pick`` drives no clock enable. The slowest
-paths are the release decision into the end-of-run bit (seed 1), the P3 queue
-through the TAIL_P read into P4 (seed 2), the MAP word of the output stage
-into ``descriptor_valid`` (seed 3) and the tick counter through the expiry
-compare of the sweeper (seed 4).
+paths are the P2 group through the BUSY update (seeds 1 and 3), the release
+decision behind the verdict block RAM into the end-of-run bit (seed 2, with
+2.83 ns of routing from the block RAM) and the HOLE table read through the
+expiry compare of the sweeper (seed 4).
 
 .. list-table::
    :header-rows: 1
@@ -870,10 +902,10 @@ compare of the sweeper (seed 4).
    * - Seed
      - Fmax
    * - 1
-     - 125.96 MHz
+     - 120.32 MHz
    * - 2
-     - 129.03 MHz
+     - 112.01 MHz
    * - 3
-     - 128.50 MHz
+     - 121.34 MHz
    * - 4
-     - 121.95 MHz
+     - 125.68 MHz

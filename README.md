@@ -61,7 +61,9 @@ changes.
 Release 1.0 is commit e468c99. The figures below come from the release runs
 made from clean clones of that commit (`runs/release-1.0-2026-12-22.md`,
 `runs/pnr-2026-12-22-e468c99.md`), unless a line names another commit. Later
-commits change only documents and run records.
+commits change only documents and run records, except commit c0d2f15, which
+lowers the hole timeout ceiling from 151 to 126 ticks (30 us window bound
+below).
 
 ### Met
 
@@ -71,7 +73,7 @@ commits change only documents and run records.
 | Test command from a clean clone | `.ci/run` with an empty HOME at e468c99: 10 of 10 checks pass and 4 of 4 planted faults are caught in 11 min 4 s, beside the release runs |
 | Outer fragment reassembly (R1, C2) | four reassemblies per port, `REASSEMBLY_CELL_LIMIT` 0 to 100 cells, reset 100 (four full-size datagrams), tag requested when the last fragment has arrived; `parser_tb` 6,238 checks; top-level runs `reassembly`, `reassembly_clock_stop`, `reassembly_core_pll`, `reassembly_lacs` (three LACs interleaved on every port, 42 of 42 reassembled); full-length `lacs`, 752 of 752 reassembled, no drop; review F1 to F13 |
 | Full windows at line rate | `full_window`: 120 windows reach 55 entries while all four ports send at 97 % of line rate, each drains 48 entries in 1.044 us (46.0M releases a second), longest wait 12.767 us; `full_window_drops` with uncorrectable contexts and bad frames after tagging: 92 windows at 55 entries, every planned drop counted exactly; `refusal` fills a queue to 64 entries and the next frames are refused and counted (`REFUSED`) |
-| 30 us window bound | derived at 29.97 us within the hole-burst limit of the window reference; `reorder_tb` worst wait 28.9 us; a top-level assertion measures every frame from tagging to release in every run, full-length runs included; longest wait in any release run 12.767 us |
+| 30 us window bound | derived at 29.50 us (0.50 us of margin) within the hole-burst limit of the window reference, with the hole timeout ceiling at 126 ticks and 18 cycles charged per map write, the largest charge that `reorder_tb` `map_write_charge` measures (c0d2f15, seeds 1 to 8); `reorder_tb` worst wait 24.1 us at c0d2f15; a top-level assertion measures every frame from tagging to release in every run, full-length runs included; longest wait in any release run 12.767 us; regression at c0d2f15 45 of 45, longest wait 12.811 us (`runs/wait-margin-2026-12-22.md`) |
 | Full-length runs at the stated rates | `make sim-long`, 8 of 8 pass: minimum size at 4 x 1.488 Mpps over 256 queues, one session per port, hot queues, mixed sizes with out-of-order completion, host context writes, full windows with and without drops, reassembled fragments of several LACs; no unplanned drop, no growing backlog, SRAM 29.73M words a second at minimum size |
 | Every unit at the top level | runs `mdio`, `remap`, `remap_wrap` (16 remaps wrap the map epoch), `seed_change`, `context_write` (a context read during its session's traffic and a write to a context that carries traffic), `inject`, `inject_rate`, `scrub`, `power_up`, `pause_each`, `tail_drop`, `overflow`, `overflow_whole`, `exhaust`, `hole_expiry` (R4), `lookup_reset_5/13/16` (R11), `rx_delay`, `registers`, `counters`; `make -f tb/top.mk sim-sweep`, board reset 81 of 81 with two lookups met in every cycle 0 to 16, PLL A lock loss 81 of 81 with every cycle 0 to 16 met by 20 lookups |
 | Each reset alone, and the first cycle after it | runs `receive_reset`, `qspi_front_reset`, `tx_reset_offer`, `core_reset_host`, `worker_clock_stop`, `clock_stop`, `core_pll`, `tx_pll`, `board_reset`; `first_host` places a read and a write at the earliest core edge the interface allows after a core reset and asserts that edge; `worker_first_cycle` starts a PAUSE in the first receive cycle after a worker receive reset; 68 reset checks bound at every unit boundary, each shown failing on its own planted fault at an earlier commit (`make reset-faults`, 34 of 34, `runs/resets-2026-12-21.md`) |
@@ -87,7 +89,7 @@ commits change only documents and run records.
 | Ordering rules model-checked | `make model` at e468c99: 19 of 19 runs as expected within 300 s each (longest 191 s), the release model with the urgent FIFO included |
 | Pin and bank plan | `make pins-check` on the LPF generated from the Trellis database; 17 bad cases each rejected |
 | Planted faults | 4 of 4 caught (`tests/faults/table.tsv`), each judged only where its check passes on the clean design |
-| Units out of context at a third over their clocks | parser 121.23 MHz (39162d9, worst of eight seeds), reorder 122.73 MHz (0fa7d2a), register bus 141.7 MHz, MACs 174.2 MHz (`core_clk`), worst of four seeds each (`runs/ooc-*.md`) |
+| Units out of context at a third over their clocks | parser 121.23 MHz (39162d9, worst of eight seeds), reorder 122.73 MHz (0fa7d2a; 112.01 MHz on seed 2 at c0d2f15, known issue 20), register bus 141.7 MHz, MACs 174.2 MHz (`core_clk`), worst of four seeds each (`runs/ooc-*.md`) |
 | Full-size place and route | every clock met, no hold slack below the assumed skew, every crossing within its bound and the bitstream packed on the committed seed 1 (`core_clk` 102.6 MHz against 90, `tx_clk` 157.7 against 125) and on seeds 3 and 4 (`core_clk` 90.9 and 101.8); seed 2 misses `tx_clk` (known issue 1); 54,072 logic cells, 137 EBR, 173 I/O |
 | Hold | worst hold slack 0.655 ns on every seed, rebuilt from the routed net delays against an assumed skew of 0.30 ns within one global clock (`scripts/pnr_report.py`, run by `make pnr`) |
 | Clock-domain crossings bounded in the routed delays | 37 of 37 worst paths between clock domains within the bounds of the clock plan on each of the four seeds |
@@ -145,9 +147,13 @@ Known issues, each with its reason. None of them is hidden by an eased target.
 7. One session index can be looked up once every 15 core cycles (6.0M a
    second). An any-port session fed at full rate from all four ports would
    exceed that.
-8. The 30 us bound closes at 29.97 us (3 cycles of margin) only without a
-   backlog of urgent runs when map writes come at the host's fastest rate, and
-   the 12-cycle charge per map write is an estimate. The full-window cases
+8. The 30 us bound closes at 29.50 us (0.50 us of margin) only without a
+   backlog of urgent runs when map writes come at the host's fastest rate. The
+   18-cycle charge per map write is the largest measured over the cases of
+   `map_write_charge` and not a derived worst case, because a map write's hold
+   sends an urgent run back through the retry FIFO behind urgent picks already
+   made, whose runs then go first. A charge of 25 cycles or more would leave
+   no bound at one write every 25 cycles. The full-window cases
    reach 55 entries at 97 % of line rate with nominal access clocks; 64 entries
    are reached only with runts (`refusal`), and two threads draining full
    windows at once, or a full window under a stalled free list, run in
@@ -200,10 +206,13 @@ Known issues, each with its reason. None of them is hidden by an eased target.
 19. CI time: 11 min 4 s at e468c99 beside the release runs, not measured on an
     idle machine; synthesis runs on one thread, and generated simulator files
     above 4 MB compile at `-O0`.
-20. The hole timeout's clamp was registered once more after the last
-    out-of-context run of the reorder unit, whose P2 arbiter path moves between
-    118 and 123 MHz with small netlist changes. The parser keeps 1.23 MHz over
-    120 MHz on its worst of eight seeds.
+20. Out of context at c0d2f15 the reorder unit reaches 120.32, 112.01, 121.34
+    and 125.68 MHz on seeds 1 to 4 and misses 120 MHz on seed 2, on the release
+    decision behind the verdict block RAM with 2.83 ns of routing from the
+    block RAM. The RTL of that path is unchanged. The same runs at 192ec36,
+    before the ceiling of 126 ticks, reach 120.89 MHz or more. The P2 arbiter
+    path moves between 118 and 123 MHz with small netlist changes. The parser
+    keeps 1.23 MHz over 120 MHz on its worst of eight seeds.
 21. `make reset-faults` and `make sim-netlist-fault` were not run at the
     release commit; their last runs are at earlier commits. The reset checks
     bound at unit boundaries do not include the receive delay control or the
