@@ -18,7 +18,7 @@ unit tests need pytest.
    * - Module
      - Content
    * - ``model.frames``
-     - Builders of PPPoE, L2TPv2, IPv4, IPv6, PPP control, ARP and discovery frames, outer IPv4 fragments of a datagram, the Ethernet FCS, a generic frame dissector and the steering tag
+     - Builders of PPPoE, L2TPv2, L2TPv3 over IP and over UDP, IPv4, IPv6, PPP control, ARP and discovery frames, Ethernet and HDLC pseudowire payloads, outer IPv4 fragments of a datagram, the Ethernet FCS, a generic frame dissector and the steering tag
    * - ``model.card``
      - The card: receive MAC status, outer-header parser, outer fragment reassembly, queue hash, sequence numbers, context table with its Hsiao code and scrub, lookup verdicts, error injector, registers, output frames and counters
    * - ``model.generate``
@@ -26,7 +26,7 @@ unit tests need pytest.
    * - ``model.casefiles``
      - Readers of the case files and a replay of a case from its files alone
    * - ``model.traffic``
-     - ``TrafficCard``, the card with frames that a case names as cut by a full receive FIFO or expired by the hole timer, and ``frame_types``, the frame types that a case contains
+     - ``TrafficCard``, the card with frames that a case names as cut by a full receive FIFO or expired by the hole timer, ``frame_types``, the frame types that a case contains, and the generators of full-size datagrams from several LACs
    * - ``model.host``
      - The card with register writes before a chosen frame of the tagging order, the random injection mode, injection into write data and the lookup write-back word by word, and the output frame of a frame on another worker port
 
@@ -44,8 +44,16 @@ dropped as malformed, and for a tagged frame its class, encapsulation, session
 index, protocol code, key, stored packet and whether it is shorter than its
 PPPoE length or IPv4 total length.
 
-UDP fragments then pass the reassembly table of their access port, in the
-order in which the port received them. The table follows the rules of Outer
+The L2TPv3 settings of a port (enable, cookie length, sublayer and the
+card-wide session prefix) are those of its registers at the start of the frame.
+A case may write them during traffic (``timed_writes.txt``), and a frame then
+uses the values written before its preamble started. The key of an L2TPv3
+session is the LAC address in bits 95:64 and the cookie as a big-endian number
+below it.
+
+UDP and L2TPv3 fragments then pass the reassembly table of their access port,
+in the order in which the port received them. Its key holds the IP protocol as
+well as both addresses and the identification. The table follows the rules of Outer
 IPv4 fragments in the specification. A fragment is decided at its header end
 time (after its IP header and options, or at the decision point of a first
 fragment). An entry opens at the decision of its first fragment and expires
@@ -130,6 +138,12 @@ marked as avoided.
      - A PPP protocol field that ends beyond the total length is malformed. An offset pad that runs past the delivered frame is malformed because the header is incomplete.
    * - T bit and version
      - The T bit is checked before the version, so an L2TP control message of any version is class 3.
+   * - End of an L2TPv3 header
+     - A control message and a frame outside the session prefix are decided after the session ID, a session frame after its PPP protocol, and protocol 115 on a port without L2TPv3 at the IPv4 protocol field.
+   * - L2TPv3 settings written during traffic
+     - The host's transfer and the path from the wire to the parser take up to about 1 us, so a frame whose preamble starts from 125 byte times before a write to 375 byte times after it, on a port whose settings the write changes, has an uncertain outcome. The model stops with an error for such a frame. Avoided.
+   * - Any-port L2TPv3 sessions
+     - The cookie length is a port setting, so the generator sends an any-port L2TPv3 session only on ports whose cookie length is that of the session's own port.
    * - UDP and L2TP length fields
      - Ignored.
    * - Exception frame content
@@ -194,6 +208,24 @@ test checks that the command reproduces them.
      - 80,000
      - 90 ms
 
+A profile names its encapsulations (``encaps``), which the sessions take in
+turn, and may give some ports kinds of their own (``port_kinds``). Its register
+writes set the L2TPv3 settings of each port, and an L2TPv3 session takes a
+random cookie of its port's length. The kinds ``l2tpv3`` and ``l2tpv3_min``
+make L2TPv3 session frames, with 0xFF 0x03 and the sublayer's sequence bits
+drawn at random. The L2TPv3 exception kinds are control messages, Ethernet
+pseudowires carrying broadcast, multicast and unicast frames in turn, HDLC
+pseudowires outside the prefix, L2TPv3 over UDP, protocol 115 on a port without
+L2TPv3, and first fragments of control messages, of sessions outside the prefix
+and of datagrams too short for the header, and later fragments that match no
+reassembly. The L2TPv3 error kinds are PFC drops with and without address and
+control, an address without control, a PPP header beyond the total length and a
+frame shorter than its total length, and the lookup kinds a cookie or LAC
+address differing in one bit, an L2TPv3 frame for a context of another
+encapsulation and one for a session of another port. No committed profile of
+``model.generate`` uses them. The L2TPv3 cases of the top-level testbench are
+written by ``tests/cases/l2tpv3/make_cases.py``.
+
 The ``fragment`` kind of these profiles makes, with equal chance, a first
 fragment to the UDP port after ``L2TP_PORT`` or a later fragment, so that every
 committed fragment matches no reassembly and stays class 6. The kinds
@@ -214,6 +246,11 @@ which takes about half a minute and about 130 MB. The unit tests run with
 .. code-block:: sh
 
    python3 -m pytest -q tests/unit/test_model*.py
+
+``tests/unit/test_model_l2tpv3.py`` takes the rules of L2TPv3 over IP one by
+one (registers, the order of the parser's tests, cookie and key layout, first
+and later fragments, the protocol in the reassembly key, counters, writes during
+traffic) and checks the committed L2TPv3 cases.
 
 File formats
 ------------
@@ -278,6 +315,11 @@ Register writes
 ``scrub_done`` and before any frame is sent. A write whose status byte has bit 1
 or bit 0 set was ignored and is repeated. A case without writes has only the
 comment line.
+
+``timed_writes.txt``, where a case has it, lists writes during traffic with a
+third field in front, the time of the write in ns after time zero (decimal, a
+multiple of 8). Only ``L2TPV3_SESSION_PREFIX`` and ``L2TPV3_CONTROL[p]`` are
+written during traffic.
 
 .. list-table::
    :header-rows: 1
@@ -392,7 +434,8 @@ Limits
 
 The model predicts no timing. It does not model refusal by a full window, hole
 timeouts, tail drops, the receive FIFO, PAUSE, clock loss, resets, queue remaps
-during traffic, host context writes during traffic, a refused datagram, a
+during traffic, register writes during traffic other than the L2TPv3 settings,
+host context writes during traffic, a refused datagram, a
 fragment cut for lack of a cell, or the frame count and last-seen time left in
 the SRAM after a run. ``model.card`` leaves out the random injection mode and
 injection into write data, which ``model.host`` adds.

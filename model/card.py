@@ -24,6 +24,7 @@ CLASS_FRAGMENT = 6
 ENCAP_NONE = 0
 ENCAP_PPPOE = 1
 ENCAP_L2TPV2 = 2
+ENCAP_L2TPV3 = 3
 
 PROTOCOL_CODES = {
     frames.PPP_IPV4: 1, frames.PPP_IPV6: 2, frames.PPP_LCP: 3, frames.PPP_PAP: 4,
@@ -215,6 +216,11 @@ def l2tp_key(lac_address, tunnel):
     return int.from_bytes(frames.ip_address(lac_address), "big") << 16 | tunnel
 
 
+def l2tpv3_key(lac_address, cookie=b""):
+    # a 4-byte cookie fills key bits 31:0 and leaves bits 63:32 zero
+    return int.from_bytes(frames.ip_address(lac_address), "big") << 64 | int.from_bytes(bytes(cookie), "big")
+
+
 class ContextTable:
     def __init__(self):
         self.codes = {}
@@ -289,14 +295,21 @@ REGISTER_ADDRESSES = {
     "STEER_ETHERTYPE": 0x0015,
     "PORT_SHARE": 0x0016,
     "REASSEMBLY_CELL_LIMIT": 0x0017,
+    "L2TPV3_SESSION_PREFIX": 0x0018,
     "INJECT_CONTROL": 0x0300,
     "INJECT_BIT_A": 0x0301,
     "INJECT_BIT_B": 0x0302,
 }
+L2TPV3_CONTROL_BASE = 0x001C
 WORKER_ADDRESS_BASE = 0x0020
 QUEUE_MAP_BASE = 0x0100
 CONTROL_RESET = 0xFF0
 TAGGER_PAUSE = 0x1
+
+L2TPV3_ENABLE = 0x1
+L2TPV3_SUBLAYER = 0x8
+COOKIE_CODES = {0: 0, 4: 1, 8: 2}
+COOKIE_BYTES = {0: 0, 1: 4, 2: 8}
 
 INJECT_OFF = 0
 INJECT_ONE = 1
@@ -329,9 +342,18 @@ class Registers:
     inject_control: int = 0
     inject_bit_a: int = 0
     inject_bit_b: int = 0
+    l2tpv3_prefix: int = 0
+    l2tpv3_control: list = field(default_factory=lambda: [0] * ACCESS_PORTS)
 
     def frame_limit(self):
         return min(self.max_frame_length, frames.MAX_FRAME)
+
+    def l2tpv3(self, port):
+        """L2TPv3 settings of an access port, or None while the port does not take L2TPv3."""
+        control = self.l2tpv3_control[port]
+        if not control & L2TPV3_ENABLE:
+            return None
+        return L2tpv3Settings(COOKIE_BYTES[control >> 1 & 3], bool(control & L2TPV3_SUBLAYER), self.l2tpv3_prefix)
 
     def write(self, address, value):
         value &= 0xFFFFFFFF
@@ -362,6 +384,14 @@ class Registers:
                 self.inject_bit_a = value & 0xFF
             elif name == "INJECT_BIT_B":
                 self.inject_bit_b = value & 0xFF
+            elif name == "L2TPV3_SESSION_PREFIX":
+                self.l2tpv3_prefix = value & 0xFFFF
+        elif L2TPV3_CONTROL_BASE <= address < L2TPV3_CONTROL_BASE + ACCESS_PORTS:
+            # a cookie length of 3 reads back as 2
+            value &= 0xF
+            if value >> 1 & 3 == 3:
+                value &= ~0x2
+            self.l2tpv3_control[address - L2TPV3_CONTROL_BASE] = value
         elif WORKER_ADDRESS_BASE <= address < WORKER_ADDRESS_BASE + 4 * WORKER_PORTS:
             port, part = divmod(address - WORKER_ADDRESS_BASE, 4)
             addresses = self.worker_destination if part < 2 else self.worker_source
@@ -373,6 +403,30 @@ class Registers:
             self.queue_map[address - QUEUE_MAP_BASE] = value & 3
         else:
             raise ValueError(f"register write to 0x{address:04x} is not modelled")
+
+
+@dataclass(frozen=True)
+class L2tpv3Settings:
+    cookie_bytes: int = 0
+    sublayer: bool = False
+    prefix: int = 0
+
+    @property
+    def header_bytes(self):
+        """Session ID, cookie and sublayer."""
+        return 4 + self.cookie_bytes + (4 if self.sublayer else 0)
+
+
+def l2tpv3_control(enable=True, cookie_bytes=0, sublayer=False):
+    return (L2TPV3_ENABLE if enable else 0) | COOKIE_CODES[cookie_bytes] << 1 | (L2TPV3_SUBLAYER if sublayer else 0)
+
+
+def l2tpv3_writes(prefix, settings):
+    """Writes of the session prefix and of L2TPV3_CONTROL of the ports given as {port: (cookie bytes, sublayer)}."""
+    writes = [(REGISTER_ADDRESSES["L2TPV3_SESSION_PREFIX"], prefix)]
+    for port, (cookie_bytes, sublayer) in sorted(settings.items()):
+        writes.append((L2TPV3_CONTROL_BASE + port, l2tpv3_control(True, cookie_bytes, sublayer)))
+    return writes
 
 
 def worker_address_writes(port, destination=None, source=None):
@@ -457,7 +511,7 @@ class Parse:
 
 @dataclass
 class Fragment:
-    key: tuple                   # outer source, destination and identification
+    key: tuple                   # outer source, destination, identification and protocol
     offset: int                  # in bytes
     more: bool
     payload: bytes               # ip payload delivered, up to the total length
@@ -481,9 +535,16 @@ def _byte(frame, position):
     return frame[position]
 
 
-def parse(frame, l2tp_port=frames.L2TP_PORT):
+def _bytes(frame, position, count):
+    if position + count > len(frame):
+        raise Truncated
+    return frame[position:position + count]
+
+
+def parse(frame, l2tp_port=frames.L2TP_PORT, l2tpv3=None):
+    """l2tpv3 holds the port's L2tpv3Settings at the frame start, None while the port does not take L2TPv3."""
     try:
-        return _parse(bytes(frame), l2tp_port)
+        return _parse(bytes(frame), l2tp_port, l2tpv3)
     except Truncated:
         return Parse("malformed")
 
@@ -493,7 +554,7 @@ def _exception(frame, frame_class, header_end, ip_end=None):
     return Parse("tagged", frame_class=frame_class, header_end=header_end, packet=frame, short=short)
 
 
-def _parse(frame, l2tp_port):
+def _parse(frame, l2tp_port, l2tpv3):
     position = 12
     ethertype = _word(frame, position)
     position += 2
@@ -506,7 +567,7 @@ def _parse(frame, l2tp_port):
     if ethertype == frames.ETHERTYPE_PPPOE_SESSION:
         return _parse_pppoe(frame, position)
     if ethertype == frames.ETHERTYPE_IPV4:
-        return _parse_ipv4(frame, position, l2tp_port)
+        return _parse_ipv4(frame, position, l2tp_port, l2tpv3)
     if ethertype == frames.ETHERTYPE_PPPOE_DISCOVERY:
         return _exception(frame, CLASS_PPPOE_DISCOVERY, position)
     if ethertype == frames.ETHERTYPE_ARP:
@@ -537,7 +598,7 @@ def _parse_pppoe(frame, position):
                  header_end=start, packet=frame[start:end], short=len(frame) < end)
 
 
-def _parse_ipv4(frame, ip, l2tp_port):
+def _parse_ipv4(frame, ip, l2tp_port, l2tpv3):
     version_ihl = _byte(frame, ip)
     version, ihl = version_ihl >> 4, version_ihl & 0xF
     if version != 4 or ihl < 5:
@@ -549,18 +610,20 @@ def _parse_ipv4(frame, ip, l2tp_port):
         return Parse("malformed")
     ip_end = ip + total_length
     protocol = _byte(frame, ip + 9)
-    if protocol != frames.IP_UDP:
+    if protocol != frames.IP_UDP and (protocol != frames.IP_L2TPV3 or l2tpv3 is None):
         return _exception(frame, CLASS_OTHER, ip + 10, ip_end)
     udp = ip + ihl * 4
     fragment = None
     if flags_offset & 0x3FFF:
         # the reassembly key needs both addresses, and the payload starts after the options
         _byte(frame, udp - 1)
-        fragment = Fragment(key=(frame[ip + 12:ip + 16], frame[ip + 16:ip + 20], _word(frame, ip + 4)),
+        fragment = Fragment(key=(frame[ip + 12:ip + 16], frame[ip + 16:ip + 20], _word(frame, ip + 4), protocol),
                             offset=(flags_offset & 0x1FFF) * 8, more=bool(flags_offset & 0x2000),
                             payload=frame[udp:ip_end], payload_length=total_length - ihl * 4, header_bytes=udp)
         if not fragment.first:
             return _fragment_exception(frame, udp, ip_end, fragment)
+    if protocol == frames.IP_L2TPV3:
+        return _parse_l2tpv3(frame, ip, udp, ip_end, fragment, l2tpv3)
     if _word(frame, udp + 2) != l2tp_port:
         return _fragment_exception(frame, udp + 4, ip_end, fragment, CLASS_OTHER)
 
@@ -581,6 +644,12 @@ def _parse_ipv4(frame, ip, l2tp_port):
     if flags & frames.L2TP_OFFSET:
         position += 2 + _word(frame, position)
 
+    key = int.from_bytes(frame[ip + 12:ip + 16], "big") << 16 | tunnel
+    return _parse_ppp(frame, position, ip_end, ENCAP_L2TPV2, session, key, fragment)
+
+
+def _parse_ppp(frame, position, ip_end, encap, index, key, fragment):
+    """PPP frame inside L2TP: optional address and control, the protocol, and the packet to the IPv4 end."""
     if _byte(frame, position) == 0xFF:
         if _byte(frame, position + 1) != 0x03:
             return Parse("malformed")
@@ -591,10 +660,30 @@ def _parse_ipv4(frame, ip, l2tp_port):
     start = position + 2
     if start > ip_end:
         return Parse("malformed")
-    key = int.from_bytes(frame[ip + 12:ip + 16], "big") << 16 | tunnel
-    return Parse("tagged", frame_class=_session_class(protocol), encap=ENCAP_L2TPV2, index=session,
+    return Parse("tagged", frame_class=_session_class(protocol), encap=encap, index=index,
                  protocol=protocol_code(protocol), key=key, header_end=start, packet=frame[start:ip_end],
                  short=len(frame) < ip_end, fragment=fragment)
+
+
+# longest PPP header, address and control with the protocol, for the length test of a first fragment
+PPP_HEADER_LONGEST = 4
+
+
+def _parse_l2tpv3(frame, ip, data, ip_end, fragment, settings):
+    session = int.from_bytes(_bytes(frame, data, 4), "big")
+    decided = data + 4
+
+    # session ID 0 is tested before the prefix
+    if session == 0:
+        return _fragment_exception(frame, decided, ip_end, fragment, CLASS_L2TP_CONTROL)
+    if session >> 16 != settings.prefix:
+        return _fragment_exception(frame, decided, ip_end, fragment, CLASS_OTHER)
+    if fragment is not None and fragment.payload_length < settings.header_bytes + PPP_HEADER_LONGEST:
+        return _fragment_exception(frame, decided, ip_end, fragment)
+
+    cookie = _bytes(frame, data + 4, settings.cookie_bytes)
+    key = int.from_bytes(frame[ip + 12:ip + 16], "big") << 64 | int.from_bytes(cookie, "big")
+    return _parse_ppp(frame, data + settings.header_bytes, ip_end, ENCAP_L2TPV3, session & 0xFFFF, key, fragment)
 
 
 def _fragment_exception(frame, header_end, ip_end, fragment, frame_class=CLASS_FRAGMENT):
@@ -675,7 +764,7 @@ class ReassemblyTable:
         self.expire(time)
         entry = next((entry for entry in self.entries if entry is not None and entry.key == fragment.key), None)
         if entry is None:
-            if not fragment.first or result.encap != ENCAP_L2TPV2:
+            if not fragment.first or result.encap not in (ENCAP_L2TPV2, ENCAP_L2TPV3):
                 return "exception"
             if None not in self.entries:
                 # a dropped entry holds no cells and gives way to a new datagram, lowest slot first
@@ -711,7 +800,7 @@ class ReassemblyTable:
         if entry.dropped:
             return "taken"
         first = entry.first
-        return Parse("tagged", frame_class=first.frame_class, encap=ENCAP_L2TPV2, index=first.index,
+        return Parse("tagged", frame_class=first.frame_class, encap=first.encap, index=first.index,
                      protocol=first.protocol, key=first.key, header_end=len(delivered), packet=entry.packet)
 
 
@@ -759,6 +848,15 @@ def schedule(streams):
             time = arrival.start + PREAMBLE_BYTES + len(arrival.wire)
 
 
+# A write of the L2TPv3 settings during traffic applies from the next frame start of each port. The host's
+# transfer and the crossing from the wire to the parser leave the frames that start this close to the write,
+# in byte times before and after it, uncertain.
+WRITE_BEFORE = 125
+WRITE_AFTER = 375
+FRAME_START_REGISTERS = {REGISTER_ADDRESSES["L2TPV3_SESSION_PREFIX"]} | \
+    {L2TPV3_CONTROL_BASE + port for port in range(ACCESS_PORTS)}
+
+
 class Card:
     def __init__(self, registers=None, contexts=None):
         self.registers = registers or Registers()
@@ -770,6 +868,41 @@ class Card:
         self.tagged = []
         self.injector_armed = False
         self.scrubbed = False
+        self.timed_writes = []
+
+    def write_at(self, time, writes):
+        """Register writes during traffic, at a time in byte times from time zero. Only the L2TPv3 settings,
+        which each port samples at a frame start, are modelled."""
+        for address, value in writes:
+            if address not in FRAME_START_REGISTERS:
+                raise NotImplementedError(f"a write of register 0x{address:04x} during traffic is not modelled")
+            self.timed_writes.append((time, address, value))
+        self.timed_writes.sort(key=lambda write: write[0])
+
+    def settings_at(self, port, start):
+        """The port's L2TPv3 settings for a frame whose preamble starts at the given time."""
+        registers = copy.deepcopy(self.registers)
+        before = registers.l2tpv3(port)
+        for time, address, value in self.timed_writes:
+            if time >= start + WRITE_BEFORE:
+                break
+            registers.write(address, value)
+            after = registers.l2tpv3(port)
+            if after != before and time + WRITE_AFTER > start:
+                raise RuntimeError(f"port {port}: a frame starts {start - time} byte times after a write of its "
+                                   "L2TPv3 settings, whose outcome is not certain")
+            before = after
+        return before
+
+    def parse_arrival(self, arrival, delivered):
+        registers = self.registers
+        settings = self.settings_at(arrival.port, arrival.start) if self.timed_writes else registers.l2tpv3(arrival.port)
+        return parse(delivered, registers.l2tp_port, settings)
+
+    def apply_timed_writes(self):
+        for _, address, value in self.timed_writes:
+            self.registers.write(address, value)
+        self.timed_writes = []
 
     def count(self, number, amount=1):
         self.counters[number] += amount
@@ -824,7 +957,7 @@ class Card:
                     self.count(access_counter(port, CNT_RX_DISCARDS))
                     continue
                 delivered, status = receive(arrival.wire, registers.frame_limit(), arrival.phy_error_at is not None)
-                result = parse(delivered, registers.l2tp_port)
+                result = self.parse_arrival(arrival, delivered)
                 outcome = Outcome(arrival, status, result)
                 if result.outcome == "tagged" and result.fragment is not None:
                     self.reassemble(table, outcome, delivered)
@@ -835,6 +968,7 @@ class Card:
                     self.tagged.append(outcome)
                 self.outcomes.append(outcome)
             table.finish()
+        self.apply_timed_writes()
 
         # tagging order across ports is the order of header end times
         self.tagged.sort(key=lambda outcome: (outcome.arrival.tag_time, outcome.arrival.port))
@@ -877,7 +1011,7 @@ class Card:
             self.count(access_counter(port, CNT_MALFORMED_DROPS))
         elif result.encap == ENCAP_PPPOE:
             self.count(access_counter(port, CNT_PPPOE_FRAMES))
-        elif result.encap == ENCAP_L2TPV2:
+        elif result.encap in (ENCAP_L2TPV2, ENCAP_L2TPV3):
             self.count(access_counter(port, CNT_L2TP_FRAMES))
         else:
             self.count(access_counter(port, CNT_EXCEPTION_FRAMES))

@@ -47,6 +47,18 @@ def read_registers(path):
     return read_pairs(path, 4, 8)
 
 
+def read_timed_writes(path):
+    """Register writes during traffic, (time in byte times, address, value), or none without the file."""
+    if not os.path.exists(path):
+        return []
+    writes = []
+    for number, fields in lines(path):
+        if len(fields) != 3 or len(fields[1]) != 4 or len(fields[2]) != 8 or int(fields[0]) % card.BYTE_NS:
+            raise ValueError(f"{path}:{number}: expected a time in ns, 4 and 8 hex digits")
+        writes.append((int(fields[0]) // card.BYTE_NS, int(fields[1], 16), int(fields[2], 16)))
+    return writes
+
+
 def read_expected(path):
     expected = {}
     for number, fields in lines(path):
@@ -75,6 +87,7 @@ def read_case(directory):
         "access": [read_access(path(f"access_{port}.txt")) for port in range(card.ACCESS_PORTS)],
         "contexts": read_contexts(path("contexts.txt")),
         "registers": read_registers(path("registers.txt")),
+        "timed_writes": read_timed_writes(path("timed_writes.txt")),
         "expected": read_expected(path("expected.txt")),
         "counters": read_counters(path("counters.txt")),
     }
@@ -85,5 +98,7 @@ def replay(case):
     model = card.Card(card.Registers(), card.ContextTable.from_image(case["contexts"]))
     model.scrub()
     model.write_registers(case["registers"])
+    for time, address, value in case.get("timed_writes", []):
+        model.write_at(time, [(address, value)])
     model.run(case["access"])
     return model

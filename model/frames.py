@@ -29,6 +29,7 @@ PADI, PADO, PADR, PADS, PADT = 0x09, 0x07, 0x19, 0x65, 0xA7
 IP_ICMP = 1
 IP_TCP = 6
 IP_UDP = 17
+IP_L2TPV3 = 115
 
 L2TP_PORT = 1701
 L2TP_TYPE = 0x8000
@@ -36,6 +37,7 @@ L2TP_LENGTH = 0x4000
 L2TP_SEQUENCE = 0x0800
 L2TP_OFFSET = 0x0200
 L2TP_PRIORITY = 0x0100
+L2TP_VERSION_3 = 3
 
 MIN_FRAME = 64
 MAX_FRAME = 1600
@@ -302,6 +304,69 @@ def l2tp_fragments(destination, source, lac, lns, l2tp, sizes, vlans=(), source_
             for packet in ipv4_fragments(lac, lns, IP_UDP, datagram, sizes, identification, options)]
 
 
+# l2tpv3 over ipv4 (ip protocol 115) and over udp
+
+def l2tpv3_sublayer(sequence=None):
+    """Default L2-specific sublayer: S bit and a 24-bit sequence number, or all zero."""
+    if sequence is None:
+        return bytes(4)
+    return struct.pack(">I", 0x40000000 | (sequence & 0xFFFFFF))
+
+
+def l2tpv3_data(session, payload, cookie=b"", sublayer=None):
+    """Data message after the ipv4 header: session id, cookie, optional sublayer and the payload."""
+    if len(cookie) not in (0, 4, 8):
+        raise ValueError("an l2tpv3 cookie has 0, 4 or 8 bytes")
+    return struct.pack(">I", session & 0xFFFFFFFF) + bytes(cookie) + (b"" if sublayer is None else bytes(sublayer)) \
+        + bytes(payload)
+
+
+def l2tpv3_control_header(connection, length, sequence=(0, 0)):
+    # T, L and S set, version 3, then length, control connection id, Ns and Nr
+    return struct.pack(">HHIHH", L2TP_TYPE | L2TP_LENGTH | L2TP_SEQUENCE | L2TP_VERSION_3, length & 0xFFFF,
+                       connection, *sequence)
+
+
+def l2tpv3_control_message(connection, avps=b"", sequence=(0, 0), over_udp=False):
+    """Control message, with the session id 0 that marks it over ip and without it over udp."""
+    message = l2tpv3_control_header(connection, 12 + len(avps), sequence) + bytes(avps)
+    return message if over_udp else bytes(4) + message
+
+
+def l2tpv3_udp_data(session, payload, cookie=b"", sublayer=None):
+    # T clear, version 3, a reserved word, then the data message as over ip
+    return struct.pack(">HH", L2TP_VERSION_3, 0) + l2tpv3_data(session, payload, cookie, sublayer)
+
+
+def l2tpv3_frame(destination, source, lac, lns, message, vlans=(), options=b"", identification=0,
+                 total_length=None, more_fragments=False, fragment_offset=0, padded=True):
+    packet = ipv4_packet(lac, lns, IP_L2TPV3, message, identification=identification, options=options,
+                         total_length=total_length, more_fragments=more_fragments, fragment_offset=fragment_offset)
+    return ethernet_frame(destination, source, ETHERTYPE_IPV4, packet, vlans, padded)
+
+
+def l2tpv3_fragments(destination, source, lac, lns, message, sizes, vlans=(), identification=0, options=b""):
+    """Ethernet frames of an l2tpv3 datagram sent as outer ipv4 fragments, without fcs."""
+    return [ethernet_frame(destination, source, ETHERTYPE_IPV4, packet, vlans)
+            for packet in ipv4_fragments(lac, lns, IP_L2TPV3, message, sizes, identification, options)]
+
+
+# pseudowire payloads of other types, carried outside the session prefix
+
+def ethernet_pseudowire(destination, source, ethertype, payload):
+    """Inner ethernet frame of an ethernet pseudowire, without preamble and fcs."""
+    return mac(destination) + mac(source) + struct.pack(">H", ethertype) + bytes(payload)
+
+
+HDLC_UNICAST = 0x0F
+HDLC_BROADCAST = 0x8F
+
+
+def hdlc_pseudowire(protocol, payload, address=HDLC_UNICAST):
+    """Cisco HDLC frame of an hdlc pseudowire, without flags and fcs."""
+    return struct.pack(">BBH", address, 0x00, protocol) + bytes(payload)
+
+
 def arp_frame(destination, source, sender_ip, target_ip, operation=1, vlans=()):
     body = struct.pack(">HHBBH", 1, ETHERTYPE_IPV4, 6, 4, operation) + mac(source) + ip_address(sender_ip) \
         + bytes(6) + ip_address(target_ip)
@@ -310,21 +375,23 @@ def arp_frame(destination, source, sender_ip, target_ip, operation=1, vlans=()):
 
 # generic dissector, independent of the card's parser rules
 
-def dissect(wire, with_fcs=True):
-    """Decode a frame into a nested dict of its headers, as far as they are present."""
+def dissect(wire, with_fcs=True, l2tpv3=(0, False)):
+    """Decode a frame into a nested dict of its headers, as far as they are present.
+
+    l2tpv3 gives the cookie bytes and the sublayer of l2tpv3 over ip, which the header does not show."""
     result = {"truncated": False}
     frame = bytes(wire)
     if with_fcs:
         result["fcs_ok"] = fcs_ok(frame)
         frame = frame[:-FCS_BYTES]
     try:
-        _dissect_ethernet(frame, result)
+        _dissect_ethernet(frame, result, l2tpv3)
     except struct.error:
         result["truncated"] = True
     return result
 
 
-def _dissect_ethernet(frame, result):
+def _dissect_ethernet(frame, result, l2tpv3):
     result["destination"] = frame[0:6]
     result["source"] = frame[6:12]
     position = 12
@@ -348,12 +415,12 @@ def _dissect_ethernet(frame, result):
             pppoe["tags"] = frame[position:position + length]
         result["pppoe"] = pppoe
     elif ethertype == ETHERTYPE_IPV4:
-        result["ipv4"] = _dissect_ipv4(frame[position:])
+        result["ipv4"] = _dissect_ipv4(frame[position:], l2tpv3)
     elif ethertype == ETHERTYPE_ARP:
         result["arp"] = frame[position:position + 28]
 
 
-def _dissect_ipv4(packet):
+def _dissect_ipv4(packet, l2tpv3):
     version_ihl, tos, total_length, identification, fragment, ttl, protocol, checksum = \
         struct.unpack_from(">BBHHHBBH", packet, 0)
     ihl = version_ihl & 0xF
@@ -369,6 +436,25 @@ def _dissect_ipv4(packet):
         info["udp"] = {"source_port": source_port, "destination_port": destination_port, "length": length}
         if L2TP_PORT in (source_port, destination_port):
             info["l2tp"] = _dissect_l2tp(body[8:])
+    if protocol == IP_L2TPV3 and info["fragment_offset"] == 0 and len(body) >= 4:
+        info["l2tpv3"] = _dissect_l2tpv3(body, *l2tpv3)
+    return info
+
+
+def _dissect_l2tpv3(message, cookie_bytes, sublayer):
+    session = struct.unpack_from(">I", message, 0)[0]
+    info = {"session": session}
+    if session == 0:
+        flags, length, connection = struct.unpack_from(">HHI", message, 4)
+        info.update(control=True, version=flags & 0xF, length=length, connection=connection)
+        return info
+    position = 4 + cookie_bytes
+    info.update(control=False, cookie=message[4:position], sublayer=None)
+    if sublayer:
+        info["sublayer"] = message[position:position + 4]
+        position += 4
+    info["data"] = message[position:]
+    info.update(_dissect_ppp(message[position:], address_control_allowed=True))
     return info
 
 
@@ -376,6 +462,12 @@ def _dissect_l2tp(message):
     flags = struct.unpack_from(">H", message, 0)[0]
     position = 2
     info = {"control": bool(flags & L2TP_TYPE), "version": flags & 0xF, "priority": bool(flags & L2TP_PRIORITY)}
+    if info["version"] == L2TP_VERSION_3:
+        if info["control"]:
+            info["length"], info["connection"] = struct.unpack_from(">HI", message, position)
+        else:
+            info["session"] = struct.unpack_from(">I", message, position + 2)[0]
+        return info
     info["length"] = None
     if flags & L2TP_LENGTH:
         info["length"] = struct.unpack_from(">H", message, position)[0]

@@ -1,6 +1,7 @@
 import argparse
 import os
 import random
+import struct
 import sys
 from dataclasses import dataclass, field
 
@@ -16,8 +17,8 @@ INTERFRAME_GAP = 12
 FIRST_IDLE = 12
 PORT_STAGGER = 200
 
-SESSION_KINDS = ["pppoe", "l2tp"]
-MINIMUM_KINDS = ["pppoe_min", "l2tp_min"]
+SESSION_KINDS = ["pppoe", "l2tp", "l2tpv3"]
+MINIMUM_KINDS = ["pppoe_min", "l2tp_min", "l2tpv3_min"]
 EXCEPTION_KINDS = ["discovery", "l2tp_control", "arp", "ethertype", "ipv4_other", "l2tp_version", "third_vlan",
                    "fragment"]
 ERROR_KINDS = ["bad_fcs", "runt_tagged", "runt_untagged", "too_long", "rx_error", "pfc_pppoe", "pfc_l2tp",
@@ -25,8 +26,20 @@ ERROR_KINDS = ["bad_fcs", "runt_tagged", "runt_untagged", "too_long", "rx_error"
                "malformed_ihl", "malformed_total_length", "malformed_address", "malformed_offset", "short_pppoe",
                "short_ipv4"]
 # an l2tp datagram sent as two or three outer fragments back to back
-REASSEMBLY_KINDS = {"reassembled_two": 2, "reassembled_three": 3}
+REASSEMBLY_KINDS = {"reassembled_two": 2, "reassembled_three": 3, "l2tpv3_reassembled_two": 2,
+                    "l2tpv3_reassembled_three": 3}
 LOOKUP_KINDS = ["no_context", "invalid_context", "encap_mismatch", "port_mismatch", "key_mismatch", "uncorrectable"]
+
+# L2TPv3 frames outside the session prefix carry other pseudowires, and fragments of them, of control messages
+# and of datagrams too short for the header are class 6; l2tpv3_disabled is protocol 115 on a port without L2TPv3
+L2TPV3_EXCEPTION_KINDS = ["l2tpv3_control", "ethernet_pseudowire", "hdlc_pseudowire", "l2tpv3_udp_control",
+                          "l2tpv3_udp_data", "l2tpv3_fragment_outside", "l2tpv3_fragment_control",
+                          "l2tpv3_fragment_short", "l2tpv3_fragment_later"]
+L2TPV3_ERROR_KINDS = ["pfc_l2tpv3", "pfc_l2tpv3_bare", "malformed_l2tpv3_address", "malformed_l2tpv3_header",
+                      "short_l2tpv3"]
+L2TPV3_LOOKUP_KINDS = ["cookie_mismatch", "lac_mismatch", "l2tpv3_encap_mismatch", "l2tpv3_port_mismatch"]
+ENCAP_OF_KIND = {"pppoe": card.ENCAP_PPPOE, "l2tp": card.ENCAP_L2TPV2, "l2tpv3": card.ENCAP_L2TPV3,
+                 "pppoe_min": card.ENCAP_PPPOE, "l2tp_min": card.ENCAP_L2TPV2, "l2tpv3_min": card.ENCAP_L2TPV3}
 
 # parser outcome and bad end report that each kind must produce
 EXPECTED_PARSE = {
@@ -37,15 +50,25 @@ EXPECTED_PARSE = {
     "malformed_ip_version": ("malformed", None), "malformed_ihl": ("malformed", None),
     "malformed_total_length": ("malformed", None), "malformed_address": ("malformed", None),
     "malformed_offset": ("malformed", None), "short_pppoe": ("tagged", True), "short_ipv4": ("tagged", True),
+    "pfc_l2tpv3": ("pfc_drop", None), "pfc_l2tpv3_bare": ("pfc_drop", None),
+    "malformed_l2tpv3_address": ("malformed", None), "malformed_l2tpv3_header": ("malformed", None),
+    "short_l2tpv3": ("tagged", True),
 }
 EXPECTED_CLASS = {
     "discovery": card.CLASS_PPPOE_DISCOVERY, "l2tp_control": card.CLASS_L2TP_CONTROL, "arp": card.CLASS_ARP,
     "ethertype": card.CLASS_OTHER, "ipv4_other": card.CLASS_OTHER, "l2tp_version": card.CLASS_OTHER,
     "third_vlan": card.CLASS_OTHER, "fragment": card.CLASS_FRAGMENT,
+    "l2tpv3_control": card.CLASS_L2TP_CONTROL, "ethernet_pseudowire": card.CLASS_OTHER,
+    "hdlc_pseudowire": card.CLASS_OTHER, "l2tpv3_udp_control": card.CLASS_L2TP_CONTROL,
+    "l2tpv3_udp_data": card.CLASS_OTHER, "l2tpv3_disabled": card.CLASS_OTHER,
+    "l2tpv3_fragment_outside": card.CLASS_FRAGMENT, "l2tpv3_fragment_control": card.CLASS_FRAGMENT,
+    "l2tpv3_fragment_short": card.CLASS_FRAGMENT, "l2tpv3_fragment_later": card.CLASS_FRAGMENT,
 }
 EXPECTED_VERDICT = {
     "no_context": "invalid", "invalid_context": "invalid", "encap_mismatch": "mismatch",
     "port_mismatch": "mismatch", "key_mismatch": "mismatch", "uncorrectable": "uncorrectable",
+    "cookie_mismatch": "mismatch", "lac_mismatch": "mismatch", "l2tpv3_encap_mismatch": "mismatch",
+    "l2tpv3_port_mismatch": "mismatch",
 }
 
 
@@ -60,10 +83,13 @@ class Session:
     lac: bytes = b""
     lns: bytes = b""
     tunnel: int = 0
+    cookie: bytes = b""
 
     def context(self):
         if self.encap == card.ENCAP_PPPOE:
             key = card.pppoe_key(self.client)
+        elif self.encap == card.ENCAP_L2TPV3:
+            key = card.l2tpv3_key(self.lac, self.cookie)
         else:
             key = card.l2tp_key(self.lac, self.tunnel)
         return Context(valid=True, encap=self.encap, port=self.port, any_port=self.any_port, key=key)
@@ -80,12 +106,15 @@ class Profile:
     scrub_contexts: int = 0      # contexts stored with a single-bit error, corrected by the scrub
     writes: list = field(default_factory=list)
     injected_first: bool = False  # the first lookup meets a one-shot injected error
+    encaps: tuple = (card.ENCAP_PPPOE, card.ENCAP_L2TPV2)
+    port_kinds: dict = None      # kinds of the ports that do not use the common ones
 
     def scaled(self, frames_per_port):
         total = sum(self.kinds.values())
         kinds = {kind: max(1, round(count * frames_per_port / total)) for kind, count in self.kinds.items()}
         return Profile(self.description, kinds, self.sizes, self.idle, max(self.sessions, frames_per_port // 16),
-                       self.any_port_share, self.scrub_contexts, self.writes, self.injected_first)
+                       self.any_port_share, self.scrub_contexts, self.writes, self.injected_first, self.encaps,
+                       self.port_kinds)
 
 
 def mixed_writes():
@@ -143,6 +172,7 @@ class Generator:
         self.records = {}
         self.worker_busy = [0] * card.WORKER_PORTS
         self.l2tp_count = 0
+        self.pseudowire_count = 0
         self.kinds = self.kind_lists()
         self.make_sessions()
 
@@ -164,6 +194,13 @@ class Generator:
         if encap == card.ENCAP_PPPOE:
             session.client = self.random_mac()
             session.server = bytes.fromhex("0200000c0001")
+        elif encap == card.ENCAP_L2TPV3:
+            session.client = bytes.fromhex("0200000d00") + bytes([port + 1])
+            session.server = bytes.fromhex("0200000c0003")
+            session.lac = bytes([10, 3, port, rng.randrange(1, 255)])
+            session.lns = bytes([10, 2, 0, 1])
+            settings = self.registers.l2tpv3(port)
+            session.cookie = rng.randbytes(settings.cookie_bytes if settings else 0)
         else:
             session.client = bytes.fromhex("0200000d00") + bytes([port + 1])
             session.server = bytes.fromhex("0200000c0002")
@@ -172,11 +209,18 @@ class Generator:
             session.tunnel = rng.randrange(1, 65536)
         return session
 
+    def encap_on(self, port, number):
+        """The number-th of the profile's encapsulations in turn, L2TPv2 in place of L2TPv3 on a port without it."""
+        encap = self.profile.encaps[number % len(self.profile.encaps)]
+        if encap == card.ENCAP_L2TPV3 and self.registers.l2tpv3(port) is None:
+            return card.ENCAP_L2TPV2
+        return encap
+
     def make_sessions(self):
         rng = self.rng
         for number in range(self.profile.sessions):
-            encap = card.ENCAP_PPPOE if number // card.ACCESS_PORTS % 2 == 0 else card.ENCAP_L2TPV2
             port = number % card.ACCESS_PORTS
+            encap = self.encap_on(port, number // card.ACCESS_PORTS)
             session = self.random_session(self.new_index(), encap, port, rng.random() < self.profile.any_port_share)
             self.sessions.append(session)
             self.contexts.write(session.index, session.context())
@@ -197,7 +241,7 @@ class Generator:
                     counts[kind] += 1
             for kind in ("no_context", "invalid_context", "uncorrectable"):
                 for number in range(counts[kind]):
-                    encap = card.ENCAP_PPPOE if number % 2 == 0 else card.ENCAP_L2TPV2
+                    encap = self.encap_on(port, number)
                     session = self.random_session(self.new_index(), encap, port)
                     if kind == "invalid_context":
                         context = session.context()
@@ -220,9 +264,17 @@ class Generator:
     def sessions_for(self, port, encap=None):
         key = (port, encap)
         if key not in self.eligible:
-            self.eligible[key] = [session for session in self.sessions if (session.port == port or session.any_port)
+            self.eligible[key] = [session for session in self.sessions
+                                  if (session.port == port or session.any_port and self.carries(port, session))
                                   and (encap is None or session.encap == encap)]
         return self.eligible[key]
+
+    def carries(self, port, session):
+        """Whether a port can carry an any-port session, which for L2TPv3 needs the session's cookie length."""
+        if session.encap != card.ENCAP_L2TPV3:
+            return True
+        settings = self.registers.l2tpv3(port)
+        return settings is not None and settings.cookie_bytes == len(session.cookie)
 
     # sizes and vlans
 
@@ -380,13 +432,95 @@ class Generator:
                                        vlans, identification=rng.randrange(65536))
         return [frames.append_fcs(piece) for piece in pieces]
 
-    def session_frame(self, session, size, protocol=None):
+    def settings(self, port):
+        settings = self.registers.l2tpv3(port)
+        if settings is None:
+            raise ValueError(f"port {port} does not take L2TPv3")
+        return settings
+
+    def session_id(self, session):
+        return self.registers.l2tpv3_prefix << 16 | session.index
+
+    @staticmethod
+    def cookie_for(session, settings):
+        """The session's cookie, cut or extended with zeros to the port's cookie length."""
+        return (session.cookie + bytes(8))[:settings.cookie_bytes]
+
+    def sublayer(self, settings):
+        if not settings.sublayer:
+            return None
+        return frames.l2tpv3_sublayer(self.rng.randrange(1 << 24) if self.rng.random() < 0.5 else None)
+
+    def l2tpv3(self, session, size, port=None, protocol=None, vlans=None, address_control=None, ip_words=None,
+               total_delta=0, compressed=False, ppp=None, lac=None, cookie=None, session_id=None, total_length=None):
+        rng = self.rng
+        settings = self.settings(session.port if port is None else port)
+        protocol = self.protocol() if protocol is None else protocol
+        vlans = self.vlans() if vlans is None else vlans
+        address_control = rng.random() < 0.5 if address_control is None else address_control
+        if ip_words is None:
+            ip_words = rng.choice([1, 2, 8]) if rng.random() < 0.15 else 0
+        ip_options = frames.ipv4_options(ip_words)
+        cookie = self.cookie_for(session, settings) if cookie is None else cookie
+        session_id = self.session_id(session) if session_id is None else session_id
+        if ppp is None:
+            overhead = (14 + 4 * len(vlans) + 20 + len(ip_options) + settings.header_bytes
+                        + (2 if address_control else 0) + (1 if compressed else 2) + frames.FCS_BYTES)
+            ppp = frames.ppp_in_l2tp(protocol, self.inner(protocol, size - overhead), address_control, compressed)
+        message = frames.l2tpv3_data(session_id, ppp, cookie, self.sublayer(settings))
+        if total_length is None and total_delta:
+            total_length = 20 + len(ip_options) + len(message) + total_delta
+        frame = frames.l2tpv3_frame(session.server, session.client, session.lac if lac is None else lac, session.lns,
+                                    message, vlans, ip_options, rng.randrange(65536), total_length)
+        return frames.append_fcs(frame)
+
+    def l2tpv3_minimum(self, session, port=None):
+        """A 64-byte L2TPv3 frame carrying LCP, the longest header filling as much of it as it can."""
+        rng = self.rng
+        settings = self.settings(session.port if port is None else port)
+        address_control = rng.random() < 0.5
+        room = frames.MIN_FRAME - frames.FCS_BYTES - (14 + 20 + settings.header_bytes + (4 if address_control else 2))
+        if room >= 8:
+            payload = frames.lcp_echo_request(rng.randrange(256), rng.getrandbits(32), rng.randbytes(room - 8))
+        else:
+            # a terminate-request with room - 4 data bytes
+            payload = frames.ppp_control_packet(5, rng.randrange(256), rng.randbytes(room - 4))
+        ppp = frames.ppp_in_l2tp(frames.PPP_LCP, payload, address_control)
+        return self.l2tpv3(session, frames.MIN_FRAME, port, frames.PPP_LCP, vlans=[], ip_words=0, ppp=ppp)
+
+    def fragmented_l2tpv3(self, session, size, count, port=None, protocol=None):
+        """Outer fragments of one L2TPv3 datagram whose unfragmented frame has the given size."""
+        rng = self.rng
+        settings = self.settings(session.port if port is None else port)
+        protocol = self.protocol() if protocol is None else protocol
+        vlans = self.vlans()
+        overhead = 14 + 4 * len(vlans) + 20 + settings.header_bytes + 2 + 2 + frames.FCS_BYTES
+        ppp = frames.ppp_in_l2tp(protocol, self.inner(protocol, max(size, 160) - overhead))
+        if len(ppp) < 64:
+            ppp = frames.ppp_in_l2tp(frames.PPP_IPV4, self.inner(frames.PPP_IPV4, max(size, 160) - overhead))
+        message = frames.l2tpv3_data(self.session_id(session), ppp, self.cookie_for(session, settings),
+                                     self.sublayer(settings))
+
+        # split on 8-byte boundaries, the first fragment holding the whole L2TPv3 and PPP header
+        smallest = -(-(settings.header_bytes + card.PPP_HEADER_LONGEST) // 8) * 8
+        blocks = (len(message) - 1) // 8
+        cuts = sorted(rng.sample(range(smallest // 8, blocks + 1), count - 1))
+        sizes = [8 * (cut - previous) for previous, cut in zip([0] + cuts, cuts)]
+        pieces = frames.l2tpv3_fragments(session.server, session.client, session.lac, session.lns, message, sizes,
+                                         vlans, identification=rng.randrange(65536))
+        return [frames.append_fcs(piece) for piece in pieces]
+
+    def session_frame(self, session, size, protocol=None, port=None):
         if session.encap == card.ENCAP_PPPOE:
             return self.pppoe(session, size, protocol)
+        if session.encap == card.ENCAP_L2TPV3:
+            return self.l2tpv3(session, size, port, protocol)
         return self.l2tp(session, size, protocol)
 
-    def minimum_frame(self, kind, session):
+    def minimum_frame(self, kind, session, port=None):
         rng = self.rng
+        if kind == "l2tpv3_min":
+            return self.l2tpv3_minimum(session, port)
         if kind == "pppoe_min":
             vlans = rng.choice([[], [], [(frames.TPID_CUSTOMER, 100)],
                                 [(frames.TPID_SERVICE, 7), (frames.TPID_CUSTOMER, 100)]])
@@ -453,18 +587,109 @@ class Generator:
             packet = frames.ipv4_packet(session.lac, session.lns, frames.IP_UDP, message,
                                         identification=rng.randrange(65536), fragment_offset=185)
             return frames.ethernet_frame(session.server, session.client, frames.ETHERTYPE_IPV4, packet)
+        if kind in L2TPV3_EXCEPTION_KINDS or kind == "l2tpv3_disabled":
+            return self.l2tpv3_exception(kind, port, size)
         raise ValueError(kind)
+
+    def outside_prefix(self):
+        """A session ID whose upper half differs from the prefix."""
+        prefix = self.registers.l2tpv3_prefix
+        return (prefix ^ self.rng.randrange(1, 65536)) << 16 | self.rng.randrange(65536)
+
+    def pseudowire_payload(self, kind, size):
+        """An inner Ethernet frame, broadcast, multicast and unicast in turn, or an HDLC frame."""
+        rng = self.rng
+        variant = self.pseudowire_count % 3
+        self.pseudowire_count += 1
+        source = bytes.fromhex("001b21") + rng.randbytes(3)
+        if kind == "hdlc_pseudowire":
+            address = frames.HDLC_BROADCAST if variant == 0 else frames.HDLC_UNICAST
+            if variant == 2:
+                # serial line address resolution, request
+                return frames.hdlc_pseudowire(0x8035, bytes.fromhex("00000000") + bytes([10, 7, 0, 1, 255, 255, 255, 0])
+                                              + bytes(2), address)
+            packet = frames.ipv4_packet(bytes([10, 7, 0, 1]), bytes([10, 7, 0, 2]), frames.IP_UDP,
+                                        frames.udp_datagram(4000, 4001, rng.randbytes(max(8, size - 100))))
+            return frames.hdlc_pseudowire(frames.ETHERTYPE_IPV4, packet, address)
+        if variant == 0:
+            body = struct.pack(">HHBBH", 1, frames.ETHERTYPE_IPV4, 6, 4, 1) + source + bytes([10, 7, 0, 1]) + bytes(6) \
+                + bytes([10, 7, 0, 2])
+            return frames.ethernet_pseudowire(b"\xff" * 6, source, frames.ETHERTYPE_ARP, frames.pad(body, 46))
+        destination = bytes.fromhex("01005e0000fb") if variant == 1 else bytes.fromhex("001b21") + rng.randbytes(3)
+        packet = frames.ipv4_packet(bytes([10, 7, 0, 1]), bytes([224, 0, 0, 251]) if variant == 1 else bytes([10, 7, 0, 2]),
+                                    frames.IP_UDP, frames.udp_datagram(5353, 5353, rng.randbytes(max(18, size - 120))))
+        return frames.ethernet_pseudowire(destination, source, frames.ETHERTYPE_IPV4, packet)
+
+    def l2tpv3_exception(self, kind, port, size):
+        rng = self.rng
+        client = bytes.fromhex("0200000e00") + bytes([port + 1])
+        concentrator = bytes.fromhex("0200000c0003")
+        lac, lns = bytes([10, 9, port, rng.randrange(1, 255)]), bytes([10, 2, 0, 1])
+        settings = self.registers.l2tpv3(port)
+        if kind == "l2tpv3_udp_control":
+            message = frames.l2tpv3_control_message(rng.getrandbits(32), bytes.fromhex("8008000000000001"),
+                                                    (rng.randrange(65536), rng.randrange(65536)), over_udp=True)
+            return frames.l2tp_frame(concentrator, client, lac, lns, message, self.vlans(1),
+                                     destination_port=self.registers.l2tp_port)
+        if kind == "l2tpv3_udp_data":
+            ppp = frames.ppp_in_l2tp(frames.PPP_IPV4, self.inner(frames.PPP_IPV4, max(28, size - 80)))
+            message = frames.l2tpv3_udp_data(rng.randrange(1, 1 << 32), ppp, rng.randbytes(4))
+            return frames.l2tp_frame(concentrator, client, lac, lns, message, self.vlans(1),
+                                     destination_port=self.registers.l2tp_port)
+        if kind == "l2tpv3_disabled":
+            if settings is not None:
+                raise ValueError(f"port {port} takes L2TPv3")
+            ppp = frames.ppp_in_l2tp(frames.PPP_IPV4, self.inner(frames.PPP_IPV4, max(28, size - 70)))
+            return frames.l2tpv3_frame(concentrator, client, lac, lns,
+                                       frames.l2tpv3_data(rng.randrange(1, 1 << 32), ppp), self.vlans())
+        settings = self.settings(port)
+        cookie = rng.randbytes(settings.cookie_bytes)
+        if kind == "l2tpv3_control":
+            avps = bytes.fromhex("8008000000000006") + rng.randbytes(rng.choice([0, 8, 40]))
+            message = frames.l2tpv3_control_message(rng.getrandbits(32), avps,
+                                                    (rng.randrange(65536), rng.randrange(65536)))
+            return frames.l2tpv3_frame(concentrator, client, lac, lns, message, self.vlans(),
+                                       identification=rng.randrange(65536))
+        if kind in ("ethernet_pseudowire", "hdlc_pseudowire"):
+            message = frames.l2tpv3_data(self.outside_prefix(), self.pseudowire_payload(kind, size), cookie,
+                                         self.sublayer(settings))
+            return frames.l2tpv3_frame(concentrator, client, lac, lns, message, self.vlans(),
+                                       identification=rng.randrange(65536))
+
+        # fragments that open no reassembly
+        identification = rng.randrange(65536)
+        if kind == "l2tpv3_fragment_control":
+            message = frames.l2tpv3_control_message(rng.getrandbits(32), rng.randbytes(200))
+            return frames.l2tpv3_fragments(concentrator, client, lac, lns, message, [96],
+                                           identification=identification)[0]
+        if kind == "l2tpv3_fragment_short":
+            first = settings.header_bytes + card.PPP_HEADER_LONGEST - 1
+            if first < 8:
+                raise ValueError(f"port {port}: an 8-byte fragment holds the whole L2TPv3 header")
+            index = rng.choice(self.sessions).index
+            ppp = frames.ppp_in_l2tp(frames.PPP_IPV4, self.inner(frames.PPP_IPV4, 200))
+            message = frames.l2tpv3_data(self.registers.l2tpv3_prefix << 16 | index, ppp, cookie,
+                                         self.sublayer(settings))
+            return frames.l2tpv3_fragments(concentrator, client, lac, lns, message, [first // 8 * 8],
+                                           identification=identification)[0]
+        ppp = frames.ppp_in_l2tp(frames.PPP_IPV4, self.inner(frames.PPP_IPV4, max(160, size - 60)))
+        message = frames.l2tpv3_data(self.outside_prefix(), ppp, cookie, self.sublayer(settings))
+        pieces = frames.l2tpv3_fragments(concentrator, client, lac, lns, message, [64],
+                                         identification=identification)
+        return pieces[0] if kind == "l2tpv3_fragment_outside" else pieces[1]
 
     # error frames
 
     def error(self, kind, port, size):
         rng = self.rng
+        if kind in L2TPV3_ERROR_KINDS:
+            return self.l2tpv3_error(kind, port, size), None
         session = rng.choice(self.sessions_for(port))
         pppoe = rng.choice(self.sessions_for(port, card.ENCAP_PPPOE))
         l2tp = rng.choice(self.sessions_for(port, card.ENCAP_L2TPV2))
         error_at = None
         if kind == "bad_fcs":
-            wire = frames.corrupt_fcs(self.session_frame(session, size))
+            wire = frames.corrupt_fcs(self.session_frame(session, size, port=port))
         elif kind == "runt_tagged":
             payload = frames.lcp_echo_request(1, rng.getrandbits(32))
             wire = frames.append_fcs(frames.pppoe_session_frame(pppoe.server, pppoe.client, pppoe.index,
@@ -472,9 +697,9 @@ class Generator:
         elif kind == "runt_untagged":
             wire = frames.append_fcs(self.pppoe(pppoe, frames.MIN_FRAME, vlans=[])[:18])
         elif kind == "too_long":
-            wire = self.session_frame(session, frames.MAX_FRAME + 1, frames.PPP_IPV4)
+            wire = self.session_frame(session, frames.MAX_FRAME + 1, frames.PPP_IPV4, port)
         elif kind == "rx_error":
-            wire = self.session_frame(session, max(size, 128), frames.PPP_IPV4)
+            wire = self.session_frame(session, max(size, 128), frames.PPP_IPV4, port)
             error_at = rng.randrange(100, len(wire) - frames.FCS_BYTES)
         elif kind == "pfc_pppoe":
             wire = self.pppoe(pppoe, size, protocol=frames.PPP_IPV4, compressed=True)
@@ -508,18 +733,65 @@ class Generator:
             raise ValueError(kind)
         return wire, error_at
 
+    def l2tpv3_error(self, kind, port, size):
+        rng = self.rng
+        session = rng.choice(self.sessions_for(port, card.ENCAP_L2TPV3))
+        if kind in ("pfc_l2tpv3", "pfc_l2tpv3_bare"):
+            return self.l2tpv3(session, size, port, frames.PPP_IPV4, compressed=True,
+                               address_control=kind == "pfc_l2tpv3")
+        if kind == "malformed_l2tpv3_address":
+            ppp = b"\xff\x01" + frames.ppp_protocol_field(frames.PPP_IPV4) + self.inner(frames.PPP_IPV4, 40)
+            return self.l2tpv3(session, size, port, ppp=ppp)
+        if kind == "malformed_l2tpv3_header":
+            # the total length ends inside address, control and protocol
+            header = self.settings(port).header_bytes
+            return self.l2tpv3(session, max(size, 80), port, frames.PPP_IPV4, address_control=True, ip_words=0,
+                               total_length=20 + header + 3)
+        if kind == "short_l2tpv3":
+            return self.l2tpv3(session, max(size, 80), port, frames.PPP_IPV4, vlans=[],
+                               total_delta=rng.randrange(1, 200))
+        raise ValueError(kind)
+
+    def l2tpv3_lookup_failure(self, kind, port, size):
+        rng = self.rng
+        if kind == "cookie_mismatch":
+            sessions = [session for session in self.sessions_for(port, card.ENCAP_L2TPV3) if session.cookie]
+            session = rng.choice(sessions)
+            # the upper half of an 8-byte cookie as often as the lower half
+            bit = rng.randrange(8 * len(session.cookie))
+            cookie = (int.from_bytes(session.cookie, "big") ^ 1 << bit).to_bytes(len(session.cookie), "big")
+            return self.l2tpv3(session, size, port, cookie=cookie)
+        if kind == "lac_mismatch":
+            session = rng.choice(self.sessions_for(port, card.ENCAP_L2TPV3))
+            lac = bytes(session.lac[:3]) + bytes([session.lac[3] ^ 1 << rng.randrange(8)])
+            return self.l2tpv3(session, size, port, lac=lac)
+        if kind == "l2tpv3_encap_mismatch":
+            others = [s for s in self.sessions_for(port) if s.encap != card.ENCAP_L2TPV3]
+            session = self.random_session(rng.choice(others).index, card.ENCAP_L2TPV3, port)
+            return self.l2tpv3(session, size, port)
+        if kind == "l2tpv3_port_mismatch":
+            candidates = [s for s in self.sessions if s.port != port and not s.any_port and s.encap == card.ENCAP_L2TPV3]
+            return self.l2tpv3(rng.choice(candidates), size, port)
+        raise ValueError(kind)
+
     def lookup_failure(self, kind, port, size):
         rng = self.rng
+        if kind in L2TPV3_LOOKUP_KINDS:
+            return self.l2tpv3_lookup_failure(kind, port, size)
         if kind in ("no_context", "invalid_context", "uncorrectable"):
-            return self.session_frame(self.spare[(kind, port)].pop(), size)
+            return self.session_frame(self.spare[(kind, port)].pop(), size, port=port)
         session = rng.choice(self.sessions_for(port))
         if kind == "encap_mismatch":
             other = card.ENCAP_L2TPV2 if session.encap == card.ENCAP_PPPOE else card.ENCAP_PPPOE
             return self.session_frame(self.random_session(session.index, other, port), size)
         if kind == "port_mismatch":
-            candidates = [s for s in self.sessions if s.port != port and not s.any_port]
-            return self.session_frame(rng.choice(candidates), size)
+            candidates = [s for s in self.sessions if s.port != port and not s.any_port and
+                          (s.encap != card.ENCAP_L2TPV3 or self.registers.l2tpv3(port) is not None)]
+            return self.session_frame(rng.choice(candidates), size, port=port)
         if kind == "key_mismatch":
+            if session.encap == card.ENCAP_L2TPV3:
+                return self.l2tpv3_lookup_failure("cookie_mismatch" if session.cookie and rng.random() < 0.5
+                                                  else "lac_mismatch", port, size)
             if session.encap == card.ENCAP_PPPOE:
                 impostor = Session(session.index, session.encap, port, client=self.random_mac(), server=session.server)
                 return self.pppoe(impostor, size)
@@ -531,13 +803,15 @@ class Generator:
     def build(self, kind, port, session):
         size = self.size()
         if kind in SESSION_KINDS:
-            return self.session_frame(session, size), None
+            return self.session_frame(session, size, port=port), None
         if kind in MINIMUM_KINDS:
-            return self.minimum_frame(kind, session), None
+            return self.minimum_frame(kind, session, port), None
         if kind == "first":
             return self.pppoe(self.first, size, protocol=frames.PPP_IPV4), None
-        if kind in EXCEPTION_KINDS:
+        if kind in EXCEPTION_KINDS or kind in L2TPV3_EXCEPTION_KINDS or kind == "l2tpv3_disabled":
             return frames.append_fcs(self.exception(kind, port, size)), None
+        if kind in L2TPV3_ERROR_KINDS:
+            return self.error(kind, port, size)
         if kind in ERROR_KINDS:
             return self.error(kind, port, size)
         return self.lookup_failure(kind, port, size), None
@@ -564,7 +838,7 @@ class Generator:
         lists = []
         for port in range(card.ACCESS_PORTS):
             kinds = []
-            for kind, count in self.profile.kinds.items():
+            for kind, count in (self.profile.port_kinds or {}).get(port, self.profile.kinds).items():
                 if kind == "errors":
                     kinds += [ERROR_KINDS[(port * count + number) % len(ERROR_KINDS)] for number in range(count)]
                 elif kind == "lookups":
@@ -596,8 +870,7 @@ class Generator:
     def place(self, port, kind, start):
         """Build a frame of the kind and find its start time. Returns (wire, error offset, start, tag record)."""
         rng = self.rng
-        encap = {"pppoe": card.ENCAP_PPPOE, "l2tp": card.ENCAP_L2TPV2, "pppoe_min": card.ENCAP_PPPOE,
-                 "l2tp_min": card.ENCAP_L2TPV2}.get(kind)
+        encap = ENCAP_OF_KIND.get(kind)
         candidates = preferred = self.sessions_for(port, encap) if encap else [None]
         if encap is not None:
             # prefer the least loaded worker port, so that no worker link is oversubscribed for long
@@ -605,12 +878,13 @@ class Generator:
             preferred = [session for session in candidates if self.worker_of(session.index) == least]
             if not preferred or rng.random() < 0.2:
                 preferred = candidates
-        attempts = 1 if kind in EXCEPTION_KINDS or kind in ("first", "no_context", "invalid_context", "uncorrectable") else 32
+        attempts = 1 if kind in EXCEPTION_KINDS or kind in L2TPV3_EXCEPTION_KINDS or kind in (
+            "first", "no_context", "invalid_context", "uncorrectable", "l2tpv3_disabled") else 32
         for attempt in range(attempts):
             session = rng.choice(preferred if attempt < attempts // 2 else candidates)
             wire, error_at = self.build(kind, port, session)
             delivered, status = card.receive(wire, self.registers.frame_limit(), error_at is not None)
-            result = card.parse(delivered, self.registers.l2tp_port)
+            result = card.parse(delivered, self.registers.l2tp_port, self.registers.l2tpv3(port))
             self.check(kind, port, result, status)
             if result.outcome != "tagged":
                 return wire, error_at, start, None
@@ -627,8 +901,12 @@ class Generator:
 
     def place_datagram(self, port, kind, start):
         """Fragments of a datagram placed back to back, delayed as a whole so that its tag time is certain."""
-        session = self.rng.choice(self.sessions_for(port, card.ENCAP_L2TPV2))
-        pieces = self.fragmented(session, self.size(), REASSEMBLY_KINDS[kind])
+        if kind.startswith("l2tpv3"):
+            session = self.rng.choice(self.sessions_for(port, card.ENCAP_L2TPV3))
+            pieces = self.fragmented_l2tpv3(session, self.size(), REASSEMBLY_KINDS[kind], port)
+        else:
+            session = self.rng.choice(self.sessions_for(port, card.ENCAP_L2TPV2))
+            pieces = self.fragmented(session, self.size(), REASSEMBLY_KINDS[kind])
         span = sum(card.PREAMBLE_BYTES + len(piece) for piece in pieces) + INTERFRAME_GAP * (len(pieces) - 1)
         queue = card.queue_hash(session.index, self.registers.hash_seed)
         tag_time = start + span

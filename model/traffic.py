@@ -1,7 +1,7 @@
 from dataclasses import dataclass
 
 from model import card, frames, generate
-from model.card import PREAMBLE_BYTES, Arrival, parse, receive
+from model.card import PREAMBLE_BYTES, Arrival, receive
 
 
 @dataclass
@@ -57,7 +57,7 @@ class TrafficCard(card.Card):
                     continue
                 delivered, status = receive(arrival.wire, registers.frame_limit(), arrival.phy_error_at is not None)
                 status = self.status(arrival, delivered, status)
-                result = parse(delivered, registers.l2tp_port)
+                result = self.parse_arrival(arrival, delivered)
                 if (port, arrival.number) in self.expired and result.outcome != "tagged":
                     raise ValueError(f"port {port} frame {arrival.number} is not tagged, so it cannot expire")
                 if (port, arrival.number) in self.refused:
@@ -70,6 +70,7 @@ class TrafficCard(card.Card):
                     arrival.tag_time = arrival.start + PREAMBLE_BYTES + result.header_end
                     self.tagged.append(outcome)
                 self.outcomes.append(outcome)
+        self.apply_timed_writes()
         self.tagged.sort(key=lambda outcome: (outcome.arrival.tag_time, outcome.arrival.port))
         for order, outcome in enumerate(self.tagged):
             outcome.order = order
@@ -330,18 +331,22 @@ PATH_MTU_PAYLOAD = 1480
 
 
 class LacGenerator(generate.Generator):
-    """Two-fragment L2TPv2 datagrams of full size from several LACs on every access port.
+    """Two-fragment L2TPv2 or L2TPv3 datagrams of full size from several LACs on every access port.
 
-    Each LAC is an L2TPv2 session with an outer source address of its own. In a
-    round a port sends the first fragment of every LAC's datagram back to back,
-    then the last fragments in an order that turns by one LAC a round, so every
-    datagram is open while the others arrive. Each session has a queue that no
-    other port uses, and the sessions of a port spread over the worker ports.
+    Each LAC is a session with an outer source address of its own. In a round a
+    port sends the first fragment of every LAC's datagram back to back, then the
+    last fragments in an order that turns by one LAC a round, so every datagram
+    is open while the others arrive. Each session has a queue that no other port
+    uses, and the sessions of a port spread over the worker ports. writes come
+    before the sessions are made, so that they set the L2TPv3 cookie lengths.
     """
 
-    def __init__(self, seed, lacs, rounds, frame_size=frames.MAX_FRAME, first_idle=generate.FIRST_IDLE):
-        profile = generate.Profile("lac datagrams", {}, sizes="minimum", sessions=0, any_port_share=0.0)
+    def __init__(self, seed, lacs, rounds, frame_size=frames.MAX_FRAME, first_idle=generate.FIRST_IDLE,
+                 encap=card.ENCAP_L2TPV2, writes=()):
+        profile = generate.Profile("lac datagrams", {}, sizes="minimum", sessions=0, any_port_share=0.0,
+                                   writes=list(writes))
         super().__init__(profile, seed)
+        self.encap = encap
         self.lacs = lacs
         self.rounds = rounds
         self.frame_size = frame_size
@@ -349,20 +354,23 @@ class LacGenerator(generate.Generator):
         self.ends = [0] * card.ACCESS_PORTS
         self.port_sessions = [self.lac_sessions(port, lacs[port]) for port in range(card.ACCESS_PORTS)]
 
+    def own_index(self, port, worker):
+        """A free session index whose queue is on the worker port and belongs to the access port."""
+        while True:
+            queue = self.rng.randrange(card.QUEUES)
+            high = self.rng.randrange(256)
+            index = high << 8 | (queue ^ high)
+            if (self.registers.queue_map[queue] == worker and (queue // 16) % card.ACCESS_PORTS == port
+                    and index and index not in self.used):
+                self.used.add(index)
+                return index
+
     def lac_sessions(self, port, count):
         sessions = []
         addresses = set()
         for number in range(count):
-            worker = (number + port) % card.WORKER_PORTS
-            while True:
-                queue = self.rng.randrange(card.QUEUES)
-                high = self.rng.randrange(256)
-                index = high << 8 | (queue ^ high)
-                if (self.registers.queue_map[queue] == worker and (queue // 16) % card.ACCESS_PORTS == port
-                        and index and index not in self.used):
-                    break
-            self.used.add(index)
-            session = self.random_session(index, card.ENCAP_L2TPV2, port)
+            index = self.own_index(port, (number + port) % card.WORKER_PORTS)
+            session = self.random_session(index, self.encap, port)
             while session.lac in addresses:
                 session.lac = bytes([10, 1, port, self.rng.randrange(1, 255)])
             addresses.add(session.lac)
@@ -370,20 +378,40 @@ class LacGenerator(generate.Generator):
             sessions.append(session)
         return sessions
 
-    def datagram(self, session):
+    def datagram(self, session, identification=None):
         """The two fragments of a datagram whose unfragmented frame has frame_size bytes."""
+        if session.encap == card.ENCAP_L2TPV3:
+            return self.l2tpv3_datagram(session, identification)
         options = dict(with_length=False, sequence=None, offset=None)
         header = frames.l2tp_message(session.tunnel, session.index, b"", **options)
         inner = self.frame_size - (14 + 20 + 8 + len(header) + 4 + frames.FCS_BYTES)
         ppp = frames.ppp_in_l2tp(frames.PPP_IPV4, self.inner(frames.PPP_IPV4, inner))
         message = frames.l2tp_message(session.tunnel, session.index, ppp, **options)
+        if identification is None:
+            identification = self.rng.randrange(65536)
         pieces = frames.l2tp_fragments(session.server, session.client, session.lac, session.lns, message,
-                                       [PATH_MTU_PAYLOAD], identification=self.rng.randrange(65536))
+                                       [PATH_MTU_PAYLOAD], identification=identification)
         return [frames.append_fcs(piece) for piece in pieces]
 
-    def generate(self):
+    def l2tpv3_datagram(self, session, identification=None):
+        settings = self.settings(session.port)
+        inner = self.frame_size - (14 + 20 + settings.header_bytes + 4 + frames.FCS_BYTES)
+        ppp = frames.ppp_in_l2tp(frames.PPP_IPV4, self.inner(frames.PPP_IPV4, inner))
+        message = frames.l2tpv3_data(self.session_id(session), ppp, self.cookie_for(session, settings),
+                                     self.sublayer(settings))
+        if identification is None:
+            identification = self.rng.randrange(65536)
+        pieces = frames.l2tpv3_fragments(session.server, session.client, session.lac, session.lns, message,
+                                         [PATH_MTU_PAYLOAD], identification=identification)
+        return [frames.append_fcs(piece) for piece in pieces]
+
+    def send(self, port, wire, label):
+        stream = self.streams[port]
+        idle = self.first_idle + port * generate.PORT_STAGGER if not stream else generate.INTERFRAME_GAP
+        stream.append(Arrival(port, len(stream), wire, idle, label=label))
+
+    def schedule_rounds(self):
         for port in range(card.ACCESS_PORTS):
-            stream = self.streams[port]
             sessions = self.port_sessions[port]
             for number in range(self.rounds):
                 pieces = [self.datagram(session) for session in sessions]
@@ -391,17 +419,18 @@ class LacGenerator(generate.Generator):
                 order = [(0, lac) for lac in range(len(sessions))] + \
                         [(1, (turn + lac) % len(sessions)) for lac in range(len(sessions))]
                 for piece, lac in order:
-                    idle = self.first_idle + port * generate.PORT_STAGGER if not stream else generate.INTERFRAME_GAP
-                    stream.append(Arrival(port, len(stream), pieces[lac][piece], idle, label=f"lac {lac}"))
+                    self.send(port, pieces[lac][piece], f"lac {lac}")
 
+    def generate(self):
+        self.schedule_rounds()
         self.initial_image = self.contexts.image()
         self.model = card.Card(card.Registers(), card.ContextTable.from_image(self.initial_image))
         self.model.scrub()
         self.model.write_registers(self.profile.writes)
         self.model.run(self.streams)
         completed = sum(1 for outcome in self.model.outcomes if outcome.reassembly == "completed")
-        if completed != sum(self.lacs) * self.rounds:
-            raise RuntimeError(f"{completed} of {sum(self.lacs) * self.rounds} datagrams reassembled")
+        if completed != self.datagrams():
+            raise RuntimeError(f"{completed} of {self.datagrams()} datagrams reassembled")
         dropped = [card.COUNTER_NAMES[number] for number in [card.CNT_REASSEMBLY_TIMEOUTS,
                    card.CNT_REASSEMBLY_ORDER_DROPS, card.CNT_REASSEMBLY_LIMIT_DROPS] +
                    [card.CNT_REASSEMBLY_DROPS + port for port in range(card.ACCESS_PORTS)]
@@ -411,6 +440,51 @@ class LacGenerator(generate.Generator):
         self.most_outstanding = 1
         self.worker_backlog = [0] * card.WORKER_PORTS
         return self.model
+
+    def datagrams(self):
+        return sum(self.lacs) * self.rounds
+
+
+class PairedLacGenerator(LacGenerator):
+    """L2TPv3 and L2TPv2 datagrams of full size from three LACs on every access port, each pair of one LAC with
+    equal IP identification, so that only the protocol in the reassembly key keeps them apart.
+
+    Every LAC has an L2TPv3 session and an L2TPv2 session with the same outer addresses. In a round, with the
+    LACs A, B and C turning by one a round, a port sends first and last fragments in the order of STEPS, so that
+    at most three datagrams are open at once and both encapsulations of a LAC are open together.
+    """
+
+    # (LAC, L2TPv3, fragment)
+    STEPS = [(0, True, 0), (0, False, 0), (1, True, 0), (0, False, 1), (1, False, 0), (0, True, 1),
+             (2, True, 0), (1, True, 1), (2, False, 0), (1, False, 1), (2, False, 1), (2, True, 1)]
+
+    def __init__(self, seed, rounds, writes):
+        super().__init__(seed, [3] * card.ACCESS_PORTS, rounds, encap=card.ENCAP_L2TPV3, writes=writes)
+        self.partners = [[self.partner(session, number) for number, session in enumerate(sessions)]
+                         for sessions in self.port_sessions]
+
+    def partner(self, session, number):
+        index = self.own_index(session.port, (number + session.port + 2) % card.WORKER_PORTS)
+        partner = self.random_session(index, card.ENCAP_L2TPV2, session.port)
+        partner.lac, partner.lns = session.lac, session.lns
+        self.contexts.write(index, partner.context())
+        return partner
+
+    def schedule_rounds(self):
+        for port in range(card.ACCESS_PORTS):
+            for number in range(self.rounds):
+                turn = [(number + lac) % 3 for lac in range(3)]
+                pieces = {}
+                for lac in range(3):
+                    identification = self.rng.randrange(65536)
+                    pieces[lac, True] = self.datagram(self.port_sessions[port][lac], identification)
+                    pieces[lac, False] = self.datagram(self.partners[port][lac], identification)
+                for lac, v3, piece in self.STEPS:
+                    lac = turn[lac]
+                    self.send(port, pieces[lac, v3][piece], f"lac {lac} {'l2tpv3' if v3 else 'l2tpv2'}")
+
+    def datagrams(self):
+        return 6 * card.ACCESS_PORTS * self.rounds
 
 
 # frame types of a case, for the coverage table of the testbench reference
