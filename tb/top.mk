@@ -72,7 +72,13 @@ RUNS := \
   worker_first_cycle:tests/cases/smoke:worker_first_cycle \
   remap_wrap:tests/cases/first/remap_wrap:remap_wrap:+no_scrub_wait \
   rx_delay:tests/cases/first/late:rx_delay \
-  power_up:tests/cases/first/late:power_up:+power_up_clear:+sram_random=7
+  power_up:tests/cases/first/late:power_up:+power_up_clear:+sram_random=7 \
+  l2tpv3_mixed:tests/cases/l2tpv3/mixed:stalls:+no_scrub_wait \
+  l2tpv3_keys:tests/cases/l2tpv3/keys:plain:+no_scrub_wait \
+  l2tpv3_exceptions:tests/cases/l2tpv3/exceptions:plain:+no_scrub_wait \
+  l2tpv3_reassembly:tests/cases/l2tpv3/reassembly:plain:+no_scrub_wait \
+  l2tpv3_registers:tests/cases/l2tpv3/registers:l2tpv3_registers:+no_scrub_wait \
+  l2tpv3_resets:tests/cases/l2tpv3/resets:l2tpv3_resets:+no_scrub_wait
 
 RUN_NAMES := $(foreach run,$(RUNS),$(word 1,$(subst :, ,$(run))))
 

@@ -745,6 +745,9 @@ module card_tb;
     else if (address == 16'h0014) expected = value < 85 ? 85 : value > 151 ? 151 : value;
     else if (address == 16'h0016) expected = value & 32'h000007FF;
     else if (address == 16'h0017) expected = value > 100 ? 100 : value;
+    else if (address == 16'h0018) expected = value & 32'h0000FFFF;
+    else if (address >= 16'h001C && address < 16'h0020)
+      expected = value[2:1] == 2'd3 ? value & 32'h0000000D : value & 32'h0000000F;
     else if (address >= 16'h0020 && address < 16'h0030) expected = address[0] ? value : value & 32'h0000FFFF;
     else if (address >= 16'h0100 && address < 16'h0200) expected = value & 32'h00000003;
     else if (address == 16'h0300) expected = value & 32'h0000000F;
@@ -1226,6 +1229,11 @@ module card_tb;
   // A disturbance in the middle of the first phase. Frames of that phase may be
   // lost or cut, the second phase must come out exactly.
   task automatic disturb_and_restart(input string what, input bit board, input string pll);
+    restart_second_phase(what, board, pll);
+    wait_done();
+  endtask
+
+  task automatic restart_second_phase(input string what, input bit board, input string pll);
     int started_disturbed [PORTS];
     int started_ready [PORTS];
     if (!phases_present || !phase_restart) begin
@@ -1265,7 +1273,7 @@ module card_tb;
     wait_ready(what);
     configure(1'b0);
     check_idle({what, ", before the second phase"});
-    check_scrub(what);
+    if (!skip_scrub_wait) check_scrub(what);
     for (int port = 0; port < PORTS; port++) started_ready[port] = access_started[port];
     #20000;
     access_filler = '0;
@@ -1290,7 +1298,6 @@ module card_tb;
         end
     note("second phase starts");
     start_traffic(1'b1);
-    wait_done();
   endtask
 
   task automatic disturb_transmit();
@@ -1413,6 +1420,7 @@ module card_tb;
   `include "scenarios_first.svh"
   `include "scenarios_counters.svh"
   `include "scenarios_coverage.svh"
+  `include "scenarios_l2tpv3.svh"
 `endif
 
   // watchdog
@@ -1487,6 +1495,8 @@ module card_tb;
       run_counter_scenario(scenario);
     end else if (coverage_scenario(scenario)) begin
       run_coverage_scenario(scenario);
+    end else if (l2tpv3_scenario(scenario)) begin
+      run_l2tpv3_scenario(scenario);
     end else if (scenario == "receive_reset") begin
       scenario_receive_reset();
     end else if (scenario == "worker_clock_stop") begin

@@ -24,15 +24,26 @@
     logic [31:0] trial [TRIALS];
 
     read_register(REG_VERSION, value);
-    if (value == 32'h0001_0000) pass();
+    if (value == 32'h0001_0001) pass();
     else fail($sformatf("VERSION reads %h", value));
 
-    for (int register = 0; register < 4; register++) begin
+    // the smoke case leaves L2TPv3 at its reset values
+    for (int offset = 0; offset < 5; offset++) begin
+      address = offset == 0 ? 16'h0018 : 16'h001B + 16'(offset);
+      read_register(address, value);
+      if (value == 32'h0) pass();
+      else fail($sformatf("register %h reads %h after reset, expected 0", address, value));
+    end
+
+    for (int register = 0; register < 7; register++) begin
       case (register)
         0: begin address = 16'h0006; trial = '{32'd20, 32'd12, 32'd9}; end
         1: begin address = 16'h0010; trial = '{32'd10, 32'd2000, 32'd1000}; end
         2: begin address = 16'h0011; trial = '{32'h0001_06A6, 32'd0, 32'd1702}; end
-        default: begin address = 16'h0014; trial = '{32'd10, 32'd200, 32'd100}; end
+        3: begin address = 16'h0014; trial = '{32'd10, 32'd200, 32'd100}; end
+        4: begin address = 16'h0018; trial = '{32'hFFFF_FFFF, 32'h0001_0B5E, 32'h8000}; end
+        5: begin address = 16'h001D; trial = '{32'h0000_0007, 32'hFFFF_FFFF, 32'h0000_0003}; end
+        default: begin address = 16'h001F; trial = '{32'h0000_000E, 32'hFFFF_FFF9, 32'h0000_0008}; end
       endcase
       read_register(address, saved);
       for (int step = 0; step < TRIALS; step++) begin
@@ -42,5 +53,6 @@
       write_register(address, saved);
       check_register(address, saved, "register restored");
     end
-    note("registers: VERSION, BUS_DUMMY_CYCLES, MAX_FRAME_LENGTH, L2TP_PORT and HOLE_TIMEOUT written and read back");
+    note({"registers: VERSION, BUS_DUMMY_CYCLES, MAX_FRAME_LENGTH, L2TP_PORT, HOLE_TIMEOUT, L2TPV3_SESSION_PREFIX ",
+          "and L2TPV3_CONTROL[1] and [3] written and read back"});
   endtask

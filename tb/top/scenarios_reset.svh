@@ -167,6 +167,13 @@
   // receiver waits for a gap after its reset, so the filler must leave no word
   // in the FIFO and no count. Frames of both phases must come out exactly.
   task automatic scenario_receive_reset();
+    receive_reset_cut();
+    wait_done();
+  endtask
+
+  // The frame counts are compared from the last mark, which a core reset
+  // before the clock loss has set.
+  task automatic receive_reset_cut();
     int port;
     int started_before;
     if (cut_port < 0) begin
@@ -198,7 +205,9 @@
       if (port_counts[1][number] == port_counts[0][number]) pass();
       else fail($sformatf("access %0d: COUNTER[%0d] moved from %0d to %0d with the frame at the receive reset end",
                           port, 16 * port + number, port_counts[0][number], port_counts[1][number]));
-    mark_frame_counts(port, "receive reset", started_before - 1, access_started[port]);
+    mark_frame_counts(port, "receive reset",
+                      frames_counted_base[port] + started_before - 1 - frames_started_base[port],
+                      frames_counted_base[port] + access_started[port] - frames_started_base[port]);
     access_paused[port] = 1'b0;
 
     // The model counts the cut frame as received with RX_ER. It leaves the MAC
@@ -207,7 +216,6 @@
     counter_expected[16 * port + 4]--;
     counter_listed[16 * port + 5] = 1'b1;
     counter_expected[16 * port + 5] = 1;
-    wait_done();
   endtask
 
   // worker receive side
