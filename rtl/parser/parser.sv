@@ -10,6 +10,10 @@ module parser
   input  logic          enable,
   input  logic [10:0]   max_frame_length,
   input  logic [6:0]    reassembly_cell_limit,
+  input  logic          l2tpv3_enable,
+  input  logic [1:0]    l2tpv3_cookie_length,
+  input  logic          l2tpv3_sublayer,
+  input  logic [15:0]   l2tpv3_prefix,
 
   input  fifo_word_t    rx_word,
   input  logic          rx_valid,
@@ -83,6 +87,9 @@ module parser
     L2TP_SEQUENCE,
     L2TP_OFFSET,
     L2TP_PAD,
+    L2TPV3_SESSION,
+    L2TPV3_COOKIE,
+    L2TPV3_SUBLAYER,
     PPP_START,
     PPP_PROTOCOL,
     TAG,
@@ -95,7 +102,7 @@ module parser
     encap_t       encap;
     logic [5:0]   protocol;
     logic [15:0]  index;
-    logic [47:0]  key;
+    logic [95:0]  key;
     logic [9:0]   word;
     logic [1:0]   offset;
     logic         session;
@@ -173,6 +180,7 @@ module parser
   logic [1:0]   vlans;
   logic [15:0]  udp_port;
   logic [47:0]  key;
+  logic [95:0]  session_key;
   logic [15:0]  index;
   logic [15:0]  protocol;
   frame_class_t frame_class;
@@ -190,7 +198,7 @@ module parser
   logic [10:0]  ip_header_end;
   logic         ip_later_ok;
   logic         fragment;
-  logic         udp_fragment;
+  logic         tunnel_fragment;
   logic         later_fragment;
   logic         more_fragments;
   logic [12:0]  fragment_offset;
@@ -216,6 +224,21 @@ module parser
   logic [15:0]  pad_after;
   logic         drop_pfc;
   logic         pfc_truncated;
+
+  // l2tpv3 over ip
+  logic         l2tpv3_on;
+  logic [1:0]   cookie_length;
+  logic         sublayer;
+  logic [15:0]  session_prefix;
+  logic         tunnel_protocol;
+  logic         l2tpv3;
+  encap_t       l2tp_encap;
+  logic         session_zero;
+  logic         session_outside;
+  logic         cookie_more;
+  logic [63:0]  cookie;
+  logic [4:0]   l2tpv3_header;
+  logic         l2tpv3_short;
 
   // frame bookkeeping for the end record
   logic         record_session;
@@ -437,16 +460,27 @@ module parser
 
   assign pad_after = pad_left - {13'd0, pad_need};
 
-  // a udp fragment waits one cycle in TAG for the key compare of the reassembly table
-  assign settled = !udp_fragment || parse_state == TAG && decide_wait;
+  // l2tpv3 over ip
+  assign tunnel_protocol = b1 == IP_PROTOCOL_UDP || (b1 == IP_PROTOCOL_L2TPV3 && l2tpv3_on);
+  assign l2tp_encap      = l2tpv3 ? ENCAP_L2TPV3 : ENCAP_L2TPV2;
+  assign session_zero    = {b0, b1, b2, b3} == 32'd0;
+  assign session_outside = {b0, b1} != session_prefix;
+  assign session_key     = (encap == ENCAP_L2TPV3) ? {key[47:16], cookie} : {48'd0, key};
+
+  // session ID, cookie, sublayer and the longer PPP header
+  assign l2tpv3_header = 5'd8 + (cookie_length[1] ? 5'd8 : {2'b00, cookie_length[0], 2'b00})
+                       + {2'b00, sublayer, 2'b00};
+
+  // a tunnel fragment waits one cycle in TAG for the key compare of the reassembly table
+  assign settled = !tunnel_fragment || parse_state == TAG && decide_wait;
   // A fragment aborted in its decision cycle is still decided, and its bad finish record
   // follows at once. This keeps the abort out of the table's decision path. An inconsistent
   // header has already left TAG in the cycle before.
-  assign decide  = parse_state == TAG && udp_fragment && decide_wait;
+  assign decide  = parse_state == TAG && tunnel_fragment && decide_wait;
 
   // tag decision
   always_comb begin
-    tag_session = encap != ENCAP_NONE && !(udp_fragment && !reassembling);
+    tag_session = encap != ENCAP_NONE && !(tunnel_fragment && !reassembling);
     tag_class   = frame_class;
     if (tag_session && protocol[15])
       tag_class = CLASS_SESSION_CONTROL;
@@ -461,13 +495,13 @@ module parser
       tag_expected    = 11'(ip_end - {1'b0, position});
       tag_need_length = ip_end;
     end
-    tag_inconsistent = encap == ENCAP_L2TPV2 && {1'b0, position} > ip_end;
+    tag_inconsistent = (encap == ENCAP_L2TPV2 || encap == ENCAP_L2TPV3) && {1'b0, position} > ip_end;
     tag_word = (tag_session || reassembling) ? frame_word + {1'b0, position[10:2]} : frame_word;
   end
 
-  // the record of a udp fragment is built and pushed in the cycle after its decision, from the
+  // the record of a tunnel fragment is built and pushed in the cycle after its decision, from the
   // registered decision; the frame's fields do not change before the next frame's header
-  assign start_push = (parse_state == TAG && !udp_fragment && !abort && !tag_inconsistent) || decided;
+  assign start_push = (parse_state == TAG && !tunnel_fragment && !abort && !tag_inconsistent) || decided;
   assign start_data = decided ? tag_data : immediate_data;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
@@ -493,7 +527,7 @@ module parser
       tag_data.encap = ENCAP_NONE;
     tag_data.protocol    = tag_session ? protocol_code(protocol) : PROTO_NONE;
     tag_data.index       = tag_session ? index : 16'd0;
-    tag_data.key         = tag_session ? key : 48'd0;
+    tag_data.key         = tag_session ? session_key : 96'd0;
     tag_data.word        = tag_word;
     tag_data.offset      = (tag_session || reassembling) ? position[1:0] : 2'd0;
     tag_data.session     = tag_session || reassembling;
@@ -503,7 +537,7 @@ module parser
     tag_data.cause_limit = decided_limit;
   end
 
-  // a frame that is not a udp fragment is pushed at once, and its record never depends on the table
+  // a frame that is not a tunnel fragment is pushed at once, and its record never depends on the table
   always_comb begin
     plain_session = encap != ENCAP_NONE;
     plain_class   = frame_class;
@@ -515,7 +549,7 @@ module parser
     immediate_data.encap       = encap;
     immediate_data.protocol    = plain_session ? protocol_code(protocol) : PROTO_NONE;
     immediate_data.index       = plain_session ? index : 16'd0;
-    immediate_data.key         = plain_session ? key : 48'd0;
+    immediate_data.key         = plain_session ? session_key : 96'd0;
     immediate_data.word        = plain_session ? frame_word + {1'b0, position[10:2]} : frame_word;
     immediate_data.offset      = plain_session ? position[1:0] : 2'd0;
     immediate_data.session     = plain_session;
@@ -531,9 +565,10 @@ module parser
     .source         (key[47:16]),
     .destination    (ip_destination),
     .identification (identification),
+    .l2tpv3         (l2tpv3),
     .decide         (decide),
     .first          (fragment_offset == 13'd0),
-    .session        (encap == ENCAP_L2TPV2),
+    .session        (encap == ENCAP_L2TPV2 || encap == ENCAP_L2TPV3),
     .more           (more_fragments),
     .offset_bytes   ({fragment_offset, 3'b000}),
     .payload_length (ip_payload_length),
@@ -716,10 +751,10 @@ module parser
               parse_state <= DROP;
           end
           IP_PROTOCOL:
-            if (b1 != 8'd17)
-              parse_state <= TAG;
-            else
+            if (tunnel_protocol)
               parse_state <= IP_CHECKSUM;
+            else
+              parse_state <= TAG;
           IP_CHECKSUM:    parse_state <= IP_SOURCE;
           IP_SOURCE:      parse_state <= IP_DESTINATION;
           IP_DESTINATION:
@@ -727,6 +762,8 @@ module parser
               parse_state <= IP_OPTIONS;
             else if (later_fragment)
               parse_state <= TAG;
+            else if (l2tpv3)
+              parse_state <= L2TPV3_SESSION;
             else
               parse_state <= UDP_PORTS;
           IP_OPTIONS: begin
@@ -734,6 +771,8 @@ module parser
             if (options_left == 4'd1)
               if (later_fragment)
                 parse_state <= TAG;
+              else if (l2tpv3)
+                parse_state <= L2TPV3_SESSION;
               else
                 parse_state <= UDP_PORTS;
           end
@@ -781,9 +820,31 @@ module parser
               parse_state <= PPP_START;
           end
 
+          // session 0 is tested before the prefix
+          L2TPV3_SESSION:
+            if (session_zero || session_outside)
+              parse_state <= TAG;
+            else if (cookie_length != COOKIE_NONE)
+              parse_state <= L2TPV3_COOKIE;
+            else if (sublayer)
+              parse_state <= L2TPV3_SUBLAYER;
+            else
+              parse_state <= PPP_START;
+          L2TPV3_COOKIE:
+            if (!cookie_more) begin
+              if (sublayer)
+                parse_state <= L2TPV3_SUBLAYER;
+              else
+                parse_state <= PPP_START;
+            end
+          L2TPV3_SUBLAYER: parse_state <= PPP_START;
+
+          // a first l2tpv3 fragment too short for its header is class 6 ahead of the ppp tests
           PPP_START: begin
             drop_pfc <= 1'b0;
-            if (b0 == 8'hFF && b1 == 8'h03) begin
+            if (l2tpv3_short) begin
+              parse_state <= TAG;
+            end else if (b0 == 8'hFF && b1 == 8'h03) begin
               parse_state <= PPP_PROTOCOL;
             end else if (b0 == 8'hFF || b0[0]) begin
               drop_pfc    <= b0 != 8'hFF;
@@ -857,14 +918,20 @@ module parser
     // from fields taken at IP_LENGTH, long before a fragment decision
     ip_payload_length <= ip_total - 16'({ip_words, 2'b00});
     ip_header_end     <= ip_start + 11'({ip_words, 2'b00});
+    l2tpv3_short      <= l2tpv3 && tunnel_fragment && ip_payload_length < 16'(l2tpv3_header);
 
     if (begin_frame) begin
-      udp_port       <= l2tp_port;
-      encap          <= ENCAP_NONE;
-      frame_class    <= CLASS_OTHER;
-      ipv4           <= 1'b0;
-      udp_fragment   <= 1'b0;
-      later_fragment <= 1'b0;
+      udp_port        <= l2tp_port;
+      l2tpv3_on       <= l2tpv3_enable;
+      cookie_length   <= l2tpv3_cookie_length;
+      sublayer        <= l2tpv3_sublayer;
+      session_prefix  <= l2tpv3_prefix;
+      l2tpv3          <= 1'b0;
+      encap           <= ENCAP_NONE;
+      frame_class     <= CLASS_OTHER;
+      ipv4            <= 1'b0;
+      tunnel_fragment <= 1'b0;
+      later_fragment  <= 1'b0;
     end
 
     if (fire) begin
@@ -901,19 +968,20 @@ module parser
           ipv4     <= ip_ok;
         end
         IP_PROTOCOL: begin
-          udp_fragment <= b1 == 8'd17 && fragment;
-          if (b1 == 8'd17 && fragment)
+          tunnel_fragment <= tunnel_protocol && fragment;
+          l2tpv3          <= b1 == IP_PROTOCOL_L2TPV3 && l2tpv3_on;
+          if (tunnel_protocol && fragment)
             frame_class <= CLASS_FRAGMENT;
           else
             frame_class <= CLASS_OTHER;
-          // only udp fragments go on past the protocol, to their key and headers
-          if (b1 != 8'd17)
+          // only tunnel fragments go on past the protocol, to their key and headers
+          if (!tunnel_protocol)
             later_fragment <= 1'b0;
         end
         IP_SOURCE:      key[47:16] <= {b0, b1, b2, b3};
         IP_DESTINATION: ip_destination <= {b0, b1, b2, b3};
         L2TP_FLAGS: begin
-          if (udp_fragment)
+          if (tunnel_fragment)
             frame_class <= CLASS_FRAGMENT;
           else if (b0[7])
             frame_class <= CLASS_L2TP_CONTROL;
@@ -926,14 +994,25 @@ module parser
           key[15:0] <= {b0, b1};
           index     <= {b2, b3};
         end
+        L2TPV3_SESSION: begin
+          index       <= {b2, b3};
+          cookie      <= '0;
+          cookie_more <= cookie_length[1];
+          if (session_zero && !tunnel_fragment)
+            frame_class <= CLASS_L2TP_CONTROL;
+        end
+        L2TPV3_COOKIE: begin
+          cookie      <= {cookie[31:0], b0, b1, b2, b3};
+          cookie_more <= 1'b0;
+        end
         PPP_START: begin
           protocol <= {b0, b1};
-          if (b0 != 8'hFF)
-            encap <= encap_t'(2'd2);
+          if (b0 != 8'hFF && !l2tpv3_short)
+            encap <= l2tp_encap;
         end
         PPP_PROTOCOL: begin
           protocol <= {b0, b1};
-          encap    <= encap_t'(2'd2);
+          encap    <= l2tp_encap;
         end
         default: ;
       endcase

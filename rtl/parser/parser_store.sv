@@ -14,7 +14,7 @@ module parser_store
   input  encap_t        start_encap,
   input  logic [5:0]    start_protocol,
   input  logic [15:0]   start_index,
-  input  logic [47:0]   start_key,
+  input  logic [95:0]   start_key,
   input  logic [9:0]    start_word,
   input  logic [1:0]    start_offset,
   input  logic          start_session,
@@ -104,9 +104,10 @@ module parser_store
     logic [5:0]   cells;
     logic [55:0]  partial;
     frame_class_t frame_class;
+    encap_t       encap;
     logic [5:0]   protocol;
     logic [15:0]  index;
-    logic [47:0]  key;
+    logic [95:0]  key;
   } chain_state_t;
 
   // what the next emitted word needs, kept in flops so that emission starts from registers
@@ -255,6 +256,7 @@ module parser_store
   always_comb begin
     opened_chain             = start_chain;
     opened_chain.frame_class = start_class;
+    opened_chain.encap       = start_encap;
     opened_chain.protocol    = start_protocol;
     opened_chain.index       = start_index;
     opened_chain.key         = start_key;
@@ -694,7 +696,7 @@ module parser_store
             end else begin
               state <= STORE;
               events[CNT_PPPOE_FRAMES]     <= encap == ENCAP_PPPOE;
-              events[CNT_L2TP_FRAMES]      <= encap == ENCAP_L2TPV2;
+              events[CNT_L2TP_FRAMES]      <= encap == ENCAP_L2TPV2 || encap == ENCAP_L2TPV3;
               events[CNT_EXCEPTION_FRAMES] <= encap == ENCAP_NONE;
               events[CNT_FRAGMENTS]        <= frame_class == CLASS_FRAGMENT;
             end
@@ -784,7 +786,7 @@ module parser_store
       index                   <= start_index;
       offset                  <= reassembly_start ? start_offset - start_prefix[1:0] : start_offset;
       start_offset_held       <= start_offset;
-      tag_request.key         <= {48'd0, start_key};
+      tag_request.key         <= start_key;
       tag_request.index       <= start_index;
       tag_request.protocol    <= start_protocol;
       tag_request.encap       <= start_encap;
@@ -794,13 +796,13 @@ module parser_store
     // the tag request of a datagram carries the fields of its first fragment
     if (complete && reassembly && !fragment_bad && record_action == ACT_LAST) begin
       frame_class             <= entry_chain.frame_class;
-      encap                   <= ENCAP_L2TPV2;
+      encap                   <= entry_chain.encap;
       protocol                <= entry_chain.protocol;
       index                   <= entry_chain.index;
-      tag_request.key         <= {48'd0, entry_chain.key};
+      tag_request.key         <= entry_chain.key;
       tag_request.index       <= entry_chain.index;
       tag_request.protocol    <= entry_chain.protocol;
-      tag_request.encap       <= ENCAP_L2TPV2;
+      tag_request.encap       <= entry_chain.encap;
       tag_request.frame_class <= entry_chain.frame_class;
     end
 

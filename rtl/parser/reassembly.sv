@@ -12,6 +12,7 @@ module reassembly
   input  logic [31:0]         source,
   input  logic [31:0]         destination,
   input  logic [15:0]         identification,
+  input  logic                l2tpv3,
   input  logic                decide,
   input  logic                first,
   input  logic                session,
@@ -43,7 +44,7 @@ module reassembly
   } entry_state_t;
 
   entry_state_t state [ENTRIES];
-  logic [79:0]  key [ENTRIES];
+  logic [80:0]  key [ENTRIES];
   logic [15:0]  received [ENTRIES];
   logic [10:0]  header [ENTRIES];
   logic [5:0]   timer [ENTRIES];
@@ -72,7 +73,7 @@ module reassembly
   // key compare and the checks against every entry a cycle ahead of the decision
   always_ff @(posedge core_clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      match[e]            <= key[e] == {source, destination, identification};
+      match[e]            <= key[e] == {source, destination, identification, l2tpv3};
       entry_order_bad[e]  <= (more && payload_length[2:0] != 3'd0) || offset_bytes != received[e];
       entry_length_bad[e] <= 17'(header[e]) + 17'(offset_bytes) + 17'(payload_length) + 17'd4 > 17'(max_length);
     end
@@ -230,7 +231,7 @@ module reassembly
 
   always_ff @(posedge core_clk) begin
     if (decided_action == ACT_OPEN || decided_action == ACT_DROP_NEW)
-      key[decided_entry] <= {source, destination, identification};
+      key[decided_entry] <= {source, destination, identification, l2tpv3};
   end
 
 endmodule

@@ -49,9 +49,14 @@ module parser_tb;
   logic          reassembly_request;
   logic [10:0]   max_frame_length = 11'd1600;
   logic [6:0]    reassembly_cell_limit = 7'(REASSEMBLY_CELL_LIMIT_MAX);
+  logic          l2tpv3_enable = 0;
+  logic [1:0]    l2tpv3_cookie_length = 0;
+  logic          l2tpv3_sublayer = 0;
+  logic [15:0]   l2tpv3_prefix = 0;
 
   parser #(.PORT(PORT)) dut (
     .core_clk, .core_reset, .l2tp_port(L2TP_PORT), .enable, .max_frame_length, .reassembly_cell_limit,
+    .l2tpv3_enable, .l2tpv3_cookie_length, .l2tpv3_sublayer, .l2tpv3_prefix,
     .rx_word, .rx_valid, .rx_ready, .rx_flush,
     .tag_request, .tag_request_valid, .tag_request_ready, .grant, .grant_valid,
     .notice, .notice_valid,
