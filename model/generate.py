@@ -501,8 +501,9 @@ class Generator:
         message = frames.l2tpv3_data(self.session_id(session), ppp, self.cookie_for(session, settings),
                                      self.sublayer(settings))
 
-        # split on 8-byte boundaries, the first fragment holding the whole L2TPv3 and PPP header
-        smallest = -(-(settings.header_bytes + card.PPP_HEADER_LONGEST) // 8) * 8
+        # split on 8-byte boundaries, the first fragment holding the whole L2TPv3 and PPP header and a packet byte,
+        # as the L2TPv2 datagrams do
+        smallest = -(-(settings.header_bytes + card.PPP_HEADER_LONGEST + 1) // 8) * 8
         blocks = (len(message) - 1) // 8
         cuts = sorted(rng.sample(range(smallest // 8, blocks + 1), count - 1))
         sizes = [8 * (cut - previous) for previous, cut in zip([0] + cuts, cuts)]

@@ -378,31 +378,34 @@ class LacGenerator(generate.Generator):
             sessions.append(session)
         return sessions
 
-    def datagram(self, session, identification=None):
-        """The two fragments of a datagram whose unfragmented frame has frame_size bytes."""
+    def datagram(self, session, identification=None, first=PATH_MTU_PAYLOAD, address_control=True):
+        """The two fragments of a datagram whose unfragmented frame has frame_size bytes, the first with the given
+        IP payload."""
         if session.encap == card.ENCAP_L2TPV3:
-            return self.l2tpv3_datagram(session, identification)
+            return self.l2tpv3_datagram(session, identification, first, address_control)
         options = dict(with_length=False, sequence=None, offset=None)
         header = frames.l2tp_message(session.tunnel, session.index, b"", **options)
-        inner = self.frame_size - (14 + 20 + 8 + len(header) + 4 + frames.FCS_BYTES)
-        ppp = frames.ppp_in_l2tp(frames.PPP_IPV4, self.inner(frames.PPP_IPV4, inner))
+        ppp_header = 4 if address_control else 2
+        inner = self.frame_size - (14 + 20 + 8 + len(header) + ppp_header + frames.FCS_BYTES)
+        ppp = frames.ppp_in_l2tp(frames.PPP_IPV4, self.inner(frames.PPP_IPV4, inner), address_control)
         message = frames.l2tp_message(session.tunnel, session.index, ppp, **options)
         if identification is None:
             identification = self.rng.randrange(65536)
         pieces = frames.l2tp_fragments(session.server, session.client, session.lac, session.lns, message,
-                                       [PATH_MTU_PAYLOAD], identification=identification)
+                                       [first], identification=identification)
         return [frames.append_fcs(piece) for piece in pieces]
 
-    def l2tpv3_datagram(self, session, identification=None):
+    def l2tpv3_datagram(self, session, identification=None, first=PATH_MTU_PAYLOAD, address_control=True):
         settings = self.settings(session.port)
-        inner = self.frame_size - (14 + 20 + settings.header_bytes + 4 + frames.FCS_BYTES)
-        ppp = frames.ppp_in_l2tp(frames.PPP_IPV4, self.inner(frames.PPP_IPV4, inner))
+        ppp_header = 4 if address_control else 2
+        inner = self.frame_size - (14 + 20 + settings.header_bytes + ppp_header + frames.FCS_BYTES)
+        ppp = frames.ppp_in_l2tp(frames.PPP_IPV4, self.inner(frames.PPP_IPV4, inner), address_control)
         message = frames.l2tpv3_data(self.session_id(session), ppp, self.cookie_for(session, settings),
                                      self.sublayer(settings))
         if identification is None:
             identification = self.rng.randrange(65536)
         pieces = frames.l2tpv3_fragments(session.server, session.client, session.lac, session.lns, message,
-                                         [PATH_MTU_PAYLOAD], identification=identification)
+                                         [first], identification=identification)
         return [frames.append_fcs(piece) for piece in pieces]
 
     def send(self, port, wire, label):
@@ -451,7 +454,10 @@ class PairedLacGenerator(LacGenerator):
 
     Every LAC has an L2TPv3 session and an L2TPv2 session with the same outer addresses. In a round, with the
     LACs A, B and C turning by one a round, a port sends first and last fragments in the order of STEPS, so that
-    at most three datagrams are open at once and both encapsulations of a LAC are open together.
+    at most three datagrams are open at once and both encapsulations of a LAC are open together. A last round
+    sends each pair with first fragments that end right after the PPP protocol, so that they store no packet
+    byte, where the port's header allows it: an L2TPv3 header with 0xFF 0x03 of a multiple of 8 bytes, and
+    L2TPv2 without 0xFF 0x03 (16 bytes with UDP).
     """
 
     # (LAC, L2TPv3, fragment)
@@ -460,6 +466,7 @@ class PairedLacGenerator(LacGenerator):
 
     def __init__(self, seed, rounds, writes):
         super().__init__(seed, [3] * card.ACCESS_PORTS, rounds, encap=card.ENCAP_L2TPV3, writes=writes)
+        self.edge_datagrams = 0
         self.partners = [[self.partner(session, number) for number, session in enumerate(sessions)]
                          for sessions in self.port_sessions]
 
@@ -482,9 +489,23 @@ class PairedLacGenerator(LacGenerator):
                 for lac, v3, piece in self.STEPS:
                     lac = turn[lac]
                     self.send(port, pieces[lac, v3][piece], f"lac {lac} {'l2tpv3' if v3 else 'l2tpv2'}")
+            self.header_only_pair(port)
+
+    def header_only_pair(self, port):
+        identification = self.rng.randrange(65536)
+        v3_first = self.settings(port).header_bytes + card.PPP_HEADER_LONGEST
+        pieces = []
+        if v3_first % 8 == 0:
+            pieces.append(self.datagram(self.port_sessions[port][0], identification, v3_first))
+        pieces.append(self.datagram(self.partners[port][0], identification, 16, address_control=False))
+        for datagram in pieces:
+            self.send(port, datagram[0], "header only")
+        for datagram in pieces:
+            self.send(port, datagram[1], "header only")
+        self.edge_datagrams += len(pieces)
 
     def datagrams(self):
-        return 6 * card.ACCESS_PORTS * self.rounds
+        return 6 * card.ACCESS_PORTS * self.rounds + self.edge_datagrams
 
 
 # frame types of a case, for the coverage table of the testbench reference

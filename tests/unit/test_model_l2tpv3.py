@@ -550,17 +550,22 @@ def test_exceptions_case_delivers_other_pseudowires_whole(committed):
 def test_reassembly_case_pairs_each_lac_with_equal_identification(committed):
     model = committed["reassembly"]["model"]
     keys = {}
+    header_only = []
     for outcome in model.outcomes:
         fragment = outcome.parse.fragment
         if fragment is not None and fragment.first:
             keys.setdefault(fragment.key[:3], set()).add(fragment.key[3])
-    assert len(keys) == 3 * card.ACCESS_PORTS * 2
-    assert all(protocols == {frames.IP_UDP, frames.IP_L2TPV3} for protocols in keys.values())
-    assert model.counters[card.CNT_REASSEMBLY_ORDER_DROPS] == 0
+            if outcome.reassembly == "taken" and fragment.payload_length < 32:
+                header_only.append((outcome.arrival.port, fragment.key[3]))
+    assert len(keys) == (3 * 2 + 1) * card.ACCESS_PORTS
+    assert all(protocols == {frames.IP_UDP, frames.IP_L2TPV3} or len(protocols) == 1 for protocols in keys.values())
+    assert sorted(header_only) == [(0, 17)] + [(port, protocol) for port in (1, 2, 3) for protocol in (17, 115)]
+    assert model.counters[card.CNT_REASSEMBLY_ORDER_DROPS] == 0 and model.counters[card.CNT_REASSEMBLY_DROPS] == 0
     for port in range(card.ACCESS_PORTS):
-        assert model.counters[card.CNT_REASSEMBLED + port] == 12
-        packets = [outcome.parse.packet for outcome in model.tagged if outcome.arrival.port == port]
-        assert {card.cell_count(card.TAG_BYTES + len(packet)) for packet in packets} == {25}
+        assert model.counters[card.CNT_REASSEMBLED + port] == 12 + (1 if port == 0 else 2)
+        cells = [card.cell_count(card.TAG_BYTES + len(outcome.parse.packet)) for outcome in model.tagged
+                 if outcome.arrival.port == port]
+        assert set(cells) == {25}
 
 
 def test_registers_case_writes_in_quiet_windows(committed):

@@ -50,12 +50,12 @@ def mixed_case(directory):
 
 def keys_case(directory):
     """L2TPv3 frames whose cookie or LAC address differs from the context in one bit, L2TPv3 frames for contexts of
-    another encapsulation or another port, and contexts missing, invalid or uncorrectable, between good frames of
-    the same sessions. Every port uses a cookie, of 4 bytes on ports 0 and 2 and of 8 bytes on ports 1 and 3, so
+    another encapsulation or another port, and contexts missing or invalid, between good frames of the same
+    sessions. Every port uses a cookie, of 4 bytes on ports 0 and 2 and of 8 bytes on ports 1 and 3, so
     sessions may be any-port between ports of one cookie length."""
     settings = {0: (4, False), 1: (8, False), 2: (4, True), 3: (8, True)}
     kinds = dict(l2tpv3=14, cookie_mismatch=3, lac_mismatch=2, l2tpv3_encap_mismatch=1, l2tpv3_port_mismatch=1,
-                 no_context=1, invalid_context=1, uncorrectable=1)
+                 no_context=1, invalid_context=1)
     profile = Profile(" ".join(keys_case.__doc__.split()), kinds, sizes="small", idle=(INTERFRAME_GAP, 40),
                       sessions=48, any_port_share=0.25, writes=card.l2tpv3_writes(PREFIX, settings),
                       encaps=(card.ENCAP_L2TPV3, card.ENCAP_L2TPV3, card.ENCAP_PPPOE))
@@ -82,7 +82,9 @@ def exceptions_case(directory):
 def reassembly_case(directory):
     """Full-size L2TPv3 datagrams from three LACs on every access port, each sent as two fragments behind a
     1,500-byte path MTU, interleaved with L2TPv2 datagrams of the same LACs that carry the same IP identification,
-    over two rounds. Each port has its own cookie length and sublayer setting."""
+    over two rounds. Each port has its own cookie length and sublayer setting. A last pair per port has first
+    fragments that end right after the PPP protocol and store no packet byte, L2TPv3 where the port's header with
+    0xFF 0x03 fills a multiple of 8 bytes (ports 1 to 3) and L2TPv2 without 0xFF 0x03."""
     settings = {0: (8, True), 1: (0, False), 2: (4, True), 3: (8, False)}
     generator = PairedLacGenerator(44, 2, card.l2tpv3_writes(PREFIX, settings))
     generator.profile.description = " ".join(reassembly_case.__doc__.split())
