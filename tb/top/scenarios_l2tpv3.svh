@@ -14,7 +14,8 @@
   // ends more than 1 us late makes the comparison doubtful and fails.
   localparam real WRITE_LATE_NS = 1000.0;
 
-  // timed_writes.txt: time in ns after the start of traffic, address, value
+  // timed_writes.txt: time in ns after the start of traffic, address, value.
+  // +host_fault sends every write 2 us late.
   task automatic scenario_l2tpv3_registers();
     int          file;
     string       time_text;
@@ -46,6 +47,7 @@
       end
       due = traffic_start + real'(time_ns);
       if (due > $realtime) #(due - $realtime);
+      if (host_fault) #(2.0 * WRITE_LATE_NS);
       write_register(16'(address), value);
       if ($realtime - due <= WRITE_LATE_NS) pass();
       else fail($sformatf("write of register %h due at %.3f us ended %.0f ns late", address, due / 1000.0,
