@@ -59,6 +59,8 @@ Structure
      - Cases that fill a reorder window and ``make_cases.py``, which writes them with the reference model and ``model.traffic``
    * - ``tests/cases/lacs/``
      - Fragmented traffic of several LACs and ``make_cases.py``, which writes it with the reference model and ``model.traffic``
+   * - ``tb/top/scenarios_l2tpv3.svh``, ``tests/cases/l2tpv3/``
+     - Scenarios of register writes during L2TPv3 traffic and of a core and a receive reset in it, and the L2TPv3 cases with ``make_cases.py``, which writes them with the reference model
 
    * - ``tests/cases/host/``
      - Cases of the host scenarios and ``make_cases.py``, which writes them with the reference model and ``model.host``
@@ -436,6 +438,49 @@ starts with a scrub of the arbitrary SRAM contents and fails its clear checks.
 
 The disturbance time is changed with ``+event_ns=``, the drift and offsets of
 the receive clocks with ``+seed=``. Every run uses drifting receive clocks.
+
+L2TPv3 runs
+~~~~~~~~~~~
+
+The runs of L2TPv3 over IP use the cases of ``tests/cases/l2tpv3/``, whose
+``registers.txt`` sets the session prefix 0x0B5E and the ``L2TPV3_CONTROL`` of
+each port. Every run compares each output frame byte for byte with the
+reference model and ends with the checks of every run: 2,048 free cells and
+empty windows, the counters of the case, and the frame count balance of every
+access port, in which an L2TPv3 session frame counts in ``L2TP_FRAMES`` (review
+finding L2). Two scenarios of ``tb/top/scenarios_l2tpv3.svh`` act during
+traffic. The runs other than ``l2tpv3_mixed`` start traffic with
+``+no_scrub_wait``, and their cases hold no context with an error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Run
+     - Scenario
+     - Traffic and what is checked
+   * - ``l2tpv3_mixed``
+     - ``stalls``
+     - PPPoE, L2TPv2 and L2TPv3 frames of 64 to 320 bytes (1,024 and 1,518 now and then) on all four ports, each port with its own cookie length and sublayer (none, 4 bytes with the sublayer, 8 bytes, 8 bytes with the sublayer), with and without 0xFF 0x03 and IPv4 options, one two-fragment L2TPv3 datagram per port, every exception class, the L2TPv3 control message and pseudowires, MAC errors, the L2TPv3 PFC and malformed drops, a frame shorter than its total length and LAC and uncorrectable lookup failures, with the PAUSE stalls of ``stalls`` on the worker ports.
+   * - ``l2tpv3_keys``
+     - ``plain``
+     - L2TPv3 frames whose cookie (either half of an 8-byte cookie) or LAC address differs from the context in one bit, frames for a context of another encapsulation or of another port, and for a missing and an invalid context, between good frames of the same sessions. Ports 0 and 2 use 4-byte and ports 1 and 3 8-byte cookies, and a quarter of the sessions are any-port among ports of one cookie length. Every failed lookup must be counted in ``KEY_MISMATCHES`` or ``INVALID_CONTEXTS`` and leave no output.
+   * - ``l2tpv3_exceptions``
+     - ``plain``
+     - Ethernet pseudowires carrying broadcast, multicast and unicast frames and HDLC pseudowires (unicast, broadcast, SLARP) outside the prefix must arrive whole on the exception queue (0x41) as class 5 (review finding L1), control messages with session ID 0 as class 3, and first fragments of control messages, of sessions outside the prefix and of datagrams too short for the header, and later fragments without a reassembly, as class 6. L2TPv3-over-UDP control and data frames must arrive as class 3 and class 5 (finding L3). Access port 0 leaves L2TPv3 disabled and its protocol 115 frames must be class 5.
+   * - ``l2tpv3_reassembly``
+     - ``plain``
+     - On every port two rounds of full-size L2TPv3 datagrams of three LACs, each in two fragments of 1,518 and 120 bytes on the wire, and an L2TPv2 datagram of the same LAC with the same IP identification beside each, so that three datagrams are open at once and only the protocol in the reassembly key keeps the pairs apart. Each port has its own cookie length and sublayer. A last pair per port has first fragments that end right after the PPP protocol. All 55 datagrams must come out with ``REASSEMBLED``, and no reassembly drop.
+   * - ``l2tpv3_registers``
+     - ``l2tpv3_registers``
+     - The host writes ``timed_writes.txt`` during traffic, each write at its time after the start of traffic, and reads each back. A write that ends more than 1 us after its time fails. Port 0 changes its cookie from 4 to 8 bytes, port 1 drops the sublayer, port 3 is written with cookie length 3 (read back as 8 bytes) while a 1,600-byte frame of its own is on the wire and a datagram is open, port 2 is disabled with a datagram open and enabled again, and the prefix is written with 0xABCD1234 (read back 0x1234). No frame of a port starts from 1 us before to 3 us after a write that changes its settings. After each change one frame is sent with the old setting, and its outcome must show the new one, the frame in progress and the open datagram of port 3 keep the old settings, the last fragment of port 2 is class 5 and its reassembly times out (``REASSEMBLY_TIMEOUTS``), and PPPoE frames run throughout.
+   * - ``l2tpv3_resets``
+     - ``l2tpv3_resets``
+     - The core PLL loses lock 20 us into the first phase of L2TPv3 traffic, with datagrams open, and the run goes on as ``core_pll`` without the scrub wait. In the second phase, modelled from reset, the receive clock of access port 2 stops inside an L2TPv3 frame and the checks of ``receive_reset`` follow: the probe filler in the first receive cycle after the receive reset, no FIFO write and no count from it. Every frame of the second phase and of the mix sent again 20,000 byte times later must come out exactly, and no frame of the first phase may come out after the reset.
+
+``+host_fault`` sends every write of ``l2tpv3_registers`` 2 us late, which
+fails its lateness check six times. The other checks of these runs are those of
+the runs above, each shown failing before.
 
 Lookup pipeline cycles
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -902,6 +947,27 @@ every port. 42 datagrams are reassembled. At the former limit of 40 cells
 every round would drop all but one datagram of each port, which the generator
 refuses.
 
+The L2TPv3 cases are written with
+
+.. code-block:: sh
+
+   python3 tests/cases/l2tpv3/make_cases.py [NAME ...] [--out DIRECTORY]
+
+and ``tests/unit/test_model_l2tpv3.py`` checks that the command reproduces them
+byte for byte, replays the single-phase ones from their files and checks what
+each is for. ``mixed``, ``keys`` and ``exceptions`` come from the stimulus
+generator with profiles of their own. ``reassembly`` comes from
+``model.traffic.PairedLacGenerator``, which gives each LAC an L2TPv3 and an
+L2TPv2 session of its own queue, both with the LAC's outer addresses, and turns
+the three LACs of a port by one every round. ``registers`` places its frames
+on a time line around the writes of ``timed_writes.txt`` and builds each frame
+for the settings at its start. ``resets`` is the L2TPv3 mix twice over as in
+``restart``, with the clock stop of ``clock_stop`` in the second phase and
+20,000 byte times after it the mix once more. The generator keeps a packet byte
+in the first fragment of every L2TPv3 datagram it cuts, as it does for L2TPv2,
+so only the last pair of ``reassembly`` has first fragments that end right after
+the PPP protocol.
+
 How to run
 ----------
 
@@ -1122,11 +1188,13 @@ took 59 min at two runs at a time on the shared machine. The run
 at 96.2 % or more (``runs/coverage-2026-12-21.md``).
 
 The scenario ``registers`` (``tb/top/scenarios_coverage.svh``) exists for
-coverage. After the traffic of the smoke case it reads ``VERSION`` and writes
-``BUS_DUMMY_CYCLES``, ``MAX_FRAME_LENGTH``, ``L2TP_PORT`` and ``HOLE_TIMEOUT``
-outside and inside their ranges, reads each value back against the clamps of
-the register map and restores the old value before the checks at the end of
-the run. ``BUS_DUMMY_CYCLES`` is taken only above its reset value, because the
+coverage. After the traffic of the smoke case it reads ``VERSION`` (0x00010001),
+reads ``L2TPV3_SESSION_PREFIX`` and the four ``L2TPV3_CONTROL`` at their reset
+value of zero, and writes ``BUS_DUMMY_CYCLES``, ``MAX_FRAME_LENGTH``,
+``L2TP_PORT``, ``HOLE_TIMEOUT``, ``L2TPV3_SESSION_PREFIX`` and
+``L2TPV3_CONTROL[1]`` and ``[3]`` outside and inside their ranges, reads each
+value back against the clamps of the register map and restores the old value
+before the checks at the end of the run. ``BUS_DUMMY_CYCLES`` is taken only above its reset value, because the
 card leaves reads unanswered with a single dummy cycle at 50 MHz.
 
 Netlist Simulation

@@ -94,8 +94,37 @@ def host_writes():
     return profile, accept
 
 
+# L2TPv3 session prefix of the full-length cases
+PREFIX = 0x0B5E
+# cookie bytes and sublayer of each access port where the ports differ
+PORT_SETTINGS = {0: (0, False), 1: (4, True), 2: (8, False), 3: (8, True)}
+
+
+def l2tpv3_minimum():
+    settings = {port: (8, True) for port in range(card.ACCESS_PORTS)}
+    profile = minimum_profile("Minimum-size L2TPv3 frames back to back on all four access ports, every port with an "
+                              "8-byte cookie and the sublayer, so that the header is 54 bytes with 0xFF 0x03, 4,096 "
+                              "sessions over all 256 queues.", 4096, kinds=dict(l2tpv3_min=MINIMUM_FRAMES))
+    profile.writes = card.l2tpv3_writes(PREFIX, settings)
+    profile.encaps = (card.ENCAP_L2TPV3,)
+    return profile, None
+
+
+def encapsulations():
+    third = MINIMUM_FRAMES // 3
+    profile = minimum_profile("Minimum-size PPPoE, L2TPv2 and L2TPv3 frames in equal shares back to back on all four "
+                              "access ports, each port with its own cookie length and sublayer setting (none, 4 bytes "
+                              "with the sublayer, 8 bytes, 8 bytes with the sublayer), 4,096 sessions over all 256 "
+                              "queues.", 4096, kinds=dict(pppoe_min=third, l2tp_min=third, l2tpv3_min=third))
+    profile.writes = card.l2tpv3_writes(PREFIX, PORT_SETTINGS)
+    profile.encaps = (card.ENCAP_PPPOE, card.ENCAP_L2TPV2, card.ENCAP_L2TPV3)
+    return profile, None
+
+
 CASES = dict(spread=spread, single_session=single_session, hot_queues=hot_queues, mixed_rate=mixed_rate,
-             host_writes=host_writes)
+             host_writes=host_writes, l2tpv3_minimum=l2tpv3_minimum, encapsulations=encapsulations)
+# cases whose output must reach every queue
+ALL_QUEUES = ("spread", "host_writes", "l2tpv3_minimum", "encapsulations")
 
 # bursts that fill a window, about 21 us apart, so about 2.5 ms of traffic
 WINDOW_BURSTS = 120
@@ -194,13 +223,24 @@ LAC_ROUNDS = 47
 LAC_CELL_LIMIT = 100
 
 
+LAC_CASES = {
+    "lacs": (card.ENCAP_L2TPV2, "Two-fragment L2TPv2 datagrams of 1,600 bytes unfragmented from four LACs on every "
+             "access port back to back, every LAC's first fragment before the last fragments, so four reassemblies "
+             "of 25 cells are open at once, with REASSEMBLY_CELL_LIMIT written with its reset value of 100."),
+    "l2tpv3_fragments": (card.ENCAP_L2TPV3, "Two-fragment L2TPv3 datagrams of 1,600 bytes unfragmented from four "
+                         "LACs on every access port back to back, each port with its own cookie length and sublayer "
+                         "setting, every LAC's first fragment before the last fragments, so four reassemblies of 25 "
+                         "cells are open at once, with REASSEMBLY_CELL_LIMIT written with its reset value of 100."),
+}
+
+
 def make_lacs(name, directory, seed):
-    generator = LacGenerator(seed, [4] * card.ACCESS_PORTS, LAC_ROUNDS)
-    generator.profile.writes = [(card.REGISTER_ADDRESSES["REASSEMBLY_CELL_LIMIT"], LAC_CELL_LIMIT)]
-    generator.profile.description = ("Two-fragment L2TPv2 datagrams of 1,600 bytes unfragmented from four LACs on "
-                                     "every access port back to back, every LAC's first fragment before the last "
-                                     "fragments, so four reassemblies of 25 cells are open at once, with "
-                                     "REASSEMBLY_CELL_LIMIT written with its reset value of 100.")
+    encap, description = LAC_CASES[name]
+    writes = [(card.REGISTER_ADDRESSES["REASSEMBLY_CELL_LIMIT"], LAC_CELL_LIMIT)]
+    if encap == card.ENCAP_L2TPV3:
+        writes = card.l2tpv3_writes(PREFIX, PORT_SETTINGS) + writes
+    generator = LacGenerator(seed, [4] * card.ACCESS_PORTS, LAC_ROUNDS, encap=encap, writes=writes)
+    generator.profile.description = description
     generator.generate()
     command = f"{COMMAND} --case {name} --out {directory} --seed {seed}"
     generate.write_case(generator, directory, command, name)
@@ -214,7 +254,7 @@ def make_lacs(name, directory, seed):
 
 
 def make(name, directory, seed):
-    if name == "lacs":
+    if name in LAC_CASES:
         make_lacs(name, directory, seed)
         return
     if name in WINDOW_CASES:
@@ -234,7 +274,7 @@ def make(name, directory, seed):
     queues = {queue for _, queue in expected}
     if traffic_ns < SHORTEST_NS:
         raise SystemExit(f"{name}: {traffic_ns} ns of traffic, shorter than {SHORTEST_NS}")
-    if name in ("spread", "host_writes") and len(queues) != card.QUEUES:
+    if name in ALL_QUEUES and len(queues) != card.QUEUES:
         raise SystemExit(f"{name}: {len(queues)} queues in the output, not all {card.QUEUES}")
     hot = sum(len(outputs) for (_, queue), outputs in expected.items() if queue in HOT_QUEUES)
     total = sum(len(outputs) for outputs in expected.values())
@@ -245,7 +285,7 @@ def make(name, directory, seed):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="write the full-length cases")
-    parser.add_argument("--case", required=True, choices=sorted(CASES) + sorted(WINDOW_CASES) + ["lacs"])
+    parser.add_argument("--case", required=True, choices=sorted(CASES) + sorted(WINDOW_CASES) + sorted(LAC_CASES))
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args(argv)
