@@ -454,18 +454,19 @@ class PairedLacGenerator(LacGenerator):
 
     Every LAC has an L2TPv3 session and an L2TPv2 session with the same outer addresses. In a round, with the
     LACs A, B and C turning by one a round, a port sends first and last fragments in the order of STEPS, so that
-    at most three datagrams are open at once and both encapsulations of a LAC are open together. A last round
-    sends each pair with first fragments that end right after the PPP protocol, so that they store no packet
-    byte, where the port's header allows it: an L2TPv3 header with 0xFF 0x03 of a multiple of 8 bytes, and
-    L2TPv2 without 0xFF 0x03 (16 bytes with UDP).
+    at most three datagrams are open at once and both encapsulations of a LAC are open together. With
+    header_only a last pair on each port has first fragments that end right after the PPP protocol, so that
+    they store no packet byte, where the port's header allows it: an L2TPv3 header with 0xFF 0x03 of a multiple
+    of 8 bytes, and L2TPv2 without 0xFF 0x03 (16 bytes with UDP).
     """
 
     # (LAC, L2TPv3, fragment)
     STEPS = [(0, True, 0), (0, False, 0), (1, True, 0), (0, False, 1), (1, False, 0), (0, True, 1),
              (2, True, 0), (1, True, 1), (2, False, 0), (1, False, 1), (2, False, 1), (2, True, 1)]
 
-    def __init__(self, seed, rounds, writes):
+    def __init__(self, seed, rounds, writes, header_only=False):
         super().__init__(seed, [3] * card.ACCESS_PORTS, rounds, encap=card.ENCAP_L2TPV3, writes=writes)
+        self.header_only = header_only
         self.edge_datagrams = 0
         self.partners = [[self.partner(session, number) for number, session in enumerate(sessions)]
                          for sessions in self.port_sessions]
@@ -489,7 +490,8 @@ class PairedLacGenerator(LacGenerator):
                 for lac, v3, piece in self.STEPS:
                     lac = turn[lac]
                     self.send(port, pieces[lac, v3][piece], f"lac {lac} {'l2tpv3' if v3 else 'l2tpv2'}")
-            self.header_only_pair(port)
+            if self.header_only:
+                self.header_only_pair(port)
 
     def header_only_pair(self, port):
         identification = self.rng.randrange(65536)

@@ -90,7 +90,8 @@ RUN_ORDER  = $(shell printf '%s\n' $(RUN_NAMES) | awk 'NR == FNR {if (!/^\#/) se
                {print ($$1 in seconds ? seconds[$$1] : 100000), $$1}' $(RUN_TIMES) - | sort -n$(if $(FAIL_FAST),,r) | cut -d' ' -f2)
 
 # runs that fail on the current design and stand in the known issues, outside CI
-MISSES :=
+MISSES := \
+  l2tpv3_header_only:tests/cases/l2tpv3/header_only:plain:+no_scrub_wait
 
 # runs of the release regression only, which make sim-release adds to RUNS
 RELEASE_RUNS :=

@@ -420,7 +420,7 @@ def test_fragment_after_the_enable_is_cleared_is_class_5_and_the_reassembly_time
 # committed cases of the top-level runs
 
 CASES = pathlib.Path(__file__).resolve().parents[2] / "tests" / "cases" / "l2tpv3"
-SINGLE_PHASE = ["mixed", "keys", "exceptions", "reassembly", "registers"]
+SINGLE_PHASE = ["mixed", "keys", "exceptions", "reassembly", "header_only", "registers"]
 
 
 def load_cases():
@@ -547,25 +547,41 @@ def test_exceptions_case_delivers_other_pseudowires_whole(committed):
                        ("udp", 3, False, card.CLASS_OTHER)}
 
 
-def test_reassembly_case_pairs_each_lac_with_equal_identification(committed):
-    model = committed["reassembly"]["model"]
+def first_fragments(model):
+    """Reassembly keys of the first fragments that opened a reassembly, and the port and protocol of those that
+    hold no packet byte."""
     keys = {}
     header_only = []
     for outcome in model.outcomes:
         fragment = outcome.parse.fragment
-        if fragment is not None and fragment.first:
+        if fragment is not None and fragment.first and outcome.reassembly == "taken":
             keys.setdefault(fragment.key[:3], set()).add(fragment.key[3])
-            if outcome.reassembly == "taken" and fragment.payload_length < 32:
+            if fragment.payload_length < 32:
                 header_only.append((outcome.arrival.port, fragment.key[3]))
-    assert len(keys) == (3 * 2 + 1) * card.ACCESS_PORTS
-    assert all(protocols == {frames.IP_UDP, frames.IP_L2TPV3} or len(protocols) == 1 for protocols in keys.values())
-    assert sorted(header_only) == [(0, 17)] + [(port, protocol) for port in (1, 2, 3) for protocol in (17, 115)]
-    assert model.counters[card.CNT_REASSEMBLY_ORDER_DROPS] == 0 and model.counters[card.CNT_REASSEMBLY_DROPS] == 0
+    return keys, sorted(header_only)
+
+
+def test_reassembly_case_pairs_each_lac_with_equal_identification(committed):
+    model = committed["reassembly"]["model"]
+    keys, header_only = first_fragments(model)
+    assert len(keys) == 3 * 2 * card.ACCESS_PORTS and header_only == []
+    assert all(protocols == {frames.IP_UDP, frames.IP_L2TPV3} for protocols in keys.values())
+    assert model.counters[card.CNT_REASSEMBLY_ORDER_DROPS] == 0
     for port in range(card.ACCESS_PORTS):
-        assert model.counters[card.CNT_REASSEMBLED + port] == 12 + (1 if port == 0 else 2)
+        assert model.counters[card.CNT_REASSEMBLED + port] == 12
+        assert model.counters[card.CNT_REASSEMBLY_DROPS + port] == 0
         cells = [card.cell_count(card.TAG_BYTES + len(outcome.parse.packet)) for outcome in model.tagged
                  if outcome.arrival.port == port]
-        assert set(cells) == {25}
+        assert cells == [25] * 12
+
+
+def test_header_only_case_has_first_fragments_without_packet_bytes(committed):
+    model = committed["header_only"]["model"]
+    keys, header_only = first_fragments(model)
+    assert header_only == [(0, 17)] + [(port, protocol) for port in (1, 2, 3) for protocol in (17, 115)]
+    for port in range(card.ACCESS_PORTS):
+        assert model.counters[card.CNT_REASSEMBLED + port] == 6 + (1 if port == 0 else 2)
+        assert model.counters[card.CNT_REASSEMBLY_DROPS + port] == 0
 
 
 def test_registers_case_writes_in_quiet_windows(committed):

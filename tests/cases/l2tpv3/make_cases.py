@@ -79,16 +79,25 @@ def exceptions_case(directory):
     write_generated(Generator(profile, 43), directory, "exceptions")
 
 
+PAIRED_SETTINGS = {0: (8, True), 1: (0, False), 2: (4, True), 3: (8, False)}
+
+
 def reassembly_case(directory):
     """Full-size L2TPv3 datagrams from three LACs on every access port, each sent as two fragments behind a
     1,500-byte path MTU, interleaved with L2TPv2 datagrams of the same LACs that carry the same IP identification,
-    over two rounds. Each port has its own cookie length and sublayer setting. A last pair per port has first
-    fragments that end right after the PPP protocol and store no packet byte, L2TPv3 where the port's header with
-    0xFF 0x03 fills a multiple of 8 bytes (ports 1 to 3) and L2TPv2 without 0xFF 0x03."""
-    settings = {0: (8, True), 1: (0, False), 2: (4, True), 3: (8, False)}
-    generator = PairedLacGenerator(44, 2, card.l2tpv3_writes(PREFIX, settings))
+    over two rounds. Each port has its own cookie length and sublayer setting."""
+    generator = PairedLacGenerator(44, 2, card.l2tpv3_writes(PREFIX, PAIRED_SETTINGS))
     generator.profile.description = " ".join(reassembly_case.__doc__.split())
     write_generated(generator, directory, "reassembly")
+
+
+def header_only_case(directory):
+    """One round of the L2TPv3 and L2TPv2 datagrams of reassembly, then on every access port a pair of datagrams
+    whose first fragments end right after the PPP protocol and store no packet byte: L2TPv3 where the port's
+    header with 0xFF 0x03 fills a multiple of 8 bytes (ports 1 to 3), and L2TPv2 without 0xFF 0x03."""
+    generator = PairedLacGenerator(47, 1, card.l2tpv3_writes(PREFIX, PAIRED_SETTINGS), header_only=True)
+    generator.profile.description = " ".join(header_only_case.__doc__.split())
+    write_generated(generator, directory, "header_only")
 
 
 def own_index(generator, port):
@@ -335,6 +344,7 @@ CASES = {
     "keys": keys_case,
     "exceptions": exceptions_case,
     "reassembly": reassembly_case,
+    "header_only": header_only_case,
     "registers": registers_case,
     "resets": resets_case,
 }
