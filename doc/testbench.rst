@@ -1286,7 +1286,7 @@ Full-Length Runs
 
    make sim-long
 
-writes eight cases with ``tests/cases/long/make_long.py`` into the build folder
+writes eleven cases with ``tests/cases/long/make_long.py`` into the build folder
 and runs them with ``+long``, three at a time. The cases are 8 to 9 MB each,
 so they are generated from the committed generator and the seed
 (``LONG_SEED``, default 1) and never committed. Every case holds about 5 ms
@@ -1334,6 +1334,18 @@ minimum size.
      - 2.551 ms
    * - ``lacs``
      - Two-fragment datagrams of 1,600 bytes unfragmented from four LACs on every port back to back, as in ``lacs/interleaved`` over 47 rounds, ``REASSEMBLY_CELL_LIMIT`` written with 100
+     - 1,504 fragments, 752 datagrams
+     - 2.529 ms
+   * - ``l2tpv3_minimum``
+     - 64-byte L2TPv3 frames back to back, every port with an 8-byte cookie and the sublayer, so the header takes 54 of the 60 bytes with 0xFF 0x03, 4,096 sessions over all 256 queues
+     - 30,000
+     - 5.045 ms
+   * - ``encapsulations``
+     - 64-byte PPPoE, L2TPv2 and L2TPv3 frames in equal shares back to back, the ports with no cookie, a 4-byte cookie and the sublayer, an 8-byte cookie, and an 8-byte cookie and the sublayer, 4,096 sessions over all 256 queues
+     - 30,000
+     - 5.045 ms
+   * - ``l2tpv3_fragments``
+     - The traffic of ``lacs`` with L2TPv3 datagrams, each port with the cookie and sublayer setting of ``encapsulations``
      - 1,504 fragments, 752 datagrams
      - 2.529 ms
 
@@ -1415,6 +1427,43 @@ is 2.49 us. Each further read while busy adds 495 ns. The contexts written use
 indices that carry no traffic, because the reference model does not model host
 writes during traffic.
 
+The three L2TPv3 runs were run at commit b47e0c4, on the parser of commit
+40c7bd6, with ``make -f tb/top.mk sim-long LONG_RUNS="l2tpv3_minimum:plain
+encapsulations:plain l2tpv3_fragments:plain"`` three at a time, in 6 min 42 s.
+All three passed. The other eight runs were not run again at that commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 19 17 16 14 14 20
+
+   * - Run
+     - Offered per access port
+     - Drops
+     - Longest window wait
+     - SRAM
+     - Checks
+   * - ``l2tpv3_minimum``
+     - 1.4866 Mpps, 7,500 frames, all in ``RX_FRAMES``
+     - 0 in every cause
+     - 0.311 us of 30 us
+     - 29.73 M words/s
+     - 34,120 passed, 0 failed
+   * - ``encapsulations``
+     - 1.4866 Mpps, 7,500 frames, all in ``RX_FRAMES``
+     - 0 in every cause
+     - 0.500 us of 30 us
+     - 29.73 M words/s
+     - 33,977 passed, 0 failed
+   * - ``l2tpv3_fragments``
+     - 0.1487 M fragments/s, 376 fragments, 98.38 % of the link
+     - 0 in every cause, 188 datagrams reassembled per port
+     - 0.256 us of 30 us
+     - 1.49 M words/s
+     - 920 passed, 0 failed
+
+Every worker port carried 85.6 % of its link (99.9 % with gaps) in the two
+minimum-size runs and 92.0 % in ``l2tpv3_fragments``, and no backlog rose.
+
 ``make -f tb/top.mk BUILD=DIR sim-long`` runs the same into a chosen folder.
 Each run writes ``long/NAME.log`` and the target prints each run's result and
 its ``long:`` and ``window:`` lines, then ``N passed, N failed`` over the runs.
@@ -1446,6 +1495,17 @@ delay. In two-state simulation a bus conflict in which every differing bit is
 driven high by the SRAM and low by the card is seen only through the SRAM's
 read-after-write rule. The PHY models keep their receive clocks running while
 in reset.
+
+Of L2TPv3 over IP the runs leave out a settings write that lands between the
+start of a frame and its header decision, because the model keeps every frame
+that starts from 1 us before to 3 us after such a write out of the cases, so
+sampling at the frame start and sampling at the decision give the same output.
+They leave out L2TPv3 frames of 1,600 bytes with 32 bytes of IPv4 options, the
+refusal, hole timeout and no-cell drop of an L2TPv3 frame, L2TPv3 datagrams in
+three fragments and fragments of one datagram on two ports, and the session ID
+0 under prefix 0. ``l2tpv3_resets`` starts traffic without the scrub wait and
+does not check ``SCRUB_STATUS`` after its core reset, which ``core_pll`` does.
+The full-length L2TPv3 runs keep the windows as shallow as ``spread`` does.
 
 Neither a lookup nor a host register access can reach the core in the first
 core cycle after a core reset, so none is placed there. After the reset the
