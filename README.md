@@ -44,7 +44,7 @@ Outside CI:
 |---|---|
 | `make release` | every release run below side by side from one checkout, each logged in `build/release` (`scripts/release.sh`) |
 | `make pnr SEED=n` | place and route of the whole design for LFE5U-85F-8 CABGA381 with the LPF and the placement regions, the routed-run check (clocks, hold, crossings), the bitstream and the read-back of the receive input delays |
-| `make sim-long` | eight full-length runs of 2.5 to 5 ms of traffic at the stated rates, full windows and reassembled fragments included |
+| `make sim-long` | eleven full-length runs of 2.5 to 5 ms of traffic at the stated rates, full windows, reassembled fragments and L2TPv3 included |
 | `make coverage` | line coverage of `rtl/` over every run of the regression, with the figure of each unit |
 | `make sim-netlist` | smoke case on the `synth_ecp5` netlist with the yosys ECP5 cell models; `make sim-netlist-fault` shows it failing on a planted fault |
 | `make -f tb/top.mk sim-sweep` | board reset and PLL A lock loss stepped through the lookup pipeline, 81 runs each |
