@@ -481,6 +481,12 @@ traffic. The runs other than ``l2tpv3_mixed`` start traffic with
      - ``l2tpv3_resets``
      - The core PLL loses lock 20 us into the first phase of L2TPv3 traffic, with datagrams open, and the run goes on as ``core_pll`` without the scrub wait. In the second phase, modelled from reset, the receive clock of access port 2 stops inside an L2TPv3 frame and the checks of ``receive_reset`` follow: the probe filler in the first receive cycle after the receive reset, no FIFO write and no count from it. Every frame of the second phase and of the mix sent again 20,000 byte times later must come out exactly, and no frame of the first phase may come out after the reset.
 
+In the test command at commit 3691b25, on the parser of commit 40c7bd6, the
+six runs passed with the rest of the regression (51 of 51 runs,
+``runs/l2tpv3-2026-12-22.md``), and ``l2tpv3_header_only``, run on its own,
+failed 28 of its checks, because the parser drops the seven datagrams of the
+last pairs.
+
 ``+host_fault`` sends every write of ``l2tpv3_registers`` 2 us late, which
 fails its lateness check six times. The other checks of these runs are those of
 the runs above, each shown failing before.
