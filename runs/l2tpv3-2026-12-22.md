@@ -91,7 +91,7 @@ Three checks failed for reasons outside these runs:
 
 | Check | Cause |
 |---|---|
-| `sim-icarus`, `sim-icarus-fault` | Icarus refuses `parser.sv` line 465 of 40c7bd6 (`This assignment requires an explicit cast`), so the four-state run does not build |
+| `sim-icarus`, `sim-icarus-fault` | Icarus refuses `parser.sv` line 465 of 40c7bd6 (`This assignment requires an explicit cast`) and then `register_file.sv` line 372 of 62ad4b2 (a loop index in a part select of the combinational block), so the four-state run does not build. In a copy with both written out the four-state run passed 24 of 24 with this testbench |
 | `unit` | `register_bus_tb` still expects `VERSION` 0x00010000 and 0x0018 unmapped; the L2TPv3 register commit changed both |
 
 The twelve-processor time of CI was not measured. The regression's processor
