@@ -12,8 +12,7 @@ sys.path.insert(0, str(ROOT))
 
 from model import card, frames, generate  # noqa: E402
 from model.card import Arrival  # noqa: E402
-from model.generate import (ERROR_KINDS, EXCEPTION_KINDS, INTERFRAME_GAP, L2TPV3_ERROR_KINDS,  # noqa: E402
-                            L2TPV3_LOOKUP_KINDS, Generator, Profile)
+from model.generate import EXCEPTION_KINDS, INTERFRAME_GAP, L2TPV3_ERROR_KINDS, Generator, Profile  # noqa: E402
 from model.traffic import PairedLacGenerator  # noqa: E402
 
 _spec = importlib.util.spec_from_file_location("directed", ROOT / "tests" / "cases" / "directed" / "make_cases.py")
@@ -41,8 +40,7 @@ def mixed_case(directory):
     settings = {0: (0, False), 1: (4, True), 2: (8, False), 3: (8, True)}
     kinds = dict(pppoe=6, l2tp=6, l2tpv3=14, **{kind: 1 for kind in EXCEPTION_KINDS}, l2tpv3_control=1,
                  ethernet_pseudowire=1, hdlc_pseudowire=1, **{kind: 1 for kind in L2TPV3_ERROR_KINDS},
-                 errors=3, l2tpv3_reassembled_two=1, cookie_mismatch=0, lac_mismatch=1, uncorrectable=1)
-    del kinds["cookie_mismatch"]
+                 errors=3, l2tpv3_reassembled_two=1, lac_mismatch=1, uncorrectable=1)
     profile = Profile(" ".join(mixed_case.__doc__.split()), kinds, sizes="small", idle=(INTERFRAME_GAP, 60),
                       sessions=64, writes=card.l2tpv3_writes(PREFIX, settings), encaps=ALL_ENCAPS)
     write_generated(Generator(profile, 41), directory, "mixed")
