@@ -72,7 +72,13 @@ RUNS := \
   worker_first_cycle:tests/cases/smoke:worker_first_cycle \
   remap_wrap:tests/cases/first/remap_wrap:remap_wrap:+no_scrub_wait \
   rx_delay:tests/cases/first/late:rx_delay \
-  power_up:tests/cases/first/late:power_up:+power_up_clear:+sram_random=7
+  power_up:tests/cases/first/late:power_up:+power_up_clear:+sram_random=7 \
+  l2tpv3_mixed:tests/cases/l2tpv3/mixed:stalls \
+  l2tpv3_keys:tests/cases/l2tpv3/keys:plain:+no_scrub_wait \
+  l2tpv3_exceptions:tests/cases/l2tpv3/exceptions:plain:+no_scrub_wait \
+  l2tpv3_reassembly:tests/cases/l2tpv3/reassembly:plain:+no_scrub_wait \
+  l2tpv3_registers:tests/cases/l2tpv3/registers:l2tpv3_registers:+no_scrub_wait \
+  l2tpv3_resets:tests/cases/l2tpv3/resets:l2tpv3_resets:+no_scrub_wait
 
 RUN_NAMES := $(foreach run,$(RUNS),$(word 1,$(subst :, ,$(run))))
 
@@ -84,7 +90,8 @@ RUN_ORDER  = $(shell printf '%s\n' $(RUN_NAMES) | awk 'NR == FNR {if (!/^\#/) se
                {print ($$1 in seconds ? seconds[$$1] : 100000), $$1}' $(RUN_TIMES) - | sort -n$(if $(FAIL_FAST),,r) | cut -d' ' -f2)
 
 # runs that fail on the current design and stand in the known issues, outside CI
-MISSES :=
+MISSES := \
+  l2tpv3_header_only:tests/cases/l2tpv3/header_only:plain:+no_scrub_wait
 
 # runs of the release regression only, which make sim-release adds to RUNS
 RELEASE_RUNS :=
@@ -156,7 +163,8 @@ sim-times:
 LONG_SEED ?= 1
 LONG_JOBS ?= 3
 LONG_RUNS := spread:plain single_session:plain hot_queues:plain mixed_rate:plain host_writes:host_writes \
-             full_window:plain full_window_drops:plain lacs:plain
+             full_window:plain full_window_drops:plain lacs:plain l2tpv3_minimum:plain encapsulations:plain \
+             l2tpv3_fragments:plain
 LONG_NAMES := $(foreach run,$(LONG_RUNS),$(word 1,$(subst :, ,$(run))))
 LONG_CASES := $(BUILD)/long/cases
 
