@@ -66,8 +66,8 @@ LINE_EDITS = {
          "    .write_valid (write_valid || FAULT && write_held),\n"),
     ],
     "fifo_read": [
-        ("rtl/common/async_fifo.sv", "  assign read_valid  = held_words != 2'd0 && !read_hold;\n",
-         "  assign read_valid  = held_words != 2'd0 && !read_hold || FAULT && read_hold;\n"),
+        ("rtl/common/async_fifo.sv", "    assign read_valid      = held_words != 2'd0 && !read_hold;\n",
+         "    assign read_valid      = held_words != 2'd0 && !read_hold || FAULT && read_hold;\n"),
     ],
     "toggle_pulse": [
         ("rtl/common/toggle_sync.sv", "      destination_pulse <= 1'b0;\n", "      destination_pulse <= FAULT;\n"),

@@ -1,6 +1,7 @@
 module async_fifo #(
-  parameter int WIDTH     = 36,
-  parameter int ADDR_BITS = 9
+  parameter int WIDTH         = 36,
+  parameter int ADDR_BITS     = 9,
+  parameter bit FIXED_LATENCY = 1'b0
 ) (
   input  logic                 write_clk,
   input  logic                 write_reset,
@@ -16,6 +17,7 @@ module async_fifo #(
   output logic [WIDTH-1:0]     read_data,
   output logic                 read_valid,
   input  logic                 read_ready,
+  output logic                 read_data_valid,
   input  logic                 read_mark,
   output logic                 read_marked,
   output logic                 read_held
@@ -167,39 +169,155 @@ module async_fifo #(
   end
 
   // storage
-  // The block RAM output has a long clock-to-output and the RAM may be placed
-  // far from the reader. Two fabric registers follow it, and the RAM is read
-  // whenever the three stages hold at most two words, so neither read_ready nor
-  // read_data has a combinational path to or from the RAM.
-  logic [WIDTH-1:0] memory [DEPTH];
-  logic [WIDTH-1:0] memory_data;
-  logic [WIDTH-1:0] second_data;
-  logic [P-1:0]     write_pointer;
-  logic [P-1:0]     write_gray;
-  logic [P-1:0]     read_pointer;
-  logic [P-1:0]     read_gray;
-  logic             write_accept;
-  logic             fetch;
-  logic             memory_valid;
-  logic [1:0]       held_words;
-  logic             consume;
-  logic [1:0]       remaining;
-  logic             advance;
+  logic [P-1:0] write_pointer;
+  logic [P-1:0] write_gray;
+  logic [P-1:0] read_pointer;
+  logic [P-1:0] read_gray;
+  logic         write_accept;
+  logic         empty;
+  logic         fetch;
+  logic         mark_taken;
 
-  always_ff @(posedge write_clk) begin
-    if (write_accept)
-      memory[write_pointer[ADDR_BITS-1:0]] <= write_data;
-  end
+  if (FIXED_LATENCY) begin : fixed_read
+    // A word taken with read_valid and read_ready is on read_data two cycles
+    // later, for one cycle with read_data_valid, straight from the output
+    // register of the block RAM. The RAM reads every cycle and read_data_valid
+    // is a flop, so a reader that loads read_data with it has no logic between
+    // the RAM and its register, wherever the RAM is placed. A read of the word
+    // being written, while the fifo is empty, is never taken, because a word is
+    // taken only after its pointer has crossed.
+    logic [1:0] taken;
 
-  always_ff @(posedge read_clk) begin
-    if (fetch)
+    if (WIDTH != 36 || ADDR_BITS != 9) begin : size_check
+      $error("a fixed-latency fifo is one 512 x 36 block RAM");
+    end
+
+    assign read_valid      = !read_hold && !empty;
+    assign fetch           = read_valid && read_ready;
+    assign read_data_valid = taken[1];
+    assign mark_taken      = read_mark;
+
+    // Words in flight are dropped on the input of the hold register, so that
+    // read_data_valid is never high while read_held is.
+    always_ff @(posedge read_clk or posedge read_reset) begin
+      if (read_reset)
+        taken <= '0;
+      else if (read_busy || read_peer_seen)
+        taken <= '0;
+      else
+        taken <= {taken[0], fetch};
+    end
+
+`ifdef SYNTHESIS
+    // 512 x 36 pseudo dual port with its output register
+    PDPW16KD #(
+      .DATA_WIDTH_W (36),
+      .DATA_WIDTH_R (36),
+      .REGMODE      ("OUTREG")
+    ) memory (
+      .CLKW (write_clk),
+      .CEW  (write_accept),
+      .CSW0 (1'b0), .CSW1 (1'b0), .CSW2 (1'b0),
+      .BE0  (1'b1), .BE1  (1'b1), .BE2  (1'b1), .BE3  (1'b1),
+      .ADW0 (write_pointer[0]), .ADW1 (write_pointer[1]), .ADW2 (write_pointer[2]),
+      .ADW3 (write_pointer[3]), .ADW4 (write_pointer[4]), .ADW5 (write_pointer[5]),
+      .ADW6 (write_pointer[6]), .ADW7 (write_pointer[7]), .ADW8 (write_pointer[8]),
+      .DI0  (write_data[0]), .DI1  (write_data[1]), .DI2  (write_data[2]), .DI3  (write_data[3]),
+      .DI4  (write_data[4]), .DI5  (write_data[5]), .DI6  (write_data[6]), .DI7  (write_data[7]),
+      .DI8  (write_data[8]), .DI9  (write_data[9]), .DI10 (write_data[10]), .DI11 (write_data[11]),
+      .DI12 (write_data[12]), .DI13 (write_data[13]), .DI14 (write_data[14]), .DI15 (write_data[15]),
+      .DI16 (write_data[16]), .DI17 (write_data[17]), .DI18 (write_data[18]), .DI19 (write_data[19]),
+      .DI20 (write_data[20]), .DI21 (write_data[21]), .DI22 (write_data[22]), .DI23 (write_data[23]),
+      .DI24 (write_data[24]), .DI25 (write_data[25]), .DI26 (write_data[26]), .DI27 (write_data[27]),
+      .DI28 (write_data[28]), .DI29 (write_data[29]), .DI30 (write_data[30]), .DI31 (write_data[31]),
+      .DI32 (write_data[32]), .DI33 (write_data[33]), .DI34 (write_data[34]), .DI35 (write_data[35]),
+      .CLKR (read_clk),
+      .CER  (1'b1),
+      .OCER (1'b1),
+      .RST  (1'b0),
+      .CSR0 (1'b0), .CSR1 (1'b0), .CSR2 (1'b0),
+      .ADR0 (1'b0), .ADR1 (1'b0), .ADR2 (1'b0), .ADR3 (1'b0), .ADR4 (1'b0),
+      .ADR5 (read_pointer[0]), .ADR6 (read_pointer[1]), .ADR7 (read_pointer[2]),
+      .ADR8 (read_pointer[3]), .ADR9 (read_pointer[4]), .ADR10 (read_pointer[5]),
+      .ADR11 (read_pointer[6]), .ADR12 (read_pointer[7]), .ADR13 (read_pointer[8]),
+      .DO0  (read_data[0]), .DO1  (read_data[1]), .DO2  (read_data[2]), .DO3  (read_data[3]),
+      .DO4  (read_data[4]), .DO5  (read_data[5]), .DO6  (read_data[6]), .DO7  (read_data[7]),
+      .DO8  (read_data[8]), .DO9  (read_data[9]), .DO10 (read_data[10]), .DO11 (read_data[11]),
+      .DO12 (read_data[12]), .DO13 (read_data[13]), .DO14 (read_data[14]), .DO15 (read_data[15]),
+      .DO16 (read_data[16]), .DO17 (read_data[17]), .DO18 (read_data[18]), .DO19 (read_data[19]),
+      .DO20 (read_data[20]), .DO21 (read_data[21]), .DO22 (read_data[22]), .DO23 (read_data[23]),
+      .DO24 (read_data[24]), .DO25 (read_data[25]), .DO26 (read_data[26]), .DO27 (read_data[27]),
+      .DO28 (read_data[28]), .DO29 (read_data[29]), .DO30 (read_data[30]), .DO31 (read_data[31]),
+      .DO32 (read_data[32]), .DO33 (read_data[33]), .DO34 (read_data[34]), .DO35 (read_data[35])
+    );
+`else
+    logic [WIDTH-1:0] memory [DEPTH];
+    logic [WIDTH-1:0] memory_data;
+
+    always_ff @(posedge write_clk) begin
+      if (write_accept)
+        memory[write_pointer[ADDR_BITS-1:0]] <= write_data;
+    end
+
+    always_ff @(posedge read_clk) begin
       memory_data <= memory[read_pointer[ADDR_BITS-1:0]];
-    if (consume)
-      read_data <= second_data;
-    if (advance && remaining == 2'd0)
-      read_data <= memory_data;
-    if (advance && remaining == 2'd1)
-      second_data <= memory_data;
+      read_data   <= memory_data;
+    end
+`endif
+  end else begin : fall_through_read
+    // The block RAM output has a long clock-to-output and the RAM may be placed
+    // far from the reader. Two fabric registers follow it, and the RAM is read
+    // whenever the three stages hold at most two words, so neither read_ready nor
+    // read_data has a combinational path to or from the RAM.
+    logic [WIDTH-1:0] memory [DEPTH];
+    logic [WIDTH-1:0] memory_data;
+    logic [WIDTH-1:0] second_data;
+    logic             memory_valid;
+    logic [1:0]       held_words;
+    logic             consume;
+    logic [1:0]       remaining;
+    logic             advance;
+
+    always_ff @(posedge write_clk) begin
+      if (write_accept)
+        memory[write_pointer[ADDR_BITS-1:0]] <= write_data;
+    end
+
+    always_ff @(posedge read_clk) begin
+      if (fetch)
+        memory_data <= memory[read_pointer[ADDR_BITS-1:0]];
+      if (consume)
+        read_data <= second_data;
+      if (advance && remaining == 2'd0)
+        read_data <= memory_data;
+      if (advance && remaining == 2'd1)
+        second_data <= memory_data;
+    end
+
+    assign fetch           = !read_hold && !empty && 2'(memory_valid) + held_words <= 2'd2;
+    assign consume         = read_valid && read_ready;
+    assign remaining       = held_words - 2'(consume);
+    assign advance         = memory_valid && remaining != 2'd2;
+    assign read_data_valid = read_valid;
+    assign mark_taken      = consume && read_mark;
+    // held_words clears a cycle after the hold rises, so the hold masks it
+    assign read_valid      = held_words != 2'd0 && !read_hold;
+
+    always_ff @(posedge read_clk or posedge read_reset) begin
+      if (read_reset) begin
+        memory_valid <= 1'b0;
+        held_words   <= '0;
+      end else if (read_hold) begin
+        memory_valid <= 1'b0;
+        held_words   <= '0;
+      end else begin
+        if (fetch)
+          memory_valid <= 1'b1;
+        else if (advance)
+          memory_valid <= 1'b0;
+        held_words <= remaining + 2'(advance);
+      end
+    end
   end
 
   // write pointer
@@ -286,7 +404,6 @@ module async_fifo #(
   logic [P-1:0] mark_gray_seen;
   logic [P-1:0] read_mark_count;
   logic [P-1:0] read_mark_gray;
-  logic         empty;
 
   sync_bit #(.WIDTH(P), .STAGES(3)) write_gray_sync (
     .clk   (read_clk),
@@ -302,28 +419,18 @@ module async_fifo #(
     .q     (mark_gray_seen)
   );
 
-  assign empty       = read_gray == write_gray_seen;
-  assign fetch       = !read_hold && !empty && 2'(memory_valid) + held_words <= 2'd2;
-  assign consume     = read_valid && read_ready;
-  assign remaining   = held_words - 2'(consume);
-  assign advance     = memory_valid && remaining != 2'd2;
-  // held_words clears a cycle after the hold rises, so the hold masks it
-  assign read_valid  = held_words != 2'd0 && !read_hold;
+  assign empty = read_gray == write_gray_seen;
 
   always_ff @(posedge read_clk or posedge read_reset) begin
     if (read_reset) begin
       read_pointer    <= '0;
       read_gray       <= '0;
-      memory_valid    <= 1'b0;
-      held_words      <= '0;
       read_mark_count <= '0;
       read_mark_gray  <= '0;
       read_marked     <= 1'b0;
     end else if (read_hold) begin
       read_pointer    <= '0;
       read_gray       <= '0;
-      memory_valid    <= 1'b0;
-      held_words      <= '0;
       read_mark_count <= '0;
       read_mark_gray  <= '0;
       read_marked     <= 1'b0;
@@ -334,12 +441,7 @@ module async_fifo #(
         read_pointer <= read_pointer + 1'b1;
         read_gray    <= to_gray(read_pointer + 1'b1);
       end
-      if (fetch)
-        memory_valid <= 1'b1;
-      else if (advance)
-        memory_valid <= 1'b0;
-      held_words <= remaining + 2'(advance);
-      if (consume && read_mark) begin
+      if (mark_taken) begin
         read_mark_count <= read_mark_count + 1'b1;
         read_mark_gray  <= to_gray(read_mark_count + 1'b1);
       end

@@ -390,6 +390,7 @@ module access_mac
     .read_ready  (read_ready),
     .read_mark   (1'b0),
     /* verilator lint_off PINCONNECTEMPTY */
+    .read_data_valid (),
     .read_marked (),
     /* verilator lint_on PINCONNECTEMPTY */
     .read_held   (read_held)

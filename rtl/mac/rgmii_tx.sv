@@ -7,6 +7,7 @@ module rgmii_tx
   input  fifo_word_t word,
   input  logic       word_valid,
   output logic       word_ready,
+  input  logic       word_arrived,
   output logic       word_mark,
   input  logic       frame_ready,
   input  logic       fifo_held,
@@ -53,16 +54,20 @@ module rgmii_tx
   logic        held;
   fifo_word_t  next_word;
   logic        next_valid;
+  logic        pending;
+  logic        landed;
 
   // next word
-  // The fifo is read into a register of its own whenever that is empty, so the
-  // fifo's read control depends on one flop and not on this state machine. A
-  // word takes two cycles to arrive and is used every four.
-  assign word_ready = !next_valid;
-  assign word_mark  = word.last;
+  // One word is taken from the fifo whenever this register is empty and no word
+  // is on its way. It arrives three cycles after the last one was used, just in
+  // time for a word that lasts four. The register loads on word_arrived alone,
+  // a flop in the fifo, because the block RAM that drives it may be placed
+  // anywhere.
+  assign word_ready = !next_valid && !pending && !held;
+  assign word_mark  = landed && next_word.last;
 
   always_ff @(posedge clk) begin
-    if (!next_valid)
+    if (word_arrived)
       next_word <= word;
   end
 
@@ -91,12 +96,19 @@ module rgmii_tx
       discarded  <= 1'b0;
       held       <= 1'b0;
       next_valid <= 1'b0;
+      pending    <= 1'b0;
+      landed     <= 1'b0;
     end else begin
       held       <= fifo_held;
       if (held || discard_word || load_word)
         next_valid <= 1'b0;
-      else if (word_valid)
+      else if (word_arrived)
         next_valid <= 1'b1;
+      if (held || word_arrived)
+        pending <= 1'b0;
+      else if (word_valid && word_ready)
+        pending <= 1'b1;
+      landed     <= word_arrived;
       sent       <= 1'b0;
       aborted    <= 1'b0;
       discarded  <= discard_word && next_word.last;

@@ -250,32 +250,35 @@ module worker_mac
   fifo_word_t tx_word;
   logic       tx_word_valid;
   logic       tx_word_ready;
+  logic       tx_word_arrived;
   logic       tx_word_mark;
   logic       tx_frame_ready;
   logic       tx_held;
 
   async_fifo #(
-    .WIDTH     ($bits(fifo_word_t)),
-    .ADDR_BITS (ADDR_BITS)
+    .WIDTH         ($bits(fifo_word_t)),
+    .ADDR_BITS     (ADDR_BITS),
+    .FIXED_LATENCY (1'b1)
   ) fifo (
-    .write_clk   (core_clk),
-    .write_reset (core_reset),
-    .write_data  (word),
-    .write_valid (word_valid),
-    .write_ready (word_ready),
-    .write_mark  (word.last),
-    .write_held  (write_held),
+    .write_clk       (core_clk),
+    .write_reset     (core_reset),
+    .write_data      (word),
+    .write_valid     (word_valid),
+    .write_ready     (word_ready),
+    .write_mark      (word.last),
+    .write_held      (write_held),
     /* verilator lint_off PINCONNECTEMPTY */
-    .write_used  (),
+    .write_used      (),
     /* verilator lint_on PINCONNECTEMPTY */
-    .read_clk    (tx_clk),
-    .read_reset  (tx_reset),
-    .read_data   (tx_word),
-    .read_valid  (tx_word_valid),
-    .read_ready  (tx_word_ready),
-    .read_mark   (tx_word_mark),
-    .read_marked (tx_frame_ready),
-    .read_held   (tx_held)
+    .read_clk        (tx_clk),
+    .read_reset      (tx_reset),
+    .read_data       (tx_word),
+    .read_valid      (tx_word_valid),
+    .read_ready      (tx_word_ready),
+    .read_data_valid (tx_word_arrived),
+    .read_mark       (tx_word_mark),
+    .read_marked     (tx_frame_ready),
+    .read_held       (tx_held)
   );
 
   // transmit
@@ -284,22 +287,23 @@ module worker_mac
   logic tx_discarded;
 
   rgmii_tx transmit (
-    .clk         (tx_clk),
-    .reset       (tx_reset),
-    .word        (tx_word),
-    .word_valid  (tx_word_valid),
-    .word_ready  (tx_word_ready),
-    .word_mark   (tx_word_mark),
-    .frame_ready (tx_frame_ready),
-    .fifo_held   (tx_held),
-    .pause       (pause_active),
-    .data_rise   (tx_data_rise),
-    .data_fall   (tx_data_fall),
-    .ctl_rise    (tx_ctl_rise),
-    .ctl_fall    (tx_ctl_fall),
-    .sent        (tx_sent),
-    .aborted     (tx_aborted),
-    .discarded   (tx_discarded)
+    .clk          (tx_clk),
+    .reset        (tx_reset),
+    .word         (tx_word),
+    .word_valid   (tx_word_valid),
+    .word_ready   (tx_word_ready),
+    .word_arrived (tx_word_arrived),
+    .word_mark    (tx_word_mark),
+    .frame_ready  (tx_frame_ready),
+    .fifo_held    (tx_held),
+    .pause        (pause_active),
+    .data_rise    (tx_data_rise),
+    .data_fall    (tx_data_fall),
+    .ctl_rise     (tx_ctl_rise),
+    .ctl_fall     (tx_ctl_fall),
+    .sent         (tx_sent),
+    .aborted      (tx_aborted),
+    .discarded    (tx_discarded)
   );
 
   // frames that left the fifo, gray coded into core_clk

@@ -56,6 +56,7 @@ module async_fifo_tb;
   logic [WIDTH-1:0] read_data;
   logic             read_valid;
   logic             read_ready;
+  logic             read_data_valid;
   logic             read_mark;
   logic             read_marked;
   logic             read_held;
