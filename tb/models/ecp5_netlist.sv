@@ -173,3 +173,70 @@ module DP16KD #(
           DOB0} = out_b;
 
 endmodule
+
+// The library's PDPW16KD declares its ports and parameters only. This model
+// covers the 36-bit mode with byte enables, REGMODE NOREG and OUTREG, CSDECODE
+// 0b000 and the clock multiplexers CLKW and CLKR. DO returns each bit from the
+// DI bit of the same index, as the primitive is documented.
+module PDPW16KD #(
+  parameter int DATA_WIDTH_W = 36,
+  parameter int DATA_WIDTH_R = 36,
+  parameter REGMODE = "NOREG",
+  parameter RESETMODE = "SYNC",
+  parameter ASYNC_RESET_RELEASE = "SYNC",
+  parameter CSDECODE_W = "0b000",
+  parameter CSDECODE_R = "0b000",
+  parameter CLKWMUX = "CLKW",
+  parameter CLKRMUX = "CLKR",
+  parameter GSR = "ENABLED",
+  parameter INIT_DATA = "STATIC"
+) (
+  input  wire DI35, DI34, DI33, DI32, DI31, DI30, DI29, DI28, DI27, DI26, DI25, DI24, DI23, DI22, DI21, DI20, DI19,
+  input  wire DI18, DI17, DI16, DI15, DI14, DI13, DI12, DI11, DI10, DI9, DI8, DI7, DI6, DI5, DI4, DI3, DI2, DI1, DI0,
+  input  wire ADW8, ADW7, ADW6, ADW5, ADW4, ADW3, ADW2, ADW1, ADW0,
+  input  wire BE3, BE2, BE1, BE0, CEW, CLKW, CSW2, CSW1, CSW0,
+  input  wire ADR13, ADR12, ADR11, ADR10, ADR9, ADR8, ADR7, ADR6, ADR5, ADR4, ADR3, ADR2, ADR1, ADR0,
+  input  wire CER, OCER, CLKR, CSR2, CSR1, CSR0, RST,
+  output wire DO35, DO34, DO33, DO32, DO31, DO30, DO29, DO28, DO27, DO26, DO25, DO24, DO23, DO22, DO21, DO20, DO19,
+  output wire DO18, DO17, DO16, DO15, DO14, DO13, DO12, DO11, DO10, DO9, DO8, DO7, DO6, DO5, DO4, DO3, DO2, DO1, DO0
+);
+
+  wire [35:0] data = {DI35, DI34, DI33, DI32, DI31, DI30, DI29, DI28, DI27, DI26, DI25, DI24, DI23, DI22, DI21, DI20,
+                      DI19, DI18, DI17, DI16, DI15, DI14, DI13, DI12, DI11, DI10, DI9, DI8, DI7, DI6, DI5, DI4, DI3,
+                      DI2, DI1, DI0};
+  wire [8:0]  write_address = {ADW8, ADW7, ADW6, ADW5, ADW4, ADW3, ADW2, ADW1, ADW0};
+  wire [8:0]  read_address = {ADR13, ADR12, ADR11, ADR10, ADR9, ADR8, ADR7, ADR6, ADR5};
+  wire [3:0]  byte_enable = {BE3, BE2, BE1, BE0};
+  wire        write_clock = CLKWMUX == "INV" ? !CLKW : CLKW;
+  wire        read_clock = CLKRMUX == "INV" ? !CLKR : CLKR;
+  wire        async_reset = RESETMODE == "ASYNC" && RST;
+
+  logic [35:0] words [512];
+  logic [35:0] latch = '0;
+  logic [35:0] held = '0;
+
+  initial
+    if (DATA_WIDTH_W != 36 || DATA_WIDTH_R != 36 || CSDECODE_W != "0b000" || CSDECODE_R != "0b000")
+      $fatal(1, "PDPW16KD model: only the 36-bit mode with CSDECODE 0b000 is modelled");
+
+  always @(posedge write_clock)
+    if (CEW && {CSW2, CSW1, CSW0} == 3'b000)
+      for (int part = 0; part < 4; part++)
+        if (byte_enable[part]) words[write_address][9 * part +: 9] <= data[9 * part +: 9];
+
+  always @(posedge read_clock or posedge async_reset)
+    if (async_reset) begin
+      latch <= '0;
+      held  <= '0;
+    end else begin
+      if (RST) latch <= '0;
+      else if (CER && {CSR2, CSR1, CSR0} == 3'b000) latch <= words[read_address];
+      if (RST) held <= '0;
+      else if (OCER) held <= latch;
+    end
+
+  assign {DO35, DO34, DO33, DO32, DO31, DO30, DO29, DO28, DO27, DO26, DO25, DO24, DO23, DO22, DO21, DO20, DO19, DO18,
+          DO17, DO16, DO15, DO14, DO13, DO12, DO11, DO10, DO9, DO8, DO7, DO6, DO5, DO4, DO3, DO2, DO1,
+          DO0} = REGMODE == "OUTREG" ? held : latch;
+
+endmodule

@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module async_fifo_tb;
+module async_fifo_tb #(
+  parameter bit FIXED_LATENCY = 1'b0
+);
 
   localparam int WIDTH = 36;
 
@@ -61,7 +63,7 @@ module async_fifo_tb;
   logic             read_marked;
   logic             read_held;
 
-  async_fifo #(.WIDTH(WIDTH), .ADDR_BITS(9)) dut (.*);
+  async_fifo #(.WIDTH(WIDTH), .ADDR_BITS(9), .FIXED_LATENCY(FIXED_LATENCY)) dut (.*);
 
   // writer: an increasing sequence, every fifth value marked
   int unsigned next_value = 1;
@@ -101,8 +103,13 @@ module async_fifo_tb;
   bit          reset_since_read = 1;
   bit          read_held_last = 0;
   int          values_read = 0;
+  logic        word_seen;
+  logic [1:0]  takes = '0;
 
-  assign read_mark = is_marked(read_data[31:0]);
+  // A word is checked when it is transferred, or with a fixed latency when it
+  // arrives two cycles after its transfer.
+  assign word_seen = FIXED_LATENCY ? read_data_valid : read_valid && read_ready;
+  assign read_mark = is_marked(read_data[31:0]) && (!FIXED_LATENCY || read_data_valid);
 
   always @(posedge read_clk) begin
     if (read_reset)
@@ -110,11 +117,18 @@ module async_fifo_tb;
     if (read_held) begin
       reset_since_read <= 1;
       check(!read_valid, "read_valid high while the read side is held");
+      check(!read_data_valid, "read_data_valid high while the read side is held");
+    end
+    if (FIXED_LATENCY) begin
+      takes <= {takes[0], read_valid && read_ready};
+      check(!read_data_valid || takes[1], "a word arrived without a transfer two cycles earlier");
+      check(!takes[1] || read_held || read_held_last || read_data_valid,
+            "a word transferred two cycles earlier did not arrive");
     end
     if (read_held_last && !read_held)
       reset_boundary <= boundary_pending;
     read_held_last <= read_held;
-    if (read_valid && read_ready) begin
+    if (word_seen) begin
       values_read <= values_read + 1;
       check(read_data[35:32] == 4'h5, "read data corrupted");
       check(read_data[31:0] > last_value, $sformatf("value %0d after %0d", read_data[31:0], last_value));

@@ -32,15 +32,20 @@ rx_delay_FLAGS   := --timescale 1ns/1ps
 async_fifo_SOURCES := rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/common/async_fifo.sv tb/unit/async_fifo_tb.sv
 async_fifo_FLAGS   := --timescale 1ns/1ps
 
-UNITS := framer register_bus reorder parser secded lookup mac async_fifo rx_delay
+# the same bench on the fixed-latency read side of the transmit FIFOs
+async_fifo_fixed_SOURCES := $(async_fifo_SOURCES)
+async_fifo_fixed_FLAGS   := --timescale 1ns/1ps -GFIXED_LATENCY=1
+async_fifo_fixed_TOP     := async_fifo
+
+UNITS := framer register_bus reorder parser secded lookup mac async_fifo async_fifo_fixed rx_delay
 
 .PHONY: all $(UNITS) lookup_unfenced
 all: $(UNITS) lookup_unfenced
 
 $(UNITS):
 	@mkdir -p $(BUILD)/$@
-	$(VERILATOR) $($@_FLAGS) --top-module $@_tb -Mdir $(BUILD)/$@ $($@_SOURCES) > $(BUILD)/$@/build.log 2>&1 || { tail -50 $(BUILD)/$@/build.log; exit 1; }
-	$(BUILD)/$@/V$@_tb
+	$(VERILATOR) $($@_FLAGS) --top-module $(or $($@_TOP),$@)_tb -Mdir $(BUILD)/$@ $($@_SOURCES) > $(BUILD)/$@/build.log 2>&1 || { tail -50 $(BUILD)/$@/build.log; exit 1; }
+	$(BUILD)/$@/V$(or $($@_TOP),$@)_tb
 
 # The counterexample of the message model, run on a copy of the lookup unit
 # whose host write no longer waits for the SRAM pipeline to drain. It passes
