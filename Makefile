@@ -65,7 +65,7 @@ pack: synth
 
 pnr: synth
 	@mkdir -p $(BUILD)/pnr-$(SEED)
-	$(STAGE) --name pnr-$(SEED) --inputs $(BUILD)/synth/$(TOP).json $(LPF) flow/pnr.sh flow/qspi_region.py scripts/pnr_report.py scripts/check_rx_delay.py rtl/top/card_top.sv --outputs $(BUILD)/pnr-$(SEED)/$(TOP).bit -- \
+	$(STAGE) --name pnr-$(SEED) --inputs $(BUILD)/synth/$(TOP).json $(LPF) flow/pnr.sh flow/regions.py scripts/pnr_report.py scripts/check_rx_delay.py rtl/top/card_top.sv --outputs $(BUILD)/pnr-$(SEED)/$(TOP).bit -- \
 	  flow/pnr.sh $(BUILD)/pnr-$(SEED) $(SEED) $(BUILD)/synth/$(TOP).json $(LPF)
 
 model:

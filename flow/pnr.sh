@@ -10,7 +10,7 @@ mkdir -p "$out"
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$netlist" --lpf "$lpf" \
   --placer static --seed "$seed" \
-  --pre-place "$(dirname "$0")/qspi_region.py" \
+  --pre-place "$(dirname "$0")/regions.py" \
   --report "$out/report.json" --detailed-timing-report \
   --write "$out/placed.json" --textcfg "$out/card_top.config" \
   --log "$out/pnr.log" || status=$?
