@@ -54,14 +54,15 @@ LINE_EDITS = {
     ],
     "lookup_request_open": [
         ("rtl/lookup/session_lookup.sv",
-         "  assign request_ready = !input_valid && host_state == HOST_IDLE && !reset && !core_reset;\n",
-         "  assign request_ready = !input_valid && host_state == HOST_IDLE && (!reset || FAULT) && !core_reset;\n"),
+         "  assign request_ready = !input_valid && (host_state == HOST_IDLE || !table_cleared) && !reset && !core_reset;\n",
+         "  assign request_ready = !input_valid && (host_state == HOST_IDLE || !table_cleared) && (!reset || FAULT) &&\n"
+         "                         !core_reset;\n"),
         ("rtl/top/card_core.sv", "    .request_valid     (lookup_valid),\n",
          "    .request_valid     (lookup_valid || FAULT && lookup.reset && !core_reset),\n"),
     ],
     "fifo_write": [
-        ("rtl/common/async_fifo.sv", "  assign write_ready  = !write_hold && !full;\n",
-         "  assign write_ready  = (!write_hold || FAULT) && !full;\n"),
+        ("rtl/common/async_fifo.sv", "  assign write_ready      = !write_hold && !full;\n",
+         "  assign write_ready      = (!write_hold || FAULT) && !full;\n"),
         ("rtl/mac/access_mac.sv", "    .write_valid (write_valid),\n",
          "    .write_valid (write_valid || FAULT && write_held),\n"),
     ],
@@ -104,8 +105,8 @@ SCENARIO_FAULTS = {
         "tests/cases/directed/restart", "core_reset_host", [],
         r"read handed over at the second edge after the core reset: status"),
     "transmit_ready_held": (
-        [("rtl/common/async_fifo.sv", "  assign write_ready  = (!write_hold || reset_fault_fifo_write) && !full;\n",
-          "  assign write_ready  = (!write_hold || reset_fault_fifo_write || FAULT) && !full;\n")],
+        [("rtl/common/async_fifo.sv", "  assign write_ready      = (!write_hold || reset_fault_fifo_write) && !full;\n",
+          "  assign write_ready      = (!write_hold || reset_fault_fifo_write || FAULT) && !full;\n")],
         "tests/cases/directed/continue", "tx_reset_offer", [],
         r"transmit FIFOs ready \d+ in the first core cycle after the transmit reset"),
     "count_kept_when_cut": (
