@@ -10,11 +10,11 @@ the upper right PLL (X125/Y4), and PLL B, which makes ``tx_clk`` and
 ``tx_clk_90``, the lower right PLL (X124/Y94). The data path therefore runs from
 left to right, with the lookup hanging from the top edge into the middle.
 
-The placement is left to nextpnr's static placer, apart from one pre-place
-region. Every figure below comes from the routed netlist of the full-size run
-of the release named in the README's status, and the tables are printed by
-``scripts/floorplan.py placed.json --report report.json`` from that run's
-build folder.
+The placement is left to nextpnr's static placer, apart from the pre-place
+regions of ``flow/regions.py``. Every figure below comes from the routed netlist
+of the full-size run of the release named in the README's status, and the
+tables are printed by ``scripts/floorplan.py placed.json --report report.json``
+from that run's build folder.
 
 Placement of each unit
 ----------------------
@@ -94,12 +94,19 @@ Placement constraints
    * - Constraint
      - Cells
      - Reason
-   * - Region ``qspi_front``, X2 to X22, Y82 to Y94 (``flow/qspi_region.py``)
+   * - Region ``qspi_front``, X2 to X22, Y82 to Y94 (``flow/regions.py``)
      - The QSPI front end and its pad cells
      - Without it the placer put the front end up to 60 columns from its bank-8
        pins, and the pad-to-flop delays of ``qspi_io`` and ``qspi_cs_n`` were
        6.7 to 7.4 ns, which the QSPI budget cannot take. Inside the region they
        are 2.6 to 3.3 ns.
+   * - Regions ``worker_fifo_0`` to ``worker_fifo_3``, X78 to X125, rows Y15 to
+       Y61, Y0 to Y40, Y30 to Y76 and Y63 to Y95 (``flow/regions.py``)
+     - The block RAM of the transmit FIFO of worker port 0 to 3, one cell each
+     - Each RAM stays within 48 columns and 20 rows of its port's transmit pins
+       (rows Y35 to Y41, Y17 to Y20, Y50 to Y56 and Y83 to Y86 at X126). The
+       RAM's data pulls the transmitter towards it, and seed 2 at e468c99 put the
+       RAM of port 0 at X37, with the FIFO's read registers at column 8.
    * - I/O registers
      - RGMII receive and transmit, SRAM address, data and control, QSPI read data
      - Placed in the I/O logic of their own pins by the LPF and the DDR and
@@ -110,11 +117,14 @@ Placement constraints
      - Fixed by their reference inputs C18 and U16, the dedicated inputs of the
        upper and lower right PLLs
 
-No other region or placement constraint is used. A region that held the worker
-MACs in the right half was tried against a stray placement of seed 2 and left
-out, because it cost seed 1 most of its ``core_clk`` margin (the release run
-record gives both runs). The crossings of the eight
-receive domains into ``core_clk`` sit next to their MACs, because each
+No other region or placement constraint is used. A region that held the whole
+worker MACs in the right half was tried against the stray placement of seed 2
+and left out, because it cost seed 1 most of its ``core_clk`` margin (the release
+run record gives both runs). Instead the transmit FIFO reads its RAM at a fixed
+latency, so that no logic lies between the RAM and the transmitter (RGMII MACs,
+Clock-Domain Crossings and Top Level, section Crossing cells), and only the four
+RAM cells are held. The crossings of the eight receive domains into
+``core_clk`` sit next to their MACs, because each
 asynchronous FIFO is placed by the placer with its write side, and every
 crossing's routed delay is checked against the bound of the clock and reset
 plan by ``scripts/pnr_report.py``.

@@ -170,13 +170,18 @@ Transmit
 
 The framer writes ``fifo_word_t`` words, without a status word, into the FIFO
 through ``word``, ``word_valid`` and ``word_ready``. The FIFO counts the words with
-``last`` set on both sides. ``rgmii_tx`` reads the FIFO into a word register
-of its own whenever that register is empty, so the FIFO's read control depends on
-a single flop, and a word arrives within two cycles of being used, against the
-four cycles that a word lasts on the wire. It starts a frame only when the first
-word is in that register and at least one whole frame is in the FIFO, so it never
-runs empty in a frame. The longest output
-frame, 1,622 bytes or 406 words, fits the 512-word FIFO.
+``last`` set on both sides. Its read side has a fixed latency (``FIXED_LATENCY``
+set, see the crossing cells below). ``rgmii_tx`` takes one word at a time into a
+word register of its own, whenever that register is empty and no word is on its
+way. The word comes straight from the output register of the block RAM two
+cycles after it is taken, and the register loads it on ``read_data_valid``, a
+flop, so no logic lies between the RAM and the transmitter wherever the RAM is
+placed. The RAM is also held near the port's transmit pins (Floorplan, section
+Placement constraints). The next word arrives three cycles after the last one
+was used, against the four cycles that a word lasts on the wire. The transmitter starts a frame
+only when the first word is in that register and at least one whole frame is in
+the FIFO, so it never runs empty in a frame. The longest output frame, 1,622
+bytes or 406 words, fits the 512-word FIFO.
 
 .. list-table::
    :header-rows: 1
@@ -311,19 +316,37 @@ Crossing cells
      - ``write_clk``, ``write_reset``, ``write_data``, ``write_valid``,
        ``write_ready``, ``write_mark``, ``write_held``, ``write_used``,
        ``read_clk``, ``read_reset``, ``read_data``, ``read_valid``,
-       ``read_ready``, ``read_mark``, ``read_marked``, ``read_held``; ``WIDTH``
-       (36), ``ADDR_BITS`` (9)
+       ``read_ready``, ``read_data_valid``, ``read_mark``, ``read_marked``,
+       ``read_held``; ``WIDTH`` (36), ``ADDR_BITS`` (9), ``FIXED_LATENCY`` (0)
      - See below.
 
 ``async_fifo`` keeps ``2**ADDR_BITS`` words in one block RAM with Gray-coded
-pointers that cross through three flops. Two fabric registers follow the RAM's
-read register, and the RAM is read whenever the three stages hold at most two
-words. ``read_data`` and ``read_valid`` are therefore first-word fall-through
-from flip-flops, ``read_ready`` has no combinational path to the RAM, and one
-word per cycle is sustained. The contents of ``read_data`` are undefined while
-``read_valid`` is low. ``write_used`` is the occupancy seen from the write side,
-up to three cycles late and never low. ``read_marked`` is high while a word
-written with ``write_mark`` set has not yet been read with ``read_mark`` set.
+pointers that cross through three flops. With ``FIXED_LATENCY`` clear, as in the
+access MACs, two fabric registers follow the RAM's read register, and the RAM is
+read whenever the three stages hold at most two words. ``read_data`` and
+``read_valid`` are therefore first-word fall-through from flip-flops,
+``read_ready`` has no combinational path to the RAM, and one word per cycle is
+sustained. ``read_data_valid`` is ``read_valid``. The contents of ``read_data``
+are undefined while ``read_valid`` is low.
+
+With ``FIXED_LATENCY`` set, as in the worker MACs, the FIFO is one PDPW16KD of
+512 x 36 with its output register (``REGMODE`` ``OUTREG``), which reads the
+address of the read pointer in every cycle. ``read_valid`` is high while a word
+can be taken, and a transfer (``read_valid`` and ``read_ready``) takes the head
+word. The word is on ``read_data`` exactly two cycles later, for one cycle, with
+``read_data_valid`` high. ``read_data`` comes from the RAM's output register
+(0.72 to 0.74 ns from the clock in nextpnr's timing model, against 4.26 ns
+without it) and ``read_data_valid`` from a flop, so a reader that loads
+``read_data`` with ``read_data_valid`` alone has a path of one net from a
+register to a register, however far from the RAM it is placed. A read of an address that is being
+written, while the FIFO is empty, is never taken. ``read_mark`` counts a marked
+word in every cycle in which it is high, and the reader raises it once for each
+marked word after it has arrived. Simulation uses a behavioural array with the
+same two-cycle latency, and synthesis the PDPW16KD (``SYNTHESIS`` defined).
+
+``write_used`` is the occupancy seen from the write side, up to three cycles
+late and never low. ``read_marked`` is high while a word written with
+``write_mark`` set has not yet been read with ``read_mark`` set.
 The mark count crosses a cycle behind the write pointer, so the marked word is
 readable when ``read_marked`` rises. ``read_marked`` is a register and falls one
 cycle after the last marked word has been read, so a reader must not act on it
@@ -333,8 +356,10 @@ tail). All outputs are synchronous to their own clock.
 The FIFO resets as a pair. A side whose reset input is asserted becomes busy and
 holds the other side through a two-flop synchronizer. A held side zeroes its
 pointers, clears ``read_valid`` or ``write_ready`` and reports ``read_held`` or
-``write_held``. After its own reset the busy side toggles a token, which the
-held side echoes once it has been held for two cycles. The busy side stays busy
+``write_held``. A fixed-latency read side drops the words in flight on the
+input of its hold register, so ``read_data_valid`` is low in every cycle in
+which ``read_held`` is high. After its own reset the busy side toggles a token,
+which the held side echoes once it has been held for two cycles. The busy side stays busy
 for four cycles after the echo returns. Because the pointers cross through
 one flop more than the busy level, a pointer that has jumped to zero is never
 used before the hold, and both sides have seen each other's zero pointers before
@@ -502,19 +527,22 @@ Resources and timing
      - Flip-flops
      - EBR
    * - ``access_mac``
-     - 494
+     - 580
      - 50
-     - 552
+     - 555
      - 1
    * - ``worker_mac``
-     - 779
+     - 761
      - 84
-     - 854
+     - 799
      - 1
 
-The out-of-context runs of both units with ``rx_clk`` and ``tx_clk`` at
-166 MHz and ``core_clk`` at 120 MHz meet every clock. The figures and the worst
-paths are kept with the run record of the MAC out-of-context runs.
+The figures are those of commit d549185, whose ``worker_mac`` has the
+fixed-latency transmit FIFO (810 LUT4 and 870 flip-flops at e468c99). The
+out-of-context runs of both units with ``rx_clk`` and ``tx_clk`` at 166 MHz and
+``core_clk`` at 120 MHz meet every clock. The figures and the worst paths are
+kept with the run record of the MAC out-of-context runs, and those of
+``worker_mac`` at d549185 with the run record of the transmit FIFO read path.
 
 Verification
 ------------
@@ -526,7 +554,12 @@ duplicates, that gaps occur only across a pair reset, that nothing written befor
 a pair reset is read after it, that each side is held while the other is in
 reset or its clock is stopped, that ``read_valid`` is low in every cycle in
 which ``read_held`` is high, that the FIFO fills to 512 words and drains, and
-that ``read_marked`` never claims a mark that is not there.
+that ``read_marked`` never claims a mark that is not there. It runs a second
+time with ``FIXED_LATENCY`` set (``async_fifo_fixed``), where it checks each
+word when it arrives and also that every word arrives exactly two cycles after
+its transfer unless a hold falls in between, and that ``read_data_valid`` is low
+while ``read_held`` is high. Copies of the FIFO that drop the words in flight a
+cycle late, or deliver them a cycle late, each fail it.
 
 ``tb/unit/mac_tb.sv`` drives both MACs. Access frames of every kind (good, bad
 FCS, runts, 1,600 and 1,601 bytes, RX_ER, misaligned, 8, 6, 5, 3 and 1 bytes
@@ -558,7 +591,9 @@ cut frame must neither count nor pause, and a PAUSE frame after the port rejoins
 must count. Last, 20 worker frames of an SFD alone arrive back to back, ending
 16 ns apart, and then 20 more with the receive clock at 250 MHz, ending 8 ns
 apart, and each burst must give exactly 20 ``WORKER_RX_DISCARDS`` events. The
-toggle crossing used before counted 10 of the second burst.
+toggle crossing used before counted 10 of the second burst. A copy of
+``rgmii_tx`` that takes a second word from the FIFO while one is on its way
+fails the bench with 3,211 failed checks.
 
 ``tb/unit/rx_delay_tb.sv`` drives the register file through its bus-side
 handshake with five DELAYF models per port. The model counts taps as the cell
@@ -587,6 +622,8 @@ non-zero on a failure.
      tb/unit/async_fifo_tb.sv
    build/unit/async_fifo/Vasync_fifo_tb
 
+   make -f tb/unit/unit.mk BUILD=$PWD/build/unit async_fifo_fixed
+
    verilator --binary --timing -O2 -Wall -Wno-fatal -Wno-SYMRSVDWORD -Wno-UNUSEDSIGNAL \
      -Wno-UNUSEDPARAM -Wno-TIMESCALEMOD --top-module mac_tb -Mdir build/unit/mac \
      rtl/common/steer_pkg.sv rtl/common/reset_sync.sv rtl/common/sync_bit.sv \
@@ -612,3 +649,9 @@ Limits
   the sampling point. The top-level testbench does not write ``RX_DELAY``.
 * The routed delays of the crossings are bounded only by the clock and reset
   plan. nextpnr reports them but does not check them.
+* The RTL simulations of the transmit FIFO use the behavioural array. The
+  PDPW16KD with its output register runs only in the netlist smoke test, against
+  a model that follows the primitive's documentation and no device.
+* A fixed-latency FIFO is one 512 x 36 block RAM and moves at most one word a
+  cycle. The transmitter takes one word at a time, so the transmit FIFO holds
+  512 words and the transmitter's own word.

@@ -1186,6 +1186,9 @@ minutes.
    * - ``DP16KD``
      - ``tb/models/ecp5_netlist.sv``, the library declares ports and parameters only
      - Output registers (``REGMODE`` other than ``NOREG``), chip-select decoding, the global set and reset, and the result of a read and a write of one address on the two ports in the same cycle. Widths 1, 2 and 4 sharing a block with widths 9 and 18 follow the ``INITVAL`` layout that yosys writes, not a checked device layout.
+   * - ``PDPW16KD``
+     - ``tb/models/ecp5_netlist.sv``, the library declares ports and parameters only
+     - Widths other than 36, chip-select decoding other than ``0b000``, initial contents, the global set and reset, and the result of a read and a write of one address in the same cycle. Each ``DO`` bit returns the ``DI`` bit of the same index, as the primitive is documented, which no device run confirms.
    * - ``TRELLIS_IO``
      - ``tb/models/ecp5_netlist.sv``, replacing the library's model, whose compare of T with z Verilator rejects
      - A pad whose T is undriven

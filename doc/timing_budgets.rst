@@ -429,7 +429,8 @@ Routed fabric delays
 --------------------
 
 From the full-size runs of commit aecc13e, seeds 1 to 4, with the QSPI
-front end held in the bank-8 corner by ``flow/qspi_region.py``. nextpnr gives
+front end held in the bank-8 corner by the region ``qspi_front``
+(``flow/regions.py``). nextpnr gives
 the delay from the pad's fabric port to the flop, or from the flop to the I/O
 cell, clock-to-output included. Pad buffers, the primary clock insertion delay
 and the paths inside the I/O cells are not in these figures.

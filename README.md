@@ -60,8 +60,14 @@ changes.
 
 Release 1.0 is commit e468c99. The figures below come from the release runs
 made from clean clones of that commit (`runs/release-1.0-2026-12-22.md`,
-`runs/pnr-2026-12-22-e468c99.md`), unless a line names another commit. Later
-commits change only documents and run records.
+`runs/pnr-2026-12-22-e468c99.md`), unless a line names another commit. Since
+then the transmit FIFOs of the worker MACs read their block RAMs at a fixed
+latency and the four RAMs are held near their pins (commits d549185 and
+4b3546c). On that RTL `make unit`, `make sim` (45 of 45 runs), `make
+sim-icarus`, `make sim-netlist` (456 checks), `make faults` (4 of 4) and the
+four place-and-route seeds were run again
+(`runs/pnr-2026-12-22-4b3546c-tx.md`); the full-length runs, line coverage,
+models and reset sweeps were not.
 
 ### Met
 
@@ -88,7 +94,7 @@ commits change only documents and run records.
 | Pin and bank plan | `make pins-check` on the LPF generated from the Trellis database; 17 bad cases each rejected |
 | Planted faults | 4 of 4 caught (`tests/faults/table.tsv`), each judged only where its check passes on the clean design |
 | Units out of context at a third over their clocks | parser 121.23 MHz (39162d9, worst of eight seeds), reorder 122.73 MHz (0fa7d2a), register bus 141.7 MHz, MACs 174.2 MHz (`core_clk`), worst of four seeds each (`runs/ooc-*.md`) |
-| Full-size place and route | every clock met, no hold slack below the assumed skew, every crossing within its bound and the bitstream packed on the committed seed 1 (`core_clk` 102.6 MHz against 90, `tx_clk` 157.7 against 125) and on seeds 3 and 4 (`core_clk` 90.9 and 101.8); seed 2 misses `tx_clk` (known issue 1); 54,072 logic cells, 137 EBR, 173 I/O |
+| Full-size place and route | at 4b3546c every clock met, no hold slack below the assumed skew, every crossing within its bound and the bitstream packed on all four seeds, seed 1 committed (`core_clk` 94.4, 103.7, 101.2 and 97.4 MHz against 90, `tx_clk` 178.1, 163.1, 183.2 and 156.3 against 125); at e468c99 seed 2 missed `tx_clk` (known issue 1); 53,786 logic cells, 137 EBR, 173 I/O |
 | Hold | worst hold slack 0.655 ns on every seed, rebuilt from the routed net delays against an assumed skew of 0.30 ns within one global clock (`scripts/pnr_report.py`, run by `make pnr`) |
 | Clock-domain crossings bounded in the routed delays | 37 of 37 worst paths between clock domains within the bounds of the clock plan on each of the four seeds |
 | Floorplan | `doc/floorplan.rst`: placement of each unit against its banks and clock inputs, the placement regions and their reasons, utilization by unit against the estimates, worst paths of each clock |
@@ -97,16 +103,21 @@ commits change only documents and run records.
 
 Known issues, each with its reason. None of them is hidden by an eased target.
 
-1. Full-size timing: seed 2 of the four release seeds misses `tx_clk` at
-   97.2 MHz, because the placer put read registers of worker port 0's
-   transmit FIFO at column 8, 80 columns from their port. A region holding
-   the worker MACs in the right half (commit 3e9405d) met every clock on seeds
-   1 and 4 but cut seed 1 to 90.26 MHz on `core_clk`, and was reverted. Seed 3
-   keeps only 0.9 % of `core_clk` margin (90.9 MHz, the release scheduler's
-   P2 arbiter). Seeds 1 and 3 took 55 and 64 minutes to route, against 13 to
-   25 minutes for the others; nextpnr's second router routed them in minutes
-   but at 87.2 and 68.9 MHz. nextpnr's own hold check takes the global clock
-   nets at zero delay.
+1. Full-size timing: at e468c99 seed 2 missed `tx_clk` at 97.2 MHz, because
+   the placer put worker port 0's transmit FIFO RAM at column 37 and its read
+   registers at column 8, 80 columns from the logic that enabled them. Since
+   4b3546c the FIFO reads its RAM at a fixed latency, with no logic between
+   the RAM and the transmitter, and each RAM is held near its port's pins; all
+   four seeds meet every clock. The least margins are 4.9 % on `core_clk`
+   (seed 1, 94.4 MHz, a lookup path) and 25 % on `tx_clk` (seed 4). Out of
+   context, with the RAM forced across the die, the transmit path still falls
+   to 123 MHz, so the RAM regions are needed as well. At e468c99 seed 3 kept
+   only 0.9 % of `core_clk` margin (the release scheduler's P2 arbiter).
+   Routing stalls on some seeds: seeds 1 and 3 took 55 and 64 minutes at
+   e468c99, seeds 1 and 4 took 52 and 68 minutes at 4b3546c on a loaded
+   machine, against 10 to 25 minutes for the others; nextpnr's second router
+   routed the e468c99 seeds in minutes but at 87.2 and 68.9 MHz. nextpnr's own
+   hold check takes the global clock nets at zero delay.
 2. Fragment reassembly limits (review F3, F4): fragments of one datagram that
    arrive on two access ports are not reassembled, and a datagram whose
    fragments arrive out of order is lost. A fifth concurrent datagram on a
@@ -190,10 +201,11 @@ Known issues, each with its reason. None of them is hidden by an eased target.
     unreachable; package functions and branches that hold an `$error`
     assertion are not measured by Verilator.
 17. The netlist smoke test is two-state and zero-delay, uses testbench models
-    for the block RAM and the I/O pads (the library's `DP16KD` has no
-    behaviour), skips the scrub wait and carries no window-wait or reset
-    checks. It takes about 15 min with synthesis, so it runs at release, not
-    in CI.
+    for the block RAMs and the I/O pads (the library's `DP16KD` and `PDPW16KD`
+    have no behaviour, and the bit order of the `PDPW16KD` model follows the
+    primitive's documentation, unchecked on a device), skips the scrub wait
+    and carries no window-wait or reset checks. It takes about 15 min with
+    synthesis, so it runs at release, not in CI.
 18. Murphi runs keep 109 s of margin to the 300 s limit on a quiet machine
     (`messages-window` 191 s) and less under load; `hold` is checked with
     sequence numbers modulo 4 only.
@@ -205,7 +217,13 @@ Known issues, each with its reason. None of them is hidden by an eased target.
     118 and 123 MHz with small netlist changes. The parser keeps 1.23 MHz over
     120 MHz on its worst of eight seeds.
 21. `make reset-faults` and `make sim-netlist-fault` were not run at the
-    release commit; their last runs are at earlier commits. The reset checks
+    release commit; their last runs are at earlier commits. `make
+    reset-faults` does not run at e468c99 or later: it expects 68 bound reset
+    checks where the design binds 64, and the scenario fault
+    `count_kept_when_cut` names `end_at`, which `qspi_front` no longer has.
+    With those two set aside, `count_events`, `toggle_pulse` and
+    `transmit_ready_held` are not reported as expected, at e468c99 as at
+    4b3546c. The reset checks
     bound at unit boundaries do not include the receive delay control or the
     context table clear.
 22. L2TPv3-over-IP outer headers, due after the first release, are not built.
