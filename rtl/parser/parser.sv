@@ -224,6 +224,7 @@ module parser
   logic [15:0]  pad_after;
   logic         drop_pfc;
   logic         pfc_truncated;
+  logic         header_beyond;
 
   // l2tpv3 over ip
   logic         l2tpv3_on;
@@ -262,6 +263,7 @@ module parser
   logic           plain_session;
   frame_class_t   plain_class;
   logic           decided;
+  logic           plain_decided;
   start_record_t  start_head;
   logic         start_head_valid;
   logic         start_room;
@@ -462,7 +464,7 @@ module parser
 
   // l2tpv3 over ip
   assign tunnel_protocol = b1 == IP_PROTOCOL_UDP || (b1 == IP_PROTOCOL_L2TPV3 && l2tpv3_on);
-  assign l2tp_encap      = l2tpv3 ? ENCAP_L2TPV3 : ENCAP_L2TPV2;
+  assign l2tp_encap      = encap_t'(l2tpv3 ? ENCAP_L2TPV3 : ENCAP_L2TPV2);
   assign session_zero    = {b0, b1, b2, b3} == 32'd0;
   assign session_outside = {b0, b1} != session_prefix;
   assign session_key     = (encap == ENCAP_L2TPV3) ? {key[47:16], cookie} : {48'd0, key};
@@ -495,23 +497,26 @@ module parser
       tag_expected    = 11'(ip_end - {1'b0, position});
       tag_need_length = ip_end;
     end
-    tag_inconsistent = (encap == ENCAP_L2TPV2 || encap == ENCAP_L2TPV3) && {1'b0, position} > ip_end;
+    tag_inconsistent = (encap == ENCAP_L2TPV2 || encap == ENCAP_L2TPV3) && header_beyond;
     tag_word = (tag_session || reassembling) ? frame_word + {1'b0, position[10:2]} : frame_word;
   end
 
-  // the record of a tunnel fragment is built and pushed in the cycle after its decision, from the
-  // registered decision; the frame's fields do not change before the next frame's header
-  assign start_push = (parse_state == TAG && !tunnel_fragment && !abort && !tag_inconsistent) || decided;
+  // Every record is pushed in the cycle after its decision, from the registered decision and
+  // the frame's fields, which do not change before the next frame's header. The abort of the
+  // decision cycle then ends at a flop instead of the record FIFO.
+  assign start_push = plain_decided || decided;
   assign start_data = decided ? tag_data : immediate_data;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
+      plain_decided  <= 1'b0;
       decided        <= 1'b0;
       reassembling   <= 1'b0;
       decided_action <= ACT_NONE;
       decided_entry  <= '0;
       decided_limit  <= 1'b0;
     end else begin
+      plain_decided  <= parse_state == TAG && !tunnel_fragment && !abort && !tag_inconsistent;
       decided        <= decide;
       reassembling   <= taking;
       decided_action <= action;
@@ -820,9 +825,10 @@ module parser
               parse_state <= PPP_START;
           end
 
-          // session 0 is tested before the prefix
+          // A first fragment too short for the whole header ends here as class 6, on lengths
+          // alone, because the bytes after its IP payload may be padding or missing.
           L2TPV3_SESSION:
-            if (session_zero || session_outside)
+            if (session_zero || session_outside || l2tpv3_short)
               parse_state <= TAG;
             else if (cookie_length != COOKIE_NONE)
               parse_state <= L2TPV3_COOKIE;
@@ -839,12 +845,9 @@ module parser
             end
           L2TPV3_SUBLAYER: parse_state <= PPP_START;
 
-          // a first l2tpv3 fragment too short for its header is class 6 ahead of the ppp tests
           PPP_START: begin
             drop_pfc <= 1'b0;
-            if (l2tpv3_short) begin
-              parse_state <= TAG;
-            end else if (b0 == 8'hFF && b1 == 8'h03) begin
+            if (b0 == 8'hFF && b1 == 8'h03) begin
               parse_state <= PPP_PROTOCOL;
             end else if (b0 == 8'hFF || b0[0]) begin
               drop_pfc    <= b0 != 8'hFF;
@@ -915,6 +918,11 @@ module parser
 
   // captured header fields
   always_ff @(posedge core_clk) begin
+    // The header end is compared with the IPv4 end at every step, so that the tag decision
+    // starts from a flop. Only the last step before TAG matters, and it comes after IP_FRAGMENT.
+    if (fire)
+      header_beyond <= 12'(position + {8'd0, need}) > ip_end;
+
     // from fields taken at IP_LENGTH, long before a fragment decision
     ip_payload_length <= ip_total - 16'({ip_words, 2'b00});
     ip_header_end     <= ip_start + 11'({ip_words, 2'b00});
@@ -1007,7 +1015,7 @@ module parser
         end
         PPP_START: begin
           protocol <= {b0, b1};
-          if (b0 != 8'hFF && !l2tpv3_short)
+          if (b0 != 8'hFF)
             encap <= l2tp_encap;
         end
         PPP_PROTOCOL: begin

@@ -103,12 +103,16 @@ module parser_store
     logic [10:0]  stored;
     logic [5:0]   cells;
     logic [55:0]  partial;
+  } chain_state_t;
+
+  // tag request fields of the first fragment, written once and read at the last fragment
+  typedef struct packed {
     frame_class_t frame_class;
     encap_t       encap;
     logic [5:0]   protocol;
     logic [15:0]  index;
     logic [95:0]  key;
-  } chain_state_t;
+  } first_fields_t;
 
   // what the next emitted word needs, kept in flops so that emission starts from registers
   typedef struct packed {
@@ -205,11 +209,11 @@ module parser_store
   // each view uses only the fields of its own step
   /* verilator lint_off UNUSEDSIGNAL */
   chain_state_t  start_chain;
-  chain_state_t  entry_chain;
   chain_state_t  expire_chain;
-  chain_state_t  opened_chain;
-  chain_state_t  saved_chain;
   /* verilator lint_on UNUSEDSIGNAL */
+  chain_state_t  saved_chain;
+  first_fields_t first_fields [4];
+  first_fields_t entry_fields;
   reassembly_action_t record_action;
   logic [1:0]    entry;
   logic          reassembly;
@@ -250,23 +254,10 @@ module parser_store
 
   // whole entries are read and written, because Icarus cannot select a field of an indexed entry
   assign start_chain  = chain[start_entry];
-  assign entry_chain  = chain[entry];
   assign expire_chain = chain[expire_pick];
+  assign entry_fields = first_fields[entry];
 
-  always_comb begin
-    opened_chain             = start_chain;
-    opened_chain.frame_class = start_class;
-    opened_chain.encap       = start_encap;
-    opened_chain.protocol    = start_protocol;
-    opened_chain.index       = start_index;
-    opened_chain.key         = start_key;
-    saved_chain              = entry_chain;
-    saved_chain.first_cell   = first_cell;
-    saved_chain.last_cell    = current_cell;
-    saved_chain.stored       = stored_length;
-    saved_chain.cells        = chain_cells;
-    saved_chain.partial      = partial;
-  end
+  assign saved_chain  = {first_cell, current_cell, stored_length, chain_cells, partial};
   assign start_prefix = (start_action == ACT_OPEN) ? 3'd0 : start_chain.stored[2:0];
   // An appended fragment is read from prefix bytes before its payload, which the saved partial
   // word replaces. Its first ring word is found in PREPARE.
@@ -632,6 +623,8 @@ module parser_store
               fetch_word   <= start_word;
               finite       <= 1'b1;
               remaining    <= start_expected + 11'(start_prefix);
+              // a first fragment that ends with its PPP protocol has no word to store
+              done         <= start_expected == 11'd0;
               tag_pending  <= 1'b0;
               prefix       <= start_prefix;
               rewrite      <= start_prefix != 3'd0;
@@ -645,7 +638,7 @@ module parser_store
               end else begin
                 word_index    <= start_chain.stored[10:3];
                 stored_length <= {start_chain.stored[10:3], 3'b000};
-                chain_empty   <= 1'b0;
+                chain_empty   <= start_chain.cells == 6'd0;
                 chain_cells   <= start_chain.cells;
                 current_cell  <= start_chain.last_cell;
                 first_cell    <= start_chain.first_cell;
@@ -795,15 +788,15 @@ module parser_store
 
     // the tag request of a datagram carries the fields of its first fragment
     if (complete && reassembly && !fragment_bad && record_action == ACT_LAST) begin
-      frame_class             <= entry_chain.frame_class;
-      encap                   <= entry_chain.encap;
-      protocol                <= entry_chain.protocol;
-      index                   <= entry_chain.index;
-      tag_request.key         <= entry_chain.key;
-      tag_request.index       <= entry_chain.index;
-      tag_request.protocol    <= entry_chain.protocol;
-      tag_request.encap       <= entry_chain.encap;
-      tag_request.frame_class <= entry_chain.frame_class;
+      frame_class             <= entry_fields.frame_class;
+      encap                   <= entry_fields.encap;
+      protocol                <= entry_fields.protocol;
+      index                   <= entry_fields.index;
+      tag_request.key         <= entry_fields.key;
+      tag_request.index       <= entry_fields.index;
+      tag_request.protocol    <= entry_fields.protocol;
+      tag_request.encap       <= entry_fields.encap;
+      tag_request.frame_class <= entry_fields.frame_class;
     end
 
     if (state == GRANT && grant_valid) begin
@@ -851,7 +844,7 @@ module parser_store
 
     // open reassemblies
     if (start_pop && start_action == ACT_OPEN)
-      chain[start_entry] <= opened_chain;
+      first_fields[start_entry] <= {start_class, start_encap, start_protocol, start_index, start_key};
     if (complete && reassembly && !fragment_bad)
       chain[entry] <= saved_chain;
   end
