@@ -22,6 +22,8 @@ module register_bus_tb;
   localparam logic [15:0] STEER_ETHERTYPE  = 16'h0015;
   localparam logic [15:0] PORT_SHARE       = 16'h0016;
   localparam logic [15:0] REASSEMBLY_CELL_LIMIT = 16'h0017;
+  localparam logic [15:0] L2TPV3_SESSION_PREFIX = 16'h0018;
+  localparam logic [15:0] L2TPV3_CONTROL   = 16'h001C;
   localparam logic [15:0] WORKER           = 16'h0020;
   localparam logic [15:0] QUEUE_MAP        = 16'h0100;
   localparam logic [15:0] CTX_INDEX        = 16'h0200;
@@ -37,8 +39,8 @@ module register_bus_tb;
   localparam logic [15:0] MDIO_COMMAND     = 16'h0400;
   localparam logic [15:0] COUNTER          = 16'h1000;
 
-  localparam logic [15:0] UNMAPPED [14] = '{16'h0007, 16'h000F, 16'h0018, 16'h0038, 16'h00FF,
-                                             16'h0202, 16'h0203, 16'h0209, 16'h0305, 16'h0312,
+  localparam logic [15:0] UNMAPPED [16] = '{16'h0007, 16'h000F, 16'h0019, 16'h001A, 16'h001B, 16'h0038,
+                                             16'h00FF, 16'h0202, 16'h0203, 16'h0209, 16'h0305, 16'h0312,
                                              16'h0401, 16'h1080, 16'h2000, 16'hFFFF};
 
   // status byte
@@ -551,7 +553,7 @@ module register_bus_tb;
 
   task automatic check_defaults(input string when);
     expect_read(IDENT, 32'h4642_4E47, {when, " IDENT"});
-    expect_read(VERSION, 32'h0001_0000, {when, " VERSION"});
+    expect_read(VERSION, 32'h0001_0001, {when, " VERSION"});
     expect_read(CONTROL, 32'h0000_0FF0, {when, " CONTROL"});
     expect_read(INTERRUPT_STATUS, 32'h0, {when, " INTERRUPT_STATUS"});
     expect_read(INTERRUPT_ENABLE, 32'h0, {when, " INTERRUPT_ENABLE"});
@@ -564,6 +566,9 @@ module register_bus_tb;
     expect_read(STEER_ETHERTYPE, 32'h88B5, {when, " STEER_ETHERTYPE"});
     expect_read(PORT_SHARE, 32'd320, {when, " PORT_SHARE"});
     expect_read(REASSEMBLY_CELL_LIMIT, 32'd100, {when, " REASSEMBLY_CELL_LIMIT"});
+    expect_read(L2TPV3_SESSION_PREFIX, 32'h0, {when, " L2TPV3_SESSION_PREFIX"});
+    for (int p = 0; p < 4; p++)
+      expect_read(L2TPV3_CONTROL + 16'(p), 32'h0, {when, " L2TPV3_CONTROL"});
     for (int w = 0; w < 4; w++)
       for (int k = 0; k < 4; k++)
         expect_read(WORKER + 16'(4*w + k), worker_default(w, k), {when, " worker address"});
@@ -581,7 +586,9 @@ module register_bus_tb;
           && cfg.max_frame_length == 11'd1600 && cfg.l2tp_port == 16'd1701
           && cfg.exception_queue == 8'd255 && cfg.hash_seed == 16'd0
           && cfg.hole_timeout == 8'd112 && cfg.steer_ethertype == 16'h88B5
-          && cfg.port_share == 11'd320 && cfg.reassembly_cell_limit == 7'd100, {when, " cfg defaults"});
+          && cfg.port_share == 11'd320 && cfg.reassembly_cell_limit == 7'd100
+          && cfg.l2tpv3_prefix == 16'd0 && cfg.l2tpv3_enable == 4'd0 && cfg.l2tpv3_cookie_length == 8'd0
+          && cfg.l2tpv3_sublayer == 4'd0, {when, " cfg defaults"});
     for (int w = 0; w < 4; w++)
       check(cfg.worker_destination[w] == {40'h02_6662_0000, 8'(w)}
             && cfg.worker_source[w] == {40'h02_6662_0001, 8'(w)}, {when, " cfg worker addresses"});
@@ -700,7 +707,7 @@ module register_bus_tb;
 
   task automatic test_unmapped();
     // unmapped addresses and read-only registers
-    for (int i = 0; i < 14; i++) begin
+    for (int i = 0; i < 16; i++) begin
       write_ok(UNMAPPED[i], 32'hFFFF_FFFF);
       expect_read(UNMAPPED[i], 32'h0, "unmapped");
     end
@@ -709,7 +716,7 @@ module register_bus_tb;
     write_ok(COUNTER + 16'd3, 32'h1234_5678);
     write_ok(SCRUB_STATUS, 32'hFFFF_FFFF);
     expect_read(IDENT, 32'h4642_4E47, "IDENT after write");
-    expect_read(VERSION, 32'h0001_0000, "VERSION after write");
+    expect_read(VERSION, 32'h0001_0001, "VERSION after write");
     expect_read(COUNTER + 16'd3, 32'h0, "counter after write");
     check_defaults("after unmapped writes");
   endtask
@@ -788,6 +795,38 @@ module register_bus_tb;
         expect_read(REASSEMBLY_CELL_LIMIT, 32'(read_value[i]), "REASSEMBLY_CELL_LIMIT clamp");
         check(cfg.reassembly_cell_limit == 7'(read_value[i]), "cfg reassembly_cell_limit");
       end
+    end
+
+    write_ok(L2TPV3_SESSION_PREFIX, 32'hFFFF_0000);
+    expect_read(L2TPV3_SESSION_PREFIX, 32'h0, "L2TPV3_SESSION_PREFIX reserved bits");
+    write_ok(L2TPV3_SESSION_PREFIX, 32'h5A5A_C3E1);
+    expect_read(L2TPV3_SESSION_PREFIX, 32'hC3E1, "L2TPV3_SESSION_PREFIX");
+    check(cfg.l2tpv3_prefix == 16'hC3E1, "cfg l2tpv3_prefix");
+
+    // every field value on each port, the others kept; a cookie length of 3 reads as 2
+    begin
+      logic [31:0] held [4] = '{32'h0, 32'h0, 32'h0, 32'h0};
+      int written_value [8] = '{32'hFFFF_FFF0, 1, 2, 4, 6, 32'h8000_0008, 32'h0000_000F, 32'hFFFF_FFFF};
+      int read_value [8]    = '{0, 1, 2, 4, 4, 8, 13, 13};
+      for (int p = 0; p < 4; p++)
+        for (int i = 0; i < 8; i++) begin
+          int k = (i + 3 * p) % 8;
+          write_ok(L2TPV3_CONTROL + 16'(p), 32'(written_value[k]));
+          held[p] = 32'(read_value[k]);
+          for (int q = 0; q < 4; q++) begin
+            expect_read(L2TPV3_CONTROL + 16'(q), held[q], $sformatf("L2TPV3_CONTROL[%0d] after a write of port %0d", q, p));
+            check(cfg.l2tpv3_enable[q] == held[q][0] && cfg.l2tpv3_cookie_length[q] == held[q][2:1]
+                  && cfg.l2tpv3_sublayer[q] == held[q][3],
+                  $sformatf("cfg l2tpv3 fields of port %0d after a write of port %0d", q, p));
+          end
+        end
+      write_ok(L2TPV3_CONTROL + 16'd0, 32'h0000_000B);
+      write_ok(L2TPV3_CONTROL + 16'd1, 32'h0000_0003);
+      write_ok(L2TPV3_CONTROL + 16'd2, 32'h0000_0001);
+      write_ok(L2TPV3_CONTROL + 16'd3, 32'h0000_000D);
+      check(cfg.l2tpv3_enable == 4'b1111 && cfg.l2tpv3_sublayer == 4'b1001
+            && cfg.l2tpv3_cookie_length == {2'd2, 2'd0, 2'd1, 2'd1}, "cfg l2tpv3 fields of four ports");
+      expect_read(L2TPV3_SESSION_PREFIX, 32'hC3E1, "L2TPV3_SESSION_PREFIX after L2TPV3_CONTROL writes");
     end
 
     for (int w = 0; w < 4; w++) begin
