@@ -728,6 +728,108 @@ module lookup_tb #(
     check(sram.errors == 0, $sformatf("%0d sram protocol errors", sram.errors));
   endtask
 
+  // context key of encapsulation 3: LAC address in bits 95:64, a 4-byte cookie in bits 31:0
+  function automatic logic [95:0] l2tpv3_key(input logic [31:0] lac, input int cookie_bytes,
+                                             input logic [63:0] cookie);
+    case (cookie_bytes)
+      0: return {lac, 64'd0};
+      4: return {lac, 32'd0, cookie[31:0]};
+      default: return {lac, cookie};
+    endcase
+  endfunction
+
+  task automatic expect_probe(input probe_t probe, input bit drop, input string what);
+    int previous = event_count[CNT_LOOKUPS];
+    check_verdicts = 1'b0;
+    probe_queue.push_back(probe);
+    while (verdict_queue.size() == 0) @(posedge core_clk);
+    while (!verdict_valid) @(posedge core_clk);
+    check(verdict.drop == drop && !verdict.corrected,
+          $sformatf("%s: drop %b corrected %b, expected %b 0", what, verdict.drop, verdict.corrected, drop));
+    drain();
+    check_verdicts = 1'b1;
+    check(event_count[CNT_LOOKUPS] == previous + 1, $sformatf("%s: one lookup", what));
+  endtask
+
+  task automatic l2tpv3_keys();
+    int cookie_sizes [3] = '{0, 4, 8};
+    int mismatches = 0;
+    int lookups = 0;
+    clear_counts();
+    foreach (cookie_sizes[c]) begin
+      for (int round = 0; round < 4; round++) begin
+        int index = TEST_BASE + 4 * c + round;
+        int cookie_bytes = cookie_sizes[c];
+        logic [31:0] lac = $urandom();
+        logic [63:0] cookie = {$urandom(), $urandom()};
+        logic [134:0] data = random_context(round == 3);
+        string form = $sformatf("encapsulation 3, %0d-byte cookie, round %0d", cookie_bytes, round);
+        probe_t probe;
+        probe_t wrong;
+        cookie[31:0] |= 32'd1;
+        data[CTX_ENCAP +: 2] = ENCAP_L2TPV3;
+        data[CTX_KEY +: 96] = l2tpv3_key(lac, cookie_bytes, cookie);
+        place(index, data, '0);
+        probe = probe_of(index, data);
+        expect_probe(probe, 1'b0, {form, ", matching key"});
+
+        // a wrong cookie: another bit of it, or one where no cookie is sent
+        wrong = probe;
+        if (cookie_bytes == 0)
+          wrong.key[63:0] = cookie;
+        else
+          wrong.key ^= 96'd1 << $urandom_range(0, 8 * cookie_bytes - 1);
+        expect_probe(wrong, 1'b1, {form, ", wrong cookie"});
+        mismatches++;
+
+        // a 4-byte cookie laid out in the upper half of the cookie field
+        if (cookie_bytes == 4) begin
+          wrong = probe;
+          wrong.key[63:0] = {cookie[31:0], 32'd0};
+          expect_probe(wrong, 1'b1, {form, ", cookie in bits 63:32"});
+          mismatches++;
+        end
+
+        // another LAC address
+        wrong = probe;
+        wrong.key ^= 96'd1 << (64 + $urandom_range(0, 31));
+        expect_probe(wrong, 1'b1, {form, ", wrong LAC address"});
+        mismatches++;
+
+        // encapsulation 2 with the same key bits
+        wrong = probe;
+        wrong.encap = ENCAP_L2TPV2;
+        expect_probe(wrong, 1'b1, {form, ", looked up as encapsulation 2"});
+        mismatches++;
+        lookups += cookie_bytes == 4 ? 5 : 4;
+      end
+    end
+
+    // encapsulation 3 against a context of encapsulation 2 with the same key bits
+    for (int round = 0; round < 4; round++) begin
+      int index = TEST_BASE + 12 + round;
+      logic [134:0] data = random_context(round == 3);
+      probe_t probe;
+      data[CTX_ENCAP +: 2] = ENCAP_L2TPV2;
+      data[CTX_KEY +: 96] = l2tpv3_key($urandom(), 4 * (round % 3), {$urandom(), $urandom()});
+      place(index, data, '0);
+      probe = probe_of(index, data);
+      expect_probe(probe, 1'b0, $sformatf("encapsulation 2 context with a 96-bit key, round %0d", round));
+      probe.encap = ENCAP_L2TPV3;
+      expect_probe(probe, 1'b1, $sformatf("encapsulation 3 against an encapsulation 2 context, round %0d", round));
+      mismatches++;
+      lookups += 2;
+    end
+
+    check(event_count[CNT_LOOKUPS] == lookups && event_count[CNT_KEY_MISMATCHES] == mismatches &&
+          event_count[CNT_INVALID_CONTEXTS] == 0 && event_count[CNT_UNCORRECTABLE] == 0 &&
+          event_count[CNT_CORRECTED] == 0,
+          $sformatf("encapsulation 3 keys: %0d lookups, %0d key mismatches, %0d invalid, expected %0d and %0d",
+                    event_count[CNT_LOOKUPS], event_count[CNT_KEY_MISMATCHES],
+                    event_count[CNT_INVALID_CONTEXTS], lookups, mismatches));
+    check_memory("encapsulation 3 keys");
+  endtask
+
   // the host command meets the tail of a stream of lookups of its context
   task automatic host_race();
     int passes = 0;
@@ -1354,6 +1456,10 @@ module lookup_tb #(
     if (selected("lookups with errors")) begin
       phase("lookups with errors");
       lookups_with_errors();
+    end
+    if (selected("l2tpv3 keys")) begin
+      phase("l2tpv3 keys");
+      l2tpv3_keys();
     end
     if (selected("host race")) begin
       phase("host race");
