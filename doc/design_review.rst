@@ -105,10 +105,11 @@ Findings
        one-sided toggle reset replayed a command, and a write during core reset
        was applied afterwards.
      - major
-     - CS_N resets only the bit counter and decoder, edge detectors load from the
-       synchronized toggle, the status byte reports an ignored transfer (C3).
+     - CS_N resets only the bit counter and decoder, the core reset clears the
+       request toggle and its synchronizer at both ends, the status byte reports
+       an ignored transfer (C3).
      - ``register_bus_tb`` (first transfer after each reset, transfer during
-       core reset) and top-level ``qspi_cut``, passed
+       core reset), ``register_reset_tb`` and top-level ``qspi_cut``, passed
    * - R11
      - An asynchronous core reset right after a word 3 write command lost the
        data that the SRAM takes two edges later.
@@ -218,10 +219,13 @@ interface timing budgets.
      - Map writes every 25 cycles, each charged 25 cycles, never close the
        "two writes" term of the bound.
      - minor
-     - Charged at 12 cycles per map write, an estimate that is not derived
-       cycle by cycle. With writes at the host's fastest rate the bound closes
-       at 29.97 us only without a backlog of urgent runs.
-     - ``reorder_tb`` ``bound_urgent_order`` with twelve map writes, passed
+     - Charged at 18 cycles per map write, the largest charge measured over
+       the testbench's cases, with writes counted from the expiry. The hole
+       timeout ceiling is lowered to 126 ticks, so with writes at the host's
+       fastest rate the bound closes at 29.50 us, only without a backlog of
+       urgent runs.
+     - ``reorder_tb`` ``map_write_charge`` and ``bound_urgent_order`` with
+       twelve map writes, passed
    * - W5
      - The tagger and windows take 40 block RAMs and 12,154 logic cells against
        the 2 + 36 block RAMs and 10,000 LUTs of the requirements table.
@@ -419,6 +423,31 @@ built. They have not been through a review by others.
      - The routed-run check rebuilds the worst hold slack of each clock from the
        routed net delays and fails below the assumed skew A22.
      - ``test_pnr_report.py`` hold cases; slacks in the run record
+   * - D5
+     - The delay that nextpnr reports for an endpoint is its arrival, with the
+       least clock-to-output already in it. The routed-run check added 0.328 ns
+       of clock-to-output once more, and on a path through logic also the
+       shortest first net of the clock, so it reported 0.655 ns on all four
+       seeds of e468c99, where the arrivals give 0.407 ns on seed 1 and 0.327 ns
+       on seeds 2 to 4.
+     - major
+     - The slack is the least arrival less the largest hold of the capturing
+       port, with no figure added.
+     - ``test_pnr_report.py`` hold cases on arrivals; hold check run record
+   * - D6
+     - The check left 19,396 ``core_clk`` endpoints of e468c99 seed 1 without a
+       hold check (19,304 distributed RAM write ports and 92 I/O register
+       inputs), and 50 endpoints that several clocks reach were skipped as
+       crossings or pins, because nextpnr names one launching clock for all
+       arrivals on a net.
+     - major
+     - Cell type and mode come from the routed netlist and every endpoint
+       kind has a rule with its database figure, or the assumed A24 for the
+       ODDRX1F data. An endpoint that several clocks reach is checked with
+       every arrival. Crossings and pins stay unchecked and are counted with
+       their reasons, and an endpoint without a rule stops the check.
+     - ``test_pnr_report.py`` kind cases, each failing below the skew; hold
+       check run record
 
 Reassembly review
 -----------------

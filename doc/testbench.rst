@@ -59,6 +59,8 @@ Structure
      - Cases that fill a reorder window and ``make_cases.py``, which writes them with the reference model and ``model.traffic``
    * - ``tests/cases/lacs/``
      - Fragmented traffic of several LACs and ``make_cases.py``, which writes it with the reference model and ``model.traffic``
+   * - ``tb/top/scenarios_l2tpv3.svh``, ``tests/cases/l2tpv3/``
+     - Scenarios of register writes during L2TPv3 traffic and of a core and a receive reset in it, and the L2TPv3 cases with ``make_cases.py``, which writes them with the reference model
 
    * - ``tests/cases/host/``
      - Cases of the host scenarios and ``make_cases.py``, which writes them with the reference model and ``model.host``
@@ -437,6 +439,58 @@ starts with a scrub of the arbitrary SRAM contents and fails its clear checks.
 The disturbance time is changed with ``+event_ns=``, the drift and offsets of
 the receive clocks with ``+seed=``. Every run uses drifting receive clocks.
 
+L2TPv3 runs
+~~~~~~~~~~~
+
+The runs of L2TPv3 over IP use the cases of ``tests/cases/l2tpv3/``, whose
+``registers.txt`` sets the session prefix 0x0B5E and the ``L2TPV3_CONTROL`` of
+each port. Every run compares each output frame byte for byte with the
+reference model and ends with the checks of every run: 2,048 free cells and
+empty windows, the counters of the case, and the frame count balance of every
+access port, in which an L2TPv3 session frame counts in ``L2TP_FRAMES`` (review
+finding L2). Two scenarios of ``tb/top/scenarios_l2tpv3.svh`` act during
+traffic. The runs other than ``l2tpv3_mixed`` start traffic with
+``+no_scrub_wait``, and their cases hold no context with an error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Run
+     - Scenario
+     - Traffic and what is checked
+   * - ``l2tpv3_mixed``
+     - ``stalls``
+     - PPPoE, L2TPv2 and L2TPv3 frames of 64 to 320 bytes (1,024 and 1,518 now and then) on all four ports, each port with its own cookie length and sublayer (none, 4 bytes with the sublayer, 8 bytes, 8 bytes with the sublayer), with and without 0xFF 0x03 and IPv4 options, one two-fragment L2TPv3 datagram per port, every exception class, the L2TPv3 control message and pseudowires, MAC errors, the L2TPv3 PFC and malformed drops, a frame shorter than its total length and LAC and uncorrectable lookup failures, with the PAUSE stalls of ``stalls`` on the worker ports.
+   * - ``l2tpv3_keys``
+     - ``plain``
+     - L2TPv3 frames whose cookie (either half of an 8-byte cookie) or LAC address differs from the context in one bit, frames for a context of another encapsulation or of another port, and for a missing and an invalid context, between good frames of the same sessions. Ports 0 and 2 use 4-byte and ports 1 and 3 8-byte cookies, and a quarter of the sessions are any-port among ports of one cookie length. Every failed lookup must be counted in ``KEY_MISMATCHES`` or ``INVALID_CONTEXTS`` and leave no output.
+   * - ``l2tpv3_exceptions``
+     - ``plain``
+     - Ethernet pseudowires carrying broadcast, multicast and unicast frames and HDLC pseudowires (unicast, broadcast, SLARP) outside the prefix must arrive whole on the exception queue (0x41) as class 5 (review finding L1), control messages with session ID 0 as class 3, and first fragments of control messages, of sessions outside the prefix and of datagrams too short for the header, and later fragments without a reassembly, as class 6. L2TPv3-over-UDP control and data frames must arrive as class 3 and class 5 (finding L3). Access port 0 leaves L2TPv3 disabled and its protocol 115 frames must be class 5.
+   * - ``l2tpv3_reassembly``
+     - ``plain``
+     - On every port two rounds of full-size L2TPv3 datagrams of three LACs, each in two fragments of 1,518 and 120 bytes on the wire, and an L2TPv2 datagram of the same LAC with the same IP identification beside each, so that three datagrams are open at once and only the protocol in the reassembly key keeps the pairs apart. Each port has its own cookie length and sublayer. All 48 datagrams must come out with ``REASSEMBLED``, and no reassembly drop.
+   * - ``l2tpv3_header_only`` (in ``MISSES``)
+     - ``plain``
+     - One round of the datagrams of ``l2tpv3_reassembly``, then on every port an L2TPv2 datagram whose first fragment is 16 bytes of IP payload, UDP, L2TP and a 2-byte PPP protocol, and on ports 1 to 3 an L2TPv3 datagram whose first fragment is session ID, cookie, sublayer, 0xFF 0x03 and the protocol (8 or 16 bytes), so that neither first fragment stores a packet byte. All 31 datagrams must come out. The run fails on the current parser, which drops the seven datagrams of the last pairs as bad fragments, and stands in the known issues.
+   * - ``l2tpv3_registers``
+     - ``l2tpv3_registers``
+     - The host writes ``timed_writes.txt`` during traffic, each write at its time after the start of traffic, and reads each back. A write that ends more than 1 us after its time fails. Port 0 changes its cookie from 4 to 8 bytes, port 1 drops the sublayer, port 3 is written with cookie length 3 (read back as 8 bytes) while a 1,600-byte frame of its own is on the wire and a datagram is open, port 2 is disabled with a datagram open and enabled again, and the prefix is written with 0xABCD1234 (read back 0x1234). No frame of a port starts from 1 us before to 3 us after a write that changes its settings. After each change one frame is sent with the old setting, and its outcome must show the new one, the frame in progress and the open datagram of port 3 keep the old settings, the last fragment of port 2 is class 5 and its reassembly times out (``REASSEMBLY_TIMEOUTS``), and PPPoE frames run throughout.
+   * - ``l2tpv3_resets``
+     - ``l2tpv3_resets``
+     - The core PLL loses lock 20 us into the first phase of L2TPv3 traffic, with datagrams open, and the run goes on as ``core_pll`` without the scrub wait. In the second phase, modelled from reset, the receive clock of access port 2 stops inside an L2TPv3 frame and the checks of ``receive_reset`` follow: the probe filler in the first receive cycle after the receive reset, no FIFO write and no count from it. Every frame of the second phase and of the mix sent again 20,000 byte times later must come out exactly, and no frame of the first phase may come out after the reset.
+
+In the test command at commit 3691b25, on the parser of commit 40c7bd6, the
+six runs passed with the rest of the regression (51 of 51 runs,
+``runs/l2tpv3-2026-12-22.md``), and ``l2tpv3_header_only``, run on its own,
+failed 28 of its checks, because the parser drops the seven datagrams of the
+last pairs.
+
+``+host_fault`` sends every write of ``l2tpv3_registers`` 2 us late, which
+fails its lateness check six times. The other checks of these runs are those of
+the runs above, each shown failing before.
+
 Lookup pipeline cycles
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -680,7 +734,7 @@ reset check.
      - ``read_valid``, ``read_ready``
      - ``read_reset`` or ``read_held``
    * - ``toggle_pulse``
-     - ``toggle_sync`` (20)
+     - ``toggle_sync`` (16)
      - ``destination_pulse``
      - ``destination_reset``
    * - ``handshake_update``
@@ -696,7 +750,12 @@ reset check.
      - ``capture``
      - ``core_reset``
 
-These are 68 bound instances. ``card_top`` has no valid or ready port between
+These are 64 bound instances, four toggle synchronizers in each worker MAC
+and none in an access MAC. The receive discards of every port cross into
+``core_clk`` as a 3-bit Gray count through ``sync_bit``, which carries no check
+of its own, because a toggle cannot carry discards closer than three core
+cycles. Their event reaches the statistics block only through
+``count_events``. ``card_top`` has no valid or ready port between
 its own units. The SRAM command port has none either. Its behaviour in reset,
 in which issued writes complete before the chip is deselected, has no bound
 check.
@@ -714,12 +773,23 @@ ignores ``write_held`` together with a writer that ignores it too, a hand-over
 that ignores ``bus_reset``, or a valid and a ready driven high during
 ``core_reset`` at the ports of ``card_core``. Every fault run covers the first
 70 us of the ``smoke`` case, whose power-up resets reach every check. The
-target passes when the run without a fault reports no check, and each fault
-run reports its own check and no other, except that a pulse planted in a
-``toggle_sync`` into ``core_clk`` is also a counter event in reset and is
-reported by ``count_events`` as well.
+target passes when the run without a fault reports no check, each fault run
+reports its own check and no other, and every run reports exactly 64 bound
+checks. The counter event of ``count_events`` is planted after the statement
+that clears the event vector during ``core_reset``, because an event planted
+ahead of it is cleared and never reaches the check. The same clear keeps a
+pulse planted in a ``toggle_sync`` into ``core_clk`` from the statistics block,
+so ``toggle_pulse`` is reported alone.
 
-The same build carries five faults for the reset scenarios, each of which must
+Each fault edit names the statement that it changes, and the statement is found
+with any spacing and line breaks, wherever it stands in its file. A statement
+that is not found exactly once stops the target before the build. The unit
+test ``tests/unit/test_reset_faults.py`` plants every fault on the checkout in
+CI, so a change that moves a fault off its statement fails there first. A fault
+follows its statement when the statement is renamed, moved or rewritten, and
+leaves the table only when its logic is deleted.
+
+The same build carries six faults for the reset scenarios, each of which must
 make its scenario report the failure named in the table.
 
 .. list-table::
@@ -740,13 +810,25 @@ make its scenario report the failure named in the table.
      - ``core_reset_host``, read handed over at the second edge carried out
    * - ``transmit_ready_held``
      - ``write_ready`` of every asynchronous FIFO ignores the hold
+     - ``tx_reset_offer``, no framer offers a word in the first core cycle after the transmit reset
+   * - ``transmit_open_early``
+     - ``write_ready`` of every asynchronous FIFO ignores the hold once neither side is in reset
      - ``tx_reset_offer``, transmit FIFOs ready in the first core cycle after the transmit reset
    * - ``count_kept_when_cut``
      - CS_N high does not clear the bit counter of a transfer cut before its end
      - ``qspi_front_reset``, read after a write cut at edge 9
 
-The target takes about 6 minutes with three runs at a time and runs outside
-CI.
+A FIFO whose write side ignores the hold keeps its write pointer at zero and
+drops every word that the framers offer during the transmit reset, so the
+framers have no word left to offer when it ends. ``transmit_ready_held`` is
+therefore caught by the missing offer and by the ``fifo_write`` check during
+the reset, and ``transmit_open_early``, which opens the write side only once
+both resets have ended, shows the check of the first cycle failing.
+
+The target runs outside CI. At fab25f6 its 35 runs went as expected, the run
+without a fault clean and 34 planted faults caught, in 8 min 27 s with the
+build, three runs at a time on a shared machine
+(``runs/resets-2026-12-22.md``).
 
 The card clears the context table after configuration (interface
 specification, context table clear and scrub), which would wipe the contexts
@@ -901,6 +983,27 @@ ports 1 and 3 four, over three rounds, so 75 or 100 cells are open at once on
 every port. 42 datagrams are reassembled. At the former limit of 40 cells
 every round would drop all but one datagram of each port, which the generator
 refuses.
+
+The L2TPv3 cases are written with
+
+.. code-block:: sh
+
+   python3 tests/cases/l2tpv3/make_cases.py [NAME ...] [--out DIRECTORY]
+
+and ``tests/unit/test_model_l2tpv3.py`` checks that the command reproduces them
+byte for byte, replays the single-phase ones from their files and checks what
+each is for. ``mixed``, ``keys`` and ``exceptions`` come from the stimulus
+generator with profiles of their own. ``reassembly`` comes from
+``model.traffic.PairedLacGenerator``, which gives each LAC an L2TPv3 and an
+L2TPv2 session of its own queue, both with the LAC's outer addresses, and turns
+the three LACs of a port by one every round. ``registers`` places its frames
+on a time line around the writes of ``timed_writes.txt`` and builds each frame
+for the settings at its start. ``resets`` is the L2TPv3 mix twice over as in
+``restart``, with the clock stop of ``clock_stop`` in the second phase and
+20,000 byte times after it the mix once more. The generator keeps a packet byte
+in the first fragment of every L2TPv3 datagram it cuts, as it does for L2TPv2,
+so only ``header_only`` has first fragments that end right after the PPP
+protocol.
 
 How to run
 ----------
@@ -1122,11 +1225,13 @@ took 59 min at two runs at a time on the shared machine. The run
 at 96.2 % or more (``runs/coverage-2026-12-21.md``).
 
 The scenario ``registers`` (``tb/top/scenarios_coverage.svh``) exists for
-coverage. After the traffic of the smoke case it reads ``VERSION`` and writes
-``BUS_DUMMY_CYCLES``, ``MAX_FRAME_LENGTH``, ``L2TP_PORT`` and ``HOLE_TIMEOUT``
-outside and inside their ranges, reads each value back against the clamps of
-the register map and restores the old value before the checks at the end of
-the run. ``BUS_DUMMY_CYCLES`` is taken only above its reset value, because the
+coverage. After the traffic of the smoke case it reads ``VERSION`` (0x00010001),
+reads ``L2TPV3_SESSION_PREFIX`` and the four ``L2TPV3_CONTROL`` at their reset
+value of zero, and writes ``BUS_DUMMY_CYCLES``, ``MAX_FRAME_LENGTH``,
+``L2TP_PORT``, ``HOLE_TIMEOUT``, ``L2TPV3_SESSION_PREFIX`` and
+``L2TPV3_CONTROL[1]`` and ``[3]`` outside and inside their ranges, reads each
+value back against the clamps of the register map and restores the old value
+before the checks at the end of the run. ``BUS_DUMMY_CYCLES`` is taken only above its reset value, because the
 card leaves reads unanswered with a single dummy cycle at 50 MHz.
 
 Netlist Simulation
@@ -1215,7 +1320,7 @@ Full-Length Runs
 
    make sim-long
 
-writes eight cases with ``tests/cases/long/make_long.py`` into the build folder
+writes eleven cases with ``tests/cases/long/make_long.py`` into the build folder
 and runs them with ``+long``, three at a time. The cases are 8 to 9 MB each,
 so they are generated from the committed generator and the seed
 (``LONG_SEED``, default 1) and never committed. Every case holds about 5 ms
@@ -1263,6 +1368,18 @@ minimum size.
      - 2.551 ms
    * - ``lacs``
      - Two-fragment datagrams of 1,600 bytes unfragmented from four LACs on every port back to back, as in ``lacs/interleaved`` over 47 rounds, ``REASSEMBLY_CELL_LIMIT`` written with 100
+     - 1,504 fragments, 752 datagrams
+     - 2.529 ms
+   * - ``l2tpv3_minimum``
+     - 64-byte L2TPv3 frames back to back, every port with an 8-byte cookie and the sublayer, so the header takes 54 of the 60 bytes with 0xFF 0x03, 4,096 sessions over all 256 queues
+     - 30,000
+     - 5.045 ms
+   * - ``encapsulations``
+     - 64-byte PPPoE, L2TPv2 and L2TPv3 frames in equal shares back to back, the ports with no cookie, a 4-byte cookie and the sublayer, an 8-byte cookie, and an 8-byte cookie and the sublayer, 4,096 sessions over all 256 queues
+     - 30,000
+     - 5.045 ms
+   * - ``l2tpv3_fragments``
+     - The traffic of ``lacs`` with L2TPv3 datagrams, each port with the cookie and sublayer setting of ``encapsulations``
      - 1,504 fragments, 752 datagrams
      - 2.529 ms
 
@@ -1344,6 +1461,43 @@ is 2.49 us. Each further read while busy adds 495 ns. The contexts written use
 indices that carry no traffic, because the reference model does not model host
 writes during traffic.
 
+The three L2TPv3 runs were run at commit b47e0c4, on the parser of commit
+40c7bd6, with ``make -f tb/top.mk sim-long LONG_RUNS="l2tpv3_minimum:plain
+encapsulations:plain l2tpv3_fragments:plain"`` three at a time, in 6 min 42 s.
+All three passed. The other eight runs were not run again at that commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 19 17 16 14 14 20
+
+   * - Run
+     - Offered per access port
+     - Drops
+     - Longest window wait
+     - SRAM
+     - Checks
+   * - ``l2tpv3_minimum``
+     - 1.4866 Mpps, 7,500 frames, all in ``RX_FRAMES``
+     - 0 in every cause
+     - 0.311 us of 30 us
+     - 29.73 M words/s
+     - 34,120 passed, 0 failed
+   * - ``encapsulations``
+     - 1.4866 Mpps, 7,500 frames, all in ``RX_FRAMES``
+     - 0 in every cause
+     - 0.500 us of 30 us
+     - 29.73 M words/s
+     - 33,977 passed, 0 failed
+   * - ``l2tpv3_fragments``
+     - 0.1487 M fragments/s, 376 fragments, 98.38 % of the link
+     - 0 in every cause, 188 datagrams reassembled per port
+     - 0.256 us of 30 us
+     - 1.49 M words/s
+     - 920 passed, 0 failed
+
+Every worker port carried 85.6 % of its link (99.9 % with gaps) in the two
+minimum-size runs and 92.0 % in ``l2tpv3_fragments``, and no backlog rose.
+
 ``make -f tb/top.mk BUILD=DIR sim-long`` runs the same into a chosen folder.
 Each run writes ``long/NAME.log`` and the target prints each run's result and
 its ``long:`` and ``window:`` lines, then ``N passed, N failed`` over the runs.
@@ -1376,6 +1530,17 @@ driven high by the SRAM and low by the card is seen only through the SRAM's
 read-after-write rule. The PHY models keep their receive clocks running while
 in reset.
 
+Of L2TPv3 over IP the runs leave out a settings write that lands between the
+start of a frame and its header decision, because the model keeps every frame
+that starts from 1 us before to 3 us after such a write out of the cases, so
+sampling at the frame start and sampling at the decision give the same output.
+They leave out L2TPv3 frames of 1,600 bytes with 32 bytes of IPv4 options, the
+refusal, hole timeout and no-cell drop of an L2TPv3 frame, L2TPv3 datagrams in
+three fragments and fragments of one datagram on two ports, and the session ID
+0 under prefix 0. ``l2tpv3_resets`` starts traffic without the scrub wait and
+does not check ``SCRUB_STATUS`` after its core reset, which ``core_pll`` does.
+The full-length L2TPv3 runs keep the windows as shallow as ``spread`` does.
+
 Neither a lookup nor a host register access can reach the core in the first
 core cycle after a core reset, so none is placed there. After the reset the
 access ports are disabled until the host configures them, and the windows
@@ -1385,10 +1550,10 @@ edge of ``qspi_sck`` after the reset ends, which at 50 MHz lies at least 40 ns,
 3.6 core cycles, after the end, and the request then passes two synchronizer
 flops. ``first_host`` therefore places a read and a write at the earliest
 crossing, core edge 4, and ``core_reset_host`` tests the hand-over at the third
-edge and the one before it. ``register_file`` loads its edge detector from the
-synchronizer during the first three cycles after the reset, and a request that
-reached it then would be answered without being carried out. No transfer that
-follows the interface specification gets there, and none is tested there. The
+edge and the one before it. ``register_file`` holds a request that reaches it
+before cycle 5 after the reset. No transfer from the pins gets there, so the
+unit testbench ``register_reset_tb`` places requests in cycles 0 to 10 at the
+register file's bus-side port instead (Register Bus Unit, Verification). The
 lookup ports at the end of the reset are covered only by the bound checks
 ``lookup_request`` and ``lookup_request_open``.
 

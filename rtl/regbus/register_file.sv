@@ -107,33 +107,34 @@ module register_file
 
   localparam int FRAME_LENGTH_LIMIT = 1600;
   localparam int HOLE_TIMEOUT_MIN   = 85;
-  localparam int HOLE_TIMEOUT_MAX   = 151;
+  localparam int HOLE_TIMEOUT_MAX   = 126;
 
   // request crossing from the bus clock
+  // The core reset also holds the bus side's request toggle low, so the
+  // synchronizer is cleared with it and holds no stale toggle afterwards.
   logic       request_meta;
   logic       request_sync;
   logic       request_seen;
-  logic [1:0] settle;
+  logic       units_ready;
+  logic [7:0] rx_delay_busy;
   logic       capture;
 
-  always_ff @(posedge core_clk)
-    {request_sync, request_meta} <= {request_meta, request_toggle};
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (core_reset) {request_sync, request_meta} <= 2'b00;
+    else            {request_sync, request_meta} <= {request_meta, request_toggle};
 
-  // After reset the edge detector and the done toggle load from the
-  // synchronized request for three cycles, so a stale synchronizer value is
-  // neither replayed nor left unanswered. The bus side hands nothing over
-  // before its third clock edge after the reset, and the request then needs
-  // two more cycles here to pass the synchronizer, so none is absorbed.
+  // A request is held, neither taken nor answered, until the receive delay
+  // controllers have ended the load that the core reset starts, because a
+  // command that meets that load is dropped.
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
-      settle       <= '0;
+      units_ready  <= 1'b0;
       request_seen <= 1'b0;
       capture      <= 1'b0;
     end else begin
       capture <= 1'b0;
-      if (settle != 2'd3) begin
-        settle       <= settle + 2'd1;
-        request_seen <= request_sync;
+      if (!units_ready) begin
+        units_ready <= rx_delay_busy == '0;
       end else if (request_sync != request_seen) begin
         request_seen <= request_sync;
         capture      <= 1'b1;
@@ -187,9 +188,7 @@ module register_file
         counter_wait <= 1'b1;
       else if (counter_valid)
         counter_wait <= 1'b0;
-      if (settle != 2'd3)
-        done_toggle <= request_sync;
-      else if (answer)
+      if (answer)
         done_toggle <= request_seen;
     end
 
@@ -210,7 +209,7 @@ module register_file
 
   // The statistics block takes the request straight from the held bus
   // fields, in the cycle of the capture, to save a cycle of read latency.
-  assign counter_request = settle == 2'd3 && request_sync != request_seen && !request_write
+  assign counter_request = units_ready && request_sync != request_seen && !request_write
                         && request_addr[15:7] == ADDR_COUNTER[15:7];
   assign counter_index   = request_addr[6:0];
 
@@ -350,7 +349,9 @@ module register_file
   logic [10:0] port_share;
   logic [6:0]  reassembly_cell_limit;
   logic [15:0] l2tpv3_prefix;
-  logic [3:0]  l2tpv3_control [4];
+  logic [3:0]  l2tpv3_enable;
+  logic [3:0][1:0] l2tpv3_cookie_length;
+  logic [3:0]  l2tpv3_sublayer;
   logic [47:0] destination [4];
   logic [47:0] source [4];
 
@@ -368,11 +369,9 @@ module register_file
     cfg.port_share       = port_share;
     cfg.reassembly_cell_limit = reassembly_cell_limit;
     cfg.l2tpv3_prefix    = l2tpv3_prefix;
-    for (int p = 0; p < 4; p++) begin
-      cfg.l2tpv3_enable[p]        = l2tpv3_control[p][0];
-      cfg.l2tpv3_cookie_length[p] = l2tpv3_control[p][2:1];
-      cfg.l2tpv3_sublayer[p]      = l2tpv3_control[p][3];
-    end
+    cfg.l2tpv3_enable    = l2tpv3_enable;
+    cfg.l2tpv3_cookie_length = l2tpv3_cookie_length;
+    cfg.l2tpv3_sublayer  = l2tpv3_sublayer;
     cfg.worker_destination[0] = destination[0];
     cfg.worker_destination[1] = destination[1];
     cfg.worker_destination[2] = destination[2];
@@ -406,8 +405,9 @@ module register_file
       port_share       <= 11'd320;
       reassembly_cell_limit <= 7'(REASSEMBLY_CELL_LIMIT_MAX);
       l2tpv3_prefix    <= 16'd0;
-      for (int p = 0; p < 4; p++)
-        l2tpv3_control[p] <= 4'd0;
+      l2tpv3_enable    <= '0;
+      l2tpv3_cookie_length <= '0;
+      l2tpv3_sublayer  <= '0;
       for (int w = 0; w < 4; w++) begin
         destination[w] <= {40'h02_6662_0000, 8'(w)};
         source[w]      <= {40'h02_6662_0001, 8'(w)};
@@ -465,8 +465,11 @@ module register_file
           reassembly_cell_limit <= clamped_cell_limit;
         if (select[SELECT_L2TPV3_SESSION_PREFIX])
           l2tpv3_prefix <= decode_data[15:0];
-        if (select[SELECT_L2TPV3_CONTROL])
-          l2tpv3_control[decode_addr[1:0]] <= clamped_l2tpv3_control;
+        if (select[SELECT_L2TPV3_CONTROL]) begin
+          l2tpv3_enable[decode_addr[1:0]]        <= clamped_l2tpv3_control[0];
+          l2tpv3_cookie_length[decode_addr[1:0]] <= clamped_l2tpv3_control[2:1];
+          l2tpv3_sublayer[decode_addr[1:0]]      <= clamped_l2tpv3_control[3];
+        end
         if (select[SELECT_WORKER])
           for (int w = 0; w < 4; w++)
             if (worker_select[w])
@@ -550,6 +553,8 @@ module register_file
       .cell_direction   (rx_delay_direction[n]),
       .cell_flag        (rx_delay_flag[n])
     );
+
+    assign rx_delay_busy[n] = rx_delay_status[n][15];
   end
 
   // context access
@@ -643,7 +648,9 @@ module register_file
     if (select[SELECT_PORT_SHARE])       plain_value |= {21'd0, port_share};
     if (select[SELECT_REASSEMBLY_CELL_LIMIT]) plain_value |= {25'd0, reassembly_cell_limit};
     if (select[SELECT_L2TPV3_SESSION_PREFIX]) plain_value |= {16'd0, l2tpv3_prefix};
-    if (select[SELECT_L2TPV3_CONTROL])   plain_value |= {28'd0, l2tpv3_control[l2tpv3_index]};
+    if (select[SELECT_L2TPV3_CONTROL])   plain_value |= {28'd0, l2tpv3_sublayer[l2tpv3_index],
+                                                         l2tpv3_cookie_length[l2tpv3_index],
+                                                         l2tpv3_enable[l2tpv3_index]};
     if (select[SELECT_CTX_INDEX])        plain_value |= {16'd0, ctx_index};
     if (select[SELECT_CTX_COMMAND])      plain_value |= {29'd0, ctx_uncorrectable_seen, ctx_corrected_seen, ctx_busy};
     if (select[SELECT_INJECT_CONTROL])   plain_value |= {28'd0, injector.continuous, injector.target_write,
@@ -724,6 +731,11 @@ module register_file
       read_data <= counter_wait ? counter_value : register_read;
 
 `ifndef SYNTHESIS
+  // the bus side clears its request toggle with the core reset
+  always @(posedge core_clk)
+    if (core_reset)
+      assert (request_toggle !== 1'b1) else $error("request toggle high during a core reset");
+
   // the counter answer arrives two cycles after the merge
   always @(posedge core_clk)
     if (counter_valid)
