@@ -49,10 +49,10 @@ module parser_tb;
   logic          reassembly_request;
   logic [10:0]   max_frame_length = 11'd1600;
   logic [6:0]    reassembly_cell_limit = 7'(REASSEMBLY_CELL_LIMIT_MAX);
-  logic          l2tpv3_enable = 0;
-  logic [1:0]    l2tpv3_cookie_length = 0;
-  logic          l2tpv3_sublayer = 0;
-  logic [15:0]   l2tpv3_prefix = 0;
+  logic          l2tpv3_enable = 1'b0;
+  logic [1:0]    l2tpv3_cookie_length = 2'd0;
+  logic          l2tpv3_sublayer = 1'b0;
+  logic [15:0]   l2tpv3_prefix = 16'd0;
 
   parser #(.PORT(PORT)) dut (
     .core_clk, .core_reset, .l2tp_port(L2TP_PORT), .enable, .max_frame_length, .reassembly_cell_limit,
@@ -77,7 +77,7 @@ module parser_tb;
     encap_t       encap;
     logic [5:0]   protocol;
     logic [15:0]  index;
-    logic [47:0]  key;
+    logic [95:0]  key;
     int           payload_start;
     int           payload_length;
     bit           short_frame;
@@ -262,7 +262,7 @@ module parser_tb;
     f.encap = ENCAP_PPPOE;
     f.protocol = protocol_code(protocol);
     f.index = session;
-    f.key = source;
+    f.key = 96'(source);
     f.short_frame = f.data.size() < f.payload_start + f.payload_length;
     return f;
   endfunction
@@ -352,7 +352,7 @@ module parser_tb;
     f.encap = ENCAP_L2TPV2;
     f.protocol = protocol_code(protocol);
     f.index = session;
-    f.key = {lac, tunnel};
+    f.key = 96'({lac, tunnel});
     f.short_frame = f.data.size() < f.payload_start + f.payload_length;
     return f;
   endfunction
@@ -681,7 +681,7 @@ module parser_tb;
         automatic frame_t f = tag_expect.pop_front();
         if (tag_request.frame_class !== f.frame_class || tag_request.encap !== f.encap
             || tag_request.protocol !== f.protocol || tag_request.index !== f.index
-            || tag_request.key !== {48'd0, f.key})
+            || tag_request.key !== f.key)
           fail(f, $sformatf("tag request class %0d/%0d encap %0d/%0d protocol %0d/%0d index %h/%h key %h/%h",
                             tag_request.frame_class, f.frame_class, tag_request.encap, f.encap,
                             tag_request.protocol, f.protocol, tag_request.index, f.index,
@@ -712,7 +712,8 @@ module parser_tb;
           storing = f;
           if (f.datagram) expected_reassembly[RE_REASSEMBLED]++;
           if (f.encap == ENCAP_PPPOE) expected_count[CNT_PPPOE_FRAMES]++;
-          if (f.encap == ENCAP_L2TPV2 && !f.datagram) expected_count[CNT_L2TP_FRAMES]++;
+          if ((f.encap == ENCAP_L2TPV2 || f.encap == ENCAP_L2TPV3) && !f.datagram)
+            expected_count[CNT_L2TP_FRAMES]++;
           if (f.encap == ENCAP_NONE) expected_count[CNT_EXCEPTION_FRAMES]++;
           if (f.frame_class == CLASS_FRAGMENT) expected_count[CNT_FRAGMENTS]++;
           if (f.starve_after >= 0 && f.expect_bad() && f.errors == 0 && !f.short_frame
@@ -1070,6 +1071,16 @@ module parser_tb;
                            rx_queue.size(), tag_expect.size(), end_expect.size(),
                            granting == null ? "" : " granting", answering == null ? "" : " answering",
                            freeing == null ? "" : " freeing", storing == null ? "" : {" storing ", storing.name}));
+
+    // a frame whose tag request never came fails, and the frames behind it are still checked
+    if (cycles >= limit && rx_queue.size() == 0 && granting == null && storing == null && end_expect.size() == 0) begin
+      foreach (tag_expect[k]) begin
+        fail(tag_expect[k], "no tag request");
+        frames_checked++;
+        failed++;
+      end
+      tag_expect = {};
+    end
   endtask
 
   function automatic void global_check(bit ok, string message);
@@ -1218,6 +1229,12 @@ module parser_tb;
       f = pfc_random();
     else
       f = session_random(600);
+    add_trouble(f);
+    return f;
+  endfunction
+
+  // one frame in 40 meets a mac error, a refusal, a drop notice, a missing cell or a late flush
+  function automatic void add_trouble(frame_t f);
     if (f.outcome == GOOD_TAG) begin
       case (pick(1, 40))
         1: f.errors = 6'(1 << pick(0, 5));
@@ -1234,7 +1251,6 @@ module parser_tb;
         default: ;
       endcase
     end
-    return f;
   endfunction
 
   function automatic frame_t minimum_frame(int k);
@@ -1254,10 +1270,10 @@ module parser_tb;
   endfunction
 
   // minimum-size frames timed as on the wire, 84 byte times each
-  task automatic wire_stream(int count);
+  task automatic wire_stream(int count, bit l2tpv3_frames = 1'b0);
     frame_t f;
     for (int k = 0; k < count; k++) begin
-      f = minimum_frame(k);
+      f = l2tpv3_frames ? minimum_l2tpv3() : minimum_frame(k);
       if (f.data.size() != 60)
         fail(f, $sformatf("wire frame of %0d bytes", f.data.size()));
       stream.push_back(f);
@@ -1281,6 +1297,8 @@ module parser_tb;
     logic [31:0]  lac;
     logic [31:0]  lns;
     logic [15:0]  identification;
+    int           ip_protocol = 17;
+    int           header_bytes;
   endclass
 
   int timer_delays [$];
@@ -1354,15 +1372,17 @@ module parser_tb;
     f.encap = ENCAP_L2TPV2;
     f.protocol = protocol_code(protocol);
     f.index = session;
-    f.key = {d.lac, tunnel};
+    f.key = 96'({d.lac, tunnel});
     d.whole = f;
     return d;
   endfunction
 
   // one fragment carrying ip payload bytes first to first + length - 1; taken by a reassembly unless told
   function automatic frame_t fragment(datagram_t d, int first, int length, bit more, int vlans = 0,
-                                      int ip_words = 5, int ip_protocol = 17, bit taken = 1'b1);
+                                      int ip_words = 5, int ip_protocol = -1, bit taken = 1'b1);
     frame_t f = ethernet("fragment", vlans, 16'h0800, {$urandom, 16'($urandom)});
+    if (ip_protocol < 0)
+      ip_protocol = d.ip_protocol;
     f.name = $sformatf("%s_%0d+%0d", f.name, first, length);
     f.ip_start = f.data.size();
     f.put8(8'h40 | ip_words);
@@ -1382,7 +1402,7 @@ module parser_tb;
     if (taken) begin
       f.outcome = NO_TAG;
     end else begin
-      ip_exception(f, ip_protocol == 17 ? CLASS_FRAGMENT : CLASS_OTHER);
+      ip_exception(f, ip_protocol == 17 || ip_protocol == 115 && settings.enable ? CLASS_FRAGMENT : CLASS_OTHER);
     end
     return f;
   endfunction
@@ -1751,6 +1771,897 @@ module parser_tb;
     reassembly_phase = 1'b0;
   endtask
 
+  // l2tpv3 over ip, built for the port settings given to each builder
+  typedef struct {
+    bit          enable;
+    int          cookie_bytes;
+    bit          sublayer;
+    logic [15:0] prefix;
+  } l2tpv3_settings_t;
+
+  typedef enum int {SESSION_INSIDE, SESSION_ZERO, SESSION_OUTSIDE} session_kind_t;
+
+  l2tpv3_settings_t settings = '{enable: 1'b0, cookie_bytes: 0, sublayer: 1'b0, prefix: 16'd0};
+
+  function automatic l2tpv3_settings_t make_settings(bit enabled, int cookie_bytes, bit sublayer, logic [15:0] prefix);
+    l2tpv3_settings_t s;
+    s.enable = enabled;
+    s.cookie_bytes = cookie_bytes;
+    s.sublayer = sublayer;
+    s.prefix = prefix;
+    return s;
+  endfunction
+
+  function automatic l2tpv3_settings_t random_settings();
+    int cookies [3] = '{0, 4, 8};
+    return make_settings(1'b1, cookies[pick(0, 2)], 1'($urandom), 16'($urandom));
+  endfunction
+
+  function automatic string settings_name(l2tpv3_settings_t s);
+    return $sformatf("%s_c%0d%s_p%h", s.enable ? "on" : "off", s.cookie_bytes, s.sublayer ? "s" : "n", s.prefix);
+  endfunction
+
+  task automatic apply_settings(l2tpv3_settings_t s);
+    settings = s;
+    l2tpv3_enable        <= s.enable;
+    l2tpv3_cookie_length <= s.cookie_bytes == 8 ? COOKIE_EIGHT : s.cookie_bytes == 4 ? COOKIE_FOUR : COOKIE_NONE;
+    l2tpv3_sublayer      <= s.sublayer;
+    l2tpv3_prefix        <= s.prefix;
+  endtask
+
+  function automatic int ip_payload_bytes(frame_t f);
+    return int'({f.data[f.ip_start + 2], f.data[f.ip_start + 3]}) - 4 * int'(f.data[f.ip_start][3:0]);
+  endfunction
+
+  function automatic int header_bytes(l2tpv3_settings_t s);
+    return 4 + s.cookie_bytes + (s.sublayer ? 4 : 0);
+  endfunction
+
+  // upper half of an outside session, or -1 for any half other than the prefix
+  function automatic logic [31:0] session_id(l2tpv3_settings_t s, session_kind_t kind, int upper = -1);
+    logic [15:0] high;
+    logic [15:0] low;
+    case (kind)
+      SESSION_ZERO: return 32'd0;
+      SESSION_OUTSIDE: begin
+        do begin
+          high = upper >= 0 ? 16'(upper) : 16'($urandom);
+          low = 16'($urandom);
+        end while (high == s.prefix || {high, low} == 32'd0);
+        return {high, low};
+      end
+      default: begin
+        low = 16'($urandom);
+        if (s.prefix == 16'd0 && low == 16'd0)
+          low = 16'd1;
+        return {s.prefix, low};
+      end
+    endcase
+  endfunction
+
+  function automatic logic [95:0] l2tpv3_key(logic [31:0] lac, int cookie_bytes, logic [63:0] cookie);
+    if (cookie_bytes == 8)
+      return {lac, cookie};
+    if (cookie_bytes == 4)
+      return {lac, 32'd0, cookie[31:0]};
+    return {lac, 64'd0};
+  endfunction
+
+  // session id, cookie and sublayer of s, then the inner bytes
+  function automatic frame_t l2tpv3_raw(l2tpv3_settings_t s, int vlans, logic [31:0] session, byte unsigned inner [$],
+                                        int ip_words = 5, int total_extra = 0);
+    byte unsigned body [$];
+    logic [31:0] lac = $urandom;
+    logic [63:0] cookie = {$urandom, $urandom};
+    frame_t f;
+    for (int k = 3; k >= 0; k--)
+      body.push_back(session[8*k +: 8]);
+    for (int k = s.cookie_bytes - 1; k >= 0; k--)
+      body.push_back(cookie[8*k +: 8]);
+    if (s.sublayer)
+      for (int k = 0; k < 4; k++)
+        body.push_back(8'($urandom));
+    foreach (inner[k])
+      body.push_back(inner[k]);
+    f = ipv4("l2tpv3", vlans, 115, 16'h4000, ip_words, body, lac, total_extra);
+    f.index = session[15:0];
+    f.key = l2tpv3_key(lac, s.cookie_bytes, cookie);
+    f.payload_start = f.ip_start + 4 * ip_words + header_bytes(s);
+    return f;
+  endfunction
+
+  function automatic void ppp_header(ref byte unsigned inner [$], input bit address_control,
+                                     input logic [15:0] protocol, input bit compressed);
+    if (address_control) begin
+      inner.push_back(8'hFF);
+      inner.push_back(8'h03);
+    end
+    if (compressed) begin
+      inner.push_back(protocol[7:0] | 8'h01);
+    end else begin
+      inner.push_back(protocol[15:8]);
+      inner.push_back(protocol[7:0]);
+    end
+  endfunction
+
+  // the expected outcome follows s: a session frame inside the prefix, class 3 or 5 whole otherwise
+  function automatic frame_t l2tpv3(l2tpv3_settings_t s, int vlans, session_kind_t kind, bit address_control,
+                                    logic [15:0] protocol, int payload, int ip_words = 5, bit compressed = 1'b0,
+                                    int total_extra = 0, int upper = -1);
+    byte unsigned inner [$];
+    frame_t f;
+    ppp_header(inner, address_control, protocol, compressed);
+    for (int k = 0; k < payload; k++)
+      inner.push_back(8'($urandom));
+    f = l2tpv3_raw(s, vlans, session_id(s, kind, upper), inner, ip_words, total_extra);
+
+    // an ip payload below 8 bytes fails the ipv4 length rule whatever follows
+    if (header_bytes(s) + inner.size() + total_extra < 8) begin
+      f.outcome = DROP_MALFORMED;
+      f.name = {"ip_total_", f.name};
+      return f;
+    end
+    if (!s.enable || kind != SESSION_INSIDE) begin
+      ip_exception(f, !s.enable ? CLASS_OTHER : kind == SESSION_ZERO ? CLASS_L2TP_CONTROL : CLASS_OTHER);
+      return f;
+    end
+    f.payload_start += (address_control ? 2 : 0) + (compressed ? 1 : 2);
+    f.payload_length = payload + total_extra;
+    f.outcome = compressed ? DROP_PFC : GOOD_TAG;
+    f.frame_class = protocol[15] ? CLASS_SESSION_CONTROL : CLASS_SESSION_DATA;
+    f.encap = ENCAP_L2TPV3;
+    f.protocol = protocol_code(protocol);
+    f.short_frame = f.data.size() < f.payload_start + f.payload_length;
+    return f;
+  endfunction
+
+  // pseudowire payloads of sessions outside the prefix
+  function automatic frame_t pseudowire(l2tpv3_settings_t s, int kind, int vlans = 0, int ip_words = 5);
+    byte unsigned inner [$];
+    logic [47:0] destination;
+    frame_t f;
+    string names [5] = '{"broadcast", "multicast", "unicast", "hdlc", "odd"};
+    case (kind)
+      0: destination = 48'hFFFF_FFFF_FFFF;
+      1: destination = {8'h01, 8'h00, 8'h5E, 24'($urandom)};
+      2: destination = {24'h001B21, 24'($urandom)};
+      default: destination = {8'h03, 40'($urandom)};
+    endcase
+    if (kind == 3) begin
+      inner = '{8'h0F, 8'h00, 8'h08, 8'h00};
+    end else begin
+      for (int k = 5; k >= 0; k--)
+        inner.push_back(destination[8*k +: 8]);
+      for (int k = 0; k < 6; k++)
+        inner.push_back(8'($urandom));
+      inner.push_back(8'h08);
+      inner.push_back(8'h06);
+    end
+    for (int k = pick(28, 200); k > 0; k--)
+      inner.push_back(8'($urandom));
+    f = l2tpv3_raw(s, vlans, session_id(s, SESSION_OUTSIDE), inner, ip_words);
+    f.name = {"pseudowire_", names[kind], "_", f.name};
+    ip_exception(f, CLASS_OTHER);
+    return f;
+  endfunction
+
+  // an l2tpv3 session frame that s drops as malformed
+  function automatic frame_t l2tpv3_malformed(l2tpv3_settings_t s, int choice);
+    frame_t f;
+    int ip_words = pick(5, 7);
+    int header = header_bytes(s) + 4;
+    int payload = pick(0, 40);
+    string names [3] = '{"no_control", "ends_early", "beyond_total"};
+    if (choice == 2 && header < 9)
+      choice = 0;
+    case (choice)
+      0: begin
+        f = l2tpv3(s, pick(0, 2), SESSION_INSIDE, 1'b1, ppp_protocol(), payload, ip_words);
+        f.data[f.payload_start - 3] = 8'(pick(4, 254));
+      end
+      1: begin
+        int size;
+        f = l2tpv3(s, pick(0, 2), SESSION_INSIDE, 1'($urandom), ppp_protocol(), payload, ip_words);
+        size = pick(f.ip_start + 4 * ip_words, f.payload_start - 1);
+        while (f.data.size() > size)
+          void'(f.data.pop_back());
+        if (f.data.size() < 60)
+          f.errors = 6'b000100;
+      end
+      default: begin
+        int ip_payload = pick(8, header - 1);
+        f = l2tpv3(s, pick(0, 2), SESSION_INSIDE, 1'b1, ppp_protocol(), payload, ip_words, 1'b0,
+                   ip_payload - header - payload);
+      end
+    endcase
+    f.name = {"malformed_", names[choice], "_", f.name};
+    f.outcome = DROP_MALFORMED;
+    return f;
+  endfunction
+
+  function automatic frame_t l2tpv3_pfc(l2tpv3_settings_t s);
+    frame_t f = l2tpv3(s, pick(0, 2), SESSION_INSIDE, 1'($urandom), pick(0, 1) ? 16'h0021 : 16'h0057, pick(0, 60),
+                       pick(5, 6), 1'b1);
+    if (pick(0, 3) == 0) begin
+      while (f.data.size() > f.payload_start)
+        void'(f.data.pop_back());
+      if (f.data.size() < 60)
+        f.errors = 6'b000100;
+    end
+    f.name = {"pfc_", f.name};
+    return f;
+  endfunction
+
+  // a frame built for an enabled port, as a port with l2tpv3 disabled takes it
+  function automatic void as_disabled(frame_t f);
+    if (ip_payload_bytes(f) >= 8) begin
+      ip_exception(f, CLASS_OTHER);
+      f.outcome = GOOD_TAG;
+    end
+    f.name = {"disabled_", f.name};
+  endfunction
+
+  // l2tpv3 traffic of a port under s, with the other kinds of frames between
+  function automatic frame_t l2tpv3_random(l2tpv3_settings_t s);
+    frame_t f;
+    l2tpv3_settings_t on = s;
+    int choice = pick(1, 100);
+    on.enable = 1'b1;
+    if (choice <= 50)
+      f = l2tpv3(s, pick(0, 2), SESSION_INSIDE, 1'($urandom), ppp_protocol(),
+                 pick(0, 3) == 0 ? pick(0, 1400) : pick(0, 120), pick(5, 7));
+    else if (choice <= 55)
+      f = l2tpv3(s, pick(0, 2), SESSION_ZERO, 1'($urandom), ppp_protocol(), pick(0, 200), pick(5, 7));
+    else if (choice <= 60)
+      f = l2tpv3(s, pick(0, 2), SESSION_OUTSIDE, 1'($urandom), ppp_protocol(), pick(0, 200), pick(5, 7));
+    else if (choice <= 64)
+      f = pseudowire(s, pick(0, 4), pick(0, 2), pick(5, 7));
+    else if (choice <= 68)
+      f = l2tpv3_pfc(on);
+    else if (choice <= 74)
+      f = l2tpv3_malformed(on, pick(0, 2));
+    else
+      return random_frame();
+    if (!s.enable && choice > 64)
+      as_disabled(f);
+    add_trouble(f);
+    return f;
+  endfunction
+
+  function automatic frame_t minimum_l2tpv3();
+    frame_t f = l2tpv3(settings, 0, SESSION_INSIDE, 1'b1, ppp_protocol(), 6);
+    f.name = {"minimum_", f.name};
+    return f;
+  endfunction
+
+  // l2tp header over udp with the given flags word, as an l2tpv3 lac would send it
+  function automatic frame_t l2tpv3_over_udp(logic [15:0] flags, int payload);
+    byte unsigned body [$];
+    frame_t f;
+    body = '{8'h06, 8'hA5, L2TP_PORT[15:8], L2TP_PORT[7:0], 8'd0, 8'd0, 8'd0, 8'd0, flags[15:8], flags[7:0]};
+    for (int k = 0; k < 2 + 4 + payload; k++)
+      body.push_back(8'($urandom));
+    body[4] = 8'(body.size() >> 8);
+    body[5] = 8'(body.size());
+    f = ipv4("l2tpv3_udp", pick(0, 2), 17, 16'h4000, pick(5, 6), body, $urandom);
+    ip_exception(f, flags[15] ? CLASS_L2TP_CONTROL : CLASS_OTHER);
+    return f;
+  endfunction
+
+  task automatic deliver_stream(frame_t frames [$]);
+    foreach (frames[k]) begin
+      stream.push_back(frames[k]);
+      deliver(frames[k]);
+    end
+  endtask
+
+  // every cookie and sublayer form, with and without address and control
+  task automatic l2tpv3_forms();
+    int cookies [3] = '{0, 4, 8};
+    int sizes [8] = '{0, 1, 7, 9, 38, 57, 100, 700};
+    logic [15:0] protocols [9] = '{16'h0021, 16'h0057, 16'hC021, 16'hC023, 16'hC223,
+                                   16'h8021, 16'h8057, 16'h80FD, 16'h0281};
+    frame_t frames [$];
+    frame_t f;
+    for (int form = 0; form < 6; form++) begin
+      l2tpv3_settings_t s = make_settings(1'b1, cookies[form / 2], 1'(form % 2), 16'(pick(1, 65535)));
+      wait_idle(200000);
+      apply_settings(s);
+      frames = {};
+      for (int control = 0; control < 2; control++)
+        foreach (sizes[k]) begin
+          f = l2tpv3(s, (k + control) % 3, SESSION_INSIDE, 1'(control), protocols[(k + 3 * form) % 9], sizes[k],
+                     5 + (k + form) % 4);
+          f.name = {settings_name(s), "_", f.name};
+          frames.push_back(f);
+        end
+
+      // ipv4 options up to 40 bytes
+      for (int ip_words = 8; ip_words <= 15; ip_words++)
+        frames.push_back(l2tpv3(s, ip_words % 3, SESSION_INSIDE, 1'(ip_words % 2), 16'h0021, pick(0, 90), ip_words));
+
+      // the index below the prefix may be zero
+      f = l2tpv3(s, 0, SESSION_INSIDE, 1'b1, 16'h0057, 40);
+      f.set16(f.ip_start + 22, 0);
+      f.index = 16'd0;
+      frames.push_back(f);
+
+      // compressed protocols, a 0xFF without 0x03, headers that end early or beyond the total length
+      frames.push_back(l2tpv3(s, 0, SESSION_INSIDE, 1'b1, 16'h0021, 30, 5, 1'b1));
+      frames.push_back(l2tpv3(s, 1, SESSION_INSIDE, 1'b0, 16'h0057, 30, 6, 1'b1));
+      f = l2tpv3(s, 2, SESSION_INSIDE, 1'b0, 16'h0021, 3, 5, 1'b1);
+      while (f.data.size() > f.payload_start) void'(f.data.pop_back());
+      f.errors = 6'b000100;
+      f.name = {"pfc_at_end_", f.name};
+      frames.push_back(f);
+      for (int k = 0; k < 6; k++)
+        frames.push_back(l2tpv3_malformed(s, k % 3));
+
+      // control messages and sessions outside the prefix, stored whole
+      frames.push_back(l2tpv3(s, 0, SESSION_ZERO, 1'b1, 16'h0021, 60));
+      frames.push_back(l2tpv3(s, 2, SESSION_ZERO, 1'b0, 16'hC021, 200, 7));
+      frames.push_back(l2tpv3(s, 1, SESSION_OUTSIDE, 1'b1, 16'h0021, 100, 5, 1'b0, 0, int'(s.prefix ^ 16'h0001)));
+      frames.push_back(l2tpv3(s, 0, SESSION_OUTSIDE, 1'b1, 16'h0021, 100, 6, 1'b0, 0, int'(s.prefix ^ 16'h8000)));
+      for (int kind = 0; kind < 5; kind++)
+        frames.push_back(pseudowire(s, kind, kind % 3, 5 + kind % 2));
+
+      // frames that end right after the session id, and exceptions shorter than their total length
+      f = l2tpv3(s, 0, SESSION_ZERO, 1'b1, 16'h0021, 40);
+      while (f.data.size() > f.ip_start + 24) void'(f.data.pop_back());
+      f.errors = 6'b000100;
+      f.name = {"control_cut_", f.name};
+      frames.push_back(f);
+      f = l2tpv3(s, 1, SESSION_OUTSIDE, 1'b1, 16'h0021, 40);
+      while (f.data.size() > f.ip_start + 24) void'(f.data.pop_back());
+      f.errors = 6'b000100;
+      f.name = {"outside_cut_", f.name};
+      frames.push_back(f);
+      frames.push_back(l2tpv3(s, 0, SESSION_OUTSIDE, 1'b0, 16'h0021, 90, 5, 1'b0, 40));
+
+      // session frames shorter than their total length
+      frames.push_back(l2tpv3(s, 1, SESSION_INSIDE, 1'b1, 16'h0021, 50, 5, 1'b0, 12));
+      frames.push_back(l2tpv3(s, 0, SESSION_INSIDE, 1'b0, 16'h0057, 400, 6, 1'b0, 1));
+
+      // l2tp over udp stays as it was
+      frames.push_back(l2tpv3_over_udp(16'hC803, pick(20, 80)));
+      frames.push_back(l2tpv3_over_udp(16'h0003, pick(20, 80)));
+      deliver_stream(frames);
+    end
+    wait_idle(200000);
+    $display("l2tpv3 forms: %0d frames, %0d checks failed so far", stream.size(), errors_seen);
+  endtask
+
+  // prefix 0, the reset value
+  task automatic l2tpv3_prefix_zero();
+    l2tpv3_settings_t s = make_settings(1'b1, 0, 1'b0, 16'd0);
+    frame_t frames [$];
+    frame_t f;
+    byte unsigned inner [$];
+    wait_idle(200000);
+    apply_settings(s);
+    f = l2tpv3(s, 0, SESSION_ZERO, 1'b1, 16'h0021, 50);
+    f.name = {"prefix0_control_", f.name};
+    frames.push_back(f);
+    ppp_header(inner, 1'b1, 16'h0021, 1'b0);
+    for (int k = 0; k < 30; k++) inner.push_back(8'($urandom));
+    f = l2tpv3_raw(s, 0, 32'd5, inner);
+    f.payload_start += 4;
+    f.payload_length = 30;
+    f.frame_class = CLASS_SESSION_DATA;
+    f.encap = ENCAP_L2TPV3;
+    f.protocol = PROTO_IPV4;
+    f.outcome = GOOD_TAG;
+    f.name = {"prefix0_index5_", f.name};
+    frames.push_back(f);
+    f = l2tpv3_raw(s, 1, 32'h0001_0000, inner);
+    ip_exception(f, CLASS_OTHER);
+    f.name = {"prefix0_outside_", f.name};
+    frames.push_back(f);
+    for (int k = 0; k < 20; k++)
+      frames.push_back(l2tpv3_random(s));
+    deliver_stream(frames);
+    wait_idle(200000);
+    $display("l2tpv3 prefix 0: %0d frames in all, %0d checks failed so far", stream.size(), errors_seen);
+  endtask
+
+  // every kind of l2tpv3 frame on a port where it is disabled is class 5, and l2tp over udp is unchanged
+  task automatic l2tpv3_disabled();
+    l2tpv3_settings_t on = random_settings();
+    l2tpv3_settings_t off = on;
+    frame_t frames [$];
+    frame_t f;
+    off.enable = 1'b0;
+    wait_idle(200000);
+    apply_settings(off);
+    for (int k = 0; k < 36; k++) begin
+      case (k % 6)
+        0, 1, 2: f = l2tpv3(off, pick(0, 2), session_kind_t'(k % 3), 1'($urandom), ppp_protocol(), pick(0, 300),
+                            pick(5, 7), 1'(k % 5 == 4));
+        3: f = pseudowire(off, k % 5, pick(0, 2), pick(5, 6));
+        4: f = l2tpv3_malformed(on, k % 3);
+        default: f = l2tpv3_pfc(on);
+      endcase
+      if (k % 6 >= 4)
+        as_disabled(f);
+      else
+        f.name = {"disabled_", f.name};
+      frames.push_back(f);
+      if (k % 4 == 0)
+        frames.push_back(random_frame());
+    end
+    frames.push_back(l2tpv3_over_udp(16'hC803, pick(20, 80)));
+    frames.push_back(l2tpv3_over_udp(16'h0003, pick(20, 80)));
+    deliver_stream(frames);
+    wait_idle(200000);
+    $display("l2tpv3 disabled: %0d frames in all, %0d checks failed so far", stream.size(), errors_seen);
+  endtask
+
+  // the longest frames of the frame length table
+  task automatic l2tpv3_longest();
+    l2tpv3_settings_t s = make_settings(1'b1, 8, 1'b1, 16'hA5C3);
+    l2tpv3_settings_t shortest = make_settings(1'b1, 0, 1'b0, 16'hA5C3);
+    frame_t f;
+    wait_idle(200000);
+    apply_settings(s);
+    f = l2tpv3(s, 2, SESSION_INSIDE, 1'b1, 16'h0021, 1500);
+    if (f.data.size() != 1562)
+      fail(f, $sformatf("longest l2tpv3 frame of %0d bytes without fcs", f.data.size()));
+    add(f);
+    deliver(f);
+    f = l2tpv3(s, 2, SESSION_INSIDE, 1'b1, 16'h0057, 1500, 13);
+    if (f.data.size() != 1594)
+      fail(f, $sformatf("longest l2tpv3 frame with options of %0d bytes", f.data.size()));
+    add(f);
+    deliver(f);
+    f = l2tpv3(s, 2, SESSION_INSIDE, 1'b1, 16'h0021, 1500, 14);
+    while (f.data.size() > 1596) void'(f.data.pop_back());
+    f.errors = 6'b000010;
+    f.name = {"cut_at_limit_", f.name};
+    add(f);
+    deliver(f);
+    wait_idle(200000);
+    apply_settings(shortest);
+    f = l2tpv3(shortest, 0, SESSION_INSIDE, 1'b0, 16'h0021, 1556);
+    if (f.data.size() != 1596 || cell_count(length_t'(8 + f.payload_length)) != 25)
+      fail(f, $sformatf("longest stored l2tpv3 frame of %0d bytes", f.data.size()));
+    add(f);
+    deliver(f);
+    wait_idle(200000);
+  endtask
+
+  // random l2tpv3 traffic, the settings changed between runs
+  task automatic l2tpv3_random_runs(int runs, int frames_each);
+    for (int run = 0; run < runs; run++) begin
+      l2tpv3_settings_t s = random_settings();
+      frame_t frames [$];
+      if (run == runs - 1)
+        s.enable = 1'b0;
+      wait_idle(200000);
+      apply_settings(s);
+      for (int k = 0; k < frames_each; k++)
+        frames.push_back(l2tpv3_random(s));
+      deliver_stream(frames);
+    end
+    wait_idle(2000000);
+    $display("l2tpv3 random runs: %0d frames in all, %0d checks failed so far", stream.size(), errors_seen);
+  endtask
+
+  // starts of frames taken from the receive fifo
+  int starts_taken = 0;
+
+  always @(posedge core_clk)
+    if (rx_valid && rx_ready && rx_word.start && !rx_word.last)
+      starts_taken++;
+
+  // first starts under the settings now applied; delay cycles after its start word has been taken the
+  // settings become later, and next follows at once
+  task automatic change_in_flight(frame_t first, l2tpv3_settings_t later, frame_t next, int delay,
+                                  datagram_t completes = null);
+    int starts;
+    wait_drained();
+    starts = starts_taken;
+    send(first);
+    while (starts_taken == starts)
+      @(negedge core_clk);
+    repeat (delay) @(negedge core_clk);
+    apply_settings(later);
+    send(next, completes);
+  endtask
+
+  // each setting changed while an l2tpv3 frame is in flight, both ways
+  task automatic l2tpv3_in_flight();
+    int delays [6] = '{0, 1, 2, 5, 12, 30};
+    for (int setting = 0; setting < 4; setting++)
+      for (int way = 0; way < 2; way++)
+        foreach (delays[k]) begin
+          l2tpv3_settings_t earlier = random_settings();
+          l2tpv3_settings_t later = earlier;
+          frame_t first;
+          frame_t next;
+          case (setting)
+            0: if (way == 0) later.enable = 1'b0; else earlier.enable = 1'b0;
+            1: begin
+              earlier.cookie_bytes = way == 0 ? 8 : 0;
+              later.cookie_bytes = way == 0 ? 0 : 4 * pick(1, 2);
+            end
+            2: begin
+              earlier.sublayer = 1'(way);
+              later.sublayer = !earlier.sublayer;
+            end
+            default: later.prefix = earlier.prefix ^ 16'(pick(1, 65535));
+          endcase
+          wait_idle(200000);
+          apply_settings(earlier);
+          first = l2tpv3(earlier, pick(0, 2), SESSION_INSIDE, 1'($urandom), ppp_protocol(), pick(100, 1400),
+                         pick(5, 7));
+          first.name = {"before_", settings_name(earlier), "_", first.name};
+          if (setting == 3 && k % 2 == 1)
+            next = l2tpv3(later, pick(0, 2), SESSION_OUTSIDE, 1'b1, 16'h0021, pick(0, 300), 5, 1'b0, 0,
+                          int'(earlier.prefix));
+          else
+            next = l2tpv3(later, pick(0, 2), SESSION_INSIDE, 1'($urandom), ppp_protocol(), pick(0, 300),
+                          pick(5, 7));
+          next.name = {"after_", settings_name(later), "_", next.name};
+          change_in_flight(first, later, next, delays[k]);
+        end
+    wait_idle(200000);
+    $display("l2tpv3 settings in flight: %0d frames in all, %0d checks failed so far", stream.size(), errors_seen);
+  endtask
+
+  function automatic datagram_t make_l2tpv3_datagram(l2tpv3_settings_t s, int payload, bit address_control = 1'b1,
+                                                      logic [15:0] protocol = 16'h0021,
+                                                      session_kind_t kind = SESSION_INSIDE, bit compressed = 1'b0);
+    datagram_t d = new;
+    frame_t f = new;
+    byte unsigned header [$];
+    logic [31:0] session = session_id(s, kind);
+    logic [63:0] cookie = {$urandom, $urandom};
+    d.lac = $urandom;
+    d.lns = $urandom;
+    d.identification = 16'($urandom);
+    d.ip_protocol = 115;
+    for (int k = 3; k >= 0; k--)
+      header.push_back(session[8*k +: 8]);
+    for (int k = s.cookie_bytes - 1; k >= 0; k--)
+      header.push_back(cookie[8*k +: 8]);
+    if (s.sublayer)
+      for (int k = 0; k < 4; k++)
+        header.push_back(8'($urandom));
+    ppp_header(header, address_control, protocol, compressed);
+    d.ip_payload = header;
+    d.header_bytes = header.size();
+    f.payload_start = 0;
+    for (int k = 0; k < payload; k++) begin
+      d.ip_payload.push_back(8'($urandom));
+      f.data.push_back(d.ip_payload[d.ip_payload.size() - 1]);
+    end
+    f.name = $sformatf("l2tpv3_datagram#%0d_%s", frames_built, settings_name(s));
+    frames_built++;
+    f.datagram = 1'b1;
+    f.outcome = GOOD_TAG;
+    f.errors = '0;
+    f.answer = ANSWER_RANDOM;
+    f.payload_length = payload;
+    f.frame_class = protocol[15] ? CLASS_SESSION_CONTROL : CLASS_SESSION_DATA;
+    f.encap = ENCAP_L2TPV3;
+    f.protocol = protocol_code(protocol);
+    f.index = session[15:0];
+    f.key = l2tpv3_key(d.lac, s.cookie_bytes, cookie);
+    d.whole = f;
+    return d;
+  endfunction
+
+  // the shortest first fragment that holds the header with a four-byte ppp header
+  function automatic int first_fragment_bytes(l2tpv3_settings_t s);
+    return 8 * ((header_bytes(s) + 4 + 7) / 8);
+  endfunction
+
+  // sends the rest of a datagram that no reassembly takes, in two fragments
+  task automatic send_untaken_rest(datagram_t d, int first);
+    int middle = 8 * pick(1, 8);
+    send(fragment(d, first, middle, 1'b1, pick(0, 2), 5, -1, 1'b0));
+    send(fragment(d, first + middle, d.ip_payload.size() - first - middle, 1'b0, 0, pick(5, 6), -1, 1'b0));
+  endtask
+
+  task automatic l2tpv3_reassembly();
+    int cookies [3] = '{0, 4, 8};
+    datagram_t d;
+    datagram_t v2;
+    frame_t f;
+    int sizes [$];
+    int frees;
+    int first;
+    l2tpv3_settings_t s;
+    l2tpv3_settings_t earlier;
+    l2tpv3_settings_t later;
+
+    reassembly_phase = 1'b1;
+    stream = {};
+    frees = reassembly_frees.size();
+
+    // two and three fragments in every cookie and sublayer form, vlans and ip options
+    for (int k = 0; k < 24; k++) begin
+      s = make_settings(1'b1, cookies[k / 2 % 3], 1'(k / 6 % 2), 16'($urandom));
+      wait_idle(200000);
+      apply_settings(s);
+      d = make_l2tpv3_datagram(s, pick(40, 900), 1'(k / 12), ppp_protocol());
+      first = first_fragment_bytes(s);
+      sizes = {(k % 4 == 0) ? first : 8 * pick(first / 8, 16)};
+      if (k % 2 == 1)
+        sizes.push_back(8 * pick(1, 12));
+      if (sizes[0] + (sizes.size() > 1 ? sizes[1] : 0) >= d.ip_payload.size())
+        sizes = {first};
+      if ($test$plusargs("trace"))
+        $display("%0t %s: header %0d bytes, fragments %p", $time, d.whole.name, d.header_bytes, sizes);
+      send_datagram(d, sizes, k % 3, (k % 4 == 3) ? 6 : 5);
+    end
+
+    // first fragments that hold the header and no packet byte
+    for (int k = 0; k < 4; k++) begin
+      s = make_settings(1'b1, k == 1 ? 8 : k == 2 ? 4 : 0, 1'(k == 2), 16'($urandom));
+      wait_idle(200000);
+      apply_settings(s);
+      d = make_l2tpv3_datagram(s, pick(16, 300), 1'b1, 16'h0021);
+      d.whole.name = {"header_only_first_", d.whole.name};
+      if (d.header_bytes % 8 != 0)
+        fail(d.whole, $sformatf("header of %0d bytes", d.header_bytes));
+      sizes = {d.header_bytes};
+      if (k % 2 == 1)
+        sizes.push_back(8);
+      send_datagram(d, sizes, k % 3);
+    end
+    wait_idle(200000);
+    d = make_datagram(pick(16, 300), 1'b1, 1'b1);
+    d.whole.name = {"header_only_first_", d.whole.name};
+    send_datagram(d, '{24});
+    wait_idle(200000);
+
+    for (int last = 1; last <= 7; last++) begin
+      s = make_settings(1'b1, cookies[last % 3], 1'(last % 2), 16'($urandom));
+      wait_idle(200000);
+      apply_settings(s);
+      d = make_l2tpv3_datagram(s, 88 + last - header_bytes(s) - 4);
+      send_datagram(d, '{80, 8});
+    end
+    wait_idle(200000);
+
+    // a first fragment without the whole header is class 6 before any ppp test, and its later fragments too
+    for (int form = 0; form < 6; form++) begin
+      s = make_settings(1'b1, cookies[form / 2], 1'(form % 2), 16'($urandom));
+      if (header_bytes(s) + 4 <= 8)
+        continue;
+      wait_idle(200000);
+      apply_settings(s);
+      first = 8 * ((header_bytes(s) + 3) / 8);
+      for (int variant = 0; variant < 3; variant++) begin
+        d = make_l2tpv3_datagram(s, 300, 1'(variant != 1), 16'h0021, SESSION_INSIDE, 1'(variant == 1));
+        if (variant == 2)
+          d.ip_payload[header_bytes(s) + 1] = 8'h05;
+        f = fragment(d, 0, first, 1'b1, form % 3, 5, -1, 1'b0);
+        f.name = $sformatf("short_first_%0d_%s_%s", variant, settings_name(s), f.name);
+        send(f);
+        send_untaken_rest(d, first);
+      end
+    end
+
+    // first fragments of a control message, of a session outside the prefix, a pfc drop and a malformed drop
+    for (int variant = 0; variant < 4; variant++) begin
+      s = random_settings();
+      wait_idle(200000);
+      apply_settings(s);
+      first = first_fragment_bytes(s) + 8 * pick(0, 4);
+      d = make_l2tpv3_datagram(s, 300, 1'(variant != 2), 16'h0021,
+                               variant == 0 ? SESSION_ZERO : variant == 1 ? SESSION_OUTSIDE : SESSION_INSIDE,
+                               1'(variant == 2));
+      if (variant == 3)
+        d.ip_payload[header_bytes(s) + 1] = 8'h05;
+      f = fragment(d, 0, first, 1'b1, variant % 3, 5, -1, variant >= 2);
+      if (variant == 2) f.outcome = DROP_PFC;
+      if (variant == 3) f.outcome = DROP_MALFORMED;
+      f.name = $sformatf("first_%0d_%s_%s", variant, settings_name(s), f.name);
+      send(f);
+      send_untaken_rest(d, first);
+    end
+    wait_idle(200000);
+
+    // l2tpv2 and l2tpv3 datagrams of one lac with equal identification are kept apart
+    for (int k = 0; k < 4; k++) begin
+      s = random_settings();
+      wait_idle(200000);
+      apply_settings(s);
+      v2 = make_datagram(pick(200, 600), 1'(k % 2), 1'(k / 2));
+      d = make_l2tpv3_datagram(s, pick(200, 600), 1'(k % 2));
+      d.lac = v2.lac;
+      d.lns = v2.lns;
+      d.identification = v2.identification;
+      d.whole.key[95:64] = v2.lac;
+      first = first_fragment_bytes(s) + 8 * pick(2, 4);
+      if (k % 2 == 0) begin
+        send(fragment(v2, 0, first + 8, 1'b1));
+        send(fragment(d, 0, first, 1'b1));
+        send(fragment(v2, first + 8, v2.ip_payload.size() - first - 8, 1'b0), v2);
+        send(fragment(d, first, d.ip_payload.size() - first, 1'b0), d);
+      end else begin
+        send(fragment(d, 0, first, 1'b1));
+        send(fragment(v2, 0, first, 1'b1));
+        send(fragment(d, first, 64, 1'b1));
+        send(fragment(v2, first, 128, 1'b1));
+        send(fragment(d, first + 64, d.ip_payload.size() - first - 64, 1'b0), d);
+        send(fragment(v2, first + 128, v2.ip_payload.size() - first - 128, 1'b0), v2);
+      end
+    end
+    wait_idle(200000);
+    global_check(reassembly_frees.size() == frees,
+                 $sformatf("%0d chains freed by complete l2tpv3 datagrams", reassembly_frees.size() - frees));
+
+    // fragments of protocol 115 on a port where l2tpv3 is disabled are class 5
+    s = random_settings();
+    s.enable = 1'b0;
+    wait_idle(200000);
+    apply_settings(s);
+    for (int k = 0; k < 2; k++) begin
+      d = make_l2tpv3_datagram(s, 400);
+      first = first_fragment_bytes(s) + 8 * k;
+      f = fragment(d, 0, first, 1'b1, k, 5, -1, 1'b0);
+      f.name = {"disabled_first_", f.name};
+      send(f);
+      send_untaken_rest(d, first);
+    end
+    wait_idle(200000);
+
+    // cookie length, sublayer and prefix written while a reassembly is open
+    frees = reassembly_frees.size();
+    for (int setting = 0; setting < 4; setting++) begin
+      earlier = random_settings();
+      later = earlier;
+      if (setting == 0 || setting == 3) later.cookie_bytes = (earlier.cookie_bytes + 4) % 12;
+      if (setting == 1 || setting == 3) later.sublayer = !earlier.sublayer;
+      if (setting == 2 || setting == 3) later.prefix = earlier.prefix ^ 16'(pick(1, 65535));
+      wait_idle(200000);
+      apply_settings(earlier);
+      d = make_l2tpv3_datagram(earlier, pick(300, 900), 1'($urandom), ppp_protocol());
+      first = first_fragment_bytes(earlier) + 8 * pick(0, 8);
+      send(fragment(d, 0, first, 1'b1, setting % 3));
+      wait_idle(200000);
+      apply_settings(later);
+      f = l2tpv3(later, 0, SESSION_INSIDE, 1'b1, 16'h0021, pick(20, 200));
+      f.name = {"between_fragments_", f.name};
+      send(f);
+      send(fragment(d, first, 64, 1'b1, setting % 3));
+      send(fragment(d, first + 64, d.ip_payload.size() - first - 64, 1'b0, setting % 3), d);
+    end
+
+    // the same writes while the first or a middle fragment is in flight
+    for (int k = 0; k < 8; k++) begin
+      earlier = random_settings();
+      later = earlier;
+      later.cookie_bytes = (earlier.cookie_bytes + 4 * pick(1, 2)) % 12;
+      later.sublayer = 1'($urandom);
+      later.prefix = 16'($urandom);
+      wait_idle(200000);
+      apply_settings(earlier);
+      d = make_l2tpv3_datagram(earlier, pick(400, 1200), 1'($urandom), ppp_protocol());
+      first = first_fragment_bytes(earlier) + 8 * pick(0, 30);
+      if (k % 2 == 0) begin
+        f = l2tpv3(later, 0, SESSION_INSIDE, 1'b1, 16'h0057, pick(20, 200));
+        change_in_flight(fragment(d, 0, first, 1'b1), later, f, k);
+        send(fragment(d, first, d.ip_payload.size() - first, 1'b0), d);
+      end else begin
+        send(fragment(d, 0, first, 1'b1));
+        change_in_flight(fragment(d, first, 96, 1'b1), later, fragment(d, first + 96, d.ip_payload.size() - first - 96, 1'b0),
+                         k, d);
+      end
+    end
+    wait_idle(200000);
+    global_check(reassembly_frees.size() == frees,
+                 $sformatf("%0d chains freed by l2tpv3 datagrams across writes", reassembly_frees.size() - frees));
+
+    // enable cleared while a reassembly is open: later fragments are class 5 and the timer ends it
+    for (int k = 0; k < 3; k++) begin
+      earlier = random_settings();
+      later = earlier;
+      later.enable = 1'b0;
+      wait_idle(200000);
+      apply_settings(earlier);
+      d = make_l2tpv3_datagram(earlier, pick(300, 600));
+      first = first_fragment_bytes(earlier) + 8 * pick(0, 8);
+      send(fragment(d, 0, first, 1'b1));
+      if (k == 0) begin
+        wait_idle(200000);
+        apply_settings(later);
+        send(fragment(d, first, d.ip_payload.size() - first, 1'b0, 0, 5, -1, 1'b0));
+      end else begin
+        f = fragment(d, first + 64, d.ip_payload.size() - first - 64, 1'b0, 0, 5, -1, 1'b0);
+        f.frame_class = CLASS_OTHER;
+        change_in_flight(fragment(d, first, 64, 1'b1), later, f, 3 * k);
+      end
+      expect_drop(1, 0, 0, 1);
+    end
+    wait_timeouts();
+
+    // a full-size datagram of 25 cells, and one byte more is over the frame limit
+    s = make_settings(1'b1, 8, 1'b1, 16'($urandom));
+    wait_idle(200000);
+    apply_settings(s);
+    d = make_l2tpv3_datagram(s, 1600 - 14 - 20 - 4 - 20);
+    send_datagram(d, '{1480});
+    wait_idle(200000);
+    global_check(d.whole.cells.size() == 25, $sformatf("full-size l2tpv3 datagram in %0d cells", d.whole.cells.size()));
+    d = make_l2tpv3_datagram(s, 1600 - 14 - 20 - 4 - 20 + 1);
+    frees = reassembly_frees.size();
+    send(fragment(d, 0, 1480, 1'b1));
+    send(fragment(d, 1480, d.ip_payload.size() - 1480, 1'b0));
+    expect_drop(0, 0, 1, 1);
+    wait_idle(200000);
+    for (int spent = 0; spent < 2000 && reassembly_frees.size() == frees; spent++)
+      @(posedge core_clk);
+    global_check(reassembly_frees.size() == frees + 1 && reassembly_frees[$] == cell_count(length_t'(8 + 1480 - 20)),
+                 $sformatf("l2tpv3 datagram over the frame limit freed %p", reassembly_frees[frees:$]));
+    wait_timeouts();
+
+    settle_drops(stream);
+    for (int b = 0; b < 7; b++)
+      global_check(seen_reassembly[b] == expected_reassembly[b],
+                   $sformatf("reassembly event %0d counted %0d times, expected %0d", b, seen_reassembly[b],
+                             expected_reassembly[b]));
+    $display("l2tpv3 reassembly: %0d frames, events %p", stream.size(), seen_reassembly);
+    reassembly_phase = 1'b0;
+  endtask
+
+  // minimum-size l2tpv3 frames with an 8-byte cookie and the sublayer, at line rate and back to back
+  task automatic l2tpv3_line_rate(int count);
+    realtime started;
+    realtime cycles;
+    int burst_frames = 400;
+    wait_idle(200000);
+    apply_settings(make_settings(1'b1, 8, 1'b1, 16'h5A17));
+    stream = {};
+    largest_backlog = 0;
+    valid_percent = 100;
+    write_ready_percent = 25;
+    request_ready_percent = 50;
+    grant_latest = 10;
+    wire_stream(count, 1'b1);
+    wait_idle(100000);
+    global_check(largest_backlog < 64,
+                 $sformatf("receive backlog reached %0d words with minimum-size l2tpv3 frames at line rate",
+                           largest_backlog));
+    $display("l2tpv3 line rate stream: %0d frames, largest receive backlog %0d words", count, largest_backlog);
+
+    while (rx_queue.size() != 0) @(negedge core_clk);
+    for (int k = 0; k < burst_frames; k++) begin
+      frame_t f = minimum_l2tpv3();
+      tag_expect.push_back(f);
+      for (int word = 0; word < 15; word++)
+        rx_queue.push_back(data_word(f, word));
+      rx_queue.push_back(status_word(f));
+      count_status(f);
+    end
+    started = $realtime;
+    wait_idle(100000);
+    cycles = ($realtime - started) / 11.111;
+    $display("l2tpv3 back to back: %0d minimum-size frames in %0.0f cycles, %0.1f cycles a frame (the wire needs 60.5)",
+             burst_frames, cycles, cycles / burst_frames);
+    global_check(cycles / burst_frames < 60.5,
+                 $sformatf("%0.1f cycles a minimum-size l2tpv3 frame back to back", cycles / burst_frames));
+    valid_percent = 80;
+    write_ready_percent = 70;
+    request_ready_percent = 70;
+    grant_latest = 6;
+  endtask
+
+  task automatic l2tpv3_cases(int random_frames);
+    stream = {};
+    l2tpv3_forms();
+    l2tpv3_prefix_zero();
+    l2tpv3_disabled();
+    l2tpv3_longest();
+    l2tpv3_random_runs(6, random_frames / 6);
+    l2tpv3_in_flight();
+    settle_drops(stream);
+    $display("l2tpv3 stream: %0d frames", stream.size());
+  endtask
+
   initial begin
     automatic int seed = 1;
     automatic int random_frames = 3000;
@@ -1770,8 +2681,8 @@ module parser_tb;
     core_reset <= 1'b0;
     repeat (5) @(negedge core_clk);
 
-    // +reassembly_only runs the fragment cases alone
-    if (!$test$plusargs("reassembly_only")) begin
+    // +reassembly_only runs the fragment cases alone, +l2tpv3_only the l2tpv3 cases alone
+    if (!$test$plusargs("reassembly_only") && !$test$plusargs("l2tpv3_only")) begin
     build_directed();
     for (int k = 0; k < random_frames; k++)
       add(random_frame());
@@ -1837,7 +2748,17 @@ module parser_tb;
     write_ready_percent = 70;
     request_ready_percent = 70;
     grant_latest = 6;
-    reassembly_cases();
+    if (!$test$plusargs("l2tpv3_only"))
+      reassembly_cases();
+
+    // l2tpv3 over ip, then back to the reset settings
+    if (!$test$plusargs("reassembly_only"))
+      l2tpv3_cases(random_frames);
+    l2tpv3_reassembly();
+    if (!$test$plusargs("reassembly_only"))
+      l2tpv3_line_rate(wire_frames / 2);
+    wait_idle(200000);
+    apply_settings(make_settings(1'b0, 0, 1'b0, 16'd0));
 
     global_check(free_list.size() == POOL, $sformatf("%0d of %0d cells free at the end", free_list.size(), POOL));
     for (int b = 0; b < 16; b++)
