@@ -347,6 +347,10 @@ themselves belong to the QSPI budget.
      - ``osc_clk``, ``core_clk``, ``qspi_sck``
      - 40.0, 11.1, 10.0
 
+The L2TPv3 settings (``L2TPV3_SESSION_PREFIX`` and ``L2TPV3_CONTROL[p]``) are
+written and read in ``core_clk`` and sampled by the parsers in ``core_clk`` at
+each frame start, so L2TPv3 over IP adds no clock, crossing or reset.
+
 Resets
 ------
 
