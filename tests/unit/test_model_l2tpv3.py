@@ -442,7 +442,7 @@ def committed():
 
 def test_cases_are_what_their_generator_writes(tmp_path):
     assert load_cases().main(["--out", str(tmp_path)]) == 0
-    names = sorted(path.name for path in CASES.iterdir() if path.is_dir())
+    names = sorted(path.name for path in CASES.iterdir() if path.is_dir() and path.name != "__pycache__")
     assert names == sorted(path.name for path in tmp_path.iterdir())
     for name in names:
         files = sorted(path.name for path in (CASES / name).iterdir())
