@@ -1035,7 +1035,7 @@ module parser
   end
 
   // records
-  parser_fifo #(.WIDTH($bits(start_record_t)), .DEPTH(4)) start_records (
+  parser_fifo #(.WIDTH($bits(start_record_t)), .DEPTH(4), .STAGED(1'b1)) start_records (
     .clk        (core_clk),
     .reset      (core_reset),
     .push       (start_push),

@@ -1,6 +1,7 @@
 module parser_fifo #(
-  parameter int WIDTH = 8,
-  parameter int DEPTH = 4
+  parameter int WIDTH  = 8,
+  parameter int DEPTH  = 4,
+  parameter bit STAGED = 1'b0
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -41,9 +42,24 @@ module parser_fifo #(
     pushed_head <= push && write_pointer == next_read;
   end
 
-  assign head = pushed_head ? pushed_data : read_data;
+  logic [WIDTH-1:0] chosen;
+  logic             staged_valid;
+  logic [WIDTH-1:0] staged_head;
 
-  assign head_valid = count != 0;
+  assign chosen = pushed_head ? pushed_data : read_data;
+
+  // The staged head adds a register after the choice, so the reader starts from flops alone. It
+  // shows the head a cycle late, and a pop clears its valid for one cycle so that the record
+  // just popped is never taken twice.
+  always_ff @(posedge clk)
+    staged_head <= chosen;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) staged_valid <= 1'b0;
+    else staged_valid <= count != 0 && !pop;
+
+  assign head       = STAGED ? staged_head : chosen;
+  assign head_valid = STAGED ? staged_valid : count != 0;
   assign room       = count != (ADDR+1)'(DEPTH);
 
   always_ff @(posedge clk or posedge reset) begin
