@@ -177,9 +177,7 @@ module parser_store
   // word slots
   logic [31:0]  slot_word [4];
   logic [2:0]   slot_count;
-  logic         popping;
-  logic         filling;
-  logic [2:0]   slots_kept;
+  logic [2:0]   pop_count;
   logic [2:0]   slots_left;
   logic [95:0]  slot_window;
   logic [63:0]  aligned;
@@ -325,24 +323,21 @@ module parser_store
     word_cell = need_cell ? alloc_cell : current_cell;
   end
 
-  // The slot writes are formed for an emitted word and for none, and emit selects last, because
-  // it is the latest signal of the store side.
-  assign popping    = emit && !tag_pending;
-  assign filling    = fetch_pending && !stopped && !done;
-  assign slots_kept = final_word ? 3'd0 : slot_count - 3'd2;
-  assign slots_left = popping ? slots_kept : slot_count;
+  // slot bookkeeping
+  always_comb begin
+    pop_count = 3'd0;
+    if (emit && !tag_pending)
+      pop_count = final_word ? slot_count : 3'd2;
+    slots_left = slot_count - pop_count;
+  end
 
   always_ff @(posedge core_clk) begin
-    if (popping) begin
-      if (filling && slots_kept[1:0] == 2'd0) slot_word[0] <= ring_data;
-      else if (!final_word)                   slot_word[0] <= slot_word[2];
-      if (filling && slots_kept[1:0] == 2'd1) slot_word[1] <= ring_data;
-      else if (!final_word)                   slot_word[1] <= slot_word[3];
-      if (filling && slots_kept[1:0] == 2'd2) slot_word[2] <= ring_data;
-      if (filling && slots_kept[1:0] == 2'd3) slot_word[3] <= ring_data;
-    end else if (filling) begin
-      slot_word[slot_count[1:0]] <= ring_data;
+    if (pop_count == 3'd2) begin
+      slot_word[0] <= slot_word[2];
+      slot_word[1] <= slot_word[3];
     end
+    if (fetch_pending && !stopped && !done)
+      slot_word[slots_left[1:0]] <= ring_data;
   end
 
   // staging fifo to the shared write port
@@ -506,8 +501,8 @@ module parser_store
         fetch_word <= fetch_word + 10'd1;
         fetched    <= fetched + 10'd1;
       end
-      slot_count <= slots_left + {2'b00, filling};
-      if (popping && final_word)
+      slot_count <= slots_left + {2'b00, fetch_pending && !stopped && !done};
+      if (emit && !tag_pending && final_word)
         slot_count <= '0;
 
       // end record of the current frame
