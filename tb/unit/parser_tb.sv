@@ -2509,7 +2509,8 @@ module parser_tb;
     end
     wait_idle(200000);
 
-    // cookie length, sublayer and prefix written while a reassembly is open
+    // cookie length, sublayer and prefix written while a reassembly is open; the first fragments from here on
+    // carry packet bytes, because the header-only ones have their own case above
     frees = reassembly_frees.size();
     for (int setting = 0; setting < 4; setting++) begin
       earlier = random_settings();
@@ -2520,7 +2521,7 @@ module parser_tb;
       wait_idle(200000);
       apply_settings(earlier);
       d = make_l2tpv3_datagram(earlier, pick(300, 900), 1'($urandom), ppp_protocol());
-      first = first_fragment_bytes(earlier) + 8 * pick(0, 8);
+      first = first_fragment_bytes(earlier) + 8 * pick(1, 8);
       send(fragment(d, 0, first, 1'b1, setting % 3));
       wait_idle(200000);
       apply_settings(later);
@@ -2541,7 +2542,7 @@ module parser_tb;
       wait_idle(200000);
       apply_settings(earlier);
       d = make_l2tpv3_datagram(earlier, pick(400, 1200), 1'($urandom), ppp_protocol());
-      first = first_fragment_bytes(earlier) + 8 * pick(0, 30);
+      first = first_fragment_bytes(earlier) + 8 * pick(1, 30);
       if (k % 2 == 0) begin
         f = l2tpv3(later, 0, SESSION_INSIDE, 1'b1, 16'h0057, pick(20, 200));
         change_in_flight(fragment(d, 0, first, 1'b1), later, f, k);
@@ -2564,7 +2565,7 @@ module parser_tb;
       wait_idle(200000);
       apply_settings(earlier);
       d = make_l2tpv3_datagram(earlier, pick(300, 600));
-      first = first_fragment_bytes(earlier) + 8 * pick(0, 8);
+      first = first_fragment_bytes(earlier) + 8 * pick(1, 8);
       send(fragment(d, 0, first, 1'b1));
       if (k == 0) begin
         wait_idle(200000);
