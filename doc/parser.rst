@@ -3,10 +3,12 @@ Outer-Header Parser and Stripper
 
 Each access port has its own ``parser``, which reads the port's receive FIFO in
 ``core_clk``, classifies every frame, asks the tagger for a steering tag and
-writes the tag and the stored packet into the packet buffer. It also reassembles
-L2TP datagrams that arrive as outer IPv4 fragments. It implements the rules of
-the specification, sections Outer-header parser, Formats, Ordering and ownership
-and Outer IPv4 fragments. The unit is split into a receive side and a store side, which are
+writes the tag and the stored packet into the packet buffer. It takes PPPoE,
+L2TPv2 over UDP and, on a port where it is enabled, L2TPv3 over IP, and it
+reassembles L2TP datagrams of either version that arrive as outer IPv4
+fragments. It implements the rules of the specification, sections Outer-header
+parser, L2TPv3 over IP, Formats, Ordering and ownership and Outer IPv4
+fragments. The unit is split into a receive side and a store side, which are
 joined by a receive ring and two small record FIFOs, so that the header of one
 frame can be parsed while the previous frame is still being stored.
 
@@ -28,16 +30,20 @@ Structure
      - 512 words of 32 bits in one block RAM, written by the receive side and read
        by the store side. A frame of 1,600 bytes takes 400 words.
    * - Start records (``parser_fifo``, 4 entries)
-     - Tag request fields, ring word and byte offset of the stored packet, session
-       flag and the packet length that the header gives. The head is read a
-       cycle ahead into a register, and a record pushed into the head's place is
-       held beside it, so the store side's decisions start from flops and a
-       record is visible in the cycle after its push.
+     - Tag request fields with the 96-bit key, ring word and byte offset of the
+       stored packet, session flag and the packet length that the header gives.
+       The head is read a cycle ahead into a register, and a record pushed into
+       the head's place is held beside it. The choice between the two is
+       registered once more (``STAGED``), so the store side's decisions start
+       from flops alone and a record is visible two cycles after its push. A
+       pop hides the head for one cycle.
    * - Finish records (``parser_fifo``, 4 entries)
-     - Stored packet length, bad flag and the ring word after the frame, with
-       the head read as for the start records.
+     - Stored packet length, bad flag and the ring word after the frame. The
+       head is read as for the start records but not staged, so a finish record
+       is visible in the cycle after its push.
    * - Reassembly table (``reassembly``)
-     - Four entries of key, state, IP payload bytes received, first fragment's
+     - Four entries of key (source and destination address, identification and
+       one bit for the protocol), state, IP payload bytes received, first fragment's
        header length, timer and count of records in flight, the key compare and
        the fragment decision.
    * - Store side (``parser_store``)
@@ -82,10 +88,10 @@ issued then.
    * - PPPoE session (0x8864)
      - the 2-byte PPP protocol
      - tag, class 0 or 1, or drop
-   * - IPv4 that is not UDP
+   * - IPv4 that is neither UDP nor, on a port with L2TPv3 enabled, protocol 115
      - the IPv4 protocol byte (ten bytes of IPv4 header)
      - tag, class 5
-   * - UDP fragment with a non-zero offset
+   * - UDP or L2TPv3 fragment with a non-zero offset
      - the IPv4 header with its options, and one cycle for the key compare
      - reassembly, or tag, class 6
    * - IPv4 UDP to another port
@@ -97,16 +103,25 @@ issued then.
    * - L2TP session
      - the 2-byte PPP protocol
      - tag, class 0 or 1, or drop
-   * - First UDP fragment
+   * - L2TPv3 session ID 0, or outside ``l2tpv3_prefix``
+     - the session ID
+     - tag, class 3 or 5
+   * - L2TPv3 session
+     - the 2-byte PPP protocol, after the cookie and sublayer
+     - tag, class 0 or 1, or drop
+   * - First UDP or L2TPv3 fragment
      - as unfragmented, and one cycle for the key compare
      - reassembly, or tag, class 6, or drop
+   * - First L2TPv3 fragment of session ID 0, outside the prefix, or too short for its header
+     - the session ID, and one cycle for the key compare
+     - tag, class 6
 
 A frame is a malformed drop, without a tag, when it ends before its decision
 point, when PPPoE version and type are not 0x11 or the code is not 0, when the
 PPPoE length is below 2, when the IPv4 version is not 4, the IHL is below 5 or
-the total length is below IHL x 4 + 8, when an L2TP PPP frame starts with 0xFF
-not followed by 0x03, and when the L2TP and PPP header ends beyond the IPv4 total
-length. A PPP protocol whose first byte is odd is a PFC drop. The PFC test comes
+the total length is below IHL x 4 + 8, when the PPP frame of L2TPv2 or L2TPv3
+starts with 0xFF not followed by 0x03, and when the L2TP and PPP header of either
+version ends beyond the IPv4 total length. A PPP protocol whose first byte is odd is a PFC drop. The PFC test comes
 before the PPPoE length test, and a frame that ends right after an odd first
 protocol byte is a PFC drop as well, which matches the reference model.
 
@@ -118,8 +133,43 @@ PPPoE length or IPv4 total length says (this includes IPv4 exception frames),
 when it was aborted, or when it passed 1,600 bytes. Words beyond 1,600 bytes are
 not written.
 
-``l2tp_port`` and ``enable`` are sampled when a frame starts. A frame that starts
-while ``enable`` is low is discarded and counted as a receive discard.
+``l2tp_port``, ``enable`` and the four L2TPv3 settings are sampled when a frame
+starts. A frame that starts while ``enable`` is low is discarded and counted as a
+receive discard.
+
+L2TPv3 over IP
+~~~~~~~~~~~~~~
+
+On a port whose ``l2tpv3_enable`` was high at the frame start, IPv4 protocol 115
+goes on past the protocol byte like UDP, and after the IPv4 header and its
+options the parser reads the session ID in ``L2TPV3_SESSION`` instead of the UDP
+ports. A session ID of 0 ends the parse as class 3 and one whose upper half is
+not ``l2tpv3_prefix`` as class 5, both stored whole. Otherwise the lower half
+is the session index, ``L2TPV3_COOKIE`` takes one 4-byte step for a cookie of
+four bytes and two for eight, ``L2TPV3_SUBLAYER`` skips the sublayer, and the
+PPP frame is parsed by the states of L2TPv2, so 0xFF 0x03, the PFC test and the
+IPv4 total length apply in the same order. A cookie length code of 3, which the
+register clamps, is taken as eight bytes.
+
+The tag request carries encapsulation 3 and the 96-bit key
+``{source address, cookie}``. The cookie is shifted in 32 bits at a time from a
+cleared register, so a 4-byte cookie lands in key bits 31:0 and no cookie
+leaves bits 63:0 zero. The start record and the stored fields of an open
+reassembly carry the whole 96-bit key and the encapsulation, so a reassembled
+L2TPv3 datagram is tagged as such. A tagged L2TPv3 session frame pulses
+``L2TP_FRAMES`` with the L2TPv2 session frames.
+
+A fragment of protocol 115 is a tunnel fragment like a UDP one when L2TPv3 is
+enabled at its start, and class 5 otherwise. The protocol enters the
+reassembly key as one bit, so an L2TPv2 and an L2TPv3 datagram with equal
+addresses and identification never match. A first L2TPv3 fragment of session
+ID 0 or outside the prefix is class 6. So is a first fragment inside the prefix
+whose IP payload is shorter than the session ID, cookie, sublayer and 4 bytes.
+This test is decided with the other two after the session ID, which every
+fragment holds, and not at the PPP frame, because the bytes after a short
+payload are Ethernet padding or, behind IP options, missing altogether. Its
+flag is formed from the registered IP payload length and the sampled settings
+while the IPv4 addresses are read.
 
 Fragment decision
 ~~~~~~~~~~~~~~~~~
@@ -129,7 +179,9 @@ with the four entries in the cycle before the decision, together with the order
 and length checks against every entry and the choice of an entry for a new first
 fragment, so a UDP fragment stays one extra cycle in ``TAG``. The decision is
 registered. In the next cycle the table is updated, and the start record is built
-from the registered decision and pushed. Every action other than a tag counts
+from the registered decision and pushed. Every other frame's start record is
+pushed in the cycle after its decision as well, so that neither the abort of the
+decision cycle nor the header length compare reaches the record FIFO. Every action other than a tag counts
 ``REASSEMBLY_FRAGMENTS``. A fragment aborted in its decision cycle is still
 decided, and its bad finish record follows, which keeps the abort out of the
 decision path.
@@ -247,7 +299,9 @@ as the saved partial word holds, so the alignment stays a fixed selection, and
 the first output word takes those bytes from the saved word instead. It rewrites
 the last, partly filled word of the chain, or takes a new cell at a cell edge,
 and links it from the chain's last cell. A first fragment starts at word 1 of a
-new cell. When the fragment ends the store side saves the chain, or drops the
+new cell. A first fragment that ends with its PPP protocol writes nothing and
+leaves the chain empty, and the next fragment then takes the first cell and
+starts at its word 1. When the fragment ends the store side saves the chain, or drops the
 reassembly and frees the cells. After the last fragment it sends the tag request
 with the first fragment's fields, writes the tag into word 0 of the first cell
 in ``TAG_WORD`` on the grant, waits until the packet buffer has taken that word
@@ -287,6 +341,12 @@ The ports are those of the ``parser`` instance in ``card_core``.
    * - ``reassembly_cell_limit``
      - in
      - Register value, used at each cell take of a reassembly, two cycles after it changes
+   * - ``l2tpv3_enable``, ``l2tpv3_cookie_length``, ``l2tpv3_sublayer``
+     - in
+     - The port's fields of ``L2TPV3_CONTROL``, sampled at each frame start
+   * - ``l2tpv3_prefix``
+     - in
+     - ``L2TPV3_SESSION_PREFIX``, sampled at each frame start
    * - ``rx_word``, ``rx_valid``, ``rx_ready``, ``rx_flush``
      - in, out
      - Receive FIFO read side, ``rx_ready`` low during ``core_reset``
@@ -356,7 +416,7 @@ are counted by other units.
    * - 4 ``RX_PHY_ERRORS``
      - The status word has ``phy_error`` or ``alignment_error``
    * - 6 ``PPPOE_FRAMES``, 7 ``L2TP_FRAMES``, 8 ``EXCEPTION_FRAMES``
-     - A grant for a PPPoE, L2TPv2 or exception frame
+     - A grant for a PPPoE, L2TPv2 or L2TPv3, or exception frame
    * - 9 ``FRAGMENTS``
      - A grant for a class 6 frame, together with bit 8
    * - 10 ``PFC_DROPS``
@@ -404,38 +464,50 @@ Rates and resources
 At minimum size a port delivers one frame of 15 data words and a status word
 every 60.5 core cycles. Back to back from a full FIFO, with a quarter of the
 packet buffer write port, grants after up to 10 cycles and answers after up to 6,
-the parser takes 39.8 to 40.9 cycles a frame (five seeds) for a mix of PPPoE,
-L2TP and ARP frames of 60 bytes. At line rate with the same latencies the receive FIFO never holds more
-than one word. The back-to-back figure of seed 1 is 41.0 cycles a frame at
-39162d9 and at 5c72f85. A UDP fragment spends two more cycles in the
-receive side (the key compare and the decision), and a fragment that is appended
-one more in the store side (``PREPARE``).
+the parser takes 41.0 cycles a frame (seed 1) for a mix of PPPoE, L2TPv2 and ARP
+frames of 60 bytes, and 27.5 cycles a frame for the minimum-size L2TPv3 frame
+(8-byte cookie, sublayer, 0xFF 0x03 and 6 bytes of payload), whose 54-byte
+header takes 16 parse steps. At line rate with the same latencies the receive
+FIFO never holds more than one word for either stream. These figures come from
+``parser_tb`` with its L2TPv3 cases (bafc4a0, seed 1) run on the parser of
+0686260, where it passes 11,406 checks and fails none. Records reach the store side two cycles after the decision, one for
+the registered push and one for the staged head, which costs latency but no
+rate, because the receive side runs up to four frames ahead. A tunnel fragment
+spends two more cycles in the receive side (the key compare and the decision),
+and a fragment that is appended one more in the store side (``PREPARE``).
 
-The figures below come from the out-of-context run of the parser at 39162d9 on
-21 December 2026 (``runs/ooc-parser-cell-limit-2026-12-21.md``). The 120 MHz
-target is met on seeds 1 to 8, on seed 4, the worst of seeds 1 to 4, by
-3.96 MHz and on seed 8 by 1.23 MHz. The reassembly table nearly doubled the
-parser's logic, from 2,891 to 5,414 TRELLIS_COMB.
+The figures below come from the out-of-context run of the parser at 0686260 on
+22 December 2026 (``runs/ooc-parser-l2tpv3-2026-12-22.md``). The 120 MHz target
+is met on seeds 1, 3 and 4 and missed on seed 2 by 0.34 MHz, on the path from
+the store state through the end record and the word emission into the enable of
+a word slot. Against release 1.0 the parser grew by 48 LUT4, 10 CCU2C, 24
+TRELLIS_DPR16X4 and 369 flip-flops (222 TRELLIS_COMB after packing), mostly for
+the second head register of the start records, the 96-bit key and the cookie.
 
 .. list-table:: One parser, ``synth_ecp5 -nowidelut`` and out-of-context placement
    :header-rows: 1
 
    * - Resource
-     - Count
+     - Release 1.0
+     - 0686260
    * - LUT4
      - 3,818
+     - 3,866
    * - CCU2C
      - 361
+     - 371
    * - TRELLIS_DPR16X4
      - 102
+     - 126
    * - Flip-flops
      - 2,154
+     - 2,523
    * - DP16KD
+     - 1
      - 1
    * - Fmax, placement seeds 1 to 4 at 120 MHz
      - 124.77, 127.00, 124.16 and 123.96 MHz
-   * - Fmax, placement seeds 5 to 8 at 120 MHz
-     - 125.38, 126.61, 129.63 and 121.23 MHz
+     - 131.11, 119.66, 124.47 and 120.25 MHz
 
 Verification
 ------------
@@ -495,7 +567,9 @@ Limits
 ------
 
 Fragments of one datagram are reassembled only when they arrive on one access
-port, and L2TPv3 is not parsed. A frame of
+port. A frame of
 four bytes or less cannot be told from a status word in the FIFO format, and a
 start word inside a frame loses the frame it starts. Reset of ``core_clk`` alone
-with traffic in flight is not covered by the unit testbench.
+with traffic in flight is not covered by the unit testbench. The parser misses
+120 MHz out of context on one of four placement seeds (see Rates and
+resources).
