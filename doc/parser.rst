@@ -483,6 +483,96 @@ fragment is class 6. The event counts, the chain frees of each drop and, at the
 end, all 2,048 cells free are checked. ``+reassembly_only`` runs these cases
 alone.
 
+The L2TPv3 cases follow, and ``+l2tpv3_only`` runs them alone. The testbench
+drives ``l2tpv3_enable``, ``l2tpv3_cookie_length``, ``l2tpv3_sublayer`` and
+``l2tpv3_prefix`` and builds every frame for the settings under which it is sent.
+In each of the six cookie and sublayer forms, under a random prefix, it sends
+session frames with and without 0xFF 0x03 from 0 to 700 payload bytes with 0 to
+2 VLAN tags and up to 40 bytes of IPv4 options, an index of 0 below the prefix,
+compressed protocols (one of them in a frame that ends right after the odd
+byte), a 0xFF without 0x03, headers that end before the decision or beyond the
+IPv4 total length, an IPv4 payload below 8 bytes, control messages (session ID
+0, class 3) and sessions outside the prefix (class 5), among them Ethernet
+pseudowire frames to a broadcast, a multicast and a 00:1B:21 unicast address
+and an HDLC frame, control and outside frames cut right after the session ID,
+frames shorter than their IPv4 total length, and an L2TP control message
+(flags 0xC803, class 3) and L2TPv3 data (version 3, class 5) over UDP. Prefix 0
+is run with session IDs 0, 5 and 0x00010000, and every kind of frame is sent
+again to a port with L2TPv3 disabled, where it is class 5. The longest frames of
+the specification's frame length table are 1,566 bytes with two VLAN tags, an
+8-byte cookie, the sublayer and 0xFF 0x03, the same with 32 bytes of options,
+with 36 bytes of options cut at the limit, and the stored frame of 1,564 bytes
+in 25 cells. Six runs of random traffic under random settings, the last one
+with L2TPv3 disabled, mix L2TPv3 frames with the other kinds and with the MAC
+errors, refusals, drop notices, missing cells and late flushes of the random
+stream. Each of the four settings is then changed 0, 1, 2, 5, 12 and 30 cycles
+after the start word of a long L2TPv3 frame has been taken, in both directions,
+and a frame built for the new value follows at once. The checks are those of
+the other frames: the tag request with encapsulation 3, the index, class,
+protocol code and the 96-bit key of the context key table, the stored bytes,
+the end report and the event counts, in which ``L2TP_FRAMES`` counts the L2TPv3
+session frames.
+
+The L2TPv3 reassembly cases send 24 datagrams of two and three fragments that
+cover the six forms, first fragments that hold the header and no packet byte,
+last fragments of 1 to 7 bytes, a first fragment without the whole header in
+every form where one exists (class 6, its later fragments too), first fragments
+of a control message and of a session outside the prefix (class 6), a first
+fragment that is a PFC drop and one with 0xFF without 0x03 (later fragments
+class 6), an L2TPv2 and an L2TPv3 datagram of one LAC with equal identification
+interleaved in two orders, fragments on a disabled port (class 5), cookie
+length, sublayer and prefix written between fragments and while a first or a
+middle fragment is in flight, the enable cleared between fragments and in flight
+(the later fragment is class 5 and the reassembly ends by its timer), a
+full-size datagram of 25 cells and one a byte over ``max_frame_length``. Last,
+1,000 minimum-size L2TPv3 frames with an 8-byte cookie, the sublayer and 0xFF
+0x03 run at line rate, and 400 back to back, with the backlog and rate checks
+of the other minimum-size frames.
+
+The run of ``make -f tb/unit/unit.mk parser`` at commit b967f6b (seed 1, 3,000
+random frames, 2,000 wire frames) passes 11,406 checks with none failing, and
+seeds 2 to 5 pass 11,401 to 11,406. At line rate the minimum-size L2TPv3 frames
+leave at most one word in the receive FIFO, and back to back they take 27.4
+cycles each (27.4 to 27.9 on seeds 2 to 5). With the parser of 40c7bd6 the same
+testbench failed 10 checks on seed 1: every first fragment that holds exactly
+the header and no packet byte (L2TPv3 with 8 or 16 bytes, and L2TPv2 with 24
+bytes) dropped its reassembly, so its datagram had no tag request.
+
+Each new check was also seen to fail on a copy of the testbench with one wrong
+expectation, run at b967f6b with ``+l2tpv3_only +frames=60 +wire=400``, where
+the unchanged copy passes 1,445 checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Wrong expectation
+     - Check that failed
+   * - A 4-byte cookie in key bits 63:32, a changed LAC address, the upper half
+       of the session ID as index, encapsulation 2, class 5 for session ID 0
+     - Tag request fields
+   * - The packet starting one byte later
+     - Stored bytes and end report
+   * - L2TPv3 session frames not counted in ``L2TP_FRAMES``
+     - Event count
+   * - PFC and malformed frames tagged, pseudowire frames as class 3, class 6
+       on a disabled port, the two L2TP over UDP classes swapped, index 6 under
+       prefix 0
+     - Tag request or drop
+   * - New settings applied before the frame starts, or only after the next
+       frame has started
+     - Tag request fields of the first or the next frame
+   * - The L2TPv3 datagram of the shared LAC and identification not expected,
+       a short first fragment expected to be taken, the datagram over the limit
+       expected
+     - Tag request, stored bytes, reassembly event counts
+   * - 24 cells for the full-size datagram, 22 cells freed at the limit drop,
+       one chain freed by complete datagrams, no timeout after the enable is
+       cleared, a longest frame of 1,563 bytes
+     - The global check of that case
+   * - The packet buffer write port ready 2 % of the time at line rate
+     - Receive backlog (1,701 words) and back-to-back rate (118.2 cycles)
+
 .. code-block:: sh
 
    verilator --binary --timing -O2 -Wall -Wno-fatal -Wno-SYMRSVDWORD -Wno-UNUSEDSIGNAL \
@@ -490,6 +580,7 @@ alone.
      rtl/parser/parser_fifo.sv rtl/parser/parser_store.sv rtl/parser/reassembly.sv rtl/parser/parser.sv \
      tb/unit/parser_tb.sv
    build/unit/parser/Vparser_tb +seed=1 +frames=3000 +wire=2000
+   build/unit/parser/Vparser_tb +l2tpv3_only
 
 Limits
 ------

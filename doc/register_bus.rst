@@ -322,6 +322,44 @@ random and full-rate events, cuts writes 5 ns and 10 ns after edge 14, sends
 transfers during a core reset, in the first cycle after a reset and around
 resets in mid-traffic, and uses too few dummy cycles.
 
+``VERSION`` must read 0x00010001. ``L2TPV3_SESSION_PREFIX`` and the four
+``L2TPV3_CONTROL[p]`` registers are read as zero, with their configuration
+fields, after power-up, after the writes to unmapped addresses and after the
+core reset in mid-traffic. The prefix is written with its reserved bits set.
+Each control register is written in turn with eight values (every field alone,
+a cookie length of 3, which reads back as 2, and the reserved bits set), and
+after every write all four registers and the enable, cookie length and sublayer
+fields of ``cfg`` are compared with the values expected for each port, so that a
+write reaching another port's copy is seen. The unmapped addresses are 0x0007,
+0x000F, 0x0019 to 0x001B, 0x0038, 0x00FF, 0x0202, 0x0203, 0x0209, 0x0305,
+0x0312, 0x0401, 0x1080, 0x2000 and 0xFFFF. Each is written with all ones and
+read back as zero, and every reset value is read again afterwards.
+
+At commit eafe579 the testbench passes 4,774 checks with none failing. Eight
+copies of that commit's ``register_file``, each with one planted fault, fail it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - Checks failed
+   * - ``VERSION`` reads 0x00010000
+     - 4
+   * - A written cookie length of 3 is kept
+     - 72
+   * - The enable bit of every control write goes to port 0
+     - 49
+   * - The sublayer bit of every control read comes from port 0
+     - 64
+   * - The prefix is decoded at 0x0018 to 0x001B
+     - 5
+   * - The prefix resets to 1
+     - 6
+   * - The prefix is repeated in the reserved bits
+     - 2
+   * - The sublayer field of ``cfg`` follows the enable bit
+     - 17
+
 The front end's outputs pass through the same I/O registers as in
 ``card_top``. Their value reaches the host 4.5 ns after the rising edge in one
 transfer and 7.5 ns in the next, the two ends of A13 and A14 of the interface
