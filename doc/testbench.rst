@@ -471,9 +471,9 @@ traffic. The runs other than ``l2tpv3_mixed`` start traffic with
    * - ``l2tpv3_reassembly``
      - ``plain``
      - On every port two rounds of full-size L2TPv3 datagrams of three LACs, each in two fragments of 1,518 and 120 bytes on the wire, and an L2TPv2 datagram of the same LAC with the same IP identification beside each, so that three datagrams are open at once and only the protocol in the reassembly key keeps the pairs apart. Each port has its own cookie length and sublayer. All 48 datagrams must come out with ``REASSEMBLED``, and no reassembly drop.
-   * - ``l2tpv3_header_only`` (in ``MISSES``)
+   * - ``l2tpv3_header_only``
      - ``plain``
-     - One round of the datagrams of ``l2tpv3_reassembly``, then on every port an L2TPv2 datagram whose first fragment is 16 bytes of IP payload, UDP, L2TP and a 2-byte PPP protocol, and on ports 1 to 3 an L2TPv3 datagram whose first fragment is session ID, cookie, sublayer, 0xFF 0x03 and the protocol (8 or 16 bytes), so that neither first fragment stores a packet byte. All 31 datagrams must come out. The run fails on the current parser, which drops the seven datagrams of the last pairs as bad fragments, and stands in the known issues.
+     - One round of the datagrams of ``l2tpv3_reassembly``, then on every port an L2TPv2 datagram whose first fragment is 16 bytes of IP payload, UDP, L2TP and a 2-byte PPP protocol, and on ports 1 to 3 an L2TPv3 datagram whose first fragment is session ID, cookie, sublayer, 0xFF 0x03 and the protocol (8 or 16 bytes), so that neither first fragment stores a packet byte. All 31 datagrams must come out. The parser of commit 40c7bd6 dropped the seven datagrams of the last pairs as bad fragments (28 checks failed); the parser of commit 2cce04a passes it.
    * - ``l2tpv3_registers``
      - ``l2tpv3_registers``
      - The host writes ``timed_writes.txt`` during traffic, each write at its time after the start of traffic, and reads each back. A write that ends more than 1 us after its time fails. Port 0 changes its cookie from 4 to 8 bytes, port 1 drops the sublayer, port 3 is written with cookie length 3 (read back as 8 bytes) while a 1,600-byte frame of its own is on the wire and a datagram is open, port 2 is disabled with a datagram open and enabled again, and the prefix is written with 0xABCD1234 (read back 0x1234). No frame of a port starts from 1 us before to 3 us after a write that changes its settings. After each change one frame is sent with the old setting, and its outcome must show the new one, the frame in progress and the open datagram of port 3 keep the old settings, the last fragment of port 2 is class 5 and its reassembly times out (``REASSEMBLY_TIMEOUTS``), and PPPoE frames run throughout.
@@ -484,8 +484,11 @@ traffic. The runs other than ``l2tpv3_mixed`` start traffic with
 In the test command at commit 3691b25, on the parser of commit 40c7bd6, the
 six runs passed with the rest of the regression (51 of 51 runs,
 ``runs/l2tpv3-2026-12-22.md``), and ``l2tpv3_header_only``, run on its own,
-failed 28 of its checks, because the parser drops the seven datagrams of the
-last pairs.
+failed 28 of its checks, because the parser dropped the seven datagrams of the
+last pairs. From commit 2cce04a the parser opens a reassembly at a first
+fragment that ends with its PPP protocol; ``l2tpv3_header_only`` passed 199 of
+199 checks on its own at commit 0d4f3b0 and has been a run of the regression
+since, and ``MISSES`` is empty.
 
 ``+host_fault`` sends every write of ``l2tpv3_registers`` 2 us late, which
 fails its lateness check six times. The other checks of these runs are those of

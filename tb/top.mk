@@ -78,7 +78,8 @@ RUNS := \
   l2tpv3_exceptions:tests/cases/l2tpv3/exceptions:plain:+no_scrub_wait \
   l2tpv3_reassembly:tests/cases/l2tpv3/reassembly:plain:+no_scrub_wait \
   l2tpv3_registers:tests/cases/l2tpv3/registers:l2tpv3_registers:+no_scrub_wait \
-  l2tpv3_resets:tests/cases/l2tpv3/resets:l2tpv3_resets:+no_scrub_wait
+  l2tpv3_resets:tests/cases/l2tpv3/resets:l2tpv3_resets:+no_scrub_wait \
+  l2tpv3_header_only:tests/cases/l2tpv3/header_only:plain:+no_scrub_wait
 
 RUN_NAMES := $(foreach run,$(RUNS),$(word 1,$(subst :, ,$(run))))
 
@@ -90,8 +91,7 @@ RUN_ORDER  = $(shell printf '%s\n' $(RUN_NAMES) | awk 'NR == FNR {if (!/^\#/) se
                {print ($$1 in seconds ? seconds[$$1] : 100000), $$1}' $(RUN_TIMES) - | sort -n$(if $(FAIL_FAST),,r) | cut -d' ' -f2)
 
 # runs that fail on the current design and stand in the known issues, outside CI
-MISSES := \
-  l2tpv3_header_only:tests/cases/l2tpv3/header_only:plain:+no_scrub_wait
+MISSES :=
 
 # runs of the release regression only, which make sim-release adds to RUNS
 RELEASE_RUNS :=
@@ -228,7 +228,7 @@ sim-icarus-fault:
 	  grep -q 'FAIL control output worker_led is' $(BUILD)/icarus-fault/run.log
 
 sim-misses:
-	@$(MAKE) --no-print-directory -f tb/top.mk BUILD=$(BUILD)/misses RUNS="$(MISSES)" sim
+	$(if $(strip $(MISSES)),@$(MAKE) --no-print-directory -f tb/top.mk BUILD=$(BUILD)/misses RUNS="$(MISSES)" sim,@echo "sim-misses: no run stands in MISSES")
 
 sim-release:
 	@$(MAKE) --no-print-directory -f tb/top.mk BUILD=$(BUILD) RUNS="$(RUNS) $(RELEASE_RUNS)" sim
