@@ -132,7 +132,7 @@ plan by ``scripts/pnr_report.py``.
 Utilization by unit
 -------------------
 
-Seed 1 at commit e468c99. A logic cell is one LUT4 of a slice, so it compares with the LUT figures of the
+Seed 1 of release 1.1, commit 64254fe. A logic cell is one LUT4 of a slice, so it compares with the LUT figures of the
 estimate. The receive input delay control counts with the register bus.
 
 .. list-table::
@@ -147,86 +147,95 @@ estimate. The receive input delay control counts with the register bus.
      - Estimate LUTs
      - Estimate EBR
    * - RGMII MAC with FIFOs and counters (8)
-     - 7,208
-     - 5,840
+     - 7,396
+     - 5,615
      - 0
      - 8
      - 16,000
      - 16
    * - Outer-header parser and stripper (4)
-     - 21,132
-     - 8,412
-     - 408
+     - 21,995
+     - 9,921
+     - 504
      - 4
      - 8,800
      - 4
    * - Session lookup, SECDED, SRAM controller
-     - 3,088
-     - 1,925
+     - 3,176
+     - 1,993
      - 36
      - 0
      - 4,500
      - 8
    * - Queue hash and sequence tagger
-     - 1,429
-     - 283
+     - 1,397
+     - 355
      - 128
      - 0
      - 2,500
      - 2
    * - Reorder windows and release scheduler
-     - 10,640
-     - 3,331
+     - 10,693
+     - 3,378
      - 256
      - 40
      - 7,500
      - 36
    * - Packet buffer and free list
-     - 1,073
-     - 926
+     - 947
+     - 896
      - 0
      - 70
      - 3,000
      - 64
    * - Worker-port framer (4)
-     - 2,955
-     - 1,681
+     - 2,833
+     - 1,653
      - 128
      - 12
      - 4,800
      - 8
    * - Register bus, statistics, error injector
-     - 3,894
-     - 3,927
+     - 3,761
+     - 3,915
      - 0
      - 3
      - 3,500
      - 8
    * - Clocks, resets, I/O and LEDs
-     - 2,653
+     - 2,686
      - 132
      - 0
      - 0
      -
      -
    * - Total
-     - 54,072
-     - 26,457
-     - 956
+     - 54,884
+     - 27,858
+     - 1,052
      - 137
      - 50,600
      - 146
 
-The parsers take 2.4 times their estimate, because fragment reassembly, the
+The parsers take 2.5 times their estimate, because fragment reassembly, the
 start-record FIFO and the store's write and fetch sides were not in it, and the
 windows take 1.4 times theirs, because of the urgent FIFO and the free FIFO.
 The MACs and the packet buffer take less than estimated. Nothing was padded or
 cut to meet the estimate.
 
+Against release 1.0 (seed 1 of e468c99) L2TPv3 over IP grew the four parsers
+by 863 logic cells (21,132 to 21,995), 1,509 flip-flops (8,412 to 9,921) and
+96 distributed RAM cells (408 to 504): the protocol 115 header path, the
+cookie and key registers of the 96-bit key, the staged start-record head and
+the records pushed a cycle after the decision. The MACs gained 188 logic cells
+(the transmit FIFOs' fixed-latency read side), the register bus lost 133, and
+the other units moved by less than 130 cells each.
+The whole design grew by 812 logic cells and 1,401 flip-flops.
+
 Worst paths of each clock
 -------------------------
 
-Seed 1 at commit e468c99. Paths between clock domains are in the run records,
+Seed 1 of release 1.1, commit 64254fe. Paths between clock domains are in the run records,
 checked against the clock and reset plan.
 
 .. list-table::
@@ -240,45 +249,47 @@ checked against the clock and reset plan.
      - To
    * - ``core_clk``
      - 90
-     - 102.6
-     - 9.74
-     - parser 2 store
-     - tagger request
+     - 102.4
+     - 9.76
+     - parser 1 store
+     - parser 1 fill
    * - ``tx_clk``
      - 125
-     - 157.7
-     - 6.34
-     - worker MAC 2
-     - worker MAC 2
+     - 178.7
+     - 5.60
+     - worker MAC 3
+     - worker MAC 3
    * - ``access_rxc[0..3]``, lowest
      - 125
-     - 165.2
-     - 6.06
-     - access MAC 2
-     - access MAC 2
+     - 153.6
+     - 6.51
+     - access MAC 0
+     - access MAC 0
    * - ``worker_rxc[0..3]``, lowest
      - 125
-     - 158.1
-     - 6.33
-     - worker MAC 0
-     - worker MAC 0
+     - 156.4
+     - 6.39
+     - worker MAC 1
+     - worker MAC 1
    * - ``qspi_sck``
      - 50
-     - 152.3
-     - 6.57
+     - 171.9
+     - 5.82
      - register bus
      - QSPI pads
    * - ``osc_clk``
      - 25
-     - 304.1
-     - 3.29
+     - 310.8
+     - 3.22
      - reset logic
      - reset logic
 
-The ``core_clk`` path that comes closest on seed 1 runs from the store of
-parser 2 into the tagger's request register, 1.84 ns of logic and 7.91 ns of
-routing, because the parsers fill the left half and the tagger sits between
-them and the windows. On seed 3 the closest path is the release scheduler's
-P2 arbiter (the pick clock enables), with 0.9 % of margin, on seed 4 a worker
-MAC's FIFO hold flag into the windows' remap fence, and on seed 2 the packet
-buffer's cell store, whose block RAMs have no output register.
+The ``core_clk`` path that comes closest on seed 1 runs inside parser 1,
+from the store's header-end register to the fill count of the word being
+packed, 1.84 ns of logic and 7.93 ns of routing. On every seed of release 1.1
+the closest ``core_clk`` path lies inside one parser and is routing-bound: on
+seed 2 (90.8 MHz, 0.9 % of margin) and seed 4 (94.3 MHz) from parser 0's
+reassembly expiry into its store, 9.18 and 8.77 ns of routing, and on seed 3
+(93.3 MHz) from parser 3's fragment flag into the reset of its cookie
+register. ``tx_clk`` reaches 171.8 MHz or more on every seed, with the
+transmit FIFO RAMs held near their pins.

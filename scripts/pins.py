@@ -799,6 +799,9 @@ or now sits in a bank of another voltage, and on a port bit added or removed. Th
 made even where the plan rules above are met, so a plan rewritten together with its constraint
 file is caught as well.
 
+Release 1.1 (commit 64254fe) adds L2TPv3 over IP and no port: its constraint file equals that of
+release 1.0 and its pin check reports all 173 pins as frozen.
+
 Pin table
 ---------
 

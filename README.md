@@ -1,7 +1,7 @@
 # fumaria-bng session-steering card
 
 Production image of a subscriber session-steering card on an LFE5U-85F-8 in
-CABGA381. Four access gigabit ports bring PPPoE and L2TPv2 traffic. The card
+CABGA381. Four access gigabit ports bring PPPoE, L2TPv2 and L2TPv3-over-IP traffic. The card
 strips the outer headers, finds the session in a 64K-entry SECDED context table
 in an external 512K x 36 SRAM, hashes it to one of 256 worker queues, tags each
 frame with a per-queue sequence number, reorders in 64-entry windows and sends
@@ -16,7 +16,7 @@ it out one of four worker ports. All RTL is SystemVerilog.
 | `doc/pins.rst` | pin and bank plan (generated from the Trellis database) |
 | `doc/clocks.rst` | clocks, PLL settings, clock-domain crossings, reset of each domain |
 | `doc/timing_budgets.rst` | RGMII, SRAM, QSPI and MDIO budgets with their assumptions |
-| `doc/design_review.rst` | review findings with fixes and tests: the architecture (R1 to R12, C1 to C5), fragment reassembly (F1 to F13), the release scheduler and the QSPI read launch (W1 to W6, Q1), the power-up clear and counters (P1 to P5, K1 to K3), the receive input delay and hold (D1 to D6) |
+| `doc/design_review.rst` | review findings with fixes and tests: the architecture (R1 to R12, C1 to C5), fragment reassembly (F1 to F13), the release scheduler and the QSPI read launch (W1 to W6, Q1), the power-up clear and counters (P1 to P5, K1 to K3), the receive input delay and hold (D1 to D6), L2TPv3 over IP (L1 to L4) |
 | `doc/floorplan.rst` | placement of each unit against its banks, placement regions, utilization by unit, worst paths of each clock |
 | `doc/models.rst` | Murphi models of the ordering rules |
 | `doc/reference_model.rst` | Python reference model and stimulus file formats |
@@ -58,59 +58,57 @@ changes.
 
 ## Status
 
-Release 1.0 is commit e468c99. The figures below come from the release runs
-made from clean clones of that commit (`runs/release-1.0-2026-12-22.md`,
-`runs/pnr-2026-12-22-e468c99.md`), unless a line names another commit. Later
-commits change documents and run records, two checks and one register clamp:
-`make pins-check` also compares the pins with those frozen at the release, the
-routed-run check takes hold from nextpnr's arrivals at every endpoint kind
-(figures from that check run on the release's routed outputs,
-`runs/hold-2026-12-22-e468c99.md`), and commit c0d2f15 lowers the hole timeout
-ceiling from 151 to 126 ticks (30 us window bound below).
+Release 1.1 is commit 64254fe. Every figure below comes from the release runs
+made from clean clones of that commit (`runs/release-1.1-2026-12-22.md`),
+unless a line names another commit. Later commits change documents, run
+records and the text that `scripts/pins.py` writes into the pin plan
+document, nothing that the build or the checks read.
+
+### Release notes, 1.1 against 1.0 (e468c99)
+
+| Change | Effect |
+|---|---|
+| L2TPv3 over IP | IPv4 protocol 115 on ports where `L2TPV3_CONTROL[p]` enables it: 32-bit session ID, cookie of 0, 4 or 8 bytes, optional sublayer, session ID 0 as a control message (class 3), `L2TPV3_SESSION_PREFIX` with sessions outside it whole on the exception queue (class 5), encapsulation 3 with a 96-bit key (LAC address and cookie), the IP protocol in the reassembly key, L2TP over UDP control as class 3 and L2TPv3 data over UDP as class 5; `VERSION` 0x00010001; review L1 to L4 |
+| Parser | start records pushed a cycle after the decision and their head registered once more; a first fragment that ends with its PPP protocol opens its reassembly (L2TPv2 too) |
+| Transmit FIFOs | read side of fixed latency with the PDPW16KD output register, the four RAMs held near their worker pins (`flow/regions.py`), so seed 2's 80-column enable of 1.0 cannot recur |
+| Window bound | hole timeout ceiling 151 to 126 ticks; 18 cycles a map write measured by `reorder_tb` `map_write_charge`; bound 29.50 us, 0.50 us of margin |
+| Register file after reset | answers not ready until the receive delay controllers end their load (`register_reset_tb`) |
+| Checks | `make pins-check` fails on a pin, bank, IO_TYPE or bank voltage that differs from release 1.0; the hold check takes every endpoint kind whose hold the routed data gives; `make reset-faults` and `make sim-netlist-fault` run at release |
 
 ### Met
 
 | Item | Evidence |
 |---|---|
-| Main path end to end | top-level regression, 45 of 45 runs pass: PPPoE and L2TPv2 from all four access ports to all four worker ports, in order per queue, every byte compared with the reference model, all 2,048 cells free and every port's frame count balanced at the end of every run (`make sim`) |
-| Test command from a clean clone | `.ci/run` with an empty HOME at e468c99: 10 of 10 checks pass and 4 of 4 planted faults are caught in 11 min 4 s, beside the release runs |
-| Outer fragment reassembly (R1, C2) | four reassemblies per port, `REASSEMBLY_CELL_LIMIT` 0 to 100 cells, reset 100 (four full-size datagrams), tag requested when the last fragment has arrived; `parser_tb` 6,238 checks; top-level runs `reassembly`, `reassembly_clock_stop`, `reassembly_core_pll`, `reassembly_lacs` (three LACs interleaved on every port, 42 of 42 reassembled); full-length `lacs`, 752 of 752 reassembled, no drop; review F1 to F13 |
-| Full windows at line rate | `full_window`: 120 windows reach 55 entries while all four ports send at 97 % of line rate, each drains 48 entries in 1.044 us (46.0M releases a second), longest wait 12.767 us; `full_window_drops` with uncorrectable contexts and bad frames after tagging: 92 windows at 55 entries, every planned drop counted exactly; `refusal` fills a queue to 64 entries and the next frames are refused and counted (`REFUSED`) |
-| 30 us window bound | derived at 29.50 us (0.50 us of margin) within the hole-burst limit of the window reference, with the hole timeout ceiling at 126 ticks and 18 cycles charged per map write, the largest charge that `reorder_tb` `map_write_charge` measures (c0d2f15, seeds 1 to 8); `reorder_tb` worst wait 24.1 us at c0d2f15; a top-level assertion measures every frame from tagging to release in every run, full-length runs included; longest wait in any release run 12.767 us; regression at c0d2f15 45 of 45, longest wait 12.811 us (`runs/wait-margin-2026-12-22.md`) |
-| Full-length runs at the stated rates | `make sim-long`, 8 of 8 pass: minimum size at 4 x 1.488 Mpps over 256 queues, one session per port, hot queues, mixed sizes with out-of-order completion, host context writes, full windows with and without drops, reassembled fragments of several LACs; no unplanned drop, no growing backlog, SRAM 29.73M words a second at minimum size |
-| Every unit at the top level | runs `mdio`, `remap`, `remap_wrap` (16 remaps wrap the map epoch), `seed_change`, `context_write` (a context read during its session's traffic and a write to a context that carries traffic), `inject`, `inject_rate`, `scrub`, `power_up`, `pause_each`, `tail_drop`, `overflow`, `overflow_whole`, `exhaust`, `hole_expiry` (R4), `lookup_reset_5/13/16` (R11), `rx_delay`, `registers`, `counters`; `make -f tb/top.mk sim-sweep`, board reset 81 of 81 with two lookups met in every cycle 0 to 16, PLL A lock loss 81 of 81 with every cycle 0 to 16 met by 20 lookups |
-| Each reset alone, and the first cycle after it | runs `receive_reset`, `qspi_front_reset`, `tx_reset_offer`, `core_reset_host`, `worker_clock_stop`, `clock_stop`, `core_pll`, `tx_pll`, `board_reset`; `first_host` places a read and a write at the earliest core edge the interface allows after a core reset and asserts that edge; `register_reset_tb` places a read and a write behind each unit of the register bus in each cycle 0 to 10 after a core reset at the register file's own port; `worker_first_cycle` starts a PAUSE in the first receive cycle after a worker receive reset; 64 reset checks bound at every unit boundary, each shown failing on its own planted fault at fab25f6 (`make reset-faults`, 35 of 35 runs as expected, `runs/resets-2026-12-22.md`) |
-| Power-up | the context table is cleared once after configuration with no error reported, and scrubbed with real error reports after every later core reset; `power_up` starts from random SRAM contents, checks the clean clear and then a PLL A relock that reports a planted uncorrectable context and corrects a single-bit error; `lookup_tb` 13,856 checks |
-| Counters without gaps | every frame that starts on an access port counts once, received or discarded, checked per port after every run; worker receive discards cross as a Gray count (`mac_tb`); 106 of the 125 counters are compared with a value other than zero in at least one run, the other 19 listed with their reasons (`tb/top/uncovered_counters.txt`) |
-| Line coverage | 98.29 % of the 3,795 source lines of `rtl/` covered by the regression, every unit at 96.04 % or more (`make coverage`) |
-| Smoke test on the synthesized netlist | `make sim-netlist`: 456 checks pass on the `synth_ecp5` netlist with the yosys ECP5 cell models, every frame of the smoke case compared; `make sim-netlist-fault` catches a swapped EtherType (`runs/netlist-2026-12-21.md`) |
-| RGMII receive capture | the 40 receive inputs pass DELAYF cells at 39 taps, read back from every packed bitstream by `make pnr`; each port's delay is trimmable by the host through `RX_DELAY[n]` (`rx_delay_tb`, top-level `rx_delay`), with the bring-up procedure in the interface specification |
-| QSPI reads at 50 MHz | read data and output enable leave the I/O output registers on the rising edge; setup 10.5 ns and hold 3.5 ns at the host on the assumed figures; writes cut after edge 14 still take effect (C3) |
-| PLL references | PLL A from C18 and PLL B from U16, each on its own dedicated input; the pin and bank plan is frozen |
-| No unknown control output after reset | `make sim-icarus` (four-state, Icarus), shown failing on planted unknowns by `make sim-icarus-fault` |
-| SECDED | every single- and double-bit error of the 144 bits on 12 patterns (`secded_tb`, 125,292 checks) |
-| Ordering rules model-checked | `make model` at e468c99: 19 of 19 runs as expected within 300 s each (longest 191 s), the release model with the urgent FIFO included |
-| Pin and bank plan | `make pins-check` on the LPF generated from the Trellis database, and against the pin, bank, IO_TYPE and bank voltage of every port bit frozen at release 1.0 (`constraints/frozen_pins.tsv`); 20 bad cases each rejected, and a plan rewritten together with its LPF caught |
-| Planted faults | 4 of 4 caught (`tests/faults/table.tsv`), each judged only where its check passes on the clean design |
-| Units out of context at a third over their clocks | parser 121.23 MHz (39162d9, worst of eight seeds), reorder 122.73 MHz (0fa7d2a; 112.01 MHz on seed 2 at c0d2f15, known issue 20), register bus 141.7 MHz, MACs 174.2 MHz (`core_clk`), worst of four seeds each (`runs/ooc-*.md`) |
-| Full-size place and route | every clock met, no hold slack below the assumed skew, every crossing within its bound and the bitstream packed on the committed seed 1 (`core_clk` 102.6 MHz against 90, `tx_clk` 157.7 against 125) and on seeds 3 and 4 (`core_clk` 90.9 and 101.8); seed 2 misses `tx_clk` (known issue 1); 54,072 logic cells, 137 EBR, 173 I/O |
-| Hold | worst hold slack 0.407 ns on seed 1 and 0.327 ns on seeds 2 to 4, the least arrival less the database hold of each endpoint against an assumed skew of 0.30 ns within one global clock; 78,489 of 79,425 endpoints checked, flip-flops, distributed and block RAM and I/O registers included (`scripts/pnr_report.py`, run by `make pnr`) |
-| Clock-domain crossings bounded in the routed delays | 37 of 37 worst paths between clock domains within the bounds of the clock plan on each of the four seeds |
-| Floorplan | `doc/floorplan.rst`: placement of each unit against its banks and clock inputs, the placement regions and their reasons, utilization by unit against the estimates, worst paths of each clock |
+| Main path end to end | top-level regression, 52 of 52 runs pass in the test command: PPPoE, L2TPv2 and L2TPv3 from all four access ports to all four worker ports, in order per queue, every byte compared with the reference model, all 2,048 cells free and every port's frame count balanced at the end of every run (`make sim`) |
+| Test command from a clean clone | `.ci/run` with an empty HOME: 10 of 10 checks pass and 4 of 4 planted faults are caught in 939 s |
+| L2TPv3 over IP | runs `l2tpv3_mixed` (three encapsulations on four ports, each port its own cookie and sublayer, stalls and errors), `l2tpv3_keys` (wrong cookie and LAC address counted), `l2tpv3_exceptions` (pseudowires outside the prefix whole as class 5, L2TP over UDP as class 3 and 5), `l2tpv3_reassembly` (three LACs a port beside L2TPv2 fragments of equal identification, 48 of 48), `l2tpv3_header_only` (first fragments without a packet byte), `l2tpv3_registers` (settings written in mid traffic), `l2tpv3_resets` (core PLL lock loss and a receive reset in mid L2TPv3 traffic); `parser_tb` 11,406, `lookup_tb` 14,076, `register_bus_tb` 4,774 checks in the test command |
+| Full-length runs at the stated rates | `make sim-long`, 11 of 11 pass: minimum size at 4 x 1.4866 Mpps over 256 queues (PPPoE, one session a port, hot queues, L2TPv3 with an 8-byte cookie and the sublayer, all three encapsulations mixed), mixed sizes, host context writes, full windows with and without drops, reassembled fragments of several LACs in L2TPv2 and in L2TPv3; no unplanned drop, longest wait 12.744 us, SRAM 29.73M words a second at minimum size |
+| Full windows at line rate | `full_window`: 120 windows reach 55 entries at 97 % of line rate, each drains 48 entries in 1.044 us (46.0M releases a second); `full_window_drops`: every planned drop counted exactly; `refusal` fills a queue to 64 entries |
+| 30 us window bound | derived at 29.50 us (0.50 us of margin) with the ceiling at 126 ticks and 18 cycles a map write, the largest charge `reorder_tb` `map_write_charge` measures (`runs/wait-margin-2026-12-22.md`); a top-level assertion measures every frame from tagging to release in every run |
+| Outer fragment reassembly (R1, C2) | four reassemblies per port, `REASSEMBLY_CELL_LIMIT` 0 to 100 cells; runs `reassembly`, `reassembly_clock_stop`, `reassembly_core_pll`, `reassembly_lacs`, `l2tpv3_reassembly`, `l2tpv3_header_only`; full-length `lacs` and `l2tpv3_fragments`, 752 of 752 each, no drop; review F1 to F13 |
+| Every unit at the top level | runs `mdio`, `remap`, `remap_wrap`, `seed_change`, `context_write`, `inject`, `inject_rate`, `scrub`, `power_up`, `pause_each`, `tail_drop`, `overflow`, `overflow_whole`, `exhaust`, `hole_expiry` (R4), `lookup_reset_5/13/16` (R11), `rx_delay`, `registers`, `counters`; `sim-sweep`: board reset 81 of 81 with one lookup met in every cycle 0 to 16, PLL A lock loss 81 of 81 with every cycle 0 to 16 met by 20 lookups |
+| Each reset alone, and the first cycle after it | runs `receive_reset`, `qspi_front_reset`, `tx_reset_offer`, `core_reset_host`, `worker_clock_stop`, `clock_stop`, `core_pll`, `tx_pll`, `board_reset`, `first_host`, `worker_first_cycle`; `register_reset_tb` 1,178 checks; 64 reset checks bound, each shown failing on its own planted fault (`make reset-faults`, 35 of 35 runs as expected) |
+| Counters without gaps | every frame that starts on an access port counts once, checked per port after every run, L2TPv3 included; counter coverage passed |
+| Line coverage | 98.40 % of the 3,875 source lines of `rtl/` over 52 runs, every unit 96.42 % or more (`make coverage`) |
+| Smoke test on the synthesized netlist | `make sim-netlist` 456 checks pass; `make sim-netlist-fault` catches its planted fault |
+| Ordering rules model-checked | `make model` 19 of 19 runs as expected, longest 191 s of 300; L2TPv3 changes no ordering rule (models reference, section L2TPv3 over IP) |
+| Pin and bank plan | `make pins-check`: 173 pins as frozen at release 1.0, the constraint file identical to that of e468c99 |
+| Units out of context | parser 120 MHz met on seeds 1, 3 and 4 at 0686260 and missed on seed 2 (119.66 MHz, known issue 20); reorder, register bus and MACs as in release 1.0 (`runs/ooc-*.md`) |
+| Full-size place and route | every clock, hold and crossing bound met and the bitstream packed on all four seeds: `core_clk` 102.4, 90.8, 93.3 and 94.3 MHz against 90, `tx_clk` 178.7, 182.7, 171.8 and 174.7 against 125; 54,884 logic cells, 137 EBR, 173 I/O; 40 of 40 receive delays read back at 39 taps on each |
+| Hold | worst slack 0.407 ns within one clock on every seed against an assumed skew of 0.30 ns; 82,125 of 83,061 endpoints checked (flip-flops, distributed and block RAM write ports, I/O registers), 806 crossings and 130 pin endpoints not |
+| Clock-domain crossings | 37 of 37 worst paths between clock domains within the bounds of the clock plan on each seed |
+| Floorplan | `doc/floorplan.rst`: placement by unit, regions, utilization by unit with the parsers' growth, worst paths of each clock |
 
 ### Open
 
 Known issues, each with its reason. None of them is hidden by an eased target.
 
-1. Full-size timing: seed 2 of the four release seeds misses `tx_clk` at
-   97.2 MHz, because the placer put read registers of worker port 0's
-   transmit FIFO at column 8, 80 columns from their port. A region holding
-   the worker MACs in the right half (commit 3e9405d) met every clock on seeds
-   1 and 4 but cut seed 1 to 90.26 MHz on `core_clk`, and was reverted. Seed 3
-   keeps only 0.9 % of `core_clk` margin (90.9 MHz, the release scheduler's
-   P2 arbiter). Seeds 1 and 3 took 55 and 64 minutes to route, against 13 to
-   25 minutes for the others; nextpnr's second router routed them in minutes
-   but at 87.2 and 68.9 MHz. nextpnr's own hold check takes the global clock
+1. Full-size timing margin: seed 2 keeps 0.9 % of `core_clk` margin (90.8
+   MHz) and seeds 3 and 4 under 5 %, every worst `core_clk` path inside one
+   parser with 8 to 9 ns of routing. Seed 3 took 48 minutes to route. The
+   transmit FIFO regions of `flow/regions.py` are needed for `tx_clk`, and the
+   PDPW16KD output register's bit order is taken from the cell's description,
+   not checked on a device. nextpnr's own hold check takes the global clock
    nets at zero delay.
 2. Fragment reassembly limits (review F3, F4): fragments of one datagram that
    arrive on two access ports are not reassembled, and a datagram whose
@@ -141,9 +139,10 @@ Known issues, each with its reason. None of them is hidden by an eased target.
    read back is the card's own count, and the DELAYF simulation model does not
    delay data.
 5. Hold: `make pnr` takes the hold slack of every endpoint within one clock
-   from nextpnr's least arrival and the database hold (worst 0.327 ns on seeds
-   2 to 4) against an assumed skew of 0.30 ns within one global clock (A22),
-   which leaves 0.027 ns. The 806 crossings and 130 pin endpoints are not in
+   from nextpnr's least arrival and the database hold (worst 0.407 ns at
+   64254fe, 0.327 ns on seeds 2 to 4 of e468c99) against an assumed skew of
+   0.30 ns within one global clock (A22), which leaves 0.027 ns at the worst
+   seen. The 806 crossings and 130 pin endpoints are not in
    that check, the ODDRX1F data hold is assumed (A24), and endpoints reached
    from several clocks are checked with every arrival because nextpnr does
    not tell their launching clocks apart. Before this check the reported
@@ -171,10 +170,11 @@ Known issues, each with its reason. None of them is hidden by an eased target.
    underruns can only come from a FIFO reset, and 19 counters are not compared
    above zero at the top level, each listed with its reason. Counter coverage
    is judged from the run logs at the end of `make sim`.
-10. Size against the estimates: the whole design takes 54,072 logic cells and
+10. Size against the estimates: the whole design takes 54,884 logic cells and
     137 EBR against the 50,600 LUTs and 146 EBR of the estimate, the four
-    parsers 21,132 logic cells against 8,800 and the windows 10,640 against
-    7,500 (`doc/floorplan.rst`). Nothing was padded or cut.
+    parsers 21,995 logic cells against 8,800 (863 more than in 1.0 for
+    L2TPv3) and the windows 10,693 against 7,500 (`doc/floorplan.rst`).
+    Nothing was padded or cut.
 11. `INJECT_RATE` is a rate per bit, drawn once per 36-bit word at 36 times the
     rate, which equals the per-bit rate only below about 2^-10.
 12. Power-up: the choice between clear and scrub rests on the ECP5 initial
@@ -208,20 +208,31 @@ Known issues, each with its reason. None of them is hidden by an eased target.
     checks. It takes about 15 min with synthesis, so it runs at release, not
     in CI.
 18. Murphi runs keep 109 s of margin to the 300 s limit on a quiet machine
-    (`messages-window` 191 s) and less under load; `hold` is checked with
+    (`messages-reassembly-drain` 191 s); beside the place and route
+    `messages-window` ran past the limit, so `make release` runs the models
+    first; `hold` is checked with
     sequence numbers modulo 4 only.
-19. CI time: 11 min 4 s at e468c99 beside the release runs, not measured on an
-    idle machine; synthesis runs on one thread, and generated simulator files
-    above 4 MB compile at `-O0`.
+19. CI time: 939 s at 64254fe on an idle machine; synthesis runs on one
+    thread, and generated simulator files above 4 MB compile at `-O0`.
 20. Out of context at c0d2f15 the reorder unit reaches 120.32, 112.01, 121.34
     and 125.68 MHz on seeds 1 to 4 and misses 120 MHz on seed 2, on the release
     decision behind the verdict block RAM with 2.83 ns of routing from the
     block RAM. The RTL of that path is unchanged. The same runs at 192ec36,
     before the ceiling of 126 ticks, reach 120.89 MHz or more. The P2 arbiter
     path moves between 118 and 123 MHz with small netlist changes. The parser
-    keeps 1.23 MHz over 120 MHz on its worst of eight seeds.
-21. `make reset-faults` and `make sim-netlist-fault` were not run at the
-    release commit; their last runs are at earlier commits. The reset checks
-    bound at unit boundaries do not include the receive delay control or the
-    context table clear.
-22. L2TPv3-over-IP outer headers, due after the first release, are not built.
+    of 0686260, the release's, reaches 131.11, 119.66, 124.47 and 120.25 MHz
+    out of context on seeds 1 to 4 and misses 120 MHz on seed 2 by 0.34 MHz
+    (`runs/ooc-parser-l2tpv3-2026-12-22.md`); a further staging of the
+    start record head (f70644d) lowered seeds 2 and 4 and was not kept.
+21. The reset checks bound at unit boundaries do not include the receive
+    delay control or the context table clear. The count of bound checks (64)
+    is compared only by `make reset-faults`, outside CI, and the
+    `count_events` fault guards only a clear.
+22. L2TPv3 coverage at the top level: no L2TPv3 frame of 1,600 bytes with 32
+    bytes of IPv4 options, no refusal, hole or no-cell drop of an L2TPv3
+    frame, no settings write between a frame's start and its decision (the
+    unit bench `parser_tb` writes each setting 0 to 30 cycles after a frame
+    start), and `l2tpv3_resets` does not check `SCRUB_STATUS`.
+23. The window bound's margin rests on a measured charge of 18 cycles a map
+    write, not a proven one (item 8). The receive discard Gray crossings have
+    no bound check of their own beyond the 37 crossings of the routed check.
