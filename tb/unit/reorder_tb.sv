@@ -2,7 +2,7 @@ module reorder_tb;
   import steer_pkg::*;
 
   localparam int MAX_FRAMES   = 262144;
-  localparam int WAIT_LIMIT   = 2655;   // derived worst wait, 29.5 us of core_clk
+  localparam int WAIT_LIMIT   = 2700;   // guard of the directed waits, above every bound
   localparam int DRAIN_LIMIT  = 180;    // 2 us of core_clk
   localparam int NOT_YET      = -1;
   localparam int INIT_CYCLES  = 256;
@@ -11,6 +11,20 @@ module reorder_tb;
   localparam int TIMEOUT_MIN  = 85;     // hole timeout clamp, ticks
   localparam int TIMEOUT_MAX  = 126;
   localparam int BUSY_ENTRIES = 48;     // six such windows are tagged within an expiry at the ceiling
+
+  // wait bound of an expired head, cycles after its expiry
+  localparam int BOUND_STEPS       = 54;   // sweep 32, pick 16, two looks and output 6
+  localparam int BOUND_RUN_THIRDS  = 13;   // an urgent run ahead costs 4.33 cycles
+  localparam int BOUND_ENTRY       = 2;    // each further expired entry of such a run
+  localparam int BOUND_OWN_WRITE   = 33;
+  localparam int BOUND_OTHER_WRITE = 6;
+  localparam int BOUND_CEILING     = 2655; // 29.5 us
+  localparam int HOST_QUEUE_SPACING = 900; // 10 us between writes of one map entry
+  localparam int WRITE_LEAD        = 12;   // a write presented this long before a push can still hold its queue after it
+
+  localparam int FATE_RANDOM  = 0;    // marks drawn by the stimulus controls
+  localparam int FATE_LOST    = 1;    // verdict lost, end report held
+  localparam int FATE_READY   = 2;    // verdict and end report at once
 
   localparam int KIND_READY   = 0;
   localparam int KIND_DROPPED = 1;
@@ -87,6 +101,7 @@ module reorder_tb;
   int          live_frame   [int];
 
   int          f_index      [MAX_FRAMES];
+  int          queue_frames [256][$];
   int          pending_first [4];
   int          verdict_frame;
   int          ready_release_frame [$];
@@ -126,6 +141,17 @@ module reorder_tb;
   int          tb_map [256];
   int          expected_epochs [$];
   int          max_wait;
+  int          case_longest;
+  int          case_longest_bound;
+  string       case_longest_detail;
+  int          case_runs;
+  int          case_margin;
+  int          bound_misses;
+  longint      write_cycles [256][$];
+  longint      all_write_cycles [$];
+  int          all_write_queues [$];
+  longint      last_write_any;
+  bit          host_rule_waived;
   int          hole_age_min;
   int          hole_age_max;
   int          tb_outstanding;
@@ -164,11 +190,20 @@ module reorder_tb;
   int          lookup_ready_percent;
   bit          hold_marks;
 
+  // hole bursts: a stream of frames at the tagger's rate on parsers 0 to 2,
+  // each entry queue * 4 + fate; parser 3 carries the studied frames
+  int          stream [$];
+  bit          stream_paused;
+  bit          marks_paused;
+  bit          rewake;
+  bit          in_burst [256];
+
   // parser models
   typedef struct {
     int   frame_class;
     int   index;
     int   length;
+    int   fate;
   } order_t;
 
   order_t      orders [4][$];
@@ -232,13 +267,20 @@ module reorder_tb;
   endtask
 
   // place an order on a parser
-  task automatic order_frame(input int parser, input int frame_class, input int index, input int length);
+  task automatic order_frame(input int parser, input int frame_class, input int index, input int length,
+                             input int fate = FATE_RANDOM);
     order_t order;
     order.frame_class = frame_class;
     order.index       = index;
     order.length      = length;
+    order.fate        = fate;
     orders[parser].push_back(order);
   endtask
+
+  // session index that hashes to a queue under hash seed 0; index 0 is never valid
+  function automatic int index_of(input int queue);
+    return queue == 0 ? 16'h0101 : queue;
+  endfunction
 
   // engine, evaluated on every rising edge with the values of the ending cycle
   always @(posedge core_clk) begin
@@ -324,6 +366,9 @@ module reorder_tb;
     if (dut.windows.urgent_valid && (dut.windows.busy & dut.windows.urgent_onehot) != '0)
       staged_busy_hits++;
 
+    watch_episodes();
+    watch_trials();
+
     // releases, seen at the output stage of the scheduler
     if (dut.windows.out_valid && $test$plusargs("trace"))
       $display("%0d release q%0d s%0d kind %0d map port %0d epoch %0d fence %0d fport %0d target %0d sent %0d passed %0d", cycle,
@@ -353,10 +398,7 @@ module reorder_tb;
         if (int'(descriptor.epoch) != tb_epoch[descriptor.queue] || w != tb_epoch_port[descriptor.queue])
           fail($sformatf("descriptor of queue %0d on port %0d epoch %0d, map says port %0d epoch %0d",
                          descriptor.queue, w, descriptor.epoch, tb_epoch_port[descriptor.queue], tb_epoch[descriptor.queue]));
-        if (cycle - f_grant[frame] + 1 > longint'(max_wait))
-          max_wait = int'(cycle - f_grant[frame] + 1);
-        if (cycle - f_grant[frame] + 1 > WAIT_LIMIT)
-          fail($sformatf("queue %0d seq %0d waited %0d cycles", descriptor.queue, descriptor.seq, cycle - f_grant[frame] + 1));
+        check_wait(frame, int'(cycle - f_grant[frame] + 1));
         port_queue[w].push_back(frame);
         port_epoch[w].push_back(int'(descriptor.epoch));
         accepted[w]++;
@@ -514,8 +556,20 @@ module reorder_tb;
 
     if (!hold_marks)
       f_end_due[frame] = cycle + (chance(late_end_percent) ? $urandom_range(1500, 3500) : $urandom_range(8, 120));
+    if (current[parser].fate == FATE_LOST) begin
+      f_verdict[frame] = 0;
+      f_end_bad[frame] = 1'b0;
+      f_end_due[frame] = NOT_YET;
+    end else if (current[parser].fate == FATE_READY) begin
+      f_verdict[frame] = 1;
+      f_end_bad[frame] = 1'b0;
+      f_end_due[frame] = cycle;
+      f_verdict_due[frame] = cycle;
+    end
     end_list[parser].push_back(frame);
     granted_frames.push_back(frame);
+    queue_frames[f_queue[frame]].push_back(frame);
+    trial_granted(frame);
   endtask
 
   // release order, kind and the collision rules
@@ -531,6 +585,7 @@ module reorder_tb;
       return;
     end
     frame = live_frame[key(queue, seq)];
+    episode_release_seen(frame);
     if (seq != expected_head[queue])
       fail($sformatf("queue %0d released seq %0d, expected %0d", queue, seq, expected_head[queue]));
     expected_head[queue] = (seq + 1) % 65536;
@@ -555,14 +610,19 @@ module reorder_tb;
     end
     // the wait of a dropped frame ends at this stage, that of a ready frame
     // with its descriptor in the next cycle, which is checked there
-    if (kind != KIND_READY && cycle - f_grant[frame] + 1 > longint'(max_wait))
-      max_wait = int'(cycle - f_grant[frame] + 1);
-    if (cycle - f_grant[frame] + 1 + int'(kind == KIND_READY) > WAIT_LIMIT)
-      fail($sformatf("queue %0d seq %0d released after %0d cycles", queue, seq, cycle - f_grant[frame] + 1));
+    if (kind != KIND_READY)
+      check_wait(frame, int'(cycle - f_grant[frame] + 1));
 
     f_release_at[frame] = cycle;
     f_kind[frame] = kind;
     tb_released[kind]++;
+    if (queue_frames[queue].size() != 0 && queue_frames[queue][0] == frame)
+      void'(queue_frames[queue].pop_front());
+
+    // a hole of a burst queue wakes the queue again through the end report of its next frame
+    if (rewake && in_burst[queue] && kind == KIND_HOLE && queue_frames[queue].size() != 0
+        && f_end_due[queue_frames[queue][0]] == NOT_YET)
+      f_end_due[queue_frames[queue][0]] = cycle + 1;
     if (kind == KIND_READY) begin
       ready_release_frame.push_back(frame);
       ready_release_cycle.push_back(cycle);
@@ -590,6 +650,7 @@ module reorder_tb;
       frame = ready_release_frame.pop_front();
       void'(ready_release_cycle.pop_front());
       if (!port_has_tail(frame)) begin
+        check_wait(frame, int'(f_release_at[frame] - f_grant[frame] + 1));
         f_fenced[frame] = 1'b1;
         tb_fence_discards++;
         resolve(frame, "fence discard");
@@ -613,6 +674,129 @@ module reorder_tb;
         return 1'b1;
     return 1'b0;
   endfunction
+
+  // Wait bound of the specification for the conditions of a frame: the clamped
+  // timeout, the urgent runs of other queues B and their further expired
+  // entries K counted for the urgent episode of its queue, and the map writes
+  // of its own queue after the push and of other queues after its expiry.
+  function automatic int wait_bound(input int timeout, input int runs, input int entries,
+                                    input int own_writes, input int other_writes);
+    return 16 * (timeout + 1) + BOUND_STEPS + (BOUND_RUN_THIRDS * runs + 2) / 3 + BOUND_ENTRY * entries
+         + BOUND_OWN_WRITE * own_writes + BOUND_OTHER_WRITE * other_writes;
+  endfunction
+
+  function automatic int writes_of(input int queue, input longint from, input longint last);
+    int count;
+    count = 0;
+    foreach (write_cycles[queue][i])
+      if (write_cycles[queue][i] >= from && write_cycles[queue][i] <= last)
+        count++;
+    return count;
+  endfunction
+
+  task automatic check_wait(input int frame, input int waited);
+    int     queue;
+    int     runs;
+    int     entries;
+    int     own;
+    int     other;
+    int     bound;
+    longint reserved;
+    longint released;
+    queue    = f_queue[frame];
+    reserved = f_grant[frame] - 1;
+    released = reserved + waited - 1;
+    runs     = 0;
+    entries  = 0;
+    own      = 0;
+
+    // the episode of its queue applies to the head and to every frame that its run can release
+    if (episode_push[queue] != NOT_YET && episode_push[queue] <= released
+        && (episode_open[queue] || reserved <= episode_release[queue])) begin
+      runs    = episode_runs[queue];
+      entries = episode_entries[queue];
+      own     = writes_of(queue, episode_push[queue] - WRITE_LEAD, released);
+    end
+    other = 0;
+    for (int i = all_write_cycles.size() - 1; i >= 0; i--) begin
+      if (all_write_cycles[i] < reserved + 16 * (clamped_timeout() + 1) - 15 - WRITE_LEAD)
+        break;
+      if (all_write_cycles[i] <= released && all_write_queues[i] != queue)
+        other++;
+    end
+    bound = wait_bound(clamped_timeout(), runs, entries, own, other);
+
+    if (waited > max_wait)
+      max_wait = waited;
+    if (waited > case_longest) begin
+      case_longest        = waited;
+      case_longest_bound  = bound;
+      case_longest_detail = $sformatf("B %0d, K %0d, %0d own and %0d other writes", runs, entries, own, other);
+    end
+    if (bound - waited < case_margin)
+      case_margin = bound - waited;
+    if (runs > case_runs)
+      case_runs = runs;
+    if (waited > bound) begin
+      bound_misses++;
+      fail($sformatf("queue %0d seq %0d waited %0d cycles, bound %0d (timeout %0d, B %0d, K %0d, %0d own and %0d other writes)",
+                     queue, f_seq[frame], waited, bound, clamped_timeout(), runs, entries, own, other));
+    end
+  endtask
+
+  // Urgent episodes: a queue is pushed when its URGENT bit rises with no
+  // episode open, and the episode closes with the release of the head it was
+  // pushed with. Every urgent pick of a queue pushed no later counts as a run
+  // ahead of each open episode, and every expired entry that such runs release
+  // beyond their heads counts as a further entry.
+  int          episode_open_list [$];
+  bit          episode_open [256];
+  longint      episode_push [256];
+  longint      episode_release [256];
+  int          episode_head [256];
+  int          episode_runs [256];
+  int          episode_entries [256];
+  logic [255:0] urgent_seen;
+
+  task automatic watch_episodes();
+    logic [255:0] rising;
+    rising = dut.windows.urgent & ~urgent_seen;
+    urgent_seen = dut.windows.urgent;
+    if (rising != '0)
+      for (int q = 0; q < 256; q++)
+        if (rising[q] && !episode_open[q] && live_frame.exists(key(q, expected_head[q]))) begin
+          episode_open[q]    = 1'b1;
+          episode_push[q]    = cycle;
+          episode_release[q] = NOT_YET;
+          episode_head[q]    = live_frame[key(q, expected_head[q])];
+          episode_runs[q]    = 0;
+          episode_entries[q] = 0;
+          episode_open_list.push_back(q);
+        end
+    if (dut.windows.p4_valid && dut.windows.p4_urgent)
+      foreach (episode_open_list[i])
+        if (episode_open_list[i] != int'(dut.windows.p4_queue)
+            && episode_push[dut.windows.p4_queue] <= episode_push[episode_open_list[i]])
+          episode_runs[episode_open_list[i]]++;
+  endtask
+
+  // called at every release, before the frame's own wait is checked
+  task automatic episode_release_seen(input int frame);
+    int queue;
+    queue = f_queue[frame];
+    if (episode_open[queue] && episode_head[queue] == frame) begin
+      episode_open[queue]    = 1'b0;
+      episode_release[queue] = cycle;
+      foreach (episode_open_list[i])
+        if (episode_open_list[i] == queue) begin
+          episode_open_list.delete(i);
+          break;
+        end
+    end else if (cycle - f_grant[frame] + 1 >= 16 * (clamped_timeout() + 1) - 15)
+      foreach (episode_open_list[i])
+        if (episode_open_list[i] != queue)
+          episode_entries[episode_open_list[i]]++;
+  endtask
 
   function automatic int clamped_timeout();
     return hole_timeout < TIMEOUT_MIN ? TIMEOUT_MIN : hole_timeout > TIMEOUT_MAX ? TIMEOUT_MAX : int'(hole_timeout);
@@ -639,6 +823,8 @@ module reorder_tb;
     int frame;
     longint best;
 
+    drive_trials();
+
     // parser requests
     for (int p = 0; p < 4; p++) begin
       if (tag_request_valid[p] && tag_request_ready[p]) begin
@@ -649,6 +835,10 @@ module reorder_tb;
           order_frame(p, chance(exception_percent) ? $urandom_range(2, 6) : $urandom_range(0, 1),
                       index_base + $urandom_range(0, index_span - 1),
                       chance(10) ? $urandom_range(200, 1600) : $urandom_range(46, 200));
+        if (p < 3 && orders[p].size() == 0 && !stream_paused && stream.size() != 0) begin
+          pick = stream.pop_front();
+          order_frame(p, 0, index_of(pick / 4), 64, pick % 4);
+        end
         present_order(p);
       end
     end
@@ -657,7 +847,7 @@ module reorder_tb;
     for (int p = 0; p < 4; p++) begin
       if (end_valid[p] && end_ready[p])
         end_valid[p] <= 1'b0;
-      if (end_presented[p] == NOT_YET) begin
+      if (end_presented[p] == NOT_YET && !marks_paused) begin
         pick = -1;
         best = 64'h7FFF_FFFF_FFFF_FFFF;
         foreach (end_list[p][i]) begin
@@ -714,9 +904,10 @@ module reorder_tb;
         remap(pick / 4, pick % 4);
         next_map_cycle = cycle + map_spacing;
       end
-    end else if (cycle % 16 == 0 && traffic && chance(remap_percent)) begin
-      pick = $urandom_range(index_base, index_base + index_span - 1);
-      remap(int'(queue_hash(16'(pick), hash_seed)), $urandom_range(0, 3));
+    end else if (cycle % 16 == 0 && traffic && chance(remap_percent) && cycle + 1 - last_write_any >= MAP_SPACING) begin
+      pick = int'(queue_hash(16'($urandom_range(index_base, index_base + index_span - 1)), hash_seed));
+      if (write_cycles[pick].size() == 0 || cycle + 1 - write_cycles[pick][$] >= HOST_QUEUE_SPACING)
+        remap(pick, $urandom_range(0, 3));
     end
 
     for (int w = 0; w < 4; w++)
@@ -747,7 +938,19 @@ module reorder_tb;
     end
   endtask
 
+  // the write is presented in the next cycle
   task automatic remap(input int queue, input int port);
+    if (!host_rule_waived) begin
+      if (last_write_any != NOT_YET && cycle + 1 - last_write_any < MAP_SPACING)
+        fail($sformatf("host rule: map writes %0d cycles apart", cycle + 1 - last_write_any));
+      if (write_cycles[queue].size() != 0 && cycle + 1 - write_cycles[queue][$] < HOST_QUEUE_SPACING)
+        fail($sformatf("host rule: writes of the map entry of queue %0d %0d cycles apart", queue,
+                       cycle + 1 - write_cycles[queue][$]));
+    end
+    write_cycles[queue].push_back(cycle + 1);
+    all_write_cycles.push_back(cycle + 1);
+    all_write_queues.push_back(queue);
+    last_write_any = cycle + 1;
     map_write_valid <= 1'b1;
     map_queue       <= 8'(queue);
     map_port        <= 2'(port);
@@ -848,6 +1051,12 @@ module reorder_tb;
 
   task automatic finish_test(input string name, input int errors_before);
     audit(name);
+    if (case_longest > 0)
+      $display("%s: longest wait %0d cycles against a bound of %0d (%s), least margin %0d cycles, at most %0d runs ahead",
+               name, case_longest, case_longest_bound, case_longest_detail, case_margin, case_runs);
+    case_longest = 0;
+    case_margin  = 1 << 30;
+    case_runs    = 0;
     if (errors == errors_before) begin
       passed_tests++;
       $display("pass %s", name);
@@ -1863,6 +2072,328 @@ module reorder_tb;
     finish_test("urgent_pick_busy", errors_before);
   endtask
 
+  // hole bursts
+
+  // Lost frames at the tagger's rate over the burst queues. A queue's next
+  // frame is young behind its head, so every urgent run takes four reads and
+  // the backlog grows while the stream lasts, and a hole release brings the
+  // end report of the queue's next frame, so every burst queue stays woken.
+  task automatic burst_queues(input int queues [$]);
+    for (int q = 0; q < 256; q++)
+      in_burst[q] = 1'b0;
+    foreach (queues[i])
+      in_burst[queues[i]] = 1'b1;
+    rewake = 1'b1;
+  endtask
+
+  task automatic begin_burst();
+    clean_fates(1'b1);
+    hold_marks = 1'b1;
+    hole_timeout = 8'd0;
+    lookup_ready_percent = 100;
+    max_wait = 0;
+    wait_cycles(4);
+  endtask
+
+  task automatic end_burst(input string name);
+    guard_cycles(stream.size() * 4 + 2 * WAIT_LIMIT);
+    rewake = 1'b0;
+    stream_paused = 1'b0;
+    marks_paused = 1'b0;
+    drain(name);
+    for (int q = 0; q < 256; q++)
+      in_burst[q] = 1'b0;
+    lookup_ready_percent = 90;
+  endtask
+
+  // wait until the stream is used up and every studied frame has left
+  task automatic guard_cycles(input int limit);
+    longint start;
+    start = cycle;
+    while ((stream.size() != 0 || study_pending()) && cycle < start + limit)
+      @(posedge core_clk);
+  endtask
+
+  function automatic bit study_pending();
+    foreach (trial_frame[i])
+      if (trial_frame[i] == NOT_YET || f_kind[trial_frame[i]] == NOT_YET)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Studied reservations, on parser 3. A trial waits for a pick of its queue
+  // in P4 (urgent or ordinary, as the case asks), then for the pop of that
+  // pick, and orders its lost frame a set number of cycles after the pick or
+  // the pop. The stream and the marks stop meanwhile, so the tagger takes the
+  // request at once and no mark holds up the reservation.
+  localparam int TRIAL_AT_POP     = 0;  // request after the pop of an urgent pick
+  localparam int TRIAL_FIFO       = 1;  // request when an ordinary pick reaches P4
+  localparam int TRIAL_FRESH      = 2;  // request at a set cycle, into an empty queue
+
+  int     trial_queue [$];
+  int     trial_kind [$];
+  int     trial_delay [$];
+  int     trial_state [$];
+  longint trial_pick [$];
+  longint trial_pop [$];
+  longint trial_request [$];
+  int     trial_frame [$];
+  int     trial_head [$];
+  bit     trial_ordered [$];
+
+  task automatic add_trial(input int queue, input int kind, input int delay);
+    trial_queue.push_back(queue);
+    trial_kind.push_back(kind);
+    trial_delay.push_back(delay);
+    trial_state.push_back(0);
+    trial_pick.push_back(NOT_YET);
+    trial_pop.push_back(NOT_YET);
+    trial_request.push_back(kind == TRIAL_FRESH ? delay : NOT_YET);
+    trial_frame.push_back(NOT_YET);
+    trial_head.push_back(NOT_YET);
+    trial_ordered.push_back(1'b0);
+  endtask
+
+  task automatic clear_trials();
+    trial_queue.delete();
+    trial_kind.delete();
+    trial_delay.delete();
+    trial_state.delete();
+    trial_pick.delete();
+    trial_pop.delete();
+    trial_request.delete();
+    trial_frame.delete();
+    trial_head.delete();
+    trial_ordered.delete();
+  endtask
+
+  // in observe, with the values of the ending cycle
+  task automatic watch_trials();
+    int  queue;
+    bit  p4_urgent_pick;
+    bit  p4_ordinary_pick;
+    bit  popped;
+    foreach (trial_queue[i]) begin
+      queue = trial_queue[i];
+      p4_urgent_pick   = dut.windows.p4_valid && dut.windows.p4_urgent && int'(dut.windows.p4_queue) == queue;
+      p4_ordinary_pick = dut.windows.p4_valid && !dut.windows.p4_urgent && int'(dut.windows.p4_queue) == queue;
+      popped           = dut.windows.pick_pop && int'(dut.windows.pick_head.number) == queue;
+      case (trial_kind[i])
+        TRIAL_AT_POP:
+          if (trial_state[i] == 0 && p4_urgent_pick) begin
+            trial_state[i] = 1;
+            trial_pick[i]  = cycle;
+            stream_paused  = 1'b1;
+            marks_paused   = 1'b1;
+          end else if (trial_state[i] == 1 && popped) begin
+            trial_state[i]   = 2;
+            trial_pop[i]     = cycle;
+            trial_request[i] = cycle + trial_delay[i];
+          end
+        TRIAL_FIFO:
+          // the end report of the head wakes the queue during its urgent run,
+          // so an ordinary pick of the emptied queue follows
+          if (trial_state[i] == 0 && p4_urgent_pick && queue_frames[queue].size() != 0) begin
+            trial_state[i] = 1;
+            trial_head[i]  = queue_frames[queue][0];
+            f_end_due[trial_head[i]] = cycle;
+          end else if (trial_state[i] == 1 && f_kind[trial_head[i]] != NOT_YET) begin
+            trial_state[i] = 2;
+          end else if (trial_state[i] == 2 && p4_ordinary_pick) begin
+            trial_state[i]   = 3;
+            trial_pick[i]    = cycle;
+            trial_request[i] = cycle;
+            stream_paused    = 1'b1;
+            marks_paused     = 1'b1;
+          end else if (trial_state[i] == 3 && popped)
+            trial_pop[i] = cycle;
+        default: ;
+      endcase
+    end
+  endtask
+
+  // in drive, before the parser requests
+  task automatic drive_trials();
+    foreach (trial_queue[i])
+      if (!trial_ordered[i] && trial_request[i] != NOT_YET && cycle >= trial_request[i]) begin
+        trial_ordered[i] = 1'b1;
+        order_frame(3, 0, index_of(trial_queue[i]), 64, FATE_LOST);
+        trial_waiting.push_back(i);
+      end
+  endtask
+
+  // in new_frame: the studied frame gets its end report, and the stream goes on
+  int trial_waiting [$];
+
+  task automatic trial_granted(input int frame);
+    int i;
+    if (f_parser[frame] != 3 || trial_waiting.size() == 0)
+      return;
+    i = trial_waiting.pop_front();
+    trial_frame[i] = frame;
+    f_end_due[frame] = cycle + 30;
+    stream_paused = 1'b0;
+    marks_paused = 1'b0;
+  endtask
+
+  // Reservations at every cycle offset of the last release of an urgent run.
+  // The studied queue holds an expired hole followed by three ready entries
+  // of the same age, which its urgent run releases two cycles apart; the lost
+  // frame is reserved from five cycles before to five after the decision that
+  // releases the last of them, during a burst that keeps ordinary picks rare.
+  task automatic test_arming_offsets();
+    int errors_before;
+    int queues [$];
+    int studied [$];
+    int slot;
+    int trial;
+    int offset;
+    int last_ready;
+    int head;
+    int run_ok;
+    bit covered [int];
+    string seen;
+    errors_before = errors;
+    begin_burst();
+    for (int q = 0; q < 256; q++)
+      if (q % 16 >= 14)
+        studied.push_back(q);
+      else
+        queues.push_back(q);
+    burst_queues(queues);
+    clear_trials();
+
+    // 22 trials, delays 0 to 10 after the pop, spaced 30 tagger slots apart
+    trial = 0;
+    for (slot = 0; slot < 900; slot++) begin
+      if (slot >= 110 && (slot - 110) % 30 == 0 && trial < 22) begin
+        stream.push_back(studied[trial] * 4 + FATE_LOST);
+        repeat (3) stream.push_back(studied[trial] * 4 + FATE_READY);
+        add_trial(studied[trial], TRIAL_AT_POP, trial % 11);
+        trial++;
+      end
+      stream.push_back(queues[slot % queues.size()] * 4 + FATE_LOST);
+    end
+    end_burst("arming offsets");
+
+    // offset of the reservation from the decision that released the last ready entry
+    run_ok = 0;
+    seen = "";
+    foreach (trial_queue[i]) begin
+      if (trial_frame[i] == NOT_YET) begin
+        fail($sformatf("arming offsets: trial %0d of queue %0d ordered no frame", i, trial_queue[i]));
+        continue;
+      end
+      head = NOT_YET;
+      last_ready = NOT_YET;
+      for (int frame = trial_frame[i] - 1; frame >= 0 && frame >= trial_frame[i] - 4000; frame--)
+        if (f_queue[frame] == trial_queue[i] && f_seq[frame] == f_seq[trial_frame[i]] - 1) begin
+          last_ready = frame;
+          break;
+        end
+      if (last_ready != NOT_YET)
+        for (int frame = last_ready - 1; frame >= 0 && frame >= last_ready - 4000; frame--)
+          if (f_queue[frame] == trial_queue[i] && f_seq[frame] == f_seq[last_ready] - 3) begin
+            head = frame;
+            break;
+          end
+      if (head == NOT_YET || f_kind[head] != KIND_HOLE || f_kind[last_ready] != KIND_READY
+          || f_release_at[last_ready] - f_release_at[head] != 6) begin
+        $display("arming offsets: trial %0d of queue %0d, the urgent run did not release the hole and three ready entries in a row", i, trial_queue[i]);
+        continue;
+      end
+      run_ok++;
+      offset = int'(f_grant[trial_frame[i]] - 1 - (f_release_at[last_ready] - 2));
+      covered[offset] = 1'b1;
+      seen = {seen, $sformatf(" %0d", offset)};
+      if (f_kind[trial_frame[i]] != KIND_HOLE)
+        fail($sformatf("arming offsets: lost frame of queue %0d released as kind %0d", trial_queue[i], f_kind[trial_frame[i]]));
+    end
+    $display("arming offsets: %0d of %0d trials with the intended run, offsets%s", run_ok, trial_queue.size(), seen);
+    for (int o = -4; o <= 4; o++)
+      if (!covered.exists(o))
+        fail($sformatf("arming offsets: no trial reserved at offset %0d", o));
+    clear_trials();
+    finish_test("arming_release_offsets", errors_before);
+  endtask
+
+  // A pick of an emptied queue waits in the pick FIFO while the queue's next
+  // frame is reserved. The end report of the queue's expired head arrives
+  // during its urgent run, so WAKE stays set when the run has emptied the
+  // queue, and the studied frame is ordered when the ordinary pick that
+  // follows reaches P4.
+  task automatic test_arming_fifo();
+    int errors_before;
+    int queues [$];
+    int studied [$];
+    int trial;
+    int waited_in_fifo;
+    errors_before = errors;
+    begin_burst();
+    for (int q = 0; q < 256; q++)
+      if (q % 16 == 13)
+        studied.push_back(q);
+      else
+        queues.push_back(q);
+    burst_queues(queues);
+    clear_trials();
+
+    trial = 0;
+    for (int slot = 0; slot < 900; slot++) begin
+      if (slot >= 60 && (slot - 60) % 12 == 0 && trial < 16) begin
+        stream.push_back(studied[trial] * 4 + FATE_LOST);
+        add_trial(studied[trial], TRIAL_FIFO, 0);
+        trial++;
+      end
+      stream.push_back(queues[slot % queues.size()] * 4 + FATE_LOST);
+    end
+    end_burst("arming fifo");
+
+    waited_in_fifo = 0;
+    foreach (trial_queue[i])
+      if (trial_frame[i] != NOT_YET && trial_pop[i] != NOT_YET && f_grant[trial_frame[i]] - 1 < trial_pop[i])
+        waited_in_fifo++;
+    $display("arming fifo: %0d of %0d trials reserved while the pick of the emptied queue waited in the pick FIFO",
+             waited_in_fifo, trial_queue.size());
+    if (waited_in_fifo < 3)
+      fail($sformatf("arming fifo: only %0d trials reserved while the pick waited", waited_in_fifo));
+    clear_trials();
+    finish_test("arming_pick_fifo", errors_before);
+  endtask
+
+  // A burst of about 800 holes that wakes all 256 queues: 192 queues carry
+  // the burst and 64 empty queues each get one lost frame while the urgent
+  // backlog keeps ordinary picks rare, so their heads are armed only by their
+  // reservations.
+  task automatic test_burst_all_queues();
+    int     errors_before;
+    int     queues [$];
+    int     fresh [$];
+    longint start;
+    errors_before = errors;
+    begin_burst();
+    for (int q = 0; q < 256; q++)
+      if (q % 16 >= 12)
+        fresh.push_back(q);
+      else
+        queues.push_back(q);
+    burst_queues(queues);
+    clear_trials();
+    for (int slot = 0; slot < 800; slot++)
+      stream.push_back(queues[slot % queues.size()] * 4 + FATE_LOST);
+
+    // fresh heads from 100 cycles after the first expiry, one every 20 cycles
+    start = cycle + 16 * 86 + 100;
+    foreach (fresh[i])
+      add_trial(fresh[i], TRIAL_FRESH, int'(start) + 20 * i);
+    end_burst("burst all queues");
+    foreach (trial_queue[i])
+      if (trial_frame[i] == NOT_YET || f_kind[trial_frame[i]] != KIND_HOLE)
+        fail($sformatf("burst all queues: fresh head of queue %0d not released as a hole", trial_queue[i]));
+    clear_trials();
+    finish_test("burst_all_queues", errors_before);
+  endtask
+
   // random traffic
   task automatic test_random(input string name, input int cycles, input int timeout_register,
                              input int span, input int base);
@@ -2032,6 +2563,17 @@ module reorder_tb;
       fail("epoch broadcasts outstanding at the reset");
     expected_epochs.delete();
     live_frame.delete();
+    last_write_any = NOT_YET;
+    all_write_cycles.delete();
+    all_write_queues.delete();
+    episode_open_list.delete();
+    urgent_seen = '0;
+    for (int q = 0; q < 256; q++) begin
+      episode_open[q] = 1'b0;
+      episode_push[q] = NOT_YET;
+      write_cycles[q].delete();
+      queue_frames[q].delete();
+    end
     tb_outstanding    = 0;
     first_descriptor  = NOT_YET;
     first_epoch_write = NOT_YET;
@@ -2155,6 +2697,16 @@ module reorder_tb;
     last_free_cycle       = NOT_YET;
     empty_rise_cycle      = NOT_YET;
     window_owed           = 0;
+    last_write_any        = NOT_YET;
+    case_longest          = 0;
+    case_margin           = 1 << 30;
+    case_runs             = 0;
+    urgent_seen           = '0;
+    for (int q = 0; q < 256; q++) begin
+      episode_open[q]    = 1'b0;
+      episode_push[q]    = NOT_YET;
+      episode_release[q] = NOT_YET;
+    end
     map_spacing           = 16;
     next_map_cycle        = 0;
 
@@ -2183,6 +2735,9 @@ module reorder_tb;
     if (test == "all" || test == "bound_urgent") test_bound_urgent_order();
     if (test == "all" || test == "bound_stall") test_bound_stall();
     if (test == "all" || test == "map_charge") test_map_charge();
+    if (test == "all" || test == "arming_offsets") test_arming_offsets();
+    if (test == "all" || test == "arming_fifo") test_arming_fifo();
+    if (test == "all" || test == "burst_all") test_burst_all_queues();
     if (test == "all" || test == "pause") test_pause();
     if (test == "all" || test == "remap") test_remap_fence();
     if (test == "all" || test == "remap_wrap") test_remap_wrap();
