@@ -7,7 +7,6 @@ module reorder_tb;
   localparam int NOT_YET      = -1;
   localparam int INIT_CYCLES  = 256;
   localparam int MAP_SPACING  = 25;     // fastest host register writes
-  localparam int MAP_CHARGE   = 18;     // cycles of the wait bound per map write
   localparam int TIMEOUT_MIN  = 85;     // hole timeout clamp, ticks
   localparam int TIMEOUT_MAX  = 126;
   localparam int BUSY_ENTRIES = 48;     // six such windows are tagged within an expiry at the ceiling
@@ -20,7 +19,8 @@ module reorder_tb;
   localparam int BOUND_OTHER_WRITE = 6;
   localparam int BOUND_CEILING     = 2655; // 29.5 us
   localparam int HOST_QUEUE_SPACING = 900; // 10 us between writes of one map entry
-  localparam int WRITE_LEAD        = 12;   // a write presented this long before a push can still hold its queue after it
+  localparam int WRITE_LEAD        = 12;
+  localparam int STAGED_HOLES      = 560;   // a write presented this long before a push can still hold its queue after it
 
   localparam int FATE_RANDOM  = 0;    // marks drawn by the stimulus controls
   localparam int FATE_LOST    = 1;    // verdict lost, end report held
@@ -122,6 +122,8 @@ module reorder_tb;
   // counters and bookkeeping
   longint      cycle;
   int          errors;
+  int          error_limit = 20;
+  bit          draining;
   int          tb_refused;
   int          tb_stale;
   int          tb_late;
@@ -168,7 +170,7 @@ module reorder_tb;
 
   task automatic fail(input string message);
     errors++;
-    if (errors <= 20)
+    if (errors <= error_limit)
       $display("error at cycle %0d: %s", cycle, message);
   endtask
 
@@ -368,6 +370,7 @@ module reorder_tb;
 
     watch_episodes();
     watch_trials();
+    watch_unchanged();
 
     // releases, seen at the output stage of the scheduler
     if (dut.windows.out_valid && $test$plusargs("trace"))
@@ -559,7 +562,7 @@ module reorder_tb;
     if (current[parser].fate == FATE_LOST) begin
       f_verdict[frame] = 0;
       f_end_bad[frame] = 1'b0;
-      f_end_due[frame] = NOT_YET;
+      f_end_due[frame] = draining ? cycle : NOT_YET;
     end else if (current[parser].fate == FATE_READY) begin
       f_verdict[frame] = 1;
       f_end_bad[frame] = 1'b0;
@@ -898,7 +901,12 @@ module reorder_tb;
 
     // remaps, directed ones every map_spacing cycles, random ones at most one every 16
     map_write_valid <= 1'b0;
-    if (pending_remaps.size() != 0) begin
+    if (aim_staged) begin
+      if (cycle + 1 - last_write_any >= MAP_SPACING)
+        aim_write();
+    end else if (unchanged_queue.size() != 0)
+      drive_unchanged();
+    else if (pending_remaps.size() != 0) begin
       if (cycle >= next_map_cycle) begin
         pick = pending_remaps.pop_front();
         remap(pick / 4, pick % 4);
@@ -991,13 +999,22 @@ module reorder_tb;
       if (f_verdict_due[lookups[i]] == NOT_YET && f_verdict[lookups[i]] != 0)
         f_verdict_due[lookups[i]] = cycle;
     guard = 0;
+    draining = 1'b1;
     while (guard < 20000 && !(windows_empty && idle_models())) begin
       @(posedge core_clk);
       guard++;
     end
     wait_cycles(40);
-    if (!(windows_empty && idle_models()))
+    draining = 1'b0;
+    if (!(windows_empty && idle_models())) begin
       fail($sformatf("%s does not drain", name));
+      for (int p = 0; p < 4; p++) begin
+        $display("%s: parser %0d holds %0d orders, requesting %0d, %0d end reports, presented %0d, %0d answers owed",
+                 name, p, orders[p].size(), requesting[p], end_list[p].size(), end_presented[p], answer_wait[p].size());
+        foreach (end_list[p][i])
+          $display("  frame %0d due %0d at cycle %0d", end_list[p][i], f_end_due[end_list[p][i]], cycle);
+      end
+    end
 
     // lost verdicts of released entries never come, so they leave the lookup model
     for (int i = lookups.size() - 1; i >= 0; i--)
@@ -1021,8 +1038,13 @@ module reorder_tb;
     int unresolved;
     unresolved = 0;
     foreach (granted_frames[i])
-      if (!f_resolved[granted_frames[i]] || !f_answered[granted_frames[i]])
+      if (!f_resolved[granted_frames[i]] || !f_answered[granted_frames[i]]) begin
+        if (unresolved < 4)
+          $display("%s: queue %0d seq %0d unresolved, released %0d as kind %0d, end report answered %0d",
+                   name, f_queue[granted_frames[i]], f_seq[granted_frames[i]], f_release_at[granted_frames[i]],
+                   f_kind[granted_frames[i]], f_answered[granted_frames[i]]);
         unresolved++;
+      end
     if (unresolved != 0)
       fail($sformatf("%s leaves %0d frames unresolved", name, unresolved));
     granted_frames.delete();
@@ -1461,23 +1483,23 @@ module reorder_tb;
     finish_test("bound_free_stall", errors_before);
   endtask
 
-  // QUEUE_MAP writes at the fastest host rate run across the urgent release of
-  // a studied hole, starting at each of 25 cycle offsets. The delay that they
-  // add to the release, over the same case without writes, divided by the
-  // writes whose hold falls between the studied head's expiry and its release,
-  // is the charge per write that the wait bound uses.
-  int     hold_start [$];
-  int     hold_end [$];
+  // Map writes run across the urgent release of a studied hole, and every
+  // release of the trial is compared with that of the same trial without
+  // writes. Writes of idle queues must delay nothing. Writes of the urgent
+  // queues ahead of the studied one may delay a frame of another queue by the
+  // 6 cycles a write that the bound charges, and the one write of the studied
+  // queue may delay its frames by 33 cycles.
+  localparam int CHARGE_QUIET = 0;
+  localparam int CHARGE_IDLE  = 1;
+  localparam int CHARGE_AHEAD = 2;
+  localparam int CHARGE_OWN   = 3;
+
   int     now_history [4096];
   int     studied_stamp = NOT_YET;
   longint studied_expiry;
 
   always @(posedge core_clk)
     if (!core_reset) begin
-      if (dut.windows.map_busy && hold_start.size() == hold_end.size())
-        hold_start.push_back(int'(cycle));
-      if (!dut.windows.map_busy && hold_start.size() != hold_end.size())
-        hold_end.push_back(int'(cycle) - 1);
       now_history[cycle % 4096] = int'(dut.windows.now);
       if (studied_stamp != NOT_YET && studied_expiry == NOT_YET
           && 8'(dut.windows.now - 8'(studied_stamp)) > dut.windows.timeout)
@@ -1500,9 +1522,10 @@ module reorder_tb;
   // sweep read. A young lost entry behind every head makes each urgent run
   // read on past its release, and windows of exception frames become
   // releasable just before the first expiry, so both threads are in ordinary
-  // runs then.
-  task automatic charge_trial(input charge_case_t setup, input int offset, input bit writes,
-                              output int released, output int holds);
+  // runs then. The releases of the trial's frames are returned relative to
+  // its start, the studied frame first.
+  task automatic charge_trial(input charge_case_t setup, input int offset, input int mode,
+                              output longint releases [$], output int frames [$]);
     int     busy_frames [$];
     int     studied;
     int     first;
@@ -1563,24 +1586,29 @@ module reorder_tb;
       @(posedge core_clk);
     for (int k = 0; k < setup.busy; k++)
       f_end_due[busy_frames[BUSY_ENTRIES * k]] = expiry - 30 + k;
-    hold_start.delete();
-    hold_end.delete();
-    if (writes) begin
-      map_spacing    = MAP_SPACING;
-      next_map_cycle = cycle + offset;
-      for (int q = 0; q < 12; q++)
-        pending_remaps.push_back((232 + q) * 4 + (tb_map[232 + q] + 1) % 4);
-    end
+
+    map_spacing = MAP_SPACING;
+    case (mode)
+      CHARGE_IDLE: begin
+        next_map_cycle = cycle + offset;
+        for (int q = 0; q < 12; q++)
+          pending_remaps.push_back((232 + q) * 4 + (tb_map[232 + q] + 1) % 4);
+      end
+      CHARGE_AHEAD: begin
+        next_map_cycle = cycle + offset;
+        for (int q = 0; q < setup.ahead && q < 12; q++)
+          pending_remaps.push_back((setup.base + q) * 4 + (tb_map[setup.base + q] + 1) % 4);
+      end
+      CHARGE_OWN: begin
+        next_map_cycle = f_grant[studied] + 16 * (clamped_timeout() + 1) - 30 + 6 * offset;
+        pending_remaps.push_back((setup.base + setup.ahead) * 4 + tb_map[setup.base + setup.ahead]);
+      end
+      default: ;
+    endcase
     while (f_kind[studied] == NOT_YET && cycle < expiry + WAIT_LIMIT)
       @(posedge core_clk);
     if (f_kind[studied] != KIND_HOLE || studied_expiry == NOT_YET)
       fail($sformatf("map charge, %s: studied head not released by the hole timer", setup.name));
-
-    released = int'(f_release_at[studied] - start);
-    holds = 0;
-    foreach (hold_end[i])
-      if (hold_start[i] <= f_release_at[studied] && hold_end[i] >= studied_expiry)
-        holds++;
     studied_stamp = NOT_YET;
     while (pending_remaps.size() != 0)
       @(posedge core_clk);
@@ -1589,27 +1617,57 @@ module reorder_tb;
       if (f_kind[busy_frames[BUSY_ENTRIES * k]] != KIND_READY)
         fail($sformatf("map charge, %s: head of window %0d released as kind %0d", setup.name, k,
                        f_kind[busy_frames[BUSY_ENTRIES * k]]));
+
+    releases.delete();
+    frames.delete();
+    releases.push_back(f_release_at[studied] - start);
+    frames.push_back(studied);
+    for (int frame = first; frame < frame_count; frame++)
+      if (frame != studied) begin
+        releases.push_back(f_release_at[frame] - start);
+        frames.push_back(frame);
+      end
     map_spacing = 16;
   endtask
 
+  // delay that the spec allows the writes of a trial to add to one frame
+  function automatic int charge_allowed(input int frame, input int mode, input int own_charge, input int other_charge);
+    int own;
+    int other;
+    if (mode == CHARGE_IDLE)
+      return 0;
+    own   = writes_of(f_queue[frame], f_grant[frame] - 1 - WRITE_LEAD, f_release_at[frame]);
+    other = 0;
+    foreach (all_write_cycles[i])
+      if (all_write_queues[i] != f_queue[frame] && all_write_cycles[i] >= f_grant[frame] - 1 - WRITE_LEAD
+          && all_write_cycles[i] <= f_release_at[frame])
+        other++;
+    return own_charge * own + other_charge * other;
+  endfunction
+
   task automatic test_map_charge();
     int           errors_before;
-    int           limit;
-    int           release_quiet;
-    int           release_again;
-    int           release_loaded;
-    int           holds;
-    int           unused;
-    real          charge;
-    real          worst;
-    real          case_worst;
-    string        worst_case;
+    int           own_charge;
+    int           other_charge;
+    int           delay;
+    int           writes;
+    int           allowed;
+    int           worst [4];
+    string        worst_case [4];
+    longint       quiet [$];
+    longint       again [$];
+    longint       loaded [$];
+    int           frames [$];
     charge_case_t cases [$];
+    string        mode_name [4];
     errors_before = errors;
     clean_fates(1'b1);
     lookup_ready_percent = 100;
-    if (!$value$plusargs("charge_limit=%d", limit))
-      limit = MAP_CHARGE;
+    if (!$value$plusargs("own_charge=%d", own_charge))
+      own_charge = BOUND_OWN_WRITE;
+    if (!$value$plusargs("other_charge=%d", other_charge))
+      other_charge = BOUND_OTHER_WRITE;
+    mode_name = '{"none", "idle queues", "queues ahead", "studied queue"};
 
     cases.push_back('{"alone", TIMEOUT_MIN, 8, 0, 0, 4, 1'b0, 0});
     cases.push_back('{"behind_one", TIMEOUT_MIN, 0, 1, 0, 4, 1'b0, 0});
@@ -1620,38 +1678,122 @@ module reorder_tb;
     cases.push_back('{"cluster_busy_longest", TIMEOUT_MAX, 120, 12, 12, 5, 1'b1, 4});
     cases.push_back('{"spread_busy_longest", TIMEOUT_MAX, 80, 16, 6, 8, 1'b1, 4});
 
-    worst = 0.0;
+    foreach (worst[m]) begin
+      worst[m] = 0;
+      worst_case[m] = "none";
+    end
     foreach (cases[c]) begin
-      charge_trial(cases[c], 0, 1'b0, release_quiet, unused);
-      case_worst = 0.0;
-      for (int offset = 0; offset < MAP_SPACING; offset++) begin
-        charge_trial(cases[c], offset, 1'b1, release_loaded, holds);
-        if (holds == 0)
+      charge_trial(cases[c], 0, CHARGE_QUIET, quiet, frames);
+      for (int mode = CHARGE_IDLE; mode <= CHARGE_OWN; mode++) begin
+        if (mode == CHARGE_AHEAD && cases[c].ahead == 0)
           continue;
-        charge = real'(release_loaded - release_quiet) / real'(holds);
-        if (charge > case_worst)
-          case_worst = charge;
-        if (charge > worst) begin
-          worst = charge;
-          worst_case = $sformatf("%s, offset %0d, %0d cycles over %0d writes", cases[c].name, offset,
-                                 release_loaded - release_quiet, holds);
+        for (int offset = 0; offset < MAP_SPACING; offset++) begin
+          charge_trial(cases[c], offset, mode, loaded, frames);
+          foreach (frames[i]) begin
+            delay   = int'(loaded[i] - quiet[i]);
+            allowed = charge_allowed(frames[i], mode, own_charge, other_charge);
+            if (delay > allowed)
+              fail($sformatf("map charge, %s, writes of %s at offset %0d: queue %0d seq %0d released %0d cycles later than without writes, %0d allowed",
+                             cases[c].name, mode_name[mode], offset, f_queue[frames[i]], f_seq[frames[i]], delay, allowed));
+            if (i == 0 && delay > worst[mode]) begin
+              worst[mode] = delay;
+              worst_case[mode] = $sformatf("%s, offset %0d", cases[c].name, offset);
+            end
+          end
         end
       end
-      charge_trial(cases[c], 0, 1'b0, release_again, unused);
-      if (release_again != release_quiet)
-        fail($sformatf("map charge, %s: release without writes moved from %0d to %0d cycles",
-                       cases[c].name, release_quiet, release_again));
-      $display("map charge, %s: release %0d cycles after the first tag without writes, at most %0.2f cycles a write",
-               cases[c].name, release_quiet, case_worst);
+      charge_trial(cases[c], 0, CHARGE_QUIET, again, frames);
+      foreach (again[i])
+        if (again[i] != quiet[i]) begin
+          fail($sformatf("map charge, %s: release without writes moved from %0d to %0d cycles",
+                         cases[c].name, quiet[i], again[i]));
+          break;
+        end
+      $display("map charge, %s: studied release %0d cycles after the first tag without writes", cases[c].name, quiet[0]);
     end
-    $display("map charge: at most %0.2f cycles a write (%s), bound charges %0d", worst, worst_case, limit);
-    if (worst == 0.0)
-      fail("map charge: no write delayed a release");
-    if (worst > real'(limit))
-      fail($sformatf("map charge: %0.2f cycles a write exceed the %0d of the bound", worst, limit));
+    for (int mode = CHARGE_IDLE; mode <= CHARGE_OWN; mode++)
+      $display("map charge: writes of %s delay the studied head by at most %0d cycles (%s)", mode_name[mode],
+               worst[mode], worst_case[mode]);
+    if (worst[CHARGE_OWN] == 0)
+      fail("map charge: no write of the studied queue delayed its release");
     lookup_ready_percent = 90;
     hole_timeout = 8'd0;
     finish_test("map_write_charge", errors_before);
+  endtask
+
+  // the next write of a queue's map entry keeps the host rule
+  task automatic wait_host_rule(input int queue);
+    while (write_cycles[queue].size() != 0 && cycle - write_cycles[queue][$] < HOST_QUEUE_SPACING)
+      @(posedge core_clk);
+  endtask
+
+  // A queue remapped seventeen times at the host rule's limit while its first
+  // old port is paused, so the fence of the first remap stays live through
+  // every later one and the 4-bit epoch wraps. Every write lands in a run of
+  // the queue that releases a window of ready frames.
+  task automatic test_remap_fences_wrap();
+    int errors_before;
+    int queue;
+    int first_port;
+    int first;
+    int discards_before;
+    int released_fenced;
+    int guard;
+    errors_before = errors;
+    discards_before = tb_fence_discards;
+    clean_fates(1'b1);
+    queue = 75;
+    first_port = tb_map[queue];
+    mac_paused[first_port] = 1'b1;
+    for (int i = 0; i < 3; i++)
+      order_frame(i, 0, queue, 100);
+    wait_cycles(300);
+
+    first = frame_count;
+    for (int remap_count = 0; remap_count < 17; remap_count++) begin
+      wait_host_rule(queue);
+      hold_marks = 1'b1;
+      for (int i = 0; i < 24; i++)
+        order_frame(i % 4, 0, queue, 100);
+      while (frame_count < first + 24 * (remap_count + 1))
+        @(posedge core_clk);
+      for (int frame = first + 24 * remap_count; frame < frame_count; frame++) begin
+        deliver_verdict(frame);
+        deliver_end(frame);
+      end
+      guard = 0;
+      while (f_kind[first + 24 * remap_count + 4] == NOT_YET && guard < 500) begin
+        @(posedge core_clk);
+        guard++;
+      end
+      pending_remaps.push_back(queue * 4 + (tb_map[queue] + 1) % 4);
+      wait_cycles(200);
+      if (f_kind[first + 24 * remap_count + 23] == NOT_YET)
+        fail($sformatf("remap fences wrap: remap %0d, the window of the queue not released", remap_count));
+    end
+    hold_marks = 1'b0;
+
+    // every ready release since the first remap was discarded by its fence
+    released_fenced = 0;
+    for (int frame = first + 24; frame < frame_count; frame++)
+      if (f_kind[frame] == KIND_READY) begin
+        if (f_fenced[frame])
+          released_fenced++;
+        else
+          fail($sformatf("remap fences wrap: seq %0d of the queue not discarded under the first fence", f_seq[frame]));
+      end
+    mac_paused[first_port] = 1'b0;
+    wait_cycles(600);
+    for (int i = 0; i < 8; i++)
+      order_frame(i % 4, 0, queue, 100);
+    drain("remap fences wrap");
+    for (int frame = frame_count - 8; frame < frame_count; frame++)
+      if (f_fenced[frame] || f_kind[frame] != KIND_READY)
+        fail("remap fences wrap: a frame after the fence ended was not delivered");
+    clean_fates(1'b0);
+    $display("remap fences wrap: 17 remaps %0d cycles apart, %0d fence discards, epoch %0d", HOST_QUEUE_SPACING,
+             tb_fence_discards - discards_before, tb_epoch[queue]);
+    finish_test("remap_fences_wrap", errors_before);
   endtask
 
   // remap under pause: no frame of the queue overtakes the old port
@@ -1670,6 +1812,7 @@ module reorder_tb;
       for (int i = 0; i < 6; i++)
         order_frame(i % 4, 0, queue, 100);
       wait_cycles(400);
+      wait_host_rule(queue);
       pending_remaps.push_back(queue * 4 + (tb_map[queue] + 1) % 4);
       wait_cycles(50);
     end
@@ -1766,6 +1909,7 @@ module reorder_tb;
     order_frame(1, 0, 70, 100);
     wait_cycles(400);
     for (int i = 1; i < 16; i++) begin
+      wait_host_rule(queue);
       pending_remaps.push_back(queue * 4 + (i % 2 == 0 ? new_port : old_port));
       wait_cycles(100);
     end
@@ -2256,17 +2400,17 @@ module reorder_tb;
     errors_before = errors;
     begin_burst();
     for (int q = 0; q < 256; q++)
-      if (q % 16 >= 14)
+      if (q % 16 >= 13)
         studied.push_back(q);
       else
         queues.push_back(q);
     burst_queues(queues);
     clear_trials();
 
-    // 22 trials, delays 0 to 10 after the pop, spaced 30 tagger slots apart
+    // 33 trials, delays 0 to 10 after the pop, spaced 24 tagger slots apart
     trial = 0;
-    for (slot = 0; slot < 900; slot++) begin
-      if (slot >= 110 && (slot - 110) % 30 == 0 && trial < 22) begin
+    for (slot = 0; slot < 1300; slot++) begin
+      if (slot >= 110 && (slot - 110) % 24 == 0 && trial < 33) begin
         stream.push_back(studied[trial] * 4 + FATE_LOST);
         repeat (3) stream.push_back(studied[trial] * 4 + FATE_READY);
         add_trial(studied[trial], TRIAL_AT_POP, trial % 11);
@@ -2392,6 +2536,152 @@ module reorder_tb;
         fail($sformatf("burst all queues: fresh head of queue %0d not released as a hole", trial_queue[i]));
     clear_trials();
     finish_test("burst_all_queues", errors_before);
+  endtask
+
+  // Map writes at the fastest host rate, each aimed at the staged urgent
+  // queue when the host rule allows one more write of it, otherwise at an
+  // urgent queue waiting in the FIFO, otherwise at an idle queue, during a
+  // burst that drives the urgent backlog to the hole-burst limit at the
+  // ceiling. Every queue is written at most once, as the host rule demands.
+  bit aim_staged;
+  int idle_writes;
+
+  task automatic aim_write();
+    int target;
+    target = NOT_YET;
+    if (dut.windows.urgent_valid && write_cycles[int'(dut.windows.urgent_queue)].size() == 0)
+      target = int'(dut.windows.urgent_queue);
+    for (int q = 0; q < 256 && target == NOT_YET; q++)
+      if (dut.windows.urgent[q] && write_cycles[q].size() == 0)
+        target = q;
+    for (int q = 0; q < 256 && target == NOT_YET; q++)
+      if (!in_burst[q] && (write_cycles[q].size() == 0 || cycle + 1 - write_cycles[q][$] >= HOST_QUEUE_SPACING))
+        target = q;
+    if (target != NOT_YET) begin
+      if (!in_burst[target])
+        idle_writes++;
+      remap(target, (tb_map[target] + 1) % 4);
+    end
+  endtask
+
+  task automatic test_staged_writes();
+    int errors_before;
+    int queues [$];
+    int writes_before;
+    errors_before = errors;
+    begin_burst();
+    hole_timeout = 8'd255;
+    for (int q = 0; q < 256; q++)
+      if (q % 16 != 15)
+        queues.push_back(q);
+    burst_queues(queues);
+    for (int slot = 0; slot < STAGED_HOLES; slot++)
+      stream.push_back(queues[slot % queues.size()] * 4 + FATE_LOST);
+
+    // writes from shortly before the first expiry until the burst has drained
+    wait_cycles(16 * 127 - 100);
+    writes_before = all_write_cycles.size();
+    idle_writes = 0;
+    aim_staged = 1'b1;
+    while (stream.size() != 0 || dut.windows.urgent != '0 || urgent_in_flight())
+      @(posedge core_clk);
+    aim_staged = 1'b0;
+    end_burst("staged writes");
+    $display("staged writes: %0d holes, %0d writes (%0d of idle queues), at most %0d urgent runs ahead of a head",
+             STAGED_HOLES, all_write_cycles.size() - writes_before, idle_writes, case_runs);
+    finish_test("staged_urgent_writes", errors_before);
+  endtask
+
+  function automatic bit urgent_in_flight();
+    return dut.windows.p2_urgent || dut.windows.p3_urgent || dut.windows.p4_urgent;
+  endfunction
+
+  // Writes of one queue's map entry with its current value, one at the host
+  // rule's limit after the other, across urgent runs of that queue. Each
+  // studied queue holds, twice, an expired hole followed by six ready entries
+  // of the same age, so its urgent runs are long enough to be cut; its first
+  // write is made a set number of cycles after its urgent pick reaches P4 and
+  // its second exactly 900 cycles later.
+  int     unchanged_queue [$];
+  int     unchanged_delay [$];
+  longint unchanged_first [$];
+  longint unchanged_due [$];
+  int     unchanged_done [$];
+
+  task automatic watch_unchanged();
+    foreach (unchanged_queue[i])
+      if (unchanged_first[i] == NOT_YET && dut.windows.p4_valid && dut.windows.p4_urgent
+          && int'(dut.windows.p4_queue) == unchanged_queue[i]) begin
+        unchanged_first[i] = cycle;
+        unchanged_due[i]   = cycle + unchanged_delay[i];
+      end
+  endtask
+
+  task automatic drive_unchanged();
+    foreach (unchanged_queue[i])
+      if (unchanged_done[i] < 2 && unchanged_due[i] != NOT_YET && cycle >= unchanged_due[i]
+          && cycle + 1 - last_write_any >= MAP_SPACING) begin
+        remap(unchanged_queue[i], tb_map[unchanged_queue[i]]);
+        unchanged_done[i]++;
+        unchanged_due[i] = unchanged_done[i] == 2 ? NOT_YET : cycle + HOST_QUEUE_SPACING;
+        break;
+      end
+  endtask
+
+  task automatic test_unchanged_writes();
+    int errors_before;
+    int queues [$];
+    int studied [$];
+    int placed;
+    int epochs_before;
+    int cut;
+    errors_before = errors;
+    begin_burst();
+    for (int q = 0; q < 256; q++)
+      if (q % 16 == 7)
+        studied.push_back(q);
+      else
+        queues.push_back(q);
+    burst_queues(queues);
+    unchanged_queue.delete();
+    unchanged_delay.delete();
+    unchanged_first.delete();
+    unchanged_due.delete();
+    unchanged_done.delete();
+
+    // two blocks of each studied queue, 232 tagger slots apart
+    placed = 0;
+    for (int slot = 0; slot < 900; slot++) begin
+      if (slot >= 60 && (slot - 60) % 10 == 0 && placed < 2 * studied.size() && (slot - 60) / 10 % 32 < 16) begin
+        stream.push_back(studied[placed % 16] * 4 + FATE_LOST);
+        repeat (6) stream.push_back(studied[placed % 16] * 4 + FATE_READY);
+        placed++;
+      end
+      stream.push_back(queues[slot % queues.size()] * 4 + FATE_LOST);
+    end
+    foreach (studied[i]) begin
+      unchanged_queue.push_back(studied[i]);
+      unchanged_delay.push_back(i);
+      unchanged_first.push_back(NOT_YET);
+      unchanged_due.push_back(NOT_YET);
+      unchanged_done.push_back(0);
+    end
+    epochs_before = expected_epochs.size();
+    end_burst("unchanged writes");
+
+    cut = 0;
+    foreach (unchanged_queue[i]) begin
+      if (unchanged_done[i] != 2)
+        fail($sformatf("unchanged writes: queue %0d written %0d times", unchanged_queue[i], unchanged_done[i]));
+      else if (write_cycles[unchanged_queue[i]][1] - write_cycles[unchanged_queue[i]][0] == HOST_QUEUE_SPACING)
+        cut++;
+    end
+    if (expected_epochs.size() != epochs_before)
+      fail("unchanged writes: a write of the current value changed the epoch");
+    $display("unchanged writes: %0d queues written twice at the rule's limit, first writes 0 to 15 cycles after the urgent pick",
+             cut);
+    unchanged_queue.delete();
+    finish_test("unchanged_writes", errors_before);
   endtask
 
   // random traffic
@@ -2611,7 +2901,7 @@ module reorder_tb;
     end
     for (int q = 100; q < 112; q++)
       pending_remaps.push_back(q * 4 + (q + 1) % 4);
-    pending_remaps.push_back(100 * 4 + 2);
+    pending_remaps.push_back(114 * 4 + 1);
     pending_remaps.push_back(113 * 4 + 1);
     map_spacing    = MAP_SPACING;
     next_map_cycle = 0;
@@ -2627,7 +2917,7 @@ module reorder_tb;
       fail($sformatf("initialisation: %0d map writes not applied", expected_epochs.size()));
 
     // every remapped queue sends on its new port with its new epoch
-    for (int q = 100; q < 114; q++)
+    for (int q = 100; q < 115; q++)
       order_frame(q % 4, 0, q, 100);
     drain("initialisation");
     map_spacing = 16;
@@ -2646,6 +2936,7 @@ module reorder_tb;
     void'($urandom(seed));
     if (!$value$plusargs("test=%s", test))
       test = "all";
+    void'($value$plusargs("errors=%d", error_limit));
 
     cycle = 0;
     errors = 0;
@@ -2738,10 +3029,13 @@ module reorder_tb;
     if (test == "all" || test == "arming_offsets") test_arming_offsets();
     if (test == "all" || test == "arming_fifo") test_arming_fifo();
     if (test == "all" || test == "burst_all") test_burst_all_queues();
+    if (test == "all" || test == "staged_writes") test_staged_writes();
+    if (test == "all" || test == "unchanged_writes") test_unchanged_writes();
     if (test == "all" || test == "pause") test_pause();
     if (test == "all" || test == "remap") test_remap_fence();
     if (test == "all" || test == "remap_wrap") test_remap_wrap();
     if (test == "all" || test == "remap_unfenced") test_remap_unfenced();
+    if (test == "all" || test == "remap_fences_wrap") test_remap_fences_wrap();
     if (test == "all" || test == "late_verdict") test_late_verdict_slot();
     if (test == "all" || test == "second_look") test_second_look_mark();
     if (test == "all" || test == "run_end") test_mark_at_run_end();
