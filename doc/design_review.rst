@@ -717,3 +717,86 @@ Writing the specification decided these further points.
    * - ``VERSION``
      - 0x00010001 from the release that adds L2TPv3, so that a host can tell
        whether the registers exist.
+
+Wait bound by construction
+--------------------------
+
+Release 1.2 holds only the written queue during a map write and arms the hole
+timer of every head through its reservation. The change was reviewed against
+the requirements, the architecture and the window reference of release 1.1 by
+working cases through the per-queue hold and the arming path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - B1
+     - Queue Q holds ready entries 40 and 41. A run reads 40 in cycle *a* and
+       41 in *a* + 2, and the tagger reserves 42 in *a* + 2 while HEAD still
+       shows 41, so it arms nothing. The run finds 42 unreserved against the
+       tail taken at its pick and writes the HOLE word disarmed in *a* + 6.
+       When the verdict of 42 is lost during a burst of about 770 holes with
+       all 256 queues woken, 42 is armed only by the next ordinary run of Q and
+       released about 3,484 cycles (38.7 us) after tagging. A pick of an empty
+       queue that waits in the pick FIFO while its next entry is reserved
+       fails the same way.
+     - major
+     - A thread reads the tail in every decision, and a pick in P4 or the pick
+       FIFO takes the reservations of its queue, so a decision in cycle *b*
+       sees every reservation up to *b* - 3. A reservation whose entry is the
+       head after the releases decided up to its cycle arms a second HOLE
+       table three cycles later, and that write wins over an end of run of the
+       queue in the same cycle.
+     - ``reorder_tb`` cases ``arming_release_offsets`` (a reservation at each
+       cycle offset of a run's last releases, its verdict lost),
+       ``arming_pick_fifo`` (a pick waiting in the pick FIFO while its next
+       entry is reserved) and ``burst_all_queues`` (a hole burst that wakes
+       all 256 queues), every wait checked against the bound, and the
+       simulation assertion that every reserved head is armed within three
+       cycles; *not yet run*
+   * - B2
+     - Queue A is staged as urgent and held for eight cycles by a map write.
+       No urgent or ordinary pick is made meanwhile, so every write costs
+       every urgent queue eight cycles whatever queue it writes. A host that
+       writes whichever queue is staged, every 25 cycles and each queue once,
+       meets any per-queue rule and makes the urgent work ahead of a head grow
+       by 25/17. At a backlog of 107 runs that is 251 cycles (2.8 us) past a
+       bound closed at 29.5 us.
+     - major
+     - The urgent stage moves a held queue into a park register, goes on with
+       the next urgent queue, and stages the parked queue ahead of every other
+       when the hold ends. The derived bound charges a write of another queue
+       6 cycles.
+     - ``reorder_tb`` case ``staged_urgent_writes`` (writes at the fastest
+       host rate aimed at the staged queue during a hole burst with a
+       backlog, every wait checked against the bound); *not yet run*
+   * - B3
+     - A write of an unchanged value still holds its queue and was not
+       limited. A host that rewrites ``QUEUE_MAP[Q]`` with its current value
+       every 25 cycles ends Q's urgent run at each hold, Q's retry waits behind
+       the staged queue and the picks in flight (about 22 cycles), and two such
+       cuts exceed the 0.5 us margin of a bound that charges nothing for them.
+     - minor
+     - The interface specification requires 10 us between two writes of one
+       queue's entry, unchanged values included. The bound charges the one
+       write of the studied queue that the rule allows 33 cycles, its return
+       through the park register or the retry FIFO and its new pick included.
+     - ``reorder_tb`` cases ``unchanged_writes`` (unchanged-value writes at the
+       rule's limit across an urgent run of the written queue) and
+       ``map_write_charge`` (delays of writes against the derived charges),
+       with a testbench assertion that reports a write breaking the rule;
+       *not yet run*
+
+The same reading found sound the fence target sampled after the last
+descriptor released under the old map, the order of the held queue across the
+write, a remap with a live fence and the epoch wrap (``reorder_tb`` case
+``remap_fences_wrap``, *not yet run*), the 16-entry map write FIFO, the hold of
+the initialisation, and holes arising only from lost verdicts or end reports.
+The loop from P2 to BUSY had 0.02 ns of slack at 120 MHz out of context on
+seed 1, so every compare with the held queue is registered and none enters
+that loop.

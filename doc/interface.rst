@@ -867,7 +867,16 @@ Queue map
 ``QUEUE_MAP[q]`` (0x0100 + q, q = 0 to 255) holds in bits 1:0 the worker port of
 queue q, q mod 4 after reset. A write that changes the port remaps the queue as
 described in the specification's queue remap section. A write of the value
-that the entry already holds changes nothing.
+that the entry already holds changes no setting.
+
+Every write of ``QUEUE_MAP[q]``, changed or not, holds queue q alone for eight
+core cycles while the card applies it. No frame of queue q is released in that
+time, and the other queues are released as before. The host must leave at
+least 10 us between two writes of one queue's entry, whatever their values.
+Writes of different entries are limited only by the register bus. The window
+wait bound of the specification holds only while this rule is kept. A host that
+writes one entry more often keeps the order of the queue and its fences, but
+frames of that queue can then wait longer than 30 us.
 
 Context access
 ~~~~~~~~~~~~~~
@@ -1411,7 +1420,9 @@ both are correct.
      - Take effect at the next tag request. A granted tag is kept.
    * - ``HOLE_TIMEOUT`` against traffic
      - Takes effect at the next comparison of a head entry, so entries already
-       waiting are judged by the new value.
+       waiting are judged by the new value. A lowered value releases at once
+       every incomplete head older than it, which counts against the hole-burst
+       limit of the window wait bound.
    * - ``PORT_SHARE`` against traffic
      - Takes effect at the next descriptor of each worker port. Descriptors
        already queued stay.
@@ -1431,6 +1442,18 @@ both are correct.
        released frame of the queue is discarded (counter 64 + 8w + 3). No frame
        of the queue leaves after a newer frame of the queue. The host writes
        ``QUEUE_MAP[q]`` again only after the old port has sent those frames.
+   * - ``QUEUE_MAP[q]`` written against a release run of queue q
+     - The run ends at its next read without releasing in it and goes on
+       from the same frame after the write, so the order of the queue is kept.
+       A run of expired frames is taken up again ahead of every other expired
+       queue once the write has been applied.
+   * - ``QUEUE_MAP[q]`` changed while the fence of an earlier change of q is live
+     - The epoch advances and the port changes, and the earlier fence stays
+       with its old port and target. Released frames of the queue are discarded
+       until that fence ends.
+   * - ``QUEUE_MAP[q]`` written with its current value against traffic of queue q
+     - Holds the queue as any write does. Port, epoch and fence stay as they are,
+       a live fence included.
    * - ``HASH_SEED`` against traffic
      - Allowed only by this procedure: set ``tagger_pause``, read ``STATUS``
        until ``windows_empty`` is set, write ``HASH_SEED``, clear

@@ -74,7 +74,7 @@ Rates and sizes
      - floor 12.8 us frame plus crossing and lookup latency, ceiling 30 us less 0.5 us margin and 6.9 us release latency
      - 15.1 us to 22.4 us
    * - Window wait at the clamp ceiling
-     - 2,032 cycles to expiry plus 623 cycles of sweep, pick, urgent queues served ahead in expiry order and map writes at 18 cycles each, within the hole-burst limit of the reorder unit
+     - 2,032 cycles to expiry plus at most 623 cycles of sweep, pick, urgent runs served ahead and map writes (6 cycles for a write of another queue, 33 for the one write of the queue itself that the host rule allows), within the hole-burst limit of the reorder unit
      - 29.50 us
    * - Timestamp tick
      - 16 core cycles
@@ -621,8 +621,9 @@ The rules are these.
 Queue remap
 ~~~~~~~~~~~
 
-A write to a queue map entry that changes the port advances the queue's 4-bit
-map epoch. Descriptors carry the epoch of their release, and a framer discards
+A write to a queue map entry holds that queue, and no other, while the write is
+applied, and the host leaves 10 us between two writes of one entry. A write
+that changes the port advances the queue's 4-bit map epoch. Descriptors carry the epoch of their release, and a framer discards
 and counts a descriptor whose epoch is no longer current. The epoch alone is
 not enough. A frame that has already passed the old port's epoch check can
 still be on its way (held by PAUSE or simply long), and after 16 remaps a

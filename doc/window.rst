@@ -80,16 +80,26 @@ and are never used.
      - release write-back
      - tagger, mark pipeline, pick
      - next expected sequence number
-   * - TAIL_T, TAIL_P
-     - distributed RAM, two copies
+   * - TAIL_T, TAIL_P, TAIL_D
+     - distributed RAM, three copies
      - tagger
-     - tagger, pick
-     - next sequence number to grant
-   * - HOLE
+     - tagger, pick, decision
+     - next sequence number to grant (TAIL_P and TAIL_D keep bits 6:0)
+   * - HOLE_RUN
      - distributed RAM, eight banks of 32
      - end of a run
      - hole sweeper
-     - armed flag and tagging time of the head entry
+     - armed flag and tagging time of the entry at which the last run ended
+   * - HOLE_ARM
+     - distributed RAM, eight banks of 32
+     - arming write of a reservation
+     - hole sweeper
+     - tagging time of a reserved entry that was the head at its reservation
+   * - LAST
+     - registers
+     - end of a run, arming write
+     - hole sweeper
+     - which HOLE table holds the current word of the queue
    * - MAP
      - block RAM, 256 x 26 in two blocks
      - map sequencer (port A)
@@ -111,9 +121,10 @@ returns the content written up to cycle *n* - 1. A read of an entry address
 that is written in the same cycle returns undefined data, which the design
 either replaces by the forwarded write or ignores because the slot is not
 reserved. The MAP table keeps the old content in that case. A distributed RAM
-read is
-combinational and returns the content written up to cycle *n* - 1. The three
-HEAD copies are written together, as are the two TAIL copies.
+read is combinational and returns the content written up to cycle *n* - 1. The
+three HEAD copies are written together, as are the three TAIL copies. Seven
+bits of the tail are enough to tell whether an entry is reserved, because the
+tail and every sequence number that a thread reads lie within 64 of the head.
 
 Release pipeline
 ----------------
@@ -121,46 +132,55 @@ Release pipeline
 The scheduler has two threads that share the read port of the entry memories.
 The two thread contexts circulate between the read stage and the decision
 stage, so each thread reads every other cycle and decides in the cycle after
-its read, and one entry is read and one decision is made in every cycle. A thread holds one queue at a time and walks its window from
-the head. It releases at most one entry per decision and continues with the
-next entry two cycles later, as long as entries are releasable. A queue is
-owned by at most one thread, which the BUSY bit of the queue records from the
-pick until the end of the run.
+its read, and one entry is read and one decision is made in every cycle. A
+thread holds one queue at a time and walks its window from the head. It
+releases at most one entry per decision and continues with the next entry two
+cycles later, as long as entries are releasable. A queue is owned by at most one
+thread, which the BUSY bit of the queue records from the pick until the end of
+the run.
 
 The WAKE bit of a queue asks the scheduler to look at the queue. It is set by a
 reservation in the queue, by every mark accepted into a live entry of the
-queue, and by a thread that ends an ordinary run because of a hold. A reservation and a mark set it in
-the cycle after their write, so that neither the tagger nor the mark liveness
-drives the arbiter directly. It is cleared only by a pick. When a set and the
-pick meet in the same cycle the bit stays set. A WAKE bit can therefore be set
-although the head is not releasable, which costs one decision and nothing else.
-Because every accepted mark sets WAKE and every pick that clears it afterwards
-is followed by reads in later cycles, a mark is either seen by a read of the
-thread that owns the queue or leaves the WAKE bit set, so no wakeup is lost.
+queue, and by a thread whose ordinary run ends at a read made as under hold
+(described under A). A reservation and a mark set it in the cycle after their
+write, so that neither the tagger nor the mark liveness drives the arbiter
+directly. It is cleared only by a pick. When a set and the pick meet in the
+same cycle the bit stays set. A WAKE bit can therefore be set although the head
+is not releasable, which costs one decision and nothing else. Because every
+accepted mark sets WAKE and every pick that clears it afterwards is followed by
+reads in later cycles, a mark is either seen by a read of the thread that owns
+the queue or leaves the WAKE bit set, so no wakeup is lost.
 
 The URGENT bit of a queue is set by the hole sweeper when the armed head of the
-queue has expired, and by a thread whose urgent run ends under ``hold``. It is
-cleared in P3 of the urgent pick of the queue. Urgent queues are served in the
-order in which their URGENT bits were set, through the urgent FIFO described
-under P1, and expired heads are served ahead of everything else in three ways.
+queue has expired, and by a thread whose urgent run ends at a read made under
+the hold of a map write of its queue. It is cleared in P3 of the urgent pick of
+the queue. Urgent queues are served in the order in which the sweeper found
+them, through the urgent FIFO described under P1, and expired heads are served
+ahead of everything else in three ways.
 
 * While urgent work waits, the arbiter makes urgent picks only, except that
   every fourth pick is an ordinary one when a queue has WAKE set. It never
   picks an urgent queue as an ordinary one.
 * While any URGENT bit is set or an urgent pick is on its way through P2 to
-  P4 or the pick FIFO, every read of an ordinary run is made as under
-  ``hold``. The run ends, releases nothing in that read and sets WAKE, and an
-  ordinary pick taken from the FIFO ends in its first read. A queue that an
-  ordinary pick made before its expiry holds in the FIFO is released this
-  way too.
+  P4 or the pick FIFO, every read of an ordinary run is made as under hold.
+  The run ends, releases nothing in that read and sets WAKE, and an ordinary
+  pick taken from the FIFO ends in its first read. A queue that an ordinary
+  pick made before its expiry holds in the FIFO is released this way too.
 * An urgent run releases its expired entries and stops behind the first entry
   it releases that has not expired itself. The next read is made as under
-  ``hold``, which sets WAKE, and the entries behind are left to an ordinary
-  run or to their own expiry. The young entries of a full window behind a hole
+  hold, which sets WAKE, and the entries behind are left to an ordinary run or
+  to their own expiry. The young entries of a full window behind a hole
   therefore do not delay the expired head of another queue.
 
 Each of these signals is registered, so each takes effect one cycle late. This
 costs at most a cycle of a pick or one read of a run that gives way.
+
+A map write holds the queue that it writes, and only that queue, as described
+under Queue map, epochs and fences. The held queue is kept as a number and as
+a one-hot register, which are loaded when the map sequencer enters step 0 and
+cleared after step 7. Every stage that needs it compares registers and
+registers the result, so the held queue adds no logic to the loop from P2 to
+BUSY.
 
 The stages are listed with the cycle in which they act. P0 is cycle *t* of a
 pick, and A is cycle *a* of a read.
@@ -170,8 +190,12 @@ P0, arbitration within groups (cycle *t*)
    queues are held in a register that is formed from the next values of WAKE,
    URGENT and BUSY. They are the queues with WAKE set and URGENT and BUSY
    clear, less the queue in P2, which is decoded from its group and its
-   member. For every group a round-robin pointer chooses one eligible queue.
-   The choice and an any-eligible flag per group are registered.
+   member. The one-hot held queue is removed from them in this stage. For
+   every group a round-robin pointer chooses one eligible queue. The choice
+   and an any-eligible flag per group are registered. Because the held queue
+   is removed in P0 of steps 0 to 7, no ordinary pick of it is made in P1 of
+   steps 1 to 8. An ordinary pick of it made in P1 of step 0 or earlier goes
+   on, and its read follows the rule under A.
 
 P1, arbitration between groups (*t* + 1)
    A round-robin pointer chooses a group among those with an eligible queue.
@@ -185,65 +209,100 @@ P1, arbitration between groups (*t* + 1)
    sweeper pushes the queues that it finds expired in one read into the urgent
    FIFO (256 entries of an index and a mask of eight queues, in one block
    RAM). Only queues with URGENT clear are pushed, so a queue is in the FIFO
-   at most once. The stage takes the lowest queue of the mask at the FIFO
-   head, or first a queue from the retry FIFO (four entries), into which a
-   thread pushes its urgent run when ``hold`` ends it. A staged queue is
-   checked against BUSY through a one-hot register and against the queues in
-   P2 and P3, and can be picked from the second cycle after staging. It is not
-   picked while it is BUSY, in the cycle after an ordinary pick, or when an
-   ordinary pick is due. An ordinary pick is due after three urgent picks in
-   a row when a group has an eligible queue. While any urgent queue is staged
-   or waits in either FIFO, ordinary picks are made only when they are due, so
-   a busy staged queue blocks the arbiter until its ordinary run has given
-   way. An urgent pick leaves both round-robin pointers where they are.
+   at most once. The stage takes, in this order, the queue of the park
+   register once its hold has ended, a queue from the retry FIFO (four
+   entries), into which a thread pushes its urgent run when the hold of its
+   queue ends it, and the lowest queue of the mask at the urgent FIFO head. A
+   staged queue is checked against BUSY through a one-hot register, against
+   the queues in P2 and P3 and against the held queue, and can be picked from
+   the second cycle after staging. It is not picked while it is BUSY or held,
+   in the cycle after an ordinary pick, or when an ordinary pick is due. An
+   ordinary pick is due after three urgent picks in a row when a group has an
+   eligible queue. While a queue is staged or waits in either FIFO or in the
+   park register after its hold, ordinary picks are made only when they are
+   due, so a busy staged queue blocks the arbiter until its ordinary run has
+   given way. An urgent pick leaves both round-robin pointers where they are.
+
+   The stage passes over a held queue. The compare of the staged queue with
+   the held queue is registered, so a queue staged before the hold can still
+   be picked in step 0, and none is picked in steps 1 to 8. In the cycle after
+   the compare finds the staged queue held, the queue moves into the park
+   register and the stage takes the next queue in the order above. The park
+   register compares its queue with the held queue in the same way, so it
+   releases the queue in step 9, and the queue is staged ahead of every other
+   as soon as the stage is free. When the park register still holds a released
+   queue while the staged queue is found held, the two are exchanged. One park
+   register is enough, because one queue is held at a time and at least one
+   cycle lies between two holds. A queue is at most in one of the urgent FIFO,
+   the stage, the park register, the retry FIFO and an urgent pick or run.
 
 P2, queue number (*t* + 2)
    The queue number is the staged urgent queue, or it is formed from the
-   chosen group and its copied choice. The
-   group pointer moves past the chosen group and the pointer of that group past
-   the chosen queue. The group pointer therefore lags one pick, which only
-   affects fairness, because the group just picked is excluded in P1.
+   chosen group and its copied choice. The group pointer moves past the chosen
+   group and the pointer of that group past the chosen queue. The group
+   pointer therefore lags one pick, which only affects fairness, because the
+   group just picked is excluded in P1.
 
 P3, table read (*t* + 3)
    HEAD_P and TAIL_P of the picked queue are read and registered. WAKE of the
    queue is cleared, URGENT is cleared for an urgent pick, and BUSY is set at
-   the end of the cycle. The queue is BUSY
-   from then on, so its head cannot change until its thread ends the run. The
-   tail can grow, and such a reservation sets WAKE again.
+   the end of the cycle. The queue is BUSY from then on, so its head cannot
+   change until its thread ends the run. The tail can grow, and such a
+   reservation sets WAKE again.
 
 P4, pick FIFO (*t* + 4)
-   Queue, head, tail, ``reserved = (head != tail)`` and the urgent flag are
-   pushed into the pick FIFO. The head of the FIFO is a register, so the pick can be taken by a
-   thread from cycle *t* + 6.
+   Queue, head, the urgent flag and ``reserved`` are pushed into the pick
+   FIFO, whose four entries and head are registers. ``reserved`` is set when
+   the head and tail read in P3 differ or the queue was reserved in cycle
+   *t* + 3. While the pick waits in the FIFO, a reservation of its queue in
+   cycle *c* sets its ``reserved`` flag at the end of cycle *c* + 1, so a pick
+   popped in cycle *a* has taken every reservation made up to *a* - 2. The
+   pick can be taken by a thread from cycle *t* + 6.
 
 A, read (cycle *a*, the thread's phase)
    A thread that continues a run reads entry ``h`` of its queue, where ``h``
    was set by its previous decision. An idle thread pops the pick FIFO when
-   it is not empty and ``hold`` is clear, takes head, tail and ``reserved``
-   from it and reads the head entry. No read is made otherwise. The read
-   presents ``{queue, h[5:0]}`` to VERDICT, END, STAMP, FIRST and LENGTH. A
-   continuing thread takes ``reserved = (h != tail)`` from its previous
-   decision, which computed it for ``h`` and for ``h`` + 1. When the mark
-   pipeline writes the same address in this cycle (stage M3), the written
-   verdict bits, or end bits with first cell and length, are captured in
-   forwarding registers of the thread. This is the read-back bypass, because
-   such a write is not yet visible in the data of this read. The WAKE bit alone would only
+   it is not empty and ``hold`` is clear, takes head, ``reserved`` and the
+   urgent flag from it and reads the head entry. No read is made otherwise.
+   The read presents ``{queue, h[5:0]}`` to VERDICT, END, STAMP, FIRST and
+   LENGTH. A continuing thread takes ``reserved`` from its previous decision,
+   which computed it for ``h`` and for ``h`` + 1. When the mark pipeline
+   writes the same address in this cycle (stage M3), the written verdict
+   bits, or end bits with first cell and length, are captured in forwarding
+   registers of the thread. This is the read-back bypass, because such a write
+   is not yet visible in the data of this read. The WAKE bit alone would only
    delay such a mark, except in a second look, whose decision can release the
    entry as a hole. Without the bypass a mark written in the cycle of the
    second read would be missed there, and a ready entry would be dropped.
 
+   A read is made as under hold when ``hold`` is set, when its queue is the
+   held queue, when it gives way to urgent work as described above, or when it
+   follows an urgent run's release of an entry that had not expired. Its
+   decision releases nothing and ends the run. The held queue is compared
+   with the thread's queue register and with the queue at the head of the pick
+   FIFO, both registers, and the result enters the decision registers. A
+   continuing read and a pop of the held queue are treated alike.
+
 B, decision (*a* + 1)
    The entry is releasable when it is reserved and ready or dropped, or, in
-   the second look described below, reserved and expired. A read made while
-   ``hold`` was set releases nothing. The read stage folds the forwarded marks,
-   ``reserved``, ``hold`` and the expiry into registers, so the decision itself
+   the second look described below, reserved and expired. A read made as under
+   hold releases nothing. The read stage folds the forwarded marks,
+   ``reserved``, the hold and the expiry into registers, so the decision itself
    combines these registers with the memory data in two levels of logic. Each
    of the four next-state bits (release, continue, second look, end of run)
    has its own copy of the registers that gate the memory data, cleared in the
    cases in which that bit does not depend on the marks. The copies therefore
    differ, and the mapper cannot merge the decision into a chain of shared
    terms. The kind of a release is formed one cycle later from registered
-   copies of the memory data. The outcomes are these.
+   copies of the memory data.
+
+   In every decision the thread reads TAIL_D of its queue, which shows the
+   reservations made up to cycle *a*, and computes ``reserved`` for ``h`` and
+   ``h`` + 1 for its next read. Together with the flag of the pick FIFO this
+   gives the rule that the arming path relies on: a decision in cycle *b*
+   takes an entry as reserved exactly when the entry was reserved in cycle
+   *b* - 3 or earlier. A later reservation is not seen, which is safe, because
+   its data can be undefined in the read. The outcomes are these.
 
    #. Release. The thread records the release (queue, ``h``, kind, first
       cell, length, corrected flag, and whether END holds an accepted end
@@ -258,13 +317,16 @@ B, decision (*a* + 1)
       second look uses that flag, so the comparison of the tagging time is not
       on the path from the memory to the release decision.
    #. End of run. An entry that is not reserved, a second look that finds a
-      hole that has not expired, or any read made under ``hold`` ends the run.
+      hole that has not expired, or any read made as under hold ends the run.
       The end is registered and takes effect in *a* + 2. BUSY of the queue is
-      cleared. HOLE of the queue is written with armed set and the tagging time
-      of the entry when the entry is reserved and with armed clear otherwise.
-      When the run ended under ``hold``, or gave way as described above, WAKE
-      of the queue is set, except that an urgent run ended by ``hold`` itself
-      sets URGENT again.
+      cleared. HOLE_RUN of the queue is written with armed set and the tagging
+      time of the entry when the entry is reserved and with armed clear
+      otherwise, and LAST of the queue is set to HOLE_RUN. When the run gave
+      way or its read was made under ``hold`` or the hold of its queue, WAKE
+      of the queue is set, except that an urgent run ended by ``hold`` or by
+      the hold of its queue sets URGENT again and enters the retry FIFO. The
+      end also records whether the run released an entry, which the hole
+      sweeper uses.
 
 W and O1, write-back and map read (*a* + 2)
    For a release, HEAD_T, HEAD_M and HEAD_P of the queue are written with
@@ -276,23 +338,22 @@ O2, output (*a* + 3)
    The fence of the queue is live when its active flag is set and it is
    either in its check phase or the sent count of the fence port has not
    reached the fence target, that is ``sent_count[fence port] - target`` is
-   negative as a 16-bit number. A ready
-   release becomes a descriptor to the worker port of the MAP word, carrying
-   its epoch, unless the fence is live. In that case it is discarded,
-   counted on that worker port, and its chain is pushed into the free FIFO. A
-   dropped or hole release pushes its chain into the free FIFO when an END
-   bit is set, which means the window accepted the end report and owns the
-   chain. The descriptor is registered and appears in *a* + 4.
+   negative as a 16-bit number. A ready release becomes a descriptor to the
+   worker port of the MAP word, carrying its epoch, unless the fence is live.
+   In that case it is discarded, counted on that worker port, and its chain is
+   pushed into the free FIFO. A dropped or hole release pushes its chain into
+   the free FIFO when an END bit is set, which means the window accepted the
+   end report and owns the chain. The descriptor is registered and appears in
+   *a* + 4.
 
-A release in B of cycle *b* is visible in HEAD from cycle *b* + 2 on. Every stage
-that compares against HEAD also compares against the release records of the
-cycles in between, which are kept for two cycles after B.
+A release in B of cycle *b* is visible in HEAD from cycle *b* + 2 on. Every
+stage that compares against HEAD also compares against the release records of
+the cycles in between, which are kept for two cycles after B.
 
-``hold`` is the OR of two registers: the reset initialisation and the map
-sequencer while it applies a map write. While ``hold`` is set no pick is made,
-no thread pops the pick FIFO, and the decisions of reads made in that cycle
-release nothing. The decision of the cycle in which ``hold`` rises can still
-release. The free list never holds the scheduler.
+``hold`` is set during the initialisation. While it is set no pick is made, no
+thread pops the pick FIFO, and the decisions of reads made in that cycle
+release nothing. Map writes do not set it. The free list never holds the
+scheduler.
 
 The throughput follows from the structure. One decision is made per cycle when
 two queues are available in different groups. A single queue releases one entry
@@ -354,7 +415,8 @@ Tagger
 ------
 
 The tagger serves one request at a time in four stages, so it takes a request
-at most every four cycles.
+at most every four cycles. A fifth stage, which arms the hole timer, overlaps
+the first stage of the next request.
 
 T0 (cycle *g*)
    When the tagger is idle, ``tagger_pause`` is clear and the initialisation is
@@ -376,12 +438,17 @@ T3 (*g* + 3 or later)
    and the grant with the refused flag is sent. Otherwise the tagger waits
    while M3 holds a mark, because M3 owns the write port of VERDICT and END in
    that cycle, and, for a session frame, while the lookup request register is
-   full and not being taken. It then writes TAIL_T and TAIL_P with ``seq`` + 1,
+   full and not being taken. It then writes TAIL_T, TAIL_P and TAIL_D with ``seq`` + 1,
    clears the entry (END clear, VERDICT good for an exception frame and clear
    for a session frame, STAMP the current tick), sets WAKE of the queue in the
    next cycle, increments the count of outstanding entries and registers the
    grant and, for a session frame, the lookup request. The grant appears in the next
    cycle, after the entry has been written.
+
+T4 (*r* + 1, where *r* is the cycle of the reservation)
+   HEAD_T is read again for the queue of the reservation, and the arming
+   decision described under Hole timer is registered. The tagger can take the
+   next request in the same cycle.
 
 Hole timer
 ----------
@@ -392,24 +459,58 @@ The hole timeout register is clamped in the unit to 85 to 126 ticks (15.1 us to
 above the clamped timeout, so it expires between 16 x (timeout + 1) - 15 and
 16 x (timeout + 1) cycles after its reservation.
 
-The HOLE table keeps, for every queue, the tagging time of the head entry at
-which the last run ended and an armed flag. Its eight banks of 32 entries are
-read at the same index every cycle, so all 256 queues are checked every 32
-cycles. An armed entry that has expired sets URGENT of its queue two cycles
-after the read and is pushed into the urgent FIFO in the cycle before. The age
-is compared in the cycle of the read, against the values that ``now`` and the
-timeout take at the end of that cycle, and registered with the word. The thread that then takes the queue releases the head as a
-hole at its second look, and continues with the entries behind it, each of
-which is checked against its own tagging time, until it has released one that
-has not expired. A head that became ready or dropped in the meantime is
-released as such. An urgent run that ends at a reserved entry arms HOLE with
-that entry, so every head of a queue is armed from the end of the run that
-stopped at it. The sweeper does not report an entry whose queue has URGENT set or is in an
-urgent run (a register per queue, set by the urgent pick in P3 and cleared at
-the end of the run), nor one that the end of a run rewrote in the cycle of the
-read or the cycle after, so every urgent pick finds an entry that has not been
-served yet. Because the HOLE table is only written at the end
-of a run, and only one thread owns a queue, the table has a single writer.
+Every queue whose head entry is reserved has an armed HOLE word with the
+tagging time of its head. Two writers arm it, and each has its own table.
+
+* The end of a run writes HOLE_RUN with the entry at which the run stopped,
+  armed when the decision took that entry as reserved.
+* A reservation arms HOLE_ARM when its entry is the head of the queue after
+  every release decided up to the reservation. The tagger writes the
+  reservation in cycle *r*. In *r* + 1 it compares the entry with HEAD_T of the
+  queue, which shows the releases decided up to *r* - 1, advanced by one when
+  the head write of that cycle belongs to the queue (a release decided in
+  *r*). When they are equal, HOLE_ARM of the queue is written in *r* + 3 with
+  the tagging time of *r*, and LAST of the queue is set to HOLE_ARM.
+
+The arming write is made in *r* + 3 because an end of run is written in the
+cycle after its decision, and a decision in cycle *b* sees a reservation of
+*b* - 3 or earlier. Every end of run written after *r* + 3 was therefore
+decided with the entry reserved, and one written in *r* + 3 itself loses to the
+arming write, which sets LAST. An end of run written earlier can have found
+the entry unreserved, and the arming write replaces it. A reservation whose
+entry is not the head after the releases in flight needs no arming, because
+the run that releases the entry before it goes on to read it in a decision of
+*r* + 3 or later. LAST is set to the table written last, and to HOLE_ARM when
+both write the queue in one cycle. The two tables can be written for different
+queues of one bank in the same cycle, which a single table could not take.
+
+The head of a queue that is neither BUSY nor in P2 or P3 is therefore armed
+with its own tagging time from the fourth cycle after its reservation or after
+the end of the run that stopped at it, whichever is later, however many queues
+are woken. A simulation assertion checks this for every queue in every cycle.
+
+The eight banks of each table are read at the same index every cycle, so all
+256 queues are checked every 32 cycles. For every bank the sweeper takes the
+word of the table that LAST names, registered one cycle ahead from the next
+value of LAST, so it is exact in the cycle of the read. An armed word that has
+expired is found in the cycle of the read (*n*), against the values that
+``now`` and the timeout take at the end of that cycle, registered in *n* + 1,
+and in *n* + 2 its queue is pushed into the urgent FIFO and URGENT is set,
+which reads set from *n* + 3. The thread that then takes the queue releases the
+head as a hole at its second look, and continues with the entries behind it,
+each of which is checked against its own tagging time, until it has released
+one that has not expired. A head that became ready or dropped in the meantime
+is released as such. An urgent run that ends at a reserved entry arms
+HOLE_RUN with that entry.
+
+A word is not reported when its queue has URGENT set or is in an urgent run (a
+register per queue, set by the urgent pick in P3 and cleared at the end of the
+run), or when, in the cycle of the read or the cycle after, the queue is armed
+by a reservation or its HOLE_RUN word is written by the end of a run that
+released an entry. In those cases the word read can belong to an entry that
+has been served. The end of a run that released nothing rewrites the word of
+the same head, so it does not stop the report, and the head of a queue that
+waits for its expiry is never passed over by the sweeper.
 
 Queue map, epochs and fences
 ----------------------------
@@ -420,28 +521,41 @@ write (``map_write_valid``) enters a FIFO of 16 entries in distributed RAM and
 is applied by the map sequencer, which owns port A of the MAP table. The depth
 is derived under Performance and limits.
 
-.. list-table:: Map sequencer, from the first cycle of ``hold``
+.. list-table:: Map sequencer, from its first cycle of a map write
    :header-rows: 1
 
    * - Step
      - Action
    * - 0
-     - read the MAP word of the queue
+     - read the MAP word of the queue, the queue is held from this cycle
    * - 1
      - compare the old port with the new port
    * - 3
      - register the epoch broadcast, which appears on ``epoch_write_valid`` in step 4
    * - 7
-     - write port, epoch and fence, end ``hold``
+     - write port, epoch and fence, last cycle of the hold
    * - 8
-     - first read whose decision can release again
+     - first read whose decision can release the queue again
+   * - 9
+     - the park register releases the queue
 
-A write that does not change the port changes nothing. A write that changes the
-port advances the epoch and sets a fence on the old port. The epoch alone does
-not protect the order, because a descriptor released to the old port before the
-remap can wait unchecked in that framer's descriptor queue while the queue is
-remapped sixteen times, after which the 4-bit epoch is current again. The fence
-therefore has two phases.
+Every map write holds its queue in steps 0 to 7, whether it changes the port
+or not. No pick of the held queue is made in P1 of steps 1 to 8, and no read of
+it in steps 0 to 7 can release. A read of it in the cycle before step 0 can
+still release, and its descriptor appears in step 3. Every other queue is
+picked, read and released as usual, so a map write never ends or delays a run
+of another queue. A run of the held queue ends at its next read. An ordinary
+run sets WAKE and is picked again from P0 of step 8. An urgent run sets URGENT,
+enters the retry FIFO and is parked until step 9, as described under P1. In
+both cases the run resumes at the same head, so the order of the queue does not
+change across the write.
+
+A write that does not change the port changes nothing but the hold. A write
+that changes the port advances the epoch and sets a fence on the old port. The
+epoch alone does not protect the order, because a descriptor released to the
+old port before the remap can wait unchecked in that framer's descriptor queue
+while the queue is remapped sixteen times, after which the 4-bit epoch is
+current again. The fence therefore has two phases.
 
 .. list-table:: Fence phases
    :header-rows: 1
@@ -470,7 +584,9 @@ descriptor can be tail-dropped while an earlier one still waits.
 The last descriptor released before the remap appears in step 3. The framer
 registers it in step 4 and pushes it at the end of that cycle, so
 ``accepted_count`` includes it from step 5 and the counts sampled in step 6
-cover every descriptor released before the remap. When ``checked_count`` equals
+cover every descriptor of the queue released before the remap. Descriptors of
+other queues that reach the old port during the hold only raise the target,
+which lengthens the fence and never shortens it. When ``checked_count`` equals
 ``accepted_count`` in step 6, no descriptor waits for its check, and the fence
 is written in step 7 directly in its send phase with ``passed_count`` of step 6
 as its target. Otherwise it starts in its check phase. The descriptor queue
@@ -500,10 +616,10 @@ its send target. A ready release of a fenced queue is discarded, counted on
 ``fence_discard_events`` of the queue's worker port, and its chain is freed.
 When the queue still has a live fence from an earlier remap, that fence is
 kept, because every frame of the queue released since that remap was discarded
-and none can be on its way through the port being left. Releases cannot happen
-between step 0 and the write in step 7, so every descriptor released before
-the remap leaves the unit before the broadcast, and every later one carries the
-new epoch and port.
+and none can be on its way through the port being left. Releases of the queue
+cannot happen between step 0 and the write in step 7, so every descriptor of it
+released before the remap leaves the unit before the broadcast, and every later
+one carries the new epoch and port.
 
 A fence whose queue has lost the recheck register stays in its check phase
 until the regular sweep reaches the queue after the last check. The regular
@@ -548,7 +664,8 @@ Reset and initialisation
 ------------------------
 
 ``core_reset`` clears the control registers. After it the unit spends 256
-cycles writing the queue tables: head and tail zero, HOLE disarmed, and MAP
+cycles writing the queue tables: head and tail zero, HOLE_RUN disarmed with
+LAST naming it, and MAP
 entries with port ``queue mod 4``, epoch zero and no fence. Cycle 0 is the first
 cycle in which ``core_reset`` is low, and the initialisation ends with cycle
 255. During these cycles no tag request or end report is taken, map writes wait
@@ -609,7 +726,7 @@ Ports
      - window requester of the free list
    * - ``map_write_valid``, ``map_queue``, ``map_port``
      - in
-     - queue map write, at most one every 25 cycles
+     - queue map write, at most one every 25 cycles and one of a queue every 900 cycles
    * - ``epoch_write_valid``, ``epoch_queue``, ``epoch_value``
      - out
      - new epoch of a remapped queue
@@ -677,7 +794,11 @@ of its descriptor or, for a frame that leaves without one, the output stage.
 The longest wait is that of an entry that is itself the armed head of its
 queue and a hole at the largest timeout, *T* = 126 ticks. Every entry is either
 released earlier or becomes such a head, so the steps below, counted from the
-entry's own reservation, bound every frame.
+entry's own reservation, bound every frame. *X* is the time from the expiry of
+the studied head to its release. *B* is the number of urgent runs of other
+queues made between the push of the studied queue into the urgent FIFO and
+its release, and *K* the number of expired entries that those runs release
+beyond the head at which each of them starts. No term is measured.
 
 .. list-table:: Wait of an expired head, reserved in cycle *r*
    :header-rows: 1
@@ -689,98 +810,123 @@ entry's own reservation, bound every frame.
      - 16 x (*T* + 1) = 2,032
      - ``now - stamp`` exceeds *T* at most this long after the reservation
    * - sweep
-     - 65
-     - the HOLE entry is compared every 32 cycles, a run that gives way at the head can rewrite it in the cycle of one read, which is then skipped, and URGENT is set two cycles after the read
+     - 32
+     - the first read that finds the head expired is at most 30 cycles after the expiry, and the queue is pushed two cycles after that read
    * - pick
      - 16
-     - URGENT to the first-look read with no urgent queue ahead, both threads in ordinary runs, four ordinary picks ahead and the queue's own ordinary pick among them, which holds the urgent stage until it has given way
+     - push to first look with no urgent run ahead, both threads in ordinary runs and four ordinary picks ahead, the queue's own last
    * - two looks and output
      - 6
      - release decided three cycles after the first look, output stage two cycles and descriptor one cycle later
-   * - urgent queues ahead
-     - 4.33 x (16 + *B*)
-     - see below, *B* is the backlog of urgent runs when the head expires
-   * - map writes
-     - 18 per write
+   * - urgent work ahead
+     - *U* = 4.33 x *B* + 2 x *K*
      - see below
+   * - map writes of other queues
+     - 6 per write
+     - at most *X* / 25 + 1 writes, see below
+   * - map write of the studied queue
+     - 33
+     - at most one, see below
    * - total without map writes
-     - 2,189 + 4.33 x *B*
-     - within 2,655 (29.5 us) for *B* up to 107
+     - 2,086 + *U*
+     - within 2,655 (29.50 us) for *U* up to 569 cycles, 131 runs when *K* is 0
    * - total with map writes at the fastest host rate
-     - 2,655 (29.50 us) for *B* = 0
-     - 0.50 us of margin below 30 us
+     - 2,032 + (93 + *U*) / 0.76
+     - within 2,655 for *U* up to 380 cycles, 87 runs when *K* is 0
 
-On seeds 1 to 8 of the unit testbench at commit c0d2f15,
-``bound_busy_threads`` measures up to 2,108 cycles (23.4 us), with both threads
-in runs of 48-entry windows of other queues, four picks of them ahead and
-twelve map writes at the fastest host rate. In ``bound_urgent_order`` 248
-holes of 38 queues in all 16 groups expire about one every 4.25 cycles while
-twelve map writes hold the scheduler, and the longest wait is 2,158 to 2,172
-cycles (24.1 us). A scheduler that served urgent queues by round robin by
-group and member took 2,971 cycles (33.0 us) in that case on seed 1, with the
-ceiling then at 151 ticks.
+The sweep reads the HOLE word of the head every 32 cycles. A read in cycle
+*n* compares the word against the values of *n* + 1, so the first read that
+finds the head expired is at most 30 cycles after the expiry, and the queue is
+pushed in *n* + 2. Nothing can make the sweeper pass over the head while it
+waits for that read. A run of its queue releases nothing, because the head is
+the entry it would have to release first, and no reservation of the queue arms
+a word, because the entry of such a reservation is not the head. The step
+holds for every head, because every head is armed from the fourth cycle after
+its reservation or after the end of the run that stopped at it (Hole timer),
+long before its earliest expiry 1,361 cycles after its reservation, however
+many queues are woken.
 
-Urgent queues are picked in the order in which their URGENT bits were set. A
-queue ahead of the studied one had its URGENT bit set no later, so its entry
-either expired at most 63 cycles after the studied head (URGENT is set 2 to 65
-cycles after the expiry) or belongs to the backlog *B* that was already
-waiting at the expiry. Entries expire in the order and at the spacing of their
-reservations, at least four cycles apart, so at most 16 fall into those 63
-cycles. An urgent run takes at most four reads (two looks for the expired
-hole, two for the young hole behind it), which is eight cycles of one thread.
-While urgent work waits, every fourth pick is ordinary and ends in its first
-read, so each urgent run costs the two threads at most 4.33 cycles. Urgent
-picks are at least three cycles apart and are not the limit.
+The pick step has its worst case when both threads are in ordinary runs and
+four ordinary picks wait in P2 to P4 and the pick FIFO, the queue's own
+ordinary pick last among them. The queue is pushed in *n* + 2, URGENT reads set
+from *n* + 3 and ordinary runs give way from *n* + 4. The threads take the four
+picks in *n* + 6 to *n* + 9, and each gives way in its first read, so the
+queue's own run ends in *n* + 11 and BUSY reads clear from *n* + 12. The
+staged queue is picked in *n* + 13, its pick reaches the FIFO head in *n* + 18,
+and an idle thread makes the first look in that cycle, 16 cycles after the push.
 
-The backlog grows only while entries expire faster than one per 4.33 cycles,
-by 0.08 runs per entry at the tagger limit of one per four cycles. The bound
-therefore holds for a hole burst of up to 1,300 holes at the tagger limit, when
-the expiry rate afterwards stays at or below one per 4.33 cycles until the
-backlog has cleared. This is the hole-burst limit of the bound. At line rate
-(one tag per 15.1 cycles) urgent work takes at most 0.29 of the scheduler, so
-a backlog arises only from a burst after a tagger stall or from faults.
+Urgent queues are picked in the order in which the sweeper pushed them. A
+queue that the stage takes from the park register or the retry FIFO had been
+staged or picked before the studied queue, unless a map write of the studied
+queue put it back, which is charged below. Every run counted in *B* starts at
+an expired head, because the sweeper reports no word that can belong to a
+served entry. A run releases each expired entry with at most two reads, and
+ends with at most two more: two looks at a young hole, the release of an entry
+that has not expired followed by the read after it, or one read of an entry
+that is not reserved. While urgent work waits, every fourth pick is ordinary
+and ends in its first read. The entry memories make one read per cycle, and
+the stage supplies an urgent pick every three cycles, more than two threads
+in runs of four reads take, so a run costs at most 4 + 1/3 = 4.33 cycles and
+each further expired entry two.
 
-Map writes arrive at least 25 cycles apart. A write holds the scheduler for
-eight cycles, steps 0 to 7 of the map sequencer. No pick and no read is made
-during the hold, and every run that reads in it ends, so an urgent queue in a
-run returns through the retry FIFO. A retried queue is picked at the end of
-the hold at the earliest and makes its first read five cycles after its pick,
-and the second of two retried queues is picked three cycles after the first.
-A head whose second look falls into the hold, in the thread whose run ends
-second, made its first look in the cycle before the hold, so one write delays
-it by 1 + 8 + 3 + 5 = 17 cycles. A retried queue also goes behind the urgent
-picks already in the pick pipeline and behind the staged urgent queue, whose
-runs are then made first although their holes expired later. That term is not
-derived cycle by cycle. The bound charges each write 18 cycles, the largest
-charge measured by the unit testbench (below).
+A map write of another queue costs the urgent work at most 6 cycles. When the
+held queue is in an urgent run or its urgent pick is on the way, its next read
+is made as under hold, so at most two reads are lost (a first look whose second
+look the hold cuts off, and the read under hold), and its retry needs one more
+urgent pick, which brings a third of an ordinary read. When the held queue is
+staged, or reaches the stage from the retry FIFO while still held, the stage
+has no pickable queue for at most three cycles: the compare is registered, the
+queue moves to the park register in the next cycle, and the queue staged after
+it can be picked two cycles later. That makes 2 + 0.33 + 3 = 5.33 cycles,
+charged as 6. A write of a queue that is not urgent costs nothing, because an
+ordinary run gives way while urgent work waits anyway, but every write is
+charged. Map writes reach the unit at least 25 cycles apart, and every write
+from the expiry to the release is counted, so at most *X* / 25 + 1 apply.
 
-A write also delays the urgent queues ahead while the head still waits for
-the sweep, so writes are counted over the whole span of *X* cycles from the
-expiry to the release. At most *X* / 25 + 1 writes apply, so
-*X* = 87 + *W* + 18 x (*X* / 25 + 1), where 87 cycles are the sweep, the pick
-and the looks and *W* = 4.33 x (16 + *B*) is the urgent work ahead. That gives
-*X* = (105 + *W*) / 0.28, which is 623 cycles for *B* = 0. With writes at the
-fastest host rate the bound therefore holds only without a backlog, and the
-expiry rate must stay at or below one per 15.5 cycles while the writes go on.
-A charge of 25 cycles or more would leave no finite bound at this write rate.
+A map write of the studied queue holds it in steps 0 to 7. Before the push it
+costs nothing, because a run that it ends releases nothing and rewrites the
+same word. After the push, the worst case is that everything the queue had done
+since its push is lost. The park register releases the queue in step 9, and an
+urgent run ended by a read in step 7 enters the retry FIFO in step 9 and
+reaches the stage in step 11. From the stage it is picked and read within the
+16 cycles of the pick step, and its two looks and output take 6, so the write
+adds at most 11 + 16 + 6 = 33 cycles. Runs of other queues that are picked
+while the studied queue is held are counted in *B*. The interface specification
+requires 10 us (900 cycles) between two writes of one queue's map entry,
+unchanged values included, and *X* stays below 900 cycles within the
+hole-burst limit, so at most one write of the studied queue falls between its
+expiry and its release.
 
-The charge is measured by ``map_write_charge``. Twelve writes 25 cycles apart
-run across the urgent release of a studied hole, starting at each of the 25
-cycle offsets, and the release is compared with that of the same case without
-writes. The charge of a trial is the added delay divided by the writes whose
-hold falls between the studied head's expiry and its release. The cases are a
-hole alone, a hole behind one other, and clusters of 20 to 25 holes tagged
-four, five and eight cycles apart with a young hole behind every head, two of
-them with windows of 48 entries that keep both threads in ordinary runs at
-the first expiry. They run at the clamp floor and at the ceiling, with the
-studied head in banks whose sweep read follows its expiry closely. On seeds 1
-to 8 at commit c0d2f15 the largest charge is 18.00 cycles (``cluster_spaced``,
-seed 8, 36 cycles over two writes), and a hole behind one other loses the 17
-cycles derived above to one write. The check fails when a charge exceeds the
-18 cycles of the bound, and was seen to fail with the bound given as 17 cycles
-(``+charge_limit=17``, 17.50 cycles on seed 1). The figure covers these cases
-only, because a retried head can find up to four picks in the pick pipeline
-and the staged queue ahead of it.
+With these charges *X* = 54 + *U* + 33 + 6 x (*X* / 25 + 1), which gives
+*X* = (93 + *U*) / 0.76, or 122 cycles when no urgent work is ahead. Without
+map writes *X* = 54 + *U*.
+
+The hole-burst limit of the bound is *U* at most 380 cycles with map writes at
+the fastest host rate and 569 cycles without, that is 87 and 131 urgent runs
+of one expired entry each. The runs ahead of a head start at heads that
+expired at most 623 cycles before or after it, so those heads were tagged
+within 1,262 cycles (14.0 us) of one another. A head expires only when it is a
+hole, an entry whose verdict or end report never came, or a ready head that
+waited behind such urgent work for a whole timeout. The lookup unit answers
+every request and a parser reports the end of every granted frame, an aborted
+one included, so holes arise only when the lookup unit or a parser fails and
+loses verdicts or end reports. Four access ports at minimum-size line rate
+request 83 tags in 14.0 us. Reaching the limit therefore needs the tag requests
+that queued behind a tagger pause to be tagged at the tagger's limit of one per
+four cycles, and the verdicts or end reports of more than 87 of those frames to
+be lost. The backlog grows only while entries expire faster than the scheduler
+serves them, one per 5.70 cycles with map writes at the fastest host rate and
+one per 4.33 cycles without. A HOLE_TIMEOUT that is lowered while holes wait
+expires every hole whose age lies between the two values at once, and those
+holes count against the limit as well.
+
+The ceiling and the hole-burst limit trade against each other: every tick more
+of ceiling takes 16 cycles from *X*, or 2.8 runs of the limit with map writes.
+The ceiling of 126 ticks (22.4 us) is kept from release 1.1 and leaves 623
+cycles for *X*, which gives the limits above with 0.50 us of margin below
+30 us. The reset value of 112 ticks (19.9 us) leaves 847 cycles, which covers
+127 runs with map writes at the fastest host rate. The floor of 85 ticks is set
+by the longest frame, below.
 
 Entries behind an expired head were reserved at least four cycles apart, one
 per tagger slot, and the urgent run releases the expired ones two cycles apart,
@@ -792,18 +938,6 @@ reservation.
 
 Ordinary work never delays an urgent queue by more than the one read in which
 an ordinary run gives way and the ordinary picks counted above.
-
-The sweep step assumes that the head was armed before it expired. A head is
-armed by the end of the first run of its queue after its reservation, which is
-an ordinary pick. While urgent work waits, an ordinary pick is made at least
-once in 13 cycles (three urgent runs and the ordinary read), and the round
-robin reaches a woken queue within as many ordinary picks as there are woken
-queues. A head reserved into an empty queue is therefore armed within 13
-cycles per woken queue, which is before its earliest expiry (2,017 cycles)
-when at most 155 queues are woken at once during a hole burst. This is the
-second part of the hole-burst limit. A burst that wakes all 256 queues can
-leave a head unarmed for up to 3,328 cycles, and such a head is not covered by
-the bound.
 
 The free list does not appear in the bound. Requests wait in the free FIFO,
 which cannot fill, so a free list that stalls for any time stops no release.
@@ -864,7 +998,7 @@ queues of one group expiring together and the last of them studied
 (``bound_urgent_order``), keep releasing random traffic and
 such a hole while the free list takes nothing for 5,810 cycles and 40 dropped
 chains wait for it (``bound_free_stall``), measure the charge of a map write
-(``map_write_charge``, above), remap a
+(``map_write_charge``), remap a
 queue three times under pause, remap a queue sixteen times while a descriptor
 of it waits unchecked at the old port, and exercise exception frames, the tagger pause,
 the exact cycles in which ``windows_empty`` rises, also behind a free request
