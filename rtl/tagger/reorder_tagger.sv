@@ -28,6 +28,8 @@ module reorder_tagger
   output queue_t             reserve_queue,
   output seq_t               reserve_seq,
   output logic               reserve_exception,
+  output logic               arm_valid,
+  output queue_t             arm_queue,
   output logic               idle
 );
 
@@ -144,6 +146,26 @@ module reorder_tagger
       lookup_request.seq   <= seq;
     end
   end
+
+  // arming; in the cycle after the reservation HEAD_T shows the releases
+  // decided up to two cycles before, and the head write of this cycle is the
+  // release decided in the cycle of the reservation
+  logic       reserved_last;
+  logic [6:0] head_after;
+
+  assign head_after = head_write && head_write_queue == queue ? head_write_value[6:0] : head[6:0];
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      reserved_last <= 1'b0;
+      arm_valid     <= 1'b0;
+    end else begin
+      reserved_last <= act;
+      arm_valid     <= reserved_last && head_after == seq[6:0];
+    end
+
+  always_ff @(posedge clk)
+    arm_queue <= queue;
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin

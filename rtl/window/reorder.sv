@@ -60,6 +60,8 @@ module reorder
   queue_t reserve_queue;
   seq_t   reserve_seq;
   logic   reserve_exception;
+  logic   arm_valid;
+  queue_t arm_queue;
   logic   tagger_idle;
 
   reorder_tagger tagger (
@@ -87,6 +89,8 @@ module reorder
     .reserve_queue     (reserve_queue),
     .reserve_seq       (reserve_seq),
     .reserve_exception (reserve_exception),
+    .arm_valid         (arm_valid),
+    .arm_queue         (arm_queue),
     .idle              (tagger_idle)
   );
 
@@ -126,6 +130,8 @@ module reorder
     .reserve_queue        (reserve_queue),
     .reserve_seq          (reserve_seq),
     .reserve_exception    (reserve_exception),
+    .arm_valid            (arm_valid),
+    .arm_queue            (arm_queue),
     .tagger_idle          (tagger_idle),
     .windows_empty        (windows_empty),
     .stale_end_events     (stale_end_events),

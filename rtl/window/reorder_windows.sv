@@ -42,6 +42,8 @@ module reorder_windows
   input  queue_t            reserve_queue,
   input  seq_t              reserve_seq,
   input  logic              reserve_exception,
+  input  logic              arm_valid,
+  input  queue_t            arm_queue,
   input  logic              tagger_idle,
 
   output logic              windows_empty,
@@ -77,6 +79,8 @@ module reorder_windows
 
   logic        hold;
   logic        map_busy;
+  queue_t      held_queue;
+  logic [255:0] held_onehot;
   logic [$clog2(FREE_DEPTH):0] free_count;
   logic        free_push_held;
   logic [16:0] free_data_held;
@@ -127,6 +131,7 @@ module reorder_windows
   logic [7:0]  end_run_stamp;
   logic        end_run_hold;
   logic        end_run_urgent;
+  logic        end_run_moved;
 
   // tick and timeout
 
@@ -482,7 +487,7 @@ module reorder_windows
   logic               p4_valid;
   queue_t             p4_queue;
   seq_t               p4_head;
-  seq_t               p4_tail;
+  logic [6:0]         p4_tail;
   logic [255:0]       eligible;
   logic [15:0]        group_any;
   logic [15:0][3:0]   group_choice;
@@ -500,7 +505,7 @@ module reorder_windows
   // p0, within groups; CANDIDATE already leaves out the queue now in P3
   logic [15:0] p3_group;
 
-  assign eligible = candidate;
+  assign eligible = candidate & ~held_onehot;
 
   for (genvar g = 0; g < 16; g++) begin : group
     assign group_any[g]    = |eligible[16*g +: 16];
@@ -597,8 +602,8 @@ module reorder_windows
       p3_group <= p2_valid ? p2_group : '0;
 
   // p3, table read; p4, push into the pick fifo
-  seq_t   p3_head;
-  seq_t   p3_tail;
+  seq_t       p3_head;
+  logic [6:0] p3_tail;
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
@@ -624,11 +629,11 @@ module reorder_windows
     .read_data   (p3_head)
   );
 
-  reorder_table #(.WIDTH(16)) tail_pick (
+  reorder_table #(.WIDTH(7)) tail_pick (
     .clk         (clk),
     .write       (init_active || reserve_valid),
     .write_index (init_active ? init_queue : reserve_queue),
-    .write_data  (init_active ? 16'd0 : 16'(reserve_seq + 1'b1)),
+    .write_data  (init_active ? 7'd0 : 7'(reserve_seq + 1'b1)),
     .read_index  (p3_queue),
     .read_data   (p3_tail)
   );
@@ -636,7 +641,6 @@ module reorder_windows
   typedef struct packed {
     queue_t number;
     seq_t   head;
-    seq_t   tail;
     logic   reserved;
     logic   urgent;
   } pick_t;
@@ -644,18 +648,59 @@ module reorder_windows
   pick_t       pick_head;
   logic        pick_ready;
   logic        pick_pop;
+  logic        reserve_wake;
+  queue_t      reserve_wake_queue;
 
-  // the fifo head is a register, so the read stage starts from flip-flops
-  reorder_fifo #(.WIDTH($bits(pick_t)), .DEPTH(4)) pick_fifo (
-    .clk       (clk),
-    .reset     (reset),
-    .push      (p4_valid),
-    .push_data ({p4_queue, p4_head, p4_tail, p4_head != p4_tail, p4_urgent}),
-    .out_valid (pick_ready),
-    .out_data  (pick_head),
-    .out_ready (pick_pop),
-    .count     (pick_count)
-  );
+  // The pick fifo is built from registers, so that a reservation of the queue
+  // of a waiting pick can set its reserved flag. A reservation reaches the
+  // flags one cycle late, through the registered wake, so a pick popped in
+  // cycle a has seen every reservation up to a - 2. The head is a register,
+  // so the read stage starts from flip-flops.
+  pick_t       p4_pick;
+  pick_t       pick_slot [4];
+  logic [1:0]  pick_write_pointer;
+  logic [1:0]  pick_read_pointer;
+  logic [2:0]  pick_stored;
+  logic        pick_load;
+
+  assign p4_pick    = '{number: p4_queue, head: p4_head, urgent: p4_urgent,
+                        reserved: p4_head[6:0] != p4_tail
+                               || (reserve_wake && reserve_wake_queue == p4_queue)};
+  assign pick_load  = pick_stored != '0 && (!pick_ready || pick_pop);
+  assign pick_count = pick_stored + 3'(pick_ready);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++)
+      if (reserve_wake && pick_slot[i].number == reserve_wake_queue)
+        pick_slot[i].reserved <= 1'b1;
+    if (p4_valid)
+      pick_slot[pick_write_pointer] <= p4_pick;
+
+    if (pick_load) begin
+      pick_head <= pick_slot[pick_read_pointer];
+      if (reserve_wake && pick_slot[pick_read_pointer].number == reserve_wake_queue)
+        pick_head.reserved <= 1'b1;
+    end else if (reserve_wake && pick_head.number == reserve_wake_queue)
+      pick_head.reserved <= 1'b1;
+  end
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      pick_write_pointer <= '0;
+      pick_read_pointer  <= '0;
+      pick_stored        <= '0;
+      pick_ready         <= 1'b0;
+    end else begin
+      if (p4_valid)
+        pick_write_pointer <= pick_write_pointer + 1'b1;
+      if (pick_load)
+        pick_read_pointer <= pick_read_pointer + 1'b1;
+      pick_stored <= pick_stored + 3'(p4_valid) - 3'(pick_load);
+      if (pick_load)
+        pick_ready <= 1'b1;
+      else if (pick_pop)
+        pick_ready <= 1'b0;
+    end
 
   // threads
 
@@ -675,13 +720,11 @@ module reorder_windows
   queue_t      a_queue;
   seq_t        a_head;
   seq_t        a_head_next;
-  seq_t        a_tail;
   logic        a_reserved_same;
   logic        a_reserved_next;
   logic        a_read;
   queue_t      a_queue_now;
   seq_t        a_head_now;
-  seq_t        a_tail_now;
   logic        a_reserved;
   logic        a_check_now;
   logic        a_forward_verdict;
@@ -691,15 +734,18 @@ module reorder_windows
   logic        a_urgent;
   logic        a_urgent_now;
   logic        a_expired;
+  logic        a_held;
   logic        a_hold;
+  logic        a_moved;
 
   logic        b_hold;
   logic        b_held_urgent;
   logic        b_urgent;
   queue_t      b_queue;
   seq_t        b_head;
-  seq_t        b_tail;
   logic        b_reserved;
+  logic        b_moved;
+  logic [6:0]  b_tail;
   logic        b_force;
   logic        b_forced_drop;
   logic [3:0]  b_use_verdict;
@@ -720,7 +766,6 @@ module reorder_windows
   assign a_read       = a_live || pick_pop;
   assign a_queue_now  = a_live ? a_queue : pick_head.number;
   assign a_head_now   = !a_live ? pick_head.head : a_advance ? a_head_next : a_head;
-  assign a_tail_now   = a_live ? a_tail : pick_head.tail;
   assign a_reserved   = !a_live ? pick_head.reserved : a_advance ? a_reserved_next : a_reserved_same;
   assign a_check_now  = a_live && a_check;
   assign a_urgent_now = a_live ? a_urgent : pick_head.urgent;
@@ -730,7 +775,8 @@ module reorder_windows
   // queue's run stops behind the first entry it releases that has not expired
   // itself. Both end the run as a hold does, so the queue is woken again.
   assign a_expired = 8'(now - a_stamp) > timeout;
-  assign a_hold    = hold || (a_urgent_now ? a_live && a_advance && !a_expired : urgent_waiting);
+  assign a_held    = map_busy && (a_live ? a_queue == held_queue : pick_head.number == held_queue);
+  assign a_hold    = hold || a_held || (a_urgent_now ? a_live && a_advance && !a_expired : urgent_waiting);
 
   // the write of m3 is compared with the three addresses a read can take
   logic same_continue;
@@ -762,12 +808,12 @@ module reorder_windows
 
   always_ff @(posedge clk) begin
     b_hold              <= a_hold;
-    b_held_urgent       <= hold && a_urgent_now;
+    b_held_urgent       <= (hold || a_held) && a_urgent_now;
     b_urgent            <= a_urgent_now;
     b_queue             <= a_queue_now;
     b_head              <= a_head_now;
-    b_tail              <= a_tail_now;
     b_reserved          <= a_reserved;
+    b_moved             <= a_live && a_moved;
     b_force             <= a_gate && (a_forced_drop || (a_check_now && a_expired));
     b_forced_drop       <= a_gate && a_forced_drop;
     b_use_verdict       <= {4{a_gate && !a_forward_verdict}} & a_copy_gate;
@@ -831,11 +877,11 @@ module reorder_windows
     a_advance       <= release_entry;
     a_stamp         <= ram_stamp;
     a_queue         <= b_queue;
-    a_tail          <= b_tail;
     a_head          <= b_head;
     a_head_next     <= b_head + 1'b1;
-    a_reserved_same <= b_reserved;
-    a_reserved_next <= 16'(b_head + 1'b1) != b_tail;
+    a_reserved_same <= b_head[6:0] != b_tail;
+    a_reserved_next <= 7'(b_head + 1'b1) != b_tail;
+    a_moved         <= b_moved || release_entry;
 
     rel_queue        <= b_queue;
     rel_seq          <= b_head;
@@ -856,7 +902,19 @@ module reorder_windows
     end_run_stamp    <= ram_stamp;
     end_run_hold     <= b_hold;
     end_run_urgent   <= b_held_urgent;
+    end_run_moved    <= b_moved;
   end
+
+  // the tail is taken again in every decision, so a decision sees every
+  // reservation made three cycles before it or earlier
+  reorder_table #(.WIDTH(7)) tail_decision (
+    .clk         (clk),
+    .write       (init_active || reserve_valid),
+    .write_index (init_active ? init_queue : reserve_queue),
+    .write_data  (init_active ? 7'd0 : 7'(reserve_seq + 1'b1)),
+    .read_index  (b_queue),
+    .read_data   (b_tail)
+  );
 
   // write-back
 
@@ -890,8 +948,6 @@ module reorder_windows
   logic [255:0]      busy_next;
   logic [255:0]      picked;
   logic [2:0]        urgent_queued;
-  logic              reserve_wake;
-  queue_t            reserve_wake_queue;
   logic              mark_wake;
   queue_t            mark_wake_queue;
 
@@ -961,17 +1017,62 @@ module reorder_windows
 
   // hole sweeper
 
+  // The end of a run writes HOLE_RUN and the arming path HOLE_ARM, because the
+  // two can write different queues of one bank in the same cycle. LAST names
+  // the table written last; the arming write wins a tie, since an end of run in
+  // its cycle was decided without seeing the reservation.
+  logic             arm_write;
+  queue_t           arm_write_queue;
+  logic [7:0]       arm_write_stamp;
+  logic [7:0]       stamp_delay [2];
+  logic [255:0]     last_arm;
+  logic [255:0]     last_next;
+  logic [7:0]       last_select;
   logic [4:0]       sweep_index;
   logic [7:0][8:0]  hole_word;
+  logic [7:0][7:0]  arm_word;
   logic [7:0][8:0]  hole_held;
   logic [4:0]       hole_held_index;
 
+  // arming write three cycles after the reservation, with its tick
+  always_ff @(posedge clk or posedge reset)
+    if (reset)
+      arm_write <= 1'b0;
+    else
+      arm_write <= arm_valid;
+
+  always_ff @(posedge clk) begin
+    stamp_delay[0]  <= now;
+    stamp_delay[1]  <= stamp_delay[0];
+    arm_write_stamp <= stamp_delay[1];
+    arm_write_queue <= arm_queue;
+  end
+
+  always_comb
+    for (int q = 0; q < 256; q++)
+      last_next[q] = (arm_write && arm_write_queue == 8'(q))
+                  || (last_arm[q] && !(end_run_valid && end_run_queue == 8'(q)));
+
+  // the table choice is registered one cycle ahead of its read from the next
+  // value of LAST, so it is exact in the cycle of the read
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      last_arm    <= '0;
+      last_select <= '0;
+    end else begin
+      last_arm <= last_next;
+      for (int b = 0; b < 8; b++)
+        last_select[b] <= last_next[{5'(sweep_index + 1'b1), 3'(b)}];
+    end
+
   for (genvar b = 0; b < 8; b++) begin : hole_bank
     logic bank_write;
-    assign bank_write = init_active ? init_queue[2:0] == 3'(b)
-                      : end_run_valid && end_run_queue[2:0] == 3'(b);
+    logic arm_bank_write;
+    assign bank_write     = init_active ? init_queue[2:0] == 3'(b)
+                          : end_run_valid && end_run_queue[2:0] == 3'(b);
+    assign arm_bank_write = arm_write && arm_write_queue[2:0] == 3'(b);
 
-    reorder_table #(.WIDTH(9), .DEPTH(32)) hole_table (
+    reorder_table #(.WIDTH(9), .DEPTH(32)) run_table (
       .clk         (clk),
       .write       (bank_write),
       .write_index (init_active ? init_queue[7:3] : end_run_queue[7:3]),
@@ -979,11 +1080,22 @@ module reorder_windows
       .read_index  (sweep_index),
       .read_data   (hole_word[b])
     );
+
+    reorder_table #(.WIDTH(8), .DEPTH(32)) arm_table (
+      .clk         (clk),
+      .write       (arm_bank_write),
+      .write_index (arm_write_queue[7:3]),
+      .write_data  (arm_write_stamp),
+      .read_index  (sweep_index),
+      .read_data   (arm_word[b])
+    );
   end
 
-  // An entry read while its queue is in an urgent run, or rewritten by the end
-  // of a run after the read, is not reported, so no urgent pick finds an entry
-  // that has already been served.
+  // An entry read while its queue is urgent or in an urgent run is not
+  // reported, nor one whose word is replaced by an arming write or by the end
+  // of a run that released an entry, in the cycle of the read or the cycle
+  // after. A run that released nothing rewrites the same head, so it stops no
+  // report.
   logic [7:0]   hole_expiring;
   logic [7:0]   hole_old;
   logic [7:0]   hole_old_next;
@@ -993,13 +1105,21 @@ module reorder_windows
 
   // The age of the entry is compared one stage early, against the values that
   // now and timeout take when the word is held, which takes the subtract and
-  // compare off the path into hole_expired without changing any cycle.
+  // compare off the path into hole_expired without changing any cycle. Both
+  // tables are compared and the result chosen afterwards.
   for (genvar b = 0; b < 8; b++) begin : expiry
-    assign hole_old_next[b] = hole_word[b][8] && 8'(now_next - hole_word[b][7:0]) > timeout_next;
-    assign hole_expiring[b] = hole_old[b] && !init_active
-                           && !hole_rewritten[b] && !(end_run_valid && end_run_queue == {hole_held_index, 3'(b)})
+    logic run_old;
+    logic arm_old;
+    logic moved_write;
+    assign run_old          = hole_word[b][8] && 8'(now_next - hole_word[b][7:0]) > timeout_next;
+    assign arm_old          = 8'(now_next - arm_word[b]) > timeout_next;
+    assign hole_old_next[b] = last_select[b] ? arm_old : run_old;
+    assign moved_write      = end_run_valid && end_run_moved && end_run_queue == {hole_held_index, 3'(b)};
+    assign hole_expiring[b] = hole_old[b] && !init_active && !hole_rewritten[b] && !moved_write
+                           && !(arm_write && arm_write_queue == {hole_held_index, 3'(b)})
                            && !urgent_run[{hole_held_index, 3'(b)}] && !urgent[{hole_held_index, 3'(b)}];
-    assign hole_stale[b]    = end_run_valid && end_run_queue == {sweep_index, 3'(b)};
+    assign hole_stale[b]    = (end_run_valid && end_run_moved && end_run_queue == {sweep_index, 3'(b)})
+                           || (arm_write && arm_write_queue == {sweep_index, 3'(b)});
   end
 
   always_ff @(posedge clk or posedge reset)
@@ -1016,7 +1136,8 @@ module reorder_windows
     end
 
   always_ff @(posedge clk) begin
-    hole_held       <= hole_word;
+    for (int b = 0; b < 8; b++)
+      hole_held[b] <= last_select[b] ? {1'b1, arm_word[b]} : hole_word[b];
     hole_old        <= hole_old_next;
     hole_held_index <= sweep_index;
     hole_index      <= hole_held_index;
@@ -1097,9 +1218,26 @@ module reorder_windows
   logic   check_busy;
   logic [255:0] urgent_onehot;
 
-  assign urgent_stage = !urgent_valid && (retry_valid || urgent_mask != '0);
-  assign retry_take   = urgent_stage && retry_valid;
-  assign mask_take    = urgent_stage && !retry_valid;
+  // A staged queue that a map write holds moves to the park register, and the
+  // stage goes on with the next urgent queue. The park register gives its
+  // queue back to the stage, ahead of everything else, once the hold has
+  // ended. Both compares with the held queue are registered; a released
+  // parked queue and a newly held staged queue are exchanged.
+  logic   park;
+  logic   park_valid;
+  logic   park_held;
+  logic   park_ready;
+  queue_t park_queue;
+  logic   staged_held;
+  logic   staged_held_now;
+
+  assign park_ready      = park_valid && !park_held;
+  assign park            = urgent_valid && staged_held;
+  assign staged_held_now = map_busy && urgent_queue == held_queue;
+
+  assign urgent_stage = (!urgent_valid || park) && (park_ready || retry_valid || urgent_mask != '0);
+  assign retry_take   = urgent_stage && !park_ready && retry_valid;
+  assign mask_take    = urgent_stage && !park_ready && !retry_valid;
   assign urgent_load  = urgent_head_valid && (urgent_mask == '0 || (mask_take && urgent_rest == '0));
 
   always_comb begin
@@ -1109,6 +1247,8 @@ module reorder_windows
         urgent_source[2:0] = 3'(b);
     if (retry_valid)
       urgent_source = retry_queue;
+    if (park_ready)
+      urgent_source = park_queue;
   end
 
   // The staged queue is checked against BUSY through a one-hot register, not
@@ -1123,6 +1263,9 @@ module reorder_windows
       urgent_mask  <= '0;
       urgent_valid <= 1'b0;
       urgent_free  <= 1'b0;
+      staged_held  <= 1'b0;
+      park_valid   <= 1'b0;
+      park_held    <= 1'b0;
     end else begin
       if (urgent_load) begin
         urgent_index <= urgent_head.index;
@@ -1131,18 +1274,28 @@ module reorder_windows
         urgent_mask <= urgent_rest;
       if (urgent_stage)
         urgent_valid <= 1'b1;
-      else if (pick && take_urgent)
+      else if (park || (pick && take_urgent))
         urgent_valid <= 1'b0;
-      urgent_free <= !urgent_stage && !check_busy;
+      urgent_free <= !urgent_stage && !check_busy && !staged_held_now;
+      staged_held <= !urgent_stage && staged_held_now;
+
+      if (park)
+        park_valid <= 1'b1;
+      else if (urgent_stage && park_ready)
+        park_valid <= 1'b0;
+      park_held <= park || (map_busy && park_queue == held_queue);
     end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     if (urgent_stage) begin
       urgent_queue  <= urgent_source;
       urgent_onehot <= 256'(1) << urgent_source;
     end
+    if (park)
+      park_queue <= urgent_queue;
+  end
 
-  assign urgent_present = urgent_valid || retry_valid || urgent_mask != '0;
+  assign urgent_present = urgent_valid || retry_valid || urgent_mask != '0 || park_ready;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk or posedge reset)
@@ -1268,6 +1421,7 @@ module reorder_windows
       sequencer         <= SEQ_IDLE;
       step              <= '0;
       map_busy          <= 1'b0;
+      held_onehot       <= '0;
       map_write_pointer <= '0;
       map_read_pointer  <= '0;
       map_count         <= '0;
@@ -1293,8 +1447,9 @@ module reorder_windows
           if (!init_active) begin
             step <= '0;
             if (map_count != '0) begin
-              sequencer <= SEQ_MAP;
-              map_busy  <= 1'b1;
+              sequencer   <= SEQ_MAP;
+              map_busy    <= 1'b1;
+              held_onehot <= 256'(1) << map_pending_queue;
             end else begin
               sequencer     <= SEQ_SWEEP;
               sweep_recheck <= recheck_valid && recheck_turn;
@@ -1304,8 +1459,9 @@ module reorder_windows
         SEQ_MAP: begin
           step <= step + 1'b1;
           if (map_done) begin
-            sequencer <= SEQ_IDLE;
-            map_busy  <= 1'b0;
+            sequencer   <= SEQ_IDLE;
+            map_busy    <= 1'b0;
+            held_onehot <= '0;
             if (port_changed && !old_fence_live && !old_all_checked) begin
               recheck_valid <= 1'b1;
               recheck_queue <= sequence_queue;
@@ -1334,6 +1490,7 @@ module reorder_windows
 
   always_ff @(posedge clk) begin
     if (sequencer == SEQ_IDLE) begin
+      held_queue     <= map_pending_queue;
       sequence_queue <= map_count != '0 ? map_pending_queue
                       : recheck_valid && recheck_turn ? recheck_queue : fence_sweep_queue;
       sequence_port  <= map_pending_port;
@@ -1463,6 +1620,71 @@ module reorder_windows
         else $error("reorder_windows: more free requests than cells");
 `endif
 
-  assign hold = init_active || map_busy;
+`ifndef SYNTHESIS
+  // The head of a queue that is neither BUSY nor in P2 or P3 is armed with its
+  // own tagging time from the fourth cycle after its reservation or after the
+  // end of the run that stopped at it.
+  logic [7:0] stamp_model [16384];
+
+  always_ff @(posedge clk)
+    if (reserve_valid)
+      stamp_model[reserve_address] <= now;
+
+  for (genvar b = 0; b < 8; b++) begin : arm_check
+    logic [1:0] unarmed [32];
+
+    always_ff @(posedge clk or posedge reset)
+      if (reset) begin
+        for (int i = 0; i < 32; i++)
+          unarmed[i] <= '0;
+      end else
+        for (int i = 0; i < 32; i++) begin
+          automatic queue_t     queue   = {5'(i), 3'(b)};
+          automatic seq_t       head    = head_pick.cells[queue];
+          automatic logic [8:0] word    = last_arm[queue] ? {1'b1, hole_bank[b].arm_table.cells[i]}
+                                                          : hole_bank[b].run_table.cells[i];
+          automatic logic       waiting = !init_active && head[6:0] != tail_pick.cells[queue] && !busy[queue]
+                                       && !(p2_valid && p2_queue == queue) && !(p3_valid && p3_queue == queue);
+          if (waiting && word != {1'b1, stamp_model[{queue, head[5:0]}]}) begin
+            assert (unarmed[i] != 2'd3)
+              else $error("reorder_windows: head %0d of queue %0d not armed with its stamp", head, queue);
+            if (unarmed[i] != 2'd3)
+              unarmed[i] <= unarmed[i] + 1'b1;
+          end else
+            unarmed[i] <= '0;
+        end
+  end
+
+  // no pick of the held queue passes P1 of steps 1 to 8, and no read of it in
+  // steps 0 to 7 releases
+  logic   held_valid_delay [2];
+  queue_t held_queue_delay [2];
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      held_valid_delay[0] <= 1'b0;
+      held_valid_delay[1] <= 1'b0;
+    end else begin
+      held_valid_delay[0] <= map_busy;
+      held_valid_delay[1] <= held_valid_delay[0];
+    end
+
+  always_ff @(posedge clk) begin
+    held_queue_delay[0] <= held_queue;
+    held_queue_delay[1] <= held_queue_delay[0];
+  end
+
+  always_ff @(posedge clk or posedge reset)
+    if (!reset) begin
+      assert (!(p2_valid && held_valid_delay[1] && p2_queue == held_queue_delay[1]))
+        else $error("reorder_windows: held queue %0d picked", p2_queue);
+      assert (!(rel_valid && held_valid_delay[1] && rel_queue == held_queue_delay[1]))
+        else $error("reorder_windows: held queue %0d released", rel_queue);
+      assert (!(park && park_valid && !park_ready))
+        else $error("reorder_windows: queue %0d parked over held queue %0d", urgent_queue, park_queue);
+    end
+`endif
+
+  assign hold = init_active;
 
 endmodule
