@@ -1029,6 +1029,7 @@ module reorder_windows
   logic [255:0]     last_next;
   logic [7:0]       last_select;
   logic [4:0]       sweep_index;
+  logic [4:0]       sweep_ahead;
   logic [7:0][8:0]  hole_word;
   logic [7:0][7:0]  arm_word;
   logic [7:0][8:0]  hole_held;
@@ -1053,16 +1054,22 @@ module reorder_windows
       last_next[q] = (arm_write && arm_write_queue == 8'(q))
                   || (last_arm[q] && !(end_run_valid && end_run_queue == 8'(q)));
 
-  // the table choice is registered one cycle ahead of its read from the next
-  // value of LAST, so it is exact in the cycle of the read
+  // The table choice is registered one cycle ahead of its read from the next
+  // value of LAST, so it is exact in the cycle of the read. It is formed from
+  // LAST and the two writes of this cycle directly, not through the 256-bit
+  // next value.
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       last_arm    <= '0;
       last_select <= '0;
+      sweep_ahead <= 5'd1;
     end else begin
-      last_arm <= last_next;
+      last_arm    <= last_next;
+      sweep_ahead <= sweep_ahead + 1'b1;
       for (int b = 0; b < 8; b++)
-        last_select[b] <= last_next[{5'(sweep_index + 1'b1), 3'(b)}];
+        last_select[b] <= (arm_write && arm_write_queue == {sweep_ahead, 3'(b)})
+                       || (last_arm[{sweep_ahead, 3'(b)}]
+                           && !(end_run_valid && end_run_queue == {sweep_ahead, 3'(b)}));
     end
 
   for (genvar b = 0; b < 8; b++) begin : hole_bank
@@ -1184,12 +1191,9 @@ module reorder_windows
     .count     (urgent_count)
   );
 
-  always_comb begin
-    urgent_lowest = '0;
-    for (int b = 7; b >= 0; b--)
-      if (urgent_mask[b])
-        urgent_lowest = 8'(1) << b;
-  end
+  function automatic logic [7:0] lowest(input logic [7:0] mask);
+    return mask & (~mask + 8'd1);
+  endfunction
 
   assign urgent_rest = urgent_mask & ~urgent_lowest;
 
@@ -1240,11 +1244,12 @@ module reorder_windows
   assign mask_take    = urgent_stage && !park_ready && !retry_valid;
   assign urgent_load  = urgent_head_valid && (urgent_mask == '0 || (mask_take && urgent_rest == '0));
 
+  // the lowest queue of the mask is kept one-hot in a register, so its number
+  // is a plain OR and the source select stays two levels ahead of the decode
   always_comb begin
     urgent_source = {urgent_index, 3'd0};
     for (int b = 0; b < 8; b++)
-      if (urgent_lowest[b])
-        urgent_source[2:0] = 3'(b);
+      urgent_source[2:0] |= urgent_lowest[b] ? 3'(b) : 3'd0;
     if (retry_valid)
       urgent_source = retry_queue;
     if (park_ready)
@@ -1259,19 +1264,23 @@ module reorder_windows
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
-      urgent_index <= '0;
-      urgent_mask  <= '0;
-      urgent_valid <= 1'b0;
+      urgent_index  <= '0;
+      urgent_mask   <= '0;
+      urgent_lowest <= '0;
+      urgent_valid  <= 1'b0;
       urgent_free  <= 1'b0;
       staged_held  <= 1'b0;
       park_valid   <= 1'b0;
       park_held    <= 1'b0;
     end else begin
       if (urgent_load) begin
-        urgent_index <= urgent_head.index;
-        urgent_mask  <= urgent_head.mask;
-      end else if (mask_take)
-        urgent_mask <= urgent_rest;
+        urgent_index  <= urgent_head.index;
+        urgent_mask   <= urgent_head.mask;
+        urgent_lowest <= lowest(urgent_head.mask);
+      end else if (mask_take) begin
+        urgent_mask   <= urgent_rest;
+        urgent_lowest <= lowest(urgent_rest);
+      end
       if (urgent_stage)
         urgent_valid <= 1'b1;
       else if (park || (pick && take_urgent))
@@ -1682,6 +1691,8 @@ module reorder_windows
         else $error("reorder_windows: held queue %0d released", rel_queue);
       assert (!(park && park_valid && !park_ready))
         else $error("reorder_windows: queue %0d parked over held queue %0d", urgent_queue, park_queue);
+      assert (urgent_lowest == lowest(urgent_mask) && sweep_ahead == 5'(sweep_index + 1'b1))
+        else $error("reorder_windows: registered lowest urgent queue or sweep index ahead is wrong");
     end
 `endif
 
