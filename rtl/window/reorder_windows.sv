@@ -656,31 +656,36 @@ module reorder_windows
   // flags one cycle late, through the registered wake, so a pick popped in
   // cycle a has seen every reservation up to a - 2. The head is a register,
   // so the read stage starts from flip-flops.
-  pick_t       p4_pick;
-  pick_t       pick_slot [4];
+  logic        p4_reserved;
+  queue_t      slot_number [4];
+  seq_t        slot_head [4];
+  logic [3:0]  slot_reserved;
+  logic [3:0]  slot_urgent;
   logic [1:0]  pick_write_pointer;
   logic [1:0]  pick_read_pointer;
   logic [2:0]  pick_stored;
   logic        pick_load;
 
-  assign p4_pick    = '{number: p4_queue, head: p4_head, urgent: p4_urgent,
-                        reserved: p4_head[6:0] != p4_tail
-                               || (reserve_wake && reserve_wake_queue == p4_queue)};
+  assign p4_reserved = p4_head[6:0] != p4_tail || (reserve_wake && reserve_wake_queue == p4_queue);
   assign pick_load  = pick_stored != '0 && (!pick_ready || pick_pop);
   assign pick_count = pick_stored + 3'(pick_ready);
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++)
-      if (reserve_wake && pick_slot[i].number == reserve_wake_queue)
-        pick_slot[i].reserved <= 1'b1;
-    if (p4_valid)
-      pick_slot[pick_write_pointer] <= p4_pick;
+      if (p4_valid && pick_write_pointer == 2'(i)) begin
+        slot_number[i]   <= p4_queue;
+        slot_head[i]     <= p4_head;
+        slot_reserved[i] <= p4_reserved;
+        slot_urgent[i]   <= p4_urgent;
+      end else if (reserve_wake && slot_number[i] == reserve_wake_queue)
+        slot_reserved[i] <= 1'b1;
 
-    if (pick_load) begin
-      pick_head <= pick_slot[pick_read_pointer];
-      if (reserve_wake && pick_slot[pick_read_pointer].number == reserve_wake_queue)
-        pick_head.reserved <= 1'b1;
-    end else if (reserve_wake && pick_head.number == reserve_wake_queue)
+    if (pick_load)
+      pick_head <= {slot_number[pick_read_pointer], slot_head[pick_read_pointer],
+                    slot_reserved[pick_read_pointer]
+                    || (reserve_wake && slot_number[pick_read_pointer] == reserve_wake_queue),
+                    slot_urgent[pick_read_pointer]};
+    else if (reserve_wake && pick_head.number == reserve_wake_queue)
       pick_head.reserved <= 1'b1;
   end
 
@@ -1032,6 +1037,9 @@ module reorder_windows
   logic [4:0]       sweep_ahead;
   logic [7:0][8:0]  hole_word;
   logic [7:0][7:0]  arm_word;
+  logic [7:0][8:0]  run_read;
+  logic [7:0][7:0]  arm_read;
+  logic [7:0]       stale_ahead;
   logic [7:0][8:0]  hole_held;
   logic [4:0]       hole_held_index;
 
@@ -1054,22 +1062,26 @@ module reorder_windows
       last_next[q] = (arm_write && arm_write_queue == 8'(q))
                   || (last_arm[q] && !(end_run_valid && end_run_queue == 8'(q)));
 
-  // The table choice is registered one cycle ahead of its read from the next
-  // value of LAST, so it is exact in the cycle of the read. It is formed from
-  // LAST and the two writes of this cycle directly, not through the 256-bit
-  // next value.
+  // Both tables and LAST are read one cycle ahead of the age compare, at the
+  // next index, and registered, which takes the table read off the compare.
+  // The words compared in cycle n then hold the writes up to n - 2, and a
+  // served entry written in n - 1 is caught by stale_ahead.
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       last_arm    <= '0;
-      last_select <= '0;
       sweep_ahead <= 5'd1;
     end else begin
       last_arm    <= last_next;
       sweep_ahead <= sweep_ahead + 1'b1;
-      for (int b = 0; b < 8; b++)
-        last_select[b] <= (arm_write && arm_write_queue == {sweep_ahead, 3'(b)})
-                       || (last_arm[{sweep_ahead, 3'(b)}]
-                           && !(end_run_valid && end_run_queue == {sweep_ahead, 3'(b)}));
+    end
+
+  always_ff @(posedge clk)
+    for (int b = 0; b < 8; b++) begin
+      last_select[b] <= last_arm[{sweep_ahead, 3'(b)}];
+      run_read[b]    <= hole_word[b];
+      arm_read[b]    <= arm_word[b];
+      stale_ahead[b] <= (end_run_valid && end_run_moved && end_run_queue == {sweep_ahead, 3'(b)})
+                     || (arm_write && arm_write_queue == {sweep_ahead, 3'(b)});
     end
 
   for (genvar b = 0; b < 8; b++) begin : hole_bank
@@ -1084,7 +1096,7 @@ module reorder_windows
       .write       (bank_write),
       .write_index (init_active ? init_queue[7:3] : end_run_queue[7:3]),
       .write_data  (init_active ? 9'd0 : {end_run_reserved, end_run_stamp}),
-      .read_index  (sweep_index),
+      .read_index  (sweep_ahead),
       .read_data   (hole_word[b])
     );
 
@@ -1093,16 +1105,16 @@ module reorder_windows
       .write       (arm_bank_write),
       .write_index (arm_write_queue[7:3]),
       .write_data  (arm_write_stamp),
-      .read_index  (sweep_index),
+      .read_index  (sweep_ahead),
       .read_data   (arm_word[b])
     );
   end
 
   // An entry read while its queue is urgent or in an urgent run is not
   // reported, nor one whose word is replaced by an arming write or by the end
-  // of a run that released an entry, in the cycle of the read or the cycle
-  // after. A run that released nothing rewrites the same head, so it stops no
-  // report.
+  // of a run that released an entry, from the cycle before the compare to the
+  // cycle after it. A run that released nothing rewrites the same head, so it
+  // stops no report.
   logic [7:0]   hole_expiring;
   logic [7:0]   hole_old;
   logic [7:0]   hole_old_next;
@@ -1118,14 +1130,15 @@ module reorder_windows
     logic run_old;
     logic arm_old;
     logic moved_write;
-    assign run_old          = hole_word[b][8] && 8'(now_next - hole_word[b][7:0]) > timeout_next;
-    assign arm_old          = 8'(now_next - arm_word[b]) > timeout_next;
+    assign run_old          = run_read[b][8] && 8'(now_next - run_read[b][7:0]) > timeout_next;
+    assign arm_old          = 8'(now_next - arm_read[b]) > timeout_next;
     assign hole_old_next[b] = last_select[b] ? arm_old : run_old;
     assign moved_write      = end_run_valid && end_run_moved && end_run_queue == {hole_held_index, 3'(b)};
     assign hole_expiring[b] = hole_old[b] && !init_active && !hole_rewritten[b] && !moved_write
                            && !(arm_write && arm_write_queue == {hole_held_index, 3'(b)})
                            && !urgent_run[{hole_held_index, 3'(b)}] && !urgent[{hole_held_index, 3'(b)}];
-    assign hole_stale[b]    = (end_run_valid && end_run_moved && end_run_queue == {sweep_index, 3'(b)})
+    assign hole_stale[b]    = stale_ahead[b]
+                           || (end_run_valid && end_run_moved && end_run_queue == {sweep_index, 3'(b)})
                            || (arm_write && arm_write_queue == {sweep_index, 3'(b)});
   end
 
@@ -1144,7 +1157,7 @@ module reorder_windows
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++)
-      hole_held[b] <= last_select[b] ? {1'b1, arm_word[b]} : hole_word[b];
+      hole_held[b] <= last_select[b] ? {1'b1, arm_read[b]} : run_read[b];
     hole_old        <= hole_old_next;
     hole_held_index <= sweep_index;
     hole_index      <= hole_held_index;
@@ -1639,29 +1652,28 @@ module reorder_windows
     if (reserve_valid)
       stamp_model[reserve_address] <= now;
 
-  for (genvar b = 0; b < 8; b++) begin : arm_check
-    logic [1:0] unarmed [32];
+  for (genvar q = 0; q < 256; q++) begin : arm_check
+    logic [1:0] unarmed;
+    seq_t       head;
+    logic [8:0] word;
+    logic       waiting;
+
+    assign head    = head_pick.cells[q];
+    assign word    = last_arm[q] ? {1'b1, hole_bank[q % 8].arm_table.cells[q / 8]}
+                                 : hole_bank[q % 8].run_table.cells[q / 8];
+    assign waiting = !init_active && head[6:0] != tail_pick.cells[q] && !busy[q]
+                  && !(p2_valid && p2_queue == 8'(q)) && !(p3_valid && p3_queue == 8'(q));
 
     always_ff @(posedge clk or posedge reset)
-      if (reset) begin
-        for (int i = 0; i < 32; i++)
-          unarmed[i] <= '0;
+      if (reset)
+        unarmed <= '0;
+      else if (waiting && word != {1'b1, stamp_model[{8'(q), head[5:0]}]}) begin
+        assert (unarmed != 2'd3)
+          else $error("reorder_windows: head %0d of queue %0d not armed with its stamp", head, q);
+        if (unarmed != 2'd3)
+          unarmed <= unarmed + 1'b1;
       end else
-        for (int i = 0; i < 32; i++) begin
-          automatic queue_t     queue   = {5'(i), 3'(b)};
-          automatic seq_t       head    = head_pick.cells[queue];
-          automatic logic [8:0] word    = last_arm[queue] ? {1'b1, hole_bank[b].arm_table.cells[i]}
-                                                          : hole_bank[b].run_table.cells[i];
-          automatic logic       waiting = !init_active && head[6:0] != tail_pick.cells[queue] && !busy[queue]
-                                       && !(p2_valid && p2_queue == queue) && !(p3_valid && p3_queue == queue);
-          if (waiting && word != {1'b1, stamp_model[{queue, head[5:0]}]}) begin
-            assert (unarmed[i] != 2'd3)
-              else $error("reorder_windows: head %0d of queue %0d not armed with its stamp", head, queue);
-            if (unarmed[i] != 2'd3)
-              unarmed[i] <= unarmed[i] + 1'b1;
-          end else
-            unarmed[i] <= '0;
-        end
+        unarmed <= '0;
   end
 
   // no pick of the held queue passes P1 of steps 1 to 8, and no read of it in
