@@ -489,14 +489,14 @@ with its own tagging time from the fourth cycle after its reservation or after
 the end of the run that stopped at it, whichever is later, however many queues
 are woken. A simulation assertion checks this for every queue in every cycle.
 
-The eight banks of each table are read at the same index every cycle, so all
-256 queues are checked every 32 cycles. For every bank the sweeper takes the
-word of the table that LAST names, registered one cycle ahead from the next
-value of LAST, so it is exact in the cycle of the read. An armed word that has
-expired is found in the cycle of the read (*n*), against the values that
-``now`` and the timeout take at the end of that cycle, registered in *n* + 1,
-and in *n* + 2 its queue is pushed into the urgent FIFO and URGENT is set,
-which reads set from *n* + 3. The thread that then takes the queue releases the
+The eight banks of each table are checked at the same index every cycle, so
+all 256 queues are checked every 32 cycles. Both tables and LAST are read in
+the cycle before the check, at its index, and registered, so the words checked
+in cycle *n* hold every write up to *n* - 2. For every bank the sweeper takes
+the word of the table that LAST names. An armed word that has expired is found
+in the check cycle *n*, against the values that ``now`` and the timeout take at
+the end of that cycle, registered in *n* + 1, and in *n* + 2 its queue is
+pushed into the urgent FIFO and URGENT is set, which reads set from *n* + 3. The thread that then takes the queue releases the
 head as a hole at its second look, and continues with the entries behind it,
 each of which is checked against its own tagging time, until it has released
 one that has not expired. A head that became ready or dropped in the meantime
@@ -505,10 +505,10 @@ HOLE_RUN with that entry.
 
 A word is not reported when its queue has URGENT set or is in an urgent run (a
 register per queue, set by the urgent pick in P3 and cleared at the end of the
-run), or when, in the cycle of the read or the cycle after, the queue is armed
-by a reservation or its HOLE_RUN word is written by the end of a run that
-released an entry. In those cases the word read can belong to an entry that
-has been served. The end of a run that released nothing rewrites the word of
+run), or when, in the cycle before the check, the cycle of the check or the
+cycle after, the queue is armed by a reservation or its HOLE_RUN word is
+written by the end of a run that released an entry. In those cases the word
+checked can belong to an entry that has been served. The end of a run that released nothing rewrites the word of
 the same head, so it does not stop the report, and the head of a queue that
 waits for its expiry is never passed over by the sweeper.
 
@@ -811,7 +811,7 @@ beyond the head at which each of them starts. No term is measured.
      - ``now - stamp`` exceeds *T* at most this long after the reservation
    * - sweep
      - 32
-     - the first read that finds the head expired is at most 30 cycles after the expiry, and the queue is pushed two cycles after that read
+     - the first check that finds the head expired is at most 30 cycles after the expiry, and the queue is pushed two cycles after that check
    * - pick
      - 16
      - push to first look with no urgent run ahead, both threads in ordinary runs and four ordinary picks ahead, the queue's own last
@@ -834,11 +834,11 @@ beyond the head at which each of them starts. No term is measured.
      - 2,032 + (93 + *U*) / 0.76
      - within 2,655 for *U* up to 380 cycles, 87 runs when *K* is 0
 
-The sweep reads the HOLE word of the head every 32 cycles. A read in cycle
-*n* compares the word against the values of *n* + 1, so the first read that
+The sweep checks the HOLE word of the head every 32 cycles. A check in cycle
+*n* compares the word against the values of *n* + 1, so the first check that
 finds the head expired is at most 30 cycles after the expiry, and the queue is
 pushed in *n* + 2. Nothing can make the sweeper pass over the head while it
-waits for that read. A run of its queue releases nothing, because the head is
+waits for that check. A run of its queue releases nothing, because the head is
 the entry it would have to release first, and no reservation of the queue arms
 a word, because the entry of such a reservation is not the head. The step
 holds for every head, because every head is armed from the fourth cycle after
