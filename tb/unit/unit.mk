@@ -42,8 +42,8 @@ async_fifo_fixed_TOP     := async_fifo
 
 UNITS := framer register_bus reorder parser secded lookup mac async_fifo async_fifo_fixed rx_delay register_reset
 
-.PHONY: all $(UNITS) lookup_unfenced
-all: $(UNITS) lookup_unfenced
+.PHONY: all $(UNITS) lookup_unfenced reorder_unarmed
+all: $(UNITS) lookup_unfenced reorder_unarmed
 
 $(UNITS):
 	@mkdir -p $(BUILD)/$@
@@ -65,3 +65,20 @@ lookup_unfenced:
 	timeout 900 $(BUILD)/$@/Vlookup_tb '+only=host write during a lookup' > $(BUILD)/$@/run.log 2>&1; \
 	  grep -E 'fail: host write during lookup|passed, ' $(BUILD)/$@/run.log; \
 	  grep -qE '^[0-9]+ passed, [1-9][0-9]* failed$$' $(BUILD)/$@/run.log && grep -q 'fail: host write during lookup' $(BUILD)/$@/run.log
+
+# The arming cases on a copy of the reorder windows whose reservations never
+# write HOLE_ARM. The copy is built without the windows' assertions, so the
+# testbench's own wait check has to find the fault, and the target passes only
+# when arming_release_offsets and burst_all_queues fail on waits over the bound.
+UNARMED := $(BUILD)/reorder_unarmed/reorder_windows.sv
+
+reorder_unarmed:
+	@mkdir -p $(BUILD)/$@
+	sed "s/      arm_write <= arm_valid;/      arm_write <= 1'b0;/" rtl/window/reorder_windows.sv > $(UNARMED)
+	@[ "$$(diff rtl/window/reorder_windows.sv $(UNARMED) | grep -c '^>')" = 1 ] || { echo "arming write not found in reorder_windows.sv"; exit 1; }
+	$(VERILATOR) $(reorder_FLAGS) +define+SYNTHESIS --top-module reorder_tb -Mdir $(BUILD)/$@ \
+	  $(patsubst rtl/window/reorder_windows.sv,$(UNARMED),$(reorder_SOURCES)) > $(BUILD)/$@/build.log 2>&1 || { tail -50 $(BUILD)/$@/build.log; exit 1; }
+	timeout 300 $(BUILD)/$@/Vreorder_tb +test=arming > $(BUILD)/$@/run.log 2>&1; \
+	  grep -E '^(pass|FAIL) |longest wait' $(BUILD)/$@/run.log; \
+	  grep -q '^FAIL arming_release_offsets$$' $(BUILD)/$@/run.log && grep -q '^FAIL burst_all_queues$$' $(BUILD)/$@/run.log \
+	    && grep -qE 'waited [0-9]+ cycles, bound' $(BUILD)/$@/run.log
