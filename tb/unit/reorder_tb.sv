@@ -371,6 +371,9 @@ module reorder_tb;
     watch_episodes();
     watch_trials();
     watch_unchanged();
+    watch_model();
+    if (dut.windows.park)
+      park_events++;
 
     // releases, seen at the output stage of the scheduler
     if (dut.windows.out_valid && $test$plusargs("trace"))
@@ -906,6 +909,8 @@ module reorder_tb;
         aim_write();
     end else if (unchanged_queue.size() != 0)
       drive_unchanged();
+    else if (model_queue != NOT_YET)
+      drive_model();
     else if (pending_remaps.size() != 0) begin
       if (cycle >= next_map_cycle) begin
         pick = pending_remaps.pop_front();
@@ -2568,6 +2573,7 @@ module reorder_tb;
   // ceiling. Every queue is written at most once, as the host rule demands.
   bit aim_staged;
   int idle_writes;
+  int park_events;
 
   task automatic aim_write();
     int target;
@@ -2605,13 +2611,16 @@ module reorder_tb;
     wait_cycles(16 * 127 - 100);
     writes_before = all_write_cycles.size();
     idle_writes = 0;
+    park_events = 0;
     aim_staged = 1'b1;
     while (stream.size() != 0 || dut.windows.urgent != '0 || urgent_in_flight())
       @(posedge core_clk);
     aim_staged = 1'b0;
     end_burst("staged writes");
-    $display("staged writes: %0d holes, %0d writes (%0d of idle queues), at most %0d urgent runs ahead of a head",
-             STAGED_HOLES, all_write_cycles.size() - writes_before, idle_writes, case_runs);
+    $display("staged writes: %0d holes, %0d writes (%0d of idle queues), %0d passed over while staged, at most %0d urgent runs ahead of a head",
+             STAGED_HOLES, all_write_cycles.size() - writes_before, idle_writes, park_events, case_runs);
+    if (park_events == 0)
+      fail("staged writes: no write found its queue staged");
     finish_test("staged_urgent_writes", errors_before);
   endtask
 
@@ -2705,6 +2714,276 @@ module reorder_tb;
              cut);
     unchanged_queue.delete();
     finish_test("unchanged_writes", errors_before);
+  endtask
+
+  // Release 1.2 counterexamples of the release model, one case each, in a
+  // quiet unit. Each trial ends with a write of its queue's own map entry,
+  // unchanged, whose hold keeps the next ordinary pick of the queue away for
+  // eight cycles, so a head left unarmed meets the armed-head assertion of
+  // the windows and, through its expiry, the wait bound.
+  longint model_trigger;
+  int     model_queue = NOT_YET;
+  int     model_kind;
+  longint model_request;
+  longint model_write;
+  longint model_p4 [$];
+  longint model_pop [$];
+  longint model_staged;
+
+  localparam int MODEL_PICK  = 0;   // P4 and pops of ordinary picks of the queue
+  localparam int MODEL_STAGE = 1;   // the queue staged as urgent
+
+  task automatic watch_model();
+    if (model_queue == NOT_YET)
+      return;
+    if (dut.windows.p4_valid && int'(dut.windows.p4_queue) == model_queue)
+      model_p4.push_back(cycle);
+    if (dut.windows.pick_pop && int'(dut.windows.pick_head.number) == model_queue)
+      model_pop.push_back(cycle);
+    if (model_staged == NOT_YET && dut.windows.urgent_valid && int'(dut.windows.urgent_queue) == model_queue)
+      model_staged = cycle;
+  endtask
+
+  task automatic drive_model();
+    if (model_queue == NOT_YET)
+      return;
+    if (model_request != NOT_YET && cycle >= model_request) begin
+      order_frame(3, 0, index_of(model_queue), 64, FATE_LOST);
+      model_request = NOT_YET;
+    end
+    if (model_write != NOT_YET && cycle >= model_write && cycle + 1 - last_write_any >= MAP_SPACING) begin
+      remap(model_queue, tb_map[model_queue]);
+      model_write = NOT_YET;
+    end
+  endtask
+
+  task automatic model_begin(input int queue);
+    model_queue   = queue;
+    model_request = NOT_YET;
+    model_write   = NOT_YET;
+    model_staged  = NOT_YET;
+    model_p4.delete();
+    model_pop.delete();
+  endtask
+
+  task automatic model_wait(input int cycles);
+    longint start;
+    start = cycle;
+    while (cycle < start + cycles)
+      @(posedge core_clk);
+  endtask
+
+  // the lost frame of a trial leaves as a hole, within the bound
+  task automatic model_end(input string name);
+    int frame;
+    frame = frame_count - 1;
+    guard_release(frame);
+    if (f_queue[frame] != model_queue || f_kind[frame] != KIND_HOLE)
+      fail($sformatf("%s: the lost frame of queue %0d not released as a hole", name, model_queue));
+    model_queue = NOT_YET;
+  endtask
+
+  task automatic guard_release(input int frame);
+    longint start;
+    start = cycle;
+    while (f_kind[frame] == NOT_YET && cycle < start + WAIT_LIMIT)
+      @(posedge core_clk);
+  endtask
+
+  // arm_at_reservation: a reservation into an idle empty queue, with the
+  // write's hold starting two cycles before to four cycles after it
+  task automatic test_arm_at_reservation();
+    int errors_before;
+    errors_before = errors;
+    clean_fates(1'b1);
+    hold_marks = 1'b1;
+    for (int offset = -2; offset <= 4; offset++) begin
+      model_begin(32 + offset + 2);
+      wait_cycles(2);
+      // request taken in the next cycle, reserved three cycles later; step 0
+      // of the write comes two cycles after it is presented
+      model_request = cycle;
+      model_write   = cycle + 2 + offset;
+      model_wait(40);
+      if (f_grant[frame_count - 1] - 1 - (write_cycles[model_queue][$] + 2) != -offset)
+        $display("arm at reservation: reservation %0d cycles after step 0, planned %0d",
+                 f_grant[frame_count - 1] - 1 - (write_cycles[model_queue][$] + 2), -offset);
+      model_end("arm at reservation");
+      drain("arm at reservation");
+    end
+    finish_test("arm_at_reservation", errors_before);
+  endtask
+
+  // arm_last_release and arm_write_same_cycle: an ordinary run releases the
+  // one reserved entry E - 1 of its queue, and E is reserved from the cycle of
+  // the pick's table read to two cycles after the decision that releases
+  // E - 1; step 0 of the write comes two cycles after that decision, so the
+  // read of E is made under the hold and no pick of the queue follows until
+  // step 9
+  task automatic test_arm_last_release();
+    int errors_before;
+    int previous;
+    int offset;
+    bit covered [int];
+    string seen;
+    errors_before = errors;
+    clean_fates(1'b1);
+    hold_marks = 1'b1;
+    seen = "";
+    for (int delay = 0; delay < 14; delay++) begin
+      model_begin(40 + delay);
+      fill_queue(40 + delay, 1, 64, 2);
+      previous = directed_frames[0];
+      f_end_bad[previous] = 1'b0;
+
+      // the end report completes E - 1 and wakes the queue; the pick follows
+      // at a fixed latency in a quiet unit
+      model_trigger = cycle;
+      model_p4.delete();
+      model_pop.delete();
+      deliver_end(previous);
+      model_request = cycle + delay;
+      model_write   = cycle + 12;
+      model_wait(60);
+      if (model_pop.size() == 0 || write_cycles[model_queue][$] + 2 - (f_release_at[previous] - 2) != 2)
+        fail($sformatf("arm last release: step 0 of the write %0d cycles after the decision that releases E - 1, not 2",
+                       write_cycles[model_queue][$] + 2 - (f_release_at[previous] - 2)));
+      offset = int'(f_grant[frame_count - 1] - 1 - (f_release_at[previous] - 2));
+      if ($test$plusargs("model_trace"))
+        $display("arm last release: trigger %0d, p4 %p, pops %p, decision of E - 1 %0d, reservation %0d, step 0 %0d", model_trigger, model_p4, model_pop,
+                 f_release_at[previous] - 2, f_grant[frame_count - 1] - 1, write_cycles[model_queue][$] + 2);
+      covered[offset] = 1'b1;
+      seen = {seen, $sformatf(" %0d", offset)};
+      if (f_kind[previous] != KIND_READY)
+        fail("arm last release: E - 1 not released ready");
+      model_end("arm last release");
+      drain("arm last release");
+    end
+    $display("arm last release: reservations at%s cycles from the decision that releases E - 1", seen);
+    for (int o = -4; o <= 2; o++)
+      if (!covered.exists(o))
+        fail($sformatf("arm last release: no reservation at offset %0d", o));
+    finish_test("arm_last_release", errors_before);
+  endtask
+
+  // arm_pick_in_fifo: the end report of E - 1 is written in the cycle of its
+  // second look, so WAKE stays set when the run releases it, and the pick of
+  // the emptied queue that follows meets the reservation of E from before its
+  // table read to its pop
+  task automatic test_arm_pick_in_fifo();
+    int errors_before;
+    int previous;
+    int offset;
+    bit covered [int];
+    string seen;
+    errors_before = errors;
+    clean_fates(1'b1);
+    hold_marks = 1'b1;
+    seen = "";
+    for (int delay = 4; delay < 18; delay++) begin
+      model_begin(60 + delay);
+      fill_queue(60 + delay, 1);
+      previous = directed_frames[0];
+      f_verdict[previous] = 1;
+      f_end_bad[previous] = 1'b0;
+      model_p4.delete();
+      model_pop.delete();
+      deliver_verdict(previous);
+      while (model_p4.size() == 0 && cycle < f_grant[previous] + 200)
+        @(posedge core_clk);
+      deliver_end(previous);
+      model_request = cycle + delay;
+      while (model_pop.size() < 2 && cycle < f_grant[previous] + 400)
+        @(posedge core_clk);
+      model_write = cycle;
+      model_wait(60);
+      if (model_p4.size() < 2)
+        fail("arm pick in fifo: no pick of the emptied queue");
+      else begin
+        offset = int'(f_grant[frame_count - 1] - 1 - (model_p4[1] - 4));
+        covered[offset] = 1'b1;
+        seen = {seen, $sformatf(" %0d", offset)};
+      end
+      model_end("arm pick in fifo");
+      drain("arm pick in fifo");
+    end
+    $display("arm pick in fifo: reservations at t +%s, t the P0 cycle of the pick of the emptied queue", seen);
+    for (int o = 3; o <= 5; o++)
+      if (!covered.exists(o))
+        fail($sformatf("arm pick in fifo: no reservation at t + %0d", o));
+    finish_test("arm_pick_in_fifo", errors_before);
+  endtask
+
+  // stage_passes_held: A and B are tagged in one tick and expire in one
+  // sweeper read, so A is staged with B behind it in the urgent FIFO; the
+  // write of A is presented from the sweeper read of their index on, so that
+  // its step 0 falls from before A's staging to two cycles after it. In every
+  // trial in which A is still staged at step 0, B must be picked during A's
+  // hold and A released after it.
+  task automatic test_stage_passes_held();
+    int     errors_before;
+    int     first;
+    int     queue_a;
+    int     queue_b;
+    int     held_trials;
+    int     at_staging;
+    longint expiry;
+    longint step0;
+    longint b_pick;
+    errors_before = errors;
+    clean_fates(1'b1);
+    hold_marks = 1'b1;
+    hole_timeout = 8'd0;
+    held_trials = 0;
+    at_staging = 0;
+    for (int offset = 0; offset < 8; offset++) begin
+      queue_a = 8 * (12 + offset);
+      queue_b = queue_a + 1;
+      while (dut.windows.prescale != 4'd0)
+        @(posedge core_clk);
+      first = frame_count;
+      order_frame(0, 0, index_of(queue_a), 64, FATE_LOST);
+      order_frame(1, 0, index_of(queue_b), 64, FATE_LOST);
+      while (frame_count < first + 2)
+        @(posedge core_clk);
+      model_begin(queue_a);
+
+      // the first read of their index after the expiry
+      expiry = f_grant[first] - 1 + 16 * (clamped_timeout() + 1);
+      while (!(cycle >= expiry - 16 && int'(dut.windows.sweep_index) == queue_a / 8))
+        @(posedge core_clk);
+      model_write = cycle + offset;
+      while (model_write != NOT_YET)
+        @(posedge core_clk);
+      step0 = write_cycles[queue_a][$] + 2;
+      b_pick = NOT_YET;
+      while ((f_kind[first] == NOT_YET || f_kind[first + 1] == NOT_YET) && cycle < step0 + 300) begin
+        @(posedge core_clk);
+        if (b_pick == NOT_YET && dut.windows.p4_valid && dut.windows.p4_urgent && int'(dut.windows.p4_queue) == queue_b)
+          b_pick = cycle;
+      end
+      if (f_kind[first] != KIND_HOLE || f_kind[first + 1] != KIND_HOLE)
+        fail($sformatf("stage passes held: A and B not released as holes (queues %0d and %0d, kinds %0d and %0d)",
+                       f_queue[first], f_queue[first + 1], f_kind[first], f_kind[first + 1]));
+      else if (model_staged == NOT_YET || f_release_at[first] - 2 < step0 || model_staged - step0 > 7)
+        $display("stage passes held: write presented %0d cycles after the read, A not staged during the hold", offset);
+      else begin
+        held_trials++;
+        if (step0 == model_staged)
+          at_staging++;
+        $display("stage passes held: step 0 %0d cycles after A is staged, B picked in step %0d, A released in step %0d",
+                 step0 - model_staged, b_pick - 4 - step0, f_release_at[first] - 2 - step0);
+        if (b_pick == NOT_YET || b_pick - 4 - step0 > 8)
+          fail("stage passes held: B not picked during the hold of A");
+        if (f_release_at[first] - 2 - step0 <= 8)
+          fail("stage passes held: A released during its hold");
+      end
+      model_queue = NOT_YET;
+      drain("stage passes held");
+    end
+    if (at_staging == 0)
+      fail($sformatf("stage passes held: no trial with step 0 in the cycle of A's staging (%0d held)", held_trials));
+    finish_test("stage_passes_held", errors_before);
   endtask
 
   // random traffic
@@ -3059,6 +3338,10 @@ module reorder_tb;
     if (test == "all" || test == "remap_wrap") test_remap_wrap();
     if (test == "all" || test == "remap_unfenced") test_remap_unfenced();
     if (test == "all" || test == "remap_fences_wrap") test_remap_fences_wrap();
+    if (test inside {"all", "model", "arm_at_reservation"}) test_arm_at_reservation();
+    if (test inside {"all", "model", "arm_last_release"}) test_arm_last_release();
+    if (test inside {"all", "model", "arm_pick_in_fifo"}) test_arm_pick_in_fifo();
+    if (test inside {"all", "model", "stage_passes_held"}) test_stage_passes_held();
     if (test == "all" || test == "late_verdict") test_late_verdict_slot();
     if (test == "all" || test == "second_look") test_second_look_mark();
     if (test == "all" || test == "run_end") test_mark_at_run_end();
