@@ -763,11 +763,22 @@ module reorder_tb;
   int          episode_runs [256];
   int          episode_entries [256];
   logic [255:0] urgent_seen;
+  int          served_pushes;
 
   task automatic watch_episodes();
     logic [255:0] rising;
     rising = dut.windows.urgent & ~urgent_seen;
     urgent_seen = dut.windows.urgent;
+    // a push finds the head of its queue reserved and expired, so no served entry is reported
+    if (rising != '0)
+      for (int q = 0; q < 256; q++)
+        if (rising[q] && !episode_open[q]
+            && !(live_frame.exists(key(q, expected_head[q])) && f_release_at[live_frame[key(q, expected_head[q])]] == NOT_YET
+                 && cycle - f_grant[live_frame[key(q, expected_head[q])]] + 1 >= 16 * (clamped_timeout() + 1) - 15)) begin
+          served_pushes++;
+          fail($sformatf("queue %0d pushed as urgent with head %0d %0s", q, expected_head[q],
+                         live_frame.exists(key(q, expected_head[q])) ? "not expired" : "not reserved"));
+        end
     if (rising != '0)
       for (int q = 0; q < 256; q++)
         if (rising[q] && !episode_open[q] && live_frame.exists(key(q, expected_head[q]))) begin
@@ -2849,9 +2860,6 @@ module reorder_tb;
         fail($sformatf("arm last release: step 0 of the write %0d cycles after the decision that releases E - 1, not 2",
                        write_cycles[model_queue][$] + 2 - (f_release_at[previous] - 2)));
       offset = int'(f_grant[frame_count - 1] - 1 - (f_release_at[previous] - 2));
-      if ($test$plusargs("model_trace"))
-        $display("arm last release: trigger %0d, p4 %p, pops %p, decision of E - 1 %0d, reservation %0d, step 0 %0d", model_trigger, model_p4, model_pop,
-                 f_release_at[previous] - 2, f_grant[frame_count - 1] - 1, write_cycles[model_queue][$] + 2);
       covered[offset] = 1'b1;
       seen = {seen, $sformatf(" %0d", offset)};
       if (f_kind[previous] != KIND_READY)
@@ -2984,6 +2992,45 @@ module reorder_tb;
     if (at_staging == 0)
       fail($sformatf("stage passes held: no trial with step 0 in the cycle of A's staging (%0d held)", held_trials));
     finish_test("stage_passes_held", errors_before);
+  endtask
+
+  // sweep_served_entry: an armed head becomes ready close to its expiry and
+  // is released by an ordinary run; across 96 trials its completing end
+  // report moves through every phase of the sweep around the expiry, so in
+  // some trials the release is decided in the cycle before the sweeper's
+  // check of its queue. No push may find a served or young head.
+  task automatic test_sweep_served_entry();
+    int     errors_before;
+    int     frame;
+    int     pushes_before;
+    int     near;
+    longint expiry;
+    errors_before = errors;
+    clean_fates(1'b1);
+    hold_marks = 1'b1;
+    hole_timeout = 8'd0;
+    pushes_before = served_pushes;
+    near = 0;
+    for (int trial = 0; trial < 96; trial++) begin
+      model_begin(160 + trial % 64);
+      fill_queue(160 + trial % 64, 1);
+      frame = directed_frames[0];
+      f_verdict[frame] = 1;
+      f_end_bad[frame] = 1'b0;
+      deliver_verdict(frame);
+      expiry = f_grant[frame] - 1 + 16 * 86 - 15;
+      while (cycle < expiry - 64 + trial)
+        @(posedge core_clk);
+      deliver_end(frame);
+      guard_release(frame);
+      if (f_release_at[frame] - 2 >= expiry - 1 && f_release_at[frame] - 2 <= expiry + 16)
+        near++;
+      model_queue = NOT_YET;
+      drain("sweep served entry");
+    end
+    $display("sweep served entry: %0d of 96 heads released within the tick of their expiry, %0d pushes of a served head",
+             near, served_pushes - pushes_before);
+    finish_test("sweep_served_entry", errors_before);
   endtask
 
   // random traffic
@@ -3342,6 +3389,7 @@ module reorder_tb;
     if (test inside {"all", "model", "arm_last_release"}) test_arm_last_release();
     if (test inside {"all", "model", "arm_pick_in_fifo"}) test_arm_pick_in_fifo();
     if (test inside {"all", "model", "stage_passes_held"}) test_stage_passes_held();
+    if (test inside {"all", "model", "sweep_served_entry"}) test_sweep_served_entry();
     if (test == "all" || test == "late_verdict") test_late_verdict_slot();
     if (test == "all" || test == "second_look") test_second_look_mark();
     if (test == "all" || test == "run_end") test_mark_at_run_end();
