@@ -539,11 +539,12 @@ module reorder_windows
   logic               ordinary_due;
   logic [1:0]         urgent_streak;
   logic               take_urgent;
+  logic               staged_held;
   logic               take_ordinary;
   queue_t             p2_urgent_queue;
 
   assign ordinary_due   = urgent_streak == 2'd3 && group_request != '0;
-  assign take_urgent    = urgent_valid && urgent_free && !(p2_valid && !p2_urgent) && !ordinary_due;
+  assign take_urgent    = urgent_valid && urgent_free && !staged_held && !(p2_valid && !p2_urgent) && !ordinary_due;
   assign take_ordinary  = group_request != '0 && (!urgent_present || ordinary_due);
   assign pick           = !hold && pick_space && (take_urgent || take_ordinary);
 
@@ -1245,7 +1246,6 @@ module reorder_windows
   logic   park_held;
   logic   park_ready;
   queue_t park_queue;
-  logic   staged_held;
   logic   staged_held_now;
 
   assign park_ready      = park_valid && !park_held;
@@ -1298,7 +1298,7 @@ module reorder_windows
         urgent_valid <= 1'b1;
       else if (park || (pick && take_urgent))
         urgent_valid <= 1'b0;
-      urgent_free <= !urgent_stage && !check_busy && !staged_held_now;
+      urgent_free <= !urgent_stage && !check_busy;
       staged_held <= !urgent_stage && staged_held_now;
 
       if (park)
