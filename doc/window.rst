@@ -1009,6 +1009,16 @@ verdicts, bad and late end reports, remaps and stalls of the free list. The
 core reset is applied once, after the traffic has drained. A reset in
 mid-traffic is not exercised by this testbench.
 
+On the release 1.2 scheduler ``map_write_charge`` fails on seeds 1 to 5 (at
+commit efb2620, ``no write delayed a release``), because its writes hold
+queues other than the studied one and no longer delay it. Its check was
+written for the hold of the whole scheduler, and the charges of the wait bound
+are now derived. The other 19 cases pass on seeds 1 to 5, the waits of
+``bound_busy_threads`` and ``bound_urgent_order`` at 2,075 and 2,082 cycles on
+seed 1. No existing case writes the map entry of a staged urgent queue, so the
+park register is exercised only by the cases of the design review rows B1 to
+B3, which are not yet written.
+
 Resources and timing
 --------------------
 
