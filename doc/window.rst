@@ -1022,23 +1022,31 @@ B3, which are not yet written.
 Resources and timing
 --------------------
 
-Synthesized alone with ``synth_ecp5 -nowidelut`` at commit c0d2f15, the unit
-takes 8,592 LUT4, 517 CCU2C, 384 TRELLIS_DPR16X4, 3,475 flip-flops and 40
-DP16KD, which nextpnr counts as 12,188 logic cells. Placed and routed out of
-context with the static placer at 120 MHz, it reaches the figures below, from
-the run record of the wait bound margin, and misses the target on seed 2. The
-release decision is mapped as two lookup tables behind the block RAM output
-(4.26 ns clock to output). The output stage compares the sent count of every port with the
-fence target and selects the result by the fence port afterwards, which keeps
-the port select out of the carry chain, and the free request is registered
-before the block RAM of the free FIFO. The queue in P2 is excluded from the
-eligible queues by its group and member, without the queue number. The staged
-urgent queue is checked against BUSY through its one-hot register, and the P2
-registers load in every cycle, so ``pick`` drives no clock enable. The slowest
-paths are the P2 group through the BUSY update (seeds 1 and 3), the release
-decision behind the verdict block RAM into the end-of-run bit (seed 2, with
-2.83 ns of routing from the block RAM) and the HOLE table read through the
-expiry compare of the sweeper (seed 4).
+Synthesized alone with ``synth_ecp5 -nowidelut`` at commit efb2620, the unit
+takes 9,902 LUT4, 592 CCU2C, 405 TRELLIS_DPR16X4, 4,264 flip-flops and 40
+DP16KD, which nextpnr counts as 13,850 logic cells. Against release 1.1 that is
+1,310 LUT4 and 789 flip-flops more, mostly per queue: the one-hot held queue,
+LAST with the decode of the arming write, and the eligible mask less the held
+queue. Placed and routed out of context with the static placer at 120 MHz, it
+reaches the figures below, from the run record of the wait bound by
+construction, and meets the target on all four seeds.
+
+The release decision is mapped as two lookup tables behind the block RAM output
+(4.26 ns clock to output). The output stage compares the sent count of every
+port with the fence target and selects the result by the fence port
+afterwards, which keeps the port select out of the carry chain, and the free
+request is registered before the block RAM of the free FIFO. The queue in P2 is
+excluded from the eligible queues by its group and member, without the queue
+number, and the held queue by its one-hot register. The staged urgent queue is
+checked against BUSY through its one-hot register, the lowest queue of the
+urgent mask is kept one-hot in a register, and the held compare of the staged
+queue gates the urgent pick through its own register, so the P2 compare into
+the free flag has the inputs of release 1.1. The hole sweeper reads both HOLE
+tables and LAST a cycle before its check, so the age compare starts at
+flip-flops. The slowest paths are the loop from P2 to BUSY (seed 1), the arming
+compare of the tagger behind HEAD_T (seed 2), the urgent FIFO block RAM into
+the registered lowest queue (seed 3) and the pick FIFO head into the group
+choice of P0 (seed 4).
 
 .. list-table::
    :header-rows: 1
@@ -1046,10 +1054,10 @@ expiry compare of the sweeper (seed 4).
    * - Seed
      - Fmax
    * - 1
-     - 120.32 MHz
+     - 125.71 MHz
    * - 2
-     - 112.01 MHz
+     - 123.12 MHz
    * - 3
-     - 121.34 MHz
+     - 126.28 MHz
    * - 4
-     - 125.68 MHz
+     - 127.55 MHz
