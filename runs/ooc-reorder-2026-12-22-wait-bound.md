@@ -139,8 +139,14 @@ Derived wait bound, from the window reference of each release:
 `make lint` passes. `make -f tb/unit/unit.mk BUILD=$PWD/build/unit reorder`
 passes 19 of 20 cases on seeds 1 to 5. `map_write_charge` fails on every seed
 (`no write delayed a release`), because its writes hold queues other than the
-studied one. The new simulation assertions were each seen to fail on a copy of
-the unit with a planted fault, in `reorder_tb`:
+studied one. `make sim JOBS=5` passes 52 of 52 runs in 11 min 24 s (`remap`
+366, `remap_wrap` 383 and `hole_expiry` 282 checks), with no assertion of the
+windows. The full-length runs `host_writes` (33,662 checks, longest window wait
+0.544 us) and `full_window` (13,359 checks, 120 drains of 48 entries in
+1.044 us each as in release 1.1, longest wait 12.733 us) pass, run alone with
+the simulator of `make sim`; the other nine full-length runs were not run. The
+new simulation assertions were each seen to fail on a copy of the unit at
+efb2620 with a planted fault, in `reorder_tb`:
 
 | Planted fault | Result |
 |---|---|
