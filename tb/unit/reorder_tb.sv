@@ -777,7 +777,14 @@ module reorder_tb;
                  && cycle - f_grant[live_frame[key(q, expected_head[q])]] + 1 >= 16 * (clamped_timeout() + 1) - 15)) begin
           served_pushes++;
           fail($sformatf("queue %0d pushed as urgent with head %0d %0s", q, expected_head[q],
-                         live_frame.exists(key(q, expected_head[q])) ? "not expired" : "not reserved"));
+                         !live_frame.exists(key(q, expected_head[q])) ? "not reserved"
+                         : $sformatf("reserved %0d cycles before", cycle - f_grant[live_frame[key(q, expected_head[q])]] + 1)));
+          if (live_frame.exists(key(q, (expected_head[q] + 65535) % 65536)))
+            $display("  the entry before it was released %0d cycles before the push as kind %0d, %0d cycles after its reservation",
+                     cycle - f_release_at[live_frame[key(q, (expected_head[q] + 65535) % 65536)]],
+                     f_kind[live_frame[key(q, (expected_head[q] + 65535) % 65536)]],
+                     f_release_at[live_frame[key(q, (expected_head[q] + 65535) % 65536)]]
+                     - f_grant[live_frame[key(q, (expected_head[q] + 65535) % 65536)]] + 1);
         end
     if (rising != '0)
       for (int q = 0; q < 256; q++)
