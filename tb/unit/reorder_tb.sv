@@ -2723,7 +2723,7 @@ module reorder_tb;
     foreach (unchanged_queue[i]) begin
       if (unchanged_done[i] != 2)
         fail($sformatf("unchanged writes: queue %0d written %0d times", unchanged_queue[i], unchanged_done[i]));
-      else if (write_cycles[unchanged_queue[i]][1] - write_cycles[unchanged_queue[i]][0] == HOST_QUEUE_SPACING)
+      else if (write_cycles[unchanged_queue[i]][$] - write_cycles[unchanged_queue[i]][$ - 1] == HOST_QUEUE_SPACING)
         cut++;
     end
     if (expected_epochs.size() != epochs_before)
