@@ -977,47 +977,289 @@ releases its sequence numbers in order without a gap or a repeat, that the kind
 of release (ready, dropped, hole) matches the marks that had been written before
 the decision, that a hole has reached its timeout, and, for every end report and
 verdict, the exact cycle rule for stale answers and late verdicts given above.
-It checks every descriptor against its frame, port and epoch, that every chain is
-freed exactly once by its owner, that no worker port sends a frame of a queue
-after a newer one, that no frame waits more than the 2,655 cycles (29.5 us) of
-the wait bound from its reservation to its descriptor or output stage, and
-that every counter agrees with the events it counts. In every cycle it checks that ``windows_empty`` is
-low while an entry is outstanding, while the tagger holds a request, while a
-descriptor is presented and while a chain that the window frees has not been
-taken by the free list, and that nothing is taken or issued during the
-initialisation. Directed cases complete the next entry in each of 24
-cycles around the read-back of a release
-(with the verdict and with the end report as completing mark), drain a full
-window, release a hole at the longest timeout in front of a full window within
-87 cycles of its expiry, release it again while both threads hold runs of
-48-entry windows of other queues, four picks of such queues wait in the pick
-FIFO and twelve map writes arrive at the fastest host rate
-(``bound_busy_threads``), expire 248 holes of 38 queues in
-all groups about one every 4.25 cycles under twelve map writes, with eight
-queues of one group expiring together and the last of them studied
-(``bound_urgent_order``), keep releasing random traffic and
-such a hole while the free list takes nothing for 5,810 cycles and 40 dropped
-chains wait for it (``bound_free_stall``), measure the charge of a map write
-(``map_write_charge``), remap a
-queue three times under pause, remap a queue sixteen times while a descriptor
-of it waits unchecked at the old port, and exercise exception frames, the tagger pause,
-the exact cycles in which ``windows_empty`` rises, also behind a free request
-that a stalled free list holds, the counting of stale end reports of length 0 and of late drop verdicts, and a core reset followed by tag
-requests from cycle 0 and 14 map writes 25 cycles apart, 11 of them during the
-initialisation. Two random cases run 60,000 cycles each with lost and drop
-verdicts, bad and late end reports, remaps and stalls of the free list. The
-core reset is applied once, after the traffic has drained. A reset in
-mid-traffic is not exercised by this testbench.
+It checks every descriptor against its frame, port and epoch, that every chain
+is freed exactly once by its owner, that no worker port sends a frame of a
+queue after a newer one, and that every counter agrees with the events it
+counts. In every cycle it checks that ``windows_empty`` is low while an entry
+is outstanding, while the tagger holds a request, while a descriptor is
+presented and while a chain that the window frees has not been taken by the
+free list, and that nothing is taken or issued during the initialisation.
 
-On the release 1.2 scheduler ``map_write_charge`` fails on seeds 1 to 5 (at
-commit efb2620, ``no write delayed a release``), because its writes hold
-queues other than the studied one and no longer delay it. Its check was
-written for the hold of the whole scheduler, and the charges of the wait bound
-are now derived. The other 19 cases pass on seeds 1 to 5, the waits of
-``bound_busy_threads`` and ``bound_urgent_order`` at 2,075 and 2,082 cycles on
-seed 1. No existing case writes the map entry of a staged urgent queue, so the
-park register is exercised only by the cases of the design review rows B1 to
-B3, which are not yet written.
+The wait of every frame, from its reservation to its descriptor or output
+stage, is checked against the bound of Wait bound for the frame's own
+conditions: 16 x (*T* + 1) + 54 + 4.33 x *B* + 2 x *K* cycles, plus 33 for a
+write of its queue from 12 cycles before the push on and 6 for every write of
+another queue from 12 cycles before its earliest expiry to its release. The
+testbench counts *B* and *K* from the events of the unit. A queue is pushed
+when its URGENT bit rises while it has no push open, and the push closes with
+the release of the head it was pushed with. *B* counts the urgent picks in P4
+of other queues pushed no later, and *K* the entries of other queues released
+in that time at the age of an expiry that were not the heads of pushes. Every
+frame that the run releasing such a head can release takes the head's *B* and
+*K*. Every push must find the head of its queue reserved and expired. A
+testbench assertion reports a map write less than 25 cycles after the previous
+one or less than 900 cycles after the previous write of the same entry. No case
+breaks that rule on purpose, and the remap cases space their writes to keep it.
+
+Directed cases complete the next entry in each of 24 cycles around the
+read-back of a release (with the verdict and with the end report as completing
+mark), drain a full window, release a hole at the longest timeout in front of a
+full window, release it again while both threads hold runs of 48-entry windows
+of other queues, four picks of such queues wait in the pick FIFO and twelve map
+writes arrive at the fastest host rate (``bound_busy_threads``), expire 248
+holes of 38 queues in all groups about one every 4.25 cycles under twelve map
+writes (``bound_urgent_order``), keep releasing random traffic and such a hole
+while the free list takes nothing for 5,810 cycles (``bound_free_stall``), and
+exercise exception frames, the tagger pause, the exact cycles in which
+``windows_empty`` rises, the counting of stale end reports and late drop
+verdicts, and a core reset followed by tag requests from cycle 0 and 14 map
+writes 25 cycles apart, 11 of them during the initialisation. Two random cases
+run 60,000 cycles each with lost and drop verdicts, bad and late end reports,
+remaps and stalls of the free list. The cases below cover the release 1.2
+changes. A hole burst in them is a stream of lost frames at the tagger's limit
+over the burst queues, at the clamp floor unless stated, in which a hole
+release brings the end report of its queue's next frame, so every burst queue
+stays woken and every urgent run takes four reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Case
+     - Stimulus
+   * - ``arming_release_offsets``
+     - 33 queues hold an expired hole followed by three ready entries of the
+       same age, inside a burst of 1,300 holes over 208 queues. Their lost
+       frame is reserved from 5 cycles before to 5 after the decision of the
+       urgent run that releases the last ready entry, every offset from -4 to
+       +4 at least once.
+   * - ``arming_pick_fifo``
+     - 16 queues of a burst of 900 holes are emptied by an urgent run during
+       which the end report of their head keeps WAKE set, and their lost frame
+       is reserved while the ordinary pick that follows waits in the pick FIFO.
+   * - ``burst_all_queues``
+     - 800 holes over 192 queues and one lost frame each in the other 64, empty,
+       queues from 100 cycles after the first expiry, so all 256 queues are
+       woken while ordinary picks are rare.
+   * - ``staged_urgent_writes``
+     - 1,200 holes at the ceiling, with map writes every 25 cycles aimed at the
+       staged urgent queue, otherwise at a queue in the urgent FIFO, otherwise
+       at an idle queue, each queue written once. The case fails unless some
+       write finds its queue staged.
+   * - ``unchanged_writes``
+     - 16 queues hold twice an expired hole and six ready entries inside a
+       burst. Each is written with its current map value 0 to 15 cycles after
+       its urgent pick reaches P4 and again exactly 900 cycles later.
+   * - ``map_write_charge``
+     - Holes alone, behind one other, and in clusters of 20 to 25 with young
+       holes behind and busy windows of other queues, at the floor and the
+       ceiling. Each trial is run without writes and with writes at each of 25
+       offsets: twelve writes of idle queues, writes of the urgent queues ahead
+       of the studied one, or one write of the studied queue. Against the trial
+       without writes, writes of idle queues may delay no frame, writes of
+       queues ahead 6 cycles a write and the write of the studied queue 33.
+   * - ``remap_fences_wrap``
+     - One queue is remapped 17 times, 900 cycles apart, each write in a run of
+       the queue releasing 24 ready frames, while the first old port is paused,
+       so the first fence stays live through every later remap and the epoch
+       wraps. Every ready release after the first remap must be discarded.
+   * - ``arm_at_reservation``, ``arm_last_release``, ``arm_pick_in_fifo``,
+       ``stage_passes_held``, ``sweep_served_entry``
+     - The scenarios of the release model's counterexamples, in a quiet unit.
+       Each trial of the arming cases ends with a write of the queue's own entry
+       whose hold keeps its next pick away, so that the windows' armed-head
+       assertion decides. ``arm_last_release`` reserves from 8 cycles before
+       to 5 after the decision that releases *E* - 1, the cycle of that
+       decision included, and ``arm_pick_in_fifo`` from *t* + 3 to *t* + 16.
+       ``stage_passes_held`` writes the staged queue A from 2 cycles before its
+       staging to 4 after, and B must be picked during the hold.
+       ``sweep_served_entry`` moves the release of an expiring head through 96
+       cycles around its expiry.
+
+Before the new scheduler was merged, the cases were run on the release 1.1
+RTL (testbench at 4c53a27, seed 1). 19 cases passed and 7 failed, each on waits
+above its bound: ``arming_release_offsets`` by up to 260 cycles,
+``arming_pick_fifo`` 1,240, ``burst_all_queues`` 1,002,
+``staged_urgent_writes`` 437, ``unchanged_writes`` 387 and
+``bound_urgent_order`` 5, while ``map_write_charge`` found 20,563 delays over
+the charges, 11,088 of them from writes of idle queues.
+
+On the release 1.2 RTL of efb2620 (testbench at c281edd) no wait exceeds its
+bound on seeds 1 to 5. The table gives the longest wait of each case and the
+bound of that frame, in cycles, with the least margin of any frame of the case.
+
+.. list-table:: Longest wait and its bound, seeds 1 to 5
+   :header-rows: 1
+
+   * - Case
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+     - Seed 5
+     - Least margin
+   * - ``hole_full_window``
+     - 2,068 / 2,086
+     - 2,069 / 2,086
+     - 2,061 / 2,086
+     - 2,045 / 2,086
+     - 2,045 / 2,086
+     - 17
+   * - ``bound_busy_threads``
+     - 2,074 / 2,098
+     - 2,075 / 2,098
+     - 2,069 / 2,104
+     - 2,075 / 2,098
+     - 2,075 / 2,098
+     - 23
+   * - ``bound_urgent_order``
+     - 2,075 / 2,126
+     - 2,075 / 2,126
+     - 2,075 / 2,126
+     - 2,075 / 2,126
+     - 2,075 / 2,126
+     - 14
+   * - ``bound_free_stall``
+     - 2,072 / 2,086
+     - 2,072 / 2,086
+     - 2,067 / 2,086
+     - 2,067 / 2,086
+     - 2,067 / 2,086
+     - 14
+   * - ``map_write_charge``
+     - 2,091 / 2,150
+     - 2,093 / 2,132
+     - 2,091 / 2,150
+     - 2,092 / 2,132
+     - 2,093 / 2,132
+     - 18
+   * - ``arming_release_offsets``
+     - 1,453 / 1,484
+     - 1,459 / 1,478
+     - 1,455 / 1,478
+     - 1,455 / 1,478
+     - 1,451 / 1,488
+     - 6
+   * - ``arming_pick_fifo``
+     - 1,516 / 1,543
+     - 1,523 / 1,530
+     - 1,520 / 1,534
+     - 1,520 / 1,534
+     - 1,523 / 1,534
+     - 5
+   * - ``burst_all_queues``
+     - 1,547 / 1,573
+     - 1,538 / 1,565
+     - 1,547 / 1,573
+     - 1,547 / 1,573
+     - 1,545 / 1,569
+     - 7
+   * - ``staged_urgent_writes``
+     - 2,326 / 2,447
+     - 2,314 / 2,443
+     - 2,315 / 2,450
+     - 2,310 / 2,419
+     - 2,319 / 2,456
+     - 25
+   * - ``unchanged_writes``
+     - 1,454 / 1,482
+     - 1,457 / 1,491
+     - 1,458 / 1,500
+     - 1,458 / 1,487
+     - 1,457 / 1,491
+     - 8
+   * - ``arm_at_reservation``
+     - 1,385 / 1,430
+     - 1,406 / 1,430
+     - 1,390 / 1,430
+     - 1,385 / 1,430
+     - 1,385 / 1,430
+     - 24
+   * - ``arm_last_release``
+     - 1,404 / 1,430
+     - 1,404 / 1,430
+     - 1,404 / 1,430
+     - 1,404 / 1,430
+     - 1,404 / 1,430
+     - 26
+   * - ``arm_pick_in_fifo``
+     - 1,417 / 1,430
+     - 1,417 / 1,430
+     - 1,417 / 1,430
+     - 1,417 / 1,430
+     - 1,417 / 1,430
+     - 13
+   * - ``stage_passes_held``
+     - 1,423 / 1,468
+     - 1,423 / 1,468
+     - 1,422 / 1,468
+     - 1,420 / 1,468
+     - 1,423 / 1,468
+     - 18
+   * - ``sweep_served_entry``
+     - 1,416 / 1,430
+     - 1,417 / 1,430
+     - 1,403 / 1,430
+     - 1,417 / 1,430
+     - 1,410 / 1,430
+     - 13
+   * - ``random_spread``
+     - 1,423 / 1,430
+     - 1,422 / 1,430
+     - 1,423 / 1,430
+     - 1,422 / 1,430
+     - 1,421 / 1,430
+     - 7
+   * - ``random_crowded``
+     - 2,071 / 2,095
+     - 2,071 / 2,088
+     - 2,071 / 2,086
+     - 2,071 / 2,086
+     - 2,070 / 2,086
+     - 15
+
+``staged_urgent_writes`` reaches 63 to 65 urgent runs ahead of a head in these
+runs (83 when run alone), against the hole-burst limit of 87 with map writes,
+and 5 to 11 of its 186 writes find their queue staged. In ``map_write_charge``
+writes of idle queues delay no frame, writes of the queues ahead delay the
+studied head by at most 5 cycles and the write of the studied queue by at most
+19, against charges of 6 and 33.
+
+The same runs fail in 5 to 8 cases of 31 each (``hole_full_window``,
+``map_write_charge``, ``urgent_pick_busy``, both random cases and, depending on
+the seed, ``unchanged_writes``, ``arming_pick_fifo`` and
+``sweep_served_entry``), every failure a push of a queue whose head was not
+reserved or not expired, 104 to 128 pushes a run. In each, the entry before the
+head was released one to four cycles before the push, mostly as a hole by the
+second look of an ordinary run or as ready by an ordinary run, so the sweeper
+reports an entry that has been served. This is the failure of the release
+model's run release-sweeper-served, and the skip rule under Hole timer does not
+stop it. The extra urgent runs are counted in *B* of the heads behind them, so
+no wait exceeds its bound, but the bound assumes that every run in *B* starts
+at an expired head.
+
+The frames of the busy windows in ``map_write_charge`` leave up to 224 cycles
+later under writes of urgent queues than without writes, because they give
+way to the urgent work and leave after it in an order that its end sets. The
+specification charges writes only to urgent work, so these frames are held
+to no charge; ``+ordinary_strict`` holds them to the charges and fails.
+
+The testbench takes 15.6 s on seed 1 against 5.0 s for the 20 cases of release
+1.1. The target ``reorder_unarmed`` of ``tb/unit/unit.mk``, part of ``make
+unit``, builds the testbench on a copy of ``reorder_windows`` whose arming write
+is never made, without the windows' assertions, runs the arming cases and
+passes only when ``arming_release_offsets`` and ``burst_all_queues`` fail on
+waits over their bounds. At c281edd they fail by 470 and 1,205 cycles, and
+``arming_pick_fifo`` passes, because the pick's reserved flag arms its head at
+the end of the run. The target takes 56 s. With the windows' assertions kept,
+the same copy stops ``arm_at_reservation``, ``arm_last_release`` and
+``arm_pick_in_fifo`` on the armed-head assertion. On a copy whose urgent stage
+never parks a held queue, ``stage_passes_held`` picks B in step 12 and
+``map_write_charge`` finds a delay of 7 cycles against 6, while
+``staged_urgent_writes`` still passes. ``sweep_served_entry`` reaches the
+scenario of its counterexample on seeds 2, 4 and 5 only. A reset in
+mid-traffic, the hole-burst limit of 131 runs without map writes and a
+lowered ``HOLE_TIMEOUT`` are not exercised.
 
 Resources and timing
 --------------------
