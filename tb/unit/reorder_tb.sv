@@ -17,7 +17,6 @@ module reorder_tb;
   localparam int BOUND_ENTRY       = 2;    // each further expired entry of such a run
   localparam int BOUND_OWN_WRITE   = 33;
   localparam int BOUND_OTHER_WRITE = 6;
-  localparam int BOUND_CEILING     = 2655; // 29.5 us
   localparam int HOST_QUEUE_SPACING = 900; // 10 us between writes of one map entry
   localparam int WRITE_LEAD        = 12;   // a write presented this long before a push can still hold its queue after it
   localparam int STAGED_HOLES      = 1200; // drives the backlog to 83 of the 87 runs of the hole-burst limit
@@ -148,7 +147,6 @@ module reorder_tb;
   string       case_longest_detail;
   int          case_runs;
   int          case_margin;
-  int          bound_misses;
   longint      write_cycles [256][$];
   longint      all_write_cycles [$];
   int          all_write_queues [$];
@@ -744,7 +742,6 @@ module reorder_tb;
     if (runs > case_runs)
       case_runs = runs;
     if (waited > bound) begin
-      bound_misses++;
       fail($sformatf("queue %0d seq %0d waited %0d cycles, bound %0d (timeout %0d, B %0d, K %0d, %0d own and %0d other writes)",
                      queue, f_seq[frame], waited, bound, clamped_timeout(), runs, entries, own, other));
     end
@@ -2739,17 +2736,12 @@ module reorder_tb;
   // unchanged, whose hold keeps the next ordinary pick of the queue away for
   // eight cycles, so a head left unarmed meets the armed-head assertion of
   // the windows and, through its expiry, the wait bound.
-  longint model_trigger;
   int     model_queue = NOT_YET;
-  int     model_kind;
   longint model_request;
   longint model_write;
   longint model_p4 [$];
   longint model_pop [$];
   longint model_staged;
-
-  localparam int MODEL_PICK  = 0;   // P4 and pops of ordinary picks of the queue
-  localparam int MODEL_STAGE = 1;   // the queue staged as urgent
 
   task automatic watch_model();
     if (model_queue == NOT_YET)
@@ -2856,7 +2848,6 @@ module reorder_tb;
 
       // the end report completes E - 1 and wakes the queue; the pick follows
       // at a fixed latency in a quiet unit
-      model_trigger = cycle;
       model_p4.delete();
       model_pop.delete();
       deliver_end(previous);
