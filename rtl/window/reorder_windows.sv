@@ -947,6 +947,7 @@ module reorder_windows
 
   logic [4:0]        hole_index;
   logic [7:0]        hole_expired;
+  logic [7:0]        hole_reported;
   logic [255:0]      wake_set;
   logic [255:0]      urgent_set;
   logic [255:0]      wake_next;
@@ -986,7 +987,7 @@ module reorder_windows
     if (end_run_valid && end_run_urgent)
       urgent_set[end_run_queue] = 1'b1;
     for (int b = 0; b < 8; b++)
-      if (hole_expired[b])
+      if (hole_reported[b])
         urgent_set[{hole_index, 3'(b)}] = 1'b1;
   end
 
@@ -1115,13 +1116,17 @@ module reorder_windows
   // reported, nor one whose word is replaced by an arming write or by the end
   // of a run that released an entry, from the cycle before the compare to the
   // cycle after it. A run that released nothing rewrites the same head, so it
-  // stops no report.
+  // stops no report. A run that has released an entry has served the word's
+  // entry before its end rewrites the word, so SERVED holds off the report
+  // from the release record to the end of that run, and a release decided in
+  // the cycle of the compare cancels the push.
   logic [7:0]   hole_expiring;
   logic [7:0]   hole_old;
   logic [7:0]   hole_old_next;
   logic [7:0]   hole_rewritten;
   logic [7:0]   hole_stale;
   logic [255:0] urgent_run;
+  logic [255:0] served;
 
   // The age of the entry is compared one stage early, against the values that
   // now and timeout take when the word is held, which takes the subtract and
@@ -1137,7 +1142,10 @@ module reorder_windows
     assign moved_write      = end_run_valid && end_run_moved && end_run_queue == {hole_held_index, 3'(b)};
     assign hole_expiring[b] = hole_old[b] && !init_active && !hole_rewritten[b] && !moved_write
                            && !(arm_write && arm_write_queue == {hole_held_index, 3'(b)})
-                           && !urgent_run[{hole_held_index, 3'(b)}] && !urgent[{hole_held_index, 3'(b)}];
+                           && !urgent_run[{hole_held_index, 3'(b)}] && !urgent[{hole_held_index, 3'(b)}]
+                           && !served[{hole_held_index, 3'(b)}]
+                           && !(rel_valid && rel_queue == {hole_held_index, 3'(b)});
+    assign hole_reported[b] = hole_expired[b] && !(rel_valid && rel_queue == {hole_index, 3'(b)});
     assign hole_stale[b]    = stale_ahead[b]
                            || (end_run_valid && end_run_moved && end_run_queue == {sweep_index, 3'(b)})
                            || (arm_write && arm_write_queue == {sweep_index, 3'(b)});
@@ -1148,12 +1156,16 @@ module reorder_windows
       sweep_index  <= '0;
       hole_expired <= '0;
       urgent_run   <= '0;
+      served       <= '0;
     end else begin
       sweep_index  <= sweep_index + 1'b1;
       hole_expired <= hole_expiring;
       for (int q = 0; q < 256; q++)
         urgent_run[q] <= (p3_valid && p3_urgent && p3_queue == 8'(q))
                       || (urgent_run[q] && !(end_run_valid && end_run_queue == 8'(q)));
+      for (int q = 0; q < 256; q++)
+        served[q] <= (rel_valid && rel_queue == 8'(q))
+                  || (served[q] && !(end_run_valid && end_run_queue == 8'(q)));
     end
 
   always_ff @(posedge clk) begin
@@ -1197,8 +1209,8 @@ module reorder_windows
   reorder_fifo #(.WIDTH($bits(urgent_entry_t)), .DEPTH(256)) urgent_fifo (
     .clk       (clk),
     .reset     (reset),
-    .push      (hole_expired != '0),
-    .push_data ({hole_index, hole_expired}),
+    .push      (hole_reported != '0),
+    .push_data ({hole_index, hole_reported}),
     .out_valid (urgent_head_valid),
     .out_data  (urgent_head),
     .out_ready (urgent_load),
@@ -1327,7 +1339,7 @@ module reorder_windows
 
   always_ff @(posedge clk or posedge reset)
     if (!reset)
-      assert (!(hole_expired != '0 && urgent_count == 9'd256 && !urgent_load))
+      assert (!(hole_reported != '0 && urgent_count == 9'd256 && !urgent_load))
         else $error("reorder_windows: urgent fifo overflow");
 
   always_ff @(posedge clk or posedge reset)
