@@ -762,14 +762,25 @@ module reorder_tb;
   logic [255:0] urgent_seen;
   int          served_pushes;
 
+  // An urgent run that a map write of its queue ends sets URGENT again, and
+  // its retry resumes at the head the run had reached, which need not have
+  // expired. The write charge covers that run, so only URGENT bits that the
+  // sweeper sets are held to the push check.
+  int retry_age [256];
+
   task automatic watch_episodes();
     logic [255:0] rising;
     rising = dut.windows.urgent & ~urgent_seen;
     urgent_seen = dut.windows.urgent;
+    for (int q = 0; q < 256; q++)
+      if (retry_age[q] > 0)
+        retry_age[q]--;
+    if (dut.windows.end_run_valid && dut.windows.end_run_urgent)
+      retry_age[int'(dut.windows.end_run_queue)] = 3;
     // a push finds the head of its queue reserved and expired, so no served entry is reported
     if (rising != '0)
       for (int q = 0; q < 256; q++)
-        if (rising[q] && !episode_open[q]
+        if (rising[q] && !episode_open[q] && retry_age[q] == 0
             && !(live_frame.exists(key(q, expected_head[q])) && f_release_at[live_frame[key(q, expected_head[q])]] == NOT_YET
                  && cycle - f_grant[live_frame[key(q, expected_head[q])]] + 1 >= 16 * (clamped_timeout() + 1) - 15)) begin
           served_pushes++;
