@@ -507,8 +507,14 @@ A word is not reported when its queue has URGENT set or is in an urgent run (a
 register per queue, set by the urgent pick in P3 and cleared at the end of the
 run), or when, in the cycle before the check, the cycle of the check or the
 cycle after, the queue is armed by a reservation or its HOLE_RUN word is
-written by the end of a run that released an entry. In those cases the word
-checked can belong to an entry that has been served. The end of a run that released nothing rewrites the word of
+written by the end of a run that released an entry. Nor is it reported while a
+run of the queue has released an entry and not yet ended. SERVED, a register
+per queue, is set by the release record (the cycle after the decision) and
+cleared at the end of the run, the release record in the cycle of the check
+holds off the check, and a release decided in the cycle of the check cancels
+the report before the push. The last compare is made in the cycle of the check
+against the queue in B and registered, so the push is gated by two flip-flops. A run releases the head first, so in each of these cases
+the word checked can belong to an entry that has been served. The end of a run that released nothing rewrites the word of
 the same head, so it does not stop the report, and the head of a queue that
 waits for its expiry is never passed over by the sweeper.
 
@@ -543,8 +549,11 @@ Every map write holds its queue in steps 0 to 7, whether it changes the port
 or not. No pick of the held queue is made in P1 of steps 1 to 8, and no read of
 it in steps 0 to 7 can release. A read of it in the cycle before step 0 can
 still release, and its descriptor appears in step 3. Every other queue is
-picked, read and released as usual, so a map write never ends or delays a run
-of another queue. A run of the held queue ends at its next read. An ordinary
+picked, read and released as usual, so a map write never ends a run of another
+queue. The held queue counts as urgent work while its URGENT bit is set, also
+while it is parked, so ordinary runs give way during the hold of an urgent
+queue exactly as they do for any other urgent queue, and urgent runs of other
+queues go on. A run of the held queue ends at its next read. An ordinary
 run sets WAKE and is picked again from P0 of step 8. An urgent run sets URGENT,
 enters the retry FIFO and is parked until step 9, as described under P1. In
 both cases the run resumes at the same head, so the order of the queue does not
@@ -1022,14 +1031,13 @@ B3, which are not yet written.
 Resources and timing
 --------------------
 
-Synthesized alone with ``synth_ecp5 -nowidelut`` at commit efb2620, the unit
-takes 9,902 LUT4, 592 CCU2C, 405 TRELLIS_DPR16X4, 4,264 flip-flops and 40
-DP16KD, which nextpnr counts as 13,850 logic cells. Against release 1.1 that is
-1,310 LUT4 and 789 flip-flops more, mostly per queue: the one-hot held queue,
-LAST with the decode of the arming write, and the eligible mask less the held
-queue. Placed and routed out of context with the static placer at 120 MHz, it
-reaches the figures below, from the run record of the wait bound by
-construction, and meets the target on all four seeds.
+Synthesized alone with ``synth_ecp5 -nowidelut`` at the commit that adds SERVED
+to the hole sweeper (the run record of the wait bound by construction names
+it), the unit takes 10,396 LUT4, 592 CCU2C, 405 TRELLIS_DPR16X4, 4,528
+flip-flops and 40 DP16KD. Against release 1.1 (c0d2f15) that is 1,804 LUT4 and
+1,053 flip-flops more, mostly per queue: the one-hot held queue, LAST with the
+decode of the arming write, SERVED, and the eligible mask less the held queue.
+At efb2620, before SERVED, the unit took 9,902 LUT4 and 4,264 flip-flops.
 
 The release decision is mapped as two lookup tables behind the block RAM output
 (4.26 ns clock to output). The output stage compares the sent count of every
@@ -1038,26 +1046,38 @@ afterwards, which keeps the port select out of the carry chain, and the free
 request is registered before the block RAM of the free FIFO. The queue in P2 is
 excluded from the eligible queues by its group and member, without the queue
 number, and the held queue by its one-hot register. The staged urgent queue is
-checked against BUSY through its one-hot register, the lowest queue of the
-urgent mask is kept one-hot in a register, and the held compare of the staged
-queue gates the urgent pick through its own register, so the P2 compare into
-the free flag has the inputs of release 1.1. The hole sweeper reads both HOLE
-tables and LAST a cycle before its check, so the age compare starts at
-flip-flops. The slowest paths are the loop from P2 to BUSY (seed 1), the arming
-compare of the tagger behind HEAD_T (seed 2), the urgent FIFO block RAM into
-the registered lowest queue (seed 3) and the pick FIFO head into the group
-choice of P0 (seed 4).
+checked against BUSY through its one-hot register and against the pick in P2
+by group and member, the lowest queue of the urgent mask is kept one-hot in a
+register, and the held compare of the staged queue gates the urgent pick
+through its own register. The hole sweeper reads both HOLE tables and LAST a
+cycle before its check, so the age compare starts at flip-flops, and the
+release compare that cancels a report is registered a cycle ahead of the push.
+
+Placed and routed out of context with the static placer at 120 MHz, the unit
+reaches the figures below. At efb2620 it met 120 MHz on all four seeds. Adding
+SERVED moved seed 2 to 119.01 MHz on the P2 group through the formed queue
+number into the staged queue's free flag, which the compare by group and
+member removed, and seed 4 to 119.46 MHz on the release compare of the push,
+which the registered compare removed. With both, seed 4 misses at 118.55 MHz
+on the map sequencer's start of a write into the load enable of the held
+queue's registers, 1.12 ns of logic and 7.32 ns of routing across the unit to
+the enable of the wide register. That miss is listed in the known issues.
 
 .. list-table::
    :header-rows: 1
 
    * - Seed
-     - Fmax
+     - efb2620
+     - With SERVED
    * - 1
      - 125.71 MHz
+     - 125.91 MHz
    * - 2
      - 123.12 MHz
+     - 130.01 MHz
    * - 3
      - 126.28 MHz
+     - 120.38 MHz
    * - 4
      - 127.55 MHz
+     - 118.55 MHz

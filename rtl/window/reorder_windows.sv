@@ -1127,6 +1127,7 @@ module reorder_windows
   logic [7:0]   hole_stale;
   logic [255:0] urgent_run;
   logic [255:0] served;
+  logic [7:0]   release_match;
 
   // The age of the entry is compared one stage early, against the values that
   // now and timeout take when the word is held, which takes the subtract and
@@ -1145,7 +1146,7 @@ module reorder_windows
                            && !urgent_run[{hole_held_index, 3'(b)}] && !urgent[{hole_held_index, 3'(b)}]
                            && !served[{hole_held_index, 3'(b)}]
                            && !(rel_valid && rel_queue == {hole_held_index, 3'(b)});
-    assign hole_reported[b] = hole_expired[b] && !(rel_valid && rel_queue == {hole_index, 3'(b)});
+    assign hole_reported[b] = hole_expired[b] && !(rel_valid && release_match[b]);
     assign hole_stale[b]    = stale_ahead[b]
                            || (end_run_valid && end_run_moved && end_run_queue == {sweep_index, 3'(b)})
                            || (arm_write && arm_write_queue == {sweep_index, 3'(b)});
@@ -1175,6 +1176,9 @@ module reorder_windows
     hole_held_index <= sweep_index;
     hole_index      <= hole_held_index;
     hole_rewritten  <= hole_stale;
+    // the release record of the next cycle is the decision now in B
+    for (int b = 0; b < 8; b++)
+      release_match[b] <= b_queue == {hole_held_index, 3'(b)};
   end
 
 `ifndef SYNTHESIS
@@ -1284,8 +1288,11 @@ module reorder_windows
   // The staged queue is checked against BUSY through a one-hot register, not
   // a 256-way multiplexer. A run that ends in the same cycle still counts as
   // busy, which costs a cycle.
+  // The pick in P2 is matched by its group and member, not by the formed
+  // queue number, which keeps the group OR off this compare.
   assign check_busy = (busy & urgent_onehot) != '0 || (p3_valid && p3_queue == urgent_queue)
-                   || (p2_valid && p2_queue == urgent_queue);
+                   || (p2_urgent && p2_urgent_queue == urgent_queue)
+                   || (p2_group[urgent_queue[7:4]] && p2_choice[urgent_queue[7:4]] == urgent_queue[3:0]);
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
