@@ -1234,18 +1234,23 @@ writes of idle queues delay no frame, writes of the queues ahead delay the
 studied head by at most 5 cycles and the write of the studied queue by at most
 19, against charges of 6 and 33.
 
-The same runs fail in 5 to 8 cases of 31 each (``hole_full_window``,
+At efb2620 the same runs failed in 5 to 8 cases of 31 each (``hole_full_window``,
 ``map_write_charge``, ``urgent_pick_busy``, both random cases and, depending on
 the seed, ``unchanged_writes``, ``arming_pick_fifo`` and
 ``sweep_served_entry``), every failure a push of a queue whose head was not
 reserved or not expired, 104 to 128 pushes a run. In each, the entry before the
-head was released one to four cycles before the push, mostly as a hole by the
-second look of an ordinary run or as ready by an ordinary run, so the sweeper
-reports an entry that has been served. This is the failure of the release
-model's run release-sweeper-served, and the skip rule under Hole timer does not
-stop it. The extra urgent runs are counted in *B* of the heads behind them, so
-no wait exceeds its bound, but the bound assumes that every run in *B* starts
-at an expired head.
+head had been released one to four cycles before the push by a run that had
+not ended yet, which is the release model's counterexample
+release-sweeper-served. The sweeper now holds off a queue while SERVED is set
+(Hole timer). The push check leaves out an URGENT bit that an urgent run sets
+when a map write of its own queue ends it, because its retry resumes at the
+head the run had reached, which need not have expired, and the write charge
+covers that run. With both, ``reorder_tb`` passes 31 of 31 cases on each of
+seeds 1 to 5 on the RTL of commit 4150812, and the RTL of efb2620 with the same
+testbench fails 5 cases on seed 1 (``hole_full_window``, ``unchanged_writes``,
+``urgent_pick_busy`` and both random cases), every one on a push of a served
+head. The longest waits of the table above were measured at efb2620 and were
+not measured again.
 
 The frames of the busy windows in ``map_write_charge`` leave up to 224 cycles
 later under writes of urgent queues than without writes, because they give
