@@ -8,10 +8,12 @@ MAKEFLAGS += -j2
 
 MESSAGES := messages-window messages-window-drain messages-host messages-remap \
   messages-reassembly messages-reassembly-drain
-RELEASE := release-one-queue release-one-queue-hold release-two-queues release-give-way release-urgent
+RELEASE := release-one-queue release-one-queue-map release-two-queues release-two-queues-map \
+  release-give-way release-urgent release-urgent-map release-two-queues-urgent
 COUNTEREXAMPLES := messages-slot-compare messages-host-unordered messages-remap-unfenced \
   messages-remap-passed-fence messages-reassembly-refusal release-no-forwarding \
-  release-no-wake-on-mark release-urgent-no-busy-check
+  release-no-wake-on-mark release-urgent-no-busy-check release-no-arming release-tail-at-pick \
+  release-picks-keep-tail release-arming-loses release-early-arming release-stage-waits
 
 .PHONY: all start messages release counterexamples clean $(MESSAGES) $(RELEASE) $(COUNTEREXAMPLES)
 
@@ -41,15 +43,23 @@ messages-reassembly-drain:
 	$(RUN) $@ messages.m pass REASSEMBLY=true CELLS=2 FRAME_CELLS=1
 
 release-one-queue:
-	$(RUN) $@ release.m pass HOLD=false
-release-one-queue-hold:
+	$(RUN) $@ release.m pass MAP_WRITES=false
+release-one-queue-map:
 	$(RUN) $@ release.m pass SEQS=4
 release-two-queues:
-	$(RUN) $@ release.m pass QUEUES=2 SEQS=4 HOLD=false DROPS=false HOLES=false
+	$(RUN) $@ release.m pass QUEUES=2 SEQS=4 MAP_WRITES=false DROPS=false HOLES=false
+release-two-queues-map:
+	$(RUN) $@ release.m pass QUEUES=2 WINDOW=1 SEQS=2 HOLES=false
 release-give-way:
 	$(RUN) $@ release.m pass SEQS=4 GIVE_WAY=true
 release-urgent:
-	$(RUN) $@ release.m pass SEQS=4 URGENT_FIFO=true
+	$(RUN) $@ release.m pass SEQS=4 URGENT_FIFO=true MAP_WRITES=false
+release-urgent-map:
+	$(RUN) $@ release.m pass SEQS=4 URGENT_FIFO=true DROPS=false
+release-two-queues-urgent:
+	$(RUN) $@ release.m pass QUEUES=2 WINDOW=1 SEQS=2 URGENT_FIFO=true MARKS=false
+
+UNARMED := a reserved head out of every run and pick is armed with its own stamp
 
 # each of these runs must find its counterexample; one thread gives the
 # shortest trace and the same first error every time
@@ -69,6 +79,18 @@ release-no-wake-on-mark:
 	$(RUN_ONE_THREAD) $@ release.m "no wakeup is lost" WAKE_ON_MARK=false
 release-urgent-no-busy-check:
 	$(RUN_ONE_THREAD) $@ release.m "urgent pick of a busy queue" SEQS=4 URGENT_FIFO=true BUSY_CHECK=false
+release-no-arming:
+	$(RUN_ONE_THREAD) $@ release.m "$(UNARMED)" SEQS=4 ARMING=false
+release-tail-at-pick:
+	$(RUN_ONE_THREAD) $@ release.m "$(UNARMED)" SEQS=4 TAIL_EACH_DECISION=false
+release-picks-keep-tail:
+	$(RUN_ONE_THREAD) $@ release.m "$(UNARMED)" SEQS=4 PICKS_TAKE_RESERVATIONS=false
+release-arming-loses:
+	$(RUN_ONE_THREAD) $@ release.m "$(UNARMED)" SEQS=4 ARMING_WINS=false
+release-early-arming:
+	$(RUN_ONE_THREAD) $@ release.m "$(UNARMED)" SEQS=4 ARM_DELAY=2
+release-stage-waits:
+	$(RUN_ONE_THREAD) $@ release.m "held staged queue blocks the urgent picks" SEQS=4 URGENT_FIFO=true PASS_OVER=false
 
 clean:
 	rm -rf $(BUILD)

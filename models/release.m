@@ -6,10 +6,12 @@ const
   PICK_FIFO: 4;
 
   VERDICT_MARKS: false;
-  HOLD: true;
+  MAP_WRITES: true;
+  MAP_QUEUES: QUEUES;
   GIVE_WAY: false;
   DROPS: true;
   HOLES: true;
+  MARKS: true;
 
   URGENT_FIFO: false;
   RETRY_FIFO: 4;
@@ -17,6 +19,14 @@ const
   FORWARD: true;
   WAKE_ON_MARK: true;
   BUSY_CHECK: true;
+
+  ARMING: true;
+  ARM_DELAY: 3;
+  ARMING_WINS: true;
+  TAIL_EACH_DECISION: true;
+  PICKS_TAKE_RESERVATIONS: true;
+  PASS_OVER: true;
+  STAGED_HELD_LIMIT: 2;
 
   MARK_KINDS: (VERDICT_MARKS ? 2 : 1) + (DROPS ? 1 : 0);
 
@@ -38,10 +48,18 @@ type
   MarkKind: enum {VERDICT_MARK, END_MARK};
   Look: enum {FIRST_LOOK, SECOND_LOOK};
   Kind: enum {READY, DROPPED, HOLE};
+  Writer: enum {END_WRITER, TAGGER_WRITER};
+  ArmIndex: 1..ARM_DELAY;
 
   Entry: record
     verdict: Code;
     ending: Code;
+  end;
+
+  -- the sequence number of a HOLE entry stands for the tagging time of its entry
+  Hole: record
+    armed: boolean;
+    seq: Seq;
   end;
 
   QueueState: record
@@ -51,7 +69,9 @@ type
     wake: boolean;
     wake_next: boolean;
     busy: boolean;
-    armed: boolean;
+    hole_end: Hole;
+    hole_tagger: Seq;
+    hole_writer: Writer;
     urgent: boolean;
     urgent_run: boolean;
   end;
@@ -92,6 +112,7 @@ type
     valid: boolean;
     queue: Queue;
     free: boolean;
+    held: boolean;
   end;
 
   ThreadState: record
@@ -158,6 +179,7 @@ type
     retry_stored: RetryCount;
     retry_out: QueueEntry;
     staged: Stage;
+    park: Stage;
     streak: 0..3;
     urgent_waiting: boolean;
     threads: array[Thread] of ThreadState;
@@ -166,8 +188,14 @@ type
     m3: Mark;
     rel1: Release;
     rel2: Release;
+    arm: array[ArmIndex] of Release;
+    map_hold: QueueEntry;
+    map_first: boolean;
+    map_ended: QueueEntry;
+    reserved_late: Release;
     frames: array[Queue] of array[Seq] of Frame;
     next_release: array[Queue] of Seq;
+    staged_held: 0..STAGED_HELD_LIMIT + 1;
   end;
 
 var
@@ -238,6 +266,47 @@ begin
   endif;
   f := st.frames[q][st.next_release[q]];
   return (f.verdict = GOOD & f.ending = GOOD) | f.verdict = BAD | f.ending = BAD;
+end;
+
+-- HOLE is two tables, one per writer, and a bit per queue that selects the
+-- table written last; the table not selected is undefined
+function hole_armed(q: Queue): boolean;
+begin
+  return st.queues[q].hole_writer = TAGGER_WRITER | st.queues[q].hole_end.armed;
+end;
+
+function hole_seq(q: Queue): Seq;
+begin
+  if st.queues[q].hole_writer = TAGGER_WRITER then
+    return st.queues[q].hole_tagger;
+  else
+    return st.queues[q].hole_end.seq;
+  endif;
+end;
+
+function held(q: Queue): boolean;
+begin
+  return st.map_hold.valid & st.map_hold.queue = q;
+end;
+
+function arm_pending(q: Queue; s: Seq): boolean;
+begin
+  return exists i: ArmIndex do st.arm[i].valid & st.arm[i].queue = q & st.arm[i].seq = s endexists;
+end;
+
+-- the tagger reserves at most once in four cycles, so no reservation is made
+-- while the arming write of the last one is in flight
+function arming(): boolean;
+begin
+  return exists i: ArmIndex do st.arm[i].valid endexists;
+end;
+
+-- a queue in a run is BUSY from P3 of its pick, so only P1 and P2 are added
+function in_run_or_pick(q: Queue): boolean;
+begin
+  return st.queues[q].busy
+         | (st.p1.valid & st.p1.queue = q)
+         | (st.p2.valid & st.p2.queue = q);
 end;
 
 -- a mark input is a good verdict, a drop verdict or a good end report; without
@@ -322,8 +391,8 @@ begin
 end;
 
 -- places in which a queue waits for its urgent pick, up to P3 of the pick
-function urgent_waits(q: Queue): 0..QUEUES + RETRY_FIFO + 5;
-var n: 0..QUEUES + RETRY_FIFO + 5;
+function urgent_waits(q: Queue): 0..QUEUES + RETRY_FIFO + 6;
+var n: 0..QUEUES + RETRY_FIFO + 6;
 begin
   n := 0;
   for i: UrgentIndex do
@@ -344,6 +413,7 @@ begin
   if st.urgent_mask.valid then if st.urgent_mask.queue = q then n := n + 1; endif; endif;
   if st.retry_out.valid then if st.retry_out.queue = q then n := n + 1; endif; endif;
   if st.staged.valid then if st.staged.queue = q then n := n + 1; endif; endif;
+  if st.park.valid then if st.park.queue = q then n := n + 1; endif; endif;
   if st.p1.valid then if st.p1.urgent & st.p1.queue = q then n := n + 1; endif; endif;
   if st.p2.valid then if st.p2.urgent & st.p2.queue = q then n := n + 1; endif; endif;
   return n;
@@ -376,6 +446,17 @@ begin
       if x.m3.valid & x.m3.queue = q then x.m3.seq := shifted(x.m3.seq, offset); endif;
       if x.rel1.valid & x.rel1.queue = q then x.rel1.seq := shifted(x.rel1.seq, offset); endif;
       if x.rel2.valid & x.rel2.queue = q then x.rel2.seq := shifted(x.rel2.seq, offset); endif;
+      if x.reserved_late.valid & x.reserved_late.queue = q then
+        x.reserved_late.seq := shifted(x.reserved_late.seq, offset);
+      endif;
+      for i: ArmIndex do
+        if x.arm[i].valid & x.arm[i].queue = q then x.arm[i].seq := shifted(x.arm[i].seq, offset); endif;
+      endfor;
+      if x.queues[q].hole_writer = TAGGER_WRITER then
+        x.queues[q].hole_tagger := shifted(x.queues[q].hole_tagger, offset);
+      elsif x.queues[q].hole_end.armed then
+        x.queues[q].hole_end.seq := shifted(x.queues[q].hole_end.seq, offset);
+      endif;
       for i: FifoIndex do
         if i < x.fifo_count then
           if x.fifo[i].queue = q then
@@ -408,19 +489,20 @@ end;
 
 -- an input that the run switches off has the single value 0, so no rule
 -- instance is built for it
-ruleset mark_input: 0..QUEUES * SEQS * MARK_KINDS; reserve_input: 0..QUEUES;
-        sweep_input: 0..(HOLES ? QUEUES : 0); hold_input: 0..(HOLD ? 1 : 0);
+ruleset mark_input: 0..(MARKS ? QUEUES * SEQS * MARK_KINDS : 0); reserve_input: 0..QUEUES;
+        sweep_input: 0..(HOLES ? QUEUES : 0); map_input: 0..(MAP_WRITES ? MAP_QUEUES + 1 : 0);
         give_way_input: 0..(GIVE_WAY | URGENT_FIFO ? 1 : 0); expire_input: 0..(HOLES ? 1 : 0) do
 rule "cycle"
   mark_allowed(mark_input)
   & (expire_input = 0 | second_look_read())
   & (give_way_input = 0 | GIVE_WAY | urgent_advance_read())
-  & (sweep_input = 0 | (st.queues[sweep_input - 1].armed & !st.queues[sweep_input - 1].urgent
+  & (sweep_input = 0 | (hole_armed(sweep_input - 1) & !st.queues[sweep_input - 1].urgent
                         & !st.queues[sweep_input - 1].urgent_run))
-  & (reserve_input = 0 | (!st.m3.valid & may_reserve(reserve_input - 1)))
+  & (reserve_input = 0 | (!st.m3.valid & may_reserve(reserve_input - 1) & !arming()))
+  & (map_input = 0 | (map_input <= MAP_QUEUES & !st.map_hold.valid)
+     | (map_input = MAP_QUEUES + 1 & st.map_hold.valid))
 ==>
 var
-  hold: boolean;
   give_way: boolean;
   expire: boolean;
   nx: State;
@@ -458,8 +540,14 @@ var
   fifo_top: FifoCount;
   popped: boolean;
   t: ThreadState;
+  head_after: Seq;
+  end_write: boolean;
+  end_queue: Queue;
+  end_hole: Hole;
+  arm_write: boolean;
+  passing: boolean;
+  park_back: boolean;
 begin
-  hold := hold_input = 1;
   give_way := give_way_input = 1;
   expire := expire_input = 1;
   nx := st;
@@ -469,6 +557,9 @@ begin
   rel.valid := false;
   retry_push := false;
   undefine retry_queue;
+  end_write := false;
+  undefine end_queue;
+  undefine end_hole;
   for i: Queue do
     wake_set[i] := false;
     wake_clear[i] := false;
@@ -556,6 +647,8 @@ begin
         "release misses an accepted end report, so its chain is never freed";
       assert st.frames[q][s].verdict = t.verdict & st.frames[q][s].ending = t.ending
         "release decided on marks other than the accepted ones";
+      assert !(held(q) & !st.map_first) & !(st.map_ended.valid & st.map_ended.queue = q)
+        "release decided in steps 1 to 8 of a map write of its queue";
       nx.frames[q][s].live := false;
       nx.next_release[q] := (s + 1) % SEQS;
       rel.valid := true;
@@ -563,8 +656,14 @@ begin
       rel.seq := s;
       nx.threads[decider].h := (s + 1) % SEQS;
       nx.threads[decider].look := FIRST_LOOK;
+      if TAIL_EACH_DECISION then
+        nx.threads[decider].tail := st.queues[q].tail;
+      endif;
     elsif !t.held & t.reserved & t.look = FIRST_LOOK then
       nx.threads[decider].look := SECOND_LOOK;
+      if TAIL_EACH_DECISION then
+        nx.threads[decider].tail := st.queues[q].tail;
+      endif;
     else
       nx.threads[decider].ending_run := true;
       nx.threads[decider].end_held := t.held;
@@ -587,7 +686,14 @@ begin
   if t.ending_run then
     nx.queues[t.queue].busy := false;
     nx.queues[t.queue].urgent_run := false;
-    nx.queues[t.queue].armed := HOLES & t.end_armed;
+    if HOLES then
+      end_write := true;
+      end_queue := t.queue;
+      end_hole.armed := t.end_armed;
+      if t.end_armed then
+        end_hole.seq := t.h;
+      endif;
+    endif;
     if t.end_retry then
       urgent_set[t.queue] := true;
       retry_push := true;
@@ -601,7 +707,7 @@ begin
     nx.threads[reader].ending_run := false;
     t := nx.threads[reader];
   endif;
-  if !t.active & st.fifo_out.valid & !hold then
+  if !t.active & st.fifo_out.valid then
     q := st.fifo_out.queue;
     assert !(st.threads[decider].active & st.threads[decider].queue = q)
       "queue owned by both threads";
@@ -622,8 +728,8 @@ begin
     nx.threads[reader].reserved := s != t.tail;
     -- a read that gives way to an urgent queue, or stops an urgent run behind
     -- its first young release, is made as under hold but stops no pop or pick
-    nx.threads[reader].held := hold | give_way | (URGENT_FIFO & !t.urgent & st.urgent_waiting);
-    nx.threads[reader].retry := hold & t.urgent;
+    nx.threads[reader].held := held(q) | give_way | (URGENT_FIFO & !t.urgent & st.urgent_waiting);
+    nx.threads[reader].retry := held(q) & t.urgent;
     nx.threads[reader].verdict := st.queues[q].entries[slot(s)].verdict;
     nx.threads[reader].ending := st.queues[q].entries[slot(s)].ending;
     if FORWARD & st.m3.valid & st.m3.queue = q & slot(st.m3.seq) = slot(s)
@@ -701,8 +807,12 @@ begin
   endif;
 
   -- P1, urgent stage and arbitration between groups
-  stage := !st.staged.valid & (st.retry_out.valid | st.urgent_mask.valid);
-  urgent_present := st.staged.valid | st.retry_out.valid | st.urgent_mask.valid;
+  -- a staged queue found held moves to the park register, and the parked queue
+  -- goes back ahead of both fifos once its hold has ended
+  passing := PASS_OVER & st.staged.valid & st.staged.held;
+  park_back := st.park.valid & !st.park.held;
+  stage := (!st.staged.valid | passing) & !park_back & (st.retry_out.valid | st.urgent_mask.valid);
+  urgent_present := st.staged.valid | st.retry_out.valid | st.urgent_mask.valid | park_back;
   request := false;
   for i: Group do
     if group_request(i) then
@@ -713,13 +823,15 @@ begin
   take_urgent := st.staged.valid & (st.staged.free | !BUSY_CHECK)
                  & !(st.p1.valid & !st.p1.urgent) & !ordinary_due;
   take_ordinary := request & (!urgent_present | ordinary_due);
-  pick := !hold & (take_urgent | take_ordinary)
+  pick := (take_urgent | take_ordinary)
           & st.fifo_count + (st.fifo_out.valid ? 1 : 0) + (st.p1.valid ? 1 : 0)
             + (st.p2.valid ? 1 : 0) + (st.p3.valid ? 1 : 0) < PICK_FIFO;
   undefine nx.p1;
   nx.p1.valid := false;
   if pick & take_urgent then
     q := st.staged.queue;
+    assert !(held(q) & !st.map_first) & !(st.map_ended.valid & st.map_ended.queue = q)
+      "pick in steps 1 to 8 of a map write of its queue";
     assert !st.queues[q].busy & !(st.p1.valid & st.p1.queue = q) & !(st.p2.valid & st.p2.queue = q)
       "urgent pick of a busy queue";
     nx.p1.valid := true;
@@ -736,6 +848,9 @@ begin
         nx.p1.group := g;
         nx.p1.member := st.p0[g].member;
         nx.p1.queue := queue_of(g, st.p0[g].member);
+        assert !(held(nx.p1.queue) & !st.map_first)
+               & !(st.map_ended.valid & st.map_ended.queue = nx.p1.queue)
+          "pick in steps 1 to 8 of a map write of its queue";
       endif;
     endfor;
   endif;
@@ -754,15 +869,33 @@ begin
                   & (st.queues[st.staged.queue].busy
                      | (st.p1.valid & st.p1.queue = st.staged.queue)
                      | (st.p2.valid & st.p2.queue = st.staged.queue));
-    if stage then
+    if (!st.staged.valid | passing) & park_back then
+      nx.staged.valid := true;
+      nx.staged.queue := st.park.queue;
+      nx.staged.free := false;
+      nx.staged.held := false;
+      undefine nx.park;
+      nx.park.valid := false;
+    elsif stage then
       nx.staged.valid := true;
       nx.staged.queue := st.retry_out.valid ? st.retry_out.queue : st.urgent_mask.queue;
       nx.staged.free := false;
-    elsif pick & take_urgent then
+      nx.staged.held := held(nx.staged.queue);
+    elsif pick & take_urgent | passing then
       undefine nx.staged;
       nx.staged.valid := false;
     elsif st.staged.valid then
-      nx.staged.free := !check_busy;
+      nx.staged.free := !check_busy & !held(st.staged.queue);
+      nx.staged.held := held(st.staged.queue);
+    endif;
+    if passing then
+      assert !st.park.valid | park_back "park register overflow";
+      nx.park.valid := true;
+      nx.park.queue := st.staged.queue;
+      nx.park.held := held(st.staged.queue);
+      undefine nx.park.free;
+    elsif st.park.valid & !park_back then
+      nx.park.held := held(st.park.queue);
     endif;
 
     -- retry fifo, ahead of the urgent fifo
@@ -837,7 +970,7 @@ begin
       m := (st.member_pointer[i] + step) % GROUP_SIZE;
       q := queue_of(i, m);
       eligible := st.queues[q].wake & !st.queues[q].urgent & !st.queues[q].busy
-                  & !(st.p2.valid & st.p2.queue = q);
+                  & !(st.p2.valid & st.p2.queue = q) & !held(q);
       if !found & eligible then
         found := true;
         nx.p0[i].any := true;
@@ -845,6 +978,32 @@ begin
       endif;
     endfor;
   endfor;
+
+  -- a reservation reaches the picks in the pick fifo one cycle later
+  if st.reserved_late.valid then
+    q := st.reserved_late.queue;
+    for i: FifoIndex do
+      if i < nx.fifo_count then
+        if nx.fifo[i].queue = q then
+          nx.fifo[i].tail := st.reserved_late.seq;
+        endif;
+      endif;
+    endfor;
+    if nx.fifo_out.valid & nx.fifo_out.queue = q then
+      nx.fifo_out.tail := st.reserved_late.seq;
+    endif;
+  endif;
+  undefine nx.reserved_late;
+  nx.reserved_late.valid := false;
+
+  -- arming writes in flight
+  for i: ArmIndex do
+    if i > 1 then
+      nx.arm[i] := st.arm[i - 1];
+    endif;
+  endfor;
+  undefine nx.arm[1];
+  nx.arm[1].valid := false;
 
   -- T3, reservation by the tagger, held off while M3 owns the write port
   if reserve_input != 0 then
@@ -854,11 +1013,49 @@ begin
     nx.queues[q].entries[slot(s)].verdict := VERDICT_MARKS ? EMPTY : GOOD;
     nx.queues[q].entries[slot(s)].ending := EMPTY;
     nx.frames[q][s].live := true;
-    nx.frames[q][s].verdict_pending := VERDICT_MARKS;
-    nx.frames[q][s].end_pending := true;
+    nx.frames[q][s].verdict_pending := MARKS & VERDICT_MARKS;
+    nx.frames[q][s].end_pending := MARKS;
     nx.frames[q][s].verdict := VERDICT_MARKS ? EMPTY : GOOD;
     nx.frames[q][s].ending := EMPTY;
     nx.queues[q].wake_next := true;
+
+    -- head after every release decided up to this cycle
+    head_after := st.queues[q].head;
+    if st.rel1.valid & st.rel1.queue = q then
+      head_after := (st.rel1.seq + 1) % SEQS;
+    endif;
+    if rel.valid & rel.queue = q then
+      head_after := (rel.seq + 1) % SEQS;
+    endif;
+    if HOLES & ARMING & s = head_after then
+      nx.arm[1].valid := true;
+      nx.arm[1].queue := q;
+      nx.arm[1].seq := s;
+    endif;
+
+    if PICKS_TAKE_RESERVATIONS then
+      if nx.p3.valid & nx.p3.queue = q then
+        nx.p3.tail := (s + 1) % SEQS;
+      endif;
+      nx.reserved_late.valid := true;
+      nx.reserved_late.queue := q;
+      nx.reserved_late.seq := (s + 1) % SEQS;
+    endif;
+  endif;
+
+  -- HOLE writes, where the arming write of a reservation wins over the end of
+  -- a run of the same queue
+  arm_write := st.arm[ARM_DELAY].valid;
+  if end_write & !(arm_write & st.arm[ARM_DELAY].queue = end_queue & ARMING_WINS) then
+    nx.queues[end_queue].hole_end := end_hole;
+    nx.queues[end_queue].hole_writer := END_WRITER;
+    undefine nx.queues[end_queue].hole_tagger;
+  endif;
+  if arm_write & !(end_write & st.arm[ARM_DELAY].queue = end_queue & !ARMING_WINS) then
+    q := st.arm[ARM_DELAY].queue;
+    nx.queues[q].hole_tagger := st.arm[ARM_DELAY].seq;
+    nx.queues[q].hole_writer := TAGGER_WRITER;
+    undefine nx.queues[q].hole_end;
   endif;
 
   -- hole sweeper, whose push into the urgent fifo is made under P1
@@ -897,6 +1094,30 @@ begin
     endfor;
   endfor;
 
+  -- a held queue may stay staged for the two cycles of the registered match
+  if st.staged.valid & held(st.staged.queue) then
+    assert st.staged_held < STAGED_HELD_LIMIT "held staged queue blocks the urgent picks";
+    nx.staged_held := st.staged_held + 1;
+  else
+    nx.staged_held := 0;
+  endif;
+
+  -- map sequencer, from step 0, the MAP read, to step 7, the MAP write
+  undefine nx.map_ended;
+  nx.map_ended.valid := false;
+  if map_input = MAP_QUEUES + 1 then
+    nx.map_ended := st.map_hold;
+    undefine nx.map_hold;
+    nx.map_hold.valid := false;
+    undefine nx.map_first;
+  elsif map_input != 0 then
+    nx.map_hold.valid := true;
+    nx.map_hold.queue := map_input - 1;
+    nx.map_first := true;
+  elsif st.map_hold.valid then
+    nx.map_first := false;
+  endif;
+
   nx.rel2 := st.rel1;
   nx.rel1 := rel;
   nx.phase := decider;
@@ -919,7 +1140,8 @@ begin
     st.queues[q].wake := false;
     st.queues[q].wake_next := false;
     st.queues[q].busy := false;
-    st.queues[q].armed := false;
+    st.queues[q].hole_end.armed := false;
+    st.queues[q].hole_writer := END_WRITER;
     st.queues[q].urgent := false;
     st.queues[q].urgent_run := false;
     for s: Seq do
@@ -947,6 +1169,7 @@ begin
   st.retry_stored := 0;
   st.retry_out.valid := false;
   st.staged.valid := false;
+  st.park.valid := false;
   st.streak := 0;
   st.urgent_waiting := false;
   for i: Thread do
@@ -959,6 +1182,13 @@ begin
   st.m3.valid := false;
   st.rel1.valid := false;
   st.rel2.valid := false;
+  for i: ArmIndex do
+    st.arm[i].valid := false;
+  endfor;
+  st.map_hold.valid := false;
+  st.map_ended.valid := false;
+  st.reserved_late.valid := false;
+  st.staged_held := 0;
 end;
 
 invariant "head register trails the last decision by one cycle"
@@ -987,3 +1217,25 @@ invariant "an urgent queue waits for exactly one urgent pick"
 -- without the urgent fifo meet trivially
 cover "staged urgent queue busy"
   !URGENT_FIFO | (st.staged.valid & st.queues[st.staged.queue].busy);
+
+-- the reservation arms a head that no run or pick will reach, and the end of a
+-- run arms the entry at which it stopped
+invariant "a reserved head out of every run and pick is armed with its own stamp"
+  !HOLES | forall q: Queue do
+    !in_run_or_pick(q)
+      -> ((st.next_release[q] != st.queues[q].tail
+           -> (hole_armed(q) & hole_seq(q) = st.next_release[q]) | arm_pending(q, st.next_release[q]))
+          & (hole_armed(q) -> hole_seq(q) = st.next_release[q]))
+  endforall;
+
+cover "held staged queue parked"
+  !URGENT_FIFO | !MAP_WRITES | st.park.valid;
+
+cover "urgent pick of another queue while a held queue is parked"
+  !URGENT_FIFO | !MAP_WRITES | QUEUES = 1
+  | (st.park.valid & st.p1.valid & st.p1.urgent & st.p1.queue != st.park.queue);
+
+cover "arming write meets the end of a run of its queue"
+  !HOLES | !ARMING
+  | (st.arm[ARM_DELAY].valid & st.threads[st.phase].ending_run
+     & st.threads[st.phase].queue = st.arm[ARM_DELAY].queue);
