@@ -57,7 +57,7 @@ release-urgent:
 release-urgent-map:
 	$(RUN) $@ release.m pass SEQS=4 URGENT_FIFO=true DROPS=false
 release-two-queues-urgent:
-	$(RUN) $@ release.m pass QUEUES=2 WINDOW=1 SEQS=2 URGENT_FIFO=true MARKS=false
+	$(RUN) $@ release.m pass QUEUES=2 WINDOW=1 SEQS=2 URGENT_FIFO=true MARKS=false MAP_QUEUES=1
 
 UNARMED := a reserved head out of every run and pick is armed with its own stamp
 
