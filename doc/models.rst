@@ -128,16 +128,26 @@ The parsers and cells are symmetric (scalarsets).
      - 2,427,632
      - 211
 
+The states and times of the message model are those of the ``make model``
+run at commit 505d1aa in the run record ``runs/model-urgent-2026-12-21.md``.
+They are verifier times with three verifier threads, two runs at a time, on the
+15-core machine at a load average of 28 to 41 from other jobs. The verifiers of
+runs that must pass are generated without scalarset schedules and without
+packed state, which changes no result and only makes the traces of a failure
+harder to read. Repeated at commit dfb2aae at a load average of 41 to 44, the
+same runs gave the same states, and the four longest took 229 to 244 s.
+
 Release pipeline model
 ----------------------
 
 The model in ``models/release.m`` has a single rule, one ``core_clk`` cycle.
 Its parameters are the inputs of the cycle: a mark entering M0, a reservation,
-a report from the hole sweeper, ``hold``, a read that gives way, and the expiry
-that a second-look read registers. An input that a configuration switches off
-takes only the value zero, so the verifier builds no rule instance for it.
-Every register of the stages below is state, and the next state is computed
-from the present one as the hardware does.
+a report from the hole sweeper, a map write that starts or ends its hold, a
+read that gives way, and the expiry that a second-look read registers. An
+input that a configuration switches off takes only the value zero, so the
+verifier builds no rule instance for it. Every register of the stages below is
+state, and the next state is computed from the present one as the hardware
+does.
 
 .. list-table:: Modelled stages
    :header-rows: 1
@@ -146,20 +156,26 @@ from the present one as the hardware does.
    * - Stage
      - Modelled behaviour
    * - P0 to P4
-     - Round robin within groups over WAKE and not BUSY less the queue in P3,
-       round robin between groups less the groups of the picks in P2 and P3,
-       no pick under ``hold`` or without space for the FIFO and the picks in P2
-       to P4, both pointers moved in P2, table read in P3 with WAKE cleared and
-       BUSY set unless WAKE is set in the same cycle, push in P4 into the
+     - Round robin within groups over WAKE and not BUSY less the queue in P2
+       and the held queue, round robin between groups less the groups of the
+       picks in P2 and P3, no pick without space for the FIFO and the picks in
+       P2 to P4, both pointers moved in P2, table read in P3 with WAKE cleared
+       and BUSY set unless WAKE is set in the same cycle, push in P4 into the
        four-entry pick FIFO, whose registered head can be taken two cycles
        after the push.
+   * - Pick reservations
+     - The P3 read takes a reservation of its queue made in the same cycle.
+       A reservation in cycle *c* reaches the picks of its queue in the pick
+       FIFO and its head register at the end of *c* + 1.
    * - A and B
-     - Two threads on alternate phases. Pop under no ``hold``, read of
+     - Two threads on alternate phases. Pop of the pick FIFO, read of
        ``{queue, h}`` returning the memory as written up to the previous cycle,
        capture of the M3 write of the same address in the read cycle (the
-       read-back bypass), ``reserved`` from the tail of the pick, decision to
-       release, take a second look, or end the run, end of run taking effect
-       two cycles after the read.
+       read-back bypass), ``reserved`` from the pick for the first read and
+       from TAIL_D read in the previous decision for every later read, a read
+       of the held queue made as under hold, decision to release, take a second
+       look, or end the run, end of run taking effect two cycles after the
+       read.
    * - W
      - HEAD written in the cycle after the decision and visible one cycle later.
    * - M1 to M4
@@ -167,9 +183,22 @@ from the present one as the hardware does.
        decisions in M2, the previous decision in M3 with the entry write and
        WAKE set in the next cycle, and the decision of the M3 cycle for the
        answer.
-   * - T3
+   * - T3 and T4
      - Reservation held off while M3 holds a mark, clearing the entry and
-       setting WAKE in the next cycle.
+       setting WAKE in the next cycle. The entry is compared with the head
+       after every release decided up to the cycle of the reservation, and
+       when they are equal HOLE_ARM is written three cycles after the
+       reservation.
+   * - HOLE
+     - HOLE_RUN (armed flag and entry) written by the end of a run, HOLE_ARM
+       (entry) written by the reservation, and LAST, which names the table
+       written last and HOLE_ARM when both write the queue in one cycle. The
+       word of the table that LAST does not name is undefined. The entry
+       stands for its tagging time.
+   * - Map sequencer
+     - The held queue register, loaded for step 0 and cleared after step 7.
+       A hold may start in any cycle after the cycle that follows the last
+       hold and may last any number of cycles.
    * - Hole sweeper
      - A report of an armed queue in any cycle in which its URGENT bit and its
        urgent run are clear. With ``URGENT_FIFO`` the report sets URGENT and
@@ -178,23 +207,29 @@ from the present one as the hardware does.
    * - Urgent stage
      - With ``URGENT_FIFO`` only. The urgent FIFO of ``QUEUES`` entries and the
        retry FIFO of four, each with its registered head, the mask register,
-       and the staged queue with its registered free flag, which is cleared
-       while the queue is BUSY or in a pick in P2 or P3. An urgent
-       pick is made when the staged queue is free, no ordinary pick is in P2
-       and no ordinary pick is due, which it is after three urgent picks while
-       a group has an eligible queue. Ordinary picks are made only when due
-       while urgent work waits. P0 leaves out URGENT queues, P3 clears URGENT
-       and sets the urgent-run flag, and the end of an urgent run ended by
-       ``hold`` sets URGENT and pushes the queue into the retry FIFO.
+       the staged queue with its registered free flag, which is cleared while
+       the queue is BUSY, held or in a pick in P2 or P3, and its registered
+       held flag, and the park register with its own registered held flag. A
+       staged queue found held moves into the park register in the next
+       cycle, and the stage takes, in this order, the parked queue once its
+       flag shows the hold ended, the retry FIFO and the mask register. A
+       parked queue whose hold has ended and a staged queue found held are
+       exchanged. An urgent pick is made when the staged queue is free, no
+       ordinary pick is in P2 and no ordinary pick is due, which it is after
+       three urgent picks while a group has an eligible queue. Ordinary picks
+       are made only when due while urgent work waits. P0 leaves out URGENT
+       queues, P3 clears URGENT and sets the urgent-run flag, and an urgent run
+       ended by the hold of its queue sets URGENT and pushes the queue into the
+       retry FIFO.
    * - Giving way
      - Without ``URGENT_FIFO``, a read of a thread in any cycle can be made as
-       under ``hold`` without stopping pops and picks, which covers an
-       ordinary run that gives way to an urgent queue and an urgent run that
-       stops behind its first young release (release-give-way). With
-       ``URGENT_FIFO`` an ordinary read gives way while urgent work waits, as
-       the registered flag of the design says, and an urgent read after a
-       release gives way when the input says that the released entry had not
-       expired.
+       under hold without stopping pops and picks, which covers an ordinary
+       run that gives way to an urgent queue and an urgent run that stops
+       behind its first young release (release-give-way). With
+       ``URGENT_FIFO`` an ordinary read gives way while any URGENT bit is set
+       or urgent work waits, as the registered flag of the design says, and an
+       urgent read after a release gives way when the input says that the
+       released entry had not expired.
 
 The model checks that every release of a queue has the next sequence number
 and a reserved entry, that a ready entry is never released as dropped or as a
@@ -203,25 +238,43 @@ chain whose end report was accepted is always passed on or freed), that every
 mark answer agrees with the entry, that no queue is picked while BUSY or owned
 by both threads, that a pick carries the current head, and that a head which
 is ready or dropped always has WAKE, BUSY or URGENT set or a set of WAKE on its
-way (no wakeup is lost). With the urgent FIFO it also checks that an urgent
-pick is never made of a queue that is BUSY or in P2 or P3, that a queue waits
-for exactly one urgent pick while its URGENT bit is set, so URGENT is never
-lost, and that neither FIFO overflows. A cover property requires the run to
-reach a staged urgent queue that is BUSY, the collision that the free flag
-guards, and a cover that is not reached fails the run. The release rule is
-enabled in every state, so deadlock detection adds nothing here, and progress
-rests on the invariants on WAKE and URGENT.
+way (no wakeup is lost). With map writes it checks that no release of the held
+queue is decided and no pick of it is made in P1 in steps 1 to 8, so every
+descriptor of the queue released before the remap reads the old MAP word and
+every later one the new word. With the urgent FIFO it also checks that an
+urgent pick is never made of a queue that is BUSY or in P2 or P3, that a queue
+waits for exactly one urgent pick while its URGENT bit is set (in the urgent
+FIFO, the stage, the park register, the retry FIFO or a pick on its way), so
+URGENT is never lost, that neither FIFO nor the park register overflows, and
+that a held queue stays staged for at most two cycles. The stage holds one
+queue, so the last property means that a held staged queue never keeps the
+urgent picks of other queues waiting longer than the registered compare.
+
+The arming path is checked by one invariant. For every queue that is neither
+BUSY nor in a pick in P2 or P3, a reserved head is armed with its own entry,
+or its arming write is in flight, and an armed word holds the head. The
+arming write is in flight for three cycles, so the head is armed from the
+fourth cycle after its reservation or after the end of the run that stopped
+at it, as the specification states.
+
+Cover properties require the runs to reach a staged urgent queue that is BUSY,
+a held staged queue in the park register, an urgent pick of another queue
+while a held queue is parked (two-queue run), and an arming write in the cycle
+of an end of run of its queue. A cover that is not reached fails the run. The
+release rule is enabled in every state, so deadlock detection adds nothing
+here, and progress rests on the invariants on WAKE and URGENT and on the
+property of the held staged queue.
 
 Sequence numbers are shifted by a multiple of the window after every cycle so
 that the next release of each queue lies in the first slot group. Every
 comparison is modular, so this merges states without changing behaviour, and
 the traces show the shifted numbers. A sequence number is reserved only while
 every outstanding mark of the queue stays at least a window behind the head in
-modular terms.
+modular terms. The count of sequence numbers must be a multiple of the window.
 
 .. list-table:: Configurations of the release model
    :header-rows: 1
-   :widths: 20 56 14 10
+   :widths: 22 54 14 10
 
    * - Run
      - Size and content
@@ -229,45 +282,51 @@ modular terms.
      - Time (s)
    * - release-one-queue
      - 1 queue, window 2, sequence numbers modulo 6, good and bad end reports,
-       hole expiry, hole sweeper, no ``hold``.
-     - 1,112,640
-     - 73
-   * - release-one-queue-hold
-     - As release-one-queue with ``hold``, sequence numbers modulo 4.
-     - 60,544
-     - 5
+       hole expiry, hole sweeper, arming, no map write.
+     - 1,778,992
+     - 66
+   * - release-one-queue-map
+     - As release-one-queue with map writes, sequence numbers modulo 4.
+     - 309,360
+     - 16
    * - release-two-queues
      - 2 queues in two groups of one, window 2, sequence numbers modulo 4, good
        end reports only, no hole expiry, so neither HOLE arming nor sweeper
-       wake, and no ``hold``.
-     - 4,513,024
-     - 218
+       wake, and no map write.
+     - 3,421,152
+     - 61
+   * - release-two-queues-map
+     - 2 queues, window 1, sequence numbers modulo 2, good and bad end
+       reports, map writes of either queue, no hole expiry.
+     - 676,780
+     - 20
    * - release-give-way
      - 1 queue, window 2, sequence numbers modulo 4, good and bad end reports,
-       hole expiry, ``hold``, hole sweeper, and reads that give way.
-     - 68,092
-     - 17
+       hole expiry, map writes, hole sweeper, and reads that give way.
+     - 352,256
+     - 33
    * - release-urgent
-     - As release-give-way with the urgent FIFO, the retry FIFO and the urgent
-       stage instead of reads that give way at any time.
-     - 399,900
-     - 57
+     - 1 queue, window 2, sequence numbers modulo 4, good and bad end reports,
+       hole expiry, the urgent FIFO, the retry FIFO and the urgent stage, no
+       map write.
+     - 421,360
+     - 10
+   * - release-urgent-map
+     - As release-urgent with map writes and the park register, good end
+       reports only.
+     - 1,092,048
+     - 44
+   * - release-two-queues-urgent
+     - 2 queues, window 1, sequence numbers modulo 2, no marks (every entry is
+       a hole), the urgent stage and the park register, map writes of queue 0.
+     - 957,768
+     - 26
 
-The states and times of both tables are those of the ``make model`` run at
-commit 505d1aa in the run record ``runs/model-urgent-2026-12-21.md``. They are
-verifier times with three verifier threads, two runs at a time, on the 15-core
-machine at a load average of 28 to 41 from other jobs. The verifiers of runs
-that must pass are generated without scalarset schedules and without packed
-state, which changes no result and only makes the traces of a failure harder
-to read. Repeated at commit dfb2aae at a load average of 41 to 44, the same
-runs gave the same states, and the four longest took 229 to 244 s. The least
-margin to the 300 s limit is therefore 56 s, in messages-reassembly-drain.
-
-With ``hold`` and sequence numbers modulo 6 together, the one-queue run, which
-has 1,619,392 states, did not finish within 300 s at that load in the
-``make model`` run at commit cae2fbb, and the two are therefore checked in
-separate runs. The give-way run modulo 6 (1,828,528 states) took 288 s on
-three threads at a lower load and is run modulo 4.
+The states and times of the release model are those of ``make -C models
+release`` on the model of commit 864b453, with three verifier threads, two runs
+at a time, at a load average of about 8 from other jobs. The run of
+release-two-queues-urgent was made separately with the same model, beside one
+other run.
 
 Counterexamples
 ---------------
@@ -319,6 +378,42 @@ scenario of each trace is kept as a directed case description in
      - ``urgent_pick_busy.txt``. The staged urgent queue is picked while the
        ordinary pick that P0 chose before its URGENT bit was set holds it
        BUSY.
+   * - release-no-arming
+     - a reserved head out of every run and pick is armed with its own stamp
+     - ``arm_at_reservation.txt``. Without the arming write, entry *E*
+       reserved in cycle *r* into an idle empty queue is unarmed from *r* + 1
+       until the first run of its queue ends, however long its ordinary pick
+       takes.
+   * - release-tail-at-pick
+     - as release-no-arming
+     - ``arm_last_release.txt``. The last ready entry *E* - 1 is read in
+       *a* and released in *a* + 1, and *E* is reserved in *a* - 1, before the
+       head reaches it, so the tagger does not arm. With the tail of the pick
+       the decision of *a* + 3 finds *E* not reserved, and the end of run
+       writes HOLE_RUN disarmed in *a* + 4.
+   * - release-picks-keep-tail
+     - as release-no-arming
+     - ``arm_pick_in_fifo.txt``. A pick of the empty queue (P0 in *t*) is in P4
+       when *E* is reserved in *t* + 4, and HOLE_ARM is written in *t* + 7. The
+       pick is popped in *t* + 6 with ``reserved`` clear, and the end of run
+       writes HOLE_RUN disarmed in *t* + 8.
+   * - release-arming-loses
+     - as release-no-arming
+     - ``arm_write_same_cycle.txt``. *E* - 1 is released by the decision of
+       *a* + 1, *E* is reserved in that cycle and armed in *a* + 4, and the read
+       of *E* in *a* + 2, decided without the reservation, ends the run with
+       HOLE_RUN disarmed, also written in *a* + 4. The end of run wins the
+       cycle.
+   * - release-early-arming
+     - as release-no-arming
+     - ``arm_write_same_cycle.txt``. The same events with the arming write in
+       *r* + 2, which the end of run of *r* + 3 replaces. The arming write
+       cannot be made earlier than *r* + 3.
+   * - release-stage-waits
+     - held staged queue blocks the urgent picks
+     - ``stage_passes_held.txt``. The staged urgent queue is held by a map
+       write from step 0 and stays staged in step 2, so the stage makes no
+       urgent pick until step 9.
 
 The single-phase fence, which the specification first gave, fails. Its target
 counts only the frames that had passed the old port's epoch check, so a descriptor released before the remap
@@ -337,12 +432,29 @@ same cycle releases the entry as a hole with END seen clear. The end report is
 accepted, so the parser has given up the chain and the window frees nothing,
 and a good end report makes a ready entry dropped.
 
+The arming runs fix the cycles of the arming path between them. A decision in
+cycle *b* takes an entry as reserved when it was reserved in *b* - 3 or earlier,
+through TAIL_D or the flag of the pick, and an end of run is written in
+*b* + 1. An end of run written in *r* + 3 or earlier can therefore have found
+the entry of a reservation in *r* unreserved. The arming write must come in
+*r* + 3 and win that cycle, and every part of the rule on the tail is needed:
+without TAIL_D, without the flag of a waiting pick, or with the arming write
+losing or one cycle early, a reserved head of an idle queue is left unarmed.
+With the arming write in *r* + 4 the invariant still holds (release-one-queue-map
+with ``ARM_DELAY=4``, 316,176 states, on the model of commit 864b453), because the write
+is in flight, but the head is then armed one cycle later than the
+specification states.
+
 Regression cases
 ----------------
 
-Every counterexample is run by a directed case of a unit testbench in ``make
-unit``, with the same order of events at the ports of the unit and the same
-property checked, except ``urgent_pick_busy`` as described below. Every case
+Every counterexample in the table below is run by a directed case of a unit
+testbench in ``make unit``, with the same order of events at the ports of the
+unit and the same property checked, except ``urgent_pick_busy`` as described
+below. The scenarios of the map write hold and the arming path
+(``arm_at_reservation``, ``arm_last_release``, ``arm_pick_in_fifo``,
+``arm_write_same_cycle`` and ``stage_passes_held``) are not yet run by a
+directed case in this tree. Every case
 passes on the RTL as it stands. Each reorder case has been shown to fail, run alone, on a copy of the RTL with the fault in the
 table planted. The lookup case is shown to fail in every ``make unit``: the
 target ``lookup_unfenced`` of ``tb/unit/unit.mk`` builds ``lookup_tb`` on a copy
@@ -439,29 +551,72 @@ written good by the reservation, as for an exception frame, and the end report
 carries the completion, good or bad, through the same stages), STAMP and the
 tick counter (expiry is an input of the second-look read and the sweeper may
 wake an armed queue in any cycle), FIRST and LENGTH (the ghost record stands
-for the chain), the MAP table, O1, O2, descriptors, fences and the free FIFO
-(``hold`` is an input), T0 to T2 (a reservation uses the HEAD of its own
-cycle, newer than the one the tagger reads, which allows earlier reuse than the
-hardware), reset and initialisation, and groups of more than one queue. The
-two-queue run has no bad end reports, no hole expiry, HOLE arming or sweeper
-wake and no ``hold``. ``hold`` is checked with sequence numbers modulo 4 only,
-so a stale end report that arrives while the tail is three or four sequence
-numbers ahead of its entry is checked without ``hold`` only. Verdict marks and
-a second queue with the full input set do not finish within 300 s.
+for the chain), the MAP table and its words, O1, O2, descriptors, fences and
+the free FIFO, T0 to T2 (a reservation uses the HEAD of its own cycle, newer
+than the one the tagger reads, which allows earlier reuse than the hardware),
+the tagger's spacing of four cycles except that no reservation is made while an
+arming write is in flight, and groups of more than one queue.
 
-The urgent FIFO is checked with one queue, the smallest size at which a staged
-urgent queue can be BUSY. With two queues, hole expiry and the urgent FIFO but
-without bad end reports and ``hold``, the run did not finish within 300 s
-(over 3.6 million states explored). The order among urgent queues, the
+The global ``hold`` is left out. It is set only during the initialisation, in
+which no queue has an entry, no tag request is taken and no map write is
+applied, so no state of the model depends on it. A map write is a hold of its
+queue from step 0 to step 7 of any length, and the next one may start after a
+single free cycle, which covers the eight cycles of the design, the 25 cycles
+between writes and the host rule for writes of one queue. The fence counts and
+the order at the worker ports are checked by the message model, and the
+release model checks only that no release of the held queue falls into steps
+1 to 8.
+
+The cuts of the configurations are these. Map writes are checked with
+sequence numbers modulo 4 only, so a stale end report that arrives while the
+tail is three or four sequence numbers ahead of its entry is checked without
+map writes only. The two-queue run has no bad end reports, no hole expiry,
+HOLE arming or sweeper wake and no map write. With map writes, two queues are
+checked with a window of one entry, either without hole expiry
+(release-two-queues-map) or without marks, every entry then being a hole
+released by the urgent stage (release-two-queues-urgent), and the second run
+writes the map entry of queue 0 only. A window of one entry leaves out the
+arming races of a run that releases more than one entry, which the one-queue
+runs check. With the urgent stage and map writes together, one queue has no bad
+end reports (release-urgent-map). On the model of commit 864b453, three
+threads each, at load averages of 12 to 23, the larger forms were too close to
+the limit or past it.
+
+.. list-table:: Configurations left out
+   :header-rows: 1
+   :widths: 60 22 18
+
+   * - Configuration
+     - States
+     - Time (s)
+   * - 2 queues, window 1, map writes, hole expiry, good end reports
+     - 2,163,060
+     - 258
+   * - 1 queue, urgent stage, map writes, good and bad end reports
+     - 2,898,696
+     - 237
+   * - 2 queues, window 1, urgent stage, map writes of queue 0, good end
+       reports
+     - over 4,450,000
+     - stopped at 300
+
+Verdict marks and a second queue with the full input set do not finish within
+300 s either.
+
+The urgent FIFO with marks is checked with one queue, the smallest size at
+which a staged urgent queue can be BUSY. The order among urgent queues, the
 ordinary pick that is due after three urgent picks, and a sweeper report of
 several queues in one mask are therefore not checked by a model. The sweeper
-may report a queue in any cycle, also in the two cycles after the end of a run
-rewrote its HOLE entry, which the design does not report, so the model explores
-more reports than the design makes. The expiry that stops an urgent run behind
-a young release is an input, as the second-look expiry is. A cover of the
-staged queue in an ordinary pick in P2 or P3 was not reached in the one-queue
-run. An ordinary pick made from a choice older than the URGENT bit of its
-queue reaches P4, and so BUSY, by the cycle in which the queue is first
+may report an armed queue in any cycle. The design does not report a word whose
+queue was armed by a reservation, or whose HOLE_RUN word was written by the end
+of a run that released an entry, from the cycle before the check to the cycle
+after it, so the model explores more reports than the design makes. The claim
+that every urgent run starts at an entry that has not been served rests on
+those rules and is not checked by the model. The expiry that stops an urgent
+run behind a young release is an input, as the second-look expiry is. A cover
+of the staged queue in an ordinary pick in P2 or P3 was not reached in the
+one-queue run. An ordinary pick made from a choice older than the URGENT bit of
+its queue reaches P4, and so BUSY, by the cycle in which the queue is first
 staged, so only the BUSY term of the free flag is exercised by the model.
 
 Decisions for the specification
@@ -517,3 +672,27 @@ them, and the specification must state them.
    word 0 of the first cell.
 #. A datagram asks for its tag only while it holds at least one cell, so its end
    report never carries an empty chain.
+#. A map write holds its queue from step 0 to step 7. A read of the held queue
+   in those steps is made as under hold, P0 leaves the queue out, and the
+   urgent stage compares with it through registers, so no release of the
+   queue is decided and no pick of it is made in P1 in steps 1 to 8. A pick
+   made in step 0 or earlier goes on and ends the run at its first read.
+#. A staged queue found held moves into the park register in the next cycle,
+   and the park register releases it through its own registered compare in
+   step 9. The stage takes a released parked queue ahead of the retry FIFO and
+   the urgent FIFO, and exchanges it with a staged queue found held. One park
+   register is enough when at least one cycle lies between two holds, which is
+   the gap the model allows.
+#. A reservation of entry *E* in cycle *r* arms HOLE_ARM when *E* equals the
+   head after every release decided up to *r*. The write is made in *r* + 3 and
+   wins over an end of run of the same queue in that cycle, and LAST names the
+   table written last.
+#. A decision in cycle *b* takes an entry as reserved exactly when it was
+   reserved in *b* - 3 or earlier. Every decision reads TAIL_D, the P3 read
+   takes a reservation of its own cycle, and a reservation in cycle *c*
+   reaches the picks of its queue in the pick FIFO at the end of *c* + 1.
+#. The URGENT bit of a held queue stays set while the queue is parked, so
+   ordinary reads of every other queue give way until its urgent pick after
+   the hold. The model keeps that rule. The specification must either state
+   it where it says that a map write never ends or delays a run of another
+   queue, or leave the held queue out of the give-way flag.
