@@ -13,7 +13,8 @@ RELEASE := release-one-queue release-one-queue-map release-two-queues release-tw
 COUNTEREXAMPLES := messages-slot-compare messages-host-unordered messages-remap-unfenced \
   messages-remap-passed-fence messages-reassembly-refusal release-no-forwarding \
   release-no-wake-on-mark release-urgent-no-busy-check release-no-arming release-tail-at-pick \
-  release-picks-keep-tail release-arming-loses release-early-arming release-stage-waits
+  release-picks-keep-tail release-arming-loses release-early-arming release-stage-waits \
+  release-sweeper-served
 
 .PHONY: all start messages release counterexamples clean $(MESSAGES) $(RELEASE) $(COUNTEREXAMPLES)
 
@@ -53,7 +54,7 @@ release-two-queues-map:
 release-give-way:
 	$(RUN) $@ release.m pass SEQS=4 GIVE_WAY=true
 release-urgent:
-	$(RUN) $@ release.m pass SEQS=4 URGENT_FIFO=true MAP_WRITES=false
+	$(RUN) $@ release.m pass SEQS=4 URGENT_FIFO=true MAP_WRITES=false SWEEP_CHECK=true
 release-urgent-map:
 	$(RUN) $@ release.m pass SEQS=4 URGENT_FIFO=true DROPS=false
 release-two-queues-urgent:
@@ -91,6 +92,8 @@ release-early-arming:
 	$(RUN_ONE_THREAD) $@ release.m "$(UNARMED)" SEQS=4 ARM_DELAY=2
 release-stage-waits:
 	$(RUN_ONE_THREAD) $@ release.m "held staged queue blocks the urgent picks" SEQS=4 URGENT_FIFO=true PASS_OVER=false
+release-sweeper-served:
+	$(RUN_ONE_THREAD) $@ release.m "sweeper reports a served entry" SEQS=4 URGENT_FIFO=true MAP_WRITES=false SWEEP_CHECK=true SWEEP_SKIPS_RUNS=false
 
 clean:
 	rm -rf $(BUILD)

@@ -12,6 +12,8 @@ const
   DROPS: true;
   HOLES: true;
   MARKS: true;
+  SWEEP_CHECK: false;
+  SWEEP_SKIPS_RUNS: true;
 
   URGENT_FIFO: false;
   RETRY_FIFO: 4;
@@ -133,6 +135,8 @@ type
     end_held: boolean;
     end_retry: boolean;
     end_armed: boolean;
+    released: boolean;
+    end_released: boolean;
   end;
 
   Mark: record
@@ -148,6 +152,14 @@ type
     valid: boolean;
     queue: Queue;
     seq: Seq;
+  end;
+
+  SweepWord: record
+    valid: boolean;
+    queue: Queue;
+    seq: Seq;
+    skip: boolean;
+    served: boolean;
   end;
 
   -- ghost record of a frame: its marks still to come and the marks written for it
@@ -196,6 +208,9 @@ type
     frames: array[Queue] of array[Seq] of Frame;
     next_release: array[Queue] of Seq;
     staged_held: 0..STAGED_HELD_LIMIT + 1;
+    sweep_read: SweepWord;
+    sweep_found: SweepWord;
+    sweep_push: QueueEntry;
   end;
 
 var
@@ -299,6 +314,15 @@ end;
 function arming(): boolean;
 begin
   return exists i: ArmIndex do st.arm[i].valid endexists;
+end;
+
+-- the sweeper checks a queue once in 32 cycles, so never while its last check
+-- is still on its way to the urgent fifo
+function sweeping(q: Queue): boolean;
+begin
+  return (st.sweep_read.valid & st.sweep_read.queue = q)
+         | (st.sweep_found.valid & st.sweep_found.queue = q)
+         | (st.sweep_push.valid & st.sweep_push.queue = q);
 end;
 
 -- a queue in a run is BUSY from P3 of its pick, so only P1 and P2 are added
@@ -446,6 +470,12 @@ begin
       if x.m3.valid & x.m3.queue = q then x.m3.seq := shifted(x.m3.seq, offset); endif;
       if x.rel1.valid & x.rel1.queue = q then x.rel1.seq := shifted(x.rel1.seq, offset); endif;
       if x.rel2.valid & x.rel2.queue = q then x.rel2.seq := shifted(x.rel2.seq, offset); endif;
+      if x.sweep_read.valid & x.sweep_read.queue = q then
+        x.sweep_read.seq := shifted(x.sweep_read.seq, offset);
+      endif;
+      if x.sweep_found.valid & x.sweep_found.queue = q then
+        x.sweep_found.seq := shifted(x.sweep_found.seq, offset);
+      endif;
       if x.reserved_late.valid & x.reserved_late.queue = q then
         x.reserved_late.seq := shifted(x.reserved_late.seq, offset);
       endif;
@@ -496,8 +526,10 @@ rule "cycle"
   mark_allowed(mark_input)
   & (expire_input = 0 | second_look_read())
   & (give_way_input = 0 | GIVE_WAY | urgent_advance_read())
-  & (sweep_input = 0 | (hole_armed(sweep_input - 1) & !st.queues[sweep_input - 1].urgent
-                        & !st.queues[sweep_input - 1].urgent_run))
+  & (sweep_input = 0 | (hole_armed(sweep_input - 1)
+                        & (SWEEP_CHECK | (!st.queues[sweep_input - 1].urgent
+                                          & !st.queues[sweep_input - 1].urgent_run))
+                        & !sweeping(sweep_input - 1)))
   & (reserve_input = 0 | (!st.m3.valid & may_reserve(reserve_input - 1) & !arming()))
   & (map_input = 0 | (map_input <= MAP_QUEUES & !st.map_hold.valid)
      | (map_input = MAP_QUEUES + 1 & st.map_hold.valid))
@@ -547,7 +579,17 @@ var
   arm_write: boolean;
   passing: boolean;
   park_back: boolean;
+  swept: 0..QUEUES;
+  end_served: boolean;
+  skips: array[Queue] of boolean;
 begin
+  if !SWEEP_CHECK then
+    swept := sweep_input;
+  elsif st.sweep_push.valid then
+    swept := st.sweep_push.queue + 1;
+  else
+    swept := 0;
+  endif;
   give_way := give_way_input = 1;
   expire := expire_input = 1;
   nx := st;
@@ -558,6 +600,7 @@ begin
   retry_push := false;
   undefine retry_queue;
   end_write := false;
+  end_served := false;
   undefine end_queue;
   undefine end_hole;
   for i: Queue do
@@ -656,6 +699,9 @@ begin
       rel.seq := s;
       nx.threads[decider].h := (s + 1) % SEQS;
       nx.threads[decider].look := FIRST_LOOK;
+      if SWEEP_CHECK then
+        nx.threads[decider].released := true;
+      endif;
       if TAIL_EACH_DECISION then
         nx.threads[decider].tail := st.queues[q].tail;
       endif;
@@ -669,6 +715,9 @@ begin
       nx.threads[decider].end_held := t.held;
       nx.threads[decider].end_retry := t.retry;
       nx.threads[decider].end_armed := t.reserved;
+      if SWEEP_CHECK then
+        nx.threads[decider].end_released := t.released;
+      endif;
     endif;
   endif;
 
@@ -689,6 +738,7 @@ begin
     if HOLES then
       end_write := true;
       end_queue := t.queue;
+      end_served := SWEEP_CHECK & t.end_released;
       end_hole.armed := t.end_armed;
       if t.end_armed then
         end_hole.seq := t.h;
@@ -718,6 +768,9 @@ begin
     nx.threads[reader].h := st.fifo_out.head;
     nx.threads[reader].tail := st.fifo_out.tail;
     nx.threads[reader].look := FIRST_LOOK;
+    if SWEEP_CHECK then
+      nx.threads[reader].released := false;
+    endif;
     popped := true;
   endif;
   t := nx.threads[reader];
@@ -947,10 +1000,10 @@ begin
       undefine nx.urgent_out;
       nx.urgent_out.valid := false;
     endif;
-    if URGENT_FIFO & sweep_input != 0 then
+    if URGENT_FIFO & swept != 0 then
       assert st.urgent_stored + (st.urgent_out.valid ? 1 : 0) < QUEUES | urgent_load
         "urgent fifo overflow";
-      nx.urgent_fifo[count] := sweep_input - 1;
+      nx.urgent_fifo[count] := swept - 1;
       count := count + 1;
     endif;
     nx.urgent_stored := count;
@@ -1058,9 +1111,58 @@ begin
     undefine nx.queues[q].hole_end;
   endif;
 
+  -- sweeper check, with its words read in the cycle before and its report
+  -- registered; a word whose queue is armed by a reservation, or written by
+  -- the end of a run that released an entry, in the cycle of the read, the
+  -- check or the report is not reported
+  if SWEEP_CHECK then
+    for i: Queue do
+      skips[i] := (arm_write & st.arm[ARM_DELAY].queue = i)
+                  | (end_write & end_served & end_queue = i)
+                  | (SWEEP_SKIPS_RUNS
+                     & exists j: Thread do
+                         st.threads[j].active & st.threads[j].queue = i & st.threads[j].released
+                       endexists);
+    endfor;
+
+    undefine nx.sweep_read;
+    nx.sweep_read.valid := false;
+    undefine nx.sweep_found;
+    nx.sweep_found.valid := false;
+    undefine nx.sweep_push;
+    nx.sweep_push.valid := false;
+
+    if st.sweep_found.valid then
+      q := st.sweep_found.queue;
+      if !skips[q] then
+        assert !st.sweep_found.served "sweeper reports a served entry";
+        nx.sweep_push.valid := true;
+        nx.sweep_push.queue := q;
+      endif;
+    endif;
+
+    if st.sweep_read.valid then
+      q := st.sweep_read.queue;
+      if !st.sweep_read.skip & !skips[q]
+         & !st.queues[q].urgent & !st.queues[q].urgent_run then
+        nx.sweep_found := st.sweep_read;
+        nx.sweep_found.served := distance(st.next_release[q], st.sweep_read.seq)
+                                 >= distance(st.next_release[q], st.queues[q].tail);
+      endif;
+    endif;
+
+    if sweep_input != 0 then
+      q := sweep_input - 1;
+      nx.sweep_read.valid := true;
+      nx.sweep_read.queue := q;
+      nx.sweep_read.seq := hole_seq(q);
+      nx.sweep_read.skip := skips[q];
+    endif;
+  endif;
+
   -- hole sweeper, whose push into the urgent fifo is made under P1
-  if sweep_input != 0 then
-    q := sweep_input - 1;
+  if swept != 0 then
+    q := swept - 1;
     if URGENT_FIFO then
       urgent_set[q] := true;
     else
@@ -1188,6 +1290,9 @@ begin
   st.map_hold.valid := false;
   st.map_ended.valid := false;
   st.reserved_late.valid := false;
+  st.sweep_read.valid := false;
+  st.sweep_found.valid := false;
+  st.sweep_push.valid := false;
   st.staged_held := 0;
 end;
 
