@@ -204,6 +204,15 @@ does.
        urgent run are clear. With ``URGENT_FIFO`` the report sets URGENT and
        pushes the queue into the urgent FIFO. Without it the report sets WAKE,
        and any pick order that a sweeper wake in some cycle gives is explored.
+       With ``SWEEP_CHECK`` the sweeper is modelled as the design has it. The
+       words of a queue are read in any cycle *n* - 1 in which they are armed
+       and no earlier check of the queue is still on its way, and the check in
+       *n* finds them expired. The report is dropped when the queue has URGENT
+       set or is in an urgent run in *n*, or when in *n* - 1, *n* or *n* + 1
+       the queue is armed by a reservation, its HOLE_RUN word is written by
+       the end of a run that released an entry, or a thread whose run has
+       released an entry holds it. Otherwise the queue is pushed and URGENT is
+       set in *n* + 2.
    * - Urgent stage
      - With ``URGENT_FIFO`` only. The urgent FIFO of ``QUEUES`` entries and the
        retry FIFO of four, each with its registered head, the mask register,
@@ -248,7 +257,9 @@ FIFO, the stage, the park register, the retry FIFO or a pick on its way), so
 URGENT is never lost, that neither FIFO nor the park register overflows, and
 that a held queue stays staged for at most two cycles. The stage holds one
 queue, so the last property means that a held staged queue never keeps the
-urgent picks of other queues waiting longer than the registered compare.
+urgent picks of other queues waiting longer than the registered compare. With
+the exact sweeper it checks that no report is made for an entry that was
+released before its check.
 
 The arming path is checked by one invariant. For every queue that is neither
 BUSY nor in a pick in P2 or P3, a reserved head is armed with its own entry,
@@ -307,8 +318,8 @@ modular terms. The count of sequence numbers must be a multiple of the window.
      - 33
    * - release-urgent
      - 1 queue, window 2, sequence numbers modulo 4, good and bad end reports,
-       hole expiry, the urgent FIFO, the retry FIFO and the urgent stage, no
-       map write.
+       hole expiry, the exact sweeper, the urgent FIFO, the retry FIFO and the
+       urgent stage, no map write.
      - 421,360
      - 10
    * - release-urgent-map
@@ -409,6 +420,12 @@ scenario of each trace is kept as a directed case description in
      - ``arm_write_same_cycle.txt``. The same events with the arming write in
        *r* + 2, which the end of run of *r* + 3 replaces. The arming write
        cannot be made earlier than *r* + 3.
+   * - release-sweeper-served
+     - sweeper reports a served entry
+     - ``sweep_served_entry.txt``. An ordinary run releases the armed head *E*
+       in the decision of *a* + 1, the sweeper checks the words of *E* in
+       *a* + 2, and the run writes HOLE_RUN in *a* + 4, too late to stop the
+       report. The skip rule of the specification is used unchanged.
    * - release-stage-waits
      - held staged queue blocks the urgent picks
      - ``stage_passes_held.txt``. The staged urgent queue is held by a map
@@ -453,8 +470,8 @@ testbench in ``make unit``, with the same order of events at the ports of the
 unit and the same property checked, except ``urgent_pick_busy`` as described
 below. The scenarios of the map write hold and the arming path
 (``arm_at_reservation``, ``arm_last_release``, ``arm_pick_in_fifo``,
-``arm_write_same_cycle`` and ``stage_passes_held``) are not yet run by a
-directed case in this tree. Every case
+``arm_write_same_cycle``, ``stage_passes_held`` and ``sweep_served_entry``)
+are not yet run by a directed case in this tree. Every case
 passes on the RTL as it stands. Each reorder case has been shown to fail, run alone, on a copy of the RTL with the fault in the
 table planted. The lookup case is shown to fail in every ``make unit``: the
 target ``lookup_unfenced`` of ``tb/unit/unit.mk`` builds ``lookup_tb`` on a copy
@@ -607,12 +624,12 @@ The urgent FIFO with marks is checked with one queue, the smallest size at
 which a staged urgent queue can be BUSY. The order among urgent queues, the
 ordinary pick that is due after three urgent picks, and a sweeper report of
 several queues in one mask are therefore not checked by a model. The sweeper
-may report an armed queue in any cycle. The design does not report a word whose
-queue was armed by a reservation, or whose HOLE_RUN word was written by the end
-of a run that released an entry, from the cycle before the check to the cycle
-after it, so the model explores more reports than the design makes. The claim
-that every urgent run starts at an entry that has not been served rests on
-those rules and is not checked by the model. The expiry that stops an urgent
+may report an armed queue in any cycle, except in release-urgent, which has the
+exact sweeper. Elsewhere the model explores more reports than the design
+makes. The exact sweeper checks one queue at a time in any cycle rather than
+every queue once in 32 cycles, and it is not combined with map writes or a
+second queue, because the run with map writes took 91 s (1,872,776 states on
+the model of commit 7ffd8a4, load average about 9). The expiry that stops an urgent
 run behind a young release is an input, as the second-look expiry is. A cover
 of the staged queue in an ordinary pick in P2 or P3 was not reached in the
 one-queue run. An ordinary pick made from a choice older than the URGENT bit of
@@ -696,3 +713,11 @@ them, and the specification must state them.
    the hold. The model keeps that rule. The specification must either state
    it where it says that a map write never ends or delays a run of another
    queue, or leave the held queue out of the give-way flag.
+#. A sweeper report is dropped while a thread whose run has released an entry
+   holds the queue, in the cycle of the check or the cycle after, besides the
+   skips that the specification gives. The end of run comes at least three
+   cycles after the last release, so the stated skips alone let the sweeper
+   report an entry that an ordinary run has just released
+   (release-sweeper-served). Such a report costs one urgent run that starts at
+   the entry behind, and the wait bound counts that run in *B*. The
+   specification must state the rule or count the run.
