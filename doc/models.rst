@@ -295,33 +295,33 @@ modular terms. The count of sequence numbers must be a multiple of the window.
      - 1 queue, window 2, sequence numbers modulo 6, good and bad end reports,
        hole expiry, hole sweeper, arming, no map write.
      - 1,778,992
-     - 66
+     - 64
    * - release-one-queue-map
      - As release-one-queue with map writes, sequence numbers modulo 4.
      - 309,360
-     - 16
+     - 15
    * - release-two-queues
      - 2 queues in two groups of one, window 2, sequence numbers modulo 4, good
        end reports only, no hole expiry, so neither HOLE arming nor sweeper
        wake, and no map write.
      - 3,421,152
-     - 61
+     - 60
    * - release-two-queues-map
      - 2 queues, window 1, sequence numbers modulo 2, good and bad end
        reports, map writes of either queue, no hole expiry.
      - 676,780
-     - 20
+     - 21
    * - release-give-way
      - 1 queue, window 2, sequence numbers modulo 4, good and bad end reports,
        hole expiry, map writes, hole sweeper, and reads that give way.
      - 352,256
-     - 33
+     - 34
    * - release-urgent
      - 1 queue, window 2, sequence numbers modulo 4, good and bad end reports,
        hole expiry, the exact sweeper, the urgent FIFO, the retry FIFO and the
        urgent stage, no map write.
-     - 421,360
-     - 10
+     - 696,588
+     - 19
    * - release-urgent-map
      - As release-urgent with map writes and the park register, good end
        reports only.
@@ -331,13 +331,15 @@ modular terms. The count of sequence numbers must be a multiple of the window.
      - 2 queues, window 1, sequence numbers modulo 2, no marks (every entry is
        a hole), the urgent stage and the park register, map writes of queue 0.
      - 957,768
-     - 26
+     - 27
 
-The states and times of the release model are those of ``make -C models
-release`` on the model of commit 864b453, with three verifier threads, two runs
-at a time, at a load average of about 8 from other jobs. The run of
-release-two-queues-urgent was made separately with the same model, beside one
-other run.
+The states and times of the release model are those of the ``make model`` run
+at commit bc49051 in the run record ``runs/model-release-1.2-2026-12-22.md``,
+with three verifier threads, two runs at a time, at load averages of 2 to 14.
+The longest release run took 64 s. At load averages of 12 to 23 a verifier of
+the release model explored about half as many states per second as in that
+run, which would put the longest release run near 130 s. No run was measured
+beside ``make release``.
 
 Counterexamples
 ---------------
