@@ -209,6 +209,10 @@ first synchronizer flop, clock-to-output and routing included.
      - access ``rx_clk[n]`` to ``core_clk``
      - 3-bit Gray-coded count of the frames dropped whole, two flops per bit, no reset in ``rx_clk[n]``
      - every bit below 8.0 ns
+   * - First words written (4 access ports)
+     - access ``rx_clk[n]`` to ``core_clk``
+     - 8-bit Gray-coded count of the first words that entered the receive FIFO, two flops per bit, no reset in ``rx_clk[n]``
+     - every bit below 8.0 ns
    * - Clock-loss flush and hold
      - ``core_clk`` to ``rx_clk[n]``
      - asynchronous reset assertion, release through the ``rx_clk[n]`` reset synchronizer

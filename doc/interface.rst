@@ -1294,6 +1294,8 @@ receive discard when
 * its first byte arrives while the receive FIFO is held by a reset of either
   side or before the configuration has reached the receive domain after a
   receive reset,
+* its first word is in the receive FIFO, not yet taken by the parser, when a
+  receive reset empties the FIFO,
 * it is aborted by a flush or by a start word before its tag or drop decision,
   or its own start word aborts the frame before it.
 
@@ -1304,14 +1306,29 @@ Every received frame has exactly one outcome, so ``RX_FRAMES`` equals the sum of
 counters, ``NO_CELL_DROPS`` and ``REASSEMBLY_EXPIRED_FRAGMENTS`` count properties
 of frames already counted as received.
 
-A reset of the port's receive domain (``board_reset`` or a clock loss) or of the
-core loses the frames that are then in the receive FIFO or on the wire, and
-the frames that start while the receive domain is held in reset, without a
-count. The rule therefore holds exactly between two moments at which no frame
-is on the wire or in the card and between which neither reset occurred. Across
-such a reset the sum of ``RX_FRAMES`` and ``RX_DISCARDS`` is at most the number
-of frames started, and every frame that starts after the reset has ended and
-the port has been configured is counted.
+A reset of the port's receive domain empties its receive FIFO. Apart from
+``board_reset``, which resets the core and clears the counters as well, the
+receive domain is reset by a clock loss, and the port's counts go on through it.
+A frame whose first word the parser has taken is ended by the flush and counted
+as above. A frame whose first word is still in the receive FIFO is a receive
+discard. The MAC counts these frames in ``RX_DISCARDS`` while the core side of
+the FIFO is held by the pair reset, at most one every two ``core_clk`` cycles,
+so every count has been made by the time the port rejoins. Two kinds of frame
+are not counted, because nothing of them has reached ``core_clk``:
+
+* the frame in progress whose first word had not entered the receive FIFO when
+  the receive domain went into reset, which the reset clears (the first word
+  enters the FIFO in the receive cycle after the one that takes the frame's
+  ninth byte after the SFD),
+* a frame that starts while the receive domain is held in reset, which the
+  receiver does not see.
+
+A core reset clears the counters and loses the frames then in the receive FIFO
+or in the parser without a count. The rule therefore holds exactly between two
+moments at which no frame is on the wire or in the card and between which no
+core reset occurred, less the frames of the two kinds above. After a core reset
+every frame that starts once the reset has ended and the port has been
+configured is counted.
 
 Concurrent requests
 -------------------

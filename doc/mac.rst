@@ -111,6 +111,29 @@ while the read side is held by a pair reset, which includes every receive reset
 and a clock loss, and for a few cycles after ``core_reset`` while the pair reset
 completes.
 
+A receive reset empties the FIFO, and every frame whose first word was in it is
+counted as a receive discard. The write side counts the first words that enter
+the FIFO, in an 8-bit count kept in Gray code without a reset, which passes a
+two-flop synchronizer into ``core_clk``. The core side counts the first words
+that the parser takes. While ``read_held`` is high nothing is taken, and the
+core side steps its count towards the synchronized one, pulsing ``discard`` for
+each step. It steps at most every other cycle and never in a cycle in which a
+drop is pulsed, so the two sources of ``discard`` never meet. During
+``core_reset`` the core side takes up the synchronized count instead, so frames
+lost to a core reset are not counted.
+
+The FIFO holds at most 170 first words, because every frame in it takes a first
+word, a last word and a status word, so the difference stays within the 8-bit
+range, and 340 cycles of stepping fit well within the hold after a clock loss
+(``RESTART_CYCLES``). A frame that starts after the reset cannot be counted by
+mistake. Its first byte must arrive after the write side's hold has ended,
+because a frame that starts earlier is dropped whole, and its first word enters
+the FIFO nine receive cycles later (72 ns). The read side's hold ends at most
+four ``core_clk`` cycles (44 ns) after the write side's busy flag falls, which
+is before the write side's hold ends, and the count needs two more cycles to
+cross. A frame cut before its first word entered the FIFO
+leaves nothing in ``core_clk`` and is not counted.
+
 Clock-loss monitor
 ~~~~~~~~~~~~~~~~~~
 
@@ -393,6 +416,9 @@ Clock-domain crossings of the MACs
    * - Receive discards (3 bits)
      - ``rx_clk[n]`` to ``core_clk``, access and worker ports
      - Gray code through ``sync_bit``
+   * - First words written (8 bits)
+     - ``rx_clk[n]`` to ``core_clk`` of an access port
+     - Gray code through ``sync_bit``
    * - Clock-loss hold
      - ``core_clk`` to ``rx_clk[n]``
      - asynchronous assertion through ``reset_sync``
@@ -424,7 +450,8 @@ Reset of one domain
      - Worker MAC
    * - ``rx_clk[n]`` (``board_reset`` or clock loss)
      - Receiver and FIFO write side reset. The FIFO resets as a pair, ``flush``
-       rises and the frames in the FIFO are lost. The first frame after the reset
+       rises and the frames in the FIFO are lost and counted as receive
+       discards. The first frame after the reset
        is stored only if the pair reset and the configuration crossing have
        completed by its first byte.
      - PAUSE receive resets. The PAUSE timer keeps running.

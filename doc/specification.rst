@@ -124,7 +124,8 @@ drops it without a word. The MAC also drops a frame whole when the port is
 disabled at its first byte, when the FIFO is held by a reset or the
 configuration has not yet crossed after a receive reset at that byte, and when
 its first word finds no room. Each of these frames is counted as a receive
-discard.
+discard. So is every frame whose first word is in the FIFO when a receive reset
+empties it (interface specification, statistics counters).
 
 .. list-table::
    :header-rows: 1
