@@ -328,6 +328,14 @@ module access_mac
     return {gray[2], gray[2] ^ gray[1], gray[2] ^ gray[1] ^ gray[0]};
   endfunction
 
+  function automatic logic [7:0] gray_to_binary_8(input logic [7:0] gray);
+    logic [7:0] value;
+    value[7] = gray[7];
+    for (int i = 6; i >= 0; i--)
+      value[i] = value[i+1] ^ gray[i];
+    return value;
+  endfunction
+
   /* verilator lint_off PROCASSINIT */
   logic [2:0] drop_total = '0;
   logic [2:0] drop_gray  = '0;
@@ -356,13 +364,6 @@ module access_mac
       drop_taken <= drop_seen;
     else if (drop_taken != drop_seen)
       drop_taken <= drop_taken + 3'd1;
-  end
-
-  always_ff @(posedge core_clk or posedge core_reset) begin
-    if (core_reset)
-      discard <= 1'b0;
-    else
-      discard <= drop_taken != drop_seen;
   end
 
   // fifo
@@ -420,7 +421,60 @@ module access_mac
     end
   end
 
+  // Frames whose first word is in the FIFO when a receive reset empties it. First words are
+  // counted as they enter, without a reset, and the core side steps its own count towards that
+  // one only while the read side is held, so each step is a frame that the parser never saw.
+  /* verilator lint_off PROCASSINIT */
+  logic [7:0] first_total = '0;
+  logic [7:0] first_gray  = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic [7:0] first_gray_seen;
+  logic [7:0] first_seen;
+  logic [7:0] first_taken;
+  logic       drop_step;
+  logic       lost_step;
+
+  always_ff @(posedge rx_clk) begin
+    if (write_valid && write_ready && write_word.start && !write_word.last) begin
+      first_total <= first_total + 8'd1;
+      first_gray  <= (first_total + 8'd1) ^ ((first_total + 8'd1) >> 1);
+    end
+  end
+
+  sync_bit #(.WIDTH(8)) first_sync (
+    .clk   (core_clk),
+    .reset (1'b0),
+    .d     (first_gray),
+    .q     (first_gray_seen)
+  );
+
+  assign drop_step = drop_taken != drop_seen;
+  assign lost_step = read_held && first_taken != first_seen && !drop_step && !discard;
+
+  always_ff @(posedge core_clk) begin
+    first_seen <= gray_to_binary_8(first_gray_seen);
+    if (core_reset)
+      first_taken <= first_seen;
+    else if (lost_step || (read_valid && read_ready && head_starts))
+      first_taken <= first_taken + 8'd1;
+  end
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset)
+      discard <= 1'b0;
+    else
+      discard <= drop_step || lost_step;
+  end
+
 `ifndef SYNTHESIS
+  logic read_held_before;
+
+  always_ff @(posedge core_clk) begin
+    read_held_before <= read_held;
+    if (!core_reset && read_held_before && !read_held)
+      assert (first_taken == first_seen) else $error("access_mac %0d: lost frames left uncounted at the end of a hold", PORT);
+  end
+
   always_ff @(posedge rx_clk or posedge rx_reset) begin
     if (!rx_reset && write_valid && !write_held)
       assert (write_ready) else $error("access_mac %0d: fifo write while full", PORT);

@@ -720,6 +720,10 @@ module mac_tb;
           $sformatf("%s: sent_count %0d, %0d frames handed over", phase, sent_count, worker_passed));
   endtask
 
+  // cut points in receive cycles from the preamble, and the discards they leave
+  int loss_cut [2]     = '{100, 12};
+  int loss_counted [2] = '{5, 4};
+
   initial begin
     int sent_before;
     int losses_before;
@@ -859,6 +863,35 @@ module mac_tb;
     check(clock_losses == losses_before + 1, "clock loss between frames");
     check_drained("clock loss between frames");
     check_frames("clock loss between frames", 0, 0, 31);
+
+    // receive clock stops while whole frames wait in the FIFO: every frame whose first word
+    // entered the FIFO is a discard, the frame cut within its first eight bytes is not counted
+    foreach (loss_cut[k]) begin
+      stall = 1;
+      for (int i = 0; i < 4; i++) send_access($urandom_range(300, 64));
+      wait_core(200);
+      fork
+        send_access(1500);
+        begin
+          repeat (loss_cut[k]) @(posedge access_rx_clk);
+          access_run = 0;
+          #3000;
+          check(access.read_held, "no hold while the receive clock is stopped");
+          access_run = 1;
+        end
+      join
+      wait (!access.read_held);
+      wait_core(20);
+      stall = 0;
+      check(access_delivered == delivered_mark,
+            $sformatf("%0d frames delivered from a stalled FIFO", access_delivered - delivered_mark));
+      check_frames($sformatf("clock loss %0d cycles into a frame with four frames in the FIFO", loss_cut[k]),
+                   0, loss_counted[k], loss_counted[k]);
+      for (int i = 0; i < 10; i++) send_access($urandom_range(300, 64));
+      drain();
+      check_drained("clock loss with frames in the FIFO");
+      check_frames("frames after a clock loss with frames in the FIFO", 1, 0, 0);
+    end
 
     // core reset alone in mid-traffic, both sides accessed in the first cycle after it
     worker_traffic = 1;
