@@ -58,20 +58,32 @@ module parser_fifo #(
     if (reset) staged_valid <= 1'b0;
     else staged_valid <= count != 0 && !pop;
 
+  // Valid and room are flops of their own, formed from the next count, so that the reader and
+  // the writer, which sit apart, do not share the count flops.
+  logic [ADDR:0] next_count;
+  logic          valid_flag;
+  logic          room_flag;
+
+  assign next_count = count + (ADDR+1)'(push) - (ADDR+1)'(pop);
+
   assign head       = STAGED ? staged_head : chosen;
-  assign head_valid = STAGED ? staged_valid : count != 0;
-  assign room       = count != (ADDR+1)'(DEPTH);
+  assign head_valid = STAGED ? staged_valid : valid_flag;
+  assign room       = room_flag;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       write_pointer <= '0;
       read_pointer  <= '0;
       count         <= '0;
+      valid_flag    <= 1'b0;
+      room_flag     <= 1'b1;
     end else begin
       if (push)
         write_pointer <= write_pointer + 1'b1;
       read_pointer <= next_read;
-      count <= count + (ADDR+1)'(push) - (ADDR+1)'(pop);
+      count        <= next_count;
+      valid_flag   <= next_count != 0;
+      room_flag    <= next_count != (ADDR+1)'(DEPTH);
     end
   end
 
