@@ -238,6 +238,9 @@ module parser
   logic         session_outside;
   logic         cookie_more;
   logic [63:0]  cookie;
+  logic         cookie_clear;
+  logic         cookie_shift;
+  logic [31:0]  cookie_word;
   logic [4:0]   l2tpv3_header;
   logic         l2tpv3_short;
 
@@ -1004,13 +1007,11 @@ module parser
         end
         L2TPV3_SESSION: begin
           index       <= {b2, b3};
-          cookie      <= '0;
           cookie_more <= cookie_length[1];
           if (session_zero && !tunnel_fragment)
             frame_class <= CLASS_L2TP_CONTROL;
         end
         L2TPV3_COOKIE: begin
-          cookie      <= {cookie[31:0], b0, b1, b2, b3};
           cookie_more <= 1'b0;
         end
         PPP_START: begin
@@ -1025,6 +1026,17 @@ module parser
         default: ;
       endcase
     end
+
+    // The cookie is cleared and shifted a cycle after its step, from registered copies, so that
+    // the 64 flops that feed the start record hang on flops instead of the step decision. The
+    // record that reads it is pushed at least three cycles after the last cookie step.
+    cookie_clear <= fire && parse_state == L2TPV3_SESSION;
+    cookie_shift <= fire && parse_state == L2TPV3_COOKIE;
+    cookie_word  <= {b0, b1, b2, b3};
+    if (cookie_clear)
+      cookie <= '0;
+    else if (cookie_shift)
+      cookie <= {cookie[31:0], cookie_word};
 
     if (parse_state == TAG || decided) begin
       session       <= tag_session || reassembling;
