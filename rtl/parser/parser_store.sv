@@ -239,6 +239,7 @@ module parser_store
   free_next_t    free_next;
   logic          expire_start;
   logic [1:0]    expire_pick;
+  logic [3:0]    expire_seen;
   logic          reassembly_start;
   logic          tag_written;
   logic          tag_write;
@@ -264,11 +265,24 @@ module parser_store
   assign reassembly_start = start_pop && (start_action == ACT_OPEN
                          || ((start_action == ACT_APPEND || start_action == ACT_LAST) && chain_open[start_entry]));
 
+  // The table's expiry requests are copied into flops of the store side, so that the IDLE
+  // decision does not wait on the table. The copy drops a request from the cycle in which it is
+  // taken until the table has seen the acknowledge. A record of the entry reaches the store side
+  // at least three cycles after the expiry, one after the copy, so the expiry still goes first.
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset)
+      expire_seen <= '0;
+    else
+      for (int e = 0; e < 4; e++)
+        expire_seen[e] <= expire_request[e] && !(expire_start && expire_pick == 2'(e))
+                       && !(expire_ack && expire_entry == 2'(e));
+  end
+
   always_comb begin
     expire_start = 1'b0;
     expire_pick  = '0;
     for (int e = 3; e >= 0; e--)
-      if (expire_request[e]) begin
+      if (expire_seen[e]) begin
         expire_start = state == IDLE;
         expire_pick  = 2'(e);
       end
@@ -388,7 +402,7 @@ module parser_store
                || (state == FREE && free_ready && free_next == THEN_RETIRE)
                || (state == DISCARD && finish_valid);
 
-  assign start_pop  = state == IDLE && start_valid && !expire_start && !(|expire_request);
+  assign start_pop  = state == IDLE && start_valid && !(|expire_seen);
   assign finish_pop = retire;
 
   assign fragment_bad = finish_bad || no_cell || limit_hit || !done;
