@@ -10,19 +10,7 @@
 # and the transmitter that its data pulls, cannot be placed across the die.
 # The transmit pins of worker ports 0 to 3 are at rows Y35 to Y41, Y17 to Y20,
 # Y50 to Y56 and Y83 to Y86.
-#
-# The receive ring of each access parser and the block RAM of its port's receive
-# FIFO stay in a band of columns X2 to X40 in the order of the access pins (port 1
-# at the top, then 0, 2 and 3), each band holding one block RAM row (Y22, Y46,
-# Y70 and Y82). Left to itself the placer spread one parser over up to 80 rows
-# and laid the four parsers across each other. The two RAMs hold each parser
-# near its MAC instead. Only the RAMs are held, because the strict legaliser of
-# the static placer does not finish when thousands of cells are held in regions.
 regions = [
-    ("access_1", (2, 1, 40, 23), ("DP16KD",), ("core.access[1].parse.", "core.access[1].mac.fifo.")),
-    ("access_0", (2, 24, 40, 47), ("DP16KD",), ("core.access[0].parse.", "core.access[0].mac.fifo.")),
-    ("access_2", (2, 48, 40, 71), ("DP16KD",), ("core.access[2].parse.", "core.access[2].mac.fifo.")),
-    ("access_3", (2, 72, 40, 94), ("DP16KD",), ("core.access[3].parse.", "core.access[3].mac.fifo.")),
     ("qspi_front", (2, 82, 22, 94), ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_SLICE"),
      ("core.registers.front.", "qspi_pad[")),
     ("worker_fifo_0", (78, 15, 125, 61), ("DP16KD",), ("core.worker[0].mac.fifo.",)),
