@@ -40,7 +40,9 @@ Structure
    * - Finish records (``parser_fifo``, 4 entries)
      - Stored packet length, bad flag and the ring word after the frame. The
        head is read as for the start records but not staged, so a finish record
-       is visible in the cycle after its push.
+       is visible in the cycle after its push. In both FIFOs the valid and room
+       flags are flops of their own, loaded from the next count, so that the
+       store side and the receive side do not share the count flops.
    * - Reassembly table (``reassembly``)
      - Four entries of key (source and destination address, identification and
        one bit for the protocol), state, IP payload bytes received, first fragment's
@@ -154,7 +156,10 @@ register clamps, is taken as eight bytes.
 The tag request carries encapsulation 3 and the 96-bit key
 ``{source address, cookie}``. The cookie is shifted in 32 bits at a time from a
 cleared register, so a 4-byte cookie lands in key bits 31:0 and no cookie
-leaves bits 63:0 zero. The start record and the stored fields of an open
+leaves bits 63:0 zero. The clear and each shift take effect a cycle after their
+step, from registered copies of the step and its four bytes, so that the 64
+cookie flops hang on flops and not on the step decision. The start record reads
+the cookie at least three cycles after the last cookie step. The start record and the stored fields of an open
 reassembly carry the whole 96-bit key and the encapsulation, so a reassembled
 L2TPv3 datagram is tagged as such. A tagged L2TPv3 session frame pulses
 ``L2TP_FRAMES`` with the L2TPv2 session frames.
@@ -306,7 +311,12 @@ reassembly and frees the cells. After the last fragment it sends the tag request
 with the first fragment's fields, writes the tag into word 0 of the first cell
 in ``TAG_WORD`` on the grant, waits until the packet buffer has taken that word
 and sends the end report. A refused datagram's chain is freed. Expiry requests
-of the table are taken in ``IDLE`` before the next record. A take that would pass
+of the table are taken in ``IDLE`` before the next record. The store side reads
+them from a copy in its own flops, a cycle after the table raises them, and the
+copy drops a request from the cycle in which it is taken until the table has
+seen the acknowledge. A record of a fragment decided in the expiry cycle
+reaches the store side a cycle after the copy, so the expiry still goes
+first. A take that would pass
 ``reassembly_cell_limit`` reassembly cells stops the fragment at once, without the
 cell wait. The count of the port's reassembly cells is compared with the limit
 as it is written into its flop, once for a take and once without, so that the
@@ -470,17 +480,20 @@ frames of 60 bytes, and 27.5 cycles a frame for the minimum-size L2TPv3 frame
 header takes 16 parse steps. At line rate with the same latencies the receive
 FIFO never holds more than one word for either stream. These figures come from
 ``parser_tb`` with its L2TPv3 cases (bafc4a0, seed 1) run on the parser of
-0686260, where it passes 11,406 checks and fails none. Records reach the store side two cycles after the decision, one for
+0686260, where it passes 11,406 checks and fails none, and are the same on the
+parser of f1ee399 (11,406 passed, 0 failed). Records reach the store side two cycles after the decision, one for
 the registered push and one for the staged head, which costs latency but no
 rate, because the receive side runs up to four frames ahead. A tunnel fragment
 spends two more cycles in the receive side (the key compare and the decision),
 and a fragment that is appended one more in the store side (``PREPARE``).
 
-The figures below come from the out-of-context run of the parser at 0686260 on
-22 December 2026 (``runs/ooc-parser-l2tpv3-2026-12-22.md``). The 120 MHz target
-is met on seeds 1, 3 and 4 and missed on seed 2 by 0.34 MHz, on the path from
-the store state through the end record and the word emission into the enable of
-a word slot. Against release 1.0 the parser grew by 48 LUT4, 10 CCU2C, 24
+The figures below come from the out-of-context runs of the parser at 0686260
+(``runs/ooc-parser-l2tpv3-2026-12-22.md``) and at f1ee399, which adds the
+record FIFO flags, the registered cookie steps and the store side's copy of the
+expiry requests (``runs/pnr-2026-12-22-f1ee399.md``). At f1ee399 the 120 MHz
+target is met on seeds 1 and 3 and missed on seed 2 (115.67 MHz) and seed 4
+(119.96 MHz), both on the path from the store side's handshake flops through
+the word emission (``emit``) into the enable of a word slot. Against release 1.0 the parser grew by 48 LUT4, 10 CCU2C, 24
 TRELLIS_DPR16X4 and 369 flip-flops (222 TRELLIS_COMB after packing), mostly for
 the second head register of the start records, the 96-bit key and the cookie.
 
@@ -490,24 +503,31 @@ the second head register of the start records, the 96-bit key and the cookie.
    * - Resource
      - Release 1.0
      - 0686260
+     - f1ee399
    * - LUT4
      - 3,818
      - 3,866
+     - 3,870
    * - CCU2C
      - 361
      - 371
+     - 367
    * - TRELLIS_DPR16X4
      - 102
+     - 126
      - 126
    * - Flip-flops
      - 2,154
      - 2,523
+     - 2,564
    * - DP16KD
+     - 1
      - 1
      - 1
    * - Fmax, placement seeds 1 to 4 at 120 MHz
      - 124.77, 127.00, 124.16 and 123.96 MHz
      - 131.11, 119.66, 124.47 and 120.25 MHz
+     - 123.14, 115.67, 124.12 and 119.96 MHz
 
 Verification
 ------------
@@ -662,5 +682,5 @@ port. A frame of
 four bytes or less cannot be told from a status word in the FIFO format, and a
 start word inside a frame loses the frame it starts. Reset of ``core_clk`` alone
 with traffic in flight is not covered by the unit testbench. The parser misses
-120 MHz out of context on one of four placement seeds (see Rates and
+120 MHz out of context on two of four placement seeds (see Rates and
 resources).
