@@ -12,18 +12,19 @@ left to right, with the lookup hanging from the top edge into the middle.
 
 The placement is left to nextpnr's static placer, apart from the pre-place
 regions of ``flow/regions.py``. Every figure below comes from the routed netlist
-of the full-size run of the release named in the README's status, and the
-tables are printed by ``scripts/floorplan.py placed.json --report report.json``
-from that run's build folder.
+of seed 2 of the full-size run at commit aa7daeb
+(``runs/pnr-2026-12-22-aa7daeb.md``), and the tables are printed by
+``scripts/floorplan.py placed.json --report report.json`` from that run's build
+folder. Seed 2 is used because it was the lowest seed of release 1.1.
 
 Placement of each unit
 ----------------------
 
-.. image:: ../runs/pnr-e468c99-seed1.png
+.. image:: ../runs/pnr-aa7daeb-seed2.png
 
-The picture shows seed 1 of the full-size run at commit e468c99, one colour
-per unit, block RAMs darker. Columns and rows give the range that holds the
-central 90 % of a block's cells.
+The picture shows seed 2 of the full-size run at commit aa7daeb, one colour
+per unit and one for each parser, block RAMs darker. Columns and rows give the
+range that holds the central 90 % of a block's cells.
 
 .. list-table::
    :header-rows: 1
@@ -35,49 +36,49 @@ central 90 % of a block's cells.
      - Rows
      - Placed against
    * - Access MACs 0 to 3
-     - 1,102 to 1,227
-     - X2 to X35 (MAC 2 to X96)
-     - Y6 to Y89
+     - 1,222 to 1,272
+     - X2 to X22 (MAC 1 to X62)
+     - Y13 to Y92
      - Their receive pins and PCLKT inputs in banks 6 and 7
    * - Parsers 0 to 3
-     - 6,958 to 8,137
-     - X3 to X74
-     - Y13 to Y91
-     - Left half, one quadrant each beside its MAC
+     - 7,925 to 8,192
+     - X7 to X70
+     - Y5 to Y92
+     - Left half, each over 40 to 70 rows and across the others
    * - Lookup and SRAM I/O
-     - 5,013
-     - X35 to X78
-     - Y2 to Y21
+     - 4,775
+     - X55 to X76
+     - Y2 to Y36
      - The SRAM pins in banks 0 and 1
    * - Tagger
-     - 1,712
-     - X44 to X88
-     - Y29 to Y76
+     - 1,764
+     - X50 to X91
+     - Y6 to Y40
      - Between the parsers and the windows
    * - Windows and release scheduler
-     - 14,011
-     - X73 to X123
-     - Y21 to Y84
+     - 14,118
+     - X77 to X122
+     - Y5 to Y85
      - Right, beside the worker side
    * - Packet buffer
-     - 2,069
-     - X34 to X93
-     - Y22 to Y52
+     - 2,125
+     - X49 to X102
+     - Y24 to Y69
      - Centre, across the block RAM rows
    * - Framers 0 to 3
-     - 955 to 1,253
-     - X64 to X116
-     - Y7 to Y66
-     - Upper right, beside the worker MACs
+     - 972 to 1,535
+     - X71 to X115
+     - Y45 to Y90
+     - Lower right, beside the worker MACs
    * - Worker MACs 0 to 3
-     - 2,026 to 2,171
-     - X80 to X124
-     - Y4 to Y92
+     - 1,816 to 2,049
+     - X81 to X124
+     - Y17 to Y93
      - Their pins and PCLKT inputs in banks 2 and 3, and PLL B
    * - Register bus and statistics
-     - 7,662
-     - X17 to X97
-     - Y13 to Y92
+     - 7,470
+     - X6 to X106
+     - Y28 to Y92
      - Spread, since each counter sits near the unit whose events it counts
 
 The register bus block spreads furthest. Its 124 counters of 32 bits take
@@ -117,7 +118,16 @@ Placement constraints
      - Fixed by their reference inputs C18 and U16, the dedicated inputs of the
        upper and lower right PLLs
 
-No other region or placement constraint is used. A region that held the whole
+No other region or placement constraint is used. Regions for the parsers were
+tried twice. With every cell of each parser held in a band of the left half, the
+strict legaliser of the static placer did not finish after 36 minutes on any
+seed. With only each parser's receive ring and its port's receive FIFO RAM held
+in such a band, the parsers were drawn together (seed 2: parser 0 in rows Y21 to
+Y51 against Y2 to Y75 without), but seed 2 then missed ``core_clk`` at 89.99
+MHz on a lookup path, so the regions were left out again. The parsers' own
+paths were shortened instead, so that none of them starts at a flop placed
+with the other side of the parser (Outer-Header Parser and Stripper, sections
+Structure and Store side). A region that held the whole
 worker MACs in the right half was tried against the stray placement of seed 2
 and left out, because it cost seed 1 most of its ``core_clk`` margin (the release
 run record gives both runs). Instead the transmit FIFO reads its RAM at a fixed
@@ -132,7 +142,7 @@ plan by ``scripts/pnr_report.py``.
 Utilization by unit
 -------------------
 
-Seed 1 of release 1.1, commit 64254fe. A logic cell is one LUT4 of a slice, so it compares with the LUT figures of the
+Seed 2 at commit aa7daeb. A logic cell is one LUT4 of a slice, so it compares with the LUT figures of the
 estimate. The receive input delay control counts with the register bus.
 
 .. list-table::
@@ -147,71 +157,71 @@ estimate. The receive input delay control counts with the register bus.
      - Estimate LUTs
      - Estimate EBR
    * - RGMII MAC with FIFOs and counters (8)
-     - 7,396
-     - 5,615
+     - 7,204
+     - 5,722
      - 0
      - 8
      - 16,000
      - 16
    * - Outer-header parser and stripper (4)
-     - 21,995
-     - 9,921
+     - 22,139
+     - 10,124
      - 504
      - 4
      - 8,800
      - 4
    * - Session lookup, SECDED, SRAM controller
-     - 3,176
-     - 1,993
+     - 2,926
+     - 1,849
      - 36
      - 0
      - 4,500
      - 8
    * - Queue hash and sequence tagger
-     - 1,397
-     - 355
+     - 1,412
+     - 352
      - 128
      - 0
      - 2,500
      - 2
    * - Reorder windows and release scheduler
-     - 10,693
-     - 3,378
+     - 10,743
+     - 3,335
      - 256
      - 40
      - 7,500
      - 36
    * - Packet buffer and free list
-     - 947
-     - 896
+     - 1,114
+     - 941
      - 0
      - 70
      - 3,000
      - 64
    * - Worker-port framer (4)
-     - 2,833
-     - 1,653
+     - 2,884
+     - 1,700
      - 128
      - 12
      - 4,800
      - 8
    * - Register bus, statistics, error injector
-     - 3,761
-     - 3,915
+     - 4,064
+     - 4,055
      - 0
      - 3
      - 3,500
      - 8
    * - Clocks, resets, I/O and LEDs
-     - 2,686
+     - 2,716
      - 132
      - 0
      - 0
      -
      -
    * - Total
-     - 54,884
-     - 27,858
+     - 55,202
+     - 28,210
      - 1,052
      - 137
      - 50,600
@@ -223,19 +233,17 @@ windows take 1.4 times theirs, because of the urgent FIFO and the free FIFO.
 The MACs and the packet buffer take less than estimated. Nothing was padded or
 cut to meet the estimate.
 
-Against release 1.0 (seed 1 of e468c99) L2TPv3 over IP grew the four parsers
-by 863 logic cells (21,132 to 21,995), 1,509 flip-flops (8,412 to 9,921) and
-96 distributed RAM cells (408 to 504): the protocol 115 header path, the
-cookie and key registers of the 96-bit key, the staged start-record head and
-the records pushed a cycle after the decision. The MACs gained 188 logic cells
-(the transmit FIFOs' fixed-latency read side), the register bus lost 133, and
-the other units moved by less than 130 cells each.
-The whole design grew by 812 logic cells and 1,401 flip-flops.
+Against seed 1 of release 1.1 (64254fe) the four parsers grew by 144 logic
+cells (21,995 to 22,139) and 203 flip-flops (9,921 to 10,124), most of them the
+record FIFO flags, the registered cookie steps, the store side's copy of the
+expiry requests and different packing. The access MACs' count of first words
+written, its synchronizer and the core side's count take 48 flip-flops a port.
+The whole design grew by 318 logic cells and 352 flip-flops.
 
 Worst paths of each clock
 -------------------------
 
-Seed 1 of release 1.1, commit 64254fe. Paths between clock domains are in the run records,
+Seed 2 at commit aa7daeb. Paths between clock domains are in the run records,
 checked against the clock and reset plan.
 
 .. list-table::
@@ -249,47 +257,49 @@ checked against the clock and reset plan.
      - To
    * - ``core_clk``
      - 90
-     - 102.4
-     - 9.76
-     - parser 1 store
-     - parser 1 fill
+     - 96.1
+     - 10.40
+     - packet buffer
+     - parser 3 store
    * - ``tx_clk``
      - 125
-     - 178.7
-     - 5.60
+     - 175.3
+     - 5.71
      - worker MAC 3
      - worker MAC 3
    * - ``access_rxc[0..3]``, lowest
      - 125
-     - 153.6
-     - 6.51
-     - access MAC 0
-     - access MAC 0
+     - 148.8
+     - 6.72
+     - access MAC 1
+     - access MAC 1
    * - ``worker_rxc[0..3]``, lowest
      - 125
-     - 156.4
-     - 6.39
-     - worker MAC 1
-     - worker MAC 1
+     - 171.1
+     - 5.85
+     - worker MAC 2
+     - worker MAC 2
    * - ``qspi_sck``
      - 50
-     - 171.9
-     - 5.82
+     - 156.3
+     - 6.40
      - register bus
      - QSPI pads
    * - ``osc_clk``
      - 25
-     - 310.8
-     - 3.22
+     - 278.3
+     - 3.59
      - reset logic
      - reset logic
 
-The ``core_clk`` path that comes closest on seed 1 runs inside parser 1,
-from the store's header-end register to the fill count of the word being
-packed, 1.84 ns of logic and 7.93 ns of routing. On every seed of release 1.1
-the closest ``core_clk`` path lies inside one parser and is routing-bound: on
-seed 2 (90.8 MHz, 0.9 % of margin) and seed 4 (94.3 MHz) from parser 0's
-reassembly expiry into its store, 9.18 and 8.77 ns of routing, and on seed 3
-(93.3 MHz) from parser 3's fragment flag into the reset of its cookie
-register. ``tx_clk`` reaches 171.8 MHz or more on every seed, with the
-transmit FIFO RAMs held near their pins.
+The ``core_clk`` path that comes closest on seed 2 runs from the packet
+buffer's write arbiter through ``write_ready`` into parser 3's store side. In
+release 1.1 every seed's closest path lay inside one parser, with 7.9 to 9.2 ns
+of routing between the parts of a parser that the placer had laid far apart:
+from the reassembly table's expiry requests into the store side (seeds 2 and
+4), from the header step into the cookie register (seed 3) and from a record
+FIFO count into ``rx_ready`` (seed 1). Those paths now start at flops of the
+side that uses them. At aa7daeb seed 3 reaches 99.8 MHz on a lookup path and
+seed 4 97.3 MHz on a path into parser 3's reassembly events. ``tx_clk``
+reaches 153.0 MHz or more on every seed, with the transmit FIFO RAMs held near
+their pins.

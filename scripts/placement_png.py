@@ -17,6 +17,9 @@ def unit_of(name, cell):
     # hierarchical cell names from yosys keep the instance path; cells made by
     # nextpnr carry the source location of their logic instead
     text = name if name.startswith("core.") else cell.get("attributes", {}).get("src", "")
+    match = re.match(r"core\.access\[(\d)\]\.parse\.", name)
+    if match:
+        return "parser " + match.group(1)
     match = re.match(r"core\.(access|worker|windows|lookup|buffer|registers)\[?", name)
     if match:
         return match.group(1)
