@@ -113,7 +113,11 @@ changes.
 ## Not run or unchecked
 
 The top-level regression ran at f44aeb2, whose RTL is that of 6f13176 (52 of
-52 passed); at aa7daeb, whose RTL is that of f1ee399, it was still running when this record was written. `parser_tb` ran after every parser change (11,406 passed,
-0 failed each time) and `mac_tb` after the MAC change. The release runs
-(`make release`) were not run. The parser of 0686260 was not placed again out
+52 passed), and again at aa7daeb, whose RTL is that of f1ee399: 52 of 52 runs
+passed and the counter coverage check passed. That second regression ran as
+the `sim-runs` target of `tb/top.mk`, first one run at a time and then four,
+beside the place and route, and its summary was taken with the loop of `make
+sim`. `parser_tb` ran after every parser change (11,406 passed,
+0 failed each time) and `mac_tb` after the MAC change. The release runs (`make release`: `make sim-long`, `make coverage`, `make
+sim-netlist`, `make reset-faults` and the sweeps) were not run. The parser of 0686260 was not placed again out
 of context on this machine, so its figures are those of its record.
