@@ -299,7 +299,8 @@ of routing between the parts of a parser that the placer had laid far apart:
 from the reassembly table's expiry requests into the store side (seeds 2 and
 4), from the header step into the cookie register (seed 3) and from a record
 FIFO count into ``rx_ready`` (seed 1). Those paths now start at flops of the
-side that uses them. At aa7daeb seed 3 reaches 99.8 MHz on a lookup path and
-seed 4 97.3 MHz on a path into parser 3's reassembly events. ``tx_clk``
-reaches 153.0 MHz or more on every seed, with the transmit FIFO RAMs held near
-their pins.
+side that uses them. At aa7daeb seed 1 reaches 98.6 MHz on a worker 3 framer
+path, seed 3 99.8 MHz on a lookup path and seed 4 97.3 MHz on a path into
+parser 3's reassembly events, so every seed keeps more than 5 % over 90 MHz.
+``tx_clk`` reaches 153.0 MHz or more on every seed, with the transmit FIFO RAMs
+held near their pins.

@@ -56,15 +56,15 @@ takes rows Y23 to Y43 for its receive side and Y21 to Y51 for its store side.
 
 | Seed | | b84fe1a | 6f13176 | f1ee399 | aa7daeb |
 |---|---|---|---|---|---|
-| 1 | `core_clk` MHz | 102.4 | 93.0 | 91.0 | not finished |
+| 1 | `core_clk` MHz | 102.4 | 93.0 | 91.0 | 98.6 |
 | 2 | `core_clk` MHz | 90.8 | 90.4 | **90.0** | 96.1 |
 | 3 | `core_clk` MHz | 93.3 | 98.3 | 98.4 | 99.8 |
 | 4 | `core_clk` MHz | 94.3 | 102.4 | 97.0 | 97.3 |
-| 1 to 4 | `tx_clk` MHz, lowest | 171.8 | 156.2 | 169.7 | 153.0 (seeds 2 to 4) |
-| 1 to 4 | worst hold slack ns (allowed skew 0.30) | 0.407 | 0.327 | 0.327 | 0.327 (seeds 2 to 4) |
-| 1 to 4 | crossings within bound | 37 of 37 | 37 of 37 | 37 of 37 | 37 of 37 (seeds 2 to 4) |
-| 1, 2, 3, 4 | router time s | 337, 323, 1,481, 504 | 340, 1,515, 572, 307 | 754, 291, 275, 788 | not finished, 657, 335, 356 |
-| 1 to 4 | check | passed | passed | seed 2 failed | seeds 2 to 4 passed |
+| 1 to 4 | `tx_clk` MHz, lowest | 171.8 | 156.2 | 169.7 | 153.0 |
+| 1 to 4 | worst hold slack ns (allowed skew 0.30) | 0.407 | 0.327 | 0.327 | 0.327 |
+| 1 to 4 | crossings within bound | 37 of 37 | 37 of 37 | 37 of 37 | 37 of 37 |
+| 1, 2, 3, 4 | router time s | 337, 323, 1,481, 504 | 340, 1,515, 572, 307 | 754, 291, 275, 788 | 2,257, 657, 335, 356 |
+| 1 to 4 | check | passed | passed | seed 2 failed | passed |
 
 ```
 b84fe1a seed 2: Info: Max frequency for clock '$glbnet$core_clk': 90.77 MHz (PASS at 90.00 MHz)
@@ -73,22 +73,23 @@ f1ee399 seed 2: core.lookup.result_valid -> ... -> core.lookup.engine_load -> gr
 f1ee399 seed 1: parse.front_byte[1] (37,90) -> l2tpv3_short logic, 3.70 ns in one hop -> parse_state, 10.99 ns
 ```
 
-At aa7daeb, with the three RTL fixes and without the RAM regions, seeds 2, 3
-and 4 meet every clock, hold and crossing bound and reach 96.1, 99.8 and 97.3
-MHz, over the 94.5 MHz aim. Seed 1 had not finished routing when this record
-was written (49,812 arcs left after 988 s of routing, rerouting without
-progress as seed 3 of the release did), so its figures are missing. The worst
-paths no longer lie inside one parser: on seed 2 the packet buffer's write
-arbiter through `write_ready` into parser 3's store side (10.40 ns), on seed 3
-a lookup path (10.02 ns) and on seed 4 a path into parser 3's reassembly
-events (10.28 ns). The parsers are still spread (seed 2: parser 2 over rows
-Y16 to Y75), but no path that crosses that spread starts at a flop of the far
-side any more.
+At aa7daeb, with the three RTL fixes and without the RAM regions, every seed
+meets every clock, hold and crossing bound, and all four seeds reach 94.5 MHz, 5 %
+over 90 (98.6, 96.1, 99.8 and 97.3 MHz). Seed 1 took 2,257 s to route, with
+about 50,000 arcs left for most of that time, as seed 3 of the release did. The
+worst paths no longer lie inside one parser: on seed 1 a worker 3 framer path
+(10.14 ns), on seed 2 the packet
+buffer's write arbiter through `write_ready` into parser 3's store side (10.40
+ns), on seed 3 a lookup path (10.02 ns) and on seed 4 a path into parser 3's
+reassembly events (10.28 ns). The parsers are still spread (seed 2: parser 2
+over rows Y16 to Y75), but no path that crosses that spread starts at a flop of
+the far side any more.
 
 ```
+aa7daeb seed 1: Info: Max frequency for clock '$glbnet$core_clk': 98.65 MHz (PASS at 90.00 MHz)
 aa7daeb seed 2: Info: Max frequency for clock '$glbnet$core_clk': 96.14 MHz (PASS at 90.00 MHz)
-aa7daeb seeds 2 to 4: pnr check: passed, 0 failures
-aa7daeb seeds 2 to 4: rx delay check: passed, 40 of 40 receive inputs at 39 taps
+aa7daeb seeds 1 to 4: pnr check: passed, 0 failures
+aa7daeb seeds 1 to 4: rx delay check: passed, 40 of 40 receive inputs at 39 taps
 ```
 
 ## Out of context
