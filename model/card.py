@@ -855,6 +855,9 @@ WRITE_BEFORE = 125
 WRITE_AFTER = 375
 FRAME_START_REGISTERS = {REGISTER_ADDRESSES["L2TPV3_SESSION_PREFIX"]} | \
     {L2TPV3_CONTROL_BASE + port for port in range(ACCESS_PORTS)}
+# A write placed inside a frame lands after the frame's start and before its header decision, which the
+# testbench checks. Byte times from the start of the frame's preamble within which the decision falls.
+DECISION_LATEST = 256
 
 
 class Card:
@@ -869,6 +872,7 @@ class Card:
         self.injector_armed = False
         self.scrubbed = False
         self.timed_writes = []
+        self.frame_writes = []
 
     def write_at(self, time, writes):
         """Register writes during traffic, at a time in byte times from time zero. Only the L2TPv3 settings,
@@ -878,6 +882,43 @@ class Card:
                 raise NotImplementedError(f"a write of register 0x{address:04x} during traffic is not modelled")
             self.timed_writes.append((time, address, value))
         self.timed_writes.sort(key=lambda write: write[0])
+
+    def write_in_frame(self, port, number, writes):
+        """Register writes that land between the start of frame number of the port at its parser and the frame's
+        header decision. That frame keeps the settings it started with, and the port's later frames take the new
+        ones."""
+        for address, value in writes:
+            if address not in FRAME_START_REGISTERS:
+                raise NotImplementedError(f"a write of register 0x{address:04x} during traffic is not modelled")
+            self.frame_writes.append((port, number, address, value))
+
+    def frame_settings(self, arrival, streams):
+        """The port's L2TPv3 settings for a frame, with writes placed inside frames. A frame of another port that
+        starts too close to such a write has no certain outcome."""
+        registers = copy.deepcopy(self.registers)
+        port = arrival.port
+        before = registers.l2tpv3(port)
+        for trigger_port, number, address, value in self.frame_writes:
+            trigger = streams[trigger_port][number]
+            if trigger_port == port:
+                applied = arrival.number > number
+            elif arrival.start <= trigger.start - WRITE_BEFORE:
+                applied = False
+            elif arrival.start >= trigger.start + DECISION_LATEST + WRITE_AFTER:
+                applied = True
+            else:
+                applied = None
+            if not applied:
+                copy_registers = copy.deepcopy(registers)
+                copy_registers.write(address, value)
+                if applied is None and copy_registers.l2tpv3(port) != before:
+                    raise RuntimeError(f"port {port}: a frame starts {arrival.start - trigger.start} byte times "
+                                       f"after frame {number} of port {trigger_port}, inside which its L2TPv3 "
+                                       "settings change, so its outcome is not certain")
+                continue
+            registers.write(address, value)
+            before = registers.l2tpv3(port)
+        return before
 
     def settings_at(self, port, start):
         """The port's L2TPv3 settings for a frame whose preamble starts at the given time."""
@@ -896,13 +937,23 @@ class Card:
 
     def parse_arrival(self, arrival, delivered):
         registers = self.registers
-        settings = self.settings_at(arrival.port, arrival.start) if self.timed_writes else registers.l2tpv3(arrival.port)
+        if self.timed_writes and self.frame_writes:
+            raise NotImplementedError("timed writes and writes inside frames in one run are not modelled")
+        if self.frame_writes:
+            settings = self.frame_settings(arrival, self.streams)
+        elif self.timed_writes:
+            settings = self.settings_at(arrival.port, arrival.start)
+        else:
+            settings = registers.l2tpv3(arrival.port)
         return parse(delivered, registers.l2tp_port, settings)
 
     def apply_timed_writes(self):
         for _, address, value in self.timed_writes:
             self.registers.write(address, value)
+        for _, _, address, value in self.frame_writes:
+            self.registers.write(address, value)
         self.timed_writes = []
+        self.frame_writes = []
 
     def count(self, number, amount=1):
         self.counters[number] += amount
@@ -949,6 +1000,7 @@ class Card:
         if not self.scrubbed:
             self.scrub()
         schedule(streams)
+        self.streams = streams
         registers = self.registers
         for port, stream in enumerate(streams):
             table = ReassemblyTable(self, port)

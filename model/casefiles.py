@@ -59,6 +59,19 @@ def read_timed_writes(path):
     return writes
 
 
+def read_frame_writes(path):
+    """Register writes placed inside a frame, (access port, frame number, address, value), or none without the
+    file."""
+    if not os.path.exists(path):
+        return []
+    writes = []
+    for number, fields in lines(path):
+        if len(fields) != 4 or len(fields[2]) != 4 or len(fields[3]) != 8:
+            raise ValueError(f"{path}:{number}: expected port, frame number, 4 and 8 hex digits")
+        writes.append((int(fields[0]), int(fields[1]), int(fields[2], 16), int(fields[3], 16)))
+    return writes
+
+
 def read_expected(path):
     expected = {}
     for number, fields in lines(path):
@@ -88,6 +101,7 @@ def read_case(directory):
         "contexts": read_contexts(path("contexts.txt")),
         "registers": read_registers(path("registers.txt")),
         "timed_writes": read_timed_writes(path("timed_writes.txt")),
+        "frame_writes": read_frame_writes(path("frame_writes.txt")),
         "expected": read_expected(path("expected.txt")),
         "counters": read_counters(path("counters.txt")),
     }
@@ -100,5 +114,7 @@ def replay(case):
     model.write_registers(case["registers"])
     for time, address, value in case.get("timed_writes", []):
         model.write_at(time, [(address, value)])
+    for port, number, address, value in case.get("frame_writes", []):
+        model.write_in_frame(port, number, [(address, value)])
     model.run(case["access"])
     return model

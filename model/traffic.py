@@ -49,6 +49,7 @@ class TrafficCard(card.Card):
         if not self.scrubbed:
             self.scrub()
         card.schedule(streams)
+        self.streams = streams
         registers = self.registers
         for port, stream in enumerate(streams):
             for arrival in stream:

@@ -79,7 +79,11 @@ RUNS := \
   l2tpv3_reassembly:tests/cases/l2tpv3/reassembly:plain:+no_scrub_wait \
   l2tpv3_registers:tests/cases/l2tpv3/registers:l2tpv3_registers:+no_scrub_wait \
   l2tpv3_resets:tests/cases/l2tpv3/resets:l2tpv3_resets:+no_scrub_wait \
-  l2tpv3_header_only:tests/cases/l2tpv3/header_only:plain:+no_scrub_wait
+  l2tpv3_header_only:tests/cases/l2tpv3/header_only:plain:+no_scrub_wait \
+  l2tpv3_refusal:tests/cases/l2tpv3/refusal:plain:+no_scrub_wait \
+  l2tpv3_hole:tests/cases/l2tpv3/hole:hole_expiry:+no_scrub_wait \
+  l2tpv3_exhaust:tests/cases/l2tpv3/exhaust:exhaust:+no_scrub_wait \
+  l2tpv3_decision:tests/cases/l2tpv3/decision:l2tpv3_decision:+no_scrub_wait
 
 RUN_NAMES := $(foreach run,$(RUNS),$(word 1,$(subst :, ,$(run))))
 
@@ -94,7 +98,8 @@ RUN_ORDER  = $(shell printf '%s\n' $(RUN_NAMES) | awk 'NR == FNR {if (!/^\#/) se
 MISSES :=
 
 # runs of the release regression only, which make sim-release adds to RUNS
-RELEASE_RUNS :=
+RELEASE_RUNS := \
+  l2tpv3_resets_scrub:tests/cases/l2tpv3/resets:l2tpv3_resets:+no_scrub_wait:+scrub_end
 
 .PHONY: sim sim-build sim-runs sim-times sim-release sim-icarus sim-icarus-fault sim-sweep sim-misses reset-faults sim-long sim-long-runs
 

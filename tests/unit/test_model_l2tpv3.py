@@ -403,6 +403,35 @@ def test_only_frame_start_registers_are_written_during_traffic():
         Card().write_at(10, [(card.REGISTER_ADDRESSES["HASH_SEED"], 1)])
 
 
+def test_write_inside_a_frame_spares_that_frame_and_reaches_the_next():
+    long_frame = wire(message(4, True, payload=bytes(1400)))
+    model = Card(Registers(), context_table())
+    model.write_registers(ENABLE)
+    model.write_in_frame(0, 0, [(card.L2TPV3_CONTROL_BASE, 0)])
+    streams = [[] for _ in range(card.ACCESS_PORTS)]
+    streams[0] = [Arrival(0, 0, long_frame, 12), Arrival(0, 1, wire(message(4, True)), 12)]
+    model.run(streams)
+    assert [outcome.parse.encap for outcome in model.outcomes] == [card.ENCAP_L2TPV3, card.ENCAP_NONE]
+    assert model.registers.l2tpv3(0) is None
+
+
+@pytest.mark.parametrize("start, outcome", [(400 - card.WRITE_BEFORE, card.ENCAP_L2TPV3), (600, None),
+                                            (400 + card.DECISION_LATEST + card.WRITE_AFTER, card.ENCAP_NONE)])
+def test_write_inside_a_frame_reaches_other_ports_after_the_decision_bound(start, outcome):
+    model = Card(Registers(), context_table())
+    model.write_registers(ENABLE + [(card.L2TPV3_CONTROL_BASE + 1, card.l2tpv3_control(True, 4, True))])
+    model.write_in_frame(0, 0, [(card.REGISTER_ADDRESSES["L2TPV3_SESSION_PREFIX"], 0x77)])
+    streams = [[] for _ in range(card.ACCESS_PORTS)]
+    streams[0] = [Arrival(0, 0, wire(message(4, True, payload=bytes(1400))), 400)]
+    streams[1] = [Arrival(1, 0, wire(message(4, True)), start)]
+    if outcome is None:
+        with pytest.raises(RuntimeError, match="not certain"):
+            model.run(streams)
+        return
+    model.run(streams)
+    assert model.outcomes[-1].parse.encap == outcome
+
+
 def test_open_reassembly_goes_on_across_a_cookie_change():
     first, last = v3_fragments([504])
     change = [(card.L2TPV3_CONTROL_BASE, card.l2tpv3_control(True, 8, False))]
@@ -420,7 +449,7 @@ def test_fragment_after_the_enable_is_cleared_is_class_5_and_the_reassembly_time
 # committed cases of the top-level runs
 
 CASES = pathlib.Path(__file__).resolve().parents[2] / "tests" / "cases" / "l2tpv3"
-SINGLE_PHASE = ["mixed", "keys", "exceptions", "reassembly", "header_only", "registers"]
+SINGLE_PHASE = ["mixed", "keys", "exceptions", "reassembly", "header_only", "registers", "decision"]
 
 
 def load_cases():

@@ -13,11 +13,20 @@ sys.path.insert(0, str(ROOT))
 from model import card, frames, generate  # noqa: E402
 from model.card import Arrival  # noqa: E402
 from model.generate import EXCEPTION_KINDS, INTERFRAME_GAP, L2TPV3_ERROR_KINDS, Generator, Profile  # noqa: E402
-from model.traffic import PairedLacGenerator  # noqa: E402
+from model.traffic import NEAR_GUARD, PairedLacGenerator, TrafficCard, WindowGenerator  # noqa: E402
 
-_spec = importlib.util.spec_from_file_location("directed", ROOT / "tests" / "cases" / "directed" / "make_cases.py")
-directed = importlib.util.module_from_spec(_spec)
-_spec.loader.exec_module(directed)
+
+
+def load_module(name, folder):
+    spec = importlib.util.spec_from_file_location(name, ROOT / "tests" / "cases" / folder / "make_cases.py")
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+directed = load_module("directed", "directed")
+traffic_cases = load_module("traffic_cases", "traffic")
+window_cases = load_module("window_cases", "window")
 
 COMMAND = "python3 tests/cases/l2tpv3/make_cases.py"
 directed.COMMAND = COMMAND
@@ -337,6 +346,288 @@ def resets_case(directory, port=2):
                          expected, model.deterministic_counters(), phases)
 
 
+REFUSAL_SETTINGS = {port: (8, True) for port in range(card.ACCESS_PORTS)}
+
+
+def refusal_case(directory):
+    """A queue with 64 entries outstanding refuses L2TPv3 frames. Access port 1 sends a 1,600-byte PPPoE frame of
+    the queue, and ports 0, 2 and 3 send 63 PPPoE runts of the queue while it is on the wire, each tagged with a
+    bad end report, so 64 entries wait behind the long frame. A minimum-size L2TPv3 frame of the queue follows on
+    each of ports 0, 2 and 3 and is refused. Once the window has drained, every port sends three minimum-size
+    L2TPv3 frames of the queue, which take the sequence numbers from 64 on. Every port has an 8-byte cookie and the
+    sublayer, so the L2TPv3 headers end at one offset on every port."""
+    generator = WindowGenerator(48, 0)
+    writes = card.l2tpv3_writes(PREFIX, REFUSAL_SETTINGS)
+    generator.profile.writes = writes
+    for address, value in writes:
+        generator.registers.write(address, value)
+    queue = generator.burst_queues[2][7]
+    head_port = 1
+    others = [0, 2, 3]
+    pppoe = {port: generator.session_of(queue, port) for port in range(card.ACCESS_PORTS)}
+    l2tpv3 = {port: generator.session_of(queue, port, card.ENCAP_L2TPV3) for port in range(card.ACCESS_PORTS)}
+
+    start = 200
+    generator.add(head_port, start, generator.pppoe(pppoe[head_port], frames.MAX_FRAME, protocol=frames.PPP_IPV4,
+                                                    vlans=[]), "head")
+    head_end = generator.ends[head_port]
+    stagger = window_cases.RUNT_SPACING // 3
+    runts_per_port = 21
+    for position in range(runts_per_port + 1):
+        for step, port in enumerate(others, 1):
+            at = start + stagger * step + window_cases.RUNT_SPACING * position
+            if position < runts_per_port:
+                generator.add(port, at, window_cases.runt(generator, pppoe[port]), "runt")
+            else:
+                generator.add(port, at, generator.l2tpv3_minimum(l2tpv3[port], port), "refused")
+    refused = {(port, len(generator.streams[port]) - 1) for port in others}
+
+    again = head_end + window_cases.DRAIN_ALLOWANCE
+    for position in range(3):
+        for port in range(card.ACCESS_PORTS):
+            generator.add(port, again + 24 * port + 96 * position,
+                          generator.l2tpv3_minimum(l2tpv3[port], port), "after")
+
+    image = generator.contexts.image()
+    model = TrafficCard(card.Registers(), card.ContextTable.from_image(image), refused=refused)
+    model.scrub()
+    model.write_registers(writes)
+    model.run(generator.streams)
+
+    # the refused frames meet exactly 64 entries, well before the long frame ends
+    tags = sorted((outcome.arrival.tag_time, outcome.arrival.port) for outcome in model.tagged)
+    for (first, first_port), (second, second_port) in zip(tags, tags[1:]):
+        if first_port != second_port and second - first < NEAR_GUARD:
+            raise RuntimeError(f"tags {second - first} byte times apart across ports")
+    for outcome in model.outcomes:
+        if outcome.parse.outcome != "refused":
+            continue
+        delivered = card.receive(outcome.arrival.wire, frames.MAX_FRAME)[0]
+        header_end = card.parse(delivered, frames.L2TP_PORT, generator.registers.l2tpv3(outcome.arrival.port)).header_end
+        tag_time = outcome.arrival.start + card.PREAMBLE_BYTES + header_end
+        waiting = sum(1 for time, _ in tags if time < tag_time)
+        if waiting != card.WINDOW:
+            raise RuntimeError(f"a refused frame meets {waiting} entries, not {card.WINDOW}")
+        if head_end - tag_time < 200:
+            raise RuntimeError("a refused frame comes too close to the end of the long frame")
+    after = [outcome.seq for outcome in model.tagged if outcome.arrival.label == "after"]
+    if after[0] != card.WINDOW or any(outcome.parse.encap != card.ENCAP_L2TPV3 for outcome in model.tagged
+                                      if outcome.arrival.label == "after"):
+        raise RuntimeError(f"the first frame after the drain takes sequence {after[0]}")
+
+    os.makedirs(directory, exist_ok=True)
+    generator.model = model
+    generator.initial_image = image
+    generator.profile.description = " ".join(refusal_case.__doc__.split())
+    generator.most_outstanding = card.WINDOW
+    generator.worker_backlog = [0] * card.WORKER_PORTS
+    generate.write_case(generator, directory, f"{COMMAND} refusal", "refusal")
+    with open(os.path.join(directory, "case.txt"), "a") as handle:
+        handle.write(f"window_occupancy {card.WINDOW}\n")
+        handle.write("window_fills 1\n")
+
+
+SPREAD_SETTINGS = {0: (0, True), 1: (4, False), 2: (8, True), 3: (8, False)}
+LONG_VLANS = [(frames.TPID_SERVICE, 7), (frames.TPID_CUSTOMER, 100)]
+
+
+class L2tpv3HoleGenerator(traffic_cases.HoleGenerator):
+    """Short frames, with 1,600-byte L2TPv3 frames whose entries the hole timer releases while they are written,
+    half of them with two VLAN tags and 32 bytes of IPv4 options."""
+
+    def build(self, kind, port, session):
+        if kind == "long":
+            session = self.rng.choice(self.sessions_for(port, card.ENCAP_L2TPV3))
+            if self.rng.random() < 0.5:
+                return self.l2tpv3(session, frames.MAX_FRAME, port, frames.PPP_IPV4, vlans=LONG_VLANS, ip_words=8,
+                                   address_control=True), None
+            return self.l2tpv3(session, frames.MAX_FRAME, port, frames.PPP_IPV4), None
+        return super().build(kind, port, session)
+
+
+def hole_case(directory):
+    """Short PPPoE, L2TPv2 and L2TPv3 frames and 1,600-byte L2TPv3 frames on every access port, each port with
+    its own cookie length and sublayer. With the hole timeout forced below its clamp, every long frame's entry
+    expires while its parser still writes it, is released as dropped, and its end report is answered stale."""
+    kinds = dict(pppoe=6, l2tp=4, l2tpv3=18, long=4)
+    profile = Profile(" ".join(hole_case.__doc__.split()), kinds, sizes="small",
+                      idle=(INTERFRAME_GAP, 200), sessions=32, writes=card.l2tpv3_writes(PREFIX, SPREAD_SETTINGS),
+                      encaps=ALL_ENCAPS)
+    generator = L2tpv3HoleGenerator(profile, 49)
+    generator.generate()
+    expired = {(arrival.port, arrival.number) for stream in generator.streams for arrival in stream
+               if arrival.label == "long"}
+    image = generator.initial_image
+    model = TrafficCard(card.Registers(), card.ContextTable.from_image(image), expired=expired)
+    model.scrub()
+    model.write_registers(profile.writes)
+    model.run(copy.deepcopy(generator.streams))
+    traffic_cases.check_guard(model)
+    if sum(1 for outcome in model.tagged if outcome.arrival.label == "long" and
+           outcome.parse.encap == card.ENCAP_L2TPV3) != len(expired):
+        raise RuntimeError("a long frame is not an L2TPv3 session frame")
+    traffic_cases.COMMAND = COMMAND
+    traffic_cases.write_files(directory, profile.description, "hole", generator.streams, image, profile.writes,
+                              model, settings=[("hole_ticks", traffic_cases.HOLE_TIMEOUT_TICKS)])
+
+
+def exhaust_case(directory, frames_per_port=24):
+    """Every worker port disabled and its share raised to the whole buffer, so 1,600-byte L2TPv3 frames from all
+    four access ports, each port with its own cookie length and sublayer, fill the packet buffer and the later
+    ones find no free cell. The worker ports are enabled after the last frame."""
+    writes = card.l2tpv3_writes(PREFIX, SPREAD_SETTINGS)
+    profile = Profile("sessions only", dict(l2tpv3=1), sessions=64, any_port_share=0.0, writes=writes,
+                      encaps=L2TPV3_ONLY)
+    generator = Generator(profile, 50)
+    taken = {}
+    sessions = [traffic_cases.own_sessions(generator, port, taken, card.ENCAP_L2TPV3)
+                for port in range(card.ACCESS_PORTS)]
+    streams = [[] for _ in range(card.ACCESS_PORTS)]
+    for port in range(card.ACCESS_PORTS):
+        for number in range(frames_per_port):
+            session = sessions[port][number % len(sessions[port])]
+            idle = generate.FIRST_IDLE + port * generate.PORT_STAGGER if number == 0 else INTERFRAME_GAP
+            wire = generator.l2tpv3(session, frames.MAX_FRAME, port, frames.PPP_IPV4)
+            streams[port].append(Arrival(port, number, wire, idle))
+    writes = writes + [(traffic_cases.PORT_SHARE, 0x7FF), (traffic_cases.CONTROL, traffic_cases.WORKERS_DISABLED)]
+    image = generator.contexts.image()
+    model = TrafficCard(card.Registers(), card.ContextTable.from_image(image))
+    model.scrub()
+    model.write_registers(writes)
+    model.run(streams)
+    traffic_cases.check_guard(model)
+    cells = sum(card.cell_count(len(outcome.parse.packet) + card.TAG_BYTES) for outcome in model.tagged)
+    if cells < 2048 + 8 * 25 or any(outcome.parse.encap != card.ENCAP_L2TPV3 for outcome in model.tagged):
+        raise RuntimeError(f"{cells} cells of L2TPv3 frames do not exhaust the packet buffer")
+    enable = max(traffic_cases.stream_end(stream) for stream in streams) + 1250
+    traffic_cases.COMMAND = COMMAND
+    traffic_cases.write_files(directory, " ".join(exhaust_case.__doc__.split()), "exhaust", streams, image, writes,
+                              model, settings=[("enable_ns", enable * card.BYTE_NS), ("cells", cells)])
+
+
+# the settings that each port starts with, and the write that lands inside a 1,600-byte frame of the port
+DECISION_SETTINGS = {0: (8, False), 1: (4, True), 2: (0, False), 3: (8, True)}
+NEW_PREFIX = 0x0C01
+DECISION_TIMES = [2500, 5000, 7500, 10000]
+DECISION_GAP = 3000
+
+
+def decision_case(directory):
+    """Each access port receives a 1,600-byte L2TPv3 frame with two VLAN tags and 32 bytes of IPv4 options, and
+    the host writes the port's L2TPv3 settings after the frame has started at its parser and before the parser
+    has decided its header: port 0 changes its cookie from 8 to 4 bytes, port 1 drops the sublayer, port 2
+    disables L2TPv3, and during the frame of port 3 the session prefix changes. The long frame keeps the settings
+    it started with and comes out whole. A frame built for the old settings follows on every port and shows the
+    new ones, and frames built for the new settings come out as before. No frame of another port starts near the
+    prefix write."""
+    profile = Profile(" ".join(decision_case.__doc__.split()), {}, sizes="small", sessions=0,
+                      writes=card.l2tpv3_writes(PREFIX, DECISION_SETTINGS), encaps=ALL_ENCAPS)
+    generator = Generator(profile, 51)
+    rng = generator.rng
+    control = card.L2TPV3_CONTROL_BASE
+    changes = [(0, control + 0, card.l2tpv3_control(True, 4, False)),
+               (1, control + 1, card.l2tpv3_control(True, 4, False)),
+               (2, control + 2, 0x00000000),
+               (3, card.REGISTER_ADDRESSES["L2TPV3_SESSION_PREFIX"], NEW_PREFIX)]
+    base = copy.deepcopy(generator.registers)
+
+    def registers_after(count):
+        registers = copy.deepcopy(base)
+        for _, address, value in changes[:count]:
+            registers.write(address, value)
+        return registers
+
+    old = {port: [new_session(generator, port, card.ENCAP_L2TPV3) for _ in range(2)] for port in range(4)}
+    pppoe = {port: new_session(generator, port, card.ENCAP_PPPOE) for port in range(4)}
+    generator.registers = registers_after(1)
+    new = {0: [new_session(generator, 0, card.ENCAP_L2TPV3) for _ in range(2)]}
+
+    streams = [[] for _ in range(card.ACCESS_PORTS)]
+    ends = [0] * card.ACCESS_PORTS
+    free = [generate.FIRST_IDLE + port * generate.PORT_STAGGER for port in range(card.ACCESS_PORTS)]
+    prefix_time = DECISION_TIMES[3]
+    quiet = (prefix_time - card.WRITE_BEFORE - 4, prefix_time + card.DECISION_LATEST + card.WRITE_AFTER + 4)
+    triggers = []
+
+    def next_start(port, at=0):
+        start = max(free[port], at)
+        if port != 3 and quiet[0] < start < quiet[1]:
+            start = quiet[1]
+        return start
+
+    def add(port, wire, label, at=0):
+        start = next_start(port, at)
+        streams[port].append(Arrival(port, len(streams[port]), wire, start - ends[port], label=label))
+        ends[port] = start + card.PREAMBLE_BYTES + len(wire)
+        free[port] = ends[port] + rng.randint(INTERFRAME_GAP, 90)
+        return start
+
+    def session_frame(port):
+        if rng.random() < 0.25:
+            return generator.pppoe(pppoe[port], rng.randrange(64, 300))
+        sessions = new[0] if port == 0 and generator.registers.l2tpv3(0).cookie_bytes == 4 else old[port]
+        if generator.registers.l2tpv3(port) is None:
+            return generator.pppoe(pppoe[port], rng.randrange(64, 300))
+        return generator.l2tpv3(rng.choice(sessions), rng.randrange(64, 300), port)
+
+    def fill(port, until):
+        while free[port] < until:
+            start = next_start(port)
+            generator.registers = registers_after(sum(1 for when in DECISION_TIMES if when < start))
+            add(port, session_frame(port), "session")
+
+    for port in range(card.ACCESS_PORTS):
+        at = DECISION_TIMES[port]
+        fill(port, at - 420)
+        generator.registers = registers_after(port)
+        session = old[port][0]
+        wire = generator.l2tpv3(session, frames.MAX_FRAME, port, frames.PPP_IPV4, vlans=LONG_VLANS, ip_words=8,
+                                address_control=True)
+        start = add(port, wire, "inside", at)
+        if start != at:
+            raise RuntimeError(f"port {port}: the long frame starts at {start}, not at {at}")
+        triggers.append((port, len(streams[port]) - 1))
+
+        # one frame built for the old settings, which the new ones change
+        generator.registers = registers_after(port)
+        if port == 0:
+            wire = generator.l2tpv3(old[0][1], 200, 0, frames.PPP_IPV4)
+        elif port == 1:
+            wire = generator.l2tpv3(old[1][1], 200, 1, ppp=frames.l2tpv3_sublayer(5) +
+                                    frames.ppp_in_l2tp(frames.PPP_IPV4, bytes(40)))
+        else:
+            wire = generator.l2tpv3(old[port][1], 200, port, frames.PPP_IPV4)
+        add(port, wire, "old settings")
+
+    for port in range(card.ACCESS_PORTS):
+        fill(port, DECISION_TIMES[3] + DECISION_GAP)
+
+    image = generator.contexts.image()
+    model = card.Card(card.Registers(), card.ContextTable.from_image(image))
+    model.scrub()
+    model.write_registers(profile.writes)
+    for (port, number), (_, address, value) in zip(triggers, changes):
+        model.write_in_frame(port, number, [(address, value)])
+    model.run(directed.copy_streams(streams))
+    directed.check_guard(model)
+    check_labels(model, {
+        "inside": lambda outcome: outcome.parse.encap == card.ENCAP_L2TPV3 and outcome.output is not None
+        and len(outcome.arrival.wire) == frames.MAX_FRAME,
+        "old settings": lambda outcome: outcome.output is None if outcome.arrival.port == 0 else
+        outcome.parse.protocol == card.PROTOCOL_OTHER if outcome.arrival.port == 1 else
+        outcome.parse.frame_class == card.CLASS_OTHER})
+    for outcome in model.outcomes:
+        if outcome.arrival.label == "inside" and outcome.parse.header_end + card.PREAMBLE_BYTES > card.DECISION_LATEST:
+            raise RuntimeError("a long frame is decided after the bound of the model")
+    directed.COMMAND = f"{COMMAND} decision"
+    directed.write_files(directory, profile.description, "decision", streams, image, profile.writes,
+                         model.expected(), model.deterministic_counters())
+    with open(os.path.join(directory, "frame_writes.txt"), "w") as handle:
+        handle.write(f"# generated by {COMMAND} decision\n")
+        handle.writelines(f"{port} {number} {address:04x} {value:08x}\n"
+                          for (port, number), (_, address, value) in zip(triggers, changes))
+
+
 CASES = {
     "mixed": mixed_case,
     "keys": keys_case,
@@ -345,6 +636,10 @@ CASES = {
     "header_only": header_only_case,
     "registers": registers_case,
     "resets": resets_case,
+    "refusal": refusal_case,
+    "hole": hole_case,
+    "exhaust": exhaust_case,
+    "decision": decision_case,
 }
 
 
