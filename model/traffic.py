@@ -29,14 +29,18 @@ class TrafficCard(card.Card):
     refused: (port, number) of frames whose tag request finds 64 entries of
     their queue outstanding. They are counted as refused, take no sequence
     number and are not looked up.
+    late: (port, number) of tagged frames with a bad end report whose entry is
+    released as dropped before their verdict arrives, so the verdict is late.
+    No other frame of such a case may have a bad end report.
     """
 
-    def __init__(self, registers=None, contexts=None, overflow=(), expired=(), discarded=(), refused=()):
+    def __init__(self, registers=None, contexts=None, overflow=(), expired=(), discarded=(), refused=(), late=()):
         super().__init__(registers, contexts)
         self.overflow = set(overflow)
         self.expired = set(expired)
         self.discarded = set(discarded)
         self.refused = set(refused)
+        self.late = set(late)
 
     def status(self, arrival, delivered, status):
         key = (arrival.port, arrival.number)
@@ -100,6 +104,14 @@ class TrafficCard(card.Card):
             # the verdict arrives long before the timer, so it is never late
             if not late_open:
                 self.uncertain.discard(card.CNT_WINDOW_BASE + card.CNT_LATE_VERDICTS)
+        if self.late:
+            if (outcome.arrival.port, outcome.arrival.number) in self.late:
+                if not outcome.bad_end or outcome.verdict != "pass":
+                    raise ValueError("a late verdict needs a good lookup of a frame with a bad end report")
+                self.count(card.CNT_WINDOW_BASE + card.CNT_LATE_VERDICTS)
+            elif outcome.bad_end:
+                raise ValueError("a case with late verdicts has no other bad end report")
+            self.uncertain.discard(card.CNT_WINDOW_BASE + card.CNT_LATE_VERDICTS)
 
 
 # full windows

@@ -83,7 +83,9 @@ RUNS := \
   l2tpv3_refusal:tests/cases/l2tpv3/refusal:plain:+no_scrub_wait \
   l2tpv3_hole:tests/cases/l2tpv3/hole:hole_expiry:+no_scrub_wait \
   l2tpv3_exhaust:tests/cases/l2tpv3/exhaust:exhaust:+no_scrub_wait \
-  l2tpv3_decision:tests/cases/l2tpv3/decision:l2tpv3_decision:+no_scrub_wait
+  l2tpv3_decision:tests/cases/l2tpv3/decision:l2tpv3_decision:+no_scrub_wait \
+  overflow_ports:tests/cases/traffic/overflow_ports:overflow:+no_scrub_wait \
+  late_verdicts:tests/cases/traffic/late:plain:+no_scrub_wait
 
 RUN_NAMES := $(foreach run,$(RUNS),$(word 1,$(subst :, ,$(run))))
 

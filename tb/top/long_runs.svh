@@ -21,6 +21,10 @@
   int      window_occupancy_queue = 0;
   longint  window_verdicts = 0;
   longint  window_verdicts_early = 0;
+  int      window_last_released [QUEUES];
+  realtime window_last_release_time [QUEUES];
+  int      window_verdicts_late = 0;
+  realtime window_late_least = 0.0;
   longint  window_ends = 0;
   longint  window_ends_early = 0;
 
@@ -91,6 +95,8 @@
                             waited / 1000.0, window_limit_ns / 1000.0));
     end
     window_head_reported[queue] = 1'b0;
+    window_last_released[queue] = sequence_number;
+    window_last_release_time[queue] = $realtime;
     window_head[queue] = (head + 1) % RING;
     window_drain(queue);
     window_count[queue]--;
@@ -193,11 +199,13 @@
         window_head[queue] = 0;
         window_count[queue] = 0;
         window_head_reported[queue] = 1'b0;
+        window_last_released[queue] = -1;
         drain_active[queue] = 1'b0;
       end
     end else begin
       if (dut.core.windows.verdict_valid) begin
         window_verdicts++;
+        window_late(dut.core.windows.verdict.queue, dut.core.windows.verdict.seq);
         if (window_mark(dut.core.windows.verdict.queue, dut.core.windows.verdict.seq, 1'b0)) window_verdicts_early++;
       end
       for (int parser = 0; parser < PORTS; parser++)
@@ -211,6 +219,18 @@
       if (dut.core.windows.reserve_valid)
         window_reserve(dut.core.windows.reserve_queue, dut.core.windows.reserve_seq);
     end
+
+  // verdicts for the entry that its queue released last, and how long after
+  // the release the earliest of them came
+  task automatic window_late(input int queue, input int sequence_number);
+    realtime lateness;
+    if (window_count[queue] != 0 && 16'(sequence_number - window_sequence[queue][window_head[queue]]) < 16'h8000)
+      return;
+    if (window_last_released[queue] != sequence_number) return;
+    lateness = $realtime - window_last_release_time[queue];
+    if (window_verdicts_late == 0 || lateness < window_late_least) window_late_least = lateness;
+    window_verdicts_late++;
+  endtask
 
   // an entry that is never released fails within 1 us of becoming overdue
   initial forever begin
@@ -230,6 +250,9 @@
     note($sformatf("window: %0d reserved, %0d released, longest wait %.3f us (queue %0d), limit %.3f us, %0d overdue",
                    window_reserves, window_releases, window_wait_most / 1000.0, window_wait_queue,
                    window_limit_ns / 1000.0, window_overdue));
+    if (window_verdicts_late > 0)
+      note($sformatf("window: %0d verdicts after the release of their entry, the earliest %.1f ns after it",
+                     window_verdicts_late, window_late_least));
     if (drains > 0)
       note($sformatf("window: %0d windows reached %0d entries, largest %0d (queue %0d); %0d drains of %0d entries, mean %.3f us (%.1f M/s), longest %.3f us (queue %0d), limit %.3f us",
                      window_fills, FULL_ENTRIES, window_occupancy_most, window_occupancy_queue, drains, FULL_ENTRIES,

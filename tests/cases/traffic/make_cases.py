@@ -161,6 +161,75 @@ def overflow_whole_case(directory):
                 image, writes, model, settings=[("resume_ns", release * card.BYTE_NS)])
 
 
+def overflow_ports_case(directory):
+    """As overflow, on every access port at once, each port cutting its own third frame."""
+    generator = session_generator(17)
+    taken = {}
+    sessions = [own_sessions(generator, port, taken, card.ENCAP_PPPOE) for port in range(card.ACCESS_PORTS)]
+    release = 5400 + 3 * generate.PORT_STAGGER
+    resume = release + 2600
+    streams = [[] for _ in range(card.ACCESS_PORTS)]
+    for port in range(card.ACCESS_PORTS):
+        session = sessions[port][0]
+        for number in range(3):
+            wire = generator.pppoe(session, LONG, protocol=frames.PPP_IPV4, vlans=[])
+            idle = generate.INTERFRAME_GAP + port * generate.PORT_STAGGER if number == 0 else generate.INTERFRAME_GAP
+            streams[port].append(Arrival(port, number, wire, idle, label="held"))
+        time = resume + port * generate.PORT_STAGGER
+        for number in range(3, 6):
+            wire = generator.pppoe(sessions[port][number % len(sessions[port])], generator.rng.randrange(64, 400))
+            idle = time - stream_end(streams[port]) if number == 3 else generator.rng.randint(12, 60)
+            streams[port].append(Arrival(port, number, wire, idle))
+    writes = [(CONTROL, card.CONTROL_RESET | card.TAGGER_PAUSE)]
+    image = generator.contexts.image()
+    model = TrafficCard(card.Registers(), card.ContextTable.from_image(image),
+                        overflow={(port, 2) for port in range(card.ACCESS_PORTS)})
+    model.scrub()
+    model.write_registers(writes)
+    model.run(streams)
+    check_guard(model)
+    write_files(directory, "Every access port receives three 1,600-byte frames while the tagger is paused, so the "
+                "third frame of each port is cut by its full receive FIFO, counted as an overflow of that port and "
+                "dropped after its tag. The tagger resumes before the next frames.", "overflow_ports", streams, image,
+                writes, model, settings=[("resume_ns", release * card.BYTE_NS)])
+
+
+def late_runt(session):
+    """A PPPoE frame of 26 bytes whose header ends at its last byte, so its bad end report follows its tag
+    request within a few cycles."""
+    return frames.append_fcs(frames.pppoe_session_frame(session.server, session.client, session.index,
+                                                        frames.PPP_LCP, b"", padded=False))
+
+
+def late_case(directory, runts_per_port=3):
+    """Session frames on every access port, each port with its own queues, and runts of 26 bytes whose header ends
+    at their last byte, each on a queue with no entry outstanding. A runt's bad end report arrives before its
+    lookup ends, so its entry is released as dropped first and its verdict is late."""
+    generator = session_generator(18)
+    taken = {}
+    sessions = [own_sessions(generator, port, taken) for port in range(card.ACCESS_PORTS)]
+    rng = generator.rng
+    streams = [[] for _ in range(card.ACCESS_PORTS)]
+    late = set()
+    for port in range(card.ACCESS_PORTS):
+        runt_sessions = [session for session in sessions[port] if session.encap == card.ENCAP_PPPOE][:runts_per_port]
+        others = [session for session in sessions[port] if session not in runt_sessions]
+        for number in range(24):
+            idle = generate.FIRST_IDLE + port * generate.PORT_STAGGER if number == 0 else rng.randint(12, 120)
+            if number % 8 == 5:
+                streams[port].append(Arrival(port, number, late_runt(runt_sessions[number // 8]), idle, label="runt"))
+                late.add((port, number))
+            else:
+                wire = generator.session_frame(rng.choice(others), rng.randrange(64, 400))
+                streams[port].append(Arrival(port, number, wire, idle))
+    image = generator.contexts.image()
+    model = TrafficCard(card.Registers(), card.ContextTable.from_image(image), late=late)
+    model.scrub()
+    model.run(streams)
+    check_guard(model)
+    write_files(directory, " ".join(late_case.__doc__.split()), "late", streams, image, [], model)
+
+
 def exhaust_case(directory, frames_per_port=24):
     """Every worker port disabled and its share raised to the whole buffer, so 1,600-byte frames from all four
     access ports fill the packet buffer and the later ones find no free cell."""
@@ -285,6 +354,8 @@ def reset_case(directory, frames_per_port=48):
 CASES = {
     "overflow": overflow_case,
     "overflow_whole": overflow_whole_case,
+    "overflow_ports": overflow_ports_case,
+    "late": late_case,
     "exhaust": exhaust_case,
     "share": share_case,
     "hole": hole_case,
