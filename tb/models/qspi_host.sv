@@ -27,6 +27,17 @@ module qspi_host #(
   int errors = 0;
   int transfers = 0;
 
+  // The interface asks for 10 us between two writes of one QUEUE_MAP entry,
+  // because every write holds the queue. A write takes effect at rising edge 14.
+  localparam logic [15:0] QUEUE_MAP_BASE = 16'h0100;
+  real     map_write_spacing = 10000.0;
+  realtime map_written [256];
+  int      map_writes = 0;
+  realtime write_edge = 0.0;
+
+  initial
+    for (int queue = 0; queue < 256; queue++) map_written[queue] = -1.0e9;
+
   logic       drive_enable = 1'b0;
   logic [3:0] drive_value = 4'h0;
 
@@ -68,6 +79,7 @@ module qspi_host #(
         card_nibbles = {card_nibbles[35:0], io};
       end
 
+      if (edge_number == 14) write_edge = $realtime;
       if (edge_number == last_edge) break;
       #(period / 2.0);
       sck = 1'b0;
@@ -88,6 +100,17 @@ module qspi_host #(
     #(select_high - 1.0);
   endtask
 
+  task automatic map_write(input logic [15:0] address);
+    int queue;
+    if (address < QUEUE_MAP_BASE || address >= QUEUE_MAP_BASE + 16'd256) return;
+    queue = int'(address - QUEUE_MAP_BASE);
+    map_writes++;
+    if (write_edge - map_written[queue] < map_write_spacing)
+      report($sformatf("QUEUE_MAP[%0d] written %.1f ns after its previous write, the interface asks for %.0f ns",
+                       queue, write_edge - map_written[queue], map_write_spacing));
+    map_written[queue] = write_edge;
+  endtask
+
   task automatic check_status(input logic [7:0] status);
     if (status[7:6] !== 2'b01 || status[5] !== 1'b0)
       report($sformatf("status byte %h has no card marker", status));
@@ -98,6 +121,7 @@ module qspi_host #(
     transfer({COMMAND_WRITE, address, data, 8'h00}, 14, 16, 17, 17, period / 2.0 + 5.0, card);
     status = card[7:0];
     check_status(status);
+    if (status[1:0] == 2'b00) map_write(address);
     if (address == DUMMY_REGISTER && status[1:0] == 2'b00)
       dummy_cycles = data > 32'd15 ? 15 : data == 32'd0 ? 1 : int'(data);
   endtask
@@ -107,6 +131,7 @@ module qspi_host #(
                                input real select_after);
     logic [39:0] card;
     transfer({COMMAND_WRITE, address, data, 8'h00}, last_edge, 99, 99, last_edge, select_after, card);
+    if (last_edge >= 14) map_write(address);
   endtask
 
   task automatic write_cut(input logic [15:0] address, input logic [31:0] data, input real select_after);

@@ -369,7 +369,11 @@
   // the frames of the last remap, so every remap after the first meets a live
   // fence, which the specification keeps. After the sixteenth the epoch is
   // the one the waiting descriptors carry, and the queue is on the third port.
-  localparam int WRAP_REMAPS = 16;
+  // The remaps keep the 10 us between writes of one entry, so the PAUSE of 400
+  // quanta (204.8 us) outlasts them. +map_burst writes them back to back.
+  localparam int  WRAP_REMAPS = 16;
+  localparam int  WRAP_PAUSE_QUANTA = 400;
+  localparam real WRAP_SPACING = 10100.0;
 
   task automatic scenario_remap_wrap();
     int          held = -1;
@@ -383,6 +387,7 @@
     int          waiting;
     realtime     first_remap;
     realtime     last_remap;
+    realtime     pause_end;
     int          count;
     int          reversed;
     int          old_late;
@@ -410,19 +415,23 @@
     released_total = counter_expected[112];
     counter_listed[112] = 1'b0;
 
-    // PAUSE of 100 quanta, 51.2 us, and the remaps once the transmit FIFO of
-    // the held port is full
+    // the PAUSE, and the remaps once the transmit FIFO of the held port is full
     #30000;
-    worker_add_pause(held, 100, 1'b0);
+    worker_add_pause(held, WRAP_PAUSE_QUANTA, 1'b0);
+    pause_end = $realtime + WRAP_PAUSE_QUANTA * 512.0;
     #28000;
     released_before = wrap_released;
     waiting = int'(16'(dut.core.accepted_count[held] - dut.core.checked_count[held]));
     first_remap = $realtime;
     for (int remap = 1; remap <= WRAP_REMAPS; remap++) begin
       port = remap == 1 || remap % 2 == 1 ? via : last;
+      if (remap > 1 && !$test$plusargs("map_burst")) #(first_remap + (remap - 1) * WRAP_SPACING - $realtime);
       write_register(REG_QUEUE_MAP + 16'(wrap_queue), 32'(port));
     end
     last_remap = $realtime;
+    if (last_remap < pause_end) pass();
+    else fail($sformatf("the remaps of queue %0d ended %.1f us after the PAUSE of worker %0d", wrap_queue,
+                        (last_remap - pause_end) / 1000.0, held));
     check_register(REG_QUEUE_MAP + 16'(wrap_queue), 32'(last), "queue map after the wrap");
     note($sformatf("queue %0d of worker %0d remapped %0d times in %.1f us under PAUSE, now on worker %0d; %0d descriptors waited unchecked at worker %0d, the last release before the remaps was sequence %0d",
                    wrap_queue, held, WRAP_REMAPS, (last_remap - first_remap) / 1000.0, last, waiting, held,
@@ -434,6 +443,9 @@
         wrap_epoch_last == (wrap_epoch_first + WRAP_REMAPS - 1) % 16) pass();
     else fail($sformatf("queue %0d: %0d epoch broadcasts for %0d remaps, first epoch %0d, last %0d", wrap_queue,
                         wrap_epochs, WRAP_REMAPS, wrap_epoch_first, wrap_epoch_last));
+
+    // the held port sends nothing until its PAUSE ends, which the quiet time of the run's end would not wait for
+    if (pause_end > $realtime) #(pause_end - $realtime);
     wait_done();
 
     counter_listed[64 + 8 * held + 4] = 1'b1;
