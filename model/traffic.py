@@ -32,10 +32,15 @@ class TrafficCard(card.Card):
     late: (port, number) of tagged frames with a bad end report whose entry is
     released as dropped before their verdict arrives, so the verdict is late.
     No other frame of such a case may have a bad end report.
+    lost: (port, number) of good frames whose verdict the testbench removes
+    before it reaches the windows. The hole timer releases the entry, which
+    counts in HOLE_TIMEOUTS alone, and the frame leaves no output.
     """
 
-    def __init__(self, registers=None, contexts=None, overflow=(), expired=(), discarded=(), refused=(), late=()):
+    def __init__(self, registers=None, contexts=None, overflow=(), expired=(), discarded=(), refused=(), late=(),
+                 lost=()):
         super().__init__(registers, contexts)
+        self.lost = set(lost)
         self.overflow = set(overflow)
         self.expired = set(expired)
         self.discarded = set(discarded)
@@ -94,6 +99,14 @@ class TrafficCard(card.Card):
     def tag(self, outcome):
         late_open = card.CNT_WINDOW_BASE + card.CNT_LATE_VERDICTS in self.uncertain
         super().tag(outcome)
+        if (outcome.arrival.port, outcome.arrival.number) in self.lost:
+            if outcome.output is None:
+                raise ValueError("a lost verdict needs a good frame with a good lookup")
+            self.count(card.CNT_WINDOW_BASE + card.CNT_RELEASED, -1)
+            self.count(card.worker_counter(outcome.worker_port, card.CNT_TX_FRAMES), -1)
+            self.count(card.CNT_WINDOW_BASE + card.CNT_HOLE_TIMEOUTS)
+            outcome.output = None
+            outcome.lost = True
         if getattr(outcome.status, "expired", False):
             if outcome.verdict != "pass":
                 raise ValueError("an expired frame must have a good verdict, or its drop is not the timer's")

@@ -736,13 +736,83 @@
     wait_done();
   endtask
 
+  // verdicts removed before the windows, so their entries wait as holes
+
+  int lose_queue[$];
+  int lose_sequence[$];
+  bit lose_taken[$];
+  int lost_verdicts = 0;
+
+  always @(negedge dut.core_clk)
+    if (lose_queue.size() != 0 && dut.core.verdict_valid === 1'b1)
+      for (int entry = 0; entry < lose_queue.size(); entry++)
+        if (!lose_taken[entry] && int'(dut.core.verdict.queue) == lose_queue[entry] &&
+            int'(dut.core.verdict.seq) == lose_sequence[entry]) begin
+          lose_taken[entry] = 1'b1;
+          lost_verdicts++;
+          force dut.core.verdict_valid = 1'b0;
+          @(negedge dut.core_clk);
+          release dut.core.verdict_valid;
+        end
+
+  // Map writes at the host's fastest rate within its rule: every listed entry
+  // is written with the value it holds once a round, the round takes what the
+  // bus allows, and each round starts 10.1 us after the one before, so one
+  // entry is written every 10.1 us. Writes of an unchanged value hold their
+  // queue and change nothing else, so every frame is still expected exactly.
+  localparam real MAP_ROUND = 10100.0;
+
+  task automatic scenario_map_hold();
+    int      queue_value;
+    int      sequence_value;
+    int      port_value;
+    int      map_queue[$];
+    int      map_port[$];
+    int      rounds;
+    realtime round_start;
+    load_host_lines();
+    foreach (host_lines[line]) begin
+      if (line_key(host_lines[line]) == "lose" &&
+          $sscanf(host_lines[line], "lose %d %d", queue_value, sequence_value) == 2) begin
+        lose_queue.push_back(queue_value);
+        lose_sequence.push_back(sequence_value);
+        lose_taken.push_back(1'b0);
+      end
+      if (line_key(host_lines[line]) == "map" && $sscanf(host_lines[line], "map %d %d", queue_value, port_value) == 2) begin
+        map_queue.push_back(queue_value);
+        map_port.push_back(port_value);
+      end
+    end
+    if (lose_queue.size() == 0 || map_queue.size() == 0) begin
+      fail("map hold scenario without lose and map lines in host.txt");
+      return;
+    end
+
+    rounds = 0;
+    while (!stimulus_done()) begin
+      round_start = $realtime;
+      foreach (map_queue[entry]) write_register(REG_QUEUE_MAP + 16'(map_queue[entry]), 32'(map_port[entry]));
+      if ($realtime - round_start > MAP_ROUND) fail($sformatf("a round of %0d map writes took %.1f ns", map_queue.size(),
+                                                               $realtime - round_start));
+      rounds++;
+      #(round_start + MAP_ROUND - $realtime);
+    end
+    note($sformatf("%0d rounds of %0d map writes, %0d verdicts removed", rounds, map_queue.size(), lost_verdicts));
+    wait_done();
+    if (lost_verdicts == lose_queue.size()) pass();
+    else fail($sformatf("%0d of %0d chosen verdicts removed", lost_verdicts, lose_queue.size()));
+    foreach (map_queue[entry]) check_register(REG_QUEUE_MAP + 16'(map_queue[entry]), 32'(map_port[entry]),
+                                              "queue map after the writes");
+  endtask
+
   function automatic bit first_scenario(input string name);
     return name == "first_host" || name == "worker_first_cycle" || name == "lookup_lock_loss" ||
-           name == "remap_wrap" || name == "power_up" || name == "rx_delay";
+           name == "remap_wrap" || name == "power_up" || name == "rx_delay" || name == "map_hold";
   endfunction
 
   task automatic run_first_scenario(input string name);
-    if (name == "first_host") scenario_first_host();
+    if (name == "map_hold") scenario_map_hold();
+    else if (name == "first_host") scenario_first_host();
     else if (name == "worker_first_cycle") scenario_worker_first_cycle();
     else if (name == "lookup_lock_loss") scenario_lookup_lock_loss();
     else if (name == "power_up") scenario_power_up();
