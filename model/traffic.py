@@ -474,6 +474,92 @@ class LacGenerator(generate.Generator):
         return sum(self.lacs) * self.rounds
 
 
+class SizedLacGenerator(LacGenerator):
+    """Datagrams of several sizes behind path MTUs of several sizes, so that they arrive in two to five fragments.
+
+    paths gives for each LAC of a port its path MTU and the unfragmented frame sizes that its datagrams take in
+    turn. In a round a port sends the first fragment of every LAC's datagram, then the second fragments, and so
+    on, each step in an order that turns by one LAC a round, so every datagram is open while the others arrive.
+    encaps gives the encapsulation of each port's sessions. broken names (port, round, LAC) of datagrams sent
+    without their second fragment, which the reassembly drops at the next one.
+    """
+
+    def __init__(self, seed, paths, rounds, encaps, writes=(), broken=()):
+        self.port_encaps = encaps
+        self.paths = paths
+        self.broken = set(broken)
+        super().__init__(seed, [len(lacs) for lacs in paths], rounds, writes=writes)
+
+    def lac_sessions(self, port, count):
+        self.encap = self.port_encaps[port]
+        return super().lac_sessions(port, count)
+
+    def sized_datagram(self, session, size, mtu):
+        """The fragments of a datagram whose unfragmented frame has size bytes, cut at the path MTU."""
+        self.frame_size = size
+        payload = (mtu - 20) // 8 * 8
+        cuts = (size - (14 + 20 + frames.FCS_BYTES) - 1) // payload
+        if cuts < 1:
+            raise ValueError(f"a frame of {size} bytes is not fragmented behind an MTU of {mtu}")
+        return self.cut(session, [payload] * cuts, self.rng.randrange(65536))
+
+    def cut(self, session, sizes, identification):
+        if session.encap == card.ENCAP_L2TPV3:
+            settings = self.settings(session.port)
+            inner = self.frame_size - (14 + 20 + settings.header_bytes + 4 + frames.FCS_BYTES)
+            ppp = frames.ppp_in_l2tp(frames.PPP_IPV4, self.inner(frames.PPP_IPV4, inner), True)
+            message = frames.l2tpv3_data(self.session_id(session), ppp, self.cookie_for(session, settings),
+                                         self.sublayer(settings))
+            pieces = frames.l2tpv3_fragments(session.server, session.client, session.lac, session.lns, message,
+                                             sizes, identification=identification)
+        else:
+            options = dict(with_length=False, sequence=None, offset=None)
+            header = frames.l2tp_message(session.tunnel, session.index, b"", **options)
+            inner = self.frame_size - (14 + 20 + 8 + len(header) + 4 + frames.FCS_BYTES)
+            ppp = frames.ppp_in_l2tp(frames.PPP_IPV4, self.inner(frames.PPP_IPV4, inner), True)
+            message = frames.l2tp_message(session.tunnel, session.index, ppp, **options)
+            pieces = frames.l2tp_fragments(session.server, session.client, session.lac, session.lns, message,
+                                           sizes, identification=identification)
+        return [frames.append_fcs(piece) for piece in pieces]
+
+    def schedule_rounds(self):
+        self.fragment_counts = []
+        for port in range(card.ACCESS_PORTS):
+            sessions = self.port_sessions[port]
+            for number in range(self.rounds):
+                datagrams = []
+                for lac, session in enumerate(sessions):
+                    mtu, sizes = self.paths[port][lac]
+                    pieces = self.sized_datagram(session, sizes[number % len(sizes)], mtu)
+                    self.fragment_counts.append(len(pieces))
+                    if (port, number, lac) in self.broken:
+                        pieces = pieces[:1] + pieces[2:]
+                    datagrams.append(pieces)
+                turn = number % len(sessions)
+                for step in range(max(len(pieces) for pieces in datagrams)):
+                    for position in range(len(sessions)):
+                        lac = (turn + position) % len(sessions) if step else position
+                        if step < len(datagrams[lac]):
+                            self.send(port, datagrams[lac][step], f"lac {lac}")
+
+    def generate(self):
+        self.schedule_rounds()
+        self.initial_image = self.contexts.image()
+        self.model = card.Card(card.Registers(), card.ContextTable.from_image(self.initial_image))
+        self.model.scrub()
+        self.model.write_registers(self.profile.writes)
+        self.model.run(self.streams)
+        completed = sum(1 for outcome in self.model.outcomes if outcome.reassembly == "completed")
+        if completed != self.datagrams() - len(self.broken):
+            raise RuntimeError(f"{completed} of {self.datagrams() - len(self.broken)} datagrams reassembled")
+        if self.model.counters[card.CNT_REASSEMBLY_ORDER_DROPS] != len(self.broken) or any(
+                self.model.counters[number] for number in (card.CNT_REASSEMBLY_TIMEOUTS, card.CNT_REASSEMBLY_LIMIT_DROPS)):
+            raise RuntimeError("reassembly drops other than those of the broken datagrams")
+        self.most_outstanding = 1
+        self.worker_backlog = [0] * card.WORKER_PORTS
+        return self.model
+
+
 class PairedLacGenerator(LacGenerator):
     """L2TPv3 and L2TPv2 datagrams of full size from three LACs on every access port, each pair of one LAC with
     equal IP identification, so that only the protocol in the reassembly key keeps them apart.
