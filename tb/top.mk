@@ -86,6 +86,7 @@ RUNS := \
   l2tpv3_decision:tests/cases/l2tpv3/decision:l2tpv3_decision:+no_scrub_wait \
   overflow_ports:tests/cases/traffic/overflow_ports:overflow:+no_scrub_wait \
   late_verdicts:tests/cases/traffic/late:plain:+no_scrub_wait \
+  overflow_stop:tests/cases/traffic/overflow_stop:overflow_stop:+no_scrub_wait \
   map_hold:tests/cases/window/map_hold:map_hold:+no_scrub_wait \
   reassembly_sizes:tests/cases/lacs/sizes:plain:+no_scrub_wait \
   reassembly_exhaust:tests/cases/lacs/exhaust:reassembly_exhaust:+no_scrub_wait

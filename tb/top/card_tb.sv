@@ -892,10 +892,28 @@ module card_tb;
   int frames_counted_base [PORTS];
   int frames_started_base [PORTS];
 
+  // A receive clock loss empties the receive FIFO, and its frames count as
+  // receive discards. Frames that the receiver never took, because they
+  // started while its domain was in reset or before its first gap after it,
+  // count nowhere. The receive view counts the frames whose SFD the receiver
+  // took, the SFDs on the wire while the domain was in reset, and its resets.
+  int frames_seen [PORTS];
+  int frames_seen_base [PORTS];
+  int starts_in_reset [PORTS];
+  int starts_in_reset_base [PORTS];
+  int receive_resets [PORTS];
+  int receive_resets_base [PORTS];
+
   initial
     for (int port = 0; port < PORTS; port++) begin
       frames_counted_base[port] = 0;
       frames_started_base[port] = 0;
+      frames_seen[port] = 0;
+      frames_seen_base[port] = 0;
+      starts_in_reset[port] = 0;
+      starts_in_reset_base[port] = 0;
+      receive_resets[port] = 0;
+      receive_resets_base[port] = 0;
     end
 
   task automatic read_frame_counts(input int port, output int received, output int discarded, output int decided);
@@ -924,6 +942,9 @@ module card_tb;
                    lowest, highest));
     frames_counted_base[port] = received + discarded;
     frames_started_base[port] = access_started[port];
+    frames_seen_base[port] = frames_seen[port];
+    starts_in_reset_base[port] = starts_in_reset[port];
+    receive_resets_base[port] = receive_resets[port];
   endtask
 
   // The fillers around a core reset are received frames and malformed drops, or
@@ -945,11 +966,26 @@ module card_tb;
     int discarded;
     int decided;
     int started;
+    int unseen;
     for (int port = 0; port < PORTS; port++) begin
       read_frame_counts(port, received, discarded, decided);
       started = access_started[port] - frames_started_base[port];
+`ifndef NETLIST
+      // frames that the receiver never took started in a receive reset, or one
+      // ran into its end
+      unseen = started - (frames_seen[port] - frames_seen_base[port]);
+      if (unseen != 0 || receive_resets[port] != receive_resets_base[port])
+        note($sformatf("access %0d: %0d frames not taken by the receiver, %0d SFDs in %0d receive resets", port, unseen,
+                       starts_in_reset[port] - starts_in_reset_base[port], receive_resets[port] - receive_resets_base[port]));
+      if (unseen >= 0 && unseen <= starts_in_reset[port] - starts_in_reset_base[port] + receive_resets[port] -
+                                   receive_resets_base[port]) pass();
+      else fail($sformatf("access %0d: %0d frames not taken by the receiver, %0d SFDs in %0d receive resets", port,
+                          unseen, starts_in_reset[port] - starts_in_reset_base[port],
+                          receive_resets[port] - receive_resets_base[port]));
+      started -= unseen;
+`endif
       if (received + discarded - frames_counted_base[port] == started) pass();
-      else fail($sformatf("access %0d: %0d frames started on the wire, RX_FRAMES %0d and RX_DISCARDS %0d less %0d before",
+      else fail($sformatf("access %0d: %0d frames started on the wire and taken by the receiver, RX_FRAMES %0d and RX_DISCARDS %0d less %0d before",
                           port, started, received, discarded, frames_counted_base[port]));
       if (received == decided) pass();
       else fail($sformatf("access %0d: RX_FRAMES %0d, the outcome counters add up to %0d", port, received, decided));
@@ -1133,6 +1169,9 @@ module card_tb;
   endtask
 
   task automatic start_traffic(input bit second_phase);
+    // the resets of the power-up hold no frame
+    if (!second_phase)
+      for (int port = 0; port < PORTS; port++) receive_resets_base[port] = receive_resets[port];
     snapshot_contexts(second_phase);
     note("traffic starts");
     access_running = '1;
@@ -1362,9 +1401,9 @@ module card_tb;
     access_filler[cut_port] = 1'b0;
     wait (!access_busy[cut_port]);
 
-    // the cut frame had its tag and counts, the fillers during the hold do not
+    // the cut frame had its tag and counts, and the frame count check goes on
+    // through the loss with the frames the receiver did not take
     #5000;
-    mark_frame_counts(cut_port, "clock stop", started_before, access_started[cut_port]);
     access_paused[cut_port] = 1'b0;
 
     // the cut frame was counted as RX_ER in the model, the fillers as received,

@@ -80,6 +80,15 @@
     int restart_count;
     assign restart_count = int'(dut.core.access[p].mac.monitor.running);
 
+    // frames whose SFD the receiver took, sampled away from the receive edge
+    always @(negedge access_rxc[p])
+      if (dut.core.access[p].mac.receive.data_first === 1'b1) frames_seen[p]++;
+
+    always @(access_started[p])
+      if (access_rx_reset[p] === 1'b1) starts_in_reset[p]++;
+
+    always @(posedge access_rx_reset[p]) receive_resets[p]++;
+
     // The receiver's first cycle out of reset is the first edge at which it
     // sees its reset low. The probe is placed when the first RX_DV byte of a
     // frame is what the receiver sees in that cycle, and not the cycle before.
@@ -205,9 +214,6 @@
       if (port_counts[1][number] == port_counts[0][number]) pass();
       else fail($sformatf("access %0d: COUNTER[%0d] moved from %0d to %0d with the frame at the receive reset end",
                           port, 16 * port + number, port_counts[0][number], port_counts[1][number]));
-    mark_frame_counts(port, "receive reset",
-                      frames_counted_base[port] + started_before - 1 - frames_started_base[port],
-                      frames_counted_base[port] + access_started[port] - frames_started_base[port]);
     access_paused[port] = 1'b0;
 
     // The model counts the cut frame as received with RX_ER. It leaves the MAC

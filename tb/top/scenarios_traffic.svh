@@ -185,6 +185,33 @@
     wait_done();
   endtask
 
+  // The tagger is paused by registers.txt while access port 0 fills its
+  // parser and receive FIFO, and its receive clock stops inside the frame
+  // after them. The frames of the FIFO are receive discards, so the frame
+  // count check holds through the loss. The frames held then may be lost, and
+  // the counts that they decide are not compared.
+  task automatic scenario_overflow_stop();
+    longint resume_ns;
+    require_setting("resume_ns", resume_ns);
+    if (cut_port < 0) begin
+      fail("overflow stop scenario without a cut line in phases.txt");
+      return;
+    end
+    access_set_cut(cut_port, cut_frame, cut_offset, 1500.0);
+    wait (access_sent[cut_port] > cut_frame);
+    note($sformatf("access %0d receive clock stopped in frame %0d with the tagger paused", cut_port, cut_frame));
+    #(real'(resume_ns) - $realtime);
+    if (access_rx_hold[cut_port] === 1'b0 && access_rx_reset[cut_port] === 1'b0) pass();
+    else fail($sformatf("access %0d has not rejoined when the tagger resumes", cut_port));
+    write_register(REG_CONTROL, CONTROL_DEFAULT);
+    note("tagger resumed");
+    foreach (counter_listed[number])
+      if (number < 16 || number == 96 || number == 112 || number == 113 || number == 116 ||
+          (number >= 64 && number < 96 && number % 8 == 0)) counter_listed[number] = 1'b0;
+    expect_counter(16 * cut_port + 5, 1);
+    wait_done();
+  endtask
+
   // Worker ports are disabled by registers.txt. Every frame that came out was
   // held at a framer when they were enabled, so the free cells then are
   // exactly the cells that those frames did not take.
@@ -453,7 +480,8 @@
 
   function automatic bit traffic_scenario(input string name);
     return name == "pause_each" || name == "tail_drop" || name == "overflow" || name == "exhaust" ||
-           name == "hole_expiry" || name == "lookup_reset" || name == "reassembly_exhaust";
+           name == "hole_expiry" || name == "lookup_reset" || name == "reassembly_exhaust" ||
+           name == "overflow_stop";
   endfunction
 
   task automatic run_traffic_scenario(input string name);
@@ -463,5 +491,6 @@
     else if (name == "exhaust") scenario_exhaust();
     else if (name == "hole_expiry") scenario_hole_expiry();
     else if (name == "reassembly_exhaust") scenario_reassembly_exhaust();
+    else if (name == "overflow_stop") scenario_overflow_stop();
     else scenario_lookup_reset();
   endtask

@@ -194,6 +194,47 @@ def overflow_ports_case(directory):
                 writes, model, settings=[("resume_ns", release * card.BYTE_NS)])
 
 
+def overflow_stop_case(directory):
+    """Access port 0 receives three 1,600-byte frames while the tagger is paused, so the first waits in the
+    parser and the second in the full receive FIFO, and its receive clock stops inside the third. The tagger
+    resumes after the port has rejoined, and then every port sends frames that must come out exactly."""
+    generator = session_generator(19)
+    taken = {}
+    sessions = [own_sessions(generator, port, taken, card.ENCAP_PPPOE) for port in range(card.ACCESS_PORTS)]
+    release = 5400 + 25000
+    resume = release + 2600
+    streams = [[] for _ in range(card.ACCESS_PORTS)]
+    for number in range(3):
+        wire = generator.pppoe(sessions[0][0], LONG, protocol=frames.PPP_IPV4, vlans=[])
+        streams[0].append(Arrival(0, number, wire, generate.INTERFRAME_GAP, label="held"))
+    for port in range(card.ACCESS_PORTS):
+        time = resume + port * generate.PORT_STAGGER
+        for number in range(6):
+            wire = generator.pppoe(sessions[port][1 + number % (len(sessions[port]) - 1)],
+                                   generator.rng.randrange(64, 400))
+            idle = time - stream_end(streams[port]) if number == 0 else generator.rng.randint(12, 60)
+            streams[port].append(Arrival(port, len(streams[port]), wire, idle))
+    writes = [(CONTROL, card.CONTROL_RESET | card.TAGGER_PAUSE)]
+    image = generator.contexts.image()
+    cut = copy.deepcopy(streams)
+    cut[0][2].phy_error_at = 200
+    model = TrafficCard(card.Registers(), card.ContextTable.from_image(image))
+    model.scrub()
+    model.write_registers(writes)
+    model.run(cut)
+    check_guard(model)
+    boundaries = {}
+    for outcome in model.tagged:
+        if outcome.output is not None and outcome.arrival.label == "held":
+            key = (outcome.worker_port, outcome.queue)
+            boundaries[key] = boundaries.get(key, 0) + 1
+    phases = ["restart 0", "access 0 3", "access 1 0", "access 2 0", "access 3 0"]
+    phases += [f"list {port} {queue} {count}" for (port, queue), count in sorted(boundaries.items())]
+    phases += ["cut 0 2 200"]
+    write_files(directory, " ".join(overflow_stop_case.__doc__.split()), "overflow_stop", streams, image, writes,
+                model, settings=[("resume_ns", release * card.BYTE_NS)], phases=phases)
+
+
 def late_runt(session):
     """A PPPoE frame of 26 bytes whose header ends at its last byte, so its bad end report follows its tag
     request within a few cycles."""
@@ -356,6 +397,7 @@ CASES = {
     "overflow_whole": overflow_whole_case,
     "overflow_ports": overflow_ports_case,
     "late": late_case,
+    "overflow_stop": overflow_stop_case,
     "exhaust": exhaust_case,
     "share": share_case,
     "hole": hole_case,
