@@ -26,7 +26,7 @@ unit tests need pytest.
    * - ``model.casefiles``
      - Readers of the case files and a replay of a case from its files alone
    * - ``model.traffic``
-     - ``TrafficCard``, the card with frames that a case names as cut by a full receive FIFO or expired by the hole timer, ``frame_types``, the frame types that a case contains, and the generators of full-size datagrams from several LACs
+     - ``TrafficCard``, the card with frames that a case names as cut by a full receive FIFO, expired by the hole timer, refused, given a late verdict or left without a verdict, ``frame_types``, the frame types that a case contains, and the generators of datagrams from several LACs
    * - ``model.host``
      - The card with register writes before a chosen frame of the tagging order, the random injection mode, injection into write data and the lookup write-back word by word, and the output frame of a frame on another worker port
 
@@ -47,7 +47,15 @@ PPPoE length or IPv4 total length.
 The L2TPv3 settings of a port (enable, cookie length, sublayer and the
 card-wide session prefix) are those of its registers at the start of the frame.
 A case may write them during traffic (``timed_writes.txt``), and a frame then
-uses the values written before its preamble started. The key of an L2TPv3
+uses the values written before its preamble started. A case may instead place a
+write inside a frame (``frame_writes.txt``). The write lands after that frame
+has started at its parser and before its header decision, so the frame keeps the
+values it started with and the port's later frames take the new ones. A frame
+of another port takes the new values when it starts 631 byte times or more after
+the preamble of that frame (256 for the decision, 375 for the crossing), keeps
+the old ones when it starts 125 byte times or more before it, and is refused by
+the model in between when the write changes its settings. A case holds either
+kind of write, not both. The key of an L2TPv3
 session is the LAC address in bits 95:64 and the cookie as a big-endian number
 below it.
 
@@ -321,6 +329,11 @@ third field in front, the time of the write in ns after time zero (decimal, a
 multiple of 8). Only ``L2TPV3_SESSION_PREFIX`` and ``L2TPV3_CONTROL[p]`` are
 written during traffic.
 
+``frame_writes.txt``, where a case has it, lists writes placed inside a frame,
+each line the access port, the frame's position in that port's stimulus (from
+0), the address and the value. The testbench issues each write once the frame
+has started at the port's parser.
+
 .. list-table::
    :header-rows: 1
    :widths: 15 15 70
@@ -435,9 +448,9 @@ Limits
 The model predicts no timing. It does not model refusal by a full window, hole
 timeouts, tail drops, the receive FIFO, PAUSE, clock loss, resets, queue remaps
 during traffic, register writes during traffic other than the L2TPv3 settings,
-host context writes during traffic, a refused datagram, a
-fragment cut for lack of a cell, or the frame count and last-seen time left in
-the SRAM after a run. ``model.card`` leaves out the random injection mode and
+host context writes during traffic, a refused datagram, a frame or fragment
+cut for lack of a cell, or the frame count and last-seen time left in the SRAM
+after a run. ``model.card`` leaves out the random injection mode and
 injection into write data, which ``model.host`` adds.
 The tagging order rule and the timing limits above stand in for the card's
 timing, and a case that needs a timing-dependent outcome must say so and
@@ -450,3 +463,12 @@ entry the hole timer releases gives no output and counts ``HOLE_TIMEOUTS`` and
 ``STALE_END_REPORTS`` of its port, not ``DROPPED_RELEASES``, as the concurrent
 requests table of the interface specification has it. Its verdict must be good,
 and ``LATE_VERDICTS`` stays decided.
+
+Three more outcomes are taken the same way. A refused frame counts in
+``RX_FRAMES`` and ``REFUSED``, takes no sequence number and is not looked up. A
+frame given a late verdict is a tagged frame with a bad end report whose entry
+the window releases as dropped before its lookup ends. It counts in
+``LATE_VERDICTS`` as well, and a case that names such frames may hold no other
+frame with a bad end report, so that the counter is decided. A frame whose
+verdict the testbench removes before the windows is released by the hole timer
+and counts in ``HOLE_TIMEOUTS`` alone, with no output and no release.

@@ -162,7 +162,11 @@ earlier edge) and skips the status byte. The host checks that the bus reads
 its own drive while it drives, that the bus is undriven (all ones through the
 pull-ups) during turnaround and dummy cycles and after CS_N rises, that the
 card's nibbles are known, that every status byte carries the marker 01 and
-that a read reporting not ready returns zero. It follows writes of
+that a read reporting not ready returns zero. Every write of ``QUEUE_MAP[q]``
+that takes effect (its status byte accepted, or a cut write that reached rising
+edge 14) is timed at its rising edge 14, and a write that comes less than 10 us
+after the previous write of the same entry is reported, as the interface
+specification's host rule for the queue map asks. It follows writes of
 ``BUS_DUMMY_CYCLES``. Ignored transfers are repeated.
 
 MDIO PHYs
@@ -222,12 +226,20 @@ counts the frames it starts with an SFD, fillers included, and for every port
 the frame count check requires that number to equal ``RX_FRAMES`` plus
 ``RX_DISCARDS``, and ``RX_FRAMES`` to equal the sum of the outcome counters with
 ``REASSEMBLY_FRAGMENTS``, as the interface specification, section Statistics
-counters, states. A scenario that resets a receive domain or the core reads
-both counts at a quiet point after the reset, with no frame on that wire for
-5 us, and checks that they lie between the frames started since the card was
-ready again and all frames started since the disturbance (for a clock stop,
-since time zero, and at least the frames up to the cut one). The exact check at
-the end then counts from that point. The SRAM is then
+counters, states. A receive clock loss leaves the counts exact, because the
+frames that the receive FIFO loses count as receive discards. Only the frames
+whose SFD the receiver never took count nowhere, and the check takes them off.
+The testbench counts the frames whose first data byte the receiver marks
+(``data_first`` of ``rgmii_rx``), the SFDs that reach the wire while the port's
+receive domain is in reset and those resets, and the frames started less the
+frames taken must lie between zero and the SFDs in reset plus the resets, which
+allows for one frame running into the end of each reset. A frame cut by the
+clock stop before its first word entered the FIFO would count nowhere as well,
+and no case cuts one there (the cut offsets are 112 bytes or more). A scenario
+that resets the core reads both counts at a quiet point after the reset, with no
+frame on that wire for 5 us, and checks that they lie between the frames started
+since the card was ready again and all frames started since the disturbance. The
+exact check at the end then counts from that point. The SRAM is then
 read directly. No context of the expected output may hold an uncorrectable
 error that it did not hold before traffic, and its frame count must have
 advanced by the number of its output frames. That is an exact comparison when
@@ -255,7 +267,10 @@ the oldest entry of every queue is also checked, so an entry that is never
 released fails too. A core reset empties the record. At the end of the run one
 check passes when no entry was late and no release came out of order, and the
 line ``window: N reserved, N released, longest wait ...`` gives the figures.
-The limit is 30 us and can be changed with ``+window_limit_ns=``.
+The limit is 30 us and can be changed with ``+window_limit_ns=``. A verdict
+for the entry that its queue released last counts as after its release, and the
+line ``window: N verdicts after the release of their entry`` gives their number
+and the earliest of them.
 
 The same record counts how often a queue reaches 48 reserved entries and times
 the drain that follows. A drain starts at the first release from a queue that
@@ -295,7 +310,7 @@ Scenarios
      - A one-shot double-bit error injected into the first lookup is dropped as uncorrectable and counted (R5). ``INTERRUPT_STATUS`` bit 0 must be set with ``host_irq_n`` high, enabling it must pull ``host_irq_n`` low and set bit 3 of the status byte, and clearing it must release ``host_irq_n``.
    * - ``clock_stop``
      - ``clock_stop``
-     - The receive clock of access port 1 stops for 1.5 us in the middle of a frame that the case marks with RX_ER at the same byte, since both end the frame with a bad end report after its tag (R9). Fillers run on the port until 5 us after it rejoins, across the end of its receive reset. ``STATUS`` must show the port's clock missing and then present again, ``INTERRUPT_STATUS`` bit 2 and ``access_led[1]`` must be set. Every frame of both phases must come out exactly, so no frame is repeated or reordered. The port's RX_ER count is lowered by one and its clock loss count set to one, its frame, malformed drop and receive discard counts are not compared, because the fillers after the port rejoins are counted and a filler at the end of its receive reset can be discarded.
+     - The receive clock of access port 1 stops for 1.5 us in the middle of a frame that the case marks with RX_ER at the same byte, since both end the frame with a bad end report after its tag (R9). Fillers run on the port until 5 us after it rejoins, across the end of its receive reset. ``STATUS`` must show the port's clock missing and then present again, ``INTERRUPT_STATUS`` bit 2 and ``access_led[1]`` must be set. Every frame of both phases must come out exactly, so no frame is repeated or reordered. The port's RX_ER count is lowered by one and its clock loss count set to one, its frame, malformed drop and receive discard counts are not compared, because the fillers after the port rejoins are counted and a filler at the end of its receive reset can be discarded. The frame count check holds through the loss.
    * - ``tx_pll``
      - ``continue``
      - The transmit PLL loses lock 20 us into the first phase. Frames of the first phase may be lost or cut on the wire, but never reordered or repeated. Every frame of the second phase must come out exactly, with the sequence numbers running on. The worker frame and underrun counters are not compared.
@@ -314,6 +329,15 @@ Scenarios
    * - ``plain`` (run ``reassembly_lacs``)
      - ``lacs/interleaved``
      - Nothing beyond the run. ``registers.txt`` writes ``REASSEMBLY_CELL_LIMIT`` with 100, and every datagram must come out reassembled with ``REASSEMBLY_DROPS`` and the timeout, order and limit drops at zero.
+   * - ``plain`` (run ``reassembly_sizes``)
+     - ``lacs/sizes``
+     - Nothing beyond the run. Datagrams of 500 to 1,600 bytes unfragmented, behind path MTUs of 400, 576, 1,006 and 1,500 bytes, arrive in two to five fragments, L2TPv2 on ports 0 to 2 and L2TPv3 on port 3. 41 datagrams must come out reassembled, and the one of port 0 sent without its second fragment is dropped at the third (``REASSEMBLY_ORDER_DROPS`` and ``REASSEMBLY_DROPS`` of port 0 one).
+   * - ``plain`` (run ``late_verdicts``)
+     - ``traffic/late``
+     - Nothing beyond the run. Three PPPoE frames of 26 bytes per port, each on a queue with no entry outstanding, end right after their PPP protocol, so their bad end report releases the entry as dropped before the lookup ends. ``LATE_VERDICTS`` must read 12, and the window record reports the verdicts that came after the release of their entry (the earliest 44.4 ns after it).
+   * - ``plain`` (run ``l2tpv3_refusal``)
+     - ``l2tpv3/refusal``
+     - As ``refusal``, with the long PPPoE frame on port 1, the runts on ports 0, 2 and 3, and minimum-size L2TPv3 frames (8-byte cookie and sublayer on every port) as the refused frames and the frames after the drain, so ``REFUSED`` of port 0 counts one.
    * - ``plain`` (run ``reassembly``)
      - ``reassembly/plain``
      - Nothing beyond the run. The case holds every fragment outcome of the specification's table of fragment cases except refusal, a bad or flushed fragment, no cell, the cell limit below its reset value and a fragment in the cycle of its expiry, with the counters 104 to 124.
@@ -354,6 +378,21 @@ needs.
    * - ``hole_expiry``
      - ``traffic/hole``
      - R4 at the pins. No frame stays on the wire for the 15.1 us at which ``HOLE_TIMEOUT`` is clamped, so the clamped timeout inside the window unit is forced to ``hole_ticks`` (40 ticks, 7.1 us) for the whole run. Every 1,600-byte frame then expires while its parser is still writing it, about 11 of its 25 cells still to come. The model drops these frames, each counts one ``HOLE_TIMEOUTS`` and one ``STALE_END_REPORTS`` event and no dropped release, and all 2,048 cells must be free at the end.
+   * - ``hole_expiry`` (run ``l2tpv3_hole``)
+     - ``l2tpv3/hole``
+     - As ``hole_expiry``, with short PPPoE, L2TPv2 and L2TPv3 frames and four 1,600-byte L2TPv3 frames per port, half of them with two VLAN tags and 32 bytes of IPv4 options, each port with its own cookie length and sublayer. The 16 long frames expire in mid-write (16 ``HOLE_TIMEOUTS``, four ``STALE_END_REPORTS`` on every port).
+   * - ``exhaust`` (run ``l2tpv3_exhaust``)
+     - ``l2tpv3/exhaust``
+     - As ``exhaust``, with 24 L2TPv3 frames of 1,600 bytes per port, each port with its own cookie length and sublayer. Every missing frame is a ``NO_CELL_DROPS`` event of its port.
+   * - ``overflow`` (run ``overflow_ports``)
+     - ``traffic/overflow_ports``
+     - As ``overflow``, on all four access ports at once, so each port's third frame is cut by its own full FIFO (``RX_OVERFLOWS`` of every port one).
+   * - ``overflow_stop``
+     - ``traffic/overflow_stop``
+     - ``registers.txt`` pauses the tagger while access port 0 receives three 1,600-byte frames, so the first waits in the parser and the second in the full receive FIFO, and the port's receive clock stops for 1.5 us at byte 200 of the third. The tagger resumes at ``resume_ns``, after the port has rejoined. The held frames may be lost and the counts that they decide are not compared (the port's counters, 96, 112, 113, 116 and ``TX_FRAMES``), the port's clock loss count must be one, every later frame must come out exactly, and the frame count check must hold through the loss. The same run on the access MAC of release 1.1, which loses the frames of its FIFO without a count, fails that check with 9 frames taken and 8 counted.
+   * - ``reassembly_exhaust``
+     - ``lacs/exhaust``
+     - ``registers.txt`` disables every worker port and writes ``PORT_SHARE`` 2,047 and ``REASSEMBLY_CELL_LIMIT`` 100, far beyond their budget rule, and every port sends six rounds of three interleaved full-size L2TPv2 datagrams with two 1,600-byte PPPoE frames, about 3,000 cells, so the buffer runs out with reassemblies open on every port. The scenario enables the worker ports at ``enable_ns``. Frames of the first phase may be missing. A missing PPPoE frame counts one ``NO_CELL_DROPS`` of its port and a dropped release, a missing datagram one ``NO_CELL_DROPS`` and one ``REASSEMBLY_DROPS`` of its port, one ``REASSEMBLED`` and one lookup less and no release, and at least one datagram must be missing. 200 us after the enable one more round on every port, on queues of its own, must come out exactly, and all 2,048 cells must be free at the end. Every datagram has a queue of its own, so a dropped one shifts no sequence number. ``+host_fault`` takes each missing frame for the other kind, which fails the counters.
    * - ``lookup_reset``
      - ``traffic/reset``
      - R11 at the pins. A board reset, which asserts the core reset at once, at ``+event_ns`` into the first phase, or with ``+reset_cycle=n`` in the middle of cycle n (4 or more) of the next lookup whose read of word 0 reaches the SRAM pins after that time. Each lookup in flight is logged with the cycle of its pipeline that the reset met. 2 us into the reset and after the second phase every context of the case must decode without error, with data bits 107:0 as loaded. The second phase then runs as in ``board_reset``.
@@ -418,10 +457,13 @@ work on the card before traffic.
      - As ``worker_clock_stop`` up to the end of the receive reset of worker port 2. A PAUSE frame of 65,535 quanta is then placed so that its first RX_DV byte is what the receiver sees in its first cycle out of the receive reset, and not in the cycle before. The receiver waits for a gap after its reset, so the frame must change none of the port's counters except ``TX_FRAMES``, and the port must start a frame within 100 us unless no frame is outstanding. A PAUSE frame of 0 quanta after it must count as the only PAUSE frame of the port.
    * - ``remap_wrap``
      - ``first/remap_wrap``
-     - Worker port 1 receives a PAUSE of 100 quanta 30 us into traffic. 28 us later, with its transmit FIFO full and descriptors waiting unchecked in its queue, queue 181 is remapped sixteen times, first to port 2 and then alternately to ports 3 and 2, so that it ends on port 3 with the epoch that the waiting descriptors carry. Every remap after the first meets the live fence of the first. Descriptors must wait unchecked at port 1 when the remaps begin, the sixteen epoch broadcasts of the queue must end on the epoch before the first, at least one frame of the queue must leave port 1 after the last remap, and the checks of ``remap`` follow: rising sequence numbers in order of the start on the wire, missing frames equal to the stale epoch and fence discards, ``TX_FRAMES`` of every port and counter 112.
+     - Worker port 1 receives a PAUSE of 400 quanta (204.8 us) 30 us into traffic. 28 us later, with its transmit FIFO full and descriptors waiting unchecked in its queue, queue 181 is remapped sixteen times, 10.1 us apart as the host rule for one map entry allows, so the last remap comes before the PAUSE ends, first to port 2 and then alternately to ports 3 and 2, so that it ends on port 3 with the epoch that the waiting descriptors carry. Every remap after the first meets the live fence of the first. Descriptors must wait unchecked at port 1 when the remaps begin, the sixteen epoch broadcasts of the queue must end on the epoch before the first, at least one frame of the queue must leave port 1 after the last remap, and the checks of ``remap`` follow: rising sequence numbers in order of the start on the wire, missing frames equal to the stale epoch and fence discards, ``TX_FRAMES`` of every port and counter 112. The run waits for the PAUSE to end before its quiet time starts. ``+map_burst`` writes the remaps back to back, which the host model reports fifteen times.
    * - ``power_up``
      - ``first/late``
      - Run with ``+power_up_clear`` and ``+sram_random=7``, so the card starts as after configuration with arbitrary SRAM contents. After the pass that follows the power-up reset, ``SCRUB_STATUS`` must read 0x5 (done, clear), ``SCRUB_PROGRESS`` 65,536, ``INTERRUPT_STATUS`` 0x2 and counters 100 to 103 zero, and every one of the 65,536 contexts must be zero in the SRAM. The host then writes the contexts of the case through ``CTX_COMMAND``, each must hold the case's code word in the SRAM, and no frame may have started by then. After traffic the counters are checked, and as in ``scrub`` a single-bit error is planted in a session context and a double-bit error in a cleared context before PLL A loses lock. The pass after the relock must be a scrub: ``SCRUB_STATUS`` reads the second context with bits 1 and 0 set and bit 2 clear, ``SCRUB_PROGRESS`` 65,536, ``INTERRUPT_STATUS`` 0xA, counters 102 and 103 one, the first context is corrected, the second untouched, and every loaded context keeps its data bits 107:0 and decodes clean.
+   * - ``map_hold``
+     - ``window/map_hold``
+     - ``registers.txt`` sets ``HOLE_TIMEOUT`` to its largest value, 126 ticks. The testbench removes the verdicts named in ``host.txt`` (30 frames, 24 of them within 20 us on as many queues) on their way to the windows, so their entries wait as holes until the hole timer releases them. From the start of traffic until the stimulus is sent the host writes ``QUEUE_MAP`` of 27 of those queues with the value each holds, in rounds that start 10.1 us apart and fill the register bus, so each entry is written at the fastest rate that the host rule allows. Every other frame must come out exactly, every chosen verdict must have been removed, the 30 entries must count as ``HOLE_TIMEOUTS``, the map must read its values back, and the window wait check must hold. With ``+window_limit_ns=20000`` the wait check fails.
    * - ``rx_delay``
      - ``first/late``
      - Before traffic every ``RX_DELAY[n]`` must read the build value of 39 taps with bits 8, 9, 10 and 15 clear. Each port is stepped up, down twice, written with neither load nor step, and written with load and step together, and each read-back must show the taps, ``at_limit``, ``decrease`` and ``cell_flag`` equal to ``at_limit`` that the interface specification gives, the port before it still at 39. Port 1 is then stepped from 39 to 127 and from 127 to 0 one tap at a time, with one more step at each end reading back ``at_limit``, and loaded. Every port must read 39 before traffic, no frame may have started, and the traffic must come out exactly.
@@ -448,8 +490,10 @@ each port. Every run compares each output frame byte for byte with the
 reference model and ends with the checks of every run: 2,048 free cells and
 empty windows, the counters of the case, and the frame count balance of every
 access port, in which an L2TPv3 session frame counts in ``L2TP_FRAMES`` (review
-finding L2). Two scenarios of ``tb/top/scenarios_l2tpv3.svh`` act during
-traffic. The runs other than ``l2tpv3_mixed`` start traffic with
+finding L2). Three scenarios of ``tb/top/scenarios_l2tpv3.svh`` act during
+traffic. The L2TPv3 runs ``l2tpv3_refusal``, ``l2tpv3_hole`` and
+``l2tpv3_exhaust`` use the scenarios of the refusal, hole expiry and exhaust runs
+and stand in those tables. The runs other than ``l2tpv3_mixed`` start traffic with
 ``+no_scrub_wait``, and their cases hold no context with an error.
 
 .. list-table::
@@ -477,9 +521,12 @@ traffic. The runs other than ``l2tpv3_mixed`` start traffic with
    * - ``l2tpv3_registers``
      - ``l2tpv3_registers``
      - The host writes ``timed_writes.txt`` during traffic, each write at its time after the start of traffic, and reads each back. A write that ends more than 1 us after its time fails. Port 0 changes its cookie from 4 to 8 bytes, port 1 drops the sublayer, port 3 is written with cookie length 3 (read back as 8 bytes) while a 1,600-byte frame of its own is on the wire and a datagram is open, port 2 is disabled with a datagram open and enabled again, and the prefix is written with 0xABCD1234 (read back 0x1234). No frame of a port starts from 1 us before to 3 us after a write that changes its settings. After each change one frame is sent with the old setting, and its outcome must show the new one, the frame in progress and the open datagram of port 3 keep the old settings, the last fragment of port 2 is class 5 and its reassembly times out (``REASSEMBLY_TIMEOUTS``), and PPPoE frames run throughout.
+   * - ``l2tpv3_decision``
+     - ``l2tpv3_decision``
+     - Every port receives a 1,600-byte L2TPv3 frame with two VLAN tags and 32 bytes of IPv4 options, and ``frame_writes.txt`` names a write for it: port 0's cookie from 8 to 4 bytes, port 1's sublayer off, port 2's L2TPv3 off, and the session prefix during the frame of port 3. The write is issued when the port's parser has taken the frame's start word (``begin_frame``), and the testbench checks that the core's settings change after that start and before the frame's start record (``start_push``), which lies 680 to 790 ns after the start. The interface specification states the outcome: the frame keeps the settings it started with, so the long frame comes out whole, and a frame built for the old settings after it shows the new ones. ``+host_fault`` issues each write at the start of the frame before, which fails the four placements and the outputs.
    * - ``l2tpv3_resets``
      - ``l2tpv3_resets``
-     - The core PLL loses lock 20 us into the first phase of L2TPv3 traffic, with datagrams open, and the run goes on as ``core_pll`` without the scrub wait. In the second phase, modelled from reset, the receive clock of access port 2 stops inside an L2TPv3 frame and the checks of ``receive_reset`` follow: the probe filler in the first receive cycle after the receive reset, no FIFO write and no count from it. Every frame of the second phase and of the mix sent again 20,000 byte times later must come out exactly, and no frame of the first phase may come out after the reset.
+     - The core PLL loses lock 20 us into the first phase of L2TPv3 traffic, with datagrams open, and the run goes on as ``core_pll`` without the scrub wait. In the second phase, modelled from reset, the receive clock of access port 2 stops inside an L2TPv3 frame and the checks of ``receive_reset`` follow: the probe filler in the first receive cycle after the receive reset, no FIFO write and no count from it. Every frame of the second phase and of the mix sent again 20,000 byte times later must come out exactly, and no frame of the first phase may come out after the reset. ``SCRUB_STATUS`` is read after the reconfiguration and at the end, and must show a scrub, not a clear, without an uncorrectable context, with ``SCRUB_PROGRESS`` advancing. In ``l2tpv3_resets_scrub`` (``+scrub_end``) the run then waits for ``scrub_done`` and the scrub must end with no uncorrectable context and ``SCRUB_PROGRESS`` at 65,536.
 
 In the test command at commit 3691b25, on the parser of commit 40c7bd6, the
 six runs passed with the rest of the regression (51 of 51 runs,
@@ -896,8 +943,14 @@ frame on each port after the tagger resumes. ``exhaust`` holds 24 frames of
 smoke mix with ``PORT_SHARE`` at 16. ``hole`` holds, per access port, 28
 session frames of up to 400 bytes, three of 1,600 bytes and one class 5 frame
 of 1,600 bytes. ``reset`` is the minimum mix at 48 frames per port, held twice
-as in ``restart``. Each access port of ``overflow`` and ``exhaust`` uses
-queues of its own, so their tagging order across ports is free.
+as in ``restart``. ``overflow_ports`` holds the frames of ``overflow`` on every
+port, each port 200 byte times behind the one before. ``late`` holds 24 frames
+per port, every eighth from the sixth a 26-byte PPPoE frame on a queue of its
+own, and ``overflow_stop`` three 1,600-byte frames of port 0 with the cut line
+``cut 0 2 200`` in ``phases.txt``, and six frames on every port after the
+tagger resumes. Each access port of ``overflow``, ``overflow_ports``,
+``overflow_stop``, ``late`` and ``exhaust`` uses queues of its own, so their
+tagging order across ports is free.
 
 The host cases are written with
 
@@ -968,6 +1021,12 @@ minimum-size frames of the queue. Minimum-size frames cannot fill a window,
 because three ports send at most 57 of them in the 12.8 us of a 1,600-byte
 frame.
 
+``map_hold`` holds 300 PPPoE and L2TPv2 frames per port of up to 1,518 bytes,
+1,200 in 654 us, over 163 queues, with ``HOLE_TIMEOUT`` written to 126. Its
+``host.txt`` names each removed verdict by queue and sequence number
+(``lose 129 0``) and each map entry with its value (``map 4 0``). The model
+counts the removed frames as hole releases.
+
 The cases of fragmented traffic from several LACs are written with
 
 .. code-block:: sh
@@ -987,6 +1046,14 @@ every port. 42 datagrams are reassembled. At the former limit of 40 cells
 every round would drop all but one datagram of each port, which the generator
 refuses.
 
+``sizes`` is written by ``model.traffic.SizedLacGenerator``. Each LAC of a port
+has a path MTU of its own and takes its datagram sizes in turn, and a round sends
+the first fragment of every LAC's datagram, then the second fragments and so on.
+``exhaust`` gives every datagram a session and a queue of its own, places the
+second phase 200 us after the worker ports are enabled, and writes
+``phases.txt`` with the first-phase entries of each list and ``traffic.txt``
+with ``enable_ns``.
+
 The L2TPv3 cases are written with
 
 .. code-block:: sh
@@ -1003,7 +1070,11 @@ the three LACs of a port by one every round. ``registers`` places its frames
 on a time line around the writes of ``timed_writes.txt`` and builds each frame
 for the settings at its start. ``resets`` is the L2TPv3 mix twice over as in
 ``restart``, with the clock stop of ``clock_stop`` in the second phase and
-20,000 byte times after it the mix once more. The generator keeps a packet byte
+20,000 byte times after it the mix once more. ``refusal``, ``hole`` and
+``exhaust`` follow the window and traffic cases of those names with L2TPv3
+frames. ``decision`` places the long frame of port p at 2,500 x (p + 1) byte
+times and keeps every frame of another port out of the window around the prefix
+write that the model refuses, and writes ``frame_writes.txt``. The generator keeps a packet byte
 in the first fragment of every L2TPv3 datagram it cuts, as it does for L2TPv2,
 so only ``header_only`` has first fragments that end right after the PPP
 protocol.
@@ -1128,7 +1199,9 @@ Runs in CI and at a release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every run of ``RUNS`` is in CI. A run may leave CI only for ``RELEASE_RUNS``,
-which ``make sim-release`` runs together with ``RUNS``. That list is empty.
+which ``make sim-release`` runs together with ``RUNS``. It holds
+``l2tpv3_resets_scrub``, the run ``l2tpv3_resets`` that also waits for the scrub
+after its core reset to end, about 2.5 ms of simulated time more.
 
 .. list-table::
    :header-rows: 1
@@ -1528,7 +1601,10 @@ cycles (the lock loss reaches the core on the 40 ns grid of ``osc_clk``, so its
 sweep covers the cycles over many lookups), a tail drop or no-cell drop whose exact frame
 is named in advance (those runs check a counting rule), the R6 wakeup case cycle by
 cycle (the testbench cannot place a completion in each cycle of the read-back
-from the pins), and the counterexamples of the Murphi models. Setup and hold
+from the pins), the counterexamples of the Murphi models, a map write of one
+queue that breaks the 10 us rule during traffic (the host model reports it, and
+no run writes one), and stale epoch and fence discards compared per worker port.
+Setup and hold
 are checked only at the SRAM pins, where the clock phases of the PLL model
 decide them. RGMII and QSPI timing is zero-delay apart from the PHY's RXC
 delay. In two-state simulation a bus conflict in which every differing bit is
@@ -1536,16 +1612,13 @@ driven high by the SRAM and low by the card is seen only through the SRAM's
 read-after-write rule. The PHY models keep their receive clocks running while
 in reset.
 
-Of L2TPv3 over IP the runs leave out a settings write that lands between the
-start of a frame and its header decision, because the model keeps every frame
-that starts from 1 us before to 3 us after such a write out of the cases, so
-sampling at the frame start and sampling at the decision give the same output.
-They leave out L2TPv3 frames of 1,600 bytes with 32 bytes of IPv4 options, the
-refusal, hole timeout and no-cell drop of an L2TPv3 frame, L2TPv3 datagrams in
-three fragments and fragments of one datagram on two ports, and the session ID
-0 under prefix 0. ``l2tpv3_resets`` starts traffic without the scrub wait and
-does not check ``SCRUB_STATUS`` after its core reset, which ``core_pll`` does.
-The full-length L2TPv3 runs keep the windows as shallow as ``spread`` does.
+Of L2TPv3 over IP the runs leave out fragments of one datagram on two ports and
+the session ID 0 under prefix 0. ``l2tpv3_decision`` places one write inside
+a frame of each port, not one in every cycle between the frame's start and its
+decision, which ``parser_tb`` covers. ``l2tpv3_resets`` checks ``SCRUB_STATUS``
+while the scrub after its core reset is under way, and only the release run
+``l2tpv3_resets_scrub`` waits for its end. The full-length L2TPv3 runs keep the
+windows as shallow as ``spread`` does.
 
 Neither a lookup nor a host register access can reach the core in the first
 core cycle after a core reset, so none is placed there. After the reset the
@@ -1569,8 +1642,10 @@ the run does not require that a lookup of that index be in the SRAM pipeline
 when the command is issued, and it reads and writes once each.
 
 ``REASSEMBLY_CELL_LIMIT`` is not read back after the host writes it, and the
-LAC cases write its reset value. Their datagrams all have two fragments in
-order and one size, and no queue of theirs is shared between access ports.
+LAC cases write its reset value. Their fragments come in order, apart from the
+one missing fragment of ``reassembly_sizes``, and no queue of theirs is shared
+between access ports. ``reassembly_exhaust`` checks the no-cell drops by a
+counting rule, so which fragment found no cell is not named.
 
 The window cases run the access receive clocks without offset or drift, so
 full windows are not combined with drifting clocks, and the tagging order of
