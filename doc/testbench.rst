@@ -1246,6 +1246,13 @@ check fail as well. ``make unit`` runs the script without logs, which only
 checks that the register map, the runs and the list can be read and that every
 listed counter is in the map.
 
+At 1880073 the regression compared 112 counters above zero and the list held 13:
+the stale epoch and fence discards of each worker port, which ``remap`` compares
+only as a sum, the transmit underruns, and ``REASSEMBLY_EXPIRED_FRAGMENTS``.
+``REFUSED`` of port 0 is compared by ``l2tpv3_refusal``, ``RX_OVERFLOWS`` of
+ports 1 to 3 by ``overflow_ports``, ``LATE_VERDICTS`` by ``late_verdicts`` and
+``REASSEMBLY_DROPS`` of port 0 by ``reassembly_sizes``.
+
 Line Coverage
 -------------
 
@@ -1594,9 +1601,10 @@ refusal of a reassembled datagram, a bad or flushed fragment, a fragment without
 a free cell, a reassembly cell limit below its reset value and a fragment decided
 in the cycle in which its reassembly expires (these six in ``parser_tb`` only),
 host context writes to contexts that carry traffic in the full-length runs, a
-full window of good minimum-size frames (``refusal`` fills it with runts), hole
-timeouts with a timeout within the clamp (``hole_expiry`` forces the window's
-internal timeout below it), one lookup met by a PLL lock loss in each of its
+full window of good minimum-size frames (``refusal`` fills it with runts), a
+hole from a lost end report at a timeout within the clamp (``hole_expiry``
+forces the window's internal timeout below it, and ``map_hold`` loses verdicts,
+not end reports), one lookup met by a PLL lock loss in each of its
 cycles (the lock loss reaches the core on the 40 ns grid of ``osc_clk``, so its
 sweep covers the cycles over many lookups), a tail drop or no-cell drop whose exact frame
 is named in advance (those runs check a counting rule), the R6 wakeup case cycle by
