@@ -59,6 +59,8 @@ Structure
      - Cases that fill a reorder window and ``make_cases.py``, which writes them with the reference model and ``model.traffic``
    * - ``tests/cases/lacs/``
      - Fragmented traffic of several LACs and ``make_cases.py``, which writes it with the reference model and ``model.traffic``
+   * - ``tb/top/scenarios_loss.svh``
+     - Scenarios of a receive clock loss with frames in the receive FIFO and of reassemblies beyond the packet buffer budget, included by ``card_tb`` after the other scenarios, whose signals they use
    * - ``tb/top/scenarios_l2tpv3.svh``, ``tests/cases/l2tpv3/``
      - Scenarios of register writes during L2TPv3 traffic and of a core and a receive reset in it, and the L2TPv3 cases with ``make_cases.py``, which writes them with the reference model
 

@@ -1460,6 +1460,7 @@ module card_tb;
   `include "scenarios_counters.svh"
   `include "scenarios_coverage.svh"
   `include "scenarios_l2tpv3.svh"
+  `include "scenarios_loss.svh"
 `endif
 
   // watchdog

@@ -762,12 +762,14 @@
   // queue and change nothing else, so every frame is still expected exactly.
   localparam real MAP_ROUND = 10100.0;
 
+  // Icarus 13 crashes on queues declared inside a task, so these are static
+  int map_queue[$];
+  int map_port[$];
+
   task automatic scenario_map_hold();
     int      queue_value;
     int      sequence_value;
     int      port_value;
-    int      map_queue[$];
-    int      map_port[$];
     int      rounds;
     realtime round_start;
     load_host_lines();
