@@ -24,6 +24,12 @@ listed.
 The new runs take 118 s of processor time. `remap_wrap` took 12 s and
 `l2tpv3_resets` 14 s in the same regression.
 
+`make coverage COVERAGE_JOBS=3` over the 62 runs, on the design of 1880073
+with the bench of dd592ae, measured 98.20 % of the source lines of `rtl/`
+(3,934 of 4,006, 72 uncovered of which 7 listed as unreachable) in 18 min 29 s.
+The window unit's new scheduler lines bring `reorder_fifo.sv` to 85.71 % and
+`reorder_windows.sv` to 98.06 %, and every unit stays at 96.56 % or more.
+
 ## Seen to fail
 
 | Input | Run | Failure |
@@ -37,6 +43,14 @@ The new runs take 118 s of processor time. `remap_wrap` took 12 s and
 `clock_stop`, `receive_reset`, `reassembly_clock_stop` and `l2tpv3_resets`
 pass on the access MAC of 4f65a2b as well, because none of them stops a clock
 while a frame waits in the receive FIFO. Only `overflow_stop` holds one there.
+
+## At b42e347
+
+After the later parser and scheduler commits of both branches were merged, the
+regression at b42e347 passed 62 of 62 runs in 13 min 3 s at four jobs, with the
+same counter coverage, `sim-icarus` passed 24 of 24 checks, `l2tpv3_resets_scrub`
+420 of 420, and `host_writes` and `full_window` passed with the figures below.
+The line coverage above was not measured again at b42e347.
 
 ## Not run or not checked
 
