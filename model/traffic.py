@@ -29,14 +29,23 @@ class TrafficCard(card.Card):
     refused: (port, number) of frames whose tag request finds 64 entries of
     their queue outstanding. They are counted as refused, take no sequence
     number and are not looked up.
+    late: (port, number) of tagged frames with a bad end report whose entry is
+    released as dropped before their verdict arrives, so the verdict is late.
+    No other frame of such a case may have a bad end report.
+    lost: (port, number) of good frames whose verdict the testbench removes
+    before it reaches the windows. The hole timer releases the entry, which
+    counts in HOLE_TIMEOUTS alone, and the frame leaves no output.
     """
 
-    def __init__(self, registers=None, contexts=None, overflow=(), expired=(), discarded=(), refused=()):
+    def __init__(self, registers=None, contexts=None, overflow=(), expired=(), discarded=(), refused=(), late=(),
+                 lost=()):
         super().__init__(registers, contexts)
+        self.lost = set(lost)
         self.overflow = set(overflow)
         self.expired = set(expired)
         self.discarded = set(discarded)
         self.refused = set(refused)
+        self.late = set(late)
 
     def status(self, arrival, delivered, status):
         key = (arrival.port, arrival.number)
@@ -49,6 +58,7 @@ class TrafficCard(card.Card):
         if not self.scrubbed:
             self.scrub()
         card.schedule(streams)
+        self.streams = streams
         registers = self.registers
         for port, stream in enumerate(streams):
             for arrival in stream:
@@ -89,6 +99,14 @@ class TrafficCard(card.Card):
     def tag(self, outcome):
         late_open = card.CNT_WINDOW_BASE + card.CNT_LATE_VERDICTS in self.uncertain
         super().tag(outcome)
+        if (outcome.arrival.port, outcome.arrival.number) in self.lost:
+            if outcome.output is None:
+                raise ValueError("a lost verdict needs a good frame with a good lookup")
+            self.count(card.CNT_WINDOW_BASE + card.CNT_RELEASED, -1)
+            self.count(card.worker_counter(outcome.worker_port, card.CNT_TX_FRAMES), -1)
+            self.count(card.CNT_WINDOW_BASE + card.CNT_HOLE_TIMEOUTS)
+            outcome.output = None
+            outcome.lost = True
         if getattr(outcome.status, "expired", False):
             if outcome.verdict != "pass":
                 raise ValueError("an expired frame must have a good verdict, or its drop is not the timer's")
@@ -99,6 +117,14 @@ class TrafficCard(card.Card):
             # the verdict arrives long before the timer, so it is never late
             if not late_open:
                 self.uncertain.discard(card.CNT_WINDOW_BASE + card.CNT_LATE_VERDICTS)
+        if self.late:
+            if (outcome.arrival.port, outcome.arrival.number) in self.late:
+                if not outcome.bad_end or outcome.verdict != "pass":
+                    raise ValueError("a late verdict needs a good lookup of a frame with a bad end report")
+                self.count(card.CNT_WINDOW_BASE + card.CNT_LATE_VERDICTS)
+            elif outcome.bad_end:
+                raise ValueError("a case with late verdicts has no other bad end report")
+            self.uncertain.discard(card.CNT_WINDOW_BASE + card.CNT_LATE_VERDICTS)
 
 
 # full windows
@@ -446,6 +472,92 @@ class LacGenerator(generate.Generator):
 
     def datagrams(self):
         return sum(self.lacs) * self.rounds
+
+
+class SizedLacGenerator(LacGenerator):
+    """Datagrams of several sizes behind path MTUs of several sizes, so that they arrive in two to five fragments.
+
+    paths gives for each LAC of a port its path MTU and the unfragmented frame sizes that its datagrams take in
+    turn. In a round a port sends the first fragment of every LAC's datagram, then the second fragments, and so
+    on, each step in an order that turns by one LAC a round, so every datagram is open while the others arrive.
+    encaps gives the encapsulation of each port's sessions. broken names (port, round, LAC) of datagrams sent
+    without their second fragment, which the reassembly drops at the next one.
+    """
+
+    def __init__(self, seed, paths, rounds, encaps, writes=(), broken=()):
+        self.port_encaps = encaps
+        self.paths = paths
+        self.broken = set(broken)
+        super().__init__(seed, [len(lacs) for lacs in paths], rounds, writes=writes)
+
+    def lac_sessions(self, port, count):
+        self.encap = self.port_encaps[port]
+        return super().lac_sessions(port, count)
+
+    def sized_datagram(self, session, size, mtu):
+        """The fragments of a datagram whose unfragmented frame has size bytes, cut at the path MTU."""
+        self.frame_size = size
+        payload = (mtu - 20) // 8 * 8
+        cuts = (size - (14 + 20 + frames.FCS_BYTES) - 1) // payload
+        if cuts < 1:
+            raise ValueError(f"a frame of {size} bytes is not fragmented behind an MTU of {mtu}")
+        return self.cut(session, [payload] * cuts, self.rng.randrange(65536))
+
+    def cut(self, session, sizes, identification):
+        if session.encap == card.ENCAP_L2TPV3:
+            settings = self.settings(session.port)
+            inner = self.frame_size - (14 + 20 + settings.header_bytes + 4 + frames.FCS_BYTES)
+            ppp = frames.ppp_in_l2tp(frames.PPP_IPV4, self.inner(frames.PPP_IPV4, inner), True)
+            message = frames.l2tpv3_data(self.session_id(session), ppp, self.cookie_for(session, settings),
+                                         self.sublayer(settings))
+            pieces = frames.l2tpv3_fragments(session.server, session.client, session.lac, session.lns, message,
+                                             sizes, identification=identification)
+        else:
+            options = dict(with_length=False, sequence=None, offset=None)
+            header = frames.l2tp_message(session.tunnel, session.index, b"", **options)
+            inner = self.frame_size - (14 + 20 + 8 + len(header) + 4 + frames.FCS_BYTES)
+            ppp = frames.ppp_in_l2tp(frames.PPP_IPV4, self.inner(frames.PPP_IPV4, inner), True)
+            message = frames.l2tp_message(session.tunnel, session.index, ppp, **options)
+            pieces = frames.l2tp_fragments(session.server, session.client, session.lac, session.lns, message,
+                                           sizes, identification=identification)
+        return [frames.append_fcs(piece) for piece in pieces]
+
+    def schedule_rounds(self):
+        self.fragment_counts = []
+        for port in range(card.ACCESS_PORTS):
+            sessions = self.port_sessions[port]
+            for number in range(self.rounds):
+                datagrams = []
+                for lac, session in enumerate(sessions):
+                    mtu, sizes = self.paths[port][lac]
+                    pieces = self.sized_datagram(session, sizes[number % len(sizes)], mtu)
+                    self.fragment_counts.append(len(pieces))
+                    if (port, number, lac) in self.broken:
+                        pieces = pieces[:1] + pieces[2:]
+                    datagrams.append(pieces)
+                turn = number % len(sessions)
+                for step in range(max(len(pieces) for pieces in datagrams)):
+                    for position in range(len(sessions)):
+                        lac = (turn + position) % len(sessions) if step else position
+                        if step < len(datagrams[lac]):
+                            self.send(port, datagrams[lac][step], f"lac {lac}")
+
+    def generate(self):
+        self.schedule_rounds()
+        self.initial_image = self.contexts.image()
+        self.model = card.Card(card.Registers(), card.ContextTable.from_image(self.initial_image))
+        self.model.scrub()
+        self.model.write_registers(self.profile.writes)
+        self.model.run(self.streams)
+        completed = sum(1 for outcome in self.model.outcomes if outcome.reassembly == "completed")
+        if completed != self.datagrams() - len(self.broken):
+            raise RuntimeError(f"{completed} of {self.datagrams() - len(self.broken)} datagrams reassembled")
+        if self.model.counters[card.CNT_REASSEMBLY_ORDER_DROPS] != len(self.broken) or any(
+                self.model.counters[number] for number in (card.CNT_REASSEMBLY_TIMEOUTS, card.CNT_REASSEMBLY_LIMIT_DROPS)):
+            raise RuntimeError("reassembly drops other than those of the broken datagrams")
+        self.most_outstanding = 1
+        self.worker_backlog = [0] * card.WORKER_PORTS
+        return self.model
 
 
 class PairedLacGenerator(LacGenerator):

@@ -369,7 +369,11 @@
   // the frames of the last remap, so every remap after the first meets a live
   // fence, which the specification keeps. After the sixteenth the epoch is
   // the one the waiting descriptors carry, and the queue is on the third port.
-  localparam int WRAP_REMAPS = 16;
+  // The remaps keep the 10 us between writes of one entry, so the PAUSE of 400
+  // quanta (204.8 us) outlasts them. +map_burst writes them back to back.
+  localparam int  WRAP_REMAPS = 16;
+  localparam int  WRAP_PAUSE_QUANTA = 400;
+  localparam real WRAP_SPACING = 10100.0;
 
   task automatic scenario_remap_wrap();
     int          held = -1;
@@ -383,6 +387,7 @@
     int          waiting;
     realtime     first_remap;
     realtime     last_remap;
+    realtime     pause_end;
     int          count;
     int          reversed;
     int          old_late;
@@ -410,19 +415,23 @@
     released_total = counter_expected[112];
     counter_listed[112] = 1'b0;
 
-    // PAUSE of 100 quanta, 51.2 us, and the remaps once the transmit FIFO of
-    // the held port is full
+    // the PAUSE, and the remaps once the transmit FIFO of the held port is full
     #30000;
-    worker_add_pause(held, 100, 1'b0);
+    worker_add_pause(held, WRAP_PAUSE_QUANTA, 1'b0);
+    pause_end = $realtime + WRAP_PAUSE_QUANTA * 512.0;
     #28000;
     released_before = wrap_released;
     waiting = int'(16'(dut.core.accepted_count[held] - dut.core.checked_count[held]));
     first_remap = $realtime;
     for (int remap = 1; remap <= WRAP_REMAPS; remap++) begin
       port = remap == 1 || remap % 2 == 1 ? via : last;
+      if (remap > 1 && !$test$plusargs("map_burst")) #(first_remap + (remap - 1) * WRAP_SPACING - $realtime);
       write_register(REG_QUEUE_MAP + 16'(wrap_queue), 32'(port));
     end
     last_remap = $realtime;
+    if (last_remap < pause_end) pass();
+    else fail($sformatf("the remaps of queue %0d ended %.1f us after the PAUSE of worker %0d", wrap_queue,
+                        (last_remap - pause_end) / 1000.0, held));
     check_register(REG_QUEUE_MAP + 16'(wrap_queue), 32'(last), "queue map after the wrap");
     note($sformatf("queue %0d of worker %0d remapped %0d times in %.1f us under PAUSE, now on worker %0d; %0d descriptors waited unchecked at worker %0d, the last release before the remaps was sequence %0d",
                    wrap_queue, held, WRAP_REMAPS, (last_remap - first_remap) / 1000.0, last, waiting, held,
@@ -434,6 +443,9 @@
         wrap_epoch_last == (wrap_epoch_first + WRAP_REMAPS - 1) % 16) pass();
     else fail($sformatf("queue %0d: %0d epoch broadcasts for %0d remaps, first epoch %0d, last %0d", wrap_queue,
                         wrap_epochs, WRAP_REMAPS, wrap_epoch_first, wrap_epoch_last));
+
+    // the held port sends nothing until its PAUSE ends, which the quiet time of the run's end would not wait for
+    if (pause_end > $realtime) #(pause_end - $realtime);
     wait_done();
 
     counter_listed[64 + 8 * held + 4] = 1'b1;
@@ -724,13 +736,85 @@
     wait_done();
   endtask
 
+  // verdicts removed before the windows, so their entries wait as holes
+
+  int lose_queue[$];
+  int lose_sequence[$];
+  bit lose_taken[$];
+  int lost_verdicts = 0;
+
+  always @(negedge dut.core_clk)
+    if (lose_queue.size() != 0 && dut.core.verdict_valid === 1'b1)
+      for (int entry = 0; entry < lose_queue.size(); entry++)
+        if (!lose_taken[entry] && int'(dut.core.verdict.queue) == lose_queue[entry] &&
+            int'(dut.core.verdict.seq) == lose_sequence[entry]) begin
+          lose_taken[entry] = 1'b1;
+          lost_verdicts++;
+          force dut.core.verdict_valid = 1'b0;
+          @(negedge dut.core_clk);
+          release dut.core.verdict_valid;
+        end
+
+  // Map writes at the host's fastest rate within its rule: every listed entry
+  // is written with the value it holds once a round, the round takes what the
+  // bus allows, and each round starts 10.1 us after the one before, so one
+  // entry is written every 10.1 us. Writes of an unchanged value hold their
+  // queue and change nothing else, so every frame is still expected exactly.
+  localparam real MAP_ROUND = 10100.0;
+
+  // Icarus 13 crashes on queues declared inside a task, so these are static
+  int map_queue[$];
+  int map_port[$];
+
+  task automatic scenario_map_hold();
+    int      queue_value;
+    int      sequence_value;
+    int      port_value;
+    int      rounds;
+    realtime round_start;
+    load_host_lines();
+    foreach (host_lines[line]) begin
+      if (line_key(host_lines[line]) == "lose" &&
+          $sscanf(host_lines[line], "lose %d %d", queue_value, sequence_value) == 2) begin
+        lose_queue.push_back(queue_value);
+        lose_sequence.push_back(sequence_value);
+        lose_taken.push_back(1'b0);
+      end
+      if (line_key(host_lines[line]) == "map" && $sscanf(host_lines[line], "map %d %d", queue_value, port_value) == 2) begin
+        map_queue.push_back(queue_value);
+        map_port.push_back(port_value);
+      end
+    end
+    if (lose_queue.size() == 0 || map_queue.size() == 0) begin
+      fail("map hold scenario without lose and map lines in host.txt");
+      return;
+    end
+
+    rounds = 0;
+    while (!stimulus_done()) begin
+      round_start = $realtime;
+      foreach (map_queue[entry]) write_register(REG_QUEUE_MAP + 16'(map_queue[entry]), 32'(map_port[entry]));
+      if ($realtime - round_start > MAP_ROUND) fail($sformatf("a round of %0d map writes took %.1f ns", map_queue.size(),
+                                                               $realtime - round_start));
+      rounds++;
+      #(round_start + MAP_ROUND - $realtime);
+    end
+    note($sformatf("%0d rounds of %0d map writes, %0d verdicts removed", rounds, map_queue.size(), lost_verdicts));
+    wait_done();
+    if (lost_verdicts == lose_queue.size()) pass();
+    else fail($sformatf("%0d of %0d chosen verdicts removed", lost_verdicts, lose_queue.size()));
+    foreach (map_queue[entry]) check_register(REG_QUEUE_MAP + 16'(map_queue[entry]), 32'(map_port[entry]),
+                                              "queue map after the writes");
+  endtask
+
   function automatic bit first_scenario(input string name);
     return name == "first_host" || name == "worker_first_cycle" || name == "lookup_lock_loss" ||
-           name == "remap_wrap" || name == "power_up" || name == "rx_delay";
+           name == "remap_wrap" || name == "power_up" || name == "rx_delay" || name == "map_hold";
   endfunction
 
   task automatic run_first_scenario(input string name);
-    if (name == "first_host") scenario_first_host();
+    if (name == "map_hold") scenario_map_hold();
+    else if (name == "first_host") scenario_first_host();
     else if (name == "worker_first_cycle") scenario_worker_first_cycle();
     else if (name == "lookup_lock_loss") scenario_lookup_lock_loss();
     else if (name == "power_up") scenario_power_up();

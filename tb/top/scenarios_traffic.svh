@@ -393,7 +393,8 @@
 
   function automatic bit traffic_scenario(input string name);
     return name == "pause_each" || name == "tail_drop" || name == "overflow" || name == "exhaust" ||
-           name == "hole_expiry" || name == "lookup_reset";
+           name == "hole_expiry" || name == "lookup_reset" || name == "reassembly_exhaust" ||
+           name == "overflow_stop";
   endfunction
 
   task automatic run_traffic_scenario(input string name);
@@ -402,5 +403,7 @@
     else if (name == "overflow") scenario_overflow();
     else if (name == "exhaust") scenario_exhaust();
     else if (name == "hole_expiry") scenario_hole_expiry();
+    else if (name == "reassembly_exhaust") scenario_reassembly_exhaust();
+    else if (name == "overflow_stop") scenario_overflow_stop();
     else scenario_lookup_reset();
   endtask
