@@ -712,14 +712,16 @@ them, and the specification must state them.
    reaches the picks of its queue in the pick FIFO at the end of *c* + 1.
 #. The URGENT bit of a held queue stays set while the queue is parked, so
    ordinary reads of every other queue give way until its urgent pick after
-   the hold. The model keeps that rule. The specification must either state
-   it where it says that a map write never ends or delays a run of another
-   queue, or leave the held queue out of the give-way flag.
+   the hold. The model keeps that rule, and the window reference states it
+   under Queue map, epochs and fences: a map write never ends a run of
+   another queue, and ordinary runs give way to a held urgent queue as to any
+   urgent queue.
 #. A sweeper report is dropped while a thread whose run has released an entry
    holds the queue, in the cycle of the check or the cycle after, besides the
    skips that the specification gives. The end of run comes at least three
    cycles after the last release, so the stated skips alone let the sweeper
    report an entry that an ordinary run has just released
    (release-sweeper-served). Such a report costs one urgent run that starts at
-   the entry behind, and the wait bound counts that run in *B*. The
-   specification must state the rule or count the run.
+   the entry behind. The window reference adopts the skip (SERVED, under Hole
+   timer): a report is held off from the release record of a run to its end,
+   and a release decided in the cycle of the check cancels the report.
