@@ -758,7 +758,12 @@ working cases through the per-queue hold and the arming path.
        entry is reserved) and ``burst_all_queues`` (a hole burst that wakes
        all 256 queues), every wait checked against the bound, and the
        simulation assertion that every reserved head is armed within three
-       cycles; *not yet run*
+       cycles; release model runs release-no-arming, release-tail-at-pick,
+       release-picks-keep-tail, release-arming-loses and release-early-arming
+       find their counterexamples. The three cases fail on the release 1.1
+       RTL by 260, 1,240 and 1,002 cycles over their bounds and pass on seeds
+       1 to 5 at 4150812; ``reorder_unarmed`` shows the bound check failing
+       without the arming write
    * - B2
      - Queue A is staged as urgent and held for eight cycles by a map write.
        No urgent or ordinary pick is made meanwhile, so every write costs
@@ -774,7 +779,10 @@ working cases through the per-queue hold and the arming path.
        6 cycles.
      - ``reorder_tb`` case ``staged_urgent_writes`` (writes at the fastest
        host rate aimed at the staged queue during a hole burst with a
-       backlog, every wait checked against the bound); *not yet run*
+       backlog, every wait checked against the bound) and ``stage_passes_held``
+       (the release model's counterexample release-stage-waits); the first
+       fails on the release 1.1 RTL by 437 cycles, and both pass on seeds 1 to
+       5 at 4150812
    * - B3
      - A write of an unchanged value still holds its queue and was not
        limited. A host that rewrites ``QUEUE_MAP[Q]`` with its current value
@@ -790,12 +798,31 @@ working cases through the per-queue hold and the arming path.
        rule's limit across an urgent run of the written queue) and
        ``map_write_charge`` (delays of writes against the derived charges),
        with a testbench assertion that reports a write breaking the rule;
-       *not yet run*
+       ``unchanged_writes`` fails on the release 1.1 RTL by 387 cycles, and
+       both pass on seeds 1 to 5 at 4150812
+
+   * - B4
+     - Found by the release model after the fix of B1. An ordinary run
+       releases the armed head *E* of its queue in the decision of *a* + 1,
+       the sweeper checks the word of *E* in *a* + 2, and the run, which goes
+       on, writes HOLE_RUN only in *a* + 4 or later. The stated skips let the
+       sweeper report *E*, so an urgent run starts at a head that has not
+       expired, and the statement that every run of the backlog starts at an
+       expired head is false. ``reorder_tb`` found 104 to 128 such pushes a
+       run.
+     - minor
+     - SERVED, a register per queue, holds off the report from the release
+       record of a run to its end, and a release decided in the cycle of the
+       check cancels the report.
+     - release model run release-sweeper-served finds its counterexample
+       without the skip; ``reorder_tb`` checks that every push finds its head
+       reserved and expired, fails 5 cases on seed 1 at efb2620 and passes 31
+       of 31 on seeds 1 to 5 at 4150812
 
 The same reading found sound the fence target sampled after the last
 descriptor released under the old map, the order of the held queue across the
 write, a remap with a live fence and the epoch wrap (``reorder_tb`` case
-``remap_fences_wrap``, *not yet run*), the 16-entry map write FIFO, the hold of
+``remap_fences_wrap``, passes on seeds 1 to 5 at 4150812), the 16-entry map write FIFO, the hold of
 the initialisation, and holes arising only from lost verdicts or end reports.
 The loop from P2 to BUSY had 0.02 ns of slack at 120 MHz out of context on
 seed 1, so every compare with the held queue is registered and none enters
