@@ -160,10 +160,66 @@ was not seen to fail: a park register that never releases its queue stops
 time. Without the `staged_held` gate of the urgent pick every case still
 passes, because no existing case writes the map entry of a staged urgent queue.
 
+## The served-entry skip, 4150812
+
+The release model's run release-sweeper-served, and the `reorder_tb` check that
+every urgent push finds its head reserved and expired, showed that at efb2620
+the sweeper reports the word of a head that a run still in progress has
+released (5 to 8 of 31 cases a seed, 104 to 128 such pushes a run). The bound
+counts those runs in *B*, but it states that every run in *B* starts at an
+expired head. 23a90c1 adds SERVED, a register per queue set by the release
+record and cleared at the end of the run, and cancels a report whose queue has
+a release decided in the cycle of the check. The testbench then passes 31 of
+31 cases on seeds 1 to 5, and the RTL of efb2620 fails 5 cases on seed 1 with
+the same testbench. No derived figure changes.
+
+Out of context 23a90c1 missed seed 2 at 119.01 MHz, from the group of the pick
+in P2 through the formed queue number into `urgent_free`. In 4150812 the
+staged queue is compared with the pick in P2 by group and member. That run
+missed seed 4 at 119.46 MHz through the new release compare into the urgent
+FIFO push, and 4150812 registers that compare from the queue in B a cycle
+ahead. The last run meets seeds 1 to 3 and misses seed 4 on a path from the map
+write FIFO count through the sequencer's start of a write into the load enable
+of the wide held-queue registers, mostly routing:
+
+```
+clk-to-q  0.40  0.40 Source map_write_valid_CCU2C_B0_S1_CCU2C_S0_B0_TRELLIS_FF_Q.Q
+routing   2.99  5.86 Net windows.old_fence_checked_..._LUT4_C_D[1] (68,38) ->
+routing   2.40  8.44 Net windows.old_fence_checked_..._LUT4_C_Z (117,51) ->
+setup     0.00  8.44 Source windows.group_choice_..._TRELLIS_FF_Q_1.CE
+1.12 ns logic, 7.32 ns routing
+```
+
+| Commit | Seed 1 | Seed 2 | Seed 3 | Seed 4 | LUT4 | Flip-flops |
+|---|---|---|---|---|---|---|
+| efb2620 | 125.71 | 123.12 | 126.28 | 127.55 | 9,902 | 4,264 |
+| 23a90c1 (SERVED) | 125.17 | 119.01 | 121.88 | 120.32 | | |
+| P2 compare by group and member | 125.83 | 128.78 | 124.81 | 119.46 | | |
+| 4150812 (release compare registered) | 125.91 | 130.01 | 120.38 | 118.55 | 10,396 | 4,528 |
+
+Seed 4 of 4150812 misses 120 MHz by 1.45 MHz and is listed in the known
+issues with its path. It stays 32 % above the 90 MHz of `core_clk`.
+
+Longest wait of the bound cases against the derived bound of the same frame,
+in cycles, on seeds 1 to 5 at efb2620 (testbench c281edd), and the result of
+the same cases on the release 1.1 RTL (testbench 4c53a27, seed 1):
+
+| Case | Release 1.1 RTL, worst margin | efb2620, longest wait / bound | Least margin |
+|---|---|---|---|
+| `arming_release_offsets` (B1) | -260 | 1,451-1,459 / 1,478-1,488 | 6 |
+| `arming_pick_fifo` (B1) | -1,240 | 1,516-1,523 / 1,530-1,543 | 5 |
+| `burst_all_queues` (B1) | -1,002 | 1,538-1,547 / 1,565-1,573 | 7 |
+| `staged_urgent_writes` (B2) | -437 | 2,310-2,326 / 2,419-2,456 | 25 |
+| `unchanged_writes` (B3) | -387 | 1,454-1,458 / 1,482-1,500 | 8 |
+| `map_write_charge` | 20,563 delays over the charges | 2,091-2,093 / 2,132-2,150 | 18 |
+| `bound_urgent_order` | -5 | 2,075 / 2,126 | 14 |
+| `bound_busy_threads` | passed | 2,069-2,075 / 2,098-2,104 | 23 |
+
+These waits were measured before SERVED and were not measured again at
+4150812, where the same cases pass on seeds 1 to 5.
+
 ## Not run
 
-The whole design was not placed and routed at efb2620. The Murphi release
-model was not extended here, and the cases of the design review rows B1 to B3
-(`arming_release_offsets`, `arming_pick_fifo`, `burst_all_queues`,
-`staged_urgent_writes`, `unchanged_writes`, `remap_fences_wrap`) do not exist
-in `reorder_tb` yet.
+The whole design was not placed and routed with the release 1.2 scheduler.
+The Murphi release model's runs are recorded in their own run record of 22
+December 2026.
