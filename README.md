@@ -58,11 +58,28 @@ changes.
 
 ## Status
 
-Release 1.1 is commit 64254fe. Every figure below comes from the release runs
-made from clean clones of that commit (`runs/release-1.1-2026-12-22.md`),
-unless a line names another commit. Later commits change documents, run
-records and the text that `scripts/pins.py` writes into the pin plan
-document, nothing that the build or the checks read.
+Release 1.1 is commit 64254fe. Every figure in the release notes and the Met
+table comes from the release runs made from clean clones of that commit
+(`runs/release-1.1-2026-12-22.md`), unless a line names another commit.
+
+Main now also carries the work toward release 1.2, which is not released yet:
+the wait bound by construction in the release scheduler, the parser's timing
+fixes, the count of frames lost to a receive reset, and new top-level runs.
+The release runs of 1.2 (four seeds of the whole design, `sim-long`, coverage,
+netlist and reset runs from a clean clone) have not been made on it. The
+table gives what was run on each part, each figure with its run and commit.
+
+### Since release 1.1
+
+| Change | Evidence |
+|---|---|
+| Wait bound by construction | a map write holds only the queue it writes, the urgent stage parks a held staged queue, every reservation that becomes the head arms a second HOLE table in three cycles, decisions and waiting picks take the tail again, and the sweeper skips a queue whose run has served its word (SERVED). The window reference derives the bound with no measured term: 2,155 cycles (23.9 us) with map writes at the fastest host rate and no urgent work ahead, within 29.50 us up to 87 urgent runs ahead with writes and 131 without, any number of woken queues. Host rule: 10 us between two writes of one `QUEUE_MAP` entry. Clamp 85 to 126 ticks and reset value 112 ticks derived again and unchanged. Design review B1 to B4 |
+| Its tests | `reorder_tb` 31 of 31 cases on seeds 1 to 5 at 4150812, every wait checked against the derived bound of its own conditions; the B1 to B3 cases fail on the release 1.1 RTL (up to 1,240 cycles over); `reorder_unarmed` shows the bound check failing without the arming write; top-level `map_hold` (30 holes at 126 ticks under map writes 10.1 us apart) longest wait 23.000 us (`runs/top-cases-2026-12-22.md`) |
+| Its model | `make model` 29 of 29 configurations as expected at bc49051 (14 pass, 15 find their counterexample, seven of them new for release 1.2), longest 88 s on a machine at load 2 to 14 (`runs/model-release-1.2-2026-12-22.md`) |
+| Its timing | reorder unit out of context at 4150812: 125.91, 130.01, 120.38 and 118.55 MHz on seeds 1 to 4, seed 4 missing 120 MHz (known issue 20); 10,396 LUT4 and 4,528 flip-flops against 8,592 and 3,475 in 1.1 (`runs/ooc-reorder-2026-12-22-wait-bound.md`) |
+| Parser timing | record FIFO flags, cookie clear and the store's expiry requests each start at a flop on the side that uses them. Whole design at aa7daeb, before the new scheduler: `core_clk` 98.6, 96.1, 99.8 and 97.3 MHz on seeds 1 to 4, every other clock, hold (0.327 ns worst) and 37 of 37 crossings met (`runs/pnr-2026-12-22-aa7daeb.md`); parser out of context at f1ee399 123.14, 115.67, 124.12 and 119.96 MHz |
+| Receive reset count | a frame whose first word is still in the receive FIFO when a receive reset empties it counts as `RX_DISCARDS` of its port (interface specification, Counters); `mac_tb` and `overflow_stop` fail without it |
+| Top-level runs | 62 runs in the regression: `l2tpv3_refusal`, `l2tpv3_hole`, `l2tpv3_exhaust`, `l2tpv3_decision`, `overflow_ports`, `late_verdicts`, `overflow_stop`, `map_hold`, `reassembly_sizes`, `reassembly_exhaust` added; 112 counters compared above zero; line coverage 98.20 % at 1880073; the QSPI host model reports a write of one map entry within 10 us of the previous one |
 
 ### Release notes, 1.1 against 1.0 (e468c99)
 
@@ -103,25 +120,30 @@ document, nothing that the build or the checks read.
 
 Known issues, each with its reason. None of them is hidden by an eased target.
 
-1. Full-size timing margin: seed 2 keeps 0.9 % of `core_clk` margin (90.8
-   MHz) and seeds 3 and 4 under 5 %, every worst `core_clk` path inside one
-   parser with 8 to 9 ns of routing. Seed 3 took 48 minutes to route. The
-   transmit FIFO regions of `flow/regions.py` are needed for `tx_clk`, and the
-   PDPW16KD output register's bit order is taken from the cell's description,
-   not checked on a device. nextpnr's own hold check takes the global clock
-   nets at zero delay.
+1. Full-size timing margin: release 1.1 keeps 0.9 % of `core_clk` margin on
+   seed 2 (90.8 MHz) and under 5 % on seeds 3 and 4, each worst path inside
+   one parser with 8 to 9 ns of routing, because each parser was spread over
+   up to 80 rows. The parser fixes reach 98.6, 96.1, 99.8 and 97.3 MHz at
+   aa7daeb, but that run has the release 1.1 scheduler, and the whole design
+   with the release 1.2 scheduler has not been placed and routed. The parsers
+   are still spread over 40 to 70 rows each: regions that hold their RAMs
+   reached 89.99 MHz on seed 2 through a lookup path, and whole-parser regions
+   did not legalise with the static placer. Seed 1 of aa7daeb took 2,257 s to
+   route. The transmit FIFO regions of `flow/regions.py` are needed for
+   `tx_clk`, the PDPW16KD output register's bit order is taken from the
+   cell's description, not checked on a device, and nextpnr's own hold check
+   takes the global clock nets at zero delay.
 2. Fragment reassembly limits (review F3, F4): fragments of one datagram that
    arrive on two access ports are not reassembled, and a datagram whose
    fragments arrive out of order is lost. A fifth concurrent datagram on a
    port goes to the exception queue. `PORT_SHARE` resets to 320 so that the
    packet buffer budget holds at the reset values (2,020 of 2,048 cells); the
    card accepts settings beyond `PORT_SHARE + REASSEMBLY_CELL_LIMIT <= 427`
-   and then cuts frames as no-cell drops, which no top-level run covers with
-   reassemblies open. A cell limit below 100, a fragment decided in the cycle
-   its reassembly expires (counter 124), the refusal of a datagram, a bad or
-   flushed fragment and a fragment without a free cell are tested in
-   `parser_tb` only. The LAC cases use one datagram size of two fragments in
-   order.
+   and then cuts frames as no-cell drops, which `reassembly_exhaust` runs at
+   the top level with reassemblies open, judged by a counting rule that does
+   not name which fragment found no cell. A cell limit below 100, a fragment
+   decided in the cycle its reassembly expires (counter 124), the refusal of
+   a datagram and a bad or flushed fragment are tested in `parser_tb` only.
 3. QSPI: the smallest read margin is 1.0 ns (the card's turn-off after CS_N
    rises, assumed figure A19). Seven dummy cycles suffice on the routed delays
    only, so only the reset value of 8 is safe at the bounds of the clock plan,
@@ -153,23 +175,28 @@ Known issues, each with its reason. None of them is hidden by an eased target.
 7. One session index can be looked up once every 15 core cycles (6.0M a
    second). An any-port session fed at full rate from all four ports would
    exceed that.
-8. The 30 us bound closes at 29.50 us (0.50 us of margin) only without a
-   backlog of urgent runs when map writes come at the host's fastest rate. The
-   18-cycle charge per map write is the largest measured over the cases of
-   `map_write_charge` and not a derived worst case, because a map write's hold
-   sends an urgent run back through the retry FIFO behind urgent picks already
-   made, whose runs then go first. A charge of 25 cycles or more would leave
-   no bound at one write every 25 cycles. The full-window cases
-   reach 55 entries at 97 % of line rate with nominal access clocks; 64 entries
-   are reached only with runts (`refusal`), and two threads draining full
-   windows at once, or a full window under a stalled free list, run in
-   `reorder_tb` only. The release model checks the urgent FIFO with one queue;
-   the two-queue urgent run does not finish within 300 s.
-9. Counters: frames lost to a reset of their receive domain or of the core are
-   not counted, the PHY error counter includes alignment errors, transmit
-   underruns can only come from a FIFO reset, and 19 counters are not compared
-   above zero at the top level, each listed with its reason. Counter coverage
-   is judged from the run logs at the end of `make sim`.
+8. The 30 us bound is derived with no measured term, but it rests on the host
+   rule of 10 us between two writes of one `QUEUE_MAP` entry, which the card
+   does not enforce (the QSPI host model reports a break in simulation), and
+   on a backlog of at most 87 urgent runs ahead of a head under map writes at
+   the fastest host rate (131 without), which needs more than 87 lost
+   verdicts or end reports within 14 us. A `HOLE_TIMEOUT` lowered while holes
+   wait counts against that limit. In `map_write_charge` frames of ordinary
+   windows leave up to 224 cycles later under writes of urgent queues than
+   without writes; the bound charges writes only to urgent work
+   (`+ordinary_strict` fails). The full-window cases reach 55 entries at 97 %
+   of line rate with nominal access clocks; 64 entries are reached only with
+   runts (`refusal`), and two threads draining full windows at once, or a
+   full window under a stalled free list, run in `reorder_tb` only.
+9. Counters: a frame cut by a receive clock loss before its first word entered
+   the receive FIFO, frames that start while a receive domain is held in
+   reset and frames lost to a core reset are not counted (interface
+   specification, Counters). The PHY error counter includes alignment errors,
+   transmit underruns can only come from a FIFO reset, and 13 counters are not
+   compared above zero at the top level: stale-epoch and fence discards of
+   each worker port (compared only as their sum), transmit underruns of each
+   worker port and counter 124. Counter coverage is judged from the run logs
+   at the end of `make sim`.
 10. Size against the estimates: the whole design takes 54,884 logic cells and
     137 EBR against the 50,600 LUTs and 146 EBR of the estimate, the four
     parsers 21,995 logic cells against 8,800 (863 more than in 1.0 for
@@ -194,45 +221,65 @@ Known issues, each with its reason. None of them is hidden by an eased target.
     interface allows, and requests in the register file's first cycles after a
     reset are placed only by the unit testbench `register_reset_tb`; the
     lock-loss sweep covers cycles 0 to 16 over 20 lookups, not in one;
-    `remap_wrap` wraps the epoch of one queue with 16 remaps under PAUSE,
-    faster than the host rule allows;
+    `remap_wrap` now spaces its 16 remaps 10.1 us apart to keep the host
+    rule (its `+map_burst` option breaks it and is reported 15 times);
     `context_write` makes one read and one write without a forced collision
     with a lookup in flight; hole expiry needs the window's internal timeout
-    forced below the clamp; the four-state run carries no reset checks.
-16. Line coverage: 65 source lines are not reached, 7 of them listed as
-    unreachable; package functions and branches that hold an `$error`
-    assertion are not measured by Verilator.
+    forced below the clamp, except in `map_hold`; the four-state run carries
+    no reset checks. The inputs of `l2tpv3_refusal`, `l2tpv3_hole`,
+    `l2tpv3_exhaust`, `overflow_ports`, `late_verdicts` and
+    `reassembly_sizes` were not each seen to fail a check on a planted bad
+    input; they reuse scenarios and the model comparison of runs that were.
+16. Line coverage: at 1880073, 98.20 % of 4,006 source lines (72 not
+    reached; `reorder_fifo.sv` 85.71 %, every unit 96.56 % or more), measured
+    before the last merges of the reorder unit and not repeated; package
+    functions and branches that hold an `$error` assertion are not measured
+    by Verilator.
 17. The netlist smoke test is two-state and zero-delay, uses testbench models
     for the block RAM and the I/O pads (the library's `DP16KD` has no
     behaviour), skips the scrub wait and carries no window-wait or reset
     checks. It takes about 15 min with synthesis, so it runs at release, not
     in CI.
-18. Murphi runs keep 109 s of margin to the 300 s limit on a quiet machine
-    (`messages-reassembly-drain` 191 s); beside the place and route
-    `messages-window` ran past the limit, so `make release` runs the models
-    first; `hold` is checked with
-    sequence numbers modulo 4 only.
+18. Murphi: `make model` runs 29 configurations, the longest 88 s at
+    bc49051, but the times were measured at a load of 2 to 14, not beside the
+    place and route of `make release` (at a load of 12 to 23 the verifier ran
+    about half as fast). Three larger release-model combinations (bad end
+    reports with the urgent stage and map writes, hole expiry with two queues
+    and map writes, marks with two queues and the urgent stage) ran past or
+    near 300 s and were cut; the release model keeps the 32-cycle sweep
+    period only in `release-urgent` and covers MAP, fences and STAMP in the
+    message model or as inputs (models reference).
 19. CI time: 939 s at 64254fe on an idle machine; synthesis runs on one
     thread, and generated simulator files above 4 MB compile at `-O0`.
-20. Out of context at c0d2f15 the reorder unit reaches 120.32, 112.01, 121.34
-    and 125.68 MHz on seeds 1 to 4 and misses 120 MHz on seed 2, on the release
-    decision behind the verdict block RAM with 2.83 ns of routing from the
-    block RAM. The RTL of that path is unchanged. The same runs at 192ec36,
-    before the ceiling of 126 ticks, reach 120.89 MHz or more. The P2 arbiter
-    path moves between 118 and 123 MHz with small netlist changes. The parser
-    of 0686260, the release's, reaches 131.11, 119.66, 124.47 and 120.25 MHz
-    out of context on seeds 1 to 4 and misses 120 MHz on seed 2 by 0.34 MHz
-    (`runs/ooc-parser-l2tpv3-2026-12-22.md`); a further staging of the
-    start record head (f70644d) lowered seeds 2 and 4 and was not kept.
+20. Out of context at 4150812 the reorder unit reaches 125.91, 130.01, 120.38
+    and 118.55 MHz on seeds 1 to 4 and misses 120 MHz on seed 4, on the map
+    sequencer's start of a write into the load enable of the held queue's
+    registers, with 7.32 ns of its 8.44 ns in routing. At efb2620, before the
+    served-entry skip, it met all four (125.71, 123.12, 126.28, 127.55); two
+    of the paths that the skip moved were fixed (`runs/ooc-reorder-2026-12-22-wait-bound.md`).
+    The P2 arbiter path moves between 118 and 123 MHz with small netlist
+    changes. The parser at f1ee399 reaches 123.14, 115.67, 124.12 and 119.96
+    MHz and misses 120 MHz on seeds 2 and 4, through `emit` into a word-slot
+    enable with 6.2 to 6.7 ns of routing; 0686260 reached 131.11, 119.66,
+    124.47 and 120.25 MHz.
 21. The reset checks bound at unit boundaries do not include the receive
     delay control or the context table clear. The count of bound checks (64)
     is compared only by `make reset-faults`, outside CI, and the
     `count_events` fault guards only a clear.
-22. L2TPv3 coverage at the top level: no L2TPv3 frame of 1,600 bytes with 32
-    bytes of IPv4 options, no refusal, hole or no-cell drop of an L2TPv3
-    frame, no settings write between a frame's start and its decision (the
-    unit bench `parser_tb` writes each setting 0 to 30 cycles after a frame
-    start), and `l2tpv3_resets` does not check `SCRUB_STATUS`.
-23. The window bound's margin rests on a measured charge of 18 cycles a map
-    write, not a proven one (item 8). The receive discard Gray crossings have
-    no bound check of their own beyond the 37 crossings of the routed check.
+22. L2TPv3 coverage at the top level: fragments of one datagram on two ports
+    and session ID 0 under prefix 0 are not run; a settings write lands at
+    one point between a frame's start and its decision per port
+    (`l2tpv3_decision`), every cycle only in `parser_tb`; `l2tpv3_resets`
+    checks `SCRUB_STATUS` while the scrub runs and waits for its end only in
+    the release-only `l2tpv3_resets_scrub`.
+23. Wait-bound verification gaps: the longest waits of the bound cases were
+    measured at efb2620, before the served-entry skip; `staged_urgent_writes`
+    reaches 63 to 65 urgent runs ahead (83 alone) against the limit of 87 and
+    does not catch an urgent stage that waits for a held queue (`stage_passes_held`
+    and `map_write_charge` do); the assertion that no queue is parked over a
+    held one was not seen to fail; `sweep_served_entry` reaches its scenario on
+    seeds 2, 4 and 5 only; the 131-run limit without writes, a lowered
+    `HOLE_TIMEOUT` and a reset in mid-traffic are not run in `reorder_tb`.
+    The receive discard Gray crossings, now two with the count of first
+    words, have no bound check of their own beyond the crossings of the routed
+    check.
