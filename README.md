@@ -76,6 +76,7 @@ table gives what was run on each part, each figure with its run and commit.
 | Wait bound by construction | a map write holds only the queue it writes, the urgent stage parks a held staged queue, every reservation that becomes the head arms a second HOLE table in three cycles, decisions and waiting picks take the tail again, and the sweeper skips a queue whose run has served its word (SERVED). The window reference derives the bound with no measured term: 2,155 cycles (23.9 us) with map writes at the fastest host rate and no urgent work ahead, within 29.50 us up to 87 urgent runs ahead with writes and 131 without, any number of woken queues. Host rule: 10 us between two writes of one `QUEUE_MAP` entry. Clamp 85 to 126 ticks and reset value 112 ticks derived again and unchanged. Design review B1 to B4 |
 | Its tests | `reorder_tb` 31 of 31 cases on seeds 1 to 5 at 4150812, every wait checked against the derived bound of its own conditions; the B1 to B3 cases fail on the release 1.1 RTL (up to 1,240 cycles over); `reorder_unarmed` shows the bound check failing without the arming write; top-level `map_hold` (30 holes at 126 ticks under map writes 10.1 us apart) longest wait 23.000 us (`runs/top-cases-2026-12-22.md`) |
 | Its model | `make model` 29 of 29 configurations as expected at bc49051 (14 pass, 15 find their counterexample, seven of them new for release 1.2), longest 88 s on a machine at load 2 to 14 (`runs/model-release-1.2-2026-12-22.md`) |
+| Full-length runs | `make sim-long` 11 of 11 at 771eb83, every drain (1.044 us for 48 entries), line rate (4 x 1.4866 Mpps) and longest wait as in release 1.1 (`runs/long-2026-12-22-wait-bound.md`) |
 | Its timing | reorder unit out of context at 4150812: 125.91, 130.01, 120.38 and 118.55 MHz on seeds 1 to 4, seed 4 missing 120 MHz (known issue 20); 10,396 LUT4 and 4,528 flip-flops against 8,592 and 3,475 in 1.1 (`runs/ooc-reorder-2026-12-22-wait-bound.md`) |
 | Parser timing | record FIFO flags, cookie clear and the store's expiry requests each start at a flop on the side that uses them. Whole design at aa7daeb, before the new scheduler: `core_clk` 98.6, 96.1, 99.8 and 97.3 MHz on seeds 1 to 4, every other clock, hold (0.327 ns worst) and 37 of 37 crossings met (`runs/pnr-2026-12-22-aa7daeb.md`); parser out of context at f1ee399 123.14, 115.67, 124.12 and 119.96 MHz |
 | Receive reset count | a frame whose first word is still in the receive FIFO when a receive reset empties it counts as `RX_DISCARDS` of its port (interface specification, Counters); `mac_tb` and `overflow_stop` fail without it |
