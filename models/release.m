@@ -216,7 +216,7 @@ type
 var
   st: State;
 
--- helpers
+-- functions
 
 function slot(s: Seq): Slot;
 begin

@@ -1119,7 +1119,7 @@ module reorder_tb;
     end
   endtask
 
-  // directed helpers
+  // directed case tasks
   int directed_frames [$];
   int     trigger_queue;
   int     trigger_frame = NOT_YET;

@@ -27,7 +27,6 @@ window: 120 windows reached 48 entries, largest 55 (queue 0); 120 drains of 48 e
 | `encapsulations` | 1.4866 Mpps | 0.478 us | 0.478 us | |
 | `l2tpv3_fragments` | 0.1487 Mpps of fragments | 0.256 us | 0.256 us | |
 
-Every run passes, with four more checks each than in release 1.1 (the QSPI
-host model's map write rule and the frame count through a clock loss). No
+Every run passes, with four more checks each than in release 1.1. No
 drain, rate or wait figure changed. Coverage, the netlist runs, the reset runs
 and the place and route of the whole design were not run on this tree.
