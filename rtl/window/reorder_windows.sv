@@ -80,7 +80,7 @@ module reorder_windows
   logic        hold;
   logic        map_busy;
   queue_t      held_queue;
-  logic [255:0] held_onehot;
+  logic [255:0] pending_onehot;
   logic [$clog2(FREE_DEPTH):0] free_count;
   logic        free_push_held;
   logic [16:0] free_data_held;
@@ -505,7 +505,7 @@ module reorder_windows
   // p0, within groups; CANDIDATE already leaves out the queue now in P3
   logic [15:0] p3_group;
 
-  assign eligible = candidate & ~held_onehot;
+  assign eligible = candidate & ~(pending_onehot & {256{map_busy}});
 
   for (genvar g = 0; g < 16; g++) begin : group
     assign group_any[g]    = |eligible[16*g +: 16];
@@ -1462,7 +1462,6 @@ module reorder_windows
       sequencer         <= SEQ_IDLE;
       step              <= '0;
       map_busy          <= 1'b0;
-      held_onehot       <= '0;
       map_write_pointer <= '0;
       map_read_pointer  <= '0;
       map_count         <= '0;
@@ -1490,7 +1489,6 @@ module reorder_windows
             if (map_count != '0) begin
               sequencer   <= SEQ_MAP;
               map_busy    <= 1'b1;
-              held_onehot <= 256'(1) << map_pending_queue;
             end else begin
               sequencer     <= SEQ_SWEEP;
               sweep_recheck <= recheck_valid && recheck_turn;
@@ -1502,7 +1500,6 @@ module reorder_windows
           if (map_done) begin
             sequencer   <= SEQ_IDLE;
             map_busy    <= 1'b0;
-            held_onehot <= '0;
             if (port_changed && !old_fence_live && !old_all_checked) begin
               recheck_valid <= 1'b1;
               recheck_queue <= sequence_queue;
@@ -1527,6 +1524,19 @@ module reorder_windows
     if (!reset)
       assert (!(map_write_valid && map_count == 5'(MAP_DEPTH) && !map_done))
         else $error("reorder_windows: map write fifo overflow");
+`endif
+
+  // The FIFO head does not change from the start of a write to its step 7, so
+  // its one-hot decode, loaded in every cycle, is the held queue while
+  // map_busy is set. No enable reaches the 256 flip-flops.
+  always_ff @(posedge clk)
+    pending_onehot <= 256'(1) << map_pending_queue;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk or posedge reset)
+    if (!reset)
+      assert (!map_busy || pending_onehot == 256'(1) << held_queue)
+        else $error("reorder_windows: held one-hot %0h differs from held queue %0d", pending_onehot, held_queue);
 `endif
 
   always_ff @(posedge clk) begin
