@@ -1278,13 +1278,11 @@ lowered ``HOLE_TIMEOUT`` are not exercised.
 Resources and timing
 --------------------
 
-Synthesized alone with ``synth_ecp5 -nowidelut`` at the commit that adds SERVED
-to the hole sweeper (the run record of the wait bound by construction names
-it), the unit takes 10,396 LUT4, 592 CCU2C, 405 TRELLIS_DPR16X4, 4,528
-flip-flops and 40 DP16KD. Against release 1.1 (c0d2f15) that is 1,804 LUT4 and
-1,053 flip-flops more, mostly per queue: the one-hot held queue, LAST with the
-decode of the arming write, SERVED, and the eligible mask less the held queue.
-At efb2620, before SERVED, the unit took 9,902 LUT4 and 4,264 flip-flops.
+Synthesized alone with ``synth_ecp5 -nowidelut`` at commit b7bf697, the unit
+takes 10,101 LUT4, 592 CCU2C, 405 TRELLIS_DPR16X4, 4,528 flip-flops and 40
+DP16KD. Against release 1.1 (c0d2f15) that is 1,509 LUT4 and 1,053 flip-flops
+more, mostly per queue: the one-hot held queue, LAST with the decode of the
+arming write, SERVED, and the eligible mask less the held queue.
 
 The release decision is mapped as two lookup tables behind the block RAM output
 (4.26 ns clock to output). The output stage compares the sent count of every
@@ -1292,39 +1290,39 @@ port with the fence target and selects the result by the fence port
 afterwards, which keeps the port select out of the carry chain, and the free
 request is registered before the block RAM of the free FIFO. The queue in P2 is
 excluded from the eligible queues by its group and member, without the queue
-number, and the held queue by its one-hot register. The staged urgent queue is
-checked against BUSY through its one-hot register and against the pick in P2
-by group and member, the lowest queue of the urgent mask is kept one-hot in a
-register, and the held compare of the staged queue gates the urgent pick
-through its own register. The hole sweeper reads both HOLE tables and LAST a
-cycle before its check, so the age compare starts at flip-flops, and the
-release compare that cancels a report is registered a cycle ahead of the push.
+number. The held queue is excluded by the one-hot decode of the map FIFO head,
+loaded in every cycle and masked by ``map_busy``, so no enable from the start
+of a write reaches those 256 flip-flops, and a simulation assertion checks the
+decode against the held queue. The staged urgent queue is checked against BUSY
+through its one-hot register and against the pick in P2 by group and member,
+the lowest queue of the urgent mask is kept one-hot in a register, and the
+held compare of the staged queue gates the urgent pick through its own
+register. The hole sweeper reads both HOLE tables and LAST a cycle before its
+check, so the age compare starts at flip-flops, and the release compare that
+cancels a report is registered a cycle ahead of the push.
 
 Placed and routed out of context with the static placer at 120 MHz, the unit
-reaches the figures below. At efb2620 it met 120 MHz on all four seeds. Adding
-SERVED moved seed 2 to 119.01 MHz on the P2 group through the formed queue
-number into the staged queue's free flag, which the compare by group and
-member removed, and seed 4 to 119.46 MHz on the release compare of the push,
-which the registered compare removed. With both, seed 4 misses at 118.55 MHz
-on the map sequencer's start of a write into the load enable of the held
-queue's registers, 1.12 ns of logic and 7.32 ns of routing across the unit to
-the enable of the wide register. That miss is listed in the known issues.
+meets the target on all four seeds at b7bf697. The slowest paths are the
+urgent FIFO block RAM into the staged queue's source (seed 1), the arming
+compare of the tagger behind HEAD_T (seed 2) and ``map_busy`` through the
+eligible mask into the group choice of P0 (seeds 3 and 4). The run record of
+the wait bound by construction gives the runs in between.
 
 .. list-table::
    :header-rows: 1
 
    * - Seed
-     - efb2620
-     - With SERVED
+     - Release 1.1 (c0d2f15)
+     - b7bf697
    * - 1
-     - 125.71 MHz
-     - 125.91 MHz
+     - 120.32 MHz
+     - 124.04 MHz
    * - 2
-     - 123.12 MHz
-     - 130.01 MHz
+     - 112.01 MHz
+     - 121.09 MHz
    * - 3
-     - 126.28 MHz
-     - 120.38 MHz
+     - 121.34 MHz
+     - 124.04 MHz
    * - 4
-     - 127.55 MHz
-     - 118.55 MHz
+     - 125.68 MHz
+     - 120.61 MHz

@@ -74,10 +74,10 @@ table gives what was run on each part, each figure with its run and commit.
 | Change | Evidence |
 |---|---|
 | Wait bound by construction | a map write holds only the queue it writes, the urgent stage parks a held staged queue, every reservation that becomes the head arms a second HOLE table in three cycles, decisions and waiting picks take the tail again, and the sweeper skips a queue whose run has served its word (SERVED). The window reference derives the bound with no measured term: 2,155 cycles (23.9 us) with map writes at the fastest host rate and no urgent work ahead, within 29.50 us up to 87 urgent runs ahead with writes and 131 without, any number of woken queues. Host rule: 10 us between two writes of one `QUEUE_MAP` entry. Clamp 85 to 126 ticks and reset value 112 ticks derived again and unchanged. Design review B1 to B4 |
-| Its tests | `reorder_tb` 31 of 31 cases on seeds 1 to 5 at 4150812, every wait checked against the derived bound of its own conditions; the B1 to B3 cases fail on the release 1.1 RTL (up to 1,240 cycles over); `reorder_unarmed` shows the bound check failing without the arming write; top-level `map_hold` (30 holes at 126 ticks under map writes 10.1 us apart) longest wait 23.000 us (`runs/top-cases-2026-12-22.md`) |
+| Its tests | `reorder_tb` 31 of 31 cases on seeds 1 to 5 at 4150812 and b7bf697, every wait checked against the derived bound of its own conditions; the B1 to B3 cases fail on the release 1.1 RTL (up to 1,240 cycles over); `reorder_unarmed` shows the bound check failing without the arming write; top-level `map_hold` (30 holes at 126 ticks under map writes 10.1 us apart) longest wait 23.000 us (`runs/top-cases-2026-12-22.md`) |
 | Its model | `make model` 29 of 29 configurations as expected at bc49051 (14 pass, 15 find their counterexample, seven of them new for release 1.2), longest 88 s on a machine at load 2 to 14 (`runs/model-release-1.2-2026-12-22.md`) |
 | Full-length runs | `make sim-long` 11 of 11 at 771eb83, every drain (1.044 us for 48 entries), line rate (4 x 1.4866 Mpps) and longest wait as in release 1.1 (`runs/long-2026-12-22-wait-bound.md`) |
-| Its timing | reorder unit out of context at 4150812: 125.91, 130.01, 120.38 and 118.55 MHz on seeds 1 to 4, seed 4 missing 120 MHz (known issue 20); 10,396 LUT4 and 4,528 flip-flops against 8,592 and 3,475 in 1.1 (`runs/ooc-reorder-2026-12-22-wait-bound.md`) |
+| Its timing | reorder unit out of context at b7bf697: 124.04, 121.09, 124.04 and 120.61 MHz on seeds 1 to 4 against 120 (release 1.1 missed seed 2 at 112.01); 10,101 LUT4 and 4,528 flip-flops against 8,592 and 3,475 in 1.1 (`runs/ooc-reorder-2026-12-22-wait-bound.md`) |
 | Parser timing | record FIFO flags, cookie clear and the store's expiry requests each start at a flop on the side that uses them. Whole design at aa7daeb, before the new scheduler: `core_clk` 98.6, 96.1, 99.8 and 97.3 MHz on seeds 1 to 4, every other clock, hold (0.327 ns worst) and 37 of 37 crossings met (`runs/pnr-2026-12-22-aa7daeb.md`); parser out of context at f1ee399 123.14, 115.67, 124.12 and 119.96 MHz |
 | Receive reset count | a frame whose first word is still in the receive FIFO when a receive reset empties it counts as `RX_DISCARDS` of its port (interface specification, Counters); `mac_tb` and `overflow_stop` fail without it |
 | Test command | `.ci/run` with an empty HOME at 7be977a (later commits change documents only): 10 of 10 checks pass, 62 regression runs, 4 of 4 planted faults caught, 524 s of wall time beside a `sim-long` run |
@@ -255,17 +255,14 @@ Known issues, each with its reason. None of them is hidden by an eased target.
     this machine beside a `sim-long` run, so the two figures are not
     comparable; synthesis runs on one thread, and generated simulator files
     above 4 MB compile at `-O0`.
-20. Out of context at 4150812 the reorder unit reaches 125.91, 130.01, 120.38
-    and 118.55 MHz on seeds 1 to 4 and misses 120 MHz on seed 4, on the map
-    sequencer's start of a write into the load enable of the held queue's
-    registers, with 7.32 ns of its 8.44 ns in routing. At efb2620, before the
-    served-entry skip, it met all four (125.71, 123.12, 126.28, 127.55); two
-    of the paths that the skip moved were fixed (`runs/ooc-reorder-2026-12-22-wait-bound.md`).
-    The P2 arbiter path moves between 118 and 123 MHz with small netlist
-    changes. The parser at f1ee399 reaches 123.14, 115.67, 124.12 and 119.96
-    MHz and misses 120 MHz on seeds 2 and 4, through `emit` into a word-slot
-    enable with 6.2 to 6.7 ns of routing; 0686260 reached 131.11, 119.66,
-    124.47 and 120.25 MHz.
+20. Out of context the reorder unit meets 120 MHz on seeds 1 to 4 at b7bf697
+    (124.04, 121.09, 124.04, 120.61), with 0.6 MHz of margin on seed 4; the
+    P2 arbiter and `map_busy` paths move by a few MHz with small netlist
+    changes, and two intermediate commits of the served-entry skip each
+    missed one seed (`runs/ooc-reorder-2026-12-22-wait-bound.md`). The parser
+    at f1ee399 reaches 123.14, 115.67, 124.12 and 119.96 MHz and misses 120
+    MHz on seeds 2 and 4, through `emit` into a word-slot enable with 6.2 to
+    6.7 ns of routing; 0686260 reached 131.11, 119.66, 124.47 and 120.25 MHz.
 21. The reset checks bound at unit boundaries do not include the receive
     delay control or the context table clear. The count of bound checks (64)
     is compared only by `make reset-faults`, outside CI, and the

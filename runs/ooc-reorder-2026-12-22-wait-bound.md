@@ -178,7 +178,7 @@ in P2 through the formed queue number into `urgent_free`. In 4150812 the
 staged queue is compared with the pick in P2 by group and member. That run
 missed seed 4 at 119.46 MHz through the new release compare into the urgent
 FIFO push, and 4150812 registers that compare from the queue in B a cycle
-ahead. The last run meets seeds 1 to 3 and misses seed 4 on a path from the map
+ahead. The run of 4150812 meets seeds 1 to 3 and misses seed 4 on a path from the map
 write FIFO count through the sequencer's start of a write into the load enable
 of the wide held-queue registers, mostly routing:
 
@@ -197,8 +197,26 @@ setup     0.00  8.44 Source windows.group_choice_..._TRELLIS_FF_Q_1.CE
 | P2 compare by group and member | 125.83 | 128.78 | 124.81 | 119.46 | | |
 | 4150812 (release compare registered) | 125.91 | 130.01 | 120.38 | 118.55 | 10,396 | 4,528 |
 
-Seed 4 of 4150812 misses 120 MHz by 1.45 MHz and is listed in the known
-issues with its path. It stays 32 % above the 90 MHz of `core_clk`.
+The 256 flip-flops of the held queue's one-hot took their enable from the
+sequencer's start of a write, a decision that lies beside the map FIFO, and
+its route to the enable of the far flip-flops made the miss. In b7bf697 the
+one-hot is the decode of the map FIFO head, loaded in every cycle with no
+enable, and the eligible mask takes it with `map_busy`. The FIFO head does not
+change from the start of a write to its step 7, so the mask is that of
+4150812, and a simulation assertion checks the decode against the held queue
+whenever `map_busy` is set. On a copy that decodes the next queue the
+assertion fires at 139.9 us of `reorder_tb`. b7bf697 meets 120 MHz on all four
+seeds, and `reorder_tb` passes 31 of 31 on seeds 1 to 5.
+
+| Commit | Seed 1 | Seed 2 | Seed 3 | Seed 4 | LUT4 | Flip-flops |
+|---|---|---|---|---|---|---|
+| b7bf697 (held one-hot without enable) | 124.04 | 121.09 | 124.04 | 120.61 | 10,101 | 4,528 |
+
+Worst paths of b7bf697: the urgent FIFO block RAM into the staged queue's
+source (seed 1, 5.31 ns logic with the block RAM's 4.26 ns, 2.76 ns routing),
+the tagger's arming compare behind HEAD_T (seed 2, 1.84 and 6.42 ns) and
+`map_busy` through the eligible mask into the group choice of P0 (seeds 3 and
+4, 2.39 and 5.67 ns, 2.18 and 6.11 ns).
 
 Longest wait of the bound cases against the derived bound of the same frame,
 in cycles, on seeds 1 to 5 at efb2620 (testbench c281edd), and the result of
