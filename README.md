@@ -80,7 +80,7 @@ table gives what was run on each part, each figure with its run and commit.
 | Its timing | reorder unit out of context at b7bf697: 124.04, 121.09, 124.04 and 120.61 MHz on seeds 1 to 4 against 120 (release 1.1 missed seed 2 at 112.01); 10,101 LUT4 and 4,528 flip-flops against 8,592 and 3,475 in 1.1 (`runs/ooc-reorder-2026-12-22-wait-bound.md`) |
 | Parser timing | record FIFO flags, cookie clear and the store's expiry requests each start at a flop on the side that uses them. Whole design at aa7daeb, before the new scheduler: `core_clk` 98.6, 96.1, 99.8 and 97.3 MHz on seeds 1 to 4, every other clock, hold (0.327 ns worst) and 37 of 37 crossings met (`runs/pnr-2026-12-22-aa7daeb.md`); parser out of context at f1ee399 123.14, 115.67, 124.12 and 119.96 MHz |
 | Receive reset count | a frame whose first word is still in the receive FIFO when a receive reset empties it counts as `RX_DISCARDS` of its port (interface specification, Counters); `mac_tb` and `overflow_stop` fail without it |
-| Test command | `.ci/run` with an empty HOME at 7be977a (later commits change documents only): 10 of 10 checks pass, 62 regression runs, 4 of 4 planted faults caught, 524 s of wall time beside a `sim-long` run |
+| Test command | `.ci/run` with an empty HOME on a clean clone of c1280cc: 10 of 10 checks pass, 62 regression runs, 4 of 4 planted faults caught, 531 s of wall time; at 7be977a 524 s beside a `sim-long` run |
 | Top-level runs | 62 runs in the regression: `l2tpv3_refusal`, `l2tpv3_hole`, `l2tpv3_exhaust`, `l2tpv3_decision`, `overflow_ports`, `late_verdicts`, `overflow_stop`, `map_hold`, `reassembly_sizes`, `reassembly_exhaust` added; 112 counters compared above zero; line coverage 98.20 % at 1880073; the QSPI host model reports a write of one map entry within 10 us of the previous one |
 
 ### Release notes, 1.1 against 1.0 (e468c99)
@@ -251,9 +251,9 @@ Known issues, each with its reason. None of them is hidden by an eased target.
     near 300 s and were cut; the release model keeps the 32-cycle sweep
     period only in `release-urgent` and covers MAP, fences and STAMP in the
     message model or as inputs (models reference).
-19. CI time: 939 s at 64254fe on an idle machine and 524 s at 7be977a on
-    this machine beside a `sim-long` run, so the two figures are not
-    comparable; synthesis runs on one thread, and generated simulator files
+19. CI time: 939 s at 64254fe on an idle machine and 531 s at c1280cc on
+    this session's machine, which is not the same machine, so the two
+    figures are not comparable; synthesis runs on one thread, and generated simulator files
     above 4 MB compile at `-O0`.
 20. Out of context the reorder unit meets 120 MHz on seeds 1 to 4 at b7bf697
     (124.04, 121.09, 124.04, 120.61), with 0.6 MHz of margin on seed 4; the
