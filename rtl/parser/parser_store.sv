@@ -177,6 +177,8 @@ module parser_store
   // word slots
   logic [31:0]  slot_word [4];
   logic [2:0]   slot_count;
+  logic [1:0]   slot_tail;
+  logic         slot_half;
   logic [2:0]   pop_count;
   logic [2:0]   slots_left;
   logic [95:0]  slot_window;
@@ -323,7 +325,8 @@ module parser_store
   assign emit         = emit_ready && (!need_cell || (alloc_valid && !cell_blocked));
   assign alloc_take   = emit && need_cell;
 
-  assign slot_window = {slot_word[2], slot_word[1], slot_word[0]};
+  assign slot_window = slot_half ? {slot_word[0], slot_word[3], slot_word[2]}
+                                 : {slot_word[2], slot_word[1], slot_word[0]};
   assign aligned     = 64'(slot_window >> {offset, 3'b000});
 
   always_comb begin
@@ -345,13 +348,13 @@ module parser_store
     slots_left = slot_count - pop_count;
   end
 
+  // The slots are a ring of four words. A fetched word is written at slot_tail, so the enables of
+  // the slots come from registers only; the emission moves slot_half, which selects the window.
+  // Emission takes two words at a time and the last word of a frame empties the ring, so the
+  // oldest word is always slot 0 or slot 2.
   always_ff @(posedge core_clk) begin
-    if (pop_count == 3'd2) begin
-      slot_word[0] <= slot_word[2];
-      slot_word[1] <= slot_word[3];
-    end
-    if (fetch_pending && !stopped && !done)
-      slot_word[slots_left[1:0]] <= ring_data;
+    if (fetch_pending)
+      slot_word[slot_tail] <= ring_data;
   end
 
   // staging fifo to the shared write port
@@ -464,6 +467,8 @@ module parser_store
       words_needed      <= '0;
       fetch_pending     <= 1'b0;
       slot_count        <= '0;
+      slot_tail         <= '0;
+      slot_half         <= 1'b0;
       staging_head      <= '0;
       staging_tail      <= '0;
       staging_count     <= '0;
@@ -516,8 +521,15 @@ module parser_store
         fetched    <= fetched + 10'd1;
       end
       slot_count <= slots_left + {2'b00, fetch_pending && !stopped && !done};
-      if (emit && !tag_pending && final_word)
+      if (fetch_pending && !stopped && !done)
+        slot_tail <= slot_tail + 2'd1;
+      if (pop_count == 3'd2)
+        slot_half <= !slot_half;
+      if (emit && !tag_pending && final_word) begin
         slot_count <= '0;
+        slot_tail  <= '0;
+        slot_half  <= 1'b0;
+      end
 
       // end record of the current frame
       end_settle <= end_new;
@@ -589,6 +601,10 @@ module parser_store
 
       case (state)
         IDLE: begin
+          // the fetch registers are used only after IDLE, so they take the head record in every
+          // IDLE cycle and their enables do not wait on the start decision
+          fetch_word   <= start_word;
+          words_needed <= 10'(({9'd0, start_offset} + {1'b0, start_expected} + 12'd3) >> 2);
           if (expire_start) begin
             expire_ack   <= 1'b1;
             expire_entry <= expire_pick;
@@ -612,6 +628,8 @@ module parser_store
             limit_hit      <= 1'b0;
             end_seen       <= 1'b0;
             slot_count     <= '0;
+            slot_tail      <= '0;
+            slot_half      <= 1'b0;
             tag_written    <= 1'b0;
             record_action  <= start_action;
             entry          <= start_entry;
@@ -621,10 +639,8 @@ module parser_store
             if (start_action == ACT_NONE) begin
               state             <= REQUEST;
               tag_request_valid <= 1'b1;
-              fetch_word        <= start_word;
               finite            <= start_session;
               remaining         <= start_expected;
-              words_needed      <= 10'(({9'd0, start_offset} + {1'b0, start_expected} + 12'd3) >> 2);
               stored_length     <= '0;
               word_index        <= '0;
               tag_pending       <= 1'b1;
@@ -634,7 +650,6 @@ module parser_store
               prefix            <= '0;
             end else if (reassembly_start) begin
               state        <= PREPARE;
-              fetch_word   <= start_word;
               finite       <= 1'b1;
               remaining    <= start_expected + 11'(start_prefix);
               // a first fragment that ends with its PPP protocol has no word to store
