@@ -79,8 +79,9 @@ module reorder_windows
 
   logic        hold;
   logic        map_busy;
+  logic        map_busy_next;
   queue_t      held_queue;
-  logic [255:0] pending_onehot;
+  logic [255:0] held_onehot;
   logic [$clog2(FREE_DEPTH):0] free_count;
   logic        free_push_held;
   logic [16:0] free_data_held;
@@ -505,7 +506,7 @@ module reorder_windows
   // p0, within groups; CANDIDATE already leaves out the queue now in P3
   logic [15:0] p3_group;
 
-  assign eligible = candidate & ~(pending_onehot & {256{map_busy}});
+  assign eligible = candidate & ~held_onehot;
 
   for (genvar g = 0; g < 16; g++) begin : group
     assign group_any[g]    = |eligible[16*g +: 16];
@@ -1419,6 +1420,8 @@ module reorder_windows
   logic        map_done;
 
   assign map_done   = sequencer == SEQ_MAP && step == 3'd7;
+  assign map_busy_next = (sequencer == SEQ_IDLE && !init_active && map_count != '0)
+                      || (map_busy && !map_done);
   assign count_port = sequencer == SEQ_MAP ? old_word.port : old_word.fence_port;
 
   always_comb begin
@@ -1477,6 +1480,7 @@ module reorder_windows
       if (map_done)
         map_read_pointer <= map_read_pointer + 1'b1;
       map_count <= map_count + 5'(map_write_valid) - 5'(map_done);
+      map_busy  <= map_busy_next;
 
       epoch_write_valid <= sequencer == SEQ_MAP && step == 3'd3 && port_changed;
 
@@ -1488,7 +1492,6 @@ module reorder_windows
             step <= '0;
             if (map_count != '0) begin
               sequencer   <= SEQ_MAP;
-              map_busy    <= 1'b1;
             end else begin
               sequencer     <= SEQ_SWEEP;
               sweep_recheck <= recheck_valid && recheck_turn;
@@ -1499,7 +1502,6 @@ module reorder_windows
           step <= step + 1'b1;
           if (map_done) begin
             sequencer   <= SEQ_IDLE;
-            map_busy    <= 1'b0;
             if (port_changed && !old_fence_live && !old_all_checked) begin
               recheck_valid <= 1'b1;
               recheck_queue <= sequence_queue;
@@ -1527,16 +1529,24 @@ module reorder_windows
 `endif
 
   // The FIFO head does not change from the start of a write to its step 7, so
-  // its one-hot decode, loaded in every cycle, is the held queue while
-  // map_busy is set. No enable reaches the 256 flip-flops.
-  always_ff @(posedge clk)
-    pending_onehot <= 256'(1) << map_pending_queue;
+  // its one-hot decode, loaded in every cycle and masked by the next value of
+  // map_busy, is the held queue while map_busy is set and zero otherwise. No
+  // enable reaches the 256 flip-flops, and the eligible mask reads them
+  // without a shared map_busy net.
+  always_ff @(posedge clk or posedge reset)
+    if (reset)
+      held_onehot <= '0;
+    else
+      held_onehot <= (256'(1) << map_pending_queue) & {256{map_busy_next}};
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk or posedge reset)
-    if (!reset)
-      assert (!map_busy || pending_onehot == 256'(1) << held_queue)
-        else $error("reorder_windows: held one-hot %0h differs from held queue %0d", pending_onehot, held_queue);
+    if (!reset) begin
+      assert (held_onehot == (map_busy ? 256'(1) << held_queue : 256'(0)))
+        else $error("reorder_windows: held one-hot %0h differs from held queue %0d", held_onehot, held_queue);
+      assert (map_busy_next == (sequencer == SEQ_IDLE ? !init_active && map_count != '0 : sequencer == SEQ_MAP && !map_done))
+        else $error("reorder_windows: map_busy_next differs from the sequencer");
+    end
 `endif
 
   always_ff @(posedge clk) begin
