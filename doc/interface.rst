@@ -399,7 +399,7 @@ with 0x and in decimal otherwise.
    * - 0x0001
      - ``VERSION``
      - RO
-     - 0x00010001, release 1.1 (major number in bits 31:16, minor in 15:0)
+     - 0x00010002, release 1.2 (major number in bits 31:16, minor in 15:0)
    * - 0x0002
      - ``CONTROL``
      - RW

@@ -322,7 +322,7 @@ random and full-rate events, cuts writes 5 ns and 10 ns after edge 14, sends
 transfers during a core reset, in the first cycle after a reset and around
 resets in mid-traffic, and uses too few dummy cycles.
 
-``VERSION`` must read 0x00010001. ``L2TPV3_SESSION_PREFIX`` and the four
+``VERSION`` must read 0x00010002. ``L2TPV3_SESSION_PREFIX`` and the four
 ``L2TPV3_CONTROL[p]`` registers are read as zero, with their configuration
 fields, after power-up, after the writes to unmapped addresses and after the
 core reset in mid-traffic. The prefix is written with its reserved bits set.

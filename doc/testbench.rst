@@ -1310,7 +1310,7 @@ took 59 min at two runs at a time on the shared machine. The run
 at 96.2 % or more (``runs/coverage-2026-12-21.md``).
 
 The scenario ``registers`` (``tb/top/scenarios_coverage.svh``) exists for
-coverage. After the traffic of the smoke case it reads ``VERSION`` (0x00010001),
+coverage. After the traffic of the smoke case it reads ``VERSION`` (0x00010002),
 reads ``L2TPV3_SESSION_PREFIX`` and the four ``L2TPV3_CONTROL`` at their reset
 value of zero, and writes ``BUS_DUMMY_CYCLES``, ``MAX_FRAME_LENGTH``,
 ``L2TP_PORT``, ``HOLE_TIMEOUT``, ``L2TPV3_SESSION_PREFIX`` and

@@ -70,7 +70,7 @@ module register_file
 );
 
   localparam logic [31:0] IDENT_VALUE   = 32'h4642_4E47;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0001;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0002;
 
   localparam logic [15:0] ADDR_IDENT            = 16'h0000;
   localparam logic [15:0] ADDR_VERSION          = 16'h0001;

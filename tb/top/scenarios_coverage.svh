@@ -24,7 +24,7 @@
     logic [31:0] trial [TRIALS];
 
     read_register(REG_VERSION, value);
-    if (value == 32'h0001_0001) pass();
+    if (value == 32'h0001_0002) pass();
     else fail($sformatf("VERSION reads %h", value));
 
     // the smoke case leaves L2TPv3 at its reset values

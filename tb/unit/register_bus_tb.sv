@@ -553,7 +553,7 @@ module register_bus_tb;
 
   task automatic check_defaults(input string when);
     expect_read(IDENT, 32'h4642_4E47, {when, " IDENT"});
-    expect_read(VERSION, 32'h0001_0001, {when, " VERSION"});
+    expect_read(VERSION, 32'h0001_0002, {when, " VERSION"});
     expect_read(CONTROL, 32'h0000_0FF0, {when, " CONTROL"});
     expect_read(INTERRUPT_STATUS, 32'h0, {when, " INTERRUPT_STATUS"});
     expect_read(INTERRUPT_ENABLE, 32'h0, {when, " INTERRUPT_ENABLE"});
@@ -716,7 +716,7 @@ module register_bus_tb;
     write_ok(COUNTER + 16'd3, 32'h1234_5678);
     write_ok(SCRUB_STATUS, 32'hFFFF_FFFF);
     expect_read(IDENT, 32'h4642_4E47, "IDENT after write");
-    expect_read(VERSION, 32'h0001_0001, "VERSION after write");
+    expect_read(VERSION, 32'h0001_0002, "VERSION after write");
     expect_read(COUNTER + 16'd3, 32'h0, "counter after write");
     check_defaults("after unmapped writes");
   endtask
