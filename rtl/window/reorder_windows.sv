@@ -81,6 +81,8 @@ module reorder_windows
   logic        map_busy;
   logic        map_busy_next;
   queue_t      held_queue;
+  logic [255:0] pending_onehot;
+  logic [15:0]  held_group;
   logic [255:0] held_onehot;
   logic [$clog2(FREE_DEPTH):0] free_count;
   logic        free_push_held;
@@ -1529,15 +1531,22 @@ module reorder_windows
 `endif
 
   // The FIFO head does not change from the start of a write to its step 7, so
-  // its one-hot decode, loaded in every cycle and masked by the next value of
-  // map_busy, is the held queue while map_busy is set and zero otherwise. No
-  // enable reaches the 256 flip-flops, and the eligible mask reads them
-  // without a shared map_busy net.
+  // its one-hot decode, loaded in every cycle, is the held queue while
+  // map_busy is set. No enable reaches those 256 flip-flops. The mask of a
+  // group is its own flop, the group decode masked by the next value of
+  // map_busy, so each mask flop reaches the 16 queues of one group only.
+  always_ff @(posedge clk)
+    pending_onehot <= 256'(1) << map_pending_queue;
+
   always_ff @(posedge clk or posedge reset)
     if (reset)
-      held_onehot <= '0;
+      held_group <= '0;
     else
-      held_onehot <= (256'(1) << map_pending_queue) & {256{map_busy_next}};
+      held_group <= (16'(1) << map_pending_queue[7:4]) & {16{map_busy_next}};
+
+  for (genvar g = 0; g < 16; g++) begin : held_mask
+    assign held_onehot[16*g +: 16] = pending_onehot[16*g +: 16] & {16{held_group[g]}};
+  end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk or posedge reset)
