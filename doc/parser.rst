@@ -251,9 +251,15 @@ ring words ahead while it waits, and on a grant writes the tag word and the
 packet. On a refusal it waits for the frame's finish record and gives the ring
 space back without writing anything.
 
-The packet starts at a byte offset of 0 to 3 within a ring word. Three consecutive
-ring words are held in word slots, and each output word is the 8 bytes at that
-offset, so the alignment is a fixed 4-to-1 selection for the whole frame. Before
+The packet starts at a byte offset of 0 to 3 within a ring word. Fetched ring
+words are written into four word slots used as a ring, at a registered tail, so
+that no slot enable depends on the emission. Each output word is the 8 bytes at
+that offset within the three oldest slots, which start at slot 0 or slot 2,
+because every word but the last takes two slots and the last empties the ring.
+The alignment is a 2-to-1 selection of that half and a fixed 4-to-1 selection
+for the whole frame. The fetch address and the word count of a frame are loaded
+from the head start record in every IDLE cycle, since nothing reads them before
+the state leaves IDLE. Before
 the finish record arrives, an exception frame is written in full words only and
 a session frame up to the length that its header gives. The ring word that holds
 the last bytes of a frame becomes readable only together with the finish record. The last word of the frame carries the frame end bit and its byte count,
@@ -481,19 +487,24 @@ header takes 16 parse steps. At line rate with the same latencies the receive
 FIFO never holds more than one word for either stream. These figures come from
 ``parser_tb`` with its L2TPv3 cases (bafc4a0, seed 1) run on the parser of
 0686260, where it passes 11,406 checks and fails none, and are the same on the
-parser of f1ee399 (11,406 passed, 0 failed). Records reach the store side two cycles after the decision, one for
+parser of f1ee399 (11,406 passed, 0 failed). On the parsers of 1cfc50b and
+8dc450b, seed 1 gives 41.0 and 27.4 cycles a frame (10,963 cycles for the 400
+L2TPv3 frames), the same backlogs, and 11,406 passed, 0 failed. Records reach the store side two cycles after the decision, one for
 the registered push and one for the staged head, which costs latency but no
 rate, because the receive side runs up to four frames ahead. A tunnel fragment
 spends two more cycles in the receive side (the key compare and the decision),
 and a fragment that is appended one more in the store side (``PREPARE``).
 
 The figures below come from the out-of-context runs of the parser at 0686260
-(``runs/ooc-parser-l2tpv3-2026-12-22.md``) and at f1ee399, which adds the
+(``runs/ooc-parser-l2tpv3-2026-12-22.md``), at f1ee399, which adds the
 record FIFO flags, the registered cookie steps and the store side's copy of the
-expiry requests (``runs/pnr-2026-12-22-f1ee399.md``). At f1ee399 the 120 MHz
-target is met on seeds 1 and 3 and missed on seed 2 (115.67 MHz) and seed 4
+expiry requests (``runs/pnr-2026-12-22-aa7daeb.md``), and at 8dc450b, which adds
+the ring of word slots and the IDLE load of the fetch registers
+(``runs/ooc-2026-12-22-release-1.2.md``, command ``flow/ooc_parser.sh``). At
+f1ee399 the 120 MHz target was missed on seed 2 (115.67 MHz) and seed 4
 (119.96 MHz), both on the path from the store side's handshake flops through
-the word emission (``emit``) into the enable of a word slot. Against release 1.0 the parser grew by 48 LUT4, 10 CCU2C, 24
+the word emission (``emit``) into the enable of a word slot. At 8dc450b it is
+met on all four seeds. Against release 1.0 the parser grew by 48 LUT4, 10 CCU2C, 24
 TRELLIS_DPR16X4 and 369 flip-flops (222 TRELLIS_COMB after packing), mostly for
 the second head register of the start records, the 96-bit key and the cookie.
 
@@ -504,23 +515,29 @@ the second head register of the start records, the 96-bit key and the cookie.
      - Release 1.0
      - 0686260
      - f1ee399
+     - 8dc450b
    * - LUT4
      - 3,818
      - 3,866
      - 3,870
+     - 3,908
    * - CCU2C
      - 361
      - 371
      - 367
+     - 367
    * - TRELLIS_DPR16X4
      - 102
+     - 126
      - 126
      - 126
    * - Flip-flops
      - 2,154
      - 2,523
      - 2,564
+     - 2,567
    * - DP16KD
+     - 1
      - 1
      - 1
      - 1
@@ -528,6 +545,7 @@ the second head register of the start records, the 96-bit key and the cookie.
      - 124.77, 127.00, 124.16 and 123.96 MHz
      - 131.11, 119.66, 124.47 and 120.25 MHz
      - 123.14, 115.67, 124.12 and 119.96 MHz
+     - 121.23, 129.13, 132.52 and 129.35 MHz
 
 Verification
 ------------

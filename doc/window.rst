@@ -177,8 +177,8 @@ costs at most a cycle of a pick or one read of a run that gives way.
 
 A map write holds the queue that it writes, and only that queue, as described
 under Queue map, epochs and fences. The held queue is kept as a number and as
-a one-hot register, which are loaded when the map sequencer enters step 0 and
-cleared after step 7. Every stage that needs it compares registers and
+a one-hot register with a mask flop for each group of 16 queues, which hold the
+queue from step 0 to step 7. Every stage that needs it compares registers and
 registers the result, so the held queue adds no logic to the loop from P2 to
 BUSY.
 
@@ -1278,10 +1278,10 @@ lowered ``HOLE_TIMEOUT`` are not exercised.
 Resources and timing
 --------------------
 
-Synthesized alone with ``synth_ecp5 -nowidelut`` at commit b7bf697, the unit
-takes 10,101 LUT4, 592 CCU2C, 405 TRELLIS_DPR16X4, 4,528 flip-flops and 40
-DP16KD. Against release 1.1 (c0d2f15) that is 1,509 LUT4 and 1,053 flip-flops
-more, mostly per queue: the one-hot held queue, LAST with the decode of the
+Synthesized alone with ``synth_ecp5 -nowidelut`` at commit 6f10284, the unit
+takes 10,122 LUT4, 592 CCU2C, 405 TRELLIS_DPR16X4, 4,544 flip-flops and 40
+DP16KD (10,101 LUT4 and 4,528 flip-flops at b7bf697). Against release 1.1
+(c0d2f15) that is 1,530 LUT4 and 1,069 flip-flops more, mostly per queue: the one-hot held queue, LAST with the decode of the
 arming write, SERVED, and the eligible mask less the held queue.
 
 The release decision is mapped as two lookup tables behind the block RAM output
@@ -1291,9 +1291,11 @@ afterwards, which keeps the port select out of the carry chain, and the free
 request is registered before the block RAM of the free FIFO. The queue in P2 is
 excluded from the eligible queues by its group and member, without the queue
 number. The held queue is excluded by the one-hot decode of the map FIFO head,
-loaded in every cycle and masked by ``map_busy``, so no enable from the start
-of a write reaches those 256 flip-flops, and a simulation assertion checks the
-decode against the held queue. The staged urgent queue is checked against BUSY
+loaded in every cycle, so no enable from the start of a write reaches those 256
+flip-flops. It is masked by one flop for each group of 16 queues, the group
+decode of the head masked by the next value of ``map_busy``, so no single net
+reaches all 256 queues. A simulation assertion checks the masked one-hot
+against the held queue in every cycle. The staged urgent queue is checked against BUSY
 through its one-hot register and against the pick in P2 by group and member,
 the lowest queue of the urgent mask is kept one-hot in a register, and the
 held compare of the staged queue gates the urgent pick through its own
@@ -1302,11 +1304,16 @@ check, so the age compare starts at flip-flops, and the release compare that
 cancels a report is registered a cycle ahead of the push.
 
 Placed and routed out of context with the static placer at 120 MHz, the unit
-meets the target on all four seeds at b7bf697. The slowest paths are the
-urgent FIFO block RAM into the staged queue's source (seed 1), the arming
-compare of the tagger behind HEAD_T (seed 2) and ``map_busy`` through the
-eligible mask into the group choice of P0 (seeds 3 and 4). The run record of
-the wait bound by construction gives the runs in between.
+meets the target on all four seeds at b7bf697 (124.04, 121.09, 124.04 and
+120.61 MHz) and at 6f10284 (129.40, 131.49, 126.17 and 128.63 MHz). At b7bf697
+the slowest paths of seeds 3 and 4 ran from ``map_busy`` through the eligible
+mask into the group choice of P0, and in the whole design at 1cfc50b that path
+set ``core_clk`` at 91.88 MHz on seed 3 with 3.89 ns of routing from the one
+flop to 256 queues. At 6f10284 the slowest paths are the tagger's arming
+compare (seeds 1 and 4), the forced drop of P4 (seed 2) and the urgent FIFO
+block RAM into the staged queue's source (seed 3). The run records of the wait
+bound by construction and of the release 1.2 out-of-context runs give the runs
+in between.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,95 @@
+# Out-of-context timing of the parser and the reorder unit for release 1.2, 22 December 2026
+
+Each unit was synthesized alone with `synth_ecp5 -nowidelut` and placed and
+routed out of context on the LFE5U-85F-8 in CABGA381 with the static placer at
+120 MHz, 90 MHz `core_clk` with a third of margin. Tools: yosys 0.69,
+nextpnr-ecp5 0.11.1.
+
+```
+flow/ooc_parser.sh OUT 120 SEED      # parser, parser_store, reassembly, two parser_fifo
+flow/ooc_reorder.sh OUT 120 SEED     # reorder with tagger, windows and tables
+```
+
+The figure is the post-route `Max frequency for clock 'core_clk'` line, the
+last of each log.
+
+## Parser
+
+| Seed | f1ee399 | ring only (not committed) | 8dc450b |
+|---|---|---|---|
+| 1 | 123.14 | 119.36 | 121.23 |
+| 2 | **115.67** | 122.20 | 129.13 |
+| 3 | 124.12 | 121.40 | 132.52 |
+| 4 | **119.96** | 122.82 | 129.35 |
+
+At f1ee399 seeds 2 and 4 missed on `emit` into the enables of the word slots:
+the four 32-bit slots shifted by two on each emitted word, so the enable of each
+slot flop depended on the emission decision (8 LUTs, 6.81 ns of routing on
+seed 2). At 8dc450b the slots are a ring: a fetched word is written at a
+registered tail, and the emission only moves the half of the ring that the
+window reads, which puts one 2-to-1 selection into the data path. With the ring
+alone seed 1 missed on `start_pop` into `fetch_word` (7 LUTs after the start
+record FIFO, 6.54 ns of routing); the fetch registers now take the head record
+in every IDLE cycle, since nothing reads them before the state leaves IDLE.
+
+| Seed at 8dc450b | Worst path | Logic ns | Routing ns |
+|---|---|---|---|
+| 1 | `fragment` flag to `fill_next` | 2.50 | 5.35 |
+| 2 | `fragment` flag to `fragment` flag | 1.44 | 5.91 |
+| 3 | `fragment` flag to `fill_next` | 2.50 | 4.65 |
+| 4 | store `state` to the cell allocation | 1.88 | 5.46 |
+
+| Resource | f1ee399 | 8dc450b |
+|---|---|---|
+| LUT4 | 3,870 | 3,908 |
+| CCU2C | 367 | 367 |
+| TRELLIS_DPR16X4 | 126 | 126 |
+| TRELLIS_FF | 2,564 | 2,567 |
+| DP16KD | 1 | 1 |
+
+`parser_tb` passes 11,406 checks and fails none at 8dc450b. A copy that never
+resets the ring's half at a frame start fails 5,001 of them; a copy that only
+leaves out the reset after the last word passes, because the next frame start
+resets the half too.
+
+## Reorder unit
+
+| Seed | b7bf697 | 3397f39 | 6f10284 |
+|---|---|---|---|
+| 1 | 124.04 | **115.94** | 129.40 |
+| 2 | 121.09 | **117.48** | 131.49 |
+| 3 | 124.04 | **115.07** | 126.17 |
+| 4 | 120.61 | **114.97** | 128.63 |
+
+In the whole design at 1cfc50b (the reorder unit of b7bf697) seed 3 reached
+91.88 MHz on `map_busy` into the group arbiter of P0, with 3.89 ns of routing
+from the flop: `map_busy` masked all 256 bits of the held one-hot. 3397f39
+loaded the 256 flops already masked by the next value of `map_busy`, which put
+that net at 256 loads behind the map FIFO count, and every seed got worse.
+6f10284 keeps the unmasked one-hot of the FIFO head and adds one mask flop per
+group of 16 queues, the group decode masked by the next value of `map_busy`, so
+each mask flop reaches 16 queues and the next value 16 flops.
+
+| Seed at 6f10284 | Worst path | Logic ns | Routing ns |
+|---|---|---|---|
+| 1 | tagger `queue` to `arm_valid` | 1.26 | 6.07 |
+| 2 | `pick_head` to `b_forced_drop` | 1.44 | 5.77 |
+| 3 | urgent FIFO block RAM to `urgent_source` | 1.04 | 2.62 |
+| 4 | tagger `queue` to `arm_valid` | 1.44 | 5.94 |
+
+| Resource | b7bf697 | 6f10284 |
+|---|---|---|
+| LUT4 | 10,101 | 10,122 |
+| CCU2C | 592 | 592 |
+| TRELLIS_DPR16X4 | 405 | 405 |
+| TRELLIS_FF | 4,528 | 4,544 |
+| DP16KD | 40 | 40 |
+
+`reorder_tb` passes 31 of 31 at 6f10284 on seeds 1 to 5 (`+verilator+seed+N`). A simulation
+assertion compares the masked one-hot with the held queue in every cycle; a
+copy whose group mask uses `map_busy` instead of its next value fails it at
+139,947 ns.
+
+## Not run
+
+The other units were not placed again out of context; their RTL did not change.
