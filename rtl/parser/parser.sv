@@ -231,6 +231,13 @@ module parser
   logic [1:0]   cookie_length;
   logic         sublayer;
   logic [15:0]  session_prefix;
+  logic [15:0]  prefix_copy;
+  logic [15:0]  port_copy;
+  logic         begin_frame_held;
+`ifndef SYNTHESIS
+  logic [15:0]  port_at_start;
+  logic [15:0]  prefix_at_start;
+`endif
   logic         tunnel_protocol;
   logic         l2tpv3;
   encap_t       l2tp_encap;
@@ -931,12 +938,25 @@ module parser
     ip_header_end     <= ip_start + 11'({ip_words, 2'b00});
     l2tpv3_short      <= l2tpv3 && tunnel_fragment && ip_payload_length < 16'(l2tpv3_header);
 
+    // The UDP port and the session prefix, which every parser compares with header bytes, are
+    // first copied into flops of this parser in every cycle but the one after a frame start, and
+    // taken from the copy in that cycle, so a frame still uses the values of its start cycle.
+    // The copy's own enable keeps the four parsers' copies apart, so that the compare stays near
+    // its parser and not near the register file. Neither value is read before the copy is taken.
+    begin_frame_held <= begin_frame;
+    if (!begin_frame_held) begin
+      port_copy   <= l2tp_port;
+      prefix_copy <= l2tpv3_prefix;
+    end
+    if (begin_frame_held) begin
+      udp_port       <= port_copy;
+      session_prefix <= prefix_copy;
+    end
+
     if (begin_frame) begin
-      udp_port        <= l2tp_port;
       l2tpv3_on       <= l2tpv3_enable;
       cookie_length   <= l2tpv3_cookie_length;
       sublayer        <= l2tpv3_sublayer;
-      session_prefix  <= l2tpv3_prefix;
       l2tpv3          <= 1'b0;
       encap           <= ENCAP_NONE;
       frame_class     <= CLASS_OTHER;
@@ -1183,7 +1203,24 @@ module parser
       assert (!(discard_owed && discards == 2'd2)) else $error("parser %0d: a discard count was lost", PORT);
     if (!core_reset)
       assert (!(held_expired && fragment_expired)) else $error("parser %0d: an expired fragment count was lost", PORT);
+    // the copies of the UDP port and the session prefix are taken a cycle after the frame start,
+    // and every compare sees the values of the frame's start cycle
+    if (!core_reset)
+      assert (!(begin_frame_held && (begin_frame || parse_state == UDP_PORTS || parse_state == L2TPV3_SESSION)))
+        else $error("parser %0d: a frame start or a compare in the cycle that takes the settings copy", PORT);
+    if (!core_reset && parse_state == UDP_PORTS)
+      assert (udp_port == port_at_start)
+        else $error("parser %0d: UDP port %h compared, %h at the frame start", PORT, udp_port, port_at_start);
+    if (!core_reset && parse_state == L2TPV3_SESSION)
+      assert (session_prefix == prefix_at_start)
+        else $error("parser %0d: session prefix %h compared, %h at the frame start", PORT, session_prefix, prefix_at_start);
   end
+
+  always_ff @(posedge core_clk)
+    if (begin_frame) begin
+      port_at_start   <= l2tp_port;
+      prefix_at_start <= l2tpv3_prefix;
+    end
 `endif
 
 endmodule
