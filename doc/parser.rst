@@ -137,7 +137,15 @@ not written.
 
 ``l2tp_port``, ``enable`` and the four L2TPv3 settings are sampled when a frame
 starts. A frame that starts while ``enable`` is low is discarded and counted as a
-receive discard.
+receive discard. ``l2tp_port`` and ``l2tpv3_prefix``, which all four parsers
+share and compare with header bytes, are first copied into flops of each parser
+in every cycle except the one after a frame start, and the frame's values are
+taken from that copy in that cycle. They are therefore the values of the start
+cycle, as for the other settings, and the compares stay beside their parser
+instead of beside the register file. Simulation assertions check that no
+compare falls in the cycle of the copy and that every compare sees the values
+of the frame's start cycle. Because each copy has its own enable, synthesis
+keeps the four copies apart.
 
 L2TPv3 over IP
 ~~~~~~~~~~~~~~
@@ -499,12 +507,13 @@ The figures below come from the out-of-context runs of the parser at 0686260
 (``runs/ooc-parser-l2tpv3-2026-12-22.md``), at f1ee399, which adds the
 record FIFO flags, the registered cookie steps and the store side's copy of the
 expiry requests (``runs/pnr-2026-12-22-aa7daeb.md``), and at 8dc450b, which adds
-the ring of word slots and the IDLE load of the fetch registers
-(``runs/ooc-2026-12-22-release-1.2.md``, command ``flow/ooc_parser.sh``). At
+the ring of word slots and the IDLE load of the fetch registers, and at
+75e7d80, which adds the parser's own copies of the UDP port and the session
+prefix (``runs/ooc-2026-12-22-release-1.2.md``, command ``flow/ooc_parser.sh``). At
 f1ee399 the 120 MHz target was missed on seed 2 (115.67 MHz) and seed 4
 (119.96 MHz), both on the path from the store side's handshake flops through
-the word emission (``emit``) into the enable of a word slot. At 8dc450b it is
-met on all four seeds. Against release 1.0 the parser grew by 48 LUT4, 10 CCU2C, 24
+the word emission (``emit``) into the enable of a word slot. At 8dc450b and
+75e7d80 it is met on all four seeds. Against release 1.0 the parser grew by 48 LUT4, 10 CCU2C, 24
 TRELLIS_DPR16X4 and 369 flip-flops (222 TRELLIS_COMB after packing), mostly for
 the second head register of the start records, the 96-bit key and the cookie.
 
@@ -516,18 +525,22 @@ the second head register of the start records, the 96-bit key and the cookie.
      - 0686260
      - f1ee399
      - 8dc450b
+     - 75e7d80
    * - LUT4
      - 3,818
      - 3,866
      - 3,870
      - 3,908
+     - 3,890
    * - CCU2C
      - 361
      - 371
      - 367
      - 367
+     - 371
    * - TRELLIS_DPR16X4
      - 102
+     - 126
      - 126
      - 126
      - 126
@@ -536,7 +549,9 @@ the second head register of the start records, the 96-bit key and the cookie.
      - 2,523
      - 2,564
      - 2,567
+     - 2,600
    * - DP16KD
+     - 1
      - 1
      - 1
      - 1
@@ -546,6 +561,7 @@ the second head register of the start records, the 96-bit key and the cookie.
      - 131.11, 119.66, 124.47 and 120.25 MHz
      - 123.14, 115.67, 124.12 and 119.96 MHz
      - 121.23, 129.13, 132.52 and 129.35 MHz
+     - 129.62, 126.12, 132.63 and 128.21 MHz
 
 Verification
 ------------

@@ -1,4 +1,4 @@
-# Out-of-context timing of the parser and the reorder unit for release 1.2, 22 December 2026
+# Out-of-context timing of the parser and the reorder unit for release 1.2, 22 and 23 December 2026
 
 Each unit was synthesized alone with `synth_ecp5 -nowidelut` and placed and
 routed out of context on the LFE5U-85F-8 in CABGA381 with the static placer at
@@ -15,12 +15,12 @@ last of each log.
 
 ## Parser
 
-| Seed | f1ee399 | ring only (not committed) | 8dc450b |
-|---|---|---|---|
-| 1 | 123.14 | 119.36 | 121.23 |
-| 2 | **115.67** | 122.20 | 129.13 |
-| 3 | 124.12 | 121.40 | 132.52 |
-| 4 | **119.96** | 122.82 | 129.35 |
+| Seed | f1ee399 | ring only (not committed) | 8dc450b | 75e7d80 |
+|---|---|---|---|---|
+| 1 | 123.14 | **119.36** | 121.23 | 129.62 |
+| 2 | **115.67** | 122.20 | 129.13 | 126.12 |
+| 3 | 124.12 | 121.40 | 132.52 | 132.63 |
+| 4 | **119.96** | 122.82 | 129.35 | 128.21 |
 
 At f1ee399 seeds 2 and 4 missed on `emit` into the enables of the word slots:
 the four 32-bit slots shifted by two on each emitted word, so the enable of each
@@ -32,25 +32,34 @@ alone seed 1 missed on `start_pop` into `fetch_word` (7 LUTs after the start
 record FIFO, 6.54 ns of routing); the fetch registers now take the head record
 in every IDLE cycle, since nothing reads them before the state leaves IDLE.
 
-| Seed at 8dc450b | Worst path | Logic ns | Routing ns |
+75e7d80 adds the parser's own copies of the UDP port and the session prefix
+(below, and the release 1.2 run record).
+
+Logic includes the clock-to-output and setup times, as in nextpnr's summary line.
+
+| Seed | Worst path at 8dc450b | Logic, routing ns | Worst path at 75e7d80 | Logic, routing ns |
+|---|---|---|---|---|
+| 1 | `fragment` flag to `fill_next` | 2.90, 5.35 | store `staging_pop` to `end_new` | 1.66, 6.06 |
+| 2 | `fragment` flag to `fragment` flag | 1.84, 5.91 | store `plan_next` to the staging write | 2.77, 5.16 |
+| 3 | `fragment` flag to `fill_next` | 2.90, 4.65 | header step to `l2tp_offset` | 2.39, 5.15 |
+| 4 | store `state` to the cell allocation | 2.27, 5.46 | store `plan_next` to the cell allocation | 2.72, 5.08 |
+
+| Resource | f1ee399 | 8dc450b | 75e7d80 |
 |---|---|---|---|
-| 1 | `fragment` flag to `fill_next` | 2.50 | 5.35 |
-| 2 | `fragment` flag to `fragment` flag | 1.44 | 5.91 |
-| 3 | `fragment` flag to `fill_next` | 2.50 | 4.65 |
-| 4 | store `state` to the cell allocation | 1.88 | 5.46 |
+| LUT4 | 3,870 | 3,908 | 3,890 |
+| CCU2C | 367 | 367 | 371 |
+| TRELLIS_DPR16X4 | 126 | 126 | 126 |
+| TRELLIS_FF | 2,564 | 2,567 | 2,600 |
+| DP16KD | 1 | 1 | 1 |
 
-| Resource | f1ee399 | 8dc450b |
-|---|---|---|
-| LUT4 | 3,870 | 3,908 |
-| CCU2C | 367 | 367 |
-| TRELLIS_DPR16X4 | 126 | 126 |
-| TRELLIS_FF | 2,564 | 2,567 |
-| DP16KD | 1 | 1 |
-
-`parser_tb` passes 11,406 checks and fails none at 8dc450b. A copy that never
-resets the ring's half at a frame start fails 5,001 of them; a copy that only
-leaves out the reset after the last word passes, because the next frame start
-resets the half too.
+`parser_tb` passes 11,406 checks and fails none at 8dc450b and at 75e7d80. A
+copy that never resets the ring's half at a frame start fails 5,001 of them; a
+copy that only leaves out the reset after the last word passes, because the
+next frame start resets the half too. At 75e7d80 the assertion that every
+compare sees the settings of the frame's start cycle fires on a copy loaded
+only in the cycle after a frame start. A copy that takes the frame's values one
+cycle early, in the start cycle itself, passes `parser_tb`, because no case
+writes a setting in the cycle before a frame start.
 
 ## Reorder unit
 
@@ -70,12 +79,12 @@ that net at 256 loads behind the map FIFO count, and every seed got worse.
 group of 16 queues, the group decode masked by the next value of `map_busy`, so
 each mask flop reaches 16 queues and the next value 16 flops.
 
-| Seed at 6f10284 | Worst path | Logic ns | Routing ns |
-|---|---|---|---|
-| 1 | tagger `queue` to `arm_valid` | 1.26 | 6.07 |
-| 2 | `pick_head` to `b_forced_drop` | 1.44 | 5.77 |
-| 3 | urgent FIFO block RAM to `urgent_source` | 1.04 | 2.62 |
-| 4 | tagger `queue` to `arm_valid` | 1.44 | 5.94 |
+| Seed at 6f10284 | Worst path | Logic, routing ns |
+|---|---|---|
+| 1 | tagger `queue` to `arm_valid` | 1.66, 6.07 |
+| 2 | `pick_head` to `b_forced_drop` | 1.84, 5.77 |
+| 3 | urgent FIFO block RAM to `urgent_source` | 5.31, 2.62 |
+| 4 | tagger `queue` to `arm_valid` | 1.84, 5.94 |
 
 | Resource | b7bf697 | 6f10284 |
 |---|---|---|
