@@ -79,7 +79,8 @@ faults:
 	  --work $(BUILD)/faults --share $(BUILD)/sim/verilator/Vcard_tb \
 	  --clean-passed $(FAULTS_CLEAN_PASSED) --clean-status $(FAULTS_CLEAN_STATUS)
 
-# every release run side by side: place and route of four seeds, full-length runs, models,
+# every release run side by side: place and route of four seeds, full-length runs, the
+# regression with its release-only runs, models,
 # line coverage, the netlist smoke test and the reset sweeps
 release:
 	scripts/release.sh

@@ -29,7 +29,7 @@ for seed in $seeds; do
   make pnr SEED="$seed" > "$out/pnr-$seed.log" 2>&1 &
   jobs[pnr-$seed]=$!
 done
-for target in sim-long "coverage COVERAGE_JOBS=4" sim-netlist sim-netlist-fault reset-faults "-f tb/top.mk BUILD=$PWD/build/sim sim-sweep"; do
+for target in sim-long sim-release "coverage COVERAGE_JOBS=4" sim-netlist sim-netlist-fault reset-faults "-f tb/top.mk BUILD=$PWD/build/sim sim-sweep"; do
   name=${target%% *}
   [ "$name" = -f ] && name=sim-sweep
   nice -n 10 make $target > "$out/$name.log" 2>&1 &
