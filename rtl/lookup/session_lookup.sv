@@ -627,6 +627,7 @@ module session_lookup
   logic       host_load;
   logic       write_inject;
   logic [3:0] write_extra;
+  logic       result_load;
 
   assign error_onehot = result_error ? 4'b0001 << result_word : 4'b0000;
   assign lookup_load = result_lookup && !result_bad && !result_blank;
@@ -640,9 +641,14 @@ module session_lookup
 
   assign host_load = host_state == HOST_WAIT && host_write && host_clear;
 
+  // A lookup group always writes word 3 and a scrub group the corrected word, so a result
+  // loads the engine exactly when result_mask is not zero; the load decision and the clear's
+  // turn are formed from these flags, not from the mask.
+  assign result_load = lookup_load || (result_scrub && result_error);
+
   // A clear group follows the last word of the one before it, so the clear
   // writes a context every four cycles while nothing else wants the SRAM.
-  assign clear_load = clear_running && !table_cleared && result_mask == 4'b0000 && !host_load &&
+  assign clear_load = clear_running && !table_cleared && !result_load && !host_load &&
       (group_mask == 4'b0000 || group_last) && !burst_active && !input_valid && !request_valid;
 
   always_comb begin
@@ -666,7 +672,7 @@ module session_lookup
     end
   end
 
-  assign engine_load = load_mask != 4'b0000;
+  assign engine_load = result_load || host_load || clear_load;
   assign load_inject = write_inject && !clear_load;
 
   assign group_last = issue_write && (group_mask & (group_mask - 4'd1)) == 4'b0000;
@@ -781,5 +787,13 @@ module session_lookup
       events[CNT_SCRUB_UNCORRECTABLE] <= result_scrub && result_bad;
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge core_clk)
+    if (!core_reset)
+      assert (result_load == (result_mask != 4'b0000) && engine_load == (load_mask != 4'b0000))
+        else $error("session_lookup: load decision %b %b against masks %b %b", result_load, engine_load,
+                    result_mask, load_mask);
+`endif
 
 endmodule
