@@ -12,17 +12,18 @@ left to right, with the lookup hanging from the top edge into the middle.
 
 The placement is left to nextpnr's static placer, apart from the pre-place
 regions of ``flow/regions.py``. Every figure below comes from the routed netlist
-of seed 2 of the full-size run at commit aa7daeb
-(``runs/pnr-2026-12-22-aa7daeb.md``), and the tables are printed by
+of seed 1 of the release 1.2 runs at commit 6bf95d3
+(``runs/release-1.2-2026-12-23.md``), and the tables are printed by
 ``scripts/floorplan.py placed.json --report report.json`` from that run's build
-folder. Seed 2 is used because it was the lowest seed of release 1.1.
+folder. Seed 1 is used because it is the committed seed and the lowest of the
+four (94.6 MHz).
 
 Placement of each unit
 ----------------------
 
-.. image:: ../runs/pnr-aa7daeb-seed2.png
+.. image:: ../runs/pnr-6bf95d3-seed1.png
 
-The picture shows seed 2 of the full-size run at commit aa7daeb, one colour
+The picture shows seed 1 of the release 1.2 runs at commit 6bf95d3, one colour
 per unit and one for each parser, block RAMs darker. Columns and rows give the
 range that holds the central 90 % of a block's cells.
 
@@ -36,49 +37,49 @@ range that holds the central 90 % of a block's cells.
      - Rows
      - Placed against
    * - Access MACs 0 to 3
-     - 1,222 to 1,272
-     - X2 to X22 (MAC 1 to X62)
-     - Y13 to Y92
+     - 1,227 to 1,346
+     - X2 to X14 (MACs 1 to 3 to X47 to X71)
+     - Y5 to Y92
      - Their receive pins and PCLKT inputs in banks 6 and 7
    * - Parsers 0 to 3
-     - 7,925 to 8,192
-     - X7 to X70
-     - Y5 to Y92
-     - Left half, each over 40 to 70 rows and across the others
+     - 7,542 to 8,566
+     - X5 to X70
+     - Y3 to Y92
+     - Left half, each over 45 to 78 rows and across the others
    * - Lookup and SRAM I/O
-     - 4,775
-     - X55 to X76
-     - Y2 to Y36
+     - 5,234
+     - X49 to X73
+     - Y2 to Y30
      - The SRAM pins in banks 0 and 1
    * - Tagger
-     - 1,764
-     - X50 to X91
-     - Y6 to Y40
+     - 1,825
+     - X40 to X83
+     - Y5 to Y40
      - Between the parsers and the windows
    * - Windows and release scheduler
-     - 14,118
-     - X77 to X122
-     - Y5 to Y85
+     - 16,828
+     - X74 to X122
+     - Y5 to Y81
      - Right, beside the worker side
    * - Packet buffer
-     - 2,125
-     - X49 to X102
-     - Y24 to Y69
+     - 2,130
+     - X45 to X102
+     - Y45 to Y71
      - Centre, across the block RAM rows
    * - Framers 0 to 3
-     - 972 to 1,535
-     - X71 to X115
-     - Y45 to Y90
+     - 1,020 to 1,509
+     - X74 to X119
+     - Y52 to Y92
      - Lower right, beside the worker MACs
    * - Worker MACs 0 to 3
-     - 1,816 to 2,049
-     - X81 to X124
-     - Y17 to Y93
+     - 1,753 to 2,046
+     - X86 to X124
+     - Y8 to Y92
      - Their pins and PCLKT inputs in banks 2 and 3, and PLL B
    * - Register bus and statistics
-     - 7,470
-     - X6 to X106
-     - Y28 to Y92
+     - 7,540
+     - X10 to X106
+     - Y29 to Y92
      - Spread, since each counter sits near the unit whose events it counts
 
 The register bus block spreads furthest. Its 124 counters of 32 bits take
@@ -142,7 +143,7 @@ plan by ``scripts/pnr_report.py``.
 Utilization by unit
 -------------------
 
-Seed 2 at commit aa7daeb. A logic cell is one LUT4 of a slice, so it compares with the LUT figures of the
+Seed 1 at commit 6bf95d3. A logic cell is one LUT4 of a slice, so it compares with the LUT figures of the
 estimate. The receive input delay control counts with the register bus.
 
 .. list-table::
@@ -157,93 +158,97 @@ estimate. The receive input delay control counts with the register bus.
      - Estimate LUTs
      - Estimate EBR
    * - RGMII MAC with FIFOs and counters (8)
-     - 7,204
-     - 5,722
+     - 7,026
+     - 5,656
      - 0
      - 8
      - 16,000
      - 16
    * - Outer-header parser and stripper (4)
-     - 22,139
-     - 10,124
+     - 22,339
+     - 10,274
      - 504
      - 4
      - 8,800
      - 4
    * - Session lookup, SECDED, SRAM controller
-     - 2,926
-     - 1,849
+     - 3,226
+     - 2,008
      - 36
      - 0
      - 4,500
      - 8
    * - Queue hash and sequence tagger
-     - 1,412
-     - 352
+     - 1,451
+     - 374
      - 128
      - 0
      - 2,500
      - 2
    * - Reorder windows and release scheduler
-     - 10,743
-     - 3,335
-     - 256
+     - 12,437
+     - 4,351
+     - 277
      - 40
      - 7,500
      - 36
    * - Packet buffer and free list
-     - 1,114
-     - 941
+     - 1,108
+     - 952
      - 0
      - 70
      - 3,000
      - 64
    * - Worker-port framer (4)
-     - 2,884
-     - 1,700
+     - 3,277
+     - 1,767
      - 128
      - 12
      - 4,800
      - 8
    * - Register bus, statistics, error injector
-     - 4,064
-     - 4,055
+     - 3,698
+     - 3,909
      - 0
      - 3
      - 3,500
      - 8
    * - Clocks, resets, I/O and LEDs
-     - 2,716
+     - 2,798
      - 132
      - 0
      - 0
      -
      -
    * - Total
-     - 55,202
-     - 28,210
-     - 1,052
+     - 57,360
+     - 29,423
+     - 1,073
      - 137
      - 50,600
      - 146
 
 The parsers take 2.5 times their estimate, because fragment reassembly, the
 start-record FIFO and the store's write and fetch sides were not in it, and the
-windows take 1.4 times theirs, because of the urgent FIFO and the free FIFO.
+windows take 1.7 times theirs, because of the urgent FIFO, the free FIFO and
+the per-queue state of the wait bound by construction.
 The MACs and the packet buffer take less than estimated. Nothing was padded or
 cut to meet the estimate.
 
-Against seed 1 of release 1.1 (64254fe) the four parsers grew by 144 logic
-cells (21,995 to 22,139) and 203 flip-flops (9,921 to 10,124), most of them the
-record FIFO flags, the registered cookie steps, the store side's copy of the
-expiry requests and different packing. The access MACs' count of first words
-written, its synchronizer and the core side's count take 48 flip-flops a port.
-The whole design grew by 318 logic cells and 352 flip-flops.
+Against seed 1 of release 1.1 (64254fe) the whole design grew by 2,476 logic
+cells and 1,565 flip-flops: the four
+parsers by 344 logic cells and 353 flip-flops (the record FIFO flags, the
+registered cookie steps, the store side's copy of the expiry requests and the
+settings copies), and the access MACs by 48 flip-flops a port for the count of
+first words written. Against seed 2 of aa7daeb, which has the release 1.1
+scheduler, the windows and release scheduler grew by 1,694 logic cells and
+1,016 flip-flops for the wait bound by construction. Synthesis gives 41,232
+LUT4 against 39,244 in release 1.1.
 
 Worst paths of each clock
 -------------------------
 
-Seed 2 at commit aa7daeb. Paths between clock domains are in the run records,
+Seed 1 at commit 6bf95d3. Paths between clock domains are in the run records,
 checked against the clock and reset plan.
 
 .. list-table::
@@ -257,50 +262,50 @@ checked against the clock and reset plan.
      - To
    * - ``core_clk``
      - 90
-     - 96.1
-     - 10.40
-     - packet buffer
-     - parser 3 store
+     - 94.6
+     - 10.57
+     - parser 2
+     - tagger
    * - ``tx_clk``
      - 125
-     - 175.3
-     - 5.71
-     - worker MAC 3
-     - worker MAC 3
+     - 162.8
+     - 6.14
+     - worker MAC 1
+     - worker MAC 1
    * - ``access_rxc[0..3]``, lowest
      - 125
-     - 148.8
-     - 6.72
-     - access MAC 1
-     - access MAC 1
+     - 166.1
+     - 6.02
+     - access MAC 3
+     - access MAC 3
    * - ``worker_rxc[0..3]``, lowest
      - 125
-     - 171.1
-     - 5.85
+     - 183.7
+     - 5.44
      - worker MAC 2
      - worker MAC 2
    * - ``qspi_sck``
      - 50
-     - 156.3
-     - 6.40
+     - 160.6
+     - 6.23
      - register bus
      - QSPI pads
    * - ``osc_clk``
      - 25
-     - 278.3
-     - 3.59
+     - 263.0
+     - 3.80
      - reset logic
      - reset logic
 
-The ``core_clk`` path that comes closest on seed 2 runs from the packet
-buffer's write arbiter through ``write_ready`` into parser 3's store side. In
+The ``core_clk`` path that comes closest on seed 1 runs from parser 2's finish
+record count into the tagger's queue (1.84 ns of logic, 8.74 ns of routing). In
 release 1.1 every seed's closest path lay inside one parser, with 7.9 to 9.2 ns
-of routing between the parts of a parser that the placer had laid far apart:
-from the reassembly table's expiry requests into the store side (seeds 2 and
-4), from the header step into the cookie register (seed 3) and from a record
-FIFO count into ``rx_ready`` (seed 1). Those paths now start at flops of the
-side that uses them. At aa7daeb seed 1 reaches 98.6 MHz on a worker 3 framer
-path, seed 3 99.8 MHz on a lookup path and seed 4 97.3 MHz on a path into
-parser 3's reassembly events, so every seed keeps more than 5 % over 90 MHz.
-``tx_clk`` reaches 153.0 MHz or more on every seed, with the transmit FIFO RAMs
-held near their pins.
+of routing between the parts of a parser that the placer had laid far apart.
+Those paths now start at flops of the side that uses them, and the parser's
+compares of the shared UDP port and session prefix work on copies of its own,
+which the release run of 6f10284 showed pulled 30 to 50 rows towards the
+register file (seeds 1, 3 and 4). At 6bf95d3 seeds 2 and 3 reach 95.6 and 98.0
+MHz on the packet buffer's block RAM read into its output register 80 to 90
+columns away, and seed 4 95.0 MHz inside the release scheduler. Every seed keeps
+5 % or more over 90 MHz, seed 1 by 0.07 MHz. ``tx_clk`` reaches 158.8 MHz or
+more on every seed, with the transmit FIFO RAMs held near their pins.

@@ -48,7 +48,7 @@ Outside CI:
 | `make coverage` | line coverage of `rtl/` over every run of the regression, with the figure of each unit |
 | `make sim-netlist` | smoke case on the `synth_ecp5` netlist with the yosys ECP5 cell models; `make sim-netlist-fault` shows it failing on a planted fault |
 | `make -f tb/top.mk sim-sweep` | board reset and PLL A lock loss stepped through the lookup pipeline, 81 runs each |
-| `make sim-release` | the regression with the release-only runs (none today) |
+| `make sim-release` | the regression with the release-only run `l2tpv3_resets_scrub`, which waits for the end of a scrub |
 | `make reset-faults` | one planted fault for each bound reset check and reset scenario |
 | `make model` | Murphi models (installs rumur) |
 | `python3 -m model.generate --case NAME --out DIR` | stimulus and expected output for a case |
@@ -58,30 +58,23 @@ changes.
 
 ## Status
 
-Release 1.1 is commit 64254fe. Every figure in the release notes and the Met
+Release 1.2 is commit 6bf95d3. Every figure in the release notes and the Met
 table comes from the release runs made from clean clones of that commit
-(`runs/release-1.1-2026-12-22.md`), unless a line names another commit.
+(`runs/release-1.2-2026-12-23.md`), unless a line names another commit.
+Release 1.1 was commit 64254fe (`runs/release-1.1-2026-12-22.md`).
 
-Main now also carries the work toward release 1.2, which is not released yet:
-the wait bound by construction in the release scheduler, the parser's timing
-fixes, the count of frames lost to a receive reset, and new top-level runs.
-The release runs of 1.2 (four seeds of the whole design, `sim-long`, coverage,
-netlist and reset runs from a clean clone) have not been made on it. The
-table gives what was run on each part, each figure with its run and commit.
+### Release notes, 1.2 against 1.1 (64254fe)
 
-### Since release 1.1
-
-| Change | Evidence |
+| Change | Effect |
 |---|---|
-| Wait bound by construction | a map write holds only the queue it writes, the urgent stage parks a held staged queue, every reservation that becomes the head arms a second HOLE table in three cycles, decisions and waiting picks take the tail again, and the sweeper skips a queue whose run has served its word (SERVED). The window reference derives the bound with no measured term: 2,155 cycles (23.9 us) with map writes at the fastest host rate and no urgent work ahead, within 29.50 us up to 87 urgent runs ahead with writes and 131 without, any number of woken queues. Host rule: 10 us between two writes of one `QUEUE_MAP` entry. Clamp 85 to 126 ticks and reset value 112 ticks derived again and unchanged. Design review B1 to B4 |
-| Its tests | `reorder_tb` 31 of 31 cases on seeds 1 to 5 at 4150812 and b7bf697, every wait checked against the derived bound of its own conditions; the B1 to B3 cases fail on the release 1.1 RTL (up to 1,240 cycles over); `reorder_unarmed` shows the bound check failing without the arming write; top-level `map_hold` (30 holes at 126 ticks under map writes 10.1 us apart) longest wait 23.000 us (`runs/top-cases-2026-12-22.md`) |
-| Its model | `make model` 29 of 29 configurations as expected at bc49051 (14 pass, 15 find their counterexample, seven of them new for release 1.2), longest 88 s on a machine at load 2 to 14 (`runs/model-release-1.2-2026-12-22.md`) |
-| Full-length runs | `make sim-long` 11 of 11 at 771eb83, every drain (1.044 us for 48 entries), line rate (4 x 1.4866 Mpps) and longest wait as in release 1.1 (`runs/long-2026-12-22-wait-bound.md`) |
-| Its timing | reorder unit out of context at b7bf697: 124.04, 121.09, 124.04 and 120.61 MHz on seeds 1 to 4 against 120 (release 1.1 missed seed 2 at 112.01); 10,101 LUT4 and 4,528 flip-flops against 8,592 and 3,475 in 1.1 (`runs/ooc-reorder-2026-12-22-wait-bound.md`) |
-| Parser timing | record FIFO flags, cookie clear and the store's expiry requests each start at a flop on the side that uses them. Whole design at aa7daeb, before the new scheduler: `core_clk` 98.6, 96.1, 99.8 and 97.3 MHz on seeds 1 to 4, every other clock, hold (0.327 ns worst) and 37 of 37 crossings met (`runs/pnr-2026-12-22-aa7daeb.md`); parser out of context at f1ee399 123.14, 115.67, 124.12 and 119.96 MHz |
-| Receive reset count | a frame whose first word is still in the receive FIFO when a receive reset empties it counts as `RX_DISCARDS` of its port (interface specification, Counters); `mac_tb` and `overflow_stop` fail without it |
-| Test command | `.ci/run` with an empty HOME on a clean clone of c1280cc: 10 of 10 checks pass, 62 regression runs, 4 of 4 planted faults caught, 531 s of wall time; at 7be977a 524 s beside a `sim-long` run |
-| Top-level runs | 62 runs in the regression: `l2tpv3_refusal`, `l2tpv3_hole`, `l2tpv3_exhaust`, `l2tpv3_decision`, `overflow_ports`, `late_verdicts`, `overflow_stop`, `map_hold`, `reassembly_sizes`, `reassembly_exhaust` added; 112 counters compared above zero; line coverage 98.20 % at 1880073; the QSPI host model reports a write of one map entry within 10 us of the previous one |
+| Wait bound by construction | a map write holds only the queue it writes (steps 0 to 7), the urgent stage parks a held staged queue, every reservation that becomes the head arms a second HOLE table in three cycles, decisions and waiting picks take the tail again, and the sweeper skips a queue whose run has served its word (SERVED). The window reference derives the bound with no measured term: 2,155 cycles (23.9 us) with map writes at the fastest host rate and no urgent work ahead, within 29.50 us up to 87 urgent runs ahead with writes and 131 without. Host rule: 10 us between two writes of one `QUEUE_MAP` entry. Clamp 85 to 126 ticks and reset value 112 ticks unchanged. Design review B1 to B4 |
+| Release scheduler timing | the P2 compare by group and member, a registered release compare, the held one-hot loaded without an enable and masked by one flop for each group of 16 queues (the single `map_busy` net to 256 queues set seed 3 of 1cfc50b at 91.88 MHz) |
+| Parser timing | record FIFO flags, the cookie clear and the store side's copy of the expiry requests start at flops of the side that uses them; the word slots are a ring written at a registered tail; the fetch registers load in every IDLE cycle; the UDP port and the session prefix reach each parser through a copy of its own, so their compares stay beside the parser |
+| Lookup timing | the engine load and the clear's turn are decided from the result flags, not from the write mask, which took 11 LUT levels into the enable of 170 flops |
+| Receive reset count | a frame whose first word is in the receive FIFO when a receive reset empties it counts as `RX_DISCARDS` of its port |
+| Top-level runs | 62 regression runs (52 in 1.1) and the release-only `l2tpv3_resets_scrub`; `make release` now runs `make sim-release` |
+| `VERSION` | 0x00010002 |
+| Checks | `make release` runs `make sim-release`; `flow/ooc_parser.sh` places the parser alone; simulation assertions check the held one-hot against the held queue, the lookup's load decisions against its write masks, and that every parser compare sees the settings of the frame's start cycle, each seen to fail on a planted copy |
 
 ### Release notes, 1.1 against 1.0 (e468c99)
 
@@ -98,43 +91,44 @@ table gives what was run on each part, each figure with its run and commit.
 
 | Item | Evidence |
 |---|---|
-| Main path end to end | top-level regression, 52 of 52 runs pass in the test command: PPPoE, L2TPv2 and L2TPv3 from all four access ports to all four worker ports, in order per queue, every byte compared with the reference model, all 2,048 cells free and every port's frame count balanced at the end of every run (`make sim`) |
-| Test command from a clean clone | `.ci/run` with an empty HOME: 10 of 10 checks pass and 4 of 4 planted faults are caught in 939 s |
-| L2TPv3 over IP | runs `l2tpv3_mixed` (three encapsulations on four ports, each port its own cookie and sublayer, stalls and errors), `l2tpv3_keys` (wrong cookie and LAC address counted), `l2tpv3_exceptions` (pseudowires outside the prefix whole as class 5, L2TP over UDP as class 3 and 5), `l2tpv3_reassembly` (three LACs a port beside L2TPv2 fragments of equal identification, 48 of 48), `l2tpv3_header_only` (first fragments without a packet byte), `l2tpv3_registers` (settings written in mid traffic), `l2tpv3_resets` (core PLL lock loss and a receive reset in mid L2TPv3 traffic); `parser_tb` 11,406, `lookup_tb` 14,076, `register_bus_tb` 4,774 checks in the test command |
-| Full-length runs at the stated rates | `make sim-long`, 11 of 11 pass: minimum size at 4 x 1.4866 Mpps over 256 queues (PPPoE, one session a port, hot queues, L2TPv3 with an 8-byte cookie and the sublayer, all three encapsulations mixed), mixed sizes, host context writes, full windows with and without drops, reassembled fragments of several LACs in L2TPv2 and in L2TPv3; no unplanned drop, longest wait 12.744 us, SRAM 29.73M words a second at minimum size |
+| Main path end to end | top-level regression, 62 of 62 runs pass in the test command: PPPoE, L2TPv2 and L2TPv3 from all four access ports to all four worker ports, in order per queue, every byte compared with the reference model, all 2,048 cells free and every port's frame count balanced at the end of every run (`make sim`); `make sim-release` 63 of 63 with `l2tpv3_resets_scrub` |
+| Test command from a clean clone | `.ci/run` with an empty HOME: 10 of 10 checks pass and 4 of 4 planted faults are caught in 670 s, beside `make release` |
+| L2TPv3 over IP | runs `l2tpv3_mixed`, `l2tpv3_keys`, `l2tpv3_exceptions`, `l2tpv3_reassembly`, `l2tpv3_header_only`, `l2tpv3_registers`, `l2tpv3_resets`, and new in 1.2 `l2tpv3_refusal`, `l2tpv3_hole`, `l2tpv3_exhaust` (no-cell drops) and `l2tpv3_decision` (settings written between a frame's start and its decision); `l2tpv3_resets_scrub` waits for the scrub's end; `parser_tb` 11,406, `lookup_tb` 14,076, `register_bus_tb` 4,774 checks in the test command |
+| Full-length runs at the stated rates | `make sim-long`, 11 of 11 pass: minimum size at 4 x 1.4866 Mpps over 256 queues (PPPoE, one session a port, hot queues, L2TPv3 with an 8-byte cookie and the sublayer, all three encapsulations mixed), mixed sizes, host context writes, full windows with and without drops, reassembled fragments of several LACs in L2TPv2 and in L2TPv3; no unplanned drop, longest wait 12.744 us, SRAM 29.73M words a second at minimum size; every figure as in release 1.1 |
 | Full windows at line rate | `full_window`: 120 windows reach 55 entries at 97 % of line rate, each drains 48 entries in 1.044 us (46.0M releases a second); `full_window_drops`: every planned drop counted exactly; `refusal` fills a queue to 64 entries |
-| 30 us window bound | derived at 29.50 us (0.50 us of margin) with the ceiling at 126 ticks and 18 cycles a map write, the largest charge `reorder_tb` `map_write_charge` measures (`runs/wait-margin-2026-12-22.md`); a top-level assertion measures every frame from tagging to release in every run |
-| Outer fragment reassembly (R1, C2) | four reassemblies per port, `REASSEMBLY_CELL_LIMIT` 0 to 100 cells; runs `reassembly`, `reassembly_clock_stop`, `reassembly_core_pll`, `reassembly_lacs`, `l2tpv3_reassembly`, `l2tpv3_header_only`; full-length `lacs` and `l2tpv3_fragments`, 752 of 752 each, no drop; review F1 to F13 |
-| Every unit at the top level | runs `mdio`, `remap`, `remap_wrap`, `seed_change`, `context_write`, `inject`, `inject_rate`, `scrub`, `power_up`, `pause_each`, `tail_drop`, `overflow`, `overflow_whole`, `exhaust`, `hole_expiry` (R4), `lookup_reset_5/13/16` (R11), `rx_delay`, `registers`, `counters`; `sim-sweep`: board reset 81 of 81 with one lookup met in every cycle 0 to 16, PLL A lock loss 81 of 81 with every cycle 0 to 16 met by 20 lookups |
+| 30 us window bound | derived by construction with no measured term: 2,155 cycles (23.9 us) with map writes at the fastest host rate and no urgent work ahead, within 29.50 us up to 87 urgent runs ahead with writes and 131 without (window reference); `reorder_tb` 31 of 31 cases on seeds 1 to 5 at 6f10284, every wait checked against the derived bound of its own conditions, and the B1 to B3 cases fail on the release 1.1 RTL; a top-level assertion measures every frame from tagging to release in every run; `map_hold` longest wait 23.000 us (`runs/top-cases-2026-12-22.md`) |
+| Outer fragment reassembly (R1, C2) | four reassemblies per port, `REASSEMBLY_CELL_LIMIT` 0 to 100 cells; runs `reassembly`, `reassembly_clock_stop`, `reassembly_core_pll`, `reassembly_lacs`, `reassembly_sizes` (2 to 5 fragments), `reassembly_exhaust` (`PORT_SHARE + REASSEMBLY_CELL_LIMIT` above 427 with reassemblies open), `l2tpv3_reassembly`, `l2tpv3_header_only`; full-length `lacs` and `l2tpv3_fragments`, no drop; review F1 to F13 |
+| Every unit at the top level | runs `mdio`, `remap`, `remap_wrap`, `seed_change`, `context_write`, `inject`, `inject_rate`, `scrub`, `power_up`, `pause_each`, `tail_drop`, `overflow`, `overflow_whole`, `overflow_ports`, `overflow_stop`, `late_verdicts`, `exhaust`, `hole_expiry` (R4), `map_hold`, `lookup_reset_5/13/16` (R11), `rx_delay`, `registers`, `counters`; `sim-sweep`: board reset 81 of 81 with one lookup met in every cycle 0 to 16, PLL A lock loss 81 of 81 with every cycle 0 to 16 met by 20 lookups |
 | Each reset alone, and the first cycle after it | runs `receive_reset`, `qspi_front_reset`, `tx_reset_offer`, `core_reset_host`, `worker_clock_stop`, `clock_stop`, `core_pll`, `tx_pll`, `board_reset`, `first_host`, `worker_first_cycle`; `register_reset_tb` 1,178 checks; 64 reset checks bound, each shown failing on its own planted fault (`make reset-faults`, 35 of 35 runs as expected) |
-| Counters without gaps | every frame that starts on an access port counts once, checked per port after every run, L2TPv3 included; counter coverage passed |
-| Line coverage | 98.40 % of the 3,875 source lines of `rtl/` over 52 runs, every unit 96.42 % or more (`make coverage`) |
+| Counters without gaps | every frame that starts on an access port counts once, checked per port after every run, L2TPv3 included; frames emptied from a receive FIFO by a receive reset count as `RX_DISCARDS`; 112 counters compared above zero at the top level; counter coverage passed |
+| Line coverage | 98.22 % of the 4,044 source lines of `rtl/` over 62 runs, every unit 96.56 % or more (`make coverage`) |
 | Smoke test on the synthesized netlist | `make sim-netlist` 456 checks pass; `make sim-netlist-fault` catches its planted fault |
-| Ordering rules model-checked | `make model` 19 of 19 runs as expected, longest 191 s of 300; L2TPv3 changes no ordering rule (models reference, section L2TPv3 over IP) |
+| Ordering rules model-checked | `make model` 29 of 29 configurations as expected (14 pass, 15 find their counterexample), longest 101 s of 300 |
 | Pin and bank plan | `make pins-check`: 173 pins as frozen at release 1.0, the constraint file identical to that of e468c99 |
-| Units out of context | parser 120 MHz met on seeds 1, 3 and 4 at 0686260 and missed on seed 2 (119.66 MHz, known issue 20); reorder, register bus and MACs as in release 1.0 (`runs/ooc-*.md`) |
-| Full-size place and route | every clock, hold and crossing bound met and the bitstream packed on all four seeds: `core_clk` 102.4, 90.8, 93.3 and 94.3 MHz against 90, `tx_clk` 178.7, 182.7, 171.8 and 174.7 against 125; 54,884 logic cells, 137 EBR, 173 I/O; 40 of 40 receive delays read back at 39 taps on each |
-| Hold | worst slack 0.407 ns within one clock on every seed against an assumed skew of 0.30 ns; 82,125 of 83,061 endpoints checked (flip-flops, distributed and block RAM write ports, I/O registers), 806 crossings and 130 pin endpoints not |
+| Units out of context | parser at 75e7d80 129.62, 126.12, 132.63 and 128.21 MHz and reorder unit at 6f10284 129.40, 131.49, 126.17 and 128.63 MHz against 120 on seeds 1 to 4 (`runs/ooc-2026-12-22-release-1.2.md`); register bus and MACs as in release 1.0 (`runs/ooc-*.md`) |
+| Full-size place and route | every clock, hold and crossing bound met and the bitstream packed on all four seeds: `core_clk` 94.6, 95.6, 98.0 and 95.0 MHz against 90 (5 % over 90 on each), `tx_clk` 162.8, 172.7, 166.3 and 158.8 against 125; router 715, 686, 532 and 597 s; 57,360 logic cells, 137 EBR, 173 I/O; 40 of 40 receive delays read back at 39 taps on each |
+| Hold | worst slack 0.327 ns within one clock (seed 3, a block RAM input), 0.407 ns on seeds 1, 2 and 4, against an assumed skew of 0.30 ns; 85,479 of 86,447 endpoints checked (flip-flops, distributed and block RAM write ports, I/O registers), 838 crossings and 130 pin endpoints not |
 | Clock-domain crossings | 37 of 37 worst paths between clock domains within the bounds of the clock plan on each seed |
-| Floorplan | `doc/floorplan.rst`: placement by unit, regions, utilization by unit with the parsers' growth, worst paths of each clock |
+| Floorplan | `doc/floorplan.rst`: placement by unit, regions, utilization by unit, worst paths of each clock, from seed 1 of the release |
 
 ### Open
 
 Known issues, each with its reason. None of them is hidden by an eased target.
 
-1. Full-size timing margin: release 1.1 keeps 0.9 % of `core_clk` margin on
-   seed 2 (90.8 MHz) and under 5 % on seeds 3 and 4, each worst path inside
-   one parser with 8 to 9 ns of routing, because each parser was spread over
-   up to 80 rows. The parser fixes reach 98.6, 96.1, 99.8 and 97.3 MHz at
-   aa7daeb, but that run has the release 1.1 scheduler, and the whole design
-   with the release 1.2 scheduler has not been placed and routed. The parsers
-   are still spread over 40 to 70 rows each: regions that hold their RAMs
-   reached 89.99 MHz on seed 2 through a lookup path, and whole-parser regions
-   did not legalise with the static placer. Seed 1 of aa7daeb took 2,257 s to
-   route. The transmit FIFO regions of `flow/regions.py` are needed for
-   `tx_clk`, the PDPW16KD output register's bit order is taken from the
-   cell's description, not checked on a device, and nextpnr's own hold check
-   takes the global clock nets at zero delay.
+1. Full-size timing margin: every seed of release 1.2 keeps 5 % over 90 MHz,
+   but seed 1 only by 0.07 MHz (94.57) and seed 4 by 0.48 MHz (94.98), and the
+   four seeds of one netlist spread over 3.4 MHz; over the commits before the
+   release the spread was 3 to 10 MHz, and each fix moved the worst path to
+   another unit (release record, section Release runs before 6bf95d3). The
+   worst paths are routing-bound: parser 2's finish record count into the
+   tagger (8.74 ns of routing), the packet buffer's block RAM on the left edge
+   into its output register 80 to 90 columns away, and a release scheduler
+   path. The parsers are still spread over 45 to 78 rows each: regions that
+   held their RAMs cost a lookup path, and whole-parser regions did not
+   legalise with the static placer. The transmit FIFO regions of
+   `flow/regions.py` are needed for `tx_clk`, the PDPW16KD output register's
+   bit order is taken from the cell's description, not checked on a device,
+   and nextpnr's own hold check takes the global clock nets at zero delay.
 2. Fragment reassembly limits (review F3, F4): fragments of one datagram that
    arrive on two access ports are not reassembled, and a datagram whose
    fragments arrive out of order is lost. A fifth concurrent datagram on a
@@ -163,10 +157,10 @@ Known issues, each with its reason. None of them is hidden by an eased target.
    read back is the card's own count, and the DELAYF simulation model does not
    delay data.
 5. Hold: `make pnr` takes the hold slack of every endpoint within one clock
-   from nextpnr's least arrival and the database hold (worst 0.407 ns at
-   64254fe, 0.327 ns on seeds 2 to 4 of e468c99) against an assumed skew of
-   0.30 ns within one global clock (A22), which leaves 0.027 ns at the worst
-   seen. The 806 crossings and 130 pin endpoints are not in
+   from nextpnr's least arrival and the database hold (worst 0.327 ns on seed
+   3 of 6bf95d3, a block RAM input, 0.407 ns on the other seeds) against an
+   assumed skew of 0.30 ns within one global clock (A22), which leaves 0.027
+   ns at the worst seen. The 838 crossings and 130 pin endpoints are not in
    that check, the ODDRX1F data hold is assumed (A24), and endpoints reached
    from several clocks are checked with every arrival because nextpnr does
    not tell their launching clocks apart. Before this check the reported
@@ -199,11 +193,11 @@ Known issues, each with its reason. None of them is hidden by an eased target.
    each worker port (compared only as their sum), transmit underruns of each
    worker port and counter 124. Counter coverage is judged from the run logs
    at the end of `make sim`.
-10. Size against the estimates: the whole design takes 54,884 logic cells and
-    137 EBR against the 50,600 LUTs and 146 EBR of the estimate, the four
-    parsers 21,995 logic cells against 8,800 (863 more than in 1.0 for
-    L2TPv3) and the windows 10,693 against 7,500 (`doc/floorplan.rst`).
-    Nothing was padded or cut.
+10. Size against the estimates: the whole design takes 57,360 logic cells and
+    137 EBR at 6bf95d3 (seed 1) against the 50,600 LUTs and 146 EBR of the
+    estimate, the four parsers 22,339 logic cells against 8,800 and the
+    windows 12,437 against 7,500, 1,694 more than with the release 1.1
+    scheduler (`doc/floorplan.rst`). Nothing was padded or cut.
 11. `INJECT_RATE` is a rate per bit, drawn once per 36-bit word at 36 times the
     rate, which equals the per-bit rate only below about 2^-10.
 12. Power-up: the choice between clear and scrub rests on the ECP5 initial
@@ -232,37 +226,35 @@ Known issues, each with its reason. None of them is hidden by an eased target.
     `l2tpv3_exhaust`, `overflow_ports`, `late_verdicts` and
     `reassembly_sizes` were not each seen to fail a check on a planted bad
     input; they reuse scenarios and the model comparison of runs that were.
-16. Line coverage: at 1880073, 98.20 % of 4,006 source lines (72 not
-    reached; `reorder_fifo.sv` 85.71 %, every unit 96.56 % or more), measured
-    before the last merges of the reorder unit and not repeated; package
-    functions and branches that hold an `$error` assertion are not measured
-    by Verilator.
+16. Line coverage: 98.22 % of 4,044 source lines at 6bf95d3 (72 not
+    reached, 7 of them listed as unreachable; `rtl/mac` 96.56 %, `rtl/parser`
+    96.75 %); package functions and branches that hold an `$error` assertion
+    are not measured by Verilator.
 17. The netlist smoke test is two-state and zero-delay, uses testbench models
     for the block RAM and the I/O pads (the library's `DP16KD` has no
     behaviour), skips the scrub wait and carries no window-wait or reset
     checks. It takes about 15 min with synthesis, so it runs at release, not
     in CI.
-18. Murphi: `make model` runs 29 configurations, the longest 88 s at
-    bc49051, but the times were measured at a load of 2 to 14, not beside the
-    place and route of `make release` (at a load of 12 to 23 the verifier ran
-    about half as fast). Three larger release-model combinations (bad end
-    reports with the urgent stage and map writes, hole expiry with two queues
-    and map writes, marks with two queues and the urgent stage) ran past or
-    near 300 s and were cut; the release model keeps the 32-cycle sweep
-    period only in `release-urgent` and covers MAP, fences and STAMP in the
-    message model or as inputs (models reference).
-19. CI time: 939 s at 64254fe on an idle machine and 531 s at c1280cc on
-    this session's machine, which is not the same machine, so the two
-    figures are not comparable; synthesis runs on one thread, and generated simulator files
-    above 4 MB compile at `-O0`.
-20. Out of context the reorder unit meets 120 MHz on seeds 1 to 4 at b7bf697
-    (124.04, 121.09, 124.04, 120.61), with 0.6 MHz of margin on seed 4; the
-    P2 arbiter and `map_busy` paths move by a few MHz with small netlist
-    changes, and two intermediate commits of the served-entry skip each
-    missed one seed (`runs/ooc-reorder-2026-12-22-wait-bound.md`). The parser
-    at f1ee399 reaches 123.14, 115.67, 124.12 and 119.96 MHz and misses 120
-    MHz on seeds 2 and 4, through `emit` into a word-slot enable with 6.2 to
-    6.7 ns of routing; 0686260 reached 131.11, 119.66, 124.47 and 120.25 MHz.
+18. Murphi: `make model` runs 29 configurations, the longest 101 s in the
+    release run, beside synthesis and the simulator build but before the place
+    and route (at a load of 12 to 23 the verifier ran about half as fast).
+    Three larger release-model combinations (bad end reports with the urgent
+    stage and map writes, hole expiry with two queues and map writes, marks
+    with two queues and the urgent stage) ran past or near 300 s and were cut;
+    the release model keeps the 32-cycle sweep period only in `release-urgent`
+    and covers MAP, fences and STAMP in the message model or as inputs (models
+    reference).
+19. CI time: 670 s at 6bf95d3 beside `make release` on this machine, 541 s
+    at 6f10284 and 599 s at 75e7d80 in the same way, and 939 s at 64254fe on
+    another machine, so the figures are not comparable; synthesis runs on one
+    thread, and generated simulator files above 4 MB compile at `-O0`.
+20. Out of context the parser (75e7d80) and the reorder unit (6f10284) meet
+    120 MHz on seeds 1 to 4 with 6.1 MHz of margin or more, but the
+    out-of-context figures do not predict the full-size paths: the reorder
+    unit's `map_busy` path and the parser's prefix and UDP port compares each
+    passed out of context and set a full-size seed below 94.5 MHz. The lookup
+    was not placed again out of context after its change at 6bf95d3, and the
+    register bus and MACs not since release 1.0.
 21. The reset checks bound at unit boundaries do not include the receive
     delay control or the context table clear. The count of bound checks (64)
     is compared only by `make reset-faults`, outside CI, and the
@@ -272,7 +264,8 @@ Known issues, each with its reason. None of them is hidden by an eased target.
     one point between a frame's start and its decision per port
     (`l2tpv3_decision`), every cycle only in `parser_tb`; `l2tpv3_resets`
     checks `SCRUB_STATUS` while the scrub runs and waits for its end only in
-    the release-only `l2tpv3_resets_scrub`.
+    the release-only `l2tpv3_resets_scrub`, which `make release` runs from
+    b23fbf7 on.
 23. Wait-bound verification gaps: the longest waits of the bound cases were
     measured at efb2620, before the served-entry skip; `staged_urgent_writes`
     reaches 63 to 65 urgent runs ahead (83 alone) against the limit of 87 and
@@ -284,3 +277,9 @@ Known issues, each with its reason. None of them is hidden by an eased target.
     The receive discard Gray crossings, now two with the count of first
     words, have no bound check of their own beyond the crossings of the routed
     check.
+24. No testbench writes `L2TP_PORT` or `L2TPV3_SESSION_PREFIX` in the cycle
+    before a frame start. A parser that takes the frame's values from its copy
+    one cycle early, in the start cycle itself, passes `parser_tb`; the
+    assertion that every compare sees the values of the start cycle catches a
+    copy that is not refreshed, but fires on an early copy only when such a
+    write occurs.
