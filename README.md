@@ -105,7 +105,7 @@ Release 1.1 was commit 64254fe (`runs/release-1.1-2026-12-22.md`).
 | Smoke test on the synthesized netlist | `make sim-netlist` 456 checks pass; `make sim-netlist-fault` catches its planted fault |
 | Ordering rules model-checked | `make model` 29 of 29 configurations as expected (14 pass, 15 find their counterexample), longest 101 s of 300 |
 | Pin and bank plan | `make pins-check`: 173 pins as frozen at release 1.0, the constraint file identical to that of e468c99 |
-| Units out of context | parser at 75e7d80 129.62, 126.12, 132.63 and 128.21 MHz and reorder unit at 6f10284 129.40, 131.49, 126.17 and 128.63 MHz against 120 on seeds 1 to 4 (`runs/ooc-2026-12-22-release-1.2.md`); register bus and MACs as in release 1.0 (`runs/ooc-*.md`) |
+| Units out of context | parser at 75e7d80 129.62, 126.12, 132.63 and 128.21 MHz, reorder unit at 6f10284 129.40, 131.49, 126.17 and 128.63 MHz and lookup at 6bf95d3 135.89, 121.55, 136.93 and 141.74 MHz against 120 on seeds 1 to 4 (`runs/ooc-2026-12-22-release-1.2.md`); register bus and MACs as in release 1.0 (`runs/ooc-*.md`) |
 | Full-size place and route | every clock, hold and crossing bound met and the bitstream packed on all four seeds: `core_clk` 94.6, 95.6, 98.0 and 95.0 MHz against 90 (5 % over 90 on each), `tx_clk` 162.8, 172.7, 166.3 and 158.8 against 125; router 715, 686, 532 and 597 s; 57,360 logic cells, 137 EBR, 173 I/O; 40 of 40 receive delays read back at 39 taps on each |
 | Hold | worst slack 0.327 ns within one clock (seed 3, a block RAM input), 0.407 ns on seeds 1, 2 and 4, against an assumed skew of 0.30 ns; 85,479 of 86,447 endpoints checked (flip-flops, distributed and block RAM write ports, I/O registers), 838 crossings and 130 pin endpoints not |
 | Clock-domain crossings | 37 of 37 worst paths between clock domains within the bounds of the clock plan on each seed |
@@ -253,8 +253,9 @@ Known issues, each with its reason. None of them is hidden by an eased target.
     out-of-context figures do not predict the full-size paths: the reorder
     unit's `map_busy` path and the parser's prefix and UDP port compares each
     passed out of context and set a full-size seed below 94.5 MHz. The lookup
-    was not placed again out of context after its change at 6bf95d3, and the
-    register bus and MACs not since release 1.0.
+    meets 120 MHz at 6bf95d3 with 1.55 MHz of margin on seed 2 (its release
+    1.1 netlist missed seed 1 at 119.66 MHz); the register bus and MACs were
+    not placed alone since release 1.0.
 21. The reset checks bound at unit boundaries do not include the receive
     delay control or the context table clear. The count of bound checks (64)
     is compared only by `make reset-faults`, outside CI, and the

@@ -1,4 +1,4 @@
-# Out-of-context timing of the parser and the reorder unit for release 1.2, 22 and 23 December 2026
+# Out-of-context timing of the parser, the reorder unit and the lookup for release 1.2, 22 and 23 December 2026
 
 Each unit was synthesized alone with `synth_ecp5 -nowidelut` and placed and
 routed out of context on the LFE5U-85F-8 in CABGA381 with the static placer at
@@ -9,6 +9,10 @@ nextpnr-ecp5 0.11.1.
 flow/ooc_parser.sh OUT 120 SEED      # parser, parser_store, reassembly, two parser_fifo
 flow/ooc_reorder.sh OUT 120 SEED     # reorder with tagger, windows and tables
 ```
+
+The lookup was run with the commands of its earlier out-of-context record
+(`read_slang` of `steer_pkg`, `hsiao_pkg`, `error_injector` and
+`session_lookup`, `synth_ecp5 -nowidelut`, nextpnr as above).
 
 The figure is the post-route `Max frequency for clock 'core_clk'` line, the
 last of each log.
@@ -98,6 +102,30 @@ each mask flop reaches 16 queues and the next value 16 flops.
 assertion compares the masked one-hot with the held queue in every cycle; a
 copy whose group mask uses `map_busy` instead of its next value fails it at
 139,947 ns.
+
+## Lookup
+
+| Seed | 1cfc50b | 6bf95d3 |
+|---|---|---|
+| 1 | **119.66** | 135.89 |
+| 2 | 122.91 | 121.55 |
+| 3 | 127.71 | 136.93 |
+| 4 | 127.96 | 141.74 |
+
+| Seed | Worst path at 1cfc50b | Logic, routing ns | Worst path at 6bf95d3 | Logic, routing ns |
+|---|---|---|---|---|
+| 1 | syndrome to `corrected_bad` | 1.66, 5.66 | `group_mask` to the slot metadata RAM | 1.48, 5.41 |
+| 2 | `result_word` to `group_mask` | 2.12, 5.27 | `group_mask` to the write data | 1.48, 5.65 |
+| 3 | `group_inject` logic to `group_code` | 2.12, 5.71 | syndrome to `corrected_error` | 1.66, 5.10 |
+| 4 | `result_meta` to `group_mask` | 1.84, 5.98 | request handshake | 1.66, 5.16 |
+
+The lookup of 1cfc50b, which release 1.1 and 6f10284 also carry, missed 120 MHz
+on seed 1; three of its four worst paths end in the group registers whose
+enable came from the 4-bit write mask. At 6bf95d3 the engine load is decided
+from the result flags and the unit meets 120 MHz on all four seeds, with 2,830
+LUT4 against 2,827 and 2,035 flip-flops as before. In the whole design the
+same enable set seeds 2 and 4 of 75e7d80 at 92.48 and 87.34 MHz (release 1.2
+run record).
 
 ## Not run
 

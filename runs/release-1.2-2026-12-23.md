@@ -197,6 +197,6 @@ coverage check passed, 62 runs
 
 `make sim-release` is part of `make release` from b23fbf7 on, which 6bf95d3
 contains; it ran inside `make release` here. The out-of-context runs of the
-parser (75e7d80) and the reorder unit (6f10284) are in their own record; the
-lookup was not placed again out of context after 6bf95d3. The model times were
+parser (75e7d80), the reorder unit (6f10284) and the lookup (6bf95d3) are in
+their own record, made outside `make release`. The model times were
 measured before the place and route started, not beside it.
