@@ -70,7 +70,7 @@ Release 1.1 was commit 64254fe (`runs/release-1.1-2026-12-22.md`).
 | Wait bound by construction | a map write holds only the queue it writes (steps 0 to 7), the urgent stage parks a held staged queue, every reservation that becomes the head arms a second HOLE table in three cycles, decisions and waiting picks take the tail again, and the sweeper skips a queue whose run has served its word (SERVED). The window reference derives the bound with no measured term: 2,155 cycles (23.9 us) with map writes at the fastest host rate and no urgent work ahead, within 29.50 us up to 87 urgent runs ahead with writes and 131 without. Host rule: 10 us between two writes of one `QUEUE_MAP` entry. Clamp 85 to 126 ticks and reset value 112 ticks unchanged. Design review B1 to B4 |
 | Release scheduler timing | the P2 compare by group and member, a registered release compare, the held one-hot loaded without an enable and masked by one flop for each group of 16 queues (the single `map_busy` net to 256 queues set seed 3 of 1cfc50b at 91.88 MHz) |
 | Parser timing | record FIFO flags, the cookie clear and the store side's copy of the expiry requests start at flops of the side that uses them; the word slots are a ring written at a registered tail; the fetch registers load in every IDLE cycle; the UDP port and the session prefix reach each parser through a copy of its own, so their compares stay beside the parser |
-| Lookup timing | the engine load and the clear's turn are decided from the result flags, not from the write mask, which took 11 LUT levels into the enable of 170 flops |
+| Lookup timing | the engine load and the clear's turn are decided from the result flags, not from the write mask, which took 11 LUT levels into the enable of about 170 flops |
 | Receive reset count | a frame whose first word is in the receive FIFO when a receive reset empties it counts as `RX_DISCARDS` of its port |
 | Top-level runs | 62 regression runs (52 in 1.1) and the release-only `l2tpv3_resets_scrub`; `make release` now runs `make sim-release` |
 | `VERSION` | 0x00010002 |
