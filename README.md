@@ -245,7 +245,8 @@ Known issues, each with its reason. None of them is hidden by an eased target.
     and covers MAP, fences and STAMP in the message model or as inputs (models
     reference).
 19. CI time: 670 s at 6bf95d3 beside `make release` on this machine, 541 s
-    at 6f10284 and 599 s at 75e7d80 in the same way, and 939 s at 64254fe on
+    at 6f10284 and 599 s at 75e7d80 in the same way, 453 s at adb028e (which
+    changes only documents after 6bf95d3) on the idle machine, and 939 s at 64254fe on
     another machine, so the figures are not comparable; synthesis runs on one
     thread, and generated simulator files above 4 MB compile at `-O0`.
 20. Out of context the parser (75e7d80) and the reorder unit (6f10284) meet
