@@ -139,21 +139,31 @@ package steer_pkg;
     seq_t   seq;
   } verdict_t;
 
+  // A stored packet starts start_offset bytes into word 1 of its first cell, and its
+  // chain holds chain_cells cells. An unfragmented frame has offset 0 and
+  // cell_count(length) cells.
+  typedef logic [5:0] start_offset_t;
+  typedef logic [5:0] chain_cells_t;
+
   typedef struct packed {
-    logic    bad;
-    length_t length;
-    cell_t   first_cell;
-    queue_t  queue;
-    seq_t    seq;
+    logic          bad;
+    start_offset_t start_offset;
+    chain_cells_t  chain_cells;
+    length_t       length;
+    cell_t         first_cell;
+    queue_t        queue;
+    seq_t          seq;
   } end_report_t;
 
   typedef struct packed {
-    epoch_t  epoch;
-    logic    corrected;
-    length_t length;
-    cell_t   first_cell;
-    queue_t  queue;
-    seq_t    seq;
+    epoch_t        epoch;
+    logic          corrected;
+    start_offset_t start_offset;
+    chain_cells_t  chain_cells;
+    length_t       length;
+    cell_t         first_cell;
+    queue_t        queue;
+    seq_t          seq;
   } descriptor_t;
 
   typedef struct packed {
@@ -169,6 +179,60 @@ package steer_pkg;
   function automatic logic [5:0] cell_count(input length_t length);
     return 6'((12'(length) + 12'd63) >> 6);
   endfunction
+
+  // packet buffer word sideband
+  localparam int WORD_FRAME_END   = 64;
+  localparam int WORD_COUNT       = 65;
+  localparam int WORD_SEGMENT_END = 68;
+
+  // reassembly unit
+  localparam int REASSEMBLY_ENTRIES     = 32;
+  localparam int REASSEMBLY_OWN_ENTRIES = 4;
+  localparam int REASSEMBLY_SEGMENTS    = 8;
+
+  typedef logic [4:0] entry_t;
+
+  typedef enum logic [1:0] {
+    FRAGMENT_STORE   = 2'd0,
+    FRAGMENT_WHOLE   = 2'd1,
+    FRAGMENT_DISCARD = 2'd2
+  } fragment_action_t;
+
+  // The tag fields, session flag, start offset and header bytes are those of a
+  // first fragment and are ignored for a later one.
+  typedef struct packed {
+    tag_request_t  tag;
+    logic [6:0]    header_bytes;
+    start_offset_t start_offset;
+    logic          session;
+    logic [15:0]   payload_length;
+    logic          more;
+    logic [12:0]   offset;
+    logic [80:0]   key;
+  } fragment_request_t;
+
+  typedef struct packed {
+    entry_t           entry;
+    fragment_action_t action;
+  } fragment_answer_t;
+
+  typedef struct packed {
+    logic         limit;
+    logic         bad;
+    chain_cells_t count;
+    cell_t        last_cell;
+    cell_t        first_cell;
+    entry_t       entry;
+  } segment_report_t;
+
+  typedef struct packed {
+    tag_request_t  tag;
+    logic          session;
+    start_offset_t start_offset;
+    chain_cells_t  chain_cells;
+    length_t       length;
+    cell_t         first_cell;
+  } handoff_t;
 
   // context layout, data bit positions of the 135-bit context
   localparam int CTX_VALID       = 0;
@@ -189,7 +253,7 @@ package steer_pkg;
     logic [3:0]   l2tpv3_enable;
     logic [3:0][1:0] l2tpv3_cookie_length;
     logic [3:0]   l2tpv3_sublayer;
-    logic [6:0]   reassembly_cell_limit;
+    logic [7:0]   reassembly_cell_limit;
     logic [10:0]  port_share;
     logic [15:0]  steer_ethertype;
     logic [7:0]   hole_timeout;
@@ -286,6 +350,7 @@ package steer_pkg;
   localparam int CNT_REASSEMBLY_EXPIRED_FRAGMENTS = 124;
   // four full-size datagrams of 25 cells, as many as the table has entries
   localparam int REASSEMBLY_CELL_LIMIT_MAX  = 100;
+  localparam int PORT_SHARE_RESET           = 320;
 
   // bits of a parser's reassembly events
   localparam int RE_FRAGMENT    = 0;

@@ -9,7 +9,7 @@ module parser
   input  logic [15:0]   l2tp_port,
   input  logic          enable,
   input  logic [10:0]   max_frame_length,
-  input  logic [6:0]    reassembly_cell_limit,
+  input  logic [7:0]    reassembly_cell_limit,
   input  logic          l2tpv3_enable,
   input  logic [1:0]    l2tpv3_cookie_length,
   input  logic          l2tpv3_sublayer,

@@ -6,7 +6,7 @@ module parser_store
 ) (
   input  logic          core_clk,
   input  logic          core_reset,
-  input  logic [6:0]    cell_limit,
+  input  logic [7:0]    cell_limit,
 
   input  logic          start_valid,
   output logic          start_pop,
@@ -230,7 +230,7 @@ module parser_store
   logic [6:0]    cells_held;
   logic [6:0]    held_after_release;
   logic          cell_take;
-  logic [6:0]    limit;
+  logic [7:0]    limit;
   logic          limit_reached;
   logic [5:0]    released;
   logic          cell_blocked;
@@ -508,7 +508,7 @@ module parser_store
       // a release reaches the count a cycle late, which is never in the cycle of a take
       released      <= release_held ? release_cells : 6'd0;
       cells_held    <= held_after_release + 7'(cell_take);
-      limit_reached <= cell_take ? held_after_release + 7'd1 >= limit : held_after_release >= limit;
+      limit_reached <= cell_take ? 8'(held_after_release) + 8'd1 >= limit : 8'(held_after_release) >= limit;
       if (tag_write)
         tag_written <= 1'b1;
 
@@ -840,6 +840,8 @@ module parser_store
       end_report.seq        <= seq;
       end_report.first_cell <= (stored_length == 11'd0) ? cell_t'(0) : first_cell;
       end_report.length     <= stored_length;
+      end_report.start_offset <= '0;
+      end_report.chain_cells  <= cell_count(stored_length);
       end_report.bad        <= finish_bad || noticed || notice_match || no_cell || !done;
     end
 
@@ -848,6 +850,8 @@ module parser_store
       end_report.seq        <= seq;
       end_report.first_cell <= first_cell;
       end_report.length     <= stored_length;
+      end_report.start_offset <= '0;
+      end_report.chain_cells  <= cell_count(stored_length);
       end_report.bad        <= noticed || notice_match;
     end
 

@@ -217,7 +217,7 @@ module register_file
   logic [10:0] clamped_frame_length;
   logic [7:0]  clamped_hole_timeout;
   logic [3:0]  clamped_dummy_cycles;
-  logic [6:0]  clamped_cell_limit;
+  logic [7:0]  clamped_cell_limit;
   logic [3:0]  clamped_l2tpv3_control;
 
   always_ff @(posedge core_clk) begin
@@ -232,8 +232,8 @@ module register_file
     clamped_dummy_cycles <= capture_data == 32'd0 ? 4'd1
                           : capture_data > 32'd15 ? 4'd15
                           : capture_data[3:0];
-    clamped_cell_limit   <= capture_data > 32'(REASSEMBLY_CELL_LIMIT_MAX) ? 7'(REASSEMBLY_CELL_LIMIT_MAX)
-                                                                         : capture_data[6:0];
+    clamped_cell_limit   <= capture_data > 32'(REASSEMBLY_CELL_LIMIT_MAX) ? 8'(REASSEMBLY_CELL_LIMIT_MAX)
+                                                                         : capture_data[7:0];
     clamped_l2tpv3_control <= {capture_data[3], capture_data[2:1] == 2'd3 ? COOKIE_EIGHT : capture_data[2:1],
                                capture_data[0]};
   end
@@ -347,7 +347,7 @@ module register_file
   logic [7:0]  hole_timeout;
   logic [15:0] steer_ethertype;
   logic [10:0] port_share;
-  logic [6:0]  reassembly_cell_limit;
+  logic [7:0]  reassembly_cell_limit;
   logic [15:0] l2tpv3_prefix;
   logic [3:0]  l2tpv3_enable;
   logic [3:0][1:0] l2tpv3_cookie_length;
@@ -402,8 +402,8 @@ module register_file
       hash_seed        <= 16'd0;
       hole_timeout     <= 8'd112;
       steer_ethertype  <= 16'h88B5;
-      port_share       <= 11'd320;
-      reassembly_cell_limit <= 7'(REASSEMBLY_CELL_LIMIT_MAX);
+      port_share       <= 11'(PORT_SHARE_RESET);
+      reassembly_cell_limit <= 8'(REASSEMBLY_CELL_LIMIT_MAX);
       l2tpv3_prefix    <= 16'd0;
       l2tpv3_enable    <= '0;
       l2tpv3_cookie_length <= '0;
@@ -646,7 +646,7 @@ module register_file
     if (select[SELECT_HOLE_TIMEOUT])     plain_value |= {24'd0, hole_timeout};
     if (select[SELECT_STEER_ETHERTYPE])  plain_value |= {16'd0, steer_ethertype};
     if (select[SELECT_PORT_SHARE])       plain_value |= {21'd0, port_share};
-    if (select[SELECT_REASSEMBLY_CELL_LIMIT]) plain_value |= {25'd0, reassembly_cell_limit};
+    if (select[SELECT_REASSEMBLY_CELL_LIMIT]) plain_value |= {24'd0, reassembly_cell_limit};
     if (select[SELECT_L2TPV3_SESSION_PREFIX]) plain_value |= {16'd0, l2tpv3_prefix};
     if (select[SELECT_L2TPV3_CONTROL])   plain_value |= {28'd0, l2tpv3_sublayer[l2tpv3_index],
                                                          l2tpv3_cookie_length[l2tpv3_index],

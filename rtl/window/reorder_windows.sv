@@ -1667,6 +1667,8 @@ module reorder_windows
     descriptor.epoch      <= out_map.epoch;
     descriptor.corrected  <= out_corrected;
     descriptor.length     <= out_length;
+    descriptor.start_offset <= '0;
+    descriptor.chain_cells  <= cell_count(out_length);
     descriptor.first_cell <= out_first;
     descriptor.queue      <= out_queue;
     descriptor.seq        <= out_seq;
