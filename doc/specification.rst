@@ -58,9 +58,18 @@ Rates and sizes
    * - Cells of a stored frame
      - ceil((8 + payload) / 64)
      - 1 for a minimum-size PPPoE frame, 26 at most
-   * - Cells in flight for 30 us at line rate
-     - 5.95 Mpps x 30 us x 1 cell, or 500 MB/s x 30 us / 64 bytes
-     - 179 to 235 (340 with partly filled cells)
+   * - Cells of a reassembled datagram
+     - tag, IP payload, pad and headers, unused ends of eight segments (Packet buffer budget)
+     - 31 for session data, 32 otherwise
+   * - Cells taken in 30 us at line rate
+     - 4 ports x 45 minimum-size frames x 2 cells
+     - 360
+   * - Reassembly unit work per fragment
+     - request 4, segment report 3, links, result and timer share (Unit rate)
+     - 11.75 cycles at most, against 15.1
+   * - Fragment answer latency
+     - 1 + 37 + 3 x 40 + 4 x 39 + 4 x 1 + 4 (Answer latency)
+     - 322 cycles, 3.58 us
    * - Longest frame on the wire
      - 1,600 bytes x 8 ns
      - 12.8 us
@@ -176,17 +185,74 @@ Packet buffer word and cell chain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The packet buffer holds 2,048 cells of eight 72-bit words. Word address
-``{cell[10:0], word[2:0]}``. Bits 63:0 hold eight bytes, first byte in 7:0. The
-eight sideband bits carry the frame end (bit 64, set on the last word of the
-frame) and the valid byte count less one of that word (bits 67:65). Bits 71:68
-are zero. The link of each cell to the next cell of its chain is kept in the
-link table of the packet buffer unit, written by the parser when it appends a
-cell and read back with every read of the cell's words.
+``{cell[10:0], word[2:0]}``. Bits 63:0 hold eight bytes, first byte in 7:0.
 
-A stored frame starts in word 0 of its first cell with the 8-byte steering tag,
-followed by the inner packet. Its stored length is 8 plus the packet length and
-its chain has ``ceil(length / 64)`` cells. Every chain is freed exactly once, as
-a request of first cell and cell count.
+.. list-table:: Sideband bits
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 64
+     - frame end
+     - Last word of the stored frame
+   * - 67:65
+     - count
+     - Valid bytes less one of the word, on the frame end word
+   * - 68
+     - segment end
+     - Last word of a segment that is not the last of its datagram (always a full word)
+   * - 71:69
+     - reserved
+     - Zero
+
+The link of each cell to the next cell of its chain is kept in the link table of
+the packet buffer unit and read back with every read of the cell's words. The
+parser writes it when it appends a cell. The reassembly unit writes the links
+that join the segments of a datagram.
+
+A stored frame starts in word 0 of its first cell with the 8-byte steering tag.
+The packet follows from word 1, starting ``start_offset`` bytes into it. Its
+stored length is 8 plus the packet length. An unfragmented frame has start
+offset 0 and a chain of ``ceil(length / 64)`` cells.
+
+A reassembled datagram is a chain of segments, one for each fragment, joined in
+offset order. Each segment was stored by the parser of its fragment's port in a
+chain of its own, from the start of that chain, so every segment begins on a
+word boundary that corresponds to a multiple of 8 bytes of the IP payload.
+
+.. list-table:: Segment layout
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Fragment
+     - Stored
+     - Start offset
+   * - First, session data
+     - Word 0 left for the tag. From word 1 the whole IP payload (total length less IHL x 4), from the UDP header or the L2TPv3 session ID on.
+     - Bytes from the IP payload start to the PPP payload (UDP and L2TP headers, or L2TPv3 session ID, cookie and sublayer, then 0xFF 0x03 if present and the protocol), 63 at most
+   * - First, not session data
+     - Word 0 left for the tag. From word 1 the pad of zero bytes, the frame from its Ethernet destination address through its IPv4 header and options (the header bytes), then its whole IP payload
+     - The pad, ``(8 - header bytes mod 8) mod 8``, which puts the IP payload on a word boundary
+   * - Later (offset above 0)
+     - From word 0 of its first cell, its IP payload only
+     - Not used
+
+Ethernet padding is never stored. Every fragment but the last carries a multiple
+of 8 bytes, so every segment but the last ends with a full word, which has bit
+68 set. The rest of that segment's last cell is unused, and the datagram
+continues in word 0 of the cell that the link of that cell names. The frame end
+bit and the count are set on the last word of the last segment only. The chain
+of a datagram therefore holds more cells than its length gives. The end report,
+the window entry and the descriptor carry the cell count of the chain
+(``chain_cells``, at most 32), and every free uses it. Every chain is freed
+exactly once, as a request of first cell and chain cells.
+
+The framer skips the start offset, takes the stored length less 8 bytes of
+packet, and follows each segment end to the next linked cell. Each output byte
+comes from one byte rotation by the start offset mod 8 with a carried word, which
+is exact because every segment starts at an IP payload offset that is a multiple
+of 8. An unfragmented frame (start offset 0, no segment end) leaves unchanged.
 
 Steering tag
 ~~~~~~~~~~~~
@@ -253,8 +319,8 @@ Steering tag
      - other (any other EtherType, outer IPv6, IPv4 that is neither UDP to the L2TP port nor L2TPv3 on a port where it is enabled, L2TP over UDP with T clear and a version other than 2, L2TPv3 over IP outside the session prefix, a third VLAN tag)
      - tag and whole frame
    * - 6
-     - outer IPv4 fragment of a UDP or L2TPv3 datagram that is not reassembled
-     - tag and whole frame
+     - outer IPv4 fragment of a UDP or L2TPv3 datagram that no reassembly takes, or a reassembled datagram that is not session data
+     - tag and whole frame, or for a reassembled datagram tag, the first fragment's Ethernet, VLAN and IPv4 headers as received, and the whole IP payload
    * - 7
      - reserved
      -
@@ -292,7 +358,11 @@ Steering tag
      - 63
 
 Exception frames carry class, queue, sequence number and access port. Their
-encapsulation, session index and protocol code are zero.
+encapsulation, session index and protocol code are zero. The access port of a
+reassembled datagram, session data or not, is the port of its completing
+fragment. The IPv4 header of a reassembled class 6 datagram is that of its
+first fragment, unchanged (MF set, the first fragment's total length), so the
+host takes the datagram's length from the frame.
 
 Output frame
 ~~~~~~~~~~~~
@@ -320,11 +390,14 @@ the input frame.
 Window entry and descriptor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A window entry holds first cell (11 bits), stored length (11 bits), dropped and
-corrected flags, the 8-bit tagging time in ticks of 16 core cycles and the state
-of its verdict and end report. The window unit documents its exact layout. A
-descriptor (``descriptor_t``) carries sequence number, queue, first cell,
-stored length, corrected flag and the 4-bit map epoch of its release.
+A window entry holds first cell (11 bits), stored length (11 bits), start
+offset (6 bits), chain cells (6 bits), dropped and corrected flags, the 8-bit
+tagging time in ticks of 16 core cycles and the state of its verdict and end
+report. The window unit documents its exact layout. A descriptor
+(``descriptor_t``) carries sequence number, queue, first cell, stored length,
+start offset, chain cells, corrected flag and the 4-bit map epoch of its
+release. An unfragmented frame carries start offset 0 and chain cells
+``cell_count(length)``, or the cells that its chain holds when it was cut.
 
 Session context
 ~~~~~~~~~~~~~~~
@@ -519,8 +592,8 @@ write applies from the next frame of the port. An open reassembly is not
 affected by a write. Its first fragment was parsed with the values at its own
 start, and its later fragments carry no L2TPv3 header. A fragment of protocol
 115 that starts while L2TPv3 is disabled is an IPv4 frame that is not UDP
-(class 5), so disabling L2TPv3 leaves the port's open L2TPv3 reassemblies to
-their timer.
+(class 5) and sends no fragment request, so an L2TPv3 datagram whose missing
+fragments arrive on a port where L2TPv3 has been disabled ends by its timer.
 
 An L2TPv3 session frame counts in ``L2TP_FRAMES`` with the L2TPv2 session frames,
 a control message and a frame outside the prefix in ``EXCEPTION_FRAMES``, and
@@ -552,8 +625,8 @@ is that of the interface specification.
      - 8 tag + 1,596 - 14 - 6 - 2
      - 1,582, 25 cells
 
-PPPoE still gives the longest stored frame, so the cells of a stored frame, the
-reassembly cell limit and the packet buffer budget are unchanged. At minimum
+PPPoE still gives the longest stored session frame, so L2TPv3 changes neither
+the cells of a stored frame nor the packet buffer budget. At minimum
 size an L2TPv3 frame with an 8-byte cookie, the sublayer and 0xFF 0x03 has a
 54-byte header (Ethernet, IPv4, 16 bytes of L2TPv3 and 4 bytes of PPP), which
 the parser must take within the 60.5 core cycles that a minimum-size frame lasts
@@ -585,17 +658,32 @@ Ordering and ownership
      - queue, sequence number, drop, corrected
    * - EndReport
      - parser to window
-     - queue, 16-bit sequence number, first cell, stored length, bad
+     - queue, 16-bit sequence number, first cell, stored length, start offset, chain cells, bad
    * - Accepted or Stale
      - window to parser
      - answer to the end report
+   * - FragmentRequest
+     - parser to reassembly unit
+     - key, offset, MF flag, payload length, and for a first fragment the session flag, start offset, header bytes and the tag request fields
+   * - Answer
+     - reassembly unit to parser
+     - store as a segment of entry e, store whole (class 6), or discard
+   * - SegmentReport
+     - parser to reassembly unit
+     - entry, first cell, last cell, cell count, bad, limit
+   * - SegmentAnswer or HandOff
+     - reassembly unit to parser
+     - nothing more to do, or the completed datagram: first cell, stored length, start offset, chain cells, session flag and tag request fields
+   * - DatagramResult
+     - parser to reassembly unit
+     - the handed-off datagram was granted its tag, or refused
 
 The rules are these.
 
-#. The parser writes no cell of a frame that is not taken by a reassembly before
-   its grant. On Refuse it discards the frame. A reassembled datagram is stored
-   before its grant (see Outer IPv4 fragments), and on Refuse the parser frees its
-   chain.
+#. The parser writes no cell of a frame before its grant, except the segment of
+   a fragment answered Store. On Refuse it discards the frame. A reassembled
+   datagram is stored before its grant (see Outer IPv4 fragments), and on Refuse
+   the parser frees its chain with its chain cells.
 #. An entry is ready when a good verdict and a good end report have both
    arrived. It is dropped when either is bad.
 #. Accepted passes ownership of the cell chain to the window. Stale, which is
@@ -604,6 +692,8 @@ The rules are these.
 #. A ready head entry is released to the descriptor queue of its worker port, and
    the framer owns the chain from then on. It frees the chain after reading it,
    or when it discards the descriptor for a stale epoch or for its port's share.
+   Every free of a chain that has passed an end report carries its chain cells,
+   and ``PORT_SHARE`` counts chain cells.
 #. A dropped head entry is released at once. When its end report was accepted,
    the release frees the chain. Otherwise the later end report is answered Stale.
 #. A head entry that is neither ready nor dropped and is older than the hole
@@ -618,6 +708,17 @@ The rules are these.
 #. A host context write or read is issued only when no lookup is in flight in the
    SRAM pipeline, so every lookup sees either the whole old or the whole new
    context and no word 3 write built from old words lands after a new context.
+#. The cells of a segment belong to the parser that stores it until the unit
+   has taken its segment report, and then to the unit. The unit frees the
+   reported segments of a dropped datagram, linked in offset order into one
+   chain, with one free request of first cell and total cells. A segment
+   reported for an entry that is already dropped is freed at its report with a
+   request of its own. At completion the chain belongs to the parser of the
+   completing fragment, which passes it to the window with an accepted end
+   report as it does any frame.
+#. Every fragment request gets exactly one answer, every Store answer exactly
+   one segment report, every segment report exactly one segment answer and every
+   hand-off exactly one datagram result.
 
 Queue remap
 ~~~~~~~~~~~
@@ -669,132 +770,394 @@ Outer IPv4 fragments
 
 An L2TPv2 or L2TPv3 datagram larger than the path MTU between the LAC and the
 card arrives as two or more outer IPv4 fragments, and only the first carries the
-L2TP and PPP headers. Each parser reassembles such datagrams itself, so that every frame
-of a subscriber reaches the subscriber's queue. A reassembled datagram takes its
-tag only when its last fragment has been stored, so it is ordered with the
-port's other frames by that time, and its window wait does not include the wire
-time of the frames between its fragments.
+L2TP and PPP headers. The fragments of one datagram can arrive in any order and
+on different access ports, because the aggregation network usually hashes a
+first fragment with its UDP ports and the later ones without them. A
+reassembly unit in ``core_clk``, shared by the four parsers, joins them, so that
+every frame of a subscriber reaches the subscriber's queue. The parser of each
+fragment's port stores the fragment as a segment, a cell chain of its own, and
+reports it to the unit. When the datagram is complete the unit links the
+segments in offset order and hands the chain to the parser of the completing
+fragment, which requests the tag. The datagram is therefore ordered with that
+port's frames at the time of its completion, and its window wait does not
+include the wire time of the frames between its fragments.
 
-.. list-table:: Reassembly limits, per access port
+.. list-table:: Reassembly limits
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - Open reassemblies
-     - 4
-   * - Cells held by open reassemblies
-     - ``REASSEMBLY_CELL_LIMIT``, 0 to 100, reset value 100 (four datagrams of 25 cells)
-   * - Reassembly timeout, from the decision on the first fragment
-     - 36 ticks of 256 core cycles, so it expires 99.6 to 102.4 us after the first fragment
+   * - Entries
+     - 32. Entries 4p to 4p + 3 are access port p's own, entries 16 to 31 are shared.
+   * - Segments of one datagram
+     - 8
+   * - Cells held by open reassemblies, per access port
+     - ``REASSEMBLY_CELL_LIMIT``, 0 to 128, reset value 128 (four datagrams of 32 cells)
+   * - Reassembly timeout, from the opening of the entry
+     - 36 ticks of 256 core cycles, due 99.6 to 102.4 us after the opening
+   * - Start offset of a session datagram
+     - 63 bytes
    * - Longest reassembled datagram
      - the frame it would have been unfragmented may not exceed ``MAX_FRAME_LENGTH``
 
 A fragment is an IPv4 frame with the MF flag set or a non-zero fragment offset.
-Fragments of protocol 17, and of protocol 115 on a port whose L2TPv3 enable bit is
-set when the fragment starts, take part in reassembly. An open reassembly is
-keyed by the outer source address, destination address, identification and
-protocol of such fragments. The protocol is held as one bit, 17 or 115, so an
-L2TPv2 and an L2TPv3 datagram of one LAC with equal identification stay apart.
-A fragment of any other protocol never matches a reassembly and is class 5.
-The parser decides on a fragment with a non-zero offset once its IP header and
-options have arrived, and on a first fragment at the decision point that the
-frame would have unfragmented.
+Fragments of protocol 17, and of protocol 115 on a port whose L2TPv3 enable bit
+is set when the fragment starts, take part in reassembly. A fragment of any
+other protocol is class 5. A reassembly is keyed by the outer source address,
+destination address, identification and protocol of its fragments. The
+protocol is held as one bit, 17 or 115, so an L2TPv2 and an L2TPv3 datagram of
+one LAC with equal identification stay apart. The parser decides on a fragment
+with a non-zero offset once its IP header and options have arrived, and on a
+first fragment at the decision point that the frame would have unfragmented.
 
-#. A first fragment (offset 0, MF set) of UDP to the L2TP port, or of L2TPv3
-   inside the session prefix, whose L2TP and PPP headers parse as a session data
-   or control frame (class 0 or 1) opens a
-   reassembly when one of the port's four entries is free, or else in place of the
-   lowest-numbered entry of a dropped reassembly. The parser keeps the tag request
-   fields of the first fragment (session index, key, class, protocol code), writes
-   no tag, and stores the packet from word 1 of a new chain's first cell, leaving
-   word 0 for the tag. The packet is the bytes after the PPP protocol, as for an
-   unfragmented frame. The first fragment is checked by rule 4 as a later fragment
-   is.
-#. A later fragment whose key matches an open reassembly and whose offset times
-   8 equals the IP payload bytes received so far is appended. Exactly its total
-   length less IHL x 4 bytes are appended, so its Ethernet and IP headers, options
-   and Ethernet padding are not stored. The bytes of a partly filled 64-bit word
-   at the end of a fragment are kept with the reassembly and written again, whole,
-   with the first bytes of the next fragment.
-#. When a fragment with MF clear completes the datagram, the parser requests the
-   tag with the fields of the first fragment. On the grant it writes the tag into
-   word 0 of the first cell and, once the packet buffer has taken that write,
-   sends the end report with the first cell and the stored length of the whole
-   datagram (8 plus the packet bytes up to the end of the last fragment's IP total
-   length). From then on the datagram is an ordinary frame of the window. A
-   refusal frees the chain.
-#. An open reassembly is dropped, its cells freed by the parser and counted once,
-   when its timer expires before the last fragment (``REASSEMBLY_TIMEOUTS``); when
-   a matching fragment has another offset (a gap, an overlap, a duplicate or
-   reverse order) or a fragment other than the last carries a payload that is not
-   a multiple of 8 bytes (``REASSEMBLY_ORDER_DROPS``); when its next cell would
-   pass the port's cell limit, or when the frame it would have been unfragmented
-   (the first fragment's Ethernet, VLAN and IP headers, the whole IP payload and 4
-   FCS bytes) would exceed ``MAX_FRAME_LENGTH`` as it is at the fragment's decision
-   (``REASSEMBLY_LIMIT_DROPS``); when a fragment is bad (a MAC error in its status
-   word, shorter than its IP total length, aborted by a flush or a start word
-   inside it); when a fragment finds no free cell (``NO_CELL_DROPS`` as well); and
-   when the datagram's tag is refused. Every drop counts ``REASSEMBLY_DROPS``.
-#. A dropped reassembly keeps its entry, without cells, until a matching
-   fragment with MF clear or its timer ends it, or a new first fragment takes its
-   entry. Matching fragments in between are taken and discarded, so the rest of a
-   dropped datagram never reaches the exception queue. A fragment with MF clear
-   that causes an order drop ends the entry at once. The timer of a dropped entry
-   counts nothing.
-#. Every other UDP or L2TPv3 fragment is an exception frame of class 6, stored
-   whole: a fragment that matches no open reassembly (a duplicate last fragment
-   after the datagram completed is one), a first fragment when all four entries
-   hold open reassemblies, a first fragment that is not UDP to the L2TP port or
-   whose L2TP header is of class 3 or 5, a first L2TPv3 fragment of session ID 0
-   or outside the session prefix, and a first L2TPv3 fragment inside the prefix
-   whose IP payload (total length less IHL x 4) is shorter than its session ID,
-   cookie and sublayer and four bytes of PPP header. The last test comes before
-   the PPP tests. It is made on lengths alone, because the payload of every
-   fragment but the last is a multiple of 8 bytes, and such a payload holds the
-   header with the two-byte PPP header exactly when it holds it with the
-   four-byte one. The host receives these but cannot always
-   rebuild the datagram. When the last fragment arrives before the first, the last
-   is class 6 and the first opens a reassembly that times out. A first fragment
-   that is a PFC drop, or a malformed drop because it ends before its PPP protocol
-   or its PPP frame starts with 0xFF not followed by 0x03, is dropped as an
-   unfragmented frame is, and its later fragments are class 6. These rules are
-   the same for L2TPv2 and L2TPv3 fragments.
-#. The timer counts ticks of a free-running counter of 256 core cycles and stops
-   when the last fragment has been taken, so a complete datagram waiting for its
-   tag (for example while ``tagger_pause`` is set) is never dropped by the timer. A
-   fragment that has been taken is always stored whole. An entry whose timer runs
-   out while one of its fragments is being stored expires when that fragment has
-   been stored. A fragment decided in the very cycle in which the timer ends its
-   open reassembly is taken and discarded, because the reassembly's cells are
-   freed first. It is counted in ``REASSEMBLY_EXPIRED_FRAGMENTS`` (counter 124).
-   The same fragment decided one cycle earlier is stored, and one cycle later it
-   is class 6.
-#. A core reset ends every reassembly without a count. Cells are not freed one by
-   one, because the free list is set up again. A receive clock loss drops only the
-   reassembly of a fragment in progress, which is aborted by the flush. The others
-   end by their own rules.
+Requests and answers
+^^^^^^^^^^^^^^^^^^^^
 
-Cells of a reassembly are owned by the parser from the first write until the
-end report of the datagram is answered, and they count against the port's
-``REASSEMBLY_CELL_LIMIT`` until then. The limit is checked at every cell that a
-reassembly takes, so a new value applies from the next take, and cells already
-held stay. A limit of 0 drops every reassembly at its first cell. The store side
-of the parser handles a datagram's tag request, tag word and end report as it
-handles any frame, while the receive side goes on up to four frames ahead.
-Incomplete reassemblies still expire while ``tagger_pause`` is set, so a hash
-seed change that lasts longer than the timeout loses the datagrams that are
-incomplete at its start.
+At the decision of every fragment that takes part, the parser sends the unit a
+fragment request and waits for the answer before it stores any byte of the
+fragment. A first fragment that is a PFC drop, or a malformed drop because it
+ends before its PPP protocol or its PPP frame starts with 0xFF not followed by
+0x03, sends no request and is dropped as an unfragmented frame is.
 
-The counters are listed in the interface specification. ``REASSEMBLY_FRAGMENTS``
-counts every fragment taken by an open or dropped reassembly, and it takes the
-place of ``PPPOE_FRAMES``, ``L2TP_FRAMES``, ``EXCEPTION_FRAMES`` (of which
-``FRAGMENTS`` is a part), ``PFC_DROPS``, ``MALFORMED_DROPS`` and ``REFUSED`` for
-those frames in the sum of frame outcomes that ``RX_FRAMES`` counts. A
-reassembled datagram counts ``REASSEMBLED`` and not ``L2TP_FRAMES``. A refused
-datagram counts ``REASSEMBLY_DROPS`` and not ``REFUSED``. A fragment counted in
-``REASSEMBLY_EXPIRED_FRAGMENTS`` has been taken, so it is part of
-``REASSEMBLY_FRAGMENTS`` as ``FRAGMENTS`` is part of ``EXCEPTION_FRAMES``, and the
-counter is not a term of that sum.
+.. list-table:: Fragment request
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Field
+     - Content
+   * - key
+     - source address, destination address, identification, protocol bit (1 for 115), 81 bits
+   * - offset
+     - fragment offset in units of 8 bytes
+   * - more
+     - MF flag
+   * - payload length
+     - IP total length less IHL x 4
+   * - session
+     - first fragment only. 1 when the fragment is session data (below), 0 otherwise.
+   * - start offset
+     - first fragment only. Session data: the bytes from the IP payload start to the PPP payload. Otherwise the pad, ``(8 - header bytes mod 8) mod 8``.
+   * - header bytes
+     - first fragment only. Ethernet, VLAN and IPv4 header bytes, options included.
+   * - tag request fields
+     - first fragment of session data only. Session index, key, class, encapsulation and protocol code, as the frame would request them unfragmented.
+
+A first fragment is session data when its headers parse as a session frame of
+class 0 or 1 (UDP to the L2TP port with an L2TPv2 data header, or L2TPv3 inside
+the session prefix) and its start offset is at most 63 bytes. Every other first
+fragment that takes part is not session data: an L2TP control message, UDP to
+another port, L2TP over UDP with T clear and a version other than 2, L2TPv3 of
+session ID 0 or outside the session prefix, a first L2TPv3 fragment whose IP
+payload is shorter than its session ID, cookie, sublayer and four bytes of PPP
+header, and a session frame whose start offset would exceed 63 (an L2TPv2
+header with more than 37 bytes of offset padding). The length test on L2TPv3
+comes before the PPP tests. It is made on lengths alone, because the payload of
+every fragment but the last is a multiple of 8 bytes, and such a payload holds
+the header with the two-byte PPP header exactly when it holds it with the
+four-byte one.
+
+.. list-table:: Answers
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Answer
+     - The parser
+   * - Store, entry e
+     - stores the fragment as a segment (Packet buffer word and cell chain) and then sends exactly one segment report for entry e
+   * - Whole
+     - stores the fragment whole as an exception frame of class 6, as an unreassembled fragment
+   * - Discard
+     - takes the fragment and discards its bytes
+
+Entries
+^^^^^^^
+
+An entry is free, open or dropped. The unit works on one job at a time, a
+fragment request, a segment report, a datagram result or a timer expiry, so two
+fragments of a new datagram that reach it in the same cycle open one entry and
+not two. It answers a request by these rules.
+
+#. The key is compared with every open or dropped entry, whatever port opened
+   it. A request that matches no entry opens one, whether it is a first or a
+   later fragment. It takes the lowest-numbered free entry of its port's own
+   four, or else the lowest-numbered free shared entry, or else the
+   lowest-numbered dropped entry with no pending segment, the port's own before
+   the shared ones. When none is left the answer is Whole and no entry changes.
+#. A request that matches a dropped entry is answered Discard.
+#. A request to an open entry, or one that opens an entry, drops the datagram
+   and is answered Discard when the fragment overlaps or duplicates any segment
+   already answered Store, pending or reported, when it would be the ninth,
+   when it has MF clear and the entry already knows another end, when it ends
+   beyond the known end, when it has MF clear and ends before a segment already
+   answered Store, or when it has MF set and a payload that is not a multiple of
+   8 bytes. These are overlap drops.
+#. It also drops the datagram and is answered Discard when the frame that the
+   datagram would have been unfragmented must exceed ``MAX_FRAME_LENGTH`` as it
+   is at the request: the end of the fragment, plus the header bytes of the
+   first fragment, or 34 (the shortest Ethernet and IPv4 headers) while the
+   first fragment has not been answered, plus 4 bytes of FCS. This is a limit
+   drop. It keeps every segment of an entry within the longest datagram, so the
+   reported cells of an entry never exceed 32.
+#. Otherwise the answer is Store. The unit keeps the segment (offset, length,
+   port) in offset order as pending until its report. A parser's reports come
+   in the order of its Store answers.
+
+A request that opens an entry and fails rule 3 or 4 leaves the entry dropped,
+so that the rest of the datagram is discarded. Every drop is counted once.
+
+A segment report is taken by these rules.
+
+#. A good report for an open entry makes its segment reported and adds its
+   cells to ``held_cells`` of the reporting port.
+#. A bad report for an open entry drops the datagram. The report is bad when
+   the fragment had a MAC error in its status word, was shorter than its IP
+   total length, was aborted by a flush or a start word, found no free cell, or
+   was stopped by the cell limit (``limit`` set).
+#. A report for a dropped entry frees its segment with a free request of its
+   own, unless it holds no cell.
+#. The report that leaves an open entry holding its first and last fragment,
+   every segment answered Store reported, and segments that cover the IP payload
+   without a gap completes the datagram. The unit then writes the link of the
+   last cell of each segment to the first cell of the next, in offset order (at
+   most seven links), and answers the report with the hand-off only after the
+   packet buffer has taken the last of them. The entry is free from the answer
+   on, and the cells of the datagram leave ``held_cells`` of every port that
+   reported them.
+
+When a datagram is dropped while its entry is open, its cells leave
+``held_cells``, its reported segments are linked in offset order and freed with
+one free request (first cell of the first segment, total cells), and a segment
+still pending is freed at its report. The entry stays dropped until its timer
+has ended and no segment is pending, and is then free.
+
+The timer of an entry counts ticks of a free-running counter of 256 core cycles
+from the opening and is due at the 36th tick. The unit serves a due entry as a
+timer job when no parser job waits (Answer latency). An open entry is then
+dropped by its timer. A dropped entry becomes free, at once or at the report of
+its last pending segment. Completion stops the timer, so a complete datagram
+waiting for its tag (for example while ``tagger_pause`` is set) is never dropped
+by it. A segment reported for an entry that its timer dropped while the segment
+was stored is freed and counted in ``REASSEMBLY_EXPIRED_FRAGMENTS``.
+
+A core reset ends every entry without a count. Cells are not freed one by one,
+because the free list is set up again. A receive reset of any port, a clock loss
+among them, aborts only the fragment that the port's parser is receiving. When
+that fragment was answered Store its segment is reported bad, which drops its
+datagram whichever port opened the entry. Fragments that the parser had decided
+before the reset are stored as usual, and the other entries end by their own
+rules.
+
+Storing, limit and hand-off
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The parser stores a segment as the segment layout of Packet buffer word and cell
+chain gives, exactly its total length less IHL x 4 bytes of IP payload, so its
+Ethernet padding is never stored. The cells of a segment are linked by the
+parser as it appends them. At every cell that a segment takes, the parser checks
+
+.. code-block:: none
+
+   held_cells[p] + cells of this segment, the new one included > REASSEMBLY_CELL_LIMIT
+
+and when it would pass, the segment stops storing and is reported bad with
+``limit`` set. The store side waits for the segment answer before it starts its
+next frame, so ``held_cells`` always includes every segment that the port has
+reported. A new limit applies from the next cell, and cells already held stay.
+A limit of 0 drops every reassembly at the first cell of a segment.
+
+After a hand-off the parser does for the datagram what it does for a frame. A
+session datagram requests its tag with the tag request fields of its first
+fragment, and any other datagram requests an exception tag of class 6. The
+parser writes the tag word into word 0 of the first cell and, once the packet
+buffer has taken that write, sends the end report with the first cell, stored
+length, start offset and chain cells of the hand-off. A refusal frees the chain
+(first cell, chain cells). The parser then sends one datagram result, granted or
+refused, in the cycle in which the grant or the refusal arrives.
+
+.. list-table:: Hand-off
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Field
+     - Value
+   * - first cell
+     - first cell of the segment at offset 0
+   * - stored length
+     - session data: 8 + IP payload - start offset. Otherwise: 8 + header bytes + IP payload.
+   * - start offset
+     - that of the first fragment's request
+   * - chain cells
+     - sum of the segments' cell counts, 32 at most (Packet buffer budget)
+   * - session, tag request fields
+     - those of the first fragment's request
+
+The tagger passes the port of the requesting parser to the lookup, so the
+context's access port is compared with the port of the completing fragment. A
+session whose datagrams can complete on a port other than that of its context,
+as every session behind a link aggregation group can, must have the any-port
+flag set.
+
+Datagrams that are not session data
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A later fragment that arrives before the first opens an entry without knowing
+whether its datagram is session data. A first fragment that is not session data
+is therefore stored whole behind its pad and opens or joins an entry like any
+first fragment. The completed datagram goes to the exception queue as one frame
+of class 6: the tag, the first fragment's Ethernet, VLAN and IPv4 headers with
+options as received, and the whole IP payload, with the pad as its start offset.
+The host thus receives every completed datagram whole, session data or not. A
+first fragment that is Whole, because no entry is left, keeps the class 6 of an
+unreassembled fragment.
+
+Answer latency
+^^^^^^^^^^^^^^
+
+Requests, segment reports and results are registered in the parser and again in
+the unit. The unit takes parser jobs round robin over twelve sources, in the
+order result, segment report and request of parser 0, then of parser 1, 2 and 3,
+starting after the source served last. A timer job starts only in a cycle in
+which no parser job waits, and once started it runs to its end. The packet
+buffer takes a link of the unit at least once in any five consecutive cycles,
+and the unit offers its next link in the cycle after one is taken, so a link
+costs at most five cycles. A free request goes into the unit's free queue in one
+cycle (Free paths).
+
+.. list-table:: Jobs of the reassembly unit
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - Job
+     - Cycles
+     - At most
+   * - Request
+     - 4, answer in the fourth
+     - 4
+   * - Request that drops an open entry of k reported segments
+     - 4 + 5 (k - 1) + 1
+     - 40
+   * - Segment report
+     - 3, answer in the third
+     - 3
+   * - Segment report that completes a datagram of n segments
+     - 3 + 5 (n - 1), hand-off in the last
+     - 38
+   * - Segment report that drops an open entry of k segments (bad)
+     - 3 + 5 (k - 1) + 1
+     - 39
+   * - Segment report for a dropped entry
+     - 3 + 1
+     - 4
+   * - Datagram result
+     - 1
+     - 1
+   * - Timer job, dropped entry
+     - 2
+     - 2
+   * - Timer job, open entry of k reported segments
+     - 2 + 5 (k - 1) + 1
+     - 38
+
+A request waits longest when a timer job of 38 cycles has just started and
+each of the eleven other sources holds its longest job. Each parser has at most
+one job of each kind waiting, so that is three requests of 40 cycles, four
+segment reports of 39 and four results of 1 cycle, 280 cycles. With one cycle
+to reach the unit's register, 37 cycles of the timer job and the four cycles of
+its own job, the answer follows its request by at most
+
+.. code-block:: none
+
+   1 + 37 + 3 x 40 + 4 x 39 + 4 x 1 + 4 = 322 cycles (3.58 us)
+
+While it waits, the parser's receive side goes on taking the fragment's words
+into its receive ring, and only the decision of the port's next fragment waits
+for the answer. A port delivers at most one 4-byte word every 32 ns, 2.88 core
+cycles, so even a receive side that stopped for the whole 322 cycles would
+leave at most 112 words in the receive FIFO, of the 504 that it holds before
+it cuts a frame. The waits do not add up. At line rate two fragments of one
+port are at least 60.5 cycles apart, and the unit's work over time is at most
+11.75 cycles a fragment (Unit rate), 47 cycles for one fragment of each of the
+four ports. A wait of 322 cycles needs seven datagrams of eight segments
+gathered in the sources at once, 56 fragments or 847 cycles of line rate, and
+the parser takes its backlog back at 1.88 words a cycle, 112 words in 60
+cycles.
+
+Timer jobs share the unit's spare cycles. Thirty-two entries that fall due in
+one tick need at most 32 x 38 = 1,216 cycles (13.5 us). With minimum-size
+fragments at line rate on all four ports the parser jobs take at most 78 % of
+the cycles, so the last of those expiries is served within about 62 us of its
+tick, and without fragment traffic within 13.5 us.
+
+Unit rate
+^^^^^^^^^
+
+Minimum-size fragments on all four ports bring one fragment every 15.1 core
+cycles. A minimum-size fragment is a 64-byte frame with a 24-byte IP payload
+(26 for the last), so a datagram of eight such fragments carries at most 194
+bytes. The unit's work for a datagram is counted per fragment, request and
+answer, segment report, and its share of the link writes, frees, hand-off and
+result. A datagram of eight fragments has the most links.
+
+.. list-table:: Unit cycles of a datagram of eight fragments
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Work
+     - Completed
+     - Dropped by its timer
+   * - Eight requests and answers
+     - 32
+     - 32
+   * - Eight segment reports and answers
+     - 24
+     - 24
+   * - Seven link writes
+     - 35
+     - 35
+   * - Hand-off
+     - in the last report
+     - none
+   * - Datagram result
+     - 1
+     - none
+   * - Timer job and free request
+     - none
+     - 3
+   * - Total
+     - 92
+     - 94
+   * - Per fragment
+     - 11.5
+     - 11.75
+
+A datagram of n fragments needs 12n - 4 cycles when completed and 12n - 2 when
+its timer drops it, so fewer fragments cost less per fragment. A datagram
+dropped at a request or a bad report costs at most as much as one dropped by its
+timer, and a discarded fragment costs a request of 4 cycles. At most 11.75 of
+the 15.1 cycles of a fragment are used, which leaves 3.35 cycles (22 %) for
+timer jobs and bursts.
+
+Counters
+^^^^^^^^
+
+The counters are listed in the interface specification. The unit counts every
+reassembly counter, and the parsers count none of them. A fragment answered
+Store or Discard counts ``REASSEMBLY_FRAGMENTS`` on the port where it arrived,
+and it takes the place of ``PPPOE_FRAMES``, ``L2TP_FRAMES``,
+``EXCEPTION_FRAMES``, ``PFC_DROPS``, ``MALFORMED_DROPS`` and ``REFUSED`` for
+that frame in the sum of frame outcomes that ``RX_FRAMES`` counts. A fragment
+answered Whole counts ``EXCEPTION_FRAMES`` and ``FRAGMENTS`` like any class 6
+frame. A datagram counts ``REASSEMBLED`` on the port of completion when it is
+granted its tag, and neither ``L2TP_FRAMES`` nor ``EXCEPTION_FRAMES``. A refused
+datagram counts ``REASSEMBLY_DROPS`` on that port and not ``REFUSED``. Every
+other drop counts ``REASSEMBLY_DROPS`` once, on the port of the request or
+report that caused it, or for a timer drop on the port that opened the entry.
+A fragment counted in ``REASSEMBLY_EXPIRED_FRAGMENTS`` has been answered Store,
+so it is part of ``REASSEMBLY_FRAGMENTS`` and the counter is not a term of that
+sum.
+
+Outcomes
+^^^^^^^^
 
 .. list-table:: Outcome of each fragment case
    :header-rows: 1
@@ -802,41 +1165,53 @@ counter is not a term of that sum.
 
    * - Case
      - Outcome
-   * - Two or three fragments in order, with or without other frames between them
-     - One frame delivered, tagged at the last fragment, ``REASSEMBLED``
-   * - Last fragment before the first
-     - The last is class 6 and delivered to the exception queue, the first times
-       out (``REASSEMBLY_TIMEOUTS``)
-   * - A missing, duplicate or overlapping fragment
-     - Dropped at the fragment with the wrong offset (``REASSEMBLY_ORDER_DROPS``),
-       the rest of the datagram taken and discarded
-   * - A first fragment while four reassemblies are open
-     - Class 6
-   * - A reassembly cell beyond the port's ``REASSEMBLY_CELL_LIMIT``
-     - The reassembly that needs it is dropped (``REASSEMBLY_LIMIT_DROPS``)
-   * - Four interleaved datagrams of full size at the reset value of ``REASSEMBLY_CELL_LIMIT``
+   * - Two to eight fragments, in any order, on one or several ports, with or without other frames between them
+     - One frame delivered, tagged at the completing fragment on its port, ``REASSEMBLED`` on that port
+   * - Later fragments first, on one port or several
+     - The first of them opens the entry, and the datagram is joined at its last segment report
+   * - First fragments on one port and later ones on another, more datagrams ahead than a port has own entries
+     - Every datagram joined while shared entries are left (up to 20 open entries for one port)
+   * - A fragment when no own or shared entry is free and no dropped entry without a pending segment is left
+     - Whole, class 6 (``FRAGMENTS``)
+   * - A first fragment that is not session data, in any position
+     - The datagram delivered whole to the exception queue as class 6, ``REASSEMBLED``
+   * - An overlapping or duplicate fragment, a ninth fragment, a second last fragment with another end, a fragment beyond the known end, a payload not a multiple of 8 bytes with MF set
+     - Dropped at that fragment (``REASSEMBLY_OVERLAP_DROPS``), its reported segments freed, the rest of the datagram discarded until the timer ends
+   * - A datagram whose unfragmented frame would exceed ``MAX_FRAME_LENGTH``
+     - Dropped at the first fragment that shows it (``REASSEMBLY_LIMIT_DROPS``)
+   * - A segment cell beyond the port's ``REASSEMBLY_CELL_LIMIT``
+     - The datagram of that segment dropped at its report (``REASSEMBLY_LIMIT_DROPS``)
+   * - Four interleaved full-size datagrams on one port at the reset value of ``REASSEMBLY_CELL_LIMIT``
      - Four frames delivered, ``REASSEMBLED``
-   * - A fragment decided in the cycle in which its reassembly expires
-     - Taken and discarded, the reassembly dropped (``REASSEMBLY_TIMEOUTS``,
-       ``REASSEMBLY_EXPIRED_FRAGMENTS``)
-   * - A datagram whose unfragmented frame exceeds ``MAX_FRAME_LENGTH``
-     - Dropped at the fragment that passes the limit (``REASSEMBLY_LIMIT_DROPS``)
-   * - No last fragment within the timeout
-     - Dropped (``REASSEMBLY_TIMEOUTS``), later fragments class 6
-   * - A bad or flushed fragment, no free cell, a refused tag
-     - Dropped (``REASSEMBLY_DROPS`` only, and ``NO_CELL_DROPS`` for no cell)
-   * - Receive clock loss inside a fragment
-     - That reassembly dropped as a bad fragment, the port's others go on
+   * - No completion within the timeout
+     - Dropped by the timer (``REASSEMBLY_TIMEOUTS``, ``REASSEMBLY_DROPS`` on the opening port). A fragment of it that arrives later opens a new entry, which times out in turn.
+   * - A fragment answered Store whose entry the timer drops while the segment is stored
+     - The segment freed at its report (``REASSEMBLY_EXPIRED_FRAGMENTS``)
+   * - A bad or flushed fragment, or a fragment that finds no free cell
+     - Dropped at its report (``REASSEMBLY_DROPS`` on its port, and ``NO_CELL_DROPS`` for no cell)
+   * - A refused tag
+     - The parser frees the chain (``REASSEMBLY_DROPS`` on the port of completion)
+   * - A duplicate fragment after its datagram completed
+     - Opens an entry of its own, which times out
+   * - A PFC or malformed first fragment
+     - Dropped as unfragmented. Its later fragments open an entry that times out.
+   * - Receive reset of any port inside a fragment answered Store
+     - That datagram dropped as a bad fragment, whatever port opened it. Every other entry goes on.
    * - Core reset
-     - Every reassembly ends, the counters are cleared
+     - Every entry ends, the counters are cleared
 
-Two limits follow from the per-port table. Fragments of one datagram that arrive
-on different access ports are not reassembled. The first fragment times out and
-the others reach the exception queue as class 6, so such a datagram does not reach
-the subscriber's core. A datagram of full size, 1,600 bytes unfragmented, holds
-25 cells, so at the reset value of ``REASSEMBLY_CELL_LIMIT`` four of them can be
-open on one port at once, as many as the table has entries, and the cell limit
-drops none. A limit below 100 drops the reassembly whose next cell would pass it.
+Fragments of one datagram are joined across ports and in any order. A datagram
+is lost when more than eight fragments carry it, when its unfragmented frame
+would exceed ``MAX_FRAME_LENGTH``, when it does not complete within the
+timeout, or when no entry is left for its first arriving fragment, in which
+case that fragment and each later one that finds no entry reach the exception
+queue as class 6. A port holds at most ``REASSEMBLY_CELL_LIMIT`` cells of open
+reassemblies, so at the reset value four full-size datagrams of 32 cells can be
+open on one port at once, and a lower limit drops the datagram whose segment
+would pass it. Session data whose start offset exceeds 63 bytes reaches the host
+whole as class 6. Incomplete reassemblies still expire while ``tagger_pause`` is
+set, so a hash seed change that lasts longer than the timeout loses the
+datagrams that are incomplete at its start.
 
 Packet buffer budget
 ~~~~~~~~~~~~~~~~~~~~
@@ -845,20 +1220,72 @@ The 2,048 cells of the packet buffer are held by the descriptor queues of the
 worker ports, by the frames between tagging and release, and by the open
 reassemblies of the access ports. The descriptor queue of a worker port holds at
 most ``PORT_SHARE`` cells and the reassemblies of an access port at most
-``REASSEMBLY_CELL_LIMIT`` cells. The frames in the windows need at most 340 cells
-(Rates and sizes). No frame can find the free list empty while
+``REASSEMBLY_CELL_LIMIT`` cells.
+
+A reassembled datagram holds the most cells. Its IP payload is at most
+``MAX_FRAME_LENGTH`` less 4 FCS bytes and the header bytes, 1,600 - 4 - 34 =
+1,562 bytes. Its chain holds the 8-byte tag word and, when it is not session
+data, the pad and the header bytes, which with the IP payload make at most
+1,596 + 7 = 1,603 bytes. Each segment starts a cell of its own. Every segment
+but the last holds a multiple of 8 bytes, the tag word of the first counted, so
+its last cell leaves at most 56 bytes unused, and the last segment leaves at
+most 63.
+
+.. list-table:: Cells of a full-size datagram in eight segments
+   :header-rows: 1
+
+   * - Datagram
+     - Bytes with the unused ends of the cells
+     - Cells
+   * - Session data
+     - 8 + 1,562 + 7 x 56 + 63 = 2,025
+     - 31 (32 cells are 2,048 bytes)
+   * - Not session data
+     - 8 + 1,603 + 7 x 56 + 63 = 2,066
+     - 32 (33 cells are 2,112 bytes)
+
+The limit drop of Outer IPv4 fragments keeps every segment of an entry within
+these bytes, so the reported segments of a dropped entry also hold 32 cells at
+most, and every free request carries at most 32 cells.
+
+The frames in the windows were tagged at most 30 us before, which is the window
+wait bound. A frame of f bytes on the wire, FCS included, stores at most f + 11
+bytes (8 tag bytes, up to 7 pad bytes of a first fragment that is not session
+data, and f - 4 delivered bytes), so ``ceil((f + 11) / 64)`` cells in (f + 20) x
+8 ns. A minimum-size frame is the worst case at 2 cells in 672 ns, and so is
+already a minimum-size exception frame of 68 stored bytes. A 118-byte frame
+takes 3 cells in 1,104 ns, and every longer frame fewer cells per wire time. A
+port at line rate decides at most 45 frames in 30 us (30 / 0.672 = 44.6), so
+the cells taken in any 30 us are at most
 
 .. code-block:: none
 
-   4 x PORT_SHARE + 340 + 4 x REASSEMBLY_CELL_LIMIT <= 2,048
-   PORT_SHARE + REASSEMBLY_CELL_LIMIT <= 427
+   W = 4 ports x 45 frames x 2 cells = 360
+
+An unfragmented frame takes its cells after its tag, so the cells of unfragmented
+frames in the windows are part of W. A reassembled datagram takes its cells
+before its tag, as segments that count against the limits of the ports that
+stored them until its completion, and its tag follows the completion. Every
+cell that a window frame or an open reassembly holds at a time t was therefore
+either taken after t - 30 us, or held at t - 30 us by an open reassembly. The
+windows and the open reassemblies together hold at most W + 4 x
+``REASSEMBLY_CELL_LIMIT`` cells, because a datagram's cells move from the
+reassembly limits to the window at its completion. A completed datagram waits
+for its tag only behind the tagger's arbitration, or while ``tagger_pause`` is
+set, when no frame is tagged and the windows empty, and at most one datagram a
+parser waits. No frame can find the free list empty while
+
+.. code-block:: none
+
+   4 x PORT_SHARE + 360 + 4 x REASSEMBLY_CELL_LIMIT <= 2,048
+   PORT_SHARE + REASSEMBLY_CELL_LIMIT <= 422
 
 One access port commonly carries several LACs behind a switch. A LAC whose path
 MTU is 1,500 bytes fragments every full-size L2TP frame, and the fragments of its
 datagrams interleave with those of the other LACs. ``REASSEMBLY_CELL_LIMIT``
-therefore resets to 100, four datagrams of 25 cells, the most that the four table
-entries can hold. The rule then allows ``PORT_SHARE`` up to 327, and it resets to
-320, which leaves 28 cells spare.
+therefore resets to 128, four datagrams of 32 cells, the most that a port's own
+four entries can hold. The rule then allows ``PORT_SHARE`` up to 294, its reset
+value, and the budget is full at reset.
 
 .. list-table:: Packet buffer budget at the reset values
    :header-rows: 1
@@ -866,25 +1293,73 @@ entries can hold. The rule then allows ``PORT_SHARE`` up to 327, and it resets t
    * - User
      - Cells
    * - Descriptor queues of four worker ports at ``PORT_SHARE``
-     - 4 x 320 = 1,280
-   * - Frames in the windows for 30 us at line rate, partly filled cells
-     - 340
+     - 4 x 294 = 1,176
+   * - Frames tagged in the last 30 us at line rate, minimum-size frames of 2 cells
+     - 360
    * - Open reassemblies of four access ports at ``REASSEMBLY_CELL_LIMIT``
-     - 4 x 100 = 400
+     - 4 x 128 = 512
    * - Total
-     - 2,020 of 2,048
+     - 2,048 of 2,048
 
 The card does not enforce the rule, so that a host can give the descriptor
 queues more room where fragments are rare. When the two registers are set beyond
 it, the free list can run empty and the card then drops frames, but it does not
 stall and loses no cell. A frame that waits 32 cycles for a cell is cut, reported
-bad and counted as ``NO_CELL_DROPS``. A fragment that finds no cell drops its
-reassembly (``REASSEMBLY_DROPS`` and ``NO_CELL_DROPS``). No unit waits longer
-than that for a cell, and every holder gives its cells back without needing
-another cell: the framer when it sends or tail-drops a frame, the window at the
-release, and the parser when a datagram's end report is answered or a reassembly
-is dropped, at the latest at its timeout. Every chain is still freed exactly
-once.
+bad and counted as ``NO_CELL_DROPS``. A fragment that finds no cell is reported
+bad, which drops its datagram (``REASSEMBLY_DROPS`` and ``NO_CELL_DROPS``). No
+unit waits longer than that for a cell, and every holder gives its cells back
+without needing another cell: the framer when it sends or tail-drops a frame,
+the window at the release, the parser when a datagram's end report is answered
+stale or its tag refused, and the reassembly unit when a datagram is dropped,
+at the latest at its timeout.
+
+Free paths
+~~~~~~~~~~
+
+Every chain is freed exactly once, by its owner at that time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Requester
+     - Frees
+     - Waiting requests
+   * - Parser p (0 to 3)
+     - a chain whose end report was answered Stale, a refused datagram
+     - one, in the free request register
+   * - Framer w (4 to 7)
+     - a sent frame, a tail drop, a stale epoch, a fence discard
+     - the sent frame, and tail drops in a FIFO of 512
+   * - Windows (8)
+     - a dropped or hole release whose end report was accepted
+     - FIFO of 2,048
+   * - Reassembly unit (9)
+     - the reported segments of a dropped datagram, linked, and each segment reported for a dropped entry
+     - free queue of 64
+
+The packet buffer takes one request from each requester's slot in turn and
+walks its chain one cell every second cycle. A request holds at most 32 cells,
+so its walk takes at most 2 x 32 + 2 = 66 cycles, and the slot of any requester
+is taken within the walk in progress and those of the nine other requesters,
+10 x 66 = 660 cycles (7.3 us). The walk frees 45 M cells/s, against at most
+11.9 M cells/s that the four ports can store (2 cells in 672 ns each).
+
+The window's FIFO cannot fill, because every queued request holds at least one
+of the 2,048 cells and a chain of no cells is not queued. The unit's free queue
+must hold the requests of every entry dropped at once and of the segments
+pending in them. Thirty-two entries that fall due in one tick give one request
+each, because their reported segments are linked first, where one request a
+segment would give 32 x 8 = 256. A parser sends a fragment request only while
+its four start records have room, so it holds at most five fragments answered
+Store and not yet reported (four records and the frame being stored), 20 for
+the four parsers, and each gives a request of its own at its report. That is 32
++ 20 = 52 requests, which the queue of 64 holds while the packet buffer takes
+none of them. A job that must push a free request waits while the queue is
+full, so no request is lost. The cells of a dropped datagram leave the port
+limits at the drop and wait for the walk outside the budget, as the cells of
+every free path do. The walk's rate, 3.8 times the rate at which the ports can
+store, keeps that wait short.
 
 Unit interfaces
 ---------------
@@ -927,12 +1402,36 @@ is high, and the receiver must always take it.
    * - Parser to packet buffer (``link_cell``, ``link_next``)
      - valid
      - Records the chain link, always taken
+   * - Reassembly unit to packet buffer (``link_cell``, ``link_next``)
+     - valid, ready
+     - Joins two segments. ``link_ready`` is high at least once in any five consecutive cycles, and a link taken is in both link tables before any read or free walk of its chain starts.
+   * - Parser to reassembly unit (``request``)
+     - valid, ready
+     - ``fragment_request_t``, registered at both ends. One request outstanding per parser.
+   * - Reassembly unit to parsers (``answer``)
+     - valid per parser
+     - ``fragment_answer_t``, shared payload, one parser at a time
+   * - Parser to reassembly unit (``segment``)
+     - valid, ready
+     - ``segment_report_t``, registered at both ends. One report outstanding per parser.
+   * - Reassembly unit to parsers (``handoff``, ``handoff_complete``)
+     - ``segment_answer_valid`` per parser
+     - The answer to a segment report, shared payload. With ``handoff_complete`` set, ``handoff`` (``handoff_t``) names the completed datagram.
+   * - Parser to reassembly unit (``result_valid``, ``result_refused``)
+     - valid
+     - One-cycle pulse per hand-off, always taken
+   * - Reassembly unit to parsers (``held_cells``)
+     - level
+     - Cells that each port has reported into open entries
+   * - Reassembly unit to statistics (``events``)
+     - level
+     - Seven event bits per port (``RE_*`` of ``steer_pkg``), at most one of each bit a cycle
    * - Framer to packet buffer (``read_addr``)
      - valid, ready
      - ``read_data`` and ``read_link`` return with ``read_data_valid`` for that framer, in request order
-   * - Parsers, framers and windows to free list (``free_request``)
+   * - Parsers, framers, windows and reassembly unit to free list (``free_request``)
      - valid, ready
-     - Nine requesters, parsers 0 to 3, framers 4 to 7, windows 8
+     - Ten requesters, parsers 0 to 3, framers 4 to 7, windows 8, reassembly unit 9
    * - Window to framers (``descriptor``)
      - valid per port
      - Always taken. The framer tail-drops and frees what is over its share.
