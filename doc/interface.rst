@@ -664,14 +664,13 @@ Data path settings
    * - 0x0016
      - ``PORT_SHARE``
      - 10:0
-     - 320
-     - Cells that the descriptor queue of one worker port may hold before it tail-drops
+     - 294
+     - Cells that the descriptor queue of one worker port may hold before it tail-drops, counted in chain cells
    * - 0x0017
      - ``REASSEMBLY_CELL_LIMIT``
-     - 6:0
-     - 100
-     - Cells that the open reassemblies of one access port may hold. A written value above 100 is clamped to 100.
-
+     - 7:0
+     - 128
+     - Cells that the segments of one access port may hold in open reassemblies, whatever entry holds them. A written value above 128 is clamped to 128.
    * - 0x0018
      - ``L2TPV3_SESSION_PREFIX``
      - 15:0
@@ -705,10 +704,10 @@ the host sets the three fields of a port to what its LACs send.
 ``PORT_SHARE`` and ``REASSEMBLY_CELL_LIMIT`` share the 2,048 cells of the packet
 buffer with the frames in the windows. The specification's packet buffer budget
 derives their reset values and the rule ``PORT_SHARE + REASSEMBLY_CELL_LIMIT <=
-427``, under which no frame finds the buffer full. The card accepts values beyond
-the rule. Frames that then find no free cell are cut and counted as
-``NO_CELL_DROPS``, and a reassembly that finds none is dropped, but the card does
-not stall and loses no cell.
+422``, under which no frame finds the buffer full. At the reset values the
+budget is full. The card accepts values beyond the rule. Frames that then find
+no free cell are cut and counted as ``NO_CELL_DROPS``, and a datagram whose
+fragment finds none is dropped, but the card does not stall and loses no cell.
 
 Clamping compares the whole 32-bit written value, so for example 0x00010000
 written to ``MAX_FRAME_LENGTH`` reads back as 1600.
@@ -1188,7 +1187,7 @@ zero. Access port p uses counters 16p to 16p + 15 and worker port w counters 64
      - A frame was tagged for the exception queue
    * - 16p + 9
      - ``FRAGMENTS``
-     - An outer IPv4 fragment was tagged as an exception frame (class 6)
+     - An outer IPv4 fragment was tagged as an exception frame (class 6). A reassembled datagram of class 6 counts ``REASSEMBLED`` instead.
    * - 16p + 10
      - ``PFC_DROPS``
      - A session frame with a compressed PPP protocol field was dropped
@@ -1257,10 +1256,10 @@ zero. Access port p uses counters 16p to 16p + 15 and worker port w counters 64
      - The scrub found an uncorrectable context
    * - 104 + p
      - ``REASSEMBLY_FRAGMENTS``
-     - An outer fragment of access port p was taken by an open or dropped reassembly
+     - An outer fragment that arrived on access port p was answered Store or Discard by the reassembly unit
    * - 108 + p
      - ``REASSEMBLED``
-     - A reassembled datagram of access port p was granted its tag
+     - A reassembled datagram, session data or not, whose completing fragment arrived on access port p was granted its tag
    * - 112
      - ``RELEASED``
      - A ready entry was released to a descriptor queue
@@ -1278,19 +1277,19 @@ zero. Access port p uses counters 16p to 16p + 15 and worker port w counters 64
      - A verdict, good or drop, arrived for an entry already released, including verdicts during the initialisation after a core reset
    * - 117
      - ``REASSEMBLY_TIMEOUTS``
-     - An open reassembly that holds cells was dropped because its timer expired
+     - An open reassembly was dropped by its timer
    * - 118
-     - ``REASSEMBLY_ORDER_DROPS``
-     - An open reassembly was dropped for a fragment out of order, overlapping or duplicated, or a fragment other than the last whose payload is not a multiple of 8 bytes
+     - ``REASSEMBLY_OVERLAP_DROPS``
+     - An open reassembly was dropped at a fragment that overlaps or duplicates one already answered Store, a ninth fragment, a last fragment with another end than the one known, a fragment that ends beyond the known end or a last fragment that ends before another, or a fragment with MF set whose payload is not a multiple of 8 bytes
    * - 119
      - ``REASSEMBLY_LIMIT_DROPS``
-     - An open reassembly was dropped at the port's reassembly cell limit or the maximum frame length
+     - An open reassembly was dropped because a segment reached the reassembly cell limit of its port, or because its unfragmented frame would exceed ``MAX_FRAME_LENGTH``
    * - 120 + p
      - ``REASSEMBLY_DROPS``
-     - An open reassembly of access port p was dropped and its cells freed, for any cause, a refused tag included
+     - An open reassembly was dropped, for any cause, counted on the port of the fragment or segment report that caused it, of the completing fragment for a refused tag, and of the fragment that opened the entry for a timeout
    * - 124
      - ``REASSEMBLY_EXPIRED_FRAGMENTS``
-     - A fragment was taken by an open reassembly in the cycle in which the reassembly's timer ended it, and was discarded
+     - A segment was reported for an entry that its timer dropped while the segment was stored, and was freed
 
 Every frame that starts with an SFD on the receive pins of access port p is
 counted exactly once, in ``RX_FRAMES`` or in ``RX_DISCARDS``. A frame is a
@@ -1313,7 +1312,12 @@ Every received frame has exactly one outcome, so ``RX_FRAMES`` equals the sum of
 ``MALFORMED_DROPS``, ``REFUSED`` and ``REASSEMBLY_FRAGMENTS`` (counter
 104 + p) of the port once no frame is in flight. ``FRAGMENTS``, the MAC error
 counters, ``NO_CELL_DROPS`` and ``REASSEMBLY_EXPIRED_FRAGMENTS`` count properties
-of frames already counted as received.
+of frames already counted as received. A fragment counts on the port where it
+arrived, whatever port opened its entry or completes its datagram, so the sum
+holds for each port even when the fragments of one datagram arrive on several.
+``REASSEMBLED`` and ``REASSEMBLY_DROPS`` count datagrams and are not terms of it.
+Counters 117 to 119 and 124 are card-wide. Every dropped reassembly counts one
+``REASSEMBLY_DROPS`` event and at most one of counters 117 to 119.
 
 A reset of the port's receive domain empties its receive FIFO. Apart from
 ``board_reset``, which resets the core and clears the counters as well, the
@@ -1417,7 +1421,9 @@ both are correct.
        the access it corrupts.
    * - ``MAX_FRAME_LENGTH``, ``L2TP_PORT`` against traffic
      - Take effect at the next frame start of each access port. A frame in
-       progress keeps the old value.
+       progress keeps the old value. The reassembly unit compares a datagram's
+       unfragmented length with ``MAX_FRAME_LENGTH`` as it is at each fragment
+       request.
    * - ``L2TPV3_CONTROL[p]``, ``L2TPV3_SESSION_PREFIX`` against traffic
      - Take effect at the next frame start of each access port. A frame in
        progress keeps the values it started with, and a granted tag, its index
@@ -1426,10 +1432,38 @@ both are correct.
      - The reassembly goes on. Its first fragment was parsed with the values at
        its start, and later fragments carry no L2TPv3 header. A fragment that
        starts after ``enable`` has been cleared is class 5 and joins no
-       reassembly, so the port's open L2TPv3 reassemblies end by their timer.
+       reassembly, so a datagram whose missing fragments arrive on that port
+       ends by its timer.
    * - L2TPv2 and L2TPv3 fragments of one LAC with equal identification
      - Kept apart by the protocol in the reassembly key. Each datagram is
        reassembled on its own.
+   * - Fragments of one new datagram on two access ports in the same cycle
+     - The reassembly unit serves one at a time, round robin among the parsers.
+       The first served opens the entry and the other joins it, so either port
+       can be the opener. One entry is opened.
+   * - Fragment request or segment report against the timer of its entry
+     - Requests and reports waiting at the unit are served before a timer job,
+       so a fragment waiting when its entry falls due joins it, and a report
+       that completes the datagram completes it. A request that arrives after
+       the timer job has started finds the entry dropped (Discard) or, once
+       free, opens a new one. A segment whose entry the timer drops while it is
+       stored is freed at its report and counted in counter 124.
+   * - Segment report against a drop of its entry by another port's fragment
+     - The segment is freed at its report with a free request of its own. The
+       drop is counted once, at the fragment that caused it.
+   * - Completion against a refusal of the datagram's queue
+     - The parser of completion frees the chain and the datagram counts
+       ``REASSEMBLY_DROPS`` on that port, not ``REFUSED``.
+   * - Link writes of the reassembly unit against links of the parsers
+     - The packet buffer takes one link a cycle from the five writers in turn.
+       Every link of a datagram is in the link tables before its hand-off.
+   * - Free requests of the ten requesters
+     - Taken one at a time in turn. The order among requesters is free, and no
+       request is lost.
+   * - Fragments of one datagram when no entry is left
+     - Each fragment that finds no entry is class 6, stored whole. A later
+       fragment that finds an entry freed in between opens it, and that
+       datagram then times out.
    * - ``access_enable``, ``worker_enable`` against traffic
      - Take effect at the next frame start of each port. A frame in progress is
        completed.
@@ -1444,9 +1478,9 @@ both are correct.
      - Takes effect at the next descriptor of each worker port. Descriptors
        already queued stay.
    * - ``REASSEMBLY_CELL_LIMIT`` against traffic
-     - Takes effect at the next cell that a reassembly of each access port
-       takes. Cells already held stay, so a port can hold more than a lowered
-       limit until its reassemblies end.
+     - Takes effect at the next cell that a segment of each access port takes.
+       Cells already held stay, so a port can hold more than a lowered limit
+       until the datagrams that hold them complete or are dropped.
    * - Worker addresses, ``STEER_ETHERTYPE`` against traffic
      - Take effect at the next frame start of each worker port. The two halves of
        an address are separate writes, so a frame can leave between them with one
