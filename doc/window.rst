@@ -56,13 +56,24 @@ reservation, which clears the entry.
      - 11
      - end report
      - stored length
+   * - OFFSET
+     - 6
+     - 6
+     - end report
+     - start offset of the packet in the first cell
+   * - CHAIN
+     - 6
+     - 6
+     - end report
+     - cells of the chain, the count of every free of the chain
 
 An entry is ready when the good bits of VERDICT and END are both set, and it is
 dropped when either drop or bad is set. The marks are kept as separate bits so
-that the release decision needs no decoding. The 35 entry blocks, the two
+that the release decision needs no decoding. The 47 entry blocks, the two
 blocks of the MAP table, the two of the free FIFO and the one of the urgent
-FIFO make 40 blocks for the
-unit. An entry holds a reserved
+FIFO make 52 blocks for the unit. OFFSET and CHAIN are 12 blocks more than in
+release 1.2, because a reassembled datagram starts after its start offset and
+its chain holds more cells than its length gives. An entry holds a reserved
 frame when its sequence number lies between the head and the tail of its queue.
 The bits of a slot that is not reserved are left over from its previous frame
 and are never used.
