@@ -65,11 +65,11 @@ Rates and sizes
      - 4 ports x 45 minimum-size frames x 2 cells
      - 360
    * - Reassembly unit work per fragment
-     - request 4, segment report 3, links, result and timer share (Unit rate)
-     - 11.75 cycles at most, against 15.1
+     - request 6, segment report 3, walk, link waits and timer share (Unit rate)
+     - 14 cycles at most, against 15.1
    * - Fragment answer latency
-     - 1 + 37 + 3 x 40 + 4 x 39 + 4 x 1 + 4 (Answer latency)
-     - 322 cycles, 3.58 us
+     - 1 + 39 + 3 x 43 + 4 x 40 + 40 + 6 (Answer latency)
+     - 375 cycles, 4.17 us
    * - Longest frame on the wire
      - 1,600 bytes x 8 ns
      - 12.8 us
@@ -873,7 +873,7 @@ Entries
 ^^^^^^^
 
 An entry is free, open or dropped. The unit works on one job at a time, a
-fragment request, a segment report, a datagram result or a timer expiry, so two
+fragment request, a segment report or a timer expiry, so two
 fragments of a new datagram that reach it in the same cycle open one entry and
 not two. It answers a request by these rules.
 
@@ -932,7 +932,8 @@ has ended and no segment is pending, and is then free.
 
 The timer of an entry counts ticks of a free-running counter of 256 core cycles
 from the opening and is due at the 36th tick. The unit serves a due entry as a
-timer job when no parser job waits (Answer latency). An open entry is then
+timer job when no parser job waits, or after four parser jobs (Answer latency),
+so it is served at most 2.4 us after it falls due. An open entry is then
 dropped by its timer. A dropped entry becomes free, at once or at the report of
 its last pending segment. Completion stops the timer, so a complete datagram
 waiting for its tag (for example while ``tagger_pause`` is set) is never dropped
@@ -1013,80 +1014,84 @@ unreassembled fragment.
 Answer latency
 ^^^^^^^^^^^^^^
 
-Requests, segment reports and results are registered in the parser and again in
-the unit. The unit takes parser jobs round robin over twelve sources, in the
-order result, segment report and request of parser 0, then of parser 1, 2 and 3,
-starting after the source served last. A timer job starts only in a cycle in
-which no parser job waits, and once started it runs to its end. The packet
-buffer takes a link of the unit at least once in any five consecutive cycles,
-and the unit offers its next link in the cycle after one is taken, so a link
-costs at most five cycles. A free request goes into the unit's free queue in one
-cycle (Free paths).
+Requests and segment reports are registered in the parser and again in the
+unit. The unit takes them round robin over eight sources, the requests of
+parsers 0 to 3 and then their segment reports, starting after the source
+served last. A timer job that falls due is taken when no request or report
+waits, or else after four parser jobs have been taken while it was due. A
+datagram result is not a job. The unit counts it in the cycle after it
+arrives, or one cycle later when a job counts a drop on the same port in that
+cycle.
+
+A job that drops an open entry or completes it walks the entry's segments in
+offset order, one segment a cycle, and offers the link from each reported
+segment to the next. The packet buffer takes a link of the unit at least once
+in any five consecutive cycles, so the walk waits at most four cycles a link.
+The walk ends with one more cycle, which sends the hand-off of a completion or
+pushes the free request of a drop into the unit's free queue (Free paths).
 
 .. list-table:: Jobs of the reassembly unit
    :header-rows: 1
-   :widths: 46 24 30
+   :widths: 52 28 20
 
    * - Job
      - Cycles
      - At most
-   * - Request
-     - 4, answer in the fourth
-     - 4
-   * - Request that drops an open entry of k reported segments
-     - 4 + 5 (k - 1) + 1
-     - 40
-   * - Segment report
-     - 3, answer in the third
+   * - Request, answer in the cycle after
+     - 6
+     - 6
+   * - Request that drops an open entry of s segments, l links
+     - 6 + s + 1 + 4 l
+     - 43
+   * - Segment report, answer in the cycle after
      - 3
-   * - Segment report that completes a datagram of n segments
-     - 3 + 5 (n - 1), hand-off in the last
-     - 38
-   * - Segment report that drops an open entry of k segments (bad)
-     - 3 + 5 (k - 1) + 1
-     - 39
+     - 3
+   * - Segment report that completes a datagram of s segments, hand-off in the cycle after
+     - 3 + s + 1 + 4 (s - 1)
+     - 40
+   * - Segment report that drops an open entry (bad)
+     - 3 + s + 1 + 4 l
+     - 40
    * - Segment report for a dropped entry
      - 3 + 1
      - 4
-   * - Datagram result
-     - 1
-     - 1
    * - Timer job, dropped entry
-     - 2
-     - 2
-   * - Timer job, open entry of k reported segments
-     - 2 + 5 (k - 1) + 1
-     - 38
+     - 3
+     - 3
+   * - Timer job, open entry
+     - 3 + s + 1 + 4 l
+     - 40
 
-A request waits longest when a timer job of 38 cycles has just started and
-each of the eleven other sources holds its longest job. Each parser has at most
-one job of each kind waiting, so that is three requests of 40 cycles, four
-segment reports of 39 and four results of 1 cycle, 280 cycles. With one cycle
-to reach the unit's register, 37 cycles of the timer job and the four cycles of
-its own job, the answer follows its request by at most
+A request waits longest when a timer job of 40 cycles has just been taken and
+each of the seven other sources holds its longest job, three requests of 43
+cycles and four segment reports of 40. One more timer job of 40 cycles comes
+after the first four of them. With one cycle to reach the unit's register, 39
+cycles of the first timer job and the six cycles of its own job, the answer
+follows its request by at most
 
 .. code-block:: none
 
-   1 + 37 + 3 x 40 + 4 x 39 + 4 x 1 + 4 = 322 cycles (3.58 us)
+   1 + 39 + 3 x 43 + 4 x 40 + 40 + 6 = 375 cycles (4.17 us)
+
+A job in service with a due timer job next gives the same figure.
 
 While it waits, the parser's receive side goes on taking the fragment's words
 into its receive ring, and only the decision of the port's next fragment waits
 for the answer. A port delivers at most one 4-byte word every 32 ns, 2.88 core
-cycles, so even a receive side that stopped for the whole 322 cycles would
-leave at most 112 words in the receive FIFO, of the 504 that it holds before
+cycles, so even a receive side that stopped for the whole 375 cycles would
+leave at most 131 words in the receive FIFO, of the 504 that it holds before
 it cuts a frame. The waits do not add up. At line rate two fragments of one
 port are at least 60.5 cycles apart, and the unit's work over time is at most
-11.75 cycles a fragment (Unit rate), 47 cycles for one fragment of each of the
-four ports. A wait of 322 cycles needs seven datagrams of eight segments
-gathered in the sources at once, 56 fragments or 847 cycles of line rate, and
-the parser takes its backlog back at 1.88 words a cycle, 112 words in 60
-cycles.
+14 cycles a fragment (Unit rate), 56 cycles for one fragment of each of the
+four ports. A wait of 375 cycles needs nine datagrams of eight segments
+gathered at once, 72 fragments or 1,089 cycles of line rate, and the parser
+takes its backlog back at 1.88 words a cycle, 131 words in 70 cycles.
 
-Timer jobs share the unit's spare cycles. Thirty-two entries that fall due in
-one tick need at most 32 x 38 = 1,216 cycles (13.5 us). With minimum-size
-fragments at line rate on all four ports the parser jobs take at most 78 % of
-the cycles, so the last of those expiries is served within about 62 us of its
-tick, and without fragment traffic within 13.5 us.
+A due entry waits at most for the job in service and four parser jobs, 43 + 4 x
+43 = 215 cycles (2.4 us). Thirty-two entries that fall due in one tick are all
+served within 32 x (40 + 4 x 43) = 6,784 cycles (75.4 us) when parser jobs of
+the longest kind wait all the time, and within 32 x 40 = 1,280 cycles (14.2 us)
+without fragment traffic.
 
 Unit rate
 ^^^^^^^^^
@@ -1094,9 +1099,10 @@ Unit rate
 Minimum-size fragments on all four ports bring one fragment every 15.1 core
 cycles. A minimum-size fragment is a 64-byte frame with a 24-byte IP payload
 (26 for the last), so a datagram of eight such fragments carries at most 194
-bytes. The unit's work for a datagram is counted per fragment, request and
-answer, segment report, and its share of the link writes, frees, hand-off and
-result. A datagram of eight fragments has the most links.
+bytes. The unit's work for a datagram is counted per fragment: request and
+answer, segment report, and its share of the walk with its link writes, the
+hand-off or the free request, and the timer job. Each link is taken at the
+longest wait that the packet buffer allows.
 
 .. list-table:: Unit cycles of a datagram of eight fragments
    :header-rows: 1
@@ -1106,36 +1112,40 @@ result. A datagram of eight fragments has the most links.
      - Completed
      - Dropped by its timer
    * - Eight requests and answers
-     - 32
-     - 32
+     - 48
+     - 48
    * - Eight segment reports and answers
      - 24
      - 24
-   * - Seven link writes
-     - 35
-     - 35
-   * - Hand-off
-     - in the last report
-     - none
-   * - Datagram result
-     - 1
-     - none
-   * - Timer job and free request
+   * - Walk of eight segments and its last cycle
+     - 9
+     - 9
+   * - Waits of seven links
+     - 28
+     - 28
+   * - Hand-off or free request
+     - in the last cycle of the walk
+     - in the last cycle of the walk
+   * - Timer job without the walk
      - none
      - 3
+   * - Datagram result
+     - 0
+     - none
    * - Total
-     - 92
-     - 94
+     - 109
+     - 112
    * - Per fragment
-     - 11.5
-     - 11.75
+     - 13.6
+     - 14.0
 
-A datagram of n fragments needs 12n - 4 cycles when completed and 12n - 2 when
-its timer drops it, so fewer fragments cost less per fragment. A datagram
-dropped at a request or a bad report costs at most as much as one dropped by its
-timer, and a discarded fragment costs a request of 4 cycles. At most 11.75 of
-the 15.1 cycles of a fragment are used, which leaves 3.35 cycles (22 %) for
-timer jobs and bursts.
+A datagram of n fragments needs 14n - 3 cycles when completed and 14n when its
+timer drops it. A datagram dropped at a bad report costs the same as one
+dropped by its timer, one dropped at a request less per fragment, and a
+discarded fragment costs a request of 6 cycles. At most 14 of the 15.1 cycles
+of a fragment are used, which leaves 1.1 cycles (7 %) for bursts. With links
+taken at once the walk needs no waits, and a datagram takes at most 10.5 cycles
+a fragment.
 
 Counters
 ^^^^^^^^
