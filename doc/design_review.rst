@@ -366,9 +366,12 @@ Departures from the architecture
        the byte count of the last word.
    * - Accepted end reports move chain ownership to the window
      - C1.
-   * - Outer fragments reassembled per access port, not across ports
+   * - Outer fragments reassembled per access port, not across ports, up to
+       release 1.2
      - F3 of the reassembly review. A table shared by the four parsers would make
-       them append to one chain from four ports.
+       them append to one chain from four ports. Release 1.3 stores every
+       fragment as a segment of its own and joins the segments in a shared unit
+       (X2).
    * - Two-phase remap fence in addition to the map epoch, with accepted and
        checked counts from every framer
      - C5.
@@ -827,3 +830,138 @@ the initialisation, and holes arising only from lost verdicts or end reports.
 The loop from P2 to BUSY had 0.02 ns of slack at 120 MHz out of context on
 seed 1, so every compare with the held queue is registered and none enters
 that loop.
+
+Reassembly across access ports and in any order
+-----------------------------------------------
+
+Release 1.3 replaces the four reassembly tables of the parsers by one
+reassembly unit shared by the four access ports, which answers F3 and F4 of
+the reassembly review. The change was reviewed against the requirements, the
+architecture and the specification sections that it changes (cell chain, outer
+fragments, packet buffer budget, free requests, wait bound, queue map) by
+working cases through the unit, the framer's realignment and the held map
+writes. The tests named below are added with this change and have not yet run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - X1
+     - An Ethernet pseudowire frame of 1,514 bytes outside the session prefix
+       travels as F0 (1,480 bytes) and F1 (42 bytes, offset 185). F1 arrives
+       first, opens an entry and is stored without its headers. F0 then shows
+       a session outside the prefix, the segment is freed, and the host never
+       receives F1, where release 1.2 delivered both as class 6. Every
+       fragmented L2TP control message sent last fragment first is lost the
+       same way.
+     - major
+     - A first fragment that is not session data is stored whole behind a pad
+       that puts its IP payload on a word boundary and opens or joins an entry
+       like any first fragment. The completed datagram goes to the exception
+       queue as one frame of class 6, the first fragment's headers followed by
+       the whole IP payload, with the pad as its start offset.
+     - Top-level ``reassembly_exceptions_last_first`` (a fragmented L2TP control
+       message, an L2TPv3 datagram outside the prefix and a UDP datagram to
+       another port, each last fragment first and on another port, arriving
+       whole on the exception queue) and ``reassembly_cross_ports``;
+       ``reassembly_unit_tb`` and ``parser_tb`` cases of a non-session first
+       fragment in every position. Not yet run
+   * - X2
+     - Eight full-size datagrams back to back, every F0 hashed to port 0 and
+       every F1 to port 1. The F1s take port 1's four entries within 5.4 us,
+       F1 5 to 8 find no entry and go to the host as class 6, and F0 5 to 8
+       then open port 0's entries and hold 24 cells each for 100 us. Four of
+       eight datagrams are lost while 12 entries sit idle.
+     - major
+     - 32 entries, four of each access port's own and 16 shared by all, any
+       fragment matching any entry whatever port opened it. A port can hold up
+       to 20 open datagrams, and no port loses its own four.
+     - Top-level ``reassembly_lag_burst`` (first fragments on one port, later
+       ones on another, more than four datagrams ahead, every datagram joined)
+       and ``reassembly_cross_ports``; full-length ``reassembly_lag_hash``
+       (fragments spread over the four ports by a link aggregation hash);
+       ``reassembly_unit_tb`` opening order across own, shared and dropped
+       entries. Not yet run
+   * - X4
+     - The unit's rate was stated per request. Minimum-size fragments on all
+       four ports bring a fragment every 15.1 cycles, and each brings a request
+       and a segment report, and each completion up to seven link writes and a
+       hand-off, so a unit built to one request per 15 cycles serves half of
+       the load and the receive FIFOs overflow in about 33 us.
+     - minor
+     - The rate is stated per fragment for all its work, at most 14 cycles
+       against 15.1 with every link at the packet buffer's longest wait, and
+       the answer latency is derived from the unit's jobs, 375 cycles, which
+       leaves at most 131 words in a receive FIFO of 504 (specification,
+       Outer IPv4 fragments).
+     - Full-length ``reassembly_min_fragments`` (minimum-size fragments on all
+       four ports, no receive overflow); ``reassembly_unit_tb`` checks every
+       answer against the 375-cycle bound. Not yet run
+
+Writing the specification changed or decided these points against the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Point
+     - Decision and reason
+   * - Free of a dropped datagram
+     - The reported segments of a dropped datagram are linked in offset order
+       and freed with one request, not one request a segment. Thirty-two
+       entries that fall due together then need 32 places in the unit's free
+       queue instead of 256, and the 20 segments that the parsers can still
+       have pending need one each, 52 in all, so the queue has 64 places. A
+       job that must push into a full queue waits, so no request is lost.
+   * - Start offset
+     - At most 63 bytes, the 6-bit field of the end report, window entry and
+       descriptor. A session first fragment with more header bytes (an L2TPv2
+       header with more than 37 bytes of offset padding) is not session data,
+       so its datagram is stored whole and reaches the host as class 6.
+   * - Length check before the first fragment
+     - The unfragmented length check is made at every request, with 34 header
+       bytes (the shortest Ethernet and IPv4 headers) until the first fragment
+       has been answered, not only once the first fragment's headers and the
+       total are known. Without it, later fragments from several ports could
+       give one entry up to eight segments of 26 cells, beyond the 6-bit count
+       of one free request. With it an entry never holds more than 32 cells.
+   * - ``REASSEMBLY_CELL_LIMIT`` and ``PORT_SHARE`` reset values
+     - 128 and 294, where the plan's review found 31 cells a datagram with 124
+       and 303 and the plan gave 299. A datagram that is not session data takes
+       32 cells with its pad and headers, so four full-size datagrams need 128.
+       The frames tagged in 30 us take 360 cells, not 340, because a
+       minimum-size exception frame stores 68 bytes in 2 cells. The budget is
+       4 x 294 + 360 + 4 x 128 = 2,048.
+   * - Results and timer jobs
+     - A datagram result is counted beside the jobs and takes no job cycle. A
+       due timer job waits for parser jobs, but for at most four of them, so an
+       entry that falls due alone is served within 2.4 us.
+   * - Lookup port of a reassembled datagram
+     - The tag is requested by the parser of the completing fragment, so the
+       lookup compares the context's access port with that port. Sessions
+       whose datagrams can complete on another port, as those behind a link
+       aggregation group can, need the any-port flag.
+   * - Drop by a last fragment
+     - A dropped entry stays dropped until its timer ends, whatever fragment
+       caused the drop, where release 1.2 ended it at once after a last
+       fragment. Later fragments of the datagram are then discarded, not sent
+       as class 6.
+   * - Fragments after a timeout or a completion
+     - They find no entry and open one, which times out in turn. Release 1.2
+       sent them to the exception queue as class 6.
+   * - Class of a reassembled datagram that is not session data
+     - Class 6, stated in the class table, rather than a class of its own, so
+       the tag format is unchanged.
+   * - Parser while it waits for the unit
+     - The receive side goes on taking the fragment's words while it waits for
+       the answer, and the store side waits for the segment answer before it
+       starts its next frame, so ``held_cells`` covers every reported segment
+       of the port at the cell limit check.
+   * - Window entry
+     - Start offset and chain cells take 12 more 16K x 1 memories, 12 more EBR,
+       47 entry blocks and 52 for the reorder unit.

@@ -933,7 +933,7 @@ has ended and no segment is pending, and is then free.
 The timer of an entry counts ticks of a free-running counter of 256 core cycles
 from the opening and is due at the 36th tick. The unit serves a due entry as a
 timer job when no parser job waits, or after four parser jobs (Answer latency),
-so it is served at most 2.4 us after it falls due. An open entry is then
+so an entry that falls due alone is served within 2.4 us. An open entry is then
 dropped by its timer. A dropped entry becomes free, at once or at the report of
 its last pending segment. Completion stops the timer, so a complete datagram
 waiting for its tag (for example while ``tagger_pause`` is set) is never dropped
