@@ -1335,16 +1335,16 @@ Every chain is freed exactly once, by its owner at that time.
    * - Requester
      - Frees
      - Waiting requests
-   * - Parser p (0 to 3)
+   * - Parser p (requester p)
      - a chain whose end report was answered Stale, a refused datagram
      - one, in the free request register
-   * - Framer w (4 to 7)
+   * - Framer w (requester 4 + w)
      - a sent frame, a tail drop, a stale epoch, a fence discard
      - the sent frame, and tail drops in a FIFO of 512
-   * - Windows (8)
+   * - Windows (requester 8)
      - a dropped or hole release whose end report was accepted
      - FIFO of 2,048
-   * - Reassembly unit (9)
+   * - Reassembly unit (requester 9)
      - the reported segments of a dropped datagram, linked, and each segment reported for a dropped entry
      - free queue of 64
 
