@@ -23,7 +23,7 @@ speed=
 if [ "$expect" = pass ]; then
   speed="--scalarset-schedules off --pack-state off"
 fi
-rumur --threads "${THREADS:-3}" --deadlock-detection stuttering $speed --output "$build/$name.c" "$build/$name.m"
+rumur --threads "${THREADS:-3}" --deadlock-detection "${DEADLOCK:-stuttering}" $speed --output "$build/$name.c" "$build/$name.m"
 cc -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread
 
 start=$(date +%s)
