@@ -1,13 +1,15 @@
 Protocol Models
 ===============
 
-The ordering and ownership rules of the steering path are checked with two
+The ordering and ownership rules of the steering path are checked with three
 Murphi models before and alongside their RTL. The message model follows the
 messages among parsers, tagger, lookup, reorder windows, hole timer, framers,
-free list and host, with the delays that the design allows. The release model
-follows the release scheduler of the reorder windows cycle by cycle, with the
-tables, stalls and bypass that the reorder window specification states. Both
-are checked with Rumur, whose generated verifier is compiled with
+free list and host, with the delays that the design allows. The reassembly
+model follows the messages between the parsers and the reassembly unit of
+release 1.3, and those of the unit with the packet buffer and the tagger. The
+release model follows the release scheduler of the reorder windows cycle by
+cycle, with the tables, stalls and bypass that the reorder window
+specification states. All are checked with Rumur, whose generated verifier is compiled with
 ``cc -O2 -mcx16``. ``make model`` runs every configuration below, two at a
 time with three verifier threads each, and fails when a configuration errors,
 does not finish within 300 s, or does not give its expected result. A run that
@@ -18,6 +20,7 @@ CI.
 
    make model
    make -C models messages BUILD=/path/to/build
+   make -C models reassembly reassembly-counterexamples BUILD=/path/to/build
 
 Each run writes its verifier, log and a line of ``results.txt`` into the build
 folder. A configuration is the model file with some of its constants replaced
@@ -47,7 +50,11 @@ the reassembly and frees its cells at any time (timer, order error, cell limit,
 bad fragment or no free cell), or asks for the tag once it holds a cell. On
 Refuse it frees the chain. On the grant the chain becomes the granted frame's,
 the parser writes no further cell (only word 0 of the first), and the frame
-continues as any other, drop notice and end report included.
+continues as any other, drop notice and end report included. In release 1.3
+this phase stands for the whole reassembly as the window sees it: cells taken
+without a sequence number, freed at any time, and handed to the parser of
+completion, which asks for the tag. The messages inside the reassembly are
+checked by the reassembly model below.
 
 A message that a state does not expect stops the run with an assertion: a second
 verdict or end report for an entry, or a verdict or end report that misses the
@@ -136,6 +143,127 @@ runs that must pass are generated without scalarset schedules and without
 packed state, which changes no result and only makes the traces of a failure
 harder to read. Repeated at commit dfb2aae at a load average of 41 to 44, the
 same runs gave the same states, and the four longest took 229 to 244 s.
+
+Reassembly model
+----------------
+
+The model in ``models/reassembly.m`` follows the reassembly unit of release
+1.3 with two access ports, one own entry for each port and at most one shared
+entry. It has one rule per message delivery or local step, as the message
+model has. The network sends the fragments of a datagram in any order, each to
+either port, and a datagram starts again once nothing of it is left in the
+card. A parser sends a request for every fragment and waits for the answer.
+On Store it takes free cells for its segment, linking them as it appends
+them, and reports the segment good or bad at any time (a bad report stands for
+a MAC error, a short fragment, a flush by a receive reset, no free cell and
+the cell limit). It then waits for the segment answer. On a hand-off it asks
+the tagger, which grants or refuses. A grant passes the chain to the window,
+whose framer walks and frees it later, and a refusal makes the parser free
+the chain. Either way the parser sends one datagram result.
+
+The unit serves one job at a time: a request, a segment report, a datagram
+result or a timer expiry. A request is decided on the entry table as the
+previous job left it, by the rules of the interface between parsers and unit
+(match against open and dropped entries, then the own free entry, a free
+shared entry, the own dropped entry and a dropped shared entry without a
+pending segment, else Whole). The checks of a request are reduced to an
+overlap with any answered segment of the same offset and the unfragmented
+length check, which a datagram fails or passes as a whole. A completion or a
+drop that has segments to link or free keeps the unit busy until its last
+link write and free request are issued. The link writes and the free
+requests go through one register each, which the packet buffer and the free
+list take at any later time. The timer of an entry may end at any time while
+the unit is idle, which covers every timeout and every order of expiry and
+completion.
+
+Every cell carries a ghost record of its owner (storing parser, entry, free
+request, parser of the hand-off, window), its datagram, its fragment and its
+place in the segment. Ownership moves with the records of the units, never
+along the links, and only the walks of the free list, of a refusal and of the
+framer follow the links, as the hardware does.
+
+.. list-table:: Properties of the reassembly model
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Property
+     - Check
+   * - One entry
+     - No two open or dropped entries hold the same key.
+   * - Expected reports
+     - A segment report finds its entry open or dropped, with the same key and
+       a pending segment of that parser at that offset. No entry holds two
+       segments of one offset.
+   * - Ownership
+     - The cells of every owner are exactly its count (segment being stored,
+       reported segments of each entry, the free request, the chain of the
+       hand-off, each datagram in the window), so no cell is freed twice or
+       lost. A walk that reaches a cell of another owner stops the run.
+   * - Held cells
+     - ``held_cells`` of each port equals the cells it has reported in open
+       entries.
+   * - Links
+     - No walk follows a link that the packet buffer has not taken.
+   * - Data
+     - The hand-off names the first cell of offset 0, and the framer reads
+       every fragment of the datagram in offset order, each cell once.
+   * - Whole
+     - A fragment is answered Whole only when no entry matches it and none can
+       be taken.
+   * - Class
+     - A datagram is tagged as its offset 0 fragment asked (session or
+       exception), whatever fragment opened the entry.
+   * - Order
+     - No frame of the completing port is tagged between the completing
+       segment report and the hand-off.
+   * - Results
+     - No datagram result arrives while the previous one of its parser waits
+       to be counted.
+   * - Progress
+     - No state is stuck (deadlock detection), and, in the drain
+       configurations, the state with no datagram in the card can be reached
+       from every state (liveness).
+
+Cover properties require each passing run to reach two requests of one new
+datagram waiting on both ports, a segment reported to a dropped entry and to
+an expired entry, a bad segment report for a datagram opened on the other
+port, a hand-off waiting for the last link write, and a non-session datagram
+whose offset 0 fragment arrived last going to the tagger as an exception.
+
+.. list-table:: Configurations of the reassembly model
+   :header-rows: 1
+   :widths: 22 54 14 10
+
+   * - Run
+     - Size and content
+     - States
+     - Time (s)
+   * - reassembly-fragments
+     - 2 ports, 3 entries (one own each and one shared), 1 datagram of 3
+       fragments, 3 cells, one duplicate fragment, session and non-session
+       datagrams, length check drops, drain check.
+     - 407,005
+     - 19
+   * - reassembly-first-cells
+     - As reassembly-fragments with a first segment of 2 cells and 4 cells,
+       without length check drops.
+     - 338,133
+     - 22
+   * - reassembly-datagrams
+     - 2 ports, own entries only, 2 datagrams of 2 fragments, 3 cells, no
+       duplicate, drain check. Whole answers and the reuse of dropped entries
+       are reached here.
+     - 971,307
+     - 41
+   * - reassembly-shared
+     - As reassembly-datagrams with the shared entry and without the drain
+       check.
+     - 3,600,611
+     - 83
+
+The states and times are those of the run record
+``runs/model-reassembly-1.3-2026-12-23.md``, with three verifier threads and
+one run at a time, at load averages of 15 to 22 from other jobs.
 
 Release pipeline model
 ----------------------
@@ -433,6 +561,87 @@ scenario of each trace is kept as a directed case description in
      - ``stage_passes_held.txt``. The staged urgent queue is held by a map
        write from step 0 and stays staged in step 2, so the stage makes no
        urgent pick until step 9.
+   * - reassembly-pair-open
+     - one entry per datagram
+     - ``reassembly_pair_open.txt``. Offsets 0 and 8 of a new datagram reach
+       the unit on ports 0 and 1 together, and a unit that decides both on the
+       same entry table opens an entry on each port.
+   * - reassembly-pending-overlap
+     - second segment for one offset
+     - ``reassembly_pending_overlap.txt``. The same first fragment arrives on
+       both ports, and the overlap check against reported segments only
+       answers Store to both.
+   * - reassembly-reuse-pending
+     - segment report that its entry does not expect
+     - ``reassembly_reuse_pending.txt``. A bad report on port 0 drops the
+       datagram while port 1 stores its segment, a fragment of another
+       datagram takes the dropped own entry of port 0, and the report of port
+       1 reaches the new datagram.
+   * - reassembly-early-handoff
+     - walk follows a link not yet written
+     - ``reassembly_early_handoff.txt``. The hand-off is answered while the
+       last link write waits for the packet buffer, and the refusal walks the
+       chain across it.
+   * - reassembly-early-free
+     - walk follows a link not yet written
+     - ``reassembly_early_free.txt``. The timer ends with two segments
+       reported, and the free request of the dropped chain is issued before
+       its link write is taken.
+   * - reassembly-link-first-cell
+     - walk follows a link not yet written
+     - ``reassembly_early_free.txt`` with a first segment of two cells. The
+       link written from the first cell of a segment replaces the parser's
+       link inside it, and the free walk ends early.
+   * - reassembly-link-report-order
+     - chain does not hold the datagram in offset order
+     - ``reassembly_link_order.txt``. Offset 8 is reported before offset 0,
+       and linking in the order of the reports puts it at the head of the
+       chain.
+   * - reassembly-bad-segment-twice
+     - cells of each owner match its count
+     - ``reassembly_bad_segment.txt``. A bad report with one cell drops an open
+       entry, and the bad segment is freed both in the dropped chain and by a
+       request of its own.
+   * - reassembly-dropped-segment-kept
+     - cells of each owner match its count
+     - ``reassembly_expired_segment.txt``. The timer ends while the only
+       segment is stored, and its report is answered without a free.
+   * - reassembly-held-kept
+     - held cells are the cells reported in open entries
+     - ``reassembly_timeout.txt``. The timer ends with one segment reported,
+       and the drop leaves its cell in ``held_cells``.
+   * - reassembly-free-at-timer
+     - deadlock
+     - ``reassembly_free_at_last_segment.txt``. An entry whose timer ended
+       with a segment pending becomes free only in a timer job, so it keeps
+       its key after the last report and the datagram never leaves.
+   * - reassembly-free-at-timer-drain
+     - all traffic can drain
+     - The same fault without deadlock detection. The liveness check finds a
+       state from which the card cannot empty.
+   * - reassembly-first-whole
+     - fragment stored whole while the unit could take it
+     - ``reassembly_non_session_last.txt``. A non-session first fragment is
+       stored whole as in release 1.2 while the unit has a free entry (design
+       review X1).
+   * - reassembly-session-at-open
+     - datagram tagged as its first fragment did not ask
+     - ``reassembly_session_at_open.txt``. Offset 8 opens the entry, and a
+       session flag taken at the opening sends a session datagram to the
+       exception queue.
+   * - reassembly-parser-passes
+     - datagram tagged after a later frame of its port
+     - ``reassembly_handoff_order.txt``. Port 1 reports the completing
+       segment and tags its next frame before the hand-off arrives.
+   * - reassembly-result-late
+     - second datagram result before the first was counted
+     - ``reassembly_result_order.txt``. Port 1 completes a datagram, is
+       refused, and completes the next datagram while its first result waits
+       behind its own requests.
+   * - reassembly-refusal
+     - cells of each owner match its count
+     - ``reassembly_refusal.txt``. A refused hand-off whose chain the parser
+       does not free.
 
 The single-phase fence, which the specification first gave, fails. Its target
 counts only the frames that had passed the old port's epoch check, so a descriptor released before the remap
@@ -464,6 +673,12 @@ with ``ARM_DELAY=4``, 316,176 states, on the model of commit 864b453), because t
 is in flight, but the head is then armed one cycle later than the
 specification states.
 
+In the reassembly model every fault that frees a cell twice or loses one is
+found by the count of cells per owner, which fails in the step in which the
+records of the unit and the cells part. The assertion of the walks on the
+owner of each cell has therefore not been seen failing, and it stays as a
+second check.
+
 Regression cases
 ----------------
 
@@ -473,7 +688,8 @@ unit and the same property checked, except ``urgent_pick_busy`` as described
 below. The scenarios of the map write hold and the arming path
 (``arm_at_reservation``, ``arm_last_release``, ``arm_pick_in_fifo``,
 ``arm_write_same_cycle``, ``stage_passes_held`` and ``sweep_served_entry``)
-are not yet run by a directed case in this tree. Every case
+are not yet run by a directed case in this tree, nor are the scenarios of the
+reassembly model, whose unit has no RTL yet (``reassembly_*.txt``). Every case
 passes on the RTL as it stands. Each reorder case has been shown to fail, run alone, on a copy of the RTL with the fault in the
 table planted. The lookup case is shown to fail in every ``make unit``: the
 target ``lookup_unfenced`` of ``tb/unit/unit.mk`` builds ``lookup_tb`` on a copy
@@ -564,6 +780,30 @@ effect in one step), other queues sharing the old port in a remap, and more
 than one queue in any configuration. The drain liveness check runs only with
 two cells and one-cell frames, and the host and remap configurations have one
 parser.
+
+The reassembly model leaves out the cycles of the unit: the registers at both
+ends of the requests, reports and results, the answer latency, the rate per
+fragment and the queue for bursts, and the rule of at most one event of each
+bit per cycle. It has two ports, one own entry each and at most one shared
+entry, datagrams of at most three fragments and at most two datagrams at a
+time. Offsets are whole fragments, so the overlap check is reduced to a second
+request for an answered offset, and a ninth fragment, a second end, a
+fragment beyond the end and a bad length with MF set are not modelled. The
+unfragmented length check is a property of the datagram that shows when
+offset 0 and the last offset have both been answered. Bytes, lengths, the
+start offset, the pad and the framer realignment are left out, and the data
+check is the order of the cells. The cell limit and the timer are not
+numbers: a bad segment report and a timer expiry may come at any time. The
+parser's own link writes are taken at once, so a segment report always
+follows the links inside its segment. A datagram starts again only once
+nothing of the previous one is left, so a reused identification that meets a
+dropped entry of its key is not modelled. Other frames of a port carry no
+cells and only take a tag, and the window, lookups and hole timer are those of
+the message model. Core reset is not modelled. A unit that serves other jobs
+while the link writes of a completion or a drop wait is not modelled, since
+the design serves one job at a time. Two datagrams with a duplicate fragment
+(9,412,997 states in 197 s with three threads, close to the limit with two
+runs at a time) and two datagrams of three fragments are not run.
 
 The release model leaves out the V0 register and verdict marks (the verdict is
 written good by the reservation, as for an exception frame, and the end report
@@ -725,3 +965,68 @@ them, and the specification must state them.
    the entry behind. The window reference adopts the skip (SERVED, under Hole
    timer): a report is held off from the release record of a run to its end,
    and a release decided in the cycle of the check cancels the report.
+
+The reassembly model needed the decisions below, and the specification of the
+reassembly unit must state them. The run named with a decision is the
+counterexample that the decision answers.
+
+#. The unit decides every request on the entry table as the previous job
+   left it. Two requests of one new datagram that arrive together open one
+   entry, and the second joins it (reassembly-pair-open).
+#. The overlap check compares a request with every answered segment of its
+   entry, pending or reported. A second request for an answered offset drops
+   the datagram, also when the first copy is still being stored on another
+   port (reassembly-pending-overlap).
+#. A dropped entry answers Discard to every fragment of its key until it is
+   free. Such a fragment counts only as a fragment of its arrival port.
+#. A dropped entry becomes free when its timer has ended and no segment is
+   pending, in whichever job makes the second of these true: the timer job,
+   or the report of its last pending segment (reassembly-free-at-timer).
+#. A dropped entry can be taken for a new datagram only while no segment of
+   it is pending, whether or not its timer has ended
+   (reassembly-reuse-pending). An entry that completes has no pending
+   segment, so it is free at once.
+#. A segment reported for a dropped entry is freed with a free request of its
+   own (first cell and count) and answered without a hand-off. A report with a
+   count of 0 needs no free request. Counter 124 counts it when the entry
+   expired after the segment was answered (reassembly-dropped-segment-kept).
+#. A bad segment report for an open entry drops the entry. The bad segment is
+   not linked into the dropped chain but freed by a request of its own, as a
+   segment of a dropped entry is, and the reported segments are linked and
+   freed with one request (reassembly-bad-segment-twice).
+#. The free request of a dropped chain is issued only after the packet buffer
+   has taken the last link write of that chain, as the hand-off is
+   (reassembly-early-free, reassembly-early-handoff).
+#. Links are written from the last cell of each segment to the first cell of
+   the next segment in offset order, and the hand-off names the first cell of
+   offset 0 (reassembly-link-first-cell, reassembly-link-report-order).
+#. ``held_cells`` of a port is raised by a good segment report for an open
+   entry and lowered by the same cells at the completing report and at a
+   drop. A bad segment and a segment reported for a dropped entry are never
+   counted (reassembly-held-kept).
+#. The session flag, start offset, header bytes and tag fields of a datagram
+   come from the request of offset 0 only, whichever fragment opened the
+   entry (reassembly-session-at-open).
+#. A first fragment that is not session data opens or joins an entry like any
+   other. The unit answers Whole only when no entry matches and none can be
+   taken (reassembly-first-whole).
+#. A parser that has sent a segment report takes no further frame until the
+   segment answer, so a hand-off is tagged before every later frame of its
+   port (reassembly-parser-passes).
+#. The datagram result of a parser is counted before the unit serves the next
+   request of that parser. The result is a pulse held in a one-entry register,
+   and without this order the parser can complete a second datagram and send
+   a second result while the first still waits (reassembly-result-late).
+#. A completion or a drop keeps the unit busy until its last link write is
+   taken and its free requests are issued. No other job is served meanwhile,
+   and the timer of a completing entry has stopped.
+#. A timer expiry is a job and acts on the entry as it is when served. An
+   open entry with a pending segment becomes dropped, and the report of that
+   segment then frees it.
+#. A request still waiting when a receive reset flushes its fragment gets its
+   answer. After Store the parser sends exactly one segment report, bad and
+   with a count of 0 when nothing was stored.
+#. A dropped entry that is taken for a new datagram before its timer ends
+   stops matching its old key, so later fragments of the dropped datagram open
+   an entry of their own, which ends at its timeout. A duplicate that arrives
+   after completion does the same. Both count as timeouts.
