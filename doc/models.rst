@@ -802,8 +802,9 @@ cells and only take a tag, and the window, lookups and hole timer are those of
 the message model. Core reset is not modelled. A unit that serves other jobs
 while the link writes of a completion or a drop wait is not modelled, since
 the design serves one job at a time. Two datagrams with a duplicate fragment
-(9,412,997 states in 197 s with three threads, close to the limit with two
-runs at a time) and two datagrams of three fragments are not run.
+(9,412,997 states in 186 s with three threads, close to the limit with two
+runs at a time, and past it with the drain check) and two datagrams of three fragments (past 16,000,000 states
+when stopped at 300 s) are not run.
 
 The release model leaves out the V0 register and verdict marks (the verdict is
 written good by the reservation, as for an exception frame, and the end report
