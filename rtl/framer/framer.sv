@@ -55,7 +55,7 @@ module framer
 
   always_ff @(posedge core_clk) begin
     arrival       <= descriptor;
-    arrival_cells <= cell_count(descriptor.length);
+    arrival_cells <= descriptor.chain_cells;
   end
 
   always_comb begin
@@ -109,7 +109,7 @@ module framer
     .clk        (core_clk),
     .reset      (core_reset),
     .push       (tail_drop),
-    .push_data  ({cell_count(arrival.length), arrival.first_cell}),
+    .push_data  ({arrival.chain_cells, arrival.first_cell}),
     .pop        (drop_pop),
     .head       (drop_head),
     .head_valid (drop_head_valid),
@@ -335,7 +335,7 @@ module framer
           if (head_epoch != queue_head.epoch) begin
             events[CNT_STALE_EPOCH] <= 1'b1;
             tx_free_pending <= 1'b1;
-            tx_free <= {cell_count(queue_head.length), queue_head.first_cell};
+            tx_free <= {queue_head.chain_cells, queue_head.first_cell};
             state <= IDLE;
           end else begin
             passed_count <= passed_count + 16'd1;
@@ -370,7 +370,7 @@ module framer
           // words read beyond the frame end must arrive before the chain is returned
           if (outstanding == 0 && words_issued == words_left) begin
             tx_free_pending <= 1'b1;
-            tx_free <= {cell_count(frame.length), frame.first_cell};
+            tx_free <= {frame.chain_cells, frame.first_cell};
             state <= RETURN;
           end
         end

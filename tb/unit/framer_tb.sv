@@ -205,8 +205,8 @@ module framer_tb;
       foreach (stored[index]) want.push_back(stored[index]);
       want[14][0] = corrected;
       expected.push_back(want);
-      descriptor <= '{epoch: '0, corrected: corrected, length: 11'(length), first_cell: first,
-                      queue: 8'(frame), seq: 16'(frame)};
+      descriptor <= '{epoch: '0, corrected: corrected, start_offset: '0, chain_cells: cell_count(11'(length)),
+                      length: 11'(length), first_cell: first, queue: 8'(frame), seq: 16'(frame)};
       descriptor_valid <= 1'b1;
       @(posedge core_clk);
       descriptor_valid <= 1'b0;
@@ -225,7 +225,8 @@ module framer_tb;
       stored = {};
       for (int index = 0; index < 100; index++) stored.push_back(8'h55);
       store_frame(stored, first);
-      descriptor <= '{epoch: '0, corrected: 1'b0, length: 11'd100, first_cell: first, queue: 8'd200, seq: 16'd0};
+      descriptor <= '{epoch: '0, corrected: 1'b0, start_offset: '0, chain_cells: 6'd2, length: 11'd100,
+                      first_cell: first, queue: 8'd200, seq: 16'd0};
       descriptor_valid <= 1'b1;
       @(posedge core_clk);
       descriptor_valid <= 1'b0;
@@ -252,7 +253,8 @@ module framer_tb;
         want[14][0] = 1'b0;
         expected.push_back(want);
       end
-      descriptor <= '{epoch: '0, corrected: 1'b0, length: 11'd600, first_cell: first, queue: 8'd1, seq: 16'(frame)};
+      descriptor <= '{epoch: '0, corrected: 1'b0, start_offset: '0, chain_cells: 6'd10, length: 11'd600,
+                      first_cell: first, queue: 8'd1, seq: 16'(frame)};
       descriptor_valid <= 1'b1;
       @(posedge core_clk);
       descriptor_valid <= 1'b0;
