@@ -157,9 +157,20 @@ module framer
   logic [8:0]  words_left;
   logic [8:0]  words_issued;
   logic [8:0]  words_returned;
+  logic [8:0]  stage_left;
   cell_t       issue_cell;
+  logic [2:0]  issue_word;
+  logic [2:0]  return_word;
   cell_t       next_cell;
   logic [4:0]  outstanding;
+  logic [4:0]  outstanding_next;
+  logic [4:0]  discard;
+  logic        tag_pending;
+  logic [2:0]  skip_left;
+  logic        aligned;
+  logic [2:0]  rotate_select;
+  logic [63:0] held;
+  logic        held_valid;
   logic [9:0]  output_left;
   logic        carry_valid;
   logic [15:0] carry;
@@ -181,17 +192,34 @@ module framer
 
   assign staging_word = staging[staging_read];
 
-  always_ff @(posedge core_clk) begin
-    if (read_data_valid)
-      staging[staging_write] <= read_data[63:0];
-  end
-
   // read issue
   logic issuing;
   assign issuing = (state == HEADER || state == BODY) && words_issued != words_left &&
                    (5'(outstanding) + staging_count) < 5'd14;
   assign read_valid = issuing;
-  assign read_addr  = {issue_cell, words_issued[2:0]};
+  assign read_addr  = {issue_cell, issue_word};
+  assign outstanding_next = outstanding + 5'(issuing && read_ready) - 5'(read_data_valid);
+
+  // returns: tag word, words ahead of the packet, then the packet rotated against the held word
+  logic         returned;
+  logic         segment_jump;
+  logic         flush;
+  logic         stage_write;
+  logic [127:0] pair;
+  logic [63:0]  stage_data;
+
+  assign returned     = read_data_valid && discard == 5'd0;
+  assign segment_jump = returned && read_data[WORD_SEGMENT_END] && !read_data[WORD_FRAME_END] &&
+                        return_word != 3'd7;
+  assign flush        = held_valid && !aligned && stage_left == 9'd1 && words_returned == words_left;
+  assign stage_write  = (returned && (tag_pending || (skip_left == 3'd0 && (aligned || held_valid)))) || flush;
+  assign pair         = {read_data[63:0], held};
+  assign stage_data   = pair[8 * (4'(rotate_select) + 4'd1) +: 64];
+
+  always_ff @(posedge core_clk) begin
+    if (stage_write)
+      staging[staging_write] <= stage_data;
+  end
 
   // output word
   logic        emit;
@@ -248,7 +276,7 @@ module framer
       tx_word.data  = header_data;
       tx_word.start = header_word == 2'd0;
     end else if (state == BODY) begin
-      if (output_left == 10'd1 && words_returned == words_left && staging_count == 0 && carry_valid) begin
+      if (output_left == 10'd1 && stage_left == 9'd0 && staging_count == 0 && carry_valid) begin
         emit = 1'b1;
         tx_word.data = {16'h0000, carry};
       end else if (staging_count != 0) begin
@@ -271,9 +299,19 @@ module framer
       words_left      <= '0;
       words_issued    <= '0;
       words_returned  <= '0;
+      stage_left      <= '0;
       issue_cell      <= '0;
+      issue_word      <= '0;
+      return_word     <= '0;
       next_cell       <= '0;
       outstanding     <= '0;
+      discard         <= '0;
+      tag_pending     <= 1'b0;
+      skip_left       <= '0;
+      aligned         <= 1'b1;
+      rotate_select   <= 3'd7;
+      held            <= '0;
+      held_valid      <= 1'b0;
       output_left     <= '0;
       carry_valid     <= 1'b0;
       carry           <= '0;
@@ -292,23 +330,52 @@ module framer
       events[CNT_TAIL_DROPS] <= tail_drop;
 
       // staging bookkeeping
-      if (read_data_valid)
+      if (stage_write)
         staging_write <= staging_write + 4'd1;
       if (staging_pop)
         staging_read <= staging_read + 4'd1;
-      staging_count <= staging_count + 5'(read_data_valid) - 5'(staging_pop);
-      outstanding   <= outstanding + 5'(issuing && read_ready) - 5'(read_data_valid);
+      staging_count <= staging_count + 5'(stage_write) - 5'(staging_pop);
+      outstanding   <= outstanding_next;
+      if (stage_write)
+        stage_left <= stage_left - 9'd1;
+
+      // returns
+      if (read_data_valid && discard != 5'd0)
+        discard <= discard - 5'd1;
+      if (returned) begin
+        words_returned <= words_returned + 9'd1;
+        return_word    <= return_word + 3'd1;
+        if (return_word == 3'd0)
+          next_cell <= read_link;
+        if (tag_pending) begin
+          tag_pending   <= 1'b0;
+          rotate_select <= frame.start_offset[2:0] - 3'd1;
+        end else if (skip_left != 3'd0) begin
+          skip_left <= skip_left - 3'd1;
+        end else begin
+          held       <= read_data[63:0];
+          held_valid <= 1'b1;
+        end
+      end
+      if (flush)
+        held_valid <= 1'b0;
 
       // chain walk
-      if (read_data_valid) begin
-        if (words_returned[2:0] == 3'd0)
-          next_cell <= read_link;
-        words_returned <= words_returned + 9'd1;
-      end
       if (issuing && read_ready) begin
         words_issued <= words_issued + 9'd1;
-        if (words_issued[2:0] == 3'd7)
+        issue_word   <= issue_word + 3'd1;
+        if (issue_word == 3'd7)
           issue_cell <= next_cell;
+      end
+
+      // Reads issued past a segment end are dropped as they return, and the walk goes
+      // on at word 0 of the linked cell. A segment that ends in word 7 needs neither.
+      if (segment_jump) begin
+        words_issued <= words_returned + 9'd1;
+        issue_cell   <= read_link;
+        issue_word   <= '0;
+        return_word  <= '0;
+        discard      <= outstanding_next;
       end
 
       if (offer_own && free_ready)
@@ -322,10 +389,18 @@ module framer
 
         CHECK: begin
           frame          <= queue_head;
-          words_left     <= 9'((queue_head.length + 11'd7) >> 3);
+          words_left     <= 9'((12'(queue_head.length) + 12'(queue_head.start_offset) + 12'd7) >> 3);
+          stage_left     <= 9'((queue_head.length + 11'd7) >> 3);
           words_issued   <= '0;
           words_returned <= '0;
           issue_cell     <= queue_head.first_cell;
+          issue_word     <= '0;
+          return_word    <= '0;
+          tag_pending    <= 1'b1;
+          skip_left      <= queue_head.start_offset[5:3];
+          aligned        <= queue_head.start_offset[2:0] == 3'd0;
+          rotate_select  <= 3'd7;
+          held_valid     <= 1'b0;
           output_left    <= 10'((queue_head.length + 11'd17) >> 2);
           header_word    <= '0;
           carry_valid    <= 1'b0;
@@ -355,7 +430,7 @@ module framer
         BODY: begin
           if (emit && tx_ready) begin
             output_left <= output_left - 10'd1;
-            if (staging_count != 0 && !(output_left == 10'd1 && words_returned == words_left && carry_valid && staging_count == 0)) begin
+            if (staging_count != 0) begin
               carry       <= half ? staging_word[63:48] : staging_word[31:16];
               carry_valid <= 1'b1;
               half        <= !half;
@@ -415,10 +490,47 @@ module framer
   end
 
 `ifndef SYNTHESIS
+  // the link used at a word 7 issue was returned with word 0 of that cell
+  logic       link_known;
+  logic [5:0] cells_seen;
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      link_known <= 1'b0;
+      cells_seen <= '0;
+    end else begin
+      if (state == CHECK || segment_jump || (issuing && read_ready && issue_word == 3'd7))
+        link_known <= 1'b0;
+      else if (returned && return_word == 3'd0)
+        link_known <= 1'b1;
+      if (state == CHECK)
+        cells_seen <= '0;
+      else if (returned && return_word == 3'd0)
+        cells_seen <= cells_seen + 6'd1;
+    end
+  end
+
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (!core_reset) begin
       assert (!(tail_drop && drop_full)) else $error("framer %0d lost a tail drop", PORT);
       assert (held_cells <= 12'd2048) else $error("framer %0d share count wrapped", PORT);
+      assert (words_issued <= words_left && discard <= outstanding)
+        else $error("framer %0d issued %0d of %0d words, %0d of %0d outstanding to drop", PORT,
+                    words_issued, words_left, discard, outstanding);
+      assert (!(issuing && read_ready && issue_word == 3'd7) || link_known)
+        else $error("framer %0d left cell %0d before its link returned", PORT, issue_cell);
+      assert (!(returned && read_data[WORD_FRAME_END]) || words_returned == words_left - 9'd1)
+        else $error("framer %0d read past the frame end at word %0d of %0d", PORT, words_returned, words_left);
+      assert (!(returned && read_data[WORD_SEGMENT_END]) || words_returned != words_left - 9'd1)
+        else $error("framer %0d found a segment end on the last word", PORT);
+      assert (!(returned && words_returned == words_left - 9'd1) ||
+              cells_seen + 6'(return_word == 3'd0) == frame.chain_cells)
+        else $error("framer %0d walked %0d cells of a chain of %0d", PORT,
+                    cells_seen + 6'(return_word == 3'd0), frame.chain_cells);
+      assert (!(emit && tx_ready && last_word && state == BODY) || stage_left == 9'd0)
+        else $error("framer %0d ended a frame with %0d words not staged", PORT, stage_left);
+      assert (!stage_write || staging_count != 5'd16 || staging_pop)
+        else $error("framer %0d staging overflow", PORT);
     end
   end
 `endif

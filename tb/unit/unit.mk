@@ -3,6 +3,7 @@ VERILATOR := verilator --binary --timing -O2 -Wall -Wno-fatal -Wno-SYMRSVDWORD -
 PKG       := rtl/common/steer_pkg.sv
 
 framer_SOURCES := $(PKG) rtl/common/sync_fifo.sv rtl/buffer/packet_buffer.sv rtl/framer/framer.sv tb/unit/framer_tb.sv
+framer_chain_SOURCES := $(PKG) rtl/common/sync_fifo.sv rtl/buffer/packet_buffer.sv rtl/framer/framer.sv tb/unit/framer_chain_tb.sv
 
 register_bus_SOURCES := $(PKG) $(wildcard rtl/regbus/*.sv) tb/unit/ecp5_io_models.sv tb/unit/register_bus_tb.sv
 register_bus_FLAGS   := --timescale 1ps/1ps
@@ -40,7 +41,7 @@ async_fifo_fixed_SOURCES := $(async_fifo_SOURCES)
 async_fifo_fixed_FLAGS   := --timescale 1ns/1ps -GFIXED_LATENCY=1
 async_fifo_fixed_TOP     := async_fifo
 
-UNITS := framer register_bus reorder parser secded lookup mac async_fifo async_fifo_fixed rx_delay register_reset
+UNITS := framer framer_chain register_bus reorder parser secded lookup mac async_fifo async_fifo_fixed rx_delay register_reset
 
 .PHONY: all $(UNITS) lookup_unfenced reorder_unarmed
 all: $(UNITS) lookup_unfenced reorder_unarmed
