@@ -46,6 +46,7 @@ module framer
   descriptor_t arrival;
   logic        arrival_valid;
   logic [5:0]  arrival_cells;
+  logic [11:0] arrival_limit;
   logic [11:0] held_cells;
   logic [11:0] release_cells;
   logic        release_now;
@@ -53,14 +54,16 @@ module framer
   logic        tail_drop;
   logic        queue_full;
 
+  // The share left for the chain is formed as it arrives, so that the check is a
+  // single compare. Bit 11 is set when the chain alone is larger than the share.
   always_ff @(posedge core_clk) begin
     arrival       <= descriptor;
     arrival_cells <= descriptor.chain_cells;
+    arrival_limit <= {1'b0, port_share} - 12'(descriptor.chain_cells);
   end
 
   always_comb begin
-    accept    = arrival_valid && !queue_full &&
-                held_cells + 12'(arrival_cells) <= {1'b0, port_share};
+    accept    = arrival_valid && !queue_full && !arrival_limit[11] && held_cells <= arrival_limit;
     tail_drop = arrival_valid && !accept;
   end
 
@@ -491,8 +494,12 @@ module framer
 
 `ifndef SYNTHESIS
   // the link used at a word 7 issue was returned with word 0 of that cell
-  logic       link_known;
-  logic [5:0] cells_seen;
+  logic        link_known;
+  logic [5:0]  cells_seen;
+  logic [10:0] arrival_share;
+
+  always_ff @(posedge core_clk)
+    arrival_share <= port_share;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
@@ -514,6 +521,9 @@ module framer
     if (!core_reset) begin
       assert (!(tail_drop && drop_full)) else $error("framer %0d lost a tail drop", PORT);
       assert (held_cells <= 12'd2048) else $error("framer %0d share count wrapped", PORT);
+      assert (!arrival_valid || queue_full ||
+              accept == (13'(held_cells) + 13'(arrival_cells) <= 13'(arrival_share)))
+        else $error("framer %0d share check differs from held plus chain cells", PORT);
       assert (words_issued <= words_left && discard <= outstanding)
         else $error("framer %0d issued %0d of %0d words, %0d of %0d outstanding to drop", PORT,
                     words_issued, words_left, discard, outstanding);

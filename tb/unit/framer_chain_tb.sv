@@ -368,6 +368,25 @@ module framer_chain_tb;
     tx_ready <= 1'b1;
     drain();
     check("tail-dropped chain freed", free_cells == 12'd2048);
+
+    // a chain that fills the share exactly is taken, one cell more is not, nor a chain larger than the share
+    port_share <= 11'd10;
+    tx_ready <= 1'b0;
+    random_stream(stream, 40);
+    send(stream, '{8, 8, 8, 8, 8}, 0, 1'b0, 8'd4, 1'b1);
+    random_stream(stream, 40);
+    send(stream, '{8, 8, 8, 8, 8}, 0, 1'b0, 8'd4, 1'b1);
+    random_stream(stream, 8);
+    send(stream, '{8}, 0, 1'b0, 8'd4, 1'b0);
+    repeat (20) @(posedge core_clk);
+    check("share filled exactly", tail_drops == 2 && accepted_count - checked_count <= 16'd2);
+    tx_ready <= 1'b1;
+    drain();
+    random_stream(stream, 88);
+    send(stream, '{8, 8, 8, 8, 8, 8, 8, 8, 8, 8, 8}, 0, 1'b0, 8'd4, 1'b0);
+    drain();
+    check("chain larger than the share", tail_drops == 3);
+    check("chains freed after the share cases", free_cells == 12'd2048);
     port_share <= 11'd2047;
 
     // cost of a segment end, port alone and with three other readers
