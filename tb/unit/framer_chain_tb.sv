@@ -87,6 +87,7 @@ module framer_chain_tb;
   longint cycle = 0;
   longint frame_end_cycle = 0;
   longint descriptor_cycle = 0;
+  longint start_cycles [$];
 
   always @(posedge core_clk) cycle++;
 
@@ -216,8 +217,10 @@ module framer_chain_tb;
     if (tx_valid && tx_ready) begin
       int bytes;
       bytes = tx_word.last ? int'(tx_word.count) + 1 : 4;
-      if (tx_word.start)
+      if (tx_word.start) begin
         received = {};
+        start_cycles.push_back(cycle);
+      end
       for (int lane = 0; lane < bytes; lane++)
         received.push_back(tx_word.data[8*lane +: 8]);
       if (tx_word.last) begin
@@ -407,6 +410,31 @@ module framer_chain_tb;
                  real'(split_cycles - plain_cycles) / 7.0, reference, word7_cycles);
         check("segments ending in word 7 cost nothing", word7_cycles == reference);
       end
+    end
+    // Back to back with three other readers, the port must start frames no further apart
+    // than their time on the wire: 60 bytes and 1,622 bytes, each with FCS, preamble and
+    // gap, at 8 ns a byte and 90 MHz.
+    tx_ready <= 1'b0;
+    for (int frame = 0; frame < 20; frame++) begin
+      random_stream(stream, 38);
+      send(stream, '{38}, 0, 1'b0, 8'd5, 1'b1);
+    end
+    for (int frame = 0; frame < 4; frame++) begin
+      random_stream(stream, 63 + 1600);
+      send(stream, '{208, 208, 208, 208, 208, 208, 208, 207}, 63, 1'b0, 8'd6, 1'b1);
+    end
+    start_cycles = {};
+    tx_ready <= 1'b1;
+    drain();
+    begin
+      real minimum;
+      real full;
+      minimum = real'(start_cycles[19] - start_cycles[1]) / 18.0;
+      full = real'(start_cycles[23] - start_cycles[21]) / 2.0;
+      $display("back to back with three other readers: %.2f cycles a minimum-size frame (wire %.2f), %.1f cycles a datagram of 1,608 bytes in eight segments at offset 63 (wire %.1f)",
+               minimum, 84 * 0.72, full, 1646 * 0.72);
+      check("minimum-size frames at line rate", minimum <= 84 * 0.72);
+      check("full-size datagrams at line rate", full <= 1646 * 0.72);
     end
     other_readers <= 1'b0;
     drain();
