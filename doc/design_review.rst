@@ -827,3 +827,45 @@ the initialisation, and holes arising only from lost verdicts or end reports.
 The loop from P2 to BUSY had 0.02 ns of slack at 120 MHz out of context on
 seed 1, so every compare with the held queue is registered and none enters
 that loop.
+
+Reassembly across access ports and in any order
+-----------------------------------------------
+
+Release 1.3 joins outer fragments in any order and from any access port, and the
+card takes over the spacing of queue map writes from the host. The change was
+reviewed against the requirements, the architecture and the specification
+sections that it changes by working cases through the reassembly unit, the
+framer realignment and the held map writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - X3
+     - Once the card holds map writes back, it has no capacity to apply them.
+       The host writes queues 0 to 16 25 cycles apart, then the same queues
+       again, which are held and fall due 900 to 1,310 cycles later, then new
+       queues from cycle 871. The 35 writes need application slots where about
+       18 exist, and the 16-entry map write FIFO, which has no flow control,
+       overflows. If fresh writes go first instead, a held older value of
+       queue q can be applied after a newer write of q that was not held, and
+       ``QUEUE_MAP[q]`` ends at the older value.
+     - major
+     - One pending value per queue, the newest write replacing an older one and
+       keeping its due time. A value falls due at its write or 900 cycles after
+       the last application of its queue, enters a due FIFO in that order and
+       is applied at most once every 25 cycles. The FIFO of writes is removed.
+       ``QUEUE_MAP_PENDING`` counts the queues with a pending value, a write is
+       applied at most 7,302 cycles (81.1 us) after it reaches the reorder
+       unit, and the wait bound charges applied writes with no term from the
+       host.
+     - ``reorder_tb`` case of the two write patterns above, with no write lost,
+       the last value of each queue applied and the spacing of applied writes
+       checked per queue and overall, and the wait bound cases rerun under held
+       writes, *not yet run*; window assertions on the spacing of applications
+       (25 cycles, 900 for one queue), their due order and the port last written

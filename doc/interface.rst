@@ -420,6 +420,10 @@ with 0x and in decimal otherwise.
      - ``BUS_DUMMY_CYCLES``
      - RW
      - Dummy cycles of a read
+   * - 0x0008
+     - ``QUEUE_MAP_PENDING``
+     - RO
+     - Queues whose written map value is not yet applied
    * - 0x0010
      - ``MAX_FRAME_LENGTH``
      - RW
@@ -865,18 +869,56 @@ Queue map
 ~~~~~~~~~
 
 ``QUEUE_MAP[q]`` (0x0100 + q, q = 0 to 255) holds in bits 1:0 the worker port of
-queue q, q mod 4 after reset. A write that changes the port remaps the queue as
-described in the specification's queue remap section. A write of the value
-that the entry already holds changes no setting.
+queue q, q mod 4 after reset. A read returns the value last written, whether the
+card has applied it yet or not. ``QUEUE_MAP_PENDING`` tells the host whether
+written values are still waiting.
 
-Every write of ``QUEUE_MAP[q]``, changed or not, holds queue q alone for eight
-core cycles while the card applies it. No frame of queue q is released in that
-time, and the other queues are released as before. The host must leave at
-least 10 us between two writes of one queue's entry, whatever their values.
-Writes of different entries are limited only by the register bus. The window
-wait bound of the specification holds only while this rule is kept. A host that
-writes one entry more often keeps the order of the queue and its fences, but
-frames of that queue can then wait longer than 30 us.
+The card does not apply a write at once. Every write of ``QUEUE_MAP[q]``,
+changed or not, gives queue q a pending value. A write to a queue that already
+has a pending value replaces that value and keeps its due time, so the newest
+value is the one applied and an older value is never applied after a newer one.
+A pending value falls due at the later of its write and 900 core cycles (10 us)
+after the last application of queue q. The card applies due values one at a
+time, in the order in which they fell due and at least 25 core cycles apart.
+Of two values that fall due in the same cycle, the one that fell due through
+its write is applied first. The host may therefore write any entry at any time
+and at the full rate of the register bus. The window wait bound of the
+specification holds whatever the host writes.
+
+A value is applied in the cycle in which the card takes it from the pending
+values. From the next cycle queue q alone is held for eight core cycles. No
+frame of queue q is released in that time, and the other queues are released
+as before. A value that differs from the port in use remaps the queue as
+described in the specification's queue remap section. A value equal to the
+port in use changes no setting, but it holds the queue like any other value.
+
+A write to a queue that has no pending value and was last applied more than
+10 us earlier is applied within 26 core cycles of reaching the reorder unit
+when no other value is waiting. The longest time from a write to its
+application is 7,302 core cycles (81.1 us) after the write reaches the reorder
+unit, which it does less than 0.1 us after its hand-over. That case is a write
+to a queue applied in the same cycle, so its value falls due 10 us later, while
+the other 255 queues hold values that fell due earlier. The window reference
+derives the figure (Queue map writes).
+
+.. list-table:: ``QUEUE_MAP_PENDING`` (0x0008)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Reset
+     - Meaning
+   * - 8:0
+     - ``pending_queues``
+     - 0
+     - Queues that hold a pending value, 0 to 256. Zero means that every
+       written value has been applied.
+
+The count falls in the cycle of an application and rises with a write to a
+queue that had no pending value. A core reset discards every pending value.
+Writes during the 256 core cycles of initialisation after a core reset become
+pending values and are applied from the end of the initialisation, 25 cycles
+apart.
 
 Context access
 ~~~~~~~~~~~~~~
@@ -1457,20 +1499,33 @@ both are correct.
        old port). Frames of the queue that had passed the old port's epoch check
        are still sent there, and until they have all been sent every newly
        released frame of the queue is discarded (counter 64 + 8w + 3). No frame
-       of the queue leaves after a newer frame of the queue. The host writes
-       ``QUEUE_MAP[q]`` again only after the old port has sent those frames.
-   * - ``QUEUE_MAP[q]`` written against a release run of queue q
+       of the queue leaves after a newer frame of the queue.
+   * - ``QUEUE_MAP[q]`` applied against a release run of queue q
      - The run ends at its next read without releasing in it and goes on
-       from the same frame after the write, so the order of the queue is kept.
+       from the same frame after the hold, so the order of the queue is kept.
        A run of expired frames is taken up again ahead of every other expired
-       queue once the write has been applied.
+       queue once the hold has ended.
    * - ``QUEUE_MAP[q]`` changed while the fence of an earlier change of q is live
      - The epoch advances and the port changes, and the earlier fence stays
        with its old port and target. Released frames of the queue are discarded
        until that fence ends.
    * - ``QUEUE_MAP[q]`` written with its current value against traffic of queue q
-     - Holds the queue as any write does. Port, epoch and fence stay as they are,
-       a live fence included.
+     - Holds the queue when it is applied, as any value does. Port, epoch and
+       fence stay as they are, a live fence included.
+   * - ``QUEUE_MAP[q]`` written while an earlier value of q is pending
+     - The new value replaces the pending one and keeps its due time. Only the
+       newest value is applied, once.
+   * - ``QUEUE_MAP[q]`` written within 10 us of the last application of q
+     - The value waits until 10 us after that application.
+   * - ``QUEUE_MAP[q]`` written in the cycle in which its pending value is applied
+     - The earlier value is applied. The new value becomes pending and falls
+       due 10 us after that application.
+   * - A value that falls due through its write and a value of another queue
+       that falls due in the same cycle through the 10 us spacing
+     - The value of the write is applied first, the other one 25 cycles later
+       at the earliest.
+   * - ``QUEUE_MAP[q]`` read while a value of q is pending
+     - Returns the pending value, the last one written.
    * - ``HASH_SEED`` against traffic
      - Allowed only by this procedure: set ``tagger_pause``, read ``STATUS``
        until ``windows_empty`` is set, write ``HASH_SEED``, clear
@@ -1485,7 +1540,8 @@ Core reset
 ----------
 
 A core reset sets every register to its reset value, clears ``INTERRUPT_STATUS``,
-every counter and ``QUEUE_MAP`` to its default, ends an MDIO frame at once
+every counter and ``QUEUE_MAP`` to its default, discards every pending map
+value, ends an MDIO frame at once
 (``mdc`` low, ``mdio`` released) and abandons a context command. It keeps the
 contexts in the SRAM and starts the clear or the scrub of the context table
 described above. A reset of the

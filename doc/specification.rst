@@ -74,8 +74,11 @@ Rates and sizes
      - floor 12.8 us frame plus crossing and lookup latency, ceiling 30 us less 0.5 us margin and 6.9 us release latency
      - 15.1 us to 22.4 us
    * - Window wait at the clamp ceiling
-     - 2,032 cycles to expiry plus at most 623 cycles of sweep, pick, urgent runs served ahead and map writes (6 cycles for a write of another queue, 33 for the one write of the queue itself that the host rule allows), within the hole-burst limit of the reorder unit
+     - 2,032 cycles to expiry plus at most 623 cycles of sweep, pick, urgent runs served ahead and applied map writes (6 cycles for each write of another queue, applied at least 25 cycles apart, and 33 for the one write of the queue itself, applied at least 900 cycles apart), within the hole-burst limit of the reorder unit
      - 29.50 us
+   * - Queue map write to its application
+     - 1 register stage, 900 cycles until a write to a queue applied in that cycle falls due, 1 cycle to its push and 256 applications 25 cycles apart
+     - 7,302 cycles, 81.1 us
    * - Timestamp tick
      - 16 core cycles
      - 0.178 us
@@ -622,9 +625,13 @@ The rules are these.
 Queue remap
 ~~~~~~~~~~~
 
-A write to a queue map entry holds that queue, and no other, while the write is
-applied, and the host leaves 10 us between two writes of one entry. A write
-that changes the port advances the queue's 4-bit map epoch. Descriptors carry the epoch of their release, and a framer discards
+A write to a queue map entry gives its queue a pending value, and a later
+write replaces a value that is still pending. The card applies the values of
+one queue at least 10 us apart and those of all queues at least 25 core cycles
+apart, in the order in which they fall due (interface specification, Queue
+map), so the host may write the map at any time. Applying a value holds that
+queue, and no other, for eight cycles. A value that changes the port advances
+the queue's 4-bit map epoch. Descriptors carry the epoch of their release, and a framer discards
 and counts a descriptor whose epoch is no longer current. The epoch alone is
 not enough. A frame that has already passed the old port's epoch check can
 still be on its way (held by PAUSE or simply long), and after 16 remaps a

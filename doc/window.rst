@@ -523,9 +523,11 @@ Queue map, epochs and fences
 
 The MAP word of a queue holds its worker port, its 4-bit map epoch and its
 fence: an active flag, a phase flag, the old port and the target count. A map
-write (``map_write_valid``) enters a FIFO of 16 entries in distributed RAM and
-is applied by the map sequencer, which owns port A of the MAP table. The depth
-is derived under Performance and limits.
+write (``map_write_valid``) gives its queue a pending value, and the pending
+values are handed to the map sequencer, which owns port A of the MAP table, one
+at a time and at least 25 cycles apart, as described under Queue map writes.
+The sequencer takes a value in an idle cycle, and that cycle is the
+application of the value.
 
 .. list-table:: Map sequencer, from its first cycle of a map write
    :header-rows: 1
@@ -637,6 +639,115 @@ up to 2,048 cycles, and such a fence lasts up to about 23 us longer than the
 checks and sends it waits for. Ready releases of the queue are discarded in
 that time.
 
+Queue map writes
+~~~~~~~~~~~~~~~~
+
+A map write is registered as it arrives and gives its queue a pending value.
+For every queue the unit keeps a PENDING and a RECENT flag in flip-flops and
+the port last written in distributed RAM (256 x 2 bits, written by every
+write). RECENT is set while the queue has an application in the last 900
+cycles. Two FIFOs order the values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIFO
+     - Entries
+     - Content
+   * - due FIFO
+     - 256 in one block RAM, and a head register
+     - queues whose pending value has fallen due, in the order in which they fell due
+   * - applied FIFO
+     - 64 in distributed RAM, head registered
+     - queue and due time (application + 900) of every application of the last 900 cycles
+
+.. list-table:: Events of the pending values
+   :header-rows: 1
+
+   * - Event
+     - Condition
+     - Action
+   * - write of q
+     - PENDING and RECENT clear
+     - set PENDING, push q into the due FIFO
+   * - write of q
+     - PENDING clear, RECENT set
+     - set PENDING
+   * - write of q
+     - PENDING set
+     - none but the port
+   * - expiry of q
+     - head of the applied FIFO at its due time, no write registered in the cycle
+     - pop it, clear RECENT, push q into the due FIFO if PENDING is set
+   * - take of q
+     - q at the head of the due FIFO, 25 cycles since the last take, sequencer idle
+     - read the port of q, clear PENDING, set RECENT, push q into the applied FIFO
+
+A value falls due at its write when its queue has neither a pending value nor
+an application in the last 900 cycles, and otherwise at the expiry of the last
+application of its queue. Every write stores its port, so a write to a queue
+with a pending value replaces the value and keeps its due time. A push goes
+straight into the head register when the due FIFO and the head are empty, so a
+value can be taken in the cycle after its write is registered. The head stays
+in place from the take to step 7 of the sequencer, because the held one-hot is
+its decode, and is removed in step 7.
+
+The PENDING flag of a queue written in the cycle of its take stays set, and the
+take applies the port written before that cycle. RECENT is set by the take, so
+the new value falls due 900 cycles after the application. An expiry waits one
+cycle while a write is registered, so a write and an expiry never act in the
+same cycle, and an expiry never meets the take of its own queue, because a
+queue in the due FIFO has no entry in the applied FIFO.
+
+Values are applied in the order in which they fell due. Map writes reach the
+unit at least 25 cycles apart (register bus, below), and takes, and therefore
+expiries, are at least 25 cycles apart. So at most one value falls due through
+a write and one through an expiry in any cycle. An expiry that waits a cycle
+for a write finds no other value due in that next cycle, and it falls due in
+the cycle of the write, after it. Pushes therefore enter the due FIFO in the
+order of their due times, and the FIFO keeps that order.
+
+No value is lost. Every queue is in one of four states: idle (PENDING and
+RECENT clear, in neither FIFO), due (PENDING set, in the due FIFO), waiting
+(PENDING and RECENT set, in the applied FIFO) and recent (RECENT set, in the
+applied FIFO). A write moves an idle queue to due and a recent one to waiting,
+and leaves the others where they are. An expiry moves a waiting queue to due
+and a recent one to idle, and a take moves a due queue to recent. Every state
+with PENDING set leads to a take, and the take reads the port last written
+before it. A queue is in the due FIFO at most once, so 256 entries are enough.
+An application stays in the applied FIFO for 900 cycles, or 901 when its
+expiry waits for a write, and applications are at least 25 cycles apart, so
+that FIFO holds at most 37 entries. The count of queues with PENDING set is
+``map_pending_count``.
+
+A 5-bit counter loaded with 24 at every take lets the next take come 25 cycles
+later. While the head holds a value, the sequencer starts no fence sweep step
+in the four cycles before the counter runs out, so values that wait are taken
+exactly 25 cycles apart and a sweep step never delays a take.
+
+The longest time from a write to its application follows from these steps.
+A write registered in cycle *a* falls due at *a* if it is pushed then, and
+otherwise at the expiry of its queue's last application, which is no later than
+*a* + 900, because that application was made in *a* or earlier. The expiry
+pushes it at most one cycle after its due time, so the push is made by
+*a* + 901. At most 255 values of other queues are ahead of it in the due FIFO,
+one of them possibly taken already. The first take after the push comes at most
+25 cycles after the last take, so by the push + 25, and each further take 25
+cycles after the one before, so the value is taken by the push + 25 x 256. With
+the register stage in front of *a*, a write on ``map_write_valid`` in cycle *w*
+is applied by *w* + 1 + 901 + 6,400 = *w* + 7,302 cycles (81.1 us). A write to
+a queue with neither a pending value nor an application in the last 900
+cycles, with no other value due, is applied between *w* + 2 and *w* + 26.
+
+The register bus hands a write to the core at rising edge 14 of its transfer.
+The fastest host raises ``qspi_cs_n`` 5 ns after that edge, keeps it high for
+10 ns, lowers it 10 ns before edge 1 of the next transfer and runs ``qspi_sck``
+at 50 MHz, so two writes are handed over at least 5 + 10 + 10 + 13 x 20 = 285 ns
+(25.6 core cycles) apart. The crossing into ``core_clk`` adds up to 3 ns and
+rounds to a clock edge, so map writes arrive at least 25 cycles apart. The order
+argument above needs only two cycles between writes, and a simulation assertion
+reports writes closer than 25 cycles.
+
 Free requests
 -------------
 
@@ -677,14 +788,17 @@ cycles writing the queue tables: head and tail zero, HOLE_RUN disarmed with
 LAST naming it, and MAP
 entries with port ``queue mod 4``, epoch zero and no fence. Cycle 0 is the first
 cycle in which ``core_reset`` is low, and the initialisation ends with cycle
-255. During these cycles no tag request or end report is taken, map writes wait
-in their FIFO, and verdicts are counted as late. The entry memories are not
+255. During these cycles no tag request or end report is taken, map writes
+become pending values that fall due at once, and verdicts are counted as late.
+The core reset clears every PENDING and RECENT flag and both FIFOs of the
+pending values. The entry memories are not
 cleared, because every entry is cleared by its reservation and unreserved slots
 are never used.
 
 No output leaves the unit during the initialisation. ``hold`` is set, so no
 queue is picked and no entry is read, and the map sequencer starts only after
-the last cycle. No descriptor, free request or epoch broadcast is therefore
+the last cycle, taking the values written during the initialisation 25 cycles
+apart in the order of their writes. No descriptor, free request or epoch broadcast is therefore
 issued before cycle 256, and ``windows_empty`` stays low. The first epoch
 broadcast can appear in cycle 261. The first tag request is taken in cycle 256
 at the earliest, so the first descriptor comes later still. The framers clear
@@ -735,7 +849,10 @@ Ports
      - window requester of the free list
    * - ``map_write_valid``, ``map_queue``, ``map_port``
      - in
-     - queue map write, at most one every 25 cycles and one of a queue every 900 cycles
+     - queue map write, at most one every 25 cycles (register bus)
+   * - ``map_pending_count``
+     - out
+     - queues with a pending map value, 0 to 256
    * - ``epoch_write_valid``, ``epoch_queue``, ``epoch_value``
      - out
      - new epoch of a remapped queue
@@ -839,7 +956,7 @@ beyond the head at which each of them starts. No term is measured.
    * - total without map writes
      - 2,086 + *U*
      - within 2,655 (29.50 us) for *U* up to 569 cycles, 131 runs when *K* is 0
-   * - total with map writes at the fastest host rate
+   * - total with a map write applied every 25 cycles
      - 2,032 + (93 + *U*) / 0.76
      - within 2,655 for *U* up to 380 cycles, 87 runs when *K* is 0
 
@@ -889,8 +1006,9 @@ queue moves to the park register in the next cycle, and the queue staged after
 it can be picked two cycles later. That makes 2 + 0.33 + 3 = 5.33 cycles,
 charged as 6. A write of a queue that is not urgent costs nothing, because an
 ordinary run gives way while urgent work waits anyway, but every write is
-charged. Map writes reach the unit at least 25 cycles apart, and every write
-from the expiry to the release is counted, so at most *X* / 25 + 1 apply.
+charged. The unit applies map writes at least 25 cycles apart (Queue map
+writes), whatever the host writes, and every application from the expiry to
+the release is counted, so at most *X* / 25 + 1 apply.
 
 A map write of the studied queue holds it in steps 0 to 7. Before the push it
 costs nothing, because a run that it ends releases nothing and rewrites the
@@ -900,18 +1018,20 @@ urgent run ended by a read in step 7 enters the retry FIFO in step 9 and
 reaches the stage in step 11. From the stage it is picked and read within the
 16 cycles of the pick step, and its two looks and output take 6, so the write
 adds at most 11 + 16 + 6 = 33 cycles. Runs of other queues that are picked
-while the studied queue is held are counted in *B*. The interface specification
-requires 10 us (900 cycles) between two writes of one queue's map entry,
-unchanged values included, and *X* stays below 900 cycles within the
-hole-burst limit, so at most one write of the studied queue falls between its
-expiry and its release.
+while the studied queue is held are counted in *B*. The unit applies the
+values of one queue at least 900 cycles apart, unchanged values included, and
+*X* stays below 900 cycles within the hole-burst limit, so at most one
+application of the studied queue falls between its expiry and its release.
+No term of the bound depends on how the host writes the map. A host that
+writes at the full rate of the register bus only makes values wait longer
+before they are applied.
 
 With these charges *X* = 54 + *U* + 33 + 6 x (*X* / 25 + 1), which gives
 *X* = (93 + *U*) / 0.76, or 122 cycles when no urgent work is ahead. Without
 map writes *X* = 54 + *U*.
 
-The hole-burst limit of the bound is *U* at most 380 cycles with map writes at
-the fastest host rate and 569 cycles without, that is 87 and 131 urgent runs
+The hole-burst limit of the bound is *U* at most 380 cycles with a map write
+applied every 25 cycles and 569 cycles without, that is 87 and 131 urgent runs
 of one expired entry each. The runs ahead of a head start at heads that
 expired at most 623 cycles before or after it, so those heads were tagged
 within 1,262 cycles (14.0 us) of one another. A head expires only when it is a
@@ -924,7 +1044,7 @@ request 83 tags in 14.0 us. Reaching the limit therefore needs the tag requests
 that queued behind a tagger pause to be tagged at the tagger's limit of one per
 four cycles, and the verdicts or end reports of more than 87 of those frames to
 be lost. The backlog grows only while entries expire faster than the scheduler
-serves them, one per 5.70 cycles with map writes at the fastest host rate and
+serves them, one per 5.70 cycles with a map write applied every 25 cycles and
 one per 4.33 cycles without. A HOLE_TIMEOUT that is lowered while holes wait
 expires every hole whose age lies between the two values at once, and those
 holes count against the limit as well.
@@ -934,7 +1054,7 @@ of ceiling takes 16 cycles from *X*, or 2.8 runs of the limit with map writes.
 The ceiling of 126 ticks (22.4 us) is kept from release 1.1 and leaves 623
 cycles for *X*, which gives the limits above with 0.50 us of margin below
 30 us. The reset value of 112 ticks (19.9 us) leaves 847 cycles, which covers
-127 runs with map writes at the fastest host rate. The floor of 85 ticks is set
+127 runs with a map write applied every 25 cycles. The floor of 85 ticks is set
 by the longest frame, below.
 
 Entries behind an expired head were reserved at least four cycles apart, one
@@ -962,21 +1082,6 @@ The clamp floor of 85 ticks expires an entry no earlier than
 the lookup and the end report, so a frame that is still arriving is never
 released as a hole.
 
-The map write FIFO has 16 entries and no flow control, because the interface
-has no ready. The register bus hands a write to the core at rising edge 14 of
-its transfer. The fastest host raises ``qspi_cs_n`` 5 ns after that edge, keeps
-it high for 10 ns, lowers it 10 ns before edge 1 of the next transfer and runs
-``qspi_sck`` at 50 MHz, so two writes are handed over at least
-5 + 10 + 10 + 13 x 20 = 285 ns (25.6 core cycles) apart. The crossing into
-``core_clk`` adds up to 3 ns and rounds to a clock edge, so map writes arrive at
-least 25 cycles apart. None is applied during the 256 cycles of
-initialisation, so at most 11 wait when it ends. Applying a write takes nine
-cycles, and a fence sweep step that has begun delays it by at most five, so
-outside the initialisation at most one write waits. No other condition stalls
-the map sequencer. A simulation assertion reports a write that arrives while
-the FIFO holds 16 entries. A faster host clock or another source of map writes
-requires this bound to be derived again.
-
 Verification
 ------------
 
@@ -996,19 +1101,23 @@ free list, and that nothing is taken or issued during the initialisation.
 
 The wait of every frame, from its reservation to its descriptor or output
 stage, is checked against the bound of Wait bound for the frame's own
-conditions: 16 x (*T* + 1) + 54 + 4.33 x *B* + 2 x *K* cycles, plus 33 for a
-write of its queue from 12 cycles before the push on and 6 for every write of
-another queue from 12 cycles before its earliest expiry to its release. The
+conditions: 16 x (*T* + 1) + 54 + 4.33 x *B* + 2 x *K* cycles, plus 33 for an
+application of a map value of its queue from 12 cycles before the push on and
+6 for every application of another queue from 12 cycles before its earliest
+expiry to its release. The
 testbench counts *B* and *K* from the events of the unit. A queue is pushed
 when its URGENT bit rises while it has no push open, and the push closes with
 the release of the head it was pushed with. *B* counts the urgent picks in P4
 of other queues pushed no later, and *K* the entries of other queues released
 in that time at the age of an expiry that were not the heads of pushes. Every
 frame that the run releasing such a head can release takes the head's *B* and
-*K*. Every push must find the head of its queue reserved and expired. A
-testbench assertion reports a map write less than 25 cycles after the previous
-one or less than 900 cycles after the previous write of the same entry. No case
-breaks that rule on purpose, and the remap cases space their writes to keep it.
+*K*. Every push must find the head of its queue reserved and expired.
+Assertions of the windows report an application less than 25 cycles after the
+previous one or less than 900 cycles after the previous application of its
+queue, a take before its value fell due or of a value that fell due before the
+value taken last, a port other than the last written, and a queue without a
+pending value whose applied port is not the last written. Map writes reach the
+unit at least 25 cycles apart, as from the register bus.
 
 Directed cases complete the next entry in each of 24 cycles around the
 read-back of a release (with the verdict and with the end report as completing
@@ -1290,7 +1399,8 @@ port with the fence target and selects the result by the fence port
 afterwards, which keeps the port select out of the carry chain, and the free
 request is registered before the block RAM of the free FIFO. The queue in P2 is
 excluded from the eligible queues by its group and member, without the queue
-number. The held queue is excluded by the one-hot decode of the map FIFO head,
+number. The held queue is excluded by the one-hot decode of the head register
+of the due FIFO,
 loaded in every cycle, so no enable from the start of a write reaches those 256
 flip-flops. It is masked by one flop for each group of 16 queues, the group
 decode of the head masked by the next value of ``map_busy``, so no single net
