@@ -895,11 +895,15 @@ port in use changes no setting, but it holds the queue like any other value.
 A write to a queue that has no pending value and was last applied more than
 10 us earlier is applied within 26 core cycles of reaching the reorder unit
 when no other value is waiting. The longest time from a write to its
-application is 7,302 core cycles (81.1 us) after the write reaches the reorder
+application is 1,828 core cycles (20.3 us) after the write reaches the reorder
 unit, which it does less than 0.1 us after its hand-over. That case is a write
-to a queue applied in the same cycle, so its value falls due 10 us later, while
-the other 255 queues hold values that fell due earlier. The window reference
-derives the figure (Queue map writes).
+to a queue applied in the same cycle, so that its value falls due 10 us later,
+behind values that the writes of the preceding 10 us have made due. The
+register bus delivers at most one write every 25 core cycles, so no more than
+38 values ever wait to be applied. The card also keeps every value with all
+256 queues pending, in which case a value is applied at most 7,302 core cycles
+(81.1 us) after its write. The window reference derives both figures (Queue map
+writes).
 
 .. list-table:: ``QUEUE_MAP_PENDING`` (0x0008)
    :header-rows: 1

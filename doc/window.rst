@@ -700,12 +700,12 @@ same cycle, and an expiry never meets the take of its own queue, because a
 queue in the due FIFO has no entry in the applied FIFO.
 
 Values are applied in the order in which they fell due. Map writes reach the
-unit at least 25 cycles apart (register bus, below), and takes, and therefore
-expiries, are at least 25 cycles apart. So at most one value falls due through
-a write and one through an expiry in any cycle. An expiry that waits a cycle
-for a write finds no other value due in that next cycle, and it falls due in
-the cycle of the write, after it. Pushes therefore enter the due FIFO in the
-order of their due times, and the FIFO keeps that order.
+unit at least two cycles apart (25 from the register bus, below), and takes,
+and therefore expiries, are at least 25 cycles apart. So at most one value
+falls due through a write and one through an expiry in any cycle. An expiry
+that waits a cycle for a write finds no other value due in that next cycle,
+and it falls due in the cycle of the write, after it. Pushes therefore enter
+the due FIFO in the order of their due times, and the FIFO keeps that order.
 
 No value is lost. Every queue is in one of four states: idle (PENDING and
 RECENT clear, in neither FIFO), due (PENDING set, in the due FIFO), waiting
@@ -729,24 +729,43 @@ The longest time from a write to its application follows from these steps.
 A write registered in cycle *a* falls due at *a* if it is pushed then, and
 otherwise at the expiry of its queue's last application, which is no later than
 *a* + 900, because that application was made in *a* or earlier. The expiry
-pushes it at most one cycle after its due time, so the push is made by
+pushes it at most one cycle after its due time, so the push *p* is made by
 *a* + 901. At most 255 values of other queues are ahead of it in the due FIFO,
 one of them possibly taken already. The first take after the push comes at most
-25 cycles after the last take, so by the push + 25, and each further take 25
-cycles after the one before, so the value is taken by the push + 25 x 256. With
-the register stage in front of *a*, a write on ``map_write_valid`` in cycle *w*
-is applied by *w* + 1 + 901 + 6,400 = *w* + 7,302 cycles (81.1 us). A write to
-a queue with neither a pending value nor an application in the last 900
-cycles, with no other value due, is applied between *w* + 2 and *w* + 26.
+25 cycles after the last take, so by *p* + 25, and each further take 25 cycles
+after the one before, so the value is taken by *p* + 25 x 256. With the register
+stage in front of *a*, a write on ``map_write_valid`` in cycle *w* is applied by
+*w* + 1 + 901 + 6,400 = *w* + 7,302 cycles (81.1 us) whenever writes are at
+least two cycles apart. A write to a queue with neither a pending value nor an
+application in the last 900 cycles, with no other value due, is applied
+between *w* + 2 and *w* + 26.
 
 The register bus hands a write to the core at rising edge 14 of its transfer.
 The fastest host raises ``qspi_cs_n`` 5 ns after that edge, keeps it high for
 10 ns, lowers it 10 ns before edge 1 of the next transfer and runs ``qspi_sck``
 at 50 MHz, so two writes are handed over at least 5 + 10 + 10 + 13 x 20 = 285 ns
 (25.6 core cycles) apart. The crossing into ``core_clk`` adds up to 3 ns and
-rounds to a clock edge, so map writes arrive at least 25 cycles apart. The order
-argument above needs only two cycles between writes, and a simulation assertion
-reports writes closer than 25 cycles.
+rounds to a clock edge, so map writes arrive at least 25 cycles apart.
+
+At that rate 256 values are never pending at once, and the wait is shorter.
+Let *s* be the last push no later than *p* that found no value waiting. The
+values taken from *s* up to the take of the studied value are those pushed in
+*s* to *p*, and each of them takes a write of its own in *s* - 901 to *p*: the
+write itself for a value pushed when written, and the first write of the
+pending value for one pushed by an expiry, which follows the application that
+expires, made no earlier than *s* - 901. Those are at most
+(*p* - *s* + 901) / 25 + 1 writes. The first take after *s* comes by *s* + 25
+and the others 25 cycles apart, so the value is taken by
+*s* + (*p* - *s* + 901) + 25 = *p* + 926. A write from the register bus is
+therefore applied by *w* + 1 + 901 + 926 = *w* + 1,828 cycles (20.3 us), and
+at most 38 values wait in the due FIFO.
+
+Simulation assertions check every take against the rule: the spacing of 25
+cycles and of 900 for one queue, the due time and its order with the tie rule
+above, the port last written, the state of PENDING and ``map_pending_count``
+against a reference kept from the writes and takes alone, the wait of 7,301
+cycles from the registered write, or 1,827 while every write has been at least
+25 cycles apart, and writes at least two cycles apart.
 
 Free requests
 -------------
@@ -849,7 +868,7 @@ Ports
      - window requester of the free list
    * - ``map_write_valid``, ``map_queue``, ``map_port``
      - in
-     - queue map write, at most one every 25 cycles (register bus)
+     - queue map write, at least two cycles apart (25 from the register bus)
    * - ``map_pending_count``
      - out
      - queues with a pending map value, 0 to 256
@@ -1111,13 +1130,8 @@ the release of the head it was pushed with. *B* counts the urgent picks in P4
 of other queues pushed no later, and *K* the entries of other queues released
 in that time at the age of an expiry that were not the heads of pushes. Every
 frame that the run releasing such a head can release takes the head's *B* and
-*K*. Every push must find the head of its queue reserved and expired.
-Assertions of the windows report an application less than 25 cycles after the
-previous one or less than 900 cycles after the previous application of its
-queue, a take before its value fell due or of a value that fell due before the
-value taken last, a port other than the last written, and a queue without a
-pending value whose applied port is not the last written. Map writes reach the
-unit at least 25 cycles apart, as from the register bus.
+*K*. Every push must find the head of its queue reserved and expired. The
+assertions of the pending map values (Queue map writes) run in every case.
 
 Directed cases complete the next entry in each of 24 cycles around the
 read-back of a release (with the verdict and with the end report as completing
