@@ -699,6 +699,13 @@ cycle while a write is registered, so a write and an expiry never act in the
 same cycle, and an expiry never meets the take of its own queue, because a
 queue in the due FIFO has no entry in the applied FIFO.
 
+For timing, the flags of a written queue are read in the cycle before the
+write is registered, and those of the head of the applied FIFO a cycle before
+its expiry, each with the changes of that cycle applied. The flags, the count,
+the applied FIFO and the spacing counter follow a take one cycle later, while
+the head still names the queue. No 256-way select and no take from the
+sequencer therefore lie in front of a push, a flag or the count.
+
 Values are applied in the order in which they fell due. Map writes reach the
 unit at least two cycles apart (25 from the register bus, below), and takes,
 and therefore expiries, are at least 25 cycles apart. So at most one value
@@ -720,8 +727,8 @@ expiry waits for a write, and applications are at least 25 cycles apart, so
 that FIFO holds at most 37 entries. The count of queues with PENDING set is
 ``map_pending_count``.
 
-A 5-bit counter loaded with 24 at every take lets the next take come 25 cycles
-later. While the head holds a value, the sequencer starts no fence sweep step
+A 5-bit counter loaded with 23 in the cycle after every take lets the next
+take come 25 cycles later. While the head holds a value, the sequencer starts no fence sweep step
 in the four cycles before the counter runs out, so values that wait are taken
 exactly 25 cycles apart and a sweep step never delays a take.
 

@@ -8,7 +8,7 @@ mkdir -p "$out"
 export TMPDIR=${TMPDIR:-/tmp}
 
 yosys -q -l "$out/synth.log" -p "
-read_slang --top reorder rtl/common/steer_pkg.sv rtl/window/reorder_table.sv rtl/window/reorder_entry_ram.sv rtl/window/reorder_fifo.sv rtl/tagger/reorder_tagger.sv rtl/window/reorder_windows.sv rtl/window/reorder.sv
+read_slang --top reorder rtl/common/steer_pkg.sv rtl/window/reorder_table.sv rtl/window/reorder_entry_ram.sv rtl/window/reorder_fifo.sv rtl/window/reorder_map_writes.sv rtl/tagger/reorder_tagger.sv rtl/window/reorder_windows.sv rtl/window/reorder.sv
 synth_ecp5 -top reorder -nowidelut -json $out/reorder.json
 tee -q -o $out/utilization.txt stat
 "

@@ -24,6 +24,7 @@ module reorder_windows
   input  logic              map_write_valid,
   input  queue_t            map_queue,
   input  port_t             map_port,
+  output logic [8:0]        map_pending_count,
   output logic              epoch_write_valid,
   output queue_t            epoch_queue,
   output epoch_t            epoch_value,
@@ -1377,23 +1378,27 @@ module reorder_windows
   always_ff @(posedge clk)
     map_b_read <= map_cells[b_queue];
 
-  // map write fifo; the host hands over at most one write every 25 cycles, so
-  // at most 11 arrive during the initialisation, when none is applied
-  localparam int MAP_DEPTH = 16;
-
-  logic [3:0]  map_write_pointer;
-  logic [3:0]  map_read_pointer;
-  logic [4:0]  map_count;
+  // pending map values
+  logic        map_take;
+  logic        map_done;
+  logic        map_ready;
+  logic        map_sweep_allowed;
   queue_t      map_pending_queue;
   port_t       map_pending_port;
 
-  reorder_table #(.WIDTH(10), .DEPTH(MAP_DEPTH)) map_fifo (
-    .clk         (clk),
-    .write       (map_write_valid),
-    .write_index (map_write_pointer),
-    .write_data  ({map_queue, map_port}),
-    .read_index  (map_read_pointer),
-    .read_data   ({map_pending_queue, map_pending_port})
+  reorder_map_writes map_writes (
+    .clk           (clk),
+    .reset         (reset),
+    .write_valid   (map_write_valid),
+    .write_queue   (map_queue),
+    .write_port    (map_port),
+    .take          (map_take),
+    .done          (map_done),
+    .head_queue    (map_pending_queue),
+    .head_port     (map_pending_port),
+    .ready         (map_ready),
+    .sweep_allowed (map_sweep_allowed),
+    .pending_count (map_pending_count)
   );
 
   typedef enum logic [1:0] {
@@ -1419,11 +1424,10 @@ module reorder_windows
   logic        recheck_turn;
   logic        sweep_recheck;
   queue_t      recheck_queue;
-  logic        map_done;
 
-  assign map_done   = sequencer == SEQ_MAP && step == 3'd7;
-  assign map_busy_next = (sequencer == SEQ_IDLE && !init_active && map_count != '0)
-                      || (map_busy && !map_done);
+  assign map_done      = sequencer == SEQ_MAP && step == 3'd7;
+  assign map_take      = sequencer == SEQ_IDLE && !init_active && map_ready;
+  assign map_busy_next = map_take || (map_busy && !map_done);
   assign count_port = sequencer == SEQ_MAP ? old_word.port : old_word.fence_port;
 
   always_comb begin
@@ -1467,9 +1471,6 @@ module reorder_windows
       sequencer         <= SEQ_IDLE;
       step              <= '0;
       map_busy          <= 1'b0;
-      map_write_pointer <= '0;
-      map_read_pointer  <= '0;
-      map_count         <= '0;
       fence_sweep_queue <= '0;
       epoch_write_valid <= 1'b0;
       recheck_valid     <= 1'b0;
@@ -1477,24 +1478,21 @@ module reorder_windows
       recheck_queue     <= '0;
       sweep_recheck     <= 1'b0;
     end else begin
-      if (map_write_valid)
-        map_write_pointer <= map_write_pointer + 1'b1;
-      if (map_done)
-        map_read_pointer <= map_read_pointer + 1'b1;
-      map_count <= map_count + 5'(map_write_valid) - 5'(map_done);
-      map_busy  <= map_busy_next;
+      map_busy <= map_busy_next;
 
       epoch_write_valid <= sequencer == SEQ_MAP && step == 3'd3 && port_changed;
 
       // the queue of the last remap in its check phase takes every other
-      // sweep step, so the check phase ends a few cycles after the last check
+      // sweep step, so the check phase ends a few cycles after the last check;
+      // no sweep step starts that could still run when a waiting value may be
+      // taken
       case (sequencer)
         SEQ_IDLE:
           if (!init_active) begin
             step <= '0;
-            if (map_count != '0) begin
+            if (map_ready) begin
               sequencer   <= SEQ_MAP;
-            end else begin
+            end else if (map_sweep_allowed) begin
               sequencer     <= SEQ_SWEEP;
               sweep_recheck <= recheck_valid && recheck_turn;
               recheck_turn  <= !recheck_turn;
@@ -1523,14 +1521,7 @@ module reorder_windows
       endcase
     end
 
-`ifndef SYNTHESIS
-  always_ff @(posedge clk or posedge reset)
-    if (!reset)
-      assert (!(map_write_valid && map_count == 5'(MAP_DEPTH) && !map_done))
-        else $error("reorder_windows: map write fifo overflow");
-`endif
-
-  // The FIFO head does not change from the start of a write to its step 7, so
+  // The due head does not change from the start of a write to its step 7, so
   // its one-hot decode, loaded in every cycle, is the held queue while
   // map_busy is set. No enable reaches those 256 flip-flops. The mask of a
   // group is its own flop, the group decode masked by the next value of
@@ -1553,7 +1544,7 @@ module reorder_windows
     if (!reset) begin
       assert (held_onehot == (map_busy ? 256'(1) << held_queue : 256'(0)))
         else $error("reorder_windows: held one-hot %0h differs from held queue %0d", held_onehot, held_queue);
-      assert (map_busy_next == (sequencer == SEQ_IDLE ? !init_active && map_count != '0 : sequencer == SEQ_MAP && !map_done))
+      assert (map_busy_next == (sequencer == SEQ_IDLE ? !init_active && map_ready : sequencer == SEQ_MAP && !map_done))
         else $error("reorder_windows: map_busy_next differs from the sequencer");
     end
 `endif
@@ -1561,7 +1552,7 @@ module reorder_windows
   always_ff @(posedge clk) begin
     if (sequencer == SEQ_IDLE) begin
       held_queue     <= map_pending_queue;
-      sequence_queue <= map_count != '0 ? map_pending_queue
+      sequence_queue <= map_ready ? map_pending_queue
                       : recheck_valid && recheck_turn ? recheck_queue : fence_sweep_queue;
       sequence_port  <= map_pending_port;
     end

@@ -61,6 +61,7 @@ module reorder_tb;
   logic               map_write_valid;
   queue_t             map_queue;
   port_t              map_port;
+  logic [8:0]         map_pending_count;
   logic               epoch_write_valid;
   queue_t             epoch_queue;
   epoch_t             epoch_value;
@@ -3265,10 +3266,11 @@ module reorder_tb;
     next_map_cycle = 0;
     core_reset <= 1'b0;
 
-    // the backlog is applied at one write every nine cycles after the initialisation
+    // the card applies the backlog one write every 25 cycles from the end of
+    // the initialisation, so the last of the 14 about 13 x 25 cycles later
     while (pending_remaps.size() != 0 || since_reset < INIT_CYCLES)
       @(posedge core_clk);
-    wait_cycles(16 * 9 + 20);
+    wait_cycles(14 * MAP_SPACING + 20);
     if (init_map_writes < (INIT_CYCLES - 1) / MAP_SPACING + 1)
       fail($sformatf("initialisation: only %0d map writes during the initialisation", init_map_writes));
     if (expected_epochs.size() != 0)

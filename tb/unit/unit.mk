@@ -7,9 +7,13 @@ framer_SOURCES := $(PKG) rtl/common/sync_fifo.sv rtl/buffer/packet_buffer.sv rtl
 register_bus_SOURCES := $(PKG) $(wildcard rtl/regbus/*.sv) tb/unit/ecp5_io_models.sv tb/unit/register_bus_tb.sv
 register_bus_FLAGS   := --timescale 1ps/1ps
 
-reorder_SOURCES := $(PKG) rtl/window/reorder_table.sv rtl/window/reorder_entry_ram.sv rtl/window/reorder_fifo.sv \
+reorder_SOURCES := $(PKG) rtl/window/reorder_table.sv rtl/window/reorder_entry_ram.sv rtl/window/reorder_fifo.sv rtl/window/reorder_map_writes.sv \
   rtl/tagger/reorder_tagger.sv rtl/window/reorder_windows.sv rtl/window/reorder.sv tb/unit/reorder_tb.sv
 reorder_FLAGS   := --timescale 1ns/1ps
+
+reorder_map_writes_SOURCES := $(PKG) rtl/window/reorder_table.sv rtl/window/reorder_fifo.sv rtl/window/reorder_map_writes.sv \
+  tb/unit/reorder_map_writes_tb.sv
+reorder_map_writes_FLAGS   := --timescale 1ns/1ps
 
 parser_SOURCES := $(PKG) rtl/parser/parser_fifo.sv rtl/parser/parser_store.sv rtl/parser/reassembly.sv rtl/parser/parser.sv \
   tb/unit/parser_tb.sv
@@ -40,7 +44,7 @@ async_fifo_fixed_SOURCES := $(async_fifo_SOURCES)
 async_fifo_fixed_FLAGS   := --timescale 1ns/1ps -GFIXED_LATENCY=1
 async_fifo_fixed_TOP     := async_fifo
 
-UNITS := framer register_bus reorder parser secded lookup mac async_fifo async_fifo_fixed rx_delay register_reset
+UNITS := framer register_bus reorder reorder_map_writes parser secded lookup mac async_fifo async_fifo_fixed rx_delay register_reset
 
 .PHONY: all $(UNITS) lookup_unfenced reorder_unarmed
 all: $(UNITS) lookup_unfenced reorder_unarmed

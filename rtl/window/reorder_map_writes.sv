@@ -1,0 +1,326 @@
+module reorder_map_writes
+  import steer_pkg::*;
+(
+  input  logic       clk,
+  input  logic       reset,
+
+  input  logic       write_valid,
+  input  queue_t     write_queue,
+  input  port_t      write_port,
+
+  input  logic       take,
+  input  logic       done,
+  output queue_t     head_queue,
+  output port_t      head_port,
+  output logic       ready,
+  output logic       sweep_allowed,
+  output logic [8:0] pending_count
+);
+
+  localparam int QUEUE_SPACING = 900;
+  localparam int TAKE_SPACING  = 25;
+
+  logic         head_valid;
+  logic [255:0] pending;
+  logic [255:0] recent;
+  logic         expire;
+  queue_t       applied_queue;
+  logic         taken;
+  logic         taken_same;
+  logic         taken_write;
+  logic         arrive_valid;
+  queue_t       arrive_queue;
+  port_t        arrive_port;
+  logic         arrive_pending;
+  logic         arrive_recent;
+  logic         arrive_push;
+
+  // The flags, the count, the applied FIFO and the spacing follow a take one
+  // cycle later, in the cycle of taken, because the take comes from the
+  // sequencer and would otherwise reach 512 flags and a carry chain. The head
+  // stays in place until step 7, so it still names the queue. A write of the
+  // queue registered in the cycle of the take keeps its PENDING flag.
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      taken      <= 1'b0;
+      taken_same <= 1'b0;
+    end else begin
+      taken      <= take;
+      taken_same <= take && arrive_valid && arrive_queue == head_queue;
+    end
+
+  assign taken_write = taken && head_queue == write_queue;
+
+  // The flags of the written queue are looked up as the write is registered,
+  // with the take, taken and expiry of that cycle applied, so that no 256-way
+  // select lies in front of the push. Writes are at least two cycles apart,
+  // so no arrival changes them in that cycle.
+  always_ff @(posedge clk or posedge reset)
+    if (reset)
+      arrive_valid <= 1'b0;
+    else
+      arrive_valid <= write_valid;
+
+  always_ff @(posedge clk) begin
+    arrive_queue   <= write_queue;
+    arrive_port    <= write_port;
+    arrive_pending <= pending[write_queue] && !(taken_write && !taken_same) && !(take && head_queue == write_queue);
+    arrive_recent  <= recent[write_queue] && !(expire && applied_queue == write_queue)
+                   || taken_write || take && head_queue == write_queue;
+  end
+
+  assign arrive_push = arrive_valid && !arrive_pending && !arrive_recent;
+
+  // last written port of every queue
+  (* ram_style = "distributed" *)
+  port_t written_port [256];
+
+  always_ff @(posedge clk)
+    if (arrive_valid)
+      written_port[arrive_queue] <= arrive_port;
+
+  assign head_port = written_port[head_queue];
+
+  // applications of the last 900 cycles
+  logic [10:0] now;
+  logic [5:0]  applied_write_pointer;
+  logic [5:0]  applied_read_pointer;
+  logic [18:0] applied_read;
+  logic        applied_valid;
+  logic        applied_settled;
+  logic [10:0] applied_due;
+  logic        applied_expired;
+  logic        applied_pending;
+  logic        expire_push;
+
+  reorder_table #(.WIDTH(19), .DEPTH(64)) applied_fifo (
+    .clk         (clk),
+    .write       (taken),
+    .write_index (applied_write_pointer),
+    .write_data  ({head_queue, 11'(now + 11'(QUEUE_SPACING - 1))}),
+    .read_index  (applied_read_pointer),
+    .read_data   (applied_read)
+  );
+
+  // The head is loaded in every cycle, and its age and PENDING flag a cycle
+  // ahead, so an expiry needs a head that has been in place for two cycles.
+  // An expiry waits while a write is registered, so the two never act in one
+  // cycle.
+  assign expire      = applied_settled && applied_expired && !arrive_valid;
+  assign expire_push = expire && applied_pending;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      now                   <= '0;
+      applied_write_pointer <= '0;
+      applied_read_pointer  <= '0;
+      applied_valid         <= 1'b0;
+      applied_settled       <= 1'b0;
+    end else begin
+      now <= now + 1'b1;
+      if (taken)
+        applied_write_pointer <= applied_write_pointer + 1'b1;
+      if (expire)
+        applied_read_pointer <= applied_read_pointer + 1'b1;
+      applied_valid   <= applied_write_pointer != applied_read_pointer && !expire;
+      applied_settled <= applied_valid && !expire;
+    end
+
+  always_ff @(posedge clk) begin
+    {applied_queue, applied_due} <= applied_read;
+    applied_expired <= 11'(now + 1'b1 - applied_due) < 11'd1024;
+    applied_pending <= pending[applied_queue] || arrive_valid && arrive_queue == applied_queue;
+  end
+
+  // due fifo and its head
+  logic       push;
+  queue_t     push_queue;
+  logic       head_free;
+  logic       bypass;
+  logic       fifo_valid;
+  queue_t     fifo_queue;
+  logic       fifo_take;
+  logic [8:0] fifo_count;
+
+  assign push       = arrive_push || expire_push;
+  assign push_queue = arrive_valid ? arrive_queue : applied_queue;
+  assign head_free  = !head_valid || done;
+  assign bypass     = push && head_free && fifo_count == '0;
+  assign fifo_take  = fifo_valid && head_free;
+
+  reorder_fifo #(.WIDTH(8), .DEPTH(256)) due_fifo (
+    .clk       (clk),
+    .reset     (reset),
+    .push      (push && !bypass),
+    .push_data (push_queue),
+    .out_valid (fifo_valid),
+    .out_data  (fifo_queue),
+    .out_ready (fifo_take),
+    .count     (fifo_count)
+  );
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset)
+      head_valid <= 1'b0;
+    else
+      head_valid <= head_valid && !done || bypass || fifo_take;
+
+  always_ff @(posedge clk)
+    if (fifo_take)
+      head_queue <= fifo_queue;
+    else if (bypass)
+      head_queue <= push_queue;
+
+  // spacing of takes
+  logic [4:0] spacing;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset)
+      spacing <= '0;
+    else if (taken)
+      spacing <= 5'(TAKE_SPACING - 2);
+    else if (spacing != '0)
+      spacing <= spacing - 1'b1;
+
+  assign ready         = head_valid && spacing == '0;
+  assign sweep_allowed = !head_valid || spacing >= 5'd5;
+
+  // flags and count
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      pending       <= '0;
+      recent        <= '0;
+      pending_count <= '0;
+    end else begin
+      pending <= pending & ~({256{taken && !taken_same}} & 256'(1) << head_queue)
+               | {256{arrive_valid}} & 256'(1) << arrive_queue;
+      recent  <= recent & ~({256{expire}} & 256'(1) << applied_queue)
+               | {256{taken}} & 256'(1) << head_queue;
+      pending_count <= pending_count + 9'(arrive_valid && !arrive_pending) - 9'(taken && !taken_same);
+    end
+
+`ifndef SYNTHESIS
+  // reference of the rule, from the writes and takes alone
+  localparam longint QUEUE_GAP = longint'(QUEUE_SPACING);
+  localparam longint TAKE_GAP  = longint'(TAKE_SPACING);
+
+  // longest time from an arrival to its take, with 255 values ahead and with
+  // writes at the register bus rate
+  localparam longint LONGEST_WAIT   = QUEUE_GAP + 1 + 256 * TAKE_GAP;
+  localparam longint LONGEST_AT_BUS = QUEUE_GAP + 1 + QUEUE_GAP + 1 + TAKE_GAP;
+
+  longint cycle;
+  longint last_take;
+  longint last_due;
+  logic   last_by_spacing;
+  logic   bus_rate;
+  longint queue_take [256];
+  longint queue_due [256];
+  longint queue_first [256];
+  logic   queue_by_spacing [256];
+  logic   model_pending [256];
+  port_t  model_written [256];
+  port_t  model_applied [256];
+  int     model_count;
+
+  always @(posedge clk or posedge reset)
+    if (reset) begin
+      cycle       <= 0;
+      last_take   <= -TAKE_GAP;
+      last_due    <= 0;
+      last_by_spacing <= 1'b0;
+      model_count <= 0;
+      for (int q = 0; q < 256; q++) begin
+        queue_take[q]    <= -QUEUE_GAP;
+        queue_due[q]     <= 0;
+        queue_first[q]   <= 0;
+        queue_by_spacing[q] <= 1'b0;
+        model_pending[q] <= 1'b0;
+        model_written[q] <= port_t'(q);
+        model_applied[q] <= port_t'(q);
+      end
+    end else begin
+      automatic int count = model_count;
+      automatic logic pending_after [256] = model_pending;
+
+      cycle <= cycle + 1;
+      if (take) begin
+        assert (model_pending[head_queue])
+          else $error("reorder_map_writes: queue %0d taken without a pending value", head_queue);
+        assert (cycle - last_take >= TAKE_GAP)
+          else $error("reorder_map_writes: map writes applied %0d cycles apart", cycle - last_take);
+        assert (cycle - queue_take[head_queue] >= QUEUE_GAP)
+          else $error("reorder_map_writes: map writes of queue %0d applied %0d cycles apart", head_queue,
+                      cycle - queue_take[head_queue]);
+        assert (cycle >= queue_due[head_queue] && (queue_due[head_queue] > last_due
+                || queue_due[head_queue] == last_due && !(last_by_spacing && !queue_by_spacing[head_queue])))
+          else $error("reorder_map_writes: value of queue %0d due in cycle %0d taken in %0d after one due in %0d",
+                      head_queue, queue_due[head_queue], cycle, last_due);
+        assert (cycle - queue_first[head_queue] <= LONGEST_WAIT
+                && (!bus_rate || cycle - queue_first[head_queue] <= LONGEST_AT_BUS))
+          else $error("reorder_map_writes: value of queue %0d taken %0d cycles after its write", head_queue,
+                      cycle - queue_first[head_queue]);
+        assert (head_port == model_written[head_queue])
+          else $error("reorder_map_writes: queue %0d applied port %0d, last written %0d", head_queue, head_port,
+                      model_written[head_queue]);
+        assert (!(expire && applied_queue == head_queue))
+          else $error("reorder_map_writes: expiry of queue %0d at its take", head_queue);
+        last_take                 <= cycle;
+        last_due                  <= queue_due[head_queue];
+        last_by_spacing           <= queue_by_spacing[head_queue];
+        queue_take[head_queue]    <= cycle;
+        model_applied[head_queue] <= head_port;
+        pending_after[head_queue]  = 1'b0;
+        count--;
+      end
+      if (arrive_valid) begin
+        if (!pending_after[arrive_queue]) begin
+          queue_due[arrive_queue] <= take && head_queue == arrive_queue ? cycle + QUEUE_GAP
+                                   : cycle > queue_take[arrive_queue] + QUEUE_GAP ? cycle
+                                   : queue_take[arrive_queue] + QUEUE_GAP;
+          queue_by_spacing[arrive_queue] <= take && head_queue == arrive_queue
+                                         || cycle <= queue_take[arrive_queue] + QUEUE_GAP;
+          queue_first[arrive_queue] <= cycle;
+          count++;
+        end
+        pending_after[arrive_queue] = 1'b1;
+        model_written[arrive_queue] <= arrive_port;
+      end
+      model_pending <= pending_after;
+      model_count   <= count;
+
+      // the flags and the count follow a take a cycle later
+      for (int q = 0; q < 256; q++) begin
+        assert ((pending[q] && !(taken && !taken_same && head_queue == queue_t'(q))) == model_pending[q]
+                && (model_pending[q] || model_applied[q] == model_written[q]))
+          else $error("reorder_map_writes: queue %0d pending %0d against %0d, applied port %0d, last written %0d",
+                      q, pending[q], model_pending[q], model_applied[q], model_written[q]);
+        assert (!model_pending[q] || cycle - queue_first[q] <= LONGEST_WAIT)
+          else $error("reorder_map_writes: value of queue %0d written in cycle %0d not taken", q, queue_first[q]);
+      end
+      assert (pending_count - 9'(taken && !taken_same) == 9'(model_count))
+        else $error("reorder_map_writes: %0d queues counted pending against %0d", pending_count, model_count);
+      assert (applied_write_pointer - applied_read_pointer <= 6'd37)
+        else $error("reorder_map_writes: %0d applications within 900 cycles", applied_write_pointer - applied_read_pointer);
+      assert (!(take && !ready))
+        else $error("reorder_map_writes: take without a ready value");
+    end
+
+  // The order of the due FIFO needs writes two cycles apart. The register bus
+  // keeps them 25 apart, which shortens the longest wait.
+  longint last_write;
+
+  always @(posedge clk or posedge reset)
+    if (reset) begin
+      last_write <= -TAKE_GAP;
+      bus_rate   <= 1'b1;
+    end else if (write_valid) begin
+      assert (cycle - last_write >= 2)
+        else $error("reorder_map_writes: map writes %0d cycles apart", cycle - last_write);
+      if (cycle - last_write < TAKE_GAP)
+        bus_rate <= 1'b0;
+      last_write <= cycle;
+    end
+`endif
+
+endmodule
