@@ -918,7 +918,7 @@ writes).
      - Queues that hold a pending value, 0 to 256. Zero means that every
        written value has been applied.
 
-The count falls in the cycle of an application and rises with a write to a
+The count falls with every application and rises with every write to a
 queue that had no pending value. A core reset discards every pending value.
 Writes during the 256 core cycles of initialisation after a core reset become
 pending values and are applied from the end of the initialisation, 25 cycles

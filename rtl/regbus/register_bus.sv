@@ -19,6 +19,7 @@ module register_bus
   output logic                map_write_valid,
   output queue_t              map_queue,
   output port_t               map_port,
+  input  logic [8:0]          map_pending_count,
 
   output logic                ctx_command_valid,
   input  logic                ctx_command_ready,
@@ -114,6 +115,7 @@ module register_bus
     .map_write_valid    (map_write_valid),
     .map_queue          (map_queue),
     .map_port           (map_port),
+    .map_pending_count  (map_pending_count),
     .ctx_command_valid  (ctx_command_valid),
     .ctx_command_ready  (ctx_command_ready),
     .ctx_write          (ctx_write),

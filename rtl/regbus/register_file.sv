@@ -21,6 +21,7 @@ module register_file
   output logic         map_write_valid,
   output queue_t       map_queue,
   output port_t        map_port,
+  input  logic [8:0]   map_pending_count,
 
   output logic         ctx_command_valid,
   input  logic         ctx_command_ready,
@@ -79,6 +80,7 @@ module register_file
   localparam logic [15:0] ADDR_INTERRUPT_STATUS = 16'h0004;
   localparam logic [15:0] ADDR_INTERRUPT_ENABLE = 16'h0005;
   localparam logic [15:0] ADDR_DUMMY_CYCLES     = 16'h0006;
+  localparam logic [15:0] ADDR_MAP_PENDING      = 16'h0008;
   localparam logic [15:0] ADDR_MAX_FRAME_LENGTH = 16'h0010;
   localparam logic [15:0] ADDR_L2TP_PORT        = 16'h0011;
   localparam logic [15:0] ADDR_EXCEPTION_QUEUE  = 16'h0012;
@@ -241,7 +243,7 @@ module register_file
   // read select, one bit per register group
   typedef enum int {
     SELECT_IDENT, SELECT_VERSION, SELECT_CONTROL, SELECT_STATUS,
-    SELECT_INTERRUPT_STATUS, SELECT_INTERRUPT_ENABLE, SELECT_DUMMY_CYCLES,
+    SELECT_INTERRUPT_STATUS, SELECT_INTERRUPT_ENABLE, SELECT_DUMMY_CYCLES, SELECT_MAP_PENDING,
     SELECT_MAX_FRAME_LENGTH, SELECT_L2TP_PORT, SELECT_EXCEPTION_QUEUE,
     SELECT_HASH_SEED, SELECT_HOLE_TIMEOUT, SELECT_STEER_ETHERTYPE,
     SELECT_REASSEMBLY_CELL_LIMIT, SELECT_L2TPV3_SESSION_PREFIX, SELECT_L2TPV3_CONTROL,
@@ -263,6 +265,7 @@ module register_file
     select[SELECT_INTERRUPT_STATUS] <= capture_addr == ADDR_INTERRUPT_STATUS;
     select[SELECT_INTERRUPT_ENABLE] <= capture_addr == ADDR_INTERRUPT_ENABLE;
     select[SELECT_DUMMY_CYCLES]     <= capture_addr == ADDR_DUMMY_CYCLES;
+    select[SELECT_MAP_PENDING]      <= capture_addr == ADDR_MAP_PENDING;
     select[SELECT_MAX_FRAME_LENGTH] <= capture_addr == ADDR_MAX_FRAME_LENGTH;
     select[SELECT_L2TP_PORT]        <= capture_addr == ADDR_L2TP_PORT;
     select[SELECT_EXCEPTION_QUEUE]  <= capture_addr == ADDR_EXCEPTION_QUEUE;
@@ -639,6 +642,7 @@ module register_file
     if (select[SELECT_INTERRUPT_STATUS]) plain_value |= {27'd0, interrupt_status};
     if (select[SELECT_INTERRUPT_ENABLE]) plain_value |= {27'd0, interrupt_enable};
     if (select[SELECT_DUMMY_CYCLES])     plain_value |= {28'd0, dummy_cycles};
+    if (select[SELECT_MAP_PENDING])      plain_value |= {23'd0, map_pending_count};
     if (select[SELECT_MAX_FRAME_LENGTH]) plain_value |= {21'd0, max_frame_length};
     if (select[SELECT_L2TP_PORT])        plain_value |= {16'd0, l2tp_port};
     if (select[SELECT_EXCEPTION_QUEUE])  plain_value |= {24'd0, exception_queue};

@@ -161,6 +161,7 @@ module card_core
   logic             map_write_valid;
   queue_t           map_queue;
   port_t            map_port;
+  logic [8:0]       map_pending_count;
   logic             windows_empty;
   logic [11:0]      free_cells;
 
@@ -305,6 +306,7 @@ module card_core
     .map_write_valid   (map_write_valid),
     .map_queue         (map_queue),
     .map_port          (map_port),
+    .map_pending_count (map_pending_count),
     .epoch_write_valid (epoch_write_valid),
     .epoch_queue       (epoch_queue),
     .epoch_value       (epoch_value),
@@ -454,6 +456,7 @@ module card_core
     .map_write_valid   (map_write_valid),
     .map_queue         (map_queue),
     .map_port          (map_port),
+    .map_pending_count (map_pending_count),
     .ctx_command_valid (ctx_command_valid),
     .ctx_command_ready (ctx_command_ready),
     .ctx_write         (ctx_write),

@@ -14,6 +14,7 @@ module register_bus_tb;
   localparam logic [15:0] INTERRUPT_STATUS = 16'h0004;
   localparam logic [15:0] INTERRUPT_ENABLE = 16'h0005;
   localparam logic [15:0] BUS_DUMMY_CYCLES = 16'h0006;
+  localparam logic [15:0] QUEUE_MAP_PENDING = 16'h0008;
   localparam logic [15:0] MAX_FRAME_LENGTH = 16'h0010;
   localparam logic [15:0] L2TP_PORT        = 16'h0011;
   localparam logic [15:0] EXCEPTION_QUEUE  = 16'h0012;
@@ -157,6 +158,7 @@ module register_bus_tb;
   logic             pll_core_locked = 1'b1;
   logic             pll_tx_locked = 1'b1;
   logic             windows_empty = 1'b1;
+  logic [8:0]       map_pending_count = '0;
   logic [11:0]      free_cells = 12'd2048;
   logic [3:0]       access_clock_lost = 4'h0;
   logic [3:0]       access_flush = 4'h0;
@@ -183,6 +185,7 @@ module register_bus_tb;
     .map_write_valid   (map_write_valid),
     .map_queue         (map_queue),
     .map_port          (map_port),
+    .map_pending_count (map_pending_count),
     .ctx_command_valid (ctx_command_valid),
     .ctx_command_ready (ctx_command_ready),
     .ctx_write         (ctx_write),
@@ -715,6 +718,8 @@ module register_bus_tb;
     write_ok(VERSION, 32'h1234_5678);
     write_ok(COUNTER + 16'd3, 32'h1234_5678);
     write_ok(SCRUB_STATUS, 32'hFFFF_FFFF);
+    write_ok(QUEUE_MAP_PENDING, 32'hFFFF_FFFF);
+    expect_read(QUEUE_MAP_PENDING, 32'h0, "QUEUE_MAP_PENDING after write");
     expect_read(IDENT, 32'h4642_4E47, "IDENT after write");
     expect_read(VERSION, 32'h0001_0002, "VERSION after write");
     expect_read(COUNTER + 16'd3, 32'h0, "counter after write");
@@ -923,6 +928,13 @@ module register_bus_tb;
     scrub_progress = 17'h0A5C3;
     core_cycles(4);
     expect_read(SCRUB_PROGRESS, 32'h0000_A5C3, "SCRUB_PROGRESS");
+    map_pending_count = 9'd256;
+    core_cycles(4);
+    expect_read(QUEUE_MAP_PENDING, 32'd256, "QUEUE_MAP_PENDING all queues");
+    map_pending_count = 9'd37;
+    core_cycles(4);
+    expect_read(QUEUE_MAP_PENDING, 32'd37, "QUEUE_MAP_PENDING");
+    map_pending_count = 9'd0;
     expect_read(STATUS, {4'd0, 12'd2048, 4'd0, 4'b1111, 4'b1111, 4'b1111}, "STATUS");
   endtask
 

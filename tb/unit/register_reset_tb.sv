@@ -107,6 +107,7 @@ module register_reset_tb;
     .pll_core_locked    (1'b1),
     .pll_tx_locked      (1'b1),
     .windows_empty      (1'b1),
+    .map_pending_count  ('0),
     .free_cells         ('0),
     .access_clock_lost  ('0),
     .access_flush       ('0),

@@ -70,6 +70,7 @@ module rx_delay_tb;
     .pll_core_locked    (1'b1),
     .pll_tx_locked      (1'b1),
     .windows_empty      (1'b1),
+    .map_pending_count  ('0),
     .free_cells         ('0),
     .access_clock_lost  ('0),
     .access_flush       ('0),
