@@ -836,7 +836,8 @@ Reassembly across access ports and in any order
 
 Release 1.3 replaces the four reassembly tables of the parsers by one
 reassembly unit shared by the four access ports, which answers F3 and F4 of
-the reassembly review. The change was reviewed against the requirements, the
+the reassembly review, and the card takes over the spacing of queue map writes
+from the host. The change was reviewed against the requirements, the
 architecture and the specification sections that it changes (cell chain, outer
 fragments, packet buffer budget, free requests, wait bound, queue map) by
 working cases through the unit, the framer's realignment and the held map
@@ -902,6 +903,30 @@ writes. The tests named below are added with this change and have not yet run.
      - Full-length ``reassembly_min_fragments`` (minimum-size fragments on all
        four ports, no receive overflow); ``reassembly_unit_tb`` checks every
        answer against the 375-cycle bound. Not yet run
+   * - X3
+     - Once the card holds map writes back, it has no capacity to apply them.
+       The host writes queues 0 to 16 25 cycles apart, then the same queues
+       again, which are held and fall due 900 to 1,310 cycles later, then new
+       queues from cycle 871. The 35 writes need application slots where about
+       18 exist, and the 16-entry map write FIFO, which has no flow control,
+       overflows. If fresh writes go first instead, a held older value of
+       queue q can be applied after a newer write of q that was not held, and
+       ``QUEUE_MAP[q]`` ends at the older value.
+     - major
+     - One pending value per queue, the newest write replacing an older one and
+       keeping its due time. A value falls due at its write or 900 cycles after
+       the last application of its queue, enters a due FIFO in that order and
+       is applied at most once every 25 cycles. The FIFO of writes is removed.
+       ``QUEUE_MAP_PENDING`` counts the queues with a pending value, a write is
+       applied at most 1,828 cycles (20.3 us) after it reaches the reorder
+       unit at the register bus rate and 7,302 cycles (81.1 us) with all 256
+       queues pending, and the wait bound charges applied writes with no term
+       from the host.
+     - ``reorder_tb`` case of the two write patterns above, with no write lost,
+       the last value of each queue applied and the spacing of applied writes
+       checked per queue and overall, and the wait bound cases rerun under held
+       writes, *not yet run*; window assertions on the spacing of applications
+       (25 cycles, 900 for one queue), their due order and the port last written
 
 Writing the specification changed or decided these points against the plan.
 
