@@ -334,8 +334,8 @@ class Registers:
     hash_seed: int = 0
     hole_timeout: int = 112
     steer_ethertype: int = frames.ETHERTYPE_STEERING
-    port_share: int = 320
-    reassembly_cell_limit: int = 100
+    port_share: int = 299
+    reassembly_cell_limit: int = 128
     worker_destination: list = field(default_factory=lambda: [reset_destination(w) for w in range(WORKER_PORTS)])
     worker_source: list = field(default_factory=lambda: [reset_source(w) for w in range(WORKER_PORTS)])
     queue_map: list = field(default_factory=lambda: [queue % WORKER_PORTS for queue in range(QUEUES)])
@@ -694,8 +694,12 @@ def _fragment_exception(frame, header_end, ip_end, fragment, frame_class=CLASS_F
 
 # outer fragment reassembly
 
-REASSEMBLY_ENTRIES = 4
-REASSEMBLY_CELL_LIMIT_MAX = 100
+REASSEMBLY_ENTRIES = 32
+REASSEMBLY_OWN_ENTRIES = 4
+REASSEMBLY_SHARED = range(ACCESS_PORTS * REASSEMBLY_OWN_ENTRIES, REASSEMBLY_ENTRIES)
+REASSEMBLY_SEGMENTS = 8
+REASSEMBLY_CELL_LIMIT_MAX = 128
+START_OFFSET_MAX = 63
 TICK_CYCLES = 256
 TIMEOUT_TICKS = 36
 CORE_MHZ = 90
@@ -704,104 +708,277 @@ CORE_MHZ = 90
 TIMEOUT_EARLIEST = (TIMEOUT_TICKS - 1) * TICK_CYCLES * 1000 // (CORE_MHZ * BYTE_NS)
 TIMEOUT_LATEST = -(-TIMEOUT_TICKS * TICK_CYCLES * 1000 // (CORE_MHZ * BYTE_NS))
 TIMER_MARGIN = 125
+# Receive fifo, clock crossing, parser and the queue in front of the unit delay the requests and segment
+# reports of each port by a different amount below a microsecond. The model takes every port early or late by
+# this many byte times and keeps an outcome only when all these orders agree.
+PORT_SKEW = 125
 
 
 def cell_count(length):
     return -(-length // CELL_BYTES)
 
 
-@dataclass
-class Reassembly:
+class Uncertain(RuntimeError):
+    pass
+
+
+@dataclass(eq=False)
+class FragmentJob:
+    """A fragment that takes part in reassembly, with the fields of its request and segment report."""
+    outcome: "Outcome"
+    sequence: int
+    request_time: int            # decision on the wire, byte times
+    report_time: int             # end of the frame on the wire
     key: tuple
-    opened: int                  # decision time of the first fragment, byte times
-    first: Parse
-    header_bytes: int
-    received: int = 0            # ip payload bytes taken so far
-    packet: bytes = b""
-    dropped: bool = False
+    offset: int                  # in bytes
+    more: bool
+    payload_length: int
+    payload: bytes               # delivered ip payload, up to the total length
+    first: bool
+    session: bool = False
+    start_offset: int = 0
+    header: bytes = b""          # ethernet, vlan and ip header bytes of a first fragment
+    stored: int = 0              # bytes of its segment
+    bad: bool = False
+    stored_short: bool = False   # shorter than its ip total length
+    no_cell: bool = False
+    parse: Parse = None
+    delivered: bytes = b""
+
+    @property
+    def port(self):
+        return self.outcome.arrival.port
 
     @property
     def cells(self):
-        return 0 if self.dropped else cell_count(TAG_BYTES + len(self.packet))
+        return cell_count(self.stored)
+
+    @property
+    def end(self):
+        return self.offset + self.payload_length
 
 
-class ReassemblyTable:
-    """Open reassemblies of one access port, fed in arrival order."""
+def fragment_job(outcome, delivered, sequence):
+    result = outcome.parse
+    fragment = result.fragment
+    arrival = outcome.arrival
+    first = fragment.offset == 0
+    header_bytes = fragment.header_bytes
+    job = FragmentJob(outcome, sequence, arrival.start + PREAMBLE_BYTES + result.header_end,
+                      arrival.start + PREAMBLE_BYTES + len(arrival.wire), fragment.key, fragment.offset,
+                      fragment.more, fragment.payload_length, fragment.payload, first)
+    payload_stored = min(fragment.payload_length, max(0, len(delivered) - header_bytes))
+    job.stored_short = payload_stored < fragment.payload_length
+    job.bad = outcome.status.bad or job.stored_short
+    job.stored = payload_stored
+    job.parse = result
+    job.delivered = delivered
+    if first:
+        start_offset = result.header_end - header_bytes
+        job.session = result.encap in (ENCAP_L2TPV2, ENCAP_L2TPV3) and start_offset <= START_OFFSET_MAX
+        job.header = delivered[:header_bytes]
+        if job.session:
+            job.start_offset = start_offset
+            job.stored = TAG_BYTES + payload_stored
+        else:
+            # the pad puts the ip payload on a word boundary
+            job.start_offset = -header_bytes % 8
+            job.stored = TAG_BYTES + job.start_offset + header_bytes + payload_stored
+    return job
 
-    def __init__(self, card, port):
+
+class Datagram:
+    def __init__(self, key, opened, port):
+        self.key = key
+        self.opened = opened         # request time of the opening fragment, with its port's delay
+        self.port = port             # port of the opening fragment
+        self.state = "open"
+        self.segments = []           # fragments answered store, pending or reported
+        self.reported = set()
+        self.pending = 0
+        self.timer_ended = False
+
+    @property
+    def first(self):
+        return next((job for job in self.segments if job.first), None)
+
+    @property
+    def end(self):
+        return next((job.end for job in self.segments if not job.more), None)
+
+
+class ReassemblyUnit:
+    """The card's reassembly unit for one order of the ports' events and one timer length."""
+
+    def __init__(self, card, timeout, delays):
         self.card = card
-        self.port = port
+        self.timeout = timeout
+        self.delays = delays
         self.entries = [None] * REASSEMBLY_ENTRIES
+        self.held = [0] * ACCESS_PORTS
+        self.counts = {}
+        self.actions = {}
+        self.entry_of = {}
+        self.completed = {}
+        self.expired = set()
+        self.held_before = {}
+        self.cell_limit = card.registers.reassembly_cell_limit
+        self.frame_limit = card.registers.frame_limit()
 
-    def drop(self, entry, counter=None):
-        entry.dropped = True
-        entry.packet = b""
-        if counter is not None:
-            self.card.count(counter)
-        self.card.count(CNT_REASSEMBLY_DROPS + self.port)
+    def count(self, number):
+        self.counts[number] = self.counts.get(number, 0) + 1
+
+    def run(self, jobs):
+        events = []
+        for job in jobs:
+            delay = self.delays[job.port]
+            events.append((job.request_time + delay, job.port, job.sequence, 0, job))
+            events.append((job.report_time + delay, job.port, job.sequence, 1, job))
+        events.sort(key=lambda event: event[:4])
+        for time, _, _, kind, job in events:
+            self.expire(time)
+            if kind == 0:
+                self.request(job, time)
+            elif self.actions[job] == "store":
+                self.report(job)
+        self.expire(None)
+        return self
+
+    def signature(self):
+        return (tuple(sorted((job.sequence, action) for job, action in self.actions.items())),
+                tuple(sorted((job.sequence, packet) for job, (packet, _) in self.completed.items())),
+                tuple(sorted(self.counts.items())))
+
+    # timer
 
     def expire(self, time):
-        for entry in [entry for entry in self.entries if entry is not None]:
-            age = time - entry.opened
-            if age > TIMEOUT_LATEST + TIMER_MARGIN:
-                self.entries[self.entries.index(entry)] = None
-                if not entry.dropped:
-                    self.drop(entry, CNT_REASSEMBLY_TIMEOUTS)
-            elif age >= TIMEOUT_EARLIEST - TIMER_MARGIN:
-                raise RuntimeError(f"port {self.port}: a fragment {age} byte times after its first fragment "
-                                   f"meets the reassembly timeout, whose outcome is not certain")
+        for datagram in self.entries:
+            if datagram is None or datagram.timer_ended:
+                continue
+            if time is None or time - datagram.opened >= self.timeout:
+                datagram.timer_ended = True
+                if datagram.state == "open":
+                    self.expired.update(job for job in datagram.segments if job not in datagram.reported)
+                    self.drop(datagram, CNT_REASSEMBLY_TIMEOUTS, datagram.port)
+                self.release(datagram)
 
-    def finish(self):
-        for entry in self.entries:
-            if entry is not None and not entry.dropped:
-                self.drop(entry, CNT_REASSEMBLY_TIMEOUTS)
-        self.entries = []
+    def release(self, datagram):
+        if datagram.state == "dropped" and datagram.timer_ended and not datagram.pending:
+            self.entries[self.entries.index(datagram)] = None
 
-    def take(self, outcome, delivered, time):
-        """Decide a udp fragment. Returns 'exception', 'taken' or the parse of the completed datagram."""
-        result = outcome.parse
-        fragment = result.fragment
-        self.expire(time)
-        entry = next((entry for entry in self.entries if entry is not None and entry.key == fragment.key), None)
-        if entry is None:
-            if not fragment.first or result.encap not in (ENCAP_L2TPV2, ENCAP_L2TPV3):
-                return "exception"
-            if None not in self.entries:
-                # a dropped entry holds no cells and gives way to a new datagram, lowest slot first
-                dropped = [entry for entry in self.entries if entry.dropped]
-                if not dropped:
-                    return "exception"
-                self.entries[self.entries.index(dropped[0])] = None
-            entry = Reassembly(fragment.key, time, result, fragment.header_bytes)
-            self.entries[self.entries.index(None)] = entry
-            payload = result.packet
-        else:
-            payload = fragment.payload
+    # requests
 
-        if not entry.dropped:
-            limit = self.card.registers.frame_limit()
-            others = sum(other.cells for other in self.entries if other is not None and other is not entry)
-            if fragment.offset != entry.received or (fragment.more and fragment.payload_length % 8):
-                self.drop(entry, CNT_REASSEMBLY_ORDER_DROPS)
-            elif entry.header_bytes + fragment.offset + fragment.payload_length + frames.FCS_BYTES > limit:
-                self.drop(entry, CNT_REASSEMBLY_LIMIT_DROPS)
-            elif (others + cell_count(TAG_BYTES + len(entry.packet) + len(payload))
-                  > self.card.registers.reassembly_cell_limit):
-                self.drop(entry, CNT_REASSEMBLY_LIMIT_DROPS)
-            elif outcome.status.bad or result.short:
-                self.drop(entry)
-            else:
-                entry.received += fragment.payload_length
-                entry.packet += payload
+    def allocate(self, port):
+        own = range(port * REASSEMBLY_OWN_ENTRIES, (port + 1) * REASSEMBLY_OWN_ENTRIES)
+        for number in list(own) + list(REASSEMBLY_SHARED):
+            if self.entries[number] is None:
+                return number
+        for number in list(own) + list(REASSEMBLY_SHARED):
+            datagram = self.entries[number]
+            if datagram.state == "dropped" and not datagram.pending:
+                return number
+        return None
 
-        if fragment.more:
-            return "taken"
-        self.entries[self.entries.index(entry)] = None
-        if entry.dropped:
-            return "taken"
-        first = entry.first
-        return Parse("tagged", frame_class=first.frame_class, encap=first.encap, index=first.index,
-                     protocol=first.protocol, key=first.key, header_end=len(delivered), packet=entry.packet)
+    def request(self, job, time):
+        datagram = next((datagram for datagram in self.entries
+                         if datagram is not None and datagram.key == job.key), None)
+        if datagram is None:
+            number = self.allocate(job.port)
+            if number is None:
+                self.actions[job] = "whole"
+                return
+            datagram = Datagram(job.key, time, job.port)
+            self.entries[number] = datagram
+        self.entry_of[job] = datagram
+        if datagram.state != "open":
+            self.actions[job] = "discard"
+            return
+        cause = self.check(datagram, job)
+        if cause is not None:
+            self.actions[job] = "discard"
+            self.drop(datagram, cause, job.port)
+            return
+        self.actions[job] = "store"
+        datagram.segments.append(job)
+        datagram.pending += 1
+        self.held_before[job] = self.held[job.port]
+
+    def check(self, datagram, job):
+        if job.more and job.payload_length % 8:
+            return CNT_REASSEMBLY_ORDER_DROPS
+        if len(datagram.segments) >= REASSEMBLY_SEGMENTS:
+            return CNT_REASSEMBLY_ORDER_DROPS
+        if any(job.offset < other.end and other.offset < job.end for other in datagram.segments):
+            return CNT_REASSEMBLY_ORDER_DROPS
+        end = datagram.end
+        if not job.more:
+            if end is not None or any(other.end > job.end for other in datagram.segments):
+                return CNT_REASSEMBLY_ORDER_DROPS
+            end = job.end
+        elif end is not None and job.end > end:
+            return CNT_REASSEMBLY_ORDER_DROPS
+        first = job if job.first else datagram.first
+        if first is not None and end is not None and len(first.header) + end + frames.FCS_BYTES > self.frame_limit:
+            return CNT_REASSEMBLY_LIMIT_DROPS
+        return None
+
+    def drop(self, datagram, cause, port):
+        if cause is not None:
+            self.count(cause)
+        self.count(CNT_REASSEMBLY_DROPS + port)
+        for job in datagram.reported:
+            self.held[job.port] -= job.cells
+        datagram.state = "dropped"
+        datagram.reported = set()
+
+    # segment reports
+
+    def report(self, job):
+        datagram = self.entry_of[job]
+        datagram.pending -= 1
+        if datagram.state != "open":
+            if job in self.expired:
+                self.count(CNT_REASSEMBLY_EXPIRED_FRAGMENTS)
+            self.release(datagram)
+            return
+
+        # every other port's completions and drops only lower the held cells while the segment is stored
+        limit = self.held[job.port] + job.cells > self.cell_limit
+        if limit != (self.held_before[job] + job.cells > self.cell_limit):
+            raise Uncertain(f"port {job.port}: whether fragment {job.outcome.arrival.number} passes "
+                            "REASSEMBLY_CELL_LIMIT depends on when another port's datagram ends")
+        if limit or job.bad or job.no_cell:
+            self.drop(datagram, CNT_REASSEMBLY_LIMIT_DROPS if limit else None, job.port)
+            self.release(datagram)
+            return
+        datagram.reported.add(job)
+        self.held[job.port] += job.cells
+        if self.complete(datagram):
+            for other in datagram.segments:
+                self.held[other.port] -= other.cells
+            self.entries[self.entries.index(datagram)] = None
+            datagram.state = "complete"
+            self.completed[job] = self.join(datagram)
+
+    @staticmethod
+    def complete(datagram):
+        end = datagram.end
+        if end is None or datagram.first is None or len(datagram.reported) != len(datagram.segments):
+            return False
+        covered = 0
+        for job in sorted(datagram.segments, key=lambda job: job.offset):
+            if job.offset != covered:
+                return False
+            covered = job.end
+        return covered == end
+
+    @staticmethod
+    def join(datagram):
+        payload = b"".join(job.payload for job in sorted(datagram.segments, key=lambda job: job.offset))
+        first = datagram.first
+        if first.session:
+            return payload[first.start_offset:], first
+        return first.header + payload, first
 
 
 # card
@@ -830,7 +1007,7 @@ class Outcome:
     corrected: bool = False
     worker_port: int = None
     output: bytes = None
-    reassembly: str = None       # taken by a reassembly, or the fragment that completed one
+    reassembly: str = None       # taken, or the fragment whose segment completed a datagram (completed, refused)
 
     @property
     def bad_end(self):
@@ -1002,24 +1179,29 @@ class Card:
         schedule(streams)
         self.streams = streams
         registers = self.registers
+        jobs = []
         for port, stream in enumerate(streams):
-            table = ReassemblyTable(self, port)
             for arrival in stream:
-                if dropped_whole(arrival.wire, access_enabled(registers, port)):
+                if self.discarded(arrival) or dropped_whole(arrival.wire, access_enabled(registers, port)):
                     self.count(access_counter(port, CNT_RX_DISCARDS))
                     continue
                 delivered, status = receive(arrival.wire, registers.frame_limit(), arrival.phy_error_at is not None)
-                result = self.parse_arrival(arrival, delivered)
+                status = self.arrival_status(arrival, status)
+                result = self.arrival_parse(arrival, self.parse_arrival(arrival, delivered), status)
                 outcome = Outcome(arrival, status, result)
                 if result.outcome == "tagged" and result.fragment is not None:
-                    self.reassemble(table, outcome, delivered)
-                self.count_receive(port, status, outcome)
-                if outcome.parse.outcome == "tagged":
-                    end = len(arrival.wire) if outcome.reassembly == "completed" else outcome.parse.header_end
-                    arrival.tag_time = arrival.start + PREAMBLE_BYTES + end
-                    self.tagged.append(outcome)
+                    jobs.append(fragment_job(outcome, delivered, len(jobs)))
+                    jobs[-1].no_cell = (port, arrival.number) in self.no_cell
                 self.outcomes.append(outcome)
-            table.finish()
+        self.reassemble(jobs)
+
+        for outcome in self.outcomes:
+            arrival = outcome.arrival
+            self.count_receive(arrival.port, outcome.status, outcome)
+            if outcome.parse.outcome == "tagged":
+                end = len(arrival.wire) if outcome.reassembly == "completed" else outcome.parse.header_end
+                arrival.tag_time = arrival.start + PREAMBLE_BYTES + end
+                self.tagged.append(outcome)
         self.apply_timed_writes()
 
         # tagging order across ports is the order of header end times
@@ -1029,17 +1211,76 @@ class Card:
             self.tag(outcome)
         return self.outcomes
 
-    def reassemble(self, table, outcome, delivered):
-        result = outcome.parse
-        time = outcome.arrival.start + PREAMBLE_BYTES + result.header_end
-        decision = table.take(outcome, delivered, time)
-        if decision == "exception":
-            if result.frame_class != CLASS_FRAGMENT:
-                outcome.parse = _fragment_exception(delivered, result.header_end, None, result.fragment)
-                outcome.parse.short = len(delivered) < result.fragment.header_bytes + result.fragment.payload_length
-            return
-        outcome.reassembly = "taken" if decision == "taken" else "completed"
-        outcome.parse = Parse("reassembly", fragment=result.fragment) if decision == "taken" else decision
+    # hooks of the cards that fix timing outcomes for chosen frames
+    no_cell = frozenset()
+    refused_datagrams = frozenset()
+
+    def discarded(self, arrival):
+        return False
+
+    def arrival_status(self, arrival, status):
+        return status
+
+    def arrival_parse(self, arrival, result, status):
+        return result
+
+    def reassemble(self, jobs):
+        """Run the reassembly unit with every port early and late and the timer short and long, and keep the
+        outcome only when all of them agree."""
+        units = []
+        for timeout in (TIMEOUT_EARLIEST - TIMER_MARGIN, TIMEOUT_LATEST + TIMER_MARGIN + 1):
+            for late in range(1 << ACCESS_PORTS):
+                delays = [PORT_SKEW * (late >> port & 1) for port in range(ACCESS_PORTS)]
+                units.append(ReassemblyUnit(self, timeout, delays).run(jobs))
+                if units[-1].signature() != units[0].signature():
+                    raise Uncertain(self.difference(units[0], units[-1]))
+        unit = units[0]
+        self.reassembly = unit
+        for number, amount in unit.counts.items():
+            self.count(number, amount)
+
+        for job in jobs:
+            outcome = job.outcome
+            result = job.parse
+            if unit.actions[job] == "whole":
+                if result.frame_class != CLASS_FRAGMENT:
+                    outcome.parse = _fragment_exception(job.delivered, result.header_end, None, result.fragment)
+                    outcome.parse.short = job.stored_short
+                continue
+            outcome.reassembly = "taken"
+            outcome.parse = Parse("reassembly", fragment=result.fragment)
+            if job.no_cell:
+                if unit.actions[job] != "store":
+                    raise ValueError(f"port {outcome.arrival.port} fragment {outcome.arrival.number} stores nothing, "
+                                     "so it cannot find the free list empty")
+                self.count(access_counter(outcome.arrival.port, CNT_NO_CELL_DROPS))
+            if job not in unit.completed:
+                continue
+            packet, first = unit.completed[job]
+            if (outcome.arrival.port, outcome.arrival.number) in self.refused_datagrams:
+                outcome.reassembly = "refused"
+                continue
+            outcome.reassembly = "completed"
+            head = first.parse
+            if first.session:
+                outcome.parse = Parse("tagged", frame_class=head.frame_class, encap=head.encap, index=head.index,
+                                      protocol=head.protocol, key=head.key, header_end=len(job.delivered),
+                                      packet=packet)
+            else:
+                outcome.parse = Parse("tagged", frame_class=CLASS_FRAGMENT, header_end=len(job.delivered),
+                                      packet=packet)
+
+    @staticmethod
+    def difference(one, other):
+        for job, action in one.actions.items():
+            if other.actions.get(job) != action:
+                arrival = job.outcome.arrival
+                return (f"port {arrival.port} fragment {arrival.number}: answered {action} or {other.actions.get(job)}, "
+                        "depending on timing within the card's tolerance")
+        for job in set(one.completed) ^ set(other.completed):
+            arrival = job.outcome.arrival
+            return f"port {arrival.port} fragment {arrival.number} completes a datagram only in some orders of events"
+        return f"reassembly counters {dict(one.counts)} or {dict(other.counts)}, depending on timing"
 
     def count_receive(self, port, status, outcome):
         result = outcome.parse
@@ -1057,6 +1298,8 @@ class Card:
             self.count(CNT_REASSEMBLY_FRAGMENTS + port)
             if outcome.reassembly == "completed":
                 self.count(CNT_REASSEMBLED + port)
+            elif outcome.reassembly == "refused":
+                self.count(CNT_REASSEMBLY_DROPS + port)
         elif result.outcome == "pfc_drop":
             self.count(access_counter(port, CNT_PFC_DROPS))
         elif result.outcome == "malformed":

@@ -38,54 +38,36 @@ class TrafficCard(card.Card):
     """
 
     def __init__(self, registers=None, contexts=None, overflow=(), expired=(), discarded=(), refused=(), late=(),
-                 lost=()):
+                 lost=(), no_cell=(), refused_datagrams=()):
         super().__init__(registers, contexts)
         self.lost = set(lost)
         self.overflow = set(overflow)
         self.expired = set(expired)
-        self.discarded = set(discarded)
+        self.discarded_frames = set(discarded)
         self.refused = set(refused)
         self.late = set(late)
+        self.no_cell = set(no_cell)
+        self.refused_datagrams = set(refused_datagrams)
 
-    def status(self, arrival, delivered, status):
+    def discarded(self, arrival):
+        return (arrival.port, arrival.number) in self.discarded_frames
+
+    def arrival_status(self, arrival, status):
         key = (arrival.port, arrival.number)
         if key not in self.overflow and key not in self.expired:
             return status
         fields = dict(vars(status))
         return CutStatus(**fields, overflow=key in self.overflow, expired=key in self.expired)
 
-    def run(self, streams):
-        if not self.scrubbed:
-            self.scrub()
-        card.schedule(streams)
-        self.streams = streams
-        registers = self.registers
-        for port, stream in enumerate(streams):
-            for arrival in stream:
-                if (port, arrival.number) in self.discarded:
-                    self.count(card.access_counter(port, card.CNT_RX_DISCARDS))
-                    continue
-                delivered, status = receive(arrival.wire, registers.frame_limit(), arrival.phy_error_at is not None)
-                status = self.status(arrival, delivered, status)
-                result = self.parse_arrival(arrival, delivered)
-                if (port, arrival.number) in self.expired and result.outcome != "tagged":
-                    raise ValueError(f"port {port} frame {arrival.number} is not tagged, so it cannot expire")
-                if (port, arrival.number) in self.refused:
-                    if result.outcome != "tagged" or result.fragment is not None or status.bad:
-                        raise ValueError(f"port {port} frame {arrival.number} asks for no tag, so it cannot be refused")
-                    result = card.Parse("refused")
-                outcome = card.Outcome(arrival, status, result)
-                self.count_receive(port, status, outcome)
-                if result.outcome == "tagged":
-                    arrival.tag_time = arrival.start + PREAMBLE_BYTES + result.header_end
-                    self.tagged.append(outcome)
-                self.outcomes.append(outcome)
-        self.apply_timed_writes()
-        self.tagged.sort(key=lambda outcome: (outcome.arrival.tag_time, outcome.arrival.port))
-        for order, outcome in enumerate(self.tagged):
-            outcome.order = order
-            self.tag(outcome)
-        return self.outcomes
+    def arrival_parse(self, arrival, result, status):
+        key = (arrival.port, arrival.number)
+        if key in self.expired and (result.outcome != "tagged" or result.fragment is not None):
+            raise ValueError(f"port {arrival.port} frame {arrival.number} is not tagged, so it cannot expire")
+        if key in self.refused:
+            if result.outcome != "tagged" or result.fragment is not None or status.bad:
+                raise ValueError(f"port {arrival.port} frame {arrival.number} asks for no tag, so it cannot be refused")
+            return card.Parse("refused")
+        return result
 
     def count_receive(self, port, status, outcome):
         if outcome.parse.outcome == "refused":
