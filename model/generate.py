@@ -28,6 +28,11 @@ ERROR_KINDS = ["bad_fcs", "runt_tagged", "runt_untagged", "too_long", "rx_error"
 # an l2tp datagram sent as two or three outer fragments back to back
 REASSEMBLY_KINDS = {"reassembled_two": 2, "reassembled_three": 3, "l2tpv3_reassembled_two": 2,
                     "l2tpv3_reassembled_three": 3}
+# exception kinds sent as a datagram of two outer fragments back to back whose first fragment is not session data,
+# so that the datagram reaches the exception queue whole as one class 6 frame; l2tpv3_fragment_later and half of
+# the fragment datagrams send the last fragment first
+EXCEPTION_DATAGRAM_KINDS = {"fragment", "l2tpv3_fragment_outside", "l2tpv3_fragment_control", "l2tpv3_fragment_short",
+                            "l2tpv3_fragment_later"}
 LOOKUP_KINDS = ["no_context", "invalid_context", "encap_mismatch", "port_mismatch", "key_mismatch", "uncorrectable"]
 
 # L2TPv3 frames outside the session prefix carry other pseudowires, and fragments of them, of control messages
@@ -577,17 +582,15 @@ class Generator:
             body = frames.pppoe_header(session.index, len(ppp)) + ppp
             return frames.ethernet_frame(concentrator, client, frames.ETHERTYPE_PPPOE_SESSION, body, vlans)
         if kind == "fragment":
+            # an l2tp message to the port after the l2tp port, so the first fragment is not session data
             session = rng.choice([s for s in self.sessions if s.encap == card.ENCAP_L2TPV2])
             ppp = frames.ppp_in_l2tp(frames.PPP_IPV4, self.inner(frames.PPP_IPV4, max(28, size - 66)))
             message = frames.l2tp_message(session.tunnel, session.index, ppp)
-            # a first fragment to the l2tp port would open a reassembly, so it goes to another port
-            if rng.random() < 0.5:
-                return frames.l2tp_frame(session.server, session.client, session.lac, session.lns, message,
-                                         destination_port=self.registers.l2tp_port + 1,
-                                         identification=rng.randrange(65536), more_fragments=True)
-            packet = frames.ipv4_packet(session.lac, session.lns, frames.IP_UDP, message,
-                                        identification=rng.randrange(65536), fragment_offset=185)
-            return frames.ethernet_frame(session.server, session.client, frames.ETHERTYPE_IPV4, packet)
+            first = max(8, (8 + len(message)) // 16 * 8)
+            pieces = frames.l2tp_fragments(session.server, session.client, session.lac, session.lns, message, [first],
+                                           destination_port=self.registers.l2tp_port + 1,
+                                           identification=rng.randrange(65536))
+            return pieces[::-1] if rng.random() < 0.5 else pieces
         if kind in L2TPV3_EXCEPTION_KINDS or kind == "l2tpv3_disabled":
             return self.l2tpv3_exception(kind, port, size)
         raise ValueError(kind)
@@ -657,12 +660,12 @@ class Generator:
             return frames.l2tpv3_frame(concentrator, client, lac, lns, message, self.vlans(),
                                        identification=rng.randrange(65536))
 
-        # fragments that open no reassembly
+        # datagrams whose first fragment is not session data
         identification = rng.randrange(65536)
         if kind == "l2tpv3_fragment_control":
             message = frames.l2tpv3_control_message(rng.getrandbits(32), rng.randbytes(200))
             return frames.l2tpv3_fragments(concentrator, client, lac, lns, message, [96],
-                                           identification=identification)[0]
+                                           identification=identification)
         if kind == "l2tpv3_fragment_short":
             first = settings.header_bytes + card.PPP_HEADER_LONGEST - 1
             if first < 8:
@@ -672,12 +675,12 @@ class Generator:
             message = frames.l2tpv3_data(self.registers.l2tpv3_prefix << 16 | index, ppp, cookie,
                                          self.sublayer(settings))
             return frames.l2tpv3_fragments(concentrator, client, lac, lns, message, [first // 8 * 8],
-                                           identification=identification)[0]
+                                           identification=identification)
         ppp = frames.ppp_in_l2tp(frames.PPP_IPV4, self.inner(frames.PPP_IPV4, max(160, size - 60)))
         message = frames.l2tpv3_data(self.outside_prefix(), ppp, cookie, self.sublayer(settings))
         pieces = frames.l2tpv3_fragments(concentrator, client, lac, lns, message, [64],
                                          identification=identification)
-        return pieces[0] if kind == "l2tpv3_fragment_outside" else pieces[1]
+        return pieces if kind == "l2tpv3_fragment_outside" else pieces[::-1]
 
     # error frames
 
@@ -902,6 +905,17 @@ class Generator:
 
     def place_datagram(self, port, kind, start):
         """Fragments of a datagram placed back to back, delayed as a whole so that its tag time is certain."""
+        if kind in EXCEPTION_DATAGRAM_KINDS:
+            pieces = [frames.append_fcs(piece) for piece in self.exception(kind, port, self.size())]
+            queue = self.registers.exception_queue
+            span = sum(card.PREAMBLE_BYTES + len(piece) for piece in pieces) + INTERFRAME_GAP * (len(pieces) - 1)
+            tag_time = start + span
+            delay = self.delay_needed(queue, port, tag_time)
+            while delay:
+                start += delay
+                tag_time += delay
+                delay = self.delay_needed(queue, port, tag_time)
+            return pieces, start, (queue, tag_time)
         if kind.startswith("l2tpv3"):
             session = self.rng.choice(self.sessions_for(port, card.ENCAP_L2TPV3))
             pieces = self.fragmented_l2tpv3(session, self.size(), REASSEMBLY_KINDS[kind], port)
@@ -944,7 +958,7 @@ class Generator:
             kind = self.kinds[port][positions[port]]
             idle = FIRST_IDLE + port * PORT_STAGGER if positions[port] == 0 else rng.randint(low, high)
             positions[port] += 1
-            if kind in REASSEMBLY_KINDS:
+            if kind in REASSEMBLY_KINDS or kind in EXCEPTION_DATAGRAM_KINDS:
                 pieces, start, tagged = self.place_datagram(port, kind, ends[port] + idle)
                 for number, piece in enumerate(pieces):
                     gap = start - ends[port] if number == 0 else INTERFRAME_GAP
@@ -969,8 +983,14 @@ class Generator:
     def audit(self):
         """Check the timing limits on the finished schedule, and fail rather than write a doubtful case."""
         for outcome in self.model.outcomes:
-            if outcome.arrival.label in REASSEMBLY_KINDS and outcome.reassembly is None:
-                raise RuntimeError(f"{outcome.arrival.label} fragment on port {outcome.arrival.port} not reassembled")
+            if outcome.arrival.label in REASSEMBLY_KINDS or outcome.arrival.label in EXCEPTION_DATAGRAM_KINDS:
+                if outcome.reassembly is None:
+                    raise RuntimeError(f"{outcome.arrival.label} fragment on port {outcome.arrival.port} not "
+                                       "reassembled")
+                if outcome.reassembly == "completed" and outcome.arrival.label in EXCEPTION_DATAGRAM_KINDS and \
+                        outcome.parse.frame_class != card.CLASS_FRAGMENT:
+                    raise RuntimeError(f"{outcome.arrival.label} datagram on port {outcome.arrival.port} is not "
+                                       "class 6")
         for outcome in self.model.tagged:
             expected = EXPECTED_VERDICT.get(outcome.arrival.label, "pass")
             if outcome.verdict != expected:

@@ -463,7 +463,7 @@ class SizedLacGenerator(LacGenerator):
     turn. In a round a port sends the first fragment of every LAC's datagram, then the second fragments, and so
     on, each step in an order that turns by one LAC a round, so every datagram is open while the others arrive.
     encaps gives the encapsulation of each port's sessions. broken names (port, round, LAC) of datagrams sent
-    without their second fragment, which the reassembly drops at the next one.
+    without their second fragment, which the reassembly drops at its timeout.
     """
 
     def __init__(self, seed, paths, rounds, encaps, writes=(), broken=()):
@@ -534,8 +534,10 @@ class SizedLacGenerator(LacGenerator):
         completed = sum(1 for outcome in self.model.outcomes if outcome.reassembly == "completed")
         if completed != self.datagrams() - len(self.broken):
             raise RuntimeError(f"{completed} of {self.datagrams() - len(self.broken)} datagrams reassembled")
-        if self.model.counters[card.CNT_REASSEMBLY_ORDER_DROPS] != len(self.broken) or any(
-                self.model.counters[number] for number in (card.CNT_REASSEMBLY_TIMEOUTS, card.CNT_REASSEMBLY_LIMIT_DROPS)):
+        # a datagram without its second fragment waits for it until the timer ends
+        if self.model.counters[card.CNT_REASSEMBLY_TIMEOUTS] != len(self.broken) or any(
+                self.model.counters[number] for number in (card.CNT_REASSEMBLY_ORDER_DROPS,
+                                                           card.CNT_REASSEMBLY_LIMIT_DROPS)):
             raise RuntimeError("reassembly drops other than those of the broken datagrams")
         self.most_outstanding = 1
         self.worker_backlog = [0] * card.WORKER_PORTS

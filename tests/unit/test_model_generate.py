@@ -186,7 +186,13 @@ def test_reader_rejects_malformed_lines(tmp_path):
 
 
 @pytest.mark.parametrize("name", CASES)
-def test_committed_fragments_stay_class_6(name, committed):
+def test_committed_fragments_arrive_whole_as_class_6(name, committed):
+    # every fragment of the generated mixes belongs to a datagram whose first fragment is not session data, and
+    # each datagram completes, so no reassembly timer is left running at the end of a case
     model = committed[name]["model"]
-    assert all(outcome.reassembly is None for outcome in model.outcomes)
-    assert not any(model.counters[number] for number in card.COUNTER_NAMES if "reassem" in card.COUNTER_NAMES[number])
+    completed = [outcome for outcome in model.outcomes if outcome.reassembly == "completed"]
+    taken = [outcome for outcome in model.outcomes if outcome.reassembly is not None]
+    assert all(outcome.parse.frame_class == card.CLASS_FRAGMENT for outcome in completed)
+    assert len(taken) == 2 * len(completed) and (name in ("minimum", "errors") or completed)
+    assert not any(model.counters[number] for number in card.COUNTER_NAMES if "reassembly_" in
+                   card.COUNTER_NAMES[number] and "fragments" not in card.COUNTER_NAMES[number])

@@ -260,17 +260,20 @@ def test_protocol_keeps_l2tpv2_and_l2tpv3_datagrams_of_one_lac_apart():
 
 
 @pytest.mark.parametrize("cookie_bytes, sublayer, first, frame_class", [
-    (4, True, 8, card.CLASS_FRAGMENT), (4, True, 16, None), (8, True, 16, card.CLASS_FRAGMENT), (8, True, 24, None),
-    (4, False, 8, card.CLASS_FRAGMENT), (4, False, 16, None), (0, True, 8, card.CLASS_FRAGMENT),
+    (4, True, 8, card.CLASS_FRAGMENT), (4, True, 16, card.CLASS_SESSION_DATA), (8, True, 16, card.CLASS_FRAGMENT),
+    (8, True, 24, card.CLASS_SESSION_DATA), (4, False, 8, card.CLASS_FRAGMENT), (4, False, 16, card.CLASS_SESSION_DATA),
+    (0, True, 8, card.CLASS_FRAGMENT),
 ])
-def test_first_fragment_without_the_whole_header_is_class_6(cookie_bytes, sublayer, first, frame_class):
+def test_first_fragment_without_the_whole_header_is_not_session_data(cookie_bytes, sublayer, first, frame_class):
+    # the first fragment is stored whole and its datagram reaches the exception queue whole, where release 1.2
+    # sent both fragments there as class 6 frames
     pieces = v3_fragments([first], cookie_bytes=cookie_bytes, sublayer=sublayer)
     model = run(pieces, card.l2tpv3_writes(PREFIX, {0: (cookie_bytes, sublayer)}))
-    if frame_class is None:
-        assert model.outcomes[-1].reassembly == "completed"
-    else:
-        assert [outcome.parse.frame_class for outcome in model.outcomes] == [frame_class, card.CLASS_FRAGMENT]
-        assert model.counters[card.access_counter(0, card.CNT_FRAGMENTS)] == 2
+    assert [outcome.reassembly for outcome in model.outcomes] == ["taken", "completed"]
+    assert model.outcomes[-1].parse.frame_class == frame_class
+    assert model.counters[card.access_counter(0, card.CNT_FRAGMENTS)] == 0
+    if frame_class == card.CLASS_FRAGMENT:
+        assert model.outcomes[-1].parse.packet == pieces[0][:34] + pieces[0][34:34 + first] + pieces[1][34:-4]
 
 
 def test_length_test_of_a_first_fragment_comes_before_the_ppp_tests():
@@ -279,36 +282,45 @@ def test_length_test_of_a_first_fragment_comes_before_the_ppp_tests():
     pieces = [frames.append_fcs(piece) for piece in
               frames.l2tpv3_fragments(SERVER, CLIENT, LAC, LNS, data, [8], identification=5)]
     model = run(pieces, card.l2tpv3_writes(PREFIX, {0: (4, False)}))
-    assert model.outcomes[0].parse.frame_class == card.CLASS_FRAGMENT
+    [first] = [job for job in model.reassembly.actions if job.first]
+    assert first.parse.frame_class == card.CLASS_FRAGMENT and not first.session
+    assert model.outcomes[-1].parse.frame_class == card.CLASS_FRAGMENT
 
 
 @pytest.mark.parametrize("extra", [2, 3])
 def test_length_test_takes_the_four_byte_ppp_header(extra):
-    # a first fragment that holds the header with a two-byte PPP header but not with 0xFF 0x03 is class 6, and its
-    # payload, no multiple of 8, would otherwise drop a reassembly
+    # a first fragment that holds the header with a two-byte PPP header but not with 0xFF 0x03 is not session
+    # data; its payload, no multiple of 8, now drops the datagram whichever kind of first fragment it is, where
+    # release 1.2 sent it to the host as class 6
     header = 4 + 4 + 4
     data = message(4, True, address_control=False)[:header + extra]
     packet = frames.ipv4_packet(LAC, LNS, frames.IP_L2TPV3, data, identification=3, more_fragments=True)
     frame = frames.append_fcs(frames.ethernet_frame(SERVER, CLIENT, frames.ETHERTYPE_IPV4, packet))
     model = run([frame], ENABLE)
-    assert model.outcomes[0].parse.frame_class == card.CLASS_FRAGMENT
-    assert model.counters[card.CNT_REASSEMBLY_ORDER_DROPS] == 0
+    [job] = model.reassembly.actions
+    assert job.parse.frame_class == card.CLASS_FRAGMENT and not job.session
+    assert model.counters[card.CNT_REASSEMBLY_ORDER_DROPS] == 1
 
 
 @pytest.mark.parametrize("session", [0, (PREFIX ^ 0x10) << 16 | INDEX])
-def test_first_fragment_of_a_control_message_or_outside_the_prefix_is_class_6(session):
-    model = run(v3_fragments([304], session=session), ENABLE)
-    assert [outcome.parse.frame_class for outcome in model.outcomes] == [card.CLASS_FRAGMENT] * 2
-    assert model.counters[card.CNT_REASSEMBLY_FRAGMENTS] == 0
+def test_datagram_of_a_control_message_or_outside_the_prefix_arrives_whole(session):
+    # release 1.2 sent both fragments to the host as class 6 frames; the datagram now arrives whole
+    pieces = v3_fragments([304], session=session)
+    model = run(list(reversed(pieces)), ENABLE)
+    [output] = [outcome for outcome in model.tagged]
+    assert output.parse.frame_class == card.CLASS_FRAGMENT and output.parse.encap == card.ENCAP_NONE
+    assert output.parse.packet == pieces[0][:34 + 304] + pieces[1][34:-4]
+    assert model.counters[card.CNT_REASSEMBLY_FRAGMENTS] == 2 and model.counters[card.CNT_REASSEMBLED] == 1
 
 
-def test_pfc_first_fragment_is_dropped_and_its_last_fragment_is_class_6():
+def test_pfc_first_fragment_is_dropped_and_its_last_fragment_times_out():
+    # the last fragment now opens an entry of its own, where release 1.2 sent it to the host as class 6
     data = message(4, True, compressed=True, payload=bytes(500))
     pieces = [frames.append_fcs(piece) for piece in
               frames.l2tpv3_fragments(SERVER, CLIENT, LAC, LNS, data, [304], identification=9)]
     model = run(pieces, ENABLE)
     assert model.outcomes[0].parse.outcome == "pfc_drop"
-    assert model.outcomes[1].parse.frame_class == card.CLASS_FRAGMENT
+    assert model.outcomes[1].reassembly == "taken" and model.counters[card.CNT_REASSEMBLY_TIMEOUTS] == 1
 
 
 def test_fragments_on_a_port_without_l2tpv3_are_class_5():
@@ -550,8 +562,18 @@ def test_exceptions_case_delivers_other_pseudowires_whole(committed):
     model = committed["exceptions"]["model"]
     inner = set()
     classes = set()
+    firsts = {id(job.outcome): first for job, (_, first) in model.reassembly.completed.items()}
     for outcome in model.tagged:
         if outcome.parse.encap != card.ENCAP_NONE:
+            continue
+        if outcome.reassembly == "completed":
+            # a datagram whose first fragment is not session data arrives whole
+            first = firsts[id(outcome)]
+            assert outcome.output[22:22 + len(first.header)] == first.header
+            settings = model.registers.l2tpv3(first.outcome.arrival.port)
+            decoded = frames.dissect(first.outcome.arrival.wire, l2tpv3=(settings.cookie_bytes, settings.sublayer))
+            l2tpv3 = decoded["ipv4"].get("l2tpv3")
+            classes.add((True, True, l2tpv3 is not None and l2tpv3["session"] == 0, outcome.parse.frame_class))
             continue
         assert outcome.output[22:22 + len(outcome.arrival.wire) - 4] == outcome.arrival.wire[:-4]
         settings = model.registers.l2tpv3(outcome.arrival.port)

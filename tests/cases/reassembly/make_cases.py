@@ -96,7 +96,9 @@ def plain_streams(builder):
             b.add(1, b.whole(1, 1518, card.ENCAP_PPPOE if number % 2 == 0 else card.ENCAP_L2TPV2))
         b.add(1, last)
 
-    # port 2: reverse order, a missing fragment, a duplicate, an overlap, five first fragments, the timer
+    # port 2: reverse order, which is joined, a missing fragment, which times out, a duplicate, an overlap, five
+    # first fragments, which the shared entries hold, and a last fragment after the timer, which opens an entry of
+    # its own
     first, last = b.datagram(2, 400, [200])
     b.add(2, last)
     b.add(2, first)
@@ -117,8 +119,9 @@ def plain_streams(builder):
     b.add(2, first, TIMER_GAP)
     b.add(2, last, TIMER_GAP)
 
-    # port 3: four interleaved datagrams of 1,600 bytes unfragmented, 25 cells each, which fill the default
-    # reassembly cell limit and all complete, and a datagram longer than the maximum frame length
+    # port 3: four interleaved datagrams of 1,600 bytes unfragmented in segments of 24, 2 and 1 cells, 108 of the
+    # 128 cells of the default reassembly cell limit, which all complete, and a datagram longer than the maximum
+    # frame length
     big = [b.datagram(3, 1544, [full, 72]) for _ in range(4)]
     for piece in range(3):
         for pieces in big:
@@ -144,8 +147,8 @@ def plain_case(directory):
     directed.write_files(
         directory, "Outer L2TP fragments on every access port: two and three fragments back to back, other "
         "subscribers' full-size frames between the fragments of a datagram, reverse order, a missing, a duplicate "
-        "and an overlapping fragment, more first fragments than open reassemblies, the reassembly timer, four "
-        "interleaved full-size datagrams at the default reassembly cell limit and a datagram over the maximum frame "
+        "and an overlapping fragment, five first fragments open at once, the reassembly timer, four interleaved "
+        "full-size datagrams within the default reassembly cell limit and a datagram over the maximum frame "
         "length. An exception frame after the reassembly timeout closes each port.", "reassembly", streams,
         generator.initial_image, generator.profile.writes, model.expected(),
         model.deterministic_counters(EXPIRED))
