@@ -89,7 +89,19 @@ RUNS := \
   overflow_stop:tests/cases/traffic/overflow_stop:overflow_stop:+no_scrub_wait \
   map_hold:tests/cases/window/map_hold:map_hold:+no_scrub_wait \
   reassembly_sizes:tests/cases/lacs/sizes:plain:+no_scrub_wait \
-  reassembly_exhaust:tests/cases/lacs/exhaust:reassembly_exhaust:+no_scrub_wait
+  reassembly_exhaust:tests/cases/lacs/exhaust:reassembly_exhaust:+no_scrub_wait \
+  reassembly_cross_ports:tests/cases/fragments/cross_ports:plain:+no_scrub_wait \
+  reassembly_last_first:tests/cases/fragments/last_first:plain:+no_scrub_wait \
+  reassembly_lacs_ports:tests/cases/fragments/lacs_ports:plain:+no_scrub_wait \
+  reassembly_l2tpv3_ports:tests/cases/fragments/l2tpv3_ports:plain:+no_scrub_wait \
+  reassembly_lag_burst:tests/cases/fragments/lag_burst:plain:+no_scrub_wait \
+  reassembly_shared_exhausted:tests/cases/fragments/shared_exhausted:plain:+no_scrub_wait \
+  reassembly_exceptions_last_first:tests/cases/fragments/exceptions_last_first:plain:+no_scrub_wait \
+  reassembly_drops:tests/cases/fragments/drops:plain:+no_scrub_wait \
+  reassembly_refusal:tests/cases/window/refusal_datagram:plain:+no_scrub_wait \
+  reassembly_stop_ports:tests/cases/fragments/clock_stop:clock_stop \
+  reassembly_receive_reset_ports:tests/cases/fragments/clock_stop:receive_reset \
+  reassembly_resets:tests/cases/fragments/restart:core_pll
 
 RUN_NAMES := $(foreach run,$(RUNS),$(word 1,$(subst :, ,$(run))))
 

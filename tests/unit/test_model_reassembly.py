@@ -744,3 +744,56 @@ def test_committed_reassembly_cases_regenerate(tmp_path):
         assert files == sorted(path.name for path in (tmp_path / name).iterdir())
         for file_name in files:
             assert (committed / file_name).read_text() == (tmp_path / name / file_name).read_text(), file_name
+
+
+# committed cases of fragments across ports
+
+def fragment_cases():
+    import importlib.util
+    import pathlib
+    root = pathlib.Path(__file__).resolve().parents[2]
+    spec = importlib.util.spec_from_file_location("fragment_cases", root / "tests/cases/fragments/make_cases.py")
+    cases = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(cases)
+    return root / "tests/cases/fragments", cases
+
+
+def test_committed_fragment_cases_regenerate(tmp_path):
+    folder, cases = fragment_cases()
+    assert sorted(path.name for path in folder.iterdir() if path.is_dir()) == sorted(cases.CASES)
+    for name, build in cases.CASES.items():
+        build(str(tmp_path / name))
+        files = sorted(path.name for path in (folder / name).iterdir())
+        assert files == sorted(path.name for path in (tmp_path / name).iterdir())
+        for file_name in files:
+            assert (folder / name / file_name).read_text() == (tmp_path / name / file_name).read_text(), \
+                (name, file_name)
+
+
+@pytest.mark.parametrize("name", ["cross_ports", "last_first", "lacs_ports", "l2tpv3_ports", "lag_burst",
+                                  "shared_exhausted", "exceptions_last_first", "drops"])
+def test_fragment_cases_replay_from_their_files(name):
+    from model import casefiles
+    folder, _ = fragment_cases()
+    case = casefiles.read_case(folder / name)
+    model = casefiles.replay(case)
+    assert model.expected() == case["expected"]
+    values = model.deterministic_counters([card.CNT_REASSEMBLY_EXPIRED_FRAGMENTS])
+    assert all(values[number] == value for number, value in case["counters"].items())
+    assert balanced(model)
+    # each case joins datagrams whose fragments came on more than one port
+    ports = {}
+    for job in model.reassembly.actions:
+        ports.setdefault(job.key, set()).add(job.port)
+    assert any(len(ports[job.key]) > 1 for job in model.reassembly.completed)
+
+
+def test_lag_burst_holds_eight_datagrams_of_one_port():
+    from model import casefiles
+    folder, _ = fragment_cases()
+    model = casefiles.replay(casefiles.read_case(folder / "lag_burst"))
+    entries = {}
+    for job, action in model.reassembly.actions.items():
+        entries.setdefault(job.port, []).append(action)
+    assert entries[1] == ["store"] * 8 and entries[3] == ["store"] * 8
+    assert per_port(model, card.CNT_REASSEMBLED) == [8, 0, 8, 0]

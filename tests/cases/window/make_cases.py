@@ -70,7 +70,7 @@ def refusal_case(directory):
     tags = sorted((outcome.arrival.tag_time, outcome.arrival.port) for outcome in model.tagged)
     for (first, first_port), (second, second_port) in zip(tags, tags[1:]):
         if first_port != second_port and second - first < NEAR_GUARD:
-            raise RuntimeError(f"tags {second - first} byte times apart across ports")
+            raise RuntimeError(f"tags {second - first} byte times apart across ports at {first} and {second}")
     for outcome in model.outcomes:
         if outcome.parse.outcome != "refused":
             continue
@@ -92,6 +92,85 @@ def refusal_case(directory):
     generator.most_outstanding = card.WINDOW
     generator.worker_backlog = [0] * card.WORKER_PORTS
     generate.write_case(generator, directory, f"{COMMAND} refusal", "refusal")
+    with open(os.path.join(directory, "case.txt"), "a") as handle:
+        handle.write(f"window_occupancy {card.WINDOW}\n")
+        handle.write("window_fills 1\n")
+
+
+def refusal_datagram_case(directory):
+    """As refusal, with a reassembled datagram as the frame that port 1 offers to the full window. Its first
+    fragment arrives on port 2 before the runts, and its last fragment on port 1 completes it while 64 entries
+    wait, so the tag request of the datagram is refused. The datagram counts in REASSEMBLY_DROPS of port 1, not
+    in REFUSED, and its cells are freed. Ports 2 and 3 offer minimum-size frames, which are refused as before."""
+    generator = WindowGenerator(22, 0)
+    queue = generator.burst_queues[2][3]
+    sessions = [generator.session_of(queue, port) for port in range(card.ACCESS_PORTS)]
+    datagram_session = generator.session_of(queue, 1, card.ENCAP_L2TPV2)
+    ppp = frames.ppp_in_l2tp(frames.PPP_IPV4, generator.inner(frames.PPP_IPV4, 150))
+    message = frames.l2tp_message(datagram_session.tunnel, datagram_session.index, ppp)
+    pieces = [frames.append_fcs(piece) for piece in frames.l2tp_fragments(
+        datagram_session.server, datagram_session.client, datagram_session.lac, datagram_session.lns, message, [144],
+        identification=0x5151)]
+
+    start = 200
+    generator.add(2, 12, pieces[0], "datagram first")
+    generator.add(0, start, generator.pppoe(sessions[0], frames.MAX_FRAME, protocol=frames.PPP_IPV4, vlans=[]),
+                  "head")
+    head_end = generator.ends[0]
+    stagger = RUNT_SPACING // 3
+    runts_per_port = 21
+    # the datagram completes at the end of its last fragment, so it and port 3 leave the grid of the runts' tags
+    shifts = {1: 10, 2: 0, 3: 40}
+    for position in range(runts_per_port + 1):
+        for port in (1, 2, 3):
+            at = start + stagger * port + RUNT_SPACING * position
+            if position < runts_per_port:
+                generator.add(port, at, runt(generator, sessions[port]), "runt")
+            elif port == 1:
+                generator.add(port, at + shifts[port], pieces[1], "datagram last")
+            else:
+                wire = generator.pppoe(sessions[port], frames.MIN_FRAME, protocol=frames.PPP_IPV4, vlans=[])
+                generator.add(port, at + shifts[port], wire, "refused")
+    refused = {(port, len(generator.streams[port]) - 1) for port in (2, 3)}
+    refused_datagrams = {(1, len(generator.streams[1]) - 1)}
+
+    again = head_end + DRAIN_ALLOWANCE
+    for position in range(3):
+        for port in range(card.ACCESS_PORTS):
+            wire = generator.pppoe(sessions[port], frames.MIN_FRAME, protocol=frames.PPP_IPV4, vlans=[])
+            generator.add(port, again + 21 * port + MINIMUM_SPACING * position, wire, "after")
+
+    image = generator.contexts.image()
+    model = TrafficCard(card.Registers(), card.ContextTable.from_image(image), refused=refused,
+                        refused_datagrams=refused_datagrams)
+    model.scrub()
+    model.run(generator.streams)
+    tags = sorted((outcome.arrival.tag_time, outcome.arrival.port) for outcome in model.tagged)
+    offers = [(outcome.arrival.start + card.PREAMBLE_BYTES + 22, outcome.arrival.port) for outcome in model.outcomes
+              if outcome.parse.outcome == "refused"]
+    offers += [(outcome.arrival.start + card.PREAMBLE_BYTES + len(outcome.arrival.wire), outcome.arrival.port)
+               for outcome in model.outcomes if outcome.reassembly == "refused"]
+    times = sorted(tags + offers)
+    for (first, first_port), (second, second_port) in zip(times, times[1:]):
+        if first_port != second_port and second - first < NEAR_GUARD:
+            raise RuntimeError(f"tags {second - first} byte times apart across ports at {first} and {second}")
+    for time, _ in offers:
+        waiting = sum(1 for tag_time, _ in tags if tag_time < time)
+        if waiting != card.WINDOW or head_end - time < 200:
+            raise RuntimeError(f"an offer meets {waiting} entries, {head_end - time} byte times before the head ends")
+    if model.counters[card.CNT_REASSEMBLY_DROPS + 1] != 1 or model.counters[card.access_counter(1, card.CNT_REFUSED)]:
+        raise RuntimeError("the refused datagram is not a reassembly drop of port 1")
+    after = [outcome.seq for outcome in model.tagged if outcome.arrival.label == "after"]
+    if after[0] != card.WINDOW:
+        raise RuntimeError(f"the first frame after the drain takes sequence {after[0]}")
+
+    os.makedirs(directory, exist_ok=True)
+    generator.model = model
+    generator.initial_image = image
+    generator.profile.description = " ".join(refusal_datagram_case.__doc__.split())
+    generator.most_outstanding = card.WINDOW
+    generator.worker_backlog = [0] * card.WORKER_PORTS
+    generate.write_case(generator, directory, f"{COMMAND} refusal_datagram", "refusal_datagram")
     with open(os.path.join(directory, "case.txt"), "a") as handle:
         handle.write(f"window_occupancy {card.WINDOW}\n")
         handle.write("window_fills 1\n")
@@ -160,6 +239,7 @@ def map_hold_case(directory):
 
 CASES = {
     "refusal": refusal_case,
+    "refusal_datagram": refusal_datagram_case,
     "map_hold": map_hold_case,
 }
 
