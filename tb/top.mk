@@ -187,7 +187,7 @@ LONG_SEED ?= 1
 LONG_JOBS ?= 3
 LONG_RUNS := spread:plain single_session:plain hot_queues:plain mixed_rate:plain host_writes:host_writes \
              full_window:plain full_window_drops:plain lacs:plain l2tpv3_minimum:plain encapsulations:plain \
-             l2tpv3_fragments:plain
+             l2tpv3_fragments:plain reassembly_lag_hash:plain reassembly_min_fragments:plain
 LONG_NAMES := $(foreach run,$(LONG_RUNS),$(word 1,$(subst :, ,$(run))))
 LONG_CASES := $(BUILD)/long/cases
 

@@ -14,15 +14,15 @@ from model.traffic import LacGenerator, SizedLacGenerator  # noqa: E402
 
 COMMAND = "python3 tests/cases/lacs/make_cases.py"
 
-# the reset value of REASSEMBLY_CELL_LIMIT, four datagrams of 25 cells
+# four datagrams of 26 cells, the reset value of REASSEMBLY_CELL_LIMIT before it was 128
 CELL_LIMIT = 100
 
 
 def interleaved_case(directory):
     """Every access port carries two-fragment datagrams of 1,600 bytes unfragmented from three or four LACs, each
     with an outer source address of its own. In each of three rounds a port sends every LAC's first fragment and
-    then the last fragments, so three or four reassemblies of 25 cells are open at once. The host writes
-    REASSEMBLY_CELL_LIMIT with its reset value of 100, and every datagram is reassembled."""
+    then the last fragments, so three or four reassemblies of 26 cells are open at once. The host writes
+    REASSEMBLY_CELL_LIMIT with 100, and every datagram is reassembled."""
     generator = LacGenerator(31, [3, 4, 3, 4], 3)
     generator.profile.writes = [(card.REGISTER_ADDRESSES["REASSEMBLY_CELL_LIMIT"], CELL_LIMIT)]
     generator.profile.description = " ".join(interleaved_case.__doc__.split())
@@ -44,8 +44,8 @@ def sizes_case(directory):
     a path MTU of its own (400, 576, 1,006 or 1,500 bytes), so that a datagram arrives in two to five fragments.
     In each of three rounds a port sends the first fragment of every LAC's datagram, then the second fragments,
     and so on. Ports 0 to 2 carry L2TPv2 and port 3 L2TPv3 with a 4-byte cookie and the sublayer. One datagram of
-    port 0 is sent without its second fragment, so its reassembly is dropped at the third, and every other
-    datagram is reassembled."""
+    port 0 is sent without its second fragment, so its reassembly waits for it until its timer ends, and every
+    other datagram is reassembled."""
     writes = [(card.REGISTER_ADDRESSES["REASSEMBLY_CELL_LIMIT"], CELL_LIMIT)] + \
         card.l2tpv3_writes(SIZES_PREFIX, {3: (4, True)})
     generator = SizedLacGenerator(33, PATHS, 3, SIZES_ENCAPS, writes, broken={(0, 0, 0)})

@@ -2,15 +2,17 @@
 import argparse
 import random
 import sys
+import zlib
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parent.parent.parent
 sys.path.insert(0, str(ROOT))
 
-from model import card, generate  # noqa: E402
+from model import card, frames, generate  # noqa: E402
+from model.card import Arrival  # noqa: E402
 from model.generate import INTERFRAME_GAP, Generator, Profile  # noqa: E402
-from model.traffic import LacGenerator, WindowGenerator  # noqa: E402
+from model.traffic import PATH_MTU_PAYLOAD, LacGenerator, WindowGenerator  # noqa: E402
 
 COMMAND = "python3 tests/cases/long/make_long.py"
 
@@ -219,18 +221,18 @@ def write_host_contexts(generator, directory, command, seed):
 
 # rounds of four datagrams from four LACs on every port, about 54 us each
 LAC_ROUNDS = 47
-# the reset value of REASSEMBLY_CELL_LIMIT, four datagrams of 25 cells
+# four datagrams of 26 cells, the reset value of REASSEMBLY_CELL_LIMIT before it was 128
 LAC_CELL_LIMIT = 100
 
 
 LAC_CASES = {
     "lacs": (card.ENCAP_L2TPV2, "Two-fragment L2TPv2 datagrams of 1,600 bytes unfragmented from four LACs on every "
              "access port back to back, every LAC's first fragment before the last fragments, so four reassemblies "
-             "of 25 cells are open at once, with REASSEMBLY_CELL_LIMIT written with its reset value of 100."),
+             "of 26 cells are open at once, with REASSEMBLY_CELL_LIMIT written with 100."),
     "l2tpv3_fragments": (card.ENCAP_L2TPV3, "Two-fragment L2TPv3 datagrams of 1,600 bytes unfragmented from four "
                          "LACs on every access port back to back, each port with its own cookie length and sublayer "
-                         "setting, every LAC's first fragment before the last fragments, so four reassemblies of 25 "
-                         "cells are open at once, with REASSEMBLY_CELL_LIMIT written with its reset value of 100."),
+                         "setting, every LAC's first fragment before the last fragments, so four reassemblies of 26 "
+                         "cells are open at once, with REASSEMBLY_CELL_LIMIT written with 100."),
 }
 
 
@@ -253,7 +255,184 @@ def make_lacs(name, directory, seed):
           f"{end * card.BYTE_NS / 1e6:.3f} ms")
 
 
+# datagrams spread by a link aggregation hash
+LAG_DATAGRAMS = 1400
+LAG_LACS = 64
+LAG_LOAD = 0.9
+# byte times by which the last fragment of a datagram to end must follow the others on other ports
+LAG_CLEAR = 400
+# minimum-size fragments: a datagram of two 64-byte frames, 6 packet bytes in the first and 26 in the last
+MINIMUM_DATAGRAMS = 1550
+MINIMUM_FIRST = 24
+
+
+def lag_port(fields):
+    return zlib.crc32(fields) % card.ACCESS_PORTS
+
+
+def make_lag_hash(directory, seed):
+    """Two-fragment L2TPv2 datagrams from 64 LACs, four in five of 1,600 bytes unfragmented and the others of
+    1,000 to 1,599 bytes (those up to 1,542 bytes cut in halves, as behind a smaller path MTU), offered at 90 % of
+    the four access links and spread over them by a link aggregation hash: the first fragment by addresses,
+    protocol and UDP ports, every later fragment, which has no UDP header, by addresses and protocol alone. The
+    LACs are chosen so that every port carries first fragments of 16 LACs, and the later fragments of 48 LACs
+    arrive on another port than their first. Each port sends the fragments hashed to it in order, back to back
+    while they wait, so the fragments of a datagram arrive on two ports in either order."""
+    generator = LacGenerator(seed, [0] * card.ACCESS_PORTS, 0)
+    rng = generator.rng
+    sessions = []
+    # the LACs are chosen so that the hash gives every pair of ports the same share, as an operator balances a
+    # group; LAC n sends its first fragments to port n mod 4 and its later ones to the port turned by 1 + n div 16
+    for number in range(LAG_LACS):
+        index = generator.own_index(number % card.ACCESS_PORTS, number % card.WORKER_PORTS)
+        session = generator.random_session(index, card.ENCAP_L2TPV2, 0, any_port=True)
+        first_port = number % card.ACCESS_PORTS
+        later_port = (first_port + number // 16) % card.ACCESS_PORTS
+        while True:
+            session.lac = bytes([10, 6, rng.randrange(256), rng.randrange(1, 255)])
+            if lag_port(session.lac + session.lns + bytes([frames.IP_UDP])) == later_port:
+                break
+        while True:
+            session.source_port = rng.randrange(1024, 65536)
+            if lag_port(session.lac + session.lns + bytes([frames.IP_UDP]) + session.source_port.to_bytes(2, "big")
+                        + frames.L2TP_PORT.to_bytes(2, "big")) == first_port:
+                break
+        generator.contexts.write(index, session.context())
+        sessions.append(session)
+    free = [generate.FIRST_IDLE + generate.PORT_STAGGER * port for port in range(card.ACCESS_PORTS)]
+    placed = [[] for _ in range(card.ACCESS_PORTS)]
+    offered = 0.0
+    for number in range(LAG_DATAGRAMS):
+        session = sessions[number % LAG_LACS]
+        size = frames.MAX_FRAME if number % 5 else 1000 + (number * 37) % 600
+        generator.frame_size = size
+        options = dict(with_length=False, sequence=None, offset=None)
+        header = frames.l2tp_message(session.tunnel, session.index, b"", **options)
+        inner = size - (14 + 20 + 8 + len(header) + 4 + frames.FCS_BYTES)
+        ppp = frames.ppp_in_l2tp(frames.PPP_IPV4, generator.inner(frames.PPP_IPV4, inner), True)
+        message = frames.l2tp_message(session.tunnel, session.index, ppp, **options)
+        # a datagram within the path MTU comes from a LAC with a smaller one
+        first = PATH_MTU_PAYLOAD if 8 + len(message) > PATH_MTU_PAYLOAD else (8 + len(message)) // 16 * 8
+        pieces = [frames.append_fcs(piece) for piece in frames.l2tp_fragments(
+            session.server, session.client, session.lac, session.lns, message, [first],
+            source_port=session.source_port, identification=rng.randrange(65536))]
+        addresses = session.lac + session.lns + bytes([frames.IP_UDP])
+        ports = [lag_port(addresses + session.source_port.to_bytes(2, "big") + frames.L2TP_PORT.to_bytes(2, "big")),
+                 lag_port(addresses)]
+        # the LAC sends both fragments back to back; the datagrams come at the offered share of four links
+        sent = offered
+        starts = []
+        for piece, port in zip(pieces, ports):
+            start = max(int(sent), free[port])
+            starts.append(start)
+            free[port] = start + card.PREAMBLE_BYTES + len(piece) + INTERFRAME_GAP
+            sent += card.PREAMBLE_BYTES + len(piece) + INTERFRAME_GAP
+        ends = [start + card.PREAMBLE_BYTES + len(piece) for start, piece in zip(starts, pieces)]
+        if ports[0] != ports[1] and abs(ends[0] - ends[1]) < LAG_CLEAR:
+            later = 0 if ends[0] > ends[1] else 1
+            shift = LAG_CLEAR - abs(ends[0] - ends[1])
+            starts[later] += shift
+            free[ports[later]] += shift
+        for piece, port, start in zip(pieces, ports, starts):
+            placed[port].append((start, piece, f"lac {number % LAG_LACS}"))
+        offered += sum(card.PREAMBLE_BYTES + len(piece) + INTERFRAME_GAP for piece in pieces) / (
+            card.ACCESS_PORTS * LAG_LOAD)
+    for port in range(card.ACCESS_PORTS):
+        time = 0
+        for start, wire, label in sorted(placed[port], key=lambda item: item[0]):
+            generator.streams[port].append(Arrival(port, len(generator.streams[port]), wire, start - time,
+                                                   label=label))
+            time = start + card.PREAMBLE_BYTES + len(wire)
+    return generator
+
+
+def make_minimum_fragments(directory, seed):
+    """Datagrams of two minimum-size outer fragments back to back on all four access ports at line rate, the
+    first fragment 24 bytes of IP payload (UDP, L2TP and PPP header and 6 packet bytes) and the last 26, so that
+    a fragment reaches the reassembly unit every 15 core cycles (review case X4). One datagram in four arrives
+    last fragment first. Each access port has sessions of its own, spread over all four worker ports."""
+    generator = LacGenerator(seed, [0] * card.ACCESS_PORTS, 0)
+    rng = generator.rng
+    port_sessions = []
+    for port in range(card.ACCESS_PORTS):
+        sessions = []
+        for number in range(64):
+            index = generator.own_index(port, number % card.WORKER_PORTS)
+            session = generator.random_session(index, card.ENCAP_L2TPV2, port)
+            generator.contexts.write(index, session.context())
+            sessions.append(session)
+        port_sessions.append(sessions)
+    for port in range(card.ACCESS_PORTS):
+        for number in range(MINIMUM_DATAGRAMS):
+            session = port_sessions[port][number % 64]
+            options = dict(with_length=False, sequence=None, offset=None)
+            ppp = frames.ppp_in_l2tp(frames.PPP_IPV4, rng.randbytes(6 + 26), True)
+            message = frames.l2tp_message(session.tunnel, session.index, ppp, **options)
+            pieces = [frames.append_fcs(piece) for piece in frames.l2tp_fragments(
+                session.server, session.client, session.lac, session.lns, message, [MINIMUM_FIRST],
+                identification=rng.randrange(65536))]
+            if len(pieces[0]) != frames.MIN_FRAME or len(pieces[1]) != frames.MIN_FRAME:
+                raise SystemExit("a fragment is not of minimum size")
+            if number % 4 == 3:
+                pieces.reverse()
+            for piece in pieces:
+                idle = generate.FIRST_IDLE + generate.PORT_STAGGER * port if not generator.streams[port] else \
+                    INTERFRAME_GAP
+                generator.streams[port].append(Arrival(port, len(generator.streams[port]), piece, idle,
+                                                       label="datagram"))
+    return generator
+
+
+REASSEMBLY_CASES = {"reassembly_lag_hash": make_lag_hash, "reassembly_min_fragments": make_minimum_fragments}
+
+
+def make_reassembly(name, directory, seed):
+    generator = REASSEMBLY_CASES[name](directory, seed)
+    generator.profile.description = " ".join(REASSEMBLY_CASES[name].__doc__.split())
+    generator.initial_image = generator.contexts.image()
+    model = card.Card(card.Registers(), card.ContextTable.from_image(generator.initial_image))
+    model.scrub()
+    model.run(generator.streams)
+    generator.model = model
+    generator.most_outstanding = 1
+    generator.worker_backlog = [0] * card.WORKER_PORTS
+    datagrams = sum(1 for outcome in model.outcomes if outcome.reassembly == "completed")
+    fragments = sum(len(stream) for stream in generator.streams)
+    dropped = [card.COUNTER_NAMES[number] for number in DROP_COUNTERS if model.counters[number]]
+    if dropped or 2 * datagrams != fragments:
+        raise SystemExit(f"{name}: {datagrams} datagrams of {fragments} fragments, drops in {dropped}")
+    directed_guard(model)
+    command = f"{COMMAND} --case {name} --out {directory} --seed {seed}"
+    generate.write_case(generator, directory, command, name)
+    streams = generator.streams
+    end = max(stream[-1].start + card.PREAMBLE_BYTES + len(stream[-1].wire) for stream in streams)
+    if end * card.BYTE_NS < SHORTEST_NS:
+        raise SystemExit(f"{name}: {end * card.BYTE_NS} ns of traffic, shorter than {SHORTEST_NS}")
+    busy = [sum(card.PREAMBLE_BYTES + len(arrival.wire) + INTERFRAME_GAP for arrival in stream) / end
+            for stream in streams]
+    crossed = 0
+    ports = {}
+    for job in model.reassembly.actions:
+        ports.setdefault(job.key, set()).add(job.port)
+    crossed = sum(1 for job in model.reassembly.completed if len(ports[job.key]) > 1)
+    print(f"{name}: {fragments} fragments, {datagrams} datagrams reassembled, {crossed} of them across ports, "
+          f"{end * card.BYTE_NS / 1e6:.3f} ms, links busy {', '.join(f'{share * 100:.1f} %' for share in busy)}")
+
+
+def directed_guard(model):
+    last = {}
+    for outcome in sorted(model.tagged, key=lambda outcome: outcome.order):
+        previous = last.get(outcome.queue)
+        if previous is not None and previous.arrival.port != outcome.arrival.port and \
+                outcome.arrival.tag_time - previous.arrival.tag_time < generate.GUARD:
+            raise SystemExit(f"queue {outcome.queue}: tags across ports closer than {generate.GUARD} byte times")
+        last[outcome.queue] = outcome
+
+
 def make(name, directory, seed):
+    if name in REASSEMBLY_CASES:
+        make_reassembly(name, directory, seed)
+        return
     if name in LAC_CASES:
         make_lacs(name, directory, seed)
         return
@@ -285,7 +464,8 @@ def make(name, directory, seed):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="write the full-length cases")
-    parser.add_argument("--case", required=True, choices=sorted(CASES) + sorted(WINDOW_CASES) + sorted(LAC_CASES))
+    parser.add_argument("--case", required=True,
+                        choices=sorted(CASES) + sorted(WINDOW_CASES) + sorted(LAC_CASES) + sorted(REASSEMBLY_CASES))
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args(argv)
