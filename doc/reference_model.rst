@@ -26,7 +26,7 @@ unit tests need pytest.
    * - ``model.casefiles``
      - Readers of the case files and a replay of a case from its files alone
    * - ``model.traffic``
-     - ``TrafficCard``, the card with frames that a case names as cut by a full receive FIFO, expired by the hole timer, refused, given a late verdict or left without a verdict, ``frame_types``, the frame types that a case contains, and the generators of datagrams from several LACs
+     - ``TrafficCard``, the card with frames that a case names as cut by a full receive FIFO, expired by the hole timer, refused, given a late verdict or left without a verdict, and datagrams refused or fragments without a free cell, ``frame_types``, the frame types that a case contains, and the generators of datagrams from several LACs
    * - ``model.host``
      - The card with register writes before a chosen frame of the tagging order, the random injection mode, injection into write data and the lookup write-back word by word, and the output frame of a frame on another worker port
 
@@ -59,18 +59,39 @@ kind of write, not both. The key of an L2TPv3
 session is the LAC address in bits 95:64 and the cookie as a big-endian number
 below it.
 
-UDP and L2TPv3 fragments then pass the reassembly table of their access port,
-in the order in which the port received them. Its key holds the IP protocol as
-well as both addresses and the identification. The table follows the rules of Outer
-IPv4 fragments in the specification. A fragment is decided at its header end
-time (after its IP header and options, or at the decision point of a first
-fragment). An entry opens at the decision of its first fragment and expires
-when a later decision of the port finds it older than the reassembly timeout.
-The fragment that completes a datagram gives one tagged frame with the tag
-request fields of the first fragment and the packet bytes of every fragment,
-and its tagging time is the end of that last fragment on the wire. A fragment
-taken by a reassembly is not tagged. Entries still open after the last frame
-of the port are counted as timed out.
+UDP fragments, and L2TPv3 fragments of a port that takes L2TPv3, then pass the
+reassembly unit, which the four access ports share. Every such fragment sends a
+request at its decision (after its IP header and options, or at the decision
+point of a first fragment) and, when it is stored, a segment report at its end
+on the wire. A first fragment that is a PFC or malformed drop sends no request.
+The unit follows the rules of Outer IPv4 fragments in the specification: 32
+entries keyed by both addresses, the identification and the protocol, four of
+them each port's own and 16 shared, segments of any order and any port, the
+drops for an overlap, a duplicate, a ninth fragment, differing ends and the
+unfragmented length, the cell limit of each port, and the timer from the
+opening of the entry. A first fragment that is not session data is stored whole
+behind its pad. The segment report that completes a datagram gives one tagged
+frame on its own port, with the tag request fields of the first fragment and
+the packet from the start offset of the whole IP payload, or, for a datagram
+whose first fragment is not session data, a class 6 frame of the first
+fragment's headers and the whole IP payload. Its tagging time is the end of
+that fragment on the wire. A fragment that the unit answers with store or
+discard is counted in ``REASSEMBLY_FRAGMENTS`` of its port and is not tagged,
+and a fragment that finds no entry is a class 6 frame, stored whole. Entries
+still open after the last frame are counted as timed out.
+
+The card's receive FIFOs, clock crossings and the queue in front of the unit
+delay the events of each port by a different amount below a microsecond, so the
+model runs the unit 32 times: with every combination of the four ports' events
+taken as they are or 125 byte times (1 us) late, and with the timer at both ends
+of its uncertainty. An outcome is kept only when every run gives the same
+answer to every fragment, completes the same datagrams and counts the same. The
+model stops with an error otherwise, and the generators then move the fragments
+apart. For a datagram across ports this means, for example, that the fragment
+that completes it must end more than 250 byte times after every other fragment
+of it, and that two fragments of one datagram on two ports whose requests are
+within that distance must not decide a drop, a port's own entry or the port of
+a count between them.
 
 Tagged frames are then taken in tagging order. Each one receives the queue of
 the queue hash (or ``EXCEPTION_QUEUE``) and the next 16-bit sequence number of
@@ -112,8 +133,8 @@ The generator also keeps out of the cases every outcome that depends on the
 card's timing. It estimates the release of each entry as the end of its frame
 plus 2 us and keeps at most 48 entries outstanding in one queue, so that no
 frame is refused. It runs a fluid model of each worker port at 1 Gbit/s and
-keeps its descriptor backlog below 192 cells, 60 % of the default
-``PORT_SHARE`` of 320, so that no frame is tail-dropped. No frame of 1,600 bytes or
+keeps its descriptor backlog below 192 cells, 64 % of the default
+``PORT_SHARE`` of 299, so that no frame is tail-dropped. No frame of 1,600 bytes or
 less waits long enough for the hole timer. A case whose schedule breaks one of
 these limits is not written.
 
@@ -167,11 +188,19 @@ marked as avoided.
    * - Hash seed procedure
      - The windows are empty before traffic, so ``registers.txt`` writes ``CONTROL`` with ``tagger_pause``, ``HASH_SEED`` and ``CONTROL`` again, without the ``STATUS`` poll.
    * - Reassembly timer
-     - The card's timer expires 12,444 to 12,800 byte times after the first fragment's decision, and the crossing from the wire to the parser adds up to about a microsecond. The model takes an entry as expired from 12,925 byte times and as open below 12,319, and it stops with an error for a fragment decided in between. Avoided.
-   * - Cells of a reassembly
-     - Counted from the first fragment until the datagram completes. The card holds them until the datagram's end report is answered, which is at most a few microseconds later. A first fragment right after a completion while all four entries are busy is avoided.
+     - The card's timer expires 12,444 to 12,800 byte times after the opening request, and the crossing from the wire to the parser adds up to about a microsecond. The model runs the unit with an expiry at 12,319 and at 12,926 byte times and keeps only an outcome on which both agree. Avoided.
+   * - Cells of a segment
+     - A first fragment of session data takes the cells of 8 bytes and its IP payload, a first fragment that is not session data those of 8 bytes, its pad, its headers and its IP payload, and a later fragment those of its IP payload. ``held_cells`` of a port counts its reported segments of open entries and drops at the completion or drop of their datagram.
    * - Reassembly cell limit
-     - A fragment that would take the port past ``REASSEMBLY_CELL_LIMIT`` cells drops its reassembly. The card drops it at the first cell beyond the limit, with the same counts. The limit is read at the fragment's decision, and a limit written during traffic is avoided.
+     - A segment whose cells would take its port past ``REASSEMBLY_CELL_LIMIT`` drops its datagram at its report (``REASSEMBLY_LIMIT_DROPS``). The card stops the segment at its first cell beyond the limit, with the same counts. Another port's completion or drop while the segment is stored can lower the held cells, so the model stops with an error where the outcome differs between the start and the end of the segment. A limit written during traffic is avoided.
+   * - Port of a datagram across ports
+     - The datagram is tagged and looked up on the port of its completion, so the access port of its tag is that port and a session that is not any-port fails its lookup there. The generators give every datagram that crosses ports an any-port session.
+   * - Last fragment that ends before a stored segment
+     - An order drop, as a second last fragment with another end.
+   * - Datagram whose first fragment is not session data
+     - Delivered as one class 6 frame with encapsulation, session index and protocol code zero, counted in ``REASSEMBLED`` of the port of completion, not in ``EXCEPTION_FRAMES`` or ``FRAGMENTS``.
+   * - Dropped entry
+     - A fragment of its key is taken and discarded until the entry's timer has ended and no segment of it is pending, whatever its MF flag.
 
 Stimulus generator
 ------------------
@@ -224,9 +253,9 @@ make L2TPv3 session frames, with 0xFF 0x03 and the sublayer's sequence bits
 drawn at random. The L2TPv3 exception kinds are control messages, Ethernet
 pseudowires carrying broadcast, multicast and unicast frames in turn, HDLC
 pseudowires outside the prefix, L2TPv3 over UDP, protocol 115 on a port without
-L2TPv3, and first fragments of control messages, of sessions outside the prefix
-and of datagrams too short for the header, and later fragments that match no
-reassembly. The L2TPv3 error kinds are PFC drops with and without address and
+L2TPv3, and datagrams of two fragments of control messages, of sessions outside
+the prefix and of datagrams too short for the header, one of them sent last
+fragment first. The L2TPv3 error kinds are PFC drops with and without address and
 control, an address without control, a PPP header beyond the total length and a
 frame shorter than its total length, and the lookup kinds a cookie or LAC
 address differing in one bit, an L2TPv3 frame for a context of another
@@ -234,14 +263,20 @@ encapsulation and one for a session of another port. No committed profile of
 ``model.generate`` uses them. The L2TPv3 cases of the top-level testbench are
 written by ``tests/cases/l2tpv3/make_cases.py``.
 
-The ``fragment`` kind of these profiles makes, with equal chance, a first
-fragment to the UDP port after ``L2TP_PORT`` or a later fragment, so that every
-committed fragment matches no reassembly and stays class 6. The kinds
+The ``fragment`` kind of these profiles makes a datagram of two fragments to the
+UDP port after ``L2TP_PORT``, sent back to back, half of them last fragment
+first. Its first fragment is not session data, so the datagram reaches the
+exception queue whole as one class 6 frame. A lone fragment would hold its
+cells for the 100 us of the timer, beyond the end of most cases. The L2TPv3
+fragment kinds are datagrams of the same kind (a control message, a session
+outside the prefix, a first fragment too short for its header, and the last of
+these sent last fragment first). The kinds
 ``reassembled_two`` and ``reassembled_three`` make an L2TP datagram cut into two
 or three outer fragments on 8-byte boundaries, sent back to back, with the first
 fragment holding the UDP, L2TP and PPP headers. No committed profile uses them.
 The reassembly cases of the top-level testbench are written by
-``tests/cases/reassembly/make_cases.py`` from the same modules.
+``tests/cases/reassembly/make_cases.py`` and those of fragments across ports by
+``tests/cases/fragments/make_cases.py`` from the same modules.
 
 The long case is written with
 
@@ -259,6 +294,10 @@ which takes about half a minute and about 130 MB. The unit tests run with
 one (registers, the order of the parser's tests, cookie and key layout, first
 and later fragments, the protocol in the reassembly key, counters, writes during
 traffic) and checks the committed L2TPv3 cases.
+``tests/unit/test_model_reassembly.py`` takes the rules of the reassembly unit
+one by one (order, ports, entries, drops, timer, cells and limit, datagrams that
+are not session data, refusal and no cell) and regenerates and replays the cases
+of fragments across ports.
 
 File formats
 ------------
@@ -448,9 +487,8 @@ Limits
 The model predicts no timing. It does not model refusal by a full window, hole
 timeouts, tail drops, the receive FIFO, PAUSE, clock loss, resets, queue remaps
 during traffic, register writes during traffic other than the L2TPv3 settings,
-host context writes during traffic, a refused datagram, a frame or fragment
-cut for lack of a cell, or the frame count and last-seen time left in the SRAM
-after a run. ``model.card`` leaves out the random injection mode and
+host context writes during traffic, a frame cut for lack of a cell, or the
+frame count and last-seen time left in the SRAM after a run. ``model.card`` leaves out the random injection mode and
 injection into write data, which ``model.host`` adds.
 The tagging order rule and the timing limits above stand in for the card's
 timing, and a case that needs a timing-dependent outcome must say so and
@@ -472,3 +510,10 @@ the window releases as dropped before its lookup ends. It counts in
 frame with a bad end report, so that the counter is decided. A frame whose
 verdict the testbench removes before the windows is released by the hole timer
 and counts in ``HOLE_TIMEOUTS`` alone, with no output and no release.
+
+Two outcomes of the reassembly are named the same way. A datagram whose
+completing fragment is named as refused takes no sequence number and counts in
+``REASSEMBLY_DROPS`` of that fragment's port, not in ``REASSEMBLED`` or
+``REFUSED``. A fragment named as finding no free cell reports a bad segment, so
+its datagram is dropped and counted in ``REASSEMBLY_DROPS`` and
+``NO_CELL_DROPS`` of its port.

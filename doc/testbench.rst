@@ -995,14 +995,37 @@ that every reassembly timer has run out before the counters are read. In
 whose fragments have 0, 1 and 2 full-size frames of other subscribers between
 them, so that the last fragment ends 13.0, 25.3 and 37.6 us after the first
 starts (review case C2). Port 2 sends a
-datagram in reverse order, a missing, a duplicate and an overlapping fragment,
-five first fragments while one reassembly is still open, so that the last two
-are class 6, and a datagram whose last fragment comes after the timer. Port 3
-sends the first, middle and last fragments of four datagrams of 1,600 bytes
-unfragmented in turn, 100 cells at the reset value of the cell limit, which all
+datagram in reverse order, which is joined, a datagram without its middle
+fragment, which times out, a duplicate and an overlapping fragment, five first
+fragments, which the port's own and the shared entries hold until they time
+out, and a datagram whose last fragment comes after the timer and opens an
+entry of its own. Until release 1.2 the reverse order and the last two first
+fragments were class 6. Port 3 sends the first, middle and last fragments of
+four datagrams of 1,600 bytes unfragmented in turn, in segments of 24, 2 and 1
+cells, 108 of the 128 cells of the reset value of the cell limit, which all
 complete, and a datagram whose unfragmented frame would be 1,718 bytes. Its
 closing frame follows 400 byte times later than those of the other ports. A queue is used
 by one access port only, so the tagging order of every queue is certain.
+
+The cases of fragments across access ports are written with
+
+.. code-block:: sh
+
+   python3 tests/cases/fragments/make_cases.py [NAME ...] [--out DIRECTORY]
+
+and ``tests/unit/test_model_reassembly.py`` checks that the command reproduces
+them byte for byte and replays the single-phase ones from their files. Each
+datagram has an any-port L2TPv2 or L2TPv3 session of a queue of its own, because
+it is tagged on the port of its completion. The fragments of a datagram on
+different ports are placed so that the model's runs with each port 1 us early
+or late agree, which puts the fragment that completes a datagram at least 400
+byte times after the end of every other fragment of it. The cases whose
+datagrams time out close each port with an ARP frame 14,000 byte times after
+the last fragment, 400 byte times apart, so that every timer has run out and
+every cell is free when the counters are read. ``clock_stop`` holds the first
+phase with the cut fragment as the last frame of port 1, and a second phase
+20,000 byte times later in which every port pair joins datagrams. ``restart``
+holds its traffic twice, the second phase modelled from reset.
 
 The window cases are written with
 
@@ -1022,6 +1045,12 @@ not looked up. 4.8 us after the long frame has ended each port sends three
 minimum-size frames of the queue. Minimum-size frames cannot fill a window,
 because three ports send at most 57 of them in the 12.8 us of a 1,600-byte
 frame.
+
+``refusal_datagram`` is ``refusal`` with the frame that port 1 offers to the
+full window replaced by the last fragment of a datagram whose first fragment
+came on port 2 before the runts, placed 10 byte times off the runts' tags, and
+the frame of port 3 placed 40 byte times later, so that every tag is at least
+20 byte times from any other.
 
 ``map_hold`` holds 300 PPPoE and L2TPv2 frames per port of up to 1,518 bytes,
 1,200 in 654 us, over 163 queues, with ``HOLE_TIMEOUT`` written to 126. Its
@@ -1470,6 +1499,14 @@ minimum size.
      - The traffic of ``lacs`` with L2TPv3 datagrams, each port with the cookie and sublayer setting of ``encapsulations``
      - 1,504 fragments, 752 datagrams
      - 2.529 ms
+   * - ``reassembly_lag_hash``
+     - Two-fragment L2TPv2 datagrams from 64 LACs at 90 % of the four links, spread by a link aggregation hash that takes the UDP ports for a first fragment and only addresses and protocol for a later one, so 1,048 of 1,400 datagrams arrive on two ports in either order, every one joined
+     - 2,800 fragments, 1,400 datagrams
+     - 5.046 ms
+   * - ``reassembly_min_fragments``
+     - Datagrams of two 64-byte fragments back to back on all four ports at line rate, one in four last fragment first, a fragment every 15 core cycles at the reassembly unit (review case X4), with no receive overflow
+     - 12,400 fragments, 6,200 datagrams
+     - 2.088 ms
 
 The two window cases are written by ``model.traffic.WindowGenerator``. In a
 burst one access port sends a 1,600-byte PPPoE frame of the burst queue, and
@@ -1598,10 +1635,12 @@ Not covered
 -----------
 
 The testbench does not cover a remap while its own queue's fence is live, MDIO
-frames cut by a core reset, host context commands written while busy, the
-refusal of a reassembled datagram, a bad or flushed fragment, a fragment without
-a free cell, a reassembly cell limit below its reset value and a fragment decided
-in the cycle in which its reassembly expires (these six in ``parser_tb`` only),
+frames cut by a core reset, host context commands written while busy, a
+fragment without a free cell named in advance (``reassembly_exhaust`` checks a
+counting rule on fragments of one port), the datagram whose fragments on two
+ports reach the reassembly unit in the same cycle (the model refuses outcomes
+within 1 us across ports, so no case decides a count between them), a fragment
+decided in the cycle in which its reassembly expires,
 host context writes to contexts that carry traffic in the full-length runs, a
 full window of good minimum-size frames (``refusal`` fills it with runts), a
 hole from a lost end report at a timeout within the clamp (``hole_expiry``
@@ -1622,8 +1661,7 @@ driven high by the SRAM and low by the card is seen only through the SRAM's
 read-after-write rule. The PHY models keep their receive clocks running while
 in reset.
 
-Of L2TPv3 over IP the runs leave out fragments of one datagram on two ports and
-the session ID 0 under prefix 0. ``l2tpv3_decision`` places one write inside
+Of L2TPv3 over IP the runs leave out the session ID 0 under prefix 0. ``l2tpv3_decision`` places one write inside
 a frame of each port, not one in every cycle between the frame's start and its
 decision, which ``parser_tb`` covers. ``l2tpv3_resets`` checks ``SCRUB_STATUS``
 while the scrub after its core reset is under way, and only the release run
@@ -1652,10 +1690,14 @@ the run does not require that a lookup of that index be in the SRAM pipeline
 when the command is issued, and it reads and writes once each.
 
 ``REASSEMBLY_CELL_LIMIT`` is not read back after the host writes it, and the
-LAC cases write its reset value. Their fragments come in order, apart from the
-one missing fragment of ``reassembly_sizes``, and no queue of theirs is shared
-between access ports. ``reassembly_exhaust`` checks the no-cell drops by a
-counting rule, so which fragment found no cell is not named.
+LAC cases write 100, the reset value of release 1.2. Their fragments come in
+order on one port, apart from the one missing fragment of ``reassembly_sizes``,
+and no queue of theirs is shared between access ports. ``reassembly_exhaust``
+checks the no-cell drops by a counting rule, so which fragment found no cell is
+not named. The cases of fragments across ports give every datagram a queue of
+its own and an any-port session, so neither the order of a datagram against
+frames of its queue on other ports nor the lookup of a port-bound session
+completed on another port is compared.
 
 The window cases run the access receive clocks without offset or drift, so
 full windows are not combined with drifting clocks, and the tagging order of
