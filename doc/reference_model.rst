@@ -68,8 +68,9 @@ The unit follows the rules of Outer IPv4 fragments in the specification: 32
 entries keyed by both addresses, the identification and the protocol, four of
 them each port's own and 16 shared, segments of any order and any port, the
 drops for an overlap, a duplicate, a ninth fragment, differing ends and the
-unfragmented length, the cell limit of each port, and the timer from the
-opening of the entry. A first fragment that is not session data is stored whole
+unfragmented length (the end of each fragment with the first fragment's
+headers, or 34 bytes while they are unknown), the cell limit of each port, and
+the timer from the opening of the entry. A first fragment that is not session data is stored whole
 behind its pad. The segment report that completes a datagram gives one tagged
 frame on its own port, with the tag request fields of the first fragment and
 the packet from the start offset of the whole IP payload, or, for a datagram
@@ -133,8 +134,8 @@ The generator also keeps out of the cases every outcome that depends on the
 card's timing. It estimates the release of each entry as the end of its frame
 plus 2 us and keeps at most 48 entries outstanding in one queue, so that no
 frame is refused. It runs a fluid model of each worker port at 1 Gbit/s and
-keeps its descriptor backlog below 192 cells, 64 % of the default
-``PORT_SHARE`` of 299, so that no frame is tail-dropped. No frame of 1,600 bytes or
+keeps its descriptor backlog below 192 cells, 65 % of the default
+``PORT_SHARE`` of 294, so that no frame is tail-dropped. No frame of 1,600 bytes or
 less waits long enough for the hole timer. A case whose schedule breaks one of
 these limits is not written.
 
@@ -188,15 +189,13 @@ marked as avoided.
    * - Hash seed procedure
      - The windows are empty before traffic, so ``registers.txt`` writes ``CONTROL`` with ``tagger_pause``, ``HASH_SEED`` and ``CONTROL`` again, without the ``STATUS`` poll.
    * - Reassembly timer
-     - The card's timer expires 12,444 to 12,800 byte times after the opening request, and the crossing from the wire to the parser adds up to about a microsecond. The model runs the unit with an expiry at 12,319 and at 12,926 byte times and keeps only an outcome on which both agree. Avoided.
+     - The card's timer falls due 12,444 to 12,800 byte times after the opening request, the unit serves an entry that falls due alone within 2.4 us (300 byte times), and the crossing from the wire to the parser adds up to about a microsecond. The model runs the unit with an expiry at 12,319 and at 13,226 byte times and keeps only an outcome on which both agree. Entries that fall due together while fragments keep the unit busy can be served up to 75 us late, which the model does not take into account. Avoided.
    * - Cells of a segment
      - A first fragment of session data takes the cells of 8 bytes and its IP payload, a first fragment that is not session data those of 8 bytes, its pad, its headers and its IP payload, and a later fragment those of its IP payload. ``held_cells`` of a port counts its reported segments of open entries and drops at the completion or drop of their datagram.
    * - Reassembly cell limit
      - A segment whose cells would take its port past ``REASSEMBLY_CELL_LIMIT`` drops its datagram at its report (``REASSEMBLY_LIMIT_DROPS``). The card stops the segment at its first cell beyond the limit, with the same counts. Another port's completion or drop while the segment is stored can lower the held cells, so the model stops with an error where the outcome differs between the start and the end of the segment. A limit written during traffic is avoided.
    * - Port of a datagram across ports
      - The datagram is tagged and looked up on the port of its completion, so the access port of its tag is that port and a session that is not any-port fails its lookup there. The generators give every datagram that crosses ports an any-port session.
-   * - Last fragment that ends before a stored segment
-     - An order drop, as a second last fragment with another end.
    * - Datagram whose first fragment is not session data
      - Delivered as one class 6 frame with encapsulation, session index and protocol code zero, counted in ``REASSEMBLED`` of the port of completion, not in ``EXCEPTION_FRAMES`` or ``FRAGMENTS``.
    * - Dropped entry

@@ -330,10 +330,10 @@ Scenarios
      - Nothing beyond the run, whose window checks the case enables. The queue must reach exactly 64 entries, once, and its 48 releases from that window must take at most 1.5 us. The three refused frames are counted in ``REFUSED`` of ports 1 to 3 and leave no output, and the frames after the drain carry sequence numbers from 64 on.
    * - ``plain`` (run ``reassembly_lacs``)
      - ``lacs/interleaved``
-     - Nothing beyond the run. ``registers.txt`` writes ``REASSEMBLY_CELL_LIMIT`` with 100, and every datagram must come out reassembled with ``REASSEMBLY_DROPS`` and the timeout, order and limit drops at zero.
+     - Nothing beyond the run. ``registers.txt`` writes ``REASSEMBLY_CELL_LIMIT`` with 100, four datagrams of 26 cells, and every datagram must come out reassembled with ``REASSEMBLY_DROPS`` and the timeout, overlap and limit drops at zero.
    * - ``plain`` (run ``reassembly_sizes``)
      - ``lacs/sizes``
-     - Nothing beyond the run. Datagrams of 500 to 1,600 bytes unfragmented, behind path MTUs of 400, 576, 1,006 and 1,500 bytes, arrive in two to five fragments, L2TPv2 on ports 0 to 2 and L2TPv3 on port 3. 41 datagrams must come out reassembled, and the one of port 0 sent without its second fragment is dropped at the third (``REASSEMBLY_ORDER_DROPS`` and ``REASSEMBLY_DROPS`` of port 0 one).
+     - Nothing beyond the run. Datagrams of 500 to 1,600 bytes unfragmented, behind path MTUs of 400, 576, 1,006 and 1,500 bytes, arrive in two to five fragments, L2TPv2 on ports 0 to 2 and L2TPv3 on port 3. 41 datagrams must come out reassembled, and the one of port 0 sent without its second fragment waits for it until its timer ends (``REASSEMBLY_TIMEOUTS`` and ``REASSEMBLY_DROPS`` of port 0 one). Until release 1.2 it was an order drop at the third fragment.
    * - ``plain`` (run ``late_verdicts``)
      - ``traffic/late``
      - Nothing beyond the run. Three PPPoE frames of 26 bytes per port, each on a queue with no entry outstanding, end right after their PPP protocol, so their bad end report releases the entry as dropped before the lookup ends. ``LATE_VERDICTS`` must read 12, and the window record reports the verdicts that came after the release of their entry (the earliest 44.4 ns after it).
@@ -342,13 +342,49 @@ Scenarios
      - As ``refusal``, with the long PPPoE frame on port 1, the runts on ports 0, 2 and 3, and minimum-size L2TPv3 frames (8-byte cookie and sublayer on every port) as the refused frames and the frames after the drain, so ``REFUSED`` of port 0 counts one.
    * - ``plain`` (run ``reassembly``)
      - ``reassembly/plain``
-     - Nothing beyond the run. The case holds every fragment outcome of the specification's table of fragment cases except refusal, a bad or flushed fragment, no cell, the cell limit below its reset value and a fragment in the cycle of its expiry, with the counters 104 to 124.
+     - Nothing beyond the run. The case holds fragment outcomes of one port each, with the counters 104 to 124: fragments in order and in reverse order, a missing fragment that times out, a duplicate, an overlap, five first fragments open at once, a last fragment after the timer, four interleaved full-size datagrams and one over the maximum frame length.
    * - ``clock_stop`` (run ``reassembly_clock_stop``)
      - ``reassembly/clock_stop``
      - As ``clock_stop``, with the clock of port 1 stopping inside the last fragment of a datagram while another reassembly of the port is open. The stop drops only that reassembly, the open one times out, and every datagram of the second phase comes out.
    * - ``core_pll`` (run ``reassembly_core_pll``)
      - ``reassembly/restart``
      - As ``core_pll``. The reset 20 us into the first phase finds a reassembly open on every port, and the second phase, modelled from reset, must come out exactly, so no reassembly state survives the reset.
+   * - ``plain`` (run ``reassembly_cross_ports``)
+     - ``fragments/cross_ports``
+     - Nothing beyond the run. 24 datagrams of two to four fragments, each fragment on another access port, must each come out once, tagged with the port of the fragment that ends last, which counts ``REASSEMBLED``.
+   * - ``plain`` (run ``reassembly_last_first``)
+     - ``fragments/last_first``
+     - Nothing beyond the run. 21 datagrams whose fragments come in every order, on one port and across two and three, must all come out.
+   * - ``plain`` (run ``reassembly_lacs_ports``)
+     - ``fragments/lacs_ports``
+     - Nothing beyond the run. 16 LACs send their first fragments on one port and their last fragments on another, three interleaved rounds, and all 48 datagrams must come out.
+   * - ``plain`` (run ``reassembly_l2tpv3_ports``)
+     - ``fragments/l2tpv3_ports``
+     - Nothing beyond the run. 16 full-size L2TPv3 datagrams, each with the cookie and sublayer of the port of its first fragment, and 16 L2TPv2 datagrams of the same LACs and identifications crossing the ports the other way, must all come out.
+   * - ``plain`` (run ``reassembly_lag_burst``)
+     - ``fragments/lag_burst``
+     - Review case X2. Eight last fragments on port 1 (and on port 3) ahead of their first fragments on port 0 (and port 2) open eight entries each, four of them shared, and all 16 datagrams must come out.
+   * - ``plain`` (run ``reassembly_shared_exhausted``)
+     - ``fragments/shared_exhausted``
+     - Port 1 holds 20 entries, so its 21st fragment and a fifth fragment of port 2 must come out whole as class 6 while ports 2 and 3 still join datagrams in their own entries. The two first fragments without a datagram then time out.
+   * - ``plain`` (run ``reassembly_exceptions_last_first``)
+     - ``fragments/exceptions_last_first``
+     - Review case X1. Six datagrams whose first fragment is not session data, each last fragment first and on another port, must each come out whole as one class 6 frame on the exception queue.
+   * - ``plain`` (run ``reassembly_drops``)
+     - ``fragments/drops``
+     - Every drop across ports is counted: six overlap drops, two limit drops (``MAX_FRAME_LENGTH`` and ``REASSEMBLY_CELL_LIMIT`` written with 60), a bad FCS, two timeouts, one of them while a segment is stored (``REASSEMBLY_EXPIRED_FRAGMENTS`` one), each ``REASSEMBLY_DROPS`` on the port that the specification names.
+   * - ``plain`` (run ``reassembly_refusal``)
+     - ``window/refusal_datagram``
+     - As ``refusal``, with a datagram completed on port 1 against the full window. It counts ``REASSEMBLY_DROPS`` of port 1 and not ``REFUSED``, and all 2,048 cells must be free at the end.
+   * - ``clock_stop`` (run ``reassembly_stop_ports``)
+     - ``fragments/clock_stop``
+     - As ``clock_stop``. Port 1's clock stops inside the last fragment of a datagram whose other fragments came on ports 0 and 2, which drops it on port 1, while a datagram opened on port 3 completes on port 2.
+   * - ``receive_reset`` (run ``reassembly_receive_reset_ports``)
+     - ``fragments/clock_stop``
+     - As ``receive_reset``, on the case of ``reassembly_stop_ports``.
+   * - ``core_pll`` (run ``reassembly_resets``)
+     - ``fragments/restart``
+     - As ``core_pll``. The reset 20 us into the first phase finds on every port a datagram open in its own entry with a segment of another port, and the second phase must come out exactly.
 
 The scenarios of ``scenarios_traffic.svh`` follow. Their runs are started with
 ``+no_scrub_wait``, so traffic meets the scrub, which finds nothing in these
@@ -1248,7 +1284,7 @@ after its core reset to end, about 2.5 ms of simulated time more.
      - ``RUNS`` and ``RELEASE_RUNS``
      - Release
    * - ``make sim-long``
-     - Five full-length runs
+     - Thirteen full-length runs
      - Release
    * - ``make -f tb/top.mk sim-sweep``
      - 81 runs of the reset sweep
@@ -1279,7 +1315,10 @@ listed counter is in the map.
 
 At 1880073 the regression compared 112 counters above zero and the list held 13:
 the stale epoch and fence discards of each worker port, which ``remap`` compares
-only as a sum, the transmit underruns, and ``REASSEMBLY_EXPIRED_FRAGMENTS``.
+only as a sum, the transmit underruns, and ``REASSEMBLY_EXPIRED_FRAGMENTS``. The
+run ``reassembly_drops`` compares ``REASSEMBLY_EXPIRED_FRAGMENTS`` with one, a
+segment whose datagram's timer ends while it is stored, so the list now holds
+12.
 ``REFUSED`` of port 0 is compared by ``l2tpv3_refusal``, ``RX_OVERFLOWS`` of
 ports 1 to 3 by ``overflow_ports``, ``LATE_VERDICTS`` by ``late_verdicts`` and
 ``REASSEMBLY_DROPS`` of port 0 by ``reassembly_sizes``.
@@ -1437,7 +1476,7 @@ Full-Length Runs
 
    make sim-long
 
-writes eleven cases with ``tests/cases/long/make_long.py`` into the build folder
+writes thirteen cases with ``tests/cases/long/make_long.py`` into the build folder
 and runs them with ``+long``, three at a time. The cases are 8 to 9 MB each,
 so they are generated from the committed generator and the seed
 (``LONG_SEED``, default 1) and never committed. Every case holds about 5 ms

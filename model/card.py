@@ -88,7 +88,7 @@ CNT_LATE_VERDICTS = 4
 CNT_REASSEMBLY_FRAGMENTS = 104
 CNT_REASSEMBLED = 108
 CNT_REASSEMBLY_TIMEOUTS = 117
-CNT_REASSEMBLY_ORDER_DROPS = 118
+CNT_REASSEMBLY_OVERLAP_DROPS = 118
 CNT_REASSEMBLY_LIMIT_DROPS = 119
 CNT_REASSEMBLY_DROPS = 120
 CNT_REASSEMBLY_EXPIRED_FRAGMENTS = 124
@@ -118,7 +118,7 @@ for _port in range(ACCESS_PORTS):
     COUNTER_NAMES[CNT_REASSEMBLED + _port] = f"access{_port}_reassembled"
     COUNTER_NAMES[CNT_REASSEMBLY_DROPS + _port] = f"access{_port}_reassembly_drops"
 COUNTER_NAMES[CNT_REASSEMBLY_TIMEOUTS] = "reassembly_timeouts"
-COUNTER_NAMES[CNT_REASSEMBLY_ORDER_DROPS] = "reassembly_order_drops"
+COUNTER_NAMES[CNT_REASSEMBLY_OVERLAP_DROPS] = "reassembly_overlap_drops"
 COUNTER_NAMES[CNT_REASSEMBLY_LIMIT_DROPS] = "reassembly_limit_drops"
 COUNTER_NAMES[CNT_REASSEMBLY_EXPIRED_FRAGMENTS] = "reassembly_expired_fragments"
 # Only the cases that ask for these counters list them, so that the committed cases written before
@@ -334,7 +334,7 @@ class Registers:
     hash_seed: int = 0
     hole_timeout: int = 112
     steer_ethertype: int = frames.ETHERTYPE_STEERING
-    port_share: int = 299
+    port_share: int = 294
     reassembly_cell_limit: int = 128
     worker_destination: list = field(default_factory=lambda: [reset_destination(w) for w in range(WORKER_PORTS)])
     worker_source: list = field(default_factory=lambda: [reset_source(w) for w in range(WORKER_PORTS)])
@@ -708,6 +708,10 @@ CORE_MHZ = 90
 TIMEOUT_EARLIEST = (TIMEOUT_TICKS - 1) * TICK_CYCLES * 1000 // (CORE_MHZ * BYTE_NS)
 TIMEOUT_LATEST = -(-TIMEOUT_TICKS * TICK_CYCLES * 1000 // (CORE_MHZ * BYTE_NS))
 TIMER_MARGIN = 125
+# the unit serves an entry that falls due alone within 2.4 us, behind the job in service and four parser jobs
+TIMER_SERVICE = 300
+# ethernet and ipv4 headers without vlan tags or options
+SHORTEST_HEADERS = 34
 # Receive fifo, clock crossing, parser and the queue in front of the unit delay the requests and segment
 # reports of each port by a different amount below a microsecond. The model takes every port early or late by
 # this many byte times and keeps an outcome only when all these orders agree.
@@ -905,20 +909,21 @@ class ReassemblyUnit:
 
     def check(self, datagram, job):
         if job.more and job.payload_length % 8:
-            return CNT_REASSEMBLY_ORDER_DROPS
+            return CNT_REASSEMBLY_OVERLAP_DROPS
         if len(datagram.segments) >= REASSEMBLY_SEGMENTS:
-            return CNT_REASSEMBLY_ORDER_DROPS
+            return CNT_REASSEMBLY_OVERLAP_DROPS
         if any(job.offset < other.end and other.offset < job.end for other in datagram.segments):
-            return CNT_REASSEMBLY_ORDER_DROPS
+            return CNT_REASSEMBLY_OVERLAP_DROPS
         end = datagram.end
         if not job.more:
             if end is not None or any(other.end > job.end for other in datagram.segments):
-                return CNT_REASSEMBLY_ORDER_DROPS
-            end = job.end
+                return CNT_REASSEMBLY_OVERLAP_DROPS
         elif end is not None and job.end > end:
-            return CNT_REASSEMBLY_ORDER_DROPS
+            return CNT_REASSEMBLY_OVERLAP_DROPS
+        # the fragment's own end with the first fragment's headers, or the shortest ones while it is unknown
         first = job if job.first else datagram.first
-        if first is not None and end is not None and len(first.header) + end + frames.FCS_BYTES > self.frame_limit:
+        header_bytes = len(first.header) if first is not None else SHORTEST_HEADERS
+        if job.end + header_bytes + frames.FCS_BYTES > self.frame_limit:
             return CNT_REASSEMBLY_LIMIT_DROPS
         return None
 
@@ -1228,7 +1233,7 @@ class Card:
         """Run the reassembly unit with every port early and late and the timer short and long, and keep the
         outcome only when all of them agree."""
         units = []
-        for timeout in (TIMEOUT_EARLIEST - TIMER_MARGIN, TIMEOUT_LATEST + TIMER_MARGIN + 1):
+        for timeout in (TIMEOUT_EARLIEST - TIMER_MARGIN, TIMEOUT_LATEST + TIMER_SERVICE + TIMER_MARGIN + 1):
             for late in range(1 << ACCESS_PORTS):
                 delays = [PORT_SKEW * (late >> port & 1) for port in range(ACCESS_PORTS)]
                 units.append(ReassemblyUnit(self, timeout, delays).run(jobs))

@@ -443,7 +443,7 @@ class LacGenerator(generate.Generator):
         if completed != self.datagrams():
             raise RuntimeError(f"{completed} of {self.datagrams()} datagrams reassembled")
         dropped = [card.COUNTER_NAMES[number] for number in [card.CNT_REASSEMBLY_TIMEOUTS,
-                   card.CNT_REASSEMBLY_ORDER_DROPS, card.CNT_REASSEMBLY_LIMIT_DROPS] +
+                   card.CNT_REASSEMBLY_OVERLAP_DROPS, card.CNT_REASSEMBLY_LIMIT_DROPS] +
                    [card.CNT_REASSEMBLY_DROPS + port for port in range(card.ACCESS_PORTS)]
                    if self.model.counters[number]]
         if dropped:
@@ -536,7 +536,7 @@ class SizedLacGenerator(LacGenerator):
             raise RuntimeError(f"{completed} of {self.datagrams() - len(self.broken)} datagrams reassembled")
         # a datagram without its second fragment waits for it until the timer ends
         if self.model.counters[card.CNT_REASSEMBLY_TIMEOUTS] != len(self.broken) or any(
-                self.model.counters[number] for number in (card.CNT_REASSEMBLY_ORDER_DROPS,
+                self.model.counters[number] for number in (card.CNT_REASSEMBLY_OVERLAP_DROPS,
                                                            card.CNT_REASSEMBLY_LIMIT_DROPS)):
             raise RuntimeError("reassembly drops other than those of the broken datagrams")
         self.most_outstanding = 1

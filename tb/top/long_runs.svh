@@ -618,7 +618,7 @@
     causes[steer_pkg::CNT_WINDOW_BASE + 3] = "window_verdict_drops";
     causes[steer_pkg::CNT_WINDOW_BASE + 4] = "window_late_verdicts";
     causes[117] = "reassembly_timeouts";
-    causes[118] = "reassembly_order_drops";
+    causes[118] = "reassembly_overlap_drops";
     causes[119] = "reassembly_limit_drops";
     for (int port = 0; port < PORTS; port++) causes[120 + port] = $sformatf("access%0d_reassembly_drops", port);
     drops = 0;

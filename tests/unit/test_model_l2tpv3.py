@@ -254,7 +254,7 @@ def test_protocol_keeps_l2tpv2_and_l2tpv3_datagrams_of_one_lac_apart():
     model = run([v3[0], v2[0], v3[1], v2[1]], ENABLE)
     completed = [outcome.parse.encap for outcome in model.outcomes if outcome.reassembly == "completed"]
     assert completed == [card.ENCAP_L2TPV3, card.ENCAP_L2TPV2]
-    assert model.counters[card.CNT_REASSEMBLY_ORDER_DROPS] == 0 and model.counters[card.CNT_REASSEMBLED] == 2
+    assert model.counters[card.CNT_REASSEMBLY_OVERLAP_DROPS] == 0 and model.counters[card.CNT_REASSEMBLED] == 2
     keys = {outcome.parse.fragment.key for outcome in model.outcomes if outcome.parse.fragment is not None}
     assert {key[3] for key in keys} == {frames.IP_UDP, frames.IP_L2TPV3} and len({key[:3] for key in keys}) == 1
 
@@ -299,7 +299,7 @@ def test_length_test_takes_the_four_byte_ppp_header(extra):
     model = run([frame], ENABLE)
     [job] = model.reassembly.actions
     assert job.parse.frame_class == card.CLASS_FRAGMENT and not job.session
-    assert model.counters[card.CNT_REASSEMBLY_ORDER_DROPS] == 1
+    assert model.counters[card.CNT_REASSEMBLY_OVERLAP_DROPS] == 1
 
 
 @pytest.mark.parametrize("session", [0, (PREFIX ^ 0x10) << 16 | INDEX])
@@ -617,7 +617,7 @@ def test_reassembly_case_pairs_each_lac_with_equal_identification(committed):
     keys, header_only = first_fragments(model)
     assert len(keys) == 3 * 2 * card.ACCESS_PORTS and header_only == []
     assert all(protocols == {frames.IP_UDP, frames.IP_L2TPV3} for protocols in keys.values())
-    assert model.counters[card.CNT_REASSEMBLY_ORDER_DROPS] == 0
+    assert model.counters[card.CNT_REASSEMBLY_OVERLAP_DROPS] == 0
     for port in range(card.ACCESS_PORTS):
         assert model.counters[card.CNT_REASSEMBLED + port] == 12
         assert model.counters[card.CNT_REASSEMBLY_DROPS + port] == 0

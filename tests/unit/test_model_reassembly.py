@@ -82,7 +82,7 @@ def reassembly_counts(model, port=PORT):
     values = counters(model)
     return {name: values[number] for number, name in (
         (card.CNT_REASSEMBLY_FRAGMENTS + port, "fragments"), (card.CNT_REASSEMBLED + port, "reassembled"),
-        (card.CNT_REASSEMBLY_TIMEOUTS, "timeouts"), (card.CNT_REASSEMBLY_ORDER_DROPS, "order"),
+        (card.CNT_REASSEMBLY_TIMEOUTS, "timeouts"), (card.CNT_REASSEMBLY_OVERLAP_DROPS, "order"),
         (card.CNT_REASSEMBLY_LIMIT_DROPS, "limit"), (card.CNT_REASSEMBLY_DROPS + port, "drops"),
         (card.access_counter(port, card.CNT_FRAGMENTS), "class6"),
         (card.access_counter(port, card.CNT_L2TP_FRAMES), "l2tp"))}
@@ -230,7 +230,7 @@ def test_two_fragments_of_a_new_datagram_in_one_cycle_open_one_entry():
     # the first and the middle fragment reach the unit together from two ports, the last comes later on a third
     pieces = fragments([200, 200])
     model = run_timed([(0, 12, pieces[0]), (1, 12 + 42 - 34, pieces[1]), (2, 12 + 2000, pieces[2])])
-    assert model.reassembly.counts.get(card.CNT_REASSEMBLY_ORDER_DROPS) is None
+    assert model.reassembly.counts.get(card.CNT_REASSEMBLY_OVERLAP_DROPS) is None
     assert len(outputs(model)) == 1
     assert per_port(model, card.CNT_REASSEMBLED) == [0, 0, 1, 0]
 
@@ -319,7 +319,7 @@ def test_dropped_entry_discards_until_its_timer_ends():
 
 def test_fragment_after_the_timer_of_a_dropped_entry_opens_a_new_one():
     pieces = fragments([200])
-    gap = card.TIMEOUT_LATEST + card.TIMER_MARGIN + 100
+    gap = card.TIMEOUT_LATEST + card.TIMER_SERVICE + card.TIMER_MARGIN + 100
     model = run([(12, pieces[0]), (12, pieces[0]), (gap, pieces[0]), (12, pieces[1])])
     assert [tag["class"] for tag in tags(model)] == [card.CLASS_SESSION_DATA]
     counts = reassembly_counts(model)
@@ -357,7 +357,7 @@ def test_overlap_with_a_pending_segment_on_another_port():
     overlap = fragments([1192], payload_length=1300)[1]
     model = run_timed([(0, 12, first), (1, 12 + 500, overlap)])
     assert outputs(model) == []
-    assert model.counters[card.CNT_REASSEMBLY_ORDER_DROPS] == 1
+    assert model.counters[card.CNT_REASSEMBLY_OVERLAP_DROPS] == 1
     assert per_port(model, card.CNT_REASSEMBLY_DROPS) == [0, 1, 0, 0]
     assert per_port(model, card.CNT_REASSEMBLY_FRAGMENTS) == [1, 1, 0, 0]
 
@@ -407,8 +407,10 @@ def test_unfragmented_length_over_the_limit():
                                             class6=0, l2tp=0)
 
 
-@pytest.mark.parametrize("order, dropped_at", [([2, 0, 1], 1), ([2, 1, 0], 2), ([0, 1, 2], 2)])
-def test_unfragmented_length_is_checked_once_the_headers_and_the_end_are_known(order, dropped_at):
+@pytest.mark.parametrize("order, dropped_at", [([2, 0, 1], 0), ([2, 1, 0], 0), ([0, 1, 2], 1), ([0, 2, 1], 1)])
+def test_unfragmented_length_is_checked_at_each_fragment_end(order, dropped_at):
+    # the end of each fragment with the first fragment's headers, or 34 bytes while it is unknown, so the middle
+    # fragment, which ends at 1,008 bytes, already passes a limit of 1,000
     limit = 1000
     pieces = fragments([504, 504], payload_length=1000)
     model = run([(12, pieces[number]) for number in order],
@@ -440,7 +442,7 @@ def test_timer():
     # the first fragment times out; the late last fragment now opens an entry of its own, which times out too,
     # where release 1.2 sent it to the host as class 6
     pieces = fragments([200])
-    gap = card.TIMEOUT_LATEST + card.TIMER_MARGIN + 1
+    gap = card.TIMEOUT_LATEST + card.TIMER_SERVICE + card.TIMER_MARGIN + 1
     model = run([(12, pieces[0]), (gap, pieces[1])])
     assert outputs(model) == []
     assert reassembly_counts(model)["timeouts"] == 2
@@ -458,7 +460,7 @@ def test_timer_runs_from_the_opening_fragment_and_counts_on_its_port():
     pieces = fragments([200, 200])
     opening = 12
     decided = opening + card.PREAMBLE_BYTES + 14 + 20
-    late = decided + card.TIMEOUT_LATEST + card.TIMER_MARGIN + 2 * card.PORT_SKEW
+    late = decided + card.TIMEOUT_LATEST + card.TIMER_SERVICE + card.TIMER_MARGIN + 2 * card.PORT_SKEW
     model = run_timed([(2, opening, pieces[2]), (0, 3000, pieces[0]), (1, late, pieces[1])])
     assert outputs(model) == []
     assert model.counters[card.CNT_REASSEMBLY_TIMEOUTS] == 2
@@ -476,8 +478,9 @@ def test_segment_stored_while_its_entry_expires():
     # the timer of the datagram ends while its long last fragment is being stored
     first = fragments([200], payload_length=1500)[0]
     last = fragments([200], payload_length=1500)[1]
-    timer = 12 + card.PREAMBLE_BYTES + 14 + 20 + 8 + 12 + 4 + (card.TIMEOUT_EARLIEST + card.TIMEOUT_LATEST) // 2
-    start = timer - 700
+    timer = 12 + card.PREAMBLE_BYTES + 14 + 20 + 8 + 12 + 4 + (card.TIMEOUT_EARLIEST + card.TIMEOUT_LATEST
+                                                               + card.TIMER_SERVICE) // 2
+    start = timer - 900
     model = run_timed([(0, 12, first), (0, start, last)])
     assert model.counters[card.CNT_REASSEMBLY_TIMEOUTS] == 1
     assert model.deterministic_counters([card.CNT_REASSEMBLY_EXPIRED_FRAGMENTS])[
@@ -586,12 +589,12 @@ def test_held_cells_are_released_at_completion():
 def test_cell_limit_register_default_and_clamp():
     assert LIMIT == 0x0017
     registers = Registers()
-    assert registers.reassembly_cell_limit == 128 and registers.port_share == 299
+    assert registers.reassembly_cell_limit == 128 and registers.port_share == 294
     for value, read in [(0, 0), (40, 40), (100, 100), (128, 128), (129, 128), (0xFFFFFFFF, 128)]:
         registers.write(LIMIT, value)
         assert registers.reassembly_cell_limit == read
-    # the packet buffer budget at the reset values
-    assert 4 * registers.port_share + 340 + 4 * registers.reassembly_cell_limit == 2048
+    # the packet buffer budget at the reset values, with 360 cells of frames tagged in 30 us
+    assert 4 * registers.port_share + 360 + 4 * registers.reassembly_cell_limit == 2048
 
 
 # datagrams that are not session data (review case X1)

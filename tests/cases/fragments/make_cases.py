@@ -512,7 +512,7 @@ def drops_case(directory):
     first, last = t.cut(session, message, [40], identification=0x100A)
     opened = t.send(1, first, max(t.free))
     decided = opened + card.PREAMBLE_BYTES + card.parse(first[:-4]).header_end
-    middle = decided + (card.TIMEOUT_EARLIEST + card.TIMEOUT_LATEST) // 2
+    middle = decided + (card.TIMEOUT_EARLIEST + card.TIMEOUT_LATEST + card.TIMER_SERVICE) // 2
     t.send(3, last, middle - 700)
 
     # the cell limit: port 3 holds two full-size first fragments (48 cells), and a third passes 60
@@ -525,7 +525,7 @@ def drops_case(directory):
         t.send(number, pieces[1], start + 300 * number)
     t.close()
     model = write(directory, "drops", drops_case.__doc__, t, optional=(card.CNT_REASSEMBLY_EXPIRED_FRAGMENTS,))
-    require(counter(model, card.CNT_REASSEMBLY_ORDER_DROPS) == 6, "not six order drops")
+    require(counter(model, card.CNT_REASSEMBLY_OVERLAP_DROPS) == 6, "not six order drops")
     require(counter(model, card.CNT_REASSEMBLY_LIMIT_DROPS) == 2, "not two limit drops")
     require(counter(model, card.CNT_REASSEMBLY_EXPIRED_FRAGMENTS) == 1, "no fragment expired while stored")
     require(counter(model, card.CNT_REASSEMBLY_TIMEOUTS) == 2, "not two timeouts")

@@ -152,7 +152,7 @@ DROP_COUNTERS = sorted(
                                                       card.CNT_INVALID_CONTEXTS)]
     + [card.CNT_WINDOW_BASE + offset for offset in (card.CNT_DROPPED_RELEASES, card.CNT_HOLE_TIMEOUTS,
                                                       card.CNT_VERDICT_DROPS, card.CNT_LATE_VERDICTS)]
-    + [card.CNT_REASSEMBLY_TIMEOUTS, card.CNT_REASSEMBLY_ORDER_DROPS, card.CNT_REASSEMBLY_LIMIT_DROPS]
+    + [card.CNT_REASSEMBLY_TIMEOUTS, card.CNT_REASSEMBLY_OVERLAP_DROPS, card.CNT_REASSEMBLY_LIMIT_DROPS]
     + [card.CNT_REASSEMBLY_DROPS + port for port in range(card.ACCESS_PORTS)])
 
 
