@@ -1104,12 +1104,12 @@ by ``model.traffic.LacGenerator``, and a unit test checks that the command
 reproduces them byte for byte. Each LAC is an L2TPv2 session with an outer
 source address of its own and a queue that no other port uses. A datagram is
 1,600 bytes unfragmented and leaves a LAC with a 1,500-byte path MTU as two
-fragments, 1,518 and 120 bytes on the wire, and holds 25 cells once
-reassembled. In each round a port sends the first fragment of every LAC's
+fragments, 1,518 and 120 bytes on the wire, stored as segments of 24 and 2
+cells. In each round a port sends the first fragment of every LAC's
 datagram back to back and then the last fragments, in an order that turns by
 one LAC every round. In ``interleaved`` ports 0 and 2 carry three LACs and
-ports 1 and 3 four, over three rounds, so 75 or 100 cells are open at once on
-every port. 42 datagrams are reassembled. At the former limit of 40 cells
+ports 1 and 3 four, over three rounds, so up to 74 or 98 cells are open at once
+on every port, within the 100 that the case writes. 42 datagrams are reassembled. At the former limit of 40 cells
 every round would drop all but one datagram of each port, which the generator
 refuses.
 
