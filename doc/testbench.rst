@@ -330,10 +330,10 @@ Scenarios
      - Nothing beyond the run, whose window checks the case enables. The queue must reach exactly 64 entries, once, and its 48 releases from that window must take at most 1.5 us. The three refused frames are counted in ``REFUSED`` of ports 1 to 3 and leave no output, and the frames after the drain carry sequence numbers from 64 on.
    * - ``plain`` (run ``reassembly_lacs``)
      - ``lacs/interleaved``
-     - Nothing beyond the run. ``registers.txt`` writes ``REASSEMBLY_CELL_LIMIT`` with 100, and every datagram must come out reassembled with ``REASSEMBLY_DROPS`` and the timeout, order and limit drops at zero.
+     - Nothing beyond the run. ``registers.txt`` writes ``REASSEMBLY_CELL_LIMIT`` with 100, four datagrams of 26 cells, and every datagram must come out reassembled with ``REASSEMBLY_DROPS`` and the timeout, overlap and limit drops at zero.
    * - ``plain`` (run ``reassembly_sizes``)
      - ``lacs/sizes``
-     - Nothing beyond the run. Datagrams of 500 to 1,600 bytes unfragmented, behind path MTUs of 400, 576, 1,006 and 1,500 bytes, arrive in two to five fragments, L2TPv2 on ports 0 to 2 and L2TPv3 on port 3. 41 datagrams must come out reassembled, and the one of port 0 sent without its second fragment is dropped at the third (``REASSEMBLY_ORDER_DROPS`` and ``REASSEMBLY_DROPS`` of port 0 one).
+     - Nothing beyond the run. Datagrams of 500 to 1,600 bytes unfragmented, behind path MTUs of 400, 576, 1,006 and 1,500 bytes, arrive in two to five fragments, L2TPv2 on ports 0 to 2 and L2TPv3 on port 3. 41 datagrams must come out reassembled, and the one of port 0 sent without its second fragment waits for it until its timer ends (``REASSEMBLY_TIMEOUTS`` and ``REASSEMBLY_DROPS`` of port 0 one). Until release 1.2 it was an order drop at the third fragment.
    * - ``plain`` (run ``late_verdicts``)
      - ``traffic/late``
      - Nothing beyond the run. Three PPPoE frames of 26 bytes per port, each on a queue with no entry outstanding, end right after their PPP protocol, so their bad end report releases the entry as dropped before the lookup ends. ``LATE_VERDICTS`` must read 12, and the window record reports the verdicts that came after the release of their entry (the earliest 44.4 ns after it).
@@ -342,13 +342,49 @@ Scenarios
      - As ``refusal``, with the long PPPoE frame on port 1, the runts on ports 0, 2 and 3, and minimum-size L2TPv3 frames (8-byte cookie and sublayer on every port) as the refused frames and the frames after the drain, so ``REFUSED`` of port 0 counts one.
    * - ``plain`` (run ``reassembly``)
      - ``reassembly/plain``
-     - Nothing beyond the run. The case holds every fragment outcome of the specification's table of fragment cases except refusal, a bad or flushed fragment, no cell, the cell limit below its reset value and a fragment in the cycle of its expiry, with the counters 104 to 124.
+     - Nothing beyond the run. The case holds fragment outcomes of one port each, with the counters 104 to 124: fragments in order and in reverse order, a missing fragment that times out, a duplicate, an overlap, five first fragments open at once, a last fragment after the timer, four interleaved full-size datagrams and one over the maximum frame length.
    * - ``clock_stop`` (run ``reassembly_clock_stop``)
      - ``reassembly/clock_stop``
      - As ``clock_stop``, with the clock of port 1 stopping inside the last fragment of a datagram while another reassembly of the port is open. The stop drops only that reassembly, the open one times out, and every datagram of the second phase comes out.
    * - ``core_pll`` (run ``reassembly_core_pll``)
      - ``reassembly/restart``
      - As ``core_pll``. The reset 20 us into the first phase finds a reassembly open on every port, and the second phase, modelled from reset, must come out exactly, so no reassembly state survives the reset.
+   * - ``plain`` (run ``reassembly_cross_ports``)
+     - ``fragments/cross_ports``
+     - Nothing beyond the run. 24 datagrams of two to four fragments, each fragment on another access port, must each come out once, tagged with the port of the fragment that ends last, which counts ``REASSEMBLED``.
+   * - ``plain`` (run ``reassembly_last_first``)
+     - ``fragments/last_first``
+     - Nothing beyond the run. 21 datagrams whose fragments come in every order, on one port and across two and three, must all come out.
+   * - ``plain`` (run ``reassembly_lacs_ports``)
+     - ``fragments/lacs_ports``
+     - Nothing beyond the run. 16 LACs send their first fragments on one port and their last fragments on another, three interleaved rounds, and all 48 datagrams must come out.
+   * - ``plain`` (run ``reassembly_l2tpv3_ports``)
+     - ``fragments/l2tpv3_ports``
+     - Nothing beyond the run. 16 full-size L2TPv3 datagrams, each with the cookie and sublayer of the port of its first fragment, and 16 L2TPv2 datagrams of the same LACs and identifications crossing the ports the other way, must all come out.
+   * - ``plain`` (run ``reassembly_lag_burst``)
+     - ``fragments/lag_burst``
+     - Review case X2. Eight last fragments on port 1 (and on port 3) ahead of their first fragments on port 0 (and port 2) open eight entries each, four of them shared, and all 16 datagrams must come out.
+   * - ``plain`` (run ``reassembly_shared_exhausted``)
+     - ``fragments/shared_exhausted``
+     - Port 1 holds 20 entries, so its 21st fragment and a fifth fragment of port 2 must come out whole as class 6 while ports 2 and 3 still join datagrams in their own entries. The two first fragments without a datagram then time out.
+   * - ``plain`` (run ``reassembly_exceptions_last_first``)
+     - ``fragments/exceptions_last_first``
+     - Review case X1. Six datagrams whose first fragment is not session data, each last fragment first and on another port, must each come out whole as one class 6 frame on the exception queue.
+   * - ``plain`` (run ``reassembly_drops``)
+     - ``fragments/drops``
+     - Every drop across ports is counted: six overlap drops, two limit drops (``MAX_FRAME_LENGTH`` and ``REASSEMBLY_CELL_LIMIT`` written with 60), a bad FCS, two timeouts, one of them while a segment is stored (``REASSEMBLY_EXPIRED_FRAGMENTS`` one), each ``REASSEMBLY_DROPS`` on the port that the specification names.
+   * - ``plain`` (run ``reassembly_refusal``)
+     - ``window/refusal_datagram``
+     - As ``refusal``, with a datagram completed on port 1 against the full window. It counts ``REASSEMBLY_DROPS`` of port 1 and not ``REFUSED``, and all 2,048 cells must be free at the end.
+   * - ``clock_stop`` (run ``reassembly_stop_ports``)
+     - ``fragments/clock_stop``
+     - As ``clock_stop``. Port 1's clock stops inside the last fragment of a datagram whose other fragments came on ports 0 and 2, which drops it on port 1, while a datagram opened on port 3 completes on port 2.
+   * - ``receive_reset`` (run ``reassembly_receive_reset_ports``)
+     - ``fragments/clock_stop``
+     - As ``receive_reset``, on the case of ``reassembly_stop_ports``.
+   * - ``core_pll`` (run ``reassembly_resets``)
+     - ``fragments/restart``
+     - As ``core_pll``. The reset 20 us into the first phase finds on every port a datagram open in its own entry with a segment of another port, and the second phase must come out exactly.
 
 The scenarios of ``scenarios_traffic.svh`` follow. Their runs are started with
 ``+no_scrub_wait``, so traffic meets the scrub, which finds nothing in these
@@ -995,14 +1031,37 @@ that every reassembly timer has run out before the counters are read. In
 whose fragments have 0, 1 and 2 full-size frames of other subscribers between
 them, so that the last fragment ends 13.0, 25.3 and 37.6 us after the first
 starts (review case C2). Port 2 sends a
-datagram in reverse order, a missing, a duplicate and an overlapping fragment,
-five first fragments while one reassembly is still open, so that the last two
-are class 6, and a datagram whose last fragment comes after the timer. Port 3
-sends the first, middle and last fragments of four datagrams of 1,600 bytes
-unfragmented in turn, 100 cells at the reset value of the cell limit, which all
+datagram in reverse order, which is joined, a datagram without its middle
+fragment, which times out, a duplicate and an overlapping fragment, five first
+fragments, which the port's own and the shared entries hold until they time
+out, and a datagram whose last fragment comes after the timer and opens an
+entry of its own. Until release 1.2 the reverse order and the last two first
+fragments were class 6. Port 3 sends the first, middle and last fragments of
+four datagrams of 1,600 bytes unfragmented in turn, in segments of 24, 2 and 1
+cells, 108 of the 128 cells of the reset value of the cell limit, which all
 complete, and a datagram whose unfragmented frame would be 1,718 bytes. Its
 closing frame follows 400 byte times later than those of the other ports. A queue is used
 by one access port only, so the tagging order of every queue is certain.
+
+The cases of fragments across access ports are written with
+
+.. code-block:: sh
+
+   python3 tests/cases/fragments/make_cases.py [NAME ...] [--out DIRECTORY]
+
+and ``tests/unit/test_model_reassembly.py`` checks that the command reproduces
+them byte for byte and replays the single-phase ones from their files. Each
+datagram has an any-port L2TPv2 or L2TPv3 session of a queue of its own, because
+it is tagged on the port of its completion. The fragments of a datagram on
+different ports are placed so that the model's runs with each port 1 us early
+or late agree, which puts the fragment that completes a datagram at least 400
+byte times after the end of every other fragment of it. The cases whose
+datagrams time out close each port with an ARP frame 14,000 byte times after
+the last fragment, 400 byte times apart, so that every timer has run out and
+every cell is free when the counters are read. ``clock_stop`` holds the first
+phase with the cut fragment as the last frame of port 1, and a second phase
+20,000 byte times later in which every port pair joins datagrams. ``restart``
+holds its traffic twice, the second phase modelled from reset.
 
 The window cases are written with
 
@@ -1023,6 +1082,12 @@ minimum-size frames of the queue. Minimum-size frames cannot fill a window,
 because three ports send at most 57 of them in the 12.8 us of a 1,600-byte
 frame.
 
+``refusal_datagram`` is ``refusal`` with the frame that port 1 offers to the
+full window replaced by the last fragment of a datagram whose first fragment
+came on port 2 before the runts, placed 10 byte times off the runts' tags, and
+the frame of port 3 placed 40 byte times later, so that every tag is at least
+20 byte times from any other.
+
 ``map_hold`` holds 300 PPPoE and L2TPv2 frames per port of up to 1,518 bytes,
 1,200 in 654 us, over 163 queues, with ``HOLE_TIMEOUT`` written to 126. Its
 ``host.txt`` names each removed verdict by queue and sequence number
@@ -1039,12 +1104,12 @@ by ``model.traffic.LacGenerator``, and a unit test checks that the command
 reproduces them byte for byte. Each LAC is an L2TPv2 session with an outer
 source address of its own and a queue that no other port uses. A datagram is
 1,600 bytes unfragmented and leaves a LAC with a 1,500-byte path MTU as two
-fragments, 1,518 and 120 bytes on the wire, and holds 25 cells once
-reassembled. In each round a port sends the first fragment of every LAC's
+fragments, 1,518 and 120 bytes on the wire, stored as segments of 24 and 2
+cells. In each round a port sends the first fragment of every LAC's
 datagram back to back and then the last fragments, in an order that turns by
 one LAC every round. In ``interleaved`` ports 0 and 2 carry three LACs and
-ports 1 and 3 four, over three rounds, so 75 or 100 cells are open at once on
-every port. 42 datagrams are reassembled. At the former limit of 40 cells
+ports 1 and 3 four, over three rounds, so up to 74 or 98 cells are open at once
+on every port, within the 100 that the case writes. 42 datagrams are reassembled. At the former limit of 40 cells
 every round would drop all but one datagram of each port, which the generator
 refuses.
 
@@ -1219,7 +1284,7 @@ after its core reset to end, about 2.5 ms of simulated time more.
      - ``RUNS`` and ``RELEASE_RUNS``
      - Release
    * - ``make sim-long``
-     - Five full-length runs
+     - Thirteen full-length runs
      - Release
    * - ``make -f tb/top.mk sim-sweep``
      - 81 runs of the reset sweep
@@ -1250,7 +1315,10 @@ listed counter is in the map.
 
 At 1880073 the regression compared 112 counters above zero and the list held 13:
 the stale epoch and fence discards of each worker port, which ``remap`` compares
-only as a sum, the transmit underruns, and ``REASSEMBLY_EXPIRED_FRAGMENTS``.
+only as a sum, the transmit underruns, and ``REASSEMBLY_EXPIRED_FRAGMENTS``. The
+run ``reassembly_drops`` compares ``REASSEMBLY_EXPIRED_FRAGMENTS`` with one, a
+segment whose datagram's timer ends while it is stored, so the list now holds
+12.
 ``REFUSED`` of port 0 is compared by ``l2tpv3_refusal``, ``RX_OVERFLOWS`` of
 ports 1 to 3 by ``overflow_ports``, ``LATE_VERDICTS`` by ``late_verdicts`` and
 ``REASSEMBLY_DROPS`` of port 0 by ``reassembly_sizes``.
@@ -1408,7 +1476,7 @@ Full-Length Runs
 
    make sim-long
 
-writes eleven cases with ``tests/cases/long/make_long.py`` into the build folder
+writes thirteen cases with ``tests/cases/long/make_long.py`` into the build folder
 and runs them with ``+long``, three at a time. The cases are 8 to 9 MB each,
 so they are generated from the committed generator and the seed
 (``LONG_SEED``, default 1) and never committed. Every case holds about 5 ms
@@ -1470,6 +1538,14 @@ minimum size.
      - The traffic of ``lacs`` with L2TPv3 datagrams, each port with the cookie and sublayer setting of ``encapsulations``
      - 1,504 fragments, 752 datagrams
      - 2.529 ms
+   * - ``reassembly_lag_hash``
+     - Two-fragment L2TPv2 datagrams from 64 LACs at 90 % of the four links, spread by a link aggregation hash that takes the UDP ports for a first fragment and only addresses and protocol for a later one, so 1,048 of 1,400 datagrams arrive on two ports in either order, every one joined
+     - 2,800 fragments, 1,400 datagrams
+     - 5.046 ms
+   * - ``reassembly_min_fragments``
+     - Datagrams of two 64-byte fragments back to back on all four ports at line rate, one in four last fragment first, a fragment every 15 core cycles at the reassembly unit (review case X4), with no receive overflow
+     - 12,400 fragments, 6,200 datagrams
+     - 2.088 ms
 
 The two window cases are written by ``model.traffic.WindowGenerator``. In a
 burst one access port sends a 1,600-byte PPPoE frame of the burst queue, and
@@ -1598,10 +1674,12 @@ Not covered
 -----------
 
 The testbench does not cover a remap while its own queue's fence is live, MDIO
-frames cut by a core reset, host context commands written while busy, the
-refusal of a reassembled datagram, a bad or flushed fragment, a fragment without
-a free cell, a reassembly cell limit below its reset value and a fragment decided
-in the cycle in which its reassembly expires (these six in ``parser_tb`` only),
+frames cut by a core reset, host context commands written while busy, a
+fragment without a free cell named in advance (``reassembly_exhaust`` checks a
+counting rule on fragments of one port), the datagram whose fragments on two
+ports reach the reassembly unit in the same cycle (the model refuses outcomes
+within 1 us across ports, so no case decides a count between them), a fragment
+decided in the cycle in which its reassembly expires,
 host context writes to contexts that carry traffic in the full-length runs, a
 full window of good minimum-size frames (``refusal`` fills it with runts), a
 hole from a lost end report at a timeout within the clamp (``hole_expiry``
@@ -1622,8 +1700,7 @@ driven high by the SRAM and low by the card is seen only through the SRAM's
 read-after-write rule. The PHY models keep their receive clocks running while
 in reset.
 
-Of L2TPv3 over IP the runs leave out fragments of one datagram on two ports and
-the session ID 0 under prefix 0. ``l2tpv3_decision`` places one write inside
+Of L2TPv3 over IP the runs leave out the session ID 0 under prefix 0. ``l2tpv3_decision`` places one write inside
 a frame of each port, not one in every cycle between the frame's start and its
 decision, which ``parser_tb`` covers. ``l2tpv3_resets`` checks ``SCRUB_STATUS``
 while the scrub after its core reset is under way, and only the release run
@@ -1652,10 +1729,14 @@ the run does not require that a lookup of that index be in the SRAM pipeline
 when the command is issued, and it reads and writes once each.
 
 ``REASSEMBLY_CELL_LIMIT`` is not read back after the host writes it, and the
-LAC cases write its reset value. Their fragments come in order, apart from the
-one missing fragment of ``reassembly_sizes``, and no queue of theirs is shared
-between access ports. ``reassembly_exhaust`` checks the no-cell drops by a
-counting rule, so which fragment found no cell is not named.
+LAC cases write 100, the reset value of release 1.2. Their fragments come in
+order on one port, apart from the one missing fragment of ``reassembly_sizes``,
+and no queue of theirs is shared between access ports. ``reassembly_exhaust``
+checks the no-cell drops by a counting rule, so which fragment found no cell is
+not named. The cases of fragments across ports give every datagram a queue of
+its own and an any-port session, so neither the order of a datagram against
+frames of its queue on other ports nor the lookup of a port-bound session
+completed on another port is compared.
 
 The window cases run the access receive clocks without offset or drift, so
 full windows are not combined with drifting clocks, and the tagging order of

@@ -38,54 +38,36 @@ class TrafficCard(card.Card):
     """
 
     def __init__(self, registers=None, contexts=None, overflow=(), expired=(), discarded=(), refused=(), late=(),
-                 lost=()):
+                 lost=(), no_cell=(), refused_datagrams=()):
         super().__init__(registers, contexts)
         self.lost = set(lost)
         self.overflow = set(overflow)
         self.expired = set(expired)
-        self.discarded = set(discarded)
+        self.discarded_frames = set(discarded)
         self.refused = set(refused)
         self.late = set(late)
+        self.no_cell = set(no_cell)
+        self.refused_datagrams = set(refused_datagrams)
 
-    def status(self, arrival, delivered, status):
+    def discarded(self, arrival):
+        return (arrival.port, arrival.number) in self.discarded_frames
+
+    def arrival_status(self, arrival, status):
         key = (arrival.port, arrival.number)
         if key not in self.overflow and key not in self.expired:
             return status
         fields = dict(vars(status))
         return CutStatus(**fields, overflow=key in self.overflow, expired=key in self.expired)
 
-    def run(self, streams):
-        if not self.scrubbed:
-            self.scrub()
-        card.schedule(streams)
-        self.streams = streams
-        registers = self.registers
-        for port, stream in enumerate(streams):
-            for arrival in stream:
-                if (port, arrival.number) in self.discarded:
-                    self.count(card.access_counter(port, card.CNT_RX_DISCARDS))
-                    continue
-                delivered, status = receive(arrival.wire, registers.frame_limit(), arrival.phy_error_at is not None)
-                status = self.status(arrival, delivered, status)
-                result = self.parse_arrival(arrival, delivered)
-                if (port, arrival.number) in self.expired and result.outcome != "tagged":
-                    raise ValueError(f"port {port} frame {arrival.number} is not tagged, so it cannot expire")
-                if (port, arrival.number) in self.refused:
-                    if result.outcome != "tagged" or result.fragment is not None or status.bad:
-                        raise ValueError(f"port {port} frame {arrival.number} asks for no tag, so it cannot be refused")
-                    result = card.Parse("refused")
-                outcome = card.Outcome(arrival, status, result)
-                self.count_receive(port, status, outcome)
-                if result.outcome == "tagged":
-                    arrival.tag_time = arrival.start + PREAMBLE_BYTES + result.header_end
-                    self.tagged.append(outcome)
-                self.outcomes.append(outcome)
-        self.apply_timed_writes()
-        self.tagged.sort(key=lambda outcome: (outcome.arrival.tag_time, outcome.arrival.port))
-        for order, outcome in enumerate(self.tagged):
-            outcome.order = order
-            self.tag(outcome)
-        return self.outcomes
+    def arrival_parse(self, arrival, result, status):
+        key = (arrival.port, arrival.number)
+        if key in self.expired and (result.outcome != "tagged" or result.fragment is not None):
+            raise ValueError(f"port {arrival.port} frame {arrival.number} is not tagged, so it cannot expire")
+        if key in self.refused:
+            if result.outcome != "tagged" or result.fragment is not None or status.bad:
+                raise ValueError(f"port {arrival.port} frame {arrival.number} asks for no tag, so it cannot be refused")
+            return card.Parse("refused")
+        return result
 
     def count_receive(self, port, status, outcome):
         if outcome.parse.outcome == "refused":
@@ -461,7 +443,7 @@ class LacGenerator(generate.Generator):
         if completed != self.datagrams():
             raise RuntimeError(f"{completed} of {self.datagrams()} datagrams reassembled")
         dropped = [card.COUNTER_NAMES[number] for number in [card.CNT_REASSEMBLY_TIMEOUTS,
-                   card.CNT_REASSEMBLY_ORDER_DROPS, card.CNT_REASSEMBLY_LIMIT_DROPS] +
+                   card.CNT_REASSEMBLY_OVERLAP_DROPS, card.CNT_REASSEMBLY_LIMIT_DROPS] +
                    [card.CNT_REASSEMBLY_DROPS + port for port in range(card.ACCESS_PORTS)]
                    if self.model.counters[number]]
         if dropped:
@@ -481,7 +463,7 @@ class SizedLacGenerator(LacGenerator):
     turn. In a round a port sends the first fragment of every LAC's datagram, then the second fragments, and so
     on, each step in an order that turns by one LAC a round, so every datagram is open while the others arrive.
     encaps gives the encapsulation of each port's sessions. broken names (port, round, LAC) of datagrams sent
-    without their second fragment, which the reassembly drops at the next one.
+    without their second fragment, which the reassembly drops at its timeout.
     """
 
     def __init__(self, seed, paths, rounds, encaps, writes=(), broken=()):
@@ -552,8 +534,10 @@ class SizedLacGenerator(LacGenerator):
         completed = sum(1 for outcome in self.model.outcomes if outcome.reassembly == "completed")
         if completed != self.datagrams() - len(self.broken):
             raise RuntimeError(f"{completed} of {self.datagrams() - len(self.broken)} datagrams reassembled")
-        if self.model.counters[card.CNT_REASSEMBLY_ORDER_DROPS] != len(self.broken) or any(
-                self.model.counters[number] for number in (card.CNT_REASSEMBLY_TIMEOUTS, card.CNT_REASSEMBLY_LIMIT_DROPS)):
+        # a datagram without its second fragment waits for it until the timer ends
+        if self.model.counters[card.CNT_REASSEMBLY_TIMEOUTS] != len(self.broken) or any(
+                self.model.counters[number] for number in (card.CNT_REASSEMBLY_OVERLAP_DROPS,
+                                                           card.CNT_REASSEMBLY_LIMIT_DROPS)):
             raise RuntimeError("reassembly drops other than those of the broken datagrams")
         self.most_outstanding = 1
         self.worker_backlog = [0] * card.WORKER_PORTS
