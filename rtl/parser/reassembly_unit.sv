@@ -1,0 +1,845 @@
+module reassembly_unit
+  import steer_pkg::*;
+#(
+  parameter int TIMEOUT_TICKS = 36,
+  parameter int TICK_CYCLES   = 256
+) (
+  input  logic                    core_clk,
+  input  logic                    core_reset,
+  input  logic [10:0]             max_frame_length,
+
+  input  fragment_request_t [3:0] request,
+  input  logic [3:0]              request_valid,
+  output logic [3:0]              request_ready,
+  output fragment_answer_t        answer,
+  output logic [3:0]              answer_valid,
+
+  input  segment_report_t [3:0]   segment,
+  input  logic [3:0]              segment_valid,
+  output logic [3:0]              segment_ready,
+  output handoff_t                handoff,
+  output logic                    handoff_complete,
+  output logic [3:0]              segment_answer_valid,
+
+  input  logic [3:0]              result_valid,
+  input  logic [3:0]              result_refused,
+  output logic [3:0][7:0]         held_cells,
+
+  output cell_t                   link_cell,
+  output cell_t                   link_next,
+  output logic                    link_valid,
+  input  logic                    link_ready,
+  output free_request_t           free_request,
+  output logic                    free_valid,
+  input  logic                    free_ready,
+
+  output logic [3:0][6:0]         events
+);
+
+  localparam int ENTRIES  = REASSEMBLY_ENTRIES;
+  localparam int SEGMENTS = REASSEMBLY_SEGMENTS;
+  localparam int OWN      = REASSEMBLY_OWN_ENTRIES;
+
+  typedef enum logic [1:0] {
+    FREE,
+    OPEN,
+    DROPPED
+  } entry_state_t;
+
+  // start and stop in 8-byte units of the IP payload, stop rounded up
+  typedef struct packed {
+    logic [12:0]  start;
+    logic [13:0]  stop;
+    logic         pending;
+    port_t        port;
+    cell_t        first_cell;
+    cell_t        last_cell;
+    chain_cells_t cells;
+  } segment_record_t;
+
+  typedef struct packed {
+    segment_record_t [SEGMENTS-1:0] segment;
+    logic [SEGMENTS-1:0][2:0]       order;
+    logic [3:0]    slots;
+    logic          have_first;
+    logic          have_last;
+    logic          covered;
+    logic          expired;
+    port_t         opener;
+    logic          session;
+    start_offset_t start_offset;
+    logic [6:0]    header_bytes;
+    logic [16:0]   total;
+    logic [16:0]   answered;
+    logic [13:0]   max_stop;
+  } entry_record_t;
+
+  typedef enum logic [3:0] {
+    IDLE,
+    MATCH,
+    SELECT,
+    READ,
+    CHECK,
+    COMMIT,
+    REPORT,
+    EXPIRE,
+    WALK,
+    FINISH,
+    PUSH
+  } step_t;
+
+  typedef enum logic [1:0] {
+    JOB_REQUEST,
+    JOB_REPORT,
+    JOB_EXPIRY
+  } job_t;
+
+  // input registers
+  fragment_request_t [3:0] request_held;
+  logic [3:0]              request_full;
+  segment_report_t [3:0]   segment_held;
+  logic [3:0]              segment_full;
+  logic [3:0]              result_pending;
+  logic [3:0]              result_drop;
+
+  // entry flops
+  logic [80:0]  key [ENTRIES];
+  entry_state_t state [ENTRIES];
+  logic [3:0]   pending_count [ENTRIES];
+  logic [5:0]   timer [ENTRIES];
+  logic [ENTRIES-1:0] timer_done;
+
+  // entry memories
+  entry_record_t records [ENTRIES];
+  tag_request_t  tags [ENTRIES];
+
+  // job
+  step_t             step;
+  job_t              job;
+  port_t             job_port;
+  entry_t            job_entry;
+  fragment_request_t job_request;
+  segment_report_t   job_report;
+  logic              job_hit;
+  logic              job_found;
+  logic              job_first;
+  logic              job_last;
+  logic [13:0]       job_stop;
+  logic [16:0]       job_end;
+  logic              job_self_bad;
+  logic [ENTRIES-1:0] match;
+  logic              candidate_found;
+  entry_t            candidate_entry;
+  entry_state_t      entry_state;
+  logic [3:0]        entry_pending;
+  logic              entry_done;
+  entry_record_t     work;
+  entry_record_t     work_next;
+
+  // checks
+  logic              order_bad;
+  logic              limit_bad;
+  logic [SEGMENTS-1:0] below;
+  logic [16:0]       answered_next;
+  logic [16:0]       total_next;
+  logic [13:0]       max_stop_next;
+
+  // walk
+  logic              walk_complete;
+  logic [2:0]        walk_position;
+  logic              walk_started;
+  cell_t             walk_first;
+  cell_t             walk_last;
+  chain_cells_t      walk_total;
+  logic [2:0]        walk_links;
+
+  // arbitration
+  logic [2:0]        turn;
+  logic [2:0]        expiry_wait;
+  logic [ENTRIES-1:0] due;
+  logic              due_found;
+  entry_t            due_entry;
+
+  // free queue
+  free_request_t     free_memory [64];
+  logic [5:0]        free_write;
+  logic [5:0]        free_read;
+  logic [6:0]        free_count;
+  logic              free_push;
+  free_request_t     free_data;
+
+  logic [$clog2(TICK_CYCLES)-1:0] tick_count;
+  logic              tick;
+
+  // engine outputs of this cycle
+  logic [3:0][6:0]   job_events;
+  logic [3:0][6:0]   held_add;
+  logic [3:0][6:0]   held_subtract;
+  logic              state_write;
+  entry_state_t      state_value;
+  logic              pending_up;
+  logic              pending_down;
+  logic              opening;
+  logic              record_write;
+  logic              tag_write;
+
+  // pick
+  logic [7:0]        sources;
+  logic              source_found;
+  logic [2:0]        source_pick;
+  logic              expiry_ready;
+  logic              take_expiry;
+  logic              take_source;
+  logic [3:0]        take_request;
+  logic [3:0]        take_segment;
+
+  always_comb begin
+    sources      = {segment_full, request_full};
+    source_found = 1'b0;
+    source_pick  = '0;
+    for (int k = 7; k >= 0; k--)
+      if (sources[3'(turn + 3'(k))]) begin
+        source_found = 1'b1;
+        source_pick  = 3'(turn + 3'(k));
+      end
+  end
+
+  assign expiry_ready = due_found && timer_done[due_entry]
+                     && (state[due_entry] == OPEN || state[due_entry] == DROPPED && pending_count[due_entry] == 4'd0);
+  assign take_expiry  = step == IDLE && expiry_ready && (!source_found || expiry_wait == 3'd4);
+  assign take_source  = step == IDLE && source_found && !take_expiry;
+
+  always_comb
+    for (int p = 0; p < 4; p++) begin
+      take_request[p] = take_source && source_pick == 3'(p);
+      take_segment[p] = take_source && source_pick == 3'(p + 4);
+    end
+
+  // input registers
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      request_full   <= '0;
+      request_ready  <= '0;
+      segment_full   <= '0;
+      segment_ready  <= '0;
+      result_pending <= '0;
+      result_drop    <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (request_valid[p] && request_ready[p])
+          request_full[p] <= 1'b1;
+        else if (take_request[p])
+          request_full[p] <= 1'b0;
+        request_ready[p] <= !(request_valid[p] && request_ready[p]) && !(request_full[p] && !take_request[p]);
+
+        if (segment_valid[p] && segment_ready[p])
+          segment_full[p] <= 1'b1;
+        else if (take_segment[p])
+          segment_full[p] <= 1'b0;
+        segment_ready[p] <= !(segment_valid[p] && segment_ready[p]) && !(segment_full[p] && !take_segment[p]);
+
+        if (result_valid[p]) begin
+          result_pending[p] <= 1'b1;
+          result_drop[p]    <= result_refused[p];
+        end else if (result_pending[p] && !(result_drop[p] && job_events[p][RE_DROP])) begin
+          result_pending[p] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk)
+    for (int p = 0; p < 4; p++) begin
+      if (request_valid[p] && request_ready[p])
+        request_held[p] <= request[p];
+      if (segment_valid[p] && segment_ready[p])
+        segment_held[p] <= segment[p];
+    end
+
+  // timer ticks
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      tick_count <= '0;
+      tick       <= 1'b0;
+    end else begin
+      tick_count <= tick_count + 1'b1;
+      tick       <= tick_count == '1;
+    end
+  end
+
+  // expiries due
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      due       <= '0;
+      due_found <= 1'b0;
+      due_entry <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++)
+        due[e] <= timer_done[e] && (state[e] == OPEN || state[e] == DROPPED && pending_count[e] == 4'd0);
+      due_found <= |due;
+      for (int e = ENTRIES - 1; e >= 0; e--)
+        if (due[e])
+          due_entry <= entry_t'(e);
+    end
+  end
+
+  // entry checks of a request
+  logic [SEGMENTS-1:0] overlap;
+  logic [SEGMENTS-1:0] slot_below;
+  logic [6:0]          check_header;
+  logic [16:0]         check_total;
+  logic                check_known;
+  logic                open_hit;
+
+  assign open_hit = job_hit && entry_state == OPEN;
+
+  always_comb begin
+    for (int i = 0; i < SEGMENTS; i++) begin
+      overlap[i]    = 4'(i) < work.slots && {1'b0, job_request.offset} < work.segment[i].stop
+                   && {1'b0, work.segment[i].start} < job_stop;
+      slot_below[i] = work.segment[i].start < job_request.offset;
+    end
+    check_header = job_first ? job_request.header_bytes : work.header_bytes;
+    check_total  = job_last ? job_end : work.total;
+    check_known  = open_hit && (job_first || work.have_first) && (job_last || work.have_last);
+  end
+
+  // record of the job's commit
+  logic [SEGMENTS-1:0] mine;
+  logic [SEGMENTS-1:0] mine_first;
+  segment_record_t     new_segment;
+  logic [2:0]          new_slot;
+
+  always_comb begin
+    mine = '0;
+    for (int i = 0; i < SEGMENTS; i++)
+      mine[i] = 4'(i) < work.slots && work.segment[i].pending && work.segment[i].port == job_port;
+    mine_first = mine & ~(mine - 1'b1);
+
+    new_slot               = open_hit ? work.slots[2:0] : 3'd0;
+    new_segment.start      = job_request.offset;
+    new_segment.stop       = job_stop;
+    new_segment.pending    = 1'b1;
+    new_segment.port       = job_port;
+    new_segment.first_cell = '0;
+    new_segment.last_cell  = '0;
+    new_segment.cells      = '0;
+
+    work_next = work;
+    case (step)
+      COMMIT: begin
+        if (!open_hit) begin
+          work_next.slots      = 4'd0;
+          work_next.have_first = 1'b0;
+          work_next.have_last  = 1'b0;
+          work_next.expired    = 1'b0;
+          work_next.opener     = job_port;
+          work_next.order      = '0;
+        end
+        work_next.segment[new_slot] = new_segment;
+        for (int r = 0; r < SEGMENTS; r++)
+          if (!below[r])
+            work_next.order[r] = r == 0 || below[r-1] ? new_slot : work.order[r-1];
+        work_next.slots      = 4'(new_slot) + 4'd1;
+        work_next.have_first = work_next.have_first || job_first;
+        work_next.have_last  = work_next.have_last || job_last;
+        work_next.total      = total_next;
+        work_next.answered   = answered_next;
+        work_next.max_stop   = max_stop_next;
+        work_next.covered    = work_next.have_last && answered_next == total_next;
+        if (job_first) begin
+          work_next.session      = job_request.session;
+          work_next.start_offset = job_request.start_offset;
+          work_next.header_bytes = job_request.header_bytes;
+        end
+      end
+      REPORT:
+        for (int i = 0; i < SEGMENTS; i++)
+          if (mine_first[i]) begin
+            work_next.segment[i].pending    = 1'b0;
+            work_next.segment[i].first_cell = job_report.first_cell;
+            work_next.segment[i].last_cell  = job_report.last_cell;
+            work_next.segment[i].cells      = job_report.count;
+          end
+      EXPIRE:
+        work_next.expired = 1'b1;
+      default: ;
+    endcase
+  end
+
+  // walk step
+  logic [2:0]      walk_slot;
+  logic            walk_pending;
+  port_t           walk_port;
+  cell_t           walk_first_cell;
+  cell_t           walk_last_cell;
+  chain_cells_t    walk_cells;
+  logic            walk_use;
+  logic            walk_stall;
+  logic            walk_end;
+
+  assign walk_slot    = work.order[walk_position];
+  assign walk_pending    = work.segment[walk_slot].pending;
+  assign walk_port       = work.segment[walk_slot].port;
+  assign walk_first_cell = work.segment[walk_slot].first_cell;
+  assign walk_last_cell  = work.segment[walk_slot].last_cell;
+  assign walk_cells      = work.segment[walk_slot].cells;
+  assign walk_use        = !walk_pending && walk_cells != '0;
+  assign walk_stall   = link_valid && !link_ready;
+  assign walk_end     = 4'(walk_position) + 4'd1 == work.slots;
+
+  // decisions of the engine
+  always_comb begin
+    job_events    = '0;
+    held_add      = '0;
+    held_subtract = '0;
+    state_write   = 1'b0;
+    state_value   = FREE;
+    pending_up    = 1'b0;
+    pending_down  = 1'b0;
+    opening       = 1'b0;
+    record_write  = 1'b0;
+    tag_write     = 1'b0;
+    free_push     = 1'b0;
+    free_data     = '0;
+
+    case (step)
+      COMMIT:
+        if (job_hit && entry_state == DROPPED) begin
+          job_events[job_port][RE_FRAGMENT] = 1'b1;
+        end else if (open_hit && (order_bad || limit_bad)) begin
+          job_events[job_port][RE_FRAGMENT] = 1'b1;
+          job_events[job_port][RE_DROP]     = 1'b1;
+          job_events[job_port][order_bad ? RE_ORDER : RE_LIMIT] = 1'b1;
+          state_write = 1'b1;
+          state_value = DROPPED;
+        end else if (open_hit) begin
+          job_events[job_port][RE_FRAGMENT] = 1'b1;
+          pending_up   = 1'b1;
+          record_write = 1'b1;
+          tag_write    = job_first;
+        end else if (job_found) begin
+          job_events[job_port][RE_FRAGMENT] = 1'b1;
+          opening      = 1'b1;
+          state_write  = 1'b1;
+          record_write = 1'b1;
+          if (order_bad) begin
+            job_events[job_port][RE_DROP]  = 1'b1;
+            job_events[job_port][RE_ORDER] = 1'b1;
+            state_value = DROPPED;
+          end else begin
+            state_value = OPEN;
+            pending_up  = 1'b1;
+            tag_write   = job_first;
+          end
+        end
+
+      REPORT: begin
+        record_write = 1'b1;
+        pending_down = 1'b1;
+        if (entry_state == OPEN) begin
+          held_add[job_port] = 7'(job_report.count);
+          if (job_report.bad) begin
+            job_events[job_port][RE_DROP]  = 1'b1;
+            job_events[job_port][RE_LIMIT] = job_report.limit;
+            state_write = 1'b1;
+            state_value = DROPPED;
+          end
+        end else begin
+          job_events[job_port][RE_EXPIRED] = work.expired;
+        end
+      end
+
+      EXPIRE:
+        if (entry_state == OPEN && entry_done) begin
+          job_events[work.opener][RE_DROP]    = 1'b1;
+          job_events[work.opener][RE_TIMEOUT] = 1'b1;
+          state_write  = 1'b1;
+          state_value  = DROPPED;
+          record_write = 1'b1;
+        end else if (entry_state == DROPPED && entry_pending == 4'd0) begin
+          state_write = 1'b1;
+          state_value = FREE;
+        end
+
+      WALK:
+        if (!walk_stall && walk_use)
+          held_subtract[walk_port] = 7'(walk_cells);
+
+      FINISH:
+        if (walk_complete) begin
+          if (!walk_stall) begin
+            state_write = 1'b1;
+            state_value = FREE;
+          end
+        end else if (walk_total != '0 && free_count != 7'd64) begin
+          free_push = 1'b1;
+          free_data = '{count: walk_total, first_cell: walk_first};
+        end
+
+      PUSH:
+        if (free_count != 7'd64) begin
+          free_push = 1'b1;
+          free_data = '{count: job_report.count, first_cell: job_report.first_cell};
+        end
+
+      default: ;
+    endcase
+  end
+
+  // engine
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      step                 <= IDLE;
+      job                  <= JOB_REQUEST;
+      job_port             <= '0;
+      job_entry            <= '0;
+      turn                 <= '0;
+      expiry_wait          <= '0;
+      answer               <= '0;
+      answer_valid         <= '0;
+      segment_answer_valid <= '0;
+      handoff_complete     <= 1'b0;
+      link_valid           <= 1'b0;
+      link_cell            <= '0;
+      link_next            <= '0;
+      walk_complete        <= 1'b0;
+      walk_position        <= '0;
+      walk_started         <= 1'b0;
+      walk_first           <= '0;
+      walk_last            <= '0;
+      walk_total           <= '0;
+      walk_links           <= '0;
+    end else begin
+      answer_valid         <= '0;
+      segment_answer_valid <= '0;
+      if (link_ready)
+        link_valid <= 1'b0;
+
+      case (step)
+        IDLE:
+          if (take_expiry) begin
+            job         <= JOB_EXPIRY;
+            job_entry   <= due_entry;
+            expiry_wait <= '0;
+            step        <= READ;
+          end else if (take_source) begin
+            job_port <= source_pick[1:0];
+            turn     <= source_pick + 3'd1;
+            expiry_wait <= expiry_ready ? expiry_wait + 3'd1 : 3'd0;
+            if (source_pick[2]) begin
+              job       <= JOB_REPORT;
+              job_entry <= segment_held[source_pick[1:0]].entry;
+              step      <= READ;
+            end else begin
+              job  <= JOB_REQUEST;
+              step <= MATCH;
+            end
+          end
+
+        MATCH:
+          step <= SELECT;
+
+        SELECT: begin
+          job_entry <= candidate_entry;
+          for (int e = 0; e < ENTRIES; e++)
+            if (match[e])
+              job_entry <= entry_t'(e);
+          step <= READ;
+        end
+
+        READ:
+          case (job)
+            JOB_REQUEST: step <= CHECK;
+            JOB_REPORT:  step <= REPORT;
+            default:     step <= EXPIRE;
+          endcase
+
+        CHECK:
+          step <= COMMIT;
+
+        COMMIT: begin
+          answer.entry     <= job_entry;
+          answer_valid     <= 4'b0001 << job_port;
+          step             <= IDLE;
+          if (job_hit && entry_state == DROPPED) begin
+            answer.action <= FRAGMENT_DISCARD;
+          end else if (open_hit && (order_bad || limit_bad)) begin
+            answer.action <= FRAGMENT_DISCARD;
+            walk_complete <= 1'b0;
+            step          <= WALK;
+          end else if (open_hit || job_found && !order_bad) begin
+            answer.action <= FRAGMENT_STORE;
+          end else if (job_found) begin
+            answer.action <= FRAGMENT_DISCARD;
+          end else begin
+            answer.action <= FRAGMENT_WHOLE;
+            answer.entry  <= '0;
+          end
+        end
+
+        REPORT: begin
+          step <= IDLE;
+          if (entry_state == OPEN && !job_report.bad && work.covered && entry_pending == 4'd1) begin
+            walk_complete <= 1'b1;
+            step          <= WALK;
+          end else begin
+            segment_answer_valid <= 4'b0001 << job_port;
+            handoff_complete     <= 1'b0;
+            if (entry_state == OPEN && job_report.bad) begin
+              walk_complete <= 1'b0;
+              step          <= WALK;
+            end else if (entry_state != OPEN && job_report.count != '0) begin
+              step <= PUSH;
+            end
+          end
+        end
+
+        EXPIRE:
+          if (entry_state == OPEN && entry_done) begin
+            walk_complete <= 1'b0;
+            step          <= WALK;
+          end else begin
+            step <= IDLE;
+          end
+
+        WALK:
+          if (!walk_stall) begin
+            if (walk_use) begin
+              walk_started <= 1'b1;
+              walk_last    <= walk_last_cell;
+              walk_total   <= walk_total + walk_cells;
+              if (walk_started) begin
+                link_valid <= 1'b1;
+                link_cell  <= walk_last;
+                link_next  <= walk_first_cell;
+                walk_links <= walk_links + 3'd1;
+              end else begin
+                walk_first <= walk_first_cell;
+              end
+            end
+            walk_position <= walk_position + 3'd1;
+            if (walk_end)
+              step <= FINISH;
+          end
+
+        FINISH:
+          if (walk_complete) begin
+            if (!walk_stall) begin
+              segment_answer_valid <= 4'b0001 << job_port;
+              handoff_complete     <= 1'b1;
+              step                 <= IDLE;
+            end
+          end else if (walk_total == '0 || free_count != 7'd64) begin
+            step <= IDLE;
+          end
+
+        PUSH:
+          if (free_count != 7'd64)
+            step <= IDLE;
+
+        default:
+          step <= IDLE;
+      endcase
+
+      if (step != WALK && step != FINISH) begin
+        walk_position <= '0;
+        walk_started  <= 1'b0;
+        walk_total    <= '0;
+        walk_links    <= '0;
+      end
+    end
+  end
+
+  // job registers
+  always_ff @(posedge core_clk) begin
+    if (take_source) begin
+      job_request <= request_held[source_pick[1:0]];
+      job_report  <= segment_held[source_pick[1:0]];
+    end
+
+    // match and the entry a new datagram would open
+    if (step == MATCH) begin
+      for (int e = 0; e < ENTRIES; e++)
+        match[e] <= state[e] != FREE && key[e] == job_request.key;
+      candidate_found <= 1'b0;
+      candidate_entry <= '0;
+      for (int e = ENTRIES - 1; e >= ACCESS_PORTS * OWN; e--)
+        if (state[e] == DROPPED && pending_count[e] == 4'd0) begin
+          candidate_found <= 1'b1;
+          candidate_entry <= entry_t'(e);
+        end
+      for (int e = OWN - 1; e >= 0; e--)
+        if (state[OWN * job_port + e] == DROPPED && pending_count[OWN * job_port + e] == 4'd0) begin
+          candidate_found <= 1'b1;
+          candidate_entry <= entry_t'(OWN * job_port + e);
+        end
+      for (int e = ENTRIES - 1; e >= ACCESS_PORTS * OWN; e--)
+        if (state[e] == FREE) begin
+          candidate_found <= 1'b1;
+          candidate_entry <= entry_t'(e);
+        end
+      for (int e = OWN - 1; e >= 0; e--)
+        if (state[OWN * job_port + e] == FREE) begin
+          candidate_found <= 1'b1;
+          candidate_entry <= entry_t'(OWN * job_port + e);
+        end
+
+      job_first    <= job_request.offset == '0;
+      job_last     <= !job_request.more;
+      job_stop     <= 14'(job_request.offset) + 14'((17'(job_request.payload_length) + 17'd7) >> 3);
+      job_end      <= {1'b0, job_request.offset, 3'b000} + 17'(job_request.payload_length);
+      job_self_bad <= job_request.more && job_request.payload_length[2:0] != 3'd0
+                   || job_request.payload_length == '0 && job_request.offset != '0;
+    end
+
+    if (step == SELECT) begin
+      job_hit   <= |match;
+      job_found <= |match || candidate_found;
+    end
+
+    if (step == READ) begin
+      work          <= records[job_entry];
+      entry_state   <= state[job_entry];
+      entry_pending <= pending_count[job_entry];
+      entry_done    <= timer_done[job_entry];
+    end
+
+    if (step == CHECK) begin
+      order_bad <= job_self_bad || open_hit && (|overlap || job_first && work.have_first || job_last && work.have_last
+                || work.slots[3] || work.have_last && job_end > work.total
+                || job_last && {work.max_stop, 3'b000} > job_end);
+      limit_bad <= check_known && 18'(check_header) + 18'(check_total) + 18'd4 > 18'(max_frame_length);
+      for (int r = 0; r < SEGMENTS; r++)
+        below[r] <= 4'(r) < work.slots && slot_below[work.order[r]] && open_hit;
+      answered_next <= (open_hit ? work.answered : 17'd0) + 17'(job_request.payload_length);
+      total_next    <= job_last ? job_end : open_hit ? work.total : 17'd0;
+      max_stop_next <= job_last ? (open_hit ? work.max_stop : 14'd0)
+                     : open_hit && work.max_stop > job_stop ? work.max_stop : job_stop;
+    end
+
+    if (record_write)
+      work <= work_next;
+
+    if (record_write)
+      records[job_entry] <= work_next;
+    if (tag_write)
+      tags[job_entry] <= job_request.tag;
+    if (opening)
+      key[job_entry] <= job_request.key;
+  end
+
+  // entry state, pending segments and timers
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        state[e]         <= FREE;
+        pending_count[e] <= '0;
+        timer[e]         <= '0;
+      end
+      timer_done <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++)
+        if (tick && state[e] != FREE && !timer_done[e]) begin
+          timer[e]      <= timer[e] + 6'd1;
+          timer_done[e] <= timer[e] == 6'(TIMEOUT_TICKS - 1);
+        end
+      if (state_write)
+        state[job_entry] <= state_value;
+      if (opening) begin
+        timer[job_entry]      <= '0;
+        timer_done[job_entry] <= 1'b0;
+      end
+      if (pending_up)
+        pending_count[job_entry] <= pending_count[job_entry] + 4'd1;
+      if (pending_down)
+        pending_count[job_entry] <= pending_count[job_entry] - 4'd1;
+    end
+  end
+
+  // hand-off
+  always_ff @(posedge core_clk)
+    if (step == FINISH) begin
+      handoff.tag          <= tags[job_entry];
+      handoff.session      <= work.session;
+      handoff.start_offset <= work.start_offset;
+      handoff.chain_cells  <= walk_total;
+      handoff.first_cell   <= walk_first;
+      handoff.length       <= work.session ? length_t'(work.total + 17'd8 - 17'(work.start_offset))
+                                           : length_t'(work.total + 17'd8 + 17'(work.header_bytes));
+    end
+
+  // free queue
+  always_ff @(posedge core_clk)
+    if (free_push)
+      free_memory[free_write] <= free_data;
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      free_write   <= '0;
+      free_read    <= '0;
+      free_count   <= '0;
+      free_valid   <= 1'b0;
+      free_request <= '0;
+    end else begin
+      if (free_push)
+        free_write <= free_write + 6'd1;
+      if ((!free_valid || free_ready) && free_count != '0) begin
+        free_valid   <= 1'b1;
+        free_request <= free_memory[free_read];
+        free_read    <= free_read + 6'd1;
+        free_count   <= free_count + 7'(free_push) - 7'd1;
+      end else begin
+        if (free_ready)
+          free_valid <= 1'b0;
+        free_count <= free_count + 7'(free_push);
+      end
+    end
+  end
+
+  // cells held per port and events
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      held_cells <= '0;
+      events     <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        held_cells[p] <= held_cells[p] + 8'(held_add[p]) - 8'(held_subtract[p]);
+        events[p] <= job_events[p];
+        if (result_pending[p] && !result_drop[p])
+          events[p][RE_REASSEMBLED] <= 1'b1;
+        if (result_pending[p] && result_drop[p] && !job_events[p][RE_DROP])
+          events[p][RE_DROP] <= 1'b1;
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge core_clk) begin
+    if (!core_reset) begin
+      if (step == REPORT)
+        assert (entry_state != FREE && mine != '0 && entry_pending != 4'd0 && job_report.entry == job_entry)
+          else $error("reassembly unit: segment report of port %0d for entry %0d without a pending segment", job_port, job_entry);
+      if (state_write && state_value == FREE || opening)
+        assert (pending_count[job_entry] == 4'd0 && !pending_up)
+          else $error("reassembly unit: entry %0d freed with %0d segments unreported", job_entry, pending_count[job_entry]);
+      if (step == FINISH && walk_complete && !walk_stall)
+        assert (4'(walk_links) + 4'd1 == work.slots)
+          else $error("reassembly unit: hand-off of entry %0d after %0d of %0d links", job_entry, walk_links, work.slots - 1);
+      for (int p = 0; p < 4; p++)
+        assert (9'(held_cells[p]) + 9'(held_add[p]) >= 9'(held_subtract[p])
+             && 9'(held_cells[p]) + 9'(held_add[p]) - 9'(held_subtract[p]) < 9'd256)
+          else $error("reassembly unit: held cells of port %0d out of range", p);
+      for (int p = 0; p < 4; p++)
+        assert (!(result_valid[p] && result_pending[p] && result_drop[p] && job_events[p][RE_DROP]))
+          else $error("reassembly unit: datagram result of port %0d lost", p);
+      assert (!(free_push && free_count == 7'd64)) else $error("reassembly unit: free queue overflow");
+      for (int a = 0; a < ENTRIES; a++)
+        for (int b = a + 1; b < ENTRIES; b++)
+          assert (!(state[a] != FREE && state[b] != FREE && key[a] == key[b]))
+            else $error("reassembly unit: entries %0d and %0d open with one key", a, b);
+    end
+  end
+`endif
+
+endmodule
