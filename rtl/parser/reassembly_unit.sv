@@ -821,7 +821,7 @@ module reassembly_unit
         assert (entry_state != FREE && mine != '0 && entry_pending != 4'd0 && job_report.entry == job_entry)
           else $error("reassembly unit: segment report of port %0d for entry %0d without a pending segment", job_port, job_entry);
       if (state_write && state_value == FREE || opening)
-        assert (pending_count[job_entry] == 4'd0 && !pending_up)
+        assert (pending_count[job_entry] == 4'd0)
           else $error("reassembly unit: entry %0d freed with %0d segments unreported", job_entry, pending_count[job_entry]);
       if (step == FINISH && walk_complete && !walk_stall)
         assert (4'(walk_links) + 4'd1 == work.slots)

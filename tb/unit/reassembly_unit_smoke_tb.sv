@@ -1,0 +1,372 @@
+`timescale 1ns/1ps
+
+module reassembly_unit_smoke_tb;
+  import steer_pkg::*;
+
+  localparam int TIMEOUT_TICKS = 36;
+  localparam int TICK_CYCLES   = 256;
+
+  logic core_clk = 1'b0;
+  logic core_reset = 1'b1;
+  always #5.5555 core_clk = ~core_clk;
+
+  logic [10:0]             max_frame_length = 11'd1600;
+  fragment_request_t [3:0] request = '0;
+  logic [3:0]              request_valid = '0;
+  logic [3:0]              request_ready;
+  fragment_answer_t        answer;
+  logic [3:0]              answer_valid;
+  segment_report_t [3:0]   segment = '0;
+  logic [3:0]              segment_valid = '0;
+  logic [3:0]              segment_ready;
+  handoff_t                handoff;
+  logic                    handoff_complete;
+  logic [3:0]              segment_answer_valid;
+  logic [3:0]              result_valid = '0;
+  logic [3:0]              result_refused = '0;
+  logic [3:0][7:0]         held_cells;
+  cell_t                   link_cell;
+  cell_t                   link_next;
+  logic                    link_valid;
+  logic                    link_ready = 1'b1;
+  free_request_t           free_request;
+  logic                    free_valid;
+  logic                    free_ready = 1'b1;
+  logic [3:0][6:0]         events;
+
+  reassembly_unit #(.TIMEOUT_TICKS(TIMEOUT_TICKS), .TICK_CYCLES(TICK_CYCLES)) dut (.*);
+
+  int errors = 0;
+  int cycle = 0;
+
+  always @(posedge core_clk)
+    cycle++;
+
+  // cells and links as the packet buffer would keep them
+  int next_cell = 1;
+  int link_map [int];
+  int cell_datagram [int];
+  int cell_rank [int];
+  int datagram_cells [int];
+  int freed_cells = 0;
+  int freed [int];
+
+  always @(posedge core_clk) begin
+    if (link_valid && link_ready)
+      link_map[int'(link_cell)] = int'(link_next);
+    if (free_valid && free_ready) begin
+      int at;
+      at = int'(free_request.first_cell);
+      for (int k = 0; k < int'(free_request.count); k++) begin
+        if (freed.exists(at)) begin
+          $error("cell %0d freed twice", at);
+          errors++;
+        end
+        freed[at] = 1;
+        freed_cells++;
+        if (k + 1 < int'(free_request.count))
+          at = link_map.exists(at) ? link_map[at] : -1;
+      end
+    end
+  end
+
+  // event counts
+  int count_fragment [4];
+  int count_reassembled [4];
+  int count_drop [4];
+  int count_timeout, count_order, count_limit, count_expired;
+
+  always @(posedge core_clk)
+    if (!core_reset)
+      for (int p = 0; p < 4; p++) begin
+        count_fragment[p]    += int'(events[p][RE_FRAGMENT]);
+        count_reassembled[p] += int'(events[p][RE_REASSEMBLED]);
+        count_drop[p]        += int'(events[p][RE_DROP]);
+        count_timeout        += int'(events[p][RE_TIMEOUT]);
+        count_order          += int'(events[p][RE_ORDER]);
+        count_limit          += int'(events[p][RE_LIMIT]);
+        count_expired        += int'(events[p][RE_EXPIRED]);
+      end
+
+  // job cycles, from the pick to the next possible pick
+  int job_busy = 0;
+  int job_kind = 0;
+  bit job_walked = 0;
+  bit job_complete = 0;
+  int job_links = 0;
+  int cycles_min [string];
+  int cycles_max [string];
+  int engine_busy = 0;
+
+  task automatic note_job(input string name, input int cycles);
+    if (!cycles_min.exists(name) || cycles < cycles_min[name])
+      cycles_min[name] = cycles;
+    if (!cycles_max.exists(name) || cycles > cycles_max[name])
+      cycles_max[name] = cycles;
+  endtask
+
+  always @(posedge core_clk)
+    if (!core_reset) begin
+      if (int'(dut.step) != 0) begin
+        if (job_busy == 0) begin
+          job_kind = int'(dut.job);
+          job_walked = 0;
+          job_complete = 0;
+          job_links = 0;
+        end
+        job_busy++;
+        engine_busy++;
+        if (int'(dut.step) == 8)
+          job_walked = 1;
+        if (dut.walk_complete && int'(dut.step) == 8)
+          job_complete = 1;
+        if (link_valid && link_ready)
+          job_links++;
+      end else if (job_busy != 0) begin
+        if (link_valid && link_ready)
+          job_links++;
+        case (job_kind)
+          0: note_job(job_walked ? "request with drop" : "request", job_busy + 1);
+          1: note_job(job_complete ? $sformatf("report completing %0d links", job_links)
+                      : job_walked ? "report with drop" : "report", job_busy + 1);
+          default: note_job(job_walked ? "expiry with drop" : "expiry", job_busy + 1);
+        endcase
+        job_busy = 0;
+        engine_busy++;
+      end
+    end
+
+  // one access parser
+  task automatic fragment(input int p, input int datagram, input int offset, input int length, input bit more,
+                          input bit session, input int start_offset, input int header_bytes,
+                          output fragment_action_t action, output bit complete, input bit bad = 0);
+    fragment_request_t r;
+    segment_report_t s;
+    int cells, first, last;
+    r = '0;
+    r.key            = {32'h0a000001, 32'h0a000002, 16'(datagram), 1'b0};
+    r.offset         = 13'(offset / 8);
+    r.more           = more;
+    r.payload_length = 16'(length);
+    r.session        = session;
+    r.start_offset   = start_offset_t'(start_offset);
+    r.header_bytes   = 7'(header_bytes);
+    r.tag.index      = 16'(datagram);
+    complete = 0;
+
+    @(negedge core_clk);
+    request[p] = r;
+    request_valid[p] = 1'b1;
+    while (!request_ready[p]) @(negedge core_clk);
+    @(negedge core_clk);
+    request_valid[p] = 1'b0;
+    while (!answer_valid[p]) @(negedge core_clk);
+    action = answer.action;
+    if (action != FRAGMENT_STORE)
+      return;
+
+    cells = (length + (offset == 0 ? 8 : 0) + 63) / 64;
+    if (cells == 0)
+      cells = 1;
+    first = next_cell;
+    for (int k = 0; k < cells; k++) begin
+      cell_datagram[next_cell] = datagram;
+      cell_rank[next_cell] = offset * 64 + k;
+      if (k > 0)
+        link_map[next_cell - 1] = next_cell;
+      next_cell++;
+    end
+    last = next_cell - 1;
+    datagram_cells[datagram] = (datagram_cells.exists(datagram) ? datagram_cells[datagram] : 0) + cells;
+
+    repeat (3) @(negedge core_clk);
+    s = '0;
+    s.entry      = answer.entry;
+    s.first_cell = cell_t'(first);
+    s.last_cell  = cell_t'(last);
+    s.count      = chain_cells_t'(cells);
+    s.bad        = bad;
+    segment[p] = s;
+    segment_valid[p] = 1'b1;
+    while (!segment_ready[p]) @(negedge core_clk);
+    @(negedge core_clk);
+    segment_valid[p] = 1'b0;
+    while (!segment_answer_valid[p]) @(negedge core_clk);
+    complete = handoff_complete;
+    if (complete) begin
+      check_chain(datagram, handoff);
+      repeat (2) @(negedge core_clk);
+      result_valid[p] = 1'b1;
+      @(negedge core_clk);
+      result_valid[p] = 1'b0;
+    end
+  endtask
+
+  task automatic check_chain(input int datagram, input handoff_t h);
+    int at, rank;
+    at = int'(h.first_cell);
+    rank = -1;
+    if (int'(h.chain_cells) != datagram_cells[datagram]) begin
+      $error("datagram %0d: %0d chain cells, %0d stored", datagram, h.chain_cells, datagram_cells[datagram]);
+      errors++;
+    end
+    for (int k = 0; k < int'(h.chain_cells); k++) begin
+      if (!cell_datagram.exists(at) || cell_datagram[at] != datagram || cell_rank[at] <= rank) begin
+        $error("datagram %0d: cell %0d out of order at %0d", datagram, at, k);
+        errors++;
+        return;
+      end
+      rank = cell_rank[at];
+      if (k + 1 < int'(h.chain_cells))
+        at = link_map.exists(at) ? link_map[at] : -1;
+    end
+  endtask
+
+  task automatic expect_action(input string what, input fragment_action_t got, input fragment_action_t want);
+    if (got != want) begin
+      $error("%s: answer %s, expected %s", what, got.name(), want.name());
+      errors++;
+    end
+  endtask
+
+  task automatic expect_count(input string what, input int got, input int want);
+    if (got != want) begin
+      $error("%s: %0d, expected %0d", what, got, want);
+      errors++;
+    end
+  endtask
+
+  fragment_action_t a0, a1, a2;
+  bit c0, c1, c2;
+  int datagram = 100;
+
+  initial begin
+    repeat (5) @(negedge core_clk);
+    core_reset = 1'b0;
+    repeat (5) @(negedge core_clk);
+
+    // two fragments in order on one port
+    fragment(0, 1, 0, 1400, 1, 1, 30, 42, a0, c0);
+    fragment(0, 1, 1400, 100, 0, 1, 0, 0, a1, c1);
+    expect_action("in order first", a0, FRAGMENT_STORE);
+    expect_action("in order last", a1, FRAGMENT_STORE);
+    expect_count("in order completion", int'(c1), 1);
+    expect_count("in order length", int'(handoff.length), 8 + 1500 - 30);
+    repeat (10) @(negedge core_clk);
+    expect_count("reassembled on port 0", count_reassembled[0], 1);
+
+    // three fragments, last first, on three ports
+    fragment(2, 2, 64, 40, 0, 0, 0, 0, a2, c2);
+    fragment(1, 2, 32, 32, 1, 0, 0, 0, a1, c1);
+    fragment(0, 2, 0, 32, 1, 0, 2, 38, a0, c0);
+    expect_count("reverse order completion", int'(c0), 1);
+    expect_count("reverse order length", int'(handoff.length), 8 + 38 + 104);
+
+    // two new fragments of one datagram in the same cycle open one entry
+    fork
+      fragment(1, 3, 0, 32, 1, 1, 20, 42, a1, c1);
+      fragment(3, 3, 32, 16, 0, 1, 0, 0, a2, c2);
+    join
+    expect_action("same cycle first", a1, FRAGMENT_STORE);
+    expect_action("same cycle last", a2, FRAGMENT_STORE);
+    expect_count("same cycle completion", int'(c1 || c2), 1);
+
+    // overlap drops the datagram, its stored segments freed
+    fragment(0, 4, 0, 64, 1, 1, 20, 42, a0, c0);
+    fragment(1, 4, 32, 64, 1, 1, 0, 0, a1, c1);
+    fragment(2, 4, 128, 8, 0, 1, 0, 0, a2, c2);
+    expect_action("overlap", a1, FRAGMENT_DISCARD);
+    expect_action("after overlap", a2, FRAGMENT_DISCARD);
+    repeat (20) @(negedge core_clk);
+    expect_count("overlap drops", count_order, 1);
+    expect_count("freed after overlap", freed_cells, 2);
+
+    // length beyond the maximum frame length
+    fragment(0, 5, 0, 1400, 1, 1, 20, 42, a0, c0);
+    fragment(1, 5, 1400, 200, 0, 1, 0, 0, a1, c1);
+    expect_action("limit", a1, FRAGMENT_DISCARD);
+    repeat (20) @(negedge core_clk);
+    expect_count("limit drops", count_limit, 1);
+
+    // bad segment report
+    fragment(0, 6, 0, 64, 1, 1, 20, 42, a0, c0, 1);
+    repeat (20) @(negedge core_clk);
+    expect_count("drops on port 0", count_drop[0], 1);
+    expect_count("drops on port 1", count_drop[1], 2);
+
+    // twenty entries for one port, then class 6
+    for (int d = 0; d < 20; d++) begin
+      fragment(0, 200 + d, 8, 8, 1, 1, 0, 0, a0, c0);
+      if (a0 != FRAGMENT_STORE) begin
+        $error("entry %0d of port 0: %s", d, a0.name());
+        errors++;
+      end
+    end
+    fragment(0, 220, 8, 8, 1, 1, 0, 0, a0, c0);
+    expect_action("no entry left", a0, FRAGMENT_WHOLE);
+    fragment(1, 221, 8, 8, 1, 1, 0, 0, a1, c1);
+    expect_action("own entry of port 1", a1, FRAGMENT_STORE);
+    expect_count("held cells of port 0", int'(held_cells[0]), 20);
+
+    // every open entry times out
+    repeat ((TIMEOUT_TICKS + 2) * TICK_CYCLES) @(negedge core_clk);
+    expect_count("timeouts", count_timeout, 21);
+    expect_count("held cells after timeouts", int'(held_cells[0]) + int'(held_cells[1]), 0);
+    for (int e = 0; e < 32; e++)
+      if (int'(dut.state[e]) != 0) begin
+        $error("entry %0d not free after its timeout", e);
+        errors++;
+      end
+
+    run_rate(2, 200);
+    run_rate(8, 50);
+
+    expect_count("held cells at the end", int'(held_cells[0] + held_cells[1] + held_cells[2] + held_cells[3]), 0);
+    foreach (cycles_min[name])
+      $display("job %-28s %3d to %3d cycles", name, cycles_min[name], cycles_max[name]);
+    if (errors == 0)
+      $display("reassembly_unit_smoke_tb: passed");
+    else
+      $display("reassembly_unit_smoke_tb: %0d errors", errors);
+    $finish;
+  end
+
+  // Minimum-size fragments (24 bytes of IP payload) spread over the four ports, one every
+  // 15 cycles in all, each port one every 60.
+  task automatic run_rate(input int fragments, input int datagrams);
+    int start, busy_start, lag [4];
+    int total;
+    total = fragments * datagrams;
+    start = cycle;
+    busy_start = engine_busy;
+    lag = '{0, 0, 0, 0};
+    for (int p = 0; p < 4; p++)
+      fork
+        automatic int port = p;
+        begin
+          fragment_action_t action;
+          bit complete;
+          for (int n = port; n < total; n += 4) begin
+            int due, late;
+            due = n * 15;
+            while (cycle - start < due) @(negedge core_clk);
+            late = cycle - start - due;
+            if (late > lag[port])
+              lag[port] = late;
+            fragment(port, 1000 + datagram + n / fragments, (n % fragments) * 24, n % fragments == fragments - 1 ? 16 : 24,
+                     n % fragments != fragments - 1, 1, 20, 42, action, complete);
+            if (action != FRAGMENT_STORE) begin
+              $error("rate run: fragment %0d answered %s", n, action.name());
+              errors++;
+            end
+          end
+        end
+      join_none
+    wait fork;
+    datagram += datagrams + 10;
+    repeat (20) @(negedge core_clk);
+    $display("rate, %0d fragments a datagram: %0d fragments in %0d cycles, engine busy %0d cycles, largest lag %0d/%0d/%0d/%0d cycles",
+             fragments, total, cycle - start, engine_busy - busy_start, lag[0], lag[1], lag[2], lag[3]);
+  endtask
+
+endmodule
