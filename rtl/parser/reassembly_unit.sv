@@ -94,6 +94,15 @@ module reassembly_unit
     JOB_EXPIRY
   } job_t;
 
+  function automatic logic [4:0] lowest(input logic [31:0] bits);
+    logic [31:0] first;
+    first  = bits & (~bits + 32'd1);
+    lowest = '0;
+    for (int i = 0; i < 32; i++)
+      if (first[i])
+        lowest = lowest | 5'(i);
+  endfunction
+
   // input registers
   fragment_request_t [3:0] request_held;
   logic [3:0]              request_full;
@@ -187,32 +196,46 @@ module reassembly_unit
   logic [7:0]        sources;
   logic              source_found;
   logic [2:0]        source_pick;
+  logic              pick_valid;
+  logic [2:0]        pick;
+  logic [1:0]        expiry_quiet;
   logic              expiry_ready;
   logic              take_expiry;
   logic              take_source;
   logic [3:0]        take_request;
   logic [3:0]        take_segment;
 
+  // The next source is picked a cycle ahead from the full flags, less the one taken in this
+  // cycle, so a pick is always still waiting when it is taken.
+  logic [7:0] sources_ahead;
+
   always_comb begin
-    sources      = {segment_full, request_full};
-    source_found = 1'b0;
-    source_pick  = '0;
-    for (int k = 7; k >= 0; k--)
-      if (sources[3'(turn + 3'(k))]) begin
-        source_found = 1'b1;
-        source_pick  = 3'(turn + 3'(k));
-      end
+    sources       = {segment_full, request_full} & ~({7'd0, take_source} << pick);
+    sources_ahead = sources & ~((8'd1 << turn) - 8'd1);
+    source_found  = sources != '0;
+    source_pick   = 3'(lowest(sources_ahead != '0 ? 32'(sources_ahead) : 32'(sources)));
   end
 
-  assign expiry_ready = due_found && timer_done[due_entry]
-                     && (state[due_entry] == OPEN || state[due_entry] == DROPPED && pending_count[due_entry] == 4'd0);
-  assign take_expiry  = step == IDLE && expiry_ready && (!source_found || expiry_wait == 3'd4);
-  assign take_source  = step == IDLE && source_found && !take_expiry;
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      pick_valid <= 1'b0;
+      pick       <= '0;
+    end else begin
+      pick_valid <= source_found;
+      pick       <= source_pick;
+    end
+  end
+
+  // An expiry is revalidated in EXPIRE, and the pick waits two cycles after one so that the
+  // registered due flags have seen its change.
+  assign expiry_ready = due_found && expiry_quiet == '0;
+  assign take_expiry  = step == IDLE && expiry_ready && (!pick_valid || expiry_wait == 3'd4);
+  assign take_source  = step == IDLE && pick_valid && !take_expiry;
 
   always_comb
     for (int p = 0; p < 4; p++) begin
-      take_request[p] = take_source && source_pick == 3'(p);
-      take_segment[p] = take_source && source_pick == 3'(p + 4);
+      take_request[p] = take_source && pick == 3'(p);
+      take_segment[p] = take_source && pick == 3'(p + 4);
     end
 
   // input registers
@@ -277,9 +300,7 @@ module reassembly_unit
       for (int e = 0; e < ENTRIES; e++)
         due[e] <= timer_done[e] && (state[e] == OPEN || state[e] == DROPPED && pending_count[e] == 4'd0);
       due_found <= |due;
-      for (int e = ENTRIES - 1; e >= 0; e--)
-        if (due[e])
-          due_entry <= entry_t'(e);
+      due_entry <= lowest(due);
     end
   end
 
@@ -369,6 +390,7 @@ module reassembly_unit
 
   // walk step
   logic [2:0]      walk_slot;
+  logic [SEGMENTS-1:0][2:0] walk_order;
   logic            walk_pending;
   port_t           walk_port;
   cell_t           walk_first_cell;
@@ -378,7 +400,7 @@ module reassembly_unit
   logic            walk_stall;
   logic            walk_end;
 
-  assign walk_slot    = work.order[walk_position];
+  assign walk_slot       = walk_order[0];
   assign walk_pending    = work.segment[walk_slot].pending;
   assign walk_port       = work.segment[walk_slot].port;
   assign walk_first_cell = work.segment[walk_slot].first_cell;
@@ -496,6 +518,7 @@ module reassembly_unit
       job_entry            <= '0;
       turn                 <= '0;
       expiry_wait          <= '0;
+      expiry_quiet         <= '0;
       answer               <= '0;
       answer_valid         <= '0;
       segment_answer_valid <= '0;
@@ -504,6 +527,7 @@ module reassembly_unit
       link_cell            <= '0;
       link_next            <= '0;
       walk_complete        <= 1'b0;
+      walk_order           <= '0;
       walk_position        <= '0;
       walk_started         <= 1'b0;
       walk_first           <= '0;
@@ -513,6 +537,8 @@ module reassembly_unit
     end else begin
       answer_valid         <= '0;
       segment_answer_valid <= '0;
+      if (expiry_quiet != '0)
+        expiry_quiet <= expiry_quiet - 2'd1;
       if (link_ready)
         link_valid <= 1'b0;
 
@@ -524,12 +550,12 @@ module reassembly_unit
             expiry_wait <= '0;
             step        <= READ;
           end else if (take_source) begin
-            job_port <= source_pick[1:0];
-            turn     <= source_pick + 3'd1;
+            job_port <= pick[1:0];
+            turn     <= pick + 3'd1;
             expiry_wait <= expiry_ready ? expiry_wait + 3'd1 : 3'd0;
-            if (source_pick[2]) begin
+            if (pick[2]) begin
               job       <= JOB_REPORT;
-              job_entry <= segment_held[source_pick[1:0]].entry;
+              job_entry <= segment_held[pick[1:0]].entry;
               step      <= READ;
             end else begin
               job  <= JOB_REQUEST;
@@ -595,13 +621,15 @@ module reassembly_unit
           end
         end
 
-        EXPIRE:
+        EXPIRE: begin
+          expiry_quiet <= 2'd2;
           if (entry_state == OPEN && entry_done) begin
             walk_complete <= 1'b0;
             step          <= WALK;
           end else begin
             step <= IDLE;
           end
+        end
 
         WALK:
           if (!walk_stall) begin
@@ -642,7 +670,10 @@ module reassembly_unit
           step <= IDLE;
       endcase
 
+      if (step == WALK && !walk_stall)
+        walk_order <= walk_order >> 3;
       if (step != WALK && step != FINISH) begin
+        walk_order    <= work.order;
         walk_position <= '0;
         walk_started  <= 1'b0;
         walk_total    <= '0;
@@ -651,39 +682,46 @@ module reassembly_unit
     end
   end
 
+  // Free entries and dropped ones without a pending segment, registered: the entry flops change
+  // only in a job's last cycle, and a request reads these two cycles later in MATCH.
+  logic [ENTRIES-1:0] free_entries;
+  logic [ENTRIES-1:0] idle_entries;
+  logic [OWN-1:0]     own_free;
+  logic [OWN-1:0]     own_idle;
+  logic [15:0]        shared_free;
+  logic [15:0]        shared_idle;
+
+  always_ff @(posedge core_clk)
+    for (int e = 0; e < ENTRIES; e++) begin
+      free_entries[e] <= state[e] == FREE;
+      idle_entries[e] <= state[e] == DROPPED && pending_count[e] == 4'd0;
+    end
+
+  assign own_free    = free_entries[OWN * job_port +: OWN];
+  assign own_idle    = idle_entries[OWN * job_port +: OWN];
+  assign shared_free = free_entries[ENTRIES-1:ACCESS_PORTS*OWN];
+  assign shared_idle = idle_entries[ENTRIES-1:ACCESS_PORTS*OWN];
+
   // job registers
   always_ff @(posedge core_clk) begin
-    if (take_source) begin
-      job_request <= request_held[source_pick[1:0]];
-      job_report  <= segment_held[source_pick[1:0]];
+    if (step == IDLE) begin
+      job_request <= request_held[pick[1:0]];
+      job_report  <= segment_held[pick[1:0]];
     end
 
     // match and the entry a new datagram would open
     if (step == MATCH) begin
       for (int e = 0; e < ENTRIES; e++)
         match[e] <= state[e] != FREE && key[e] == job_request.key;
-      candidate_found <= 1'b0;
-      candidate_entry <= '0;
-      for (int e = ENTRIES - 1; e >= ACCESS_PORTS * OWN; e--)
-        if (state[e] == DROPPED && pending_count[e] == 4'd0) begin
-          candidate_found <= 1'b1;
-          candidate_entry <= entry_t'(e);
-        end
-      for (int e = OWN - 1; e >= 0; e--)
-        if (state[OWN * job_port + e] == DROPPED && pending_count[OWN * job_port + e] == 4'd0) begin
-          candidate_found <= 1'b1;
-          candidate_entry <= entry_t'(OWN * job_port + e);
-        end
-      for (int e = ENTRIES - 1; e >= ACCESS_PORTS * OWN; e--)
-        if (state[e] == FREE) begin
-          candidate_found <= 1'b1;
-          candidate_entry <= entry_t'(e);
-        end
-      for (int e = OWN - 1; e >= 0; e--)
-        if (state[OWN * job_port + e] == FREE) begin
-          candidate_found <= 1'b1;
-          candidate_entry <= entry_t'(OWN * job_port + e);
-        end
+      candidate_found <= own_free != '0 || shared_free != '0 || own_idle != '0 || shared_idle != '0;
+      if (own_free != '0)
+        candidate_entry <= {1'b0, job_port, lowest(32'(own_free))[1:0]};
+      else if (shared_free != '0)
+        candidate_entry <= {1'b1, lowest(32'(shared_free))[3:0]};
+      else if (own_idle != '0)
+        candidate_entry <= {1'b0, job_port, lowest(32'(own_idle))[1:0]};
+      else
+        candidate_entry <= {1'b1, lowest(32'(shared_idle))[3:0]};
 
       job_first    <= job_request.offset == '0;
       job_last     <= !job_request.more;
@@ -834,6 +872,10 @@ module reassembly_unit
         assert (!(result_valid[p] && result_pending[p] && result_drop[p] && job_events[p][RE_DROP]))
           else $error("reassembly unit: datagram result of port %0d lost", p);
       assert (!(free_push && free_count == 7'd64)) else $error("reassembly unit: free queue overflow");
+      if (step == MATCH)
+        for (int e = 0; e < ENTRIES; e++)
+          assert (free_entries[e] == (state[e] == FREE) && idle_entries[e] == (state[e] == DROPPED && pending_count[e] == 4'd0))
+            else $error("reassembly unit: registered free and idle flags of entry %0d stale in MATCH", e);
       for (int a = 0; a < ENTRIES; a++)
         for (int b = a + 1; b < ENTRIES; b++)
           assert (!(state[a] != FREE && state[b] != FREE && key[a] == key[b]))

@@ -136,13 +136,17 @@ module reassembly_unit_smoke_tb;
       end
     end
 
+  // answer latency from the cycle the parser raises valid
+  int answer_latency_min = 1000, answer_latency_max = 0;
+  int report_latency_min = 1000, report_latency_max = 0;
+
   // one access parser
   task automatic fragment(input int p, input int datagram, input int offset, input int length, input bit more,
                           input bit session, input int start_offset, input int header_bytes,
                           output fragment_action_t action, output bit complete, input bit bad = 0);
     fragment_request_t r;
     segment_report_t s;
-    int cells, first, last;
+    int cells, first, last, raised;
     r = '0;
     r.key            = {32'h0a000001, 32'h0a000002, 16'(datagram), 1'b0};
     r.offset         = 13'(offset / 8);
@@ -157,10 +161,13 @@ module reassembly_unit_smoke_tb;
     @(negedge core_clk);
     request[p] = r;
     request_valid[p] = 1'b1;
+    raised = cycle;
     while (!request_ready[p]) @(negedge core_clk);
     @(negedge core_clk);
     request_valid[p] = 1'b0;
     while (!answer_valid[p]) @(negedge core_clk);
+    answer_latency_min = cycle - raised < answer_latency_min ? cycle - raised : answer_latency_min;
+    answer_latency_max = cycle - raised > answer_latency_max ? cycle - raised : answer_latency_max;
     action = answer.action;
     if (action != FRAGMENT_STORE)
       return;
@@ -188,10 +195,13 @@ module reassembly_unit_smoke_tb;
     s.bad        = bad;
     segment[p] = s;
     segment_valid[p] = 1'b1;
+    raised = cycle;
     while (!segment_ready[p]) @(negedge core_clk);
     @(negedge core_clk);
     segment_valid[p] = 1'b0;
     while (!segment_answer_valid[p]) @(negedge core_clk);
+    report_latency_min = cycle - raised < report_latency_min ? cycle - raised : report_latency_min;
+    report_latency_max = cycle - raised > report_latency_max ? cycle - raised : report_latency_max;
     complete = handoff_complete;
     if (complete) begin
       check_chain(datagram, handoff);
@@ -336,6 +346,10 @@ module reassembly_unit_smoke_tb;
   task automatic run_rate(input int fragments, input int datagrams);
     int start, busy_start, lag [4];
     int total;
+    answer_latency_min = 1000;
+    answer_latency_max = 0;
+    report_latency_min = 1000;
+    report_latency_max = 0;
     total = fragments * datagrams;
     start = cycle;
     busy_start = engine_busy;
@@ -367,6 +381,8 @@ module reassembly_unit_smoke_tb;
     repeat (20) @(negedge core_clk);
     $display("rate, %0d fragments a datagram: %0d fragments in %0d cycles, engine busy %0d cycles, largest lag %0d/%0d/%0d/%0d cycles",
              fragments, total, cycle - start, engine_busy - busy_start, lag[0], lag[1], lag[2], lag[3]);
+    $display("rate, %0d fragments a datagram: answer %0d to %0d cycles, segment answer %0d to %0d cycles after valid",
+             fragments, answer_latency_min, answer_latency_max, report_latency_min, report_latency_max);
   endtask
 
 endmodule
