@@ -143,15 +143,10 @@ module reassembly_unit
   logic [3:0]        entry_pending;
   logic              entry_done;
   entry_record_t     work;
-  entry_record_t     work_next;
 
   // checks
   logic              order_bad;
   logic              limit_bad;
-  logic [SEGMENTS-1:0] below;
-  logic [16:0]       answered_next;
-  logic [16:0]       total_next;
-  logic [13:0]       max_stop_next;
 
   // walk
   logic              walk_complete;
@@ -175,6 +170,9 @@ module reassembly_unit
   logic [5:0]        free_read;
   logic [6:0]        free_count;
   logic              free_push;
+  logic              free_full;
+  logic              free_push_held;
+  free_request_t     free_data_held;
   free_request_t     free_data;
 
   logic [$clog2(TICK_CYCLES)-1:0] tick_count;
@@ -184,6 +182,8 @@ module reassembly_unit
   logic [3:0][6:0]   job_events;
   logic [3:0][6:0]   held_add;
   logic [3:0][6:0]   held_subtract;
+  logic [3:0][6:0]   held_add_held;
+  logic [3:0][6:0]   held_subtract_held;
   logic              state_write;
   entry_state_t      state_value;
   logic              pending_up;
@@ -191,6 +191,14 @@ module reassembly_unit
   logic              opening;
   logic              record_write;
   logic              tag_write;
+  logic              record_write_held;
+  logic              tag_write_held;
+  logic              update_state_write;
+  entry_state_t      update_state;
+  logic              update_up;
+  logic              update_down;
+  logic              update_open;
+  entry_t            update_entry;
 
   // pick
   logic [7:0]        sources;
@@ -226,7 +234,7 @@ module reassembly_unit
     end
   end
 
-  // An expiry is revalidated in EXPIRE, and the pick waits two cycles after one so that the
+  // An expiry is revalidated in EXPIRE, and the pick waits three cycles after one so that the
   // registered due flags have seen its change.
   assign expiry_ready = due_found && expiry_quiet == '0;
   assign take_expiry  = step == IDLE && expiry_ready && (!pick_valid || expiry_wait == 3'd4);
@@ -304,6 +312,15 @@ module reassembly_unit
     end
   end
 
+  entry_t match_entry;
+
+  always_comb begin
+    match_entry = '0;
+    for (int e = 0; e < ENTRIES; e++)
+      if (match[e])
+        match_entry = match_entry | entry_t'(e);
+  end
+
   // entry checks of a request
   logic [SEGMENTS-1:0] overlap;
   logic [SEGMENTS-1:0] slot_below;
@@ -325,17 +342,15 @@ module reassembly_unit
     check_known  = open_hit && (job_first || work.have_first) && (job_last || work.have_last);
   end
 
-  // record of the job's commit
-  logic [SEGMENTS-1:0] mine;
-  logic [SEGMENTS-1:0] mine_first;
-  segment_record_t     new_segment;
+  // record after a store, loaded into work in CHECK; a ninth fragment leaves it as it was
+  entry_record_t       stored;
+  logic [SEGMENTS-1:0] below;
   logic [2:0]          new_slot;
+  segment_record_t     new_segment;
 
   always_comb begin
-    mine = '0;
-    for (int i = 0; i < SEGMENTS; i++)
-      mine[i] = 4'(i) < work.slots && work.segment[i].pending && work.segment[i].port == job_port;
-    mine_first = mine & ~(mine - 1'b1);
+    for (int r = 0; r < SEGMENTS; r++)
+      below[r] = 4'(r) < work.slots && slot_below[work.order[r]] && open_hit;
 
     new_slot               = open_hit ? work.slots[2:0] : 3'd0;
     new_segment.start      = job_request.offset;
@@ -346,46 +361,58 @@ module reassembly_unit
     new_segment.last_cell  = '0;
     new_segment.cells      = '0;
 
-    work_next = work;
-    case (step)
-      COMMIT: begin
-        if (!open_hit) begin
-          work_next.slots      = 4'd0;
-          work_next.have_first = 1'b0;
-          work_next.have_last  = 1'b0;
-          work_next.expired    = 1'b0;
-          work_next.opener     = job_port;
-          work_next.order      = '0;
-        end
-        work_next.segment[new_slot] = new_segment;
-        for (int r = 0; r < SEGMENTS; r++)
-          if (!below[r])
-            work_next.order[r] = r == 0 || below[r-1] ? new_slot : work.order[r-1];
-        work_next.slots      = 4'(new_slot) + 4'd1;
-        work_next.have_first = work_next.have_first || job_first;
-        work_next.have_last  = work_next.have_last || job_last;
-        work_next.total      = total_next;
-        work_next.answered   = answered_next;
-        work_next.max_stop   = max_stop_next;
-        work_next.covered    = work_next.have_last && answered_next == total_next;
-        if (job_first) begin
-          work_next.session      = job_request.session;
-          work_next.start_offset = job_request.start_offset;
-          work_next.header_bytes = job_request.header_bytes;
-        end
+    stored = work;
+    if (!open_hit) begin
+      stored.slots      = 4'd0;
+      stored.have_first = 1'b0;
+      stored.have_last  = 1'b0;
+      stored.expired    = 1'b0;
+      stored.opener     = job_port;
+      stored.order      = '0;
+      stored.answered   = '0;
+      stored.total      = '0;
+      stored.max_stop   = '0;
+    end
+    if (!(open_hit && work.slots[3])) begin
+      stored.segment[new_slot] = new_segment;
+      for (int r = 0; r < SEGMENTS; r++)
+        if (!below[r])
+          stored.order[r] = r == 0 || below[r-1] ? new_slot : work.order[r-1];
+      stored.slots      = 4'(new_slot) + 4'd1;
+      stored.have_first = stored.have_first || job_first;
+      stored.have_last  = stored.have_last || job_last;
+      stored.answered   = stored.answered + 17'(job_request.payload_length);
+      if (job_last)
+        stored.total = job_end;
+      else if (stored.max_stop < job_stop)
+        stored.max_stop = job_stop;
+      if (job_first) begin
+        stored.session      = job_request.session;
+        stored.start_offset = job_request.start_offset;
+        stored.header_bytes = job_request.header_bytes;
       end
-      REPORT:
-        for (int i = 0; i < SEGMENTS; i++)
-          if (mine_first[i]) begin
-            work_next.segment[i].pending    = 1'b0;
-            work_next.segment[i].first_cell = job_report.first_cell;
-            work_next.segment[i].last_cell  = job_report.last_cell;
-            work_next.segment[i].cells      = job_report.count;
-          end
-      EXPIRE:
-        work_next.expired = 1'b1;
-      default: ;
-    endcase
+    end
+  end
+
+  // record after a segment report, its cells in the port's oldest pending segment
+  entry_record_t       reported;
+  logic [SEGMENTS-1:0] mine;
+  logic [SEGMENTS-1:0] mine_first;
+
+  always_comb begin
+    mine = '0;
+    for (int i = 0; i < SEGMENTS; i++)
+      mine[i] = 4'(i) < work.slots && work.segment[i].pending && work.segment[i].port == job_port;
+    mine_first = mine & ~(mine - 1'b1);
+
+    reported = work;
+    for (int i = 0; i < SEGMENTS; i++)
+      if (mine_first[i]) begin
+        reported.segment[i].pending    = 1'b0;
+        reported.segment[i].first_cell = job_report.first_cell;
+        reported.segment[i].last_cell  = job_report.last_cell;
+        reported.segment[i].cells      = job_report.count;
+      end
   end
 
   // walk step
@@ -494,13 +521,13 @@ module reassembly_unit
             state_write = 1'b1;
             state_value = FREE;
           end
-        end else if (walk_total != '0 && free_count != 7'd64) begin
+        end else if (walk_total != '0 && !free_full) begin
           free_push = 1'b1;
           free_data = '{count: walk_total, first_cell: walk_first};
         end
 
       PUSH:
-        if (free_count != 7'd64) begin
+        if (!free_full) begin
           free_push = 1'b1;
           free_data = '{count: job_report.count, first_cell: job_report.first_cell};
         end
@@ -566,12 +593,10 @@ module reassembly_unit
         MATCH:
           step <= SELECT;
 
+        // at most one entry matches, so its number is the OR of the matching numbers
         SELECT: begin
-          job_entry <= candidate_entry;
-          for (int e = 0; e < ENTRIES; e++)
-            if (match[e])
-              job_entry <= entry_t'(e);
-          step <= READ;
+          job_entry <= match != '0 ? match_entry : candidate_entry;
+          step      <= READ;
         end
 
         READ:
@@ -622,7 +647,7 @@ module reassembly_unit
         end
 
         EXPIRE: begin
-          expiry_quiet <= 2'd2;
+          expiry_quiet <= 2'd3;
           if (entry_state == OPEN && entry_done) begin
             walk_complete <= 1'b0;
             step          <= WALK;
@@ -658,12 +683,12 @@ module reassembly_unit
               handoff_complete     <= 1'b1;
               step                 <= IDLE;
             end
-          end else if (walk_total == '0 || free_count != 7'd64) begin
+          end else if (walk_total == '0 || !free_full) begin
             step <= IDLE;
           end
 
         PUSH:
-          if (free_count != 7'd64)
+          if (!free_full)
             step <= IDLE;
 
         default:
@@ -682,20 +707,13 @@ module reassembly_unit
     end
   end
 
-  // Free entries and dropped ones without a pending segment, registered: the entry flops change
-  // only in a job's last cycle, and a request reads these two cycles later in MATCH.
+  // free entries and dropped ones without a pending segment, loaded with the entry flops
   logic [ENTRIES-1:0] free_entries;
   logic [ENTRIES-1:0] idle_entries;
   logic [OWN-1:0]     own_free;
   logic [OWN-1:0]     own_idle;
   logic [15:0]        shared_free;
   logic [15:0]        shared_idle;
-
-  always_ff @(posedge core_clk)
-    for (int e = 0; e < ENTRIES; e++) begin
-      free_entries[e] <= state[e] == FREE;
-      idle_entries[e] <= state[e] == DROPPED && pending_count[e] == 4'd0;
-    end
 
   assign own_free    = free_entries[OWN * job_port +: OWN];
   assign own_idle    = idle_entries[OWN * job_port +: OWN];
@@ -748,26 +766,58 @@ module reassembly_unit
                 || work.slots[3] || work.have_last && job_end > work.total
                 || job_last && {work.max_stop, 3'b000} > job_end);
       limit_bad <= check_known && 18'(check_header) + 18'(check_total) + 18'd4 > 18'(max_frame_length);
-      for (int r = 0; r < SEGMENTS; r++)
-        below[r] <= 4'(r) < work.slots && slot_below[work.order[r]] && open_hit;
-      answered_next <= (open_hit ? work.answered : 17'd0) + 17'(job_request.payload_length);
-      total_next    <= job_last ? job_end : open_hit ? work.total : 17'd0;
-      max_stop_next <= job_last ? (open_hit ? work.max_stop : 14'd0)
-                     : open_hit && work.max_stop > job_stop ? work.max_stop : job_stop;
+      work <= stored;
     end
 
-    if (record_write)
-      work <= work_next;
+    if (step == COMMIT)
+      work.covered <= work.have_last && work.answered == work.total;
+    if (step == REPORT)
+      work <= reported;
+    if (step == EXPIRE)
+      work.expired <= 1'b1;
 
-    if (record_write)
-      records[job_entry] <= work_next;
-    if (tag_write)
+    // The memories, keys and entry flops are written a cycle after the decision, from work and
+    // the job registers, which hold until the next job is loaded at the end of IDLE. No job reads
+    // them earlier.
+    record_write_held <= record_write;
+    tag_write_held    <= tag_write;
+    if (record_write_held)
+      records[job_entry] <= work;
+    if (tag_write_held)
       tags[job_entry] <= job_request.tag;
-    if (opening)
-      key[job_entry] <= job_request.key;
+    if (update_open)
+      key[update_entry] <= job_request.key;
   end
 
   // entry state, pending segments and timers
+  entry_state_t state_after [ENTRIES];
+  logic [3:0]   pending_after [ENTRIES];
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      update_state_write <= 1'b0;
+      update_state       <= FREE;
+      update_up          <= 1'b0;
+      update_down        <= 1'b0;
+      update_open        <= 1'b0;
+      update_entry       <= '0;
+    end else begin
+      update_state_write <= state_write;
+      update_state       <= state_value;
+      update_up          <= pending_up;
+      update_down        <= pending_down;
+      update_open        <= opening;
+      update_entry       <= job_entry;
+    end
+  end
+
+  always_comb
+    for (int e = 0; e < ENTRIES; e++) begin
+      state_after[e]   = update_state_write && update_entry == entry_t'(e) ? update_state : state[e];
+      pending_after[e] = pending_count[e] + 4'(update_up && update_entry == entry_t'(e))
+                       - 4'(update_down && update_entry == entry_t'(e));
+    end
+
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
       for (int e = 0; e < ENTRIES; e++) begin
@@ -775,23 +825,23 @@ module reassembly_unit
         pending_count[e] <= '0;
         timer[e]         <= '0;
       end
-      timer_done <= '0;
+      timer_done   <= '0;
+      free_entries <= '1;
+      idle_entries <= '0;
     end else begin
-      for (int e = 0; e < ENTRIES; e++)
-        if (tick && state[e] != FREE && !timer_done[e]) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        state[e]         <= state_after[e];
+        pending_count[e] <= pending_after[e];
+        free_entries[e]  <= state_after[e] == FREE;
+        idle_entries[e]  <= state_after[e] == DROPPED && pending_after[e] == 4'd0;
+        if (update_open && update_entry == entry_t'(e)) begin
+          timer[e]      <= '0;
+          timer_done[e] <= 1'b0;
+        end else if (tick && state[e] != FREE && !timer_done[e]) begin
           timer[e]      <= timer[e] + 6'd1;
           timer_done[e] <= timer[e] == 6'(TIMEOUT_TICKS - 1);
         end
-      if (state_write)
-        state[job_entry] <= state_value;
-      if (opening) begin
-        timer[job_entry]      <= '0;
-        timer_done[job_entry] <= 1'b0;
       end
-      if (pending_up)
-        pending_count[job_entry] <= pending_count[job_entry] + 4'd1;
-      if (pending_down)
-        pending_count[job_entry] <= pending_count[job_entry] - 4'd1;
     end
   end
 
@@ -808,29 +858,38 @@ module reassembly_unit
     end
 
   // free queue
-  always_ff @(posedge core_clk)
-    if (free_push)
-      free_memory[free_write] <= free_data;
+  // A push is written a cycle late and full is taken from the count of the cycle before, so
+  // the queue reports full at 60 of its 64 rows (36 are needed: every entry dropped at once
+  // and a pending segment of each port).
+  always_ff @(posedge core_clk) begin
+    free_data_held <= free_data;
+    if (free_push_held)
+      free_memory[free_write] <= free_data_held;
+  end
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
-      free_write   <= '0;
-      free_read    <= '0;
-      free_count   <= '0;
-      free_valid   <= 1'b0;
-      free_request <= '0;
+      free_push_held <= 1'b0;
+      free_write     <= '0;
+      free_read      <= '0;
+      free_count     <= '0;
+      free_full      <= 1'b0;
+      free_valid     <= 1'b0;
+      free_request   <= '0;
     end else begin
-      if (free_push)
+      free_push_held <= free_push;
+      free_full      <= free_count >= 7'd60;
+      if (free_push_held)
         free_write <= free_write + 6'd1;
       if ((!free_valid || free_ready) && free_count != '0) begin
         free_valid   <= 1'b1;
         free_request <= free_memory[free_read];
         free_read    <= free_read + 6'd1;
-        free_count   <= free_count + 7'(free_push) - 7'd1;
+        free_count   <= free_count + 7'(free_push_held) - 7'd1;
       end else begin
         if (free_ready)
           free_valid <= 1'b0;
-        free_count <= free_count + 7'(free_push);
+        free_count <= free_count + 7'(free_push_held);
       end
     end
   end
@@ -838,11 +897,15 @@ module reassembly_unit
   // cells held per port and events
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
-      held_cells <= '0;
-      events     <= '0;
+      held_cells         <= '0;
+      held_add_held      <= '0;
+      held_subtract_held <= '0;
+      events             <= '0;
     end else begin
+      held_add_held      <= held_add;
+      held_subtract_held <= held_subtract;
       for (int p = 0; p < 4; p++) begin
-        held_cells[p] <= held_cells[p] + 8'(held_add[p]) - 8'(held_subtract[p]);
+        held_cells[p] <= held_cells[p] + 8'(held_add_held[p]) - 8'(held_subtract_held[p]);
         events[p] <= job_events[p];
         if (result_pending[p] && !result_drop[p])
           events[p][RE_REASSEMBLED] <= 1'b1;
@@ -858,20 +921,23 @@ module reassembly_unit
       if (step == REPORT)
         assert (entry_state != FREE && mine != '0 && entry_pending != 4'd0 && job_report.entry == job_entry)
           else $error("reassembly unit: segment report of port %0d for entry %0d without a pending segment", job_port, job_entry);
-      if (state_write && state_value == FREE || opening)
-        assert (pending_count[job_entry] == 4'd0)
-          else $error("reassembly unit: entry %0d freed with %0d segments unreported", job_entry, pending_count[job_entry]);
-      if (step == FINISH && walk_complete && !walk_stall)
-        assert (4'(walk_links) + 4'd1 == work.slots)
-          else $error("reassembly unit: hand-off of entry %0d after %0d of %0d links", job_entry, walk_links, work.slots - 1);
+      if (update_state_write && update_state == FREE || update_open)
+        assert (pending_count[update_entry] == 4'd0)
+          else $error("reassembly unit: entry %0d freed with %0d segments unreported", update_entry, pending_count[update_entry]);
+      if (segment_answer_valid != '0 && handoff_complete)
+        assert (!link_valid && 4'(walk_links) + 4'd1 == work.slots)
+          else $error("reassembly unit: hand-off of entry %0d before its last link write was taken", job_entry);
       for (int p = 0; p < 4; p++)
-        assert (9'(held_cells[p]) + 9'(held_add[p]) >= 9'(held_subtract[p])
-             && 9'(held_cells[p]) + 9'(held_add[p]) - 9'(held_subtract[p]) < 9'd256)
+        assert (9'(held_cells[p]) + 9'(held_add_held[p]) >= 9'(held_subtract_held[p])
+             && 9'(held_cells[p]) + 9'(held_add_held[p]) - 9'(held_subtract_held[p]) < 9'd256)
           else $error("reassembly unit: held cells of port %0d out of range", p);
       for (int p = 0; p < 4; p++)
         assert (!(result_valid[p] && result_pending[p] && result_drop[p] && job_events[p][RE_DROP]))
           else $error("reassembly unit: datagram result of port %0d lost", p);
-      assert (!(free_push && free_count == 7'd64)) else $error("reassembly unit: free queue overflow");
+      assert (!(free_push_held && free_count == 7'd64)) else $error("reassembly unit: free queue overflow");
+      if (step == READ || step == MATCH)
+        assert (!record_write_held && !tag_write_held && !update_state_write && !update_up && !update_down && !update_open)
+          else $error("reassembly unit: entry %0d read in the cycle of its late write", job_entry);
       if (step == MATCH)
         for (int e = 0; e < ENTRIES; e++)
           assert (free_entries[e] == (state[e] == FREE) && idle_entries[e] == (state[e] == DROPPED && pending_count[e] == 4'd0))

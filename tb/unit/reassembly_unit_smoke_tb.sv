@@ -39,6 +39,14 @@ module reassembly_unit_smoke_tb;
   int errors = 0;
   int cycle = 0;
 
+  // link and free back-pressure outside the rate runs
+  bit stall = 1'b1;
+
+  always @(negedge core_clk) begin
+    link_ready = !stall || $urandom_range(2) != 0;
+    free_ready = !stall || $urandom_range(3) != 0;
+  end
+
   always @(posedge core_clk)
     cycle++;
 
@@ -98,7 +106,9 @@ module reassembly_unit_smoke_tb;
   int cycles_max [string];
   int engine_busy = 0;
 
-  task automatic note_job(input string name, input int cycles);
+  task automatic note_job(input string kind, input int cycles);
+    string name;
+    name = stall ? {kind, ", back-pressure"} : kind;
     if (!cycles_min.exists(name) || cycles < cycles_min[name])
       cycles_min[name] = cycles;
     if (!cycles_max.exists(name) || cycles > cycles_max[name])
@@ -328,7 +338,9 @@ module reassembly_unit_smoke_tb;
         errors++;
       end
 
+    stall = 1'b0;
     run_rate(2, 200);
+    run_rate(3, 100);
     run_rate(8, 50);
 
     expect_count("held cells at the end", int'(held_cells[0] + held_cells[1] + held_cells[2] + held_cells[3]), 0);
