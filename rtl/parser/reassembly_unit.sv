@@ -95,12 +95,14 @@ module reassembly_unit
   } job_t;
 
   function automatic logic [4:0] lowest(input logic [31:0] bits);
-    logic [31:0] first;
-    first  = bits & (~bits + 32'd1);
+    logic seen;
+    seen   = 1'b0;
     lowest = '0;
-    for (int i = 0; i < 32; i++)
-      if (first[i])
+    for (int i = 0; i < 32; i++) begin
+      if (bits[i] && !seen)
         lowest = lowest | 5'(i);
+      seen = seen || bits[i];
+    end
   endfunction
 
   // input registers
@@ -213,12 +215,12 @@ module reassembly_unit
   logic [3:0]        take_request;
   logic [3:0]        take_segment;
 
-  // The next source is picked a cycle ahead from the full flags, less the one taken in this
-  // cycle, so a pick is always still waiting when it is taken.
+  // The next source is picked a cycle ahead from the full flags, less the one that may be taken
+  // in this cycle, so a pick is always still waiting when it is taken.
   logic [7:0] sources_ahead;
 
   always_comb begin
-    sources       = {segment_full, request_full} & ~({7'd0, take_source} << pick);
+    sources       = {segment_full, request_full} & ~({7'd0, step == IDLE && pick_valid} << pick);
     sources_ahead = sources & ~((8'd1 << turn) - 8'd1);
     source_found  = sources != '0;
     source_pick   = 3'(lowest(sources_ahead != '0 ? 32'(sources_ahead) : 32'(sources)));
@@ -342,15 +344,19 @@ module reassembly_unit
     check_known  = open_hit && (job_first || work.have_first) && (job_last || work.have_last);
   end
 
-  // record after a store, loaded into work in CHECK; a ninth fragment leaves it as it was
+  // Record after a store, loaded into work in CHECK, and its order in COMMIT from the
+  // registered compares. A ninth fragment leaves both as they were.
   entry_record_t       stored;
   logic [SEGMENTS-1:0] below;
+  logic [SEGMENTS-1:0][2:0] inserted;
   logic [2:0]          new_slot;
+  logic [2:0]          insert_slot;
+  logic                insert;
   segment_record_t     new_segment;
 
   always_comb begin
     for (int r = 0; r < SEGMENTS; r++)
-      below[r] = 4'(r) < work.slots && slot_below[work.order[r]] && open_hit;
+      inserted[r] = below[r] ? work.order[r] : r == 0 || below[r-1] ? insert_slot : work.order[r-1];
 
     new_slot               = open_hit ? work.slots[2:0] : 3'd0;
     new_segment.start      = job_request.offset;
@@ -375,9 +381,6 @@ module reassembly_unit
     end
     if (!(open_hit && work.slots[3])) begin
       stored.segment[new_slot] = new_segment;
-      for (int r = 0; r < SEGMENTS; r++)
-        if (!below[r])
-          stored.order[r] = r == 0 || below[r-1] ? new_slot : work.order[r-1];
       stored.slots      = 4'(new_slot) + 4'd1;
       stored.have_first = stored.have_first || job_first;
       stored.have_last  = stored.have_last || job_last;
@@ -698,7 +701,7 @@ module reassembly_unit
       if (step == WALK && !walk_stall)
         walk_order <= walk_order >> 3;
       if (step != WALK && step != FINISH) begin
-        walk_order    <= work.order;
+        walk_order    <= step == COMMIT && insert ? inserted : work.order;
         walk_position <= '0;
         walk_started  <= 1'b0;
         walk_total    <= '0;
@@ -767,10 +770,17 @@ module reassembly_unit
                 || job_last && {work.max_stop, 3'b000} > job_end);
       limit_bad <= check_known && 18'(check_header) + 18'(check_total) + 18'd4 > 18'(max_frame_length);
       work <= stored;
+      for (int r = 0; r < SEGMENTS; r++)
+        below[r] <= 4'(r) < work.slots && slot_below[work.order[r]] && open_hit;
+      insert      <= !(open_hit && work.slots[3]);
+      insert_slot <= new_slot;
     end
 
-    if (step == COMMIT)
+    if (step == COMMIT) begin
       work.covered <= work.have_last && work.answered == work.total;
+      if (insert)
+        work.order <= inserted;
+    end
     if (step == REPORT)
       work <= reported;
     if (step == EXPIRE)
