@@ -331,7 +331,6 @@ module reassembly_unit
   logic                check_known;
   logic                open_hit;
 
-  assign open_hit = job_hit && entry_state == OPEN;
 
   always_comb begin
     for (int i = 0; i < SEGMENTS; i++) begin
@@ -760,6 +759,7 @@ module reassembly_unit
     if (step == READ) begin
       work          <= records[job_entry];
       entry_state   <= state[job_entry];
+      open_hit      <= job_hit && state[job_entry] == OPEN;
       entry_pending <= pending_count[job_entry];
       entry_done    <= timer_done[job_entry];
     end
