@@ -184,7 +184,6 @@ module reassembly_unit
   logic [3:0][6:0]   job_events;
   logic [3:0][6:0]   held_add;
   logic [3:0][6:0]   held_subtract;
-  logic [3:0][6:0]   held_add_held;
   logic [3:0][6:0]   held_subtract_held;
   logic              state_write;
   entry_state_t      state_value;
@@ -904,18 +903,18 @@ module reassembly_unit
     end
   end
 
-  // cells held per port and events
+  // Cells held per port. A report's cells are added in the cycle that the segment answer is
+  // registered, so the parser never sees the answer before the count. Cells leave a cycle late,
+  // which only delays a release.
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
       held_cells         <= '0;
-      held_add_held      <= '0;
       held_subtract_held <= '0;
       events             <= '0;
     end else begin
-      held_add_held      <= held_add;
       held_subtract_held <= held_subtract;
       for (int p = 0; p < 4; p++) begin
-        held_cells[p] <= held_cells[p] + 8'(held_add_held[p]) - 8'(held_subtract_held[p]);
+        held_cells[p] <= held_cells[p] + 8'(held_add[p]) - 8'(held_subtract_held[p]);
         events[p] <= job_events[p];
         if (result_pending[p] && !result_drop[p])
           events[p][RE_REASSEMBLED] <= 1'b1;
@@ -938,8 +937,8 @@ module reassembly_unit
         assert (!link_valid && 4'(walk_links) + 4'd1 == work.slots)
           else $error("reassembly unit: hand-off of entry %0d before its last link write was taken", job_entry);
       for (int p = 0; p < 4; p++)
-        assert (9'(held_cells[p]) + 9'(held_add_held[p]) >= 9'(held_subtract_held[p])
-             && 9'(held_cells[p]) + 9'(held_add_held[p]) - 9'(held_subtract_held[p]) < 9'd256)
+        assert (9'(held_cells[p]) + 9'(held_add[p]) >= 9'(held_subtract_held[p])
+             && 9'(held_cells[p]) + 9'(held_add[p]) - 9'(held_subtract_held[p]) < 9'd256)
           else $error("reassembly unit: held cells of port %0d out of range", p);
       for (int p = 0; p < 4; p++)
         assert (!(result_valid[p] && result_pending[p] && result_drop[p] && job_events[p][RE_DROP]))
