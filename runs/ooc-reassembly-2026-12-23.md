@@ -1,0 +1,118 @@
+# Reassembly unit out of context, 23 December 2026
+
+The reassembly unit of release 1.3 (`reassembly_unit`, 32 entries, one job at a
+time) was synthesized alone and placed and routed out of context on the
+LFE5U-85F-8 in CABGA381 at 120 MHz, the target that the parser and the other
+units close against for the 90 MHz core clock. `flow/ooc_reassembly.sh` runs
+yosys 0.69 `synth_ecp5 -nowidelut` once and nextpnr-ecp5 0.11.1 with
+`--out-of-context --placer static` on seeds 1 to 4 side by side, one core each.
+The final netlist, commit 75dd83c, meets 120 MHz on all four seeds. The script
+exits with an error when a seed misses or its log has no core_clk figure, as it
+did for runs 1 to 6 below.
+
+```
+flow/ooc_reassembly.sh build/ooc 120
+seed 1: Max frequency for clock 'core_clk': 124.33 MHz (PASS at 120.00 MHz)
+seed 2: Max frequency for clock 'core_clk': 123.12 MHz (PASS at 120.00 MHz)
+seed 3: Max frequency for clock 'core_clk': 125.31 MHz (PASS at 120.00 MHz)
+seed 4: Max frequency for clock 'core_clk': 123.03 MHz (PASS at 120.00 MHz)
+```
+
+## Resources
+
+| Resource | 75dd83c |
+|---|---|
+| LUT4 | 7,572 |
+| CCU2C | 377 |
+| TRELLIS_DPR16X4 | 358 |
+| Flip-flops | 5,640 |
+| DP16KD (EBR) | 0 |
+| TRELLIS_COMB after packing | 10,792 |
+| TRELLIS_RAMW after packing | 358 |
+
+The distributed RAM holds the entry records (eight segments an entry with their
+order, lengths and cells, 32 rows), the tag request fields of the first
+fragments (32 rows) and the free queue (64 rows). The keys of the 32 entries
+are 2,592 of the flip-flops, because the key compare of every entry is made in
+parallel in one registered cycle. The four registered requests at the input
+hold another 992. No block RAM is used. In the out-of-context run of the parser
+with reassembly, the per-port table and its store side added about 1,700 LUT4
+to each parser.
+
+## Cause and fix
+
+The first version, f851799, reached 75 to 82 MHz. Its worst path ran from the
+due entry of the expiry through a 32-way mux of the entry state and the pending
+count into the pick of the next job, and from there into the ready flops of the
+inputs. The next source is now picked a cycle ahead into a register, leaving
+out a source that may be taken in the current cycle, and an expiry is revalidated
+in its own EXPIRE cycle instead of at the pick.
+
+The second run reached 98 to 101 MHz on the choice of the entry that a new
+datagram opens, written as four loops of overriding assignments, which
+synthesis kept as a chain of about 50 muxes. The choice is now made from
+registered free and idle flags with lowest-set encoders, and the due entry the
+same way (89a2ba6). The third run, 101 to 113 MHz, ended in three places: the
+number of the matching entry behind a 32-deep priority chain, the free queue
+count behind the push decision, and `held_cells` behind the walk. The matching
+entry is the OR of the matching numbers, because at most one entry matches, and
+the push and the released cells are registered.
+
+The fourth and fifth runs (95 to 122 MHz, then 102 to 112 MHz) ended in the
+decisions of COMMIT and REPORT, which reached the enables of the entry flops,
+the 560-bit working record and the write ports of the memories. In 3b1daf5 the
+entry flops, keys and memories are written a cycle after the decision from
+registers that hold until the next job is loaded, and the free and idle flags
+are loaded with the value after that write. Assertions check that no MATCH or
+READ meets a write still pending. The working record takes the stored record in
+CHECK without an enable from the decision. A ninth fragment leaves the record
+unchanged, and any other drop only adds a pending segment that the drop walk
+skips.
+
+The sixth run, 4f760ed, reached 114 to 119 MHz. The insertion of the new
+segment into the order had been moved into COMMIT, fed by compares registered
+in CHECK, and the lowest-set encoder had been changed from a 32-bit add to a
+prefix OR, which had put a carry chain into the pick. The remaining path ran
+from the entry state mux through the open hit and the new slot into the
+enables of the working record. bb1a8f2 registers the open hit in READ and
+meets the target on all four seeds (123.70, 122.43, 126.31 and 125.75 MHz).
+75dd83c adds a report's cells to `held_cells` a cycle earlier, in the cycle
+that registers the segment answer, and meets it again.
+
+| Run | Commit | Change | Worst path | Seeds 1 to 4 (MHz) |
+|---|---|---|---|---|
+| 1 | f851799 | first version | expiry check into the pick and the input ready flops | 81.75, 82.29, 74.65, 80.68 |
+| 2 | uncommitted | pick registered a cycle ahead | choice of the opening entry, a chain of overrides | 98.16, 101.12, 99.39, 101.49 |
+| 3 | 89a2ba6 | opening and due entry by lowest-set encoders, walk order shifted | matching entry number, free count, `held_cells` | 100.97, 109.87, 112.57, 109.60 |
+| 4 | uncommitted | matching entry as an OR, push and released cells registered, memories written late | decisions into the entry flops and the record's enables | 121.58, 95.10, 107.65, 111.23 |
+| 5 | 3b1daf5 | entry flops written late, stored record loaded in CHECK | slot compares through the order insertion, the pick's carry chain | 102.42, 111.83, 107.92, 105.99 |
+| 6 | 4f760ed | order inserted in COMMIT, prefix-OR encoder | entry state through the new slot into the record's enables | 119.46, 114.16, 117.22, 113.82 |
+| 7 | bb1a8f2 | open hit registered in READ | stored record's enables in CHECK | 123.70, 122.43, 126.31, 125.75 |
+| 8 | 75dd83c | reported cells counted at the segment answer | stored record's enables in CHECK | 124.33, 123.12, 125.31, 123.03 |
+
+## Report lines
+
+Seed 4 of 75dd83c, the lowest of the four. The path starts at the segment
+table of the working record, goes through the compares of CHECK (a carry chain
+of four CCU2C) and ends at an enable of the working record, 2.16 ns of logic
+and 5.97 ns of routing.
+
+```
+clk-to-q  0.40  0.40 Source work_TRELLIS_FF_Q_129.Q
+logic     0.35  4.17 Source work_TRELLIS_FF_Q_64_CE_LUT4_Z_D_CCU2C_A1_COUT_CCU2C_CIN$CCU2_COMB0.FCO
+routing   1.51  6.77 Net work_TRELLIS_FF_Q_64_CE_..._S0_LUT4_D_Z[2] (66,36) -> (53,27)
+routing   1.18  8.13 Net work_TRELLIS_FF_Q_64_CE_..._S0_LUT4_D_Z_LUT4_D_Z (53,27) -> (64,25)
+setup     0.00  8.13 Source work_TRELLIS_FF_Q_295.CE
+Info: 2.16 ns logic, 5.97 ns routing
+Info: Max frequency for clock 'core_clk': 123.03 MHz (PASS at 120.00 MHz)
+```
+
+The worst paths of all four seeds of 75dd83c end in enables of the working
+record in CHECK, with margins of 2.5 % to 4.4 %. On every seed the last two
+routing hops take 2.4 to 2.7 ns of the path.
+
+## Not run
+
+The unit is not placed inside the card, because card_core does not instantiate
+it yet, so no full-size figure exists for it. Hold was not analysed beyond what
+nextpnr reports out of context. The synthesized netlist was not simulated.
