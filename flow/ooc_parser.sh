@@ -8,7 +8,7 @@ mkdir -p "$out"
 export TMPDIR=${TMPDIR:-/tmp}
 
 yosys -q -l "$out/synth.log" -p "
-read_slang --top parser rtl/common/steer_pkg.sv rtl/parser/parser_fifo.sv rtl/parser/reassembly.sv rtl/parser/parser_store.sv rtl/parser/parser.sv
+read_slang --top parser rtl/common/steer_pkg.sv rtl/parser/parser_fifo.sv rtl/parser/parser_store.sv rtl/parser/parser.sv
 synth_ecp5 -top parser -nowidelut -json $out/parser.json
 tee -q -o $out/utilization.txt stat
 "

@@ -8,7 +8,10 @@ module parser
   input  logic          core_reset,
   input  logic [15:0]   l2tp_port,
   input  logic          enable,
+  // the reassembly unit makes the unfragmented length check
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [10:0]   max_frame_length,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [7:0]    reassembly_cell_limit,
   input  logic          l2tpv3_enable,
   input  logic [1:0]    l2tpv3_cookie_length,
@@ -48,8 +51,22 @@ module parser
   output logic          free_valid,
   input  logic          free_ready,
 
+  output fragment_request_t fragment_request,
+  output logic          fragment_request_valid,
+  input  logic          fragment_request_ready,
+  input  fragment_answer_t fragment_answer,
+  input  logic          fragment_answer_valid,
+  output segment_report_t segment,
+  output logic          segment_valid,
+  input  logic          segment_ready,
+  input  handoff_t      handoff,
+  input  logic          handoff_complete,
+  input  logic          segment_answer_valid,
+  output logic          result_valid,
+  output logic          result_refused,
+  input  logic [7:0]    held_cells,
+
   output logic [15:0]   events,
-  output logic [6:0]    reassembly_events,
   output logic          reassembly_request
 );
 
@@ -107,9 +124,12 @@ module parser
     logic [1:0]   offset;
     logic         session;
     logic [10:0]  expected;
-    reassembly_action_t action;
-    logic [1:0]   entry;
-    logic         cause_limit;
+    logic         segment;
+    logic         discard;
+    entry_t       entry;
+    logic         first;
+    logic         more;
+    logic [2:0]   pad;
   } start_record_t;
 
   typedef struct packed {
@@ -204,18 +224,26 @@ module parser
   logic [12:0]  fragment_offset;
   logic [15:0]  identification;
   logic [31:0]  ip_destination;
-  logic         settled;
-  logic         decide_wait;
-  logic         decide;
-  reassembly_action_t action;
-  logic [1:0]   action_entry;
-  logic         action_limit;
-  logic         action_expired;
-  logic         reassembling;
-  logic         taking;
-  reassembly_action_t decided_action;
-  logic [1:0]   decided_entry;
-  logic         decided_limit;
+
+  // fragment request and answer
+  logic         request_load;
+  logic         requested;
+  logic         awaiting;
+  logic         answered;
+  fragment_answer_t answer_held;
+  fragment_answer_t answer;
+  logic         finish_owed;
+  logic         start_hold;
+  logic         owed_push;
+  logic         kept;
+  logic [10:0]  header_length;
+  logic         fragment_session;
+  logic [2:0]   fragment_pad;
+  logic         whole_first;
+  logic [10:0]  segment_start;
+  logic [10:0]  segment_expected;
+  logic [10:0]  payload_bytes;
+  logic [10:0]  ip_end_bytes;
   logic [3:0]   options_left;
   logic         l2tp_sequence;
   logic         l2tp_offset;
@@ -252,7 +280,6 @@ module parser
   logic         l2tpv3_short;
 
   // frame bookkeeping for the end record
-  logic         record_session;
   logic         has_tag;
   logic         session;
   logic [10:0]  frame_length;
@@ -268,10 +295,8 @@ module parser
   // records to the store side
   logic           start_push;
   start_record_t  start_data;
-  start_record_t  tag_data;
+  start_record_t  fragment_data;
   start_record_t  immediate_data;
-  logic           plain_session;
-  frame_class_t   plain_class;
   logic           decided;
   logic           plain_decided;
   start_record_t  start_head;
@@ -287,21 +312,11 @@ module parser
 
   logic [15:0]  receive_events;
   logic [15:0]  store_events;
-  logic [5:0]   store_reassembly_events;
-  logic         fragment_taken;
-  logic         fragment_expired;
-  logic [3:0]   store_drop;
-  logic         record_done;
-  logic [1:0]   record_entry;
-  logic [3:0]   expire_request;
-  logic         expire_ack;
-  logic [1:0]   expire_entry;
 
   logic         tag_session;
   frame_class_t tag_class;
   logic [10:0]  tag_expected;
   logic [11:0]  tag_need_length;
-  logic [9:0]   tag_word;
   logic         tag_inconsistent;
 
   // word classes
@@ -316,7 +331,7 @@ module parser
   // the close state waits for the header decision with the status word in hand
   always_comb begin
     case (receive_state)
-      RECEIVE_HUNT:  rx_ready = start_room && finish_room && ring_room;
+      RECEIVE_HUNT:  rx_ready = start_room && finish_room && ring_room && !start_hold;
       RECEIVE_FRAME: rx_ready = ring_room && window_room;
       RECEIVE_TAIL:  rx_ready = 1'b1;
       default:       rx_ready = 1'b0;
@@ -358,7 +373,8 @@ module parser
 
   // A frame aborted before its decision is a discard, and so is the frame whose start
   // word aborts it. Two discards in one cycle leave one owed for a later cycle.
-  assign header_decided = has_tag || decide || parse_state == DONE;
+  assign kept           = has_tag || requested || request_load;
+  assign header_decided = kept || parse_state == DONE;
 
   always_comb begin
     discards = {1'b0, disabled_start};
@@ -483,16 +499,9 @@ module parser
   assign l2tpv3_header = 5'd8 + (cookie_length[1] ? 5'd8 : {2'b00, cookie_length[0], 2'b00})
                        + {2'b00, sublayer, 2'b00};
 
-  // a tunnel fragment waits one cycle in TAG for the key compare of the reassembly table
-  assign settled = !tunnel_fragment || parse_state == TAG && decide_wait;
-  // A fragment aborted in its decision cycle is still decided, and its bad finish record
-  // follows at once. This keeps the abort out of the table's decision path. An inconsistent
-  // header has already left TAG in the cycle before.
-  assign decide  = parse_state == TAG && tunnel_fragment && decide_wait;
-
   // tag decision
   always_comb begin
-    tag_session = encap != ENCAP_NONE && !(tunnel_fragment && !reassembling);
+    tag_session = encap != ENCAP_NONE;
     tag_class   = frame_class;
     if (tag_session && protocol[15])
       tag_class = CLASS_SESSION_CONTROL;
@@ -508,121 +517,157 @@ module parser
       tag_need_length = ip_end;
     end
     tag_inconsistent = (encap == ENCAP_L2TPV2 || encap == ENCAP_L2TPV3) && header_beyond;
-    tag_word = (tag_session || reassembling) ? frame_word + {1'b0, position[10:2]} : frame_word;
   end
+
+  // A tunnel fragment asks the reassembly unit in its first cycle in TAG and stays there until
+  // the answer. A first fragment whose PPP header parsed is session data when its headers from the
+  // IP payload to the PPP payload fit the start offset; any other first fragment is kept whole
+  // behind the pad that puts its IP payload on a word boundary.
+  assign request_load     = parse_state == TAG && tunnel_fragment && !requested && !tag_inconsistent;
+  assign header_length    = position - ip_header_end;
+  assign fragment_session = !later_fragment && encap != ENCAP_NONE && header_length < 11'd64;
+  assign fragment_pad     = 3'(4'd8 - {1'b0, ip_header_end[2:0]});
+
+  always_ff @(posedge core_clk) begin
+    if (request_load) begin
+      fragment_request.key            <= {key[47:16], ip_destination, identification, l2tpv3};
+      fragment_request.offset         <= fragment_offset;
+      fragment_request.more           <= more_fragments;
+      fragment_request.payload_length <= ip_payload_length;
+      fragment_request.session        <= fragment_session;
+      fragment_request.start_offset   <= fragment_session ? header_length[5:0] : {3'd0, fragment_pad};
+      fragment_request.header_bytes   <= 7'(ip_header_end);
+      fragment_request.tag.frame_class <= fragment_session ? tag_class : CLASS_SESSION_DATA;
+      fragment_request.tag.encap      <= fragment_session ? encap : ENCAP_NONE;
+      fragment_request.tag.protocol   <= fragment_session ? protocol_code(protocol) : PROTO_NONE;
+      fragment_request.tag.index      <= fragment_session ? index : 16'd0;
+      fragment_request.tag.key        <= fragment_session ? session_key : 96'd0;
+    end
+
+    // the shared answer is taken in every cycle and kept from the cycle after its valid
+    answer_held <= fragment_answer;
+    if (answered)
+      answer <= answer_held;
+  end
+
+  // A fragment aborted after its request still waits for the answer, so that its record keeps the
+  // order of the records and a stored segment is reported. Its bad finish record is owed until the
+  // start record goes in, and no frame starts before that.
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      fragment_request_valid <= 1'b0;
+      requested   <= 1'b0;
+      awaiting    <= 1'b0;
+      answered    <= 1'b0;
+      finish_owed <= 1'b0;
+      start_hold  <= 1'b0;
+    end else begin
+      answered <= fragment_answer_valid;
+      if (fragment_request_valid && fragment_request_ready)
+        fragment_request_valid <= 1'b0;
+      if (request_load) begin
+        fragment_request_valid <= 1'b1;
+        requested <= 1'b1;
+        awaiting  <= 1'b1;
+      end
+      if (answered)
+        awaiting <= 1'b0;
+      if (begin_frame)
+        requested <= 1'b0;
+      start_hold <= request_load || (start_hold && !decided);
+      if (abort && !has_tag && (requested || request_load))
+        finish_owed <= 1'b1;
+      if (decided)
+        finish_owed <= 1'b0;
+    end
+  end
+
+  // a segment is the IP payload, or for a first fragment kept whole the frame up to its IP end
+  assign whole_first      = !later_fragment && !fragment_request.session;
+  assign payload_bytes    = (ip_payload_length[15:11] != 5'd0) ? 11'h7FF : ip_payload_length[10:0];
+  assign ip_end_bytes     = ip_end[11] ? 11'h7FF : ip_end[10:0];
+  assign segment_start    = whole_first ? 11'd0 : ip_header_end;
+  assign segment_expected = whole_first ? ip_end_bytes : payload_bytes;
 
   // Every record is pushed in the cycle after its decision, from the registered decision and
   // the frame's fields, which do not change before the next frame's header. The abort of the
   // decision cycle then ends at a flop instead of the record FIFO.
   assign start_push = plain_decided || decided;
-  assign start_data = decided ? tag_data : immediate_data;
+  assign start_data = decided ? fragment_data : immediate_data;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
-      plain_decided  <= 1'b0;
-      decided        <= 1'b0;
-      reassembling   <= 1'b0;
-      decided_action <= ACT_NONE;
-      decided_entry  <= '0;
-      decided_limit  <= 1'b0;
+      plain_decided <= 1'b0;
+      decided       <= 1'b0;
     end else begin
-      plain_decided  <= parse_state == TAG && !tunnel_fragment && !abort && !tag_inconsistent;
-      decided        <= decide;
-      reassembling   <= taking;
-      decided_action <= action;
-      decided_entry  <= action_entry;
-      decided_limit  <= action_limit;
+      plain_decided <= parse_state == TAG && !tunnel_fragment && !abort && !tag_inconsistent;
+      decided       <= answered;
     end
   end
 
+  // a fragment the unit does not take is a class 6 exception frame
   always_comb begin
-    tag_data.frame_class = tag_class;
-    tag_data.encap       = encap;
-    if (!tag_session)
-      tag_data.encap = ENCAP_NONE;
-    tag_data.protocol    = tag_session ? protocol_code(protocol) : PROTO_NONE;
-    tag_data.index       = tag_session ? index : 16'd0;
-    tag_data.key         = tag_session ? session_key : 96'd0;
-    tag_data.word        = tag_word;
-    tag_data.offset      = (tag_session || reassembling) ? position[1:0] : 2'd0;
-    tag_data.session     = tag_session || reassembling;
-    tag_data.expected    = tag_expected;
-    tag_data.action      = decided_action;
-    tag_data.entry       = decided_entry;
-    tag_data.cause_limit = decided_limit;
+    fragment_data.frame_class = CLASS_FRAGMENT;
+    fragment_data.encap       = ENCAP_NONE;
+    fragment_data.protocol    = PROTO_NONE;
+    fragment_data.index       = 16'd0;
+    fragment_data.key         = 96'd0;
+    fragment_data.word        = frame_word;
+    fragment_data.offset      = 2'd0;
+    fragment_data.session     = 1'b0;
+    fragment_data.expected    = segment_expected;
+    fragment_data.segment     = answer.action == FRAGMENT_STORE;
+    fragment_data.discard     = answer.action == FRAGMENT_DISCARD;
+    fragment_data.entry       = answer.entry;
+    fragment_data.first       = !later_fragment;
+    fragment_data.more        = more_fragments;
+    fragment_data.pad         = 3'd0;
+    if (answer.action == FRAGMENT_STORE) begin
+      fragment_data.session = 1'b1;
+      fragment_data.pad     = whole_first ? fragment_pad : 3'd0;
+      if (!whole_first) begin
+        fragment_data.word   = frame_word + {1'b0, ip_header_end[10:2]};
+        fragment_data.offset = ip_header_end[1:0];
+      end
+    end
   end
 
-  // a frame that is not a tunnel fragment is pushed at once, and its record never depends on the table
+  // a frame that is not a tunnel fragment is pushed at once, and its record never depends on the unit
   always_comb begin
-    plain_session = encap != ENCAP_NONE;
-    plain_class   = frame_class;
-    if (plain_session && protocol[15])
-      plain_class = CLASS_SESSION_CONTROL;
-    else if (plain_session)
-      plain_class = CLASS_SESSION_DATA;
-    immediate_data.frame_class = plain_class;
+    immediate_data.frame_class = tag_class;
     immediate_data.encap       = encap;
-    immediate_data.protocol    = plain_session ? protocol_code(protocol) : PROTO_NONE;
-    immediate_data.index       = plain_session ? index : 16'd0;
-    immediate_data.key         = plain_session ? session_key : 96'd0;
-    immediate_data.word        = plain_session ? frame_word + {1'b0, position[10:2]} : frame_word;
-    immediate_data.offset      = plain_session ? position[1:0] : 2'd0;
-    immediate_data.session     = plain_session;
+    immediate_data.protocol    = tag_session ? protocol_code(protocol) : PROTO_NONE;
+    immediate_data.index       = tag_session ? index : 16'd0;
+    immediate_data.key         = tag_session ? session_key : 96'd0;
+    immediate_data.word        = tag_session ? frame_word + {1'b0, position[10:2]} : frame_word;
+    immediate_data.offset      = tag_session ? position[1:0] : 2'd0;
+    immediate_data.session     = tag_session;
     immediate_data.expected    = tag_expected;
-    immediate_data.action      = ACT_NONE;
+    immediate_data.segment     = 1'b0;
+    immediate_data.discard     = 1'b0;
     immediate_data.entry       = '0;
-    immediate_data.cause_limit = 1'b0;
+    immediate_data.first       = 1'b0;
+    immediate_data.more        = 1'b0;
+    immediate_data.pad         = 3'd0;
   end
-
-  reassembly reassemblies (
-    .core_clk       (core_clk),
-    .core_reset     (core_reset),
-    .source         (key[47:16]),
-    .destination    (ip_destination),
-    .identification (identification),
-    .l2tpv3         (l2tpv3),
-    .decide         (decide),
-    .first          (fragment_offset == 13'd0),
-    .session        (encap == ENCAP_L2TPV2 || encap == ENCAP_L2TPV3),
-    .more           (more_fragments),
-    .offset_bytes   ({fragment_offset, 3'b000}),
-    .payload_length (ip_payload_length),
-    .header_bytes   (ip_header_end),
-    .max_length     (max_frame_length),
-    .action         (action),
-    .taking         (taking),
-    .entry          (action_entry),
-    .cause_limit    (action_limit),
-    .expired        (action_expired),
-    .store_drop     (store_drop),
-    .record_done    (record_done),
-    .record_entry   (record_entry),
-    .expire_request (expire_request),
-    .expire_ack     (expire_ack),
-    .expire_entry   (expire_entry)
-  );
-
-  assign fragment_taken = decided && reassembling;
 
   // end record
   assign mac_error = status_errors != 6'd0;
   assign short_frame = {1'b0, frame_length} < need_length;
 
-  // a fragment's finish record can follow in the cycle after its decision, before session is captured
-  assign record_session = decided ? tag_session || reassembling : session;
-
   always_comb begin
     actual_length = frame_length;
-    if (record_session && frame_length - payload_start < expected)
+    if (session && frame_length - payload_start < expected)
       actual_length = frame_length - payload_start;
-    else if (record_session)
+    else if (session)
       actual_length = expected;
   end
 
-  assign finish_push = (has_tag || decide) && (finish || abort);
+  assign owed_push   = decided && finish_owed;
+  assign finish_push = (has_tag && (finish || abort)) || owed_push;
 
   assign finish_data.length = actual_length;
-  assign finish_data.bad    = abort || mac_error || short_frame || oversize;
+  assign finish_data.bad    = abort || owed_push || mac_error || short_frame || oversize;
   assign finish_data.word   = write_pointer;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
@@ -649,7 +694,6 @@ module parser
       frame_length    <= '0;
       oversize        <= 1'b0;
       drop_pfc        <= 1'b0;
-      decide_wait     <= 1'b0;
       receive_events  <= '0;
       discard_owed    <= 1'b0;
     end else begin
@@ -879,12 +923,11 @@ module parser
       end
 
       // decisions
-      decide_wait <= parse_state == TAG;
       if (parse_state == TAG) begin
         if (tag_inconsistent) begin
           drop_pfc    <= 1'b0;
           parse_state <= DROP;
-        end else if (settled) begin
+        end else if (!tunnel_fragment || answered) begin
           has_tag      <= 1'b1;
           parse_state <= DONE;
         end
@@ -913,7 +956,7 @@ module parser
         receive_state <= RECEIVE_HUNT;
         parse_state   <= DONE;
         has_tag        <= 1'b0;
-        if (has_tag || decide) begin
+        if (kept) begin
           visible_pointer <= write_pointer;
         end else begin
           write_pointer   <= frame_word;
@@ -1058,11 +1101,17 @@ module parser
     else if (cookie_shift)
       cookie <= {cookie[31:0], cookie_word};
 
-    if (parse_state == TAG || decided) begin
-      session       <= tag_session || reassembling;
+    // a fragment's finish record follows its answer, so its stored part is taken then
+    if (parse_state == TAG) begin
+      session       <= tag_session;
       payload_start <= position;
       expected      <= tag_expected;
       need_length   <= tag_need_length;
+    end
+    if (answered) begin
+      session       <= answer_held.action == FRAGMENT_STORE;
+      payload_start <= segment_start;
+      expected      <= segment_expected;
     end
   end
 
@@ -1093,6 +1142,7 @@ module parser
     .core_clk          (core_clk),
     .core_reset        (core_reset),
     .cell_limit        (reassembly_cell_limit),
+    .held_cells        (held_cells),
     .start_valid       (start_head_valid),
     .start_pop         (start_pop),
     .start_class       (start_head.frame_class),
@@ -1104,9 +1154,12 @@ module parser
     .start_offset      (start_head.offset),
     .start_session     (start_head.session),
     .start_expected    (start_head.expected),
-    .start_action      (start_head.action),
+    .start_segment     (start_head.segment),
+    .start_discard     (start_head.discard),
     .start_entry       (start_head.entry),
-    .start_limit       (start_head.cause_limit),
+    .start_first       (start_head.first),
+    .start_more        (start_head.more),
+    .start_pad         (start_head.pad),
     .finish_valid      (finish_head_valid),
     .finish_pop        (finish_pop),
     .finish_length     (finish_head.length),
@@ -1140,69 +1193,38 @@ module parser
     .free_request      (free_request),
     .free_valid        (free_valid),
     .free_ready        (free_ready),
+    .segment           (segment),
+    .segment_valid     (segment_valid),
+    .segment_ready     (segment_ready),
+    .handoff           (handoff),
+    .handoff_complete  (handoff_complete),
+    .segment_answer_valid(segment_answer_valid),
+    .result_valid      (result_valid),
+    .result_refused    (result_refused),
     .events            (store_events),
-    .store_drop        (store_drop),
-    .record_done       (record_done),
-    .record_entry      (record_entry),
-    .expire_request    (expire_request),
-    .expire_ack        (expire_ack),
-    .expire_entry      (expire_entry),
-    .reassembly_events (store_reassembly_events),
     .reassembly_request(reassembly_request)
   );
 
-  // Timeout, order and limit drops and expired fragments go to counters that the four parsers
-  // share, so each parser holds them and pulses them only in its own cycle of four.
-  logic [1:0] shared_slot;
-  logic [1:0] held_timeouts;
-  logic [1:0] held_orders;
-  logic [1:0] held_limits;
-  logic       held_expired;
-  logic       slot_now;
-
-  assign slot_now = shared_slot == 2'(PORT);
-
   always_ff @(posedge core_clk or posedge core_reset) begin
-    if (core_reset) begin
-      events            <= '0;
-      reassembly_events <= '0;
-      shared_slot       <= '0;
-      held_timeouts     <= '0;
-      held_orders       <= '0;
-      held_limits       <= '0;
-      held_expired      <= 1'b0;
-      fragment_expired  <= 1'b0;
-    end else begin
-      events      <= receive_events | store_events;
-      shared_slot <= shared_slot + 2'd1;
-
-      reassembly_events[RE_FRAGMENT]    <= fragment_taken;
-      reassembly_events[RE_REASSEMBLED] <= store_reassembly_events[RE_REASSEMBLED];
-      reassembly_events[RE_DROP]        <= store_reassembly_events[RE_DROP];
-      reassembly_events[RE_TIMEOUT]     <= slot_now && (held_timeouts != 2'd0 || store_reassembly_events[RE_TIMEOUT]);
-      reassembly_events[RE_ORDER]       <= slot_now && (held_orders != 2'd0 || store_reassembly_events[RE_ORDER]);
-      reassembly_events[RE_LIMIT]       <= slot_now && (held_limits != 2'd0 || store_reassembly_events[RE_LIMIT]);
-      held_timeouts <= held_timeouts + 2'(store_reassembly_events[RE_TIMEOUT])
-                     - 2'(slot_now && (held_timeouts != 2'd0 || store_reassembly_events[RE_TIMEOUT]));
-      held_orders   <= held_orders + 2'(store_reassembly_events[RE_ORDER])
-                     - 2'(slot_now && (held_orders != 2'd0 || store_reassembly_events[RE_ORDER]));
-      held_limits   <= held_limits + 2'(store_reassembly_events[RE_LIMIT])
-                     - 2'(slot_now && (held_limits != 2'd0 || store_reassembly_events[RE_LIMIT]));
-
-      // decisions on fragments are a frame apart, longer than the cycle of four, so one held
-      // event is enough
-      fragment_expired <= action_expired;
-      reassembly_events[RE_EXPIRED] <= slot_now && (held_expired || fragment_expired);
-      held_expired <= (held_expired || fragment_expired) && !slot_now;
-    end
+    if (core_reset)
+      events <= '0;
+    else
+      events <= receive_events | store_events;
   end
 
 `ifndef SYNTHESIS
   always_ff @(posedge core_clk) begin
     if (!core_reset)
       assert (!(discard_owed && discards == 2'd2)) else $error("parser %0d: a discard count was lost", PORT);
+    // nothing of a fragment goes to the store side before its answer, and one request at a time
     if (!core_reset)
-      assert (!(held_expired && fragment_expired)) else $error("parser %0d: an expired fragment count was lost", PORT);
+      assert (!(start_push && awaiting))
+        else $error("parser %0d: a start record pushed while a fragment waits for its answer", PORT);
+    if (!core_reset && fragment_answer_valid)
+      assert (awaiting && !fragment_request_valid)
+        else $error("parser %0d: a fragment answer without a request in flight", PORT);
+    if (!core_reset && request_load)
+      assert (!awaiting) else $error("parser %0d: a second fragment request before the answer", PORT);
     // the copies of the UDP port and the session prefix are taken a cycle after the frame start,
     // and every compare sees the values of the frame's start cycle
     if (!core_reset)

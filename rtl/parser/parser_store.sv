@@ -7,6 +7,7 @@ module parser_store
   input  logic          core_clk,
   input  logic          core_reset,
   input  logic [7:0]    cell_limit,
+  input  logic [7:0]    held_cells,
 
   input  logic          start_valid,
   output logic          start_pop,
@@ -19,9 +20,12 @@ module parser_store
   input  logic [1:0]    start_offset,
   input  logic          start_session,
   input  logic [10:0]   start_expected,
-  input  reassembly_action_t start_action,
-  input  logic [1:0]    start_entry,
-  input  logic          start_limit,
+  input  logic          start_segment,
+  input  logic          start_discard,
+  input  entry_t        start_entry,
+  input  logic          start_first,
+  input  logic          start_more,
+  input  logic [2:0]    start_pad,
 
   input  logic          finish_valid,
   output logic          finish_pop,
@@ -65,15 +69,16 @@ module parser_store
   output logic          free_valid,
   input  logic          free_ready,
 
-  output logic [15:0]   events,
+  output segment_report_t segment,
+  output logic          segment_valid,
+  input  logic          segment_ready,
+  input  handoff_t      handoff,
+  input  logic          handoff_complete,
+  input  logic          segment_answer_valid,
+  output logic          result_valid,
+  output logic          result_refused,
 
-  output logic [3:0]    store_drop,
-  output logic          record_done,
-  output logic [1:0]    record_entry,
-  input  logic [3:0]    expire_request,
-  output logic          expire_ack,
-  output logic [1:0]    expire_entry,
-  output logic [5:0]    reassembly_events,
+  output logic [15:0]   events,
   output logic          reassembly_request
 );
 
@@ -87,7 +92,9 @@ module parser_store
     FREE,
     DISCARD,
     TAG_WORD,
-    PREPARE
+    PREPARE,
+    SEGMENT,
+    HANDOFF
   } store_state_t;
 
   typedef enum logic [1:0] {
@@ -95,24 +102,6 @@ module parser_store
     THEN_DISCARD,
     THEN_IDLE
   } free_next_t;
-
-  // stored part of an open reassembly; word 0 of the first cell is left for the tag
-  typedef struct packed {
-    cell_t        first_cell;
-    cell_t        last_cell;
-    logic [10:0]  stored;
-    logic [5:0]   cells;
-    logic [55:0]  partial;
-  } chain_state_t;
-
-  // tag request fields of the first fragment, written once and read at the last fragment
-  typedef struct packed {
-    frame_class_t frame_class;
-    encap_t       encap;
-    logic [5:0]   protocol;
-    logic [15:0]  index;
-    logic [95:0]  key;
-  } first_fields_t;
 
   // what the next emitted word needs, kept in flops so that emission starts from registers
   typedef struct packed {
@@ -205,46 +194,29 @@ module parser_store
   logic [2:0]    staging_count;
   logic          staging_pop;
 
-  // reassembly
-  chain_state_t  chain [4];
-  logic [3:0]    chain_open;
-  // each view uses only the fields of its own step
-  /* verilator lint_off UNUSEDSIGNAL */
-  chain_state_t  start_chain;
-  chain_state_t  expire_chain;
-  /* verilator lint_on UNUSEDSIGNAL */
-  chain_state_t  saved_chain;
-  first_fields_t first_fields [4];
-  first_fields_t entry_fields;
-  reassembly_action_t record_action;
-  logic [1:0]    entry;
-  logic          reassembly;
+  // segments and datagrams
+  logic          segment_record;
+  entry_t        entry;
+  logic          more;
   logic          datagram;
   logic          chain_empty;
   logic          rewrite;
   logic [2:0]    prefix;
-  logic [2:0]    start_prefix;
   logic [1:0]    start_offset_held;
-  logic [55:0]   partial;
   logic [5:0]    chain_cells;
-  logic [6:0]    cells_held;
-  logic [6:0]    held_after_release;
+  start_offset_t packet_offset;
   logic          cell_take;
   logic [7:0]    limit;
+  logic [7:0]    held;
   logic          limit_reached;
-  logic [5:0]    released;
   logic          cell_blocked;
   logic          limit_hit;
   logic          fragment_bad;
-  logic          release_held;
-  logic [5:0]    release_cells;
-  free_next_t    free_next;
-  logic          expire_start;
-  logic [1:0]    expire_pick;
-  logic [3:0]    expire_seen;
-  logic          reassembly_start;
   logic          tag_written;
   logic          tag_write;
+  handoff_t      handoff_held;
+  logic          handoff_arrived;
+  logic          handoff_whole;
 
   // notices
   logic          notice_hit;
@@ -254,41 +226,6 @@ module parser_store
   logic          notice_match;
   logic          complete;
   logic          retire;
-
-  // whole entries are read and written, because Icarus cannot select a field of an indexed entry
-  assign start_chain  = chain[start_entry];
-  assign expire_chain = chain[expire_pick];
-  assign entry_fields = first_fields[entry];
-
-  assign saved_chain  = {first_cell, current_cell, stored_length, chain_cells, partial};
-  assign start_prefix = (start_action == ACT_OPEN) ? 3'd0 : start_chain.stored[2:0];
-  // An appended fragment is read from prefix bytes before its payload, which the saved partial
-  // word replaces. Its first ring word is found in PREPARE.
-  assign reassembly_start = start_pop && (start_action == ACT_OPEN
-                         || ((start_action == ACT_APPEND || start_action == ACT_LAST) && chain_open[start_entry]));
-
-  // The table's expiry requests are copied into flops of the store side, so that the IDLE
-  // decision does not wait on the table. The copy drops a request from the cycle in which it is
-  // taken until the table has seen the acknowledge. A record of the entry reaches the store side
-  // at least three cycles after the expiry, one after the copy, so the expiry still goes first.
-  always_ff @(posedge core_clk or posedge core_reset) begin
-    if (core_reset)
-      expire_seen <= '0;
-    else
-      for (int e = 0; e < 4; e++)
-        expire_seen[e] <= expire_request[e] && !(expire_start && expire_pick == 2'(e))
-                       && !(expire_ack && expire_entry == 2'(e));
-  end
-
-  always_comb begin
-    expire_start = 1'b0;
-    expire_pick  = '0;
-    for (int e = 3; e >= 0; e--)
-      if (expire_seen[e]) begin
-        expire_start = state == IDLE;
-        expire_pick  = 2'(e);
-      end
-  end
 
   assign end_new = finish_valid && !end_seen && (state == REQUEST || state == GRANT || state == STORE);
 
@@ -317,11 +254,11 @@ module parser_store
   assign final_word   = plan.last;
   assign word_bytes   = plan.bytes;
   assign data_ready   = slot_count >= plan.slots;
-  assign need_cell    = (word_index[2:0] == 3'd0 || chain_empty) && !rewrite;
+  assign need_cell    = word_index[2:0] == 3'd0 || chain_empty;
   assign staging_open = staging_count != 3'd4;
   assign emit_ready   = state == STORE && !stopped && !done && !end_new && !end_settle && plan.more
                      && data_ready && staging_open;
-  assign cell_blocked = reassembly && limit_reached;
+  assign cell_blocked = segment_record && limit_reached;
   assign emit         = emit_ready && (!need_cell || (alloc_valid && !cell_blocked));
   assign alloc_take   = emit && need_cell;
 
@@ -329,14 +266,12 @@ module parser_store
                                  : {slot_word[2], slot_word[1], slot_word[0]};
   assign aligned     = 64'(slot_window >> {offset, 3'b000});
 
+  // the pad in front of a first fragment kept whole is read from the ring and written as zeros
   always_comb begin
     word_data = tag_pending ? tag_word : aligned;
-    for (int k = 0; k < 8; k++) begin
-      if (4'(k) >= word_bytes)
+    for (int k = 0; k < 8; k++)
+      if (4'(k) >= word_bytes || (rewrite && 3'(k) < prefix))
         word_data[8*k +: 8] = 8'd0;
-      if (rewrite && 3'(k) < prefix)
-        word_data[8*k +: 8] = partial[8*k +: 8];
-    end
     word_cell = need_cell ? alloc_cell : current_cell;
   end
 
@@ -362,14 +297,16 @@ module parser_store
   assign write_valid = staging_count != 3'd0;
   assign staging_pop = write_valid && write_ready;
 
+  // The last word of a fragment with MF set ends a segment, not the frame. It is always full,
+  // because the reassembly unit takes such a fragment only with a payload of whole words.
   always_comb begin
     if (state == TAG_WORD) begin
       staged.addr = {first_cell, 3'd0};
       staged.data = {4'd0, 3'd7, 1'b0, tag_word};
     end else begin
       staged.addr = {word_cell, word_index[2:0]};
-      staged.data = {4'd0, 3'(word_bytes - 4'd1), final_word && (!reassembly || record_action == ACT_LAST),
-                     word_data};
+      staged.data = {3'd0, final_word && segment_record && more, 3'(word_bytes - 4'd1),
+                     final_word && !(segment_record && more), word_data};
     end
   end
 
@@ -393,7 +330,7 @@ module parser_store
     notice_seq   <= notice.seq;
   end
 
-  assign notice_match = ((state == STORE && !reassembly) || state == TAG_WORD)
+  assign notice_match = ((state == STORE && !segment_record) || state == TAG_WORD)
                      && notice_hit && notice_queue == queue && notice_seq == seq;
 
   // every frame whose storage ended waits until its words have left the staging fifo
@@ -401,42 +338,32 @@ module parser_store
                  && (done || stopped || !plan.more)
                  && staging_count == 3'd0;
 
-  assign retire = (state == ANSWER && end_answer_valid && (end_accepted || stored_length == 11'd0))
-               || (state == FREE && free_ready && free_next == THEN_RETIRE)
+  assign retire = (state == ANSWER && end_answer_valid && (end_accepted || chain_cells == 6'd0))
+               || (state == FREE && free_ready)
+               || (state == HANDOFF && handoff_arrived && !handoff_whole)
                || (state == DISCARD && finish_valid);
 
-  assign start_pop  = state == IDLE && start_valid && !(|expire_seen);
+  assign start_pop  = state == IDLE && start_valid;
   assign finish_pop = retire;
 
   assign fragment_bad = finish_bad || no_cell || limit_hit || !done;
-  assign reassembly_request = reassembly;
+  assign reassembly_request = datagram;
 
-  // The count of reassembly cells is compared with the limit on its way into the flop, both with
-  // and without a take, so the take only selects the result and the next take sees one flag.
-  // The limit register is sampled here first.
-  assign held_after_release = cells_held - 7'(released);
-  assign cell_take          = emit && need_cell && reassembly;
+  // The hand-off is taken in every cycle and read in the cycle after its valid, so that the
+  // shared payload from the reassembly unit ends at flops without an enable.
+  always_ff @(posedge core_clk) begin
+    handoff_held  <= handoff;
+    handoff_whole <= handoff_complete;
+  end
 
-  always_ff @(posedge core_clk)
+  // The cell limit counts the cells the unit holds for this port and those of the segment being
+  // stored. The flag is formed on the way into its flop, with and without a take, so the take
+  // only selects it. Both registers are sampled here first.
+  assign cell_take = emit && need_cell && segment_record;
+
+  always_ff @(posedge core_clk) begin
     limit <= cell_limit;
-
-  // cells of open reassemblies leave the port's count when freed or handed to the window
-  always_comb begin
-    release_held  = 1'b0;
-    release_cells = chain_cells;
-    if (expire_start) begin
-      release_held  = chain_open[expire_pick];
-      release_cells = expire_chain.cells;
-    end else if (start_pop && start_action == ACT_DROP) begin
-      release_held  = chain_open[start_entry];
-      release_cells = start_chain.cells;
-    end else if (complete && reassembly && fragment_bad) begin
-      release_held = 1'b1;
-    end else if (state == GRANT && grant_valid && datagram && grant.refused) begin
-      release_held = 1'b1;
-    end else if (state == ANSWER && end_answer_valid && datagram) begin
-      release_held = 1'b1;
-    end
+    held  <= held_cells;
   end
 
   always_ff @(posedge core_clk or posedge core_reset) begin
@@ -446,6 +373,10 @@ module parser_store
       end_valid         <= 1'b0;
       free_valid        <= 1'b0;
       link_valid        <= 1'b0;
+      segment_valid     <= 1'b0;
+      result_valid      <= 1'b0;
+      result_refused    <= 1'b0;
+      handoff_arrived   <= 1'b0;
       ring_free         <= '0;
       end_seen          <= 1'b0;
       end_settle        <= 1'b0;
@@ -473,42 +404,26 @@ module parser_store
       staging_tail      <= '0;
       staging_count     <= '0;
       events            <= '0;
-      reassembly        <= 1'b0;
+      segment_record    <= 1'b0;
       datagram          <= 1'b0;
       chain_empty       <= 1'b0;
       rewrite           <= 1'b0;
       prefix            <= '0;
       limit_hit         <= 1'b0;
-      cells_held        <= '0;
       limit_reached     <= 1'b0;
-      released          <= '0;
       tag_written       <= 1'b0;
-      free_next         <= THEN_RETIRE;
-      record_action     <= ACT_NONE;
-      entry             <= '0;
-      store_drop        <= '0;
-      record_done       <= 1'b0;
-      expire_ack        <= 1'b0;
-      reassembly_events <= '0;
-      chain_open        <= '0;
       chain_cells       <= '0;
       current_cell      <= '0;
       first_cell        <= '0;
-      partial           <= '0;
-      expire_entry      <= '0;
-      record_entry      <= '0;
     end else begin
-      events     <= '0;
-      link_valid <= 1'b0;
-      store_drop        <= '0;
-      record_done       <= 1'b0;
-      expire_ack        <= 1'b0;
-      reassembly_events <= '0;
+      events          <= '0;
+      link_valid      <= 1'b0;
+      result_valid    <= 1'b0;
+      result_refused  <= 1'b0;
+      handoff_arrived <= segment_answer_valid;
 
-      // a release reaches the count a cycle late, which is never in the cycle of a take
-      released      <= release_held ? release_cells : 6'd0;
-      cells_held    <= held_after_release + 7'(cell_take);
-      limit_reached <= cell_take ? 8'(held_after_release) + 8'd1 >= limit : 8'(held_after_release) >= limit;
+      limit_reached <= cell_take ? 9'(held) + 9'(chain_cells) + 9'd2 > 9'(limit)
+                                 : 9'(held) + 9'(chain_cells) + 9'd1 > 9'(limit);
       if (tag_write)
         tag_written <= 1'b1;
 
@@ -550,8 +465,6 @@ module parser_store
         tag_pending   <= 1'b0;
         rewrite       <= 1'b0;
         word_index    <= word_index + 8'd1;
-        if (final_word)
-          partial <= word_data[55:0];
         stored_length <= stored_length + {7'd0, word_bytes};
         if (!tag_pending) begin
           payload_stored <= payload_stored + {7'd0, word_bytes};
@@ -605,20 +518,7 @@ module parser_store
           // IDLE cycle and their enables do not wait on the start decision
           fetch_word   <= start_word;
           words_needed <= 10'(({9'd0, start_offset} + {1'b0, start_expected} + 12'd3) >> 2);
-          if (expire_start) begin
-            expire_ack   <= 1'b1;
-            expire_entry <= expire_pick;
-            if (chain_open[expire_pick]) begin
-              chain_open[expire_pick]       <= 1'b0;
-              reassembly_events[RE_DROP]    <= 1'b1;
-              reassembly_events[RE_TIMEOUT] <= 1'b1;
-              if (expire_chain.cells != 6'd0) begin
-                state      <= FREE;
-                free_valid <= 1'b1;
-                free_next  <= THEN_IDLE;
-              end
-            end
-          end else if (start_pop) begin
+          if (start_pop) begin
             fetched        <= '0;
             payload_stored <= '0;
             done           <= 1'b0;
@@ -631,12 +531,24 @@ module parser_store
             slot_tail      <= '0;
             slot_half      <= 1'b0;
             tag_written    <= 1'b0;
-            record_action  <= start_action;
-            entry          <= start_entry;
-            reassembly     <= start_action != ACT_NONE;
+            segment_record <= start_segment;
             datagram       <= 1'b0;
+            chain_empty    <= 1'b1;
+            chain_cells    <= '0;
+            tag_pending    <= 1'b0;
+            prefix         <= start_pad;
+            rewrite        <= start_pad != 3'd0;
 
-            if (start_action == ACT_NONE) begin
+            if (start_discard) begin
+              state <= DISCARD;
+            end else if (start_segment) begin
+              // a first fragment leaves word 0 of its first cell for the tag
+              state         <= PREPARE;
+              finite        <= 1'b1;
+              remaining     <= start_expected + 11'(start_pad);
+              word_index    <= start_first ? 8'd1 : 8'd0;
+              stored_length <= start_first ? 11'd8 : 11'd0;
+            end else begin
               state             <= REQUEST;
               tag_request_valid <= 1'b1;
               finite            <= start_session;
@@ -644,52 +556,11 @@ module parser_store
               stored_length     <= '0;
               word_index        <= '0;
               tag_pending       <= 1'b1;
-              chain_empty       <= 1'b1;
-              chain_cells       <= '0;
-              rewrite           <= 1'b0;
-              prefix            <= '0;
-            end else if (reassembly_start) begin
-              state        <= PREPARE;
-              finite       <= 1'b1;
-              remaining    <= start_expected + 11'(start_prefix);
-              // a first fragment that ends with its PPP protocol has no word to store
-              done         <= start_expected == 11'd0;
-              tag_pending  <= 1'b0;
-              prefix       <= start_prefix;
-              rewrite      <= start_prefix != 3'd0;
-              partial      <= start_chain.partial;
-              if (start_action == ACT_OPEN) begin
-                chain_open[start_entry] <= 1'b1;
-                word_index    <= 8'd1;
-                stored_length <= 11'd8;
-                chain_empty   <= 1'b1;
-                chain_cells   <= '0;
-              end else begin
-                word_index    <= start_chain.stored[10:3];
-                stored_length <= {start_chain.stored[10:3], 3'b000};
-                chain_empty   <= start_chain.cells == 6'd0;
-                chain_cells   <= start_chain.cells;
-                current_cell  <= start_chain.last_cell;
-                first_cell    <= start_chain.first_cell;
-              end
-            end else if ((start_action == ACT_DROP && chain_open[start_entry]) || start_action == ACT_DROP_NEW) begin
-              chain_open[start_entry]    <= 1'b0;
-              reassembly_events[RE_DROP] <= 1'b1;
-              reassembly_events[start_limit ? RE_LIMIT : RE_ORDER] <= 1'b1;
-              if (start_action == ACT_DROP && start_chain.cells != 6'd0) begin
-                state      <= FREE;
-                free_valid <= 1'b1;
-                free_next  <= THEN_DISCARD;
-              end else begin
-                state <= DISCARD;
-              end
-            end else begin
-              state <= DISCARD;
             end
           end
         end
 
-        // the plan of the first word of a fragment starts from registers
+        // the plan of the first word of a segment starts from registers
         PREPARE: begin
           state        <= STORE;
           fetch_word   <= 10'(({fetch_word, start_offset_held} - {9'd0, prefix}) >> 2);
@@ -705,16 +576,17 @@ module parser_store
 
         GRANT: begin
           if (grant_valid) begin
+            if (datagram) begin
+              result_valid   <= 1'b1;
+              result_refused <= grant.refused;
+            end
             if (grant.refused && datagram) begin
-              reassembly_events[RE_DROP] <= 1'b1;
               state      <= FREE;
               free_valid <= 1'b1;
-              free_next  <= THEN_RETIRE;
             end else if (grant.refused) begin
               state <= DISCARD;
             end else if (datagram) begin
               state <= TAG_WORD;
-              reassembly_events[RE_REASSEMBLED] <= 1'b1;
             end else begin
               state <= STORE;
               events[CNT_PPPOE_FRAMES]     <= encap == ENCAP_PPPOE;
@@ -726,28 +598,31 @@ module parser_store
         end
 
         STORE: begin
-          if (complete && !reassembly) begin
+          if (complete && segment_record) begin
+            state         <= SEGMENT;
+            segment_valid <= 1'b1;
+          end else if (complete) begin
             state     <= REPORT;
             end_valid <= 1'b1;
-          end else if (complete && fragment_bad) begin
-            chain_open[entry]          <= 1'b0;
-            store_drop[entry]          <= 1'b1;
-            reassembly_events[RE_DROP] <= 1'b1;
-            reassembly_events[RE_LIMIT] <= limit_hit;
-            if (chain_cells != 6'd0) begin
-              state      <= FREE;
-              free_valid <= 1'b1;
-              free_next  <= THEN_RETIRE;
-            end else begin
-              state <= DISCARD;
-            end
-          end else if (complete && record_action == ACT_LAST) begin
-            chain_open[entry] <= 1'b0;
-            datagram          <= 1'b1;
+          end
+        end
+
+        SEGMENT: begin
+          if (segment_ready) begin
+            segment_valid <= 1'b0;
+            state         <= HANDOFF;
+          end
+        end
+
+        // a completed datagram becomes a frame of this store side
+        HANDOFF: begin
+          if (handoff_arrived && handoff_whole) begin
             state             <= REQUEST;
             tag_request_valid <= 1'b1;
-          end else if (complete) begin
-            state <= DISCARD;
+            datagram          <= 1'b1;
+            first_cell        <= handoff_held.first_cell;
+            stored_length     <= handoff_held.length;
+            chain_cells       <= handoff_held.chain_cells;
           end
         end
 
@@ -766,36 +641,24 @@ module parser_store
         end
 
         ANSWER: begin
-          if (end_answer_valid) begin
-            if (!end_accepted && stored_length != 11'd0) begin
-              state      <= FREE;
-              free_valid <= 1'b1;
-              free_next  <= THEN_RETIRE;
-            end
+          if (end_answer_valid && !end_accepted && chain_cells != 6'd0) begin
+            state      <= FREE;
+            free_valid <= 1'b1;
           end
         end
 
         FREE: begin
-          if (free_ready) begin
+          if (free_ready)
             free_valid <= 1'b0;
-            if (free_next == THEN_DISCARD)
-              state <= DISCARD;
-            else if (free_next == THEN_IDLE)
-              state <= IDLE;
-          end
         end
 
         default: ;
       endcase
 
-      if (retire) begin
-        state     <= IDLE;
+      if (retire)
+        state <= IDLE;
+      if (retire)
         ring_free <= finish_word;
-        if (reassembly) begin
-          record_done  <= 1'b1;
-          record_entry <= entry;
-        end
-      end
     end
   end
 
@@ -806,26 +669,38 @@ module parser_store
       encap                   <= start_encap;
       protocol                <= start_protocol;
       index                   <= start_index;
-      offset                  <= reassembly_start ? start_offset - start_prefix[1:0] : start_offset;
+      offset                  <= start_offset - start_pad[1:0];
       start_offset_held       <= start_offset;
+      entry                   <= start_entry;
+      more                    <= start_more;
       tag_request.key         <= start_key;
       tag_request.index       <= start_index;
       tag_request.protocol    <= start_protocol;
       tag_request.encap       <= start_encap;
       tag_request.frame_class <= start_class;
+      packet_offset           <= '0;
     end
 
-    // the tag request of a datagram carries the fields of its first fragment
-    if (complete && reassembly && !fragment_bad && record_action == ACT_LAST) begin
-      frame_class             <= entry_fields.frame_class;
-      encap                   <= entry_fields.encap;
-      protocol                <= entry_fields.protocol;
-      index                   <= entry_fields.index;
-      tag_request.key         <= entry_fields.key;
-      tag_request.index       <= entry_fields.index;
-      tag_request.protocol    <= entry_fields.protocol;
-      tag_request.encap       <= entry_fields.encap;
-      tag_request.frame_class <= entry_fields.frame_class;
+    // a datagram that is not session data is a class 6 exception frame
+    if (state == HANDOFF && handoff_arrived && handoff_whole) begin
+      packet_offset <= handoff_held.start_offset;
+      if (handoff_held.session) begin
+        frame_class             <= handoff_held.tag.frame_class;
+        encap                   <= handoff_held.tag.encap;
+        protocol                <= handoff_held.tag.protocol;
+        index                   <= handoff_held.tag.index;
+        tag_request             <= handoff_held.tag;
+      end else begin
+        frame_class             <= CLASS_FRAGMENT;
+        encap                   <= ENCAP_NONE;
+        protocol                <= PROTO_NONE;
+        index                   <= 16'd0;
+        tag_request.frame_class <= CLASS_FRAGMENT;
+        tag_request.encap       <= ENCAP_NONE;
+        tag_request.protocol    <= PROTO_NONE;
+        tag_request.index       <= 16'd0;
+        tag_request.key         <= 96'd0;
+      end
     end
 
     if (state == GRANT && grant_valid) begin
@@ -836,50 +711,84 @@ module parser_store
     end
 
     if (complete) begin
-      end_report.queue      <= queue;
-      end_report.seq        <= seq;
-      end_report.first_cell <= (stored_length == 11'd0) ? cell_t'(0) : first_cell;
-      end_report.length     <= stored_length;
+      end_report.queue        <= queue;
+      end_report.seq          <= seq;
+      end_report.first_cell   <= (chain_cells == 6'd0) ? cell_t'(0) : first_cell;
+      end_report.length       <= stored_length;
       end_report.start_offset <= '0;
-      end_report.chain_cells  <= cell_count(stored_length);
-      end_report.bad        <= finish_bad || noticed || notice_match || no_cell || !done;
+      end_report.chain_cells  <= chain_cells;
+      end_report.bad          <= finish_bad || noticed || notice_match || no_cell || !done;
+
+      segment.entry      <= entry;
+      segment.first_cell <= (chain_cells == 6'd0) ? cell_t'(0) : first_cell;
+      segment.last_cell  <= (chain_cells == 6'd0) ? cell_t'(0) : current_cell;
+      segment.count      <= chain_cells;
+      segment.bad        <= fragment_bad;
+      segment.limit      <= limit_hit;
     end
 
     if (state == TAG_WORD) begin
-      end_report.queue      <= queue;
-      end_report.seq        <= seq;
-      end_report.first_cell <= first_cell;
-      end_report.length     <= stored_length;
-      end_report.start_offset <= '0;
-      end_report.chain_cells  <= cell_count(stored_length);
-      end_report.bad        <= noticed || notice_match;
+      end_report.queue        <= queue;
+      end_report.seq          <= seq;
+      end_report.first_cell   <= first_cell;
+      end_report.length       <= stored_length;
+      end_report.start_offset <= packet_offset;
+      end_report.chain_cells  <= chain_cells;
+      end_report.bad          <= noticed || notice_match;
     end
 
-    // chain frees
-    if (expire_start) begin
-      free_request.first_cell <= expire_chain.first_cell;
-      free_request.count      <= expire_chain.cells;
-    end else if (start_pop && start_action == ACT_DROP) begin
-      free_request.first_cell <= start_chain.first_cell;
-      free_request.count      <= start_chain.cells;
-    end else if ((complete && reassembly) || (state == GRANT && grant_valid && datagram)) begin
-      free_request.first_cell <= first_cell;
-      free_request.count      <= chain_cells;
-    end else if (state == ANSWER && end_answer_valid) begin
-      free_request.first_cell <= first_cell;
-      free_request.count      <= datagram ? chain_cells : cell_count(stored_length);
-    end
+    // every free is a whole chain with the count of its cells
+    free_request.first_cell <= first_cell;
+    free_request.count      <= chain_cells;
 
     if (emit && need_cell && !chain_empty) begin
       link_cell <= current_cell;
       link_next <= alloc_cell;
     end
-
-    // open reassemblies
-    if (start_pop && start_action == ACT_OPEN)
-      first_fields[start_entry] <= {start_class, start_encap, start_protocol, start_index, start_key};
-    if (complete && reassembly && !fragment_bad)
-      chain[entry] <= saved_chain;
   end
+
+`ifndef SYNTHESIS
+  // The counts check that a segment is stored only for a record of the unit's STORE answer, that
+  // it is reported exactly once before the next record, and that every hand-off has one result.
+  int segments_popped;
+  int segments_reported;
+  int handoffs;
+  int results;
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      segments_popped   <= 0;
+      segments_reported <= 0;
+      handoffs          <= 0;
+      results           <= 0;
+    end else begin
+      if (start_pop) begin
+        assert (segments_reported == segments_popped && results == handoffs)
+          else $error("parser %0d: a record taken before the segment report or the datagram result of the last", PORT);
+      end
+      if (segment_valid && segment_ready)
+        assert (segments_reported < segments_popped && state == SEGMENT)
+          else $error("parser %0d: a second segment report for one segment", PORT);
+      if (result_valid)
+        assert (results < handoffs) else $error("parser %0d: a datagram result without a hand-off", PORT);
+      if (result_refused)
+        assert (result_valid) else $error("parser %0d: result_refused without result_valid", PORT);
+      if (handoff_arrived)
+        assert (state == HANDOFF) else $error("parser %0d: a segment answer without a segment report", PORT);
+      if (cell_take)
+        assert (9'(held) + 9'(chain_cells) + 9'd1 <= 9'(limit))
+          else $error("parser %0d: a segment cell beyond the cell limit", PORT);
+      if (write_valid && write.data[71:69] != 3'd0)
+        assert (0) else $error("parser %0d: sideband bits 71:69 set", PORT);
+      if (emit && segment_record && more && final_word)
+        assert (word_bytes == 4'd8) else $error("parser %0d: a segment with MF set ends inside a word", PORT);
+
+      segments_popped   <= segments_popped + int'(start_pop && start_segment);
+      segments_reported <= segments_reported + int'(segment_valid && segment_ready);
+      handoffs          <= handoffs + int'(state == HANDOFF && handoff_arrived && handoff_whole);
+      results           <= results + int'(result_valid);
+    end
+  end
+`endif
 
 endmodule
