@@ -45,8 +45,21 @@ module parser_tb;
   logic          free_ready = 1'b0;
   logic [15:0]   events;
   logic          enable = 1'b1;
-  logic [6:0]    reassembly_events;
   logic          reassembly_request;
+  fragment_request_t fragment_request;
+  logic          fragment_request_valid;
+  logic          fragment_request_ready = 1'b0;
+  fragment_answer_t fragment_answer = '0;
+  logic          fragment_answer_valid = 1'b0;
+  segment_report_t segment;
+  logic          segment_valid;
+  logic          segment_ready = 1'b0;
+  handoff_t      handoff = '0;
+  logic          handoff_complete = 1'b0;
+  logic          segment_answer_valid = 1'b0;
+  logic          result_valid;
+  logic          result_refused;
+  logic [7:0]    held_cells = '0;
   logic [10:0]   max_frame_length = 11'd1600;
   logic [6:0]    reassembly_cell_limit = 7'(REASSEMBLY_CELL_LIMIT_MAX);
   logic          l2tpv3_enable = 1'b0;
@@ -64,7 +77,10 @@ module parser_tb;
     .write, .write_valid, .write_ready, .alloc_cell, .alloc_valid, .alloc_take,
     .link_cell, .link_next, .link_valid,
     .free_request, .free_valid, .free_ready,
-    .events, .reassembly_events, .reassembly_request
+    .fragment_request, .fragment_request_valid, .fragment_request_ready, .fragment_answer, .fragment_answer_valid,
+    .segment, .segment_valid, .segment_ready, .handoff, .handoff_complete, .segment_answer_valid,
+    .result_valid, .result_refused, .held_cells,
+    .events, .reassembly_request
   );
 
   // frames and what each should do
@@ -1039,14 +1055,320 @@ module parser_tb;
       for (int b = 0; b < 16; b++)
         if (events[b])
           seen_count[b]++;
-      for (int b = 0; b < 7; b++)
-        if (reassembly_events[b])
-          seen_reassembly[b]++;
     end
   end
 
   int seen_reassembly [7];
   int expected_reassembly [7];
+
+  // Stand-in for the reassembly unit at one parser's slice of its ports, after the rules of the
+  // unit: 32 entries (four of this port's own and 16 shared), overlap, end and length checks,
+  // completion with the links between segments in offset order, drops that free the reported
+  // segments, a pending segment freed at its report, and the 36-tick timer from the opening. Outside
+  // the fragment cases every fragment is answered WHOLE, as by a unit with no free entry.
+  class unit_segment_t;
+    int    offset;
+    int    length;
+    bit    reported;
+    cell_t first_cell;
+    cell_t last_cell;
+    int    count;
+  endclass
+
+  class unit_entry_t;
+    int            state;
+    logic [80:0]   key;
+    int            ticks;
+    int            opened;
+    bit            expired;
+    unit_segment_t segments [$];
+    bit            have_first;
+    bit            session;
+    int            start_offset;
+    int            header_bytes;
+    tag_request_t  tag;
+    int            total = -1;
+    int            held;
+  endclass
+
+  localparam int UNIT_FREE = 0;
+  localparam int UNIT_OPEN = 1;
+  localparam int UNIT_DROPPED = 2;
+
+  unit_entry_t       unit_entries [REASSEMBLY_ENTRIES];
+  int                unit_tick_count;
+  int                unit_held;
+  int                unit_answer_wait = -1;
+  fragment_request_t unit_request;
+  int                unit_segment_wait = -1;
+  segment_report_t   unit_report;
+  unit_segment_t     unit_stored [$];
+  int                unit_handoffs;
+  int                unit_results;
+
+  initial
+    foreach (unit_entries[e])
+      unit_entries[e] = new;
+
+  function automatic void unit_free_chain(cell_t first_cell, int count);
+    cell_t cell_number = first_cell;
+    for (int k = 0; k < count; k++) begin
+      release_cell(null, cell_number);
+      cell_number = links[cell_number];
+    end
+  endfunction
+
+  // the reported segments of a dropped entry are linked in offset order and freed as one chain
+  function automatic void unit_drop(int e, int cause);
+    unit_entry_t entry = unit_entries[e];
+    unit_segment_t reported [$];
+    int count = 0;
+    foreach (entry.segments[k])
+      if (entry.segments[k].reported && entry.segments[k].count != 0)
+        reported.push_back(entry.segments[k]);
+    reported.sort() with (item.offset);
+    foreach (reported[k]) begin
+      if (k != 0)
+        links[reported[k - 1].last_cell] = reported[k].first_cell;
+      count += reported[k].count;
+    end
+    if (count != 0) begin
+      reassembly_frees.push_back(count);
+      unit_free_chain(reported[0].first_cell, count);
+    end
+    unit_held -= entry.held;
+    entry.held = 0;
+    entry.state = UNIT_DROPPED;
+    seen_reassembly[RE_DROP]++;
+    if (cause >= 0)
+      seen_reassembly[cause]++;
+  endfunction
+
+  function automatic int unit_pick_entry();
+    for (int e = 4 * PORT; e < 4 * PORT + 4; e++)
+      if (unit_entries[e].state == UNIT_FREE) return e;
+    for (int e = 16; e < REASSEMBLY_ENTRIES; e++)
+      if (unit_entries[e].state == UNIT_FREE) return e;
+    for (int pass = 0; pass < 2; pass++)
+      for (int e = 0; e < REASSEMBLY_ENTRIES; e++)
+        if ((pass == 0) == (e / 4 == PORT) && (pass == 1 || e < 16) && unit_entries[e].state == UNIT_DROPPED) begin
+          automatic bit pending = 1'b0;
+          foreach (unit_entries[e].segments[k])
+            if (!unit_entries[e].segments[k].reported) pending = 1'b1;
+          if (!pending) return e;
+        end
+    return -1;
+  endfunction
+
+  function automatic fragment_answer_t unit_decide(fragment_request_t r);
+    fragment_answer_t answer = '{entry: '0, action: FRAGMENT_WHOLE};
+    unit_entry_t entry;
+    int hit = -1;
+    int start = 8 * int'(r.offset);
+    int stop = start + int'(r.payload_length);
+    bit overlap = 1'b0;
+    int header = -1;
+    unit_segment_t added;
+
+    if (!reassembly_phase)
+      return answer;
+    foreach (unit_entries[e])
+      if (unit_entries[e].state != UNIT_FREE && unit_entries[e].key == r.key)
+        hit = e;
+    if (hit < 0) begin
+      hit = unit_pick_entry();
+      if (hit < 0)
+        return answer;
+      unit_entries[hit] = new;
+      unit_entries[hit].state = UNIT_OPEN;
+      unit_entries[hit].key = r.key;
+      unit_entries[hit].opened = table_cycle;
+      opened_entry = hit;
+    end
+    entry = unit_entries[hit];
+    answer.entry = entry_t'(hit);
+    seen_reassembly[RE_FRAGMENT]++;
+    if (entry.state == UNIT_DROPPED) begin
+      answer.action = FRAGMENT_DISCARD;
+      return answer;
+    end
+
+    foreach (entry.segments[k])
+      if (start < entry.segments[k].offset + entry.segments[k].length && entry.segments[k].offset < stop)
+        overlap = 1'b1;
+    if (entry.segments.size() == REASSEMBLY_SEGMENTS)
+      overlap = 1'b1;
+    if (!r.more && entry.total >= 0 && entry.total != stop)
+      overlap = 1'b1;
+    if (entry.total >= 0 && stop > entry.total)
+      overlap = 1'b1;
+    if (!r.more)
+      foreach (entry.segments[k])
+        if (entry.segments[k].offset + entry.segments[k].length > stop)
+          overlap = 1'b1;
+    if (r.more && r.payload_length % 8 != 0)
+      overlap = 1'b1;
+    if (overlap) begin
+      unit_drop(hit, RE_ORDER);
+      answer.action = FRAGMENT_DISCARD;
+      return answer;
+    end
+
+    if (entry.have_first)
+      header = entry.header_bytes;
+    if (start == 0)
+      header = int'(r.header_bytes);
+    if (header >= 0 && (entry.total >= 0 || !r.more)
+        && header + (r.more ? entry.total : stop) + 4 > int'(max_frame_length)) begin
+      unit_drop(hit, RE_LIMIT);
+      answer.action = FRAGMENT_DISCARD;
+      return answer;
+    end
+
+    added = new;
+    added.offset = start;
+    added.length = int'(r.payload_length);
+    entry.segments.push_back(added);
+    unit_stored.push_back(added);
+    if (start == 0) begin
+      entry.have_first = 1'b1;
+      entry.session = r.session;
+      entry.start_offset = int'(r.start_offset);
+      entry.header_bytes = int'(r.header_bytes);
+      entry.tag = r.tag;
+    end
+    if (!r.more)
+      entry.total = stop;
+    answer.action = FRAGMENT_STORE;
+    return answer;
+  endfunction
+
+  // the answer to a segment report: 1 when the datagram is complete and handed to the parser
+  function automatic bit unit_report_segment(segment_report_t r, output handoff_t given);
+    unit_entry_t entry = unit_entries[r.entry];
+    unit_segment_t stored = unit_stored.pop_front();
+    unit_segment_t ordered [$];
+    int covered = 0;
+    int count = 0;
+
+    given = handoff_t'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
+    stored.reported = 1'b1;
+    stored.first_cell = r.first_cell;
+    stored.last_cell = r.last_cell;
+    stored.count = int'(r.count);
+    if (entry.state != UNIT_OPEN || r.bad) begin
+      if (r.count != 0) begin
+        reassembly_frees.push_back(int'(r.count));
+        unit_free_chain(r.first_cell, int'(r.count));
+      end
+      stored.count = 0;
+      if (entry.state == UNIT_OPEN)
+        unit_drop(int'(r.entry), r.limit ? RE_LIMIT : -1);
+      else if (entry.expired)
+        seen_reassembly[RE_EXPIRED]++;
+      return 1'b0;
+    end
+
+    unit_held += int'(r.count);
+    entry.held += int'(r.count);
+    if (!entry.have_first || entry.total < 0)
+      return 1'b0;
+    ordered = entry.segments;
+    ordered.sort() with (item.offset);
+    foreach (ordered[k]) begin
+      if (!ordered[k].reported || ordered[k].offset != covered)
+        return 1'b0;
+      covered += ordered[k].length;
+    end
+    if (covered != entry.total)
+      return 1'b0;
+
+    foreach (ordered[k]) begin
+      if (k != 0)
+        links[ordered[k - 1].last_cell] = ordered[k].first_cell;
+      count += ordered[k].count;
+    end
+    given.tag = entry.tag;
+    given.session = entry.session;
+    given.start_offset = start_offset_t'(entry.start_offset);
+    given.chain_cells = chain_cells_t'(count);
+    given.length = length_t'(entry.session ? 8 + entry.total - entry.start_offset
+                                           : 8 + entry.header_bytes + entry.total);
+    given.first_cell = ordered[0].first_cell;
+    unit_held -= entry.held;
+    entry.state = UNIT_FREE;
+    unit_handoffs++;
+    return 1'b1;
+  endfunction
+
+  always @(posedge core_clk) begin
+    fragment_answer_valid <= 1'b0;
+    fragment_answer       <= fragment_answer_t'($urandom);
+    segment_answer_valid  <= 1'b0;
+    handoff_complete      <= 1'($urandom);
+    handoff               <= handoff_t'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
+
+    if (!core_reset) begin
+      // timer ticks from the opening, and an entry ends when its timer has run out and no segment is pending
+      unit_tick_count = (unit_tick_count + 1) % 256;
+      foreach (unit_entries[e]) begin
+        automatic unit_entry_t entry = unit_entries[e];
+        automatic bit pending = 1'b0;
+        foreach (entry.segments[k])
+          if (!entry.segments[k].reported) pending = 1'b1;
+        if (entry.state != UNIT_FREE && unit_tick_count == 0 && entry.ticks < 36) begin
+          entry.ticks++;
+          if (entry.ticks == 36 && entry.state == UNIT_OPEN) begin
+            expiry_cycle[e] = table_cycle;
+            timer_delays.push_back(table_cycle - entry.opened);
+            entry.expired = pending;
+            seen_reassembly[RE_TIMEOUT]++;
+            unit_drop(e, -1);
+          end
+        end
+        if (entry.state == UNIT_DROPPED && entry.ticks >= 36 && !pending)
+          entry.state = UNIT_FREE;
+      end
+
+      if (fragment_request_valid && fragment_request_ready) begin
+        unit_request = fragment_request;
+        unit_answer_wait = pick(1, 6);
+      end else if (unit_answer_wait == 0) begin
+        unit_answer_wait = -1;
+        fragment_answer_valid <= 1'b1;
+        fragment_answer       <= unit_decide(unit_request);
+      end else if (unit_answer_wait > 0) begin
+        unit_answer_wait--;
+      end
+
+      if (segment_valid && segment_ready) begin
+        unit_report = segment;
+        unit_segment_wait = pick(1, 6);
+      end else if (unit_segment_wait == 0) begin
+        automatic handoff_t given;
+        unit_segment_wait = -1;
+        segment_answer_valid <= 1'b1;
+        handoff_complete     <= unit_report_segment(unit_report, given);
+        handoff              <= given;
+      end else if (unit_segment_wait > 0) begin
+        unit_segment_wait--;
+      end
+
+      if (result_valid) begin
+        unit_results++;
+        if (unit_results > unit_handoffs)
+          fail(null, "datagram result without a hand-off");
+        if (result_refused)
+          seen_reassembly[RE_DROP]++;
+        else
+          seen_reassembly[RE_REASSEMBLED]++;
+      end
+    end
+
+    fragment_request_ready <= unit_answer_wait < 0 && pick(1, 100) <= 70;
+    segment_ready          <= unit_segment_wait < 0 && pick(1, 100) <= 70;
+    held_cells             <= 8'(unit_held);
+  end
 
   // dropped frames are checked by the absence of their tag request
   function automatic void settle_drops(frame_t stream [$]);
@@ -1303,27 +1625,15 @@ module parser_tb;
 
   int timer_delays [$];
   logic [3:0] store_state_seen;
-  int cycle_count;
-  int open_cycle [4];
-  logic [3:0] expire_seen;
 
   always @(posedge core_clk) begin
-    if ($test$plusargs("trace") && dut.reassemblies.action != ACT_NONE)
-      $display("%0t decide %s entry %0d", $time, dut.reassemblies.action.name(), dut.reassemblies.entry);
+    if ($test$plusargs("trace") && fragment_answer_valid)
+      $display("%0t answer %0d entry %0d", $time, fragment_answer.action, fragment_answer.entry);
     if ($test$plusargs("trace") && dut.store.state != store_state_seen)
       $display("%0t store %s", $time, dut.store.state.name());
     store_state_seen <= dut.store.state;
     if ($test$plusargs("trace") && free_valid && free_ready)
       $display("%0t free %0d+%0d", $time, free_request.first_cell, free_request.count);
-    if ($test$plusargs("trace") && reassembly_events != 0)
-      $display("%0t reassembly events %b", $time, reassembly_events);
-    cycle_count++;
-    if (dut.reassemblies.action == ACT_OPEN)
-      open_cycle[dut.reassemblies.entry] = cycle_count;
-    for (int e = 0; e < 4; e++)
-      if (dut.reassemblies.expire_request[e] && !expire_seen[e])
-        timer_delays.push_back(cycle_count - open_cycle[e]);
-    expire_seen <= dut.reassemblies.expire_request;
   end
 
   function automatic datagram_t make_datagram(int payload, bit with_length = 1'b0, bit with_sequence = 1'b0,
@@ -1441,23 +1751,18 @@ module parser_tb;
     expected_reassembly[RE_DROP]    += drops;
   endfunction
 
-  // decision and expiry cycles of the reassembly table, and the most reassembly cells held
+  // decision and expiry cycles of the reassembly unit, and the most reassembly cells held
   int table_cycle;
   int decide_cycle;
-  int expiry_cycle [4];
+  int expiry_cycle [REASSEMBLY_ENTRIES];
   int opened_entry;
   int cells_held_peak;
 
   always @(posedge core_clk) begin
-    if (dut.reassemblies.decide)
+    if (fragment_request_valid && fragment_request_ready)
       decide_cycle = table_cycle;
-    for (int e = 0; e < 4; e++)
-      if (dut.reassemblies.expiring[e] && int'(dut.reassemblies.state[e]) == 1)
-        expiry_cycle[e] = table_cycle;
-    if (dut.reassemblies.action == ACT_OPEN)
-      opened_entry = int'(dut.reassemblies.entry);
-    if (int'(dut.store.cells_held) > cells_held_peak)
-      cells_held_peak = int'(dut.store.cells_held);
+    if (int'(held_cells) > cells_held_peak)
+      cells_held_peak = int'(held_cells);
     table_cycle++;
   end
 
@@ -1533,9 +1838,9 @@ module parser_tb;
     wait_idle(10000);
     entry = opened_entry;
     frees = reassembly_frees.size();
-    while (dut.reassemblies.timer[entry] != 6'd35)
+    while (unit_entries[entry].ticks != 35)
       @(negedge core_clk);
-    ahead = (256 - int'(dut.reassemblies.tick_count)) % 256 + 1;
+    ahead = (256 - unit_tick_count) % 256 + 1;
     expiry = table_cycle + ahead;
     expiry_cycle[entry] = -1;
     repeat (ahead + shift - latency) @(negedge core_clk);

@@ -11,7 +11,7 @@ reorder_SOURCES := $(PKG) rtl/window/reorder_table.sv rtl/window/reorder_entry_r
   rtl/tagger/reorder_tagger.sv rtl/window/reorder_windows.sv rtl/window/reorder.sv tb/unit/reorder_tb.sv
 reorder_FLAGS   := --timescale 1ns/1ps
 
-parser_SOURCES := $(PKG) rtl/parser/parser_fifo.sv rtl/parser/parser_store.sv rtl/parser/reassembly.sv rtl/parser/parser.sv \
+parser_SOURCES := $(PKG) rtl/parser/parser_fifo.sv rtl/parser/parser_store.sv rtl/parser/parser.sv \
   tb/unit/parser_tb.sv
 parser_FLAGS   := --timescale 1ns/1ps
 
