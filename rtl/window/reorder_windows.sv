@@ -113,6 +113,8 @@ module reorder_windows
   logic        rel_forced_drop;
   cell_t       rel_first;
   length_t     rel_length;
+  start_offset_t rel_start;
+  chain_cells_t  rel_cells;
   logic        rel_corrected;
   logic        rel_owned;
 
@@ -122,6 +124,8 @@ module reorder_windows
   logic [1:0]  out_kind;
   cell_t       out_first;
   length_t     out_length;
+  start_offset_t out_start;
+  chain_cells_t  out_cells;
   logic        out_corrected;
   logic        out_owned;
   logic        out_chain;
@@ -226,6 +230,8 @@ module reorder_windows
   logic [1:0]  m1_code;
   cell_t       m1_first;
   length_t     m1_length;
+  start_offset_t m1_start;
+  chain_cells_t  m1_cells;
   logic [1:0]  m1_parser;
   seq_t        m1_head;
 
@@ -254,6 +260,8 @@ module reorder_windows
     end
     m1_first  <= end_report[end_chosen].first_cell;
     m1_length <= end_report[end_chosen].length;
+    m1_start  <= end_report[end_chosen].start_offset;
+    m1_cells  <= end_report[end_chosen].chain_cells;
   end
 
   reorder_table #(.WIDTH(16)) head_marks (
@@ -273,6 +281,8 @@ module reorder_windows
   logic [1:0]  m2_code;
   cell_t       m2_first;
   length_t     m2_length;
+  start_offset_t m2_start;
+  chain_cells_t  m2_cells;
   logic [1:0]  m2_parser;
   seq_t        m2_head;
   seq_t        m2_offset;
@@ -292,6 +302,8 @@ module reorder_windows
     m2_code   <= m1_code;
     m2_first  <= m1_first;
     m2_length <= m1_length;
+    m2_start  <= m1_start;
+    m2_cells  <= m1_cells;
     m2_parser <= m1_parser;
     m2_head   <= m1_head;
   end
@@ -309,6 +321,8 @@ module reorder_windows
   logic [1:0]  m3_code;
   cell_t       m3_first;
   length_t     m3_length;
+  start_offset_t m3_start;
+  chain_cells_t  m3_cells;
   logic [1:0]  m3_parser;
   logic        m3_live2;
   logic        m3_hit_release;
@@ -326,6 +340,8 @@ module reorder_windows
     m3_code    <= m2_code;
     m3_first   <= m2_first;
     m3_length  <= m2_length;
+    m3_start   <= m2_start;
+    m3_cells   <= m2_cells;
     m3_parser  <= m2_parser;
     m3_live2   <= m2_live;
   end
@@ -389,6 +405,8 @@ module reorder_windows
   logic [7:0]  ram_stamp;
   cell_t       ram_first;
   length_t     ram_length;
+  start_offset_t ram_start;
+  chain_cells_t  ram_cells;
   logic [13:0] reserve_address;
   logic        write_verdict;
   logic        write_end;
@@ -449,6 +467,24 @@ module reorder_windows
     .write_data    (m3_length),
     .read_address  (read_address),
     .read_data     (ram_length)
+  );
+
+  reorder_entry_ram #(.WIDTH(6)) start_ram (
+    .clk           (clk),
+    .write         (write_end),
+    .write_address (m3_address),
+    .write_data    (m3_start),
+    .read_address  (read_address),
+    .read_data     (ram_start)
+  );
+
+  reorder_entry_ram #(.WIDTH(6)) cells_ram (
+    .clk           (clk),
+    .write         (write_end),
+    .write_address (m3_address),
+    .write_data    (m3_cells),
+    .read_address  (read_address),
+    .read_data     (ram_cells)
   );
 
   // arbiter
@@ -769,6 +805,8 @@ module reorder_windows
   logic        b_forward_corrected;
   cell_t       b_forward_first;
   length_t     b_forward_length;
+  start_offset_t b_forward_start;
+  chain_cells_t  b_forward_cells;
 
   // a, read
   assign pick_pop     = !a_live && pick_ready && !hold;
@@ -838,6 +876,8 @@ module reorder_windows
     b_forward_corrected <= m3_code == VERDICT_CORRECTED;
     b_forward_first     <= m3_first;
     b_forward_length    <= m3_length;
+    b_forward_start     <= m3_start;
+    b_forward_cells     <= m3_cells;
   end
 
   // b, decision; the first-level terms and the next-state bits are kept, so
@@ -903,6 +943,8 @@ module reorder_windows
     rel_forced_drop  <= b_forced_drop;
     rel_first        <= b_forward_end ? b_forward_first : ram_first;
     rel_length       <= b_forward_end ? b_forward_length : ram_length;
+    rel_start        <= b_forward_end ? b_forward_start : ram_start;
+    rel_cells        <= b_forward_end ? b_forward_cells : ram_cells;
     rel_corrected    <= b_forward_verdict ? b_forward_corrected : ram_verdict[2];
     rel_owned        <= b_forward_end || ram_end != 2'b00;
 
@@ -1603,7 +1645,7 @@ module reorder_windows
       out_chain <= 1'b0;
     end else begin
       out_valid <= rel_valid;
-      out_chain <= rel_valid && rel_length != '0;
+      out_chain <= rel_valid && rel_cells != '0;
     end
 
   always_ff @(posedge clk) begin
@@ -1613,6 +1655,8 @@ module reorder_windows
                       !rel_ready && (rel_dropped || rel_forced_drop)};
     out_first     <= rel_first;
     out_length    <= rel_length;
+    out_start     <= rel_start;
+    out_cells     <= rel_cells;
     out_corrected <= rel_corrected;
     out_owned     <= rel_owned;
     out_map       <= map_b_read;
@@ -1628,7 +1672,7 @@ module reorder_windows
 
   assign fence_live = out_map.fence_active && (out_map.fence_checking || port_short[out_map.fence_port]);
   assign free_push  = out_chain && (out_kind == KIND_READY ? fence_live : out_owned);
-  assign free_data  = {cell_count(out_length), out_first};
+  assign free_data  = {out_cells, out_first};
 
   // the push is registered, so the fence compare does not reach the block ram
 
@@ -1667,8 +1711,8 @@ module reorder_windows
     descriptor.epoch      <= out_map.epoch;
     descriptor.corrected  <= out_corrected;
     descriptor.length     <= out_length;
-    descriptor.start_offset <= '0;
-    descriptor.chain_cells  <= cell_count(out_length);
+    descriptor.start_offset <= out_start;
+    descriptor.chain_cells  <= out_cells;
     descriptor.first_cell <= out_first;
     descriptor.queue      <= out_queue;
     descriptor.seq        <= out_seq;

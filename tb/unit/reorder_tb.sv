@@ -86,6 +86,8 @@ module reorder_tb;
   bit          f_end_bad    [MAX_FRAMES];
   int          f_first      [MAX_FRAMES];
   int          f_length     [MAX_FRAMES];
+  int          f_offset     [MAX_FRAMES];
+  int          f_cells      [MAX_FRAMES];
   longint      f_grant      [MAX_FRAMES];
   longint      f_verdict_due[MAX_FRAMES];
   longint      f_end_due    [MAX_FRAMES];
@@ -238,13 +240,24 @@ module reorder_tb;
     return $urandom_range(99) < percent;
   endfunction
 
-  // a frame takes its cells when its tag is requested, so a grant never waits
+  // A frame takes its cells when its tag is requested, so a grant never waits.
+  // Some chains hold more cells than their length needs and start at an offset,
+  // as a reassembled datagram does. Both follow from the first cell, so the
+  // random sequence of the cases is unchanged.
   function automatic int take_chain(input int length);
     int first;
+    int count;
     first = first_free.pop_front();
-    cells_free -= cells_of(length);
-    chain_count[first] = cells_of(length);
+    count = cells_of(length);
+    if (length != 0 && first % 4 == 3)
+      count += 1 + first % 3;
+    cells_free -= count;
+    chain_count[first] = count;
     return first;
+  endfunction
+
+  function automatic int offset_of(input int first);
+    return first % 2 == 1 ? (first * 7) % 64 : 0;
   endfunction
 
   task automatic free_chain(input int first, input int count, input string who);
@@ -395,7 +408,8 @@ module reorder_tb;
         tb_descriptors++;
         if (f_kind[frame] != KIND_READY || f_release_at[frame] != cycle - 1)
           fail($sformatf("descriptor for queue %0d seq %0d without a ready release", descriptor.queue, descriptor.seq));
-        if (int'(descriptor.first_cell) != f_first[frame] || int'(descriptor.length) != f_length[frame])
+        if (int'(descriptor.first_cell) != f_first[frame] || int'(descriptor.length) != f_length[frame]
+            || int'(descriptor.start_offset) != f_offset[frame] || int'(descriptor.chain_cells) != f_cells[frame])
           fail($sformatf("descriptor for queue %0d seq %0d carries the wrong chain", descriptor.queue, descriptor.seq));
         if (descriptor.corrected != (f_verdict[frame] == 2))
           fail("corrected flag wrong");
@@ -435,7 +449,7 @@ module reorder_tb;
         requesting[p] = 1'b0;
         if (grant.refused) begin
           tb_refused++;
-          cells_free += cells_of(current[p].length);
+          cells_free += chain_count[pending_first[p]];
           first_free.push_back(pending_first[p]);
           chain_owner[pending_first[p]] = NOT_YET;
         end else
@@ -491,7 +505,7 @@ module reorder_tb;
         checked[w]++;
         if (port_epoch[w].pop_front() != tb_epoch[f_queue[frame]]) begin
           resolve(frame, "stale epoch");
-          free_chain(f_first[frame], cells_of(f_length[frame]), "framer");
+          free_chain(f_first[frame], f_cells[frame], "framer");
         end else begin
           passed[w]++;
           mac_queue[w].push_back(frame);
@@ -509,7 +523,7 @@ module reorder_tb;
           sent_any[f_queue[frame]] = 1'b1;
           last_sent[f_queue[frame]] = f_seq[frame];
           resolve(frame, "sent");
-          free_chain(f_first[frame], cells_of(f_length[frame]), "framer");
+          free_chain(f_first[frame], f_cells[frame], "framer");
           mac_left[w] = $urandom_range(2, 12);
         end
       end
@@ -526,6 +540,8 @@ module reorder_tb;
     f_index[frame]      = current[parser].index;
     f_first[frame]      = pending_first[parser];
     f_length[frame]     = current[parser].length;
+    f_offset[frame]     = offset_of(pending_first[parser]);
+    f_cells[frame]      = chain_count[pending_first[parser]];
     f_grant[frame]      = cycle;
     f_verdict_at[frame] = f_exception[frame] ? cycle - 10 : NOT_YET;
     f_end_at[frame]     = NOT_YET;
@@ -666,7 +682,7 @@ module reorder_tb;
   // the window passes a chain of cells to the free list; a chain of no cells
   // is freed at once
   task automatic owe_chain(input int frame);
-    if (cells_of(f_length[frame]) == 0)
+    if (f_cells[frame] == 0)
       free_chain(f_first[frame], 0, "window");
     else
       window_owed++;
@@ -845,7 +861,7 @@ module reorder_tb;
     f_accepted[frame] = accepted;
     if (!accepted) begin
       tb_stale++;
-      free_chain(f_first[frame], cells_of(f_length[frame]), "parser");
+      free_chain(f_first[frame], f_cells[frame], "parser");
     end
   endtask
 
@@ -895,6 +911,8 @@ module reorder_tb;
           end_presented[p] = frame;
           end_report[p].bad        <= f_end_bad[frame];
           end_report[p].length     <= 11'(f_length[frame]);
+          end_report[p].start_offset <= 6'(f_offset[frame]);
+          end_report[p].chain_cells  <= 6'(f_cells[frame]);
           end_report[p].first_cell <= 11'(f_first[frame]);
           end_report[p].queue      <= 8'(f_queue[frame]);
           end_report[p].seq        <= 16'(f_seq[frame]);
