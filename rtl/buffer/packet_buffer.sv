@@ -15,6 +15,10 @@ module packet_buffer
   input  cell_t [3:0]           link_cell,
   input  cell_t [3:0]           link_next,
   input  logic [3:0]            link_valid,
+  input  cell_t                 reassembly_link_cell,
+  input  cell_t                 reassembly_link_next,
+  input  logic                  reassembly_link_valid,
+  output logic                  reassembly_link_ready,
 
   input  logic [3:0][13:0]      read_addr,
   input  logic [3:0]            read_valid,
@@ -23,9 +27,9 @@ module packet_buffer
   output cell_t                 read_link,
   output logic [3:0]            read_data_valid,
 
-  input  free_request_t [8:0]   free_request,
-  input  logic [8:0]            free_valid,
-  output logic [8:0]            free_ready,
+  input  free_request_t [9:0]   free_request,
+  input  logic [9:0]            free_valid,
+  output logic [9:0]            free_ready,
   output logic [11:0]           free_cells
 );
 
@@ -152,22 +156,37 @@ module packet_buffer
   logic        link_write;
   cell_t       link_write_cell;
   cell_t       link_write_next;
+  logic        reassembly_pending;
+  cell_t       reassembly_pending_cell;
+  cell_t       reassembly_pending_next;
+  logic        reassembly_take;
+
+  // The parsers' links are always taken and keep their turn every fourth cycle.
+  // The reassembly link is written in any turn that its parser leaves empty.
+  assign reassembly_link_ready = !reset_hold && !reassembly_pending;
+  assign reassembly_take       = reassembly_link_valid && reassembly_link_ready;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
-      link_pending <= '0;
-      link_pointer <= '0;
-      link_write   <= 1'b0;
+      link_pending       <= '0;
+      link_pointer       <= '0;
+      link_write         <= 1'b0;
+      reassembly_pending <= 1'b0;
     end else begin
       link_write <= 1'b0;
       if (link_pending[link_pointer]) begin
         link_write <= 1'b1;
         link_pending[link_pointer] <= 1'b0;
+      end else if (reassembly_pending) begin
+        link_write <= 1'b1;
+        reassembly_pending <= 1'b0;
       end
       link_pointer <= link_pointer + 2'd1;
       for (int port = 0; port < 4; port++)
         if (link_valid[port])
           link_pending[port] <= 1'b1;
+      if (reassembly_take)
+        reassembly_pending <= 1'b1;
     end
   end
 
@@ -178,8 +197,12 @@ module packet_buffer
         link_pending_next[port] <= link_next[port];
       end
     end
-    link_write_cell <= link_pending_cell[link_pointer];
-    link_write_next <= link_pending_next[link_pointer];
+    if (reassembly_take) begin
+      reassembly_pending_cell <= reassembly_link_cell;
+      reassembly_pending_next <= reassembly_link_next;
+    end
+    link_write_cell <= link_pending[link_pointer] ? link_pending_cell[link_pointer] : reassembly_pending_cell;
+    link_write_next <= link_pending[link_pointer] ? link_pending_next[link_pointer] : reassembly_pending_next;
   end
 
   always_ff @(posedge core_clk) begin
@@ -274,12 +297,12 @@ module packet_buffer
   end
 
   // free walk: one cell every second cycle
-  logic [8:0]    free_mask;
-  logic [8:0]    free_masked;
-  logic [8:0]    free_pick;
+  logic [9:0]    free_mask;
+  logic [9:0]    free_masked;
+  logic [9:0]    free_pick;
   logic          free_any;
-  logic [8:0]    slot_valid;
-  free_request_t slot_request [9];
+  logic [9:0]    slot_valid;
+  free_request_t slot_request [10];
   logic          held_valid;
   free_request_t held_request;
   free_request_t picked_request;
@@ -296,16 +319,16 @@ module packet_buffer
   // round robin by mask: slots at and above the last winner's successor first
   always_comb begin
     free_masked = slot_valid & free_mask;
-    free_pick   = (free_masked != 0) ? free_masked & (~free_masked + 9'd1)
-                                     : slot_valid & (~slot_valid + 9'd1);
+    free_pick   = (free_masked != 0) ? free_masked & (~free_masked + 10'd1)
+                                     : slot_valid & (~slot_valid + 10'd1);
     free_any    = slot_valid != 0;
     picked_request = '0;
-    for (int index = 0; index < 9; index++)
+    for (int index = 0; index < 10; index++)
       picked_request |= free_pick[index] ? slot_request[index] : '0;
   end
 
   always_ff @(posedge core_clk)
-    for (int index = 0; index < 9; index++)
+    for (int index = 0; index < 10; index++)
       if (free_valid[index] && !slot_valid[index])
         slot_request[index] <= free_request[index];
 
@@ -332,10 +355,11 @@ module packet_buffer
         slot_valid   <= (slot_valid & ~free_pick) | (free_valid & ~slot_valid);
         held_valid   <= 1'b1;
         held_request <= picked_request;
-        free_mask    <= ~((free_pick << 1) - 9'd1);
+        free_mask    <= ~((free_pick << 1) - 10'd1);
       end
+      // a walk waits for a taken reassembly link, which may belong to its chain
       if (!walking) begin
-        if (held_valid) begin
+        if (held_valid && !reassembly_pending) begin
           held_valid <= 1'b0;
           walking    <= held_request.count != 0;
           walk_cell  <= held_request.first_cell;
@@ -377,6 +401,32 @@ module packet_buffer
         assert (cell_out[push_cell]) else $error("cell %0d freed while free", push_cell);
         cell_out[push_cell] <= 1'b0;
       end
+    end
+  end
+
+  // no read or free walk follows a link that is taken but not yet written, and
+  // a reassembly link gets its turn within five cycles
+  logic [CELLS-1:0] link_unwritten;
+  logic [2:0]       reassembly_wait;
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      link_unwritten  <= '0;
+      reassembly_wait <= '0;
+    end else begin
+      if (link_write)
+        link_unwritten[link_write_cell] <= 1'b0;
+      for (int port = 0; port < 4; port++)
+        if (link_valid[port])
+          link_unwritten[link_cell[port]] <= 1'b1;
+      if (reassembly_take)
+        link_unwritten[reassembly_link_cell] <= 1'b1;
+      assert (read_stage == '0 || !link_unwritten[read_address_held[13:3]])
+        else $error("cell %0d read before its link was written", read_address_held[13:3]);
+      assert (!(walking && walk_wait && walk_left != 6'd1 && link_unwritten[walk_cell]))
+        else $error("cell %0d walked before its link was written", walk_cell);
+      reassembly_wait <= reassembly_pending ? reassembly_wait + 3'd1 : 3'd0;
+      assert (reassembly_wait < 3'd5) else $error("reassembly link waited more than five cycles");
     end
   end
 `endif

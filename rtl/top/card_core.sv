@@ -109,11 +109,25 @@ module card_core
   cell_t [3:0]         link_cell;
   cell_t [3:0]         link_next;
   logic [3:0]          link_valid;
+  cell_t               reassembly_link_cell;
+  cell_t               reassembly_link_next;
+  logic                reassembly_link_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                reassembly_link_ready;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  // free requests: parsers 0 to 3, framers 4 to 7, windows 8
-  free_request_t [8:0] free_request;
-  logic [8:0]          free_valid;
-  logic [8:0]          free_ready;
+  assign reassembly_link_cell  = '0;
+  assign reassembly_link_next  = '0;
+  assign reassembly_link_valid = 1'b0;
+  assign free_request[9]       = '0;
+  assign free_valid[9]         = 1'b0;
+
+  // free requests: parsers 0 to 3, framers 4 to 7, windows 8, reassembly 9
+  free_request_t [9:0] free_request;
+  logic [9:0]          free_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [9:0]          free_ready;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   logic [3:0][15:0] access_events;
 
@@ -367,6 +381,10 @@ module card_core
     .link_cell       (link_cell),
     .link_next       (link_next),
     .link_valid      (link_valid),
+    .reassembly_link_cell (reassembly_link_cell),
+    .reassembly_link_next (reassembly_link_next),
+    .reassembly_link_valid(reassembly_link_valid),
+    .reassembly_link_ready(reassembly_link_ready),
     .read_addr       (read_addr),
     .read_valid      (read_valid),
     .read_ready      (read_ready),
