@@ -348,9 +348,10 @@ package steer_pkg;
   localparam int CNT_REASSEMBLY_LIMIT_DROPS = 119;
   localparam int CNT_REASSEMBLY_DROPS       = 120;
   localparam int CNT_REASSEMBLY_EXPIRED_FRAGMENTS = 124;
-  // four full-size datagrams of 25 cells, as many as the table has entries
-  localparam int REASSEMBLY_CELL_LIMIT_MAX  = 100;
-  localparam int PORT_SHARE_RESET           = 320;
+  // four full-size datagrams of 32 cells, as many as a port's own entries, and
+  // the share that then fills the packet buffer budget exactly
+  localparam int REASSEMBLY_CELL_LIMIT_MAX  = 128;
+  localparam int PORT_SHARE_RESET           = 299;
 
   // bits of a parser's reassembly events
   localparam int RE_FRAGMENT    = 0;
