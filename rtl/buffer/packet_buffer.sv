@@ -160,10 +160,12 @@ module packet_buffer
   cell_t       reassembly_pending_cell;
   cell_t       reassembly_pending_next;
   logic        reassembly_take;
+  logic        reassembly_write;
 
   // The parsers' links are always taken and keep their turn every fourth cycle.
   // The reassembly link is written in any turn that its parser leaves empty.
-  assign reassembly_link_ready = !reset_hold && !reassembly_pending;
+  assign reassembly_write      = reassembly_pending && !link_pending[link_pointer];
+  assign reassembly_link_ready = !reset_hold && (!reassembly_pending || reassembly_write);
   assign reassembly_take       = reassembly_link_valid && reassembly_link_ready;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
@@ -425,7 +427,7 @@ module packet_buffer
         else $error("cell %0d read before its link was written", read_address_held[13:3]);
       assert (!(walking && walk_wait && walk_left != 6'd1 && link_unwritten[walk_cell]))
         else $error("cell %0d walked before its link was written", walk_cell);
-      reassembly_wait <= reassembly_pending ? reassembly_wait + 3'd1 : 3'd0;
+      reassembly_wait <= reassembly_pending && !reassembly_write ? reassembly_wait + 3'd1 : 3'd0;
       assert (reassembly_wait < 3'd5) else $error("reassembly link waited more than five cycles");
     end
   end
