@@ -112,22 +112,28 @@ module card_core
   cell_t               reassembly_link_cell;
   cell_t               reassembly_link_next;
   logic                reassembly_link_valid;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic                reassembly_link_ready;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign reassembly_link_cell  = '0;
-  assign reassembly_link_next  = '0;
-  assign reassembly_link_valid = 1'b0;
-  assign free_request[9]       = '0;
-  assign free_valid[9]         = 1'b0;
 
   // free requests: parsers 0 to 3, framers 4 to 7, windows 8, reassembly 9
   free_request_t [9:0] free_request;
   logic [9:0]          free_valid;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [9:0]          free_ready;
-  /* verilator lint_on UNUSEDSIGNAL */
+
+  // reassembly
+  fragment_request_t [3:0] fragment_request;
+  logic [3:0]              fragment_request_valid;
+  logic [3:0]              fragment_request_ready;
+  fragment_answer_t        fragment_answer;
+  logic [3:0]              fragment_answer_valid;
+  segment_report_t [3:0]   segment_report;
+  logic [3:0]              segment_report_valid;
+  logic [3:0]              segment_report_ready;
+  handoff_t                handoff;
+  logic                    handoff_complete;
+  logic [3:0]              segment_answer_valid;
+  logic [3:0]              result_valid;
+  logic [3:0]              result_refused;
+  logic [3:0][7:0]         held_cells;
 
   logic [3:0][15:0] access_events;
 
@@ -167,7 +173,6 @@ module card_core
   logic [3:0]       refused_events;
   logic [3:0][6:0]  reassembly_events;
   logic [3:0]       reassembly_request;
-  logic [6:0]       port_reassembly;
   logic [3:0]       stale_end_events;
   logic [7:0]       window_events;
   logic [7:0]       lookup_events;
@@ -259,8 +264,21 @@ module card_core
       .free_request      (free_request[p]),
       .free_valid        (free_valid[p]),
       .free_ready        (free_ready[p]),
+      .fragment_request  (fragment_request[p]),
+      .fragment_request_valid(fragment_request_valid[p]),
+      .fragment_request_ready(fragment_request_ready[p]),
+      .fragment_answer   (fragment_answer),
+      .fragment_answer_valid(fragment_answer_valid[p]),
+      .segment           (segment_report[p]),
+      .segment_valid     (segment_report_valid[p]),
+      .segment_ready     (segment_report_ready[p]),
+      .handoff           (handoff),
+      .handoff_complete  (handoff_complete),
+      .segment_answer_valid(segment_answer_valid[p]),
+      .result_valid      (result_valid[p]),
+      .result_refused    (result_refused[p]),
+      .held_cells        (held_cells[p]),
       .events            (access_events[p]),
-      .reassembly_events (reassembly_events[p]),
       .reassembly_request(reassembly_request[p])
     );
 
@@ -287,6 +305,35 @@ module card_core
     end
 `endif
   end
+
+  // outer fragment reassembly
+  reassembly_unit reassembly (
+    .core_clk            (core_clk),
+    .core_reset          (core_reset),
+    .max_frame_length    (cfg.max_frame_length),
+    .request             (fragment_request),
+    .request_valid       (fragment_request_valid),
+    .request_ready       (fragment_request_ready),
+    .answer              (fragment_answer),
+    .answer_valid        (fragment_answer_valid),
+    .segment             (segment_report),
+    .segment_valid       (segment_report_valid),
+    .segment_ready       (segment_report_ready),
+    .handoff             (handoff),
+    .handoff_complete    (handoff_complete),
+    .segment_answer_valid(segment_answer_valid),
+    .result_valid        (result_valid),
+    .result_refused      (result_refused),
+    .held_cells          (held_cells),
+    .link_cell           (reassembly_link_cell),
+    .link_next           (reassembly_link_next),
+    .link_valid          (reassembly_link_valid),
+    .link_ready          (reassembly_link_ready),
+    .free_request        (free_request[9]),
+    .free_valid          (free_valid[9]),
+    .free_ready          (free_ready[9]),
+    .events              (reassembly_events)
+  );
 
   // tagger, windows and release
   reorder windows (
@@ -519,10 +566,9 @@ module card_core
     for (int p = 0; p < 4; p++) begin
       count_events[CNT_ACCESS_BASE + p*CNT_ACCESS_STRIDE +: 16] = access_events[p];
       count_events[CNT_ACCESS_BASE + p*CNT_ACCESS_STRIDE + CNT_REFUSED] = refused_events[p] && !reassembly_request[p];
-      port_reassembly = reassembly_events[p];
-      count_events[CNT_REASSEMBLY_FRAGMENTS + p] = port_reassembly[RE_FRAGMENT];
-      count_events[CNT_REASSEMBLED + p]          = port_reassembly[RE_REASSEMBLED];
-      count_events[CNT_REASSEMBLY_DROPS + p]     = port_reassembly[RE_DROP];
+      count_events[CNT_REASSEMBLY_FRAGMENTS + p] = reassembly_events[p][RE_FRAGMENT];
+      count_events[CNT_REASSEMBLED + p]          = reassembly_events[p][RE_REASSEMBLED];
+      count_events[CNT_REASSEMBLY_DROPS + p]     = reassembly_events[p][RE_DROP];
       count_events[CNT_ACCESS_BASE + p*CNT_ACCESS_STRIDE + CNT_STALE_END_REPORTS] = stale_end_events[p];
       count_events[CNT_ACCESS_BASE + p*CNT_ACCESS_STRIDE + CNT_RX_CLOCK_LOSSES] = rx_clock_lost[p];
       count_events[CNT_ACCESS_BASE + p*CNT_ACCESS_STRIDE + CNT_RX_DISCARDS] = discard_event[p];
@@ -533,19 +579,27 @@ module card_core
     end
     count_events[CNT_LOOKUP_BASE +: 8] = lookup_events;
     count_events[CNT_WINDOW_BASE +: 8] = window_events;
-    // the window's bits 5 to 7 are unused, and the parsers take turns on these four
+    // the window's bits 5 to 7 are unused, and the unit raises each of these
+    // four on one port at most in a cycle
     for (int p = 0; p < 4; p++) begin
-      port_reassembly = reassembly_events[p];
-      count_events[CNT_REASSEMBLY_TIMEOUTS]    |= port_reassembly[RE_TIMEOUT];
-      count_events[CNT_REASSEMBLY_ORDER_DROPS] |= port_reassembly[RE_ORDER];
-      count_events[CNT_REASSEMBLY_LIMIT_DROPS] |= port_reassembly[RE_LIMIT];
-      count_events[CNT_REASSEMBLY_EXPIRED_FRAGMENTS] |= port_reassembly[RE_EXPIRED];
+      count_events[CNT_REASSEMBLY_TIMEOUTS]    |= reassembly_events[p][RE_TIMEOUT];
+      count_events[CNT_REASSEMBLY_ORDER_DROPS] |= reassembly_events[p][RE_ORDER];
+      count_events[CNT_REASSEMBLY_LIMIT_DROPS] |= reassembly_events[p][RE_LIMIT];
+      count_events[CNT_REASSEMBLY_EXPIRED_FRAGMENTS] |= reassembly_events[p][RE_EXPIRED];
     end
 
     // Pipeline registers without a reset can still show an event in the cycle
     // the core reset is asserted, which the cleared counters must not take.
     if (core_reset) count_events = '0;
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge core_clk)
+    if (!core_reset)
+      for (int b = RE_TIMEOUT; b <= RE_EXPIRED; b++)
+        assert ($onehot0({reassembly_events[3][b], reassembly_events[2][b], reassembly_events[1][b], reassembly_events[0][b]}))
+          else $error("reassembly event %0d on two ports in one cycle", b);
+`endif
 
   // status lights
   always_ff @(posedge core_clk) begin
