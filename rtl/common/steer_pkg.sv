@@ -351,7 +351,7 @@ package steer_pkg;
   // four full-size datagrams of 32 cells, as many as a port's own entries, and
   // the share that then fills the packet buffer budget exactly
   localparam int REASSEMBLY_CELL_LIMIT_MAX  = 128;
-  localparam int PORT_SHARE_RESET           = 299;
+  localparam int PORT_SHARE_RESET           = 294;
 
   // bits of a parser's reassembly events
   localparam int RE_FRAGMENT    = 0;

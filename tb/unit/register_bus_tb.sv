@@ -567,7 +567,7 @@ module register_bus_tb;
     expect_read(HASH_SEED, 32'd0, {when, " HASH_SEED"});
     expect_read(HOLE_TIMEOUT, 32'd112, {when, " HOLE_TIMEOUT"});
     expect_read(STEER_ETHERTYPE, 32'h88B5, {when, " STEER_ETHERTYPE"});
-    expect_read(PORT_SHARE, 32'd299, {when, " PORT_SHARE"});
+    expect_read(PORT_SHARE, 32'd294, {when, " PORT_SHARE"});
     expect_read(REASSEMBLY_CELL_LIMIT, 32'd128, {when, " REASSEMBLY_CELL_LIMIT"});
     expect_read(L2TPV3_SESSION_PREFIX, 32'h0, {when, " L2TPV3_SESSION_PREFIX"});
     for (int p = 0; p < 4; p++)
@@ -589,7 +589,7 @@ module register_bus_tb;
           && cfg.max_frame_length == 11'd1600 && cfg.l2tp_port == 16'd1701
           && cfg.exception_queue == 8'd255 && cfg.hash_seed == 16'd0
           && cfg.hole_timeout == 8'd112 && cfg.steer_ethertype == 16'h88B5
-          && cfg.port_share == 11'd299 && cfg.reassembly_cell_limit == 8'd128
+          && cfg.port_share == 11'd294 && cfg.reassembly_cell_limit == 8'd128
           && cfg.l2tpv3_prefix == 16'd0 && cfg.l2tpv3_enable == 4'd0 && cfg.l2tpv3_cookie_length == 8'd0
           && cfg.l2tpv3_sublayer == 4'd0, {when, " cfg defaults"});
     for (int w = 0; w < 4; w++)
