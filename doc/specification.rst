@@ -900,9 +900,10 @@ not two. It answers a request by these rules.
    8 bytes. These are overlap drops.
 #. It also drops the datagram and is answered Discard when the frame that the
    datagram would have been unfragmented must exceed ``MAX_FRAME_LENGTH`` as it
-   is at the request: the end of the fragment, plus the header bytes of the
-   first fragment, or 34 (the shortest Ethernet and IPv4 headers) while the
-   first fragment has not been answered, plus 4 bytes of FCS. This is a limit
+   is at the request: the end of the fragment or the furthest end already
+   answered Store, whichever is larger, plus the header bytes of the first
+   fragment, or 34 (the shortest Ethernet and IPv4 headers) while the first
+   fragment has not been answered, plus 4 bytes of FCS. This is a limit
    drop. It keeps every segment of an entry within the longest datagram, so the
    reported cells of an entry never exceed 32.
 #. Otherwise the answer is Store. The unit keeps the segment (offset, length,

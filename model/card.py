@@ -920,10 +920,11 @@ class ReassemblyUnit:
                 return CNT_REASSEMBLY_OVERLAP_DROPS
         elif end is not None and job.end > end:
             return CNT_REASSEMBLY_OVERLAP_DROPS
-        # the fragment's own end with the first fragment's headers, or the shortest ones while it is unknown
+        # the furthest end so far with the first fragment's headers, or the shortest ones while it is unknown
         first = job if job.first else datagram.first
         header_bytes = len(first.header) if first is not None else SHORTEST_HEADERS
-        if job.end + header_bytes + frames.FCS_BYTES > self.frame_limit:
+        reach = max([job.end] + [other.end for other in datagram.segments])
+        if reach + header_bytes + frames.FCS_BYTES > self.frame_limit:
             return CNT_REASSEMBLY_LIMIT_DROPS
         return None
 

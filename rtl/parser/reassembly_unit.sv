@@ -326,8 +326,7 @@ module reassembly_unit
   logic [SEGMENTS-1:0] overlap;
   logic [SEGMENTS-1:0] slot_below;
   logic [6:0]          check_header;
-  logic [16:0]         check_total;
-  logic                check_known;
+  logic [16:0]         check_reach;
   logic                open_hit;
 
 
@@ -337,9 +336,9 @@ module reassembly_unit
                    && {1'b0, work.segment[i].start} < job_stop;
       slot_below[i] = work.segment[i].start < job_request.offset;
     end
-    check_header = job_first ? job_request.header_bytes : work.header_bytes;
-    check_total  = job_last ? job_end : work.total;
-    check_known  = open_hit && (job_first || work.have_first) && (job_last || work.have_last);
+    // headers of the first fragment, or the shortest ones while it is unknown
+    check_header = job_first ? job_request.header_bytes : open_hit && work.have_first ? work.header_bytes : 7'd34;
+    check_reach  = !open_hit ? 17'd0 : work.have_last ? work.total : {work.max_stop, 3'b000};
   end
 
   // Record after a store, loaded into work in CHECK, and its order in COMMIT from the
@@ -473,9 +472,9 @@ module reassembly_unit
           opening      = 1'b1;
           state_write  = 1'b1;
           record_write = 1'b1;
-          if (order_bad) begin
+          if (order_bad || limit_bad) begin
             job_events[job_port][RE_DROP]  = 1'b1;
-            job_events[job_port][RE_ORDER] = 1'b1;
+            job_events[job_port][order_bad ? RE_ORDER : RE_LIMIT] = 1'b1;
             state_value = DROPPED;
           end else begin
             state_value = OPEN;
@@ -620,7 +619,7 @@ module reassembly_unit
             answer.action <= FRAGMENT_DISCARD;
             walk_complete <= 1'b0;
             step          <= WALK;
-          end else if (open_hit || job_found && !order_bad) begin
+          end else if (open_hit || job_found && !order_bad && !limit_bad) begin
             answer.action <= FRAGMENT_STORE;
           end else if (job_found) begin
             answer.action <= FRAGMENT_DISCARD;
@@ -767,7 +766,8 @@ module reassembly_unit
       order_bad <= job_self_bad || open_hit && (|overlap || job_first && work.have_first || job_last && work.have_last
                 || work.slots[3] || work.have_last && job_end > work.total
                 || job_last && {work.max_stop, 3'b000} > job_end);
-      limit_bad <= check_known && 18'(check_header) + 18'(check_total) + 18'd4 > 18'(max_frame_length);
+      limit_bad <= 18'(check_header) + 18'(job_end) + 18'd4 > 18'(max_frame_length)
+                || 18'(check_header) + 18'(check_reach) + 18'd4 > 18'(max_frame_length);
       work <= stored;
       for (int r = 0; r < SEGMENTS; r++)
         below[r] <= 4'(r) < work.slots && slot_below[work.order[r]] && open_hit;

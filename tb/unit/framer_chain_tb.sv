@@ -22,9 +22,9 @@ module framer_chain_tb;
   logic [71:0]         read_data;
   cell_t               read_link;
   logic [3:0]          read_data_valid;
-  free_request_t [8:0] free_request;
-  logic [8:0]          free_valid;
-  logic [8:0]          free_ready;
+  free_request_t [9:0] free_request;
+  logic [9:0]          free_valid;
+  logic [9:0]          free_ready;
   logic [11:0]         free_cells;
 
   descriptor_t descriptor;
@@ -45,7 +45,9 @@ module framer_chain_tb;
 
   packet_buffer buffer (
     .core_clk, .core_reset, .write, .write_valid, .write_ready, .alloc_cell, .alloc_valid,
-    .alloc_take, .link_cell, .link_next, .link_valid, .read_addr, .read_valid, .read_ready,
+    .alloc_take, .link_cell, .link_next, .link_valid,
+    .reassembly_link_cell(cell_t'(0)), .reassembly_link_next(cell_t'(0)), .reassembly_link_valid(1'b0),
+    .reassembly_link_ready(), .read_addr, .read_valid, .read_ready,
     .read_data, .read_link, .read_data_valid, .free_request, .free_valid, .free_ready, .free_cells
   );
 
