@@ -53,9 +53,10 @@ module parser_tb;
   logic [1:0]    l2tpv3_cookie_length = 2'd0;
   logic          l2tpv3_sublayer = 1'b0;
   logic [15:0]   l2tpv3_prefix = 16'd0;
+  logic [15:0]   l2tp_port = L2TP_PORT;
 
   parser #(.PORT(PORT)) dut (
-    .core_clk, .core_reset, .l2tp_port(L2TP_PORT), .enable, .max_frame_length, .reassembly_cell_limit,
+    .core_clk, .core_reset, .l2tp_port, .enable, .max_frame_length, .reassembly_cell_limit,
     .l2tpv3_enable, .l2tpv3_cookie_length, .l2tpv3_sublayer, .l2tpv3_prefix,
     .rx_word, .rx_valid, .rx_ready, .rx_flush,
     .tag_request, .tag_request_valid, .tag_request_ready, .grant, .grant_valid,
@@ -2651,6 +2652,92 @@ module parser_tb;
     grant_latest = 6;
   endtask
 
+  // L2TP_PORT and L2TPV3_SESSION_PREFIX written in every cycle around frame starts; each frame is
+  // checked against the values of its start cycle, taken from the cycle in which its start word is read
+  bit          settings_writes = 1'b0;
+  bit          settings_alternate = 1'b1;
+  logic [15:0] port_values [2] = '{L2TP_PORT, 16'd1702};
+  logic [15:0] prefix_values [2] = '{16'h5A17, 16'h5A18};
+  frame_t      settings_frames [$];
+  frame_t      settings_others [$];
+  int          settings_cycle = 0;
+  int          settings_matches [2];
+
+  always @(negedge core_clk)
+    if (settings_writes) begin
+      settings_cycle++;
+      if (settings_alternate) begin
+        l2tp_port     <= port_values[settings_cycle % 2];
+        l2tpv3_prefix <= prefix_values[settings_cycle % 2];
+      end else begin
+        l2tp_port     <= port_values[pick(0, 1)];
+        l2tpv3_prefix <= prefix_values[pick(0, 1)];
+      end
+    end
+
+  always @(posedge core_clk)
+    if (settings_writes && rx_valid && rx_ready && rx_word.start && !rx_word.last && !rx_flush
+        && settings_frames.size() != 0) begin
+      automatic frame_t f = settings_frames.pop_front();
+      automatic frame_t other = settings_others.pop_front();
+      automatic bit own_value = f.encap == ENCAP_L2TPV3 ? l2tpv3_prefix == prefix_values[0] : l2tp_port == L2TP_PORT;
+      settings_matches[own_value]++;
+      if (!own_value) begin
+        f.frame_class    = other.frame_class;
+        f.encap          = other.encap;
+        f.protocol       = other.protocol;
+        f.index          = other.index;
+        f.key            = other.key;
+        f.payload_start  = other.payload_start;
+        f.payload_length = other.payload_length;
+        f.short_frame    = other.short_frame;
+      end
+    end
+
+  function automatic void settings_pair(frame_t f);
+    frame_t other = new;
+    other.data = f.data;
+    other.ip_start = f.ip_start;
+    ip_exception(other, CLASS_OTHER);
+    settings_frames.push_back(f);
+    settings_others.push_back(other);
+  endfunction
+
+  task automatic settings_at_start(int count);
+    l2tpv3_settings_t s = make_settings(1'b1, 8, 1'b1, prefix_values[0]);
+    wait_idle(200000);
+    apply_settings(s);
+    @(negedge core_clk);
+    stream = {};
+    settings_matches = '{0, 0};
+    for (int pass = 0; pass < 2; pass++) begin
+      settings_alternate = pass == 0;
+      settings_writes = 1'b1;
+      for (int k = 0; k < count; k++) begin
+        frame_t f;
+        if (k % 2 == 0)
+          f = l2tp(pick(0, 2), 1'($urandom), 1'($urandom), 1'b0, 0, 1'($urandom), 16'h0021, pick(0, 40));
+        else
+          f = l2tpv3(s, pick(0, 2), SESSION_INSIDE, 1'($urandom), 16'h0021, pick(0, 40));
+        f.name = {"settings_", f.name};
+        settings_pair(f);
+        stream.push_back(f);
+        deliver(f);
+      end
+      wait_idle(100000);
+      settings_writes = 1'b0;
+    end
+    l2tp_port <= L2TP_PORT;
+    settle_drops(stream);
+    global_check(settings_frames.size() == 0, $sformatf("%0d frames of the settings case never started",
+                                                        settings_frames.size()));
+    global_check(settings_matches[0] > count / 4 && settings_matches[1] > count / 4,
+                 $sformatf("settings case: %0d frames started with the frame's own value, %0d with the other",
+                           settings_matches[1], settings_matches[0]));
+    $display("settings at the frame start: %0d frames with the frame's own value, %0d with the other",
+             settings_matches[1], settings_matches[0]);
+  endtask
+
   task automatic l2tpv3_cases(int random_frames);
     stream = {};
     l2tpv3_forms();
@@ -2682,8 +2769,9 @@ module parser_tb;
     core_reset <= 1'b0;
     repeat (5) @(negedge core_clk);
 
-    // +reassembly_only runs the fragment cases alone, +l2tpv3_only the l2tpv3 cases alone
-    if (!$test$plusargs("reassembly_only") && !$test$plusargs("l2tpv3_only")) begin
+    // +reassembly_only runs the fragment cases alone, +l2tpv3_only the l2tpv3 cases alone,
+    // +settings_only the settings written around frame starts alone
+    if (!$test$plusargs("reassembly_only") && !$test$plusargs("l2tpv3_only") && !$test$plusargs("settings_only")) begin
     build_directed();
     for (int k = 0; k < random_frames; k++)
       add(random_frame());
@@ -2749,15 +2837,18 @@ module parser_tb;
     write_ready_percent = 70;
     request_ready_percent = 70;
     grant_latest = 6;
-    if (!$test$plusargs("l2tpv3_only"))
+    if (!$test$plusargs("l2tpv3_only") && !$test$plusargs("settings_only"))
       reassembly_cases();
 
     // l2tpv3 over ip, then back to the reset settings
-    if (!$test$plusargs("reassembly_only"))
+    if (!$test$plusargs("reassembly_only") && !$test$plusargs("settings_only"))
       l2tpv3_cases(random_frames);
-    l2tpv3_reassembly();
-    if (!$test$plusargs("reassembly_only"))
+    if (!$test$plusargs("settings_only"))
+      l2tpv3_reassembly();
+    if (!$test$plusargs("reassembly_only") && !$test$plusargs("settings_only"))
       l2tpv3_line_rate(wire_frames / 2);
+    if (!$test$plusargs("reassembly_only"))
+      settings_at_start(400);
     wait_idle(200000);
     apply_settings(make_settings(1'b0, 0, 1'b0, 16'd0));
 
