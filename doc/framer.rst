@@ -207,13 +207,13 @@ segment from word 1, later segments from word 0 of their own cells, segment end
 and frame end bits) and covers every start offset from 0 to 63, segments that
 end in word 0 and in word 7, segments of one word, a first segment of headers
 alone, 300 random datagrams of up to eight segments with transmit stalls and
-three other readers, a stale epoch and tail drops on ``chain_cells``, and the
-rates above (419 checks). It fails on each of five one-line faults in the
-framer: no segment jump, a rotation off by one byte, the share or the free taken
-from the length, and a drop of reads past a segment end in word 7. The
-top-level regression passed 62 of 62 runs with this framer, but every
-descriptor there has start offset 0 and the cells of its length, so it
-exercises neither the rotation nor a segment end.
+three other readers of a one-cell chain of their own, a stale epoch and tail
+drops on ``chain_cells``, and the rates above (419 checks). It fails on each of
+five one-line faults in the framer: no segment jump, a rotation off by one byte,
+the share or the free taken from the length, and a drop of reads past a segment
+end in word 7. The top-level regression passed 62 of 62 runs with this framer,
+but every descriptor there has start offset 0 and the cells of its length, so
+it exercises neither the rotation nor a segment end.
 
 Resources and timing
 --------------------

@@ -62,9 +62,14 @@ module framer_chain_tb;
     .tx_word, .tx_valid, .tx_ready, .accepted_count, .checked_count, .passed_count, .idle, .events
   );
 
-  // the other three read ports keep the read port busy when asked to
+  // The other three read ports keep the read port busy when asked to. They read
+  // a one-cell chain of their own, taken after reset and freed at the end, since
+  // a reader may only read cells of its own chain.
+  cell_t reader_cell;
+  logic  reader_free;
+
   assign read_valid[3:1] = {3{other_readers}};
-  assign read_addr[3:1]  = '0;
+  assign read_addr[3:1]  = {3{reader_cell, 3'd0}};
   assign write[3:1]       = '0;
   assign write_valid[3:1] = '0;
   assign alloc_take[3:1]  = '0;
@@ -75,6 +80,8 @@ module framer_chain_tb;
   always_comb begin
     free_valid = '0;
     free_request = '0;
+    free_valid[0] = reader_free;
+    free_request[0] = '{count: 6'd1, first_cell: reader_cell};
     free_valid[4] = dut.free_valid;
     free_request[4] = dut.free_request;
   end
@@ -295,10 +302,13 @@ module framer_chain_tb;
     epoch_queue = '0;
     epoch_value = '0;
     other_readers = 0;
+    reader_cell = '0;
+    reader_free = 0;
     tx_ready = 1;
     repeat (5) @(posedge core_clk);
     core_reset <= 0;
     repeat (300) @(posedge core_clk);
+    take_cell(reader_cell);
 
     // chains of one segment at every offset of the first word and of the cell boundary
     for (int offset = 0; offset < 64; offset++) begin
@@ -347,7 +357,7 @@ module framer_chain_tb;
     other_readers <= 1'b0;
     tx_ready <= 1'b1;
     drain();
-    check("every chain freed after the random datagrams", free_cells == 12'd2048);
+    check("every chain freed after the random datagrams", free_cells == 12'd2047);
 
     // a stale epoch frees chain_cells cells, more than its length needs
     epoch_write_valid <= 1'b1;
@@ -359,7 +369,7 @@ module framer_chain_tb;
     send(stream, '{8, 8, 8, 8, 30}, 3, 1'b0, 8'd200, 1'b0);
     drain();
     check("stale epoch discarded", stale == 1);
-    check("stale epoch chain freed", free_cells == 12'd2048);
+    check("stale epoch chain freed", free_cells == 12'd2047);
 
     // the share counts chain_cells: two chains of five cells and 50 bytes in a share of 8
     port_share <= 11'd8;
@@ -372,7 +382,7 @@ module framer_chain_tb;
     check("tail drop on chain cells", tail_drops == 1);
     tx_ready <= 1'b1;
     drain();
-    check("tail-dropped chain freed", free_cells == 12'd2048);
+    check("tail-dropped chain freed", free_cells == 12'd2047);
 
     // a chain that fills the share exactly is taken, one cell more is not, nor a chain larger than the share
     port_share <= 11'd10;
@@ -391,7 +401,7 @@ module framer_chain_tb;
     send(stream, '{8, 8, 8, 8, 8, 8, 8, 8, 8, 8, 8}, 0, 1'b0, 8'd4, 1'b0);
     drain();
     check("chain larger than the share", tail_drops == 3);
-    check("chains freed after the share cases", free_cells == 12'd2048);
+    check("chains freed after the share cases", free_cells == 12'd2047);
     port_share <= 11'd2047;
 
     // cost of a segment end, port alone and with three other readers
@@ -442,6 +452,11 @@ module framer_chain_tb;
     drain();
 
     check("all frames sent", expected.size() == 0);
+    while (!free_ready[0]) @(posedge core_clk);
+    reader_free <= 1'b1;
+    @(posedge core_clk);
+    reader_free <= 1'b0;
+    repeat (10) @(posedge core_clk);
     check("free list full", free_cells == 12'd2048);
     check("every descriptor checked", accepted_count == checked_count);
     $display("%0d passed, %0d failed", passed, failed);
