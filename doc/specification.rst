@@ -879,25 +879,31 @@ four-byte one.
 Entries
 ^^^^^^^
 
-An entry is free, open or dropped. The unit works on one job at a time, a
-fragment request, a segment report or a timer expiry, so two
-fragments of a new datagram that reach it in the same cycle open one entry and
-not two. It answers a request by these rules.
+An entry is free, open or dropped. The unit serves one job at a time, a
+fragment request, a segment report or a timer expiry, and decides each on the
+entry table as the previous job left it. Two fragments of a new datagram that
+reach the unit in the same cycle therefore open one entry, and the second joins
+it. The unit answers a request by these rules.
 
 #. The key is compared with every open or dropped entry, whatever port opened
    it. A request that matches no entry opens one, whether it is a first or a
-   later fragment. It takes the lowest-numbered free entry of its port's own
-   four, or else the lowest-numbered free shared entry, or else the
-   lowest-numbered dropped entry with no pending segment, the port's own before
-   the shared ones. When none is left the answer is Whole and no entry changes.
-#. A request that matches a dropped entry is answered Discard.
+   later fragment and whether or not its datagram is session data. It takes the
+   lowest-numbered free entry of its port's own four, or else the
+   lowest-numbered free shared entry, or else the lowest-numbered dropped entry
+   with no pending segment, the port's own before the shared ones, whether or
+   not the timer of that entry has ended. When none is left the answer is Whole
+   and no entry changes.
+#. A request that matches a dropped entry is answered Discard and counts only
+   as a fragment of its arrival port.
 #. A request to an open entry, or one that opens an entry, drops the datagram
    and is answered Discard when the fragment overlaps or duplicates any segment
-   already answered Store, pending or reported, when it would be the ninth,
-   when it has MF clear and the entry already knows another end, when it ends
-   beyond the known end, when it has MF clear and ends before a segment already
-   answered Store, or when it has MF set and a payload that is not a multiple of
-   8 bytes. These are overlap drops.
+   already answered Store, pending or reported, also while that segment is
+   still being stored on another port. The same holds when the fragment would
+   be the ninth, when it has MF clear and the entry already knows another end,
+   when it ends beyond the known end, when it has MF clear and ends before a
+   segment already answered Store, when it has MF set and a payload that is not
+   a multiple of 8 bytes, or when it has a non-zero offset and no payload. These
+   are overlap drops.
 #. It also drops the datagram and is answered Discard when the frame that the
    datagram would have been unfragmented must exceed ``MAX_FRAME_LENGTH`` as it
    is at the request: the end of the fragment, plus the header bytes of the
@@ -906,11 +912,17 @@ not two. It answers a request by these rules.
    drop. It keeps every segment of an entry within the longest datagram, so the
    reported cells of an entry never exceed 32.
 #. Otherwise the answer is Store. The unit keeps the segment (offset, length,
-   port) in offset order as pending until its report. A parser's reports come
-   in the order of its Store answers.
+   port) in offset order as pending until its report. The session flag, start
+   offset, header bytes and tag request fields of the datagram are taken from
+   the request of offset 0 alone, whichever fragment opened the entry. A
+   parser's reports come in the order of its Store answers.
 
 A request that opens an entry and fails rule 3 or 4 leaves the entry dropped,
-so that the rest of the datagram is discarded. Every drop is counted once.
+so that the rest of the datagram is discarded. Every drop is counted once. A
+dropped entry that is taken for a new datagram stops matching its old key.
+Later fragments of the dropped datagram then open an entry of their own, which
+ends at its timeout, as does a duplicate that arrives after its datagram has
+completed. Both count as timeouts.
 
 A segment report is taken by these rules.
 
@@ -919,41 +931,57 @@ A segment report is taken by these rules.
 #. A bad report for an open entry drops the datagram. The report is bad when
    the fragment had a MAC error in its status word, was shorter than its IP
    total length, was aborted by a flush or a start word, found no free cell, or
-   was stopped by the cell limit (``limit`` set).
-#. A report for a dropped entry frees its segment with a free request of its
-   own, unless it holds no cell.
+   was stopped by the cell limit (``limit`` set). The bad segment is not linked
+   into the dropped chain and never enters ``held_cells``. It is freed with a
+   free request of its own, as a segment reported for a dropped entry is.
+#. A report for a dropped entry is answered without a hand-off, and its segment
+   is freed with a free request of its own (first cell and count). A report
+   with a count of 0 needs no request. When the timer dropped the entry after
+   the segment was answered Store, the report counts
+   ``REASSEMBLY_EXPIRED_FRAGMENTS``.
 #. The report that leaves an open entry holding its first and last fragment,
    every segment answered Store reported, and segments that cover the IP payload
-   without a gap completes the datagram. The unit then writes the link of the
+   without a gap completes the datagram. The unit then writes the link from the
    last cell of each segment to the first cell of the next, in offset order (at
    most seven links), and answers the report with the hand-off only after the
-   packet buffer has taken the last of them. The entry is free from the answer
-   on, and the cells of the datagram leave ``held_cells`` of every port that
-   reported them.
+   packet buffer has taken the last of them. The hand-off names the first cell
+   of the segment at offset 0. The entry is free from the answer on.
 
-When a datagram is dropped while its entry is open, its cells leave
-``held_cells``, its reported segments are linked in offset order and freed with
-one free request (first cell of the first segment, total cells), and a segment
-still pending is freed at its report. The entry stays dropped until its timer
-has ended and no segment is pending, and is then free.
+When a datagram is dropped while its entry is open, its reported segments are
+linked in offset order as at a completion and freed with one free request
+(first cell of the first segment, total cells). The unit issues that request
+only after the packet buffer has taken the last link of the chain. A segment
+still pending is freed at its report.
+
+``held_cells`` of a port counts the cells of the good segments that the port
+has reported for open entries. It rises in the cycle in which the answer to
+the report is registered, so the parser never sees the answer before the
+count. It falls by the cells of each segment as the walk of a completion or a
+drop passes that segment, and has fallen by all of them by the cycle in which
+the hand-off is registered.
+
+A dropped entry becomes free when its timer has ended and no segment is
+pending, in whichever job makes the second of these true: the timer job, or
+the report of its last pending segment. An entry that completes has no pending
+segment, so it is free at once.
 
 The timer of an entry counts ticks of a free-running counter of 256 core cycles
-from the opening and is due at the 36th tick. The unit serves a due entry as a
-timer job when no parser job waits, or after four parser jobs (Answer latency),
-so an entry that falls due alone is served within 2.4 us. An open entry is then
-dropped by its timer. A dropped entry becomes free, at once or at the report of
-its last pending segment. Completion stops the timer, so a complete datagram
-waiting for its tag (for example while ``tagger_pause`` is set) is never dropped
-by it. A segment reported for an entry that its timer dropped while the segment
-was stored is freed and counted in ``REASSEMBLY_EXPIRED_FRAGMENTS``.
+from the opening and is due at the 36th tick. A timer expiry is a job, served as
+Answer latency gives, and acts on the entry as it is when it is served. An open
+entry is then dropped by its timer, and is free in the same job when no segment
+is pending. An open entry with a pending segment stays dropped until the report
+of that segment frees the segment and the entry. Completion stops the timer, so
+a complete datagram waiting for its tag (for example while ``tagger_pause`` is
+set) is never dropped by it.
 
 A core reset ends every entry without a count. Cells are not freed one by one,
 because the free list is set up again. A receive reset of any port, a clock loss
-among them, aborts only the fragment that the port's parser is receiving. When
-that fragment was answered Store its segment is reported bad, which drops its
-datagram whichever port opened the entry. Fragments that the parser had decided
-before the reset are stored as usual, and the other entries end by their own
-rules.
+among them, aborts only the fragment that the port's parser is receiving. A
+request of that fragment that is still waiting gets its answer. After Store the
+parser sends exactly one segment report, bad, and with a count of 0 when no
+cell was stored, so the datagram is dropped whichever port opened the entry.
+Fragments that the parser had decided before the reset are stored as usual, and
+the other entries end by their own rules.
 
 Storing, limit and hand-off
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -968,10 +996,14 @@ parser as it appends them. At every cell that a segment takes, the parser checks
    held_cells[p] + cells of this segment, the new one included > REASSEMBLY_CELL_LIMIT
 
 and when it would pass, the segment stops storing and is reported bad with
-``limit`` set. The store side waits for the segment answer before it starts its
-next frame, so ``held_cells`` always includes every segment that the port has
-reported. A new limit applies from the next cell, and cells already held stay.
-A limit of 0 drops every reassembly at the first cell of a segment.
+``limit`` set. A parser that has sent a segment report takes no further frame
+into its store side until the segment answer. A hand-off is therefore tagged
+before every later frame of its port, and ``held_cells`` includes every segment
+that the port has reported when the next segment checks the limit. The receive
+side goes on meanwhile, and a parser holds at most five fragments answered
+Store and not yet reported, the four of its start records and the one being
+stored. A new limit applies from the next cell, and cells already held stay. A
+limit of 0 drops every reassembly at the first cell of a segment.
 
 After a hand-off the parser does for the datagram what it does for a frame. A
 session datagram requests its tag with the tag request fields of its first
@@ -1025,17 +1057,23 @@ Requests and segment reports are registered in the parser and again in the
 unit. The unit takes them round robin over eight sources, the requests of
 parsers 0 to 3 and then their segment reports, starting after the source
 served last. A timer job that falls due is taken when no request or report
-waits, or else after four parser jobs have been taken while it was due. A
-datagram result is not a job. The unit counts it in the cycle after it
-arrives, or one cycle later when a job counts a drop on the same port in that
-cycle.
+waits, or else after four parser jobs have been taken while it was due.
+
+A datagram result is not a job and is counted outside the job order, in the
+cycle after it arrives, or one cycle later when a job counts a drop on the same
+port in that cycle. It is therefore counted before the unit answers the next
+request of that parser. The result is a pulse held in a one-entry register, and
+without this order the parser could complete a second datagram and send a
+second result while the first still waits.
 
 A job that drops an open entry or completes it walks the entry's segments in
 offset order, one segment a cycle, and offers the link from each reported
 segment to the next. The packet buffer takes a link of the unit at least once
 in any five consecutive cycles, so the walk waits at most four cycles a link.
-The walk ends with one more cycle, which sends the hand-off of a completion or
-pushes the free request of a drop into the unit's free queue (Free paths).
+The walk ends with one more cycle, in which the last link has been taken and
+which sends the hand-off of a completion or pushes the free request of a drop
+into the unit's free queue (Free paths). No other job is served from the start
+of the walk to that cycle.
 
 .. list-table:: Jobs of the reassembly unit
    :header-rows: 1
@@ -1201,7 +1239,7 @@ Outcomes
    * - Four interleaved full-size datagrams on one port at the reset value of ``REASSEMBLY_CELL_LIMIT``
      - Four frames delivered, ``REASSEMBLED``
    * - No completion within the timeout
-     - Dropped by the timer (``REASSEMBLY_TIMEOUTS``, ``REASSEMBLY_DROPS`` on the opening port). A fragment of it that arrives later opens a new entry, which times out in turn.
+     - Dropped by the timer (``REASSEMBLY_TIMEOUTS``, ``REASSEMBLY_DROPS`` on the opening port). A fragment of it that arrives once the entry is free or taken opens a new entry, which times out in turn.
    * - A fragment answered Store whose entry the timer drops while the segment is stored
      - The segment freed at its report (``REASSEMBLY_EXPIRED_FRAGMENTS``)
    * - A bad or flushed fragment, or a fragment that finds no free cell
@@ -1352,7 +1390,7 @@ Every chain is freed exactly once, by its owner at that time.
      - a dropped or hole release whose end report was accepted
      - FIFO of 2,048
    * - Reassembly unit (requester 9)
-     - the reported segments of a dropped datagram, linked, and each segment reported for a dropped entry
+     - the reported segments of a dropped datagram, linked, each bad segment, and each segment reported for a dropped entry
      - free queue of 64
 
 The packet buffer takes one request from each requester's slot in turn and
@@ -1367,11 +1405,10 @@ of the 2,048 cells and a chain of no cells is not queued. The unit's free queue
 must hold the requests of every entry dropped at once and of the segments
 pending in them. Thirty-two entries that fall due in one tick give one request
 each, because their reported segments are linked first, where one request a
-segment would give 32 x 8 = 256. A parser sends a fragment request only while
-its four start records have room, so it holds at most five fragments answered
-Store and not yet reported (four records and the frame being stored), 20 for
-the four parsers, and each gives a request of its own at its report. That is 32
-+ 20 = 52 requests, which the queue of 64 holds while the packet buffer takes
+segment would give 32 x 8 = 256. The four parsers hold at most 20 fragments
+answered Store and not yet reported (Storing, limit and hand-off), and each
+gives at most one request of its own at its report, bad or for a dropped entry.
+That is 32 + 20 = 52 requests, which the queue of 64 holds while the packet buffer takes
 none of them. A job that must push a free request waits while the queue is
 full, so no request is lost. The cells of a dropped datagram leave the port
 limits at the drop and wait for the walk outside the budget, as the cells of
@@ -1422,15 +1459,15 @@ is high, and the receiver must always take it.
    * - Reassembly unit to packet buffer (``link_cell``, ``link_next``)
      - valid, ready
      - Joins two segments. ``link_ready`` is high at least once in any five consecutive cycles, and a link taken is in both link tables before any read or free walk of its chain starts.
-   * - Parser to reassembly unit (``request``)
+   * - Parser to reassembly unit (``fragment_request`` at the parser, ``request`` at the unit)
      - valid, ready
      - ``fragment_request_t``, registered at both ends. One request outstanding per parser.
-   * - Reassembly unit to parsers (``answer``)
+   * - Reassembly unit to parsers (``answer`` at the unit, ``fragment_answer`` at the parser)
      - valid per parser
      - ``fragment_answer_t``, shared payload, one parser at a time
    * - Parser to reassembly unit (``segment``)
      - valid, ready
-     - ``segment_report_t``, registered at both ends. One report outstanding per parser.
+     - ``segment_report_t``, registered at both ends. One report outstanding per parser, and no further frame stored before its answer.
    * - Reassembly unit to parsers (``handoff``, ``handoff_complete``)
      - ``segment_answer_valid`` per parser
      - The answer to a segment report, shared payload. With ``handoff_complete`` set, ``handoff`` (``handoff_t``) names the completed datagram.
