@@ -984,9 +984,18 @@ Writing the specification changed or decided these points against the plan.
        the tag format is unchanged.
    * - Parser while it waits for the unit
      - The receive side goes on taking the fragment's words while it waits for
-       the answer, and the store side waits for the segment answer before it
-       starts its next frame, so ``held_cells`` covers every reported segment
-       of the port at the cell limit check.
+       the answer. The reassembly model lets a parser take no further frame
+       between a segment report and its answer. The specification applies that
+       rule to the store side, which orders the tag requests, so a hand-off is
+       still tagged before every later frame of its port, and ``held_cells``
+       covers every reported segment of the port at the cell limit check. The
+       receive side goes on deciding frames and sending fragment requests into
+       its four start records, so a parser holds up to five fragments answered
+       Store and not yet reported, which the unit's free queue depth counts.
+   * - Later fragment with no payload
+     - A fragment with a non-zero offset and an empty payload is an overlap
+       drop. It would otherwise be a segment of no cells that covers no byte.
    * - Window entry
      - Start offset and chain cells take 12 more 16K x 1 memories, 12 more EBR,
-       47 entry blocks and 52 for the reorder unit.
+       47 entry blocks. With the due FIFO of the pending map values (one
+       block) the reorder unit has 53.

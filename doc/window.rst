@@ -70,8 +70,8 @@ reservation, which clears the entry.
 An entry is ready when the good bits of VERDICT and END are both set, and it is
 dropped when either drop or bad is set. The marks are kept as separate bits so
 that the release decision needs no decoding. The 47 entry blocks, the two
-blocks of the MAP table, the two of the free FIFO and the one of the urgent
-FIFO make 52 blocks for the unit. OFFSET and CHAIN are 12 blocks more than in
+blocks of the MAP table, the two of the free FIFO, the one of the urgent FIFO
+and the one of the due FIFO of the map writes make 53 blocks for the unit. OFFSET and CHAIN are 12 blocks more than in
 release 1.2, because a reassembled datagram starts after its start offset and
 its chain holds more cells than its length gives. An entry holds a reserved
 frame when its sequence number lies between the head and the tail of its queue.
@@ -790,8 +790,9 @@ Free requests
 
 The window frees a chain when it owns it and does not pass it on: a dropped or
 hole release whose END bits show an accepted end report, and a fence discard.
-The request carries the first cell and ``cell_count(length)``. A chain of no
-cells (stored length 0) is freed by not queueing it. The output stage
+The request carries the first cell and the chain cells of the entry (CHAIN),
+which a reassembled datagram needs because its chain holds more cells than its
+length gives. A chain of no cells is freed by not queueing it. The output stage
 registers the request, which then waits in a FIFO of 2,048 entries in block
 RAM in front of ``free_request``. ``free_ready`` may stall it for any time.
 Every queued request holds at least one of the 2,048 cells and every cell is in
@@ -1418,6 +1419,11 @@ lowered ``HOLE_TIMEOUT`` are not exercised.
 
 Resources and timing
 --------------------
+
+The figures of this section are those of release 1.2. No synthesis or
+placement of the unit with OFFSET, CHAIN and the pending map values of release
+1.3 is recorded, so its LUT, flip-flop and block figures and its out-of-context
+frequency are not known. The 53 blocks above are derived from the memories.
 
 Synthesized alone with ``synth_ecp5 -nowidelut`` at commit 6f10284, the unit
 takes 10,122 LUT4, 592 CCU2C, 405 TRELLIS_DPR16X4, 4,544 flip-flops and 40
