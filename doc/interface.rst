@@ -1326,7 +1326,7 @@ zero. Access port p uses counters 16p to 16p + 15 and worker port w counters 64
      - An open reassembly was dropped by its timer
    * - 118
      - ``REASSEMBLY_OVERLAP_DROPS``
-     - An open reassembly was dropped at a fragment that overlaps or duplicates one already answered Store, a ninth fragment, a last fragment with another end than the one known, a fragment that ends beyond the known end or a last fragment that ends before another, or a fragment with MF set whose payload is not a multiple of 8 bytes
+     - An open reassembly was dropped at a fragment that overlaps or duplicates one already answered Store, a ninth fragment, a last fragment with another end than the one known, a fragment that ends beyond the known end or a last fragment that ends before another, a fragment with MF set whose payload is not a multiple of 8 bytes, or a fragment with a non-zero offset and no payload
    * - 119
      - ``REASSEMBLY_LIMIT_DROPS``
      - An open reassembly was dropped because a segment reached the reassembly cell limit of its port, or because its unfragmented frame would exceed ``MAX_FRAME_LENGTH``
@@ -1488,11 +1488,12 @@ both are correct.
        The first served opens the entry and the other joins it, so either port
        can be the opener. One entry is opened.
    * - Fragment request or segment report against the timer of its entry
-     - Requests and reports waiting at the unit are served before a timer job,
-       so a fragment waiting when its entry falls due joins it, and a report
-       that completes the datagram completes it. A request that arrives after
-       the timer job has started finds the entry dropped (Discard) or, once
-       free, opens a new one. A segment whose entry the timer drops while it is
+     - The order is free. A due timer job is served when no request or report
+       waits, or after at most four of them, and acts on the entry as it then
+       is. A fragment served before it joins the entry, and a report served
+       before it that completes the datagram completes it. A request served
+       after it finds the entry dropped (Discard) or, once the entry is free,
+       opens a new one. A segment whose entry the timer drops while it is
        stored is freed at its report and counted in counter 124.
    * - Segment report against a drop of its entry by another port's fragment
      - The segment is freed at its report with a free request of its own. The
@@ -1501,8 +1502,11 @@ both are correct.
      - The parser of completion frees the chain and the datagram counts
        ``REASSEMBLY_DROPS`` on that port, not ``REFUSED``.
    * - Link writes of the reassembly unit against links of the parsers
-     - The packet buffer takes one link a cycle from the five writers in turn.
-       Every link of a datagram is in the link tables before its hand-off.
+     - The parsers' links are always taken, and a link of the unit is written
+       in a cycle that the turn of the parsers leaves empty, within five
+       cycles. Every link of a datagram is taken before its hand-off or the
+       free request of its drop, and no read or free walk of the chain starts
+       before the link is written.
    * - Free requests of the ten requesters
      - Taken one at a time in turn. The order among requesters is free, and no
        request is lost.
