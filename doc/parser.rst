@@ -4,9 +4,10 @@ Outer-Header Parser and Stripper
 Each access port has its own ``parser``, which reads the port's receive FIFO in
 ``core_clk``, classifies every frame, asks the tagger for a steering tag and
 writes the tag and the stored packet into the packet buffer. It takes PPPoE,
-L2TPv2 over UDP and, on a port where it is enabled, L2TPv3 over IP, and it
-reassembles L2TP datagrams of either version that arrive as outer IPv4
-fragments. It implements the rules of the specification, sections Outer-header
+L2TPv2 over UDP and, on a port where it is enabled, L2TPv3 over IP. Every outer
+IPv4 fragment of either version is offered to the reassembly unit, which is
+shared by the four parsers, and on its answer the parser stores the fragment
+as a segment, as a class 6 frame, or not at all. It implements the rules of the specification, sections Outer-header
 parser, L2TPv3 over IP, Formats, Ordering and ownership and Outer IPv4
 fragments. The unit is split into a receive side and a store side, which are
 joined by a receive ring and two small record FIFOs, so that the header of one
@@ -43,18 +44,13 @@ Structure
        is visible in the cycle after its push. In both FIFOs the valid and room
        flags are flops of their own, loaded from the next count, so that the
        store side and the receive side do not share the count flops.
-   * - Reassembly table (``reassembly``)
-     - Four entries of key (source and destination address, identification and
-       one bit for the protocol), state, IP payload bytes received, first fragment's
-       header length, timer and count of records in flight, the key compare and
-       the fragment decision.
    * - Store side (``parser_store``)
      - Sends the tag request, waits for the grant, aligns the packet from the ring
        into 64-bit words, takes cells, records links, writes through a four-word
        staging FIFO, sends the end report and frees the chain on a stale answer.
-       It keeps the stored part of each open reassembly (first and last cell,
-       stored length, cell count, the partly filled last word and the tag request
-       fields) and the port's count of reassembly cells.
+       It stores each fragment answered Store as a segment of its own, sends
+       its segment report, and turns a hand-off of the reassembly unit into a
+       frame of its own.
 
 The receive side can run up to four frames ahead of the store side. A frame is
 described to the store side only after its header has been decided, so the ring
@@ -94,8 +90,8 @@ issued then.
      - the IPv4 protocol byte (ten bytes of IPv4 header)
      - tag, class 5
    * - UDP or L2TPv3 fragment with a non-zero offset
-     - the IPv4 header with its options, and one cycle for the key compare
-     - reassembly, or tag, class 6
+     - the IPv4 header with its options, and the answer of the reassembly unit
+     - segment, class 6 frame, or discard
    * - IPv4 UDP to another port
      - the UDP destination port
      - tag, class 5
@@ -112,11 +108,11 @@ issued then.
      - the 2-byte PPP protocol, after the cookie and sublayer
      - tag, class 0 or 1, or drop
    * - First UDP or L2TPv3 fragment
-     - as unfragmented, and one cycle for the key compare
-     - reassembly, or tag, class 6, or drop
+     - as unfragmented, and the answer of the reassembly unit
+     - segment, class 6 frame, or discard, or drop
    * - First L2TPv3 fragment of session ID 0, outside the prefix, or too short for its header
-     - the session ID, and one cycle for the key compare
-     - tag, class 6
+     - the session ID, and the answer of the reassembly unit
+     - segment stored whole, class 6 frame, or discard
 
 A frame is a malformed drop, without a tag, when it ends before its decision
 point, when PPPoE version and type are not 0x11 or the code is not 0, when the
@@ -167,17 +163,18 @@ cleared register, so a 4-byte cookie lands in key bits 31:0 and no cookie
 leaves bits 63:0 zero. The clear and each shift take effect a cycle after their
 step, from registered copies of the step and its four bytes, so that the 64
 cookie flops hang on flops and not on the step decision. The start record reads
-the cookie at least three cycles after the last cookie step. The start record and the stored fields of an open
-reassembly carry the whole 96-bit key and the encapsulation, so a reassembled
-L2TPv3 datagram is tagged as such. A tagged L2TPv3 session frame pulses
+the cookie at least three cycles after the last cookie step. The start record and the tag request
+fields of a first fragment carry the whole 96-bit key and the encapsulation,
+so a reassembled L2TPv3 datagram is tagged as such. A tagged L2TPv3 session frame pulses
 ``L2TP_FRAMES`` with the L2TPv2 session frames.
 
 A fragment of protocol 115 is a tunnel fragment like a UDP one when L2TPv3 is
 enabled at its start, and class 5 otherwise. The protocol enters the
 reassembly key as one bit, so an L2TPv2 and an L2TPv3 datagram with equal
 addresses and identification never match. A first L2TPv3 fragment of session
-ID 0 or outside the prefix is class 6. So is a first fragment inside the prefix
-whose IP payload is shorter than the session ID, cookie, sublayer and 4 bytes.
+ID 0 or outside the prefix is not session data and is stored whole. So is a
+first fragment inside the prefix whose IP payload is shorter than the session
+ID, cookie, sublayer and 4 bytes.
 This test is decided with the other two after the session ID, which every
 fragment holds, and not at the PPP frame, because the bytes after a short
 payload are Ethernet padding or, behind IP options, missing altogether. Its
@@ -187,54 +184,45 @@ while the IPv4 addresses are read.
 Fragment decision
 ~~~~~~~~~~~~~~~~~
 
-The key of source address, destination address and identification is compared
-with the four entries in the cycle before the decision, together with the order
-and length checks against every entry and the choice of an entry for a new first
-fragment, so a UDP fragment stays one extra cycle in ``TAG``. The decision is
-registered. In the next cycle the table is updated, and the start record is built
-from the registered decision and pushed. Every other frame's start record is
-pushed in the cycle after its decision as well, so that neither the abort of the
-decision cycle nor the header length compare reaches the record FIFO. Every action other than a tag counts
-``REASSEMBLY_FRAGMENTS``. A fragment aborted in its decision cycle is still
-decided, and its bad finish record follows, which keeps the abort out of the
-decision path.
+A tunnel fragment (protocol 17, or 115 with L2TPv3 enabled at its start) sends
+its fragment request in its first cycle in ``TAG`` and stays in ``TAG`` until
+the answer. The request is built from the parsed header: the key of source
+address, destination address, identification and protocol bit, the offset, the
+MF flag and the IP payload length, and for a first fragment the session flag,
+the start offset, the header bytes (``ip_header_end``) and the tag request
+fields. A first fragment is session data when its PPP header has parsed and its
+bytes from the IP payload start to the PPP payload are at most 63. Any other
+first fragment that reaches ``TAG`` is kept whole behind a pad of
+``(8 - header bytes mod 8) mod 8`` zero bytes, and its tag request fields are
+those of an exception frame. A first fragment that is a PFC or malformed drop
+sends no request.
+
+The answer is taken from the shared payload in the cycle after its valid and
+registered once more, and the start record is pushed in the next cycle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 22 78
 
-   * - Action
-     - When
-   * - ``ACT_OPEN``
-     - A first fragment of class 0 or 1 with no match takes the lowest free entry,
-       or the lowest dropped entry with no record in flight.
-   * - ``ACT_DROP_NEW``
-     - As ``ACT_OPEN``, but the fragment fails the order or length check, so the
-       entry opens dropped.
-   * - ``ACT_APPEND``, ``ACT_LAST``
-     - A match on an open entry with the right offset, MF set or clear.
-   * - ``ACT_DROP``
-     - A match on an open entry with another offset, a payload that is not a
-       multiple of 8 with MF set, or an unfragmented length over
-       ``max_frame_length``.
-   * - ``ACT_DISCARD``
-     - A match on a dropped entry.
-   * - ``ACT_NONE``
-     - No match and no entry opened. The fragment is tagged as class 6.
+   * - Answer
+     - Start record
+   * - Store, entry e
+     - A segment record: the ring word and byte offset of the IP payload (of
+       the Ethernet header for a first fragment kept whole), the pad, the
+       entry, the first and MF flags, and the bytes to store, the IP payload
+       length or, kept whole, the header bytes and the IP payload
+   * - Whole
+     - An exception record of class 6, stored whole as an unreassembled fragment
+   * - Discard
+     - A discard record, whose ring words are given back at its finish record
 
-An entry is ``FREE``, ``OPEN``, ``DROPPED`` or ``CLOSED``. ``ACT_LAST``, and a
-drop or discard with MF clear, close it. The store side drops an open entry for a
-bad fragment, a missing cell or the cell limit. A closed entry becomes free when
-no record of it is in flight. The timer of an open or dropped entry counts ticks
-of a free-running 8-bit counter and ends it at 36 ticks, but only once no record
-of the entry is in flight, so a fragment that has been taken is stored whole. An
-open entry that ends by its timer asks the store side to free its chain. A
-fragment decided in the very cycle in which its entry expires is taken and then
-discarded by the store side, because the chain is freed first. Its datagram is
-lost either way, and the fragment does not reach the exception queue. The table
-flags such a decision (``expired``), and the parser counts it in bit 6 of
-``reassembly_events``. Holding the expiry for a decision of the same cycle would
-put the decision into the expiry guard, which the timing does not allow.
+The parser counts none of the reassembly counters, which the unit counts. A
+fragment aborted after its request still waits for the answer, so that its
+record keeps the order of the records, and its bad finish record follows the
+start record. A segment stored for it is then reported bad, with a count of 0
+when no cell was taken. While a fragment waits for its answer, its words go on
+into the receive ring, and the next frame is not started before the record has
+been pushed (``start_hold``).
 
 Flush and order errors
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -301,48 +289,69 @@ slot after another take.
      - Waits for ``end_answer_valid``. Accepted, or a chain without cells, ends the
        frame.
    * - ``FREE``
-     - ``free_valid`` with the first cell and ``cell_count(length)`` until
+     - ``free_valid`` with the first cell and the chain cells until
        ``free_ready``.
    * - ``DISCARD``
-     - Waits for the finish record of a refused frame, or of a fragment that was
-       discarded, dropped or appended.
+     - Waits for the finish record of a refused frame, or of a fragment answered
+       Discard.
+   * - ``PREPARE``
+     - One cycle before a segment is stored, in which its first ring word,
+       its word count and the plan of its first word are formed from registers.
+   * - ``SEGMENT``
+     - ``segment_valid`` until ``segment_ready``, once the segment's finish
+       record has arrived and every written word has been taken.
+   * - ``HANDOFF``
+     - Waits for ``segment_answer_valid``. Without ``handoff_complete`` the
+       record ends. With it the datagram becomes a frame of this store side and
+       goes to ``REQUEST``.
    * - ``TAG_WORD``
      - Writes the tag of a granted datagram into word 0 of its first cell.
-   * - ``PREPARE``
-     - One cycle before a fragment is stored, in which its first ring word,
-       its word count and the plan of its first word are formed from registers.
 
-A reassembly record goes from ``IDLE`` straight to ``STORE`` without a tag
-request. The fragment is read from the ring from as many bytes before its payload
-as the saved partial word holds, so the alignment stays a fixed selection, and
-the first output word takes those bytes from the saved word instead. It rewrites
-the last, partly filled word of the chain, or takes a new cell at a cell edge,
-and links it from the chain's last cell. A first fragment starts at word 1 of a
-new cell. A first fragment that ends with its PPP protocol writes nothing and
-leaves the chain empty, and the next fragment then takes the first cell and
-starts at its word 1. When the fragment ends the store side saves the chain, or drops the
-reassembly and frees the cells. After the last fragment it sends the tag request
-with the first fragment's fields, writes the tag into word 0 of the first cell
-in ``TAG_WORD`` on the grant, waits until the packet buffer has taken that word
-and sends the end report. A refused datagram's chain is freed. Expiry requests
-of the table are taken in ``IDLE`` before the next record. The store side reads
-them from a copy in its own flops, a cycle after the table raises them, and the
-copy drops a request from the cycle in which it is taken until the table has
-seen the acknowledge. A record of a fragment decided in the expiry cycle
-reaches the store side a cycle after the copy, so the expiry still goes
-first. A take that would pass
-``reassembly_cell_limit`` reassembly cells stops the fragment at once, without the
-cell wait. The count of the port's reassembly cells is compared with the limit
-as it is written into its flop, once for a take and once without, so that the
-take only selects the result and the next take sees a single registered flag.
-The limit itself is sampled into a flop of the store side first.
+A segment record goes from ``IDLE`` through ``PREPARE`` to ``STORE`` without a
+tag request. A first fragment leaves word 0 of its first cell for the tag and
+starts in word 1, and a later fragment starts in word 0. A first fragment kept
+whole writes its pad of zero bytes first, then the frame from its Ethernet
+destination address. The segment is stored up to its IP total length, so
+Ethernet padding is never stored. Its cells are linked as they are taken, as
+those of any frame. The last word of a fragment with MF set is always full and
+carries the segment end bit (bit 68), and the last word of a fragment with MF
+clear carries the frame end bit and its byte count. The segment report then
+names the entry, the first and last cell and the cell count. It is bad when the
+finish record is bad (a MAC error, a frame shorter than its IP total length, an
+abort), when no cell came within the wait, when the cell limit stopped it, or
+when fewer bytes were stored than the record asks.
 
-The end report carries the stored length, which is 8 plus the packet bytes
-actually written. A frame cut by a notice, a bad finish record or a missing cell
-therefore reports the length of the cells it holds, and ``cell_count`` of that
-length is the number of cells in its chain. A frame cut before its first cell
-reports length 0 and first cell 0, and neither the parser nor the window frees
-anything for it.
+At every cell take of a segment the store side checks
+
+.. code-block:: none
+
+   held_cells + cells of this segment, the new one included > reassembly_cell_limit
+
+and when it would pass, the segment stops at once, without the cell wait, and is
+reported bad with ``limit`` set. The flag is formed on the way into its flop,
+once for a take and once without, so that the take only selects it. The limit
+and ``held_cells`` are sampled into flops of the store side first. The store
+side takes no further record between the segment report and its answer, and the
+unit raises ``held_cells`` no later than the answer, so the next segment's check
+includes every segment that the port has reported.
+
+A hand-off names the first cell, stored length, start offset and chain cells of
+the completed datagram, and its session flag and tag request fields. A session
+datagram requests its tag with those fields, and any other datagram requests an
+exception tag of class 6. On the grant the tag word goes into word 0 of the
+first cell in ``TAG_WORD``. Once the packet buffer has taken it, the end report
+carries the start offset and chain cells of the hand-off. A refused datagram's
+chain is freed with its chain cells. In the cycle of the grant or the refusal
+the store side pulses ``result_valid``, with ``result_refused`` for a refusal.
+``reassembly_request`` is high from the hand-off to the end of the datagram, so
+that the refusal is not counted as ``REFUSED``.
+
+The end report of an unfragmented frame carries start offset 0 and the cells
+that its chain holds, which are ``cell_count`` of its stored length. A frame cut
+by a notice, a bad finish record or a missing cell reports the length and
+cells that it holds. A frame cut before its first cell reports length 0, first
+cell 0 and no cells, and neither the parser nor the window frees anything for
+it.
 
 Ports
 -----
@@ -361,10 +370,10 @@ The ports are those of the ``parser`` instance in ``card_core``.
      - Register values, sampled at each frame start
    * - ``max_frame_length``
      - in
-     - Register value, used at each fragment decision
+     - Not used, since the reassembly unit makes the unfragmented length check
    * - ``reassembly_cell_limit``
      - in
-     - Register value, used at each cell take of a reassembly, two cycles after it changes
+     - Register value, used at each cell take of a segment, two cycles after it changes
    * - ``l2tpv3_enable``, ``l2tpv3_cookie_length``, ``l2tpv3_sublayer``
      - in
      - The port's fields of ``L2TPV3_CONTROL``, sampled at each frame start
@@ -400,17 +409,33 @@ The ports are those of the ``parser`` instance in ``card_core``.
      - One-cycle pulse when a chain grows
    * - ``free_request``, ``free_valid``, ``free_ready``
      - out, in
-     - Chain free after a stale answer
+     - Chain free after a stale answer or a refused datagram
    * - ``events``
      - out
      - Counter events, registered one-cycle pulses
-   * - ``reassembly_events``
+   * - ``fragment_request``, ``fragment_request_valid``, ``fragment_request_ready``
+     - out, in
+     - Fragment request to the reassembly unit, one outstanding
+   * - ``fragment_answer``, ``fragment_answer_valid``
+     - in
+     - Answer to the fragment request, shared payload
+   * - ``segment``, ``segment_valid``, ``segment_ready``
+     - out, in
+     - Segment report, one outstanding
+   * - ``handoff``, ``handoff_complete``, ``segment_answer_valid``
+     - in
+     - Answer to the segment report, shared payload. With ``handoff_complete``
+       set, the completed datagram.
+   * - ``result_valid``, ``result_refused``
      - out
-     - Reassembly counter events, registered one-cycle pulses
+     - One-cycle pulse per hand-off at its grant or refusal
+   * - ``held_cells``
+     - in
+     - Cells that the port has reported into open entries of the reassembly unit
    * - ``reassembly_request``
      - out
-     - High while the store side handles a reassembly record, so that the refusal
-       of a datagram is not counted as ``REFUSED``
+     - High while the store side handles a hand-off, so that the refusal of a
+       datagram is not counted as ``REFUSED``
 
 The parameters are ``PORT``, the access port number in byte 6 of the tag, and
 ``ALLOC_WAIT``, the cell wait in cycles (32, at least 2).
@@ -457,30 +482,8 @@ A frame that is shorter than its length fields is tagged and reported bad but
 has no parser count of its own, because the interface specification counts
 malformed drops only for frames dropped without a tag.
 
-.. list-table:: Bits of ``reassembly_events``
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Bit
-     - Pulse
-   * - 0, counter 104 + p
-     - A fragment taken by an open or dropped reassembly
-   * - 1, counter 108 + p
-     - A grant for a reassembled datagram
-   * - 2, counter 120 + p
-     - A reassembly dropped, for any cause
-   * - 3, 4, 5, counters 117, 118, 119
-     - A drop for the timer, an order error, or the cell or length limit
-   * - 6, counter 124
-     - A fragment taken by an open reassembly in the cycle in which the entry expires
-
-Counters 117 to 119 and 124 are shared by the four parsers, and the statistics
-block counts one event of a counter in a cycle. A parser therefore holds these
-events and pulses them only in its own cycle of four (``PORT``), which the four
-parsers share from reset. The drops are held in a two-bit count each. The
-expired fragments need a single bit, because two fragment decisions of a port
-are at least a frame apart, and a simulation assertion checks that no event
-meets a held one.
+The reassembly counters (104 to 111 and 117 to 124) are counted by the
+reassembly unit, from its own decisions and from the datagram results.
 
 Rates and resources
 -------------------
@@ -499,11 +502,14 @@ parser of f1ee399 (11,406 passed, 0 failed). On the parsers of 1cfc50b and
 8dc450b, seed 1 gives 41.0 and 27.4 cycles a frame (10,963 cycles for the 400
 L2TPv3 frames), the same backlogs, and 11,406 passed, 0 failed. Records reach the store side two cycles after the decision, one for
 the registered push and one for the staged head, which costs latency but no
-rate, because the receive side runs up to four frames ahead. A tunnel fragment
-spends two more cycles in the receive side (the key compare and the decision),
-and a fragment that is appended one more in the store side (``PREPARE``).
+rate, because the receive side runs up to four frames ahead. These figures are
+those of the release 1.2 parser. In release 1.3 a tunnel fragment waits in
+``TAG`` for the answer of the reassembly unit, at most 375 cycles by the
+specification's answer latency, and a segment spends one more cycle in the
+store side (``PREPARE``). No rate of the release 1.3 parser is recorded.
 
-The figures below come from the out-of-context runs of the parser at 0686260
+No out-of-context run of the release 1.3 parser (01870b7) is recorded. The
+figures below come from the out-of-context runs of the parser at 0686260
 (``runs/ooc-parser-l2tpv3-2026-12-22.md``), at f1ee399, which adds the
 record FIFO flags, the registered cookie steps and the store side's copy of the
 expiry requests (``runs/pnr-2026-12-22-aa7daeb.md``), and at 8dc450b, which adds
@@ -582,6 +588,12 @@ without a ``last`` word, refusals, missing cells at the first and later
 cells, drop notices and both answers. A random stream of 3,000 frames follows,
 then 2,000 minimum-size frames at line rate, 400 back to back, and 200 back-to-back
 L2TP frames with two VLAN tags and odd pad sizes.
+
+The paragraphs below describe the testbench and its runs on the release 1.2
+parser, whose reassembly table is now removed. At 475aacc the testbench drives
+the ports of the release 1.3 parser and answers its fragment requests and
+segment reports with a stand-in for the reassembly unit, and its fragment cases
+keep their release 1.2 expectations.
 
 The reassembly cases come last. Their packet buffer model lets the parser take,
 write and link cells outside a granted frame, walks every chain that the parser
@@ -703,7 +715,7 @@ the unchanged copy passes 1,445 checks.
 
    verilator --binary --timing -O2 -Wall -Wno-fatal -Wno-SYMRSVDWORD -Wno-UNUSEDSIGNAL \
      -Wno-UNUSEDPARAM --top-module parser_tb -Mdir build/unit/parser rtl/common/steer_pkg.sv \
-     rtl/parser/parser_fifo.sv rtl/parser/parser_store.sv rtl/parser/reassembly.sv rtl/parser/parser.sv \
+     rtl/parser/parser_fifo.sv rtl/parser/parser_store.sv rtl/parser/parser.sv \
      tb/unit/parser_tb.sv
    build/unit/parser/Vparser_tb +seed=1 +frames=3000 +wire=2000
    build/unit/parser/Vparser_tb +l2tpv3_only
@@ -711,9 +723,7 @@ the unchanged copy passes 1,445 checks.
 Limits
 ------
 
-Fragments of one datagram are reassembled only when they arrive on one access
-port. A frame of
-four bytes or less cannot be told from a status word in the FIFO format, and a
+A frame of four bytes or less cannot be told from a status word in the FIFO format, and a
 start word inside a frame loses the frame it starts. Reset of ``core_clk`` alone
 with traffic in flight is not covered by the unit testbench. The parser misses
 120 MHz out of context on two of four placement seeds (see Rates and
