@@ -151,18 +151,18 @@ starts frames no further apart than their time on the wire.
      - 0 cycles
    * - Cost of any other segment end
      - its word returns at most 7 cycles after its read and the read at the link follows at most 5 cycles later, where the next read would otherwise have come 2 cycles after it
-     - 4 cycles measured, at most 10
+     - 4 cycles in ``framer_chain_tb`` at f571cd3, at most 10 (derived)
    * - Cost of the start offset
      - ``start_offset / 8`` words read and dropped
      - at most 7 reads
    * - Longest datagram, 1,608 bytes at offset 63 in eight segments
-     - 209 words at 4 cycles, 7 segment ends at 10 cycles and about 10 cycles to start and end the frame
+     - 209 words at 4 cycles, 7 segment ends at 10 cycles and about 10 cycles to start and end the frame (derived)
      - about 916 cycles against 1,185 on the wire (1,646 bytes)
    * - Minimum-size frames back to back, three other readers
-     - ``framer_chain_tb``, against 84 bytes on the wire
+     - ``framer_chain_tb`` at 4a9c1a2 on the framer of 42caa9c, against 84 bytes on the wire
      - 32.94 cycles against 60.48
    * - Longest datagram back to back, three other readers
-     - ``framer_chain_tb``
+     - ``framer_chain_tb`` at 4a9c1a2 on the framer of 42caa9c
      - 873 cycles against 1,185.1
 
 Assertions
@@ -199,7 +199,7 @@ Verification
 ``tb/unit/framer_tb.sv`` runs one framer on the packet buffer with frames of
 8 to 1,597 bytes, start offset 0 and one segment, under random transmit stalls,
 a stale epoch and tail drops, and checks every output byte, the counts and the
-free cell count (67 checks). Its transmit words, reads, frees, states and counts
+free cell count (67 checks passed at 42caa9c). Its transmit words, reads, frees, states and counts
 were also traced against the release 1.2 framer on the same stimulus and were
 identical in every cycle. ``tb/unit/framer_chain_tb.sv`` is a directed check of
 the realignment. It stores chains the way the parsers do (tag in word 0, first
@@ -208,10 +208,11 @@ and frame end bits) and covers every start offset from 0 to 63, segments that
 end in word 0 and in word 7, segments of one word, a first segment of headers
 alone, 300 random datagrams of up to eight segments with transmit stalls and
 three other readers, a stale epoch and tail drops on ``chain_cells``, and the
-rates above (419 checks). It fails on each of five one-line faults in the
+rates above (419 checks passed at 4a9c1a2 on the framer of 42caa9c). It failed
+at f571cd3 on each of five one-line faults in the
 framer: no segment jump, a rotation off by one byte, the share or the free taken
 from the length, and a drop of reads past a segment end in word 7. The
-top-level regression passed 62 of 62 runs with this framer, but every
+top-level regression passed 62 of 62 runs with the framer of 42caa9c, but every
 descriptor there has start offset 0 and the cells of its length, so it
 exercises neither the rotation nor a segment end.
 
@@ -219,7 +220,8 @@ Resources and timing
 --------------------
 
 One framer was synthesized with ``synth_ecp5 -nowidelut`` and placed and routed
-out of context at 120 MHz on placement seeds 1 to 4 (``flow/ooc_framer.sh``,
+out of context at 120 MHz on placement seeds 1 to 4, at 5d7a2b6 for release 1.2
+and at 42caa9c for release 1.3 (``flow/ooc_framer.sh``,
 run record ``runs/ooc-framer-2026-12-23.md``). The realignment adds about 360
 LUT4 and 100 flip-flops, mostly the byte rotation and the held word. The ports
 are not timed out of context.
