@@ -1121,8 +1121,8 @@ follows its request by at most
 A job in service with a due timer job next gives the same figure.
 
 While it waits, the parser's receive side goes on taking the fragment's words
-into its receive ring, and only the decision of the port's next fragment waits
-for the answer. A port delivers at most one 4-byte word every 32 ns, 2.88 core
+into its receive ring, and the port's next frame starts only after the answer.
+A port delivers at most one 4-byte word every 32 ns, 2.88 core
 cycles, so even a receive side that stopped for the whole 375 cycles would
 leave at most 131 words in the receive FIFO, of the 504 that it holds before
 it cuts a frame. The waits do not add up. At line rate two fragments of one
