@@ -506,7 +506,10 @@ rate, because the receive side runs up to four frames ahead. These figures are
 those of the release 1.2 parser. In release 1.3 a tunnel fragment waits in
 ``TAG`` for the answer of the reassembly unit, at most 375 cycles by the
 specification's answer latency, and a segment spends one more cycle in the
-store side (``PREPARE``). No rate of the release 1.3 parser is recorded.
+store side (``PREPARE``). On the release 1.3 parser (tree of 5aab1b1, seed 1)
+``parser_tb`` measures 40.8 cycles a frame back to back for the mix above,
+27.4 cycles a minimum-size L2TPv3 frame, and a receive backlog of one word at
+line rate for both streams.
 
 No out-of-context run of the release 1.3 parser (01870b7) is recorded. The
 figures below come from the out-of-context runs of the parser at 0686260
@@ -593,7 +596,13 @@ The paragraphs below describe the testbench and its runs on the release 1.2
 parser, whose reassembly table is now removed. At 475aacc the testbench drives
 the ports of the release 1.3 parser and answers its fragment requests and
 segment reports with a stand-in for the reassembly unit, and its fragment cases
-keep their release 1.2 expectations.
+keep their release 1.2 expectations. ``make -f tb/unit/unit.mk parser`` on the
+tree of 5aab1b1 (seed 1) passes 11,174 checks and fails 228. Among the failures
+are 41 datagrams of the random stream that get no tag request and a stream
+whose traffic does not drain (48 tags without an end report). The failures are
+not yet divided between the release 1.2 expectations and faults of the parser,
+so the fragment path of the release 1.3 parser is not verified by this
+testbench.
 
 The reassembly cases come last. Their packet buffer model lets the parser take,
 write and link cells outside a granted frame, walks every chain that the parser
