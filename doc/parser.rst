@@ -597,8 +597,8 @@ parser, whose reassembly table is now removed. At 475aacc the testbench drives
 the ports of the release 1.3 parser and answers its fragment requests and
 segment reports with a stand-in for the reassembly unit, and its fragment cases
 keep their release 1.2 expectations. ``make -f tb/unit/unit.mk parser`` on the
-tree of 5aab1b1 (seed 1) passes 11,174 checks and fails 228. Among the failures
-are 41 datagrams of the random stream that get no tag request and a stream
+tree of 5aab1b1 (seed 1) passes 11,174 checks and fails 228. Its printed failures
+are 39 datagrams of the random stream that get no tag request and a stream
 whose traffic does not drain (48 tags without an end report). The failures are
 not yet divided between the release 1.2 expectations and faults of the parser,
 so the fragment path of the release 1.3 parser is not verified by this
