@@ -330,7 +330,6 @@ module reassembly_unit
   logic                check_known;
   logic                open_hit;
 
-
   always_comb begin
     for (int i = 0; i < SEGMENTS; i++) begin
       overlap[i]    = 4'(i) < work.slots && {1'b0, job_request.offset} < work.segment[i].stop
@@ -348,6 +347,7 @@ module reassembly_unit
   logic [SEGMENTS-1:0] below;
   logic [SEGMENTS-1:0][2:0] inserted;
   logic [2:0]          new_slot;
+  logic                ninth;
   logic [2:0]          insert_slot;
   logic                insert;
   segment_record_t     new_segment;
@@ -356,7 +356,6 @@ module reassembly_unit
     for (int r = 0; r < SEGMENTS; r++)
       inserted[r] = below[r] ? work.order[r] : r == 0 || below[r-1] ? insert_slot : work.order[r-1];
 
-    new_slot               = open_hit ? work.slots[2:0] : 3'd0;
     new_segment.start      = job_request.offset;
     new_segment.stop       = job_stop;
     new_segment.pending    = 1'b1;
@@ -377,7 +376,7 @@ module reassembly_unit
       stored.total      = '0;
       stored.max_stop   = '0;
     end
-    if (!(open_hit && work.slots[3])) begin
+    if (!ninth) begin
       stored.segment[new_slot] = new_segment;
       stored.slots      = 4'(new_slot) + 4'd1;
       stored.have_first = stored.have_first || job_first;
@@ -395,16 +394,24 @@ module reassembly_unit
     end
   end
 
-  // record after a segment report, its cells in the port's oldest pending segment
+  // Record after a segment report, its cells in the port's oldest pending segment, which is
+  // found in READ from the memory output.
+  entry_record_t       record_read;
   entry_record_t       reported;
   logic [SEGMENTS-1:0] mine;
   logic [SEGMENTS-1:0] mine_first;
+  logic [SEGMENTS-1:0] mine_first_next;
+  logic                mine_seen;
+
+  assign record_read = records[job_entry];
 
   always_comb begin
-    mine = '0;
-    for (int i = 0; i < SEGMENTS; i++)
-      mine[i] = 4'(i) < work.slots && work.segment[i].pending && work.segment[i].port == job_port;
-    mine_first = mine & ~(mine - 1'b1);
+    mine_seen = 1'b0;
+    for (int i = 0; i < SEGMENTS; i++) begin
+      mine[i] = 4'(i) < record_read.slots && record_read.segment[i].pending && record_read.segment[i].port == job_port;
+      mine_first_next[i] = mine[i] && !mine_seen;
+      mine_seen = mine_seen || mine[i];
+    end
 
     reported = work;
     for (int i = 0; i < SEGMENTS; i++)
@@ -435,8 +442,8 @@ module reassembly_unit
   assign walk_last_cell  = work.segment[walk_slot].last_cell;
   assign walk_cells      = work.segment[walk_slot].cells;
   assign walk_use        = !walk_pending && walk_cells != '0;
-  assign walk_stall   = link_valid && !link_ready;
-  assign walk_end     = 4'(walk_position) + 4'd1 == work.slots;
+  assign walk_stall      = link_valid && !link_ready;
+  assign walk_end        = 4'(walk_position) + 4'd1 == work.slots;
 
   // decisions of the engine
   always_comb begin
@@ -507,7 +514,7 @@ module reassembly_unit
           state_write  = 1'b1;
           state_value  = DROPPED;
           record_write = 1'b1;
-        end else if (entry_state == DROPPED && entry_pending == 4'd0) begin
+        end else if (entry_state == DROPPED && entry_done && entry_pending == 4'd0) begin
           state_write = 1'b1;
           state_value = FREE;
         end
@@ -578,8 +585,8 @@ module reassembly_unit
             expiry_wait <= '0;
             step        <= READ;
           end else if (take_source) begin
-            job_port <= pick[1:0];
-            turn     <= pick + 3'd1;
+            job_port    <= pick[1:0];
+            turn        <= pick + 3'd1;
             expiry_wait <= expiry_ready ? expiry_wait + 3'd1 : 3'd0;
             if (pick[2]) begin
               job       <= JOB_REPORT;
@@ -611,9 +618,9 @@ module reassembly_unit
           step <= COMMIT;
 
         COMMIT: begin
-          answer.entry     <= job_entry;
-          answer_valid     <= 4'b0001 << job_port;
-          step             <= IDLE;
+          answer.entry <= job_entry;
+          answer_valid <= 4'b0001 << job_port;
+          step         <= IDLE;
           if (job_hit && entry_state == DROPPED) begin
             answer.action <= FRAGMENT_DISCARD;
           end else if (open_hit && (order_bad || limit_bad)) begin
@@ -756,22 +763,25 @@ module reassembly_unit
     end
 
     if (step == READ) begin
-      work          <= records[job_entry];
+      work          <= record_read;
+      mine_first    <= mine_first_next;
       entry_state   <= state[job_entry];
       open_hit      <= job_hit && state[job_entry] == OPEN;
+      new_slot      <= job_hit && state[job_entry] == OPEN ? record_read.slots[2:0] : 3'd0;
+      ninth         <= job_hit && state[job_entry] == OPEN && record_read.slots[3];
       entry_pending <= pending_count[job_entry];
       entry_done    <= timer_done[job_entry];
     end
 
     if (step == CHECK) begin
       order_bad <= job_self_bad || open_hit && (|overlap || job_first && work.have_first || job_last && work.have_last
-                || work.slots[3] || work.have_last && job_end > work.total
+                || ninth || work.have_last && job_end > work.total
                 || job_last && {work.max_stop, 3'b000} > job_end);
       limit_bad <= check_known && 18'(check_header) + 18'(check_total) + 18'd4 > 18'(max_frame_length);
       work <= stored;
       for (int r = 0; r < SEGMENTS; r++)
         below[r] <= 4'(r) < work.slots && slot_below[work.order[r]] && open_hit;
-      insert      <= !(open_hit && work.slots[3]);
+      insert      <= !ninth;
       insert_slot <= new_slot;
     end
 
@@ -928,7 +938,7 @@ module reassembly_unit
   always_ff @(posedge core_clk) begin
     if (!core_reset) begin
       if (step == REPORT)
-        assert (entry_state != FREE && mine != '0 && entry_pending != 4'd0 && job_report.entry == job_entry)
+        assert (entry_state != FREE && mine_first != '0 && entry_pending != 4'd0 && job_report.entry == job_entry)
           else $error("reassembly unit: segment report of port %0d for entry %0d without a pending segment", job_port, job_entry);
       if (update_state_write && update_state == FREE || update_open)
         assert (pending_count[update_entry] == 4'd0)
