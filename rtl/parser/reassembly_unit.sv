@@ -325,9 +325,8 @@ module reassembly_unit
   // entry checks of a request
   logic [SEGMENTS-1:0] overlap;
   logic [SEGMENTS-1:0] slot_below;
-  logic [6:0]          check_header;
-  logic [16:0]         check_total;
-  logic                check_known;
+  logic signed [18:0]  first_room;
+  logic signed [18:0]  last_room;
   logic                open_hit;
 
   always_comb begin
@@ -336,9 +335,6 @@ module reassembly_unit
                    && {1'b0, work.segment[i].start} < job_stop;
       slot_below[i] = work.segment[i].start < job_request.offset;
     end
-    check_header = job_first ? job_request.header_bytes : work.header_bytes;
-    check_total  = job_last ? job_end : work.total;
-    check_known  = open_hit && (job_first || work.have_first) && (job_last || work.have_last);
   end
 
   // Record after a store, loaded into work in CHECK, and its order in COMMIT from the
@@ -757,9 +753,14 @@ module reassembly_unit
                    || job_request.payload_length == '0 && job_request.offset != '0;
     end
 
+    // The unfragmented length check is made once, by the first or last fragment that completes
+    // the headers and the total, as header_bytes + total + 4 > max_frame_length rearranged so that
+    // CHECK compares an entry field with a bound of the request alone.
     if (step == SELECT) begin
-      job_hit   <= |match;
-      job_found <= |match || candidate_found;
+      job_hit    <= |match;
+      job_found  <= |match || candidate_found;
+      first_room <= $signed(19'(max_frame_length)) - 19'sd4 - $signed(19'(job_request.header_bytes));
+      last_room  <= $signed(19'(max_frame_length)) - 19'sd4 - $signed({2'b00, job_end});
     end
 
     if (step == READ) begin
@@ -777,7 +778,8 @@ module reassembly_unit
       order_bad <= job_self_bad || open_hit && (|overlap || job_first && work.have_first || job_last && work.have_last
                 || ninth || work.have_last && job_end > work.total
                 || job_last && {work.max_stop, 3'b000} > job_end);
-      limit_bad <= check_known && 18'(check_header) + 18'(check_total) + 18'd4 > 18'(max_frame_length);
+      limit_bad <= open_hit && (job_first && work.have_last && $signed({2'b00, work.total}) > first_room
+                             || job_last && work.have_first && $signed(19'(work.header_bytes)) > last_room);
       work <= stored;
       for (int r = 0; r < SEGMENTS; r++)
         below[r] <= 4'(r) < work.slots && slot_below[work.order[r]] && open_hit;

@@ -301,12 +301,24 @@ module reassembly_unit_smoke_tb;
     expect_count("overlap drops", count_order, 1);
     expect_count("freed after overlap", freed_cells, 2);
 
-    // length beyond the maximum frame length
+    // length beyond the maximum frame length, and just inside it
+    fragment(0, 8, 0, 1400, 1, 1, 20, 42, a0, c0);
+    fragment(1, 8, 1400, 154, 0, 1, 0, 0, a1, c1);
+    expect_action("limit just met", a1, FRAGMENT_STORE);
+    expect_count("limit just met completion", int'(c1), 1);
     fragment(0, 5, 0, 1400, 1, 1, 20, 42, a0, c0);
-    fragment(1, 5, 1400, 200, 0, 1, 0, 0, a1, c1);
+    fragment(1, 5, 1400, 155, 0, 1, 0, 0, a1, c1);
     expect_action("limit", a1, FRAGMENT_DISCARD);
     repeat (20) @(negedge core_clk);
     expect_count("limit drops", count_limit, 1);
+
+    // length beyond the maximum, last fragment first
+    fragment(2, 7, 1400, 200, 0, 1, 0, 0, a2, c2);
+    fragment(3, 7, 0, 1400, 1, 1, 20, 42, a0, c0);
+    expect_action("limit at the first fragment", a0, FRAGMENT_DISCARD);
+    repeat (20) @(negedge core_clk);
+    expect_count("limit drops", count_limit, 2);
+    expect_count("drops on port 3", count_drop[3], 1);
 
     // bad segment report
     fragment(0, 6, 0, 64, 1, 1, 20, 42, a0, c0, 1);
