@@ -371,6 +371,8 @@ module reassembly_unit
       stored.answered   = '0;
       stored.total      = '0;
       stored.max_stop   = '0;
+      for (int i = 0; i < SEGMENTS; i++)
+        stored.segment[i].pending = 1'b0;
     end
     if (!ninth) begin
       stored.segment[new_slot] = new_segment;
@@ -391,7 +393,8 @@ module reassembly_unit
   end
 
   // Record after a segment report, its cells in the port's oldest pending segment, which is
-  // found in READ from the memory output.
+  // found in READ from the memory output. Pending flags are cleared at an opening, so no flag
+  // beyond the entry's slots is set.
   entry_record_t       record_read;
   entry_record_t       reported;
   logic [SEGMENTS-1:0] mine;
@@ -404,7 +407,7 @@ module reassembly_unit
   always_comb begin
     mine_seen = 1'b0;
     for (int i = 0; i < SEGMENTS; i++) begin
-      mine[i] = 4'(i) < record_read.slots && record_read.segment[i].pending && record_read.segment[i].port == job_port;
+      mine[i] = record_read.segment[i].pending && record_read.segment[i].port == job_port;
       mine_first_next[i] = mine[i] && !mine_seen;
       mine_seen = mine_seen || mine[i];
     end
@@ -942,6 +945,10 @@ module reassembly_unit
       if (step == REPORT)
         assert (entry_state != FREE && mine_first != '0 && entry_pending != 4'd0 && job_report.entry == job_entry)
           else $error("reassembly unit: segment report of port %0d for entry %0d without a pending segment", job_port, job_entry);
+      if (step == REPORT)
+        for (int i = 0; i < SEGMENTS; i++)
+          assert (!(work.segment[i].pending && 4'(i) >= work.slots))
+            else $error("reassembly unit: entry %0d has a pending flag beyond its segments", job_entry);
       if (update_state_write && update_state == FREE || update_open)
         assert (pending_count[update_entry] == 4'd0)
           else $error("reassembly unit: entry %0d freed with %0d segments unreported", update_entry, pending_count[update_entry]);
