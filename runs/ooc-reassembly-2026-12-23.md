@@ -6,29 +6,29 @@ LFE5U-85F-8 in CABGA381 at 120 MHz, the target that the parser and the other
 units close against for the 90 MHz core clock. `flow/ooc_reassembly.sh` runs
 yosys 0.69 `synth_ecp5 -nowidelut` once and nextpnr-ecp5 0.11.1 with
 `--out-of-context --placer static` on seeds 1 to 4 side by side, one core each.
-The final netlist, commit 75dd83c, meets 120 MHz on all four seeds. The script
-exits with an error when a seed misses or its log has no core_clk figure, as it
-did for runs 1 to 6 below.
+The final netlist, commit 62c5757, meets 120 MHz on all four seeds with 6.6 %
+or more to spare. The script exits with an error when a seed misses or its log
+has no core_clk figure, as it did for runs 1 to 6 and 11 below.
 
 ```
 flow/ooc_reassembly.sh build/ooc 120
-seed 1: Max frequency for clock 'core_clk': 124.33 MHz (PASS at 120.00 MHz)
-seed 2: Max frequency for clock 'core_clk': 123.12 MHz (PASS at 120.00 MHz)
-seed 3: Max frequency for clock 'core_clk': 125.31 MHz (PASS at 120.00 MHz)
-seed 4: Max frequency for clock 'core_clk': 123.03 MHz (PASS at 120.00 MHz)
+seed 1: Max frequency for clock 'core_clk': 131.63 MHz (PASS at 120.00 MHz)
+seed 2: Max frequency for clock 'core_clk': 128.62 MHz (PASS at 120.00 MHz)
+seed 3: Max frequency for clock 'core_clk': 132.50 MHz (PASS at 120.00 MHz)
+seed 4: Max frequency for clock 'core_clk': 127.98 MHz (PASS at 120.00 MHz)
 ```
 
 ## Resources
 
-| Resource | 75dd83c |
+| Resource | 62c5757 |
 |---|---|
-| LUT4 | 7,572 |
-| CCU2C | 377 |
-| TRELLIS_DPR16X4 | 358 |
-| Flip-flops | 5,640 |
+| LUT4 | 7,590 |
+| CCU2C | 409 |
+| TRELLIS_DPR16X4 | 362 |
+| Flip-flops | 5,692 |
 | DP16KD (EBR) | 0 |
-| TRELLIS_COMB after packing | 10,792 |
-| TRELLIS_RAMW after packing | 358 |
+| TRELLIS_COMB after packing | 10,914 |
+| TRELLIS_RAMW after packing | 362 |
 
 The distributed RAM holds the entry records (eight segments an entry with their
 order, lengths and cells, 32 rows), the tag request fields of the first
@@ -79,6 +79,19 @@ meets the target on all four seeds (123.70, 122.43, 126.31 and 125.75 MHz).
 75dd83c adds a report's cells to `held_cells` a cycle earlier, in the cycle
 that registers the segment answer, and meets it again.
 
+Two later changes of function put seeds 3 and 4 within 0.6 % of the target and
+then seed 2 below it. 0a70cf1 frees a dropped entry at its expiry only once its
+timer has ended (120.64 and 120.05 MHz on seeds 3 and 4 with that fix alone, on
+the slot decode in CHECK) and finds the slot of a new segment and the report's
+oldest pending segment in READ, from the memory output. The length check of
+010ade0 is made by the fragment that completes the headers and the total, and
+compares an entry field with a bound formed from the request in SELECT, which
+took the header mux and the 18-bit add off seeds 2 to 4. That run missed seed 2
+at 114.19 MHz, because the search for the pending segment in READ still
+compared each slot with the entry's count behind the memory read. 62c5757
+clears the pending flags at an opening, so the search needs only the flags and
+ports, and an assertion checks that no flag beyond the slots is set.
+
 | Run | Commit | Change | Worst path | Seeds 1 to 4 (MHz) |
 |---|---|---|---|---|
 | 1 | f851799 | first version | expiry check into the pick and the input ready flops | 81.75, 82.29, 74.65, 80.68 |
@@ -89,27 +102,31 @@ that registers the segment answer, and meets it again.
 | 6 | 4f760ed | order inserted in COMMIT, prefix-OR encoder | entry state through the new slot into the record's enables | 119.46, 114.16, 117.22, 113.82 |
 | 7 | bb1a8f2 | open hit registered in READ | stored record's enables in CHECK | 123.70, 122.43, 126.31, 125.75 |
 | 8 | 75dd83c | reported cells counted at the segment answer | stored record's enables in CHECK | 124.33, 123.12, 125.31, 123.03 |
+| 9 | uncommitted | dropped entry freed only after its timer | slot decode into the record's enables | 128.78, 129.40, 120.64, 120.05 |
+| 10 | 0a70cf1 | new slot and pending segment found in READ | header mux and add of the length check | 130.80, 132.96, 122.10, 121.82 |
+| 11 | 010ade0 | length check against a bound from SELECT | pending segment search behind the memory read | 124.52, 114.19, 122.90, 121.82 |
+| 12 | 62c5757 | pending flags cleared at an opening | overlap compares into `order_bad`, state mux into `new_slot` | 131.63, 128.62, 132.50, 127.98 |
 
 ## Report lines
 
-Seed 4 of 75dd83c, the lowest of the four. The path starts at the segment
-table of the working record, goes through the compares of CHECK (a carry chain
-of four CCU2C) and ends at an enable of the working record, 2.16 ns of logic
-and 5.97 ns of routing.
+Seed 4 of 62c5757, the lowest of the four. The path starts at the end of the
+new fragment in 8-byte units (`job_stop`), runs through the overlap compare
+with one segment of the entry (a carry chain), the OR of the
+checks and ends at `order_bad`, 2.44 ns of logic and 5.38 ns of routing.
 
 ```
-clk-to-q  0.40  0.40 Source work_TRELLIS_FF_Q_129.Q
-logic     0.35  4.17 Source work_TRELLIS_FF_Q_64_CE_LUT4_Z_D_CCU2C_A1_COUT_CCU2C_CIN$CCU2_COMB0.FCO
-routing   1.51  6.77 Net work_TRELLIS_FF_Q_64_CE_..._S0_LUT4_D_Z[2] (66,36) -> (53,27)
-routing   1.18  8.13 Net work_TRELLIS_FF_Q_64_CE_..._S0_LUT4_D_Z_LUT4_D_Z (53,27) -> (64,25)
-setup     0.00  8.13 Source work_TRELLIS_FF_Q_295.CE
-Info: 2.16 ns logic, 5.97 ns routing
-Info: Max frequency for clock 'core_clk': 123.03 MHz (PASS at 120.00 MHz)
+clk-to-q  0.40  0.40 Source job_stop_TRELLIS_FF_Q_3.Q
+routing   1.34  1.74 Net job_stop[3] (80,38) -> (80,28)
+logic     0.33  2.70 Source $nextpnr_CCU2C_129$CCU2_COMB0.F
+routing   1.07  4.55 Net below_..._LUT4_B_Z[3] (82,28) -> (74,32)
+setup     0.00  7.81 Source order_bad_TRELLIS_FF_Q.DI
+Info: 2.44 ns logic, 5.38 ns routing
+Info: Max frequency for clock 'core_clk': 127.98 MHz (PASS at 120.00 MHz)
 ```
 
-The worst paths of all four seeds of 75dd83c end in enables of the working
-record in CHECK, with margins of 2.5 % to 4.4 %. On every seed the last two
-routing hops take 2.4 to 2.7 ns of the path.
+Seed 1 ends in the same register. Seeds 2 and 3 end at the reset input of
+`new_slot`, from `job_entry` through the 32-way state mux of READ, at 7.78 and
+7.55 ns.
 
 ## Not run
 
