@@ -325,10 +325,10 @@ module reassembly_unit
   // entry checks of a request
   logic [SEGMENTS-1:0] overlap;
   logic [SEGMENTS-1:0] slot_below;
-  logic [6:0]          check_header;
-  logic [16:0]         check_reach;
+  logic signed [18:0]  first_room;
+  logic signed [18:0]  last_room;
+  logic                own_long;
   logic                open_hit;
-
 
   always_comb begin
     for (int i = 0; i < SEGMENTS; i++) begin
@@ -336,9 +336,6 @@ module reassembly_unit
                    && {1'b0, work.segment[i].start} < job_stop;
       slot_below[i] = work.segment[i].start < job_request.offset;
     end
-    // headers of the first fragment, or the shortest ones while it is unknown
-    check_header = job_first ? job_request.header_bytes : open_hit && work.have_first ? work.header_bytes : 7'd34;
-    check_reach  = !open_hit ? 17'd0 : work.have_last ? work.total : {work.max_stop, 3'b000};
   end
 
   // Record after a store, loaded into work in CHECK, and its order in COMMIT from the
@@ -347,6 +344,7 @@ module reassembly_unit
   logic [SEGMENTS-1:0] below;
   logic [SEGMENTS-1:0][2:0] inserted;
   logic [2:0]          new_slot;
+  logic                ninth;
   logic [2:0]          insert_slot;
   logic                insert;
   segment_record_t     new_segment;
@@ -355,7 +353,6 @@ module reassembly_unit
     for (int r = 0; r < SEGMENTS; r++)
       inserted[r] = below[r] ? work.order[r] : r == 0 || below[r-1] ? insert_slot : work.order[r-1];
 
-    new_slot               = open_hit ? work.slots[2:0] : 3'd0;
     new_segment.start      = job_request.offset;
     new_segment.stop       = job_stop;
     new_segment.pending    = 1'b1;
@@ -375,8 +372,10 @@ module reassembly_unit
       stored.answered   = '0;
       stored.total      = '0;
       stored.max_stop   = '0;
+      for (int i = 0; i < SEGMENTS; i++)
+        stored.segment[i].pending = 1'b0;
     end
-    if (!(open_hit && work.slots[3])) begin
+    if (!ninth) begin
       stored.segment[new_slot] = new_segment;
       stored.slots      = 4'(new_slot) + 4'd1;
       stored.have_first = stored.have_first || job_first;
@@ -394,16 +393,25 @@ module reassembly_unit
     end
   end
 
-  // record after a segment report, its cells in the port's oldest pending segment
+  // Record after a segment report, its cells in the port's oldest pending segment, which is
+  // found in READ from the memory output. Pending flags are cleared at an opening, so no flag
+  // beyond the entry's slots is set.
+  entry_record_t       record_read;
   entry_record_t       reported;
   logic [SEGMENTS-1:0] mine;
   logic [SEGMENTS-1:0] mine_first;
+  logic [SEGMENTS-1:0] mine_first_next;
+  logic                mine_seen;
+
+  assign record_read = records[job_entry];
 
   always_comb begin
-    mine = '0;
-    for (int i = 0; i < SEGMENTS; i++)
-      mine[i] = 4'(i) < work.slots && work.segment[i].pending && work.segment[i].port == job_port;
-    mine_first = mine & ~(mine - 1'b1);
+    mine_seen = 1'b0;
+    for (int i = 0; i < SEGMENTS; i++) begin
+      mine[i] = record_read.segment[i].pending && record_read.segment[i].port == job_port;
+      mine_first_next[i] = mine[i] && !mine_seen;
+      mine_seen = mine_seen || mine[i];
+    end
 
     reported = work;
     for (int i = 0; i < SEGMENTS; i++)
@@ -434,8 +442,8 @@ module reassembly_unit
   assign walk_last_cell  = work.segment[walk_slot].last_cell;
   assign walk_cells      = work.segment[walk_slot].cells;
   assign walk_use        = !walk_pending && walk_cells != '0;
-  assign walk_stall   = link_valid && !link_ready;
-  assign walk_end     = 4'(walk_position) + 4'd1 == work.slots;
+  assign walk_stall      = link_valid && !link_ready;
+  assign walk_end        = 4'(walk_position) + 4'd1 == work.slots;
 
   // decisions of the engine
   always_comb begin
@@ -506,7 +514,7 @@ module reassembly_unit
           state_write  = 1'b1;
           state_value  = DROPPED;
           record_write = 1'b1;
-        end else if (entry_state == DROPPED && entry_pending == 4'd0) begin
+        end else if (entry_state == DROPPED && entry_done && entry_pending == 4'd0) begin
           state_write = 1'b1;
           state_value = FREE;
         end
@@ -577,8 +585,8 @@ module reassembly_unit
             expiry_wait <= '0;
             step        <= READ;
           end else if (take_source) begin
-            job_port <= pick[1:0];
-            turn     <= pick + 3'd1;
+            job_port    <= pick[1:0];
+            turn        <= pick + 3'd1;
             expiry_wait <= expiry_ready ? expiry_wait + 3'd1 : 3'd0;
             if (pick[2]) begin
               job       <= JOB_REPORT;
@@ -610,9 +618,9 @@ module reassembly_unit
           step <= COMMIT;
 
         COMMIT: begin
-          answer.entry     <= job_entry;
-          answer_valid     <= 4'b0001 << job_port;
-          step             <= IDLE;
+          answer.entry <= job_entry;
+          answer_valid <= 4'b0001 << job_port;
+          step         <= IDLE;
           if (job_hit && entry_state == DROPPED) begin
             answer.action <= FRAGMENT_DISCARD;
           end else if (open_hit && (order_bad || limit_bad)) begin
@@ -749,29 +757,42 @@ module reassembly_unit
                    || job_request.payload_length == '0 && job_request.offset != '0;
     end
 
+    // The unfragmented length check, header bytes + end + 4 > max_frame_length, is made at every
+    // request with the fragment's own end and the first fragment's header bytes, or 34 while the
+    // first fragment is unknown, and by the first fragment also with the furthest end stored. It
+    // is rearranged so that CHECK compares an entry field with a bound of the request alone. The
+    // ends stored before were checked against the same headers or fewer, so no other pair needs it.
     if (step == SELECT) begin
-      job_hit   <= |match;
-      job_found <= |match || candidate_found;
+      job_hit    <= |match;
+      job_found  <= |match || candidate_found;
+      first_room <= $signed(19'(max_frame_length)) - 19'sd4 - $signed(19'(job_request.header_bytes));
+      last_room  <= $signed(19'(max_frame_length)) - 19'sd4 - $signed({2'b00, job_end});
     end
 
     if (step == READ) begin
-      work          <= records[job_entry];
+      work          <= record_read;
+      mine_first    <= mine_first_next;
       entry_state   <= state[job_entry];
       open_hit      <= job_hit && state[job_entry] == OPEN;
+      new_slot      <= job_hit && state[job_entry] == OPEN ? record_read.slots[2:0] : 3'd0;
+      ninth         <= job_hit && state[job_entry] == OPEN && record_read.slots[3];
       entry_pending <= pending_count[job_entry];
       entry_done    <= timer_done[job_entry];
+      own_long      <= $signed(19'(job_first ? job_request.header_bytes : 7'd34)) > last_room;
     end
 
     if (step == CHECK) begin
       order_bad <= job_self_bad || open_hit && (|overlap || job_first && work.have_first || job_last && work.have_last
-                || work.slots[3] || work.have_last && job_end > work.total
+                || ninth || work.have_last && job_end > work.total
                 || job_last && {work.max_stop, 3'b000} > job_end);
-      limit_bad <= 18'(check_header) + 18'(job_end) + 18'd4 > 18'(max_frame_length)
-                || 18'(check_header) + 18'(check_reach) + 18'd4 > 18'(max_frame_length);
+      limit_bad <= (open_hit && !job_first && work.have_first ? $signed(19'(work.header_bytes)) > last_room
+                                                                 : own_long)
+                || open_hit && job_first
+                   && $signed({2'b00, work.have_last ? work.total : {work.max_stop, 3'b000}}) > first_room;
       work <= stored;
       for (int r = 0; r < SEGMENTS; r++)
         below[r] <= 4'(r) < work.slots && slot_below[work.order[r]] && open_hit;
-      insert      <= !(open_hit && work.slots[3]);
+      insert      <= !ninth;
       insert_slot <= new_slot;
     end
 
@@ -928,8 +949,12 @@ module reassembly_unit
   always_ff @(posedge core_clk) begin
     if (!core_reset) begin
       if (step == REPORT)
-        assert (entry_state != FREE && mine != '0 && entry_pending != 4'd0 && job_report.entry == job_entry)
+        assert (entry_state != FREE && mine_first != '0 && entry_pending != 4'd0 && job_report.entry == job_entry)
           else $error("reassembly unit: segment report of port %0d for entry %0d without a pending segment", job_port, job_entry);
+      if (step == REPORT)
+        for (int i = 0; i < SEGMENTS; i++)
+          assert (!(work.segment[i].pending && 4'(i) >= work.slots))
+            else $error("reassembly unit: entry %0d has a pending flag beyond its segments", job_entry);
       if (update_state_write && update_state == FREE || update_open)
         assert (pending_count[update_entry] == 4'd0)
           else $error("reassembly unit: entry %0d freed with %0d segments unreported", update_entry, pending_count[update_entry]);
