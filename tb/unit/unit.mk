@@ -15,6 +15,9 @@ parser_SOURCES := $(PKG) rtl/parser/parser_fifo.sv rtl/parser/parser_store.sv rt
   tb/unit/parser_tb.sv
 parser_FLAGS   := --timescale 1ns/1ps
 
+reassembly_SOURCES := $(PKG) rtl/parser/reassembly_unit.sv tb/unit/reassembly_tb.sv
+reassembly_FLAGS   := --timescale 1ns/1ps -CFLAGS -O0 --build-jobs 3
+
 secded_SOURCES := rtl/lookup/hsiao_pkg.sv tb/unit/secded_tb.sv
 
 lookup_SOURCES := $(PKG) rtl/lookup/hsiao_pkg.sv rtl/lookup/error_injector.sv rtl/lookup/session_lookup.sv \
@@ -40,7 +43,7 @@ async_fifo_fixed_SOURCES := $(async_fifo_SOURCES)
 async_fifo_fixed_FLAGS   := --timescale 1ns/1ps -GFIXED_LATENCY=1
 async_fifo_fixed_TOP     := async_fifo
 
-UNITS := framer register_bus reorder parser secded lookup mac async_fifo async_fifo_fixed rx_delay register_reset
+UNITS := framer register_bus reorder parser reassembly secded lookup mac async_fifo async_fifo_fixed rx_delay register_reset
 
 .PHONY: all $(UNITS) lookup_unfenced reorder_unarmed
 all: $(UNITS) lookup_unfenced reorder_unarmed
