@@ -14,7 +14,7 @@ module reassembly_tb;
   localparam int FREE = 0, OPEN = 1, DROPPED = 2;
   localparam int PENDING = 0, REPORTED = 1, BAD = 2, GONE = 3;
 
-  // number owners: parser p while it stores (1 + p), the unit, parser p after a hand-off (6 + p)
+  // cell owners: parser p while it stores (1 + p), the unit, parser p after a hand-off (6 + p)
   localparam int OWNER_FREE = 0, OWNER_UNIT = 5;
 
   logic core_clk = 1'b0;
@@ -547,19 +547,19 @@ module reassembly_tb;
     chain = 0;
     want = {};
     foreach (order[index]) begin
-      int number;
+      int cell_number;
       int s;
       s = order[index];
       chain += seg_count[e][s];
-      number = seg_first[e][s];
+      cell_number = seg_first[e][s];
       for (int step = 0; step < seg_count[e][s]; step++) begin
-        want.push_back(number);
-        number = bench_next[number];
+        want.push_back(cell_number);
+        cell_number = bench_next[cell_number];
       end
     end
     length = entry_session[e] ? 8 + entry_end[e] - entry_start[e] : 8 + entry_header[e] + entry_end[e];
     where = $sformatf("hand-off of datagram %0d (entry %0d) to port %0d", entry_datagram[e], e, p);
-    if (int'(handoff.first_cell) != first) fail($sformatf("%s: first number %0d, expected %0d", where, handoff.first_cell, first));
+    if (int'(handoff.first_cell) != first) fail($sformatf("%s: first cell %0d, expected %0d", where, handoff.first_cell, first));
     if (int'(handoff.length) != length) fail($sformatf("%s: length %0d, expected %0d", where, handoff.length, length));
     if (int'(handoff.start_offset) != entry_start[e])
       fail($sformatf("%s: start offset %0d, expected %0d", where, handoff.start_offset, entry_start[e]));
@@ -575,15 +575,15 @@ module reassembly_tb;
     at = first;
     foreach (want[index]) begin
       if (at != want[index]) begin
-        fail($sformatf("%s: number %0d of the chain is %0d, expected %0d", where, index, at, want[index]));
+        fail($sformatf("%s: cell %0d of the chain is %0d, expected %0d", where, index, at, want[index]));
         break;
       end
       if (index + 1 < want.size()) begin
         if (cell_link[at] < 0) begin
           if (link_valid && link_ready && int'(link_cell) == at)
-            fail($sformatf("%s: link from number %0d taken in the cycle of the hand-off", where, at));
+            fail($sformatf("%s: link from cell %0d taken in the cycle of the hand-off", where, at));
           else
-            fail($sformatf("%s: no link from number %0d to number %0d before the hand-off", where, at, want[index + 1]));
+            fail($sformatf("%s: no link from cell %0d to cell %0d before the hand-off", where, at, want[index + 1]));
           break;
         end
         at = cell_link[at];
@@ -594,7 +594,7 @@ module reassembly_tb;
     handed[p] = {};
     foreach (want[index]) begin
       if (cell_owner[want[index]] != OWNER_UNIT)
-        fail($sformatf("%s: number %0d owned by %0d", where, want[index], cell_owner[want[index]]));
+        fail($sformatf("%s: cell %0d owned by %0d", where, want[index], cell_owner[want[index]]));
       cell_owner[want[index]] = 6 + p;
       handed[p].push_back(want[index]);
     end
@@ -649,45 +649,82 @@ module reassembly_tb;
   endfunction
 
   // a timer drop seen in the events: the open entry that fell due
-  function automatic void model_timeout(input logic [3:0] drop_ports);
+  int due_candidates [$];
+  int due_cycle = 0;
+
+  function automatic void timer_drop(input int e, input int at);
+    if (trace) $display("%0d timer drop of entry %0d (datagram %0d) seen at %0d", cycle, e, entry_datagram[e], at);
+    timeout_ages.push_back(at - entry_opened[e]);
+    if (at > entry_opened[e] + DUE_LATE + timer_slack)
+      fail($sformatf("entry %0d dropped by its timer %0d cycles after its opening, bound %0d",
+                     e, at - entry_opened[e], DUE_LATE + timer_slack));
+    drop_entry(e, entry_opener[e], RE_TIMEOUT);
+  endfunction
+
+  function automatic bit has_reported_cells(input int e);
+    for (int s = 0; s < entry_segments[e]; s++)
+      if (seg_state[e][s] == REPORTED && seg_count[e][s] > 0) return 1;
+    return 0;
+  endfunction
+
+  // Several entries can fall due together and the order of their timer jobs is free, so the
+  // entry is taken from the first link or free request of the drop. A job answered before
+  // either means the dropped entry had nothing to walk.
+  function automatic void resolve_timeout(input int cell_number);
     int chosen;
-    int candidates;
+    if (due_candidates.size() == 0) return;
     chosen = -1;
-    candidates = 0;
+    if (cell_number >= 0)
+      foreach (due_candidates[index])
+        if (cell_entry[cell_number] == due_candidates[index] && cell_owner[cell_number] == OWNER_UNIT)
+          chosen = due_candidates[index];
+    if (cell_number >= 0 && chosen < 0) return;
+    if (chosen < 0)
+      foreach (due_candidates[index])
+        if (chosen < 0 && !has_reported_cells(due_candidates[index])) chosen = due_candidates[index];
+    if (chosen < 0) begin
+      chosen = due_candidates[0];
+      ambiguous_timeouts++;
+    end
+    due_candidates = {};
+    timer_drop(chosen, due_cycle);
+  endfunction
+
+  function automatic void model_timeout(input logic [3:0] drop_ports);
+    int candidates [$];
+    int preferred [$];
+    resolve_timeout(-1);
+    candidates = {};
+    preferred = {};
     for (int e = 0; e < 32; e++)
       if (entry_state[e] == OPEN && cycle >= entry_opened[e] + DUE_EARLY - 10) begin
-        bit better;
-        candidates++;
-        better = chosen < 0;
-        if (!better && drop_ports[entry_opener[e]] && !drop_ports[entry_opener[chosen]]) better = 1;
-        if (!better && drop_ports[entry_opener[e]] == drop_ports[entry_opener[chosen]]
-            && (entry_opened[e] - entry_opened[chosen]) < -TICK) better = 1;
-        if (better) chosen = e;
+        candidates.push_back(e);
+        if (drop_ports[entry_opener[e]]) preferred.push_back(e);
       end
-    if (chosen < 0) begin
+    if (preferred.size() > 0) candidates = preferred;
+    if (candidates.size() == 0) begin
       fail("timeout event while no open entry is due");
       expected_card[RE_TIMEOUT]++;
       for (int p = 0; p < 4; p++) if (drop_ports[p]) begin expected_port[p][RE_DROP]++; break; end
       return;
     end
-    if (candidates > 1) ambiguous_timeouts++;
-    timeout_ages.push_back(cycle - entry_opened[chosen]);
-    if (cycle > entry_opened[chosen] + DUE_LATE + timer_slack)
-      fail($sformatf("entry %0d dropped by its timer %0d cycles after its opening, bound %0d",
-                     chosen, cycle - entry_opened[chosen], DUE_LATE + timer_slack));
-    drop_entry(chosen, entry_opener[chosen], RE_TIMEOUT);
+    if (candidates.size() == 1) timer_drop(candidates[0], cycle);
+    else begin
+      due_candidates = candidates;
+      due_cycle = cycle;
+    end
   endfunction
 
   task automatic model_reset();
     for (int e = 0; e < 32; e++) clear_entry(e);
     pool = {};
-    for (int number = 0; number < 2048; number++) begin
-      cell_owner[number] = OWNER_FREE;
-      cell_link[number] = -1;
-      bench_next[number] = -1;
-      cell_entry[number] = -1;
-      cell_slot[number] = -1;
-      pool.push_back(number);
+    for (int cell_number = 0; cell_number < 2048; cell_number++) begin
+      cell_owner[cell_number] = OWNER_FREE;
+      cell_link[cell_number] = -1;
+      bench_next[cell_number] = -1;
+      cell_entry[cell_number] = -1;
+      cell_slot[cell_number] = -1;
+      pool.push_back(cell_number);
     end
     for (int p = 0; p < 4; p++) begin
       model_held[p] = 0;
@@ -711,45 +748,46 @@ module reassembly_tb;
     unexplained_frees = {};
     free_pairs = {};
     held_check_port = -1;
+    due_candidates = {};
     for (int p = 0; p < 4; p++) answer_log[p] = {};
     handoff_log = {};
   endtask
 
-  // parser p takes one number for the segment it stores
+  // parser p takes one cell for the segment it stores
   task automatic take_cell(input int p);
     int index;
-    int number;
+    int cell_number;
     if (pool.size() == 0) begin
       store_bad[p] = 1'b1;
       store_state[p] = 2;
       return;
     end
     index = random(pool.size());
-    number = pool[index];
+    cell_number = pool[index];
     pool.delete(index);
-    cell_owner[number] = 1 + p;
-    cell_link[number] = -1;
-    bench_next[number] = -1;
-    cell_entry[number] = storing[p].entry;
-    cell_slot[number] = storing[p].slot;
+    cell_owner[cell_number] = 1 + p;
+    cell_link[cell_number] = -1;
+    bench_next[cell_number] = -1;
+    cell_entry[cell_number] = storing[p].entry;
+    cell_slot[cell_number] = storing[p].slot;
     if (store_cells[p].size() > 0) begin
-      cell_link[store_cells[p][$]] = number;
+      cell_link[store_cells[p][$]] = cell_number;
       cell_link_cycle[store_cells[p][$]] = cycle;
-      bench_next[store_cells[p][$]] = number;
+      bench_next[store_cells[p][$]] = cell_number;
     end
-    store_cells[p].push_back(number);
+    store_cells[p].push_back(cell_number);
   endtask
 
-  task automatic release_cell(input int number);
-    cell_owner[number] = OWNER_FREE;
-    pool.push_back(number);
+  task automatic release_cell(input int cell_number);
+    cell_owner[cell_number] = OWNER_FREE;
+    pool.push_back(cell_number);
   endtask
 
   function automatic int unreported(input int p);
     return store_queue[p].size() + ((store_state[p] >= 1 && store_state[p] <= 3) ? 1 : 0);
   endfunction
 
-  // a link written by the unit joins the last number of a segment it owns to the next one in offset order
+  // a link written by the unit joins the last cell of a segment it owns to the next one in offset order
   task automatic take_link();
     int from;
     int to;
@@ -767,9 +805,9 @@ module reassembly_tb;
       s = cell_slot[from];
       s2 = cell_slot[to];
       if (e < 0 || s < 0 || seg_last[e][s] != from)
-        fail($sformatf("link %0d to %0d: number %0d does not end a segment", from, to, from));
+        fail($sformatf("link %0d to %0d: cell %0d does not end a segment", from, to, from));
       else if (cell_entry[to] != e || s2 < 0 || seg_first[e][s2] != to)
-        fail($sformatf("link %0d to %0d: number %0d does not start a segment of entry %0d", from, to, to, e));
+        fail($sformatf("link %0d to %0d: cell %0d does not start a segment of entry %0d", from, to, to, e));
       else begin
         if (seg_offset[e][s2] <= seg_offset[e][s])
           fail($sformatf("link %0d to %0d: offset %0d after offset %0d", from, to, seg_offset[e][s2], seg_offset[e][s]));
@@ -792,14 +830,14 @@ module reassembly_tb;
     count = int'(free_request.count);
     at = int'(free_request.first_cell);
     frees_taken++;
-    if (count == 0 || count > 32) fail($sformatf("free request of %0d cells from number %0d", count, at));
+    if (count == 0 || count > 32) fail($sformatf("free request of %0d cells from cell %0d", count, at));
     for (int step = 0; step < count; step++) begin
       if (at < 0) begin
         fail($sformatf("free request %0d/%0d: the chain ends after %0d cells", free_request.first_cell, count, step));
         break;
       end
       if (cell_owner[at] != OWNER_UNIT)
-        fail($sformatf("free request %0d/%0d: number %0d owned by %0d", free_request.first_cell, count, at, cell_owner[at]));
+        fail($sformatf("free request %0d/%0d: cell %0d owned by %0d", free_request.first_cell, count, at, cell_owner[at]));
       else
         release_cell(at);
       at = step + 1 < count ? cell_link[at] : -1;
@@ -843,6 +881,8 @@ module reassembly_tb;
         if (case_errors <= 25) $display("  held_cells[%0d] as expected %0d cycles later", p, cycle - held_watch[p]);
         held_watch[p] = -1;
       end
+
+    if (answer_valid != 0 || segment_answer_valid != 0) resolve_timeout(-1);
 
     // fragment answers
     if ($countones(answer_valid) > 1) fail($sformatf("answer_valid %b", answer_valid));
@@ -925,8 +965,14 @@ module reassembly_tb;
       model_timeout(drop_ports);
 
     // link and free ports, links first as the packet buffer orders them
-    if (link_valid && link_ready) take_link();
-    if (free_valid && free_ready) take_free();
+    if (link_valid && link_ready) begin
+      resolve_timeout(int'(link_cell));
+      take_link();
+    end
+    if (free_valid && free_ready) begin
+      resolve_timeout(int'(free_request.first_cell));
+      take_free();
+    end
 
     // timers that must have ended
     for (int e = 0; e < 32; e++) begin
@@ -1029,7 +1075,7 @@ module reassembly_tb;
         else expected_port[p][RE_REASSEMBLED]++;
         foreach (handed[p][index]) begin
           if (cell_owner[handed[p][index]] != 6 + p)
-            fail($sformatf("number %0d of a hand-off to port %0d owned by %0d", handed[p][index], p,
+            fail($sformatf("cell %0d of a hand-off to port %0d owned by %0d", handed[p][index], p,
                            cell_owner[handed[p][index]]));
           release_cell(handed[p][index]);
         end
@@ -1131,6 +1177,7 @@ module reassembly_tb;
   // counts, held cells and frees against the model
   task automatic checkpoint(input string where);
     int waited;
+    resolve_timeout(-1);
     waited = 0;
     while ((expected_frees.size() > 0 || unexplained_frees.size() > 0) && waited < 5000) begin
       @(posedge core_clk);
@@ -1170,7 +1217,7 @@ module reassembly_tb;
                      expected_card[RE_EXPIRED]));
   endtask
 
-  // every entry ends by its timer, then every number is free
+  // every entry ends by its timer, then every cell is free
   task automatic drain();
     int waited;
     bit busy;
@@ -1185,9 +1232,9 @@ module reassembly_tb;
     end while (busy && waited < DUE_LATE + 20000);
     if (busy) fail("entries still open or dropped after the drain");
     checkpoint("drain");
-    for (int number = 0; number < 2048; number++)
-      if (cell_owner[number] != OWNER_FREE) begin
-        fail($sformatf("number %0d owned by %0d at the end of the case", number, cell_owner[number]));
+    for (int cell_number = 0; cell_number < 2048; cell_number++)
+      if (cell_owner[cell_number] != OWNER_FREE) begin
+        fail($sformatf("cell %0d owned by %0d at the end of the case", cell_number, cell_owner[cell_number]));
         break;
       end
     if (pool.size() != 2048) fail($sformatf("%0d of 2048 cells free at the end of the case", pool.size()));
@@ -1197,6 +1244,14 @@ module reassembly_tb;
     string text;
     text = "";
     foreach (items[index]) text = index == 0 ? items[index] : {text, " ", items[index]};
+    return text;
+  endfunction
+
+  function automatic string ages_text();
+    string text;
+    text = "";
+    foreach (timeout_ages[index]) text = index == 0 ? $sformatf("%0d", timeout_ages[index])
+                                                    : $sformatf("%s %0d", text, timeout_ages[index]);
     return text;
   endfunction
 
@@ -1542,7 +1597,7 @@ module reassembly_tb;
     wait_idle();
     drain();
     if (timeout_ages.size() != 2) fail($sformatf("%0d timeouts, expected 2", timeout_ages.size()));
-    $display("  timer drops %p cycles after the opening", timeout_ages);
+    $display("  timer drops %s cycles after the opening", ages_text());
     end_case();
   endtask
 
@@ -1735,7 +1790,7 @@ module reassembly_tb;
       send(round % 4, piece(id, 32, 64, 1), cycle + 1);
       drain();
     end
-    $display("  timer drops %p cycles after the opening, due %0d to %0d", timeout_ages, DUE_EARLY, DUE_LATE);
+    $display("  timer drops %s cycles after the opening, due %0d to %0d", ages_text(), DUE_EARLY, DUE_LATE);
     if (timeout_ages.size() != 8) fail($sformatf("%0d timeouts, expected 8", timeout_ages.size()));
     foreach (timeout_ages[index])
       if (timeout_ages[index] < DUE_EARLY - 10 || timeout_ages[index] > DUE_LATE + DUE_WAIT + 50)
