@@ -172,6 +172,151 @@ module framer_tb;
     end
   end
 
+
+  // reassembled chains: each segment from word 0 of a cell of its own, the cells joined by links
+  int chain_of [int];
+
+  task automatic store_chain(input byte segments [$][$], output cell_t first, output int cells);
+    cell_t current;
+    bit    started;
+    started = 0;
+    cells = 0;
+    foreach (segments[index]) begin
+      int words;
+      bit last_segment;
+      last_segment = index == segments.size() - 1;
+      words = (segments[index].size() + 7) / 8;
+      for (int word = 0; word < words; word++) begin
+        int valid;
+        if (word % 8 == 0) begin
+          cell_t previous;
+          previous = current;
+          while (!alloc_valid[0]) @(posedge core_clk);
+          current = alloc_cell[0];
+          alloc_take[0] <= 1'b1;
+          if (started) begin
+            link_cell[0] <= previous;
+            link_next[0] <= current;
+            link_valid[0] <= 1'b1;
+          end
+          @(posedge core_clk);
+          alloc_take[0] <= 1'b0;
+          link_valid[0] <= 1'b0;
+          if (!started) first = current;
+          started = 1;
+          cells++;
+          // one link of a writer at a time in the packet buffer
+          repeat (4) @(posedge core_clk);
+        end
+        valid = segments[index].size() - 8 * word;
+        if (valid > 8) valid = 8;
+        write[0].addr <= {current, 3'(word % 8)};
+        write[0].data <= '0;
+        for (int lane = 0; lane < 8; lane++)
+          write[0].data[8*lane +: 8] <= lane < valid ? segments[index][8*word + lane] : 8'h00;
+        if (word == words - 1 && !last_segment) write[0].data[WORD_SEGMENT_END] <= 1'b1;
+        if (word == words - 1 && last_segment) begin
+          write[0].data[WORD_FRAME_END] <= 1'b1;
+          write[0].data[WORD_COUNT +: 3] <= 3'(valid - 1);
+        end
+        write_valid[0] <= 1'b1;
+        do @(posedge core_clk); while (!write_ready[0]);
+        write_valid[0] <= 1'b0;
+      end
+    end
+  endtask
+
+  // a datagram of the given segment lengths (bytes after the tag in the first), its expected output pushed
+  task automatic send_datagram(input int start_offset, input int lengths [$], input logic corrected, input int queue,
+                               input bit expect_output);
+    byte segments [$][$];
+    byte packet [$];
+    byte want [$];
+    cell_t first;
+    int cells;
+    int length;
+    segments = {};
+    packet = {};
+    foreach (lengths[index]) begin
+      byte bytes [$];
+      bytes = {};
+      if (index == 0)
+        for (int lane = 0; lane < 8; lane++) bytes.push_back(byte'(next_random()));
+      for (int at = 0; at < lengths[index]; at++) begin
+        byte value;
+        value = byte'(next_random());
+        bytes.push_back(value);
+        if (index > 0 || at >= start_offset) packet.push_back(value);
+      end
+      segments.push_back(bytes);
+    end
+    length = 8 + packet.size();
+    store_chain(segments, first, cells);
+    want = {8'h02, 8'h66, 8'h62, 8'h00, 8'h00, 8'h00, 8'h02, 8'h66, 8'h62, 8'h00, 8'h01, 8'h00, 8'h88, 8'hB5};
+    for (int lane = 0; lane < 8; lane++) want.push_back(segments[0][lane]);
+    want[14][0] = corrected;
+    foreach (packet[index]) want.push_back(packet[index]);
+    if (expect_output) expected.push_back(want);
+    chain_of[int'(first)] = cells;
+    descriptor <= '{epoch: '0, corrected: corrected, start_offset: 6'(start_offset), chain_cells: 6'(cells),
+                    length: 11'(length), first_cell: first, queue: 8'(queue), seq: 16'(next_random())};
+    descriptor_valid <= 1'b1;
+    @(posedge core_clk);
+    descriptor_valid <= 1'b0;
+  endtask
+
+  // every free of the framer carries the chain cells of its descriptor
+  int chain_free_errors = 0;
+  int chain_frees = 0;
+
+  always @(posedge core_clk)
+    if (free_valid[4] && free_ready[4] && chain_of.exists(int'(free_request[4].first_cell))) begin
+      chain_frees++;
+      if (int'(free_request[4].count) != chain_of[int'(free_request[4].first_cell)]) begin
+        chain_free_errors++;
+        $display("free of chain %0d with %0d cells, its descriptor has %0d", free_request[4].first_cell,
+                 free_request[4].count, chain_of[int'(free_request[4].first_cell)]);
+      end
+      chain_of.delete(int'(free_request[4].first_cell));
+    end
+
+  task automatic wait_sent(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (expected.size() != 0 && waited < limit) begin
+      @(posedge core_clk);
+      tx_ready <= (next_random() % 4) != 0;
+      waited++;
+    end
+    repeat (200) @(posedge core_clk);
+    if (expected.size() != 0) begin
+      failed++;
+      $display("%s: %0d frames not transmitted", what, expected.size());
+      expected = {};
+    end
+  endtask
+
+  // segment lengths whose last words fall in the given word positions of their cells
+  function automatic void segment_lengths(input int start_offset, input int segments, input int first_position,
+                                          output int lengths [$]);
+    lengths = {};
+    for (int index = 0; index < segments; index++) begin
+      int position;
+      int words;
+      position = (first_position + 3 * index) % 8;
+      words = 8 * (next_random() % 3) + position + 1;
+      if (index == 0) begin
+        // word 0 holds the tag, and the packet starts within the segment
+        if (words < 2) words += 8;
+        while (8 * (words - 1) <= start_offset) words += 8;
+        lengths.push_back(8 * (words - 1));
+      end else if (index == segments - 1)
+        lengths.push_back(8 * (words - 1) + 1 + next_random() % 8);
+      else
+        lengths.push_back(8 * words);
+    end
+  endfunction
+
   initial begin
     write_valid[0] = 0;
     alloc_take[0] = 0;
@@ -205,8 +350,8 @@ module framer_tb;
       foreach (stored[index]) want.push_back(stored[index]);
       want[14][0] = corrected;
       expected.push_back(want);
-      descriptor <= '{epoch: '0, corrected: corrected, length: 11'(length), first_cell: first,
-                      queue: 8'(frame), seq: 16'(frame)};
+      descriptor <= '{epoch: '0, corrected: corrected, start_offset: '0, chain_cells: cell_count(11'(length)),
+                      length: 11'(length), first_cell: first, queue: 8'(frame), seq: 16'(frame)};
       descriptor_valid <= 1'b1;
       @(posedge core_clk);
       descriptor_valid <= 1'b0;
@@ -225,7 +370,8 @@ module framer_tb;
       stored = {};
       for (int index = 0; index < 100; index++) stored.push_back(8'h55);
       store_frame(stored, first);
-      descriptor <= '{epoch: '0, corrected: 1'b0, length: 11'd100, first_cell: first, queue: 8'd200, seq: 16'd0};
+      descriptor <= '{epoch: '0, corrected: 1'b0, start_offset: '0, chain_cells: 6'd2, length: 11'd100,
+                      first_cell: first, queue: 8'd200, seq: 16'd0};
       descriptor_valid <= 1'b1;
       @(posedge core_clk);
       descriptor_valid <= 1'b0;
@@ -252,7 +398,8 @@ module framer_tb;
         want[14][0] = 1'b0;
         expected.push_back(want);
       end
-      descriptor <= '{epoch: '0, corrected: 1'b0, length: 11'd600, first_cell: first, queue: 8'd1, seq: 16'(frame)};
+      descriptor <= '{epoch: '0, corrected: 1'b0, start_offset: '0, chain_cells: 6'd10, length: 11'd600,
+                      first_cell: first, queue: 8'd1, seq: 16'(frame)};
       descriptor_valid <= 1'b1;
       @(posedge core_clk);
       descriptor_valid <= 1'b0;
@@ -289,6 +436,80 @@ module framer_tb;
       failed++;
       $display("passed count %0d, expected 62", passed_count);
     end else passed++;
+
+    // reassembled datagrams: start offsets 0 to 63, up to eight segments, segment ends in every word of a cell
+    port_share <= 11'd2047;
+    tail_drops = 0;
+    for (int offset = 0; offset < 64; offset++) begin
+      int lengths [$];
+      segment_lengths(offset, 1 + offset % 8, offset / 8, lengths);
+      send_datagram(offset, lengths, offset % 5 == 0, offset, 1);
+      if (offset % 4 == 3) wait_sent(20000, "start offsets");
+    end
+    wait_sent(20000, "start offsets");
+
+    // random chains between unfragmented frames, with transmit stalls
+    for (int frame = 0; frame < 150; frame++) begin
+      int lengths [$];
+      if (frame % 3 == 0) begin
+        byte stored [$];
+        byte want [$];
+        cell_t first;
+        int length;
+        length = 8 + next_random() % 1500;
+        stored = {};
+        for (int index = 0; index < length; index++) stored.push_back(byte'(next_random()));
+        store_frame(stored, first);
+        want = {8'h02, 8'h66, 8'h62, 8'h00, 8'h00, 8'h00, 8'h02, 8'h66, 8'h62, 8'h00, 8'h01, 8'h00, 8'h88, 8'hB5};
+        foreach (stored[index]) want.push_back(stored[index]);
+        want[14][0] = 1'b0;
+        expected.push_back(want);
+        chain_of[int'(first)] = cell_count(11'(length));
+        descriptor <= '{epoch: '0, corrected: 1'b0, start_offset: '0, chain_cells: cell_count(11'(length)),
+                        length: 11'(length), first_cell: first, queue: 8'd3, seq: 16'(frame)};
+        descriptor_valid <= 1'b1;
+        @(posedge core_clk);
+        descriptor_valid <= 1'b0;
+      end else begin
+        int offset;
+        offset = next_random() % 64;
+        segment_lengths(offset, 1 + next_random() % 8, next_random() % 8, lengths);
+        send_datagram(offset, lengths, frame % 2 == 0, 4, 1);
+      end
+      if (frame % 6 == 5) wait_sent(40000, "random chains");
+    end
+    wait_sent(40000, "random chains");
+
+    // PORT_SHARE counts chain cells: 8 and 8 fill a share of 16, one more cell is a tail drop
+    port_share <= 11'd16;
+    tx_ready <= 1'b0;
+    begin
+      int lengths [$];
+      lengths = {16, 64, 64, 64, 64, 64, 64, 20};
+      send_datagram(8, lengths, 1'b0, 9, 1);
+      send_datagram(8, lengths, 1'b0, 9, 1);
+      lengths = {8};
+      send_datagram(0, lengths, 1'b0, 9, 0);
+      repeat (50) @(posedge core_clk);
+      tx_ready <= 1'b1;
+      wait_sent(40000, "port share");
+    end
+    if (tail_drops != 1) begin
+      failed++;
+      $display("share of 16 with chains of 8, 8 and 1 cells: %0d tail drops, expected 1", tail_drops);
+    end else passed++;
+    port_share <= 11'd2047;
+
+    if (chain_free_errors != 0 || chain_of.size() != 0) begin
+      failed++;
+      $display("%0d frees with other than the chain cells, %0d chains not freed", chain_free_errors, chain_of.size());
+    end else passed++;
+    if (free_cells != 12'd2048) begin
+      failed++;
+      $display("free cells %0d after the chains, expected 2048", free_cells);
+    end else passed++;
+    $display("%0d chains freed with their chain cells", chain_frees);
+
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "framer_tb failed");
     $finish;
