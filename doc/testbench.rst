@@ -1670,3 +1670,217 @@ unknown in simulation, where the device starts them at their initial value.
 Icarus 13 makes the ``always_comb`` blocks with constant part selects
 sensitive to the whole vector and warns about it, which costs time but not
 correctness.
+
+Unit Testbenches
+----------------
+
+The unit testbenches under ``tb/unit`` drive one unit through its ports and
+check it against a model written in the testbench from the specification.
+``tb/unit/unit.mk`` builds each with Verilator and runs it, and ``make unit``
+runs them all. A testbench prints one line per case or per check and ends with
+``N passed, N failed``. It exits with a non-zero status when any check fails.
+
+Reassembly unit
+~~~~~~~~~~~~~~~
+
+``reassembly_tb`` drives ``reassembly_unit`` with four parser models, a model
+of the packet buffer's link port and free port, and a model of the unit's
+rules (Outer IPv4 fragments). The timer runs at its full 36 ticks of 256
+cycles. Each parser model sends its fragment requests with one outstanding,
+sends no request while five of its segments are answered Store and not yet
+reported, stores each Store segment in cells taken at random from a cell pool,
+checks ``held_cells`` against ``REASSEMBLY_CELL_LIMIT`` at every cell, reports
+the segment, and after a hand-off sends the datagram result. The link port
+takes a link at least once in any five cycles. It is always ready, ready at
+random, or ready once in five cycles, depending on the case. The free port is
+ready at random with occasional stalls of 100 to 600 cycles, or always ready in
+the rate cases, and walks each request over the link table.
+
+The model follows the unit's jobs in the order of its answers. It opens,
+joins, drops and completes entries by the rules of the specification, so two
+requests of one new datagram in one cycle may be served in either order, and
+a dropped entry whose timer may or may not have ended is allowed either way.
+A timer drop is taken from the ``RE_TIMEOUT`` event, and when several open
+entries are due, from the first link or free request of its walk.
+
+.. list-table:: Checks of ``reassembly_tb``
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Rule
+   * - Answers
+     - Every answer names the port of an outstanding request and is Store of the entry, Whole or Discard that the model gives, one answer a cycle
+   * - Answer latency
+     - At most 375 cycles from the first cycle of the request
+   * - Links
+     - Every link of the unit joins the last cell of a segment that the unit holds to the first cell of the next segment of the same entry in offset order, and skips no reported segment
+   * - Hand-off
+     - First cell, stored length, start offset, chain cells, session flag and tag request fields as the model gives. The chain in the link table is the segments' cells in offset order, and every link was taken in a cycle before the hand-off.
+   * - Free requests
+     - 1 to 32 cells, walked over the link table through cells that the unit holds. A dropped datagram is freed with one request of its reported segments, the segment of a bad report with them or alone, and a segment reported for a dropped entry with one request of its own
+   * - Cell ownership
+     - Every cell is held by exactly one of the pool, a parser storing it, the unit and the parser of a hand-off. At the end of every case all 2,048 cells are in the pool.
+   * - ``held_cells``
+     - In the cycle after every segment answer for the answered port, and for every port at the end of a case, the cells that the port reported into open entries
+   * - Counter events
+     - Per port and card-wide (bits ORed over the ports), compared with the model at the end of a case. The event of a datagram result comes one or two cycles after it.
+   * - Timer
+     - A timer drop of an entry comes 8,950 to 9,216 + 265 cycles after its opening, and no open entry stays open beyond that (9,216 + 2,000 in ``random``, 9,216 + 7,000 in ``rate_sustained``)
+   * - Reset
+     - No ready or output valid from the third cycle of a core reset on, and no event of an entry opened before it
+
+.. list-table:: Cases of ``reassembly_tb`` and their results at unit commit 62c5757
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Case
+     - Stimulus
+     - Result
+   * - ``in_order``
+     - Three fragments on port 0 in order, then a datagram of 25 cells
+     - Passed
+   * - ``last_first``, ``middle_first``
+     - The last fragment first on one port, and the middle one first with the last on another port
+     - Passed
+   * - ``same_cycle_opening``
+     - The first and the middle fragment of a new datagram on ports 0 and 1 in one cycle
+     - Passed, one entry
+   * - ``same_cycle_first_copies``
+     - Two copies of a first fragment on ports 0 and 1 in one cycle
+     - Passed, one Store and one overlap drop
+   * - ``four_ports``
+     - Six datagrams of eight fragments spread over the four ports in random order
+     - Passed
+   * - ``non_session_last``
+     - A first fragment that is not session data, arriving last on a third port
+     - Passed
+   * - ``overlap``, ``duplicate``, ``ninth``
+     - An overlapping fragment, a duplicate later fragment, a ninth fragment
+     - Passed
+   * - ``length_mismatch``, ``odd_length``
+     - A second last fragment with another end, a fragment beyond the known end, a last fragment ending before a segment, MF set with 30 and 60 bytes
+     - Passed
+   * - ``length_limit``
+     - Unfragmented lengths of 1,602 and 1,600 bytes before the first fragment, 1,604 with the first known and with the first last, 1,600 with 52 header bytes, 1,002 against a ``MAX_FRAME_LENGTH`` of 1,000
+     - Failed, see below
+   * - ``timeout``, ``timeout_pending``
+     - An entry with one and with two reported segments, and one with a segment still pending at its timer
+     - Passed
+   * - ``dropped_report``
+     - A segment reported after an overlap dropped its entry
+     - Passed
+   * - ``bad_report``
+     - A bad report with cells after a good segment, a bad report without cells that opens, a bad report for a dropped entry
+     - Failed, see below
+   * - ``cell_limit``
+     - A limit of 3 reached at the third cell of a segment, and a limit of 0
+     - Failed, see below
+   * - ``entry_order``
+     - Twenty datagrams opened by port 0, then Whole, two overlap drops, openings of the dropped own and shared entries, Whole again, and port 1's own entry
+     - Passed
+   * - ``ahead_of_first``
+     - Eight later fragments on port 1, then their first fragments on port 0
+     - Passed, eight hand-offs on port 0
+   * - ``refusal``, ``timer_stop``
+     - A refused datagram, and a datagram whose result comes 12,216 cycles after its hand-off
+     - Passed
+   * - ``timer_phase``
+     - Eight entries opened alone at 32-cycle steps of the tick
+     - Passed, drops 8,990 to 9,214 cycles after the opening
+   * - ``core_reset``
+     - A core reset of 12 cycles with entries open, segments pending and a hand-off waiting, ready checked with requests and reports held up, and a request in the first cycle after the reset
+     - Passed
+   * - ``rate_burst_at_once``, ``rate_burst_worst``
+     - 24 datagrams of eight minimum-size fragments queued at once on the four ports, links taken at once and once in five cycles
+     - Passed, 10.14 cycles a fragment against 10.5, and 13.15 against 13.625
+   * - ``rate_sustained``
+     - 480 datagrams of minimum-size fragments, one fragment every 15 cycles over the four ports (60.5 cycles apart on one port), one datagram in eight missing a fragment, links once in five cycles
+     - Failed, see below. Longest answer 124 cycles against 375, longest delay of a request 65 cycles
+   * - ``random``
+     - 400 datagrams of 2 to 8 fragments on random ports in random order, with missing, duplicate and overlapping fragments, bad reports, refusals and late reports
+     - Failed, see below
+
+The failures at unit commit 62c5757 are these.
+
+* ``length_limit``. A later fragment ending at byte 1,564, before the first
+  fragment is known, is answered Store, where 1,564 + 34 + 4 = 1,602 exceeds
+  ``MAX_FRAME_LENGTH`` and the answer is Discard with a limit drop. The same
+  holds for 964 + 34 + 4 = 1,002 against 1,000. The unit makes the check only
+  once the first fragment's header bytes and the total are both known.
+* ``bad_report``, ``cell_limit`` and ``random``. In the cycle after the
+  segment answer of a bad report, ``held_cells`` of that port still holds the
+  cells of the dropped datagram and of the bad segment (2 instead of 0, 3
+  instead of 0). The answer precedes the walk of the drop, and the count is
+  right 1 to 7 cycles later.
+* ``rate_sustained`` and ``random``. When a drop's walk waits for
+  ``link_ready``, the free request of the drop is offered before the last link
+  is taken. The free walk then ends after 6 of 7 cells, and the link is
+  taken in the next cycle, after the cells were freed.
+* ``rate_sustained`` and ``random`` on other seeds. An entry dropped by its
+  timer with no pending segment stays dropped until a further timer job, so an
+  opening in between takes a shared entry where the entry dropped by the
+  timer is free.
+
+Each check was seen to fail on a copy of the unit with one planted fault,
+built without the unit's assertions.
+
+.. list-table:: Planted faults of ``reassembly_tb``
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fault
+     - Cases that failed beyond the clean run
+   * - No overlap or duplicate check (both copies of a first fragment answered Store)
+     - ``same_cycle_first_copies``, ``overlap``, ``duplicate`` and 11 more
+   * - Hand-off in the cycle of its last link
+     - Every case whose links wait for ``link_ready``, all but ``rate_burst_at_once``
+   * - No link written
+     - Every case with a link
+   * - Shared entries before the port's own
+     - Every case
+   * - Timer due at 35 ticks
+     - ``timeout``, ``timer_phase`` and every case with a timer drop
+   * - ``held_cells`` kept at a completion
+     - Every case with a completion
+   * - No ``REASSEMBLY_FRAGMENTS`` event for a Discard of a dropped entry
+     - ``same_cycle_first_copies``, ``overlap``, ``duplicate``, ``odd_length``, ``dropped_report``
+   * - Free request of a drop one cell short
+     - Every case with a drop of reported segments
+   * - No ``REASSEMBLY_EXPIRED_FRAGMENTS`` event
+     - ``timeout_pending``
+
+Not run: a free queue filled to 64 requests, reports of two ports in one cycle
+for one entry, ``MAX_FRAME_LENGTH`` changed while an entry is open, and a core
+reset in each cycle of a walk.
+
+Framer chains
+~~~~~~~~~~~~~
+
+``framer_tb`` stores frames through writer 0 of ``packet_buffer`` and sends
+their descriptors to framer 0. After its cases of unfragmented frames it
+stores reassembled chains, each segment from word 0 of a cell of its own with
+the segment end bit on its last word and the frame end bit and count on the
+last word of the chain, joined by links. Every frame on the transmit side is
+compared byte for byte with the Ethernet header, the tag word and the bytes
+from ``start_offset`` after the tag word, the segments joined.
+
+.. list-table:: Chain cases of ``framer_tb``
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Stimulus
+   * - Start offsets
+     - Start offsets 0 to 63, each with 1 to 8 segments, the last word of segment k in word (offset / 8 + 3k) mod 8 of its cell, so every word position ends a segment
+   * - Random chains
+     - 100 chains of random offset, segment count and word positions between 50 unfragmented frames (start offset 0, the cells of the length), with transmit stalls
+   * - Share
+     - ``PORT_SHARE`` 16 with the transmit side stalled: two chains of 8 cells whose lengths give 7 cells are taken, a third of 1 cell is a tail drop
+   * - Frees
+     - Every free of a chain carries the chain cells of its descriptor, and all 2,048 cells are free at the end
+
+With the framer of framer commit 7424ae4 the testbench passed 286 checks. It
+failed on copies of the framer that ignore the segment end bit, free the cells
+of the length, count the cells of the length against ``PORT_SHARE``, rotate by
+one byte too many, or do not skip the start offset's whole words.
