@@ -1823,7 +1823,9 @@ The failures at unit commit 62c5757 are these.
   timer is free.
 
 Each check was seen to fail on a copy of the unit with one planted fault,
-built without the unit's assertions.
+built without the unit's assertions. ``make unit`` repeats the hand-off fault
+as the target ``reassembly_early_handoff``, which passes only when
+``in_order`` fails on a link taken in the cycle of the hand-off.
 
 .. list-table:: Planted faults of ``reassembly_tb``
    :header-rows: 1

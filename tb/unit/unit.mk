@@ -45,8 +45,8 @@ async_fifo_fixed_TOP     := async_fifo
 
 UNITS := framer register_bus reorder parser reassembly secded lookup mac async_fifo async_fifo_fixed rx_delay register_reset
 
-.PHONY: all $(UNITS) lookup_unfenced reorder_unarmed
-all: $(UNITS) lookup_unfenced reorder_unarmed
+.PHONY: all $(UNITS) lookup_unfenced reorder_unarmed reassembly_early_handoff
+all: $(UNITS) lookup_unfenced reorder_unarmed reassembly_early_handoff
 
 $(UNITS):
 	@mkdir -p $(BUILD)/$@
@@ -85,3 +85,20 @@ reorder_unarmed:
 	  grep -E '^(pass|FAIL) |longest wait' $(BUILD)/$@/run.log; \
 	  grep -q '^FAIL arming_release_offsets$$' $(BUILD)/$@/run.log && grep -q '^FAIL burst_all_queues$$' $(BUILD)/$@/run.log \
 	    && grep -qE 'waited [0-9]+ cycles, bound' $(BUILD)/$@/run.log
+
+# The in-order case on a copy of the reassembly unit that sends a completed
+# datagram's hand-off while its last link still waits for link_ready. The copy
+# is built without the unit's assertions, so the testbench's link table has to
+# find the fault, and the target passes only when in_order fails on it.
+EARLY := $(BUILD)/reassembly_early_handoff/reassembly_unit.sv
+
+reassembly_early_handoff:
+	@mkdir -p $(BUILD)/$@
+	perl -0pe 's/(if \(walk_complete\) begin\n\s*)if \(!walk_stall\) begin(\n\s*segment_answer_valid)/$${1}if (1'"'"'b1) begin$${2}/' \
+	  rtl/parser/reassembly_unit.sv > $(EARLY)
+	@[ "$$(diff rtl/parser/reassembly_unit.sv $(EARLY) | grep -c '^>')" = 1 ] || { echo "hand-off wait not found in reassembly_unit.sv"; exit 1; }
+	$(VERILATOR) $(reassembly_FLAGS) +define+SYNTHESIS --top-module reassembly_tb -Mdir $(BUILD)/$@ \
+	  $(patsubst rtl/parser/reassembly_unit.sv,$(EARLY),$(reassembly_SOURCES)) > $(BUILD)/$@/build.log 2>&1 || { tail -50 $(BUILD)/$@/build.log; exit 1; }
+	timeout 300 $(BUILD)/$@/Vreassembly_tb +test=in_order > $(BUILD)/$@/run.log 2>&1; \
+	  grep -E '^(pass|FAIL) |taken in the cycle of the hand-off' $(BUILD)/$@/run.log | head -3; \
+	  grep -q '^FAIL in_order' $(BUILD)/$@/run.log && grep -q 'taken in the cycle of the hand-off' $(BUILD)/$@/run.log
