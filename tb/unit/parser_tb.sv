@@ -2987,7 +2987,8 @@ module parser_tb;
     core_reset <= 1'b0;
     repeat (5) @(negedge core_clk);
 
-    // +reassembly_only runs the fragment cases alone, +l2tpv3_only the l2tpv3 cases alone
+    // +reassembly_only runs the fragment cases alone, +l2tpv3_only the l2tpv3 cases alone, and
+    // +no_fragments leaves out the reassembly cases of both
     if (!$test$plusargs("reassembly_only") && !$test$plusargs("l2tpv3_only")) begin
     build_directed();
     for (int k = 0; k < random_frames; k++)
@@ -3054,13 +3055,14 @@ module parser_tb;
     write_ready_percent = 70;
     request_ready_percent = 70;
     grant_latest = 6;
-    if (!$test$plusargs("l2tpv3_only"))
+    if (!$test$plusargs("l2tpv3_only") && !$test$plusargs("no_fragments"))
       reassembly_cases();
 
     // l2tpv3 over ip, then back to the reset settings
     if (!$test$plusargs("reassembly_only"))
       l2tpv3_cases(random_frames);
-    l2tpv3_reassembly();
+    if (!$test$plusargs("no_fragments"))
+      l2tpv3_reassembly();
     if (!$test$plusargs("reassembly_only"))
       l2tpv3_line_rate(wire_frames / 2);
     wait_idle(200000);
