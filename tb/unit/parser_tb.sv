@@ -3075,7 +3075,8 @@ module parser_tb;
     repeat (5) @(negedge core_clk);
 
     // +reassembly_only runs the fragment cases alone, +l2tpv3_only the l2tpv3 cases alone,
-    // +settings_only the settings written around frame starts alone
+    // +settings_only the settings written around frame starts alone, and +no_fragments leaves
+    // out the reassembly cases of both
     if (!$test$plusargs("reassembly_only") && !$test$plusargs("l2tpv3_only") && !$test$plusargs("settings_only")) begin
     build_directed();
     for (int k = 0; k < random_frames; k++)
@@ -3142,13 +3143,13 @@ module parser_tb;
     write_ready_percent = 70;
     request_ready_percent = 70;
     grant_latest = 6;
-    if (!$test$plusargs("l2tpv3_only") && !$test$plusargs("settings_only"))
+    if (!$test$plusargs("l2tpv3_only") && !$test$plusargs("settings_only") && !$test$plusargs("no_fragments"))
       reassembly_cases();
 
     // l2tpv3 over ip, then back to the reset settings
     if (!$test$plusargs("reassembly_only") && !$test$plusargs("settings_only"))
       l2tpv3_cases(random_frames);
-    if (!$test$plusargs("settings_only"))
+    if (!$test$plusargs("settings_only") && !$test$plusargs("no_fragments"))
       l2tpv3_reassembly();
     if (!$test$plusargs("reassembly_only") && !$test$plusargs("settings_only"))
       l2tpv3_line_rate(wire_frames / 2);
