@@ -861,8 +861,8 @@ framer realignment and the held map writes.
        the last application of its queue, enters a due FIFO in that order and
        is applied at most once every 25 cycles. The FIFO of writes is removed.
        ``QUEUE_MAP_PENDING`` counts the queues with a pending value, a write is
-       applied at most 1,828 cycles (20.3 us) after it reaches the reorder
-       unit at the register bus rate and 7,302 cycles (81.1 us) with all 256
+       applied at most 1,829 cycles (20.3 us) after it reaches the reorder
+       unit at the register bus rate and 7,303 cycles (81.1 us) with all 256
        queues pending, and the wait bound charges applied writes with no term
        from the host.
      - ``reorder_tb`` case of the two write patterns above, with no write lost,

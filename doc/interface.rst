@@ -893,15 +893,15 @@ described in the specification's queue remap section. A value equal to the
 port in use changes no setting, but it holds the queue like any other value.
 
 A write to a queue that has no pending value and was last applied more than
-10 us earlier is applied within 26 core cycles of reaching the reorder unit
+10 us earlier is applied within 27 core cycles of reaching the reorder unit
 when no other value is waiting. The longest time from a write to its
-application is 1,828 core cycles (20.3 us) after the write reaches the reorder
+application is 1,829 core cycles (20.3 us) after the write reaches the reorder
 unit, which it does less than 0.1 us after its hand-over. That case is a write
 to a queue applied in the same cycle, so that its value falls due 10 us later,
 behind values that the writes of the preceding 10 us have made due. The
 register bus delivers at most one write every 25 core cycles, so no more than
 38 values ever wait to be applied. The card also keeps every value with all
-256 queues pending, in which case a value is applied at most 7,302 core cycles
+256 queues pending, in which case a value is applied at most 7,303 core cycles
 (81.1 us) after its write. The window reference derives both figures (Queue map
 writes).
 

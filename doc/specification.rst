@@ -77,8 +77,8 @@ Rates and sizes
      - 2,032 cycles to expiry plus at most 623 cycles of sweep, pick, urgent runs served ahead and applied map writes (6 cycles for each write of another queue, applied at least 25 cycles apart, and 33 for the one write of the queue itself, applied at least 900 cycles apart), within the hole-burst limit of the reorder unit
      - 29.50 us
    * - Queue map write to its application
-     - 1 register stage, 900 cycles until a write to a queue applied in that cycle falls due, 1 cycle to its push and 926 cycles for the values made due by the writes of the 901 cycles before, at one write every 25 cycles from the register bus (7,302 cycles, 81.1 us, with all 256 queues pending)
-     - 1,828 cycles, 20.3 us
+     - 2 register stages, 900 cycles until a write to a queue applied in that cycle falls due, 1 cycle to its push and 926 cycles for the values made due by the writes of the 901 cycles before, at one write every 25 cycles from the register bus (7,303 cycles, 81.1 us, with all 256 queues pending)
+     - 1,829 cycles, 20.3 us
    * - Timestamp tick
      - 16 core cycles
      - 0.178 us

@@ -642,7 +642,7 @@ that time.
 Queue map writes
 ~~~~~~~~~~~~~~~~
 
-A map write is registered as it arrives and gives its queue a pending value.
+A map write passes two register stages and gives its queue a pending value.
 For every queue the unit keeps a PENDING and a RECENT flag in flip-flops and
 the port last written in distributed RAM (256 x 2 bits, written by every
 write). RECENT is set while the queue has an application in the last 900
@@ -699,9 +699,11 @@ cycle while a write is registered, so a write and an expiry never act in the
 same cycle, and an expiry never meets the take of its own queue, because a
 queue in the due FIFO has no entry in the applied FIFO.
 
-For timing, the flags of a written queue are read in the cycle before the
-write is registered, and those of the head of the applied FIFO a cycle before
-its expiry, each with the changes of that cycle applied. The flags, the count,
+For timing, the flags of a written queue are read in two stages, one flag of
+every group of 16 queues and then the group, in the two cycles before the write
+is registered, and the PENDING flag of the head of the applied FIFO in the same
+way before its expiry. The changes made in those cycles are applied to the
+result, so an expiry needs a head that has been in place for three cycles. The flags, the count,
 the applied FIFO and the spacing counter follow a take one cycle later, while
 the head still names the queue. No 256-way select and no take from the
 sequencer therefore lie in front of a push, a flag or the count.
@@ -740,12 +742,12 @@ pushes it at most one cycle after its due time, so the push *p* is made by
 *a* + 901. At most 255 values of other queues are ahead of it in the due FIFO,
 one of them possibly taken already. The first take after the push comes at most
 25 cycles after the last take, so by *p* + 25, and each further take 25 cycles
-after the one before, so the value is taken by *p* + 25 x 256. With the register
-stage in front of *a*, a write on ``map_write_valid`` in cycle *w* is applied by
-*w* + 1 + 901 + 6,400 = *w* + 7,302 cycles (81.1 us) whenever writes are at
+after the one before, so the value is taken by *p* + 25 x 256. With the two register
+stages in front of *a*, a write on ``map_write_valid`` in cycle *w* is applied by
+*w* + 2 + 901 + 6,400 = *w* + 7,303 cycles (81.1 us) whenever writes are at
 least two cycles apart. A write to a queue with neither a pending value nor an
 application in the last 900 cycles, with no other value due, is applied
-between *w* + 2 and *w* + 26.
+between *w* + 3 and *w* + 27.
 
 The register bus hands a write to the core at rising edge 14 of its transfer.
 The fastest host raises ``qspi_cs_n`` 5 ns after that edge, keeps it high for
@@ -764,7 +766,7 @@ expires, made no earlier than *s* - 901. Those are at most
 (*p* - *s* + 901) / 25 + 1 writes. The first take after *s* comes by *s* + 25
 and the others 25 cycles apart, so the value is taken by
 *s* + (*p* - *s* + 901) + 25 = *p* + 926. A write from the register bus is
-therefore applied by *w* + 1 + 901 + 926 = *w* + 1,828 cycles (20.3 us), and
+therefore applied by *w* + 2 + 901 + 926 = *w* + 1,829 cycles (20.3 us), and
 at most 38 values wait in the due FIFO.
 
 Simulation assertions check every take against the rule: the spacing of 25

@@ -27,7 +27,6 @@ module reorder_map_writes
   queue_t       applied_queue;
   logic         taken;
   logic         taken_same;
-  logic         taken_write;
   logic         arrive_valid;
   queue_t       arrive_queue;
   port_t        arrive_port;
@@ -49,24 +48,71 @@ module reorder_map_writes
       taken_same <= take && arrive_valid && arrive_queue == head_queue;
     end
 
-  assign taken_write = taken && head_queue == write_queue;
+  // changes of the flags at the end of this cycle, for one queue
+  function automatic logic pending_set(input queue_t queue);
+    return arrive_valid && arrive_queue == queue;
+  endfunction
 
-  // The flags of the written queue are looked up as the write is registered,
-  // with the take, taken and expiry of that cycle applied, so that no 256-way
-  // select lies in front of the push. Writes are at least two cycles apart,
-  // so no arrival changes them in that cycle.
+  function automatic logic pending_clear(input queue_t queue);
+    return taken && !taken_same && head_queue == queue;
+  endfunction
+
+  function automatic logic recent_set(input queue_t queue);
+    return taken && head_queue == queue;
+  endfunction
+
+  function automatic logic recent_clear(input queue_t queue);
+    return expire && applied_queue == queue;
+  endfunction
+
+  // The flags of the written queue are read in two stages, one flag of each
+  // group of 16 and then the group, so that no 256-way select lies in a single
+  // cycle. The changes made meanwhile are applied to the result, and so is a
+  // take in the cycle before the arrival, whose changes land a cycle later.
+  logic        early_valid;
+  queue_t      early_queue;
+  port_t       early_port;
+  logic [15:0] early_pending_part;
+  logic [15:0] early_recent_part;
+  logic        early_pending_set;
+  logic        early_pending_clear;
+  logic        early_recent_set;
+  logic        early_recent_clear;
+  logic        early_pending;
+  logic        early_recent;
+
   always_ff @(posedge clk or posedge reset)
-    if (reset)
+    if (reset) begin
+      early_valid  <= 1'b0;
       arrive_valid <= 1'b0;
-    else
-      arrive_valid <= write_valid;
+    end else begin
+      early_valid  <= write_valid;
+      arrive_valid <= early_valid;
+    end
 
   always_ff @(posedge clk) begin
-    arrive_queue   <= write_queue;
-    arrive_port    <= write_port;
-    arrive_pending <= pending[write_queue] && !(taken_write && !taken_same) && !(take && head_queue == write_queue);
-    arrive_recent  <= recent[write_queue] && !(expire && applied_queue == write_queue)
-                   || taken_write || take && head_queue == write_queue;
+    early_queue <= write_queue;
+    early_port  <= write_port;
+    for (int g = 0; g < 16; g++) begin
+      early_pending_part[g] <= pending[{4'(g), write_queue[3:0]}];
+      early_recent_part[g]  <= recent[{4'(g), write_queue[3:0]}];
+    end
+    early_pending_set   <= pending_set(write_queue);
+    early_pending_clear <= pending_clear(write_queue);
+    early_recent_set    <= recent_set(write_queue);
+    early_recent_clear  <= recent_clear(write_queue);
+  end
+
+  assign early_pending = early_pending_part[early_queue[7:4]] && !early_pending_clear || early_pending_set;
+  assign early_recent  = early_recent_part[early_queue[7:4]] && !early_recent_clear || early_recent_set;
+
+  always_ff @(posedge clk) begin
+    arrive_queue   <= early_queue;
+    arrive_port    <= early_port;
+    arrive_pending <= (early_pending && !pending_clear(early_queue) || pending_set(early_queue))
+                   && !(take && head_queue == early_queue);
+    arrive_recent  <= early_recent && !recent_clear(early_queue) || recent_set(early_queue)
+                   || take && head_queue == early_queue;
   end
 
   assign arrive_push = arrive_valid && !arrive_pending && !arrive_recent;
@@ -102,10 +148,15 @@ module reorder_map_writes
     .read_data   (applied_read)
   );
 
-  // The head is loaded in every cycle, and its age and PENDING flag a cycle
-  // ahead, so an expiry needs a head that has been in place for two cycles.
-  // An expiry waits while a write is registered, so the two never act in one
-  // cycle.
+  // The head is loaded in every cycle, its age a cycle ahead and its PENDING
+  // flag in two stages like that of a write, so an expiry needs a head that has
+  // been in place for three cycles. An expiry waits while a write is
+  // registered, so the two never act in one cycle.
+  logic        applied_held;
+  logic [15:0] applied_pending_part;
+  logic        applied_pending_set;
+  logic        applied_pending_clear;
+
   assign expire      = applied_settled && applied_expired && !arrive_valid;
   assign expire_push = expire && applied_pending;
 
@@ -115,6 +166,7 @@ module reorder_map_writes
       applied_write_pointer <= '0;
       applied_read_pointer  <= '0;
       applied_valid         <= 1'b0;
+      applied_held          <= 1'b0;
       applied_settled       <= 1'b0;
     end else begin
       now <= now + 1'b1;
@@ -123,13 +175,19 @@ module reorder_map_writes
       if (expire)
         applied_read_pointer <= applied_read_pointer + 1'b1;
       applied_valid   <= applied_write_pointer != applied_read_pointer && !expire;
-      applied_settled <= applied_valid && !expire;
+      applied_held    <= applied_valid && !expire;
+      applied_settled <= applied_held && !expire;
     end
 
   always_ff @(posedge clk) begin
     {applied_queue, applied_due} <= applied_read;
     applied_expired <= 11'(now + 1'b1 - applied_due) < 11'd1024;
-    applied_pending <= pending[applied_queue] || arrive_valid && arrive_queue == applied_queue;
+    for (int g = 0; g < 16; g++)
+      applied_pending_part[g] <= pending[{4'(g), applied_queue[3:0]}];
+    applied_pending_set   <= pending_set(applied_queue);
+    applied_pending_clear <= pending_clear(applied_queue);
+    applied_pending <= (applied_pending_part[applied_queue[7:4]] && !applied_pending_clear || applied_pending_set)
+                    && !pending_clear(applied_queue) || pending_set(applied_queue);
   end
 
   // due fifo and its head

@@ -182,7 +182,7 @@ module reorder_map_writes_tb;
         idle(1);
       first_take = last_take;
       write(20, 1);
-      while (dut.cycle + 1 < first_take + 25 + offset)
+      while (dut.cycle + 2 < first_take + 25 + offset)
         idle(1);
       write(20, 2 + offset % 2);
       idle(6);
