@@ -655,7 +655,7 @@ cycles. Two FIFOs order the values.
      - Entries
      - Content
    * - due FIFO
-     - 256 in one block RAM, and a head register
+     - 256 in one block RAM, a stage register behind its output, and a head register
      - queues whose pending value has fallen due, in the order in which they fell due
    * - applied FIFO
      - 64 in distributed RAM, head registered
@@ -687,10 +687,13 @@ A value falls due at its write when its queue has neither a pending value nor
 an application in the last 900 cycles, and otherwise at the expiry of the last
 application of its queue. Every write stores its port, so a write to a queue
 with a pending value replaces the value and keeps its due time. A push goes
-straight into the head register when the due FIFO and the head are empty, so a
-value can be taken in the cycle after its write is registered. The head stays
-in place from the take to step 7 of the sequencer, because the held one-hot is
-its decode, and is removed in step 7.
+straight into the head register when the due FIFO, its stage and the head are
+empty, so a value can be taken in the cycle after its write is registered. The
+head stays in place from the take to step 7 of the sequencer, because the held
+one-hot is its decode, and is removed in step 7. The head register carries the
+one-hot of its group of 16 queues, and ``ready`` (a value at the head and 25
+cycles since the last take) is a flop of its own, so the take decision of the
+sequencer and the group masks of the held queue start from flops.
 
 The PENDING flag of a queue written in the cycle of its take stays set, and the
 take applies the port written before that cycle. RECENT is set by the take, so
@@ -705,8 +708,9 @@ is registered, and the PENDING flag of the head of the applied FIFO in the same
 way before its expiry. The changes made in those cycles are applied to the
 result, so an expiry needs a head that has been in place for three cycles. The flags, the count,
 the applied FIFO and the spacing counter follow a take one cycle later, while
-the head still names the queue. No 256-way select and no take from the
-sequencer therefore lie in front of a push, a flag or the count.
+the head still names the queue, and every change of a flag is decoded into a
+group and a member one-hot a cycle ahead. No 256-way select and no take from
+the sequencer therefore lie in front of a push, a flag or the count.
 
 Values are applied in the order in which they fell due. Map writes reach the
 unit at least two cycles apart (25 from the register bus, below), and takes,

@@ -11,6 +11,7 @@ module reorder_map_writes
   input  logic       take,
   input  logic       done,
   output queue_t     head_queue,
+  output logic [15:0] head_group,
   output port_t      head_port,
   output logic       ready,
   output logic       sweep_allowed,
@@ -190,21 +191,25 @@ module reorder_map_writes
                     && !pending_clear(applied_queue) || pending_set(applied_queue);
   end
 
-  // due fifo and its head
+  // due fifo, a stage behind its block ram output and the head
   logic       push;
   queue_t     push_queue;
   logic       head_free;
   logic       bypass;
   logic       fifo_valid;
   queue_t     fifo_queue;
-  logic       fifo_take;
+  logic       fifo_load;
   logic [8:0] fifo_count;
+  logic       stage_valid;
+  queue_t     stage_queue;
+  logic       stage_take;
 
   assign push       = arrive_push || expire_push;
   assign push_queue = arrive_valid ? arrive_queue : applied_queue;
   assign head_free  = !head_valid || done;
-  assign bypass     = push && head_free && fifo_count == '0;
-  assign fifo_take  = fifo_valid && head_free;
+  assign bypass     = push && head_free && fifo_count == '0 && !stage_valid;
+  assign stage_take = stage_valid && head_free;
+  assign fifo_load  = fifo_valid && (!stage_valid || stage_take);
 
   reorder_fifo #(.WIDTH(8), .DEPTH(256)) due_fifo (
     .clk       (clk),
@@ -213,49 +218,96 @@ module reorder_map_writes
     .push_data (push_queue),
     .out_valid (fifo_valid),
     .out_data  (fifo_queue),
-    .out_ready (fifo_take),
+    .out_ready (fifo_load),
     .count     (fifo_count)
   );
 
   always_ff @(posedge clk or posedge reset)
-    if (reset)
-      head_valid <= 1'b0;
-    else
-      head_valid <= head_valid && !done || bypass || fifo_take;
+    if (reset) begin
+      stage_valid <= 1'b0;
+      head_valid  <= 1'b0;
+    end else begin
+      stage_valid <= stage_valid && !stage_take || fifo_load;
+      head_valid  <= head_valid && !done || bypass || stage_take;
+    end
 
-  always_ff @(posedge clk)
-    if (fifo_take)
-      head_queue <= fifo_queue;
-    else if (bypass)
+  always_ff @(posedge clk) begin
+    if (fifo_load)
+      stage_queue <= fifo_queue;
+    if (stage_take) begin
+      head_queue <= stage_queue;
+      head_group <= 16'(1) << stage_queue[7:4];
+    end else if (bypass) begin
       head_queue <= push_queue;
+      head_group <= 16'(1) << push_queue[7:4];
+    end
+  end
 
-  // spacing of takes
+  // spacing of takes; ready is a flop of its own because the take decision
+  // of the sequencer starts from it
   logic [4:0] spacing;
 
   always_ff @(posedge clk or posedge reset)
-    if (reset)
+    if (reset) begin
       spacing <= '0;
-    else if (taken)
-      spacing <= 5'(TAKE_SPACING - 2);
-    else if (spacing != '0)
-      spacing <= spacing - 1'b1;
+      ready   <= 1'b0;
+    end else begin
+      if (taken)
+        spacing <= 5'(TAKE_SPACING - 2);
+      else if (spacing != '0)
+        spacing <= spacing - 1'b1;
+      ready <= (head_valid && !done || bypass || stage_take) && !taken && spacing <= 5'd1;
+    end
 
-  assign ready         = head_valid && spacing == '0;
   assign sweep_allowed = !head_valid || spacing >= 5'd5;
 
   // flags and count
+  // Each change is decoded into a group and a member one-hot a cycle ahead, so
+  // a flag needs only its own group and member bits.
+  logic [15:0] set_group;
+  logic [15:0] set_member;
+  logic [15:0] taken_group;
+  logic [15:0] clear_group;
+  logic [15:0] taken_member;
+  logic [15:0] applied_group;
+  logic [15:0] applied_member;
+
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
-      pending       <= '0;
-      recent        <= '0;
-      pending_count <= '0;
+      set_group   <= '0;
+      taken_group <= '0;
+      clear_group <= '0;
     end else begin
-      pending <= pending & ~({256{taken && !taken_same}} & 256'(1) << head_queue)
-               | {256{arrive_valid}} & 256'(1) << arrive_queue;
-      recent  <= recent & ~({256{expire}} & 256'(1) << applied_queue)
-               | {256{taken}} & 256'(1) << head_queue;
-      pending_count <= pending_count + 9'(arrive_valid && !arrive_pending) - 9'(taken && !taken_same);
+      set_group   <= 16'(early_valid) << early_queue[7:4];
+      taken_group <= 16'(take) << head_queue[7:4];
+      clear_group <= 16'(take && !(arrive_valid && arrive_queue == head_queue)) << head_queue[7:4];
     end
+
+  always_ff @(posedge clk) begin
+    set_member     <= 16'(1) << early_queue[3:0];
+    taken_member   <= 16'(1) << head_queue[3:0];
+    applied_group  <= 16'(1) << applied_queue[7:4];
+    applied_member <= 16'(1) << applied_queue[3:0];
+  end
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      pending <= '0;
+      recent  <= '0;
+    end else
+      for (int g = 0; g < 16; g++)
+        for (int m = 0; m < 16; m++) begin
+          pending[16*g + m] <= pending[16*g + m] && !(clear_group[g] && taken_member[m])
+                            || set_group[g] && set_member[m];
+          recent[16*g + m]  <= recent[16*g + m] && !(expire && applied_group[g] && applied_member[m])
+                            || taken_group[g] && taken_member[m];
+        end
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset)
+      pending_count <= '0;
+    else
+      pending_count <= pending_count + 9'(arrive_valid && !arrive_pending) - 9'(taken && !taken_same);
 
 `ifndef SYNTHESIS
   // reference of the rule, from the writes and takes alone
@@ -362,6 +414,8 @@ module reorder_map_writes
         else $error("reorder_map_writes: %0d applications within 900 cycles", applied_write_pointer - applied_read_pointer);
       assert (!(take && !ready))
         else $error("reorder_map_writes: take without a ready value");
+      assert (ready == (head_valid && spacing == '0) && (!head_valid || head_group == 16'(1) << head_queue[7:4]))
+        else $error("reorder_map_writes: ready or head group differs from the head");
     end
 
   // The order of the due FIFO needs writes two cycles apart. The register bus

@@ -1384,6 +1384,7 @@ module reorder_windows
   logic        map_ready;
   logic        map_sweep_allowed;
   queue_t      map_pending_queue;
+  logic [15:0] map_head_group;
   port_t       map_pending_port;
 
   reorder_map_writes map_writes (
@@ -1395,6 +1396,7 @@ module reorder_windows
     .take          (map_take),
     .done          (map_done),
     .head_queue    (map_pending_queue),
+    .head_group    (map_head_group),
     .head_port     (map_pending_port),
     .ready         (map_ready),
     .sweep_allowed (map_sweep_allowed),
@@ -1533,7 +1535,7 @@ module reorder_windows
     if (reset)
       held_group <= '0;
     else
-      held_group <= (16'(1) << map_pending_queue[7:4]) & {16{map_busy_next}};
+      held_group <= map_head_group & {16{map_busy_next}};
 
   for (genvar g = 0; g < 16; g++) begin : held_mask
     assign held_onehot[16*g +: 16] = pending_onehot[16*g +: 16] & {16{held_group[g]}};

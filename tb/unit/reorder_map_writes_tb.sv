@@ -12,6 +12,7 @@ module reorder_map_writes_tb;
   logic       take;
   logic       done;
   queue_t     head_queue;
+  logic [15:0] head_group;
   port_t      head_port;
   logic       ready;
   logic       sweep_allowed;
@@ -78,8 +79,8 @@ module reorder_map_writes_tb;
       end
       if (int'(pending_count) > most_pending)
         most_pending = int'(pending_count);
-      if (int'(dut.fifo_count) + int'(dut.head_valid) > most_due)
-        most_due = int'(dut.fifo_count) + int'(dut.head_valid);
+      if (int'(dut.fifo_count) + int'(dut.stage_valid) + int'(dut.head_valid) > most_due)
+        most_due = int'(dut.fifo_count) + int'(dut.stage_valid) + int'(dut.head_valid);
       // a value at the head since five cycles is taken once the spacing allows
       head_run = dut.head_valid ? head_run + 1 : 0;
       if (dut.cycle - last_take >= 25 && head_run >= 5 && !take)
