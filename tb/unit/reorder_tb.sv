@@ -367,6 +367,9 @@ module reorder_tb;
     if (dut.windows.urgent_valid && (dut.windows.busy & dut.windows.urgent_onehot) != '0)
       staged_busy_hits++;
 
+    watch_map_values();
+    if (dut.windows.sequencer == 2'd0 && !dut.windows.map_take)
+      sequencer_idle_at = cycle;
     watch_episodes();
     watch_trials();
     watch_unchanged();
@@ -690,11 +693,11 @@ module reorder_tb;
          + BOUND_OWN_WRITE * own_writes + BOUND_OTHER_WRITE * other_writes;
   endfunction
 
-  function automatic int writes_of(input int queue, input longint from, input longint last);
+  function automatic int applications_of(input int queue, input longint from, input longint last);
     int count;
     count = 0;
-    foreach (write_cycles[queue][i])
-      if (write_cycles[queue][i] >= from && write_cycles[queue][i] <= last)
+    foreach (apply_cycles[queue][i])
+      if (apply_cycles[queue][i] >= from && apply_cycles[queue][i] <= last)
         count++;
     return count;
   endfunction
@@ -720,13 +723,13 @@ module reorder_tb;
         && (episode_open[queue] || reserved <= episode_release[queue])) begin
       runs    = episode_runs[queue];
       entries = episode_entries[queue];
-      own     = writes_of(queue, episode_push[queue] - WRITE_LEAD, released);
+      own     = applications_of(queue, episode_push[queue] - WRITE_LEAD, released);
     end
     other = 0;
-    for (int i = all_write_cycles.size() - 1; i >= 0; i--) begin
-      if (all_write_cycles[i] < reserved + 16 * (clamped_timeout() + 1) - 15 - WRITE_LEAD)
+    for (int i = all_apply_cycles.size() - 1; i >= 0; i--) begin
+      if (all_apply_cycles[i] < reserved + 16 * (clamped_timeout() + 1) - 15 - WRITE_LEAD)
         break;
-      if (all_write_cycles[i] <= released && all_write_queues[i] != queue)
+      if (all_apply_cycles[i] <= released && all_apply_queues[i] != queue)
         other++;
     end
     bound = wait_bound(clamped_timeout(), runs, entries, own, other);
@@ -736,14 +739,14 @@ module reorder_tb;
     if (waited > case_longest) begin
       case_longest        = waited;
       case_longest_bound  = bound;
-      case_longest_detail = $sformatf("B %0d, K %0d, %0d own and %0d other writes", runs, entries, own, other);
+      case_longest_detail = $sformatf("B %0d, K %0d, %0d own and %0d other applications", runs, entries, own, other);
     end
     if (bound - waited < case_margin)
       case_margin = bound - waited;
     if (runs > case_runs)
       case_runs = runs;
     if (waited > bound) begin
-      fail($sformatf("queue %0d seq %0d waited %0d cycles, bound %0d (timeout %0d, B %0d, K %0d, %0d own and %0d other writes)",
+      fail($sformatf("queue %0d seq %0d waited %0d cycles, bound %0d (timeout %0d, B %0d, K %0d, %0d own and %0d other applications)",
                      queue, f_seq[frame], waited, bound, clamped_timeout(), runs, entries, own, other));
     end
   endtask
@@ -938,8 +941,10 @@ module reorder_tb;
       drive_unchanged();
     else if (model_queue != NOT_YET)
       drive_model();
+    else if (scheduled_at.size() != 0)
+      drive_scheduled();
     else if (pending_remaps.size() != 0) begin
-      if (cycle >= next_map_cycle) begin
+      if (cycle >= next_map_cycle && cycle + 1 - last_write_any >= MAP_SPACING) begin
         pick = pending_remaps.pop_front();
         remap(pick / 4, pick % 4);
         next_map_cycle = cycle + map_spacing;
@@ -949,6 +954,8 @@ module reorder_tb;
       if (write_cycles[pick].size() == 0 || cycle + 1 - write_cycles[pick][$] >= HOST_QUEUE_SPACING)
         remap(pick, $urandom_range(0, 3));
     end
+    if (bound_writes && last_write_any != cycle + 1 && cycle + 1 - last_write_any >= MAP_SPACING)
+      studied_write();
 
     for (int w = 0; w < 4; w++)
       if (traffic && chance(pause_percent))
@@ -980,7 +987,9 @@ module reorder_tb;
 
   // the write is presented in the next cycle
   task automatic remap(input int queue, input int port);
-    if (!host_rule_waived) begin
+    if (last_write_any != NOT_YET && cycle + 1 - last_write_any < MAP_SPACING)
+      fail($sformatf("map writes %0d cycles apart, faster than the register bus", cycle + 1 - last_write_any));
+    if (!host_rule_waived && !bound_writes) begin
       if (last_write_any != NOT_YET && cycle + 1 - last_write_any < MAP_SPACING)
         fail($sformatf("host rule: map writes %0d cycles apart", cycle + 1 - last_write_any));
       if (write_cycles[queue].size() != 0 && cycle + 1 - write_cycles[queue][$] < HOST_QUEUE_SPACING)
@@ -994,11 +1003,40 @@ module reorder_tb;
     map_write_valid <= 1'b1;
     map_queue       <= 8'(queue);
     map_port        <= 2'(port);
-    if (tb_map[queue] != port) begin
-      expected_epochs.push_back(queue);
-      map_history[queue].push_back(port);
-    end
     tb_map[queue] = port;
+  endtask
+
+
+  // +bound_writes: every write slot at the fastest host rate that the case
+  // leaves free writes a studied queue, the staged urgent queue first, then a
+  // queue whose expired head waits, then one with reserved entries. Half of
+  // the writes change the port. The card holds each value for the 900 cycles
+  // after its queue's last application, so no host rule limits them.
+  bit bound_writes;
+  bit studied_unchanged;
+  int studied_writes;
+
+  task automatic studied_write();
+    int target;
+    int pick;
+    int candidates [$];
+    target = NOT_YET;
+    if (dut.windows.urgent_valid)
+      target = int'(dut.windows.urgent_queue);
+    else if (episode_open_list.size() != 0)
+      target = episode_open_list[$urandom_range(episode_open_list.size() - 1)];
+    else begin
+      for (int q = 0; q < 256; q++)
+        if (queue_frames[q].size() != 0)
+          candidates.push_back(q);
+      if (candidates.size() != 0)
+        target = candidates[$urandom_range(candidates.size() - 1)];
+    end
+    if (target == NOT_YET)
+      return;
+    pick = studied_unchanged || chance(50) ? tb_map[target] : (tb_map[target] + $urandom_range(1, 3)) % 4;
+    remap(target, pick);
+    studied_writes++;
   endtask
 
   // test sequencing
@@ -1032,14 +1070,14 @@ module reorder_tb;
         f_verdict_due[lookups[i]] = cycle;
     guard = 0;
     draining = 1'b1;
-    while (guard < 20000 && !(windows_empty && idle_models())) begin
+    while (guard < 20000 && !(windows_empty && idle_models() && map_settled())) begin
       @(posedge core_clk);
       guard++;
     end
     wait_cycles(40);
     draining = 1'b0;
-    if (!(windows_empty && idle_models())) begin
-      fail($sformatf("%s does not drain", name));
+    if (!(windows_empty && idle_models() && map_settled())) begin
+      fail($sformatf("%s does not drain, %0d map values pending", name, mv_count));
       for (int p = 0; p < 4; p++) begin
         $display("%s: parser %0d holds %0d orders, requesting %0d, %0d end reports, presented %0d, %0d answers owed",
                  name, p, orders[p].size(), requesting[p], end_list[p].size(), end_presented[p], answer_wait[p].size());
@@ -1108,15 +1146,175 @@ module reorder_tb;
     if (case_longest > 0)
       $display("%s: longest wait %0d cycles against a bound of %0d (%s), least margin %0d cycles, at most %0d runs ahead",
                name, case_longest, case_longest_bound, case_longest_detail, case_margin, case_runs);
+    if (studied_writes > 0)
+      $display("%s: %0d writes of studied queues", name, studied_writes);
+    studied_writes = 0;
+    if (case_apply_count > 0)
+      $display("%s: %0d map values applied, longest from write to application %0d cycles, at most %0d pending",
+               name, case_apply_count, case_apply_wait, case_apply_backlog);
     case_longest = 0;
     case_margin  = 1 << 30;
     case_runs    = 0;
+    case_apply_count   = 0;
+    case_apply_wait    = 0;
+    case_apply_backlog = 0;
     if (errors == errors_before) begin
       passed_tests++;
       $display("pass %s", name);
     end else begin
       failed_tests++;
       $display("FAIL %s", name);
+    end
+  endtask
+
+  // Pending map values, from the writes on map_write_valid and the rule of
+  // the interface alone. A write presented in cycle w is registered in w + 1
+  // and applied at the earliest in w + 2. It falls due at its registration or
+  // 900 cycles after the last application of its queue, whichever is later,
+  // and values are applied in due order, a value due through its write ahead
+  // of one due through the spacing in the same cycle, 25 cycles apart.
+  localparam int  APPLY_SPACING     = 25;
+  localparam int  APPLY_QUEUE       = 900;
+  localparam int  APPLY_WAIT_BUS    = 1828;  // write to application with writes 25 cycles apart
+  localparam int  APPLY_WAIT_ANY    = 7302;  // with all 256 queues pending
+  localparam longint NEVER          = -(64'sd1 << 40);
+
+  bit          mv_pending [256];
+  int          mv_port [256];
+  longint      mv_due [256];
+  bit          mv_by_spacing [256];
+  longint      mv_first [256];
+  longint      mv_last_apply [256];
+  longint      mv_last_apply_any;
+  longint      mv_last_write;
+  bit          mv_bus_rate;
+  int          mv_count;
+  int          mv_applied_port [256];
+  bit          mv_arrival;
+  int          mv_arrival_queue;
+  int          mv_arrival_port;
+  bit          mv_taken_before;
+  longint      apply_cycles [256][$];
+  longint      all_apply_cycles [$];
+  int          all_apply_queues [$];
+  int          case_apply_wait;
+  int          case_apply_count;
+  int          case_apply_backlog;
+  int          case_arrival_at_take;
+
+  task automatic map_values_reset();
+    for (int q = 0; q < 256; q++) begin
+      mv_pending[q]      = 1'b0;
+      mv_last_apply[q]   = NEVER;
+      mv_applied_port[q] = q % 4;
+      apply_cycles[q].delete();
+    end
+    mv_last_apply_any = NEVER;
+    mv_last_write     = NEVER;
+    mv_bus_rate       = 1'b1;
+    mv_count          = 0;
+    mv_arrival        = 1'b0;
+    mv_taken_before   = 1'b0;
+    all_apply_cycles.delete();
+    all_apply_queues.delete();
+  endtask
+
+  function automatic bit map_settled();
+    return mv_count == 0 && !mv_arrival && !map_write_valid && pending_remaps.size() == 0;
+  endfunction
+
+  // in observe, with the values of the ending cycle: the take first, then the
+  // write registered in this cycle, which a take of its queue does not apply
+  task automatic watch_map_values();
+    int     queue;
+    int     port;
+    bit     added;
+    bit     taken;
+    int     taken_queue;
+    longint waited;
+    added = 1'b0;
+    taken = 1'b0;
+
+    if (dut.windows.map_take) begin
+      queue = int'(dut.windows.map_pending_queue);
+      port  = int'(dut.windows.map_pending_port);
+      taken_queue = queue;
+      if (!mv_pending[queue])
+        fail($sformatf("map value of queue %0d applied with none pending", queue));
+      else begin
+        if (port != mv_port[queue])
+          fail($sformatf("map value of queue %0d applied as port %0d, last written %0d", queue, port, mv_port[queue]));
+        if (cycle - mv_last_apply_any < APPLY_SPACING)
+          fail($sformatf("map values applied %0d cycles apart", cycle - mv_last_apply_any));
+        if (cycle - mv_last_apply[queue] < APPLY_QUEUE)
+          fail($sformatf("map values of queue %0d applied %0d cycles apart", queue, cycle - mv_last_apply[queue]));
+        if (cycle < mv_due[queue])
+          fail($sformatf("map value of queue %0d applied in cycle %0d, due in %0d", queue, cycle, mv_due[queue]));
+        for (int q = 0; q < 256; q++)
+          if (q != queue && mv_pending[q] && (mv_due[q] < mv_due[queue]
+              || mv_due[q] == mv_due[queue] && !mv_by_spacing[q] && mv_by_spacing[queue])) begin
+            fail($sformatf("map value of queue %0d due in cycle %0d applied ahead of queue %0d due in %0d",
+                           queue, mv_due[queue], q, mv_due[q]));
+            break;
+          end
+        waited = cycle - mv_first[queue];
+        if (waited > (mv_bus_rate ? APPLY_WAIT_BUS : APPLY_WAIT_ANY))
+          fail($sformatf("map value of queue %0d applied %0d cycles after its write, bound %0d", queue, waited,
+                         mv_bus_rate ? APPLY_WAIT_BUS : APPLY_WAIT_ANY));
+        if (int'(waited) > case_apply_wait)
+          case_apply_wait = int'(waited);
+        if (mv_count > case_apply_backlog)
+          case_apply_backlog = mv_count;
+        case_apply_count++;
+        mv_pending[queue] = 1'b0;
+        mv_count--;
+        taken = 1'b1;
+      end
+      mv_last_apply[queue] = cycle;
+      mv_last_apply_any    = cycle;
+      apply_cycles[queue].push_back(cycle);
+      all_apply_cycles.push_back(cycle);
+      all_apply_queues.push_back(queue);
+      if (port != mv_applied_port[queue]) begin
+        expected_epochs.push_back(queue);
+        map_history[queue].push_back(port);
+      end
+      mv_applied_port[queue] = port;
+    end
+
+    if (mv_arrival) begin
+      queue = mv_arrival_queue;
+      if (dut.windows.map_take && int'(dut.windows.map_pending_queue) == queue)
+        case_arrival_at_take++;
+      if (!mv_pending[queue]) begin
+        mv_pending[queue]    = 1'b1;
+        mv_count++;
+        mv_first[queue]      = cycle - 1;
+        mv_by_spacing[queue] = cycle <= mv_last_apply[queue] + APPLY_QUEUE;
+        mv_due[queue]        = mv_by_spacing[queue] ? mv_last_apply[queue] + APPLY_QUEUE : cycle;
+        added = 1'b1;
+      end
+      mv_port[queue] = mv_arrival_port;
+    end
+    // The count shows a new value from the cycle after its registration and a
+    // take from the second cycle after it. A take and a new value of the same
+    // queue in one cycle leave it alone.
+    if (added && taken && queue == taken_queue) begin
+      added = 1'b0;
+      taken = 1'b0;
+    end
+    if (int'(map_pending_count) != mv_count - int'(added) + int'(taken) + int'(mv_taken_before))
+      fail($sformatf("map_pending_count %0d, expected %0d", map_pending_count,
+                     mv_count - int'(added) + int'(taken) + int'(mv_taken_before)));
+    mv_taken_before = taken;
+
+    mv_arrival = map_write_valid;
+    if (map_write_valid) begin
+      if (cycle - mv_last_write < APPLY_SPACING)
+        mv_bus_rate = 1'b0;
+      mv_last_write    = cycle;
+      mv_arrival_queue = int'(map_queue);
+      mv_arrival_port  = int'(map_port);
     end
   endtask
 
@@ -1276,7 +1474,7 @@ module reorder_tb;
       if (directed_frames[i] != head && f_kind[directed_frames[i]] != KIND_READY)
         fail("hole window: entry behind the hole not released ready");
     // with no other urgent work only the sweep, the pick and the looks follow the expiry
-    if (f_release_at[head] - f_grant[head] + 1 > 16 * (clamped_timeout() + 1) + 87)
+    if (!bound_writes && f_release_at[head] - f_grant[head] + 1 > 16 * (clamped_timeout() + 1) + 87)
       fail($sformatf("hole window: hole released %0d cycles after tagging at a timeout of %0d ticks",
                      f_release_at[head] - f_grant[head] + 1, clamped_timeout()));
     $display("hole window: hole released %0d cycles after tagging, longest wait %0d cycles",
@@ -1682,11 +1880,11 @@ module reorder_tb;
     int other;
     if (mode == CHARGE_IDLE)
       return 0;
-    own   = writes_of(f_queue[frame], f_grant[frame] - 1 - WRITE_LEAD, f_release_at[frame]);
+    own   = applications_of(f_queue[frame], f_grant[frame] - 1 - WRITE_LEAD, f_release_at[frame]);
     other = 0;
-    foreach (all_write_cycles[i])
-      if (all_write_queues[i] != f_queue[frame] && all_write_cycles[i] >= f_grant[frame] - 1 - WRITE_LEAD
-          && all_write_cycles[i] <= f_release_at[frame])
+    foreach (all_apply_cycles[i])
+      if (all_apply_queues[i] != f_queue[frame] && all_apply_cycles[i] >= f_grant[frame] - 1 - WRITE_LEAD
+          && all_apply_cycles[i] <= f_release_at[frame])
         other++;
     return own_charge * own + other_charge * other;
   endfunction
@@ -2012,7 +2210,7 @@ module reorder_tb;
 
     pending_remaps.push_back(queue * 4 + new_port);
     guard = 0;
-    while (expected_epochs.size() != 0 && guard < 200) begin
+    while ((expected_epochs.size() != 0 || !map_settled()) && guard < 200) begin
       @(posedge core_clk);
       guard++;
     end
@@ -2605,10 +2803,10 @@ module reorder_tb;
   task automatic aim_write();
     int target;
     target = NOT_YET;
-    if (dut.windows.urgent_valid && write_cycles[int'(dut.windows.urgent_queue)].size() == 0)
+    if (dut.windows.urgent_valid && (bound_writes || write_cycles[int'(dut.windows.urgent_queue)].size() == 0))
       target = int'(dut.windows.urgent_queue);
     for (int q = 0; q < 256 && target == NOT_YET; q++)
-      if (dut.windows.urgent[q] && write_cycles[q].size() == 0)
+      if (dut.windows.urgent[q] && (bound_writes || write_cycles[q].size() == 0))
         target = q;
     for (int q = 0; q < 256 && target == NOT_YET; q++)
       if (!in_burst[q] && (write_cycles[q].size() == 0 || cycle + 1 - write_cycles[q][$] >= HOST_QUEUE_SPACING))
@@ -2726,7 +2924,9 @@ module reorder_tb;
       unchanged_done.push_back(0);
     end
     epochs_before = expected_epochs.size();
+    studied_unchanged = 1'b1;
     end_burst("unchanged writes");
+    studied_unchanged = 1'b0;
 
     cut = 0;
     foreach (unchanged_queue[i]) begin
@@ -2795,6 +2995,16 @@ module reorder_tb;
       @(posedge core_clk);
   endtask
 
+
+  // With no value pending the sequencer runs fence sweep steps of four cycles
+  // behind an idle cycle, and a value ready in a sweep step waits for its end.
+  // sequencer_idle_at is an idle cycle of that rhythm, set in observe.
+  longint sequencer_idle_at;
+
+  function automatic bit sequencer_idle_in(input longint at);
+    return (at - sequencer_idle_at) % 5 == 0;
+  endfunction
+
   // the lost frame of a trial leaves as a hole, within the bound
   task automatic model_end(input string name);
     int frame;
@@ -2822,14 +3032,17 @@ module reorder_tb;
     for (int offset = -2; offset <= 4; offset++) begin
       model_begin(32 + offset + 2);
       wait_cycles(2);
-      // request taken in the next cycle, reserved three cycles later; step 0
-      // of the write comes two cycles after it is presented
-      model_request = cycle;
-      model_write   = cycle + 2 + offset;
+      // request taken in the next cycle, reserved three cycles later; the
+      // write is taken three cycles after it is presented when no sweep step
+      // runs then, and step 0 is the cycle after the take
+      while (!sequencer_idle_in(cycle + 6 + offset))
+        @(posedge core_clk);
+      model_request = cycle + 2;
+      model_write   = cycle + 3 + offset;
       model_wait(40);
-      if (f_grant[frame_count - 1] - 1 - (write_cycles[model_queue][$] + 2) != -offset)
-        $display("arm at reservation: reservation %0d cycles after step 0, planned %0d",
-                 f_grant[frame_count - 1] - 1 - (write_cycles[model_queue][$] + 2), -offset);
+      if (f_grant[frame_count - 1] - 1 - (apply_cycles[model_queue][$] + 1) != -offset)
+        fail($sformatf("arm at reservation: reservation %0d cycles after step 0, planned %0d",
+                       f_grant[frame_count - 1] - 1 - (apply_cycles[model_queue][$] + 1), -offset));
       model_end("arm at reservation");
       drain("arm at reservation");
     end
@@ -2862,13 +3075,17 @@ module reorder_tb;
       // at a fixed latency in a quiet unit
       model_p4.delete();
       model_pop.delete();
+      // the write is presented in cycle + 12, registered a cycle later and
+      // taken in cycle + 14 when no sweep step runs then
+      while (!sequencer_idle_in(cycle + 14))
+        @(posedge core_clk);
       deliver_end(previous);
       model_request = cycle + delay;
-      model_write   = cycle + 12;
+      model_write   = cycle + 11;
       model_wait(60);
-      if (model_pop.size() == 0 || write_cycles[model_queue][$] + 2 - (f_release_at[previous] - 2) != 2)
+      if (model_pop.size() == 0 || apply_cycles[model_queue][$] + 1 - (f_release_at[previous] - 2) != 2)
         fail($sformatf("arm last release: step 0 of the write %0d cycles after the decision that releases E - 1, not 2",
-                       write_cycles[model_queue][$] + 2 - (f_release_at[previous] - 2)));
+                       apply_cycles[model_queue][$] + 1 - (f_release_at[previous] - 2)));
       offset = int'(f_grant[frame_count - 1] - 1 - (f_release_at[previous] - 2));
       covered[offset] = 1'b1;
       seen = {seen, $sformatf(" %0d", offset)};
@@ -2948,14 +3165,16 @@ module reorder_tb;
     longint expiry;
     longint step0;
     longint b_pick;
+    int     offset;
+    bit     covered [int];
     errors_before = errors;
     clean_fates(1'b1);
     hold_marks = 1'b1;
     hole_timeout = 8'd0;
     held_trials = 0;
     at_staging = 0;
-    for (int offset = 0; offset < 8; offset++) begin
-      queue_a = 8 * (12 + offset);
+    for (int trial = 0; trial < 24 && covered.size() < 7; trial++) begin
+      queue_a = 8 * (8 + trial);
       queue_b = queue_a + 1;
       while (dut.windows.prescale != 4'd0)
         @(posedge core_clk);
@@ -2970,10 +3189,21 @@ module reorder_tb;
       expiry = f_grant[first] - 1 + 16 * (clamped_timeout() + 1);
       while (!(cycle >= expiry - 16 && int'(dut.windows.sweep_index) == queue_a / 8))
         @(posedge core_clk);
-      model_write = cycle + offset;
+      // step 0 from 2 cycles before A's staging to 4 after, each at least
+      // once; a write is taken three cycles after it is presented only when
+      // no sweep step of the sequencer runs then
+      offset = NOT_YET;
+      for (int k = 1; k < 8 && offset == NOT_YET; k++)
+        if (!covered.exists(k) && sequencer_idle_in(cycle + k + 2))
+          offset = k;
+      if (offset == NOT_YET)
+        offset = 1;
+      model_write = cycle + offset - 1;
       while (model_write != NOT_YET)
         @(posedge core_clk);
-      step0 = write_cycles[queue_a][$] + 2;
+      while (apply_cycles[queue_a].size() == 0 || apply_cycles[queue_a][$] < write_cycles[queue_a][$])
+        @(posedge core_clk);
+      step0 = apply_cycles[queue_a][$] + 1;
       b_pick = NOT_YET;
       while ((f_kind[first] == NOT_YET || f_kind[first + 1] == NOT_YET) && cycle < step0 + 300) begin
         @(posedge core_clk);
@@ -2989,6 +3219,8 @@ module reorder_tb;
         held_trials++;
         if (step0 == model_staged)
           at_staging++;
+        if (step0 - model_staged == offset - 3)
+          covered[offset] = 1'b1;
         $display("stage passes held: step 0 %0d cycles after A is staged, B picked in step %0d, A released in step %0d",
                  step0 - model_staged, b_pick - 4 - step0, f_release_at[first] - 2 - step0);
         if (b_pick == NOT_YET || b_pick - 4 - step0 > 8)
@@ -2999,8 +3231,9 @@ module reorder_tb;
       model_queue = NOT_YET;
       drain("stage passes held");
     end
-    if (at_staging == 0)
-      fail($sformatf("stage passes held: no trial with step 0 in the cycle of A's staging (%0d held)", held_trials));
+    if (at_staging == 0 || covered.size() < 7)
+      fail($sformatf("stage passes held: %0d of 7 offsets of step 0 from A's staging reached, %0d at the staging (%0d held)",
+                     covered.size(), at_staging, held_trials));
     finish_test("stage_passes_held", errors_before);
   endtask
 
@@ -3041,6 +3274,167 @@ module reorder_tb;
     $display("sweep served entry: %0d of 96 heads released within the tick of their expiry, %0d pushes of a served head",
              near, served_pushes - pushes_before);
     finish_test("sweep_served_entry", errors_before);
+  endtask
+
+  // Map writes on a schedule of their own: cycle, queue and port of each,
+  // presented in the cycle named.
+  longint scheduled_at [$];
+  int     scheduled_queue [$];
+  int     scheduled_port [$];
+
+  task automatic schedule_write(input longint at, input int queue, input int port);
+    scheduled_at.push_back(at);
+    scheduled_queue.push_back(queue);
+    scheduled_port.push_back(port);
+  endtask
+
+  task automatic drive_scheduled();
+    if (cycle + 1 >= scheduled_at[0]) begin
+      if (cycle + 1 - last_write_any < MAP_SPACING)
+        fail($sformatf("scheduled map write of queue %0d %0d cycles after the last", scheduled_queue[0],
+                       cycle + 1 - last_write_any));
+      remap(scheduled_queue[0], scheduled_port[0]);
+      void'(scheduled_at.pop_front());
+      void'(scheduled_queue.pop_front());
+      void'(scheduled_port.pop_front());
+    end
+  endtask
+
+  // every written value is applied or replaced, and the map ends at the last
+  // written port of every queue
+  task automatic settle_map(input string name, input int queues [$], input int limit);
+    longint start;
+    start = cycle;
+    while ((scheduled_at.size() != 0 || !map_settled()) && cycle < start + limit)
+      @(posedge core_clk);
+    // the MAP word is written in step 7 of the last application
+    wait_cycles(10);
+    if (mv_count != 0 || map_pending_count != 0)
+      fail($sformatf("%s: %0d map values still pending, map_pending_count %0d, %0d cycles after the last write",
+                     name, mv_count, map_pending_count, cycle - last_write_any));
+    foreach (queues[i])
+      if (mv_applied_port[queues[i]] != tb_map[queues[i]] || int'(dut.windows.map_cells[queues[i]].port) != tb_map[queues[i]])
+        fail($sformatf("%s: queue %0d last written port %0d, applied %0d, MAP word holds %0d", name, queues[i],
+                       tb_map[queues[i]], mv_applied_port[queues[i]], dut.windows.map_cells[queues[i]].port));
+  endtask
+
+  // Queues 0 to 16 are written 25 cycles apart and then again, so the second
+  // values wait for the 900 cycles after the first and fall due from cycle 902
+  // on, and from cycle 871 forty writes of new queues come at the fastest host
+  // rate. Traffic runs on queues 1 to 63 meanwhile.
+  task automatic test_held_map_writes();
+    int     errors_before;
+    int     queues [$];
+    int     applied_before;
+    longint start;
+    errors_before = errors;
+    clean_fates(1'b1);
+    host_rule_waived = 1'b1;
+    index_base = 1;
+    index_span = 63;
+    traffic    = 1'b1;
+    remap_percent = 0;
+    applied_before = all_apply_cycles.size();
+    start = cycle + 10;
+    for (int q = 0; q < 17; q++) begin
+      schedule_write(start + 25 * q, q, (tb_map[q] + 1) % 4);
+      queues.push_back(q);
+    end
+    for (int q = 0; q < 17; q++)
+      schedule_write(start + 425 + 25 * q, q, (tb_map[q] + 2) % 4);
+    for (int k = 0; k < 40; k++) begin
+      schedule_write(start + 871 + 25 * k, 17 + k, (tb_map[17 + k] + 1 + k % 3) % 4);
+      queues.push_back(17 + k);
+    end
+    settle_map("held map writes", queues, 4000);
+    traffic = 1'b0;
+    if (all_apply_cycles.size() - applied_before != 74)
+      fail($sformatf("held map writes: %0d of 74 values applied", all_apply_cycles.size() - applied_before));
+    foreach (queues[i])
+      if (queues[i] < 17 && apply_cycles[queues[i]].size() < 2)
+        fail($sformatf("held map writes: queue %0d applied %0d times", queues[i], apply_cycles[queues[i]].size()));
+    if (case_apply_backlog < 10)
+      fail($sformatf("held map writes: at most %0d values pending at a take", case_apply_backlog));
+    drain("held map writes");
+    host_rule_waived = 1'b0;
+    remap_percent = 3;
+    finish_test("held_map_writes", errors_before);
+  endtask
+
+  // A value held for the 900 cycles after its queue's last application is
+  // followed by a later write of the queue, presented from 4 cycles before to
+  // 8 after the earliest cycle of the held value's application, and once 400
+  // cycles before it. The newer value must replace the held one or follow it
+  // 900 cycles later; in even trials it equals the port in use.
+  task automatic test_replaced_map_writes();
+    int     errors_before;
+    int     queue;
+    int     queues [$];
+    int     first_port;
+    int     newer_port;
+    longint first_apply;
+    longint newer_write;
+    longint held_apply;
+    int     offsets [$];
+    int     earlier;
+    int     replaced;
+    int     followed;
+    string  seen;
+    errors_before = errors;
+    clean_fates(1'b1);
+    host_rule_waived = 1'b1;
+    index_base = 100;
+    index_span = 16;
+    traffic    = 1'b1;
+    remap_percent = 0;
+    case_arrival_at_take = 0;
+    replaced = 0;
+    followed = 0;
+    seen = "";
+    offsets.push_back(-400);
+    for (int offset = -4; offset <= 8; offset++)
+      offsets.push_back(offset);
+    foreach (offsets[i]) begin
+      queue = 100 + i;
+      queues.push_back(queue);
+      first_port = (tb_map[queue] + 1) % 4;
+      earlier = apply_cycles[queue].size();
+      schedule_write(cycle + 2 > last_write_any + MAP_SPACING ? cycle + 2 : last_write_any + MAP_SPACING, queue, first_port);
+      while (apply_cycles[queue].size() == earlier)
+        @(posedge core_clk);
+      first_apply = apply_cycles[queue][$];
+      schedule_write(first_apply + 100, queue, (first_port + 1) % 4);
+      newer_port = i % 2 == 0 ? first_port : (first_port + 2) % 4;
+      newer_write = first_apply + APPLY_QUEUE + offsets[i];
+      schedule_write(newer_write, queue, newer_port);
+      settle_map("replaced map writes", queues, 3000);
+      if (apply_cycles[queue].size() - earlier < 2) begin
+        fail($sformatf("replaced map writes: queue %0d applied %0d times", queue, apply_cycles[queue].size() - earlier));
+        continue;
+      end
+      held_apply = apply_cycles[queue][earlier + 1];
+      if (apply_cycles[queue].size() - earlier == 2) begin
+        replaced++;
+        if (newer_write + 1 >= held_apply)
+          fail($sformatf("replaced map writes: queue %0d written in cycle %0d, one cycle before its application in %0d, and not applied again",
+                         queue, newer_write, held_apply));
+      end else begin
+        followed++;
+        if (newer_write + 1 < held_apply)
+          fail($sformatf("replaced map writes: queue %0d applied %0d times with its newer value written before the held one was applied",
+                         queue, apply_cycles[queue].size() - earlier));
+      end
+      seen = {seen, $sformatf(" %0d", newer_write + 1 - held_apply)};
+    end
+    traffic = 1'b0;
+    $display("replaced map writes: newer value registered at%s cycles from the application of the held one, %0d replaced it, %0d followed it, %0d in the cycle of the take",
+             seen, replaced, followed, case_arrival_at_take);
+    if (case_arrival_at_take == 0 || replaced == 0 || followed == 0)
+      fail("replaced map writes: no newer value registered in the cycle of the take, or none on either side of it");
+    drain("replaced map writes");
+    host_rule_waived = 1'b0;
+    remap_percent = 3;
+    finish_test("replaced_map_writes", errors_before);
   endtask
 
   // random traffic
@@ -3215,6 +3609,7 @@ module reorder_tb;
     last_write_any = NOT_YET;
     all_write_cycles.delete();
     all_write_queues.delete();
+    map_values_reset();
     episode_open_list.delete();
     urgent_seen = '0;
     for (int q = 0; q < 256; q++) begin
@@ -3273,8 +3668,9 @@ module reorder_tb;
     wait_cycles(14 * MAP_SPACING + 20);
     if (init_map_writes < (INIT_CYCLES - 1) / MAP_SPACING + 1)
       fail($sformatf("initialisation: only %0d map writes during the initialisation", init_map_writes));
-    if (expected_epochs.size() != 0)
-      fail($sformatf("initialisation: %0d map writes not applied", expected_epochs.size()));
+    if (expected_epochs.size() != 0 || mv_count != 0)
+      fail($sformatf("initialisation: %0d map values pending, %0d epoch broadcasts missing", mv_count,
+                     expected_epochs.size()));
 
     // every remapped queue sends on its new port with its new epoch
     for (int q = 100; q < 115; q++)
@@ -3297,6 +3693,7 @@ module reorder_tb;
     if (!$value$plusargs("test=%s", test))
       test = "all";
     void'($value$plusargs("errors=%d", error_limit));
+    bound_writes = $test$plusargs("bound_writes");
 
     cycle = 0;
     errors = 0;
@@ -3360,6 +3757,7 @@ module reorder_tb;
     end
     map_spacing           = 16;
     next_map_cycle        = 0;
+    map_values_reset();
 
     request_percent      = 30;
     exception_percent    = 5;
@@ -3381,16 +3779,16 @@ module reorder_tb;
 
     if (test == "all" || test == "readback") test_readback();
     if (test == "all" || test == "drain") test_drain();
-    if (test == "all" || test == "hole") test_hole_window();
-    if (test == "all" || test == "bound_busy") test_bound_busy();
-    if (test == "all" || test == "bound_urgent") test_bound_urgent_order();
-    if (test == "all" || test == "bound_stall") test_bound_stall();
+    if (test inside {"all", "bound_rerun", "hole"}) test_hole_window();
+    if (test inside {"all", "bound_rerun", "bound_busy"}) test_bound_busy();
+    if (test inside {"all", "bound_rerun", "bound_urgent"}) test_bound_urgent_order();
+    if (test inside {"all", "bound_rerun", "bound_stall"}) test_bound_stall();
     if (test == "all" || test == "map_charge") test_map_charge();
-    if (test inside {"all", "arming", "arming_offsets"}) test_arming_offsets();
-    if (test inside {"all", "arming", "arming_fifo"}) test_arming_fifo();
-    if (test inside {"all", "arming", "burst_all"}) test_burst_all_queues();
-    if (test == "all" || test == "staged_writes") test_staged_writes();
-    if (test == "all" || test == "unchanged_writes") test_unchanged_writes();
+    if (test inside {"all", "bound_rerun", "arming", "arming_offsets"}) test_arming_offsets();
+    if (test inside {"all", "bound_rerun", "arming", "arming_fifo"}) test_arming_fifo();
+    if (test inside {"all", "bound_rerun", "arming", "burst_all"}) test_burst_all_queues();
+    if (test inside {"all", "bound_rerun", "staged_writes"}) test_staged_writes();
+    if (test inside {"all", "bound_rerun", "unchanged_writes"}) test_unchanged_writes();
     if (test == "all" || test == "pause") test_pause();
     if (test == "all" || test == "remap") test_remap_fence();
     if (test == "all" || test == "remap_wrap") test_remap_wrap();
@@ -3401,11 +3799,13 @@ module reorder_tb;
     if (test inside {"all", "model", "arm_pick_in_fifo"}) test_arm_pick_in_fifo();
     if (test inside {"all", "model", "stage_passes_held"}) test_stage_passes_held();
     if (test inside {"all", "model", "sweep_served_entry"}) test_sweep_served_entry();
+    if (test inside {"all", "map_values", "held_map_writes"}) test_held_map_writes();
+    if (test inside {"all", "map_values", "replaced_map_writes"}) test_replaced_map_writes();
     if (test == "all" || test == "late_verdict") test_late_verdict_slot();
     if (test == "all" || test == "second_look") test_second_look_mark();
     if (test == "all" || test == "run_end") test_mark_at_run_end();
     if (test == "all" || test == "urgent_busy") test_urgent_pick_busy();
-    if (test == "all" || test == "random") begin
+    if (test inside {"all", "bound_rerun", "random"}) begin
       test_random("random_spread", 60000, 0, 65535, 1);
       test_random("random_crowded", 60000, 255, 24, 1);
     end

@@ -46,8 +46,8 @@ async_fifo_fixed_TOP     := async_fifo
 
 UNITS := framer register_bus reorder reorder_map_writes parser secded lookup mac async_fifo async_fifo_fixed rx_delay register_reset
 
-.PHONY: all $(UNITS) lookup_unfenced reorder_unarmed
-all: $(UNITS) lookup_unfenced reorder_unarmed
+.PHONY: all $(UNITS) lookup_unfenced reorder_unarmed reorder_bound_writes
+all: $(UNITS) lookup_unfenced reorder_unarmed reorder_bound_writes
 
 $(UNITS):
 	@mkdir -p $(BUILD)/$@
@@ -86,3 +86,9 @@ reorder_unarmed:
 	  grep -E '^(pass|FAIL) |longest wait' $(BUILD)/$@/run.log; \
 	  grep -q '^FAIL arming_release_offsets$$' $(BUILD)/$@/run.log && grep -q '^FAIL burst_all_queues$$' $(BUILD)/$@/run.log \
 	    && grep -qE 'waited [0-9]+ cycles, bound' $(BUILD)/$@/run.log
+
+# The wait bound cases again, with a map write of a studied queue in every
+# write slot at the register bus rate that a case leaves free.
+reorder_bound_writes: reorder
+	$(BUILD)/reorder/Vreorder_tb +test=bound_rerun +bound_writes > $(BUILD)/reorder/bound_writes.log 2>&1; \
+	  status=$$?; grep -E '^(pass|FAIL) |longest wait|passed, ' $(BUILD)/reorder/bound_writes.log; exit $$status
