@@ -1168,15 +1168,16 @@ module reorder_tb;
   endtask
 
   // Pending map values, from the writes on map_write_valid and the rule of
-  // the interface alone. A write presented in cycle w is registered in w + 1
-  // and applied at the earliest in w + 2. It falls due at its registration or
+  // the interface alone. A write presented in cycle w is registered in w + 2
+  // and applied at the earliest in w + 3. It falls due at its registration or
   // 900 cycles after the last application of its queue, whichever is later,
   // and values are applied in due order, a value due through its write ahead
   // of one due through the spacing in the same cycle, 25 cycles apart.
   localparam int  APPLY_SPACING     = 25;
   localparam int  APPLY_QUEUE       = 900;
-  localparam int  APPLY_WAIT_BUS    = 1828;  // write to application with writes 25 cycles apart
-  localparam int  APPLY_WAIT_ANY    = 7302;  // with all 256 queues pending
+  localparam int  APPLY_WAIT_BUS    = 1829;  // write to application with writes 25 cycles apart
+  localparam int  APPLY_WAIT_ANY    = 7303;  // with all 256 queues pending
+  localparam int  WRITE_TO_TAKE     = 3;     // write presented to its earliest application
   localparam longint NEVER          = -(64'sd1 << 40);
 
   bit          mv_pending [256];
@@ -1193,6 +1194,9 @@ module reorder_tb;
   bit          mv_arrival;
   int          mv_arrival_queue;
   int          mv_arrival_port;
+  bit          mv_stage;
+  int          mv_stage_queue;
+  int          mv_stage_port;
   bit          mv_taken_before;
   longint      apply_cycles [256][$];
   longint      all_apply_cycles [$];
@@ -1214,13 +1218,14 @@ module reorder_tb;
     mv_bus_rate       = 1'b1;
     mv_count          = 0;
     mv_arrival        = 1'b0;
+    mv_stage          = 1'b0;
     mv_taken_before   = 1'b0;
     all_apply_cycles.delete();
     all_apply_queues.delete();
   endtask
 
   function automatic bit map_settled();
-    return mv_count == 0 && !mv_arrival && !map_write_valid && pending_remaps.size() == 0;
+    return mv_count == 0 && !mv_arrival && !mv_stage && !map_write_valid && pending_remaps.size() == 0;
   endfunction
 
   // in observe, with the values of the ending cycle: the take first, then the
@@ -1258,6 +1263,8 @@ module reorder_tb;
             break;
           end
         waited = cycle - mv_first[queue];
+        if ($test$plusargs("map_trace"))
+          $display("%0d take q%0d written %0d, idle rhythm at %0d", cycle, queue, mv_first[queue], sequencer_idle_at);
         if (waited > (mv_bus_rate ? APPLY_WAIT_BUS : APPLY_WAIT_ANY))
           fail($sformatf("map value of queue %0d applied %0d cycles after its write, bound %0d", queue, waited,
                          mv_bus_rate ? APPLY_WAIT_BUS : APPLY_WAIT_ANY));
@@ -1289,7 +1296,7 @@ module reorder_tb;
       if (!mv_pending[queue]) begin
         mv_pending[queue]    = 1'b1;
         mv_count++;
-        mv_first[queue]      = cycle - 1;
+        mv_first[queue]      = cycle - 2;
         mv_by_spacing[queue] = cycle <= mv_last_apply[queue] + APPLY_QUEUE;
         mv_due[queue]        = mv_by_spacing[queue] ? mv_last_apply[queue] + APPLY_QUEUE : cycle;
         added = 1'b1;
@@ -1308,13 +1315,16 @@ module reorder_tb;
                      mv_count - int'(added) + int'(taken) + int'(mv_taken_before)));
     mv_taken_before = taken;
 
-    mv_arrival = map_write_valid;
+    mv_arrival       = mv_stage;
+    mv_arrival_queue = mv_stage_queue;
+    mv_arrival_port  = mv_stage_port;
+    mv_stage = map_write_valid;
     if (map_write_valid) begin
       if (cycle - mv_last_write < APPLY_SPACING)
         mv_bus_rate = 1'b0;
-      mv_last_write    = cycle;
-      mv_arrival_queue = int'(map_queue);
-      mv_arrival_port  = int'(map_port);
+      mv_last_write  = cycle;
+      mv_stage_queue = int'(map_queue);
+      mv_stage_port  = int'(map_port);
     end
   endtask
 
@@ -2998,11 +3008,12 @@ module reorder_tb;
 
   // With no value pending the sequencer runs fence sweep steps of four cycles
   // behind an idle cycle, and a value ready in a sweep step waits for its end.
-  // sequencer_idle_at is an idle cycle of that rhythm, set in observe.
+  // sequencer_idle_at is an idle cycle of that rhythm, set in observe, whose
+  // count runs one ahead of the cycle that the case tasks read.
   longint sequencer_idle_at;
 
   function automatic bit sequencer_idle_in(input longint at);
-    return (at - sequencer_idle_at) % 5 == 0;
+    return (at + 1 - sequencer_idle_at) % 5 == 0;
   endfunction
 
   // the lost frame of a trial leaves as a hole, within the bound
@@ -3037,8 +3048,8 @@ module reorder_tb;
       // runs then, and step 0 is the cycle after the take
       while (!sequencer_idle_in(cycle + 6 + offset))
         @(posedge core_clk);
-      model_request = cycle + 2;
-      model_write   = cycle + 3 + offset;
+      model_request = cycle + 3;
+      model_write   = cycle + 6 + offset - WRITE_TO_TAKE;
       model_wait(40);
       if (f_grant[frame_count - 1] - 1 - (apply_cycles[model_queue][$] + 1) != -offset)
         fail($sformatf("arm at reservation: reservation %0d cycles after step 0, planned %0d",
@@ -3075,13 +3086,13 @@ module reorder_tb;
       // at a fixed latency in a quiet unit
       model_p4.delete();
       model_pop.delete();
-      // the write is presented in cycle + 12, registered a cycle later and
-      // taken in cycle + 14 when no sweep step runs then
-      while (!sequencer_idle_in(cycle + 14))
+      // the write is presented in cycle + 11 and taken three cycles later when
+      // no sweep step runs then
+      while (!sequencer_idle_in(cycle + 13))
         @(posedge core_clk);
       deliver_end(previous);
       model_request = cycle + delay;
-      model_write   = cycle + 11;
+      model_write   = cycle + 12 - WRITE_TO_TAKE;
       model_wait(60);
       if (model_pop.size() == 0 || apply_cycles[model_queue][$] + 1 - (f_release_at[previous] - 2) != 2)
         fail($sformatf("arm last release: step 0 of the write %0d cycles after the decision that releases E - 1, not 2",
@@ -3173,8 +3184,8 @@ module reorder_tb;
     hole_timeout = 8'd0;
     held_trials = 0;
     at_staging = 0;
-    for (int trial = 0; trial < 24 && covered.size() < 7; trial++) begin
-      queue_a = 8 * (8 + trial);
+    for (int trial = 0; trial < 48 && covered.size() < 7; trial++) begin
+      queue_a = 8 * (8 + trial % 24);
       queue_b = queue_a + 1;
       while (dut.windows.prescale != 4'd0)
         @(posedge core_clk);
@@ -3185,9 +3196,9 @@ module reorder_tb;
         @(posedge core_clk);
       model_begin(queue_a);
 
-      // the first read of their index after the expiry
+      // the cycle before the first read of their index after the expiry
       expiry = f_grant[first] - 1 + 16 * (clamped_timeout() + 1);
-      while (!(cycle >= expiry - 16 && int'(dut.windows.sweep_index) == queue_a / 8))
+      while (!(cycle >= expiry - 17 && int'(dut.windows.sweep_index) == queue_a / 8 - 1))
         @(posedge core_clk);
       // step 0 from 2 cycles before A's staging to 4 after, each at least
       // once; a write is taken three cycles after it is presented only when
@@ -3198,7 +3209,7 @@ module reorder_tb;
           offset = k;
       if (offset == NOT_YET)
         offset = 1;
-      model_write = cycle + offset - 1;
+      model_write = cycle + offset + 2 - WRITE_TO_TAKE;
       while (model_write != NOT_YET)
         @(posedge core_clk);
       while (apply_cycles[queue_a].size() == 0 || apply_cycles[queue_a][$] < write_cycles[queue_a][$])
@@ -3221,8 +3232,8 @@ module reorder_tb;
           at_staging++;
         if (step0 - model_staged == offset - 3)
           covered[offset] = 1'b1;
-        $display("stage passes held: step 0 %0d cycles after A is staged, B picked in step %0d, A released in step %0d",
-                 step0 - model_staged, b_pick - 4 - step0, f_release_at[first] - 2 - step0);
+        $display("stage passes held: write presented %0d cycles after the read, step 0 %0d cycles after A is staged, B picked in step %0d, A released in step %0d",
+                 offset, step0 - model_staged, b_pick - 4 - step0, f_release_at[first] - 2 - step0);
         if (b_pick == NOT_YET || b_pick - 4 - step0 > 8)
           fail("stage passes held: B not picked during the hold of A");
         if (f_release_at[first] - 2 - step0 <= 8)
@@ -3415,16 +3426,16 @@ module reorder_tb;
       held_apply = apply_cycles[queue][earlier + 1];
       if (apply_cycles[queue].size() - earlier == 2) begin
         replaced++;
-        if (newer_write + 1 >= held_apply)
-          fail($sformatf("replaced map writes: queue %0d written in cycle %0d, one cycle before its application in %0d, and not applied again",
+        if (newer_write + WRITE_TO_TAKE - 1 >= held_apply)
+          fail($sformatf("replaced map writes: queue %0d written in cycle %0d, registered no earlier than its application in %0d, and not applied again",
                          queue, newer_write, held_apply));
       end else begin
         followed++;
-        if (newer_write + 1 < held_apply)
+        if (newer_write + WRITE_TO_TAKE - 1 < held_apply)
           fail($sformatf("replaced map writes: queue %0d applied %0d times with its newer value written before the held one was applied",
                          queue, apply_cycles[queue].size() - earlier));
       end
-      seen = {seen, $sformatf(" %0d", newer_write + 1 - held_apply)};
+      seen = {seen, $sformatf(" %0d", newer_write + WRITE_TO_TAKE - 1 - held_apply)};
     end
     traffic = 1'b0;
     $display("replaced map writes: newer value registered at%s cycles from the application of the held one, %0d replaced it, %0d followed it, %0d in the cycle of the take",
