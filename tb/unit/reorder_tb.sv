@@ -702,6 +702,30 @@ module reorder_tb;
     return count;
   endfunction
 
+  // A lowered HOLE_TIMEOUT expires at once every hole older than the new
+  // value, so a frame is held to the largest timeout in force during its wait,
+  // and map writes are counted from its earliest expiry under the smallest.
+  longint timeout_changed [$];
+  int     timeout_value [$];
+
+  always @(posedge core_clk)
+    if (timeout_value.size() == 0 || timeout_value[$] != clamped_timeout()) begin
+      timeout_changed.push_back(cycle);
+      timeout_value.push_back(clamped_timeout());
+    end
+
+  function automatic int timeout_during(input longint from, input bit largest);
+    int result;
+    result = clamped_timeout();
+    for (int i = timeout_value.size() - 1; i >= 0; i--) begin
+      if (largest ? timeout_value[i] > result : timeout_value[i] < result)
+        result = timeout_value[i];
+      if (timeout_changed[i] <= from)
+        break;
+    end
+    return result;
+  endfunction
+
   task automatic check_wait(input int frame, input int waited);
     int     queue;
     int     runs;
@@ -709,6 +733,8 @@ module reorder_tb;
     int     own;
     int     other;
     int     bound;
+    int     longest;
+    int     shortest;
     longint reserved;
     longint released;
     queue    = f_queue[frame];
@@ -725,14 +751,16 @@ module reorder_tb;
       entries = episode_entries[queue];
       own     = applications_of(queue, episode_push[queue] - WRITE_LEAD, released);
     end
+    longest  = timeout_during(reserved, 1'b1);
+    shortest = timeout_during(reserved, 1'b0);
     other = 0;
     for (int i = all_apply_cycles.size() - 1; i >= 0; i--) begin
-      if (all_apply_cycles[i] < reserved + 16 * (clamped_timeout() + 1) - 15 - WRITE_LEAD)
+      if (all_apply_cycles[i] < reserved + 16 * (shortest + 1) - 15 - WRITE_LEAD)
         break;
       if (all_apply_cycles[i] <= released && all_apply_queues[i] != queue)
         other++;
     end
-    bound = wait_bound(clamped_timeout(), runs, entries, own, other);
+    bound = wait_bound(longest, runs, entries, own, other);
 
     if (waited > max_wait)
       max_wait = waited;
@@ -747,7 +775,7 @@ module reorder_tb;
       case_runs = runs;
     if (waited > bound) begin
       fail($sformatf("queue %0d seq %0d waited %0d cycles, bound %0d (timeout %0d, B %0d, K %0d, %0d own and %0d other applications)",
-                     queue, f_seq[frame], waited, bound, clamped_timeout(), runs, entries, own, other));
+                     queue, f_seq[frame], waited, bound, longest, runs, entries, own, other));
     end
   endtask
 
@@ -3249,41 +3277,94 @@ module reorder_tb;
   endtask
 
   // sweep_served_entry: an armed head becomes ready close to its expiry and
-  // is released by an ordinary run; across 96 trials its completing end
-  // report moves through every phase of the sweep around the expiry, so in
-  // some trials the release is decided in the cycle before the sweeper's
-  // check of its queue. No push may find a served or young head.
+  // is released by an ordinary run. The release model's counterexample is the
+  // decision that releases the head in the cycle before the sweeper's first
+  // check that finds the head's word expired. Each trial places that decision
+  // from 64 cycles before that check to 31 after it, from the first check of
+  // the queue's index with the word old and from the latency from the end
+  // report to the decision that the trials before it measured, so every seed
+  // reaches the counterexample. No push may find a served or young head.
+  longint now_tick_at;
+  longint held_index_at;
+  int     held_index_value;
+  longint served_checks [$];
+  longint served_decisions [$];
+
+  always @(posedge core_clk)
+    if (!core_reset) begin
+      if (int'(dut.windows.now) != now_history[(cycle + 4095) % 4096])
+        now_tick_at = cycle;
+      held_index_at    = cycle;
+      held_index_value = int'(dut.windows.hole_held_index);
+      if (model_queue != NOT_YET) begin
+        if (int'(dut.windows.hole_held_index) == model_queue / 8 && dut.windows.hole_old[model_queue % 8])
+          served_checks.push_back(cycle);
+        if (dut.windows.rel_valid && int'(dut.windows.rel_queue) == model_queue)
+          served_decisions.push_back(cycle - 1);
+      end
+    end
+
   task automatic test_sweep_served_entry();
     int     errors_before;
     int     frame;
     int     pushes_before;
+    int     stamp;
+    int     latency;
+    int     offset;
+    int     reached;
     int     near;
-    longint expiry;
+    longint old_at;
+    longint check;
+    longint delivered;
     errors_before = errors;
     clean_fates(1'b1);
     hold_marks = 1'b1;
     hole_timeout = 8'd0;
     pushes_before = served_pushes;
+    latency = 20;
+    reached = 0;
     near = 0;
     for (int trial = 0; trial < 96; trial++) begin
       model_begin(160 + trial % 64);
+      served_checks.delete();
+      served_decisions.delete();
       fill_queue(160 + trial % 64, 1);
       frame = directed_frames[0];
       f_verdict[frame] = 1;
       f_end_bad[frame] = 1'b0;
       deliver_verdict(frame);
-      expiry = f_grant[frame] - 1 + 16 * 86 - 15;
-      while (cycle < expiry - 64 + trial)
+
+      // the word is old in a check of cycle n when now of n + 1 exceeds the
+      // stamp by more than the timeout; the queue's index is checked every 32 cycles
+      stamp  = now_history[(f_grant[frame] - 1) % 4096];
+      old_at = now_tick_at + 16 * int'(8'(stamp + clamped_timeout() + 1 - now_history[now_tick_at % 4096])) - 1;
+      check  = held_index_at + (model_queue / 8 - held_index_value + 32) % 32;
+      while (check < old_at)
+        check += 32;
+      delivered = check - 1 - latency + trial - 64;
+      while (cycle < delivered)
         @(posedge core_clk);
+      delivered = cycle;
       deliver_end(frame);
       guard_release(frame);
-      if (f_release_at[frame] - 2 >= expiry - 1 && f_release_at[frame] - 2 <= expiry + 16)
-        near++;
+      if (trial < 60 && f_kind[frame] == KIND_READY)
+        latency = int'(f_release_at[frame] - 2 - delivered);
+
+      // the decision against the checks that found the word old
+      foreach (served_checks[i]) begin
+        offset = int'(served_checks[i] - (f_release_at[frame] - 2));
+        if (offset == 1)
+          reached++;
+        if (offset >= -1 && offset <= 4)
+          near++;
+      end
       model_queue = NOT_YET;
       drain("sweep served entry");
     end
-    $display("sweep served entry: %0d of 96 heads released within the tick of their expiry, %0d pushes of a served head",
-             near, served_pushes - pushes_before);
+    $display("sweep served entry: %0d trials decide the release in the cycle before a check that finds the word old, %0d within four cycles of one, %0d pushes of a served head",
+             reached, near, served_pushes - pushes_before);
+    if (reached == 0)
+      fail("sweep served entry: no release decided in the cycle before a check that finds the word old");
     finish_test("sweep_served_entry", errors_before);
   endtask
 
@@ -3448,6 +3529,88 @@ module reorder_tb;
     finish_test("replaced_map_writes", errors_before);
   endtask
 
+  // The hole-burst limit without map writes: a burst at the ceiling drives the
+  // urgent backlog ahead of a head towards the 131 runs at which the bound
+  // reaches 2,655 cycles (29.50 us). No map write is made.
+  localparam int LIMIT_HOLES = 2000;
+
+  task automatic test_burst_limit();
+    int errors_before;
+    int holes;
+    int writes_before;
+    int queues [$];
+    errors_before = errors;
+    writes_before = all_write_cycles.size();
+    begin_burst();
+    hole_timeout = 8'd255;
+    remap_percent = 0;
+    if (!$value$plusargs("limit_holes=%d", holes))
+      holes = LIMIT_HOLES;
+    for (int q = 0; q < 256; q++)
+      if (q % 16 != 15)
+        queues.push_back(q);
+    burst_queues(queues);
+    // no end report follows a hole, so no mark holds the tagger and the holes
+    // are tagged four cycles apart, faster than urgent runs of four reads
+    rewake = 1'b0;
+    for (int slot = 0; slot < holes; slot++)
+      stream.push_back(queues[slot % queues.size()] * 4 + FATE_LOST);
+    end_burst("burst limit");
+    $display("burst limit: %0d holes, at most %0d urgent runs ahead of a head, longest wait %0d cycles (%0.2f us) against a bound of %0d",
+             holes, case_runs, case_longest, real'(case_longest) / 90.0, case_longest_bound);
+    if (all_write_cycles.size() != writes_before)
+      fail("burst limit: a map write was made");
+    if (case_runs < 110)
+      fail($sformatf("burst limit: at most %0d urgent runs ahead of a head, short of the limit", case_runs));
+    if (case_longest > 2655 && case_runs <= 131)
+      fail($sformatf("burst limit: longest wait %0d cycles within the limit of 131 runs", case_longest));
+    remap_percent = 3;
+    finish_test("burst_limit_no_writes", errors_before);
+  endtask
+
+  // HOLE_TIMEOUT lowered from the ceiling to the floor while 480 holes wait:
+  // every hole older than 85 ticks expires at once, and those holes count as
+  // urgent runs ahead of the others. Each frame is held to the bound of the
+  // ceiling, which was in force during its wait.
+  task automatic test_lowered_timeout();
+    int     errors_before;
+    int     queues [$];
+    int     first;
+    int     at_once;
+    longint lowered;
+    errors_before = errors;
+    begin_burst();
+    hole_timeout = 8'd255;
+    remap_percent = 0;
+    for (int q = 0; q < 256; q++)
+      if (q % 16 != 15)
+        queues.push_back(q);
+    burst_queues(queues);
+    first = frame_count;
+    for (int slot = 0; slot < 480; slot++)
+      stream.push_back(queues[slot % queues.size()] * 4 + FATE_LOST);
+
+    // lowered when the first hole is 116 ticks old
+    while (frame_count == first)
+      @(posedge core_clk);
+    while (cycle < f_grant[first] + 16 * 116)
+      @(posedge core_clk);
+    hole_timeout = 8'd85;
+    lowered = cycle;
+    at_once = 0;
+    for (int frame = first; frame < frame_count; frame++)
+      if (f_kind[frame] == NOT_YET && cycle - f_grant[frame] > 16 * 86)
+        at_once++;
+    end_burst("lowered timeout");
+    $display("lowered timeout: %0d holes older than the new timeout when it was lowered, at most %0d urgent runs ahead of a head, longest wait %0d cycles against a bound of %0d (%s)",
+             at_once, case_runs, case_longest, case_longest_bound, case_longest_detail);
+    if (at_once < 100)
+      fail($sformatf("lowered timeout: only %0d holes expired at once", at_once));
+    remap_percent = 3;
+    hole_timeout = 8'd0;
+    finish_test("lowered_timeout", errors_before);
+  endtask
+
   // random traffic
   task automatic test_random(input string name, input int cycles, input int timeout_register,
                              input int span, input int base);
@@ -3609,6 +3772,130 @@ module reorder_tb;
 
     drain("counting");
     finish_test("counting", errors_before);
+  endtask
+
+  // The models forget every frame, request, mark and chain at a core reset in
+  // mid-traffic, because the unit forgets them, and the counts of the models
+  // restart from the unit's counters.
+  task automatic forget_traffic();
+    stream.delete();
+    stream_paused = 1'b0;
+    marks_paused  = 1'b0;
+    rewake        = 1'b0;
+    clear_trials();
+    trial_waiting.delete();
+    pending_remaps.delete();
+    scheduled_at.delete();
+    scheduled_queue.delete();
+    scheduled_port.delete();
+    for (int q = 0; q < 256; q++)
+      in_burst[q] = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      orders[p].delete();
+      requesting[p] = 1'b0;
+      end_list[p].delete();
+      end_presented[p] = NOT_YET;
+      answer_wait[p].delete();
+    end
+    lookups.delete();
+    granted_frames.delete();
+    ready_release_frame.delete();
+    ready_release_cycle.delete();
+    for (int w = 0; w < 4; w++) begin
+      port_queue[w].delete();
+      port_epoch[w].delete();
+      mac_queue[w].delete();
+    end
+    first_free.delete();
+    for (int c = 0; c < CELLS; c++) begin
+      first_free.push_back(c);
+      chain_owner[c] = NOT_YET;
+    end
+    cells_free  = CELLS;
+    window_owed = 0;
+    expected_epochs.delete();
+    tb_refused        = dut_refused;
+    tb_stale          = dut_stale;
+    tb_fence_discards = dut_fence;
+    tb_descriptors    = dut_events[CNT_RELEASED];
+    tb_released[KIND_DROPPED] = dut_events[CNT_DROPPED_RELEASES];
+    tb_released[KIND_HOLE]    = dut_events[CNT_HOLE_TIMEOUTS];
+    tb_late           = dut_events[CNT_LATE_VERDICTS];
+    tb_late_drops     = 0;
+    tb_drop_verdicts  = dut_events[CNT_VERDICT_DROPS];
+    tag_request_valid <= '0;
+    end_valid         <= '0;
+    verdict_valid     <= 1'b0;
+    map_write_valid   <= 1'b0;
+  endtask
+
+  // A core reset while urgent runs wait, picks are in flight and held map
+  // values are pending, then tag requests and a map write from the first
+  // cycle after it and a second burst. Nothing of before the reset may come
+  // out, no value written before it may be applied, and every wait after it
+  // keeps its bound.
+  task automatic test_reset_mid_traffic();
+    int     errors_before;
+    int     queues [$];
+    int     writes;
+    int     guard;
+    longint start;
+    errors_before = errors;
+    begin_burst();
+    remap_percent = 0;
+    host_rule_waived = 1'b1;
+    for (int q = 0; q < 256; q++)
+      if (q % 16 != 14)
+        queues.push_back(q);
+    burst_queues(queues);
+    for (int slot = 0; slot < 900; slot++)
+      stream.push_back(queues[slot % queues.size()] * 4 + FATE_LOST);
+
+    // the sixteen idle queues written in turn every 25 cycles, so their later values wait
+    start = cycle + 10;
+    for (int k = 0; k < 72; k++)
+      schedule_write(start + 25 * k, 16 * (k % 16) + 14, (k + 1) % 4);
+    guard = 0;
+    while (!(dut.windows.urgent_count > 9'd1 && dut.windows.urgent != '0 && urgent_in_flight() && mv_count > 2)
+           && guard < 20000) begin
+      @(posedge core_clk);
+      guard++;
+    end
+    if (guard >= 20000)
+      fail("reset mid traffic: no cycle with urgent work, a pick in flight and pending map values");
+    $display("reset mid traffic: core reset in cycle %0d with %0d urgent FIFO entries, %0d map values pending, %0d frames outstanding",
+             cycle, dut.windows.urgent_count, mv_count, tb_outstanding);
+    writes = all_write_cycles.size();
+
+    core_reset <= 1'b1;
+    wait_cycles(3);
+    forget_traffic();
+    reset_models();
+    for (int p = 0; p < 4; p++) begin
+      order_frame(p, p == 0 ? 2 : 0, 150 + p, 100);
+      present_order(p);
+    end
+    pending_remaps.push_back(151 * 4 + 0);
+    map_spacing    = MAP_SPACING;
+    next_map_cycle = 0;
+    core_reset <= 1'b0;
+    while (since_reset < INIT_CYCLES)
+      @(posedge core_clk);
+    if (map_pending_count != 9'd1)
+      fail($sformatf("reset mid traffic: %0d map values pending at the end of the initialisation, the write of its first cycle only expected",
+                     map_pending_count));
+
+    // a second burst over the same queues
+    burst_queues(queues);
+    for (int slot = 0; slot < 300; slot++)
+      stream.push_back(queues[slot % queues.size()] * 4 + FATE_LOST);
+    end_burst("reset mid traffic");
+    map_spacing = 16;
+    host_rule_waived = 1'b0;
+    remap_percent = 3;
+    if (first_descriptor == NOT_YET || first_epoch_write == NOT_YET)
+      fail("reset mid traffic: no descriptor or no epoch broadcast after the reset");
+    finish_test("reset_mid_traffic", errors_before);
   endtask
 
   // model state after a core reset
@@ -3812,6 +4099,8 @@ module reorder_tb;
     if (test inside {"all", "model", "sweep_served_entry"}) test_sweep_served_entry();
     if (test inside {"all", "map_values", "held_map_writes"}) test_held_map_writes();
     if (test inside {"all", "map_values", "replaced_map_writes"}) test_replaced_map_writes();
+    if (test inside {"all", "limit", "burst_limit"}) test_burst_limit();
+    if (test inside {"all", "bound_rerun", "limit", "lowered_timeout"}) test_lowered_timeout();
     if (test == "all" || test == "late_verdict") test_late_verdict_slot();
     if (test == "all" || test == "second_look") test_second_look_mark();
     if (test == "all" || test == "run_end") test_mark_at_run_end();
@@ -3823,6 +4112,7 @@ module reorder_tb;
     if (test == "all" || test == "empty") test_empty_flag();
     if (test == "all" || test == "counting") test_counting();
     if (test == "all" || test == "initialisation") test_initialisation();
+    if (test inside {"all", "reset_mid_traffic"}) test_reset_mid_traffic();
 
     $display("%0d passed, %0d failed", passed_tests, failed_tests);
     if (failed_tests != 0 || passed_tests == 0)
