@@ -1132,7 +1132,10 @@ stage, is checked against the bound of Wait bound for the frame's own
 conditions: 16 x (*T* + 1) + 54 + 4.33 x *B* + 2 x *K* cycles, plus 33 for an
 application of a map value of its queue from 12 cycles before the push on and
 6 for every application of another queue from 12 cycles before its earliest
-expiry to its release. The
+expiry to its release. *T* is the largest clamped timeout in force from the
+frame's reservation to its release, and the earliest expiry is taken at the
+smallest, so a frame that waits while ``HOLE_TIMEOUT`` is lowered keeps the
+bound of the higher value. The
 testbench counts *B* and *K* from the events of the unit. A queue is pushed
 when its URGENT bit rises while it has no push open, and the push closes with
 the release of the head it was pushed with. *B* counts the urgent picks in P4
@@ -1141,6 +1144,23 @@ in that time at the age of an expiry that were not the heads of pushes. Every
 frame that the run releasing such a head can release takes the head's *B* and
 *K*. Every push must find the head of its queue reserved and expired. The
 assertions of the pending map values (Queue map writes) run in every case.
+
+The testbench keeps its own reference of the pending values, built from the
+writes on ``map_write_valid`` and the rule of the interface specification
+(Queue map) alone, and compares it with every take of the sequencer, which is
+the application, and with ``map_pending_count`` in every cycle. A write
+presented in cycle *w* is registered in *w* + 2. Every application must find
+a pending value of its queue and apply the port last written before the cycle
+of the take, come at least 25 cycles after the last application and 900 after
+the last one of its queue, at or after its due time, and no value due earlier
+may wait, nor one due in the same cycle through its write when the applied one
+fell due through the spacing. The time from the first write of the value to
+its application must stay within 1,829 cycles while every write since the
+reset has been at least 25 cycles apart, and within 7,303 otherwise. The
+count must show a new value from the cycle after its registration and lose an
+applied one from the second cycle after the take. The epoch broadcasts and the
+write charges of the wait bound follow the applications, not the writes, and a
+case drains only when no value is pending.
 
 Directed cases complete the next entry in each of 24 cycles around the
 read-back of a release (with the verdict and with the end report as completing
@@ -1214,8 +1234,68 @@ stays woken and every urgent run takes four reads.
        decision included, and ``arm_pick_in_fifo`` from *t* + 3 to *t* + 16.
        ``stage_passes_held`` writes the staged queue A from 2 cycles before its
        staging to 4 after, and B must be picked during the hold.
-       ``sweep_served_entry`` moves the release of an expiring head through 96
-       cycles around its expiry.
+       A value is taken up to four cycles after it is ready when a fence sweep
+       step runs, so these cases present their writes against the sweep
+       rhythm of the sequencer, which has an idle cycle every five cycles
+       while no value is pending. ``arm_at_reservation`` fails when a
+       reservation misses its planned offset from step 0, and
+       ``stage_passes_held`` runs up to 48 trials until step 0 has fallen at
+       each of the seven offsets from A's staging, and then writes A with no
+       queue behind it until A has been staged at step 0 in three trials, in
+       which A must be released after its hold.
+       ``sweep_served_entry`` places the decision that releases the head from
+       64 cycles before to 31 after the queue's first sweeper check that finds
+       the head's word expired, from the latency from end report to decision
+       that the earlier trials measured, and fails unless one release is
+       decided in the cycle before that check.
+   * - ``held_map_writes``
+     - Queues 0 to 16 are written 25 cycles apart and then again, so their
+       second values wait and fall due from 900 cycles after the first
+       applications, and from cycle 871 forty writes of new queues follow at
+       the fastest host rate, with traffic on queues 1 to 63. Every one of the
+       74 values must be applied, each of queues 0 to 16 twice, at least ten
+       values must wait at once, and the MAP word and the reference must end
+       at the last written port of every queue.
+   * - ``replaced_map_writes``
+     - A value held for the 900 cycles after its queue's last application is
+       followed by a newer write of the queue, registered from 6 cycles before
+       to 6 after the take of the held value and once 402 cycles before it,
+       the newer value the port in use in every other trial. A newer value
+       registered before the take must replace the held one, and one
+       registered in or after that cycle must follow it 900 cycles later. One
+       trial must register the newer value in the cycle of the take.
+   * - ``burst_limit_no_writes``
+     - 2,000 holes over 240 queues at the ceiling, without map writes. No end
+       report follows a hole, so no mark holds the tagger and the holes are
+       tagged four cycles apart, faster than urgent runs of four reads serve
+       them. The case fails below 110 urgent runs ahead of a head.
+       ``+limit_holes`` sets the count.
+   * - ``lowered_timeout``
+     - 480 holes over 240 queues at the ceiling, and ``HOLE_TIMEOUT`` lowered
+       to the floor when the first is 116 ticks old, so that at least 100 holes
+       older than 85 ticks expire at once and count as urgent runs ahead of the
+       rest.
+   * - ``reset_mid_traffic``
+     - A core reset during a hole burst, with entries in the urgent FIFO, an
+       urgent pick in flight and more than two map values held, then a tag
+       request on every parser and a map write from the first cycle after the
+       reset and a second burst. The models forget every frame, mark, chain
+       and value of before the reset, so any of them that comes out, and any
+       push of a queue whose head is not reserved, fails the case.
+
+With ``+bound_writes`` every write slot at the fastest host rate that a case
+leaves free writes a studied queue: the staged urgent queue, otherwise a queue
+whose pushed head waits, otherwise a queue with reserved entries, half of the
+writes with a new port and in ``unchanged_writes`` all with the port in use.
+The card holds each value for 900 cycles after its queue's last application,
+so no host rule limits these writes, and ``staged_urgent_writes`` writes the
+staged queue again whenever it is staged. ``+test=bound_rerun`` runs
+``hole_full_window``, the three ``bound_`` cases, the three arming cases,
+``staged_urgent_writes``, ``unchanged_writes``, ``lowered_timeout`` and both
+random cases, and the target ``reorder_bound_writes`` of ``tb/unit/unit.mk``,
+part of ``make unit``, runs them so. The model cases and ``map_write_charge``
+are not run so, because their own writes set their scenarios, and
+``hole_full_window`` leaves out its check against the latency of a quiet unit.
 
 Before the new scheduler was merged, the cases were run on the release 1.1
 RTL (testbench at 4c53a27, seed 1). 19 cases passed and 7 failed, each on waits
@@ -1225,9 +1305,11 @@ above its bound: ``arming_release_offsets`` by up to 260 cycles,
 ``bound_urgent_order`` 5, while ``map_write_charge`` found 20,563 delays over
 the charges, 11,088 of them from writes of idle queues.
 
-On the release 1.2 RTL of efb2620 (testbench at c281edd) no wait exceeds its
-bound on seeds 1 to 5. The table gives the longest wait of each case and the
-bound of that frame, in cycles, with the least margin of any frame of the case.
+The tables give the longest wait of each case and the bound of that frame, in
+cycles, with the least margin of any frame of the case and the most urgent
+runs ahead of a head, on the RTL of ca43d52 with the testbench at 167a3fe. No
+wait exceeds its bound. ``reset_mid_traffic`` fails on every seed, but not on
+a wait (below).
 
 .. list-table:: Longest wait and its bound, seeds 1 to 5
    :header-rows: 1
@@ -1239,6 +1321,7 @@ bound of that frame, in cycles, with the least margin of any frame of the case.
      - Seed 4
      - Seed 5
      - Least margin
+     - Runs ahead
    * - ``hole_full_window``
      - 2,068 / 2,086
      - 2,069 / 2,086
@@ -1246,83 +1329,95 @@ bound of that frame, in cycles, with the least margin of any frame of the case.
      - 2,045 / 2,086
      - 2,045 / 2,086
      - 17
+     - 0
    * - ``bound_busy_threads``
-     - 2,074 / 2,098
-     - 2,075 / 2,098
-     - 2,069 / 2,104
-     - 2,075 / 2,098
-     - 2,075 / 2,098
-     - 23
+     - 2,073 / 2,104
+     - 2,075 / 2,104
+     - 2,069 / 2,098
+     - 2,075 / 2,104
+     - 2,075 / 2,104
+     - 25
+     - 0
    * - ``bound_urgent_order``
+     - 2,075 / 2,120
+     - 2,075 / 2,120
      - 2,075 / 2,126
-     - 2,075 / 2,126
-     - 2,075 / 2,126
-     - 2,075 / 2,126
+     - 2,075 / 2,120
      - 2,075 / 2,126
      - 14
-   * - ``bound_free_stall``
-     - 2,072 / 2,086
-     - 2,072 / 2,086
-     - 2,067 / 2,086
-     - 2,067 / 2,086
-     - 2,067 / 2,086
-     - 14
-   * - ``map_write_charge``
-     - 2,091 / 2,150
-     - 2,093 / 2,132
-     - 2,091 / 2,150
-     - 2,092 / 2,132
-     - 2,093 / 2,132
-     - 18
-   * - ``arming_release_offsets``
-     - 1,453 / 1,484
-     - 1,459 / 1,478
-     - 1,455 / 1,478
-     - 1,455 / 1,478
-     - 1,451 / 1,488
      - 6
+   * - ``bound_free_stall``
+     - 2,061 / 2,086
+     - 2,065 / 2,086
+     - 2,067 / 2,086
+     - 2,061 / 2,086
+     - 2,061 / 2,086
+     - 19
+     - 0
+   * - ``map_write_charge``
+     - 2,093 / 2,144
+     - 2,095 / 2,132
+     - 2,095 / 2,132
+     - 2,092 / 2,132
+     - 2,095 / 2,132
+     - 18
+     - 8
+   * - ``arming_release_offsets``
+     - 1,453 / 1,474
+     - 1,451 / 1,488
+     - 1,451 / 1,488
+     - 1,457 / 1,474
+     - 1,451 / 1,474
+     - 1
+     - 14
    * - ``arming_pick_fifo``
-     - 1,516 / 1,543
-     - 1,523 / 1,530
-     - 1,520 / 1,534
-     - 1,520 / 1,534
+     - 1,519 / 1,547
      - 1,523 / 1,534
+     - 1,544 / 1,552
+     - 1,520 / 1,534
+     - 1,515 / 1,552
      - 5
+     - 32
    * - ``burst_all_queues``
      - 1,547 / 1,573
-     - 1,538 / 1,565
+     - 1,545 / 1,569
      - 1,547 / 1,573
      - 1,547 / 1,573
      - 1,545 / 1,569
-     - 7
+     - 6
+     - 33
    * - ``staged_urgent_writes``
-     - 2,326 / 2,447
-     - 2,314 / 2,443
-     - 2,315 / 2,450
-     - 2,310 / 2,419
-     - 2,319 / 2,456
-     - 25
+     - 2,368 / 2,489
+     - 2,329 / 2,460
+     - 2,361 / 2,456
+     - 2,343 / 2,479
+     - 2,363 / 2,452
+     - 22
+     - 75
    * - ``unchanged_writes``
-     - 1,454 / 1,482
-     - 1,457 / 1,491
-     - 1,458 / 1,500
-     - 1,458 / 1,487
-     - 1,457 / 1,491
+     - 1,454 / 1,491
+     - 1,453 / 1,491
+     - 1,457 / 1,482
+     - 1,457 / 1,487
+     - 1,454 / 1,495
      - 8
+     - 17
    * - ``arm_at_reservation``
-     - 1,385 / 1,430
-     - 1,406 / 1,430
-     - 1,390 / 1,430
-     - 1,385 / 1,430
-     - 1,385 / 1,430
-     - 24
+     - 1,411 / 1,430
+     - 1,411 / 1,430
+     - 1,413 / 1,430
+     - 1,411 / 1,430
+     - 1,412 / 1,430
+     - 17
+     - 0
    * - ``arm_last_release``
-     - 1,404 / 1,430
-     - 1,404 / 1,430
-     - 1,404 / 1,430
-     - 1,404 / 1,430
-     - 1,404 / 1,430
-     - 26
+     - 1,402 / 1,430
+     - 1,402 / 1,430
+     - 1,401 / 1,430
+     - 1,402 / 1,430
+     - 1,402 / 1,430
+     - 28
+     - 0
    * - ``arm_pick_in_fifo``
      - 1,417 / 1,430
      - 1,417 / 1,430
@@ -1330,41 +1425,197 @@ bound of that frame, in cycles, with the least margin of any frame of the case.
      - 1,417 / 1,430
      - 1,417 / 1,430
      - 13
+     - 0
    * - ``stage_passes_held``
-     - 1,423 / 1,468
-     - 1,423 / 1,468
-     - 1,422 / 1,468
      - 1,420 / 1,468
      - 1,423 / 1,468
+     - 1,422 / 1,468
+     - 1,423 / 1,468
+     - 1,420 / 1,468
      - 18
+     - 1
    * - ``sweep_served_entry``
+     - 1,417 / 1,430
+     - 1,414 / 1,430
      - 1,416 / 1,430
-     - 1,417 / 1,430
-     - 1,403 / 1,430
-     - 1,417 / 1,430
-     - 1,410 / 1,430
+     - 1,416 / 1,430
+     - 1,415 / 1,430
      - 13
+     - 0
    * - ``random_spread``
      - 1,423 / 1,430
-     - 1,422 / 1,430
+     - 1,422 / 1,436
+     - 1,423 / 1,430
      - 1,423 / 1,430
      - 1,422 / 1,430
-     - 1,421 / 1,430
      - 7
+     - 2
    * - ``random_crowded``
-     - 2,071 / 2,095
-     - 2,071 / 2,088
+     - 2,069 / 2,086
      - 2,071 / 2,086
-     - 2,071 / 2,086
-     - 2,070 / 2,086
-     - 15
+     - 2,072 / 2,086
+     - 2,073 / 2,086
+     - 2,069 / 2,097
+     - 13
+     - 3
+   * - ``burst_limit_no_writes``
+     - 2,527 / 2,563
+     - 2,534 / 2,563
+     - 2,538 / 2,563
+     - 2,533 / 2,563
+     - 2,532 / 2,563
+     - 2
+     - 121
+   * - ``lowered_timeout``
+     - 1,942 / 2,611
+     - 1,945 / 2,641
+     - 1,948 / 2,645
+     - 1,945 / 2,641
+     - 1,944 / 2,641
+     - 46
+     - 141
+   * - ``reset_mid_traffic``
+     - 1,428 / 1,456
+     - 1,428 / 1,456
+     - 1,428 / 1,456
+     - 1,428 / 1,456
+     - 1,428 / 1,456
+     - 11
+     - 11
 
-``staged_urgent_writes`` reaches 63 to 65 urgent runs ahead of a head in these
-runs (83 when run alone), against the hole-burst limit of 87 with map writes,
-and 5 to 11 of its 186 writes find their queue staged. In ``map_write_charge``
-writes of idle queues delay no frame, writes of the queues ahead delay the
-studied head by at most 5 cycles and the write of the studied queue by at most
-19, against charges of 6 and 33.
+.. list-table:: Longest wait and its bound with ``+bound_writes``, seeds 1 to 5
+   :header-rows: 1
+
+   * - Case
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+     - Seed 5
+     - Least margin
+     - Runs ahead
+   * - ``hole_full_window``
+     - 2,054 / 2,086
+     - 2,054 / 2,086
+     - 2,054 / 2,086
+     - 2,054 / 2,086
+     - 2,054 / 2,086
+     - 32
+     - 0
+   * - ``bound_busy_threads``
+     - 2,076 / 2,104
+     - 2,076 / 2,104
+     - 2,076 / 2,104
+     - 2,076 / 2,104
+     - 2,076 / 2,104
+     - 11
+     - 0
+   * - ``bound_urgent_order``
+     - 2,090 / 2,143
+     - 2,096 / 2,150
+     - 2,093 / 2,144
+     - 2,085 / 2,140
+     - 2,093 / 2,144
+     - 20
+     - 9
+   * - ``bound_free_stall``
+     - 2,067 / 2,098
+     - 2,061 / 2,104
+     - 2,061 / 2,098
+     - 2,061 / 2,104
+     - 2,071 / 2,098
+     - 27
+     - 0
+   * - ``arming_release_offsets``
+     - 1,462 / 1,506
+     - 1,463 / 1,512
+     - 1,471 / 1,548
+     - 1,465 / 1,550
+     - 1,453 / 1,520
+     - 20
+     - 18
+   * - ``arming_pick_fifo``
+     - 1,515 / 1,568
+     - 1,527 / 1,631
+     - 1,518 / 1,594
+     - 1,554 / 1,653
+     - 1,528 / 1,616
+     - 16
+     - 37
+   * - ``burst_all_queues``
+     - 1,544 / 1,640
+     - 1,545 / 1,617
+     - 1,547 / 1,621
+     - 1,566 / 1,635
+     - 1,557 / 1,634
+     - 20
+     - 40
+   * - ``staged_urgent_writes``
+     - 2,275 / 2,387
+     - 2,255 / 2,320
+     - 2,281 / 2,356
+     - 2,248 / 2,309
+     - 2,247 / 2,315
+     - 24
+     - 60
+   * - ``unchanged_writes``
+     - 1,455 / 1,515
+     - 1,481 / 1,576
+     - 1,500 / 1,602
+     - 1,472 / 1,524
+     - 1,454 / 1,519
+     - 17
+     - 25
+   * - ``random_spread``
+     - 1,433 / 1,471
+     - 1,427 / 1,475
+     - 1,434 / 1,475
+     - 1,424 / 1,474
+     - 1,434 / 1,475
+     - 8
+     - 2
+   * - ``random_crowded``
+     - 2,073 / 2,119
+     - 2,078 / 2,130
+     - 2,084 / 2,125
+     - 2,077 / 2,131
+     - 2,079 / 2,125
+     - 14
+     - 2
+   * - ``lowered_timeout``
+     - 2,066 / 2,767
+     - 2,096 / 2,603
+     - 1,945 / 2,785
+     - 1,948 / 2,785
+     - 1,967 / 2,742
+     - 42
+     - 144
+
+``staged_urgent_writes`` reaches 60 to 75 urgent runs ahead of a head in
+these runs, against the hole-burst limit of 87 with map writes, and
+``burst_limit_no_writes`` 121 of the 131 runs of the limit without map writes.
+Its holes stop at 121 runs whatever their count (2,000 to 2,400 were run).
+``lowered_timeout`` puts up to 144 runs ahead of a head, beyond the limit, but
+the holes that expire at once are young against the ceiling, so its longest
+wait is 2,096 cycles. Under ``+bound_writes`` seed 5 fails
+``staged_urgent_writes`` on its own condition that some write finds its queue
+staged (none did), not on a wait, and ``held_map_writes`` has up to 18 values
+waiting at once and its longest time from write to application is 903 cycles.
+In ``map_write_charge`` writes of idle queues delay no frame, writes of the
+queues ahead delay the studied head by at most 5 cycles and the write of the
+studied queue by at most 19, against charges of 6 and 33.
+
+``reset_mid_traffic`` fails on seeds 1 to 5 in the fourth cycle after the
+initialisation (``queue 255 pushed as urgent with head 0 not reserved``). The
+sweeper's first check after the initialisation is of index 31 and reads the
+HOLE tables a cycle ahead, so it finds the HOLE_RUN word of queue 255 as it
+was before the reset, because the initialisation writes that word in its last
+cycle. The word was armed by the traffic before the reset, its stamp is old
+against the restarted tick, and the queue is pushed with no entry reserved.
+Its urgent run reads an unreserved head and ends, so no frame is lost, but the
+push breaks the rule that every run counted in *B* starts at an expired head.
+A reset after a drained unit leaves that word disarmed, which is why
+``initialisation`` passes.
 
 At efb2620 the same runs failed in 5 to 8 cases of 31 each (``hole_full_window``,
 ``map_write_charge``, ``urgent_pick_busy``, both random cases and, depending on
@@ -1381,8 +1632,7 @@ covers that run. With both, ``reorder_tb`` passes 31 of 31 cases on each of
 seeds 1 to 5 on the RTL of commit 4150812, and the RTL of efb2620 with the same
 testbench fails 5 cases on seed 1 (``hole_full_window``, ``unchanged_writes``,
 ``urgent_pick_busy`` and both random cases), every one on a push of a served
-head. The longest waits of the table above were measured at efb2620 and were
-not measured again.
+head.
 
 The frames of the busy windows in ``map_write_charge`` leave up to 224 cycles
 later under writes of urgent queues than without writes, because they give
@@ -1390,8 +1640,8 @@ way to the urgent work and leave after it in an order that its end sets. The
 specification charges writes only to urgent work, so these frames are held
 to no charge; ``+ordinary_strict`` holds them to the charges and fails.
 
-The testbench takes 15.6 s on seed 1 against 5.0 s for the 20 cases of release
-1.1. The target ``reorder_unarmed`` of ``tb/unit/unit.mk``, part of ``make
+The testbench takes 27 to 36 s on seeds 1 to 5, and the ``+bound_writes``
+run 4 s. The target ``reorder_unarmed`` of ``tb/unit/unit.mk``, part of ``make
 unit``, builds the testbench on a copy of ``reorder_windows`` whose arming write
 is never made, without the windows' assertions, runs the arming cases and
 passes only when ``arming_release_offsets`` and ``burst_all_queues`` fail on
@@ -1402,10 +1652,67 @@ the same copy stops ``arm_at_reservation``, ``arm_last_release`` and
 ``arm_pick_in_fifo`` on the armed-head assertion. On a copy whose urgent stage
 never parks a held queue, ``stage_passes_held`` picks B in step 12 and
 ``map_write_charge`` finds a delay of 7 cycles against 6, while
-``staged_urgent_writes`` still passes. ``sweep_served_entry`` reaches the
-scenario of its counterexample on seeds 2, 4 and 5 only. A reset in
-mid-traffic, the hole-burst limit of 131 runs without map writes and a
-lowered ``HOLE_TIMEOUT`` are not exercised.
+``staged_urgent_writes`` still passes. The ``+bound_writes`` run on that copy
+finds no wait over its bound either, and fails ``staged_urgent_writes`` only on
+its condition that some write finds its queue staged.
+
+``scripts/reorder_planted.py`` builds the testbench on copies of
+``reorder_map_writes`` and ``reorder_windows`` with one fault each and passes
+only when every run fails with the message of the check that the fault is
+meant for. The copies are built without the RTL's assertions, except for the
+park assertion, so the testbench's own checks must find the faults. It was run
+at 167a3fe, the park fault with the A-alone trials of ``stage_passes_held``
+that followed, and every fault was caught.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Fault
+     - Planted
+     - Caught by
+   * - ``take_spacing``
+     - values taken 20 cycles apart
+     - applications 24 cycles apart (``held_map_writes``)
+   * - ``queue_spacing``
+     - RECENT ends 800 cycles after an application
+     - queue 0 applied 804 cycles apart
+   * - ``port_kept``
+     - a write to a pending queue keeps the older port
+     - a value applied with a port other than the last written
+   * - ``second_push``
+     - a write to a pending queue pushes it into the due FIFO again
+     - an application with no value pending
+   * - ``count_kept``
+     - ``map_pending_count`` never falls
+     - the count against the reference
+   * - ``late_expiry``
+     - RECENT ends 930 cycles after an application
+     - a value due in cycle 1,237 applied ahead of one due in 1,220
+   * - ``slow_takes``
+     - values taken only when the unit's cycle count is a multiple of 64
+     - a value applied 1,995 cycles after its write against 1,829
+   * - ``same_cycle_write``
+     - a write registered in the cycle of its queue's take is lost
+     - the count against the reference (``replaced_map_writes``)
+   * - ``map_port``
+     - a remap writes the old port into the MAP word
+     - the MAP word against the last written port (``held_map_writes``)
+   * - ``park_keeps_stage``
+     - a parked queue also stays staged
+     - the assertion that no queue is parked over a held one, on queue 120
+       (``stage_passes_held``, A alone)
+   * - ``urgent_retry_lost``
+     - an urgent run ended by the hold of its queue sets WAKE instead of URGENT
+     - a wait over its bound (``+bound_writes``)
+
+The other new checks were seen to fail on stimulus that missed its scenario
+while the cases were written: ``arm_at_reservation`` on reservations 5 cycles
+off their planned offsets, ``stage_passes_held`` with 6 of its 7 offsets,
+``burst_limit_no_writes`` with 1,200 holes (70 runs) and with an end report
+after every hole (47 runs), and ``lowered_timeout`` with 96 holes expired at
+once. The check of ``sweep_served_entry`` has not been seen to fail, and no
+fault has been planted against the largest-timeout rule of the wait check.
 
 Resources and timing
 --------------------

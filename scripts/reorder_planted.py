@@ -62,7 +62,7 @@ FAULTS = [
     ("park_keeps_stage", WINDOWS,
      "      else if (park || (pick && take_urgent))",
      "      else if (pick && take_urgent)",
-     True, "+test=staged_writes", r"parked over held queue"),
+     True, "+test=stage_passes_held", r"parked over held queue"),
     ("urgent_retry_lost", WINDOWS,
      "    b_held_urgent       <= (hold || a_held) && a_urgent_now;",
      "    b_held_urgent       <= 1'b0;",

@@ -3273,6 +3273,49 @@ module reorder_tb;
     if (at_staging == 0 || covered.size() < 7)
       fail($sformatf("stage passes held: %0d of 7 offsets of step 0 from A's staging reached, %0d at the staging (%0d held)",
                      covered.size(), at_staging, held_trials));
+
+    // A alone: nothing waits behind it, so the stage holds no other queue
+    // while A is parked, and A must leave the park register after its hold
+    held_trials = 0;
+    for (int trial = 0; trial < 16 && held_trials < 3; trial++) begin
+      queue_a = 8 * (8 + trial);
+      while (dut.windows.prescale != 4'd0)
+        @(posedge core_clk);
+      first = frame_count;
+      order_frame(0, 0, index_of(queue_a), 64, FATE_LOST);
+      while (frame_count < first + 1)
+        @(posedge core_clk);
+      model_begin(queue_a);
+      expiry = f_grant[first] - 1 + 16 * (clamped_timeout() + 1);
+      while (!(cycle >= expiry - 17 && int'(dut.windows.sweep_index) == queue_a / 8 - 1))
+        @(posedge core_clk);
+      offset = 4;
+      for (int k = 3; k < 8; k++)
+        if (sequencer_idle_in(cycle + k + 2)) begin
+          offset = k;
+          break;
+        end
+      model_write = cycle + offset + 2 - WRITE_TO_TAKE;
+      while (model_write != NOT_YET)
+        @(posedge core_clk);
+      while (apply_cycles[queue_a].size() == 0 || apply_cycles[queue_a][$] < write_cycles[queue_a][$])
+        @(posedge core_clk);
+      step0 = apply_cycles[queue_a][$] + 1;
+      guard_release(first);
+      if (f_kind[first] != KIND_HOLE)
+        fail($sformatf("stage passes held: A alone not released as a hole (queue %0d, kind %0d)", queue_a, f_kind[first]));
+      else if (model_staged != NOT_YET && f_release_at[first] - 2 >= step0 && model_staged <= step0) begin
+        held_trials++;
+        $display("stage passes held: A alone staged %0d cycles before step 0, released in step %0d",
+                 step0 - model_staged, f_release_at[first] - 2 - step0);
+        if (f_release_at[first] - 2 - step0 <= 8)
+          fail("stage passes held: A alone released during its hold");
+      end
+      model_queue = NOT_YET;
+      drain("stage passes held");
+    end
+    if (held_trials == 0)
+      fail("stage passes held: A alone never staged at step 0");
     finish_test("stage_passes_held", errors_before);
   endtask
 
