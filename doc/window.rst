@@ -833,6 +833,15 @@ at the earliest, so the first descriptor comes later still. The framers clear
 their copies of the epochs in the same 256 cycles, so neither a broadcast nor a
 descriptor meets a copy that has not been cleared.
 
+The hole sweeper runs through the initialisation, and no queue is pushed from
+a check made before cycle 256. This includes the check of index 31 in cycle
+255, whose words were read in cycle 254, before the HOLE_RUN words of queues
+254 and 255 were written. A word armed before the reset has an old stamp
+against the restarted tick, so that check could otherwise push a queue with no
+entry reserved. The first check that can push a queue is that of index 0 in
+cycle 256, and queues 248 to 255 are next checked in cycle 287, long before any
+head reserved after the initialisation can expire.
+
 Ports
 -----
 
@@ -1308,8 +1317,8 @@ the charges, 11,088 of them from writes of idle queues.
 The tables give the longest wait of each case and the bound of that frame, in
 cycles, with the least margin of any frame of the case and the most urgent
 runs ahead of a head, on the RTL of ca43d52 with the testbench at 167a3fe. No
-wait exceeds its bound. ``reset_mid_traffic`` fails on every seed, but not on
-a wait (below).
+wait exceeds its bound. At that RTL ``reset_mid_traffic`` fails on every seed,
+but not on a wait (below).
 
 .. list-table:: Longest wait and its bound, seeds 1 to 5
    :header-rows: 1
@@ -1605,17 +1614,20 @@ In ``map_write_charge`` writes of idle queues delay no frame, writes of the
 queues ahead delay the studied head by at most 5 cycles and the write of the
 studied queue by at most 19, against charges of 6 and 33.
 
-``reset_mid_traffic`` fails on seeds 1 to 5 in the fourth cycle after the
-initialisation (``queue 255 pushed as urgent with head 0 not reserved``). The
-sweeper's first check after the initialisation is of index 31 and reads the
-HOLE tables a cycle ahead, so it finds the HOLE_RUN word of queue 255 as it
-was before the reset, because the initialisation writes that word in its last
+At ca43d52 ``reset_mid_traffic`` fails on seeds 1 to 5 with ``queue 255 pushed
+as urgent with head 0 not reserved``. The push was made in cycle 257 from the
+sweeper's check of index 31 in cycle 255, whose words were read in cycle 254,
+before the initialisation wrote the HOLE_RUN word of queue 255 in its last
 cycle. The word was armed by the traffic before the reset, its stamp is old
-against the restarted tick, and the queue is pushed with no entry reserved.
-Its urgent run reads an unreserved head and ends, so no frame is lost, but the
-push breaks the rule that every run counted in *B* starts at an expired head.
-A reset after a drained unit leaves that word disarmed, which is why
-``initialisation`` passes.
+against the restarted tick, and the queue was pushed with no entry reserved.
+Its urgent run read an unreserved head and ended, so no frame was lost, but the
+push broke the rule that every run counted in *B* starts at an expired head. A
+reset after a drained unit leaves that word disarmed, which is why
+``initialisation`` passed. That check no longer pushes (Reset and
+initialisation). With this change ``reorder_tb`` passes 36 of 36 cases on each
+of seeds 1 to 5, ``reset_mid_traffic`` with its longest wait unchanged at 1,428
+cycles against 1,456, and every other case gives the same longest wait and
+bound as before the change on each seed.
 
 At efb2620 the same runs failed in 5 to 8 cases of 31 each (``hole_full_window``,
 ``map_write_charge``, ``urgent_pick_busy``, both random cases and, depending on

@@ -1132,6 +1132,16 @@ module reorder_windows
   logic [255:0] urgent_run;
   logic [255:0] served;
   logic [7:0]   release_match;
+  logic         sweep_idle;
+
+  // The check in the last cycle of the initialisation (index 31) read its
+  // words before the writes of queues 254 and 255, so its result is dropped
+  // like those of the earlier checks.
+  always_ff @(posedge clk or posedge reset)
+    if (reset)
+      sweep_idle <= 1'b1;
+    else
+      sweep_idle <= init_active;
 
   // The age of the entry is compared one stage early, against the values that
   // now and timeout take when the word is held, which takes the subtract and
@@ -1145,7 +1155,7 @@ module reorder_windows
     assign arm_old          = 8'(now_next - arm_read[b]) > timeout_next;
     assign hole_old_next[b] = last_select[b] ? arm_old : run_old;
     assign moved_write      = end_run_valid && end_run_moved && end_run_queue == {hole_held_index, 3'(b)};
-    assign hole_expiring[b] = hole_old[b] && !init_active && !hole_rewritten[b] && !moved_write
+    assign hole_expiring[b] = hole_old[b] && !sweep_idle && !hole_rewritten[b] && !moved_write
                            && !(arm_write && arm_write_queue == {hole_held_index, 3'(b)})
                            && !urgent_run[{hole_held_index, 3'(b)}] && !urgent[{hole_held_index, 3'(b)}]
                            && !served[{hole_held_index, 3'(b)}]
