@@ -1624,10 +1624,10 @@ Its urgent run read an unreserved head and ended, so no frame was lost, but the
 push broke the rule that every run counted in *B* starts at an expired head. A
 reset after a drained unit leaves that word disarmed, which is why
 ``initialisation`` passed. That check no longer pushes (Reset and
-initialisation). With this change ``reorder_tb`` passes 36 of 36 cases on each
+initialisation). At 311667a ``reorder_tb`` passes 36 of 36 cases on each
 of seeds 1 to 5, ``reset_mid_traffic`` with its longest wait unchanged at 1,428
 cycles against 1,456, and every other case gives the same longest wait and
-bound as before the change on each seed.
+bound as at ca43d52 on each seed.
 
 At efb2620 the same runs failed in 5 to 8 cases of 31 each (``hole_full_window``,
 ``map_write_charge``, ``urgent_pick_busy``, both random cases and, depending on
@@ -1767,21 +1767,38 @@ block RAM into the staged queue's source (seed 3). The run records of the wait
 bound by construction and of the release 1.2 out-of-context runs give the runs
 in between.
 
+The unit misses the target on seed 4 at ca43d52 (112.74 MHz) and at 311667a
+(116.60 MHz), and meets it on seeds 1 to 3 at both. The slowest path of seed 4
+at ca43d52 runs from the fence check of the map sequencer through ``map_take``
+into the group flops of the held mask, with 7.22 ns of routing in 8.87 ns. At
+311667a it is the TAIL_D read at the queue in B into ``a_reserved_next``, with
+6.74 ns of routing in 8.58 ns. Neither runs through the hole sweeper.
+
 .. list-table::
    :header-rows: 1
 
    * - Seed
      - Release 1.1 (c0d2f15)
      - b7bf697
+     - ca43d52
+     - 311667a
    * - 1
      - 120.32 MHz
      - 124.04 MHz
+     - 122.67 MHz
+     - 123.61 MHz
    * - 2
      - 112.01 MHz
      - 121.09 MHz
+     - 123.18 MHz
+     - 121.86 MHz
    * - 3
      - 121.34 MHz
      - 124.04 MHz
+     - 125.93 MHz
+     - 122.64 MHz
    * - 4
      - 125.68 MHz
      - 120.61 MHz
+     - 112.74 MHz
+     - 116.60 MHz
