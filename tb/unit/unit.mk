@@ -50,8 +50,8 @@ async_fifo_fixed_TOP     := async_fifo
 
 UNITS := framer framer_chain register_bus reorder reorder_map_writes parser reassembly secded lookup mac async_fifo async_fifo_fixed rx_delay register_reset
 
-.PHONY: all $(UNITS) lookup_unfenced reorder_unarmed reassembly_early_handoff
-all: $(UNITS) lookup_unfenced reorder_unarmed reassembly_early_handoff
+.PHONY: all $(UNITS) lookup_unfenced reorder_unarmed reorder_bound_writes reassembly_early_handoff
+all: $(UNITS) lookup_unfenced reorder_unarmed reorder_bound_writes reassembly_early_handoff
 
 $(UNITS):
 	@mkdir -p $(BUILD)/$@
@@ -107,3 +107,9 @@ reassembly_early_handoff:
 	timeout 300 $(BUILD)/$@/Vreassembly_tb +test=in_order > $(BUILD)/$@/run.log 2>&1; \
 	  grep -E '^(pass|FAIL) |taken in the cycle of the hand-off' $(BUILD)/$@/run.log | head -3; \
 	  grep -q '^FAIL in_order' $(BUILD)/$@/run.log && grep -q 'taken in the cycle of the hand-off' $(BUILD)/$@/run.log
+
+# The wait bound cases again, with a map write of a studied queue in every
+# write slot at the register bus rate that a case leaves free.
+reorder_bound_writes: reorder
+	$(BUILD)/reorder/Vreorder_tb +test=bound_rerun +bound_writes > $(BUILD)/reorder/bound_writes.log 2>&1; \
+	  status=$$?; grep -E '^(pass|FAIL) |longest wait|passed, ' $(BUILD)/reorder/bound_writes.log; exit $$status
