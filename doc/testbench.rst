@@ -508,13 +508,15 @@ work on the card before traffic.
 
 Each check of these scenarios fails on a bad input. ``+first_shift_ns=20``
 moves the transfers of ``first_host`` one ``qspi_sck`` period later, and both
-transfers then report core edges 6 and 9. ``+probe_shift_ns=8`` moves the PAUSE
-frame of ``worker_first_cycle`` one receive cycle later, which fails the
-placement, and the frame is then obeyed and counted, which the counter, hold
-and final counter checks report. ``remap_wrap`` with ``+host_fault`` fails its
-epoch and discard checks. ``rx_delay`` fails every read-back on a card without
-the receive delay registers, and ``power_up`` without ``+power_up_clear``
-starts with a scrub of the arbitrary SRAM contents and fails its clear checks.
+transfers then report core edges 6 and 8. A copy of ``register_file`` that
+sets ``units_ready`` a cycle late reports edges 4 and 7 for both transfers.
+``+probe_shift_ns=8`` moves the PAUSE frame of ``worker_first_cycle`` one
+receive cycle later, which fails the placement, and the frame is then obeyed
+and counted, which the counter, hold and final counter checks report.
+``remap_wrap`` with ``+host_fault`` fails its epoch and discard checks.
+``rx_delay`` fails every read-back on a card without the receive delay
+registers, and ``power_up`` without ``+power_up_clear`` starts with a scrub of
+the arbitrary SRAM contents and fails its clear checks.
 
 The disturbance time is changed with ``+event_ns=``, the drift and offsets of
 the receive clocks with ``+seed=``. Every run uses drifting receive clocks.

@@ -21,7 +21,11 @@
   always @(posedge dut.core_clk)
     if (first_reset_end > 0.0 && dut.core_reset === 1'b0) begin
       #0.01;
-      first_edge_number = int'(($realtime - 0.01 - first_reset_end) / core_edge_period + 0.5);
+
+      // The cast rounds to the nearest. Edges lie a whole number of periods
+      // after the fall, give or take a picosecond, so half a period added
+      // before the cast would count every edge that lands late as the next.
+      first_edge_number = int'(($realtime - 0.01 - first_reset_end) / core_edge_period);
       if (first_meta_edge == 0 && dut.core.registers.registers.request_meta !== first_meta_before)
         first_meta_edge = first_edge_number;
       if (first_capture_edge == 0 && dut.core.registers.registers.capture === 1'b1)
