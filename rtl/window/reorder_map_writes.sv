@@ -203,13 +203,35 @@ module reorder_map_writes
   logic       stage_valid;
   queue_t     stage_queue;
   logic       stage_take;
+  logic [7:0] take_delay;
+  logic       head_done;
+  logic [8:0] due_count;
+  logic [8:0] due_count_next;
+  logic       due_queued;
 
+  // The head leaves in step 7 of its write, eight cycles after the take. That
+  // cycle is counted here rather than taken from the sequencer, and whether
+  // the FIFO or its stage holds a value is a flop, so the bypass decision
+  // stays local.
+  assign head_done  = take_delay[7];
   assign push       = arrive_push || expire_push;
   assign push_queue = arrive_valid ? arrive_queue : applied_queue;
-  assign head_free  = !head_valid || done;
-  assign bypass     = push && head_free && fifo_count == '0 && !stage_valid;
+  assign head_free  = !head_valid || head_done;
+  assign bypass     = push && head_free && !due_queued;
   assign stage_take = stage_valid && head_free;
   assign fifo_load  = fifo_valid && (!stage_valid || stage_take);
+  assign due_count_next = due_count + 9'(push && !bypass) - 9'(stage_take);
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      take_delay <= '0;
+      due_count  <= '0;
+      due_queued <= 1'b0;
+    end else begin
+      take_delay <= {take_delay[6:0], take};
+      due_count  <= due_count_next;
+      due_queued <= due_count_next != '0;
+    end
 
   reorder_fifo #(.WIDTH(8), .DEPTH(256)) due_fifo (
     .clk       (clk),
@@ -228,7 +250,7 @@ module reorder_map_writes
       head_valid  <= 1'b0;
     end else begin
       stage_valid <= stage_valid && !stage_take || fifo_load;
-      head_valid  <= head_valid && !done || bypass || stage_take;
+      head_valid  <= head_valid && !head_done || bypass || stage_take;
     end
 
   always_ff @(posedge clk) begin
@@ -256,7 +278,7 @@ module reorder_map_writes
         spacing <= 5'(TAKE_SPACING - 2);
       else if (spacing != '0)
         spacing <= spacing - 1'b1;
-      ready <= (head_valid && !done || bypass || stage_take) && !taken && spacing <= 5'd1;
+      ready <= (head_valid && !head_done || bypass || stage_take) && !taken && spacing <= 5'd1;
     end
 
   assign sweep_allowed = !head_valid || spacing >= 5'd5;
@@ -416,6 +438,8 @@ module reorder_map_writes
         else $error("reorder_map_writes: take without a ready value");
       assert (ready == (head_valid && spacing == '0) && (!head_valid || head_group == 16'(1) << head_queue[7:4]))
         else $error("reorder_map_writes: ready or head group differs from the head");
+      assert (head_done == done && due_count == fifo_count + 9'(stage_valid) && due_queued == (due_count != '0))
+        else $error("reorder_map_writes: end of the hold or the count of the due FIFO differs");
     end
 
   // The order of the due FIFO needs writes two cycles apart. The register bus
