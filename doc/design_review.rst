@@ -868,5 +868,10 @@ framer realignment and the held map writes.
      - ``reorder_tb`` case of the two write patterns above, with no write lost,
        the last value of each queue applied and the spacing of applied writes
        checked per queue and overall, and the wait bound cases rerun under held
-       writes, *not yet run*; window assertions on the spacing of applications
-       (25 cycles, 900 for one queue), their due order and the port last written
+       writes, *not yet run*. ``reorder_map_writes_tb`` runs the first pattern,
+       writes of a queue around the take of its value, backlogs at the register
+       bus rate and 256 pending values against the window assertions on the
+       spacing of applications (25 cycles, 900 for one queue), their due order,
+       the port last written and the derived longest waits, and passes 6 of 6
+       at 0100178; the 31 cases of ``reorder_tb`` and the top-level regression
+       pass with the pending values

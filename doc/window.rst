@@ -709,7 +709,9 @@ way before its expiry. The changes made in those cycles are applied to the
 result, so an expiry needs a head that has been in place for three cycles. The flags, the count,
 the applied FIFO and the spacing counter follow a take one cycle later, while
 the head still names the queue, and every change of a flag is decoded into a
-group and a member one-hot a cycle ahead. No 256-way select and no take from
+group and a member one-hot a cycle ahead. The unit counts the eight cycles from
+a take to step 7 itself and keeps whether the due FIFO or its stage holds a
+value in a flop. No 256-way select and no take from
 the sequencer therefore lie in front of a push, a flag or the count.
 
 Values are applied in the order in which they fell due. Map writes reach the
@@ -1418,7 +1420,11 @@ Synthesized alone with ``synth_ecp5 -nowidelut`` at commit 6f10284, the unit
 takes 10,122 LUT4, 592 CCU2C, 405 TRELLIS_DPR16X4, 4,544 flip-flops and 40
 DP16KD (10,101 LUT4 and 4,528 flip-flops at b7bf697). Against release 1.1
 (c0d2f15) that is 1,530 LUT4 and 1,069 flip-flops more, mostly per queue: the one-hot held queue, LAST with the decode of the
-arming write, SERVED, and the eligible mask less the held queue.
+arming write, SERVED, and the eligible mask less the held queue. The pending
+map values of commit 0100178 bring the unit to 12,177 LUT4, 641 CCU2C, 438
+TRELLIS_DPR16X4, 5,400 flip-flops and 41 DP16KD. Of the 2,055 LUT4 more, the
+next-state logic of the 512 PENDING and RECENT flags takes about two LUT4 a
+flag and the three two-stage selects of the flags most of the rest.
 
 The release decision is mapped as two lookup tables behind the block RAM output
 (4.26 ns clock to output). The output stage compares the sent count of every
@@ -1448,9 +1454,13 @@ mask into the group choice of P0, and in the whole design at 1cfc50b that path
 set ``core_clk`` at 91.88 MHz on seed 3 with 3.89 ns of routing from the one
 flop to 256 queues. At 6f10284 the slowest paths are the tagger's arming
 compare (seeds 1 and 4), the forced drop of P4 (seed 2) and the urgent FIFO
-block RAM into the staged queue's source (seed 3). The run records of the wait
-bound by construction and of the release 1.2 out-of-context runs give the runs
-in between.
+block RAM into the staged queue's source (seed 3). With the pending map values
+at 0100178 it meets the target at 122.87, 127.42, 124.15 and 122.80 MHz, and
+no slowest path runs through the map write path: they are the group choice of
+P0 (seed 1), the urgent flag of P2 (seed 2), the urgent stage (seed 3) and the
+urgent FIFO block RAM into the staged queue's source (seed 4). The run records
+of the wait bound by construction, of the release 1.2 out-of-context runs and
+of the pending map values give the runs in between.
 
 .. list-table::
    :header-rows: 1
