@@ -706,13 +706,13 @@ For timing, the flags of a written queue are read in two stages, one flag of
 every group of 16 queues and then the group, in the two cycles before the write
 is registered, and the PENDING flag of the head of the applied FIFO in the same
 way before its expiry. The changes made in those cycles are applied to the
-result, so an expiry needs a head that has been in place for three cycles. The flags, the count,
-the applied FIFO and the spacing counter follow a take one cycle later, while
-the head still names the queue, and every change of a flag is decoded into a
-group and a member one-hot a cycle ahead. The unit counts the eight cycles from
-a take to step 7 itself and keeps whether the due FIFO or its stage holds a
-value in a flop. No 256-way select and no take from
-the sequencer therefore lie in front of a push, a flag or the count.
+result, so an expiry needs a head that has been in place for three cycles. The
+flags, the count, the applied FIFO and the spacing counter follow a take one
+cycle later, while the head still names the queue, and every change of a flag
+is decoded into a group and a member one-hot a cycle ahead. The unit counts the
+eight cycles from a take to step 7 itself and keeps whether the due FIFO or its
+stage holds a value in a flop. No 256-way select and no take from the sequencer
+therefore lie in front of a push, a flag or the count.
 
 Values are applied in the order in which they fell due. Map writes reach the
 unit at least two cycles apart (25 from the register bus, below), and takes,
@@ -735,24 +735,24 @@ expiry waits for a write, and applications are at least 25 cycles apart, so
 that FIFO holds at most 37 entries. The count of queues with PENDING set is
 ``map_pending_count``.
 
-A 5-bit counter loaded with 23 in the cycle after every take lets the next
-take come 25 cycles later. While the head holds a value, the sequencer starts no fence sweep step
-in the four cycles before the counter runs out, so values that wait are taken
-exactly 25 cycles apart and a sweep step never delays a take.
+A 5-bit counter loaded with 23 in the cycle after every take lets the next take
+come 25 cycles later. While the head holds a value, the sequencer starts no
+fence sweep step in the four cycles before the counter runs out, so values that
+wait are taken exactly 25 cycles apart and a sweep step never delays a take.
 
-The longest time from a write to its application follows from these steps.
-A write registered in cycle *a* falls due at *a* if it is pushed then, and
+The longest time from a write to its application follows from these steps. A
+write registered in cycle *a* falls due at *a* if it is pushed then, and
 otherwise at the expiry of its queue's last application, which is no later than
 *a* + 900, because that application was made in *a* or earlier. The expiry
 pushes it at most one cycle after its due time, so the push *p* is made by
 *a* + 901. At most 255 values of other queues are ahead of it in the due FIFO,
 one of them possibly taken already. The first take after the push comes at most
 25 cycles after the last take, so by *p* + 25, and each further take 25 cycles
-after the one before, so the value is taken by *p* + 25 x 256. With the two register
-stages in front of *a*, a write on ``map_write_valid`` in cycle *w* is applied by
-*w* + 2 + 901 + 6,400 = *w* + 7,303 cycles (81.1 us) whenever writes are at
-least two cycles apart. A write to a queue with neither a pending value nor an
-application in the last 900 cycles, with no other value due, is applied
+after the one before, so the value is taken by *p* + 25 x 256. With the two
+register stages in front of *a*, a write on ``map_write_valid`` in cycle *w* is
+applied by *w* + 2 + 901 + 6,400 = *w* + 7,303 cycles (81.1 us) whenever writes
+are at least two cycles apart. A write to a queue with neither a pending value
+nor an application in the last 900 cycles, with no other value due, is applied
 between *w* + 3 and *w* + 27.
 
 The register bus hands a write to the core at rising edge 14 of its transfer.
