@@ -900,10 +900,10 @@ unit, which it does less than 0.1 us after its hand-over. That case is a write
 to a queue applied in the same cycle, so that its value falls due 10 us later,
 behind values that the writes of the preceding 10 us have made due. The
 register bus delivers at most one write every 25 core cycles, so no more than
-38 values ever wait to be applied. The card also keeps every value with all
-256 queues pending, in which case a value is applied at most 7,303 core cycles
-(81.1 us) after its write. The window reference derives both figures (Queue map
-writes).
+38 values that have fallen due ever wait to be applied. The pending values have
+room for all 256 queues, and with all of them pending a value would be applied
+at most 7,303 core cycles (81.1 us) after its write. The window reference
+derives both figures (Queue map writes).
 
 .. list-table:: ``QUEUE_MAP_PENDING`` (0x0008)
    :header-rows: 1
