@@ -350,10 +350,28 @@ module reorder_map_writes
   longint queue_due [256];
   longint queue_first [256];
   logic   queue_by_spacing [256];
-  logic   model_pending [256];
+  logic [255:0] model_pending;
+  logic [255:0] model_pending_next;
+  int     model_count_next;
+  logic   model_new_value;
   port_t  model_written [256];
   port_t  model_applied [256];
   int     model_count;
+
+  // a write in the cycle of a take of its queue is a new pending value
+  always_comb begin
+    model_new_value    = arrive_valid && (!model_pending[arrive_queue] || take && head_queue == arrive_queue);
+    model_pending_next = model_pending;
+    model_count_next   = model_count;
+    if (take) begin
+      model_pending_next[head_queue] = 1'b0;
+      model_count_next               = model_count_next - 1;
+    end
+    if (arrive_valid)
+      model_pending_next[arrive_queue] = 1'b1;
+    if (model_new_value)
+      model_count_next = model_count_next + 1;
+  end
 
   always @(posedge clk or posedge reset)
     if (reset) begin
@@ -362,19 +380,16 @@ module reorder_map_writes
       last_due    <= 0;
       last_by_spacing <= 1'b0;
       model_count <= 0;
+      model_pending <= '0;
       for (int q = 0; q < 256; q++) begin
         queue_take[q]    <= -QUEUE_GAP;
         queue_due[q]     <= 0;
         queue_first[q]   <= 0;
         queue_by_spacing[q] <= 1'b0;
-        model_pending[q] <= 1'b0;
         model_written[q] <= port_t'(q);
         model_applied[q] <= port_t'(q);
       end
     end else begin
-      automatic int count = model_count;
-      automatic logic pending_after [256] = model_pending;
-
       cycle <= cycle + 1;
       if (take) begin
         assert (model_pending[head_queue])
@@ -402,24 +417,20 @@ module reorder_map_writes
         last_by_spacing           <= queue_by_spacing[head_queue];
         queue_take[head_queue]    <= cycle;
         model_applied[head_queue] <= head_port;
-        pending_after[head_queue]  = 1'b0;
-        count--;
       end
       if (arrive_valid) begin
-        if (!pending_after[arrive_queue]) begin
+        if (model_new_value) begin
           queue_due[arrive_queue] <= take && head_queue == arrive_queue ? cycle + QUEUE_GAP
                                    : cycle > queue_take[arrive_queue] + QUEUE_GAP ? cycle
                                    : queue_take[arrive_queue] + QUEUE_GAP;
           queue_by_spacing[arrive_queue] <= take && head_queue == arrive_queue
                                          || cycle <= queue_take[arrive_queue] + QUEUE_GAP;
           queue_first[arrive_queue] <= cycle;
-          count++;
         end
-        pending_after[arrive_queue] = 1'b1;
         model_written[arrive_queue] <= arrive_port;
       end
-      model_pending <= pending_after;
-      model_count   <= count;
+      model_pending <= model_pending_next;
+      model_count   <= model_count_next;
 
       // the flags and the count follow a take a cycle later
       for (int q = 0; q < 256; q++) begin
