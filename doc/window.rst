@@ -717,11 +717,13 @@ For timing, the flags of a written queue are read in two stages, one flag of
 every group of 16 queues and then the group, in the two cycles before the write
 is registered, and the PENDING flag of the head of the applied FIFO in the same
 way before its expiry. The changes made in those cycles are applied to the
-result, so an expiry needs a head that has been in place for three cycles. The flags, the count,
-the applied FIFO and the spacing counter follow a take one cycle later, while
-the head still names the queue, and every change of a flag is decoded into a
-group and a member one-hot a cycle ahead. No 256-way select and no take from
-the sequencer therefore lie in front of a push, a flag or the count.
+result, so an expiry needs a head that has been in place for three cycles. The
+flags, the count, the applied FIFO and the spacing counter follow a take one
+cycle later, while the head still names the queue, and every change of a flag
+is decoded into a group and a member one-hot a cycle ahead. The unit counts the
+eight cycles from a take to step 7 itself and keeps whether the due FIFO or its
+stage holds a value in a flop. No 256-way select and no take from the sequencer
+therefore lie in front of a push, a flag or the count.
 
 Values are applied in the order in which they fell due. Map writes reach the
 unit at least two cycles apart (25 from the register bus, below), and takes,
@@ -744,24 +746,24 @@ expiry waits for a write, and applications are at least 25 cycles apart, so
 that FIFO holds at most 37 entries. The count of queues with PENDING set is
 ``map_pending_count``.
 
-A 5-bit counter loaded with 23 in the cycle after every take lets the next
-take come 25 cycles later. While the head holds a value, the sequencer starts no fence sweep step
-in the four cycles before the counter runs out, so values that wait are taken
-exactly 25 cycles apart and a sweep step never delays a take.
+A 5-bit counter loaded with 23 in the cycle after every take lets the next take
+come 25 cycles later. While the head holds a value, the sequencer starts no
+fence sweep step in the four cycles before the counter runs out, so values that
+wait are taken exactly 25 cycles apart and a sweep step never delays a take.
 
-The longest time from a write to its application follows from these steps.
-A write registered in cycle *a* falls due at *a* if it is pushed then, and
+The longest time from a write to its application follows from these steps. A
+write registered in cycle *a* falls due at *a* if it is pushed then, and
 otherwise at the expiry of its queue's last application, which is no later than
 *a* + 900, because that application was made in *a* or earlier. The expiry
 pushes it at most one cycle after its due time, so the push *p* is made by
 *a* + 901. At most 255 values of other queues are ahead of it in the due FIFO,
 one of them possibly taken already. The first take after the push comes at most
 25 cycles after the last take, so by *p* + 25, and each further take 25 cycles
-after the one before, so the value is taken by *p* + 25 x 256. With the two register
-stages in front of *a*, a write on ``map_write_valid`` in cycle *w* is applied by
-*w* + 2 + 901 + 6,400 = *w* + 7,303 cycles (81.1 us) whenever writes are at
-least two cycles apart. A write to a queue with neither a pending value nor an
-application in the last 900 cycles, with no other value due, is applied
+after the one before, so the value is taken by *p* + 25 x 256. With the two
+register stages in front of *a*, a write on ``map_write_valid`` in cycle *w* is
+applied by *w* + 2 + 901 + 6,400 = *w* + 7,303 cycles (81.1 us) whenever writes
+are at least two cycles apart. A write to a queue with neither a pending value
+nor an application in the last 900 cycles, with no other value due, is applied
 between *w* + 3 and *w* + 27.
 
 The register bus hands a write to the core at rising edge 14 of its transfer.
@@ -1754,7 +1756,11 @@ Synthesized alone with ``synth_ecp5 -nowidelut`` at commit 6f10284, the unit
 takes 10,122 LUT4, 592 CCU2C, 405 TRELLIS_DPR16X4, 4,544 flip-flops and 40
 DP16KD (10,101 LUT4 and 4,528 flip-flops at b7bf697). Against release 1.1
 (c0d2f15) that is 1,530 LUT4 and 1,069 flip-flops more, mostly per queue: the one-hot held queue, LAST with the decode of the
-arming write, SERVED, and the eligible mask less the held queue.
+arming write, SERVED, and the eligible mask less the held queue. The pending
+map values of commit 0100178 bring the unit to 12,177 LUT4, 641 CCU2C, 438
+TRELLIS_DPR16X4, 5,400 flip-flops and 41 DP16KD. Of the 2,055 LUT4 more, the
+next-state logic of the 512 PENDING and RECENT flags takes about two LUT4 a
+flag and the three two-stage selects of the flags most of the rest.
 
 The release decision is mapped as two lookup tables behind the block RAM output
 (4.26 ns clock to output). The output stage compares the sent count of every
@@ -1784,9 +1790,13 @@ mask into the group choice of P0, and in the whole design at 1cfc50b that path
 set ``core_clk`` at 91.88 MHz on seed 3 with 3.89 ns of routing from the one
 flop to 256 queues. At 6f10284 the slowest paths are the tagger's arming
 compare (seeds 1 and 4), the forced drop of P4 (seed 2) and the urgent FIFO
-block RAM into the staged queue's source (seed 3). The run records of the wait
-bound by construction and of the release 1.2 out-of-context runs give the runs
-in between.
+block RAM into the staged queue's source (seed 3). With the pending map values
+at 0100178 it meets the target at 122.87, 127.42, 124.15 and 122.80 MHz, and
+no slowest path runs through the map write path: they are the group choice of
+P0 (seed 1), the urgent flag of P2 (seed 2), the urgent stage (seed 3) and the
+urgent FIFO block RAM into the staged queue's source (seed 4). The run records
+of the wait bound by construction, of the release 1.2 out-of-context runs and
+of the pending map values give the runs in between.
 
 The unit misses the target on seed 4 at ca43d52 (112.74 MHz) and at 311667a
 (116.60 MHz), and meets it on seeds 1 to 3 at both. The slowest path of seed 4

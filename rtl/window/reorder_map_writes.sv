@@ -203,13 +203,35 @@ module reorder_map_writes
   logic       stage_valid;
   queue_t     stage_queue;
   logic       stage_take;
+  logic [7:0] take_delay;
+  logic       head_done;
+  logic [8:0] due_count;
+  logic [8:0] due_count_next;
+  logic       due_queued;
 
+  // The head leaves in step 7 of its write, eight cycles after the take. That
+  // cycle is counted here rather than taken from the sequencer, and whether
+  // the FIFO or its stage holds a value is a flop, so the bypass decision
+  // stays local.
+  assign head_done  = take_delay[7];
   assign push       = arrive_push || expire_push;
   assign push_queue = arrive_valid ? arrive_queue : applied_queue;
-  assign head_free  = !head_valid || done;
-  assign bypass     = push && head_free && fifo_count == '0 && !stage_valid;
+  assign head_free  = !head_valid || head_done;
+  assign bypass     = push && head_free && !due_queued;
   assign stage_take = stage_valid && head_free;
   assign fifo_load  = fifo_valid && (!stage_valid || stage_take);
+  assign due_count_next = due_count + 9'(push && !bypass) - 9'(stage_take);
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      take_delay <= '0;
+      due_count  <= '0;
+      due_queued <= 1'b0;
+    end else begin
+      take_delay <= {take_delay[6:0], take};
+      due_count  <= due_count_next;
+      due_queued <= due_count_next != '0;
+    end
 
   reorder_fifo #(.WIDTH(8), .DEPTH(256)) due_fifo (
     .clk       (clk),
@@ -228,7 +250,7 @@ module reorder_map_writes
       head_valid  <= 1'b0;
     end else begin
       stage_valid <= stage_valid && !stage_take || fifo_load;
-      head_valid  <= head_valid && !done || bypass || stage_take;
+      head_valid  <= head_valid && !head_done || bypass || stage_take;
     end
 
   always_ff @(posedge clk) begin
@@ -256,7 +278,7 @@ module reorder_map_writes
         spacing <= 5'(TAKE_SPACING - 2);
       else if (spacing != '0)
         spacing <= spacing - 1'b1;
-      ready <= (head_valid && !done || bypass || stage_take) && !taken && spacing <= 5'd1;
+      ready <= (head_valid && !head_done || bypass || stage_take) && !taken && spacing <= 5'd1;
     end
 
   assign sweep_allowed = !head_valid || spacing >= 5'd5;
@@ -328,10 +350,28 @@ module reorder_map_writes
   longint queue_due [256];
   longint queue_first [256];
   logic   queue_by_spacing [256];
-  logic   model_pending [256];
+  logic [255:0] model_pending;
+  logic [255:0] model_pending_next;
+  int     model_count_next;
+  logic   model_new_value;
   port_t  model_written [256];
   port_t  model_applied [256];
   int     model_count;
+
+  // a write in the cycle of a take of its queue is a new pending value
+  always_comb begin
+    model_new_value    = arrive_valid && (!model_pending[arrive_queue] || take && head_queue == arrive_queue);
+    model_pending_next = model_pending;
+    model_count_next   = model_count;
+    if (take) begin
+      model_pending_next[head_queue] = 1'b0;
+      model_count_next               = model_count_next - 1;
+    end
+    if (arrive_valid)
+      model_pending_next[arrive_queue] = 1'b1;
+    if (model_new_value)
+      model_count_next = model_count_next + 1;
+  end
 
   always @(posedge clk or posedge reset)
     if (reset) begin
@@ -340,19 +380,16 @@ module reorder_map_writes
       last_due    <= 0;
       last_by_spacing <= 1'b0;
       model_count <= 0;
+      model_pending <= '0;
       for (int q = 0; q < 256; q++) begin
         queue_take[q]    <= -QUEUE_GAP;
         queue_due[q]     <= 0;
         queue_first[q]   <= 0;
         queue_by_spacing[q] <= 1'b0;
-        model_pending[q] <= 1'b0;
         model_written[q] <= port_t'(q);
         model_applied[q] <= port_t'(q);
       end
     end else begin
-      automatic int count = model_count;
-      automatic logic pending_after [256] = model_pending;
-
       cycle <= cycle + 1;
       if (take) begin
         assert (model_pending[head_queue])
@@ -380,24 +417,20 @@ module reorder_map_writes
         last_by_spacing           <= queue_by_spacing[head_queue];
         queue_take[head_queue]    <= cycle;
         model_applied[head_queue] <= head_port;
-        pending_after[head_queue]  = 1'b0;
-        count--;
       end
       if (arrive_valid) begin
-        if (!pending_after[arrive_queue]) begin
+        if (model_new_value) begin
           queue_due[arrive_queue] <= take && head_queue == arrive_queue ? cycle + QUEUE_GAP
                                    : cycle > queue_take[arrive_queue] + QUEUE_GAP ? cycle
                                    : queue_take[arrive_queue] + QUEUE_GAP;
           queue_by_spacing[arrive_queue] <= take && head_queue == arrive_queue
                                          || cycle <= queue_take[arrive_queue] + QUEUE_GAP;
           queue_first[arrive_queue] <= cycle;
-          count++;
         end
-        pending_after[arrive_queue] = 1'b1;
         model_written[arrive_queue] <= arrive_port;
       end
-      model_pending <= pending_after;
-      model_count   <= count;
+      model_pending <= model_pending_next;
+      model_count   <= model_count_next;
 
       // the flags and the count follow a take a cycle later
       for (int q = 0; q < 256; q++) begin
@@ -416,6 +449,8 @@ module reorder_map_writes
         else $error("reorder_map_writes: take without a ready value");
       assert (ready == (head_valid && spacing == '0) && (!head_valid || head_group == 16'(1) << head_queue[7:4]))
         else $error("reorder_map_writes: ready or head group differs from the head");
+      assert (head_done == done && due_count == fifo_count + 9'(stage_valid) && due_queued == (due_count != '0))
+        else $error("reorder_map_writes: end of the hold or the count of the due FIFO differs");
     end
 
   // The order of the due FIFO needs writes two cycles apart. The register bus
