@@ -312,12 +312,22 @@ module reassembly_unit_smoke_tb;
     repeat (20) @(negedge core_clk);
     expect_count("limit drops", count_limit, 1);
 
-    // length beyond the maximum, last fragment first
-    fragment(2, 7, 1400, 200, 0, 1, 0, 0, a2, c2);
-    fragment(3, 7, 0, 1400, 1, 1, 20, 42, a0, c0);
-    expect_action("limit at the first fragment", a0, FRAGMENT_DISCARD);
+    // length beyond the maximum with 34 header bytes, last fragment first
+    fragment(2, 9, 1400, 200, 0, 1, 0, 0, a2, c2);
+    fragment(3, 9, 0, 1400, 1, 1, 20, 42, a0, c0);
+    expect_action("limit at the last fragment", a2, FRAGMENT_DISCARD);
+    expect_action("first fragment of a dropped entry", a0, FRAGMENT_DISCARD);
     repeat (20) @(negedge core_clk);
     expect_count("limit drops", count_limit, 2);
+    expect_count("drops on port 2", count_drop[2], 1);
+
+    // beyond the maximum only with the first fragment's headers, which arrive last
+    fragment(2, 7, 1400, 160, 0, 1, 0, 0, a2, c2);
+    fragment(3, 7, 0, 1400, 1, 1, 20, 42, a0, c0);
+    expect_action("last fragment within 34 header bytes", a2, FRAGMENT_STORE);
+    expect_action("limit at the first fragment", a0, FRAGMENT_DISCARD);
+    repeat (20) @(negedge core_clk);
+    expect_count("limit drops", count_limit, 3);
     expect_count("drops on port 3", count_drop[3], 1);
 
     // bad segment report

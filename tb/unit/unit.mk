@@ -20,6 +20,11 @@ parser_SOURCES := $(PKG) rtl/parser/parser_fifo.sv rtl/parser/parser_store.sv rt
   tb/unit/parser_tb.sv
 parser_FLAGS   := --timescale 1ns/1ps
 
+reassembly_unit_smoke_SOURCES := $(PKG) rtl/parser/reassembly_unit.sv tb/unit/reassembly_unit_smoke_tb.sv
+# Verilator 5.046 splits the bench's initial process across functions and loses the
+# trigger of its wait fork, so that process is kept in one function.
+reassembly_unit_smoke_FLAGS   := --timescale 1ns/1ps --output-split-cfuncs 0
+
 secded_SOURCES := rtl/lookup/hsiao_pkg.sv tb/unit/secded_tb.sv
 
 lookup_SOURCES := $(PKG) rtl/lookup/hsiao_pkg.sv rtl/lookup/error_injector.sv rtl/lookup/session_lookup.sv \
@@ -45,7 +50,7 @@ async_fifo_fixed_SOURCES := $(async_fifo_SOURCES)
 async_fifo_fixed_FLAGS   := --timescale 1ns/1ps -GFIXED_LATENCY=1
 async_fifo_fixed_TOP     := async_fifo
 
-UNITS := framer framer_chain register_bus reorder reorder_map_writes parser secded lookup mac async_fifo async_fifo_fixed rx_delay register_reset
+UNITS := framer framer_chain register_bus reorder reorder_map_writes parser reassembly_unit_smoke secded lookup mac async_fifo async_fifo_fixed rx_delay register_reset
 
 .PHONY: all $(UNITS) lookup_unfenced reorder_unarmed
 all: $(UNITS) lookup_unfenced reorder_unarmed
