@@ -1073,8 +1073,9 @@ segment to the next. The packet buffer takes a link of the unit at least once
 in any five consecutive cycles, so the walk waits at most four cycles a link.
 The walk ends with one more cycle, in which the last link has been taken and
 which sends the hand-off of a completion or pushes the free request of a drop
-into the unit's free queue (Free paths). No other job is served from the start
-of the walk to that cycle.
+into the unit's free queue (Free paths). A bad segment report then pushes the
+free request of its own segment in one more cycle. No other job is served from
+the start of the walk to the last of these cycles.
 
 .. list-table:: Jobs of the reassembly unit
    :header-rows: 1
@@ -1095,9 +1096,9 @@ of the walk to that cycle.
    * - Segment report that completes a datagram of s segments, hand-off in the cycle after
      - 3 + s + 1 + 4 (s - 1)
      - 40
-   * - Segment report that drops an open entry (bad)
-     - 3 + s + 1 + 4 l
-     - 40
+   * - Segment report that drops an open entry (bad), the bad segment not linked
+     - 3 + s + 2 + 4 l
+     - 37
    * - Segment report for a dropped entry
      - 3 + 1
      - 4
@@ -1186,7 +1187,7 @@ longest wait that the packet buffer allows.
      - 14.0
 
 A datagram of n fragments needs 14n - 3 cycles when completed and 14n when its
-timer drops it. A datagram dropped at a bad report costs the same as one
+timer drops it. A datagram dropped at a bad report costs at most as much as one
 dropped by its timer, one dropped at a request less per fragment, and a
 discarded fragment costs a request of 6 cycles. At most 14 of the 15.1 cycles
 of a fragment are used, which leaves 1.1 cycles (7 %) for bursts. With links

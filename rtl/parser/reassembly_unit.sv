@@ -395,7 +395,8 @@ module reassembly_unit
 
   // Record after a segment report, its cells in the port's oldest pending segment, which is
   // found in READ from the memory output. Pending flags are cleared at an opening, so no flag
-  // beyond the entry's slots is set.
+  // beyond the entry's slots is set. A bad segment is kept with no cells, so that no walk links
+  // or counts it, and is freed by a request of its own.
   entry_record_t       record_read;
   entry_record_t       reported;
   logic [SEGMENTS-1:0] mine;
@@ -419,7 +420,7 @@ module reassembly_unit
         reported.segment[i].pending    = 1'b0;
         reported.segment[i].first_cell = job_report.first_cell;
         reported.segment[i].last_cell  = job_report.last_cell;
-        reported.segment[i].cells      = job_report.count;
+        reported.segment[i].cells      = job_report.bad ? '0 : job_report.count;
       end
   end
 
@@ -494,14 +495,13 @@ module reassembly_unit
       REPORT: begin
         record_write = 1'b1;
         pending_down = 1'b1;
-        if (entry_state == OPEN) begin
+        if (entry_state == OPEN && job_report.bad) begin
+          job_events[job_port][RE_DROP]  = 1'b1;
+          job_events[job_port][RE_LIMIT] = job_report.limit;
+          state_write = 1'b1;
+          state_value = DROPPED;
+        end else if (entry_state == OPEN) begin
           held_add[job_port] = 7'(job_report.count);
-          if (job_report.bad) begin
-            job_events[job_port][RE_DROP]  = 1'b1;
-            job_events[job_port][RE_LIMIT] = job_report.limit;
-            state_write = 1'b1;
-            state_value = DROPPED;
-          end
         end else begin
           job_events[job_port][RE_EXPIRED] = work.expired;
         end
@@ -529,7 +529,7 @@ module reassembly_unit
             state_write = 1'b1;
             state_value = FREE;
           end
-        end else if (walk_total != '0 && !free_full) begin
+        end else if (walk_total != '0 && !walk_stall && !free_full) begin
           free_push = 1'b1;
           free_data = '{count: walk_total, first_cell: walk_first};
         end
@@ -684,6 +684,7 @@ module reassembly_unit
               step <= FINISH;
           end
 
+        // a bad report pushes the free request of its own segment after that of the chain
         FINISH:
           if (walk_complete) begin
             if (!walk_stall) begin
@@ -691,8 +692,8 @@ module reassembly_unit
               handoff_complete     <= 1'b1;
               step                 <= IDLE;
             end
-          end else if (walk_total == '0 || !free_full) begin
-            step <= IDLE;
+          end else if (!walk_stall && (walk_total == '0 || !free_full)) begin
+            step <= job == JOB_REPORT && job_report.count != '0 ? PUSH : IDLE;
           end
 
         PUSH:
@@ -889,8 +890,9 @@ module reassembly_unit
 
   // free queue
   // A push is written a cycle late and full is taken from the count of the cycle before, so
-  // the queue reports full at 60 of its 64 rows (36 are needed: every entry dropped at once
-  // and a pending segment of each port).
+  // the queue reports full at 60 of its 64 rows. 52 are needed: the chain of every entry
+  // dropped at once and a segment of each of the 20 fragments that the parsers can hold
+  // answered Store and not yet reported.
   always_ff @(posedge core_clk) begin
     free_data_held <= free_data;
     if (free_push_held)
@@ -958,6 +960,9 @@ module reassembly_unit
       if (update_state_write && update_state == FREE || update_open)
         assert (pending_count[update_entry] == 4'd0)
           else $error("reassembly unit: entry %0d freed with %0d segments unreported", update_entry, pending_count[update_entry]);
+      if (step == FINISH && !walk_complete && free_push)
+        assert (!walk_stall)
+          else $error("reassembly unit: free request of entry %0d pushed before its last link write was taken", job_entry);
       if (segment_answer_valid != '0 && handoff_complete)
         assert (!link_valid && 4'(walk_links) + 4'd1 == work.slots)
           else $error("reassembly unit: hand-off of entry %0d before its last link write was taken", job_entry);

@@ -6,6 +6,10 @@ module reassembly_unit_smoke_tb;
   localparam int TIMEOUT_TICKS = 36;
   localparam int TICK_CYCLES   = 256;
 
+  // entry states of the unit
+  localparam int ENTRY_FREE    = 0;
+  localparam int ENTRY_DROPPED = 2;
+
   logic core_clk = 1'b0;
   logic core_reset = 1'b1;
   always #5.5555 core_clk = ~core_clk;
@@ -41,9 +45,10 @@ module reassembly_unit_smoke_tb;
 
   // link and free back-pressure outside the rate runs
   bit stall = 1'b1;
+  bit link_hold = 1'b0;
 
   always @(negedge core_clk) begin
-    link_ready = !stall || $urandom_range(2) != 0;
+    link_ready = !link_hold && (!stall || $urandom_range(2) != 0);
     free_ready = !stall || $urandom_range(3) != 0;
   end
 
@@ -58,25 +63,55 @@ module reassembly_unit_smoke_tb;
   int datagram_cells [int];
   int freed_cells = 0;
   int freed [int];
+  int handed [int];
+  int free_log [$];
+
+  function automatic bit stored_cell(input int at);
+    return at > 0 && at < next_cell;
+  endfunction
 
   always @(posedge core_clk) begin
-    if (link_valid && link_ready)
+    if (link_valid && link_ready) begin
+      if (!stored_cell(int'(link_cell)) || !stored_cell(int'(link_next))) begin
+        $error("link from cell %0d to cell %0d names a cell never stored", link_cell, link_next);
+        errors++;
+      end
       link_map[int'(link_cell)] = int'(link_next);
+    end
     if (free_valid && free_ready) begin
       int at;
       at = int'(free_request.first_cell);
+      free_log.push_back(at * 64 + int'(free_request.count));
       for (int k = 0; k < int'(free_request.count); k++) begin
-        if (freed.exists(at)) begin
-          $error("cell %0d freed twice", at);
+        if (!stored_cell(at)) begin
+          $error("free request at cell %0d reaches cell %0d, never stored", free_request.first_cell, at);
+          errors++;
+          break;
+        end
+        if (freed.exists(at) || handed.exists(at)) begin
+          $error("cell %0d freed twice or freed after its hand-off", at);
           errors++;
         end
         freed[at] = 1;
         freed_cells++;
-        if (k + 1 < int'(free_request.count))
-          at = link_map.exists(at) ? link_map[at] : -1;
+        if (k + 1 < int'(free_request.count)) begin
+          if (!link_map.exists(at)) begin
+            $error("free request at cell %0d leaves cell %0d by a link not yet taken", free_request.first_cell, at);
+            errors++;
+            break;
+          end
+          at = link_map[at];
+        end
       end
     end
   end
+
+  function automatic bit freed_as(input int first, input int count);
+    foreach (free_log[i])
+      if (free_log[i] == first * 64 + count)
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   // event counts
   int count_fragment [4];
@@ -105,6 +140,7 @@ module reassembly_unit_smoke_tb;
   int cycles_min [string];
   int cycles_max [string];
   int engine_busy = 0;
+  int expiry_jobs = 0;
 
   task automatic note_job(input string kind, input int cycles);
     string name;
@@ -139,7 +175,10 @@ module reassembly_unit_smoke_tb;
           0: note_job(job_walked ? "request with drop" : "request", job_busy + 1);
           1: note_job(job_complete ? $sformatf("report completing %0d links", job_links)
                       : job_walked ? "report with drop" : "report", job_busy + 1);
-          default: note_job(job_walked ? "expiry with drop" : "expiry", job_busy + 1);
+          default: begin
+            note_job(job_walked ? "expiry with drop" : "expiry", job_busy + 1);
+            expiry_jobs++;
+          end
         endcase
         job_busy = 0;
         engine_busy++;
@@ -151,12 +190,11 @@ module reassembly_unit_smoke_tb;
   int report_latency_min = 1000, report_latency_max = 0;
 
   // one access parser
-  task automatic fragment(input int p, input int datagram, input int offset, input int length, input bit more,
-                          input bit session, input int start_offset, input int header_bytes,
-                          output fragment_action_t action, output bit complete, input bit bad = 0);
+  task automatic ask(input int p, input int datagram, input int offset, input int length, input bit more,
+                     input bit session, input int start_offset, input int header_bytes,
+                     output fragment_action_t action, output entry_t entry);
     fragment_request_t r;
-    segment_report_t s;
-    int cells, first, last, raised;
+    int raised;
     r = '0;
     r.key            = {32'h0a000001, 32'h0a000002, 16'(datagram), 1'b0};
     r.offset         = 13'(offset / 8);
@@ -166,7 +204,6 @@ module reassembly_unit_smoke_tb;
     r.start_offset   = start_offset_t'(start_offset);
     r.header_bytes   = 7'(header_bytes);
     r.tag.index      = 16'(datagram);
-    complete = 0;
 
     @(negedge core_clk);
     request[p] = r;
@@ -179,13 +216,21 @@ module reassembly_unit_smoke_tb;
     answer_latency_min = cycle - raised < answer_latency_min ? cycle - raised : answer_latency_min;
     answer_latency_max = cycle - raised > answer_latency_max ? cycle - raised : answer_latency_max;
     action = answer.action;
-    if (action != FRAGMENT_STORE)
-      return;
+    entry  = answer.entry;
+  endtask
 
-    cells = (length + (offset == 0 ? 8 : 0) + 63) / 64;
-    if (cells == 0)
+  // Stores the segment of a fragment answered Store and reports it. A bad segment of no cell
+  // is reported with cell 0, which the testbench never stores.
+  task automatic store(input int p, input int datagram, input int offset, input int length, input entry_t entry,
+                       output bit complete, input bit bad = 0, input bit empty = 0);
+    segment_report_t s;
+    int cells, first, last, raised, held;
+    cells = empty ? 0 : (length + (offset == 0 ? 8 : 0) + 63) / 64;
+    if (cells == 0 && !empty)
       cells = 1;
-    first = next_cell;
+    if (next_cell + cells > 2048)
+      $fatal(1, "testbench out of cells");
+    first = cells == 0 ? 0 : next_cell;
     for (int k = 0; k < cells; k++) begin
       cell_datagram[next_cell] = datagram;
       cell_rank[next_cell] = offset * 64 + k;
@@ -193,12 +238,12 @@ module reassembly_unit_smoke_tb;
         link_map[next_cell - 1] = next_cell;
       next_cell++;
     end
-    last = next_cell - 1;
-    datagram_cells[datagram] = (datagram_cells.exists(datagram) ? datagram_cells[datagram] : 0) + cells;
+    last = cells == 0 ? 0 : next_cell - 1;
+    if (!bad)
+      datagram_cells[datagram] = (datagram_cells.exists(datagram) ? datagram_cells[datagram] : 0) + cells;
 
-    repeat (3) @(negedge core_clk);
     s = '0;
-    s.entry      = answer.entry;
+    s.entry      = entry;
     s.first_cell = cell_t'(first);
     s.last_cell  = cell_t'(last);
     s.count      = chain_cells_t'(cells);
@@ -206,12 +251,20 @@ module reassembly_unit_smoke_tb;
     segment[p] = s;
     segment_valid[p] = 1'b1;
     raised = cycle;
+    held = int'(held_cells[p]);
     while (!segment_ready[p]) @(negedge core_clk);
     @(negedge core_clk);
     segment_valid[p] = 1'b0;
-    while (!segment_answer_valid[p]) @(negedge core_clk);
+    while (!segment_answer_valid[p]) begin
+      held = int'(held_cells[p]);
+      @(negedge core_clk);
+    end
     report_latency_min = cycle - raised < report_latency_min ? cycle - raised : report_latency_min;
     report_latency_max = cycle - raised > report_latency_max ? cycle - raised : report_latency_max;
+    if (bad && int'(held_cells[p]) > held) begin
+      $error("bad segment of port %0d counted in held cells (%0d, %0d before)", p, held_cells[p], held);
+      errors++;
+    end
     complete = handoff_complete;
     if (complete) begin
       check_chain(datagram, handoff);
@@ -220,6 +273,18 @@ module reassembly_unit_smoke_tb;
       @(negedge core_clk);
       result_valid[p] = 1'b0;
     end
+  endtask
+
+  task automatic fragment(input int p, input int datagram, input int offset, input int length, input bit more,
+                          input bit session, input int start_offset, input int header_bytes,
+                          output fragment_action_t action, output bit complete, input bit bad = 0);
+    entry_t entry;
+    complete = 0;
+    ask(p, datagram, offset, length, more, session, start_offset, header_bytes, action, entry);
+    if (action != FRAGMENT_STORE)
+      return;
+    repeat (3) @(negedge core_clk);
+    store(p, datagram, offset, length, entry, complete, bad);
   endtask
 
   task automatic check_chain(input int datagram, input handoff_t h);
@@ -237,6 +302,11 @@ module reassembly_unit_smoke_tb;
         return;
       end
       rank = cell_rank[at];
+      if (handed.exists(at) || freed.exists(at)) begin
+        $error("datagram %0d: cell %0d handed off twice or after its free", datagram, at);
+        errors++;
+      end
+      handed[at] = 1;
       if (k + 1 < int'(h.chain_cells))
         at = link_map.exists(at) ? link_map[at] : -1;
     end
@@ -258,13 +328,11 @@ module reassembly_unit_smoke_tb;
 
   fragment_action_t a0, a1, a2;
   bit c0, c1, c2;
+  entry_t e2;
   int datagram = 100;
+  int mark, previous;
 
-  initial begin
-    repeat (5) @(negedge core_clk);
-    core_reset = 1'b0;
-    repeat (5) @(negedge core_clk);
-
+  task automatic joining_cases;
     // two fragments in order on one port
     fragment(0, 1, 0, 1400, 1, 1, 30, 42, a0, c0);
     fragment(0, 1, 1400, 100, 0, 1, 0, 0, a1, c1);
@@ -290,7 +358,9 @@ module reassembly_unit_smoke_tb;
     expect_action("same cycle first", a1, FRAGMENT_STORE);
     expect_action("same cycle last", a2, FRAGMENT_STORE);
     expect_count("same cycle completion", int'(c1 || c2), 1);
+  endtask
 
+  task automatic drop_cases;
     // overlap drops the datagram, its stored segments freed
     fragment(0, 4, 0, 64, 1, 1, 20, 42, a0, c0);
     fragment(1, 4, 32, 64, 1, 1, 0, 0, a1, c1);
@@ -335,7 +405,9 @@ module reassembly_unit_smoke_tb;
     repeat (20) @(negedge core_clk);
     expect_count("drops on port 0", count_drop[0], 1);
     expect_count("drops on port 1", count_drop[1], 2);
+  endtask
 
+  task automatic entry_cases;
     // twenty entries for one port, then class 6
     for (int d = 0; d < 20; d++) begin
       fragment(0, 200 + d, 8, 8, 1, 1, 0, 0, a0, c0);
@@ -355,15 +427,77 @@ module reassembly_unit_smoke_tb;
     expect_count("timeouts", count_timeout, 21);
     expect_count("held cells after timeouts", int'(held_cells[0]) + int'(held_cells[1]), 0);
     for (int e = 0; e < 32; e++)
-      if (int'(dut.state[e]) != 0) begin
+      if (int'(dut.state[e]) != ENTRY_FREE) begin
         $error("entry %0d not free after its timeout", e);
         errors++;
       end
+  endtask
+
+  task automatic free_cases;
+    // bad segment of an open entry, freed by a request of its own and never linked
+    mark = next_cell;
+    previous = count_drop[2];
+    fragment(0, 10, 0, 64, 1, 1, 20, 42, a0, c0);
+    fragment(1, 10, 64, 64, 1, 1, 0, 0, a1, c1);
+    fragment(2, 10, 128, 64, 1, 1, 0, 0, a2, c2, 1);
+    repeat (40) @(negedge core_clk);
+    expect_action("bad segment", a2, FRAGMENT_STORE);
+    expect_count("drops at a bad segment", count_drop[2] - previous, 1);
+    expect_count("dropped chain freed in one request", int'(freed_as(mark, 3)), 1);
+    expect_count("bad segment freed by its own request", int'(freed_as(mark + 3, 1)), 1);
+    expect_count("link into the bad segment", int'(link_map.exists(mark + 2)), 0);
+
+    // bad segment of no cell
+    mark = next_cell;
+    fragment(0, 11, 0, 64, 1, 1, 20, 42, a0, c0);
+    fragment(1, 11, 64, 64, 1, 1, 0, 0, a1, c1);
+    ask(3, 11, 128, 64, 1, 1, 0, 0, a2, e2);
+    expect_action("bad segment of no cell", a2, FRAGMENT_STORE);
+    store(3, 11, 128, 64, e2, c2, 1, 1);
+    repeat (40) @(negedge core_clk);
+    expect_count("chain beside a bad segment of no cell", int'(freed_as(mark, 3)), 1);
+    expect_count("link after the last reported segment", int'(link_map.exists(mark + 2)), 0);
+
+    // the free request of a dropped chain waits for its last link
+    mark = next_cell;
+    fragment(0, 12, 0, 64, 1, 1, 20, 42, a0, c0);
+    fragment(1, 12, 64, 64, 1, 1, 0, 0, a1, c1);
+    link_hold = 1'b1;
+    fragment(2, 12, 0, 64, 1, 1, 20, 42, a2, c2);
+    expect_action("duplicate first fragment", a2, FRAGMENT_DISCARD);
+    repeat (40) @(negedge core_clk);
+    if (freed_as(mark, 3) || free_valid && int'(free_request.first_cell) == mark) begin
+      $error("free request of a dropped chain issued before its last link was taken");
+      errors++;
+    end
+    link_hold = 1'b0;
+    repeat (40) @(negedge core_clk);
+    expect_count("dropped chain freed after its link", int'(freed_as(mark, 3)), 1);
+  endtask
+
+  initial begin
+    repeat (5) @(negedge core_clk);
+    core_reset = 1'b0;
+    repeat (5) @(negedge core_clk);
+
+    joining_cases();
+    drop_cases();
+    entry_cases();
+    free_cases();
 
     stall = 1'b0;
     run_rate(2, 200);
     run_rate(3, 100);
     run_rate(8, 50);
+
+    // every stored cell freed or handed off once
+    repeat (200) @(negedge core_clk);
+    for (int c = 1; c < next_cell; c++)
+      if (int'(freed.exists(c)) + int'(handed.exists(c)) != 1) begin
+        $error("cell %0d: freed %0d, handed off %0d, not exactly one of them", c, freed.exists(c), handed.exists(c));
+        errors++;
+      end
+    $display("%0d cells stored, %0d freed by the unit, %0d timer jobs", next_cell - 1, freed_cells, expiry_jobs);
 
     expect_count("held cells at the end", int'(held_cells[0] + held_cells[1] + held_cells[2] + held_cells[3]), 0);
     foreach (cycles_min[name])

@@ -22,8 +22,9 @@ parser_FLAGS   := --timescale 1ns/1ps
 
 reassembly_unit_smoke_SOURCES := $(PKG) rtl/parser/reassembly_unit.sv tb/unit/reassembly_unit_smoke_tb.sv
 # Verilator 5.046 splits the bench's initial process across functions and loses the
-# trigger of its wait fork, so that process is kept in one function.
-reassembly_unit_smoke_FLAGS   := --timescale 1ns/1ps --output-split-cfuncs 0
+# trigger of its wait fork, so that process is kept in one function. Compiled without
+# optimization, that function builds in half the time and the bench still runs in seconds.
+reassembly_unit_smoke_FLAGS   := --timescale 1ns/1ps --output-split-cfuncs 0 -MAKEFLAGS OPT_FAST=-O0
 
 secded_SOURCES := rtl/lookup/hsiao_pkg.sv tb/unit/secded_tb.sv
 
