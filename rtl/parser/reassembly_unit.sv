@@ -504,6 +504,8 @@ module reassembly_unit
           held_add[job_port] = 7'(job_report.count);
         end else begin
           job_events[job_port][RE_EXPIRED] = work.expired;
+          state_write = entry_done && entry_pending == 4'd1;
+          state_value = FREE;
         end
       end
 
@@ -512,7 +514,7 @@ module reassembly_unit
           job_events[work.opener][RE_DROP]    = 1'b1;
           job_events[work.opener][RE_TIMEOUT] = 1'b1;
           state_write  = 1'b1;
-          state_value  = DROPPED;
+          state_value  = entry_pending == 4'd0 ? FREE : DROPPED;
           record_write = 1'b1;
         end else if (entry_state == DROPPED && entry_done && entry_pending == 4'd0) begin
           state_write = 1'b1;
@@ -957,9 +959,12 @@ module reassembly_unit
         for (int i = 0; i < SEGMENTS; i++)
           assert (!(work.segment[i].pending && 4'(i) >= work.slots))
             else $error("reassembly unit: entry %0d has a pending flag beyond its segments", job_entry);
-      if (update_state_write && update_state == FREE || update_open)
+      if (update_state_write && update_state == FREE)
+        assert (pending_after[update_entry] == 4'd0)
+          else $error("reassembly unit: entry %0d freed with %0d segments unreported", update_entry, pending_after[update_entry]);
+      if (update_open)
         assert (pending_count[update_entry] == 4'd0)
-          else $error("reassembly unit: entry %0d freed with %0d segments unreported", update_entry, pending_count[update_entry]);
+          else $error("reassembly unit: entry %0d opened with %0d segments unreported", update_entry, pending_count[update_entry]);
       if (step == FINISH && !walk_complete && free_push)
         assert (!walk_stall)
           else $error("reassembly unit: free request of entry %0d pushed before its last link write was taken", job_entry);

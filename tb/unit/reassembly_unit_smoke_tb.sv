@@ -141,6 +141,7 @@ module reassembly_unit_smoke_tb;
   int cycles_max [string];
   int engine_busy = 0;
   int expiry_jobs = 0;
+  bit timer_dropped [32];
 
   task automatic note_job(input string kind, input int cycles);
     string name;
@@ -178,11 +179,18 @@ module reassembly_unit_smoke_tb;
           default: begin
             note_job(job_walked ? "expiry with drop" : "expiry", job_busy + 1);
             expiry_jobs++;
+            if (!job_walked && timer_dropped[int'(dut.job_entry)]) begin
+              $error("entry %0d dropped by its timer and served by a second timer job", dut.job_entry);
+              errors++;
+            end
+            timer_dropped[int'(dut.job_entry)] = job_walked;
           end
         endcase
         job_busy = 0;
         engine_busy++;
       end
+      if (dut.update_open)
+        timer_dropped[int'(dut.update_entry)] = 1'b0;
     end
 
   // answer latency from the cycle the parser raises valid
@@ -328,7 +336,7 @@ module reassembly_unit_smoke_tb;
 
   fragment_action_t a0, a1, a2;
   bit c0, c1, c2;
-  entry_t e2;
+  entry_t e0, e1, e2;
   int datagram = 100;
   int mark, previous;
 
@@ -473,6 +481,31 @@ module reassembly_unit_smoke_tb;
     link_hold = 1'b0;
     repeat (40) @(negedge core_clk);
     expect_count("dropped chain freed after its link", int'(freed_as(mark, 3)), 1);
+
+    // A datagram whose timer ends with two segments pending. The first report finds the entry
+    // dropped, the second frees it at once.
+    mark = next_cell;
+    ask(0, 13, 0, 64, 1, 1, 20, 42, a0, e0);
+    ask(1, 13, 64, 64, 1, 1, 0, 0, a1, e1);
+    expect_action("pending first", a0, FRAGMENT_STORE);
+    expect_action("pending second", a1, FRAGMENT_STORE);
+    previous = count_timeout;
+    for (int t = 0; t < (TIMEOUT_TICKS + 2) * TICK_CYCLES && count_timeout == previous; t++)
+      @(negedge core_clk);
+    repeat (10) @(negedge core_clk);
+    expect_count("timeout with two segments pending", count_timeout - previous, 1);
+    expect_count("entry dropped by its timer", int'(dut.state[e0]), ENTRY_DROPPED);
+    previous = count_expired;
+    store(0, 13, 0, 64, e0, c0);
+    repeat (2) @(negedge core_clk);
+    expect_count("entry with a segment still pending", int'(dut.state[e0]), ENTRY_DROPPED);
+    store(1, 13, 64, 64, e1, c1);
+    repeat (2) @(negedge core_clk);
+    expect_count("entry after its last pending report", int'(dut.state[e0]), ENTRY_FREE);
+    repeat (20) @(negedge core_clk);
+    expect_count("expired segments", count_expired - previous, 2);
+    expect_count("first expired segment freed", int'(freed_as(mark, 2)), 1);
+    expect_count("second expired segment freed", int'(freed_as(mark + 2, 1)), 1);
   endtask
 
   initial begin
