@@ -966,6 +966,15 @@ Writing the specification changed or decided these points against the plan.
      - A datagram result is counted beside the jobs and takes no job cycle. A
        due timer job waits for parser jobs, but for at most four of them, so an
        entry that falls due alone is served within 2.4 us.
+   * - Three cycles after a timer job
+     - No timer job is taken in the three cycles after one, where the plan let
+       a due timer job go whenever no request waited. The due flags are
+       registered twice, which keeps the search of 32 entries off the path to
+       the next job at 120 MHz, and the gap lets them show the entry just
+       served. Parser jobs taken in the gap count toward the four that a due
+       timer job lets go first, so the 215 and 6,784 cycles of the timer
+       service hold. A count that left them out let a due entry wait for the
+       job in service and five parser jobs, 258 cycles.
    * - Lookup port of a reassembled datagram
      - The tag is requested by the parser of the completing fragment, so the
        lookup compares the context's access port with that port. Sessions

@@ -1058,7 +1058,10 @@ Requests and segment reports are registered in the parser and again in the
 unit. The unit takes them round robin over eight sources, the requests of
 parsers 0 to 3 and then their segment reports, starting after the source
 served last. A timer job that falls due is taken when no request or report
-waits, or else after four parser jobs have been taken while it was due.
+waits, or else after four parser jobs have been taken while it was due. After a
+timer job no timer job is taken for three cycles, so that the registered due
+flags show the entry just served, and parser jobs taken in those cycles count
+toward the four.
 
 A datagram result is not a job and is counted outside the job order, in the
 cycle after it arrives, or one cycle later when a job counts a drop on the same

@@ -236,7 +236,8 @@ module reassembly_unit
   end
 
   // An expiry is revalidated in EXPIRE, and the pick waits three cycles after one so that the
-  // registered due flags have seen its change.
+  // registered due flags have seen its change. Parser jobs taken in those cycles still count
+  // toward the four that a due expiry lets go first.
   assign expiry_ready = due_found && expiry_quiet == '0;
   assign take_expiry  = step == IDLE && expiry_ready && (!pick_valid || expiry_wait == 3'd4);
   assign take_source  = step == IDLE && pick_valid && !take_expiry;
@@ -589,7 +590,7 @@ module reassembly_unit
           end else if (take_source) begin
             job_port    <= pick[1:0];
             turn        <= pick + 3'd1;
-            expiry_wait <= expiry_ready ? expiry_wait + 3'd1 : 3'd0;
+            expiry_wait <= due_found ? expiry_wait + 3'(expiry_wait != 3'd4) : 3'd0;
             if (pick[2]) begin
               job       <= JOB_REPORT;
               job_entry <= segment_held[pick[1:0]].entry;
@@ -950,6 +951,17 @@ module reassembly_unit
   end
 
 `ifndef SYNTHESIS
+  // parser jobs taken while an expiry is due, since the last expiry
+  logic [2:0] due_jobs;
+
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (core_reset)
+      due_jobs <= '0;
+    else if (take_expiry || take_source && !due_found)
+      due_jobs <= '0;
+    else if (take_source && due_jobs != 3'd7)
+      due_jobs <= due_jobs + 3'd1;
+
   always_ff @(posedge core_clk) begin
     if (!core_reset) begin
       if (step == REPORT)
@@ -968,6 +980,9 @@ module reassembly_unit
       if (step == FINISH && !walk_complete && free_push)
         assert (!walk_stall)
           else $error("reassembly unit: free request of entry %0d pushed before its last link write was taken", job_entry);
+      if (take_source && due_found)
+        assert (due_jobs < 3'd4)
+          else $error("reassembly unit: expiry of entry %0d due behind more than four parser jobs", due_entry);
       if (segment_answer_valid != '0 && handoff_complete)
         assert (!link_valid && 4'(walk_links) + 4'd1 == work.slots)
           else $error("reassembly unit: hand-off of entry %0d before its last link write was taken", job_entry);

@@ -141,6 +141,12 @@ module reassembly_unit_smoke_tb;
   int cycles_max [string];
   int engine_busy = 0;
   int expiry_jobs = 0;
+
+  // Timer turn: parser jobs taken while a timer job was due since the last timer job, and
+  // the cycles from its due flag, or the end of the timer job before, to its start.
+  int due_jobs = 0, due_jobs_max = 0;
+  int due_start = -1, due_wait_max = 0;
+  bit due_before = 1'b0;
   bit timer_dropped [32];
 
   task automatic note_job(input string kind, input int cycles);
@@ -160,6 +166,15 @@ module reassembly_unit_smoke_tb;
           job_walked = 0;
           job_complete = 0;
           job_links = 0;
+          if (job_kind == 2) begin
+            due_jobs_max = due_jobs > due_jobs_max ? due_jobs : due_jobs_max;
+            due_jobs = 0;
+            if (due_start >= 0 && cycle - due_start > due_wait_max)
+              due_wait_max = cycle - due_start;
+            due_start = -1;
+          end else if (due_before) begin
+            due_jobs++;
+          end
         end
         job_busy++;
         engine_busy++;
@@ -191,6 +206,11 @@ module reassembly_unit_smoke_tb;
       end
       if (dut.update_open)
         timer_dropped[int'(dut.update_entry)] = 1'b0;
+      if (!dut.due_found)
+        due_start = -1;
+      else if (due_start < 0 && !(int'(dut.step) != 0 && int'(dut.job) == 2))
+        due_start = cycle;
+      due_before = dut.due_found;
     end
 
   // answer latency from the cycle the parser raises valid
@@ -338,7 +358,7 @@ module reassembly_unit_smoke_tb;
   bit c0, c1, c2;
   entry_t e0, e1, e2;
   int datagram = 100;
-  int mark, previous;
+  int mark, previous, opened;
 
   task automatic joining_cases;
     // two fragments in order on one port
@@ -508,6 +528,26 @@ module reassembly_unit_smoke_tb;
     expect_count("second expired segment freed", int'(freed_as(mark + 2, 1)), 1);
   endtask
 
+  task automatic timer_cases;
+    // sixteen entries fall due while four ports send fragments back to back
+    opened = cycle;
+    previous = count_timeout;
+    for (int d = 0; d < 16; d++)
+      fragment(d % 4, 300 + d, 8, 8, 1, 1, 0, 0, a0, c0);
+    while (cycle - opened < (TIMEOUT_TICKS - 1) * TICK_CYCLES - 300)
+      @(negedge core_clk);
+    run_rate(2, 80, 0);
+    repeat (3 * TICK_CYCLES) @(negedge core_clk);
+    expect_count("timeouts against a burst", count_timeout - previous, 16);
+
+    $display("timer jobs: at most %0d parser jobs taken while one was due, longest wait %0d cycles",
+             due_jobs_max, due_wait_max);
+    if (due_jobs_max > 4 || due_wait_max > 215) begin
+      $error("timer job waited beyond four parser jobs or 215 cycles");
+      errors++;
+    end
+  endtask
+
   initial begin
     repeat (5) @(negedge core_clk);
     core_reset = 1'b0;
@@ -519,9 +559,11 @@ module reassembly_unit_smoke_tb;
     free_cases();
 
     stall = 1'b0;
-    run_rate(2, 200);
-    run_rate(3, 100);
-    run_rate(8, 50);
+    run_rate(2, 200, 15);
+    run_rate(3, 100, 15);
+    run_rate(8, 50, 15);
+
+    timer_cases();
 
     // every stored cell freed or handed off once
     repeat (200) @(negedge core_clk);
@@ -543,8 +585,8 @@ module reassembly_unit_smoke_tb;
   end
 
   // Minimum-size fragments (24 bytes of IP payload) spread over the four ports, one every
-  // 15 cycles in all, each port one every 60.
-  task automatic run_rate(input int fragments, input int datagrams);
+  // spacing cycles in all, or back to back on each port when spacing is 0.
+  task automatic run_rate(input int fragments, input int datagrams, input int spacing);
     int start, busy_start, lag [4];
     int total;
     answer_latency_min = 1000;
@@ -563,7 +605,7 @@ module reassembly_unit_smoke_tb;
           bit complete;
           for (int n = port; n < total; n += 4) begin
             int due, late;
-            due = n * 15;
+            due = n * spacing;
             while (cycle - start < due) @(negedge core_clk);
             late = cycle - start - due;
             if (late > lag[port])
