@@ -23,6 +23,12 @@ parser_FLAGS   := --timescale 1ns/1ps
 reassembly_SOURCES := $(PKG) rtl/parser/reassembly_unit.sv tb/unit/reassembly_tb.sv
 reassembly_FLAGS   := --timescale 1ns/1ps -CFLAGS -O0 --build-jobs 3
 
+reassembly_unit_smoke_SOURCES := $(PKG) rtl/parser/reassembly_unit.sv tb/unit/reassembly_unit_smoke_tb.sv
+# Verilator 5.046 splits the bench's initial process across functions and loses the
+# trigger of its wait fork, so that process is kept in one function. Compiled without
+# optimization, that function builds in half the time and the bench still runs in seconds.
+reassembly_unit_smoke_FLAGS   := --timescale 1ns/1ps --output-split-cfuncs 0 -MAKEFLAGS OPT_FAST=-O0
+
 secded_SOURCES := rtl/lookup/hsiao_pkg.sv tb/unit/secded_tb.sv
 
 lookup_SOURCES := $(PKG) rtl/lookup/hsiao_pkg.sv rtl/lookup/error_injector.sv rtl/lookup/session_lookup.sv \
@@ -48,7 +54,7 @@ async_fifo_fixed_SOURCES := $(async_fifo_SOURCES)
 async_fifo_fixed_FLAGS   := --timescale 1ns/1ps -GFIXED_LATENCY=1
 async_fifo_fixed_TOP     := async_fifo
 
-UNITS := framer framer_chain register_bus reorder reorder_map_writes parser reassembly secded lookup mac async_fifo async_fifo_fixed rx_delay register_reset
+UNITS := framer framer_chain register_bus reorder reorder_map_writes parser reassembly reassembly_unit_smoke secded lookup mac async_fifo async_fifo_fixed rx_delay register_reset
 
 .PHONY: all $(UNITS) lookup_unfenced reorder_unarmed reorder_bound_writes reassembly_early_handoff
 all: $(UNITS) lookup_unfenced reorder_unarmed reorder_bound_writes reassembly_early_handoff
