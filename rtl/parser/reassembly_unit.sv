@@ -148,7 +148,12 @@ module reassembly_unit
 
   // checks
   logic              order_bad;
+  logic [SEGMENTS+3:0] order_cause;
   logic              limit_bad;
+
+  // The compares of the order check are registered in CHECK and ORed in COMMIT, so that their
+  // carry chains and the OR of twelve causes do not share a cycle.
+  assign order_bad = |order_cause;
 
   // walk
   logic              walk_complete;
@@ -394,25 +399,23 @@ module reassembly_unit
     end
   end
 
-  // Record after a segment report, its cells in the port's oldest pending segment, which is
-  // found in READ from the memory output. Pending flags are cleared at an opening, so no flag
-  // beyond the entry's slots is set. A bad segment is kept with no cells, so that no walk links
-  // or counts it, and is freed by a request of its own.
+  // Record after a segment report, its cells in the port's oldest pending segment. The port's
+  // pending segments are registered in READ from the memory output and the oldest is picked in
+  // REPORT. Pending flags are cleared at an opening, so no flag beyond the entry's slots is set.
+  // A bad segment is kept with no cells, so that no walk links or counts it, and is freed by a
+  // request of its own.
   entry_record_t       record_read;
   entry_record_t       reported;
   logic [SEGMENTS-1:0] mine;
+  logic [SEGMENTS-1:0] mine_next;
   logic [SEGMENTS-1:0] mine_first;
-  logic [SEGMENTS-1:0] mine_first_next;
-  logic                mine_seen;
 
   assign record_read = records[job_entry];
 
   always_comb begin
-    mine_seen = 1'b0;
     for (int i = 0; i < SEGMENTS; i++) begin
-      mine[i] = record_read.segment[i].pending && record_read.segment[i].port == job_port;
-      mine_first_next[i] = mine[i] && !mine_seen;
-      mine_seen = mine_seen || mine[i];
+      mine_next[i]  = record_read.segment[i].pending && record_read.segment[i].port == job_port;
+      mine_first[i] = mine[i] && (mine & SEGMENTS'((1 << i) - 1)) == '0;
     end
 
     reported = work;
@@ -722,6 +725,8 @@ module reassembly_unit
   // free entries and dropped ones without a pending segment, loaded with the entry flops
   logic [ENTRIES-1:0] free_entries;
   logic [ENTRIES-1:0] idle_entries;
+  logic [ENTRIES-1:0] open_entries;
+  logic               match_open;
   logic [OWN-1:0]     own_free;
   logic [OWN-1:0]     own_idle;
   logic [15:0]        shared_free;
@@ -766,8 +771,11 @@ module reassembly_unit
     // first fragment is unknown, and by the first fragment also with the furthest end stored. It
     // is rearranged so that CHECK compares an entry field with a bound of the request alone. The
     // ends stored before were checked against the same headers or fewer, so no other pair needs it.
+    // A request's entry is open only when it matched, so its state is taken from the match and
+    // not from the 32-way state mux behind the new job_entry.
     if (step == SELECT) begin
       job_hit    <= |match;
+      match_open <= |(match & open_entries);
       job_found  <= |match || candidate_found;
       first_room <= $signed(19'(max_frame_length)) - 19'sd4 - $signed(19'(job_request.header_bytes));
       last_room  <= $signed(19'(max_frame_length)) - 19'sd4 - $signed({2'b00, job_end});
@@ -775,20 +783,22 @@ module reassembly_unit
 
     if (step == READ) begin
       work          <= record_read;
-      mine_first    <= mine_first_next;
+      mine          <= mine_next;
       entry_state   <= state[job_entry];
-      open_hit      <= job_hit && state[job_entry] == OPEN;
-      new_slot      <= job_hit && state[job_entry] == OPEN ? record_read.slots[2:0] : 3'd0;
-      ninth         <= job_hit && state[job_entry] == OPEN && record_read.slots[3];
+      open_hit      <= match_open;
+      new_slot      <= match_open ? record_read.slots[2:0] : 3'd0;
+      ninth         <= match_open && record_read.slots[3];
       entry_pending <= pending_count[job_entry];
       entry_done    <= timer_done[job_entry];
       own_long      <= $signed(19'(job_first ? job_request.header_bytes : 7'd34)) > last_room;
     end
 
     if (step == CHECK) begin
-      order_bad <= job_self_bad || open_hit && (|overlap || job_first && work.have_first || job_last && work.have_last
-                || ninth || work.have_last && job_end > work.total
-                || job_last && {work.max_stop, 3'b000} > job_end);
+      order_cause <= {job_self_bad,
+                      open_hit && (job_first && work.have_first || job_last && work.have_last || ninth),
+                      open_hit && work.have_last && job_end > work.total,
+                      open_hit && job_last && {work.max_stop, 3'b000} > job_end,
+                      open_hit ? overlap : '0};
       limit_bad <= (open_hit && !job_first && work.have_first ? $signed(19'(work.header_bytes)) > last_room
                                                                  : own_long)
                 || open_hit && job_first
@@ -862,11 +872,13 @@ module reassembly_unit
       timer_done   <= '0;
       free_entries <= '1;
       idle_entries <= '0;
+      open_entries <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
         state[e]         <= state_after[e];
         pending_count[e] <= pending_after[e];
         free_entries[e]  <= state_after[e] == FREE;
+        open_entries[e]  <= state_after[e] == OPEN;
         idle_entries[e]  <= state_after[e] == DROPPED && pending_after[e] == 4'd0;
         if (update_open && update_entry == entry_t'(e)) begin
           timer[e]      <= '0;
@@ -999,8 +1011,9 @@ module reassembly_unit
           else $error("reassembly unit: entry %0d read in the cycle of its late write", job_entry);
       if (step == MATCH)
         for (int e = 0; e < ENTRIES; e++)
-          assert (free_entries[e] == (state[e] == FREE) && idle_entries[e] == (state[e] == DROPPED && pending_count[e] == 4'd0))
-            else $error("reassembly unit: registered free and idle flags of entry %0d stale in MATCH", e);
+          assert (free_entries[e] == (state[e] == FREE) && open_entries[e] == (state[e] == OPEN)
+                  && idle_entries[e] == (state[e] == DROPPED && pending_count[e] == 4'd0))
+            else $error("reassembly unit: registered free, open and idle flags of entry %0d stale in MATCH", e);
       for (int a = 0; a < ENTRIES; a++)
         for (int b = a + 1; b < ENTRIES; b++)
           assert (!(state[a] != FREE && state[b] != FREE && key[a] == key[b]))
