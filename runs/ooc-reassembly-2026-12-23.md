@@ -6,29 +6,29 @@ LFE5U-85F-8 in CABGA381 at 120 MHz, the target that the parser and the other
 units close against for the 90 MHz core clock. `flow/ooc_reassembly.sh` runs
 yosys 0.69 `synth_ecp5 -nowidelut` once and nextpnr-ecp5 0.11.1 with
 `--out-of-context --placer static` on seeds 1 to 4 side by side, one core each.
-The final netlist, commit 62c5757, meets 120 MHz on all four seeds with 6.6 %
+The final netlist, commit e00da4c, meets 120 MHz on all four seeds with 11.7 %
 or more to spare. The script exits with an error when a seed misses or its log
-has no core_clk figure, as it did for runs 1 to 6 and 11 below.
+has no core_clk figure, as it did for runs 1 to 6, 11 and 13 to 16 below.
 
 ```
-flow/ooc_reassembly.sh build/ooc 120
-seed 1: Max frequency for clock 'core_clk': 131.63 MHz (PASS at 120.00 MHz)
-seed 2: Max frequency for clock 'core_clk': 128.62 MHz (PASS at 120.00 MHz)
-seed 3: Max frequency for clock 'core_clk': 132.50 MHz (PASS at 120.00 MHz)
-seed 4: Max frequency for clock 'core_clk': 127.98 MHz (PASS at 120.00 MHz)
+flow/ooc_reassembly.sh build/ooc-head 120
+seed 1: Max frequency for clock 'core_clk': 144.20 MHz (PASS at 120.00 MHz)
+seed 2: Max frequency for clock 'core_clk': 135.69 MHz (PASS at 120.00 MHz)
+seed 3: Max frequency for clock 'core_clk': 139.96 MHz (PASS at 120.00 MHz)
+seed 4: Max frequency for clock 'core_clk': 134.07 MHz (PASS at 120.00 MHz)
 ```
 
 ## Resources
 
-| Resource | 62c5757 |
-|---|---|
-| LUT4 | 7,590 |
-| CCU2C | 409 |
-| TRELLIS_DPR16X4 | 362 |
-| Flip-flops | 5,692 |
-| DP16KD (EBR) | 0 |
-| TRELLIS_COMB after packing | 10,914 |
-| TRELLIS_RAMW after packing | 362 |
+| Resource | 62c5757 | 08b0e6c | e00da4c |
+|---|---|---|---|
+| LUT4 | 7,590 | 7,662 | 7,671 |
+| CCU2C | 409 | 418 | 418 |
+| TRELLIS_DPR16X4 | 362 | 362 | 362 |
+| Flip-flops | 5,692 | 5,693 | 5,737 |
+| DP16KD (EBR) | 0 | 0 | 0 |
+| TRELLIS_COMB after packing | 10,914 | 11,008 | 11,017 |
+| TRELLIS_RAMW after packing | 362 | 362 | 362 |
 
 The distributed RAM holds the entry records (eight segments an entry with their
 order, lengths and cells, 32 rows), the tag request fields of the first
@@ -106,8 +106,58 @@ ports, and an assertion checks that no flag beyond the slots is set.
 | 10 | 0a70cf1 | new slot and pending segment found in READ | header mux and add of the length check | 130.80, 132.96, 122.10, 121.82 |
 | 11 | 010ade0 | length check against a bound from SELECT | pending segment search behind the memory read | 124.52, 114.19, 122.90, 121.82 |
 | 12 | 62c5757 | pending flags cleared at an opening | overlap compares into `order_bad`, state mux into `new_slot` | 131.63, 128.62, 132.50, 127.98 |
+| 13 | 08b0e6c | length check at every request, as merged | overlap compares into `order_bad`, state mux into `new_slot`, pending segment search into `mine_first` | 118.33, 126.53, 119.32, 118.37 |
+| 14 | cbbc70f | free paths, entry freeing and timer turn as specified | pending segment search into `mine_first`, overlap compares into `order_bad` | 124.42, 123.70, 114.64, 118.25 |
+| 15 | uncommitted | open hit from the match, oldest pending segment picked in REPORT | overlap compares into `order_bad`, walk into the link enables | 128.53, 122.97, 127.84, 119.67 |
+| 16 | uncommitted | order causes ORed in COMMIT | the serial search of the oldest pending segment into the record's enables | 122.22, 121.08, 119.33, 132.00 |
+| 17 | e00da4c | pending segments registered in READ, two-level first-set decode in REPORT | nine LUT levels from a pending count flop (seed 4) | 144.20, 135.69, 139.96, 134.07 |
+
+The length check made at every request (8cc12ab, merged in 08b0e6c) left the
+unit below the target on seeds 1, 3 and 4 at 118.33 to 119.32 MHz. It was not
+run out of context before the merge. The fixes that follow it change the free
+of a bad segment, the free of a dropped chain after its last link, the freeing
+of a dropped entry at its last report and the count of the timer's turn. They
+moved the misses to seeds 3 and 4 (run 14) on the same three paths as before:
+the search for the port's oldest pending segment behind the record memory read,
+the state mux behind `job_entry` into `new_slot`, and the overlap compares into
+`order_bad`.
+
+e00da4c takes each of them apart without adding a cycle to any job. The open
+hit of a request is taken in SELECT from the match and a registered open flag
+per entry, because only a matched entry can be open. The order check registers
+its twelve causes in CHECK, and COMMIT ORs them. The port's pending segments are
+registered in READ from the memory output and the oldest is picked in REPORT.
+Run 15 picked it from the registered record with the serial search of the loop,
+which put nine LUT levels in front of the record's enables (run 16). The
+two-level decode, each bit against the OR of the bits below it, meets the target
+with 11.7 % or more to spare.
 
 ## Report lines
+
+Seed 4 of e00da4c, the lowest of the four. The path starts at a pending count
+flop of the entry table and runs through nine LUT levels, 1.84 ns of logic and
+5.62 ns of routing.
+
+```
+clk-to-q  0.40  0.40 Source pending_after_LUT4_Z_72_A_LUT4_B_Z_LUT4_D_Z_TRELLIS_FF_DI.Q
+routing   1.51  1.90 Net pending_after_LUT4_Z_72_A_LUT4_B_Z_LUT4_D_Z_TRELLIS_FF_DI_Q[1] (50,54) -> (54,50)
+setup     0.00  7.46 Source job_hit_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_D_Z_LUT4_D_Z_LUT4_Z_1_D_LUT4_Z_1_C_TRELLIS_FF_Q.DI
+Info: 1.84 ns logic, 5.62 ns routing
+Info: Max frequency for clock 'core_clk': 134.07 MHz (PASS at 120.00 MHz)
+```
+
+Seed 1 of 08b0e6c, the first miss of run 13, ends in `order_bad` from
+`job_stop`, as run 12 did with more slack.
+
+```
+clk-to-q  0.40  0.40 Source job_stop_TRELLIS_FF_Q_1.Q
+setup     0.00  8.45 Source order_bad_TRELLIS_FF_Q.DI
+Info: 2.67 ns logic, 5.78 ns routing
+ERROR: Max frequency for clock 'core_clk': 118.33 MHz (FAIL at 120.00 MHz)
+```
+
+The lines below are those of run 12.
+
 
 Seed 4 of 62c5757, the lowest of the four. The path starts at the end of the
 new fragment in 8-byte units (`job_stop`), runs through the overlap compare
@@ -130,6 +180,9 @@ Seed 1 ends in the same register. Seeds 2 and 3 end at the reset input of
 
 ## Not run
 
-The unit is not placed inside the card, because card_core does not instantiate
-it yet, so no full-size figure exists for it. Hold was not analysed beyond what
-nextpnr reports out of context. The synthesized netlist was not simulated.
+card_core instantiates the unit from 08b0e6c on, but the card with it was not
+placed and routed in these runs, so no full-size figure exists for it. Hold was
+not analysed beyond what nextpnr reports out of context. The synthesized netlist
+was not simulated. The fixes of runs 14 to 17 were checked with
+`reassembly_unit_smoke` in Verilator on the RTL only, not with the top-level
+testbench.
