@@ -18,7 +18,8 @@ module reorder_tb;
   localparam int BOUND_OWN_WRITE   = 33;
   localparam int BOUND_OTHER_WRITE = 6;
   localparam int HOST_QUEUE_SPACING = 900; // 10 us between writes of one map entry
-  localparam int WRITE_LEAD        = 12;   // a write presented this long before a push can still hold its queue after it
+  localparam int WRITE_LEAD        = 14;   // a write presented this long before a push can still hold its queue after it
+  localparam int WRITE_STEP0       = 4;    // from a write taken at once to step 0 of its hold
   localparam int STAGED_HOLES      = 1200; // drives the backlog to 83 of the 87 runs of the hole-burst limit
 
   localparam int FATE_RANDOM  = 0;    // marks drawn by the stimulus controls
@@ -2823,13 +2824,13 @@ module reorder_tb;
       model_begin(32 + offset + 2);
       wait_cycles(2);
       // request taken in the next cycle, reserved three cycles later; step 0
-      // of the write comes two cycles after it is presented
-      model_request = cycle;
+      // of the write comes WRITE_STEP0 cycles after it is presented
+      model_request = cycle + 2;
       model_write   = cycle + 2 + offset;
       model_wait(40);
-      if (f_grant[frame_count - 1] - 1 - (write_cycles[model_queue][$] + 2) != -offset)
+      if (f_grant[frame_count - 1] - 1 - (write_cycles[model_queue][$] + WRITE_STEP0) != -offset)
         $display("arm at reservation: reservation %0d cycles after step 0, planned %0d",
-                 f_grant[frame_count - 1] - 1 - (write_cycles[model_queue][$] + 2), -offset);
+                 f_grant[frame_count - 1] - 1 - (write_cycles[model_queue][$] + WRITE_STEP0), -offset);
       model_end("arm at reservation");
       drain("arm at reservation");
     end
@@ -2864,11 +2865,11 @@ module reorder_tb;
       model_pop.delete();
       deliver_end(previous);
       model_request = cycle + delay;
-      model_write   = cycle + 12;
+      model_write   = cycle + 14 - WRITE_STEP0;
       model_wait(60);
-      if (model_pop.size() == 0 || write_cycles[model_queue][$] + 2 - (f_release_at[previous] - 2) != 2)
+      if (model_pop.size() == 0 || write_cycles[model_queue][$] + WRITE_STEP0 - (f_release_at[previous] - 2) != 2)
         fail($sformatf("arm last release: step 0 of the write %0d cycles after the decision that releases E - 1, not 2",
-                       write_cycles[model_queue][$] + 2 - (f_release_at[previous] - 2)));
+                       write_cycles[model_queue][$] + WRITE_STEP0 - (f_release_at[previous] - 2)));
       offset = int'(f_grant[frame_count - 1] - 1 - (f_release_at[previous] - 2));
       covered[offset] = 1'b1;
       seen = {seen, $sformatf(" %0d", offset)};
@@ -2966,14 +2967,15 @@ module reorder_tb;
         @(posedge core_clk);
       model_begin(queue_a);
 
-      // the first read of their index after the expiry
+      // the first read of their index after the expiry, less the two cycles
+      // by which step 0 follows a write later than the 2 the trials were set for
       expiry = f_grant[first] - 1 + 16 * (clamped_timeout() + 1);
-      while (!(cycle >= expiry - 16 && int'(dut.windows.sweep_index) == queue_a / 8))
+      while (!(cycle >= expiry - 18 && int'(dut.windows.sweep_index) == (queue_a / 8 + 30) % 32))
         @(posedge core_clk);
       model_write = cycle + offset;
       while (model_write != NOT_YET)
         @(posedge core_clk);
-      step0 = write_cycles[queue_a][$] + 2;
+      step0 = write_cycles[queue_a][$] + WRITE_STEP0;
       b_pick = NOT_YET;
       while ((f_kind[first] == NOT_YET || f_kind[first + 1] == NOT_YET) && cycle < step0 + 300) begin
         @(posedge core_clk);
