@@ -537,13 +537,19 @@ module reassembly_unit
           end
         end else if (walk_total != '0 && !walk_stall && !free_full) begin
           free_push = 1'b1;
-          free_data = '{count: walk_total, first_cell: walk_first};
+          begin
+            free_data.count      = walk_total;
+            free_data.first_cell = walk_first;
+          end
         end
 
       PUSH:
         if (!free_full) begin
           free_push = 1'b1;
-          free_data = '{count: job_report.count, first_cell: job_report.first_cell};
+          begin
+            free_data.count      = job_report.count;
+            free_data.first_cell = job_report.first_cell;
+          end
         end
 
       default: ;
@@ -750,13 +756,13 @@ module reassembly_unit
         match[e] <= state[e] != FREE && key[e] == job_request.key;
       candidate_found <= own_free != '0 || shared_free != '0 || own_idle != '0 || shared_idle != '0;
       if (own_free != '0)
-        candidate_entry <= {1'b0, job_port, lowest(32'(own_free))[1:0]};
+        candidate_entry <= {1'b0, job_port, 2'(lowest(32'(own_free)))};
       else if (shared_free != '0)
-        candidate_entry <= {1'b1, lowest(32'(shared_free))[3:0]};
+        candidate_entry <= {1'b1, 4'(lowest(32'(shared_free)))};
       else if (own_idle != '0)
-        candidate_entry <= {1'b0, job_port, lowest(32'(own_idle))[1:0]};
+        candidate_entry <= {1'b0, job_port, 2'(lowest(32'(own_idle)))};
       else
-        candidate_entry <= {1'b1, lowest(32'(shared_idle))[3:0]};
+        candidate_entry <= {1'b1, 4'(lowest(32'(shared_idle)))};
 
       job_first    <= job_request.offset == '0;
       job_last     <= !job_request.more;

@@ -173,6 +173,7 @@ module card_core
   logic [3:0]       refused_events;
   logic [3:0][6:0]  reassembly_events;
   logic [3:0]       reassembly_request;
+  logic [6:0]       port_reassembly;
   logic [3:0]       stale_end_events;
   logic [7:0]       window_events;
   logic [7:0]       lookup_events;
@@ -569,9 +570,10 @@ module card_core
     for (int p = 0; p < 4; p++) begin
       count_events[CNT_ACCESS_BASE + p*CNT_ACCESS_STRIDE +: 16] = access_events[p];
       count_events[CNT_ACCESS_BASE + p*CNT_ACCESS_STRIDE + CNT_REFUSED] = refused_events[p] && !reassembly_request[p];
-      count_events[CNT_REASSEMBLY_FRAGMENTS + p] = reassembly_events[p][RE_FRAGMENT];
-      count_events[CNT_REASSEMBLED + p]          = reassembly_events[p][RE_REASSEMBLED];
-      count_events[CNT_REASSEMBLY_DROPS + p]     = reassembly_events[p][RE_DROP];
+      port_reassembly = reassembly_events[p];
+      count_events[CNT_REASSEMBLY_FRAGMENTS + p] = port_reassembly[RE_FRAGMENT];
+      count_events[CNT_REASSEMBLED + p]          = port_reassembly[RE_REASSEMBLED];
+      count_events[CNT_REASSEMBLY_DROPS + p]     = port_reassembly[RE_DROP];
       count_events[CNT_ACCESS_BASE + p*CNT_ACCESS_STRIDE + CNT_STALE_END_REPORTS] = stale_end_events[p];
       count_events[CNT_ACCESS_BASE + p*CNT_ACCESS_STRIDE + CNT_RX_CLOCK_LOSSES] = rx_clock_lost[p];
       count_events[CNT_ACCESS_BASE + p*CNT_ACCESS_STRIDE + CNT_RX_DISCARDS] = discard_event[p];
@@ -585,10 +587,11 @@ module card_core
     // the window's bits 5 to 7 are unused, and the unit raises each of these
     // four on one port at most in a cycle
     for (int p = 0; p < 4; p++) begin
-      count_events[CNT_REASSEMBLY_TIMEOUTS]    |= reassembly_events[p][RE_TIMEOUT];
-      count_events[CNT_REASSEMBLY_ORDER_DROPS] |= reassembly_events[p][RE_ORDER];
-      count_events[CNT_REASSEMBLY_LIMIT_DROPS] |= reassembly_events[p][RE_LIMIT];
-      count_events[CNT_REASSEMBLY_EXPIRED_FRAGMENTS] |= reassembly_events[p][RE_EXPIRED];
+      port_reassembly = reassembly_events[p];
+      count_events[CNT_REASSEMBLY_TIMEOUTS]    |= port_reassembly[RE_TIMEOUT];
+      count_events[CNT_REASSEMBLY_ORDER_DROPS] |= port_reassembly[RE_ORDER];
+      count_events[CNT_REASSEMBLY_LIMIT_DROPS] |= port_reassembly[RE_LIMIT];
+      count_events[CNT_REASSEMBLY_EXPIRED_FRAGMENTS] |= port_reassembly[RE_EXPIRED];
     end
 
     // Pipeline registers without a reset can still show an event in the cycle
