@@ -1292,10 +1292,13 @@ stays woken and every urgent run takes four reads.
        registered in or after that cycle must follow it 900 cycles later. One
        trial must register the newer value in the cycle of the take.
    * - ``burst_limit_no_writes``
-     - 2,000 holes over 240 queues at the ceiling, without map writes. No end
+     - 1,984 holes over 240 queues at the ceiling, without map writes. No end
        report follows a hole, so no mark holds the tagger and the holes are
        tagged four cycles apart, faster than urgent runs of four reads serve
-       them. The case fails below 110 urgent runs ahead of a head.
+       them. Every lost frame keeps its chain until the drain and a tag
+       request leaves 64 cells spare, so the holes take chains of one cell,
+       and 1,984 of them fill the 2,048 cells. The case fails below 110 urgent
+       runs ahead of a head and when a tag request waits for cells.
        ``+limit_holes`` sets the count.
    * - ``lowered_timeout``
      - 480 holes over 240 queues at the ceiling, and ``HOLE_TIMEOUT`` lowered
@@ -1621,7 +1624,9 @@ but not on a wait (below).
 ``staged_urgent_writes`` reaches 60 to 75 urgent runs ahead of a head in
 these runs, against the hole-burst limit of 87 with map writes, and
 ``burst_limit_no_writes`` 121 of the 131 runs of the limit without map writes.
-Its holes stop at 121 runs whatever their count (2,000 to 2,400 were run).
+Its runs ahead stop at 121 for any larger count of holes (2,000 to 2,400 were
+run), because no more than 1,984 one-cell chains fit in the testbench's cells
+and the holes beyond them are tagged only in the drain.
 ``lowered_timeout`` puts up to 144 runs ahead of a head, beyond the limit, but
 the holes that expire at once are young against the ceiling, so its longest
 wait is 2,096 cycles. Under ``+bound_writes`` seed 5 fails
@@ -1631,6 +1636,43 @@ waiting at once and its longest time from write to application is 903 cycles.
 In ``map_write_charge`` writes of idle queues delay no frame, writes of the
 queues ahead delay the studied head by at most 5 cycles and the write of the
 studied queue by at most 19, against charges of 6 and 33.
+
+Release 1.3 gives some chains of the testbench up to three cells more than
+their length needs. With such chains the holes of ``burst_limit_no_writes``
+filled the cells after about 1,320 holes, later requests waited for cells, and
+the case stopped at 71 to 74 runs ahead on the RTL of 96ad61b. The same RTL
+with the testbench of ce9897f, whose chains have one cell, reaches 121 runs
+with a longest wait of 2,535 cycles against 2,563 on seed 1, the figures of
+the RTL of ce9897f, so the scheduler serves the burst as before. The case now
+takes one-cell chains. The table gives the longest wait and its bound in
+cycles and the most urgent runs ahead of a head.
+
+.. list-table:: ``burst_limit_no_writes`` on the RTL of 96ad61b
+   :header-rows: 1
+
+   * - Seed
+     - Chains of up to four cells
+     - One-cell chains
+   * - 1
+     - 2,334 / 2,364, 72 runs
+     - 2,536 / 2,580, 121 runs
+   * - 2
+     - 2,332 / 2,364, 71 runs
+     - 2,536 / 2,580, 121 runs
+   * - 3
+     - 2,328 / 2,359, 72 runs
+     - 2,528 / 2,546, 122 runs
+   * - 4
+     - 2,343 / 2,364, 74 runs
+     - 2,535 / 2,580, 121 runs
+   * - 5
+     - 2,336 / 2,364, 72 runs
+     - 2,534 / 2,576, 121 runs
+
+With one-cell chains ``reorder_tb`` passes 36 of 36 cases on each of seeds 1
+to 5 on that RTL. The ``+bound_writes`` rerun passes 12 of 12 on seeds 1 to 4
+and on seed 5 fails ``staged_urgent_writes`` on its staging condition alone,
+as before.
 
 At ca43d52 ``reset_mid_traffic`` fails on seeds 1 to 5 with ``queue 255 pushed
 as urgent with head 0 not reserved``. The push was made in cycle 257 from the
@@ -1739,9 +1781,10 @@ that followed, and every fault was caught.
 The other new checks were seen to fail on stimulus that missed its scenario
 while the cases were written: ``arm_at_reservation`` on reservations 5 cycles
 off their planned offsets, ``stage_passes_held`` with 6 of its 7 offsets,
-``burst_limit_no_writes`` with 1,200 holes (70 runs) and with an end report
-after every hole (47 runs), and ``lowered_timeout`` with 96 holes expired at
-once. The check of ``sweep_served_entry`` has not been seen to fail, and no
+``burst_limit_no_writes`` with 1,200 holes (70 runs), with an end report
+after every hole (47 runs) and with chains of up to four cells (71 to 74
+runs), its cell check with 2,000 one-cell holes, and ``lowered_timeout`` with
+96 holes expired at once. The check of ``sweep_served_entry`` has not been seen to fail, and no
 fault has been planted against the largest-timeout rule of the wait check.
 
 Resources and timing

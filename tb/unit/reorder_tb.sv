@@ -118,6 +118,8 @@ module reorder_tb;
   // cells
   int          first_free [$];
   int          cells_free;
+  int          cell_waits;
+  bit          plain_chains;
   int          chain_owner [CELLS];
   int          chain_count [CELLS];
 
@@ -250,7 +252,7 @@ module reorder_tb;
     int count;
     first = first_free.pop_front();
     count = cells_of(length);
-    if (length != 0 && first % 4 == 3)
+    if (length != 0 && first % 4 == 3 && !plain_chains)
       count += 1 + first % 3;
     cells_free -= count;
     chain_count[first] = count;
@@ -1017,8 +1019,11 @@ module reorder_tb;
 
   // the next order of a parser becomes its tag request
   task automatic present_order(input int p);
-    if (orders[p].size() != 0 && cells_free >= cells_of(orders[p][0].length) + 64
-        && first_free.size() > 64) begin
+    if (orders[p].size() == 0)
+      return;
+    if (cells_free < cells_of(orders[p][0].length) + 64 || first_free.size() <= 64)
+      cell_waits++;
+    else begin
       current[p] = orders[p].pop_front();
       pending_first[p] = take_chain(current[p].length);
       chain_owner[pending_first[p]] = MAX_FRAMES;
@@ -3593,18 +3598,25 @@ module reorder_tb;
   // The hole-burst limit without map writes: a burst at the ceiling drives the
   // urgent backlog ahead of a head towards the 131 runs at which the bound
   // reaches 2,655 cycles (29.50 us). No map write is made.
-  localparam int LIMIT_HOLES = 2000;
+  // The backlog grows only while holes are tagged at the tagger's limit. Every
+  // lost frame keeps its chain until the drain and a request leaves 64 cells
+  // spare, so the stream takes one-cell chains and stops at 1,984 holes, the
+  // most that the 2,048 cells hold.
+  localparam int LIMIT_HOLES = CELLS - 64;
 
   task automatic test_burst_limit();
     int errors_before;
     int holes;
     int writes_before;
+    int waits_before;
     int queues [$];
     errors_before = errors;
     writes_before = all_write_cycles.size();
     begin_burst();
     hole_timeout = 8'd255;
     remap_percent = 0;
+    plain_chains = 1'b1;
+    waits_before = cell_waits;
     if (!$value$plusargs("limit_holes=%d", holes))
       holes = LIMIT_HOLES;
     for (int q = 0; q < 256; q++)
@@ -3621,10 +3633,14 @@ module reorder_tb;
              holes, case_runs, case_longest, real'(case_longest) / 90.0, case_longest_bound);
     if (all_write_cycles.size() != writes_before)
       fail("burst limit: a map write was made");
+    if (cell_waits != waits_before)
+      fail($sformatf("burst limit: tag requests waited %0d parser cycles for cells, so the holes were not tagged at the tagger's limit",
+                     cell_waits - waits_before));
     if (case_runs < 110)
       fail($sformatf("burst limit: at most %0d urgent runs ahead of a head, short of the limit", case_runs));
     if (case_longest > 2655 && case_runs <= 131)
       fail($sformatf("burst limit: longest wait %0d cycles within the limit of 131 runs", case_longest));
+    plain_chains = 1'b0;
     remap_percent = 3;
     finish_test("burst_limit_no_writes", errors_before);
   endtask
