@@ -332,33 +332,36 @@ def lag_burst_case(directory):
 def shared_exhausted_case(directory):
     """Port 1 receives the last fragments of 21 datagrams of 300 bytes unfragmented back to back. The first 20
     take its own four entries and the 16 shared ones, and the 21st finds no entry and reaches the exception queue
-    whole as class 6. While they are open, ports 2 and 3 still open four datagrams each in their own entries, and
-    a fifth datagram of port 2 finds no entry either. The first fragments then follow on port 0 and on ports 2
-    and 3, and the datagrams with entries complete. The first fragments of the two datagrams without one open
-    entries that time out."""
+    whole as class 6. While they are open, ports 0, 2 and 3 each open four datagrams in their own entries, and a
+    fifth datagram of each finds no entry either, so every port sends one fragment whole. The first fragments
+    then follow, those of port 1's datagrams on port 0 ahead of its own, and the datagrams with entries
+    complete. The first fragments of the four
+    datagrams without one open entries that time out."""
     t = Timeline(46)
     datagrams = [t.datagram(300, [200]) for _ in range(21)]
     for pieces in datagrams:
         t.send(1, pieces[1])
     t.settle(max(t.free) + 100)
-    locals_ = {port: [t.datagram(600, [304]) for _ in range(5 if port == 2 else 4)] for port in (2, 3)}
-    for port in (2, 3):
-        t.free[port] += 300 * (port - 2)
+    ports = (0, 2, 3)
+    locals_ = {port: [t.datagram(600, [304]) for _ in range(5)] for port in ports}
+    for number, port in enumerate(ports):
+        t.free[port] += 1500 * number
         for pieces in locals_[port]:
             t.send(port, pieces[1])
     t.settle(max(t.free) + 100)
-    for port in (2, 3):
-        t.free[port] += 300 * (port - 1)
-        for pieces in locals_[port]:
-            t.send(port, pieces[0])
     for pieces in datagrams:
         t.send(0, pieces[0])
+    for number, port in enumerate(ports):
+        t.free[port] += 300 * (number + 1)
+        for pieces in locals_[port]:
+            t.send(port, pieces[0])
     t.close()
     model = write(directory, "shared_exhausted", shared_exhausted_case.__doc__, t)
-    require(model.counters[card.access_counter(1, card.CNT_FRAGMENTS)] == 1, "port 1 holds more than 20 entries")
-    require(model.counters[card.access_counter(2, card.CNT_FRAGMENTS)] == 1, "port 2 holds more than 4 entries")
-    require(per_port(model, card.CNT_REASSEMBLED) == [20, 0, 4, 4], "the datagrams with entries are not joined")
-    require(counter(model, card.CNT_REASSEMBLY_TIMEOUTS) == 2, "not exactly the two lone fragments time out")
+    for port in range(4):
+        require(model.counters[card.access_counter(port, card.CNT_FRAGMENTS)] == 1,
+                f"port {port} does not send exactly one fragment whole")
+    require(per_port(model, card.CNT_REASSEMBLED) == [24, 0, 4, 4], "the datagrams with entries are not joined")
+    require(counter(model, card.CNT_REASSEMBLY_TIMEOUTS) == 4, "not exactly the four lone fragments time out")
     return model
 
 
