@@ -959,7 +959,10 @@ has reported for open entries. It rises in the cycle in which the answer to
 the report is registered, so the parser never sees the answer before the
 count. It falls by the cells of each segment as the walk of a completion or a
 drop passes that segment, and has fallen by all of them by the cycle in which
-the hand-off is registered.
+the hand-off is registered. A bad report is answered before the walk of its
+drop, so the count of every port falls within the 37 cycles of that job. A
+limit check in that time can only stop a segment early, never let the port
+hold more than its limit.
 
 A dropped entry becomes free when its timer has ended and no segment is
 pending, in whichever job makes the second of these true: the timer job, or

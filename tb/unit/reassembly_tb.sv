@@ -223,6 +223,7 @@ module reassembly_tb;
   int        held_check_port = -1;
   int        held_check_value = 0;
   int        held_watch [4] = '{-1, -1, -1, -1};
+  int        held_deadline [4] = '{-1, -1, -1, -1};
   logic [3:0] reset_probe = '0;
 
   // logs and measurements
@@ -876,6 +877,18 @@ module reassembly_tb;
       end
       held_check_port = -1;
     end
+    // after a bad report the count falls as the drop's walk passes each segment, within the
+    // 37 cycles of the longest bad-report job
+    for (p = 0; p < 4; p++)
+      if (held_deadline[p] >= 0) begin
+        if (int'(held_cells[p]) == model_held[p])
+          held_deadline[p] = -1;
+        else if (cycle >= held_deadline[p]) begin
+          fail($sformatf("held_cells[%0d] %0d 37 cycles after a bad segment answer, expected %0d", p,
+                         held_cells[p], model_held[p]));
+          held_deadline[p] = -1;
+        end
+      end
     for (p = 0; p < 4; p++)
       if (held_watch[p] >= 0 && int'(held_cells[p]) == model_held[p]) begin
         if (case_errors <= 25) $display("  held_cells[%0d] as expected %0d cycles later", p, cycle - held_watch[p]);
@@ -927,8 +940,13 @@ module reassembly_tb;
         if (trace) $display("%0d segment answer p%0d entry %0d count %0d bad %0d limit %0d hand-off %0d held %p", cycle, p,
                             storing[p].entry, store_cells[p].size(), store_bad[p], store_limit[p], handoff_complete, held_cells);
         model_report(p, handoff_complete);
-        held_check_port = p;
-        held_check_value = model_held[p];
+        if (store_bad[p] && !handoff_complete) begin
+          for (int port = 0; port < 4; port++)
+            held_deadline[port] = cycle + 37;
+        end else begin
+          held_check_port = p;
+          held_check_value = model_held[p];
+        end
         if (handoff_complete) begin
           store_state[p] = 5;
           result_at[p] = cycle + dg_result_delay[storing[p].fragment.datagram];
