@@ -303,6 +303,7 @@ REGISTER_ADDRESSES = {
 L2TPV3_CONTROL_BASE = 0x001C
 WORKER_ADDRESS_BASE = 0x0020
 QUEUE_MAP_BASE = 0x0100
+QUEUE_MAP_PENDING = 0x0008
 CONTROL_RESET = 0xFF0
 TAGGER_PAUSE = 0x1
 
@@ -401,6 +402,8 @@ class Registers:
                 addresses[port] = (addresses[port] & 0xFFFF00000000) | value
         elif QUEUE_MAP_BASE <= address < QUEUE_MAP_BASE + QUEUES:
             self.queue_map[address - QUEUE_MAP_BASE] = value & 3
+        elif address == QUEUE_MAP_PENDING:
+            pass
         else:
             raise ValueError(f"register write to 0x{address:04x} is not modelled")
 

@@ -46,6 +46,215 @@ def access_rate(rate, words=WORDS):
     return 1.0 - (1.0 - word) ** words
 
 
+# queue map writes, in core cycles from time zero
+
+CORE_NS = 1000 / 90
+QUEUE_SPACING = 900
+TAKE_SPACING = 25
+PORT_SETTLE = 8
+INITIALISATION = 256
+
+# A write reaches the reorder unit up to 1 us after its time and passes two register stages, and a take can
+# come up to eight cycles after the rule allows it (settling of the expiry, a fence sweep step).
+WRITE_LATE = 92
+TAKE_LATE = 8
+
+# A frame is released no later than 2 us after its end on the wire. A remap fences the queue until the old
+# port has checked and sent what it took before, and a descriptor that waits unchecked at the old port over
+# the remap is discarded as stale, so the model keeps 2 us around a remap clear of the queue's releases.
+RELEASE_LATE = 180
+FENCE_GUARD = 180
+
+
+def core_cycles(byte_times):
+    return byte_times * card.BYTE_NS / CORE_NS
+
+
+class QueueMap:
+    """QUEUE_MAP with pending values. Times are core cycles, and every take comes latency cycles after the
+    rule allows it."""
+
+    def __init__(self, ports=None, latency=0):
+        self.latency = latency
+        self.applications = []
+        self.causes = []
+        self.count_events = []
+        self.writes_seen = 0
+        self.restart(0, ports)
+
+    def restart(self, cycle, ports=None):
+        self.written = list(ports) if ports is not None else [q % card.WORKER_PORTS for q in range(card.QUEUES)]
+        if not hasattr(self, "in_force"):
+            self.in_force = [[] for _ in range(card.QUEUES)]
+        for queue, port in enumerate(self.written):
+            self.in_force[queue].append((cycle, port))
+        self.pending = {}
+        self.first_write = {}
+        self.last_application = {}
+        self.last_take = None
+        self.start = cycle
+        self.order = 0
+
+    def reset(self, cycle):
+        """Core reset whose initialisation starts in the given cycle."""
+        self.advance(cycle - 1)
+        if self.pending:
+            self.count_events.append((cycle, -len(self.pending)))
+        self.restart(cycle)
+        self.start = cycle + INITIALISATION
+
+    def head(self):
+        return min(self.pending, key=lambda queue: self.pending[queue])
+
+    def next_take(self):
+        queue = self.head()
+        due = self.pending[queue][0]
+        earliest = max(due, self.start)
+        if self.last_take is not None:
+            earliest = max(earliest, self.last_take + TAKE_SPACING)
+        return queue, earliest + self.latency
+
+    def advance(self, cycle):
+        """Make every take up to and including the given cycle."""
+        while self.pending:
+            queue, take = self.next_take()
+            if take > cycle:
+                return
+            self.causes.append((self.pending.pop(queue)[1], self.first_write.pop(queue)))
+            port = self.written[queue]
+            self.applications.append((take, queue, port))
+            self.in_force[queue].append((take + PORT_SETTLE, port))
+            self.count_events.append((take, -1))
+            self.last_application[queue] = take
+            self.last_take = take
+
+    def write(self, cycle, queue, port):
+        # A take of the written queue in the same cycle applies the port written before it. Any other value
+        # that could be taken in this cycle meets the write first, which goes ahead on a tie.
+        self.advance(cycle - 1)
+        if self.pending and self.next_take() == (queue, cycle):
+            self.advance(cycle)
+        self.written[queue] = port & 3
+        self.writes_seen += 1
+        if queue in self.pending:
+            return
+        last = self.last_application.get(queue)
+        if last is None or cycle > last + QUEUE_SPACING:
+            key = (cycle, 0, self.order)
+        else:
+            key = (last + QUEUE_SPACING, 1, self.order)
+        self.order += 1
+        self.pending[queue] = key
+        self.first_write[queue] = self.writes_seen - 1
+        self.count_events.append((cycle, 1))
+
+    def read(self, cycle, address):
+        self.advance(cycle)
+        if address == card.QUEUE_MAP_PENDING:
+            return len(self.pending)
+        if card.QUEUE_MAP_BASE <= address < card.QUEUE_MAP_BASE + card.QUEUES:
+            return self.written[address - card.QUEUE_MAP_BASE]
+        raise ValueError(f"read of 0x{address:04x} is not modelled")
+
+    def port(self, queue, cycle):
+        """Worker port in force for the queue in the given cycle."""
+        self.advance(cycle)
+        port = None
+        for settled, value in self.in_force[queue]:
+            if settled > cycle:
+                break
+            port = value
+        return port
+
+    def pending_at(self, cycle):
+        return sum(delta for time, delta in self.count_events if time <= cycle)
+
+
+class MapTimeline:
+    """Queue map writes during traffic with the card's tolerances. The writes run once at their times with
+    takes as early as the rule allows and once late by the most that the card adds. An outcome that differs
+    within these bounds is refused."""
+
+    def __init__(self, ports, writes):
+        writes = sorted(writes)
+        for (first, first_queue, _), (second, second_queue, _) in zip(writes, writes[1:]):
+            if first_queue != second_queue and second - first <= WRITE_LATE:
+                raise card.Uncertain(f"map writes of queues {first_queue} and {second_queue} {second - first} "
+                                     "cycles apart may reach the card in either order")
+        self.writes = writes
+        self.variants = []
+        for shift, latency in ((0, 0), (WRITE_LATE, TAKE_LATE)):
+            queue_map = QueueMap(ports, latency)
+            for cycle, queue, port in writes:
+                queue_map.write(cycle + shift, queue, port)
+            queue_map.advance(float("inf"))
+            self.variants.append(queue_map)
+        early, late = self.variants
+        if [entry[1:] for entry in early.applications] != [entry[1:] for entry in late.applications]:
+            raise card.Uncertain("the map applications differ within the card's tolerance")
+
+        # applications as (earliest, latest, queue, port, port before)
+        self.initial = list(ports)
+        self.applications = []
+        current = list(ports)
+        for (earliest, queue, port), (latest, _, _) in zip(early.applications, late.applications):
+            self.applications.append((earliest, latest, queue, port, current[queue]))
+            current[queue] = port
+        self.check_written_values(early.causes)
+
+    def check_written_values(self, causes):
+        """Every write that may reach the card on either side of a take of its queue must write the value
+        taken, and a later write must certainly follow within 900 cycles, so the next take does not move. A
+        write that made its value due is always ahead of the take."""
+        previous = {}
+        for (earliest, latest, queue, port, _), (kind, first) in zip(self.applications, causes):
+            before = [(position, value) for position, (cycle, written_queue, value) in enumerate(self.writes)
+                      if written_queue == queue and cycle + WRITE_LATE < earliest
+                      and cycle + WRITE_LATE >= previous.get(queue, 0)]
+            previous[queue] = earliest
+            if before and before[-1][1] != port:
+                raise card.Uncertain(f"queue {queue}: the value taken in cycles {earliest} to {latest} may be "
+                                     f"{before[-1][1]} or {port}")
+            for position, (cycle, written_queue, value) in enumerate(self.writes):
+                if written_queue != queue or cycle > latest or cycle + WRITE_LATE < earliest:
+                    continue
+                if kind == 0 and position <= first:
+                    continue
+                if value != port:
+                    raise card.Uncertain(f"queue {queue}: the write of {value} in cycle {cycle} may be taken in "
+                                         f"cycles {earliest} to {latest} or not")
+                later = [time for time, other, _ in self.writes[position + 1:] if other == queue]
+                if not later or later[0] <= latest or later[0] + WRITE_LATE >= earliest + QUEUE_SPACING:
+                    raise card.Uncertain(f"queue {queue}: the write in cycle {cycle} may be taken in cycles "
+                                         f"{earliest} to {latest}, and no later write certainly keeps the next "
+                                         "take in place")
+
+    def port(self, queue, tag_cycle, end_cycle):
+        """Worker port of a frame of the queue tagged and ended in the given cycles."""
+        port = self.initial[queue]
+        for earliest, latest, applied_queue, value, before in self.applications:
+            if applied_queue != queue:
+                continue
+            if value != before and (earliest - RELEASE_LATE - FENCE_GUARD - (end_cycle - tag_cycle)
+                                    <= tag_cycle <= latest + PORT_SETTLE + FENCE_GUARD):
+                raise card.Uncertain(f"queue {queue}: a frame tagged in cycle {tag_cycle:.0f} may be released "
+                                     f"before or after its remap to port {value} in cycles {earliest} to {latest}")
+            if latest + PORT_SETTLE < tag_cycle:
+                port = value
+        return port
+
+    def pending(self, first, last):
+        """QUEUE_MAP_PENDING for a read that samples between the given cycles, or None if it may differ."""
+        values = set()
+        for queue_map in self.variants:
+            events = [time for time, _ in queue_map.count_events]
+            values.add(queue_map.pending_at(first - WRITE_LATE))
+            if any(first - WRITE_LATE < time <= last for time in events):
+                return None
+        return values.pop() if len(values) == 1 else None
+
+
+
 class HostCard(card.Card):
     """The card with host writes applied at chosen points of the tagging order, injection into write data,
     the random injection mode, and the write-back of the lookup unit word by word."""
@@ -56,13 +265,21 @@ class HostCard(card.Card):
         self.sequence = InjectionSequence()
         self.inject_rate = 0
         self.lookups = []
+        self.map_writes = []
+        self.timeline = None
 
     def schedule_writes(self, predicate, writes):
         """Apply writes before tagging the first frame for which predicate(outcome) holds."""
         self.changes.append([predicate, list(writes)])
 
+    def schedule_map_writes(self, writes):
+        """QUEUE_MAP writes during traffic as (core cycle, queue, port), the cycle counted from time zero."""
+        self.map_writes.extend(writes)
+
     def write_registers(self, writes):
         for address, value in writes:
+            if self.timeline is not None and card.QUEUE_MAP_BASE <= address < card.QUEUE_MAP_BASE + card.QUEUES:
+                raise NotImplementedError("a queue map write during traffic takes a cycle time")
             if address == 0x0303:
                 self.inject_rate = value & 0xFFFFFFFF
             elif address == 0x0304:
@@ -77,12 +294,30 @@ class HostCard(card.Card):
     def sequence_seed(self):
         return getattr(self, "seed", 1)
 
+    def run(self, streams):
+        self.timeline = MapTimeline(self.registers.queue_map, self.map_writes)
+        return super().run(streams)
+
     def tag(self, outcome):
         for change in self.changes:
             if change[1] and change[0](outcome):
                 self.write_registers(change[1])
                 change[1] = []
+        if self.timeline.applications:
+            self.map_port(outcome)
         super().tag(outcome)
+
+    def map_port(self, outcome):
+        """Put the port in force for the outcome's queue into the map that Card.tag reads."""
+        registers = self.registers
+        result = outcome.parse
+        if result.encap == card.ENCAP_NONE:
+            queue = registers.exception_queue
+        else:
+            queue = card.queue_hash(result.index, registers.hash_seed)
+        arrival = outcome.arrival
+        end = arrival.start + card.PREAMBLE_BYTES + len(arrival.wire)
+        registers.queue_map[queue] = self.timeline.port(queue, core_cycles(arrival.tag_time), core_cycles(end))
 
     def lookup_active(self):
         control = self.registers.inject_control
