@@ -61,9 +61,11 @@ TAKE_LATE = 8
 
 # A frame is released no later than 2 us after its end on the wire. A remap fences the queue until the old
 # port has checked and sent what it took before, and a descriptor that waits unchecked at the old port over
-# the remap is discarded as stale, so the model keeps 2 us around a remap clear of the queue's releases.
+# the remap is discarded as stale. So the queue's releases keep clear of a remap by the old port's backlog,
+# estimated from the latest releases, and 0.5 us more.
 RELEASE_LATE = 180
-FENCE_GUARD = 180
+FENCE_GUARD = 45
+INTERFRAME_GAP = 12
 
 
 def core_cycles(byte_times):
@@ -229,17 +231,22 @@ class MapTimeline:
                                          f"{earliest} to {latest}, and no later write certainly keeps the next "
                                          "take in place")
 
-    def port(self, queue, tag_cycle, end_cycle):
-        """Worker port of a frame of the queue tagged and ended in the given cycles."""
+    def port(self, queue, tag_cycle, end_cycle, backlog=lambda port, cycle: 0):
+        """Worker port of a frame of the queue tagged and ended in the given cycles. backlog(port, cycle) is
+        the cycle by which the port has sent every frame tagged before the given cycle."""
         port = self.initial[queue]
         for earliest, latest, applied_queue, value, before in self.applications:
             if applied_queue != queue:
                 continue
-            if value != before and (earliest - RELEASE_LATE - FENCE_GUARD - (end_cycle - tag_cycle)
-                                    <= tag_cycle <= latest + PORT_SETTLE + FENCE_GUARD):
-                raise card.Uncertain(f"queue {queue}: a frame tagged in cycle {tag_cycle:.0f} may be released "
-                                     f"before or after its remap to port {value} in cycles {earliest} to {latest}")
-            if latest + PORT_SETTLE < tag_cycle:
+            settled = latest + PORT_SETTLE
+            if value != before:
+                checked = max(backlog(before, tag_cycle), end_cycle + RELEASE_LATE)
+                fence_end = max(settled, backlog(before, settled))
+                if checked + FENCE_GUARD >= earliest and tag_cycle <= fence_end + FENCE_GUARD:
+                    raise card.Uncertain(f"queue {queue}: a frame tagged in cycle {tag_cycle:.0f} may be released "
+                                         f"before or after its remap to port {value} in cycles {earliest} to "
+                                         f"{latest}, or meet its fence")
+            if settled < tag_cycle:
                 port = value
         return port
 
@@ -267,6 +274,7 @@ class HostCard(card.Card):
         self.lookups = []
         self.map_writes = []
         self.timeline = None
+        self.sent = [[] for _ in range(card.WORKER_PORTS)]
 
     def schedule_writes(self, predicate, writes):
         """Apply writes before tagging the first frame for which predicate(outcome) holds."""
@@ -306,6 +314,23 @@ class HostCard(card.Card):
         if self.timeline.applications:
             self.map_port(outcome)
         super().tag(outcome)
+        if outcome.output is not None:
+            self.send(outcome)
+
+    def frame_cycles(self, outcome):
+        arrival = outcome.arrival
+        return core_cycles(arrival.tag_time), core_cycles(arrival.start + card.PREAMBLE_BYTES + len(arrival.wire))
+
+    def send(self, outcome):
+        """Estimate when the worker port has sent the frame, from its latest release."""
+        tag, end = self.frame_cycles(outcome)
+        sent = self.sent[outcome.worker_port]
+        start = max(sent[-1][1] if sent else 0, end + RELEASE_LATE)
+        wire = card.PREAMBLE_BYTES + len(outcome.output) + INTERFRAME_GAP
+        sent.append((tag, start + core_cycles(wire)))
+
+    def backlog(self, port, cycle):
+        return max((finish for tag, finish in self.sent[port] if tag < cycle), default=0)
 
     def map_port(self, outcome):
         """Put the port in force for the outcome's queue into the map that Card.tag reads."""
@@ -315,9 +340,8 @@ class HostCard(card.Card):
             queue = registers.exception_queue
         else:
             queue = card.queue_hash(result.index, registers.hash_seed)
-        arrival = outcome.arrival
-        end = arrival.start + card.PREAMBLE_BYTES + len(arrival.wire)
-        registers.queue_map[queue] = self.timeline.port(queue, core_cycles(arrival.tag_time), core_cycles(end))
+        tag, end = self.frame_cycles(outcome)
+        registers.queue_map[queue] = self.timeline.port(queue, tag, end, self.backlog)
 
     def lookup_active(self):
         control = self.registers.inject_control
