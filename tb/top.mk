@@ -55,6 +55,7 @@ RUNS := \
   scrub:tests/cases/smoke:scrub \
   seed_change:tests/cases/host/seed_change:seed_change:+no_scrub_wait \
   remap:tests/cases/host/remap:remap:+no_scrub_wait \
+  remap_fast:tests/cases/host/remap_fast:remap_fast:+no_scrub_wait \
   context_write:tests/cases/host/context_write:context_write:+no_scrub_wait \
   inject:tests/cases/host/inject:inject \
   inject_rate:tests/cases/host/inject:inject_rate \

@@ -1557,6 +1557,8 @@ module card_tb;
       scenario_seed();
     end else if (scenario == "remap") begin
       scenario_remap();
+    end else if (scenario == "remap_fast") begin
+      scenario_remap_fast();
     end else if (scenario == "context_write") begin
       scenario_context();
     end else if (scenario == "inject" || scenario == "inject_rate") begin

@@ -493,6 +493,144 @@
                         released_total - fenced, fenced));
   endtask
 
+  // queue map written every 2 us during traffic
+
+  localparam logic [15:0] REG_QUEUE_MAP_PENDING = 16'h0008;
+
+  // The model takes a map write as reaching the card within 1 us of its time
+  // and a pending read as sampling within 1 us of its time.
+  localparam real MAP_LATE_NS = 1000.0;
+
+  // takes of the map sequencer, every queue
+  realtime map_take_time[$];
+  int      map_take_queue[$];
+  int      map_take_port[$];
+
+  always @(posedge dut.core.core_clk)
+    if (model_checks && dut.core.windows.windows.map_take === 1'b1) begin
+      map_take_time.push_back($realtime);
+      map_take_queue.push_back(int'(dut.core.windows.windows.map_pending_queue));
+      map_take_port.push_back(int'(dut.core.windows.windows.map_pending_port));
+    end
+
+  // Icarus 13 crashes on queues declared inside a task, so these are static
+  int  apply_port[$];
+  real apply_earliest[$];
+  real apply_latest[$];
+
+  task automatic scenario_remap_fast();
+    int          queue = -1;
+    int          first_port;
+    int          last_port;
+    int          time_value;
+    int          latest_value;
+    int          value;
+    int          writes = 0;
+    int          reads = 0;
+    int          takes = 0;
+    int          reversed = 0;
+    int          last_frame = -1;
+    string       key;
+    realtime     traffic_start;
+    realtime     due;
+    logic [31:0] readback;
+
+    // the card spaces the values of one entry itself, so the host model's
+    // check of 10 us between writes of one entry is off
+    host.map_write_spacing = 0.0;
+    traffic_start = $realtime;
+    load_host_lines();
+    foreach (host_lines[line])
+      if (line_key(host_lines[line]) == "queue") void'($sscanf(host_lines[line], "queue %d %d %d", queue, first_port, last_port));
+      else if (line_key(host_lines[line]) == "apply" &&
+               $sscanf(host_lines[line], "apply %d %d %d", value, time_value, latest_value) == 3) begin
+        apply_port.push_back(value);
+        apply_earliest.push_back(real'(time_value));
+        apply_latest.push_back(real'(latest_value));
+      end
+    if (queue < 0 || apply_port.size() == 0) begin
+      fail("remap_fast scenario without queue and apply lines in host.txt");
+      return;
+    end
+
+    // writes and pending reads at their times
+    foreach (host_lines[line]) begin
+      key = line_key(host_lines[line]);
+      if (key != "write" && key != "pending") continue;
+      if ($sscanf(host_lines[line], "%s %d %d", key, time_value, value) != 3) begin
+        fail($sformatf("host.txt: bad line %s", host_lines[line]));
+        continue;
+      end
+      due = traffic_start + real'(time_value);
+      if (due > $realtime) #(due - $realtime);
+      if (key == "write") begin
+        if (host_fault) #(2.0 * MAP_LATE_NS);
+        write_register(REG_QUEUE_MAP + 16'(queue), 32'(value));
+        if ($realtime - due <= MAP_LATE_NS) pass();
+        else fail($sformatf("map write due at %.3f us ended %.0f ns late", time_value / 1000.0, $realtime - due));
+        check_register(REG_QUEUE_MAP + 16'(queue), 32'(value), "queue map read while the value is pending");
+        writes++;
+      end else begin
+        read_register(REG_QUEUE_MAP_PENDING, readback);
+        if ($realtime - due > MAP_LATE_NS)
+          fail($sformatf("QUEUE_MAP_PENDING read due at %.3f us ended %.0f ns late", time_value / 1000.0,
+                         $realtime - due));
+        else if (readback === 32'(value)) pass();
+        else fail($sformatf("QUEUE_MAP_PENDING reads %0d at %.3f us, expected %0d", readback, time_value / 1000.0,
+                            value));
+        reads++;
+      end
+    end
+    note($sformatf("queue %0d: %0d map writes, %0d pending reads during traffic", queue, writes, reads));
+    wait_done();
+
+    // nothing left pending, and the entry holds the last value
+    check_register(REG_QUEUE_MAP_PENDING, 32'h0, "QUEUE_MAP_PENDING after the writes");
+    check_register(REG_QUEUE_MAP + 16'(queue), 32'(last_port), "queue map after the writes");
+
+    // every take of the queue with its port, in the cycles that the model allows
+    takes = 0;
+    foreach (map_take_queue[take]) begin
+      if (map_take_queue[take] != queue) continue;
+      if (takes >= apply_port.size()) begin
+        fail($sformatf("queue %0d: take %0d at %.3f us beyond the %0d expected", queue, takes,
+                       (map_take_time[take] - traffic_start) / 1000.0, apply_port.size()));
+      end else if (map_take_port[take] != apply_port[takes] ||
+                   map_take_time[take] - traffic_start < apply_earliest[takes] - 12.0 ||
+                   map_take_time[take] - traffic_start > apply_latest[takes] + 12.0) begin
+        fail($sformatf("queue %0d: take %0d of port %0d at %.3f us, expected port %0d from %.3f to %.3f us", queue,
+                       takes, map_take_port[take], (map_take_time[take] - traffic_start) / 1000.0, apply_port[takes],
+                       apply_earliest[takes] / 1000.0, apply_latest[takes] / 1000.0));
+      end else begin
+        pass();
+      end
+      note($sformatf("queue %0d: port %0d taken at %.3f us", queue, map_take_port[take],
+                     (map_take_time[take] - traffic_start) / 1000.0));
+      takes++;
+    end
+    if (takes == apply_port.size()) pass();
+    else fail($sformatf("queue %0d: %0d takes, %0d expected", queue, takes, apply_port.size()));
+
+    // in order across ports, and the last frame on the last written port
+    for (int first = 0; first < output_queue.size(); first++) begin
+      if (output_queue[first] != queue) continue;
+      if (last_frame < 0 || output_start[first] > output_start[last_frame]) last_frame = first;
+      for (int second = 0; second < output_queue.size(); second++)
+        if (output_queue[second] == queue && output_start[second] > output_start[first] &&
+            output_sequence[second] <= output_sequence[first]) begin
+          reversed++;
+          if (reversed <= 10)
+            fail($sformatf("queue %0d: sequence %0d started on worker %0d at %.3f us, after sequence %0d on worker %0d at %.3f us",
+                           queue, output_sequence[second], output_port[second], output_start[second] / 1000.0,
+                           output_sequence[first], output_port[first], output_start[first] / 1000.0));
+        end
+    end
+    if (reversed == 0 && last_frame >= 0) pass();
+    if (last_frame >= 0 && output_port[last_frame] == last_port) pass();
+    else fail($sformatf("queue %0d: the last frame did not leave worker %0d", queue, last_port));
+    note($sformatf("queue %0d: %0d takes from worker %0d to %0d", queue, takes, first_port, last_port));
+  endtask
+
   // host context write against lookups of the same index
 
   // Icarus 13 crashes on queues declared inside a task, so these are static

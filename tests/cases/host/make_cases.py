@@ -275,6 +275,146 @@ def remap_case(directory):
                 {"host.txt": lines})
 
 
+# queue map written faster than it is applied
+
+MAP_FIRST_WRITE_NS = 20000
+MAP_WRITE_SPACING_NS = 2000
+MAP_WRITES = 50
+MAP_TRAFFIC_AFTER_NS = 20000
+# PPP protocol field of an untagged PPPoE frame, from the destination address
+PPPOE_HEADER_END = 22
+# the testbench reads QUEUE_MAP_PENDING this long after a write, and the read samples within 1 us
+PENDING_READ_DELAY_NS = 1000
+PENDING_READ_NS = 1000
+
+
+def ns_cycles(ns):
+    return ns / host.CORE_NS
+
+
+def map_write_values(timeline, cycles, first_port):
+    """Port of each write. Every take gets a port of its own, mostly a change and once the port in use. Of the
+    writes of one take, the earlier ones write another port that the later ones replace, and every write that
+    may land on either side of a take writes the port taken."""
+    bands = [(earliest, latest) for earliest, latest, *_ in timeline.applications]
+    targets = []
+    port = first_port
+    for number in range(len(bands)):
+        port = port if number == 3 else (port + 1) % card.WORKER_PORTS
+        targets.append(port)
+    values = []
+    for cycle in cycles:
+        owner = next(number for number, (_, latest) in enumerate(bands) if cycle <= latest)
+        earliest = bands[owner][0]
+        later = [other for other in cycles if cycle < other and other + host.WRITE_LATE < earliest]
+        certain = cycle + host.WRITE_LATE < earliest
+        if owner > 0 and certain and later:
+            values.append((targets[owner] + 2) % card.WORKER_PORTS)
+        else:
+            values.append(targets[owner])
+    return values
+
+
+def remap_fast_case(directory):
+    """Light traffic of few sessions on access ports 1 to 3 and the frames of one more session on access port 0,
+    whose queue the host writes every 2 us."""
+    kinds = dict(pppoe=20, l2tp=20)
+    profile = generate.Profile("Few sessions at light load.", kinds, sizes="small", idle=(300, 600), sessions=12,
+                               any_port_share=0.0)
+    generator = generate.Generator(profile, 31)
+    generator.generate()
+    used = {o.queue for o in generator.model.tagged}
+    while True:
+        index = generator.new_index()
+        queue = card.queue_hash(index, 0)
+        if queue not in used:
+            break
+    session = generator.random_session(index, card.ENCAP_PPPOE, 0)
+    table = card.ContextTable.from_image(generator.initial_image)
+    table.write(index, session.context())
+    image = table.image()
+    initial = card.Registers().queue_map
+
+    # the takes depend on the first write alone while writes keep the queue pending
+    write_ns = [MAP_FIRST_WRITE_NS + MAP_WRITE_SPACING_NS * number for number in range(MAP_WRITES)]
+    while True:
+        cycles = [ns_cycles(ns) for ns in write_ns]
+        probe = host.MapTimeline(initial, [(cycle, queue, 0) for cycle in cycles])
+        last = cycles[-1]
+        if not any(last <= latest and last + host.WRITE_LATE >= earliest
+                   for earliest, latest, *_ in probe.applications):
+            break
+        write_ns.pop()
+    ports = map_write_values(probe, cycles, initial[queue])
+    writes = [(cycle, queue, port) for cycle, port in zip(cycles, ports)]
+    timeline = host.MapTimeline(initial, writes)
+
+    # The frames of the queue go on port 0, each moved past every remap that it could meet, against the
+    # worker ports' backlog of the other traffic and of the frames placed before it.
+    streams = copy_streams(generator.streams)
+    streams[0] = []
+    other = new_model(image, profile.writes)
+    other.schedule_map_writes(writes)
+    other.run(copy_streams(streams))
+    sent = other.sent
+
+    def backlog(port, cycle):
+        return max((finish for tag, finish in sent[port] if tag < cycle), default=0)
+
+    rng = generator.rng
+    stream = []
+    end = 0
+    limit = (write_ns[-1] + MAP_TRAFFIC_AFTER_NS) / card.BYTE_NS
+    while end < limit:
+        wire = generator.pppoe(session, rng.randrange(64, 129), protocol=card.frames.PPP_IPV4, vlans=[])
+        start = end + rng.randrange(100, 200)
+        while True:
+            tag = host.core_cycles(start + card.PREAMBLE_BYTES + PPPOE_HEADER_END)
+            finish = host.core_cycles(start + card.PREAMBLE_BYTES + len(wire))
+            try:
+                port = timeline.port(queue, tag, finish, backlog)
+                break
+            except card.Uncertain:
+                start += 25
+        stream.append(Arrival(0, len(stream), wire, idle=start - end, label="pppoe"))
+        end = start + card.PREAMBLE_BYTES + len(wire)
+        # the output frame is as long as the input, and the frames tagged after it wait for it
+        length = host.core_cycles(card.PREAMBLE_BYTES + len(wire) + host.INTERFRAME_GAP)
+        sent[port] = [(other, done + length if other > tag else done) for other, done in sent[port]]
+        sent[port].append((tag, max(backlog(port, tag), finish + host.RELEASE_LATE) + length))
+        sent[port].sort()
+    streams[0] = stream
+
+    model = new_model(image, profile.writes)
+    model.schedule_map_writes(writes)
+    model.run(streams)
+    check_guard(model)
+    own = [o for o in model.tagged if o.queue == queue]
+    if len(own) != len(stream) or any(o.output is None for o in own):
+        raise RuntimeError(f"queue {queue} is not the session's alone, or a frame of it gives no output")
+    if own[-1].worker_port != ports[-1]:
+        raise RuntimeError(f"queue {queue} ends on port {own[-1].worker_port}, last written {ports[-1]}")
+    remaps = sum(1 for application in timeline.applications if application[3] != application[4])
+
+    lines = [f"queue {queue} {initial[queue]} {ports[-1]}"]
+    events = [(ns, f"write {ns} {port}") for ns, port in zip(write_ns, ports)]
+    for ns in write_ns:
+        read = ns + PENDING_READ_DELAY_NS
+        count = timeline.pending(ns_cycles(read), ns_cycles(read + PENDING_READ_NS))
+        if count is not None:
+            events.append((read, f"pending {read} {count}"))
+    lines += [line for _, line in sorted(events)]
+    for earliest, latest, _, port, _ in timeline.applications:
+        lines.append(f"apply {port} {math.floor(earliest * host.CORE_NS)} {math.ceil(latest * host.CORE_NS)}")
+    held = len(writes) - len(timeline.applications)
+    write_files(directory, f"Light traffic of twelve sessions, and one PPPoE session on access port 0 alone on queue "
+                f"{queue}, whose map entry the host writes every 2 us during traffic, {len(writes)} writes of which "
+                f"{held} are replaced while pending. The {len(timeline.applications)} values taken, 10 us apart, move "
+                f"the queue {remaps} times, and its frames are placed clear of each move.", "remap_fast",
+                streams, image, profile.writes, model.expected(), model.deterministic_counters(),
+                {"host.txt": lines})
+
+
 # error injector
 
 INJECT_FRAMES = 256
@@ -383,6 +523,7 @@ CASES = {
     "seed_change": seed_change_case,
     "context_write": context_case,
     "remap": remap_case,
+    "remap_fast": remap_fast_case,
     "inject": inject_case,
 }
 
