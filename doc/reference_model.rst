@@ -28,7 +28,7 @@ unit tests need pytest.
    * - ``model.traffic``
      - ``TrafficCard``, the card with frames that a case names as cut by a full receive FIFO, expired by the hole timer, refused, given a late verdict or left without a verdict, and datagrams refused or fragments without a free cell, ``frame_types``, the frame types that a case contains, and the generators of datagrams from several LACs
    * - ``model.host``
-     - The card with register writes before a chosen frame of the tagging order, the random injection mode, injection into write data and the lookup write-back word by word, and the output frame of a frame on another worker port
+     - The card with register writes before a chosen frame of the tagging order, queue map writes at core cycle times with their pending values, the random injection mode, injection into write data and the lookup write-back word by word, and the output frame of a frame on another worker port
 
 Model
 -----
@@ -138,6 +138,49 @@ keeps its descriptor backlog below 192 cells, 65 % of the default
 ``PORT_SHARE`` of 294, so that no frame is tail-dropped. No frame of 1,600 bytes or
 less waits long enough for the hole timer. A case whose schedule breaks one of
 these limits is not written.
+
+Queue map writes
+----------------
+
+Writes of ``QUEUE_MAP`` before traffic take effect at once. During traffic
+``model.host`` takes them with a time in core cycles from time zero and follows
+the pending values of the interface specification (Queue map). A read of an
+entry returns the value last written, and ``QUEUE_MAP_PENDING`` counts the
+queues with a pending value. A write to a queue that has a pending value
+replaces the value and keeps its due time. Otherwise the value falls due at the
+later of the write and 900 cycles after the queue's last application. Values
+are taken in the order in which they fell due, a value due through its write
+ahead of one due through an expiry in the same cycle, and at least 25 cycles
+apart. The port applied is the one last written before the take, and it is in
+force from eight cycles after the take. A write in the cycle of its own queue's
+take becomes a new pending value, due 900 cycles later. A core reset clears
+every pending value, and takes wait for the end of the 256 cycles of
+initialisation. ``QUEUE_MAP_PENDING`` is read-only, and a write to it changes
+nothing.
+
+A frame takes the port in force at its tagging. Frames are placed in byte times
+and writes in cycles, so the model converts with 8 ns a byte time and 11.11 ns a
+cycle. The card's timing moves the takes, so the model runs the writes twice:
+at their times with every take as early as the rule allows, and 92 cycles later
+(1 us for the host's transfer and two register stages) with every take eight
+cycles late. Both runs must take the same values in the same order, which gives
+each take an earliest and a latest cycle. The model then refuses a case, with
+an error, where
+
+* two writes of different queues are 92 cycles apart or less,
+* a write that may reach the card on either side of a take of its queue writes
+  another port than the one taken, or no later write certainly keeps the next
+  take of that queue in place, or
+* a frame of a queue that a take moves to another port may be released before
+  or after the move or meet its fence.
+
+For the last rule a frame is released no later than 2 us after its end on the
+wire, and each worker port sends its frames in that order from their latest
+release. A frame is certainly on the old port when the old port has checked it
+0.5 us before the earliest take, and certainly on the new port when it is
+tagged 0.5 us after the later of the port change and the time by which the old
+port has sent every frame tagged before the change. A take of the port in use holds the queue
+and changes no output, so it leaves no margin.
 
 Interpretations
 ---------------
@@ -293,6 +336,9 @@ which takes about half a minute and about 130 MB. The unit tests run with
 one (registers, the order of the parser's tests, cookie and key layout, first
 and later fragments, the protocol in the reassembly key, counters, writes during
 traffic) and checks the committed L2TPv3 cases.
+``tests/unit/test_model_map_writes.py`` takes the rules of the queue map
+writes one by one, the write pattern of the design review that overflowed the
+earlier FIFO of writes, and each refusal of a frame or write near a take.
 ``tests/unit/test_model_reassembly.py`` takes the rules of the reassembly unit
 one by one (order, ports, entries, drops, timer, cells and limit, datagrams that
 are not session data, refusal and no cell) and regenerates and replays the cases
@@ -485,7 +531,8 @@ Limits
 
 The model predicts no timing. It does not model refusal by a full window, hole
 timeouts, tail drops, the receive FIFO, PAUSE, clock loss, resets, queue remaps
-during traffic, register writes during traffic other than the L2TPv3 settings,
+during traffic other than those of ``model.host`` above, fence and stale epoch
+discards, register writes during traffic other than the L2TPv3 settings,
 host context writes during traffic, a frame cut for lack of a cell, or the
 frame count and last-seen time left in the SRAM after a run. ``model.card`` leaves out the random injection mode and
 injection into write data, which ``model.host`` adds.

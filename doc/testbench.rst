@@ -24,7 +24,7 @@ Structure
    * - ``tb/top/card_tb.sv``
      - Pins, board pull-ups, oscillator, board reset, case reader, host procedures, output checker, scenarios, watchdog
    * - ``tb/top/scenarios_host.svh``
-     - Scenarios of the host functions (MDIO, scrub, hash seed, remap, context port, error injector), included by ``card_tb``
+     - Scenarios of the host functions (MDIO, scrub, hash seed, remap, map writes during traffic, context port, error injector), included by ``card_tb``
    * - ``tb/models/rgmii_phy.sv``
      - RGMII PHY, one per port, receive and transmit side
    * - ``tb/models/sram_model.sv``
@@ -466,6 +466,9 @@ needs.
    * - ``remap``
      - ``remap``
      - 30 us into traffic the held worker port receives a PAUSE of 100 quanta (51.2 us). 28 us later, when its transmit FIFO is full and further descriptors wait in its queue, the first queue is remapped to the next port, 8 us after that the second queue to the port after it, and 60 us later the first queue returns to the held port. Frames of the two queues may be missing, and per port and queue the rest must come out in order. In order of their start on the wire, the sequence numbers of each queue must rise, and at least one frame of a remapped queue must leave the held port while its queue is mapped away. The frames missing from both queues must equal the stale epoch and fence discards of all worker ports, each port's ``TX_FRAMES`` must equal the frames it sent, and counter 112 must equal the released frames of the model less the fence discards.
+   * - ``remap_fast``
+     - ``remap_fast``
+     - The host writes ``QUEUE_MAP`` of the case's queue at the times of ``host.txt``, every 2 us from 20 us into traffic, and reads each value back at once. Every write must end within 1 us of its time, and every read-back must return the value just written, whether the card has applied it or not. ``QUEUE_MAP_PENDING`` is read 1 us after the writes where the model gives a certain count, and must read that count, the read ending within 1 us of its time. After traffic ``QUEUE_MAP_PENDING`` must read zero and the entry its last written value. Every take of the queue by the map sequencer (``map_take`` of ``reorder_windows``) must carry the model's port and fall within its cycles, 12 ns either side, and there must be as many takes as the model gives. Every frame is listed for the port that the model gives it and must come out exactly. In order of the start on the wire the queue's sequence numbers must rise, its last frame must leave the last written port, and the stale epoch and fence discard counters must read zero. The host model's check of 10 us between writes of one entry is off in this run.
    * - ``context_write``
      - ``context_write``
      - 40 us into traffic a host read of the session's context must return the old context (frame count aside), and 40 us later the host writes the new one and reads it back at once. Afterwards the first client's frames must have passed exactly below one sequence number and the second client's exactly from it on, counters 72, 99, 112, 113 and 115 must agree with that cut, and a host read must return the new context with its frame count advanced by the lookups from the cut on. Its code word in the SRAM must be clean.
@@ -930,7 +933,7 @@ earlier clear, with the scrub after it as before. A run with
 ``+power_up_clear`` starts from the configuration, and the clear takes the
 2.9 ms that the scrub takes.
 
-The runs ``mdio``, ``seed_change``, ``remap``, ``remap_wrap`` and
+The runs ``mdio``, ``seed_change``, ``remap``, ``remap_fast``, ``remap_wrap`` and
 ``context_write`` pass ``+no_scrub_wait``, so their traffic starts once the windows have finished
 their initialisation and runs while the scrub reads the contexts, and
 ``SCRUB_STATUS`` is not checked before traffic. Their cases hold no context
@@ -942,7 +945,7 @@ otherwise correct the errors that the write injection leaves in the SRAM.
 checks can be seen to fail. The MDIO read data window moves to 100 ns to 300 ns,
 the scrub expects the next context index in ``SCRUB_STATUS``, the seed
 scenario writes the seed with bit 0 inverted, the remap scenario expects one
-more discard, the epoch wrap scenario one more epoch broadcast and one more
+more discard, the fast remap scenario sends every map write 2 us late, the epoch wrap scenario one more epoch broadcast and one more
 discard, the context scenario writes the old context again, and the
 injector scenarios leave the seed of the random read step unwritten.
 
@@ -1016,6 +1019,8 @@ Each case has a ``host.txt`` that the scenario reads.
      - 160 PPPoE frames of one session on access port 0, from two clients in turn, and the ``smoke`` mix at 24 frames per port on the other ports, none of them on the session's queue. The session's list holds the frames of the first client as modelled with the old context and those of the second client as modelled with the new context, whose key is the second client's and whose frame count is 0x4000. ``host.txt`` gives the index, queue and port, both contexts, each frame's sequence number and client, and for counters 72, 99, 112, 113 and 115 the value without the session's frames.
    * - ``remap``
      - Twelve sessions, 60 frames per port with idle gaps of 40 to 150 byte times. Two queues of one worker port carry 30 frames each. Both are listed for the old port and again, with the new port's addresses, for the port each is moved to. The counters of ``TX_FRAMES``, stale epoch and fence discards and counter 112 are left out of ``counters.txt``.
+   * - ``remap_fast``
+     - Twelve sessions on access ports 1 to 3, 40 frames per port with idle gaps of 300 to 600 byte times, and the PPPoE frames of one more session on access port 0, alone on its queue. ``host.txt`` gives the queue with its first and last port, 50 writes of its map entry 2 us apart from 20 us, the ``QUEUE_MAP_PENDING`` reads with their counts, and the 11 takes with their ports and earliest and latest times. Of the writes between two takes the earlier ones write a port that the later ones replace, and the takes move the queue ten times and once write the port in use. The model places each frame of the queue clear of every move, as ``model.host`` requires.
    * - ``inject``
      - 350 PPPoE frames of eight sessions on access port 0 alone, so that the tagging order is the wire order, in eleven steps: no injection, one-shots of bit 77 and of bits 5 and 100 into read data, one-shots of bit 10 and of bits 40 and 80 into write data (the session is looked up again behind them), bit 130 continuously into read data, bit 140 continuously into write data, 256 frames at ``INJECT_RATE`` 0x00E38E39 into read data, 64 frames at that rate into write data, a random one-shot at the highest rate, and off. ``host.txt`` gives each step's writes, counters and interrupt, and the contexts after the run.
 
