@@ -82,12 +82,11 @@ class QueueMap:
         self.causes = []
         self.count_events = []
         self.writes_seen = 0
+        self.in_force = [[] for _ in range(card.QUEUES)]
         self.restart(0, ports)
 
     def restart(self, cycle, ports=None):
         self.written = list(ports) if ports is not None else [q % card.WORKER_PORTS for q in range(card.QUEUES)]
-        if not hasattr(self, "in_force"):
-            self.in_force = [[] for _ in range(card.QUEUES)]
         for queue, port in enumerate(self.written):
             self.in_force[queue].append((cycle, port))
         self.pending = {}
