@@ -57,8 +57,10 @@ module reassembly_unit
     chain_cells_t cells;
   } segment_record_t;
 
+  typedef segment_record_t [SEGMENTS-1:0] segment_list_t;
+
   typedef struct packed {
-    segment_record_t [SEGMENTS-1:0] segment;
+    segment_list_t                  segment;
     logic [SEGMENTS-1:0][2:0]       order;
     logic [3:0]    slots;
     logic          have_first;
@@ -187,6 +189,7 @@ module reassembly_unit
 
   // engine outputs of this cycle
   logic [3:0][6:0]   job_events;
+  logic [3:0]        job_drop;
   logic [3:0][6:0]   held_add;
   logic [3:0][6:0]   held_subtract;
   logic [3:0][6:0]   held_subtract_held;
@@ -279,7 +282,7 @@ module reassembly_unit
         if (result_valid[p]) begin
           result_pending[p] <= 1'b1;
           result_drop[p]    <= result_refused[p];
-        end else if (result_pending[p] && !(result_drop[p] && job_events[p][RE_DROP])) begin
+        end else if (result_pending[p] && !(result_drop[p] && job_drop[p])) begin
           result_pending[p] <= 1'b0;
         end
       end
@@ -328,6 +331,14 @@ module reassembly_unit
         match_entry = match_entry | entry_t'(e);
   end
 
+  // Icarus selects no field or element of a struct member, nor a bit of a packed element, by
+  // a variable index, so the segments and order of work are read through whole copies.
+  segment_list_t            work_segment;
+  logic [SEGMENTS-1:0][2:0] work_order;
+
+  assign work_segment = work.segment;
+  assign work_order   = work.order;
+
   // entry checks of a request
   logic [SEGMENTS-1:0] overlap;
   logic [SEGMENTS-1:0] slot_below;
@@ -338,9 +349,9 @@ module reassembly_unit
 
   always_comb begin
     for (int i = 0; i < SEGMENTS; i++) begin
-      overlap[i]    = 4'(i) < work.slots && {1'b0, job_request.offset} < work.segment[i].stop
-                   && {1'b0, work.segment[i].start} < job_stop;
-      slot_below[i] = work.segment[i].start < job_request.offset;
+      overlap[i]    = 4'(i) < work.slots && {1'b0, job_request.offset} < work_segment[i].stop
+                   && {1'b0, work_segment[i].start} < job_stop;
+      slot_below[i] = work_segment[i].start < job_request.offset;
     end
   end
 
@@ -354,10 +365,12 @@ module reassembly_unit
   logic [2:0]          insert_slot;
   logic                insert;
   segment_record_t     new_segment;
+  segment_record_t     cleared;
+  segment_list_t       stored_segment;
 
   always_comb begin
     for (int r = 0; r < SEGMENTS; r++)
-      inserted[r] = below[r] ? work.order[r] : r == 0 || below[r-1] ? insert_slot : work.order[r-1];
+      inserted[r] = below[r] ? work_order[r] : r == 0 || below[r-1] ? insert_slot : work_order[r-1];
 
     new_segment.start      = job_request.offset;
     new_segment.stop       = job_stop;
@@ -366,6 +379,13 @@ module reassembly_unit
     new_segment.first_cell = '0;
     new_segment.last_cell  = '0;
     new_segment.cells      = '0;
+
+    // pending flags are cleared at an opening
+    for (int i = 0; i < SEGMENTS; i++) begin
+      cleared           = work_segment[i];
+      cleared.pending   = work_segment[i].pending && open_hit;
+      stored_segment[i] = cleared;
+    end
 
     stored = work;
     if (!open_hit) begin
@@ -378,11 +398,9 @@ module reassembly_unit
       stored.answered   = '0;
       stored.total      = '0;
       stored.max_stop   = '0;
-      for (int i = 0; i < SEGMENTS; i++)
-        stored.segment[i].pending = 1'b0;
     end
     if (!ninth) begin
-      stored.segment[new_slot] = new_segment;
+      stored_segment[new_slot] = new_segment;
       stored.slots      = 4'(new_slot) + 4'd1;
       stored.have_first = stored.have_first || job_first;
       stored.have_last  = stored.have_last || job_last;
@@ -397,6 +415,7 @@ module reassembly_unit
         stored.header_bytes = job_request.header_bytes;
       end
     end
+    stored.segment = stored_segment;
   end
 
   // Record after a segment report, its cells in the port's oldest pending segment. The port's
@@ -409,23 +428,30 @@ module reassembly_unit
   logic [SEGMENTS-1:0] mine;
   logic [SEGMENTS-1:0] mine_next;
   logic [SEGMENTS-1:0] mine_first;
+  segment_list_t       read_segment;
+  segment_record_t     filled;
+  segment_list_t       reported_segment;
 
-  assign record_read = records[job_entry];
+  assign record_read  = records[job_entry];
+  assign read_segment = record_read.segment;
 
   always_comb begin
     for (int i = 0; i < SEGMENTS; i++) begin
-      mine_next[i]  = record_read.segment[i].pending && record_read.segment[i].port == job_port;
+      mine_next[i]  = read_segment[i].pending && read_segment[i].port == job_port;
       mine_first[i] = mine[i] && (mine & SEGMENTS'((1 << i) - 1)) == '0;
     end
 
-    reported = work;
-    for (int i = 0; i < SEGMENTS; i++)
-      if (mine_first[i]) begin
-        reported.segment[i].pending    = 1'b0;
-        reported.segment[i].first_cell = job_report.first_cell;
-        reported.segment[i].last_cell  = job_report.last_cell;
-        reported.segment[i].cells      = job_report.bad ? '0 : job_report.count;
-      end
+    for (int i = 0; i < SEGMENTS; i++) begin
+      filled              = work_segment[i];
+      filled.pending      = 1'b0;
+      filled.first_cell   = job_report.first_cell;
+      filled.last_cell    = job_report.last_cell;
+      filled.cells        = job_report.bad ? '0 : job_report.count;
+      reported_segment[i] = mine_first[i] ? filled : work_segment[i];
+    end
+
+    reported         = work;
+    reported.segment = reported_segment;
   end
 
   // walk step
@@ -441,18 +467,25 @@ module reassembly_unit
   logic            walk_end;
 
   assign walk_slot       = walk_order[0];
-  assign walk_pending    = work.segment[walk_slot].pending;
-  assign walk_port       = work.segment[walk_slot].port;
-  assign walk_first_cell = work.segment[walk_slot].first_cell;
-  assign walk_last_cell  = work.segment[walk_slot].last_cell;
-  assign walk_cells      = work.segment[walk_slot].cells;
+  assign walk_pending    = work_segment[walk_slot].pending;
+  assign walk_port       = work_segment[walk_slot].port;
+  assign walk_first_cell = work_segment[walk_slot].first_cell;
+  assign walk_last_cell  = work_segment[walk_slot].last_cell;
+  assign walk_cells      = work_segment[walk_slot].cells;
   assign walk_use        = !walk_pending && walk_cells != '0;
   assign walk_stall      = link_valid && !link_ready;
   assign walk_end        = 4'(walk_position) + 4'd1 == work.slots;
 
+  // The events of a job go to one port, the opener's for an expiry and the job's own otherwise.
+  // They are set in one vector and placed at the end, because Icarus writes no bit of a packed
+  // element chosen by a variable index.
+  port_t      event_port;
+  logic [6:0] job_event;
+
   // decisions of the engine
   always_comb begin
-    job_events    = '0;
+    event_port    = job_port;
+    job_event     = '0;
     held_add      = '0;
     held_subtract = '0;
     state_write   = 1'b0;
@@ -468,26 +501,26 @@ module reassembly_unit
     case (step)
       COMMIT:
         if (job_hit && entry_state == DROPPED) begin
-          job_events[job_port][RE_FRAGMENT] = 1'b1;
+          job_event[RE_FRAGMENT] = 1'b1;
         end else if (open_hit && (order_bad || limit_bad)) begin
-          job_events[job_port][RE_FRAGMENT] = 1'b1;
-          job_events[job_port][RE_DROP]     = 1'b1;
-          job_events[job_port][order_bad ? RE_ORDER : RE_LIMIT] = 1'b1;
+          job_event[RE_FRAGMENT] = 1'b1;
+          job_event[RE_DROP]     = 1'b1;
+          job_event[order_bad ? RE_ORDER : RE_LIMIT] = 1'b1;
           state_write = 1'b1;
           state_value = DROPPED;
         end else if (open_hit) begin
-          job_events[job_port][RE_FRAGMENT] = 1'b1;
+          job_event[RE_FRAGMENT] = 1'b1;
           pending_up   = 1'b1;
           record_write = 1'b1;
           tag_write    = job_first;
         end else if (job_found) begin
-          job_events[job_port][RE_FRAGMENT] = 1'b1;
+          job_event[RE_FRAGMENT] = 1'b1;
           opening      = 1'b1;
           state_write  = 1'b1;
           record_write = 1'b1;
           if (order_bad || limit_bad) begin
-            job_events[job_port][RE_DROP]  = 1'b1;
-            job_events[job_port][order_bad ? RE_ORDER : RE_LIMIT] = 1'b1;
+            job_event[RE_DROP]  = 1'b1;
+            job_event[order_bad ? RE_ORDER : RE_LIMIT] = 1'b1;
             state_value = DROPPED;
           end else begin
             state_value = OPEN;
@@ -500,14 +533,14 @@ module reassembly_unit
         record_write = 1'b1;
         pending_down = 1'b1;
         if (entry_state == OPEN && job_report.bad) begin
-          job_events[job_port][RE_DROP]  = 1'b1;
-          job_events[job_port][RE_LIMIT] = job_report.limit;
+          job_event[RE_DROP]  = 1'b1;
+          job_event[RE_LIMIT] = job_report.limit;
           state_write = 1'b1;
           state_value = DROPPED;
         end else if (entry_state == OPEN) begin
           held_add[job_port] = 7'(job_report.count);
         end else begin
-          job_events[job_port][RE_EXPIRED] = work.expired;
+          job_event[RE_EXPIRED] = work.expired;
           state_write = entry_done && entry_pending == 4'd1;
           state_value = FREE;
         end
@@ -515,10 +548,14 @@ module reassembly_unit
 
       EXPIRE:
         if (entry_state == OPEN && entry_done) begin
-          job_events[work.opener][RE_DROP]    = 1'b1;
-          job_events[work.opener][RE_TIMEOUT] = 1'b1;
+          event_port            = work.opener;
+          job_event[RE_DROP]    = 1'b1;
+          job_event[RE_TIMEOUT] = 1'b1;
           state_write  = 1'b1;
-          state_value  = entry_pending == 4'd0 ? FREE : DROPPED;
+          if (entry_pending == 4'd0)
+            state_value = FREE;
+          else
+            state_value = DROPPED;
           record_write = 1'b1;
         end else if (entry_state == DROPPED && entry_done && entry_pending == 4'd0) begin
           state_write = 1'b1;
@@ -554,6 +591,9 @@ module reassembly_unit
 
       default: ;
     endcase
+
+    job_events             = '0;
+    job_events[event_port] = job_event;
   end
 
   // engine
@@ -705,7 +745,10 @@ module reassembly_unit
               step                 <= IDLE;
             end
           end else if (!walk_stall && (walk_total == '0 || !free_full)) begin
-            step <= job == JOB_REPORT && job_report.count != '0 ? PUSH : IDLE;
+            if (job == JOB_REPORT && job_report.count != '0)
+              step <= PUSH;
+            else
+              step <= IDLE;
           end
 
         PUSH:
@@ -811,7 +854,7 @@ module reassembly_unit
                    && $signed({2'b00, work.have_last ? work.total : {work.max_stop, 3'b000}}) > first_room;
       work <= stored;
       for (int r = 0; r < SEGMENTS; r++)
-        below[r] <= 4'(r) < work.slots && slot_below[work.order[r]] && open_hit;
+        below[r] <= 4'(r) < work.slots && slot_below[work_order[r]] && open_hit;
       insert      <= !ninth;
       insert_slot <= new_slot;
     end
@@ -863,7 +906,10 @@ module reassembly_unit
 
   always_comb
     for (int e = 0; e < ENTRIES; e++) begin
-      state_after[e]   = update_state_write && update_entry == entry_t'(e) ? update_state : state[e];
+      if (update_state_write && update_entry == entry_t'(e))
+        state_after[e] = update_state;
+      else
+        state_after[e] = state[e];
       pending_after[e] = pending_count[e] + 4'(update_up && update_entry == entry_t'(e))
                        - 4'(update_down && update_entry == entry_t'(e));
     end
@@ -947,6 +993,22 @@ module reassembly_unit
     end
   end
 
+  // datagram results
+  logic [3:0][6:0] result_events;
+
+  for (genvar p = 0; p < 4; p++) begin : port_drop
+    assign job_drop[p] = job_events[p][RE_DROP];
+  end
+
+  always_comb
+    for (int p = 0; p < 4; p++) begin
+      logic [6:0] result;
+      result                 = '0;
+      result[RE_REASSEMBLED] = result_pending[p] && !result_drop[p];
+      result[RE_DROP]        = result_pending[p] && result_drop[p] && !job_drop[p];
+      result_events[p]       = result;
+    end
+
   // Cells held per port. A report's cells are added in the cycle that the segment answer is
   // registered, so the parser never sees the answer before the count. Cells leave a cycle late,
   // which only delays a release.
@@ -959,11 +1021,7 @@ module reassembly_unit
       held_subtract_held <= held_subtract;
       for (int p = 0; p < 4; p++) begin
         held_cells[p] <= held_cells[p] + 8'(held_add[p]) - 8'(held_subtract_held[p]);
-        events[p] <= job_events[p];
-        if (result_pending[p] && !result_drop[p])
-          events[p][RE_REASSEMBLED] <= 1'b1;
-        if (result_pending[p] && result_drop[p] && !job_events[p][RE_DROP])
-          events[p][RE_DROP] <= 1'b1;
+        events[p]     <= job_events[p] | result_events[p];
       end
     end
   end
@@ -987,7 +1045,7 @@ module reassembly_unit
           else $error("reassembly unit: segment report of port %0d for entry %0d without a pending segment", job_port, job_entry);
       if (step == REPORT)
         for (int i = 0; i < SEGMENTS; i++)
-          assert (!(work.segment[i].pending && 4'(i) >= work.slots))
+          assert (!(work_segment[i].pending && 4'(i) >= work.slots))
             else $error("reassembly unit: entry %0d has a pending flag beyond its segments", job_entry);
       if (update_state_write && update_state == FREE)
         assert (pending_after[update_entry] == 4'd0)
@@ -1009,7 +1067,7 @@ module reassembly_unit
              && 9'(held_cells[p]) + 9'(held_add[p]) - 9'(held_subtract_held[p]) < 9'd256)
           else $error("reassembly unit: held cells of port %0d out of range", p);
       for (int p = 0; p < 4; p++)
-        assert (!(result_valid[p] && result_pending[p] && result_drop[p] && job_events[p][RE_DROP]))
+        assert (!(result_valid[p] && result_pending[p] && result_drop[p] && job_drop[p]))
           else $error("reassembly unit: datagram result of port %0d lost", p);
       assert (!(free_push_held && free_count == 7'd64)) else $error("reassembly unit: free queue overflow");
       if (step == READ || step == MATCH)
