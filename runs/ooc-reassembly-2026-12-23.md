@@ -6,8 +6,9 @@ LFE5U-85F-8 in CABGA381 at 120 MHz, the target that the parser and the other
 units close against for the 90 MHz core clock. `flow/ooc_reassembly.sh` runs
 yosys 0.69 `synth_ecp5 -nowidelut` once and nextpnr-ecp5 0.11.1 with
 `--out-of-context --placer static` on seeds 1 to 4 side by side, one core each.
-The final netlist, commit e00da4c, meets 120 MHz on all four seeds with 11.7 %
-or more to spare. The script exits with an error when a seed misses or its log
+Commit e00da4c meets 120 MHz on all four seeds with 11.7 % or more to spare,
+and 3b0e039, the same logic written so that Icarus elaborates it, with 12.8 %
+or more. The script exits with an error when a seed misses or its log
 has no core_clk figure, as it did for runs 1 to 6, 11 and 13 to 16 below.
 
 ```
@@ -20,15 +21,15 @@ seed 4: Max frequency for clock 'core_clk': 134.07 MHz (PASS at 120.00 MHz)
 
 ## Resources
 
-| Resource | 62c5757 | 08b0e6c | e00da4c |
-|---|---|---|---|
-| LUT4 | 7,590 | 7,662 | 7,671 |
-| CCU2C | 409 | 418 | 418 |
-| TRELLIS_DPR16X4 | 362 | 362 | 362 |
-| Flip-flops | 5,692 | 5,693 | 5,737 |
-| DP16KD (EBR) | 0 | 0 | 0 |
-| TRELLIS_COMB after packing | 10,914 | 11,008 | 11,017 |
-| TRELLIS_RAMW after packing | 362 | 362 | 362 |
+| Resource | 62c5757 | 08b0e6c | e00da4c | 3b0e039 |
+|---|---|---|---|---|
+| LUT4 | 7,590 | 7,662 | 7,671 | 7,655 |
+| CCU2C | 409 | 418 | 418 | 418 |
+| TRELLIS_DPR16X4 | 362 | 362 | 362 | 362 |
+| Flip-flops | 5,692 | 5,693 | 5,737 | 5,737 |
+| DP16KD (EBR) | 0 | 0 | 0 | 0 |
+| TRELLIS_COMB after packing | 10,914 | 11,008 | 11,017 | 11,001 |
+| TRELLIS_RAMW after packing | 362 | 362 | 362 | 362 |
 
 The distributed RAM holds the entry records (eight segments an entry with their
 order, lengths and cells, 32 rows), the tag request fields of the first
@@ -111,6 +112,7 @@ ports, and an assertion checks that no flag beyond the slots is set.
 | 15 | uncommitted | open hit from the match, oldest pending segment picked in REPORT | overlap compares into `order_bad`, walk into the link enables | 128.53, 122.97, 127.84, 119.67 |
 | 16 | uncommitted | order causes ORed in COMMIT | the serial search of the oldest pending segment into the record's enables | 122.22, 121.08, 119.33, 132.00 |
 | 17 | e00da4c | pending segments registered in READ, two-level first-set decode in REPORT | nine LUT levels from a pending count flop (seed 4) | 144.20, 135.69, 139.96, 134.07 |
+| 18 | 3b0e039 | record fields and event bits selected through whole copies, for Icarus | the source pick's carry chain into `pick` (seed 2) | 135.83, 135.34, 143.55, 142.33 |
 
 The length check made at every request (8cc12ab, merged in 08b0e6c) left the
 unit below the target on seeds 1, 3 and 4 at 118.33 to 119.32 MHz. It was not
@@ -131,6 +133,47 @@ Run 15 picked it from the registered record with the serial search of the loop,
 which put nine LUT levels in front of the record's enables (run 16). The
 two-level decode, each bit against the OR of the bits below it, meets the target
 with 11.7 % or more to spare.
+
+## Four-state build
+
+Icarus Verilog 13 stopped on the unit with 84 elaboration errors, so the
+four-state run of the card (`make sim-icarus`) could not be built. It selects
+no field or element of a struct member array by a variable index
+(`work.segment[walk_slot].pending`), no bit of a packed element chosen by a
+variable index (`job_events[job_port][RE_DROP]`), and wants a cast where an
+enum is assigned from a `?:` choice. In 3b0e039 the segments and order of the working and read
+records are copied whole into `segment_list_t` variables and indexed there, a
+segment is changed on a copy of its record and written back whole, a job sets
+its events in one vector that is placed at its port at the end (the opener's
+for an expiry), the result events are ORed in, and the enum choices are
+if-else. No line of the unit benches changes. Synthesis gives the same 5,737
+flip-flops and 16 LUT4 fewer. 8b6fcec, the commit before, synthesizes to the
+same counts as e00da4c.
+
+| Check | Before (8b6fcec, seeds of e00da4c) | 3b0e039 |
+|---|---|---|
+| `make sim-icarus` | 84 errors in the unit | 24 passed, 0 failed |
+| `make sim-icarus-fault` | not built | host_irq_n and worker_led reported, 24 passed, 2 failed |
+| `reassembly` unit bench | 26 passed, 2 failed (cell_limit, random) | the same lines, at the same cycles |
+| `reassembly_unit_smoke` | passed | passed, same lines |
+| `reassembly_early_handoff` | in_order fails on the copy, as required | the same |
+| `make lint` | not run | clean |
+| Seeds 1 to 4 at 120 MHz (MHz) | 144.20, 135.69, 139.96, 134.07 | 135.83, 135.34, 143.55, 142.33 |
+
+The lowest seed of 3b0e039, seed 2, ends in the pick of the next source, which
+the rewrite did not touch.
+
+```
+clk-to-q  0.40  0.40 Source segment_ready_TRELLIS_FF_Q_3_DI_LUT4_Z_C_LUT4_D_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_1.Q
+logic     0.35  2.40 Source segment_ready_TRELLIS_FF_Q_3_DI_LUT4_Z_A_LUT4_B_Z_CCU2C_S0_CIN_CCU2C_COUT$CCU2_COMB0.FCO
+setup     0.00  7.39 Source pick_TRELLIS_FF_Q_1.DI
+Info: 2.21 ns logic, 5.18 ns routing
+Info: Max frequency for clock 'core_clk': 135.34 MHz (PASS at 120.00 MHz)
+```
+
+The cell_limit and random cases of the unit bench fail before and after the
+rewrite, because `held_cells` reaches the count that the bench expects in the
+cycle after a segment answer one to three cycles late.
 
 ## Report lines
 
@@ -186,3 +229,10 @@ not analysed beyond what nextpnr reports out of context. The synthesized netlist
 was not simulated. The fixes of runs 14 to 17 were checked with
 `reassembly_unit_smoke` in Verilator on the RTL only, not with the top-level
 testbench.
+
+The rewrite of 3b0e039 was checked by the unit benches, whose lines match those
+of 8b6fcec cycle for cycle, and by the four-state run, which covers the first
+three frames of the smoke case. The Verilator regression of the card was not
+run on it. An equivalence check of the two versions in yosys (`equiv_make` and
+`equiv_induct` on the unit with its memories mapped to flip-flops) was stopped
+unfinished after ten minutes, so the equal function rests on simulation.
