@@ -4,11 +4,13 @@ Outer-Header Parser and Stripper
 Each access port has its own ``parser``, which reads the port's receive FIFO in
 ``core_clk``, classifies every frame, asks the tagger for a steering tag and
 writes the tag and the stored packet into the packet buffer. It takes PPPoE,
-L2TPv2 over UDP and, on a port where it is enabled, L2TPv3 over IP, and it
-reassembles L2TP datagrams of either version that arrive as outer IPv4
-fragments. It implements the rules of the specification, sections Outer-header
-parser, L2TPv3 over IP, Formats, Ordering and ownership and Outer IPv4
-fragments. The unit is split into a receive side and a store side, which are
+L2TPv2 over UDP and, on a port where it is enabled, L2TPv3 over IP. Outer IPv4
+fragments of either version are joined by the reassembly unit that the four
+parsers share: the parser asks the unit about each fragment, stores it as a
+segment, reports the segment and, when the unit hands over a completed datagram,
+tags and reports the datagram as a frame of its own. It implements the rules of
+the specification, sections Outer-header parser, L2TPv3 over IP, Formats,
+Ordering and ownership and Outer IPv4 fragments. The unit is split into a receive side and a store side, which are
 joined by a receive ring and two small record FIFOs, so that the header of one
 frame can be parsed while the previous frame is still being stored.
 
@@ -24,14 +26,17 @@ Structure
    * - Receive side (``parser``)
      - Takes FIFO words, writes every data word of a frame into the receive ring,
        parses the header from a 16-byte window and decides between a tag request
-       and a drop. It pushes a start record when the tag decision is made and a
+       and a drop, or for a tunnel fragment sends the fragment request and waits
+       for the answer. It pushes a start record when the decision is made and a
        finish record when the status word has been taken.
    * - Receive ring
      - 512 words of 32 bits in one block RAM, written by the receive side and read
        by the store side. A frame of 1,600 bytes takes 400 words.
    * - Start records (``parser_fifo``, 4 entries)
      - Tag request fields with the 96-bit key, ring word and byte offset of the
-       stored packet, session flag and the packet length that the header gives.
+       stored packet, session flag and the packet length that the header gives,
+       and for a fragment the answer (segment of an entry, or discard), whether it
+       is a first fragment, its MF flag and its pad.
        The head is read a cycle ahead into a register, and a record pushed into
        the head's place is held beside it. The choice between the two is
        registered once more (``STAGED``), so the store side's decisions start
@@ -43,18 +48,12 @@ Structure
        is visible in the cycle after its push. In both FIFOs the valid and room
        flags are flops of their own, loaded from the next count, so that the
        store side and the receive side do not share the count flops.
-   * - Reassembly table (``reassembly``)
-     - Four entries of key (source and destination address, identification and
-       one bit for the protocol), state, IP payload bytes received, first fragment's
-       header length, timer and count of records in flight, the key compare and
-       the fragment decision.
    * - Store side (``parser_store``)
      - Sends the tag request, waits for the grant, aligns the packet from the ring
        into 64-bit words, takes cells, records links, writes through a four-word
        staging FIFO, sends the end report and frees the chain on a stale answer.
-       It keeps the stored part of each open reassembly (first and last cell,
-       stored length, cell count, the partly filled last word and the tag request
-       fields) and the port's count of reassembly cells.
+       It stores a fragment as a segment, checks the cell limit, sends the segment
+       report and takes the hand-off of a completed datagram.
 
 The receive side can run up to four frames ahead of the store side. A frame is
 described to the store side only after its header has been decided, so the ring
@@ -94,8 +93,8 @@ issued then.
      - the IPv4 protocol byte (ten bytes of IPv4 header)
      - tag, class 5
    * - UDP or L2TPv3 fragment with a non-zero offset
-     - the IPv4 header with its options, and one cycle for the key compare
-     - reassembly, or tag, class 6
+     - the IPv4 header with its options, then the answer of the reassembly unit
+     - segment, discard, or tag, class 6
    * - IPv4 UDP to another port
      - the UDP destination port
      - tag, class 5
@@ -112,11 +111,11 @@ issued then.
      - the 2-byte PPP protocol, after the cookie and sublayer
      - tag, class 0 or 1, or drop
    * - First UDP or L2TPv3 fragment
-     - as unfragmented, and one cycle for the key compare
-     - reassembly, or tag, class 6, or drop
+     - as unfragmented, then the answer of the reassembly unit
+     - segment, discard, or tag, class 6, or drop without a request
    * - First L2TPv3 fragment of session ID 0, outside the prefix, or too short for its header
-     - the session ID, and one cycle for the key compare
-     - tag, class 6
+     - the session ID, then the answer of the reassembly unit
+     - segment kept whole, discard, or tag, class 6
 
 A frame is a malformed drop, without a tag, when it ends before its decision
 point, when PPPoE version and type are not 0x11 or the code is not 0, when the
@@ -167,8 +166,9 @@ cleared register, so a 4-byte cookie lands in key bits 31:0 and no cookie
 leaves bits 63:0 zero. The clear and each shift take effect a cycle after their
 step, from registered copies of the step and its four bytes, so that the 64
 cookie flops hang on flops and not on the step decision. The start record reads
-the cookie at least three cycles after the last cookie step. The start record and the stored fields of an open
-reassembly carry the whole 96-bit key and the encapsulation, so a reassembled
+the cookie at least three cycles after the last cookie step, and the fragment
+request at least two. The start record and the tag fields of the fragment
+request carry the whole 96-bit key and the encapsulation, so a reassembled
 L2TPv3 datagram is tagged as such. A tagged L2TPv3 session frame pulses
 ``L2TP_FRAMES`` with the L2TPv2 session frames.
 
@@ -176,65 +176,80 @@ A fragment of protocol 115 is a tunnel fragment like a UDP one when L2TPv3 is
 enabled at its start, and class 5 otherwise. The protocol enters the
 reassembly key as one bit, so an L2TPv2 and an L2TPv3 datagram with equal
 addresses and identification never match. A first L2TPv3 fragment of session
-ID 0 or outside the prefix is class 6. So is a first fragment inside the prefix
-whose IP payload is shorter than the session ID, cookie, sublayer and 4 bytes.
+ID 0 or outside the prefix is not session data. Neither is a first fragment
+inside the prefix whose IP payload is shorter than the session ID, cookie,
+sublayer and 4 bytes.
 This test is decided with the other two after the session ID, which every
 fragment holds, and not at the PPP frame, because the bytes after a short
 payload are Ethernet padding or, behind IP options, missing altogether. Its
 flag is formed from the registered IP payload length and the sampled settings
 while the IPv4 addresses are read.
 
-Fragment decision
-~~~~~~~~~~~~~~~~~
+Fragment request
+~~~~~~~~~~~~~~~~
 
-The key of source address, destination address and identification is compared
-with the four entries in the cycle before the decision, together with the order
-and length checks against every entry and the choice of an entry for a new first
-fragment, so a UDP fragment stays one extra cycle in ``TAG``. The decision is
-registered. In the next cycle the table is updated, and the start record is built
-from the registered decision and pushed. Every other frame's start record is
-pushed in the cycle after its decision as well, so that neither the abort of the
-decision cycle nor the header length compare reaches the record FIFO. Every action other than a tag counts
-``REASSEMBLY_FRAGMENTS``. A fragment aborted in its decision cycle is still
-decided, and its bad finish record follows, which keeps the abort out of the
-decision path.
+A tunnel fragment that reaches ``TAG`` with a consistent header loads the
+fragment request register in its first cycle there, raises
+``fragment_request_valid`` and stays in ``TAG`` until the answer. Meanwhile the
+receive side goes on taking the fragment's words into the ring, and it stops
+only at the status word, because the frame is closed after its decision. A
+first fragment that is a PFC or malformed drop leaves ``TAG`` for ``DROP``
+before the request, as an unfragmented frame does.
 
-.. list-table::
+.. list-table:: Request fields
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Field
+     - Value
+   * - ``key``
+     - source address, destination address, identification, and 1 for protocol 115
+   * - ``offset``, ``more``, ``payload_length``
+     - fragment offset, MF flag, IP total length less IHL x 4
+   * - ``session``
+     - a first fragment whose PPP header parsed (the encapsulation is set) and whose start offset is below 64
+   * - ``start_offset``
+     - session data: bytes from the IP payload start to the PPP payload (``position`` at ``TAG`` less the IP header end); otherwise the pad, ``(8 - header bytes) mod 8``
+   * - ``header_bytes``
+     - the IP header end, Ethernet, VLAN and IPv4 header with options
+   * - ``tag``
+     - session data: class 0 or 1 by the protocol, encapsulation, protocol code, index and 96-bit key; otherwise zero
+
+The answer arrives on ``fragment_answer_valid`` with the shared
+``fragment_answer``, which the parser takes into a register in every cycle and
+keeps from the cycle after the valid. That cycle acts as the fragment's decision:
+the frame leaves ``TAG``, the stored part of the frame (session flag, start and
+expected length, which the finish record uses) is taken from the answer, and the
+start record is pushed in the next cycle.
+
+.. list-table:: Start records of a fragment
    :header-rows: 1
    :widths: 18 82
 
-   * - Action
-     - When
-   * - ``ACT_OPEN``
-     - A first fragment of class 0 or 1 with no match takes the lowest free entry,
-       or the lowest dropped entry with no record in flight.
-   * - ``ACT_DROP_NEW``
-     - As ``ACT_OPEN``, but the fragment fails the order or length check, so the
-       entry opens dropped.
-   * - ``ACT_APPEND``, ``ACT_LAST``
-     - A match on an open entry with the right offset, MF set or clear.
-   * - ``ACT_DROP``
-     - A match on an open entry with another offset, a payload that is not a
-       multiple of 8 with MF set, or an unfragmented length over
-       ``max_frame_length``.
-   * - ``ACT_DISCARD``
-     - A match on a dropped entry.
-   * - ``ACT_NONE``
-     - No match and no entry opened. The fragment is tagged as class 6.
+   * - Answer
+     - Start record
+   * - Store
+     - A segment of the entry. A later fragment, or a first fragment of session
+       data, starts at the IP header end with its IP payload length. A first
+       fragment that is not session data starts at the frame's first ring word,
+       runs to the IP end and carries the pad, which the store side writes as
+       zero bytes in front of it.
+   * - Whole
+     - A class 6 exception frame, stored whole with every delivered byte.
+   * - Discard
+     - A discard record, whose ring words are given back at its finish record.
 
-An entry is ``FREE``, ``OPEN``, ``DROPPED`` or ``CLOSED``. ``ACT_LAST``, and a
-drop or discard with MF clear, close it. The store side drops an open entry for a
-bad fragment, a missing cell or the cell limit. A closed entry becomes free when
-no record of it is in flight. The timer of an open or dropped entry counts ticks
-of a free-running 8-bit counter and ends it at 36 ticks, but only once no record
-of the entry is in flight, so a fragment that has been taken is stored whole. An
-open entry that ends by its timer asks the store side to free its chain. A
-fragment decided in the very cycle in which its entry expires is taken and then
-discarded by the store side, because the chain is freed first. Its datagram is
-lost either way, and the fragment does not reach the exception queue. The table
-flags such a decision (``expired``), and the parser counts it in bit 6 of
-``reassembly_events``. Holding the expiry for a decision of the same cycle would
-put the decision into the expiry guard, which the timing does not allow.
+A fragment aborted by a flush or a start word after its request still waits for
+the answer. Its start record is pushed after the answer as usual, so the records
+stay in order and a stored segment is reported, and its bad finish record is
+owed until then and pushed together with the start record. The frame counts as
+received, because it was decided. No frame starts from the request until the
+cycle after that push, which also keeps the record FIFOs from filling behind a
+start that checked their room before the push.
+
+Simulation assertions check that no start record is pushed while a request
+waits for its answer, that an answer comes only for a request that has been
+taken, and that no second request is loaded before the answer.
 
 Flush and order errors
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -301,48 +316,80 @@ slot after another take.
      - Waits for ``end_answer_valid``. Accepted, or a chain without cells, ends the
        frame.
    * - ``FREE``
-     - ``free_valid`` with the first cell and ``cell_count(length)`` until
+     - ``free_valid`` with the first cell and the chain's cell count until
        ``free_ready``.
    * - ``DISCARD``
-     - Waits for the finish record of a refused frame, or of a fragment that was
-       discarded, dropped or appended.
+     - Waits for the finish record of a refused frame or of a discarded fragment.
    * - ``TAG_WORD``
      - Writes the tag of a granted datagram into word 0 of its first cell.
    * - ``PREPARE``
-     - One cycle before a fragment is stored, in which its first ring word,
+     - One cycle before a segment is stored, in which its first ring word,
        its word count and the plan of its first word are formed from registers.
+   * - ``SEGMENT``
+     - ``segment_valid`` until ``segment_ready``, after every written word of the
+       segment has been taken by the packet buffer.
+   * - ``HANDOFF``
+     - Waits for the segment answer. Without a hand-off the fragment ends, with
+       one the datagram goes to ``REQUEST``.
 
-A reassembly record goes from ``IDLE`` straight to ``STORE`` without a tag
-request. The fragment is read from the ring from as many bytes before its payload
-as the saved partial word holds, so the alignment stays a fixed selection, and
-the first output word takes those bytes from the saved word instead. It rewrites
-the last, partly filled word of the chain, or takes a new cell at a cell edge,
-and links it from the chain's last cell. A first fragment starts at word 1 of a
-new cell. A first fragment that ends with its PPP protocol writes nothing and
-leaves the chain empty, and the next fragment then takes the first cell and
-starts at its word 1. When the fragment ends the store side saves the chain, or drops the
-reassembly and frees the cells. After the last fragment it sends the tag request
-with the first fragment's fields, writes the tag into word 0 of the first cell
-in ``TAG_WORD`` on the grant, waits until the packet buffer has taken that word
-and sends the end report. A refused datagram's chain is freed. Expiry requests
-of the table are taken in ``IDLE`` before the next record. The store side reads
-them from a copy in its own flops, a cycle after the table raises them, and the
-copy drops a request from the cycle in which it is taken until the table has
-seen the acknowledge. A record of a fragment decided in the expiry cycle
-reaches the store side a cycle after the copy, so the expiry still goes
-first. A take that would pass
-``reassembly_cell_limit`` reassembly cells stops the fragment at once, without the
-cell wait. The count of the port's reassembly cells is compared with the limit
-as it is written into its flop, once for a take and once without, so that the
-take only selects the result and the next take sees a single registered flag.
-The limit itself is sampled into a flop of the store side first.
+A segment record goes from ``IDLE`` through ``PREPARE`` to ``STORE`` without a
+tag request. It starts a new chain, at word 1 of its first cell for a first
+fragment, so that word 0 is left for the tag, and at word 0 for a later one.
+The pad of a first fragment that is not session data is read from the ring as
+the bytes in front of the frame and written as zeros, so the alignment stays a
+fixed selection and the IP payload starts on a word boundary. The last word of
+a fragment with MF set carries the segment end bit (68) and no frame end bit.
+It is always a full word, because the unit answers Store to such a fragment
+only when its payload is a multiple of 8 bytes. The last word of a fragment
+with MF clear carries the frame end bit and its byte count, as the last word of
+a frame does.
+
+When the segment ends, the store side sends the segment report with the entry,
+the first and last cell and the cell count of the chain (first and last cell 0
+without a cell), bad and limit. It is bad when the finish record is bad (MAC
+error, shorter than the IP total length, aborted), when no cell came, when the
+cell limit stopped it, or when it ended before its last word. The cells belong
+to the unit from the report on, so the parser never frees a segment. The store
+side then waits for the segment answer before it takes the next record, so the
+port's ``held_cells`` includes every segment that it has reported.
+
+At every cell that a segment takes the parser checks ``held_cells`` plus the
+segment's cells, the new one included, against ``reassembly_cell_limit``. A take
+that would pass the limit stops the segment at once, without the cell wait, and
+the report has ``limit`` set. Both values are sampled into flops of the store
+side first, and the sum is compared with the limit on its way into the flag's
+flop, once for a take and once without, so that the take only selects the
+result and the next take sees a single registered flag.
+
+A segment answer with ``handoff_complete`` makes the completed datagram a frame
+of this store side. The hand-off is taken into a register in every cycle and
+read in the cycle after the answer. The first cell, stored length, start offset
+and chain cells come from the hand-off. A session datagram requests its tag with
+the hand-off's tag fields, any other datagram requests a class 6 exception tag
+(encapsulation, protocol, index and key zero). On the grant the store side
+writes the tag into word 0 of the first cell in ``TAG_WORD``, waits until the
+packet buffer has taken that word and sends the end report. A refused datagram's
+chain is freed with its chain cells. In the cycle after the grant or the refusal
+the store side pulses ``result_valid``, with ``result_refused`` for a refusal.
+``reassembly_request`` is high from the hand-off until the datagram ends, so the
+card does not count a refused datagram as ``REFUSED``. The parser counts none of
+the reassembly counters, and a datagram counts neither ``L2TP_FRAMES`` nor
+``EXCEPTION_FRAMES`` in the parser.
 
 The end report carries the stored length, which is 8 plus the packet bytes
-actually written. A frame cut by a notice, a bad finish record or a missing cell
-therefore reports the length of the cells it holds, and ``cell_count`` of that
-length is the number of cells in its chain. A frame cut before its first cell
-reports length 0 and first cell 0, and neither the parser nor the window frees
-anything for it.
+actually written, the start offset (0 for every frame that is not a datagram)
+and the cell count of the chain. A frame cut by a notice, a bad finish record or
+a missing cell therefore reports the length of the cells it holds, and its chain
+count is ``cell_count`` of that length. A frame cut before its first cell
+reports length 0, first cell 0 and no cell, and neither the parser nor the
+window frees anything for it. Every free that the parser makes, after a stale
+answer or a refusal, is the first cell and the chain's cell count.
+
+Simulation assertions check that a segment record is taken only after as many
+Store answers, that every segment is reported exactly once before the next
+record is taken, that every hand-off has exactly one datagram result before the
+next record, that no segment cell passes the cell limit, and that a segment
+with MF set ends with a full word.
 
 Ports
 -----
@@ -361,10 +408,10 @@ The ports are those of the ``parser`` instance in ``card_core``.
      - Register values, sampled at each frame start
    * - ``max_frame_length``
      - in
-     - Register value, used at each fragment decision
+     - Not used, the reassembly unit makes the unfragmented length check
    * - ``reassembly_cell_limit``
      - in
-     - Register value, used at each cell take of a reassembly, two cycles after it changes
+     - Register value, used at each cell take of a segment, two cycles after it changes
    * - ``l2tpv3_enable``, ``l2tpv3_cookie_length``, ``l2tpv3_sublayer``
      - in
      - The port's fields of ``L2TPV3_CONTROL``, sampled at each frame start
@@ -400,17 +447,33 @@ The ports are those of the ``parser`` instance in ``card_core``.
      - One-cycle pulse when a chain grows
    * - ``free_request``, ``free_valid``, ``free_ready``
      - out, in
-     - Chain free after a stale answer
+     - Chain free after a stale answer or the refusal of a datagram
+   * - ``fragment_request``, ``fragment_request_valid``, ``fragment_request_ready``
+     - out, in
+     - Fragment request to the reassembly unit, registered, one outstanding
+   * - ``fragment_answer``, ``fragment_answer_valid``
+     - in
+     - Answer, shared payload, read only in the cycle of ``fragment_answer_valid``
+   * - ``segment``, ``segment_valid``, ``segment_ready``
+     - out, in
+     - Segment report, registered, one for every Store answer
+   * - ``handoff``, ``handoff_complete``, ``segment_answer_valid``
+     - in
+     - Segment answer, shared ``handoff`` and ``handoff_complete`` read only in the
+       cycle of ``segment_answer_valid``
+   * - ``result_valid``, ``result_refused``
+     - out
+     - Datagram result, a registered one-cycle pulse once for every hand-off
+   * - ``held_cells``
+     - in
+     - Cells of this port's reported segments in open entries, for the cell limit
    * - ``events``
      - out
      - Counter events, registered one-cycle pulses
-   * - ``reassembly_events``
-     - out
-     - Reassembly counter events, registered one-cycle pulses
    * - ``reassembly_request``
      - out
-     - High while the store side handles a reassembly record, so that the refusal
-       of a datagram is not counted as ``REFUSED``
+     - High while the store side handles a datagram after its hand-off, so that
+       the refusal of a datagram is not counted as ``REFUSED``
 
 The parameters are ``PORT``, the access port number in byte 6 of the tag, and
 ``ALLOC_WAIT``, the cell wait in cycles (32, at least 2).
@@ -430,7 +493,7 @@ are counted by other units.
      - Pulse
    * - 0 ``RX_FRAMES``
      - A frame taken from its start word is closed by its status word, or is
-       aborted after its tag or drop decision
+       aborted after its tag or drop decision or after its fragment request
    * - 1 ``RX_FCS_ERRORS``
      - The status word has ``fcs_error``
    * - 2 ``RX_LENGTH_ERRORS``
@@ -440,15 +503,16 @@ are counted by other units.
    * - 4 ``RX_PHY_ERRORS``
      - The status word has ``phy_error`` or ``alignment_error``
    * - 6 ``PPPOE_FRAMES``, 7 ``L2TP_FRAMES``, 8 ``EXCEPTION_FRAMES``
-     - A grant for a PPPoE, L2TPv2 or L2TPv3, or exception frame
+     - A grant for a PPPoE, L2TPv2 or L2TPv3, or exception frame, not for a
+       reassembled datagram
    * - 9 ``FRAGMENTS``
-     - A grant for a class 6 frame, together with bit 8
+     - A grant for a fragment answered Whole, together with bit 8
    * - 10 ``PFC_DROPS``
      - A PFC drop
    * - 11 ``MALFORMED_DROPS``
      - A malformed drop without a tag
    * - 14 ``NO_CELL_DROPS``
-     - A frame cut for lack of a cell
+     - A frame or a segment cut for lack of a cell
    * - 15 ``RX_DISCARDS``
      - A frame that starts while ``enable`` is low, a frame aborted before its
        decision, or a frame whose start word aborted another
@@ -457,30 +521,9 @@ A frame that is shorter than its length fields is tagged and reported bad but
 has no parser count of its own, because the interface specification counts
 malformed drops only for frames dropped without a tag.
 
-.. list-table:: Bits of ``reassembly_events``
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Bit
-     - Pulse
-   * - 0, counter 104 + p
-     - A fragment taken by an open or dropped reassembly
-   * - 1, counter 108 + p
-     - A grant for a reassembled datagram
-   * - 2, counter 120 + p
-     - A reassembly dropped, for any cause
-   * - 3, 4, 5, counters 117, 118, 119
-     - A drop for the timer, an order error, or the cell or length limit
-   * - 6, counter 124
-     - A fragment taken by an open reassembly in the cycle in which the entry expires
-
-Counters 117 to 119 and 124 are shared by the four parsers, and the statistics
-block counts one event of a counter in a cycle. A parser therefore holds these
-events and pulses them only in its own cycle of four (``PORT``), which the four
-parsers share from reset. The drops are held in a two-bit count each. The
-expired fragments need a single bit, because two fragment decisions of a port
-are at least a frame apart, and a simulation assertion checks that no event
-meets a held one.
+The reassembly counters (104 to 124) are counted by the reassembly unit. A
+fragment answered Store or Discard therefore counts only ``RX_FRAMES`` and its
+status errors in the parser, and ``NO_CELL_DROPS`` when a segment finds no cell.
 
 Rates and resources
 -------------------
@@ -488,87 +531,66 @@ Rates and resources
 At minimum size a port delivers one frame of 15 data words and a status word
 every 60.5 core cycles. Back to back from a full FIFO, with a quarter of the
 packet buffer write port, grants after up to 10 cycles and answers after up to 6,
-the parser takes 41.0 cycles a frame (seed 1) for a mix of PPPoE, L2TPv2 and ARP
-frames of 60 bytes, and 27.5 cycles a frame for the minimum-size L2TPv3 frame
-(8-byte cookie, sublayer, 0xFF 0x03 and 6 bytes of payload), whose 54-byte
-header takes 16 parse steps. At line rate with the same latencies the receive
-FIFO never holds more than one word for either stream. These figures come from
-``parser_tb`` with its L2TPv3 cases (bafc4a0, seed 1) run on the parser of
-0686260, where it passes 11,406 checks and fails none, and are the same on the
-parser of f1ee399 (11,406 passed, 0 failed). On the parsers of 1cfc50b and
-8dc450b, seed 1 gives 41.0 and 27.4 cycles a frame (10,963 cycles for the 400
-L2TPv3 frames), the same backlogs, and 11,406 passed, 0 failed. Records reach the store side two cycles after the decision, one for
-the registered push and one for the staged head, which costs latency but no
-rate, because the receive side runs up to four frames ahead. A tunnel fragment
-spends two more cycles in the receive side (the key compare and the decision),
-and a fragment that is appended one more in the store side (``PREPARE``).
+the parser takes 40.8 cycles a frame (seed 1, 40.1 to 41.0 on seeds 1 to 5) for a
+mix of PPPoE, L2TPv2 and ARP frames of 60 bytes, and 27.4 cycles a frame (27.1
+to 27.7) for the minimum-size L2TPv3 frame (8-byte cookie, sublayer, 0xFF 0x03
+and 6 bytes of payload), whose 54-byte header takes 16 parse steps. At line
+rate with the same latencies the receive FIFO never holds more than one word
+for either stream. Records reach the store side two cycles after the decision,
+one for the registered push and one for the staged head, which costs latency
+but no rate, because the receive side runs up to four frames ahead.
 
-The figures below come from the out-of-context runs of the parser at 0686260
-(``runs/ooc-parser-l2tpv3-2026-12-22.md``), at f1ee399, which adds the
-record FIFO flags, the registered cookie steps and the store side's copy of the
-expiry requests (``runs/pnr-2026-12-22-aa7daeb.md``), and at 8dc450b, which adds
-the ring of word slots and the IDLE load of the fetch registers, and at
-75e7d80, which adds the parser's own copies of the UDP port and the session
-prefix (``runs/ooc-2026-12-22-release-1.2.md``, command ``flow/ooc_parser.sh``). At
-f1ee399 the 120 MHz target was missed on seed 2 (115.67 MHz) and seed 4
-(119.96 MHz), both on the path from the store side's handshake flops through
-the word emission (``emit``) into the enable of a word slot. At 8dc450b and
-75e7d80 it is met on all four seeds. Against release 1.0 the parser grew by 48 LUT4, 10 CCU2C, 24
-TRELLIS_DPR16X4 and 369 flip-flops (222 TRELLIS_COMB after packing), mostly for
-the second head register of the start records, the 96-bit key and the cookie.
+A tunnel fragment adds the round trip to the reassembly unit: the request
+register, the unit's own register and its job, the answer register, and the
+cycle in which the answer leaves ``TAG``. The receive side keeps taking the
+fragment's words meanwhile and waits only at its status word, so the next frame
+of the port starts late only when the answer comes after the fragment's last
+word. The longest answer of the specification (375 cycles) leaves at most 131
+words in the receive FIFO. A segment adds one cycle in the store side
+(``PREPARE``) and the segment report with its answer, during which the store side
+takes no other record.
+
+The figures below come from the out-of-context runs of ``flow/ooc_parser.sh``
+(``synth_ecp5 -nowidelut``, static placer, 120 MHz) at 75e7d80, the parser of
+release 1.2 with its reassembly table, and at 01870b7, the parser of the shared
+reassembly unit. Removing the table saved about 1,000 LUT4 and 120 flip-flops.
+At 01870b7 the worst paths are in the header steps of the receive side (seed 1
+into the header window, seeds 2 and 4 from the fragment flag into
+``fill_next``), and seed 3 runs from the IP header end through the start offset
+of the request (``header_length``) into the request register, 2.46 ns of logic
+and 5.11 ns of routing.
 
 .. list-table:: One parser, ``synth_ecp5 -nowidelut`` and out-of-context placement
    :header-rows: 1
 
    * - Resource
-     - Release 1.0
-     - 0686260
-     - f1ee399
-     - 8dc450b
      - 75e7d80
+     - 01870b7
    * - LUT4
-     - 3,818
-     - 3,866
-     - 3,870
-     - 3,908
      - 3,890
+     - 2,897
    * - CCU2C
-     - 361
      - 371
-     - 367
-     - 367
-     - 371
+     - 267
    * - TRELLIS_DPR16X4
-     - 102
      - 126
-     - 126
-     - 126
-     - 126
+     - 67
    * - Flip-flops
-     - 2,154
-     - 2,523
-     - 2,564
-     - 2,567
      - 2,600
+     - 2,481
    * - DP16KD
      - 1
      - 1
-     - 1
-     - 1
-     - 1
    * - Fmax, placement seeds 1 to 4 at 120 MHz
-     - 124.77, 127.00, 124.16 and 123.96 MHz
-     - 131.11, 119.66, 124.47 and 120.25 MHz
-     - 123.14, 115.67, 124.12 and 119.96 MHz
-     - 121.23, 129.13, 132.52 and 129.35 MHz
      - 129.62, 126.12, 132.63 and 128.21 MHz
+     - 127.02, 130.21, 132.01 and 126.37 MHz
 
 Verification
 ------------
 
 ``tb/unit/parser_tb.sv`` drives one parser with its own frames and models of the
 receive FIFO, the tagger, the lookup notices, the packet buffer (memory, link
-table, free list) and the window answers. It checks every tag request, the
+table, free list), the window answers and the reassembly unit. It checks every tag request, the
 stored tag and packet bytes of every good frame, the frame end bit and byte
 count, the prefix of every bad frame, the end reports, that every chain is freed
 exactly once, the event counts, the line-rate backlog and the back-to-back rate.
@@ -583,7 +605,20 @@ cells, drop notices and both answers. A random stream of 3,000 frames follows,
 then 2,000 minimum-size frames at line rate, 400 back to back, and 200 back-to-back
 L2TP frames with two VLAN tags and odd pad sizes.
 
-The reassembly cases come last. Their packet buffer model lets the parser take,
+The model of the reassembly unit is a stand-in at the parser's slice of the
+unit's ports, written after the unit's rules: 32 entries of which 8 to 11 are
+the port's own and 16 to 31 shared, the overlap, end and length checks, segments
+linked in offset order at completion, drops that free the reported segments as
+one chain and a pending segment at its report, the 36-tick timer from the
+opening, and ``held_cells``. It writes its links and frees into the packet
+buffer model directly, answers after 1 to 6 cycles and puts random values on
+the shared answer and hand-off outside their valid cycles. Outside the fragment
+cases it answers every request Whole, as a unit with no free entry does, so the
+UDP fragments of the random stream stay class 6.
+
+The reassembly cases come last. They were written for the per-port reassembly
+table of release 1.2 and keep its expectations, so they fail against the rules
+of the shared unit (Limits). Their packet buffer model lets the parser take,
 write and link cells outside a granted frame, walks every chain that the parser
 frees on its own and fails a second free of a cell, and builds the chain of a
 datagram from its first cell through the links before the bytes are compared.
@@ -639,7 +674,8 @@ protocol code and the 96-bit key of the context key table, the stored bytes,
 the end report and the event counts, in which ``L2TP_FRAMES`` counts the L2TPv3
 session frames.
 
-The L2TPv3 reassembly cases send 24 datagrams of two and three fragments that
+The L2TPv3 reassembly cases, which keep the expectations of release 1.2 as well,
+send 24 datagrams of two and three fragments that
 cover the six forms, first fragments that hold the header and no packet byte,
 last fragments of 1 to 7 bytes, a first fragment without the whole header in
 every form where one exists (class 6, its later fragments too), first fragments
@@ -655,14 +691,33 @@ full-size datagram of 25 cells and one a byte over ``max_frame_length``. Last,
 0x03 run at line rate, and 400 back to back, with the backlog and rate checks
 of the other minimum-size frames.
 
-The run of ``make -f tb/unit/unit.mk parser`` at commit b967f6b (seed 1, 3,000
-random frames, 2,000 wire frames) passes 11,406 checks with none failing, and
-seeds 2 to 5 pass 11,401 to 11,406. At line rate the minimum-size L2TPv3 frames
-leave at most one word in the receive FIFO, and back to back they take 27.4
-cycles each (27.4 to 27.9 on seeds 2 to 5). With the parser of 40c7bd6 the same
-testbench failed 10 checks on seed 1: every first fragment that holds exactly
-the header and no packet byte (L2TPv3 with 8 or 16 bytes, and L2TPv2 with 24
-bytes) dropped its reassembly, so its datagram had no tag request.
+``+no_fragments`` leaves out both sets of reassembly cases. With it the parser
+of 01870b7 passes 10,776 checks and fails none on each of seeds 1 to 5 (3,000
+random frames, 2,000 wire frames), the checks of every case other than the
+reassembly cases. The full run of ``make -f tb/unit/unit.mk parser`` fails: in
+the reassembly cases the tagger model gets a tag request that it does not
+expect, gives no grant, and the run ends at its time-out of 200 ms. Run alone
+with ``+l2tpv3_only``, the L2TPv3 cases other than reassembly pass, and the
+L2TPv3 reassembly cases and the end checks fail 122 checks. At release 1.2
+(b967f6b) the full run passed 11,406 checks with none failing.
+
+Each assertion of the fragment path was seen to fire on a copy of the parser
+with one fault, run with ``+reassembly_only`` at 01870b7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Fault
+     - Assertion that fired
+   * - The start record of a fragment pushed at its request
+     - A start record pushed while a fragment waits for its answer
+   * - ``segment_valid`` left high after the report was taken
+     - A second segment report for one segment
+   * - ``result_valid`` pulsed at every grant
+     - A datagram result without a hand-off
+   * - The cell limit flag formed without the new cell
+     - A segment cell beyond the cell limit
 
 Each new check was also seen to fail on a copy of the testbench with one wrong
 expectation, run at b967f6b with ``+l2tpv3_only +frames=60 +wire=400``, where
@@ -703,18 +758,18 @@ the unchanged copy passes 1,445 checks.
 
    verilator --binary --timing -O2 -Wall -Wno-fatal -Wno-SYMRSVDWORD -Wno-UNUSEDSIGNAL \
      -Wno-UNUSEDPARAM --top-module parser_tb -Mdir build/unit/parser rtl/common/steer_pkg.sv \
-     rtl/parser/parser_fifo.sv rtl/parser/parser_store.sv rtl/parser/reassembly.sv rtl/parser/parser.sv \
-     tb/unit/parser_tb.sv
-   build/unit/parser/Vparser_tb +seed=1 +frames=3000 +wire=2000
+     rtl/parser/parser_fifo.sv rtl/parser/parser_store.sv rtl/parser/parser.sv tb/unit/parser_tb.sv
+   build/unit/parser/Vparser_tb +seed=1 +frames=3000 +wire=2000 +no_fragments
    build/unit/parser/Vparser_tb +l2tpv3_only
 
 Limits
 ------
 
-Fragments of one datagram are reassembled only when they arrive on one access
-port. A frame of
-four bytes or less cannot be told from a status word in the FIFO format, and a
-start word inside a frame loses the frame it starts. Reset of ``core_clk`` alone
-with traffic in flight is not covered by the unit testbench. The parser misses
-120 MHz out of context on two of four placement seeds (see Rates and
-resources).
+The reassembly cases of ``parser_tb`` still expect the per-port table of
+release 1.2, so the fragment path of the shared unit is checked there only by
+the assertions and by the checks that still hold, and the full run fails. The
+stand-in of the unit is not the unit itself. A frame of four bytes or less
+cannot be told from a status word in the FIFO format, and a start word inside a
+frame loses the frame it starts. A port's next frame waits for the answer to a
+fragment that has ended, not only its next fragment. Reset of ``core_clk`` alone
+with traffic in flight is not covered by the unit testbench.
