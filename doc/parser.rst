@@ -511,66 +511,43 @@ store side (``PREPARE``). On the release 1.3 parser (tree of 5aab1b1, seed 1)
 27.4 cycles a minimum-size L2TPv3 frame, and a receive backlog of one word at
 line rate for both streams.
 
-No out-of-context run of the release 1.3 parser (01870b7) is recorded. The
-figures below come from the out-of-context runs of the parser at 0686260
-(``runs/ooc-parser-l2tpv3-2026-12-22.md``), at f1ee399, which adds the
-record FIFO flags, the registered cookie steps and the store side's copy of the
-expiry requests (``runs/pnr-2026-12-22-aa7daeb.md``), and at 8dc450b, which adds
-the ring of word slots and the IDLE load of the fetch registers, and at
-75e7d80, which adds the parser's own copies of the UDP port and the session
-prefix (``runs/ooc-2026-12-22-release-1.2.md``, command ``flow/ooc_parser.sh``). At
-f1ee399 the 120 MHz target was missed on seed 2 (115.67 MHz) and seed 4
-(119.96 MHz), both on the path from the store side's handshake flops through
-the word emission (``emit``) into the enable of a word slot. At 8dc450b and
-75e7d80 it is met on all four seeds. Against release 1.0 the parser grew by 48 LUT4, 10 CCU2C, 24
-TRELLIS_DPR16X4 and 369 flip-flops (222 TRELLIS_COMB after packing), mostly for
-the second head register of the start records, the 96-bit key and the cookie.
+The figures below come from the out-of-context runs of ``flow/ooc_parser.sh``
+(``synth_ecp5 -nowidelut``, static placer, 120 MHz) at 75e7d80, the parser of
+release 1.2 with its reassembly table (``runs/ooc-2026-12-22-release-1.2.md``),
+and at 01870b7, the parser of the shared reassembly unit
+(``runs/ooc-2026-12-23-parser-1.3.md``). The run at 2629dac, whose parser
+differs from 01870b7 only in the cast of a request's class and encapsulation,
+gave the same four figures. Removing the table saved about 1,000 LUT4 and 120
+flip-flops. At 01870b7 the worst paths are in the header steps of the receive
+side (seed 1 into the header window, seeds 2 and 4 from the fragment flag into
+``fill_next``), and seed 3 runs from the IP header end through the start offset
+of the request (``header_length``) into the request register, 2.46 ns of logic
+and 5.11 ns of routing.
 
 .. list-table:: One parser, ``synth_ecp5 -nowidelut`` and out-of-context placement
    :header-rows: 1
 
    * - Resource
-     - Release 1.0
-     - 0686260
-     - f1ee399
-     - 8dc450b
      - 75e7d80
+     - 01870b7
    * - LUT4
-     - 3,818
-     - 3,866
-     - 3,870
-     - 3,908
      - 3,890
+     - 2,897
    * - CCU2C
-     - 361
      - 371
-     - 367
-     - 367
-     - 371
+     - 267
    * - TRELLIS_DPR16X4
-     - 102
      - 126
-     - 126
-     - 126
-     - 126
+     - 67
    * - Flip-flops
-     - 2,154
-     - 2,523
-     - 2,564
-     - 2,567
      - 2,600
+     - 2,481
    * - DP16KD
      - 1
      - 1
-     - 1
-     - 1
-     - 1
    * - Fmax, placement seeds 1 to 4 at 120 MHz
-     - 124.77, 127.00, 124.16 and 123.96 MHz
-     - 131.11, 119.66, 124.47 and 120.25 MHz
-     - 123.14, 115.67, 124.12 and 119.96 MHz
-     - 121.23, 129.13, 132.52 and 129.35 MHz
      - 129.62, 126.12, 132.63 and 128.21 MHz
+     - 127.02, 130.21, 132.01 and 126.37 MHz
 
 Verification
 ------------
