@@ -48,20 +48,20 @@ module parser_tb;
   logic          reassembly_request;
   fragment_request_t fragment_request;
   logic          fragment_request_valid;
-  logic          fragment_request_ready = 1'b0;
-  fragment_answer_t fragment_answer = '0;
-  logic          fragment_answer_valid = 1'b0;
+  logic          fragment_request_ready;
+  fragment_answer_t fragment_answer;
+  logic          fragment_answer_valid;
   segment_report_t segment;
   logic          segment_valid;
-  logic          segment_ready = 1'b0;
-  handoff_t      handoff = '0;
-  logic          handoff_complete = 1'b0;
-  logic          segment_answer_valid = 1'b0;
+  logic          segment_ready;
+  handoff_t      handoff;
+  logic          handoff_complete;
+  logic          segment_answer_valid;
   logic          result_valid;
   logic          result_refused;
-  logic [7:0]    held_cells = '0;
+  logic [7:0]    held_cells;
   logic [10:0]   max_frame_length = 11'd1600;
-  logic [6:0]    reassembly_cell_limit = 7'(REASSEMBLY_CELL_LIMIT_MAX);
+  logic [7:0]    reassembly_cell_limit = 8'(REASSEMBLY_CELL_LIMIT_MAX);
   logic          l2tpv3_enable = 1'b0;
   logic [1:0]    l2tpv3_cookie_length = 2'd0;
   logic          l2tpv3_sublayer = 1'b0;
@@ -83,6 +83,8 @@ module parser_tb;
     .result_valid, .result_refused, .held_cells,
     .events, .reassembly_request
   );
+
+  typedef class datagram_t;
 
   // frames and what each should do
   class frame_t;
@@ -111,6 +113,22 @@ module parser_tb;
     answer_t      answer;
     int           ip_start;
     bit           datagram;
+
+    // an outer fragment: its place in its datagram, the answer it should get and its segment
+    datagram_t        owner;
+    bit               request;
+    int               fragment_first;
+    int               fragment_length;
+    bit               fragment_more;
+    fragment_action_t fragment_action;
+    datagram_t        completes;
+    byte unsigned     segment_bytes [$];
+    bit               expect_limit;
+    bit               starved;
+    int               entry = -1;
+    bit               answered;
+    handoff_t         handoff;
+    bit               handed_off;
 
     bit           granted;
     queue_t       queue;
@@ -705,6 +723,8 @@ module parser_tb;
                             tag_request.key, f.key));
         if (granting != null)
           fail(f, "second tag request before the grant");
+        if (f.datagram && !f.handed_off)
+          fail(f, "tag request of a datagram before its hand-off");
         granting = f;
         grant_wait = pick(0, grant_latest);
       end
@@ -718,6 +738,10 @@ module parser_tb;
         grant.refused <= f.refuse;
         grant.queue   <= f.queue;
         grant.seq     <= f.seq;
+        if (f.datagram)
+          result_expect.push_back(f);
+        if (f.datagram && f.refuse)
+          refused_datagram = f;
         if (f.datagram && !reassembly_request)
           fail(f, "reassembly_request low during the request of a datagram");
         if (!f.datagram && reassembly_request)
@@ -731,8 +755,8 @@ module parser_tb;
           if (f.encap == ENCAP_PPPOE) expected_count[CNT_PPPOE_FRAMES]++;
           if ((f.encap == ENCAP_L2TPV2 || f.encap == ENCAP_L2TPV3) && !f.datagram)
             expected_count[CNT_L2TP_FRAMES]++;
-          if (f.encap == ENCAP_NONE) expected_count[CNT_EXCEPTION_FRAMES]++;
-          if (f.frame_class == CLASS_FRAGMENT) expected_count[CNT_FRAGMENTS]++;
+          if (f.encap == ENCAP_NONE && !f.datagram) expected_count[CNT_EXCEPTION_FRAMES]++;
+          if (f.frame_class == CLASS_FRAGMENT && !f.datagram) expected_count[CNT_FRAGMENTS]++;
           if (f.starve_after >= 0 && f.expect_bad() && f.errors == 0 && !f.short_frame
               && f.flush_at < 0 && f.cut_at < 0 && !f.drop_notice)
             expected_count[CNT_NO_CELL_DROPS]++;
@@ -810,7 +834,8 @@ module parser_tb;
   // packet buffer model
   bit          reassembly_phase;
   bit          starve_all;
-  int          reassembly_frees [$];
+  int          parser_frees [$];
+  frame_t      refused_datagram;
   cell_t       free_list [$];
   bit          cell_held [POOL];
   logic [71:0] memory [16384];
@@ -851,17 +876,29 @@ module parser_tb;
         if (!alloc_valid) begin
           fail(storing, "cell taken without alloc_valid");
         end else if (storing == null) begin
+          // a cell of the segment answered Store longest ago and not yet reported
           automatic cell_t cell_number = free_list.pop_front();
-          if (!reassembly_phase)
-            fail(null, "cell taken outside a granted frame");
+          automatic frame_t segment_frame = segment_expect.size() != 0 ? segment_expect[0] : null;
+          if (segment_frame == null)
+            fail(null, "cell taken outside a granted frame and without a Store answer");
           if (cell_number !== alloc_cell)
-            fail(null, "taken cell differs from the offered one");
+            fail(segment_frame, "taken cell differs from the offered one");
           if (cell_held[cell_number])
-            fail(null, $sformatf("cell %0d handed out twice", cell_number));
+            fail(segment_frame, $sformatf("cell %0d handed out twice", cell_number));
           cell_held[cell_number] = 1'b1;
+          for (int word = 0; word < 8; word++)
+            memory[{cell_number, 3'(word)}] = {8'hE5, 64'hA5C3_5A3C_0FF0_F00F};
+          if (segment_frame != null) begin
+            segment_frame.cells.push_back(cell_number);
+            if (int'(held_cells) + segment_frame.cells.size() > int'(reassembly_cell_limit))
+              fail(segment_frame, $sformatf("segment cell %0d taken with %0d held against a limit of %0d",
+                                            segment_frame.cells.size(), held_cells, reassembly_cell_limit));
+          end
           alloc_gap = pick(0, 3);
         end else begin
           automatic cell_t cell_number = free_list.pop_front();
+          if (storing.datagram)
+            fail(storing, "cell taken for a reassembled datagram");
           if (cell_number !== alloc_cell)
             fail(storing, "taken cell differs from the offered one");
           if (cell_held[cell_number])
@@ -876,10 +913,23 @@ module parser_tb;
 
       if (write_valid && write_ready) begin
         automatic cell_t cell_number = write.addr[13:3];
-        if (reassembly_phase ? !cell_held[cell_number] : !held_by_storing(cell_number))
+        if (storing != null && storing.datagram) begin
+          if (!storing.handed_off || write.addr !== {storing.handoff.first_cell, 3'd0})
+            fail(storing, $sformatf("datagram write to word %0d of cell %0d, not the tag word", write.addr[2:0],
+                                    cell_number));
+        end else if (storing == null) begin
+          if (segment_expect.size() == 0 || !(cell_number inside {segment_expect[0].cells}))
+            fail(null, $sformatf("write to cell %0d outside a granted frame and its segment", cell_number));
+          else if (segment_expect[0].fragment_first == 0 && write.addr[2:0] == 3'd0
+                   && cell_number == segment_expect[0].cells[0])
+            fail(segment_expect[0], "first fragment wrote word 0 of its first cell");
+        end else if (!held_by_storing(cell_number)) begin
           fail(storing, $sformatf("write to cell %0d not held by the frame", cell_number));
-        if (write.data[71:68] != 4'd0)
-          fail(storing, "sideband bits 71:68 set");
+        end
+        if (write.data[71:69] != 3'd0)
+          fail(storing, "sideband bits 71:69 set");
+        if (write.data[WORD_SEGMENT_END] && (storing != null || !reassembly_phase))
+          fail(storing, "segment end bit outside a segment");
         memory[write.addr] = write.data;
       end
 
@@ -890,8 +940,14 @@ module parser_tb;
             if (storing.cells[k] == link_next)
               position = k;
         if (storing == null) begin
-          if (!reassembly_phase || !cell_held[link_cell] || !cell_held[link_next])
-            fail(null, $sformatf("link %0d to %0d between cells not held", link_cell, link_next));
+          automatic frame_t segment_frame = segment_expect.size() != 0 ? segment_expect[0] : null;
+          automatic int at = -1;
+          if (segment_frame != null)
+            foreach (segment_frame.cells[k])
+              if (segment_frame.cells[k] == link_next)
+                at = k;
+          if (at < 1 || segment_frame.cells[at - 1] != link_cell)
+            fail(segment_frame, $sformatf("link %0d to %0d out of segment order", link_cell, link_next));
         end else if (position < 1 || storing.cells[position - 1] != link_cell) begin
           fail(storing, $sformatf("link %0d to %0d out of chain order", link_cell, link_next));
         end
@@ -902,19 +958,28 @@ module parser_tb;
         if (freeing == null) begin
           // a chain freed by the parser itself, which only a reassembly does
           automatic cell_t cell_number = free_request.first_cell;
-          if (!reassembly_phase)
-            fail(null, "free request without a stale answer");
-          reassembly_frees.push_back(int'(free_request.count));
+          if (refused_datagram == null) begin
+            fail(null, "free request without a stale answer or a refused datagram");
+          end else begin
+            if (free_request.first_cell !== refused_datagram.handoff.first_cell
+                || free_request.count !== refused_datagram.handoff.chain_cells)
+              fail(refused_datagram, $sformatf("refused datagram freed %0d+%0d, expected %0d+%0d",
+                                               free_request.first_cell, free_request.count,
+                                               refused_datagram.handoff.first_cell,
+                                               refused_datagram.handoff.chain_cells));
+            refused_datagram = null;
+          end
+          parser_frees.push_back(int'(free_request.count));
           for (int k = 0; k < int'(free_request.count); k++) begin
             release_cell(null, cell_number);
             cell_number = links[cell_number];
           end
         end else begin
           automatic cell_t cell_number = free_request.first_cell;
-          if (free_request.first_cell !== freeing.cells[0]
-              || free_request.count !== cell_count(freeing_length))
+          automatic int count = freeing.datagram ? freeing.cells.size() : int'(cell_count(freeing_length));
+          if (free_request.first_cell !== freeing.cells[0] || int'(free_request.count) != count)
             fail(freeing, $sformatf("free request %0d+%0d, expected %0d+%0d", free_request.first_cell,
-                                    free_request.count, freeing.cells[0], cell_count(freeing_length)));
+                                    free_request.count, freeing.cells[0], count));
           for (int k = 0; k < int'(free_request.count); k++) begin
             release_cell(freeing, cell_number);
             cell_number = links[cell_number];
@@ -990,6 +1055,74 @@ module parser_tb;
       fail(f, "stored length below the tag");
   endfunction
 
+  // a reassembled datagram, read as the framer reads it: word 1 on, each segment end to the next linked cell
+  function automatic void check_datagram(frame_t f);
+    datagram_t    d = f.owner;
+    byte unsigned expected [$];
+    byte unsigned read [$];
+    cell_t        visited [$];
+    cell_t        cell_number = end_report.first_cell;
+    int           word = 1;
+    int           chain = 0;
+    int           length;
+    logic [63:0]  tag = pack_tag(f.frame_class, f.encap, 1'b0, f.queue, f.seq, f.index, port_t'(PORT), f.protocol);
+    logic [71:0]  tag_word = memory[{end_report.first_cell, 3'd0}];
+
+    if (!d.session)
+      repeat (d.start_offset) expected.push_back(8'd0);
+    if (!d.session)
+      foreach (d.first_headers[k]) expected.push_back(d.first_headers[k]);
+    foreach (d.ip_payload[k]) expected.push_back(d.ip_payload[k]);
+    length = 8 + expected.size() - d.start_offset;
+    d.pieces.sort() with (item.fragment_first);
+    foreach (d.pieces[k]) chain += d.pieces[k].cells.size();
+
+    if (end_report.queue !== f.queue || end_report.seq !== f.seq || end_report.bad !== 1'b0)
+      fail(f, "datagram end report queue, sequence number or bad flag");
+    if (end_report.first_cell !== f.handoff.first_cell || d.pieces.size() == 0
+        || d.pieces[0].cells.size() == 0 || end_report.first_cell !== d.pieces[0].cells[0])
+      fail(f, $sformatf("datagram first cell %0d, hand-off %0d", end_report.first_cell, f.handoff.first_cell));
+    if (int'(end_report.length) != length || int'(f.handoff.length) != length)
+      fail(f, $sformatf("datagram length %0d, hand-off %0d, expected %0d", end_report.length, f.handoff.length, length));
+    if (int'(end_report.start_offset) != d.start_offset || int'(f.handoff.start_offset) != d.start_offset)
+      fail(f, $sformatf("datagram start offset %0d, hand-off %0d, expected %0d", end_report.start_offset,
+                        f.handoff.start_offset, d.start_offset));
+    if (int'(end_report.chain_cells) != chain || int'(f.handoff.chain_cells) != chain)
+      fail(f, $sformatf("datagram chain cells %0d, hand-off %0d, expected %0d", end_report.chain_cells,
+                        f.handoff.chain_cells, chain));
+    if (tag_word[63:0] !== tag || tag_word[WORD_FRAME_END] !== 1'b0 || tag_word[WORD_SEGMENT_END] !== 1'b0)
+      fail(f, $sformatf("datagram tag word %h, expected %h without frame or segment end", tag_word, tag));
+
+    visited.push_back(cell_number);
+    while (visited.size() <= 40) begin
+      logic [71:0] stored_word = memory[{cell_number, 3'(word)}];
+      int valid = stored_word[WORD_FRAME_END] ? int'(stored_word[67:65]) + 1 : 8;
+      for (int k = 0; k < valid; k++)
+        read.push_back(stored_word[8*k +: 8]);
+      if (stored_word[WORD_FRAME_END])
+        break;
+      if (stored_word[WORD_SEGMENT_END] || word == 7) begin
+        cell_number = links[cell_number];
+        if (!cell_held[cell_number])
+          fail(f, $sformatf("chain of the datagram reaches free cell %0d", cell_number));
+        visited.push_back(cell_number);
+        word = 0;
+      end else begin
+        word++;
+      end
+    end
+    if (read.size() != expected.size())
+      fail(f, $sformatf("datagram of %0d bytes read to its frame end, expected %0d", read.size(), expected.size()));
+    foreach (expected[k])
+      if (k < read.size() && read[k] !== expected[k]) begin
+        fail(f, $sformatf("datagram byte %0d is %h, expected %h", k, read[k], expected[k]));
+        break;
+      end
+    if (visited.size() != chain)
+      fail(f, $sformatf("datagram chain of %0d cells read, %0d expected", visited.size(), chain));
+    f.cells = visited;
+  endfunction
+
   always @(posedge core_clk) begin
     end_answer_valid <= 1'b0;
     end_accepted     <= 1'($urandom);
@@ -1000,17 +1133,10 @@ module parser_tb;
         automatic frame_t f = end_expect.pop_front();
         if (f != storing)
           fail(f, "end report for a frame that is not being stored");
-        if (f.datagram) begin
-          automatic cell_t cell_number = end_report.first_cell;
-          f.cells = {};
-          for (int k = 0; k < int'(cell_count(end_report.length)); k++) begin
-            if (!cell_held[cell_number])
-              fail(f, $sformatf("chain of the datagram reaches free cell %0d", cell_number));
-            f.cells.push_back(cell_number);
-            cell_number = links[cell_number];
-          end
-        end
-        check_report(f);
+        if (f.datagram)
+          check_datagram(f);
+        else
+          check_report(f);
         seen_class[f.frame_class]++;
         if (f.encap != ENCAP_NONE) seen_offsets[f.payload_start % 4]++;
         if (f.drop_notice && f.notice_effective) seen_notice_effective++;
@@ -1062,313 +1188,289 @@ module parser_tb;
   int seen_reassembly [7];
   int expected_reassembly [7];
 
-  // Stand-in for the reassembly unit at one parser's slice of its ports, after the rules of the
-  // unit: 32 entries (four of this port's own and 16 shared), overlap, end and length checks,
-  // completion with the links between segments in offset order, drops that free the reported
-  // segments, a pending segment freed at its report, and the 36-tick timer from the opening. Outside
-  // the fragment cases every fragment is answered WHOLE, as by a unit with no free entry.
-  class unit_segment_t;
-    int    offset;
-    int    length;
-    bit    reported;
-    cell_t first_cell;
-    cell_t last_cell;
-    int    count;
-  endclass
+  // reassembly unit, this parser on its port and the other three idle
+  fragment_request_t [3:0] unit_request;
+  logic [3:0]              unit_request_valid;
+  logic [3:0]              unit_request_ready;
+  fragment_answer_t        unit_answer;
+  logic [3:0]              unit_answer_valid;
+  segment_report_t [3:0]   unit_segment;
+  logic [3:0]              unit_segment_valid;
+  logic [3:0]              unit_segment_ready;
+  logic [3:0]              unit_segment_answer_valid;
+  logic [3:0]              unit_result_valid;
+  logic [3:0]              unit_result_refused;
+  logic [3:0][7:0]         unit_held_cells;
+  cell_t                   unit_link_cell;
+  cell_t                   unit_link_next;
+  logic                    unit_link_valid;
+  logic                    unit_link_ready = 1'b0;
+  free_request_t           unit_free_request;
+  logic                    unit_free_valid;
+  logic                    unit_free_ready = 1'b0;
+  logic [3:0][6:0]         unit_events;
 
-  class unit_entry_t;
-    int            state;
-    logic [80:0]   key;
-    int            ticks;
-    int            opened;
-    bit            expired;
-    unit_segment_t segments [$];
-    bit            have_first;
-    bit            session;
-    int            start_offset;
-    int            header_bytes;
-    tag_request_t  tag;
-    int            total = -1;
-    int            held;
-  endclass
+  // Outside the fragment cases the requests go to a responder that answers Whole, as a unit with no
+  // entry left does, so the fragments of the random streams keep class 6. Switched only while idle.
+  bit               unit_connected;
+  fragment_answer_t whole_answer;
+  logic             whole_answer_valid = 1'b0;
+  logic             whole_ready = 1'b0;
+  int               whole_wait = -1;
 
-  localparam int UNIT_FREE = 0;
-  localparam int UNIT_OPEN = 1;
-  localparam int UNIT_DROPPED = 2;
+  always_comb begin
+    unit_request             = '0;
+    unit_request_valid       = '0;
+    unit_segment             = '0;
+    unit_segment_valid       = '0;
+    unit_result_valid        = '0;
+    unit_result_refused      = '0;
+    unit_request[PORT]       = fragment_request;
+    unit_request_valid[PORT] = fragment_request_valid && unit_connected;
+    unit_segment[PORT]       = segment;
+    unit_segment_valid[PORT] = segment_valid;
+    unit_result_valid[PORT]  = result_valid;
+    unit_result_refused[PORT] = result_refused;
+  end
 
-  unit_entry_t       unit_entries [REASSEMBLY_ENTRIES];
-  int                unit_tick_count;
-  int                unit_held;
-  int                unit_answer_wait = -1;
-  fragment_request_t unit_request;
-  int                unit_segment_wait = -1;
-  segment_report_t   unit_report;
-  unit_segment_t     unit_stored [$];
-  int                unit_handoffs;
-  int                unit_results;
+  assign fragment_request_ready = unit_connected ? unit_request_ready[PORT] : whole_ready;
+  assign fragment_answer        = unit_connected ? unit_answer : whole_answer;
+  assign fragment_answer_valid  = unit_connected ? unit_answer_valid[PORT] : whole_answer_valid;
+  assign segment_ready          = unit_segment_ready[PORT];
+  assign segment_answer_valid   = unit_segment_answer_valid[PORT];
+  assign held_cells             = unit_held_cells[PORT];
 
-  initial
-    foreach (unit_entries[e])
-      unit_entries[e] = new;
+  reassembly_unit unit (
+    .core_clk, .core_reset, .max_frame_length,
+    .request(unit_request), .request_valid(unit_request_valid), .request_ready(unit_request_ready),
+    .answer(unit_answer), .answer_valid(unit_answer_valid),
+    .segment(unit_segment), .segment_valid(unit_segment_valid), .segment_ready(unit_segment_ready),
+    .handoff, .handoff_complete, .segment_answer_valid(unit_segment_answer_valid),
+    .result_valid(unit_result_valid), .result_refused(unit_result_refused), .held_cells(unit_held_cells),
+    .link_cell(unit_link_cell), .link_next(unit_link_next), .link_valid(unit_link_valid), .link_ready(unit_link_ready),
+    .free_request(unit_free_request), .free_valid(unit_free_valid), .free_ready(unit_free_ready),
+    .events(unit_events)
+  );
 
-  function automatic void unit_free_chain(cell_t first_cell, int count);
-    cell_t cell_number = first_cell;
-    for (int k = 0; k < count; k++) begin
-      release_cell(null, cell_number);
-      cell_number = links[cell_number];
+  always @(posedge core_clk) begin
+    whole_answer_valid <= 1'b0;
+    whole_answer       <= fragment_answer_t'($urandom);
+    if (!unit_connected && fragment_request_valid && whole_ready) begin
+      whole_wait = pick(1, 6);
+    end else if (whole_wait == 0) begin
+      whole_wait = -1;
+      whole_answer_valid <= 1'b1;
+      whole_answer       <= '{entry: entry_t'($urandom), action: FRAGMENT_WHOLE};
+    end else if (whole_wait > 0) begin
+      whole_wait--;
     end
-  endfunction
+    whole_ready <= whole_wait < 0 && pick(1, 100) <= 70;
+  end
 
-  // the reported segments of a dropped entry are linked in offset order and freed as one chain
-  function automatic void unit_drop(int e, int cause);
-    unit_entry_t entry = unit_entries[e];
-    unit_segment_t reported [$];
-    int count = 0;
-    foreach (entry.segments[k])
-      if (entry.segments[k].reported && entry.segments[k].count != 0)
-        reported.push_back(entry.segments[k]);
-    reported.sort() with (item.offset);
-    foreach (reported[k]) begin
-      if (k != 0)
-        links[reported[k - 1].last_cell] = reported[k].first_cell;
-      count += reported[k].count;
-    end
-    if (count != 0) begin
-      reassembly_frees.push_back(count);
-      unit_free_chain(reported[0].first_cell, count);
-    end
-    unit_held -= entry.held;
-    entry.held = 0;
-    entry.state = UNIT_DROPPED;
-    seen_reassembly[RE_DROP]++;
-    if (cause >= 0)
-      seen_reassembly[cause]++;
-  endfunction
+  // The packet buffer takes a link of the unit at least once in any five cycles, and the unit's
+  // free requests at random.
+  int unit_link_waits;
+  int unit_free_cells [$];
+  int timeout_cycles [$];
 
-  function automatic int unit_pick_entry();
-    for (int e = 4 * PORT; e < 4 * PORT + 4; e++)
-      if (unit_entries[e].state == UNIT_FREE) return e;
-    for (int e = 16; e < REASSEMBLY_ENTRIES; e++)
-      if (unit_entries[e].state == UNIT_FREE) return e;
-    for (int pass = 0; pass < 2; pass++)
-      for (int e = 0; e < REASSEMBLY_ENTRIES; e++)
-        if ((pass == 0) == (e / 4 == PORT) && (pass == 1 || e < 16) && unit_entries[e].state == UNIT_DROPPED) begin
-          automatic bit pending = 1'b0;
-          foreach (unit_entries[e].segments[k])
-            if (!unit_entries[e].segments[k].reported) pending = 1'b1;
-          if (!pending) return e;
-        end
-    return -1;
-  endfunction
-
-  function automatic fragment_answer_t unit_decide(fragment_request_t r);
-    fragment_answer_t answer = '{entry: '0, action: FRAGMENT_WHOLE};
-    unit_entry_t entry;
-    int hit = -1;
-    int start = 8 * int'(r.offset);
-    int stop = start + int'(r.payload_length);
-    bit overlap = 1'b0;
-    int header = -1;
-    unit_segment_t added;
-
-    if (!reassembly_phase)
-      return answer;
-    foreach (unit_entries[e])
-      if (unit_entries[e].state != UNIT_FREE && unit_entries[e].key == r.key)
-        hit = e;
-    if (hit < 0) begin
-      hit = unit_pick_entry();
-      if (hit < 0)
-        return answer;
-      unit_entries[hit] = new;
-      unit_entries[hit].state = UNIT_OPEN;
-      unit_entries[hit].key = r.key;
-      unit_entries[hit].opened = table_cycle;
-      opened_entry = hit;
-    end
-    entry = unit_entries[hit];
-    answer.entry = entry_t'(hit);
-    seen_reassembly[RE_FRAGMENT]++;
-    if (entry.state == UNIT_DROPPED) begin
-      answer.action = FRAGMENT_DISCARD;
-      return answer;
-    end
-
-    foreach (entry.segments[k])
-      if (start < entry.segments[k].offset + entry.segments[k].length && entry.segments[k].offset < stop)
-        overlap = 1'b1;
-    if (entry.segments.size() == REASSEMBLY_SEGMENTS)
-      overlap = 1'b1;
-    if (!r.more && entry.total >= 0 && entry.total != stop)
-      overlap = 1'b1;
-    if (entry.total >= 0 && stop > entry.total)
-      overlap = 1'b1;
-    if (!r.more)
-      foreach (entry.segments[k])
-        if (entry.segments[k].offset + entry.segments[k].length > stop)
-          overlap = 1'b1;
-    if (r.more && r.payload_length % 8 != 0)
-      overlap = 1'b1;
-    if (overlap) begin
-      unit_drop(hit, RE_ORDER);
-      answer.action = FRAGMENT_DISCARD;
-      return answer;
-    end
-
-    if (entry.have_first)
-      header = entry.header_bytes;
-    if (start == 0)
-      header = int'(r.header_bytes);
-    if (header >= 0 && (entry.total >= 0 || !r.more)
-        && header + (r.more ? entry.total : stop) + 4 > int'(max_frame_length)) begin
-      unit_drop(hit, RE_LIMIT);
-      answer.action = FRAGMENT_DISCARD;
-      return answer;
-    end
-
-    added = new;
-    added.offset = start;
-    added.length = int'(r.payload_length);
-    entry.segments.push_back(added);
-    unit_stored.push_back(added);
-    if (start == 0) begin
-      entry.have_first = 1'b1;
-      entry.session = r.session;
-      entry.start_offset = int'(r.start_offset);
-      entry.header_bytes = int'(r.header_bytes);
-      entry.tag = r.tag;
-    end
-    if (!r.more)
-      entry.total = stop;
-    answer.action = FRAGMENT_STORE;
-    return answer;
-  endfunction
-
-  // the answer to a segment report: 1 when the datagram is complete and handed to the parser
-  function automatic bit unit_report_segment(segment_report_t r, output handoff_t given);
-    unit_entry_t entry = unit_entries[r.entry];
-    unit_segment_t stored = unit_stored.pop_front();
-    unit_segment_t ordered [$];
-    int covered = 0;
-    int count = 0;
-
-    given = handoff_t'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
-    stored.reported = 1'b1;
-    stored.first_cell = r.first_cell;
-    stored.last_cell = r.last_cell;
-    stored.count = int'(r.count);
-    if (entry.state != UNIT_OPEN || r.bad) begin
-      if (r.count != 0) begin
-        reassembly_frees.push_back(int'(r.count));
-        unit_free_chain(r.first_cell, int'(r.count));
+  always @(posedge core_clk) begin
+    if (!core_reset) begin
+      if (unit_link_valid && unit_link_ready) begin
+        if (!cell_held[unit_link_cell] || !cell_held[unit_link_next])
+          fail(null, $sformatf("unit link %0d to %0d between cells not held", unit_link_cell, unit_link_next));
+        links[unit_link_cell] = unit_link_next;
       end
-      stored.count = 0;
-      if (entry.state == UNIT_OPEN)
-        unit_drop(int'(r.entry), r.limit ? RE_LIMIT : -1);
-      else if (entry.expired)
-        seen_reassembly[RE_EXPIRED]++;
-      return 1'b0;
+      if (unit_free_valid && unit_free_ready) begin
+        automatic cell_t cell_number = unit_free_request.first_cell;
+        if (!unit_connected)
+          fail(null, "free request of the unit outside the fragment cases");
+        if ($test$plusargs("trace"))
+          $display("%0t unit free %0d+%0d", $time, unit_free_request.first_cell, unit_free_request.count);
+        unit_free_cells.push_back(int'(unit_free_request.count));
+        for (int k = 0; k < int'(unit_free_request.count); k++) begin
+          release_cell(null, cell_number);
+          cell_number = links[cell_number];
+        end
+      end
+      for (int p = 0; p < 4; p++)
+        for (int b = 0; b < 7; b++)
+          if (unit_events[p][b]) begin
+            if (p == PORT && b == RE_TIMEOUT)
+              timeout_cycles.push_back(table_cycle);
+            if (p == PORT)
+              seen_reassembly[b]++;
+            else
+              fail(null, $sformatf("reassembly event %0d on port %0d, which sends nothing", b, p));
+          end
     end
+    unit_link_waits = unit_link_ready ? 0 : unit_link_waits + 1;
+    unit_link_ready <= unit_link_waits >= 3 || pick(1, 100) <= 50;
+    unit_free_ready <= pick(1, 100) <= 60;
+  end
 
-    unit_held += int'(r.count);
-    entry.held += int'(r.count);
-    if (!entry.have_first || entry.total < 0)
-      return 1'b0;
-    ordered = entry.segments;
-    ordered.sort() with (item.offset);
-    foreach (ordered[k]) begin
-      if (!ordered[k].reported || ordered[k].offset != covered)
-        return 1'b0;
-      covered += ordered[k].length;
-    end
-    if (covered != entry.total)
-      return 1'b0;
+  // fragment requests and answers, checked against the fragment that the testbench sent
+  frame_t request_expect [$];
+  frame_t requesting;
+  frame_t segment_expect [$];
+  frame_t reported;
+  frame_t result_expect [$];
+  int     table_cycle;
+  int     decide_cycle;
+  int     cells_held_peak;
 
-    foreach (ordered[k]) begin
-      if (k != 0)
-        links[ordered[k - 1].last_cell] = ordered[k].first_cell;
-      count += ordered[k].count;
+  function automatic void check_request(frame_t f);
+    fragment_request_t r = fragment_request;
+    datagram_t d = f.owner;
+    if (r.key !== {d.lac, d.lns, d.identification, 1'(d.ip_protocol == 115)})
+      fail(f, $sformatf("request key %h, expected %h", r.key, {d.lac, d.lns, d.identification, 1'(d.ip_protocol == 115)}));
+    if (int'(r.offset) != f.fragment_first / 8 || r.more !== f.fragment_more
+        || int'(r.payload_length) != f.fragment_length)
+      fail(f, $sformatf("request offset %0d more %0d payload %0d, expected %0d %0d %0d", r.offset, r.more,
+                        r.payload_length, f.fragment_first / 8, f.fragment_more, f.fragment_length));
+    if (f.fragment_first == 0) begin
+      if (r.session !== d.session || int'(r.start_offset) != d.start_offset
+          || int'(r.header_bytes) != d.first_headers.size())
+        fail(f, $sformatf("request session %0d start offset %0d header bytes %0d, expected %0d %0d %0d", r.session,
+                          r.start_offset, r.header_bytes, d.session, d.start_offset, d.first_headers.size()));
+      if (d.session && (r.tag.frame_class !== d.whole.frame_class || r.tag.encap !== d.whole.encap
+                        || r.tag.protocol !== d.whole.protocol || r.tag.index !== d.whole.index
+                        || r.tag.key !== d.whole.key))
+        fail(f, $sformatf("request tag fields class %0d encap %0d protocol %0d index %h key %h, expected %0d %0d %0d %h %h",
+                          r.tag.frame_class, r.tag.encap, r.tag.protocol, r.tag.index, r.tag.key,
+                          d.whole.frame_class, d.whole.encap, d.whole.protocol, d.whole.index, d.whole.key));
     end
-    given.tag = entry.tag;
-    given.session = entry.session;
-    given.start_offset = start_offset_t'(entry.start_offset);
-    given.chain_cells = chain_cells_t'(count);
-    given.length = length_t'(entry.session ? 8 + entry.total - entry.start_offset
-                                           : 8 + entry.header_bytes + entry.total);
-    given.first_cell = ordered[0].first_cell;
-    unit_held -= entry.held;
-    entry.state = UNIT_FREE;
-    unit_handoffs++;
-    return 1'b1;
   endfunction
 
   always @(posedge core_clk) begin
-    fragment_answer_valid <= 1'b0;
-    fragment_answer       <= fragment_answer_t'($urandom);
-    segment_answer_valid  <= 1'b0;
-    handoff_complete      <= 1'($urandom);
-    handoff               <= handoff_t'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
-
-    if (!core_reset) begin
-      // timer ticks from the opening, and an entry ends when its timer has run out and no segment is pending
-      unit_tick_count = (unit_tick_count + 1) % 256;
-      foreach (unit_entries[e]) begin
-        automatic unit_entry_t entry = unit_entries[e];
-        automatic bit pending = 1'b0;
-        foreach (entry.segments[k])
-          if (!entry.segments[k].reported) pending = 1'b1;
-        if (entry.state != UNIT_FREE && unit_tick_count == 0 && entry.ticks < 36) begin
-          entry.ticks++;
-          if (entry.ticks == 36 && entry.state == UNIT_OPEN) begin
-            expiry_cycle[e] = table_cycle;
-            timer_delays.push_back(table_cycle - entry.opened);
-            entry.expired = pending;
-            seen_reassembly[RE_TIMEOUT]++;
-            unit_drop(e, -1);
-          end
-        end
-        if (entry.state == UNIT_DROPPED && entry.ticks >= 36 && !pending)
-          entry.state = UNIT_FREE;
-      end
-
+    if (!core_reset && unit_connected) begin
       if (fragment_request_valid && fragment_request_ready) begin
-        unit_request = fragment_request;
-        unit_answer_wait = pick(1, 6);
-      end else if (unit_answer_wait == 0) begin
-        unit_answer_wait = -1;
-        fragment_answer_valid <= 1'b1;
-        fragment_answer       <= unit_decide(unit_request);
-      end else if (unit_answer_wait > 0) begin
-        unit_answer_wait--;
+        decide_cycle = table_cycle;
+        if (request_expect.size() == 0) begin
+          fail(null, $sformatf("unexpected fragment request offset %0d", fragment_request.offset));
+        end else begin
+          requesting = request_expect.pop_front();
+          check_request(requesting);
+          if ($test$plusargs("trace"))
+            $display("%0t request %s", $time, requesting.name);
+        end
       end
-
-      if (segment_valid && segment_ready) begin
-        unit_report = segment;
-        unit_segment_wait = pick(1, 6);
-      end else if (unit_segment_wait == 0) begin
-        automatic handoff_t given;
-        unit_segment_wait = -1;
-        segment_answer_valid <= 1'b1;
-        handoff_complete     <= unit_report_segment(unit_report, given);
-        handoff              <= given;
-      end else if (unit_segment_wait > 0) begin
-        unit_segment_wait--;
-      end
-
-      if (result_valid) begin
-        unit_results++;
-        if (unit_results > unit_handoffs)
-          fail(null, "datagram result without a hand-off");
-        if (result_refused)
-          seen_reassembly[RE_DROP]++;
-        else
-          seen_reassembly[RE_REASSEMBLED]++;
+      if (fragment_answer_valid) begin
+        if ($test$plusargs("trace"))
+          $display("%0t answer %0d entry %0d", $time, fragment_answer.action, fragment_answer.entry);
+        if (requesting == null) begin
+          fail(null, "fragment answer without a request");
+        end else begin
+          if (fragment_answer.action !== requesting.fragment_action)
+            fail(requesting, $sformatf("answer %0d, expected %0d", fragment_answer.action, requesting.fragment_action));
+          requesting.entry = int'(fragment_answer.entry);
+          if (fragment_answer.action == FRAGMENT_STORE)
+            segment_expect.push_back(requesting);
+          requesting.answered = 1'b1;
+          requesting = null;
+        end
       end
     end
+  end
 
-    fragment_request_ready <= unit_answer_wait < 0 && pick(1, 100) <= 70;
-    segment_ready          <= unit_segment_wait < 0 && pick(1, 100) <= 70;
-    held_cells             <= 8'(unit_held);
+  // segment reports, checked at the falling edge once the writes of the same cycle are in memory
+  frame_t          report_checks [$];
+  segment_report_t report_values [$];
+  logic [7:0]      report_held [$];
+
+  always @(posedge core_clk) begin
+    if (!core_reset && segment_valid && segment_ready) begin
+      if (segment_expect.size() == 0) begin
+        fail(null, "segment report without a Store answer");
+      end else begin
+        reported = segment_expect.pop_front();
+        report_checks.push_back(reported);
+        report_values.push_back(segment);
+        report_held.push_back(held_cells);
+        if ($test$plusargs("trace"))
+          $display("%0t segment %s entry %0d cells %0d..%0d count %0d bad %0d limit %0d", $time, reported.name,
+                   segment.entry, segment.first_cell, segment.last_cell, segment.count, segment.bad, segment.limit);
+      end
+    end
+    if (!core_reset && segment_answer_valid) begin
+      if (reported == null) begin
+        fail(null, "segment answer without a report");
+      end else begin
+        if (handoff_complete !== (reported.completes != null))
+          fail(reported, $sformatf("hand-off %0d at this report, expected %0d", handoff_complete,
+                                   reported.completes != null));
+        if (handoff_complete && reported.completes != null) begin
+          reported.completes.whole.handoff = handoff;
+          reported.completes.whole.handed_off = 1'b1;
+          if ($test$plusargs("trace"))
+            $display("%0t hand-off %s first cell %0d length %0d start offset %0d chain cells %0d", $time,
+                     reported.completes.whole.name, handoff.first_cell, handoff.length, handoff.start_offset,
+                     handoff.chain_cells);
+        end
+        reported = null;
+      end
+    end
+    if (result_valid) begin
+      if (result_expect.size() == 0) begin
+        fail(null, "datagram result without a grant or refusal");
+      end else begin
+        automatic frame_t f = result_expect.pop_front();
+        if (result_refused !== f.refuse)
+          fail(f, $sformatf("datagram result refused %0d, expected %0d", result_refused, f.refuse));
+      end
+    end
+  end
+
+  // the bytes of a segment as the segment layout gives them, word 0 of a first fragment excepted
+  function automatic void check_segment(frame_t f, segment_report_t r, logic [7:0] held);
+    bit bad = f.expect_bad() || f.expect_limit || f.starved;
+    int first_word = f.fragment_first == 0 ? 1 : 0;
+    int words = first_word + (f.segment_bytes.size() + 7) / 8;
+    if (int'(r.entry) != f.entry)
+      fail(f, $sformatf("segment report entry %0d, answered %0d", r.entry, f.entry));
+    if (int'(r.count) != f.cells.size())
+      fail(f, $sformatf("segment report count %0d, %0d cells taken", r.count, f.cells.size()));
+    if (f.cells.size() != 0 && (r.first_cell !== f.cells[0] || r.last_cell !== f.cells[$]))
+      fail(f, $sformatf("segment report cells %0d..%0d, taken %0d..%0d", r.first_cell, r.last_cell, f.cells[0],
+                        f.cells[$]));
+    if (r.bad !== bad || r.limit !== f.expect_limit)
+      fail(f, $sformatf("segment report bad %0d limit %0d, expected %0d %0d", r.bad, r.limit, bad, f.expect_limit));
+    if (r.limit && int'(held) + f.cells.size() + 1 <= int'(reassembly_cell_limit))
+      fail(f, $sformatf("limit reported with %0d held and %0d cells against %0d", held, f.cells.size(),
+                        reassembly_cell_limit));
+    if (bad)
+      return;
+    if (f.cells.size() != (words + 7) / 8)
+      fail(f, $sformatf("segment of %0d words in %0d cells", words, f.cells.size()));
+    for (int word = first_word; word < words && word / 8 < f.cells.size(); word++) begin
+      logic [71:0] stored_word = memory[{f.cells[word / 8], 3'(word % 8)}];
+      int position = 8 * (word - first_word);
+      int valid = f.segment_bytes.size() - position > 8 ? 8 : f.segment_bytes.size() - position;
+      bit last = word == words - 1;
+      for (int k = 0; k < 8; k++) begin
+        logic [7:0] expected = k < valid ? f.segment_bytes[position + k] : 8'd0;
+        if (stored_word[8*k +: 8] !== expected) begin
+          fail(f, $sformatf("segment byte %0d is %h, expected %h", position + k, stored_word[8*k +: 8], expected));
+          return;
+        end
+      end
+      if (stored_word[WORD_SEGMENT_END] !== (last && f.fragment_more)
+          || stored_word[WORD_FRAME_END] !== (last && !f.fragment_more))
+        fail(f, $sformatf("segment word %0d: segment end %0d, frame end %0d", word, stored_word[WORD_SEGMENT_END],
+                          stored_word[WORD_FRAME_END]));
+      if (last && !f.fragment_more && int'(stored_word[67:65]) != valid - 1)
+        fail(f, $sformatf("byte count %0d on the last word, expected %0d", stored_word[67:65], valid - 1));
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    while (report_checks.size() != 0)
+      check_segment(report_checks.pop_front(), report_values.pop_front(), report_held.pop_front());
+  end
+
+  always @(posedge core_clk) begin
+    if (int'(held_cells) > cells_held_peak)
+      cells_held_peak = int'(held_cells);
+    table_cycle++;
   end
 
   // dropped frames are checked by the absence of their tag request
@@ -1384,14 +1486,16 @@ module parser_tb;
   task automatic wait_idle(int limit);
     int cycles = 0;
     while ((rx_queue.size() != 0 || tag_expect.size() != 0 || end_expect.size() != 0 || granting != null
-            || answering != null || freeing != null || storing != null) && cycles < limit) begin
+            || answering != null || freeing != null || storing != null || request_expect.size() != 0
+            || requesting != null || segment_expect.size() != 0 || reported != null) && cycles < limit) begin
       @(posedge core_clk);
       cycles++;
     end
     repeat (20) @(posedge core_clk);
     if (cycles >= limit)
-      fail(null, $sformatf("traffic did not drain: queue %0d, tags %0d, ends %0d, %s%s%s%s",
-                           rx_queue.size(), tag_expect.size(), end_expect.size(),
+      fail(null, $sformatf("traffic did not drain: queue %0d, tags %0d, ends %0d, requests %0d, segments %0d, %s%s%s%s",
+                           rx_queue.size(), tag_expect.size(), end_expect.size(), request_expect.size(),
+                           segment_expect.size(),
                            granting == null ? "" : " granting", answering == null ? "" : " answering",
                            freeing == null ? "" : " freeing", storing == null ? "" : {" storing ", storing.name}));
 
@@ -1622,14 +1726,18 @@ module parser_tb;
     logic [15:0]  identification;
     int           ip_protocol = 17;
     int           header_bytes;
+    bit           session_header = 1'b1;
+    int           shortest_session;
+    bit           session;
+    int           start_offset;
+    byte unsigned first_headers [$];
+    frame_t       pieces [$];
   endclass
 
   int timer_delays [$];
   logic [3:0] store_state_seen;
 
   always @(posedge core_clk) begin
-    if ($test$plusargs("trace") && fragment_answer_valid)
-      $display("%0t answer %0d entry %0d", $time, fragment_answer.action, fragment_answer.entry);
     if ($test$plusargs("trace") && dut.store.state != store_state_seen)
       $display("%0t store %s", $time, dut.store.state.name());
     store_state_seen <= dut.store.state;
@@ -1637,21 +1745,25 @@ module parser_tb;
       $display("%0t free %0d+%0d", $time, free_request.first_cell, free_request.count);
   end
 
+  // an L2TPv2 datagram; pad >= 0 adds the offset field with that many pad bytes
   function automatic datagram_t make_datagram(int payload, bit with_length = 1'b0, bit with_sequence = 1'b0,
-                                              bit address_control = 1'b1, logic [15:0] protocol = 16'h0021);
+                                              bit address_control = 1'b1, logic [15:0] protocol = 16'h0021,
+                                              int pad = -1, logic [15:0] flags_extra = 16'h0000,
+                                              logic [15:0] destination_port = L2TP_PORT);
     datagram_t d = new;
     frame_t body = new;
     frame_t f = new;
     logic [15:0] tunnel = 16'($urandom);
     logic [15:0] session = 16'($urandom);
-    int flags = 16'h0002 | (with_length ? 16'h4000 : 0) | (with_sequence ? 16'h0800 : 0);
-    int l2tp_bytes = 6 + (with_length ? 2 : 0) + (with_sequence ? 4 : 0);
+    int flags = 16'h0002 | (with_length ? 16'h4000 : 0) | (with_sequence ? 16'h0800 : 0) | (pad >= 0 ? 16'h0200 : 0)
+              | int'(flags_extra);
+    int l2tp_bytes = 6 + (with_length ? 2 : 0) + (with_sequence ? 4 : 0) + (pad >= 0 ? 2 + pad : 0);
     int ppp_bytes = (address_control ? 2 : 0) + 2 + payload;
     d.lac = $urandom;
     d.lns = $urandom;
     d.identification = 16'($urandom);
     body.put16(1701);
-    body.put16(int'(L2TP_PORT));
+    body.put16(int'(destination_port));
     body.put16(8 + l2tp_bytes + ppp_bytes);
     body.put16(0);
     body.put16(flags);
@@ -1661,24 +1773,26 @@ module parser_tb;
     body.put16(int'(session));
     if (with_sequence)
       body.put32($urandom);
+    if (pad >= 0) begin
+      body.put16(pad);
+      body.put_random(pad);
+    end
     if (address_control) begin
       body.put8(8'hFF);
       body.put8(8'h03);
     end
     body.put16(int'(protocol));
-    f.payload_start = 0;
-    for (int k = 0; k < payload; k++) begin
-      body.put8(int'($urandom));
-      f.data.push_back(body.data[body.data.size() - 1]);
-    end
+    d.header_bytes = body.data.size();
+    body.put_random(payload);
     d.ip_payload = body.data;
+    d.session_header = flags[15] == 1'b0 && flags[3:0] == 4'd2 && destination_port == L2TP_PORT && d.header_bytes <= 63;
     f.name = $sformatf("datagram#%0d", frames_built);
     frames_built++;
     f.datagram = 1'b1;
+    f.owner = d;
     f.outcome = GOOD_TAG;
     f.errors = '0;
     f.answer = ANSWER_RANDOM;
-    f.payload_length = payload;
     f.frame_class = protocol[15] ? CLASS_SESSION_CONTROL : CLASS_SESSION_DATA;
     f.encap = ENCAP_L2TPV2;
     f.protocol = protocol_code(protocol);
@@ -1688,10 +1802,13 @@ module parser_tb;
     return d;
   endfunction
 
-  // one fragment carrying ip payload bytes first to first + length - 1; taken by a reassembly unless told
+  // One fragment carrying IP payload bytes first to first + length - 1 and the answer it should get. A
+  // fragment of protocol 17, or 115 with L2TPv3 enabled, sends a request; any other is class 5.
   function automatic frame_t fragment(datagram_t d, int first, int length, bit more, int vlans = 0,
-                                      int ip_words = 5, int ip_protocol = -1, bit taken = 1'b1);
+                                      int ip_words = 5, int ip_protocol = -1,
+                                      fragment_action_t action = FRAGMENT_STORE);
     frame_t f = ethernet("fragment", vlans, 16'h0800, {$urandom, 16'($urandom)});
+    int header;
     if (ip_protocol < 0)
       ip_protocol = d.ip_protocol;
     f.name = $sformatf("%s_%0d+%0d", f.name, first, length);
@@ -1707,21 +1824,58 @@ module parser_tb;
     f.put32(d.lac);
     f.put32(d.lns);
     f.put_random(4 * (ip_words - 5));
+    header = f.data.size();
     for (int k = first; k < first + length; k++)
       f.put8(int'(d.ip_payload[k]));
     f.pad_to(60);
-    if (taken) begin
+
+    f.owner = d;
+    f.fragment_first = first;
+    f.fragment_length = length;
+    f.fragment_more = more;
+    f.fragment_action = action;
+    f.request = ip_protocol == 17 || ip_protocol == 115 && settings.enable;
+    f.outcome = GOOD_TAG;
+    if (!f.request)
+      ip_exception(f, CLASS_OTHER);
+    else if (action == FRAGMENT_WHOLE)
+      ip_exception(f, CLASS_FRAGMENT);
+    else
       f.outcome = NO_TAG;
-    end else begin
-      ip_exception(f, ip_protocol == 17 || ip_protocol == 115 && settings.enable ? CLASS_FRAGMENT : CLASS_OTHER);
+
+    // the first fragment decides what the datagram is and how it is stored
+    if (first == 0 && f.request) begin
+      d.session = d.session_header && length >= d.shortest_session;
+      d.first_headers = f.data[0:header - 1];
+      d.start_offset = d.session ? d.header_bytes : (8 - header % 8) % 8;
+      if (!d.session) begin
+        d.whole.frame_class = CLASS_FRAGMENT;
+        d.whole.encap = ENCAP_NONE;
+        d.whole.protocol = PROTO_NONE;
+        d.whole.index = '0;
+        d.whole.key = '0;
+      end
     end
+    if (first == 0 && !d.session) begin
+      repeat (d.start_offset) f.segment_bytes.push_back(8'd0);
+      for (int k = 0; k < header; k++)
+        f.segment_bytes.push_back(f.data[k]);
+    end
+    for (int k = first; k < first + length; k++)
+      f.segment_bytes.push_back(d.ip_payload[k]);
     return f;
   endfunction
 
-  // the datagram's tag request follows its last fragment, before any later frame
+  // the datagram's tag request follows the fragment that completes it, before any later frame
   task automatic send(frame_t f, datagram_t completes = null);
-    if (f.outcome == NO_TAG)
-      expected_reassembly[RE_FRAGMENT]++;
+    if (f.request && unit_connected) begin
+      request_expect.push_back(f);
+      if (f.fragment_action != FRAGMENT_WHOLE)
+        expected_reassembly[RE_FRAGMENT]++;
+      if (f.fragment_action == FRAGMENT_STORE)
+        f.owner.pieces.push_back(f);
+    end
+    f.completes = completes;
     stream.push_back(f);
     deliver(f);
     if (completes != null) begin
@@ -1730,14 +1884,36 @@ module parser_tb;
     end
   endtask
 
-  task automatic send_datagram(datagram_t d, int sizes [$], int vlans = 0, int ip_words = 5);
+  // the fragments of sizes in the order given by order (indices, the last fragment is sizes.size())
+  task automatic send_datagram(datagram_t d, int sizes [$], int vlans = 0, int ip_words = 5, int order [$] = {});
+    int starts [$];
     int first = 0;
     foreach (sizes[k]) begin
-      send(fragment(d, first, sizes[k], 1'b1, vlans, ip_words));
+      starts.push_back(first);
       first += sizes[k];
     end
-    send(fragment(d, first, d.ip_payload.size() - first, 1'b0, vlans, ip_words), d);
+    starts.push_back(first);
+    sizes.push_back(d.ip_payload.size() - first);
+    if (order.size() == 0)
+      foreach (sizes[k]) order.push_back(k);
+    foreach (order[k])
+      send(fragment(d, starts[order[k]], sizes[order[k]], order[k] != sizes.size() - 1, vlans, ip_words),
+           k == order.size() - 1 ? d : null);
   endtask
+
+  // the unit's events of this phase against those expected, so a fault is counted in its own phase only
+  int seen_before [7];
+  int expected_before [7];
+
+  function automatic void check_reassembly_events();
+    for (int b = 0; b < 7; b++) begin
+      global_check(seen_reassembly[b] - seen_before[b] == expected_reassembly[b] - expected_before[b],
+                   $sformatf("reassembly event %0d counted %0d times, expected %0d", b,
+                             seen_reassembly[b] - seen_before[b], expected_reassembly[b] - expected_before[b]));
+      seen_before[b] = seen_reassembly[b];
+      expected_before[b] = expected_reassembly[b];
+    end
+  endfunction
 
   task automatic wait_timeouts();
     wait_idle(100000);
@@ -1745,35 +1921,34 @@ module parser_tb;
     wait_idle(100000);
   endtask
 
-  function automatic void expect_drop(int timeouts, int orders, int limits, int drops);
+  function automatic void expect_drop(int timeouts, int overlaps, int limits, int drops);
     expected_reassembly[RE_TIMEOUT] += timeouts;
-    expected_reassembly[RE_ORDER]   += orders;
+    expected_reassembly[RE_ORDER]   += overlaps;
     expected_reassembly[RE_LIMIT]   += limits;
     expected_reassembly[RE_DROP]    += drops;
   endfunction
 
-  // decision and expiry cycles of the reassembly unit, and the most reassembly cells held
-  int table_cycle;
-  int decide_cycle;
-  int expiry_cycle [REASSEMBLY_ENTRIES];
-  int opened_entry;
-  int cells_held_peak;
+  // cells freed by the unit's own free requests since mark
+  function automatic int unit_freed(int mark);
+    int cells = 0;
+    for (int k = mark; k < unit_free_cells.size(); k++)
+      cells += unit_free_cells[k];
+    return cells;
+  endfunction
 
-  always @(posedge core_clk) begin
-    if (fragment_request_valid && fragment_request_ready)
-      decide_cycle = table_cycle;
-    if (int'(held_cells) > cells_held_peak)
-      cells_held_peak = int'(held_cells);
-    table_cycle++;
-  end
+  function automatic int segment_cells(frame_t f);
+    return (f.segment_bytes.size() + (f.fragment_first == 0 ? 8 : 0) + 63) / 64;
+  endfunction
 
-  // four datagrams of 1,600 bytes unfragmented, 25 cells each, cut at 1,480 and 72 bytes
+  // four datagrams of 1,600 bytes unfragmented in fragments of 1,480, 72 and 10 bytes, 24, 2 and 1 cells
   task automatic interleaved_datagrams(int limit);
     datagram_t full [4];
-    int frees = reassembly_frees.size();
+    frame_t f;
+    int mark = unit_free_cells.size();
     int last = 1480 + 72;
 
-    reassembly_cell_limit = 7'(limit);
+    wait_idle(200000);
+    reassembly_cell_limit = 8'(limit);
     cells_held_peak = 0;
     for (int k = 0; k < 4; k++) begin
       full[k] = make_datagram(1544);
@@ -1782,108 +1957,118 @@ module parser_tb;
     for (int k = 0; k < 4; k++)
       send(fragment(full[k], 1480, 72, 1'b1));
     for (int k = 0; k < 4; k++) begin
-      if (k < 3 || limit >= 100)
-        send(fragment(full[k], last, full[k].ip_payload.size() - last, 1'b0), full[k]);
-      else
-        send(fragment(full[k], last, full[k].ip_payload.size() - last, 1'b0));
+      f = fragment(full[k], last, full[k].ip_payload.size() - last, 1'b0);
+      if (k == 0 && limit < 105) begin
+        f.expect_limit = 1'b1;
+        send(f);
+      end else begin
+        send(f, full[k]);
+      end
     end
     wait_idle(200000);
+    repeat (200) @(posedge core_clk);
 
-    if (limit >= 100) begin
-      global_check(cells_held_peak == 100, $sformatf("limit %0d: %0d cells held at most, expected 100", limit,
-                                                     cells_held_peak));
-      global_check(reassembly_frees.size() == frees, $sformatf("limit %0d: four full-size datagrams freed %p", limit,
-                                                               reassembly_frees[frees:$]));
+    if (limit >= 105) begin
+      global_check(cells_held_peak >= 104 && cells_held_peak <= 105,
+                   $sformatf("limit %0d: %0d cells held at most, expected 104 or 105", limit, cells_held_peak));
+      global_check(unit_freed(mark) == 0, $sformatf("limit %0d: four full-size datagrams freed %0d cells", limit,
+                                                    unit_freed(mark)));
+      foreach (full[k])
+        global_check(full[k].whole.cells.size() == 27, $sformatf("limit %0d: full-size datagram in %0d cells", limit,
+                                                                 full[k].whole.cells.size()));
     end else begin
       expect_drop(0, 0, 1, 1);
-      global_check(cells_held_peak == limit, $sformatf("limit %0d: %0d cells held at most", limit, cells_held_peak));
-      global_check(reassembly_frees.size() == frees + 1 && reassembly_frees[$] == 24,
-                   $sformatf("limit %0d: the fourth datagram freed %p, expected 24 cells", limit,
-                             reassembly_frees[frees:$]));
+      global_check(cells_held_peak == 104, $sformatf("limit %0d: %0d cells held at most", limit, cells_held_peak));
+      global_check(unit_freed(mark) == 26 && unit_free_cells.size() == mark + 1,
+                   $sformatf("limit %0d: the first datagram freed %p, expected one chain of 26 cells", limit,
+                             unit_free_cells[mark:$]));
     end
     $display("reassembly cell limit %0d: four interleaved full-size datagrams, %0d cells held at most", limit,
              cells_held_peak);
-    reassembly_cell_limit = 7'(REASSEMBLY_CELL_LIMIT_MAX);
+    reassembly_cell_limit = 8'(REASSEMBLY_CELL_LIMIT_MAX);
   endtask
 
-  task automatic interleaved_cases();
-    interleaved_datagrams(100);
-    interleaved_datagrams(99);
-    // a value above the clamp of the register behaves as the largest limit
-    interleaved_datagrams(127);
-  endtask
-
-  // The last fragment is sent so that its decision falls shift cycles after the cycle in which its
-  // reassembly expires. The decision latency is measured first on a fragment of no reassembly.
+  // The last fragment's request reaches the unit shift cycles after the 36th tick of its entry's timer.
+  // A request that waits when the timer falls due is served first, so its segment is pending when the
+  // timer drops the entry and is freed at its report; a request behind the timer job opens a new entry.
   task automatic expiry_cycle_case(int shift);
     datagram_t d = make_datagram(400);
     datagram_t probe = make_datagram(400);
     frame_t f;
-    int entry;
     int push_cycle;
     int latency;
     int ahead;
-    int expiry;
-    int frees;
+    int mark;
+    int expired = seen_reassembly[RE_EXPIRED];
 
+    // the latency from the push to the request, on a last fragment that arrives first
     valid_percent = 100;
     wait_idle(200000);
-    f = fragment(probe, 200, probe.ip_payload.size() - 200, 1'b0, 0, 5, 17, 1'b0);
+    f = fragment(probe, 200, probe.ip_payload.size() - 200, 1'b0);
     @(negedge core_clk);
     push_cycle = table_cycle;
     send(f);
     wait_idle(200000);
     latency = decide_cycle - push_cycle;
-
-    send(fragment(d, 0, 200, 1'b1));
-    wait_idle(10000);
-    entry = opened_entry;
-    frees = reassembly_frees.size();
-    while (unit_entries[entry].ticks != 35)
-      @(negedge core_clk);
-    ahead = (256 - unit_tick_count) % 256 + 1;
-    expiry = table_cycle + ahead;
-    expiry_cycle[entry] = -1;
-    repeat (ahead + shift - latency) @(negedge core_clk);
-    f = fragment(d, 200, d.ip_payload.size() - 200, 1'b0, 0, 5, 17, shift <= 0);
-    if (shift < 0) begin
-      send(f, d);
-    end else begin
-      send(f);
-      expect_drop(1, 0, 0, 1);
-    end
-    if (shift == 0)
-      expected_reassembly[RE_EXPIRED]++;
+    send(fragment(probe, 0, 200, 1'b1), probe);
     wait_idle(200000);
 
-    global_check(decide_cycle - expiry == shift,
-                 $sformatf("last fragment decided %0d cycles after the expiry cycle, expected %0d",
-                           decide_cycle - expiry, shift));
-    global_check(expiry_cycle[entry] == (shift < 0 ? -1 : expiry),
-                 $sformatf("reassembly expired in cycle %0d, expected %0d", expiry_cycle[entry],
-                           shift < 0 ? -1 : expiry));
-    if (shift < 0)
-      global_check(reassembly_frees.size() == frees, "datagram completed before the expiry freed a chain");
-    else
-      global_check(reassembly_frees.size() == frees + 1 && reassembly_frees[$] == 3,
-                   $sformatf("expiry %0d cycles before the last fragment freed %p", shift, reassembly_frees[frees:$]));
-    $display("fragment decided %0d cycles after the expiry cycle of its reassembly (latency %0d cycles)",
-             decide_cycle - expiry, latency);
+    f = fragment(d, 0, 200, 1'b1);
+    send(f);
+    wait_idle(10000);
+    mark = unit_free_cells.size();
+    while (unit.timer[f.entry] != 6'd35)
+      @(negedge core_clk);
+    ahead = (256 - int'(unit.tick_count)) % 256;
+    repeat (ahead + shift - latency) @(negedge core_clk);
+    f = fragment(d, 200, d.ip_payload.size() - 200, 1'b0);
+    send(f);
+    wait_idle(200000);
+    repeat (200) @(posedge core_clk);
+    if (shift <= 0) begin
+      expected_reassembly[RE_EXPIRED]++;
+      expect_drop(1, 0, 0, 1);
+      global_check(seen_reassembly[RE_EXPIRED] == expired + 1 && unit_freed(mark) == 8,
+                   $sformatf("request %0d cycles after the timer fell due: %0d expired fragments, %0d cells freed",
+                             shift, seen_reassembly[RE_EXPIRED] - expired, unit_freed(mark)));
+    end else begin
+      expect_drop(2, 0, 0, 2);
+      global_check(seen_reassembly[RE_EXPIRED] == expired && unit_freed(mark) == 4,
+                   $sformatf("request %0d cycles after the timer fell due: %0d expired fragments, %0d cells freed",
+                             shift, seen_reassembly[RE_EXPIRED] - expired, unit_freed(mark)));
+    end
+    $display("last fragment requested %0d cycles after its entry's 36th tick (latency %0d cycles): %s", shift,
+             latency, seen_reassembly[RE_EXPIRED] > expired ? "freed at its report" : "opened a new entry");
     valid_percent = 80;
     wait_timeouts();
   endtask
 
+  // first fragments that are not session data, each datagram delivered whole as class 6
+  function automatic datagram_t non_session_datagram(int kind);
+    case (kind)
+      0: return make_datagram(pick(100, 500), 1'b1, 1'b1, 1'b0, 16'hC021, -1, 16'h8000);
+      1: return make_datagram(pick(100, 500), 1'b0, 1'b0, 1'b1, 16'h0021, -1, 16'h0000, 16'd53);
+      2: return make_datagram(pick(100, 500), 1'b0, 1'b0, 1'b1, 16'h0021, -1, 16'h0001);
+      default: return make_datagram(pick(100, 500), 1'b1, 1'b1, 1'b1, 16'h0021, 38);
+    endcase
+  endfunction
+
   task automatic reassembly_cases();
     datagram_t d;
-    datagram_t other [4];
+    datagram_t other [24];
     frame_t f;
-    int frees;
+    int mark;
     int sizes [$];
+    int opened [$];
+    int expired [$];
+    int timeouts;
 
+    wait_idle(200000);
     reassembly_phase = 1'b1;
+    unit_connected = 1'b1;
     stream = {};
 
-    // two and three fragments, every partial word length and ring offset, vlans and ip options
+    // two and three fragments, every partial word length and ring offset, vlans and ip options, in order
     for (int k = 0; k < 48; k++) begin
       d = make_datagram(pick(40, 900), 1'(k % 2), 1'(k / 2 % 2), 1'(k / 4 % 2), ppp_protocol());
       sizes = {8 * pick(4, 16)};
@@ -1895,13 +2080,43 @@ module parser_tb;
     end
     wait_idle(200000);
 
+    // the same with the last fragment first, the middle one first and in reverse
+    for (int k = 0; k < 24; k++) begin
+      d = make_datagram(pick(120, 900), 1'(k % 2), 1'(k / 2 % 2), 1'(k / 4 % 2), ppp_protocol());
+      sizes = {8 * pick(4, 10), 8 * pick(1, 4)};
+      case (k % 4)
+        0: send_datagram(d, sizes, k % 3, 5 + k % 3, '{2, 0, 1});
+        1: send_datagram(d, sizes, k % 3, 5 + k % 3, '{1, 0, 2});
+        2: send_datagram(d, sizes, k % 3, 5 + k % 3, '{2, 1, 0});
+        default: send_datagram(d, sizes, k % 3, 5 + k % 3, '{1, 2, 0});
+      endcase
+    end
+    wait_idle(200000);
+
     // an 8-byte middle fragment and last fragments of 1 to 7 bytes
     for (int last = 1; last <= 7; last++) begin
       d = make_datagram(88 + last);
-      send_datagram(d, '{88, 8});
+      send_datagram(d, '{88, 8}, 0, 5, last % 2 ? '{2, 1, 0} : '{0, 1, 2});
     end
 
+    // eight fragments in a shuffled order, and a ninth fragment drops its datagram
+    d = make_datagram(600);
+    send_datagram(d, '{64, 64, 64, 64, 64, 64, 64}, 1, 5, '{3, 7, 0, 5, 1, 6, 2, 4});
+    d = make_datagram(700);
+    mark = unit_free_cells.size();
+    for (int k = 0; k < 8; k++)
+      send(fragment(d, 64 * k, 64, 1'b1));
+    f = fragment(d, 512, d.ip_payload.size() - 512, 1'b0);
+    f.fragment_action = FRAGMENT_DISCARD;
+    send(f);
+    expect_drop(0, 1, 0, 1);
+    wait_idle(200000);
+    repeat (200) @(posedge core_clk);
+    global_check(unit_freed(mark) == 2 + 7 * 1, $sformatf("eight segments of a ninth fragment's datagram freed %0d cells",
+                                                         unit_freed(mark)));
+
     // other frames between the fragments of a datagram
+    mark = unit_free_cells.size();
     d = make_datagram(600);
     send(fragment(d, 0, 304, 1'b1));
     for (int k = 0; k < 3; k++) begin
@@ -1911,81 +2126,113 @@ module parser_tb;
     end
     send(fragment(d, 304, d.ip_payload.size() - 304, 1'b0), d);
     wait_idle(200000);
-    global_check(reassembly_frees.size() == 0,
-                 $sformatf("%0d chains freed by complete datagrams", reassembly_frees.size()));
+    global_check(unit_freed(mark) == 0, $sformatf("%0d cells freed by complete datagrams", unit_freed(mark)));
 
-    // a udp fragment of another protocol with the same key is class 5 and leaves the reassembly alone
+    // a fragment of another protocol with the same key is class 5 and leaves the reassembly alone
     d = make_datagram(300);
     send(fragment(d, 0, 200, 1'b1));
-    send(fragment(d, 200, 40, 1'b0, 0, 5, 6, 1'b0));
+    send(fragment(d, 200, 40, 1'b0, 0, 5, 6));
     send(fragment(d, 200, d.ip_payload.size() - 200, 1'b0), d);
     wait_idle(200000);
 
-    // missing middle fragment, duplicate, duplicate first fragment, overlap, a payload not a multiple of 8
-    d = make_datagram(600);
-    send(fragment(d, 0, 200, 1'b1));
-    send(fragment(d, 400, d.ip_payload.size() - 400, 1'b0));
-    expect_drop(0, 1, 0, 1);
+    // a duplicate, a duplicate first fragment, an overlap and a payload not a multiple of 8: each drops its
+    // datagram at that fragment, and the rest of the datagram is discarded
+    mark = unit_free_cells.size();
     d = make_datagram(600);
     send(fragment(d, 0, 200, 1'b1));
     send(fragment(d, 200, 200, 1'b1));
-    send(fragment(d, 200, 200, 1'b1));
-    send(fragment(d, 400, d.ip_payload.size() - 400, 1'b0));
+    send(fragment(d, 200, 200, 1'b1, 0, 5, -1, FRAGMENT_DISCARD));
+    send(fragment(d, 400, d.ip_payload.size() - 400, 1'b0, 0, 5, -1, FRAGMENT_DISCARD));
     expect_drop(0, 1, 0, 1);
     d = make_datagram(600);
     send(fragment(d, 0, 200, 1'b1));
-    send(fragment(d, 0, 200, 1'b1));
-    send(fragment(d, 200, d.ip_payload.size() - 200, 1'b0));
+    send(fragment(d, 0, 200, 1'b1, 0, 5, -1, FRAGMENT_DISCARD));
+    send(fragment(d, 200, d.ip_payload.size() - 200, 1'b0, 0, 5, -1, FRAGMENT_DISCARD));
     expect_drop(0, 1, 0, 1);
     d = make_datagram(600);
     send(fragment(d, 0, 200, 1'b1));
-    send(fragment(d, 192, d.ip_payload.size() - 192, 1'b0));
+    send(fragment(d, 192, d.ip_payload.size() - 192, 1'b0, 0, 5, -1, FRAGMENT_DISCARD));
     expect_drop(0, 1, 0, 1);
     wait_idle(200000);
-    frees = reassembly_frees.size();
-    global_check(frees == 4, $sformatf("%0d chains freed for four order errors", frees));
+    repeat (200) @(posedge core_clk);
+    global_check(unit_freed(mark) == 4 + 4 + 4 + 4, $sformatf("%0d cells freed for three overlap drops, expected 16",
+                                                             unit_freed(mark)));
+    mark = unit_free_cells.size();
     d = make_datagram(600);
-    send(fragment(d, 0, 203, 1'b1));
+    send(fragment(d, 0, 203, 1'b1, 0, 5, -1, FRAGMENT_DISCARD));
+    send(fragment(d, 200, d.ip_payload.size() - 200, 1'b0, 0, 5, -1, FRAGMENT_DISCARD));
     expect_drop(0, 1, 0, 1);
     wait_idle(200000);
-    global_check(reassembly_frees.size() == frees, "a first fragment dropped at its header freed cells");
-
-    // fragments after the drop are taken until the last one; the dropped entry gives way to a new datagram
-    for (int k = 0; k < 3; k++) begin
-      other[k] = make_datagram(600);
-      send(fragment(other[k], 0, 203, 1'b1));
-      expect_drop(0, 1, 0, 1);
-    end
-    d = make_datagram(400);
-    send_datagram(d, '{200});
-    send(fragment(other[1], 200, 200, 1'b1, 0, 5, 17, 1'b1));
-    wait_idle(200000);
+    repeat (200) @(posedge core_clk);
+    global_check(unit_freed(mark) == 0, "a datagram dropped at its first request freed cells");
     wait_timeouts();
 
-    // reverse order: the last fragment is an exception, the first times out
-    d = make_datagram(400);
-    send(fragment(d, 200, d.ip_payload.size() - 200, 1'b0, 0, 5, 17, 1'b0));
+    // a gap is no error: a datagram missing its middle fragment waits for it and ends by its timer
+    mark = unit_free_cells.size();
+    d = make_datagram(600);
     send(fragment(d, 0, 200, 1'b1));
+    send(fragment(d, 400, d.ip_payload.size() - 400, 1'b0));
     expect_drop(1, 0, 0, 1);
     wait_timeouts();
+    global_check(unit_freed(mark) == 8, $sformatf("a datagram with a gap freed %0d cells at its timeout, expected 8",
+                                                 unit_freed(mark)));
 
-    // four open reassemblies, a fifth first fragment is an exception, and the timer of each
-    timer_delays = {};
-    for (int k = 0; k < 4; k++) begin
+    // The port's own entries and the 16 shared ones: three datagrams dropped at their first fragment hold
+    // entries 8 to 10, and 17 open datagrams the rest. A new datagram takes the lowest dropped entry, the
+    // rest of a dropped datagram whose entry is still held is discarded, and once its entry has been taken
+    // and freed the rest of the other opens an entry of its own, which times out.
+    for (int k = 0; k < 3; k++) begin
+      other[k] = make_datagram(600);
+      f = fragment(other[k], 0, 203, 1'b1, 0, 5, -1, FRAGMENT_DISCARD);
+      send(f);
+      expect_drop(0, 1, 0, 1);
+    end
+    for (int k = 3; k < 20; k++) begin
       other[k] = make_datagram(600);
       send(fragment(other[k], 0, 200, 1'b1));
     end
-    d = make_datagram(600);
-    send(fragment(d, 0, 200, 1'b1, 0, 5, 17, 1'b0));
-    expect_drop(4, 0, 0, 4);
+    expect_drop(17, 0, 0, 17);
+    d = make_datagram(400);
+    f = fragment(d, 0, 200, 1'b1);
+    send(f);
+    send(fragment(d, 200, d.ip_payload.size() - 200, 1'b0), d);
+    send(fragment(other[1], 200, 200, 1'b1, 0, 5, -1, FRAGMENT_DISCARD));
+    send(fragment(other[0], 200, 200, 1'b1));
+    expect_drop(1, 0, 0, 1);
+    wait_idle(200000);
+    global_check(f.entry == 4 * PORT, $sformatf("new datagram took entry %0d, expected the dropped entry %0d", f.entry,
+                                                4 * PORT));
     wait_timeouts();
-    global_check(timer_delays.size() == 4, $sformatf("%0d timer expiries for four reassemblies", timer_delays.size()));
-    foreach (timer_delays[k])
-      global_check(timer_delays[k] >= 35 * 256 && timer_delays[k] <= 36 * 256 + 2,
-                   $sformatf("timer expired %0d cycles after the first fragment", timer_delays[k]));
-    $display("reassembly timer: expiries after %p cycles", timer_delays);
 
-    // the last fragment just within the timer is taken, just beyond it is an exception
+    // twenty open datagrams hold every entry that the port can take, so a fragment of a 21st is Whole, and
+    // each of the twenty ends 36 ticks after its opening
+    timeouts = seen_reassembly[RE_TIMEOUT];
+    opened = {};
+    for (int k = 0; k < 20; k++) begin
+      other[k] = make_datagram(600);
+      f = fragment(other[k], 0, 200, 1'b1);
+      send(f);
+      while (!f.answered)
+        @(posedge core_clk);
+      opened.push_back(table_cycle);
+    end
+    d = make_datagram(600);
+    send(fragment(d, 200, 200, 1'b1, 0, 5, -1, FRAGMENT_WHOLE));
+    send(fragment(d, 0, 200, 1'b1, 0, 5, -1, FRAGMENT_WHOLE));
+    expect_drop(20, 0, 0, 20);
+    timeout_cycles = {};
+    wait_timeouts();
+    global_check(timeout_cycles.size() == 20, $sformatf("%0d timeouts for twenty datagrams", timeout_cycles.size()));
+    opened.sort();
+    timeout_cycles.sort();
+    foreach (timeout_cycles[k])
+      if (k < opened.size())
+        global_check(timeout_cycles[k] - opened[k] >= 35 * 256 && timeout_cycles[k] - opened[k] <= 36 * 256 + 20 * 45,
+                     $sformatf("timeout %0d cycles after the opening answer", timeout_cycles[k] - opened[k]));
+    $display("reassembly timer: %0d datagrams timed out between %0d and %0d cycles after their opening", opened.size(),
+             timeout_cycles[0] - opened[0], timeout_cycles[$] - opened[$]);
+
+    // the last fragment just within the timer completes; just beyond it opens an entry that times out
     d = make_datagram(400);
     send(fragment(d, 0, 200, 1'b1));
     wait_idle(10000);
@@ -1994,67 +2241,83 @@ module parser_tb;
     d = make_datagram(400);
     send(fragment(d, 0, 200, 1'b1));
     wait_idle(10000);
-    repeat (36 * 256 + 10) @(posedge core_clk);
-    send(fragment(d, 200, d.ip_payload.size() - 200, 1'b0, 0, 5, 17, 1'b0));
-    expect_drop(1, 0, 0, 1);
-    wait_idle(200000);
+    repeat (36 * 256 + 100) @(posedge core_clk);
+    send(fragment(d, 200, d.ip_payload.size() - 200, 1'b0));
+    expect_drop(2, 0, 0, 2);
+    wait_timeouts();
 
-    // cell limit of 40: two first fragments of 19 cells fit, a third takes 2 more and is dropped with them
-    reassembly_cell_limit = 7'd40;
-    frees = reassembly_frees.size();
+    // cell limit of 40: two first fragments of 19 cells fit, a third stops at 2 cells and is dropped
+    reassembly_cell_limit = 8'd40;
+    mark = unit_free_cells.size();
     for (int k = 0; k < 3; k++) begin
       other[k] = make_datagram(1300);
-      send(fragment(other[k], 0, 1200, 1'b1));
+      f = fragment(other[k], 0, 1200, 1'b1);
+      f.expect_limit = k == 2;
+      send(f);
     end
     expect_drop(2, 0, 1, 3);
     wait_idle(200000);
-    global_check(reassembly_frees.size() == frees + 1 && reassembly_frees[$] == 2,
-                 $sformatf("cell limit freed %p", reassembly_frees[frees:$]));
+    repeat (200) @(posedge core_clk);
+    global_check(unit_free_cells.size() == mark + 1 && unit_freed(mark) == 2,
+                 $sformatf("cell limit freed %p, expected 2 cells", unit_free_cells[mark:$]));
     wait_timeouts();
-    reassembly_cell_limit = 7'(REASSEMBLY_CELL_LIMIT_MAX);
+    global_check(unit_freed(mark) == 2 + 19 + 19, $sformatf("cell limit case freed %0d cells in all", unit_freed(mark)));
+    reassembly_cell_limit = 8'(REASSEMBLY_CELL_LIMIT_MAX);
 
-    // four interleaved full-size datagrams of 25 cells fill the largest limit and all complete,
-    // and one cell less drops the fourth at its 25th cell
-    interleaved_cases();
+    // four interleaved full-size datagrams of 27 cells at the reset limit and at 105 all complete, and at
+    // 104 the first of them is dropped at its last fragment
+    interleaved_datagrams(REASSEMBLY_CELL_LIMIT_MAX);
+    interleaved_datagrams(105);
+    interleaved_datagrams(104);
 
-    // a fragment decided in the cycle before, in and after the cycle in which its reassembly expires
-    for (int shift = -1; shift <= 1; shift++)
-      expiry_cycle_case(shift);
+    // the last fragment requested just before, at and after its entry's timer falls due
+    expiry_cycle_case(-8);
+    expiry_cycle_case(0);
+    expiry_cycle_case(8);
 
-    // the unfragmented frame over MAX_FRAME_LENGTH
+    // the unfragmented frame over MAX_FRAME_LENGTH, found at the last fragment
     max_frame_length = 11'd400;
+    mark = unit_free_cells.size();
     d = make_datagram(420);
     send(fragment(d, 0, 248, 1'b1));
-    send(fragment(d, 248, d.ip_payload.size() - 248, 1'b0));
+    send(fragment(d, 248, d.ip_payload.size() - 248, 1'b0, 0, 5, -1, FRAGMENT_DISCARD));
     expect_drop(0, 0, 1, 1);
     wait_idle(200000);
+    repeat (200) @(posedge core_clk);
     max_frame_length = 11'd1600;
+    global_check(unit_freed(mark) == 4, $sformatf("datagram over the frame limit freed %0d cells, expected 4",
+                                                 unit_freed(mark)));
+    wait_timeouts();
 
     // a refused tag frees the chain and is not counted as refused
     d = make_datagram(500);
     d.whole.refuse = 1'b1;
-    frees = reassembly_frees.size();
-    send_datagram(d, '{256});
+    mark = parser_frees.size();
+    send_datagram(d, '{256}, 0, 5, '{1, 0});
     wait_idle(200000);
-    global_check(reassembly_frees.size() == frees + 1 && reassembly_frees[$] == cell_count(length_t'(508)),
-                 "refused datagram did not free its chain once");
+    global_check(parser_frees.size() == mark + 1 && parser_frees[$] == 5 + 5,
+                 $sformatf("refused datagram freed %p, expected one chain of 10 cells", parser_frees[mark:$]));
 
-    // a bad fragment, a missing cell and a flush each drop the reassembly
+    // a bad fragment, a missing cell and a flush each drop the datagram at their report
+    mark = unit_free_cells.size();
     d = make_datagram(600);
     send(fragment(d, 0, 200, 1'b1));
     f = fragment(d, 200, 200, 1'b1);
     f.errors = 6'h01;
     send(f);
-    send(fragment(d, 400, d.ip_payload.size() - 400, 1'b0));
+    wait_idle(200000);
+    send(fragment(d, 400, d.ip_payload.size() - 400, 1'b0, 0, 5, -1, FRAGMENT_DISCARD));
     expect_drop(0, 0, 0, 1);
     d = make_datagram(600);
     send(fragment(d, 0, 56, 1'b1));
     wait_idle(200000);
     starve_all = 1'b1;
-    send(fragment(d, 56, 200, 1'b1));
+    f = fragment(d, 56, 200, 1'b1);
+    f.starved = 1'b1;
+    send(f);
     wait_idle(200000);
     starve_all = 1'b0;
-    send(fragment(d, 256, d.ip_payload.size() - 256, 1'b0));
+    send(fragment(d, 256, d.ip_payload.size() - 256, 1'b0, 0, 5, -1, FRAGMENT_DISCARD));
     expected_count[CNT_NO_CELL_DROPS]++;
     expect_drop(0, 0, 0, 1);
     d = make_datagram(600);
@@ -2067,13 +2330,26 @@ module parser_tb;
     wait_idle(200000);
     wait_timeouts();
 
+    // first fragments that are not session data, first, last and between; the datagram reaches the host whole
+    for (int k = 0; k < 12; k++) begin
+      d = non_session_datagram(k % 4);
+      d.whole.name = $sformatf("not_session_%0d_%s", k % 4, d.whole.name);
+      case (k / 4)
+        0: send_datagram(d, '{8 * pick(9, 12)}, k % 3, 5 + k % 3);
+        1: send_datagram(d, '{8 * pick(9, 12)}, k % 3, 5 + k % 3, '{1, 0});
+        default: send_datagram(d, '{8 * pick(9, 11), 8 * pick(1, 3)}, k % 3, 5 + k % 3, '{2, 0, 1});
+      endcase
+    end
+    // the longest session header, 63 bytes to the PPP payload
+    d = make_datagram(300, 1'b1, 1'b1, 1'b1, 16'h0021, 37);
+    send_datagram(d, '{96});
+    wait_idle(200000);
+
     settle_drops(stream);
-    for (int b = 0; b < 7; b++)
-      global_check(seen_reassembly[b] == expected_reassembly[b],
-                   $sformatf("reassembly event %0d counted %0d times, expected %0d", b, seen_reassembly[b],
-                             expected_reassembly[b]));
-    $display("reassembly: %0d frames, events %p, chains freed by drops %p", stream.size(), seen_reassembly,
-             reassembly_frees);
+    check_reassembly_events();
+    $display("reassembly: %0d frames, events %p, cells freed by the unit %0d, chains freed by the parser %p",
+             stream.size(), seen_reassembly, unit_freed(0), parser_frees);
+    unit_connected = 1'b0;
     reassembly_phase = 1'b0;
   endtask
 
@@ -2636,18 +2912,17 @@ module parser_tb;
     ppp_header(header, address_control, protocol, compressed);
     d.ip_payload = header;
     d.header_bytes = header.size();
-    f.payload_start = 0;
-    for (int k = 0; k < payload; k++) begin
+    d.session_header = kind == SESSION_INSIDE;
+    d.shortest_session = header_bytes(s) + 4;
+    for (int k = 0; k < payload; k++)
       d.ip_payload.push_back(8'($urandom));
-      f.data.push_back(d.ip_payload[d.ip_payload.size() - 1]);
-    end
     f.name = $sformatf("l2tpv3_datagram#%0d_%s", frames_built, settings_name(s));
     frames_built++;
     f.datagram = 1'b1;
+    f.owner = d;
     f.outcome = GOOD_TAG;
     f.errors = '0;
     f.answer = ANSWER_RANDOM;
-    f.payload_length = payload;
     f.frame_class = protocol[15] ? CLASS_SESSION_CONTROL : CLASS_SESSION_DATA;
     f.encap = ENCAP_L2TPV3;
     f.protocol = protocol_code(protocol);
@@ -2662,11 +2937,12 @@ module parser_tb;
     return 8 * ((header_bytes(s) + 4 + 7) / 8);
   endfunction
 
-  // sends the rest of a datagram that no reassembly takes, in two fragments
-  task automatic send_untaken_rest(datagram_t d, int first);
+  // the rest of a datagram in two fragments, which complete it when complete is set
+  task automatic send_rest(datagram_t d, int first, bit complete);
     int middle = 8 * pick(1, 8);
-    send(fragment(d, first, middle, 1'b1, pick(0, 2), 5, -1, 1'b0));
-    send(fragment(d, first + middle, d.ip_payload.size() - first - middle, 1'b0, 0, pick(5, 6), -1, 1'b0));
+    send(fragment(d, first, middle, 1'b1, pick(0, 2), 5));
+    send(fragment(d, first + middle, d.ip_payload.size() - first - middle, 1'b0, 0, pick(5, 6)),
+         complete ? d : null);
   endtask
 
   task automatic l2tpv3_reassembly();
@@ -2675,17 +2951,19 @@ module parser_tb;
     datagram_t v2;
     frame_t f;
     int sizes [$];
-    int frees;
+    int mark;
     int first;
     l2tpv3_settings_t s;
     l2tpv3_settings_t earlier;
     l2tpv3_settings_t later;
 
+    wait_idle(200000);
     reassembly_phase = 1'b1;
+    unit_connected = 1'b1;
     stream = {};
-    frees = reassembly_frees.size();
+    mark = unit_free_cells.size();
 
-    // two and three fragments in every cookie and sublayer form, vlans and ip options
+    // two and three fragments in every cookie and sublayer form, vlans and ip options, in any order
     for (int k = 0; k < 24; k++) begin
       s = make_settings(1'b1, cookies[k / 2 % 3], 1'(k / 6 % 2), 16'($urandom));
       wait_idle(200000);
@@ -2699,7 +2977,12 @@ module parser_tb;
         sizes = {first};
       if ($test$plusargs("trace"))
         $display("%0t %s: header %0d bytes, fragments %p", $time, d.whole.name, d.header_bytes, sizes);
-      send_datagram(d, sizes, k % 3, (k % 4 == 3) ? 6 : 5);
+      if (k % 3 == 0)
+        send_datagram(d, sizes, k % 3, (k % 4 == 3) ? 6 : 5);
+      else if (sizes.size() == 1)
+        send_datagram(d, sizes, k % 3, (k % 4 == 3) ? 6 : 5, '{1, 0});
+      else
+        send_datagram(d, sizes, k % 3, (k % 4 == 3) ? 6 : 5, k % 3 == 1 ? '{2, 0, 1} : '{1, 2, 0});
     end
 
     // first fragments that hold the header and no packet byte
@@ -2731,7 +3014,8 @@ module parser_tb;
     end
     wait_idle(200000);
 
-    // a first fragment without the whole header is class 6 before any ppp test, and its later fragments too
+    // A first fragment without the whole header is not session data whatever its PPP bytes show, so it is
+    // stored whole and its datagram reaches the host whole; first or last.
     for (int form = 0; form < 6; form++) begin
       s = make_settings(1'b1, cookies[form / 2], 1'(form % 2), 16'($urandom));
       if (header_bytes(s) + 4 <= 8)
@@ -2743,14 +3027,19 @@ module parser_tb;
         d = make_l2tpv3_datagram(s, 300, 1'(variant != 1), 16'h0021, SESSION_INSIDE, 1'(variant == 1));
         if (variant == 2)
           d.ip_payload[header_bytes(s) + 1] = 8'h05;
-        f = fragment(d, 0, first, 1'b1, form % 3, 5, -1, 1'b0);
-        f.name = $sformatf("short_first_%0d_%s_%s", variant, settings_name(s), f.name);
-        send(f);
-        send_untaken_rest(d, first);
+        d.whole.name = $sformatf("short_first_%0d_%s_%s", variant, settings_name(s), d.whole.name);
+        if (variant == 1) begin
+          send_rest(d, first, 1'b0);
+          send(fragment(d, 0, first, 1'b1, form % 3), d);
+        end else begin
+          send(fragment(d, 0, first, 1'b1, form % 3));
+          send_rest(d, first, 1'b1);
+        end
       end
     end
 
-    // first fragments of a control message, of a session outside the prefix, a pfc drop and a malformed drop
+    // first fragments of a control message and of a session outside the prefix are stored whole; a first
+    // fragment that is a pfc or malformed drop sends no request, and its later fragments time out
     for (int variant = 0; variant < 4; variant++) begin
       s = random_settings();
       wait_idle(200000);
@@ -2761,12 +3050,21 @@ module parser_tb;
                                1'(variant == 2));
       if (variant == 3)
         d.ip_payload[header_bytes(s) + 1] = 8'h05;
-      f = fragment(d, 0, first, 1'b1, variant % 3, 5, -1, variant >= 2);
+      f = fragment(d, 0, first, 1'b1, variant % 3);
       if (variant == 2) f.outcome = DROP_PFC;
       if (variant == 3) f.outcome = DROP_MALFORMED;
+      if (variant >= 2) f.request = 1'b0;
       f.name = $sformatf("first_%0d_%s_%s", variant, settings_name(s), f.name);
-      send(f);
-      send_untaken_rest(d, first);
+      d.whole.name = $sformatf("first_%0d_%s", variant, d.whole.name);
+      if (variant == 1) begin
+        send_rest(d, first, 1'b0);
+        send(f, d);
+      end else begin
+        send(f);
+        send_rest(d, first, variant < 2);
+      end
+      if (variant >= 2)
+        expect_drop(1, 0, 0, 1);
     end
     wait_idle(200000);
 
@@ -2788,19 +3086,17 @@ module parser_tb;
         send(fragment(v2, first + 8, v2.ip_payload.size() - first - 8, 1'b0), v2);
         send(fragment(d, first, d.ip_payload.size() - first, 1'b0), d);
       end else begin
-        send(fragment(d, 0, first, 1'b1));
-        send(fragment(v2, 0, first, 1'b1));
         send(fragment(d, first, 64, 1'b1));
+        send(fragment(v2, 0, first, 1'b1));
+        send(fragment(d, 0, first, 1'b1));
         send(fragment(v2, first, 128, 1'b1));
         send(fragment(d, first + 64, d.ip_payload.size() - first - 64, 1'b0), d);
         send(fragment(v2, first + 128, v2.ip_payload.size() - first - 128, 1'b0), v2);
       end
     end
     wait_idle(200000);
-    global_check(reassembly_frees.size() == frees,
-                 $sformatf("%0d chains freed by complete l2tpv3 datagrams", reassembly_frees.size() - frees));
 
-    // fragments of protocol 115 on a port where l2tpv3 is disabled are class 5
+    // fragments of protocol 115 on a port where l2tpv3 is disabled are class 5 and send no request
     s = random_settings();
     s.enable = 1'b0;
     wait_idle(200000);
@@ -2808,16 +3104,18 @@ module parser_tb;
     for (int k = 0; k < 2; k++) begin
       d = make_l2tpv3_datagram(s, 400);
       first = first_fragment_bytes(s) + 8 * k;
-      f = fragment(d, 0, first, 1'b1, k, 5, -1, 1'b0);
+      f = fragment(d, 0, first, 1'b1, k, 5);
       f.name = {"disabled_first_", f.name};
       send(f);
-      send_untaken_rest(d, first);
+      send(fragment(d, first, 8 * pick(1, 8), 1'b1, pick(0, 2), 5));
     end
     wait_idle(200000);
+    global_check(unit_freed(mark) == 0, $sformatf("%0d cells freed by complete l2tpv3 datagrams", unit_freed(mark)));
 
     // cookie length, sublayer and prefix written while a reassembly is open; the first fragments from here on
     // carry packet bytes, because the header-only ones have their own case above
-    frees = reassembly_frees.size();
+    wait_timeouts();
+    mark = unit_free_cells.size();
     for (int setting = 0; setting < 4; setting++) begin
       earlier = random_settings();
       later = earlier;
@@ -2860,8 +3158,8 @@ module parser_tb;
       end
     end
     wait_idle(200000);
-    global_check(reassembly_frees.size() == frees,
-                 $sformatf("%0d chains freed by l2tpv3 datagrams across writes", reassembly_frees.size() - frees));
+    global_check(unit_freed(mark) == 0,
+                 $sformatf("%0d cells freed by l2tpv3 datagrams across writes", unit_freed(mark)));
 
     // enable cleared while a reassembly is open: later fragments are class 5 and the timer ends it
     for (int k = 0; k < 3; k++) begin
@@ -2876,42 +3174,41 @@ module parser_tb;
       if (k == 0) begin
         wait_idle(200000);
         apply_settings(later);
-        send(fragment(d, first, d.ip_payload.size() - first, 1'b0, 0, 5, -1, 1'b0));
+        send(fragment(d, first, d.ip_payload.size() - first, 1'b0));
       end else begin
-        f = fragment(d, first + 64, d.ip_payload.size() - first - 64, 1'b0, 0, 5, -1, 1'b0);
-        f.frame_class = CLASS_OTHER;
+        f = fragment(d, first + 64, d.ip_payload.size() - first - 64, 1'b0);
+        f.request = 1'b0;
+        f.outcome = GOOD_TAG;
+        ip_exception(f, CLASS_OTHER);
         change_in_flight(fragment(d, first, 64, 1'b1), later, f, 3 * k);
       end
       expect_drop(1, 0, 0, 1);
     end
     wait_timeouts();
 
-    // a full-size datagram of 25 cells, and one byte more is over the frame limit
+    // a full-size datagram of 26 cells, and one byte more is over the frame limit
     s = make_settings(1'b1, 8, 1'b1, 16'($urandom));
     wait_idle(200000);
     apply_settings(s);
     d = make_l2tpv3_datagram(s, 1600 - 14 - 20 - 4 - 20);
     send_datagram(d, '{1480});
     wait_idle(200000);
-    global_check(d.whole.cells.size() == 25, $sformatf("full-size l2tpv3 datagram in %0d cells", d.whole.cells.size()));
+    global_check(d.whole.cells.size() == 26, $sformatf("full-size l2tpv3 datagram in %0d cells", d.whole.cells.size()));
     d = make_l2tpv3_datagram(s, 1600 - 14 - 20 - 4 - 20 + 1);
-    frees = reassembly_frees.size();
+    mark = unit_free_cells.size();
     send(fragment(d, 0, 1480, 1'b1));
-    send(fragment(d, 1480, d.ip_payload.size() - 1480, 1'b0));
+    send(fragment(d, 1480, d.ip_payload.size() - 1480, 1'b0, 0, 5, -1, FRAGMENT_DISCARD));
     expect_drop(0, 0, 1, 1);
     wait_idle(200000);
-    for (int spent = 0; spent < 2000 && reassembly_frees.size() == frees; spent++)
-      @(posedge core_clk);
-    global_check(reassembly_frees.size() == frees + 1 && reassembly_frees[$] == cell_count(length_t'(8 + 1480 - 20)),
-                 $sformatf("l2tpv3 datagram over the frame limit freed %p", reassembly_frees[frees:$]));
+    repeat (200) @(posedge core_clk);
+    global_check(unit_free_cells.size() == mark + 1 && unit_freed(mark) == 24,
+                 $sformatf("l2tpv3 datagram over the frame limit freed %p, expected 24 cells", unit_free_cells[mark:$]));
     wait_timeouts();
 
     settle_drops(stream);
-    for (int b = 0; b < 7; b++)
-      global_check(seen_reassembly[b] == expected_reassembly[b],
-                   $sformatf("reassembly event %0d counted %0d times, expected %0d", b, seen_reassembly[b],
-                             expected_reassembly[b]));
+    check_reassembly_events();
     $display("l2tpv3 reassembly: %0d frames, events %p", stream.size(), seen_reassembly);
+    unit_connected = 1'b0;
     reassembly_phase = 1'b0;
   endtask
 

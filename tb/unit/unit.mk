@@ -16,7 +16,7 @@ reorder_map_writes_SOURCES := $(PKG) rtl/window/reorder_table.sv rtl/window/reor
   tb/unit/reorder_map_writes_tb.sv
 reorder_map_writes_FLAGS   := --timescale 1ns/1ps
 
-parser_SOURCES := $(PKG) rtl/parser/parser_fifo.sv rtl/parser/parser_store.sv rtl/parser/parser.sv \
+parser_SOURCES := $(PKG) rtl/parser/parser_fifo.sv rtl/parser/parser_store.sv rtl/parser/parser.sv rtl/parser/reassembly_unit.sv \
   tb/unit/parser_tb.sv
 parser_FLAGS   := --timescale 1ns/1ps
 
