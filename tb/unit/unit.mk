@@ -18,7 +18,7 @@ reorder_map_writes_FLAGS   := --timescale 1ns/1ps
 
 parser_SOURCES := $(PKG) rtl/parser/parser_fifo.sv rtl/parser/parser_store.sv rtl/parser/parser.sv rtl/parser/reassembly_unit.sv \
   tb/unit/parser_tb.sv
-parser_FLAGS   := --timescale 1ns/1ps
+parser_FLAGS   := --timescale 1ns/1ps -MAKEFLAGS OPT_FAST=-O0 --build-jobs 4
 
 reassembly_SOURCES := $(PKG) rtl/parser/reassembly_unit.sv tb/unit/reassembly_tb.sv
 reassembly_FLAGS   := --timescale 1ns/1ps -CFLAGS -O0 --build-jobs 3
