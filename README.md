@@ -16,12 +16,12 @@ it out one of four worker ports. All RTL is SystemVerilog.
 | `doc/pins.rst` | pin and bank plan (generated from the Trellis database) |
 | `doc/clocks.rst` | clocks, PLL settings, clock-domain crossings, reset of each domain |
 | `doc/timing_budgets.rst` | RGMII, SRAM, QSPI and MDIO budgets with their assumptions |
-| `doc/design_review.rst` | review findings with fixes and tests: the architecture (R1 to R12, C1 to C5), fragment reassembly (F1 to F13), the release scheduler and the QSPI read launch (W1 to W6, Q1), the power-up clear and counters (P1 to P5, K1 to K3), the receive input delay and hold (D1 to D6), L2TPv3 over IP (L1 to L4) |
+| `doc/design_review.rst` | review findings with fixes and tests: the architecture (R1 to R12, C1 to C5), fragment reassembly (F1 to F13), the release scheduler and the QSPI read launch (W1 to W6, Q1), the power-up clear and counters (P1 to P5, K1 to K3), the receive input delay and hold (D1 to D6), L2TPv3 over IP (L1 to L4), the wait bound by construction (B1 to B4), reassembly across access ports and queue map writes (X1 to X4), and where the specification departs from the plan |
 | `doc/floorplan.rst` | placement of each unit against its banks, placement regions, utilization by unit, worst paths of each clock |
-| `doc/models.rst` | Murphi models of the ordering rules |
+| `doc/models.rst` | Murphi models of the ordering rules and of the reassembly unit |
 | `doc/reference_model.rst` | Python reference model and stimulus file formats |
 | `doc/testbench.rst` | top-level testbench, models and cases |
-| `doc/parser.rst`, `doc/window.rst`, `doc/lookup.rst`, `doc/mac.rst`, `doc/register_bus.rst` | unit pages |
+| `doc/parser.rst`, `doc/framer.rst`, `doc/window.rst`, `doc/lookup.rst`, `doc/mac.rst`, `doc/register_bus.rst` | unit pages |
 | `runs/` | records of the runs that decided something |
 
 ## Build and test
@@ -44,7 +44,7 @@ Outside CI:
 |---|---|
 | `make release` | every release run below side by side from one checkout, each logged in `build/release` (`scripts/release.sh`) |
 | `make pnr SEED=n` | place and route of the whole design for LFE5U-85F-8 CABGA381 with the LPF and the placement regions, the routed-run check (clocks, hold, crossings), the bitstream and the read-back of the receive input delays |
-| `make sim-long` | eleven full-length runs of 2.5 to 5 ms of traffic at the stated rates, full windows, reassembled fragments and L2TPv3 included |
+| `make sim-long` | thirteen full-length runs of 2.5 to 8 ms of traffic at the stated rates, full windows, reassembled fragments across access ports and L2TPv3 included |
 | `make coverage` | line coverage of `rtl/` over every run of the regression, with the figure of each unit |
 | `make sim-netlist` | smoke case on the `synth_ecp5` netlist with the yosys ECP5 cell models; `make sim-netlist-fault` shows it failing on a planted fault |
 | `make -f tb/top.mk sim-sweep` | board reset and PLL A lock loss stepped through the lookup pipeline, 81 runs each |
@@ -62,6 +62,28 @@ Release 1.2 is commit 6bf95d3. Every figure in the release notes and the Met
 table comes from the release runs made from clean clones of that commit
 (`runs/release-1.2-2026-12-23.md`), unless a line names another commit.
 Release 1.1 was commit 64254fe (`runs/release-1.1-2026-12-22.md`).
+
+Main has moved on from release 1.2 with the changes of release 1.3 that are
+built so far: reassembly across access ports and in any order, queue map
+writes spaced by the card, and the test cases of the wait bound and of the
+parser settings. Release 1.3 is not made: its closure on four seeds, the
+out-of-context runs at the release commit and the release runs are open. The
+table below gives what was run on main and at which commit; the known issues
+are those of main.
+
+### Main since release 1.2
+
+| Change | What was run, and where |
+|---|---|
+| Reassembly across access ports and in any order (review X1, X2, X4) | one `reassembly_unit` of 32 entries (four of each access port, 16 shared) replaces the four per-port tables: any order, any port, up to eight segments aligned to 8 bytes of the IP payload, linked at completion and handed to the parser of the completing fragment; a first fragment that is not session data is stored whole behind a pad and its datagram reaches the exception queue whole (class 6); the framer skips the start offset, rotates by one byte and follows segment ends; end report, window entry and descriptor carry the start offset and the chain's cell count (12 more EBR); `REASSEMBLY_CELL_LIMIT` 0 to 128, reset 128, `PORT_SHARE` reset 294 (budget 4 x 294 + 360 + 4 x 128 = 2,048); counter 118 is `REASSEMBLY_OVERLAP_DROPS` |
+| Model before RTL | `models/reassembly.m`, two access ports: four configurations pass (up to 3,600,611 states, 83 s) and 17 counterexample runs each find their failure (`runs/model-reassembly-1.3-2026-12-23.md`, model at f0f892e) |
+| Top-level runs | {SIM_LINE} |
+| Full-length runs | `make sim-long` 13 of 13 at 70c2a7f, the unit's later changes not included: `reassembly_lag_hash` (1,400 datagrams at 88 % of the four links, 1,048 across ports, every one joined, longest wait 0.256 us), `reassembly_min_fragments` (64-byte fragments at 1.4846 Mpps on each port, 99.77 % of the wire, 6,200 datagrams joined, no receive overflow), `lacs` and `l2tpv3_fragments` as before |
+| Unit testbenches | `reassembly_tb` 28 of 28 (written from the specification; its planted faults each caught), `reassembly_unit_smoke`, `reassembly_early_handoff` (the bench catches a hand-off before the last link), framer cases 286 checks and `framer_chain` 419, `reorder_tb` 36 of 36 on seeds 1 to 5 with the cases of X3 and of known issue 23, `reorder_map_writes_tb` 6 of 6, `parser_tb` settings case (L2TP port and session prefix written in every cycle around 800 frame starts; a parser copying one cycle early fails 599 checks) |
+| Out of context at 120 MHz, seeds 1 to 4 | reassembly unit at 3b0e039: 135.83, 135.34, 143.55, 142.33 MHz (`runs/ooc-reassembly-2026-12-23.md`); parser, reorder unit and framer at 2629dac: 127.02, 130.21, 132.01, 126.37; 123.98, 124.36, 128.60, 124.35; 162.68, 155.13, 147.47, 151.54 MHz (`runs/ooc-2026-12-23-release-1.3-main.md`) |
+| Queue map writes spaced by the card (review X3) | pending values replace the 16-entry map write FIFO: the newest write of a queue replaces an older pending value and keeps its due time, applied in due order at least 25 cycles apart and 900 cycles after the queue's last application; `QUEUE_MAP_PENDING` (0x0008) counts the pending queues; longest write to application 1,829 cycles at the register bus rate, 7,303 with all 256 queues pending; the wait bound has no term from the host; top-level `remap_fast` writes one queue every 2 us during its traffic |
+| Full-size place and route | {PNR_LINE} |
+| Test command | {TEST_LINE} |
 
 ### Release notes, 1.2 against 1.1 (64254fe)
 
@@ -129,17 +151,26 @@ Known issues, each with its reason. None of them is hidden by an eased target.
    `flow/regions.py` are needed for `tx_clk`, the PDPW16KD output register's
    bit order is taken from the cell's description, not checked on a device,
    and nextpnr's own hold check takes the global clock nets at zero delay.
-2. Fragment reassembly limits (review F3, F4): fragments of one datagram that
-   arrive on two access ports are not reassembled, and a datagram whose
-   fragments arrive out of order is lost. A fifth concurrent datagram on a
-   port goes to the exception queue. `PORT_SHARE` resets to 320 so that the
-   packet buffer budget holds at the reset values (2,020 of 2,048 cells); the
-   card accepts settings beyond `PORT_SHARE + REASSEMBLY_CELL_LIMIT <= 427`
-   and then cuts frames as no-cell drops, which `reassembly_exhaust` runs at
-   the top level with reassemblies open, judged by a counting rule that does
-   not name which fragment found no cell. A cell limit below 100, a fragment
-   decided in the cycle its reassembly expires (counter 124), the refusal of
-   a datagram and a bad or flushed fragment are tested in `parser_tb` only.
+2. Reassembly across access ports (review X1, X2, X4) is built on main, run
+   at the top level and in full-length runs, but not yet part of a release. A
+   session whose datagrams can complete on another access port needs the
+   any-port flag of its context, because the lookup checks the port of the
+   completing fragment. The reference model refuses cross-port outcomes that
+   change when a port's events come 1 us early or late or with the timer at
+   either end, so two fragments of one datagram that reach the unit in one
+   cycle are tested only in `reassembly_tb` and the Murphi model; the 1 us and
+   the backlog margin of `remap_fast` are estimates, not derivations. The
+   unfragmented length is checked against `MAX_FRAME_LENGTH` as it is at each
+   request; a value lowered while a datagram is open applies to its later
+   fragments only. A fragment that finds no free cell on another port than
+   the one opening its datagram is tested by a model unit test, not at the top
+   level. Fragments that arrive after their datagram timed out or completed
+   open a new entry that times out. The card accepts settings beyond
+   `PORT_SHARE + REASSEMBLY_CELL_LIMIT <= 422` and then cuts frames as no-cell
+   drops. The Murphi model stops at three fragments a datagram and has no
+   cycle model of the unit's pipeline; the unit's job rate under saturation
+   with every datagram dropped by its timer (14 cycles a fragment against
+   15.1) is derived, not driven.
 3. QSPI: the smallest read margin is 1.0 ns (the card's turn-off after CS_N
    rises, assumed figure A19). Seven dummy cycles suffice on the routed delays
    only, so only the reset value of 8 is safe at the bounds of the clock plan,
@@ -171,19 +202,22 @@ Known issues, each with its reason. None of them is hidden by an eased target.
 7. One session index can be looked up once every 15 core cycles (6.0M a
    second). An any-port session fed at full rate from all four ports would
    exceed that.
-8. The 30 us bound is derived with no measured term, but it rests on the host
-   rule of 10 us between two writes of one `QUEUE_MAP` entry, which the card
-   does not enforce (the QSPI host model reports a break in simulation), and
-   on a backlog of at most 87 urgent runs ahead of a head under map writes at
-   the fastest host rate (131 without), which needs more than 87 lost
-   verdicts or end reports within 14 us. A `HOLE_TIMEOUT` lowered while holes
-   wait counts against that limit. In `map_write_charge` frames of ordinary
-   windows leave up to 224 cycles later under writes of urgent queues than
-   without writes; the bound charges writes only to urgent work
-   (`+ordinary_strict` fails). The full-window cases reach 55 entries at 97 %
-   of line rate with nominal access clocks; 64 entries are reached only with
-   runts (`refusal`), and two threads draining full windows at once, or a
-   full window under a stalled free list, run in `reorder_tb` only.
+8. The 30 us bound is derived with no measured term, and from main on the
+   card keeps the host rule itself: writes of `QUEUE_MAP` become pending values
+   applied at least 25 cycles apart and 900 cycles after their queue's last
+   application (review X3), so the bound has no term from the host. It still
+   rests on a backlog of at most 87 urgent runs ahead of a head under map
+   writes (131 without), which needs more than 87 lost verdicts or end reports
+   within 14 us; `burst_limit_no_writes` reaches 121 of the 131, because the
+   testbench's lost frames hold their 2,048 cells until the drain. A
+   `HOLE_TIMEOUT` lowered while holes wait counts against that limit
+   (`lowered_timeout`). In `map_write_charge` frames of ordinary windows leave
+   up to 224 cycles later under writes of urgent queues than without writes;
+   the bound charges writes only to urgent work (`+ordinary_strict` fails). The
+   full-window cases reach 55 entries at 97 % of line rate with nominal access
+   clocks; 64 entries are reached only with runts (`refusal`). The QSPI host
+   model still reports two writes of one entry closer than 10 us, which the
+   interface no longer forbids; `remap_fast` turns that report off.
 9. Counters: a frame cut by a receive clock loss before its first word entered
    the receive FIFO, frames that start while a receive domain is held in
    reset and frames lost to a core reset are not counted (interface
@@ -193,11 +227,17 @@ Known issues, each with its reason. None of them is hidden by an eased target.
    each worker port (compared only as their sum), transmit underruns of each
    worker port and counter 124. Counter coverage is judged from the run logs
    at the end of `make sim`.
-10. Size against the estimates: the whole design takes 57,360 logic cells and
+10. Size against the estimates: release 1.2 takes 57,360 logic cells and
     137 EBR at 6bf95d3 (seed 1) against the 50,600 LUTs and 146 EBR of the
     estimate, the four parsers 22,339 logic cells against 8,800 and the
-    windows 12,437 against 7,500, 1,694 more than with the release 1.1
-    scheduler (`doc/floorplan.rst`). Nothing was padded or cut.
+    windows 12,437 against 7,500 (`doc/floorplan.rst`). Main takes 48,441
+    LUT4, 3,605 CCU2C, 1,232 TRELLIS_DPR16X4, 35,713 flip-flops and 150 EBR
+    at synthesis (fc1e8fd) against 41,232 LUT4, 29,561 flip-flops and 137 EBR
+    at 6bf95d3, and 65,601 logic cells of 83,640 placed (1693e83): the
+    reassembly unit takes 7,655 LUT4 and 5,737 flip-flops (its 32 keys alone
+    2,592), about 4,600 LUT4 more than the four tables it replaces, the
+    framers 350 LUT4 more each, the pending map values about 2,000 LUT4 and
+    one EBR, and the wider window entry 12 EBR. Nothing was padded or cut.
 11. `INJECT_RATE` is a rate per bit, drawn once per 36-bit word at 36 times the
     rate, which equals the per-bit rate only below about 2^-10.
 12. Power-up: the choice between clear and scrub rests on the ECP5 initial
@@ -207,8 +247,9 @@ Known issues, each with its reason. None of them is hidden by an eased target.
     cell name). Host context commands wait for the clear, 2.9 ms without
     traffic and longer with lookups, and a lock loss during it restarts it.
 13. The statistics block loses no count only while host requests are at least
-    9 core cycles apart, and the map write FIFO has no flow control; both are
-    bound by the QSPI rate and checked by simulation assertions only.
+    9 core cycles apart, and the pending map values need writes at least two
+    cycles apart; both are bound by the QSPI rate and checked by simulation
+    assertions only.
 14. While one queue's remap fence is in its check phase, a remap of a second
     queue slows the first queue's check to the background sweep, which can
     discard its ready frames for about 23 us longer.
@@ -249,39 +290,50 @@ Known issues, each with its reason. None of them is hidden by an eased target.
     changes only documents after 6bf95d3) on the idle machine, and 939 s at 64254fe on
     another machine, so the figures are not comparable; synthesis runs on one
     thread, and generated simulator files above 4 MB compile at `-O0`.
-20. Out of context the parser (75e7d80) and the reorder unit (6f10284) meet
-    120 MHz on seeds 1 to 4 with 6.1 MHz of margin or more, but the
-    out-of-context figures do not predict the full-size paths: the reorder
-    unit's `map_busy` path and the parser's prefix and UDP port compares each
-    passed out of context and set a full-size seed below 94.5 MHz. The lookup
-    meets 120 MHz at 6bf95d3 with 1.55 MHz of margin on seed 2 (its release
-    1.1 netlist missed seed 1 at 119.66 MHz); the register bus and MACs were
-    not placed alone since release 1.0.
+20. Out of context on main the reassembly unit (3b0e039), the parser, the
+    reorder unit and the framer (2629dac) meet 120 MHz on seeds 1 to 4, the
+    reorder unit with 3.98 MHz of margin at the narrowest where release 1.2
+    had 6.17 (`runs/ooc-2026-12-23-release-1.3-main.md`), but the
+    out-of-context figures do not predict the full-size paths: the parser's
+    fragment request path passed at 126.37 MHz or more alone and is the worst
+    full-size path of seed 1 at 1693e83 (known issue 1). The lookup meets 120
+    MHz at 6bf95d3 with 1.55 MHz of margin on seed 2; the lookup, the register
+    bus and the MACs were not placed alone on main.
 21. The reset checks bound at unit boundaries do not include the receive
     delay control or the context table clear. The count of bound checks (64)
     is compared only by `make reset-faults`, outside CI, and the
     `count_events` fault guards only a clear.
-22. L2TPv3 coverage at the top level: fragments of one datagram on two ports
-    and session ID 0 under prefix 0 are not run; a settings write lands at
-    one point between a frame's start and its decision per port
-    (`l2tpv3_decision`), every cycle only in `parser_tb`; `l2tpv3_resets`
-    checks `SCRUB_STATUS` while the scrub runs and waits for its end only in
-    the release-only `l2tpv3_resets_scrub`, which `make release` runs from
-    b23fbf7 on.
-23. Wait-bound verification gaps: the longest waits of the bound cases were
-    measured at efb2620, before the served-entry skip; `staged_urgent_writes`
-    reaches 63 to 65 urgent runs ahead (83 alone) against the limit of 87 and
-    does not catch an urgent stage that waits for a held queue (`stage_passes_held`
-    and `map_write_charge` do); the assertion that no queue is parked over a
-    held one was not seen to fail; `sweep_served_entry` reaches its scenario on
-    seeds 2, 4 and 5 only; the 131-run limit without writes, a lowered
-    `HOLE_TIMEOUT` and a reset in mid-traffic are not run in `reorder_tb`.
-    The receive discard Gray crossings, now two with the count of first
-    words, have no bound check of their own beyond the crossings of the routed
-    check.
-24. No testbench writes `L2TP_PORT` or `L2TPV3_SESSION_PREFIX` in the cycle
-    before a frame start. A parser that takes the frame's values from its copy
-    one cycle early, in the start cycle itself, passes `parser_tb`; the
-    assertion that every compare sees the values of the start cycle catches a
-    copy that is not refreshed, but fires on an early copy only when such a
-    write occurs.
+22. L2TPv3 coverage at the top level: session ID 0 under prefix 0 is not
+    run; a settings write lands at one point between a frame's start and its
+    decision per port (`l2tpv3_decision`), every cycle only in `parser_tb`;
+    `l2tpv3_resets` checks `SCRUB_STATUS` while the scrub runs and waits for
+    its end only in the release-only `l2tpv3_resets_scrub`.
+23. Wait-bound cases on main (`reorder_tb`, seeds 1 to 5, window reference):
+    every longest wait is within its bound, `arming_release_offsets` by 1 cycle
+    and `burst_limit_no_writes` by 2 at the narrowest; under `+bound_writes`
+    seed 5 of `staged_urgent_writes` misses its scenario (no write finds its
+    queue staged), and a fault where the urgent stage never parks a held queue
+    still gives no wait over its bound. `sweep_served_entry` reaches its
+    scenario in one trial a seed, placed by a measured release latency. The
+    receive discard Gray crossings have no bound check of their own beyond the
+    crossings of the routed check.
+24. The parser settings at the frame start are checked in every cycle around
+    800 frame starts in `parser_tb`, and a parser that copies them one cycle
+    early fails 599 checks; no top-level run writes them in that window.
+
+25. The framer frees a chain only after its last read has returned, but no
+    testbench or assertion can show a free that comes a few cycles early: a
+    freed cell goes to the back of the 2,048-deep free list, so it is not
+    reused within those cycles (`framer_chain` passes on such a copy).
+26. `first_host` numbers the core edges after a reset from the time divided
+    by the measured clock period, now rounded once; counting `core_clk`
+    edges directly would not depend on the period
+    (`runs/first-host-2026-12-23.md`).
+27. Routing takes longer on main: the router ran 1,863 to 2,686 s on one core
+    against 532 to 715 s for release 1.2, at 78 % of the logic cells, so a
+    full-size seed takes about an hour.
+28. The reference model and the top-level runs of queue map writes: the
+    25-cycle spacing between queues, more than one pending value and a core
+    reset with values pending are checked in the model's unit tests and in
+    `reorder_tb`, not at the top level, because the model refuses writes of
+    two queues within about 1 us of each other during traffic.
