@@ -183,7 +183,7 @@ def test_access_rate():
 def test_committed_host_cases_regenerate(tmp_path):
     subprocess.run([sys.executable, str(HOST_CASES / "make_cases.py"), "--out", str(tmp_path)], check=True,
                    cwd=ROOT, capture_output=True)
-    names = sorted(path.name for path in HOST_CASES.iterdir() if path.is_dir())
+    names = sorted(path.name for path in HOST_CASES.iterdir() if path.is_dir() and not path.name.startswith("__"))
     assert names == sorted(path.name for path in tmp_path.iterdir())
     for name in names:
         files = sorted(path.name for path in (HOST_CASES / name).iterdir())

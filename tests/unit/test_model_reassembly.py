@@ -763,7 +763,7 @@ def fragment_cases():
 
 def test_committed_fragment_cases_regenerate(tmp_path):
     folder, cases = fragment_cases()
-    assert sorted(path.name for path in folder.iterdir() if path.is_dir()) == sorted(cases.CASES)
+    assert sorted(path.name for path in folder.iterdir() if path.is_dir() and not path.name.startswith("__")) == sorted(cases.CASES)
     for name, build in cases.CASES.items():
         build(str(tmp_path / name))
         files = sorted(path.name for path in (folder / name).iterdir())
