@@ -210,6 +210,11 @@ module parser_tb;
       $display("%0t ERROR %s: %s", $time, (f == null) ? "-" : f.name, message);
     if (f != null)
       f.failed = 1'b1;
+    // +first_failure ends the run at the first failed check, for the planted faults
+    if ($test$plusargs("first_failure")) begin
+      $display("%0d passed, %0d failed", passed, failed + 1);
+      $fatal(1);
+    end
   endfunction
 
   function automatic int pick(int low, int high);
@@ -2270,10 +2275,13 @@ module parser_tb;
     interleaved_datagrams(105);
     interleaved_datagrams(104);
 
-    // the last fragment requested just before, at and after its entry's timer falls due
-    expiry_cycle_case(-8);
-    expiry_cycle_case(0);
-    expiry_cycle_case(8);
+    // The last fragment requested just before, at and after its entry's timer falls due.
+    // +no_expiry_cases leaves them out for the planted faults, which end at their first failure.
+    if (!$test$plusargs("no_expiry_cases")) begin
+      expiry_cycle_case(-8);
+      expiry_cycle_case(0);
+      expiry_cycle_case(8);
+    end
 
     // the unfragmented frame over MAX_FRAME_LENGTH, found at the last fragment
     max_frame_length = 11'd400;

@@ -18,7 +18,7 @@ reorder_map_writes_FLAGS   := --timescale 1ns/1ps
 
 parser_SOURCES := $(PKG) rtl/parser/parser_fifo.sv rtl/parser/parser_store.sv rtl/parser/parser.sv rtl/parser/reassembly_unit.sv \
   tb/unit/parser_tb.sv
-parser_FLAGS   := --timescale 1ns/1ps
+parser_FLAGS   := --timescale 1ns/1ps -CFLAGS -O0 --build-jobs 3
 
 reassembly_SOURCES := $(PKG) rtl/parser/reassembly_unit.sv tb/unit/reassembly_tb.sv
 reassembly_FLAGS   := --timescale 1ns/1ps -CFLAGS -O0 --build-jobs 3
@@ -50,7 +50,7 @@ async_fifo_fixed_TOP     := async_fifo
 
 UNITS := framer framer_chain register_bus reorder reorder_map_writes parser reassembly secded lookup mac async_fifo async_fifo_fixed rx_delay register_reset
 
-.PHONY: all $(UNITS) lookup_unfenced reorder_unarmed reassembly_early_handoff
+.PHONY: all $(UNITS) lookup_unfenced reorder_unarmed reassembly_early_handoff parser_faults
 all: $(UNITS) lookup_unfenced reorder_unarmed reassembly_early_handoff
 
 $(UNITS):
@@ -107,3 +107,8 @@ reassembly_early_handoff:
 	timeout 300 $(BUILD)/$@/Vreassembly_tb +test=in_order > $(BUILD)/$@/run.log 2>&1; \
 	  grep -E '^(pass|FAIL) |taken in the cycle of the hand-off' $(BUILD)/$@/run.log | head -3; \
 	  grep -q '^FAIL in_order' $(BUILD)/$@/run.log && grep -q 'taken in the cycle of the hand-off' $(BUILD)/$@/run.log
+
+# The planted faults of the parser's fragment path, each in a copy of the parser built without its
+# assertions; passes only when parser_tb fails on every one. Not part of all, it takes about 40 minutes.
+parser_faults:
+	BUILD=$(BUILD) tb/unit/parser_faults.sh
