@@ -592,43 +592,21 @@ cells, drop notices and both answers. A random stream of 3,000 frames follows,
 then 2,000 minimum-size frames at line rate, 400 back to back, and 200 back-to-back
 L2TP frames with two VLAN tags and odd pad sizes.
 
-The paragraphs below describe the testbench and its runs on the release 1.2
-parser, whose reassembly table is now removed. At 475aacc the testbench drives
-the ports of the release 1.3 parser and answers its fragment requests and
-segment reports with a stand-in for the reassembly unit, and its fragment cases
-keep their release 1.2 expectations. ``make -f tb/unit/unit.mk parser`` on the
-tree of 5aab1b1 (seed 1) passes 11,174 checks and fails 228. Its printed failures
-are 39 datagrams of the random stream that get no tag request and a stream
-whose traffic does not drain (48 tags without an end report). The failures are
-not yet divided between the release 1.2 expectations and faults of the parser,
-so the fragment path of the release 1.3 parser is not verified by this
-testbench.
-
-The reassembly cases come last. Their packet buffer model lets the parser take,
-write and link cells outside a granted frame, walks every chain that the parser
-frees on its own and fails a second free of a cell, and builds the chain of a
-datagram from its first cell through the links before the bytes are compared.
-They cover 48 datagrams of two and three fragments with every partial word
-length and ring offset, 0 to 2 VLAN tags, IP options and every L2TP header form,
-an 8-byte middle fragment with last fragments of 1 to 7 bytes, three PPPoE
-frames between two fragments, a TCP fragment with the key and offset of an open
-reassembly, a missing, a duplicate, a duplicate first and an overlapping
-fragment, a first fragment whose payload is not a multiple of 8, dropped
-entries replaced by a new datagram and the rest of a dropped datagram taken,
-reverse order, a fifth first fragment, the timer of four reassemblies in
-cycles, a last fragment just inside and just beyond the timer, a cell limit of
-40, an unfragmented length over ``max_frame_length``, a refused datagram, a bad
-fragment, a missing cell and a flush. Four interleaved datagrams of 1,600 bytes
-unfragmented, 25 cells each, are sent with the limit at 100, where they hold
-exactly 100 cells and all complete, at 99, where the fourth is dropped at its
-25th cell, and at 127, a value that the register clamps, where they behave as at
-100. A last fragment is decided one cycle before, in and one cycle after the
-cycle in which its reassembly expires. The testbench measures the decision
-latency on a fragment of no reassembly first and checks both cycles afterwards.
-The datagram is then stored, the fragment taken and counted in bit 6, or the
-fragment is class 6. The event counts, the chain frees of each drop and, at the
-end, all 2,048 cells free are checked. ``+reassembly_only`` runs these cases
-alone.
+The fragment cases connect the parser to the real ``reassembly_unit`` on its
+port, with the unit's other ports idle, and the packet buffer model takes the
+unit's links and free requests as well as the parser's. Outside these cases a
+responder in the testbench answers every fragment request Whole, as a unit
+with no entry left, so the outer fragments of the random streams are class 6
+frames. Every fragment's request is compared field by field with the
+fragment, its answer with the one that the case expects, each segment's bytes
+and sideband with the segment layout at its report, the report with the cells
+taken, every segment cell with the cell limit against ``held_cells``, and each
+datagram's tag request, tag word, end report and bytes, read across its
+segment ends, with the datagram. A cell or write of a fragment before its
+Store answer fails. The cases and checks are listed with their results in the
+Top-Level Testbench document, section Unit Testbenches (Parser fragments).
+``+reassembly_only`` runs the fragment cases alone, ``+no_fragments`` leaves
+them out, and ``+first_failure`` ends a run at its first failed check.
 
 The L2TPv3 cases follow, and ``+l2tpv3_only`` runs them alone. The testbench
 drives ``l2tpv3_enable``, ``l2tpv3_cookie_length``, ``l2tpv3_sublayer`` and
@@ -660,24 +638,21 @@ protocol code and the 96-bit key of the context key table, the stored bytes,
 the end report and the event counts, in which ``L2TP_FRAMES`` counts the L2TPv3
 session frames.
 
-The L2TPv3 reassembly cases send 24 datagrams of two and three fragments that
-cover the six forms, first fragments that hold the header and no packet byte,
-last fragments of 1 to 7 bytes, a first fragment without the whole header in
-every form where one exists (class 6, its later fragments too), first fragments
-of a control message and of a session outside the prefix (class 6), a first
-fragment that is a PFC drop and one with 0xFF without 0x03 (later fragments
-class 6), an L2TPv2 and an L2TPv3 datagram of one LAC with equal identification
-interleaved in two orders, fragments on a disabled port (class 5), cookie
-length, sublayer and prefix written between fragments and while a first or a
-middle fragment is in flight, the enable cleared between fragments and in flight
-(the later fragment is class 5 and the reassembly ends by its timer), a
-full-size datagram of 25 cells and one a byte over ``max_frame_length``. Last,
-1,000 minimum-size L2TPv3 frames with an 8-byte cookie, the sublayer and 0xFF
-0x03 run at line rate, and 400 back to back, with the backlog and rate checks
-of the other minimum-size frames.
+The L2TPv3 fragment cases follow the other L2TPv3 cases and use the same
+connection to the unit. Last, 1,000 minimum-size L2TPv3 frames with an 8-byte
+cookie, the sublayer and 0xFF 0x03 run at line rate, and 400 back to back, with
+the backlog and rate checks of the other minimum-size frames.
 
-The run of ``make -f tb/unit/unit.mk parser`` at commit b967f6b (seed 1, 3,000
-random frames, 2,000 wire frames) passes 11,406 checks with none failing, and
+On the release 1.3 parser (integrate-1.3, tree of 25d7dd9) seed 1 passes
+12,434 checks and fails 4, and seeds 2 to 4 fail the same 4. All four come from
+one fault of the reassembly unit, which answers Discard to a request served
+just after its timer job has dropped an open entry without a pending segment.
+The failure, the planted faults of the fragment checks and what they did not
+reach are given in the Top-Level Testbench document, section Unit Testbenches
+(Parser fragments). The paragraphs that follow describe runs on the release 1.2 parser.
+
+On the release 1.2 parser, the run of ``make -f tb/unit/unit.mk parser`` at
+commit b967f6b (seed 1, 3,000 random frames, 2,000 wire frames) passed 11,406 checks with none failing, and
 seeds 2 to 5 pass 11,401 to 11,406. At line rate the minimum-size L2TPv3 frames
 leave at most one word in the receive FIFO, and back to back they take 27.4
 cycles each (27.4 to 27.9 on seeds 2 to 5). With the parser of 40c7bd6 the same
@@ -723,11 +698,13 @@ the unchanged copy passes 1,445 checks.
 .. code-block:: sh
 
    verilator --binary --timing -O2 -Wall -Wno-fatal -Wno-SYMRSVDWORD -Wno-UNUSEDSIGNAL \
-     -Wno-UNUSEDPARAM --top-module parser_tb -Mdir build/unit/parser rtl/common/steer_pkg.sv \
-     rtl/parser/parser_fifo.sv rtl/parser/parser_store.sv rtl/parser/parser.sv \
+     -Wno-UNUSEDPARAM --timescale 1ns/1ps -CFLAGS -O0 --build-jobs 3 --top-module parser_tb \
+     -Mdir build/unit/parser rtl/common/steer_pkg.sv rtl/parser/parser_fifo.sv \
+     rtl/parser/parser_store.sv rtl/parser/parser.sv rtl/parser/reassembly_unit.sv \
      tb/unit/parser_tb.sv
    build/unit/parser/Vparser_tb +seed=1 +frames=3000 +wire=2000
-   build/unit/parser/Vparser_tb +l2tpv3_only
+   build/unit/parser/Vparser_tb +reassembly_only
+   make -f tb/unit/unit.mk parser_faults
 
 Limits
 ------

@@ -1937,6 +1937,169 @@ Not run: a free queue filled to 64 requests, reports of two ports in one cycle
 for one entry, ``MAX_FRAME_LENGTH`` changed while an entry is open, and a core
 reset in each cycle of a walk.
 
+Parser fragments
+~~~~~~~~~~~~~~~~
+
+``parser_tb`` drives one parser (port 2) with its own frames and models of the
+receive FIFO, the tagger, the lookup notices, the packet buffer and the window
+answers (Outer-Header Parser and Stripper, section Verification). For the
+fragment cases the parser is connected to the real ``reassembly_unit`` on its
+port, the other three request, report and result ports idle, so the parser and
+the unit are tested together. The packet buffer model takes the unit's links at
+random but at least once in any five cycles, as the unit's answer latency
+assumes, and walks each of its free requests through the link table. Outside
+the fragment cases a responder in the testbench answers every request Whole, as
+a unit with no entry left does, so the outer fragments of the random streams
+stay class 6 frames. The expected answer of every fragment is written into its
+case from the rules of Outer IPv4 fragments, and the testbench compares the
+unit's answers with it.
+
+.. list-table:: Fragment checks of ``parser_tb``
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Rule
+   * - Request
+     - Key of source, destination, identification and protocol bit, offset, MF and IP payload length; for a first fragment the session flag, start offset and header bytes, and for session data the session index, key, class, encapsulation and protocol code
+   * - Answer
+     - Store, Whole or Discard as the case expects
+   * - No byte before the answer
+     - A cell taken or a word written outside a granted frame belongs to the oldest fragment answered Store and not yet reported, and fails when there is none
+   * - Segment bytes
+     - Read at the report. A session first fragment from word 1 of its first cell, its IP payload from the UDP header or session ID, word 0 never written. A non-session first fragment from word 1, its pad of zero bytes, the frame from its Ethernet destination through its IPv4 options, then its IP payload. A later fragment from word 0. Ethernet padding never stored
+   * - Sideband
+     - Bit 68 on the last word of an MF fragment only, frame end and count on the last word of the last fragment only, unused bytes zero. Cells are filled with a poison pattern when taken, so a word written after the report fails
+   * - Segment report
+     - Entry of the answer, first and last cell and count of the cells taken, bad and limit as the fragment expects
+   * - Cell limit
+     - At every cell of a segment, ``held_cells`` plus the segment's cells, the new one included, stays within ``REASSEMBLY_CELL_LIMIT``; a report with ``limit`` set is one cell short of passing it
+   * - Hand-off
+     - At the report that completes the datagram and no other
+   * - Tag request
+     - Only after the hand-off. Session data with the first fragment's fields, any other datagram class 6 with zero encapsulation, index, protocol and key
+   * - Tag word and end report
+     - Tag in word 0 of the first cell, the only word the datagram writes. First cell of the segment at offset 0, stored length, start offset and chain cells of the hand-off and of the datagram
+   * - Datagram bytes
+     - The chain read as the framer reads it, word 1 on, each segment end to the next linked cell, to the frame end; the bytes after the tag are the start offset followed by the packet, and the cells read are the chain cells
+   * - Refusal and result
+     - A refused datagram freed once with its first cell and chain cells; one result per datagram, in grant order, with its refused flag (its cycle is not checked)
+   * - Counts
+     - The unit's events of port 2 against those expected, per phase; no event on the idle ports; ``EXCEPTION_FRAMES`` and ``FRAGMENTS`` not pulsed for a datagram; all 2,048 cells free at the end
+
+.. list-table:: Fragment cases of ``parser_tb``
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Expected outcome
+   * - 48 L2TPv2 datagrams of two and three fragments in order, every partial word and ring offset, 0 to 2 VLAN tags, IP options, every L2TP header form
+     - Each joined at its last fragment
+   * - 24 datagrams of three fragments, last first, middle first or reverse; an 8-byte middle fragment with last fragments of 1 to 7 bytes, in order and reversed
+     - Joined at the fragment that completes the cover
+   * - Eight fragments in a shuffled order; eight fragments and a ninth
+     - Joined; the ninth is Discard, an overlap drop, and the eight segments (9 cells) freed
+   * - Three PPPoE frames between two fragments; a TCP fragment with the key of an open datagram
+     - Joined, nothing freed; the TCP fragment is class 5 without a request
+   * - A duplicate, a duplicate first fragment, an overlap, an MF payload of 203 bytes
+     - Dropped at that fragment, the rest Discard, the segments stored (16 cells) freed; nothing freed for the 203-byte first fragment
+   * - A missing middle fragment
+     - No drop until the timer, which frees both segments (8 cells)
+   * - Three dropped and 17 open datagrams, then a new one
+     - The new datagram takes entry 8, the port's lowest dropped entry; the rest of a dropped datagram is Discard; the rest of the datagram whose entry was taken opens an entry that times out
+   * - 20 open datagrams and the fragments of a 21st
+     - The 21st is Whole twice (class 6); each of the 20 times out no earlier than 35 ticks after the answer that opened it and no later than 36 ticks and 900 cycles
+   * - A last fragment 400 cycles inside the timer, and 100 cycles past it
+     - Joined; the late one opens an entry that times out
+   * - Cell limit 40, three first fragments of 19 cells
+     - The third stops at 2 cells with ``limit`` and is freed (2 cells), the others time out
+   * - Four interleaved 1,600-byte datagrams (24, 2 and 1 cells) at limits 128, 105 and 104
+     - All joined in 27 cells at 128 and 105, 104 or 105 cells held at most; at 104 the first is dropped at its last fragment, one free of 26 cells
+   * - A last fragment requested 8 cycles before, at and 8 cycles after the 36th tick of its entry
+     - Before and at: Store, freed at its report as an expired fragment. After: the entry was freed by its timer job, so the fragment opens a new entry that times out
+   * - An unfragmented length over ``MAX_FRAME_LENGTH`` (400)
+     - Limit drop at the last fragment, the first segment (4 cells) freed
+   * - A refused datagram, last fragment first
+     - The parser frees the chain of 10 cells, ``REASSEMBLY_DROPS``
+   * - A fragment with an FCS error, a fragment without a cell, a flushed last fragment
+     - Dropped at the bad report, ``NO_CELL_DROPS`` for the missing cell
+   * - First fragments not session data (control message, UDP to port 53, version 3 over UDP, 38 bytes of offset padding), first, last and between; 37 bytes of padding
+     - Delivered whole as class 6 with the pad as start offset; the 63-byte header is session data
+   * - L2TPv3: 24 datagrams in the six forms and in any order, first fragments that hold only the header, last fragments of 1 to 7 bytes, an L2TPv2 and an L2TPv3 datagram of one key but the protocol bit, settings written between fragments and in flight
+     - Joined with the tag fields of the first fragment
+   * - L2TPv3 first fragments too short for the header (with a valid, compressed and malformed PPP header), control messages and sessions outside the prefix
+     - Stored whole, datagram delivered as class 6
+   * - L2TPv3 first fragments that are PFC or malformed drops; fragments on a disabled port; the enable cleared while a datagram is open
+     - No request for the drop, the later fragments open an entry that times out; class 5 without a request; the datagram times out
+   * - A full-size L2TPv3 datagram, and one byte more
+     - 26 chain cells; limit drop at the last fragment, 24 cells freed
+
+``make -f tb/unit/unit.mk parser`` at the commit that adds this page (parser of
+integrate-1.3, tree of 25d7dd9) builds in 2 minutes and runs in 1.4 minutes,
+and seed 1 passes 12,434 checks and fails 4. Seeds 2, 3 and 4 pass 12,437,
+12,438 and 12,432 and fail the same 4, and ``+no_fragments`` passes 11,578 and
+fails none. Every fragment case passes except the last fragment requested 8
+cycles after the 36th tick of its entry, whose first difference is
+
+.. code-block:: none
+
+   ERROR fragment#6431_200+218: answer 2, expected 0
+
+The unit's timer job drops the open entry, whose one segment is reported, and
+leaves it dropped, and only a later timer job frees it. The
+request served between the two jobs matches the dropped entry and is answered
+Discard, where Entries frees the entry in the job that drops it and the request
+opens a new entry. The two other failures follow from it: the phase counts one
+``REASSEMBLY_DROPS`` and one ``REASSEMBLY_TIMEOUTS`` fewer (61 and 46 against
+62 and 47), because the new entry is never opened, and the final check counts
+the three.
+
+.. list-table:: Planted faults of ``parser_tb`` (``make -f tb/unit/unit.mk parser_faults``)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fault in a copy of the parser
+     - First failed check
+   * - A first fragment stored from word 0
+     - First fragment wrote word 0 of its first cell
+   * - No segment end bit
+     - Segment sideband of word 7 of the first segment
+   * - A segment report before the last write has left the staging FIFO
+     - A write to a cell after its segment was reported
+   * - Header bytes 4 short in the request
+     - Request fields of the first fragment
+   * - A pad of ``(7 - header bytes mod 8)``
+     - Request start offset of a non-session first fragment
+   * - Protocol bit of the key always 0
+     - Request key of the first L2TPv3 fragment
+   * - The cell limit compared one cell late
+     - Cell limit at the third cell of the limit case
+   * - The segment report's last cell set to its first cell
+     - Segment report cells
+   * - End report of a datagram with start offset 0
+     - Datagram end report start offset
+   * - Tag word of a datagram written to word 1
+     - Datagram write not to the tag word
+   * - A non-session datagram tagged with its first fragment's fields
+     - Tag request class 0 against 6
+   * - The chain of a datagram freed with the cells of its length
+     - Free request of a stale datagram, 4 cells against 5
+   * - The datagram result never refused
+     - Datagram result of the refused datagram
+
+Each copy is built with ``SYNTHESIS`` defined, so the parser's own assertions
+are out, and run with ``+reassembly_only +first_failure +no_expiry_cases``,
+which leaves out the three expiry cases so that the unit's fault does not end
+the run first. Only the first failed check of each run is recorded, so these
+checks were not seen failing on a fault of their own: the answer check, a cell
+or word before the Store answer, the hand-off at the wrong report, the datagram
+bytes read across segment ends, the datagram's chain cells, the unit's event
+counts and the poison pattern of a late write.
+
+Not run: a fragment cut by a receive reset, a core reset with open entries,
+traffic on the other three ports of the unit, ``MAX_FRAME_LENGTH`` changed
+while an entry is open, and the cycle of the datagram result.
+
 Framer chains
 ~~~~~~~~~~~~~
 
