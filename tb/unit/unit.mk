@@ -56,7 +56,7 @@ async_fifo_fixed_TOP     := async_fifo
 
 UNITS := framer framer_chain register_bus reorder reorder_map_writes parser reassembly reassembly_unit_smoke secded lookup mac async_fifo async_fifo_fixed rx_delay register_reset
 
-.PHONY: all $(UNITS) lookup_unfenced reorder_unarmed reorder_bound_writes reassembly_early_handoff
+.PHONY: all $(UNITS) lookup_unfenced reorder_unarmed reorder_bound_writes reassembly_early_handoff parser_faults
 all: $(UNITS) lookup_unfenced reorder_unarmed reorder_bound_writes reassembly_early_handoff
 
 $(UNITS):
@@ -119,3 +119,8 @@ reassembly_early_handoff:
 reorder_bound_writes: reorder
 	$(BUILD)/reorder/Vreorder_tb +test=bound_rerun +bound_writes > $(BUILD)/reorder/bound_writes.log 2>&1; \
 	  status=$$?; grep -E '^(pass|FAIL) |longest wait|passed, ' $(BUILD)/reorder/bound_writes.log; exit $$status
+
+# The planted faults of the parser's fragment path, each in a copy of the parser built without its
+# assertions; passes only when parser_tb fails on every one. Not part of all, it takes about 40 minutes.
+parser_faults:
+	BUILD=$(BUILD) tb/unit/parser_faults.sh
