@@ -841,7 +841,8 @@ from the host. The change was reviewed against the requirements, the
 architecture and the specification sections that it changes (cell chain, outer
 fragments, packet buffer budget, free requests, wait bound, queue map) by
 working cases through the unit, the framer's realignment and the held map
-writes. The tests named below are added with this change and have not yet run.
+writes. The tests named below were added with this change; each row says
+where they passed.
 
 .. list-table::
    :header-rows: 1
@@ -870,8 +871,8 @@ writes. The tests named below are added with this change and have not yet run.
        message, an L2TPv3 datagram outside the prefix and a UDP datagram to
        another port, each last fragment first and on another port, arriving
        whole on the exception queue) and ``reassembly_cross_ports``;
-       ``reassembly_unit_tb`` and ``parser_tb`` cases of a non-session first
-       fragment in every position. Not yet run
+       ``reassembly_tb`` case ``non_session_last`` and ``parser_tb`` cases of a
+       non-session first fragment in every position. All pass at 2b3a875
    * - X2
      - Eight full-size datagrams back to back, every F0 hashed to port 0 and
        every F1 to port 1. The F1s take port 1's four entries within 5.4 us,
@@ -885,9 +886,10 @@ writes. The tests named below are added with this change and have not yet run.
      - Top-level ``reassembly_lag_burst`` (first fragments on one port, later
        ones on another, more than four datagrams ahead, every datagram joined)
        and ``reassembly_cross_ports``; full-length ``reassembly_lag_hash``
-       (fragments spread over the four ports by a link aggregation hash);
-       ``reassembly_unit_tb`` opening order across own, shared and dropped
-       entries. Not yet run
+       (fragments spread over the four ports by a link aggregation hash, 1,048
+       of 1,400 datagrams across ports, every one joined, at 70c2a7f);
+       ``reassembly_shared_exhausted`` and ``reassembly_tb`` cases
+       ``entry_order`` and ``ahead_of_first``. The others pass at 2b3a875
    * - X4
      - The unit's rate was stated per request. Minimum-size fragments on all
        four ports bring a fragment every 15.1 cycles, and each brings a request
@@ -901,8 +903,10 @@ writes. The tests named below are added with this change and have not yet run.
        leaves at most 131 words in a receive FIFO of 504 (specification,
        Outer IPv4 fragments).
      - Full-length ``reassembly_min_fragments`` (minimum-size fragments on all
-       four ports, no receive overflow); ``reassembly_unit_tb`` checks every
-       answer against the 375-cycle bound. Not yet run
+       four ports at 1.4846 Mpps each, 6,200 datagrams joined, no receive
+       overflow, at 70c2a7f); ``reassembly_tb`` checks every answer against the
+       375-cycle bound (longest 124 cycles) and measures 10.14 unit cycles a
+       fragment, 13.15 with a link taken once in five cycles, at 2b3a875
    * - X3
      - Once the card holds map writes back, it has no capacity to apply them.
        The host writes queues 0 to 16 25 cycles apart, then the same queues
@@ -922,10 +926,14 @@ writes. The tests named below are added with this change and have not yet run.
        unit at the register bus rate and 7,303 cycles (81.1 us) with all 256
        queues pending, and the wait bound charges applied writes with no term
        from the host.
-     - ``reorder_tb`` case of the two write patterns above, with no write lost,
-       the last value of each queue applied and the spacing of applied writes
-       checked per queue and overall, and the wait bound cases rerun under held
-       writes, *not yet run*. ``reorder_map_writes_tb`` runs the first pattern,
+     - ``reorder_tb`` cases ``held_map_writes`` and ``replaced_map_writes`` (the
+       two write patterns above, no write lost, the last value of each queue
+       applied, the spacing of applied writes checked per queue and overall)
+       pass on seeds 1 to 5, and the wait bound cases rerun under held writes
+       (``+bound_writes``, target ``reorder_bound_writes``) pass on seeds 1 to
+       4, seed 5 missing the scenario of ``staged_urgent_writes``, at 2b3a875;
+       top-level ``remap_fast`` writes one queue every 2 us during its traffic.
+       ``reorder_map_writes_tb`` runs the first pattern,
        writes of a queue around the take of its value, backlogs at the register
        bus rate and 256 pending values against the window assertions on the
        spacing of applications (25 cycles, 900 for one queue), their due order,

@@ -20,7 +20,7 @@ def unit_of(name, cell):
     match = re.match(r"core\.access\[(\d)\]\.parse\.", name)
     if match:
         return "parser " + match.group(1)
-    match = re.match(r"core\.(access|worker|windows|lookup|buffer|registers)\[?", name)
+    match = re.match(r"core\.(access|worker|windows|lookup|buffer|registers|reassembly)\[?", name)
     if match:
         return match.group(1)
     match = re.search(r"rtl/(\w+)/", text)
