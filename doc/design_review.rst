@@ -872,7 +872,7 @@ where they passed.
        another port, each last fragment first and on another port, arriving
        whole on the exception queue) and ``reassembly_cross_ports``;
        ``reassembly_tb`` case ``non_session_last`` and ``parser_tb`` cases of a
-       non-session first fragment in every position. All pass at 2b3a875
+       non-session first fragment in every position. All pass at 3fd7a50
    * - X2
      - Eight full-size datagrams back to back, every F0 hashed to port 0 and
        every F1 to port 1. The F1s take port 1's four entries within 5.4 us,
@@ -889,7 +889,7 @@ where they passed.
        (fragments spread over the four ports by a link aggregation hash, 1,048
        of 1,400 datagrams across ports, every one joined, at 70c2a7f);
        ``reassembly_shared_exhausted`` and ``reassembly_tb`` cases
-       ``entry_order`` and ``ahead_of_first``. The others pass at 2b3a875
+       ``entry_order`` and ``ahead_of_first``. The others pass at 3fd7a50
    * - X4
      - The unit's rate was stated per request. Minimum-size fragments on all
        four ports bring a fragment every 15.1 cycles, and each brings a request
@@ -905,8 +905,9 @@ where they passed.
      - Full-length ``reassembly_min_fragments`` (minimum-size fragments on all
        four ports at 1.4846 Mpps each, 6,200 datagrams joined, no receive
        overflow, at 70c2a7f); ``reassembly_tb`` checks every answer against the
-       375-cycle bound (longest 124 cycles) and measures 10.14 unit cycles a
-       fragment, 13.15 with a link taken once in five cycles, at 2b3a875
+       375-cycle bound and passes at 3fd7a50; against the unit of 62c5757 it
+       measured the longest answer at 124 cycles and 10.14 unit cycles a
+       fragment, 13.15 with a link taken once in five cycles
    * - X3
      - Once the card holds map writes back, it has no capacity to apply them.
        The host writes queues 0 to 16 25 cycles apart, then the same queues
