@@ -887,7 +887,7 @@ where they passed.
        ones on another, more than four datagrams ahead, every datagram joined)
        and ``reassembly_cross_ports``; full-length ``reassembly_lag_hash``
        (fragments spread over the four ports by a link aggregation hash, 1,048
-       of 1,400 datagrams across ports, every one joined, at 70c2a7f);
+       of 1,400 datagrams across ports, every one joined, at 3fd7a50);
        ``reassembly_shared_exhausted`` and ``reassembly_tb`` cases
        ``entry_order`` and ``ahead_of_first``. The others pass at 3fd7a50
    * - X4
@@ -904,7 +904,7 @@ where they passed.
        Outer IPv4 fragments).
      - Full-length ``reassembly_min_fragments`` (minimum-size fragments on all
        four ports at 1.4846 Mpps each, 6,200 datagrams joined, no receive
-       overflow, at 70c2a7f); ``reassembly_tb`` checks every answer against the
+       overflow, at 3fd7a50); ``reassembly_tb`` checks every answer against the
        375-cycle bound and passes at 3fd7a50; against the unit of 62c5757 it
        measured the longest answer at 124 cycles and 10.14 unit cycles a
        fragment, 13.15 with a link taken once in five cycles

@@ -78,11 +78,11 @@ are those of main.
 | Reassembly across access ports and in any order (review X1, X2, X4) | one `reassembly_unit` of 32 entries (four of each access port, 16 shared) replaces the four per-port tables: any order, any port, up to eight segments aligned to 8 bytes of the IP payload, linked at completion and handed to the parser of the completing fragment; a first fragment that is not session data is stored whole behind a pad and its datagram reaches the exception queue whole (class 6); the framer skips the start offset, rotates by one byte and follows segment ends; end report, window entry and descriptor carry the start offset and the chain's cell count (12 more EBR); `REASSEMBLY_CELL_LIMIT` 0 to 128, reset 128, `PORT_SHARE` reset 294 (budget 4 x 294 + 360 + 4 x 128 = 2,048); counter 118 is `REASSEMBLY_OVERLAP_DROPS` |
 | Model before RTL | `models/reassembly.m`, two access ports: four configurations pass (up to 3,600,611 states, 83 s) and 17 counterexample runs each find their failure (`runs/model-reassembly-1.3-2026-12-23.md`, model at f0f892e) |
 | Top-level runs | `make sim` 75 of 75 at 3fd7a50, every byte compared with the reference model, all 2,048 cells free and every port's frame count balanced at the end of every run, counter coverage passed: the 62 runs of release 1.2 (the cases with outer fragments regenerated for the new rules, each change named in its commit) and 13 new ones, `reassembly_cross_ports`, `reassembly_last_first`, `reassembly_lacs_ports`, `reassembly_l2tpv3_ports` (1,600-byte frames, cookie and sublayer), `reassembly_lag_burst` (X2), `reassembly_shared_exhausted`, `reassembly_exceptions_last_first` (X1), `reassembly_drops`, `reassembly_refusal`, `reassembly_stop_ports`, `reassembly_receive_reset_ports`, `reassembly_resets` and `remap_fast`; `make sim-icarus` without unknown control outputs |
-| Full-length runs | `make sim-long` 13 of 13 at 70c2a7f, the unit's later changes not included: `reassembly_lag_hash` (1,400 datagrams at 88 % of the four links, 1,048 across ports, every one joined, longest wait 0.256 us), `reassembly_min_fragments` (64-byte fragments at 1.4846 Mpps on each port, 99.77 % of the wire, 6,200 datagrams joined, no receive overflow), `lacs` and `l2tpv3_fragments` as before |
+| Full-length runs | `make sim-long` 13 of 13 at 3fd7a50 in 539 s with seven jobs (`runs/long-2026-12-23-main.md`): `reassembly_lag_hash` (1,400 datagrams at 88 % of the four links, 1,048 across ports, every one joined, longest wait 0.256 us), `reassembly_min_fragments` (64-byte fragments at 1.4846 Mpps on each port, 99.77 % of the wire, 6,200 datagrams joined, no receive overflow), `lacs` and `l2tpv3_fragments` as before, longest window wait of all 13 runs 12.744 us as in release 1.2 |
 | Unit testbenches | `reassembly_tb` 28 of 28 (written from the specification; its nine planted faults each caught against the unit of 62c5757), `reassembly_unit_smoke`, `reassembly_early_handoff` (the bench catches a hand-off before the last link), framer cases 286 checks and `framer_chain` 419, `reorder_tb` 36 of 36 on seeds 1 to 5 with the cases of X3 and of known issue 23, `reorder_map_writes_tb` 6 of 6, `parser_tb` 12,439 checks with the real reassembly unit on its port (fragment cases rewritten for the new rules, each changed expectation named in its commit, 13 planted faults each caught by `make -f tb/unit/unit.mk parser_faults` on the bench's own tree before it was merged) and its settings case (L2TP port and session prefix written in every cycle around 800 frame starts; a parser copying one cycle early fails 599 checks); all in the test command at 3fd7a50 except the reorder seeds 2 to 5 and the parser faults, run by hand |
 | Out of context at 120 MHz, seeds 1 to 4 | reassembly unit at 3b0e039: 135.83, 135.34, 143.55, 142.33 MHz (`runs/ooc-reassembly-2026-12-23.md`); parser, reorder unit and framer at 2629dac: 127.02, 130.21, 132.01, 126.37; 123.98, 124.36, 128.60, 124.35; 162.68, 155.13, 147.47, 151.54 MHz (`runs/ooc-2026-12-23-release-1.3-main.md`) |
 | Queue map writes spaced by the card (review X3) | pending values replace the 16-entry map write FIFO: the newest write of a queue replaces an older pending value and keeps its due time, applied in due order at least 25 cycles apart and 900 cycles after the queue's last application; `QUEUE_MAP_PENDING` (0x0008) counts the pending queues; longest write to application 1,829 cycles at the register bus rate, 7,303 with all 256 queues pending; the wait bound has no term from the host; top-level `remap_fast` writes one queue every 2 us during its traffic |
-| Full-size place and route | `core_clk` 90.1 and 94.6 MHz on seeds 1 and 2 of 1693e83 and 94.7 MHz on seed 2 of fc1e8fd (the landed RTL) against 90, every other clock, hold and the 37 crossings met and 40 of 40 receive delays read back at 39 taps on each; 65,601 to 65,671 of 83,640 logic cells and 150 EBR; router 889 to 2,686 s; 08b0e6c had missed seed 1 at 87.69 MHz inside the unit, fixed by e00da4c; seed 1 of fc1e8fd had not finished routing when this landed (`runs/pnr-2026-12-23-main.md`, placement `runs/pnr-fc1e8fd-seed2.png`) |
+| Full-size place and route | `core_clk` 90.1 and 94.6 MHz on seeds 1 and 2 of 1693e83 and 92.3 and 94.7 MHz on seeds 1 and 2 of fc1e8fd (the landed RTL) against 90, every other clock, hold and the 37 crossings met and 40 of 40 receive delays read back at 39 taps on each; 65,601 to 65,671 of 83,640 logic cells and 150 EBR; router 889 to 2,757 s; 08b0e6c had missed seed 1 at 87.69 MHz inside the unit, fixed by e00da4c (`runs/pnr-2026-12-23-main.md`, placement `runs/pnr-fc1e8fd-seed2.png`) |
 | Test command | `.ci/run` from a clean clone of 3fd7a50 with an empty HOME: 10 of 10 checks pass and 4 of 4 planted faults are caught in 492 s on the otherwise idle machine |
 
 ### Release notes, 1.2 against 1.1 (64254fe)
@@ -141,11 +141,12 @@ Known issues, each with its reason. None of them is hidden by an eased target.
    but seed 1 only by 0.07 MHz (94.57) and seed 4 by 0.48 MHz (94.98), and the
    four seeds of one netlist spread over 3.4 MHz (release record, section
    Release runs before 6bf95d3). Main meets every clock, hold and crossing on
-   seeds 1 and 2 of 1693e83 and seed 2 of fc1e8fd, whose RTL is the one that
-   lands, but `core_clk` reaches only 90.1 MHz on seed 1 of 1693e83 against
-   94.6 and 94.7 on the seeds 2; seed 1 of fc1e8fd had not finished routing
-   when this landed, and seeds 3 and 4 were not run (`runs/pnr-2026-12-23-main.md`).
-   The worst path of main is each parser's fragment request: the compare of
+   seeds 1 and 2 of 1693e83 and of fc1e8fd, whose RTL is the one that lands,
+   but `core_clk` reaches only 90.1 and 92.3 MHz on the seeds 1 against 94.6
+   and 94.7 on the seeds 2, below the 94.5 MHz of release 1.2 on every seed;
+   seeds 3 and 4 were not run (`runs/pnr-2026-12-23-main.md`). Seed 1 of
+   fc1e8fd ends in a register file enable (`map_partial`, 9.72 ns of routing).
+   The worst path of the other three is each parser's fragment request: the compare of
    the header length with 64 (`fragment_session`) is the synchronous reset of
    about 120 request flops and crosses the die twice (8.5 ns of routing); the
    tag fields need not be cleared for a first fragment that is not session
@@ -337,7 +338,7 @@ Known issues, each with its reason. None of them is hidden by an eased target.
     by the measured clock period, now rounded once; counting `core_clk`
     edges directly would not depend on the period
     (`runs/first-host-2026-12-23.md`).
-27. Routing takes longer on main: the router ran 1,863 to 2,686 s on one core
+27. Routing takes longer on main: the router ran 889 to 2,757 s on one core
     against 532 to 715 s for release 1.2, at 78 % of the logic cells, so a
     full-size seed takes about an hour.
 28. The reference model and the top-level runs of queue map writes: the

@@ -5,7 +5,7 @@ release 1.0, three netlists of main as the reassembly unit and the pending map
 values came together: 08b0e6c (the unit with the every-request length check,
 first merged), 1693e83 (the unit's free-path fixes and its timing fix e00da4c)
 and fc1e8fd (the four-state rewrite of the unit, 3b0e039, and the casts of the
-parser and card_core). The RTL of fc1e8fd is the RTL that lands. Every run
+parser and card_core). The RTL of fc1e8fd is the RTL that lands; later commits change only testbenches and documents. Every run
 used the committed regions and settings of `flow/pnr.sh`, with no
 allow-fail or allow-unconstrained option.
 
@@ -14,7 +14,7 @@ allow-fail or allow-unconstrained option.
 | 08b0e6c | 1 | 65.45 MHz | 87.69 MHz, **missed** | met | 2,270 s |
 | 1693e83 | 1 | 67.52 MHz | 90.1 MHz | met | 2,686 s |
 | 1693e83 | 2 | 73.96 MHz | 94.6 MHz | met | 1,863 s |
-| fc1e8fd | 1 | 64.26 MHz | not finished when this landed | | past 2,000 s |
+| fc1e8fd | 1 | 64.26 MHz | 92.3 MHz | met | 2,757 s |
 | fc1e8fd | 2 | 73.65 MHz | 94.7 MHz | met | 889 s |
 
 Release 1.2 reached 94.57, 95.58, 98.01 and 94.98 MHz on seeds 1 to 4 with
@@ -41,7 +41,7 @@ unit then reached 134.07 MHz or more alone.
 
 ## 1693e83 and fc1e8fd: the parser's fragment request
 
-On both later netlists the worst `core_clk` path of seeds 1 and 2 runs from
+On seeds 1 and 2 of 1693e83 and seed 2 of fc1e8fd the worst `core_clk` path runs from
 a parser's position register through the header length (`position -
 ip_header_end`) and its compare with 64 into `fragment_session`, which is the
 synchronous reset of about 120 flops of the fragment request (the tag fields
@@ -62,6 +62,13 @@ The same path was the worst of seed 3 out of context (126.37 MHz and up
 there). Loading the tag fields whatever the session flag, since the store
 side takes them only from a session hand-off, would remove the reset; it is
 not made in this landing and stands in the known issues.
+
+## fc1e8fd, seed 1: a register file enable
+
+Seed 1 of the landed netlist ends in the register file, from `decode_write`
+into the clock enable of the partial queue map write word (`map_partial`),
+1.12 ns of logic and 9.72 ns of routing, so 92.3 MHz; the parser path above is
+not its worst there.
 
 ## Placement
 
