@@ -245,7 +245,7 @@ module reassembly_tb;
   int    first_access_port = 0;
   fragment_t first_access;
 
-  // model helpers
+  // model functions
   function automatic int seg_end(input int e, input int s);
     return seg_offset[e][s] + seg_length[e][s];
   endfunction
@@ -1168,7 +1168,7 @@ module reassembly_tb;
     drive_ports();
   end
 
-  // scenario helpers
+  // scenario tasks
   task automatic send(input int port, input fragment_t f, input int at = 0);
     f.not_before = at;
     send_queue[port].push_back(f);
