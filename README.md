@@ -143,7 +143,8 @@ Known issues, each with its reason. None of them is hidden by an eased target.
    Release runs before 6bf95d3). Main meets every clock, hold and crossing on
    seeds 1 and 2 of 1693e83 and of fc1e8fd, whose RTL is the one that lands,
    but `core_clk` reaches only 90.1 and 92.3 MHz on the seeds 1 against 94.6
-   and 94.7 on the seeds 2, below the 94.5 MHz of release 1.2 on every seed;
+   and 94.7 on the seeds 2, so the seeds 1 fall below the 94.5 MHz that
+   release 1.2 kept on every seed;
    seeds 3 and 4 were not run (`runs/pnr-2026-12-23-main.md`). Seed 1 of
    fc1e8fd ends in a register file enable (`map_partial`, 9.72 ns of routing).
    The worst path of the other three is each parser's fragment request: the compare of
