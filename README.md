@@ -83,7 +83,7 @@ are those of main.
 | Out of context at 120 MHz, seeds 1 to 4 | reassembly unit at 3b0e039: 135.83, 135.34, 143.55, 142.33 MHz (`runs/ooc-reassembly-2026-12-23.md`); parser, reorder unit and framer at 2629dac: 127.02, 130.21, 132.01, 126.37; 123.98, 124.36, 128.60, 124.35; 162.68, 155.13, 147.47, 151.54 MHz (`runs/ooc-2026-12-23-release-1.3-main.md`) |
 | Queue map writes spaced by the card (review X3) | pending values replace the 16-entry map write FIFO: the newest write of a queue replaces an older pending value and keeps its due time, applied in due order at least 25 cycles apart and 900 cycles after the queue's last application; `QUEUE_MAP_PENDING` (0x0008) counts the pending queues; longest write to application 1,829 cycles at the register bus rate, 7,303 with all 256 queues pending; the wait bound has no term from the host; top-level `remap_fast` writes one queue every 2 us during its traffic |
 | Full-size place and route | `core_clk` 90.1 and 94.6 MHz on seeds 1 and 2 of 1693e83 and 92.3 and 94.7 MHz on seeds 1 and 2 of fc1e8fd (the landed RTL) against 90, every other clock, hold and the 37 crossings met and 40 of 40 receive delays read back at 39 taps on each; 65,601 to 65,671 of 83,640 logic cells and 150 EBR; router 889 to 2,757 s; 08b0e6c had missed seed 1 at 87.69 MHz inside the unit, fixed by e00da4c (`runs/pnr-2026-12-23-main.md`, placement `runs/pnr-fc1e8fd-seed2.png`) |
-| Test command | `.ci/run` from a clean clone of 3fd7a50 with an empty HOME: 10 of 10 checks pass and 4 of 4 planted faults are caught in 492 s on the otherwise idle machine |
+| Test command | `.ci/run` from a clean clone of 3fd7a50 with an empty HOME: 10 of 10 checks pass and 4 of 4 planted faults are caught in 492 s, beside one place-and-route run |
 
 ### Release notes, 1.2 against 1.1 (64254fe)
 
