@@ -632,6 +632,9 @@ def _parse_ipv4(frame, ip, l2tp_port, l2tpv3):
 
     l2tp = udp + 8
     flags = _word(frame, l2tp)
+    # every decision from the l2tp flags on needs its bytes inside the ipv4 total length
+    if l2tp + 2 > ip_end:
+        return Parse("malformed")
     if flags & frames.L2TP_TYPE:
         return _fragment_exception(frame, l2tp + 2, ip_end, fragment, CLASS_L2TP_CONTROL)
     if flags & 0xF != 2:

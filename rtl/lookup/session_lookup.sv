@@ -3,7 +3,7 @@ module session_lookup
   import hsiao_pkg::*;
 #(
   // sram_clk_pll lag behind core_clk in eighths of a PLL A VCO period (0.278 ns), as in card_top
-  parameter int SRAM_PHASE = 8
+  parameter int SRAM_PHASE = 9
 ) (
   input  logic             core_clk,
   input  logic             core_reset,
@@ -49,11 +49,11 @@ module session_lookup
   // Core cycles from a command on the sram outputs to its read data on sram_dq_in.
   // The input registers take read data at the second core edge after the sram
   // edge that takes the command. Setup and hold at the pins hold for that edge
-  // with a lag of 1.9 ns to 2.7 ns only, 7 to 9 eighths of the VCO period.
+  // with a lag of 2.28 ns to 2.99 ns only, 9 or 10 eighths of the VCO period.
   localparam int SRAM_READ_LATENCY = 3;
   localparam int LATENCY = SRAM_READ_LATENCY;
 
-  if (SRAM_PHASE < 7 || SRAM_PHASE > 9) begin : phase_check
+  if (SRAM_PHASE < 9 || SRAM_PHASE > 10) begin : phase_check
     $error("SRAM_PHASE %0d leaves no core edge that can take the sram read data", SRAM_PHASE);
   end
 
@@ -647,8 +647,10 @@ module session_lookup
   assign result_load = lookup_load || (result_scrub && result_error);
 
   // A clear group follows the last word of the one before it, so the clear
-  // writes a context every four cycles while nothing else wants the SRAM.
-  assign clear_load = clear_running && !table_cleared && !result_load && !host_load &&
+  // writes a context every four cycles while nothing else wants the SRAM. The
+  // engine has no reset, and the reset holds the clear running at index 0, so
+  // the load is gated by the reset to keep the SRAM deselected during it.
+  assign clear_load = !reset && clear_running && !table_cleared && !result_load && !host_load &&
       (group_mask == 4'b0000 || group_last) && !burst_active && !input_valid && !request_valid;
 
   always_comb begin

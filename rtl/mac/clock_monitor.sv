@@ -9,9 +9,10 @@ module clock_monitor #(
   output logic lost
 );
 
-  // heartbeat edge every eight monitored cycles, slow enough to sample cleanly
+  // A heartbeat edge every 32 monitored cycles is 256 ns apart at 125 MHz and
+  // 1.28 us at 25 MHz, so a 100 Mb/s receive clock exceeds LOSS_CYCLES as well.
   /* verilator lint_off PROCASSINIT */
-  logic [3:0] divider = '0;
+  logic [5:0] divider = '0;
   /* verilator lint_on PROCASSINIT */
   logic       heartbeat;
   logic       heartbeat_last;
@@ -24,7 +25,7 @@ module clock_monitor #(
   sync_bit heartbeat_sync (
     .clk   (clk),
     .reset (1'b0),
-    .d     (divider[3]),
+    .d     (divider[5]),
     .q     (heartbeat)
   );
 

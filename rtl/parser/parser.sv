@@ -516,7 +516,7 @@ module parser
       tag_expected    = 11'(ip_end - {1'b0, position});
       tag_need_length = ip_end;
     end
-    tag_inconsistent = (encap == ENCAP_L2TPV2 || encap == ENCAP_L2TPV3) && header_beyond;
+    tag_inconsistent = ipv4 && header_beyond;
   end
 
   // A tunnel fragment asks the reassembly unit in its first cycle in TAG and stays there until

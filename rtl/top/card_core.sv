@@ -1,7 +1,7 @@
 module card_core
   import steer_pkg::*;
 #(
-  parameter int SRAM_PHASE     = 8,
+  parameter int SRAM_PHASE     = 9,
   parameter int RX_DELAY_VALUE = 39
 ) (
   input  logic        core_clk,

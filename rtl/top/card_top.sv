@@ -1,6 +1,6 @@
 module card_top #(
   // sram_clk_pll lag behind core_clk in eighths of a PLL A VCO period (0.278 ns)
-  parameter int    SRAM_PHASE         = 8,
+  parameter int    SRAM_PHASE         = 9,
   // receive input delay in taps after configuration and every core reset
   parameter int    RX_DELAY_VALUE     = 39,
   parameter int    PHY_RESET_CYCLES   = 262144,

@@ -4,7 +4,7 @@
 // The netlist was built with the default parameters, so the overrides of the
 // testbench cannot reach it and are reported instead.
 module card_top #(
-  parameter int    SRAM_PHASE         = 8,
+  parameter int    SRAM_PHASE         = 9,
   parameter RX_DELAY_MODE      = "SCLK_CENTERED",
   parameter int    RX_DELAY_VALUE     = 0,
   parameter int    PHY_RESET_CYCLES   = 262144,
@@ -51,7 +51,7 @@ module card_top #(
 );
 
   initial
-    if (SRAM_PHASE != 8 || RX_DELAY_MODE != "SCLK_CENTERED" || RX_DELAY_VALUE != 0 || PHY_RESET_CYCLES != 262144 ||
+    if (SRAM_PHASE != 9 || RX_DELAY_MODE != "SCLK_CENTERED" || RX_DELAY_VALUE != 0 || PHY_RESET_CYCLES != 262144 ||
         LOCK_SETTLE_CYCLES != 1024 || LED_STRETCH_BITS != 22)
       $display("netlist: built with the default parameters of card_top, the testbench's overrides are not applied");
 

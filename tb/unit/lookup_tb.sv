@@ -1,6 +1,6 @@
 module lookup_tb #(
   // sram_clk lag behind core_clk in eighths of the 450 MHz VCO period, as in card_top
-  parameter int SRAM_PHASE = 8
+  parameter int SRAM_PHASE = 9
 );
   timeunit 1ns;
   timeprecision 1ps;
