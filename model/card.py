@@ -661,7 +661,7 @@ def _parse_ppp(frame, position, ip_end, encap, index, key, fragment):
             return Parse("malformed")
         position += 2
     if _byte(frame, position) & 1:
-        return Parse("pfc_drop")
+        return Parse("pfc_drop" if position < ip_end else "malformed")
     protocol = _word(frame, position)
     start = position + 2
     if start > ip_end:

@@ -253,6 +253,7 @@ module parser
   logic         drop_pfc;
   logic         pfc_truncated;
   logic         header_beyond;
+  logic         protocol_beyond;
 
   // l2tpv3 over ip
   logic         l2tpv3_on;
@@ -935,7 +936,7 @@ module parser
 
       if (parse_state == DROP) begin
         parse_state     <= DONE;
-        receive_events[drop_pfc ? CNT_PFC_DROPS : CNT_MALFORMED_DROPS] <= 1'b1;
+        receive_events[(drop_pfc && !protocol_beyond) ? CNT_PFC_DROPS : CNT_MALFORMED_DROPS] <= 1'b1;
       end
 
       // frame end
@@ -973,8 +974,10 @@ module parser
   always_ff @(posedge core_clk) begin
     // The header end is compared with the IPv4 end at every step, so that the tag decision
     // starts from a flop. Only the last step before TAG matters, and it comes after IP_FRAGMENT.
+    // An odd protocol byte that lies beyond the IPv4 end makes a malformed drop, not a PFC drop.
     if (fire)
       header_beyond <= 12'(position + {8'd0, need}) > ip_end;
+    protocol_beyond <= ipv4 && {1'b0, position} >= ip_end;
 
     // from fields taken at IP_LENGTH, long before a fragment decision
     ip_payload_length <= ip_total - 16'({ip_words, 2'b00});
