@@ -538,11 +538,13 @@ module parser
       fragment_request.session        <= fragment_session;
       fragment_request.start_offset   <= fragment_session ? header_length[5:0] : {3'd0, fragment_pad};
       fragment_request.header_bytes   <= 7'(ip_header_end);
-      fragment_request.tag.frame_class <= frame_class_t'(fragment_session ? tag_class : CLASS_SESSION_DATA);
-      fragment_request.tag.encap      <= encap_t'(fragment_session ? encap : ENCAP_NONE);
-      fragment_request.tag.protocol   <= fragment_session ? protocol_code(protocol) : PROTO_NONE;
-      fragment_request.tag.index      <= fragment_session ? index : 16'd0;
-      fragment_request.tag.key        <= fragment_session ? session_key : 96'd0;
+      // The tag fields are loaded without the session flag, which would otherwise be the reset
+      // of about 120 flops. The store side takes them for session data only.
+      fragment_request.tag.frame_class <= tag_class;
+      fragment_request.tag.encap      <= encap;
+      fragment_request.tag.protocol   <= protocol_code(protocol);
+      fragment_request.tag.index      <= index;
+      fragment_request.tag.key        <= session_key;
     end
 
     // the shared answer is taken in every cycle and kept from the cycle after its valid
