@@ -1308,7 +1308,7 @@ zero. Access port p uses counters 16p to 16p + 15 and worker port w counters 64
      - A reassembled datagram, session data or not, whose completing fragment arrived on access port p was granted its tag
    * - 112
      - ``RELEASED``
-     - A ready entry was released to a descriptor queue
+     - A ready entry was released to a descriptor queue. A frame discarded by a remap fence is not counted.
    * - 113
      - ``DROPPED_RELEASES``
      - A dropped entry was released

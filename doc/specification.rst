@@ -1392,10 +1392,10 @@ Every chain is freed exactly once, by its owner at that time.
      - a chain whose end report was answered Stale, a refused datagram
      - one, in the free request register
    * - Framer w (requester 4 + w)
-     - a sent frame, a tail drop, a stale epoch, a fence discard
+     - a sent frame, a tail drop, a stale epoch
      - the sent frame, and tail drops in a FIFO of 512
    * - Windows (requester 8)
-     - a dropped or hole release whose end report was accepted
+     - a dropped or hole release whose end report was accepted, a fence discard
      - FIFO of 2,048
    * - Reassembly unit (requester 9)
      - the reported segments of a dropped datagram, linked, each bad segment, and each segment reported for a dropped entry
