@@ -1377,10 +1377,15 @@ are not counted, because nothing of them has reached ``core_clk``:
 
 * the frame in progress whose first word had not entered the receive FIFO when
   the receive domain went into reset, which the reset clears (the first word
-  enters the FIFO in the receive cycle after the one that takes the frame's
-  ninth byte after the SFD),
+  enters the FIFO at the rising edge of RXC that carries the 14th byte after
+  the SFD, and a frame whose clock stopped once 14 bytes after the SFD had been
+  on the pins is counted, but not one whose clock stopped after 13),
 * a frame that starts while the receive domain is held in reset, which the
   receiver does not see.
+
+A frame that the MAC discards at its first byte (a disabled port, a held FIFO
+or a configuration not yet crossed) is counted when its clock stops once 6
+bytes after the SFD have been on the pins, and not when it stops after 5.
 
 A core reset clears the counters and loses the frames then in the receive FIFO
 or in the parser without a count. The rule therefore holds exactly between two
