@@ -1218,7 +1218,7 @@ zero. Access port p uses counters 16p to 16p + 15 and worker port w counters 64
      - A received frame cut because the receive FIFO was full
    * - 16p + 4
      - ``RX_PHY_ERRORS``
-     - A received frame with RX_ER during the frame
+     - A received frame with RX_ER during the frame, or with a nibble-shifted SFD (alignment error), which also counts in ``RX_FCS_ERRORS`` unless it is cut at ``MAX_FRAME_LENGTH``
    * - 16p + 5
      - ``RX_CLOCK_LOSSES``
      - The receive clock of the port stopped

@@ -48,10 +48,10 @@ side of the FIFO.
      - ``rx_status_t`` written in the cycle after the last data word
 
 After reset the receiver waits for RX_DV low, so it never starts inside a frame.
-The SFD is ``0xD5``. A byte with the SFD nibble in its low half after preamble
-bytes starts a frame marked ``alignment_error``. Its bytes are stored as received
-and its FCS check fails. Any other byte before the SFD makes the receiver wait
-for the next gap.
+The SFD is ``0xD5``. A byte whose low half is the second SFD nibble (0xD), after
+preamble bytes, is a nibble-shifted SFD and starts a frame marked
+``alignment_error``. Its bytes are stored as received and its FCS check fails.
+Any other byte before the SFD makes the receiver wait for the next gap.
 
 The FCS is checked by running the CRC-32 over the frame including its FCS and
 comparing the register with the residue ``0xDEBB20E3``. ``length`` counts the

@@ -165,7 +165,7 @@ empties it (interface specification, statistics counters).
      - RX_ER during the frame
    * - 16
      - alignment_error
-     - Frame ended on half a byte
+     - The SFD was nibble-shifted, its second nibble arriving in the low half of a byte
    * - 31:17
      - reserved
      - Zero
