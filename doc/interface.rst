@@ -558,7 +558,7 @@ Control and status
    * - 11:8
      - ``worker_enable``
      - 0xF
-     - Bit n enables worker port n. A disabled port starts no new frame.
+     - Bit n enables worker port n. A disabled port's framer builds no new frame, and the frames already in its transmit FIFO (up to 2 KB, at least 16 us at line rate and longer under PAUSE) are still sent.
 
 .. list-table:: ``STATUS`` (0x0003)
    :header-rows: 1
@@ -1520,8 +1520,10 @@ both are correct.
        fragment that finds an entry freed in between opens it, and that
        datagram then times out.
    * - ``access_enable``, ``worker_enable`` against traffic
-     - Take effect at the next frame start of each port. A frame in progress is
-       completed.
+     - ``access_enable`` takes effect at the next frame start of each access
+       port, and ``worker_enable`` at the next frame that the port's framer
+       builds. A frame in progress is completed, and frames already in a worker
+       port's transmit FIFO leave unchanged.
    * - ``EXCEPTION_QUEUE``, ``tagger_pause`` against traffic
      - Take effect at the next tag request. A granted tag is kept.
    * - ``HOLE_TIMEOUT`` against traffic
@@ -1537,9 +1539,10 @@ both are correct.
        Cells already held stay, so a port can hold more than a lowered limit
        until the datagrams that hold them complete or are dropped.
    * - Worker addresses, ``STEER_ETHERTYPE`` against traffic
-     - Take effect at the next frame start of each worker port. The two halves of
-       an address are separate writes, so a frame can leave between them with one
-       half new.
+     - Take effect at the next frame that the port's framer builds. Frames
+       already in its transmit FIFO leave unchanged. The two halves of an
+       address are separate writes, so a frame can be built between them with
+       one half new.
    * - ``QUEUE_MAP[q]`` changed against traffic of queue q
      - The queue's map epoch advances. Descriptors released before the change
        and still queued at the old port are discarded (counter 64 + 8w + 1 of the
