@@ -586,7 +586,7 @@ Control and status
      - Bit n is set while the receive clock of worker port n runs and its receive side is not held in reset after a clock loss
    * - 27:16
      - ``free_cells``
-     - Free cells of the packet buffer, 0 to 2,048
+     - Free cells of the packet buffer, 0 to 2,048. A cell that a port holds ahead of its need counts as free, so an idle card reads 2,048.
 
 Every field is sampled when the read reaches the core.
 
