@@ -323,7 +323,7 @@ follows at once, which bit 4 of the next status byte shows.
      - Zero
    * - 4
      - reset seen
-     - The core has been reset since the previous status byte, so every register holds its reset value. Set in the first status byte after configuration.
+     - The core is in reset or has been reset since the previous status byte, so every register holds its reset value. Set in every status byte while the core is in reset and in the first one after it, which still has bit 0 set when the reset ends between the transfer's hand-over and its status byte.
    * - 3
      - interrupt
      - An enabled interrupt status bit is set (``host_irq_n`` is low)
@@ -368,10 +368,12 @@ that begins after the core reset has ended is carried out, and the first status
 byte after the reset has bit 4 set. A transfer that is in progress when the core
 reset ends is carried out if its hand-over edge (edge 6 of a read, edge 14 of a
 write) is the third or a later rising edge of ``qspi_sck`` after the end of the
-reset, and ignored with bit 0 set otherwise. The core holds a request until
-every unit behind the registers has left its reset, but a transfer handed over
-at the third edge at up to 50 MHz reaches the core after that, so the hold adds
-no latency. A write that was handed to the core shortly before a core reset is
+reset, and ignored with bit 0 set otherwise. A status byte counts as one after
+the reset in the same way, when the edge that drives its first nibble (edge 15
+of a write, 6 + D of a read) is the third or a later rising edge after the end
+of the reset. The core holds a request until every unit behind the registers
+has left its reset, but a transfer handed over at the third edge at up to
+50 MHz reaches the core after that, so the hold adds no latency. A write that was handed to the core shortly before a core reset is
 either completed or lost to the reset, which sets every register to its reset
 value in either case. The configuration image brings the card up with the core
 in reset, so the first status byte has bit 4 set.
