@@ -39,7 +39,7 @@ serve the SRAM and the host.
      - 1
      - asynchronous
      - LVCMOS25
-     - Board reset, low resets every clock domain. The PLLs run on from the oscillator, which the board reset does not stop, so a board reset costs no relock time
+     - Board reset, low resets every clock domain. The PLLs run on from the oscillator, which the board reset does not stop, and need not lock again. The lock settle count restarts at every board reset, so the core and transmit domains leave reset 1,029 ``osc_clk`` cycles and two cycles of their own clock (41.2 us) after ``reset_n`` rises
    * - ``access_rxc``
      - in
      - 4

@@ -520,9 +520,15 @@ The reset sequencer runs in ``osc_clk``. The card reset passes ``reset_sync``,
 and the two lock outputs pass a two-flop synchronizer. ``core_reset`` and
 ``tx_reset`` are asserted while the card reset is applied or while the lock of
 their PLL has not held for ``LOCK_SETTLE_CYCLES``, and are released through
-``reset_sync`` in their own clocks. ``board_reset`` goes to ``card_core``
-unsynchronized, and every MAC releases it in its own receive clock. The PHY
-resets stay low for ``PHY_RESET_CYCLES`` after the card reset.
+``reset_sync`` in their own clocks. The card reset clears the settle counts and
+the lock synchronizer, so the count restarts at every card reset even while the
+PLLs stay locked. The core and transmit domains then leave reset 1,029
+``osc_clk`` cycles after ``reset_n`` rises (two in the card reset synchronizer,
+two in the lock synchronizer, ``LOCK_SETTLE_CYCLES`` and one in the hold
+register) and two cycles of their own clock later, 41.2 us in all.
+``board_reset`` goes to ``card_core`` unsynchronized, and every MAC releases it
+in its own receive clock. The PHY resets stay low for ``PHY_RESET_CYCLES`` after
+the card reset.
 
 .. list-table::
    :header-rows: 1
