@@ -496,10 +496,11 @@ The parser reads the frame bytes and the status word and works in this order.
 
 #. Up to two VLAN tags (TPID 0x8100, 0x88A8 or 0x9100) are skipped.
 #. EtherType 0x8864 is a PPPoE session frame. Version and type must be 0x11 and
-   code 0x00. The length field counts the PPP protocol and payload. A protocol
-   field whose first byte is odd is compressed and the frame is dropped without a
-   tag (PFC drop). The stored packet is the ``length - 2`` bytes after the
-   protocol. Ethernet padding beyond it is discarded.
+   code 0x00. The session ID is the session index. The length field counts the
+   PPP protocol and payload. A protocol field whose first byte is odd is
+   compressed and the frame is dropped without a tag (PFC drop). The stored
+   packet is the ``length - 2`` bytes after the protocol. Ethernet padding
+   beyond it is discarded.
 #. EtherType 0x0800 is IPv4. Version 4, IHL of at least 5 and a total length of at
    least IHL x 4 + 8 are required, or of at least IHL x 4 + 1 for a fragment with a
    non-zero offset, which has no UDP header. Protocol 17, or protocol 115 on a port
@@ -510,10 +511,11 @@ The parser reads the frame bytes and the status word and works in this order.
    class 5 on any other port. Header and UDP checksums are not checked.
 #. The L2TP header is the flags word (T 0x8000, L 0x4000, S 0x0800, O 0x0200,
    version in bits 3:0), the length if L, tunnel and session ID, Ns and Nr if S,
-   and the offset size and that many pad bytes if O. T set is class 3, whatever
-   the version, so an L2TPv3 control message over UDP (flags 0xC803) is class 3.
-   With T clear, a version other than 2 is class 5, L2TPv3 data over UDP among
-   them. The L2TP length field is not used.
+   and the offset size and that many pad bytes if O. The session ID is the
+   session index. T set is class 3, whatever the version, so an L2TPv3 control
+   message over UDP (flags 0xC803) is class 3. With T clear, a version other
+   than 2 is class 5, L2TPv3 data over UDP among them. The L2TP length field is
+   not used.
 #. The PPP frame inside L2TP may start with address and control 0xFF 0x03, which
    are removed. A first byte 0xFF not followed by 0x03 is malformed. The protocol
    is two bytes, and a compressed protocol is a PFC drop. The stored packet runs
