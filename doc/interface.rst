@@ -39,7 +39,7 @@ serve the SRAM and the host.
      - 1
      - asynchronous
      - LVCMOS25
-     - Board reset, low resets every clock domain. The PLLs run on from the oscillator, which the board reset does not stop, so a board reset costs no relock time
+     - Board reset, low resets every clock domain. The PLLs run on from the oscillator, which the board reset does not stop, and need not lock again. The lock settle count restarts at every board reset, so the core and transmit domains leave reset 1,029 ``osc_clk`` cycles and two cycles of their own clock (41.2 us) after ``reset_n`` rises
    * - ``access_rxc``
      - in
      - 4
@@ -323,7 +323,7 @@ follows at once, which bit 4 of the next status byte shows.
      - Zero
    * - 4
      - reset seen
-     - The core has been reset since the previous status byte, so every register holds its reset value. Set in the first status byte after configuration.
+     - The core is in reset or has been reset since the previous status byte, so every register holds its reset value. Set in every status byte while the core is in reset and in the first one after it, which still has bit 0 set when the reset ends between the transfer's hand-over and its status byte.
    * - 3
      - interrupt
      - An enabled interrupt status bit is set (``host_irq_n`` is low)
@@ -368,10 +368,12 @@ that begins after the core reset has ended is carried out, and the first status
 byte after the reset has bit 4 set. A transfer that is in progress when the core
 reset ends is carried out if its hand-over edge (edge 6 of a read, edge 14 of a
 write) is the third or a later rising edge of ``qspi_sck`` after the end of the
-reset, and ignored with bit 0 set otherwise. The core holds a request until
-every unit behind the registers has left its reset, but a transfer handed over
-at the third edge at up to 50 MHz reaches the core after that, so the hold adds
-no latency. A write that was handed to the core shortly before a core reset is
+reset, and ignored with bit 0 set otherwise. A status byte counts as one after
+the reset in the same way, when the edge that drives its first nibble (edge 15
+of a write, 6 + D of a read) is the third or a later rising edge after the end
+of the reset. The core holds a request until every unit behind the registers
+has left its reset, but a transfer handed over at the third edge at up to
+50 MHz reaches the core after that, so the hold adds no latency. A write that was handed to the core shortly before a core reset is
 either completed or lost to the reset, which sets every register to its reset
 value in either case. The configuration image brings the card up with the core
 in reset, so the first status byte has bit 4 set.
@@ -558,7 +560,7 @@ Control and status
    * - 11:8
      - ``worker_enable``
      - 0xF
-     - Bit n enables worker port n. A disabled port starts no new frame.
+     - Bit n enables worker port n. A disabled port's framer builds no new frame, and the frames already in its transmit FIFO (up to 2 KB, at least 16 us at line rate and longer under PAUSE) are still sent.
 
 .. list-table:: ``STATUS`` (0x0003)
    :header-rows: 1
@@ -586,7 +588,7 @@ Control and status
      - Bit n is set while the receive clock of worker port n runs and its receive side is not held in reset after a clock loss
    * - 27:16
      - ``free_cells``
-     - Free cells of the packet buffer, 0 to 2,048
+     - Free cells of the packet buffer, 0 to 2,048. A cell that a port holds ahead of its need counts as free, so an idle card reads 2,048.
 
 Every field is sampled when the read reaches the core.
 
@@ -1218,7 +1220,7 @@ zero. Access port p uses counters 16p to 16p + 15 and worker port w counters 64
      - A received frame cut because the receive FIFO was full
    * - 16p + 4
      - ``RX_PHY_ERRORS``
-     - A received frame with RX_ER during the frame
+     - A received frame with RX_ER during the frame, or with a nibble-shifted SFD (alignment error), which also counts in ``RX_FCS_ERRORS`` unless it is cut at ``MAX_FRAME_LENGTH``
    * - 16p + 5
      - ``RX_CLOCK_LOSSES``
      - The receive clock of the port stopped
@@ -1308,7 +1310,7 @@ zero. Access port p uses counters 16p to 16p + 15 and worker port w counters 64
      - A reassembled datagram, session data or not, whose completing fragment arrived on access port p was granted its tag
    * - 112
      - ``RELEASED``
-     - A ready entry was released to a descriptor queue
+     - A ready entry was released to a descriptor queue. A frame discarded by a remap fence is not counted.
    * - 113
      - ``DROPPED_RELEASES``
      - A dropped entry was released
@@ -1377,10 +1379,15 @@ are not counted, because nothing of them has reached ``core_clk``:
 
 * the frame in progress whose first word had not entered the receive FIFO when
   the receive domain went into reset, which the reset clears (the first word
-  enters the FIFO in the receive cycle after the one that takes the frame's
-  ninth byte after the SFD),
+  enters the FIFO at the rising edge of RXC that carries the 14th byte after
+  the SFD, and a frame whose clock stopped once 14 bytes after the SFD had been
+  on the pins is counted, but not one whose clock stopped after 13),
 * a frame that starts while the receive domain is held in reset, which the
   receiver does not see.
+
+A frame that the MAC discards at its first byte (a disabled port, a held FIFO
+or a configuration not yet crossed) is counted when its clock stops once 6
+bytes after the SFD have been on the pins, and not when it stops after 5.
 
 A core reset clears the counters and loses the frames then in the receive FIFO
 or in the parser without a count. The rule therefore holds exactly between two
@@ -1515,8 +1522,10 @@ both are correct.
        fragment that finds an entry freed in between opens it, and that
        datagram then times out.
    * - ``access_enable``, ``worker_enable`` against traffic
-     - Take effect at the next frame start of each port. A frame in progress is
-       completed.
+     - ``access_enable`` takes effect at the next frame start of each access
+       port, and ``worker_enable`` at the next frame that the port's framer
+       builds. A frame in progress is completed, and frames already in a worker
+       port's transmit FIFO leave unchanged.
    * - ``EXCEPTION_QUEUE``, ``tagger_pause`` against traffic
      - Take effect at the next tag request. A granted tag is kept.
    * - ``HOLE_TIMEOUT`` against traffic
@@ -1532,9 +1541,10 @@ both are correct.
        Cells already held stay, so a port can hold more than a lowered limit
        until the datagrams that hold them complete or are dropped.
    * - Worker addresses, ``STEER_ETHERTYPE`` against traffic
-     - Take effect at the next frame start of each worker port. The two halves of
-       an address are separate writes, so a frame can leave between them with one
-       half new.
+     - Take effect at the next frame that the port's framer builds. Frames
+       already in its transmit FIFO leave unchanged. The two halves of an
+       address are separate writes, so a frame can be built between them with
+       one half new.
    * - ``QUEUE_MAP[q]`` changed against traffic of queue q
      - The queue's map epoch advances. Descriptors released before the change
        and still queued at the old port are discarded (counter 64 + 8w + 1 of the

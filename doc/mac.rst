@@ -48,10 +48,10 @@ side of the FIFO.
      - ``rx_status_t`` written in the cycle after the last data word
 
 After reset the receiver waits for RX_DV low, so it never starts inside a frame.
-The SFD is ``0xD5``. A byte with the SFD nibble in its low half after preamble
-bytes starts a frame marked ``alignment_error``. Its bytes are stored as received
-and its FCS check fails. Any other byte before the SFD makes the receiver wait
-for the next gap.
+The SFD is ``0xD5``. A byte whose low half is the second SFD nibble (0xD), after
+preamble bytes, is a nibble-shifted SFD and starts a frame marked
+``alignment_error``. Its bytes are stored as received and its FCS check fails.
+Any other byte before the SFD makes the receiver wait for the next gap.
 
 The FCS is checked by running the CRC-32 over the frame including its FCS and
 comparing the register with the residue ``0xDEBB20E3``. ``length`` counts the
@@ -520,9 +520,15 @@ The reset sequencer runs in ``osc_clk``. The card reset passes ``reset_sync``,
 and the two lock outputs pass a two-flop synchronizer. ``core_reset`` and
 ``tx_reset`` are asserted while the card reset is applied or while the lock of
 their PLL has not held for ``LOCK_SETTLE_CYCLES``, and are released through
-``reset_sync`` in their own clocks. ``board_reset`` goes to ``card_core``
-unsynchronized, and every MAC releases it in its own receive clock. The PHY
-resets stay low for ``PHY_RESET_CYCLES`` after the card reset.
+``reset_sync`` in their own clocks. The card reset clears the settle counts and
+the lock synchronizer, so the count restarts at every card reset even while the
+PLLs stay locked. The core and transmit domains then leave reset 1,029
+``osc_clk`` cycles after ``reset_n`` rises (two in the card reset synchronizer,
+two in the lock synchronizer, ``LOCK_SETTLE_CYCLES`` and one in the hold
+register) and two cycles of their own clock later, 41.2 us in all.
+``board_reset`` goes to ``card_core`` unsynchronized, and every MAC releases it
+in its own receive clock. The PHY resets stay low for ``PHY_RESET_CYCLES`` after
+the card reset.
 
 .. list-table::
    :header-rows: 1
