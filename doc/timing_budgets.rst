@@ -4,7 +4,7 @@ Interface Timing Budgets
 Each external interface of the card has a budget that sets the timing of the
 FPGA pins against the assumed timing of the part on the other side and of the
 board. Every figure that is not fixed by the design is an assumption, marked with
-its label (A1 to A24) and listed below. Figures marked R are taken from the
+its label (A1 to A25) and listed below. Figures marked R are taken from the
 routed design in the nextpnr report; the fabric delays it gives are in the last
 section, Routed fabric delays. The margins below rest on the assumptions, with
 the routed fabric delays added only where a check says so. All times are in
@@ -66,7 +66,7 @@ Assumptions
      - FPGA clock-to-pad from a PLL output edge through a primary clock and an I/O register, LVCMOS33 8 mA fast, not found in the data sheet
      - 3.0 to 5.5
    * - A10
-     - FPGA skew between I/O-register outputs on ``core_clk`` and on ``sram_clk_pll`` in banks 0 and 1, PLL jitter included, not found in the data sheet
+     - FPGA skew between outputs of one kind of I/O cell and drive on ``core_clk`` and on ``sram_clk_pll`` in banks 0 and 1, PLL jitter included, not found in the data sheet
      - ±0.4
    * - A11
      - FPGA capture window at the pad for an I/O input register on ``core_clk``, not found in the data sheet
@@ -110,6 +110,9 @@ Assumptions
    * - A24
      - hold of the ODDRX1F data inputs and of the input delay cell controls against the I/O logic clock, not found in the Trellis database, taken as the largest hold of any I/O logic input in it (T9)
      - 0.26
+   * - A25
+     - time by which the 12 mA ``sram_clk`` output reaches its pad earlier than an 8 mA output of the same I/O type into one load, not found in the data sheet (the Trellis database gives pad timing per I/O type only)
+     - 0 to 0.1
 
 Cell figures
 ------------
@@ -131,7 +134,7 @@ Cell figures
      - setup 0.305, hold 0.197
    * - T4
      - I/O output register, clock to its output (OREG), and ODDRX1F
-     - 1.02, and 0.74
+     - 1.018, and 0.739 to 0.743
    * - T5
      - I/O logic output to the pad (PADDO to PAD), LVCMOS33 and LVCMOS25, and turn-off (PADDT to PAD), LVCMOS33
      - 1.82 to 2.19, 1.74 to 1.77, and 2.11 to 2.54
@@ -250,16 +253,24 @@ SRAM
 ----
 
 Address, ``sram_ce_n``, ``sram_we_n``, ``sram_adv_ld``, write data and the data
-output enable leave from I/O registers on ``core_clk``. ``sram_clk`` is
-``sram_clk_pll`` forwarded through ODDRX1F, so it takes the same kind of path to
-its pad as the outputs it clocks and only the skew A10 between the two remains.
-Read data is captured in I/O input registers on ``core_clk``. ``T`` is 11.11 ns
-and ``φ`` is the lag of ``sram_clk_pll`` behind ``core_clk``.
+output enable leave from I/O output registers (OREG) on ``core_clk``.
+``sram_clk`` is ``sram_clk_pll`` forwarded through ODDRX1F. Both reach their
+pads through a primary clock, an I/O cell and an LVCMOS33 pad buffer. The
+ODDRX1F output follows its clock edge by 0.739 to 0.743 and the output register
+by 1.018 (T4), so ``sram_clk`` leaves its I/O cell 0.275 to 0.279 earlier than
+the outputs it clocks. It also drives 12 mA against the 8 mA of the command
+and data pins, and reaches its pad up to 0.1 earlier again for that (A25).
+Against a command output, the clock edge at the pad is therefore 0.28 to 0.38
+early, and the skew A10 of the two clock trees comes on top. Read
+data is captured in I/O input registers on ``core_clk``. ``T`` is 11.11 ns and
+``φ`` is the lag of ``sram_clk_pll`` behind ``core_clk``.
 
 A command leaves its register at ``core_clk`` edge k and the SRAM takes it at
 its clock edge k, ``φ`` later. Write data follows at edge k + 2. Read data leaves
 the SRAM after its edge k + 1 and is captured at ``core_clk`` edge k + 2, so the
 read latency from the output register to the input register is two cycles.
+Each check takes the lead of the clock at its own worst case, 0.38 where an
+early clock edge hurts and 0.28 where a late one does.
 
 .. list-table::
    :header-rows: 1
@@ -268,20 +279,22 @@ read latency from the output register to the input register is two cycles.
      - Condition
      - Limit on ``φ``
    * - command and write data setup at the SRAM
-     - ``φ`` - 0.4 (A10) - 0.1 (A8) ≥ 1.4 (A7)
-     - ``φ`` ≥ 1.9
+     - ``φ`` - 0.28 (T4) - 0.1 (A25) - 0.4 (A10) - 0.1 (A8) ≥ 1.4 (A7)
+     - ``φ`` ≥ 2.28
    * - command and write data hold at the SRAM
-     - T - ``φ`` - 0.4 - 0.1 ≥ 0.4
-     - ``φ`` ≤ 10.2
+     - T + 0.28 (T4) - ``φ`` - 0.4 - 0.1 ≥ 0.4
+     - ``φ`` ≤ 10.49
    * - read data setup at the FPGA
-     - ``φ`` + T + 5.5 (A9) + 0.6 + 3.2 (A7) + 0.6 ≤ 2T + 1.5 (A11)
-     - ``φ`` ≤ 2.7
+     - ``φ`` + T + 5.5 (A9) - 0.28 (T4) + 0.6 + 3.2 (A7) + 0.6 ≤ 2T + 1.5 (A11)
+     - ``φ`` ≤ 2.99
    * - read data hold at the FPGA
-     - ``φ`` + 2T + 3.0 (A9) + 0.4 + 1.0 (A7) + 0.4 ≥ 2T + 3.0 (A11)
-     - ``φ`` ≥ -1.8
+     - ``φ`` + 2T + 3.0 (A9) - 0.28 (T4) - 0.1 (A25) + 0.4 + 1.0 (A7) + 0.4 ≥ 2T + 3.0 (A11)
+     - ``φ`` ≥ -1.42
 
-The phase is set to one VCO period of PLL A, ``φ`` = 2.22 ns (72°), which gives
-these margins.
+With the exact leads of T4 and A25, 0.379 and 0.275, the limits and the margins
+below are the same to 0.01. The phase is set to nine eighths of a VCO period of
+PLL A (``SRAM_PHASE`` 9, CLKOS CPHASE 5 and FPHASE 1), ``φ`` = 2.50 ns (81°),
+which gives these margins.
 
 .. list-table::
    :header-rows: 1
@@ -289,34 +302,36 @@ these margins.
    * - Check
      - Margin
    * - command and write data setup at the SRAM
-     - 0.32
+     - 0.22
    * - command and write data hold at the SRAM
      - 7.99
    * - read data setup at the FPGA
      - 0.49
    * - read data hold at the FPGA
-     - 4.02
+     - 3.92
    * - bus free from read data to write data
      - 5.39
    * - bus free from write data to read data, with one deselect cycle between
-     - 2.72
+     - 2.62
 
 The no-bus-latency part needs no turnaround cycle of its own, but the FPGA drives
 write data for a whole ``core_clk`` cycle. After a read, the SRAM releases the
 bus tKQHZ after its edge k + 1, and the FPGA drives the data of a write issued at
 k only from ``core_clk`` edge k + 2, so the bus is free for
-T - ``φ`` - 3.0 - 0.4 - 0.1 = 5.39 ns. After a write, however, the FPGA would
-keep driving for up to T - ``φ`` + 0.5 - 1.0 = 8.39 ns after a read issued next
-has started to drive the bus. The SRAM controller therefore inserts one deselect cycle between a
-write and a following read. A lookup then takes four reads, one write and one
-deselect cycle, six SRAM cycles, which is 35.7 million of the 90 million cycles
-per second at 5.95 Mpps.
+T - ``φ`` + 0.28 - 3.0 - 0.4 - 0.1 = 5.39 ns. After a write, however, the FPGA
+would keep driving for up to T - ``φ`` + 0.28 + 0.1 + 0.5 - 1.0 = 8.49 ns after
+a read issued next has started to drive the bus. The SRAM controller therefore
+inserts one deselect cycle between a write and a following read, which leaves
+``φ`` + 1.0 - 0.28 - 0.1 - 0.5 = 2.62 ns. A lookup then takes four reads, one
+write and one deselect cycle, six SRAM cycles, which is 35.7 million of the 90
+million cycles per second at 5.95 Mpps.
 
-The two smallest margins, 0.32 and 0.49, both depend on A9 and A10. Neither was
-found in the data sheet, and the cell figures leave A9 consistent (Cell
-figures), so the limits on ``φ`` and both margins are unchanged and ``φ`` stays
-at one VCO period, the step of 0.278 ns that leaves the larger smaller margin
-(one step less leaves 0.04 at the SRAM, one step more 0.21 at the FPGA).
+The two smallest margins, 0.22 and 0.49, bound the lag from both sides. The
+first rests on A10 and A25, the second on A9 and A11, and none of these was
+found in the data sheet. The cell figures leave A9 consistent (Cell figures).
+Two steps of 0.278 ns meet all four limits, nine and ten eighths. Ten leaves
+0.50 at the SRAM but 0.21 at the FPGA, so nine, whose smallest margin is 0.22,
+is used. Eight would leave -0.06 at the SRAM.
 
 QSPI host bus
 -------------
@@ -475,7 +490,7 @@ unreadable arrival stop the check, which then cannot pass.
 
 The pairs ``core_clk`` and ``sram_clk_pll``, and ``tx_clk`` and ``tx_clk_90``,
 share no fabric path. Their phase relation at the pins is checked in the SRAM
-and RGMII transmit budgets above, through A10 and A5.
+and RGMII transmit budgets above, through T4, A10 and A25, and through A5.
 
 On the routed outputs of release 1.0 (commit e468c99, seeds 1 to 4), read again
 by this check (hold check run record), the worst slack is 0.407 ns on seed 1 (a
