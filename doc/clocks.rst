@@ -40,7 +40,7 @@ Clocks
      - core, SRAM controller, register bank
    * - ``sram_clk_pll``
      - PLL A CLKOS
-     - 90 MHz, 72° after ``core_clk``
+     - 90 MHz, 81° after ``core_clk``
      - ODDRX1F forwarding of the ``sram_clk`` pin only
    * - ``qspi_sck``
      - host, pin B11 (PCLKT0_0)
@@ -83,7 +83,7 @@ uses ``CLKOP_CPHASE = CLKOP_DIV - 1``, and only the differences between the
 outputs matter here, because no output is aligned to the oscillator pin. One fine
 step is 0.278 ns in PLL A (9° of ``sram_clk_pll``) and 0.25 ns in PLL B. The
 phase of ``sram_clk_pll`` is a build-time value chosen in the interface timing
-budgets (one VCO period, 2.22 ns).
+budgets (nine fine steps, 2.50 ns).
 
 The RTL owner copies this table into the two EHXPLLL instances.
 
@@ -121,7 +121,7 @@ The RTL owner copies this table into the two EHXPLLL instances.
      - ``"ENABLED"``, 5
      - ``"ENABLED"``, 4
    * - CLKOS_CPHASE, CLKOS_FPHASE
-     - 5, 0
+     - 5, 1
      - 4, 0
    * - CLKOS2_ENABLE, CLKOS2_DIV
      - ``"ENABLED"``, 18
@@ -148,7 +148,7 @@ The RTL owner copies this table into the two EHXPLLL instances.
      - 450 MHz
      - 500 MHz
    * - CLKOS phase after CLKOP
-     - 1 VCO period, 2.22 ns, 72°
+     - 1 1/8 VCO periods, 2.50 ns, 81°
      - 1 VCO period, 2.00 ns, 90°
 
 The settings lie within the limits of the ECP5 and ECP5-5G Family Data Sheet,
@@ -386,7 +386,7 @@ loaded.
      - Every transmitter and the read side of every transmit FIFO reset. The frame on the wire is cut short and counted as lost. The framers see their FIFOs not ready and hold their descriptors until the pair reset is acknowledged. PAUSE state is cleared.
    * - ``core_clk``
      - card reset, or PLL A unlocked
-     - All core units reset. Every receive and transmit FIFO resets as a pair, so the MACs discard the frames in their FIFOs. The SRAM controller takes the reset at a clock edge, completes the writes it has issued and deselects the SRAM. After PLL A regains lock it reads every context once, writes back corrected words and reports uncorrectable contexts, except after configuration, when it clears the context table instead (interface specification, context table clear and scrub). The QSPI front end answers every transfer with the core-in-reset status.
+     - All core units reset. Every receive and transmit FIFO resets as a pair, so the MACs discard the frames in their FIFOs. The SRAM controller takes the reset at a clock edge, completes the writes it has issued and keeps the SRAM deselected until the reset ends, also when the reset meets the clear after configuration. When the reset ends it reads every context once, writes back corrected words and reports uncorrectable contexts, except while the clear after configuration has not finished, which then starts again from context 0 (interface specification, context table clear and scrub). The QSPI front end answers every transfer with the core-in-reset status.
    * - QSPI front end (CS_N high)
      - end of every transfer
      - Only the bit counter and the command decoder reset. The request toggle, address, write data and their crossing into ``core_clk`` keep their state until the core acknowledges, so a completed write takes effect even when CS_N rises right after the last SCK edge.
@@ -394,7 +394,7 @@ loaded.
      - PLL A or PLL B
      - The domains of that PLL are held in reset, as above, until the lock has held for the settle count. ``osc_clk`` and the receive domains are not affected.
    * - receive clock loss
-     - no edge of ``rx_clk[n]`` seen in ``core_clk`` for the monitor's count
+     - no heartbeat edge of ``rx_clk[n]`` seen in ``core_clk`` for the monitor's count, which a stopped or slow receive clock gives (MAC reference, Clock-loss monitor)
      - ``clock_lost`` pulses once, the port's receive domain is held in reset until its clock has run again for the set time, and the port rejoins without a device reset. No queue waits longer than the hole timeout. The loss is counted, shown in ``STATUS`` and raises an interrupt, for access and worker ports alike.
 
 No port accepts a transfer while the logic behind it is in reset. Each FIFO
