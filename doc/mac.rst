@@ -137,10 +137,10 @@ leaves nothing in ``core_clk`` and is not counted.
 Clock-loss monitor
 ~~~~~~~~~~~~~~~~~~
 
-``clock_monitor`` runs in ``core_clk``. A four-bit counter that runs freely in
-``rx_clk`` gives a heartbeat at one sixteenth of the receive clock, which passes
-a two-flop synchronizer. The monitor counts ``core_clk`` cycles since the last
-heartbeat edge.
+``clock_monitor`` runs in ``core_clk``. Bit 5 of a six-bit counter that runs
+freely in ``rx_clk`` is the heartbeat, with an edge every 32 receive cycles, and
+it passes a two-flop synchronizer. The monitor counts ``core_clk`` cycles since
+the last heartbeat edge.
 
 .. list-table::
    :header-rows: 1
@@ -176,8 +176,20 @@ heartbeat edge.
 
 The receive reset makes the FIFO reset as a pair, so the core side raises
 ``flush``, discards what it holds, and stays held until the receive clock has run
-again and the pair reset has been acknowledged. A receive clock slower than one
-heartbeat edge per microsecond, such as 10 or 100 Mb/s RGMII, reads as lost.
+again and the pair reset has been acknowledged.
+
+A receive clock reads as lost when its 32 cycles between heartbeat edges last
+longer than ``LOSS_CYCLES``, 1 us, which is below 32 MHz. The synchronizer
+places each edge only to within a couple of core cycles (22 ns), so a clock
+between about 31 MHz and 33 MHz can read either way. At 125 MHz the edges are
+256 ns (23 core cycles) apart, 67 core cycles inside the limit. At 25 MHz
+(100 Mb/s RGMII) they are 1.28 us apart and at 2.5 MHz (10 Mb/s) 12.8 us, so
+both read as lost. Such a clock keeps the port held, because every gap restarts
+``RESTART_CYCLES``, and the loss is counted once. The port rejoins
+``RESTART_CYCLES`` after the clock has returned to 125 MHz. A clock that is
+already slow when the monitor leaves reset holds the port as well. The loss is
+counted when a heartbeat edge arrives within the first ``LOSS_CYCLES`` and puts
+the monitor in RUN, and not counted otherwise.
 
 A worker MAC has a monitor of its own with the same parameters. Its hold resets
 the PAUSE receiver and the station address crossing through the receive reset
@@ -668,7 +680,9 @@ Limits
 * A frame that is on the wire or in the FIFO when the receive domain or the
   core is reset, or that starts while the receive domain is held in reset, is
   not counted.
-* Only 1000BASE-T RGMII timing is supported. A slower receive clock reads as lost.
+* Only 1000BASE-T RGMII timing is supported. A receive clock of 10 or 100 Mb/s
+  RGMII reads as lost (Clock-loss monitor), and one between about 33 MHz and
+  125 MHz is taken as running and its data sampled as at 1000BASE-T.
 * Alignment errors are detected only as a nibble-shifted SFD, and such a frame is
   stored nibble-shifted.
 * The unit benches do not include ``card_top``. Its PLLs, reset sequencer and
