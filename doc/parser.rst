@@ -97,7 +97,7 @@ issued then.
      - tag, class 5
    * - L2TP with T set, or a version other than 2
      - the L2TP flags word
-     - tag, class 3 or 5
+     - tag, class 3 or 5, or drop
    * - L2TP session
      - the 2-byte PPP protocol
      - tag, class 0 or 1, or drop
@@ -117,11 +117,22 @@ issued then.
 A frame is a malformed drop, without a tag, when it ends before its decision
 point, when PPPoE version and type are not 0x11 or the code is not 0, when the
 PPPoE length is below 2, when the IPv4 version is not 4, the IHL is below 5 or
-the total length is below IHL x 4 + 8, when the PPP frame of L2TPv2 or L2TPv3
-starts with 0xFF not followed by 0x03, and when the L2TP and PPP header of either
-version ends beyond the IPv4 total length. A PPP protocol whose first byte is odd is a PFC drop. The PFC test comes
-before the PPPoE length test, and a frame that ends right after an odd first
-protocol byte is a PFC drop as well, which matches the reference model.
+the total length is below IHL x 4 + 8 (IHL x 4 + 1 for a fragment with a
+non-zero offset), and when the PPP frame of L2TPv2 or L2TPv3 starts with 0xFF
+not followed by 0x03. An IPv4 frame is also a malformed drop, without a tag and
+without a fragment request, when the header step that its decision follows ends
+beyond the IPv4 total length, whatever the bytes there hold. The length tests
+keep every step up to the UDP ports and the L2TPv3 session ID inside the total
+length, so this applies to the L2TP flags word of UDP to the L2TP port (T set,
+or a version other than 2) and to the PPP protocol of either version. The test
+is made in ``TAG``, from a flag that every step updates.
+
+A PPP protocol whose first byte is odd is a PFC drop. The PFC test comes before
+the PPPoE length test and before the IPv4 total length test, so an odd first
+protocol byte is a PFC drop also where it lies beyond the IPv4 total length,
+whether or not the L2TP header before it does. A frame that ends right after an
+odd first protocol byte is a PFC drop as well, which matches the reference
+model.
 
 The stored packet of a session frame is the ``length - 2`` bytes after the PPPoE
 protocol, or the bytes after the PPP protocol up to the end of the IPv4 total
