@@ -525,7 +525,12 @@ field that decides the class of an exception frame, has arrived. Tags are
 granted in the order in which headers complete, so frames of one queue from
 different ports are ordered by that time. A frame whose header ends before the
 parse is complete, or whose header fields are inconsistent, is a malformed drop
-without a tag. Exception frames are stored with every delivered byte, VLAN tags
+without a tag. So is an IPv4 frame whose decision is taken from header bytes
+that end beyond the IPv4 total length, whatever they hold, which can only be the
+L2TP flags word or the PPP protocol. The tests of the PPP frame come first, so
+0xFF not followed by 0x03 is a malformed drop and a compressed protocol a PFC
+drop also beyond the IPv4 total length.
+Exception frames are stored with every delivered byte, VLAN tags
 and padding included, so their output frame is 22 bytes longer than the input
 frame. Otherwise the parser asks for a tag once the header is parsed and before
 it stores any byte. A frame with
@@ -822,9 +827,10 @@ Requests and answers
 
 At the decision of every fragment that takes part, the parser sends the unit a
 fragment request and waits for the answer before it stores any byte of the
-fragment. A first fragment that is a PFC drop, or a malformed drop because it
-ends before its PPP protocol or its PPP frame starts with 0xFF not followed by
-0x03, sends no request and is dropped as an unfragmented frame is.
+fragment. A first fragment that is a PFC drop or a malformed drop sends no
+request and is dropped as an unfragmented frame is. A first fragment to the L2TP
+port whose IP payload ends before the end of its L2TP flags word is one of
+these, whatever the bytes after the payload hold.
 
 .. list-table:: Fragment request
    :header-rows: 1
