@@ -496,7 +496,7 @@ calculator writes (``ICP_CURRENT`` 12, ``LPF_RESISTOR`` 8,
      - Default
      - Meaning
    * - ``SRAM_PHASE``
-     - 8
+     - 9
      - Lag of ``sram_clk_pll`` behind ``core_clk`` in eighths of a PLL A VCO
        period (0.278 ns), giving ``CLKOS_CPHASE = 4 + SRAM_PHASE / 8`` and
        ``CLKOS_FPHASE = SRAM_PHASE % 8``
