@@ -252,16 +252,16 @@ so a measured skew can be absorbed without a change of pins.
 SRAM
 ----
 
-Address, ``sram_ce_n``, ``sram_we_n``, ``sram_adv_ld``, write data and the data
-output enable leave from I/O output registers (OREG) on ``core_clk``.
-``sram_clk`` is ``sram_clk_pll`` forwarded through ODDRX1F. Both reach their
-pads through a primary clock, an I/O cell and an LVCMOS33 pad buffer. The
-ODDRX1F output follows its clock edge by 0.739 to 0.743 and the output register
-by 1.018 (T4), so ``sram_clk`` leaves its I/O cell 0.275 to 0.279 earlier than
-the outputs it clocks. It also drives 12 mA against the 8 mA of the command
-and data pins, and reaches its pad up to 0.1 earlier again for that (A25).
-Against a command output, the clock edge at the pad is therefore 0.28 to 0.38
-early, and the skew A10 of the two clock trees comes on top. Read
+Address, ``sram_ce_n``, ``sram_we_n``, ``sram_adv_ld`` and write data leave from
+I/O output registers (OREG) on ``core_clk``, and the data output enable from
+tristate registers (TSREG). ``sram_clk`` is ``sram_clk_pll`` forwarded through
+ODDRX1F. Both reach their pads through a primary clock, an I/O cell and an
+LVCMOS33 pad buffer. The ODDRX1F output follows its clock edge by 0.739 to 0.743
+and the output register by 1.018 (T4), so ``sram_clk`` leaves its I/O cell 0.275
+to 0.279 earlier than the outputs it clocks. It also drives 12 mA against the 8
+mA of the command and data pins, and reaches its pad up to 0.1 earlier again for
+that (A25). Against a command output, the clock edge at the pad is therefore
+0.28 to 0.38 early, and the skew A10 of the two clock trees comes on top. Read
 data is captured in I/O input registers on ``core_clk``. ``T`` is 11.11 ns and
 ``φ`` is the lag of ``sram_clk_pll`` behind ``core_clk``.
 
