@@ -127,12 +127,12 @@ length, so this applies to the L2TP flags word of UDP to the L2TP port (T set,
 or a version other than 2) and to the PPP protocol of either version. The test
 is made in ``TAG``, from a flag that every step updates.
 
-A PPP protocol whose first byte is odd is a PFC drop. The PFC test comes before
-the PPPoE length test and before the IPv4 total length test, so an odd first
-protocol byte is a PFC drop also where it lies beyond the IPv4 total length,
-whether or not the L2TP header before it does. A frame that ends right after an
-odd first protocol byte is a PFC drop as well, which matches the reference
-model.
+A PPP protocol whose first byte is odd is a PFC drop when that byte lies inside
+the IPv4 total length, and a malformed drop when it lies beyond. The PFC test
+comes before the PPPoE length test and before the test of the header end, so a
+compressed protocol that ends the IPv4 payload is a PFC drop. A frame that ends
+right after an odd first protocol byte is a PFC drop as well, which matches the
+reference model.
 
 The stored packet of a session frame is the ``length - 2`` bytes after the PPPoE
 protocol, or the bytes after the PPP protocol up to the end of the IPv4 total
@@ -204,9 +204,10 @@ the start offset, the header bytes (``ip_header_end``) and the tag request
 fields. A first fragment is session data when its PPP header has parsed and its
 bytes from the IP payload start to the PPP payload are at most 63. Any other
 first fragment that reaches ``TAG`` is kept whole behind a pad of
-``(8 - header bytes mod 8) mod 8`` zero bytes, and its tag request fields are
-those of an exception frame. A first fragment that is a PFC or malformed drop
-sends no request.
+``(8 - header bytes mod 8) mod 8`` zero bytes. The request's tag fields are
+loaded as parsed whatever the session flag, and the store side gives a datagram
+that is not session data the tag request fields of an exception frame. A first
+fragment that is a PFC or malformed drop sends no request.
 
 The answer is taken from the shared payload in the cycle after its valid and
 registered once more, and the start record is pushed in the next cycle.

@@ -529,9 +529,8 @@ different ports are ordered by that time. A frame whose header ends before the
 parse is complete, or whose header fields are inconsistent, is a malformed drop
 without a tag. So is an IPv4 frame whose decision is taken from header bytes
 that end beyond the IPv4 total length, whatever they hold, which can only be the
-L2TP flags word or the PPP protocol. The tests of the PPP frame come first, so
-0xFF not followed by 0x03 is a malformed drop and a compressed protocol a PFC
-drop also beyond the IPv4 total length.
+L2TP flags word or the PPP protocol. A compressed protocol is a PFC drop only
+when its byte lies inside the IPv4 total length.
 Exception frames are stored with every delivered byte, VLAN tags
 and padding included, so their output frame is 22 bytes longer than the input
 frame. Otherwise the parser asks for a tag once the header is parsed and before
@@ -588,7 +587,8 @@ protocol 115 that is not an outer fragment.
 #. The cookie and the sublayer are skipped.
 #. The PPP frame follows the L2TPv2 rules. 0xFF 0x03 are removed, 0xFF not
    followed by 0x03 is a malformed drop, a protocol whose first byte is odd is a
-   PFC drop, and a header that ends beyond the IPv4 total length is a malformed
+   PFC drop (a malformed drop where that byte lies beyond the IPv4 total
+   length), and a header that ends beyond the IPv4 total length is a malformed
    drop, in that order. The stored packet runs from the byte after the protocol
    to the end of the IPv4 total length.
 #. The frame is tagged with encapsulation 3, the session index, the protocol
