@@ -683,9 +683,11 @@ non-zero on a failure.
 Limits
 ------
 
-* A frame that is on the wire or in the FIFO when the receive domain or the
-  core is reset, or that starts while the receive domain is held in reset, is
-  not counted.
+* A frame whose first word had not entered the FIFO when the receive domain
+  is reset, a frame that starts while the receive domain is held in reset, and
+  a frame in the FIFO or the parser when the core is reset are not counted. A
+  frame whose first word is in the FIFO when a receive reset empties it counts
+  in ``RX_DISCARDS`` (interface specification, Counters).
 * Only 1000BASE-T RGMII timing is supported. A receive clock of 10 or 100 Mb/s
   RGMII reads as lost (Clock-loss monitor), and one between about 33 MHz and
   125 MHz is taken as running and its data sampled as at 1000BASE-T.
