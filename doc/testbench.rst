@@ -589,10 +589,10 @@ Lookup pipeline cycles
 
 The pipeline table of the session lookup reference puts the read command of
 word 0 on the unit's outputs in cycle 2, so the ``sram_io`` registers put it on
-the pins in cycle 3 and the SRAM takes it 2.222 ns (``SRAM_PHASE`` 8) after the
+the pins in cycle 3 and the SRAM takes it 2.50 ns (``SRAM_PHASE`` 9) after the
 ``core_clk`` edge that starts cycle 3. A reset at time t therefore meets a lookup
 whose word 0 read the SRAM takes at time r in cycle
-``floor((t - r + 2.222 ns) / 11.111 ns) + 3``. Only contexts of the case are
+``floor((t - r + 2.50 ns) / 11.111 ns) + 3``. Only contexts of the case are
 traced. Their indices are 8,192 or more, which the scrub does not reach during
 a run, so every traced read belongs to a lookup.
 

@@ -10,7 +10,7 @@ from concurrent.futures import ThreadPoolExecutor
 
 CORE_PERIOD = 1000.0 / 90.0
 OSC_PERIOD = 40.0
-SRAM_CLOCK_LAG = 2.222
+SRAM_CLOCK_LAG = 2.500
 READ_CYCLE = 3
 LAST_CYCLE = 16
 

@@ -1,5 +1,5 @@
   localparam real         CORE_PERIOD = 1000.0 / 90.0;
-  localparam real         SRAM_CLOCK_LAG = 2.222;
+  localparam real         SRAM_CLOCK_LAG = 2.500;
 
   // settings of traffic.txt
   string  setting_key[$];

@@ -8,9 +8,10 @@ module sram_nbl_model #(
   // The simulation has no pad delays, and the I/O registers and the part see
   // their clocks as they leave the PLL. Read data reaches the input registers
   // later by the clock-to-pad delay of sram_clk and both flights, less the
-  // capture window of the input registers, by RETURN_EARLY to RETURN_LATE.
-  parameter realtime RETURN_EARLY    = 0.8,
-  parameter realtime RETURN_LATE     = 5.2,
+  // capture window of the input registers, by RETURN_EARLY to RETURN_LATE. The
+  // forwarded clock leaves 0.28 ns to 0.38 ns ahead of an output register.
+  parameter realtime RETURN_EARLY    = 0.42,
+  parameter realtime RETURN_LATE     = 4.92,
   // The controller's drive edges reach the part earlier or later than its clock
   // edges by this skew.
   parameter realtime DRIVE_SKEW      = 0.5,
