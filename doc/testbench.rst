@@ -121,7 +121,9 @@ tag, so fillers can run through a reset without changing any output. The PHY
 sends no frame while its reset pin is low, and its receive clock keeps running
 then. It can stop its clock in the middle of a chosen frame for a given time.
 The rest of that frame is not sent, and the stop counts as idle time of the
-next frame.
+next frame. The period of its clock can be changed at any time, for example to
+40 ns for a PHY that has fallen back to 100 Mb/s, and each cycle then counts as
+its period over 8 ns of idle, so the frames keep their place in the schedule.
 
 The transmit side samples TX_CTL and TXD on both edges of TXC, reassembles each
 frame and checks the preamble and SFD, TX_ER, the minimum length of 64 bytes

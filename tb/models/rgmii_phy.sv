@@ -41,6 +41,12 @@ module rgmii_phy #(
   real clock_phase = 0.0;
   bit  transmit_allowed = 1'b1;
 
+  // Receive clock period, which the testbench may change at any time, such as
+  // 40 ns for a PHY that has fallen back to 100 Mb/s. Each cycle counts as
+  // period / 8 ns of idle, so the frames keep their place in the schedule.
+  real period = NOMINAL_PERIOD;
+  int  cycle_bytes = 1;
+
   int errors = 0;
 
   initial name = $sformatf("%s%0d", ROLE, PORT);
@@ -242,7 +248,9 @@ module rgmii_phy #(
     #(1.0 + clock_phase);
     edge_time = $realtime;
     forever begin
-      half = NOMINAL_PERIOD / (1.0 + current_ppm() * 1.0e-6) / 2.0;
+      cycle_bytes = int'(period / NOMINAL_PERIOD);
+      if (cycle_bytes < 1) cycle_bytes = 1;
+      half = period / (1.0 + current_ppm() * 1.0e-6) / 2.0;
 
       edge_time = edge_time + half;
       if (edge_time > $realtime) #(edge_time - $realtime);
@@ -296,8 +304,8 @@ module rgmii_phy #(
         stop_credit = 0;
         idle_loaded = 1'b1;
       end
-      due = idle_left == 0;
-      if (!due) idle_left--;
+      due = idle_left <= 0;
+      if (!due) idle_left -= cycle_bytes;
     end
 
     // The PHY sends nothing while its reset is asserted. Its receive clock
