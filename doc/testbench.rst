@@ -67,7 +67,7 @@ Structure
    * - ``tests/cases/host/``
      - Cases of the host scenarios and ``make_cases.py``, which writes them with the reference model and ``model.host``
    * - ``tb/top/scenarios_first.svh``
-     - Scenarios of accesses at the end of the core and worker receive resets, the core PLL lock loss in the lookup pipeline, remaps that wrap the map epoch, the power-up clear and the receive delay registers, included by ``card_tb``
+     - Scenarios of accesses at the end of the core and worker receive resets, the core PLL lock loss in the lookup pipeline, remaps that wrap the map epoch, the power-up clear, resets during it and the receive delay registers, included by ``card_tb``
    * - ``tests/cases/first/``
      - Cases of those scenarios and ``make_cases.py``, which writes them with the reference model
 
@@ -504,6 +504,9 @@ work on the card before traffic.
    * - ``power_up``
      - ``first/late``
      - Run with ``+power_up_clear`` and ``+sram_random=7``, so the card starts as after configuration with arbitrary SRAM contents. After the pass that follows the power-up reset, ``SCRUB_STATUS`` must read 0x5 (done, clear), ``SCRUB_PROGRESS`` 65,536, ``INTERRUPT_STATUS`` 0x2 and counters 100 to 103 zero, and every one of the 65,536 contexts must be zero in the SRAM. The host then writes the contexts of the case through ``CTX_COMMAND``, each must hold the case's code word in the SRAM, and no frame may have started by then. After traffic the counters are checked, and as in ``scrub`` a single-bit error is planted in a session context and a double-bit error in a cleared context before PLL A loses lock. The pass after the relock must be a scrub: ``SCRUB_STATUS`` reads the second context with bits 1 and 0 set and bit 2 clear, ``SCRUB_PROGRESS`` 65,536, ``INTERRUPT_STATUS`` 0xA, counters 102 and 103 one, the first context is corrected, the second untouched, and every loaded context keeps its data bits 107:0 and decodes clean.
+   * - ``clear_resets``
+     - ``first/late``
+     - Run with ``+power_up_clear`` and ``+sram_random=7``, as ``power_up``. 20 us after the end of the power-up reset, with the clear running, ``reset_n`` is held low for 3.5 us, and 20 us after the end of the core reset that follows, PLL A loses lock. No frame is sent and no host transfer is made from the start of each reset until the core reset has ended. At every rising edge of ``sram_clk`` from the one after core edge 8 of each core reset until its end, ``sram_ce_n`` must be high, and there must be at least 100 such edges. The commands that the allowance of seven edges takes are those of the write group that the lookup unit may load at the second core edge after ``core_reset`` rises, ahead of its own reset synchronizer. Its four words leave the unit's command registers at the next four edges and the output registers of ``sram_io`` one edge later, by edge 7. 15 us into each clear and again after each reset, ``SCRUB_STATUS`` must read 0x4 (clear, not done) and ``SCRUB_PROGRESS`` lie between 1 and one context for every four core cycles since the core reset ended, so the clear starts again from context 0. The checks of ``power_up`` on the finished clear and the host's load of the case's contexts follow, and the traffic, counters and frame counts are then checked as in every run. On the lookup unit of 97bd448 the SRAM takes a write to address 0, 1, 2 or 3 at every edge of both resets (4,013 and 4,126 commands), and the run fails these two checks.
    * - ``map_hold``
      - ``window/map_hold``
      - ``registers.txt`` sets ``HOLE_TIMEOUT`` to its largest value, 126 ticks. The testbench removes the verdicts named in ``host.txt`` (30 frames, 24 of them within 20 us on as many queues) on their way to the windows, so their entries wait as holes until the hole timer releases them. From the start of traffic until the stimulus is sent the host writes ``QUEUE_MAP`` of 27 of those queues with the value each holds, in rounds that start 10.1 us apart and fill the register bus, so each entry is written at the fastest rate that the host rule allows. Every other frame must come out exactly, every chosen verdict must have been removed, the 30 entries must count as ``HOLE_TIMEOUTS``, the map must read its values back, and the window wait check must hold. With ``+window_limit_ns=20000`` the wait check fails.
@@ -853,7 +856,7 @@ cycles. Their event reaches the statistics block only through
 ``count_events``. ``card_top`` has no valid or ready port between
 its own units. The SRAM command port has none either. Its behaviour in reset,
 in which issued writes complete before the chip is deselected, has no bound
-check.
+check. The run ``clear_resets`` checks it at the SRAM pins.
 
 Each check is shown to fail by
 

@@ -1165,6 +1165,9 @@ module card_tb;
     control_check = 1'b1;
     model_checks = 1'b1;
     wait_core("power-up", 1'b0);
+`ifndef NETLIST
+    if (scenario == "clear_resets") interrupt_clear();
+`endif
     wait_ready("power-up");
   endtask
 

@@ -553,23 +553,13 @@
     else fail($sformatf("%s: register %h reads %h, expected %h", what, address, value, expected));
   endtask
 
-  // The SRAM starts with arbitrary words (+sram_random) and the card starts
-  // as after configuration (+power_up_clear). The pass after the power-up
-  // core reset must be the clear, which reports nothing and leaves every
-  // context zero. The host then loads the contexts of the case, and traffic
-  // starts 400 us into the run. After traffic a single-bit and a double-bit
-  // error are planted and PLL A loses lock. The pass after that must be a
-  // scrub that keeps the contexts and reports the double-bit error.
-  task automatic scenario_power_up();
-    logic [31:0]  value;
-    logic [143:0] code;
-    logic [143:0] corrected_code;
-    logic [143:0] bad_code;
+  // The pass after the power-up core reset must be the clear, which reports
+  // nothing and leaves every context zero. The host then loads the contexts
+  // of the case before any frame starts.
+  task automatic check_clear_and_load();
     logic [143:0] loaded;
     int           dirty = 0;
     int           wrong = 0;
-    int           corrected_index;
-    int           bad_index;
     int           started = 0;
 
     // the clear
@@ -605,7 +595,25 @@
     else fail($sformatf("%0d frames started before the host had loaded the contexts", started));
     note($sformatf("%0d contexts loaded by the host", load_index.size()));
     snapshot_contexts(1'b0);
+  endtask
 
+  // The SRAM starts with arbitrary words (+sram_random) and the card starts
+  // as after configuration (+power_up_clear). After the clear and the load of
+  // the case's contexts, traffic starts 400 us into the run. After traffic a
+  // single-bit and a double-bit error are planted and PLL A loses lock. The
+  // pass after that must be a scrub that keeps the contexts and reports the
+  // double-bit error.
+  task automatic scenario_power_up();
+    logic [31:0]  value;
+    logic [143:0] code;
+    logic [143:0] corrected_code;
+    logic [143:0] bad_code;
+    logic [143:0] loaded;
+    int           wrong = 0;
+    int           corrected_index;
+    int           bad_index;
+
+    check_clear_and_load();
     wait_done();
     check_counters("before the lock loss");
     check_frame_counts();
@@ -659,6 +667,131 @@
       counter_listed[number] = 1'b1;
       counter_expected[number] = number == 102 || number == 103 ? 1 : 0;
     end
+  endtask
+
+  // resets during the power-up clear
+
+  // The lookup unit takes core_reset through two registers of its own, so the
+  // last write group that it loads is the one loaded at the second core edge
+  // after core_reset rises. That group is completed: its four words take the
+  // next four edges to leave the command registers and one more to leave the
+  // output registers of sram_io, so the part may take a command at the
+  // sram_clk edges that follow core edges 1 to 7 of the reset and at none
+  // after that until core_reset falls.
+  localparam int RESET_COMMAND_EDGES = 7;
+
+  bit          reset_watch = 1'b0;
+  realtime     reset_rise = 0.0;
+  int          reset_core_edges = 0;
+  int          reset_edges_checked = 0;
+  int          reset_commands_allowed = 0;
+  int          reset_last_allowed_edge = 0;
+  int          reset_commands = 0;
+  int          reset_writes = 0;
+  logic [18:0] reset_lowest_address;
+  logic [18:0] reset_highest_address;
+
+  always @(posedge dut.core_reset) begin
+    reset_rise = $realtime;
+    reset_core_edges = 0;
+  end
+
+  // an edge in the time step of the rise may have sampled the reset low
+  always @(posedge dut.core_clk)
+    if (dut.core_reset === 1'b1 && $realtime > reset_rise) reset_core_edges++;
+
+  // sram_clk lags core_clk, so each of its edges follows the core edge counted
+  always @(posedge sram_clk)
+    if (reset_watch && dut.core_reset === 1'b1) begin
+      if (reset_core_edges <= RESET_COMMAND_EDGES) begin
+        if (sram_ce_n !== 1'b1) begin
+          reset_commands_allowed++;
+          reset_last_allowed_edge = reset_core_edges;
+        end
+      end else begin
+        reset_edges_checked++;
+        if (sram_ce_n !== 1'b1) begin
+          if (reset_commands == 0 || sram_addr < reset_lowest_address) reset_lowest_address = sram_addr;
+          if (reset_commands == 0 || sram_addr > reset_highest_address) reset_highest_address = sram_addr;
+          reset_commands++;
+          if (sram_we_n !== 1'b1) reset_writes++;
+        end
+      end
+    end
+
+  // The clear has written contexts 0 up to its progress, one every four core
+  // cycles at most, since the core reset fell.
+  task automatic expect_clear_running(input string what);
+    logic [31:0] value;
+    logic [31:0] progress;
+    int          most;
+    read_register(REG_SCRUB_STATUS, value);
+    read_register(REG_SCRUB_PROGRESS, progress);
+    most = int'(($realtime - core_reset_end) / (4.0 * core_edge_period)) + 2;
+    note($sformatf("%s: SCRUB_STATUS %h, SCRUB_PROGRESS %0d, %.1f us after the core reset", what, value, progress,
+                   ($realtime - core_reset_end) / 1000.0));
+    if (value == 32'h00000004) pass();
+    else fail($sformatf("%s: SCRUB_STATUS %h, expected 4 (clear, not done)", what, value));
+    if (progress >= 1 && progress <= most) pass();
+    else fail($sformatf("%s: SCRUB_PROGRESS %0d, expected 1 to %0d for a clear from context 0", what, progress, most));
+  endtask
+
+  // 20 us after the core reset has ended the clear is cut short by a board
+  // reset or a PLL A lock loss, with no traffic and no host transfer until
+  // the core has left reset again.
+  task automatic cut_clear(input string what, input bit board);
+    realtime reset_time;
+    if (core_reset_end + 15000.0 > $realtime) #(core_reset_end + 15000.0 - $realtime);
+    expect_clear_running({what, ", before it"});
+    if (core_reset_end + 20000.0 > $realtime) #(core_reset_end + 20000.0 - $realtime);
+    reset_edges_checked = 0;
+    reset_commands_allowed = 0;
+    reset_last_allowed_edge = 0;
+    reset_commands = 0;
+    reset_writes = 0;
+    reset_watch = 1'b1;
+    note(what);
+    if (board) begin
+      control_check = 1'b0;
+      model_checks = 1'b0;
+      reset_n = 1'b0;
+      #3500;
+      reset_n = 1'b1;
+      #1000;
+      control_check = 1'b1;
+      model_checks = 1'b1;
+    end else begin
+      core_lock_loss(what);
+    end
+    reset_time = reset_rise;
+    wait (dut.core_reset === 1'b0);
+    reset_watch = 1'b0;
+
+    note($sformatf("%s: core reset for %.1f us, %0d SRAM commands up to core edge %0d of the reset (the last after edge %0d), %0d at the %0d sram_clk edges after it",
+                   what, ($realtime - reset_time) / 1000.0, reset_commands_allowed, RESET_COMMAND_EDGES,
+                   reset_last_allowed_edge, reset_commands, reset_edges_checked));
+    if (reset_edges_checked >= 100) pass();
+    else fail($sformatf("%s: sram_clk ran for only %0d edges of the core reset", what, reset_edges_checked));
+    if (reset_commands == 0) pass();
+    else fail($sformatf("%s: %0d SRAM commands, %0d of them writes, to addresses %05x to %05x in the core reset after its core edge %0d",
+                        what, reset_commands, reset_writes, reset_lowest_address, reset_highest_address,
+                        RESET_COMMAND_EDGES));
+    wait_core(what, 1'b0);
+    expect_clear_running({what, ", after it"});
+  endtask
+
+  // Run with +power_up_clear and +sram_random=7, as power_up. The clear
+  // after the power-up reset is cut short by a board reset and then, once it
+  // has started again, by a PLL A lock loss. The clear that follows must run
+  // from context 0 to its end, and the host then loads the case's contexts.
+  task automatic interrupt_clear();
+    cut_clear("board reset during the clear", 1'b1);
+    cut_clear("PLL A lock loss during the clear", 1'b0);
+  endtask
+
+  task automatic scenario_clear_resets();
+    check_clear_and_load();
+    wait_done();
   endtask
 
   // RGMII receive delay registers
@@ -813,7 +946,8 @@
 
   function automatic bit first_scenario(input string name);
     return name == "first_host" || name == "worker_first_cycle" || name == "lookup_lock_loss" ||
-           name == "remap_wrap" || name == "power_up" || name == "rx_delay" || name == "map_hold";
+           name == "remap_wrap" || name == "power_up" || name == "rx_delay" || name == "map_hold" ||
+           name == "clear_resets";
   endfunction
 
   task automatic run_first_scenario(input string name);
@@ -822,6 +956,7 @@
     else if (name == "worker_first_cycle") scenario_worker_first_cycle();
     else if (name == "lookup_lock_loss") scenario_lookup_lock_loss();
     else if (name == "power_up") scenario_power_up();
+    else if (name == "clear_resets") scenario_clear_resets();
     else if (name == "rx_delay") scenario_rx_delay();
     else scenario_remap_wrap();
   endtask
