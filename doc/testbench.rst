@@ -60,7 +60,7 @@ Structure
    * - ``tests/cases/lacs/``
      - Fragmented traffic of several LACs and ``make_cases.py``, which writes it with the reference model and ``model.traffic``
    * - ``tb/top/scenarios_loss.svh``
-     - Scenarios of a receive clock loss with frames in the receive FIFO and of reassemblies beyond the packet buffer budget, included by ``card_tb`` after the other scenarios, whose signals they use
+     - Scenarios of a receive clock loss with frames in the receive FIFO, of receive clocks at 25 MHz and of reassemblies beyond the packet buffer budget, included by ``card_tb`` after the other scenarios, whose signals they use
    * - ``tb/top/scenarios_l2tpv3.svh``, ``tests/cases/l2tpv3/``
      - Scenarios of register writes during L2TPv3 traffic and of a core and a receive reset in it, and the L2TPv3 cases with ``make_cases.py``, which writes them with the reference model
 
@@ -443,6 +443,9 @@ needs.
    * - ``worker_clock_stop``
      - ``smoke``
      - The receive clock of worker port 2 stops for 1.5 us in byte 10 of a PAUSE frame of 0 quanta, 15 us into traffic. The receive reset of the port must assert within 5 us, as the clock and reset plan states for every receive domain. While it is asserted ``STATUS`` bit 10 must be clear and ``INTERRUPT_STATUS`` bit 4 set, and once it has ended ``STATUS`` bit 10 must be set. A second such PAUSE frame after the port has rejoined must count as the only PAUSE frame of the port (counter 84), and counter 87 must show one clock loss. Its receive discard count is not compared.
+   * - ``slow_clock``
+     - ``clock_stop``
+     - The frame of access port 1 that ``clock_stop`` cuts is sent whole with its RX_ER. 2 us after it, between the phases, the port's receive clock runs at 25 MHz for 60 us, as from a PHY at 100 Mb/s, and then at 125 MHz again. Once the port has rejoined, worker port 2 does the same during the second phase. For each port ``INTERRUPT_ENABLE`` holds only the clock loss bit of its kind, and ``STATUS`` must show the clock present (bit 5, bit 10) before the change, missing 5 us after it and in every read until the clock returns. ``INTERRUPT_STATUS`` bit 2 (bit 4 for the worker port) must then be set with ``host_irq_n`` low, ``access_led[1]`` must be lit for the access port, and counter 21 (``RX_CLOCK_LOSSES`` of access port 1) or 87 (``WORKER_RX_CLOCK_LOSSES`` of worker port 2) must read one. Clearing the bit must release ``host_irq_n``, and the bit must stay clear. ``STATUS`` must show the port present again 98 to 104 us after its clock returns, which is ``RESTART_CYCLES`` (RGMII MACs, section Clock-loss monitor), less up to one slow heartbeat at which the count can start and plus the 2 us between reads, and the counter must still read one. The access port must start no frame while it is held, every frame of both phases must come out exactly, the frame count check must hold, and a PAUSE frame of 0 quanta after worker port 2 has rejoined must count (counter 84). On the clock monitor of 97bd448, whose heartbeat edge comes every 8 receive cycles, neither port reads as lost at 25 MHz and the run fails 17 checks.
    * - ``counters``
      - ``smoke``
      - After the case's traffic every receive clock stops for 1.5 us, the access clocks between frames and the worker clocks in byte 10 of a PAUSE frame of 0 quanta. Once every port has rejoined, each access port receives a malformed PPPoE frame with a bad FCS and each worker port a PAUSE frame of 0 quanta, a PAUSE frame with a bad FCS and an ARP request. Each port must count one clock loss, the access ports one more received frame, FCS error and malformed drop each, and the worker ports one PAUSE frame and two receive discards each. The cut PAUSE frames count nowhere.

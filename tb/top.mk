@@ -75,6 +75,7 @@ RUNS := \
   rx_delay:tests/cases/first/late:rx_delay \
   power_up:tests/cases/first/late:power_up:+power_up_clear:+sram_random=7 \
   clear_resets:tests/cases/first/late:clear_resets:+power_up_clear:+sram_random=7 \
+  slow_clock:tests/cases/directed/clock_stop:slow_clock \
   l2tpv3_mixed:tests/cases/l2tpv3/mixed:stalls \
   l2tpv3_keys:tests/cases/l2tpv3/keys:plain:+no_scrub_wait \
   l2tpv3_exceptions:tests/cases/l2tpv3/exceptions:plain:+no_scrub_wait \

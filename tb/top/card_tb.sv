@@ -1540,6 +1540,8 @@ module card_tb;
       run_coverage_scenario(scenario);
     end else if (l2tpv3_scenario(scenario)) begin
       run_l2tpv3_scenario(scenario);
+    end else if (loss_scenario(scenario)) begin
+      run_loss_scenario(scenario);
     end else if (scenario == "receive_reset") begin
       scenario_receive_reset();
     end else if (scenario == "worker_clock_stop") begin
