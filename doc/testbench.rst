@@ -60,14 +60,14 @@ Structure
    * - ``tests/cases/lacs/``
      - Fragmented traffic of several LACs and ``make_cases.py``, which writes it with the reference model and ``model.traffic``
    * - ``tb/top/scenarios_loss.svh``
-     - Scenarios of a receive clock loss with frames in the receive FIFO and of reassemblies beyond the packet buffer budget, included by ``card_tb`` after the other scenarios, whose signals they use
+     - Scenarios of a receive clock loss with frames in the receive FIFO, of receive clocks at 25 MHz and of reassemblies beyond the packet buffer budget, included by ``card_tb`` after the other scenarios, whose signals they use
    * - ``tb/top/scenarios_l2tpv3.svh``, ``tests/cases/l2tpv3/``
      - Scenarios of register writes during L2TPv3 traffic and of a core and a receive reset in it, and the L2TPv3 cases with ``make_cases.py``, which writes them with the reference model
 
    * - ``tests/cases/host/``
      - Cases of the host scenarios and ``make_cases.py``, which writes them with the reference model and ``model.host``
    * - ``tb/top/scenarios_first.svh``
-     - Scenarios of accesses at the end of the core and worker receive resets, the core PLL lock loss in the lookup pipeline, remaps that wrap the map epoch, the power-up clear and the receive delay registers, included by ``card_tb``
+     - Scenarios of accesses at the end of the core and worker receive resets, the core PLL lock loss in the lookup pipeline, remaps that wrap the map epoch, the power-up clear, resets during it and the receive delay registers, included by ``card_tb``
    * - ``tests/cases/first/``
      - Cases of those scenarios and ``make_cases.py``, which writes them with the reference model
 
@@ -121,7 +121,9 @@ tag, so fillers can run through a reset without changing any output. The PHY
 sends no frame while its reset pin is low, and its receive clock keeps running
 then. It can stop its clock in the middle of a chosen frame for a given time.
 The rest of that frame is not sent, and the stop counts as idle time of the
-next frame.
+next frame. The period of its clock can be changed at any time, for example to
+40 ns for a PHY that has fallen back to 100 Mb/s, and each cycle then counts as
+its period over 8 ns of idle, so the frames keep their place in the schedule.
 
 The transmit side samples TX_CTL and TXD on both edges of TXC, reassembles each
 frame and checks the preamble and SFD, TX_ER, the minimum length of 64 bytes
@@ -441,6 +443,9 @@ needs.
    * - ``worker_clock_stop``
      - ``smoke``
      - The receive clock of worker port 2 stops for 1.5 us in byte 10 of a PAUSE frame of 0 quanta, 15 us into traffic. The receive reset of the port must assert within 5 us, as the clock and reset plan states for every receive domain. While it is asserted ``STATUS`` bit 10 must be clear and ``INTERRUPT_STATUS`` bit 4 set, and once it has ended ``STATUS`` bit 10 must be set. A second such PAUSE frame after the port has rejoined must count as the only PAUSE frame of the port (counter 84), and counter 87 must show one clock loss. Its receive discard count is not compared.
+   * - ``slow_clock``
+     - ``clock_stop``
+     - The frame of access port 1 that ``clock_stop`` cuts is sent whole with its RX_ER. 2 us after it, between the phases, the port's receive clock runs at 25 MHz for 60 us, as from a PHY at 100 Mb/s, and then at 125 MHz again. Once the port has rejoined, worker port 2 does the same during the second phase. For each port ``INTERRUPT_ENABLE`` holds only the clock loss bit of its kind, and ``STATUS`` must show the clock present (bit 5, bit 10) before the change, missing 5 us after it and in every read until the clock returns. ``INTERRUPT_STATUS`` bit 2 (bit 4 for the worker port) must then be set with ``host_irq_n`` low, ``access_led[1]`` must be lit for the access port, and counter 21 (``RX_CLOCK_LOSSES`` of access port 1) or 87 (``WORKER_RX_CLOCK_LOSSES`` of worker port 2) must read one. Clearing the bit must release ``host_irq_n``, and the bit must stay clear. ``STATUS`` must show the port present again 98 to 104 us after its clock returns, which is ``RESTART_CYCLES`` (RGMII MACs, section Clock-loss monitor), less up to one slow heartbeat at which the count can start and plus the 2 us between reads, and the counter must still read one. The access port must start no frame while it is held, every frame of both phases must come out exactly, the frame count check must hold, and a PAUSE frame of 0 quanta after worker port 2 has rejoined must count (counter 84). On the clock monitor of 97bd448, whose heartbeat edge comes every 8 receive cycles, neither port reads as lost at 25 MHz and the run fails 17 checks.
    * - ``counters``
      - ``smoke``
      - After the case's traffic every receive clock stops for 1.5 us, the access clocks between frames and the worker clocks in byte 10 of a PAUSE frame of 0 quanta. Once every port has rejoined, each access port receives a malformed PPPoE frame with a bad FCS and each worker port a PAUSE frame of 0 quanta, a PAUSE frame with a bad FCS and an ARP request. Each port must count one clock loss, the access ports one more received frame, FCS error and malformed drop each, and the worker ports one PAUSE frame and two receive discards each. The cut PAUSE frames count nowhere.
@@ -502,6 +507,9 @@ work on the card before traffic.
    * - ``power_up``
      - ``first/late``
      - Run with ``+power_up_clear`` and ``+sram_random=7``, so the card starts as after configuration with arbitrary SRAM contents. After the pass that follows the power-up reset, ``SCRUB_STATUS`` must read 0x5 (done, clear), ``SCRUB_PROGRESS`` 65,536, ``INTERRUPT_STATUS`` 0x2 and counters 100 to 103 zero, and every one of the 65,536 contexts must be zero in the SRAM. The host then writes the contexts of the case through ``CTX_COMMAND``, each must hold the case's code word in the SRAM, and no frame may have started by then. After traffic the counters are checked, and as in ``scrub`` a single-bit error is planted in a session context and a double-bit error in a cleared context before PLL A loses lock. The pass after the relock must be a scrub: ``SCRUB_STATUS`` reads the second context with bits 1 and 0 set and bit 2 clear, ``SCRUB_PROGRESS`` 65,536, ``INTERRUPT_STATUS`` 0xA, counters 102 and 103 one, the first context is corrected, the second untouched, and every loaded context keeps its data bits 107:0 and decodes clean.
+   * - ``clear_resets``
+     - ``first/late``
+     - Run with ``+power_up_clear`` and ``+sram_random=7``, as ``power_up``. 20 us after the end of the power-up reset, with the clear running, ``reset_n`` is held low for 3.5 us, and 20 us after the end of the core reset that follows, PLL A loses lock. No frame is sent and no host transfer is made from the start of each reset until the core reset has ended. At every rising edge of ``sram_clk`` from the one after core edge 8 of each core reset until its end, ``sram_ce_n`` must be high, and there must be at least 100 such edges. The commands that the allowance of seven edges takes are those of the write group that the lookup unit may load at the second core edge after ``core_reset`` rises, ahead of its own reset synchronizer. Its four words leave the unit's command registers at the next four edges and the output registers of ``sram_io`` one edge later, by edge 7. 15 us into each clear and again after each reset, ``SCRUB_STATUS`` must read 0x4 (clear, not done) and ``SCRUB_PROGRESS`` lie between 1 and one context for every four core cycles since the core reset ended, so the clear starts again from context 0. The checks of ``power_up`` on the finished clear and the host's load of the case's contexts follow, and the traffic, counters and frame counts are then checked as in every run. On the lookup unit of 97bd448 the SRAM takes a write to address 0, 1, 2 or 3 at every edge of both resets (4,013 and 4,126 commands), and the run fails these two checks.
    * - ``map_hold``
      - ``window/map_hold``
      - ``registers.txt`` sets ``HOLE_TIMEOUT`` to its largest value, 126 ticks. The testbench removes the verdicts named in ``host.txt`` (30 frames, 24 of them within 20 us on as many queues) on their way to the windows, so their entries wait as holes until the hole timer releases them. From the start of traffic until the stimulus is sent the host writes ``QUEUE_MAP`` of 27 of those queues with the value each holds, in rounds that start 10.1 us apart and fill the register bus, so each entry is written at the fastest rate that the host rule allows. Every other frame must come out exactly, every chosen verdict must have been removed, the 30 entries must count as ``HOLE_TIMEOUTS``, the map must read its values back, and the window wait check must hold. With ``+window_limit_ns=20000`` the wait check fails.
@@ -851,7 +859,7 @@ cycles. Their event reaches the statistics block only through
 ``count_events``. ``card_top`` has no valid or ready port between
 its own units. The SRAM command port has none either. Its behaviour in reset,
 in which issued writes complete before the chip is deselected, has no bound
-check.
+check. The run ``clear_resets`` checks it at the SRAM pins.
 
 Each check is shown to fail by
 

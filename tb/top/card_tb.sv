@@ -1165,6 +1165,9 @@ module card_tb;
     control_check = 1'b1;
     model_checks = 1'b1;
     wait_core("power-up", 1'b0);
+`ifndef NETLIST
+    if (scenario == "clear_resets") interrupt_clear();
+`endif
     wait_ready("power-up");
   endtask
 
@@ -1537,6 +1540,8 @@ module card_tb;
       run_coverage_scenario(scenario);
     end else if (l2tpv3_scenario(scenario)) begin
       run_l2tpv3_scenario(scenario);
+    end else if (loss_scenario(scenario)) begin
+      run_loss_scenario(scenario);
     end else if (scenario == "receive_reset") begin
       scenario_receive_reset();
     end else if (scenario == "worker_clock_stop") begin
