@@ -737,7 +737,7 @@ module card_tb;
     logic [31:0] expected;
     expected = value;
     if (address == 16'h0002) expected = value & 32'h00000FF1;
-    else if (address == 16'h0005) expected = value & 32'h0000000F;
+    else if (address == 16'h0005) expected = value & 32'h0000001F;
     else if (address == 16'h0006) expected = value > 15 ? 15 : value == 0 ? 1 : value;
     else if (address == 16'h0010) expected = value > 1600 ? 1600 : value;
     else if (address == 16'h0011 || address == 16'h0013 || address == 16'h0015) expected = value & 32'h0000FFFF;
