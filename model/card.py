@@ -632,13 +632,13 @@ def _parse_ipv4(frame, ip, l2tp_port, l2tpv3):
 
     l2tp = udp + 8
     flags = _word(frame, l2tp)
-    # every decision from the l2tp flags on needs its bytes inside the ipv4 total length
-    if l2tp + 2 > ip_end:
-        return Parse("malformed")
-    if flags & frames.L2TP_TYPE:
-        return _fragment_exception(frame, l2tp + 2, ip_end, fragment, CLASS_L2TP_CONTROL)
-    if flags & 0xF != 2:
-        return _fragment_exception(frame, l2tp + 2, ip_end, fragment, CLASS_OTHER)
+    if flags & frames.L2TP_TYPE or flags & 0xF != 2:
+        # A parse that ends at the flags is compared with the ipv4 end there. A data header goes on to
+        # the ppp header, whose pfc test comes before that comparison.
+        if l2tp + 2 > ip_end:
+            return Parse("malformed")
+        frame_class = CLASS_L2TP_CONTROL if flags & frames.L2TP_TYPE else CLASS_OTHER
+        return _fragment_exception(frame, l2tp + 2, ip_end, fragment, frame_class)
     position = l2tp + 2
     if flags & frames.L2TP_LENGTH:
         position += 2

@@ -147,6 +147,71 @@ def test_malformed_drops(name, wire):
     assert parse(wire)[0].outcome == "malformed"
 
 
+# l2tp header read from the ethernet padding
+
+# 18 bytes of padding each, the flags word first
+PADDINGS = {
+    "zero": bytes(18),
+    "l2tpv2 data header": frames.l2tp_message(TUNNEL, 0x2345, frames.ppp_in_l2tp(frames.PPP_IPV4, bytes(range(8)))),
+    "l2tp control": frames.l2tp_message(TUNNEL, 0, bytes(8), control=True, with_length=True, sequence=(0, 0)),
+    "l2tpv3 data over udp": frames.l2tp_message(TUNNEL, 0x2345, bytes(12), version=3),
+    "version 1": frames.l2tp_message(TUNNEL, 0x2345, bytes(12), version=1),
+}
+
+
+def udp_header_wire(padding, total_length=28, more_fragments=False):
+    """64 bytes: Ethernet, IPv4 of the given total length and a UDP header to the L2TP port, then the padding."""
+    datagram = frames.udp_datagram(frames.L2TP_PORT, frames.L2TP_PORT, b"")
+    packet = frames.ipv4_packet(LAC, LNS, frames.IP_UDP, datagram, total_length=total_length,
+                                more_fragments=more_fragments, identification=0x3131)
+    wire = frames.append_fcs(frames.ethernet_frame(SERVER, CLIENT, frames.ETHERTYPE_IPV4, packet + padding[:18]))
+    assert len(wire) == frames.MIN_FRAME
+    return wire
+
+
+@pytest.mark.parametrize("more_fragments", [False, True])
+@pytest.mark.parametrize("padding", sorted(PADDINGS))
+def test_l2tp_flags_beyond_the_total_length_are_malformed(padding, more_fragments):
+    result, status = parse(udp_header_wire(PADDINGS[padding], more_fragments=more_fragments))
+    assert not status.bad
+    assert result.outcome == "malformed" and result.fragment is None
+    model = run([[(12, udp_header_wire(PADDINGS[padding], more_fragments=more_fragments), None)]])
+    assert model.tagged == [] and model.expected() == {}
+    assert model.counters[card.access_counter(0, card.CNT_MALFORMED_DROPS)] == 1
+    assert model.counters[card.CNT_REASSEMBLY_FRAGMENTS] == 0
+
+
+def test_l2tp_flags_ending_one_byte_beyond_the_total_length_are_malformed():
+    # the T bit lies inside the total length and the version outside
+    for padding in ("l2tp control", "l2tpv3 data over udp", "zero"):
+        assert parse(udp_header_wire(PADDINGS[padding], total_length=29))[0].outcome == "malformed"
+
+
+@pytest.mark.parametrize("padding, frame_class", [
+    ("l2tp control", card.CLASS_L2TP_CONTROL), ("l2tpv3 data over udp", card.CLASS_OTHER),
+    ("version 1", card.CLASS_OTHER), ("zero", card.CLASS_OTHER),
+])
+def test_l2tp_flags_inside_the_total_length_decide_the_class(padding, frame_class):
+    wire = udp_header_wire(PADDINGS[padding], total_length=30)
+    result, _ = parse(wire)
+    assert (result.outcome, result.frame_class, result.header_end) == ("tagged", frame_class, 14 + 20 + 8 + 2)
+    assert result.packet == wire[:-4]
+    first, _ = parse(udp_header_wire(PADDINGS[padding], total_length=36, more_fragments=True))
+    assert first.frame_class == card.CLASS_FRAGMENT and first.fragment.first
+
+
+def test_pfc_test_comes_before_the_total_length_test():
+    # a compressed protocol in the padding is a pfc drop, whether or not the flags lie inside the total length
+    compressed = frames.l2tp_message(TUNNEL, 0x2345, frames.ppp_in_l2tp(frames.PPP_IPV4, bytes(8), False, True))
+    for total_length in (28, 29, 30, 34):
+        for more_fragments in (False, True):
+            result, _ = parse(udp_header_wire(compressed, total_length, more_fragments))
+            assert result.outcome == "pfc_drop" and result.fragment is None
+    # with an address and control the protocol field starts beyond them
+    assert parse(udp_header_wire(PADDINGS["l2tpv2 data header"], total_length=36))[0].outcome == "malformed"
+    assert parse(udp_header_wire(PADDINGS["l2tpv2 data header"], total_length=38))[0].outcome == "tagged"
+
+
 def test_frame_shorter_than_length_fields_is_tagged_bad():
     result, status = parse(pppoe_wire(length=63))
     assert result.outcome == "tagged" and result.short and not status.bad

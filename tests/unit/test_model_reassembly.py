@@ -681,6 +681,25 @@ def test_pfc_first_fragment_is_dropped_and_its_later_fragment_times_out():
     assert reassembly_counts(model)["fragments"] == 1 and reassembly_counts(model)["timeouts"] == 1
 
 
+@pytest.mark.parametrize("padding", ["zero", "l2tp header", "l2tp control", "l2tpv3 data over udp"])
+def test_first_fragment_ending_after_its_udp_header_is_malformed_and_its_later_fragment_times_out(padding):
+    # the first fragment is 64 bytes, its ip payload the udp header alone and its padding what the padding names
+    pieces = fragments([8], identification=9)
+    header = {"zero": bytes(18), "l2tp header": message()[:18],
+              "l2tp control": frames.l2tp_message(TUNNEL, 0, bytes(8), control=True, with_length=True,
+                                                  sequence=(0, 0)),
+              "l2tpv3 data over udp": frames.l2tp_message(TUNNEL, SESSION, bytes(12), version=3)}[padding]
+    first = frames.append_fcs(pieces[0][:14 + 28] + header[:18])
+    assert len(first) == frames.MIN_FRAME and first[14 + 2:14 + 4] == (28).to_bytes(2, "big")
+    model = run([(12, first), (12, pieces[1])])
+    assert outputs(model) == []
+    assert counters(model)[card.access_counter(PORT, card.CNT_MALFORMED_DROPS)] == 1
+    counts = reassembly_counts(model)
+    assert (counts["fragments"], counts["reassembled"], counts["timeouts"], counts["drops"]) == (1, 0, 1, 1)
+    assert [job.first for job in model.reassembly.actions] == [False]
+    assert balanced(model)
+
+
 # outcomes that the card's timing decides, named by the case
 
 def test_refused_datagram_counts_a_reassembly_drop_on_the_completing_port():
