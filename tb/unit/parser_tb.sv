@@ -716,7 +716,15 @@ module parser_tb;
     grant       <= grant_t'(25'($urandom));
     if (tag_request_valid && tag_request_ready) begin
       if (tag_expect.size() == 0) begin
-        fail(null, $sformatf("unexpected tag request class %0d index %h", tag_request.frame_class, tag_request.index));
+        // The request is refused, so that the parser discards the frame and the frames behind it are
+        // still checked.
+        automatic frame_t f = new;
+        f.name = "unexpected";
+        f.refuse = 1'b1;
+        f.datagram = reassembly_request;
+        fail(f, $sformatf("unexpected tag request class %0d index %h", tag_request.frame_class, tag_request.index));
+        granting = f;
+        grant_wait = pick(0, grant_latest);
       end else begin
         automatic frame_t f = tag_expect.pop_front();
         if (tag_request.frame_class !== f.frame_class || tag_request.encap !== f.encap
@@ -1188,6 +1196,17 @@ module parser_tb;
         if (events[b])
           seen_count[b]++;
     end
+  end
+
+  // requests of either kind, for the cases that expect none
+  int tag_requests_seen;
+  int fragment_requests_seen;
+
+  always @(posedge core_clk) begin
+    if (!core_reset && tag_request_valid && tag_request_ready)
+      tag_requests_seen++;
+    if (!core_reset && fragment_request_valid && fragment_request_ready)
+      fragment_requests_seen++;
   end
 
   int seen_reassembly [7];
@@ -2361,6 +2380,135 @@ module parser_tb;
     reassembly_phase = 1'b0;
   endtask
 
+  // IPv4 datagrams that end with their UDP header to the L2TP port, and Ethernet padding that reads as
+  // L2TP flags: none, a data header, a control header, L2TPv3 data over UDP and another version
+  typedef enum int {PAD_ZERO, PAD_DATA, PAD_CONTROL, PAD_VERSION_3, PAD_VERSION_OTHER} padding_t;
+
+  function automatic string padding_name(padding_t kind);
+    case (kind)
+      PAD_ZERO:      return "zero";
+      PAD_DATA:      return "data_header";
+      PAD_CONTROL:   return "control_header";
+      PAD_VERSION_3: return "l2tpv3_data";
+      default:       return "other_version";
+    endcase
+  endfunction
+
+  // the padding from start on, random beyond the header it holds
+  function automatic void put_padding(frame_t f, int start, padding_t kind);
+    byte unsigned header [$];
+    int version = pick(0, 14);
+    if (version >= 2)
+      version++;
+    case (kind)
+      PAD_DATA:      header = '{8'h00, 8'h02, 8'($urandom), 8'($urandom), 8'($urandom), 8'($urandom), 8'hFF, 8'h03,
+                                8'h00, 8'h21};
+      PAD_CONTROL:   header = '{8'hC8, 8'h02, 8'h00, 8'h0C, 8'($urandom), 8'($urandom), 8'h00, 8'h00,
+                                8'($urandom), 8'($urandom), 8'($urandom), 8'($urandom)};
+      PAD_VERSION_3: header = '{8'h00, 8'h03, 8'($urandom), 8'($urandom), 8'($urandom), 8'($urandom)};
+      PAD_VERSION_OTHER: header = '{8'({1'b0, 7'($urandom)}), 8'({4'($urandom), 4'(version)})};
+      default: ;
+    endcase
+    for (int k = start; k < f.data.size(); k++)
+      f.data[k] = kind == PAD_ZERO ? 8'd0 : 8'($urandom);
+    foreach (header[k])
+      if (start + k < f.data.size())
+        f.data[start + k] = header[k];
+  endfunction
+
+  // an unfragmented datagram of the UDP header alone, total_extra bytes of its padding inside its total length
+  function automatic frame_t udp_header_frame(padding_t kind, int vlans = 0, int ip_words = 5, int total_extra = 0,
+                                              logic [15:0] flags = 16'h0000);
+    byte unsigned body [$] = '{8'h06, 8'hA5, 8'h06, 8'hA5, 8'h00, 8'h08, 8'h00, 8'h00};
+    frame_t f = ipv4("udp_header", vlans, 17, flags, ip_words, body, $urandom, total_extra);
+    put_padding(f, f.ip_start + 4 * ip_words + 8, kind);
+    f.name = $sformatf("%s_%s_total_%0d", f.name, padding_name(kind), 4 * ip_words + 8 + total_extra);
+    f.outcome = DROP_MALFORMED;
+    return f;
+  endfunction
+
+  // the datagram of a first fragment that holds its UDP header alone, the padding its own next bytes
+  function automatic datagram_t padding_datagram(padding_t kind);
+    case (kind)
+      PAD_CONTROL:   return make_datagram(pick(40, 300), 1'b1, 1'b1, 1'b0, 16'hC021, -1, 16'h8000);
+      PAD_VERSION_3: return make_datagram(pick(40, 300), 1'b0, 1'b0, 1'b1, 16'h0021, -1, 16'h0001);
+      default:       return make_datagram(pick(40, 300));
+    endcase
+  endfunction
+
+  // a frame that must be a malformed drop without a tag request or a fragment request
+  task automatic send_malformed(frame_t f);
+    int drops;
+    int tags;
+    int requests;
+    wait_idle(20000);
+    drops = seen_count[CNT_MALFORMED_DROPS];
+    tags = tag_requests_seen;
+    requests = fragment_requests_seen;
+    send(f);
+    wait_idle(20000);
+    repeat (50) @(posedge core_clk);
+    global_check(seen_count[CNT_MALFORMED_DROPS] == drops + 1,
+                 $sformatf("%s: %0d malformed drops, expected 1", f.name, seen_count[CNT_MALFORMED_DROPS] - drops));
+    global_check(tag_requests_seen == tags, $sformatf("%s: %0d tag requests, expected none", f.name,
+                                                      tag_requests_seen - tags));
+    global_check(fragment_requests_seen == requests, $sformatf("%s: %0d fragment requests, expected none", f.name,
+                                                               fragment_requests_seen - requests));
+  endtask
+
+  // A UDP header to the L2TP port that ends the IPv4 total length leaves the L2TP flags, and every
+  // decision taken from them, to the padding, so the frame is a malformed drop whatever the padding
+  // holds. A first fragment of that kind sends no request, and its later fragment opens an entry that
+  // times out.
+  task automatic padding_cases();
+    datagram_t d;
+    frame_t f;
+    int header;
+
+    wait_idle(200000);
+    reassembly_phase = 1'b1;
+    unit_connected = 1'b1;
+    stream = {};
+
+    // 64-byte frames, IHL 5 and total length 28, without and with DF, and then with VLAN tags and options
+    for (int kind = PAD_ZERO; kind <= PAD_VERSION_OTHER; kind++) begin
+      send_malformed(udp_header_frame(padding_t'(kind)));
+      send_malformed(udp_header_frame(padding_t'(kind), 0, 5, 0, 16'h4000));
+      for (int form = 1; form < 6; form++)
+        send_malformed(udp_header_frame(padding_t'(kind), form % 3, 5 + form / 3));
+    end
+
+    // the first flags byte inside the total length and the second beyond it
+    for (int kind = PAD_DATA; kind <= PAD_VERSION_OTHER; kind++)
+      send_malformed(udp_header_frame(padding_t'(kind), kind % 3, 5, 1));
+
+    // first fragments of 28 bytes, each followed by its later fragment
+    for (int kind = PAD_ZERO; kind <= PAD_VERSION_OTHER; kind++)
+      for (int vlans = 0; vlans < 3; vlans += 2) begin
+        d = padding_datagram(padding_t'(kind));
+        f = fragment(d, 0, 8, 1'b1, vlans);
+        header = f.ip_start + 20;
+        if (kind == PAD_ZERO || kind == PAD_VERSION_OTHER)
+          put_padding(f, header + 8, padding_t'(kind));
+        else
+          for (int k = header + 8; k < f.data.size(); k++)
+            f.data[k] = d.ip_payload[k - header];
+        f.name = $sformatf("first_%s_%s", padding_name(padding_t'(kind)), f.name);
+        f.request = 1'b0;
+        f.outcome = DROP_MALFORMED;
+        send_malformed(f);
+        send(fragment(d, 8, d.ip_payload.size() - 8, 1'b0, vlans));
+        expect_drop(1, 0, 0, 1);
+      end
+    wait_timeouts();
+
+    settle_drops(stream);
+    check_reassembly_events();
+    $display("padding: %0d frames whose L2TP flags lie beyond the IPv4 total length", stream.size());
+    unit_connected = 1'b0;
+    reassembly_phase = 1'b0;
+  endtask
+
   // l2tpv3 over ip, built for the port settings given to each builder
   typedef struct {
     bit          enable;
@@ -3364,6 +3512,7 @@ module parser_tb;
     automatic int seed = 1;
     automatic int random_frames = 3000;
     automatic int wire_frames = 2000;
+    automatic bit padding_only = $test$plusargs("padding_only");
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("frames=%d", random_frames));
     void'($value$plusargs("wire=%d", wire_frames));
@@ -3380,9 +3529,10 @@ module parser_tb;
     repeat (5) @(negedge core_clk);
 
     // +reassembly_only runs the fragment cases alone, +l2tpv3_only the l2tpv3 cases alone,
-    // +settings_only the settings written around frame starts alone, and +no_fragments leaves
-    // out the reassembly cases of both
-    if (!$test$plusargs("reassembly_only") && !$test$plusargs("l2tpv3_only") && !$test$plusargs("settings_only")) begin
+    // +settings_only the settings written around frame starts alone, +padding_only the UDP headers
+    // that end their IPv4 datagram alone, and +no_fragments leaves out the reassembly cases of both
+    if (!$test$plusargs("reassembly_only") && !$test$plusargs("l2tpv3_only") && !$test$plusargs("settings_only")
+        && !padding_only) begin
     build_directed();
     for (int k = 0; k < random_frames; k++)
       add(random_frame());
@@ -3448,17 +3598,20 @@ module parser_tb;
     write_ready_percent = 70;
     request_ready_percent = 70;
     grant_latest = 6;
-    if (!$test$plusargs("l2tpv3_only") && !$test$plusargs("settings_only") && !$test$plusargs("no_fragments"))
+    if (!$test$plusargs("l2tpv3_only") && !$test$plusargs("settings_only") && !$test$plusargs("no_fragments")
+        && !padding_only)
       reassembly_cases();
+    if (!$test$plusargs("l2tpv3_only") && !$test$plusargs("settings_only") && !$test$plusargs("no_fragments"))
+      padding_cases();
 
     // l2tpv3 over ip, then back to the reset settings
-    if (!$test$plusargs("reassembly_only") && !$test$plusargs("settings_only"))
+    if (!$test$plusargs("reassembly_only") && !$test$plusargs("settings_only") && !padding_only)
       l2tpv3_cases(random_frames);
-    if (!$test$plusargs("settings_only") && !$test$plusargs("no_fragments"))
+    if (!$test$plusargs("settings_only") && !$test$plusargs("no_fragments") && !padding_only)
       l2tpv3_reassembly();
-    if (!$test$plusargs("reassembly_only") && !$test$plusargs("settings_only"))
+    if (!$test$plusargs("reassembly_only") && !$test$plusargs("settings_only") && !padding_only)
       l2tpv3_line_rate(wire_frames / 2);
-    if (!$test$plusargs("reassembly_only"))
+    if (!$test$plusargs("reassembly_only") && !padding_only)
       settings_at_start(400);
     wait_idle(200000);
     apply_settings(make_settings(1'b0, 0, 1'b0, 16'd0));
