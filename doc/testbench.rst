@@ -373,6 +373,9 @@ Scenarios
    * - ``plain`` (run ``reassembly_drops``)
      - ``fragments/drops``
      - Every drop across ports is counted: six overlap drops, two limit drops (``MAX_FRAME_LENGTH`` and ``REASSEMBLY_CELL_LIMIT`` written with 60), a bad FCS, two timeouts, one of them while a segment is stored (``REASSEMBLY_EXPIRED_FRAGMENTS`` one), each ``REASSEMBLY_DROPS`` on the port that the specification names.
+   * - ``plain`` (run ``padding_flags``)
+     - ``fragments/padding_flags``
+     - Nothing beyond the run. Port 1 sends 64-byte frames whose IPv4 total length of 28 ends with the UDP header to ``L2TP_PORT``, so that the L2TP flags lie in the Ethernet padding: zeros, an L2TPv2 data header, a control header and L2TPv3 data over UDP, and as first fragments zeros and the datagram's own data header, each followed by its later fragment. Each must be a malformed drop without a tag, so ``MALFORMED_DROPS`` of port 1 reads six and the frames of the exception queue show no gap in their sequence numbers. No first fragment sends a request, and each later fragment opens an entry that times out (``REASSEMBLY_FRAGMENTS``, ``REASSEMBLY_DROPS`` of port 1 and ``REASSEMBLY_TIMEOUTS`` two), with nothing of its datagram delivered.
    * - ``plain`` (run ``reassembly_refusal``)
      - ``window/refusal_datagram``
      - As ``refusal``, with a datagram completed on port 1 against the full window. It counts ``REASSEMBLY_DROPS`` of port 1 and not ``REFUSED``, and all 2,048 cells must be free at the end.
@@ -1069,6 +1072,10 @@ every cell is free when the counters are read. ``clock_stop`` holds the first
 phase with the cut fragment as the last frame of port 1, and a second phase
 20,000 byte times later in which every port pair joins datagrams. ``restart``
 holds its traffic twice, the second phase modelled from reset.
+``padding_flags`` holds the 64-byte frames of port 1 whose L2TP flags lie in
+the Ethernet padding, each followed by frames of the exception queue and of two
+sessions of port 1, while ports 0, 2 and 3 send session frames of their own
+sessions.
 
 The window cases are written with
 
@@ -2040,6 +2047,8 @@ unit's answers with it.
      - No request for the drop, the later fragments open an entry that times out; class 5 without a request; the datagram times out
    * - A full-size L2TPv3 datagram, and one byte more
      - 26 chain cells; limit drop at the last fragment, 24 cells freed
+   * - 64-byte frames whose IPv4 total length of 28 ends with the UDP header to ``L2TP_PORT``, with DF, with 1 or 2 VLAN tags and with IP options, the padding read as flags of zero, an L2TPv2 data header, a control header (T set), L2TPv3 data over UDP and another version, also with the first flags byte inside the total length; first fragments of 28 bytes with each padding, 0 and 2 VLAN tags, each followed by its later fragment (``+padding_only`` runs these alone)
+     - Malformed drop, checked at each frame as one ``MALFORMED_DROPS``, no tag request and no fragment request; each later fragment opens an entry that times out
 
 ``make -f tb/unit/unit.mk parser`` at the commit that adds this page (parser of
 integrate-1.3, tree of 25d7dd9) builds in 2 minutes and runs in 1.4 minutes,
@@ -2060,6 +2069,19 @@ opens a new entry. The two other failures follow from it: the phase counts one
 ``REASSEMBLY_DROPS`` and one ``REASSEMBLY_TIMEOUTS`` fewer (61 and 46 against
 62 and 47), because the new entry is never opened, and the final check counts
 the three.
+
+With the frames whose L2TP flags lie in the Ethernet padding (testbench of
+c4ceacc), seed 1 passes 12,653 checks and fails none on the parser of bbb2e02,
+and ``+padding_only`` passes 231. On the parser of 97bd448, which compared the
+header end with the IPv4 end only once the PPP header had parsed, the same
+testbench fails 130 checks, all of them in these cases, with the first
+difference
+
+.. code-block:: none
+
+   ERROR unexpected: unexpected tag request class 5 index 0000
+
+(``runs/tests-padding-2026-12-23.md``).
 
 .. list-table:: Planted faults of ``parser_tb`` (``make -f tb/unit/unit.mk parser_faults``)
    :header-rows: 1

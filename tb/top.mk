@@ -99,6 +99,7 @@ RUNS := \
   reassembly_shared_exhausted:tests/cases/fragments/shared_exhausted:plain:+no_scrub_wait \
   reassembly_exceptions_last_first:tests/cases/fragments/exceptions_last_first:plain:+no_scrub_wait \
   reassembly_drops:tests/cases/fragments/drops:plain:+no_scrub_wait \
+  padding_flags:tests/cases/fragments/padding_flags:plain:+no_scrub_wait \
   reassembly_refusal:tests/cases/window/refusal_datagram:plain:+no_scrub_wait \
   reassembly_stop_ports:tests/cases/fragments/clock_stop:clock_stop \
   reassembly_receive_reset_ports:tests/cases/fragments/clock_stop:receive_reset \

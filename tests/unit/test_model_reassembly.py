@@ -819,3 +819,20 @@ def test_lag_burst_holds_eight_datagrams_of_one_port():
         entries.setdefault(job.port, []).append(action)
     assert entries[1] == ["store"] * 8 and entries[3] == ["store"] * 8
     assert per_port(model, card.CNT_REASSEMBLED) == [8, 0, 8, 0]
+
+
+def test_padding_flags_case_drops_its_padding_frames_and_times_out_their_later_fragments():
+    from model import casefiles
+    folder, _ = fragment_cases()
+    case = casefiles.read_case(folder / "padding_flags")
+    model = casefiles.replay(case)
+    assert model.expected() == case["expected"]
+    assert all(model.deterministic_counters()[number] == value for number, value in case["counters"].items())
+    assert balanced(model)
+    padding = [outcome for outcome in model.outcomes if len(outcome.arrival.wire) == frames.MIN_FRAME
+               and outcome.arrival.wire[12:14] == b"\x08\x00" and outcome.arrival.wire[16:18] == b"\x00\x1c"]
+    assert len(padding) == 6 and all(outcome.parse.outcome == "malformed" for outcome in padding)
+    assert all(outcome.arrival.port == 1 for outcome in padding)
+    assert [job.first for job in model.reassembly.actions] == [False, False]
+    assert per_port(model, card.CNT_REASSEMBLY_FRAGMENTS) == [0, 2, 0, 0]
+    assert model.counters[card.CNT_REASSEMBLY_TIMEOUTS] == 2 and sum(per_port(model, card.CNT_REASSEMBLED)) == 0

@@ -535,6 +535,88 @@ def drops_case(directory):
     return model
 
 
+def udp_header_frame(session, padding, identification, more_fragments=False, later=None):
+    """64 bytes: a datagram of the session's LAC whose IPv4 total length of 28 ends after its UDP header to the
+    L2TP port, then 18 bytes of padding. A first fragment takes its header from the first of its pieces."""
+    if later is None:
+        packet = frames.ipv4_packet(session.lac, session.lns, frames.IP_UDP,
+                                    frames.udp_datagram(frames.L2TP_PORT, frames.L2TP_PORT, b""),
+                                    identification=identification, more_fragments=more_fragments)
+        frame = frames.ethernet_frame(session.server, session.client, frames.ETHERTYPE_IPV4, packet + padding[:18])
+    else:
+        frame = later[:14 + 28] + padding[:18]
+    wire = frames.append_fcs(frame)
+    require(len(wire) == frames.MIN_FRAME and wire[16:18] == (28).to_bytes(2, "big"),
+            "a padding frame is not 64 bytes with a total length of 28")
+    return wire
+
+
+def padding_flags_case(directory):
+    """Access port 1 sends 64-byte frames whose IPv4 total length of 28 ends with a UDP header to L2TP_PORT, so
+    that the L2TP flags lie in the 18 bytes of Ethernet padding: zero padding (flags 0x0000), padding that reads
+    as an L2TPv2 data header (flags 0x0002, tunnel and session IDs, 0xFF 0x03 and protocol 0x0021), as an L2TP
+    control header (flags 0xC802) and as L2TPv3 data over UDP (flags 0x0003). Each is a malformed drop, without a
+    tag, counted in MALFORMED_DROPS of port 1. Then the same frame with MF set and offset 0, zero padding and
+    padding of the datagram's own L2TPv2 data header, each followed on port 1 by the later fragment that carries
+    the rest of its datagram. The first fragment is a malformed drop that sends no fragment request, so no
+    reassembly is opened by it. Its later fragment opens an entry of its own (REASSEMBLY_FRAGMENTS of port 1),
+    which waits for a first fragment that never comes and ends by its timer (REASSEMBLY_TIMEOUTS, and
+    REASSEMBLY_DROPS of port 1), and nothing of the datagram is delivered. Each padding frame is followed on port 1
+    by a frame of the exception queue, whose sequence numbers show that the padding frames took none, and by
+    session frames of two port 1 sessions, while ports 0, 2 and 3 send session frames of their own sessions
+    throughout. Each port closes with an ARP frame after the reassembly timeout, so every timer has run out when
+    the counters are read."""
+    t = Timeline(54)
+    g = t.generator
+    port = 1
+    pppoe = t.session(card.ENCAP_PPPOE, port)
+    l2tp = t.session(card.ENCAP_L2TPV2, port)
+    others = {other: [t.session(card.ENCAP_PPPOE, other), t.session(card.ENCAP_L2TPV2, other)]
+              for other in range(card.ACCESS_PORTS) if other != port}
+    lac = t.session(card.ENCAP_L2TPV2, port)
+
+    data_header = frames.l2tp_message(l2tp.tunnel, l2tp.index, frames.ppp_in_l2tp(frames.PPP_IPV4, g.inner(
+        frames.PPP_IPV4, 40)))
+    control_header = frames.l2tp_message(l2tp.tunnel, 0, bytes.fromhex("8008000000000006"), control=True,
+                                         with_length=True, sequence=(3, 4))
+    l2tpv3_header = frames.l2tp_message(0, 0x2345, g.rng.randbytes(12), version=3)
+    require((data_header[:2], control_header[:2], l2tpv3_header[:2]) == (b"\x00\x02", b"\xc8\x02", b"\x00\x03"),
+            "a padding does not hold the flags it is named for")
+    items = [("zero", udp_header_frame(lac, bytes(18), 0x2801), None),
+             ("data header", udp_header_frame(lac, data_header, 0x2802), None),
+             ("control header", udp_header_frame(lac, control_header, 0x2803), None),
+             ("l2tpv3 data", udp_header_frame(lac, l2tpv3_header, 0x2804), None)]
+    for label, identification, own_header in (("first zero", 0x2805, False), ("first data header", 0x2806, True)):
+        message = t.message(lac, 400)
+        pieces = t.cut(lac, message, [8], identification=identification)
+        padding = message[:18] if own_header else bytes(18)
+        items.append((label, udp_header_frame(lac, padding, identification, True, pieces[0][:-4]), pieces[1]))
+
+    for label, wire, later in items:
+        start = max(t.free)
+        t.send(port, wire, start, f"padding {label}")
+        if later is not None:
+            t.send(port, later, label=f"later fragment of {label}")
+        t.send(port, frames.append_fcs(g.exception("arp", port, frames.MIN_FRAME)), label="exception")
+        t.send(port, g.session_frame(pppoe, g.rng.randrange(64, 400)), label="session")
+        t.send(port, g.session_frame(l2tp, frames.MIN_FRAME), label="session")
+        for other, sessions in others.items():
+            at = start + 100 * other
+            for session in sessions:
+                at = t.send(other, g.session_frame(session, g.rng.randrange(64, 600)), at) + 700
+        t.settle(max(t.free) + 600)
+    t.close()
+    model = write(directory, "padding_flags", padding_flags_case.__doc__, t)
+    require(model.counters[card.access_counter(port, card.CNT_MALFORMED_DROPS)] == 6, "not six malformed drops")
+    require(per_port(model, card.CNT_REASSEMBLY_FRAGMENTS) == [0, 2, 0, 0], "not two later fragments taken")
+    require(counter(model, card.CNT_REASSEMBLY_TIMEOUTS) == 2 and per_port(model, card.CNT_REASSEMBLY_DROPS) ==
+            [0, 2, 0, 0], "the later fragments do not time out on port 1")
+    require(sum(per_port(model, card.CNT_REASSEMBLED)) == 0, "a datagram is reassembled")
+    require(all(outcome.parse.outcome == "malformed" for outcome in model.outcomes
+                if outcome.arrival.label.startswith("padding")), "a padding frame is not a malformed drop")
+    return model
+
+
 def resets_streams(seed):
     """A first phase with datagrams open across ports and a second with datagrams on every port pair."""
     t = Timeline(seed)
@@ -625,6 +707,7 @@ CASES = {
     "shared_exhausted": shared_exhausted_case,
     "exceptions_last_first": exceptions_last_first_case,
     "drops": drops_case,
+    "padding_flags": padding_flags_case,
     "clock_stop": clock_stop_case,
     "restart": restart_case,
 }
