@@ -634,7 +634,7 @@ def _parse_ipv4(frame, ip, l2tp_port, l2tpv3):
     flags = _word(frame, l2tp)
     if flags & frames.L2TP_TYPE or flags & 0xF != 2:
         # A parse that ends at the flags is compared with the ipv4 end there. A data header goes on to
-        # the ppp header, whose pfc test comes before that comparison.
+        # the ppp header, whose tests compare their own bytes with the ipv4 end.
         if l2tp + 2 > ip_end:
             return Parse("malformed")
         frame_class = CLASS_L2TP_CONTROL if flags & frames.L2TP_TYPE else CLASS_OTHER

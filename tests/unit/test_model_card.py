@@ -200,13 +200,17 @@ def test_l2tp_flags_inside_the_total_length_decide_the_class(padding, frame_clas
     assert first.frame_class == card.CLASS_FRAGMENT and first.fragment.first
 
 
-def test_pfc_test_comes_before_the_total_length_test():
-    # a compressed protocol in the padding is a pfc drop, whether or not the flags lie inside the total length
+def test_pfc_test_needs_the_protocol_byte_inside_the_total_length():
+    # a compressed protocol in the padding is malformed, whether or not the flags lie inside the total length
     compressed = frames.l2tp_message(TUNNEL, 0x2345, frames.ppp_in_l2tp(frames.PPP_IPV4, bytes(8), False, True))
     for total_length in (28, 29, 30, 34):
         for more_fragments in (False, True):
             result, _ = parse(udp_header_wire(compressed, total_length, more_fragments))
-            assert result.outcome == "pfc_drop" and result.fragment is None
+            assert result.outcome == "malformed" and result.fragment is None
+    # the odd byte at ip offset 34 is the last byte of a total length of 35
+    for more_fragments in (False, True):
+        result, _ = parse(udp_header_wire(compressed, 35, more_fragments))
+        assert result.outcome == "pfc_drop" and result.fragment is None
     # with an address and control the protocol field starts beyond them
     assert parse(udp_header_wire(PADDINGS["l2tpv2 data header"], total_length=36))[0].outcome == "malformed"
     assert parse(udp_header_wire(PADDINGS["l2tpv2 data header"], total_length=38))[0].outcome == "tagged"

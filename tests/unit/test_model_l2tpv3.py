@@ -181,8 +181,10 @@ def test_header_beyond_the_total_length_is_malformed_after_the_pfc_test():
     header = 4 + 8 + 4
     assert parse(wire(data, total_length=20 + header + 3), settings(8, True))[0].outcome == "malformed"
     assert parse(wire(data, total_length=20 + header + 4), settings(8, True))[0].packet == b""
+    # the odd protocol byte follows 0xFF 0x03, so it lies inside from a payload of header + 3 bytes
     compressed = message(8, True, compressed=True)
-    assert parse(wire(compressed, total_length=20 + header + 2), settings(8, True))[0].outcome == "pfc_drop"
+    assert parse(wire(compressed, total_length=20 + header + 3), settings(8, True))[0].outcome == "pfc_drop"
+    assert parse(wire(compressed, total_length=20 + header + 2), settings(8, True))[0].outcome == "malformed"
 
 
 def test_frame_ending_inside_the_header_is_malformed():
