@@ -66,10 +66,13 @@ Release 1.1 was commit 64254fe (`runs/release-1.1-2026-12-22.md`).
 Main has moved on from release 1.2 with the changes of release 1.3 that are
 built so far: reassembly across access ports and in any order, queue map
 writes spaced by the card, and the test cases of the wait bound and of the
-parser settings. Release 1.3 is not made: its closure on four seeds, the
-out-of-context runs at the release commit and the release runs are open. The
-table below gives what was run on main and at which commit; the known issues
-are those of main.
+parser settings. It also holds four mends of the RTL and the PLL setting (the
+SRAM deselected through a core reset, header bytes beyond the IPv4 total
+length, a 100 Mb/s receive clock read as lost, and the SRAM command setup),
+whose RTL is that of a7f5ff8 and is placed and routed on seeds 1 to 4. Release
+1.3 is not made: the out-of-context runs of every unit at the release commit
+and the release runs are open. The table below gives what was run on main and
+at which commit; the known issues are those of main.
 
 ### Main since release 1.2
 
@@ -78,11 +81,17 @@ are those of main.
 | Reassembly across access ports and in any order (review X1, X2, X4) | one `reassembly_unit` of 32 entries (four of each access port, 16 shared) replaces the four per-port tables: any order, any port, up to eight segments aligned to 8 bytes of the IP payload, linked at completion and handed to the parser of the completing fragment; a first fragment that is not session data is stored whole behind a pad and its datagram reaches the exception queue whole (class 6); the framer skips the start offset, rotates by one byte and follows segment ends; end report, window entry and descriptor carry the start offset and the chain's cell count (12 more EBR); `REASSEMBLY_CELL_LIMIT` 0 to 128, reset 128, `PORT_SHARE` reset 294 (budget 4 x 294 + 360 + 4 x 128 = 2,048); counter 118 is `REASSEMBLY_OVERLAP_DROPS` |
 | Model before RTL | `models/reassembly.m`, two access ports: four configurations pass (up to 3,600,611 states, 83 s) and 17 counterexample runs each find their failure (`runs/model-reassembly-1.3-2026-12-23.md`, model at f0f892e) |
 | Top-level runs | `make sim` 75 of 75 at 3fd7a50, every byte compared with the reference model, all 2,048 cells free and every port's frame count balanced at the end of every run, counter coverage passed: the 62 runs of release 1.2 (the cases with outer fragments regenerated for the new rules, each change named in its commit) and 13 new ones, `reassembly_cross_ports`, `reassembly_last_first`, `reassembly_lacs_ports`, `reassembly_l2tpv3_ports` (1,600-byte frames, cookie and sublayer), `reassembly_lag_burst` (X2), `reassembly_shared_exhausted`, `reassembly_exceptions_last_first` (X1), `reassembly_drops`, `reassembly_refusal`, `reassembly_stop_ports`, `reassembly_receive_reset_ports`, `reassembly_resets` and `remap_fast`; `make sim-icarus` without unknown control outputs |
-| Full-length runs | `make sim-long` 13 of 13 at 3fd7a50 in 539 s with seven jobs (`runs/long-2026-12-23-main.md`): `reassembly_lag_hash` (1,400 datagrams at 88 % of the four links, 1,048 across ports, every one joined, longest wait 0.256 us), `reassembly_min_fragments` (64-byte fragments at 1.4846 Mpps on each port, 99.77 % of the wire, 6,200 datagrams joined, no receive overflow), `lacs` and `l2tpv3_fragments` as before, longest window wait of all 13 runs 12.744 us as in release 1.2 |
+| Full-length runs | `make sim-long` 13 of 13 at 9a43cdd (RTL of a7f5ff8) with the figures of 3fd7a50, and at 3fd7a50 in 539 s with seven jobs (`runs/long-2026-12-23-main.md`): `reassembly_lag_hash` (1,400 datagrams at 88 % of the four links, 1,048 across ports, every one joined, longest wait 0.256 us), `reassembly_min_fragments` (64-byte fragments at 1.4846 Mpps on each port, 99.77 % of the wire, 6,200 datagrams joined, no receive overflow), `lacs` and `l2tpv3_fragments` as before, longest window wait of all 13 runs 12.744 us as in release 1.2 |
 | Unit testbenches | `reassembly_tb` 28 of 28 (written from the specification; its nine planted faults each caught against the unit of 62c5757), `reassembly_unit_smoke`, `reassembly_early_handoff` (the bench catches a hand-off before the last link), framer cases 286 checks and `framer_chain` 419, `reorder_tb` 36 of 36 on seeds 1 to 5 with the cases of X3 and of known issue 23, `reorder_map_writes_tb` 6 of 6, `parser_tb` 12,439 checks with the real reassembly unit on its port (fragment cases rewritten for the new rules, each changed expectation named in its commit, 13 planted faults each caught by `make -f tb/unit/unit.mk parser_faults` on the bench's own tree before it was merged) and its settings case (L2TP port and session prefix written in every cycle around 800 frame starts; a parser copying one cycle early fails 599 checks); all in the test command at 3fd7a50 except the reorder seeds 2 to 5 and the parser faults, run by hand |
-| Out of context at 120 MHz, seeds 1 to 4 | reassembly unit at 3b0e039: 135.83, 135.34, 143.55, 142.33 MHz (`runs/ooc-reassembly-2026-12-23.md`); parser, reorder unit and framer at 2629dac: 127.02, 130.21, 132.01, 126.37; 123.98, 124.36, 128.60, 124.35; 162.68, 155.13, 147.47, 151.54 MHz (`runs/ooc-2026-12-23-release-1.3-main.md`) |
+| Out of context at 120 MHz, seeds 1 to 4 | reassembly unit at 3b0e039: 135.83, 135.34, 143.55, 142.33 MHz (`runs/ooc-reassembly-2026-12-23.md`); reorder unit and framer at 2629dac: 123.98, 124.36, 128.60, 124.35; 162.68, 155.13, 147.47, 151.54 MHz (`runs/ooc-2026-12-23-release-1.3-main.md`); parser at a7f5ff8: 143.68, 137.67, 140.13, 145.45 MHz (`runs/pnr-2026-12-23-a7f5ff8.md`) |
 | Queue map writes spaced by the card (review X3) | pending values replace the 16-entry map write FIFO: the newest write of a queue replaces an older pending value and keeps its due time, applied in due order at least 25 cycles apart and 900 cycles after the queue's last application; `QUEUE_MAP_PENDING` (0x0008) counts the pending queues; longest write to application 1,829 cycles at the register bus rate, 7,303 with all 256 queues pending; the wait bound has no term from the host; top-level `remap_fast` writes one queue every 2 us during its traffic |
-| Full-size place and route | `core_clk` 90.1 and 94.6 MHz on seeds 1 and 2 of 1693e83 and 92.3 and 94.7 MHz on seeds 1 and 2 of fc1e8fd (the landed RTL) against 90, every other clock, hold and the 37 crossings met and 40 of 40 receive delays read back at 39 taps on each; 65,601 to 65,671 of 83,640 logic cells and 150 EBR; router 889 to 2,757 s; 08b0e6c had missed seed 1 at 87.69 MHz inside the unit, fixed by e00da4c (`runs/pnr-2026-12-23-main.md`, placement `runs/pnr-fc1e8fd-seed2.png`) |
+| SRAM deselected through a core reset | the clear's load of the write engine is gated by the lookup unit's synchronized reset, so a board reset or a PLL A lock loss during the power-up clear issues no SRAM command once the writes already issued have completed, and the clear restarts at context 0; top-level `clear_resets` allows seven `sram_clk` edges after the reset and fails on the RTL of 97bd448 (4,013 writes in one reset) (`runs/tests-reset-clock-2026-12-23.md`) |
+| Header bytes beyond the IPv4 total length | every decision of an IPv4 frame taken from a byte beyond its total length is a malformed drop without a tag or fragment request: L2TP flags in the Ethernet padding (T set, a version other than 2, a first fragment that is not session data) and an odd PPP protocol byte beyond the end, which was a PFC drop; reference model and parser reference changed alike; top-level `padding_flags` (six 64-byte frames and first fragments on one port among session traffic) and the padding cases of `parser_tb` fail on the RTL of 97bd448 (32 and 130 failures) (`runs/tests-padding-2026-12-23.md`) |
+| 100 Mb/s receive clock read as lost | the clock monitor's heartbeat is an edge every 32 receive cycles, 256 ns at 125 MHz and 1.28 us at 25 MHz, against `LOSS_CYCLES` of 1 us, so every clock below about 32 MHz reads as lost (MAC reference, Clock-loss monitor); top-level `slow_clock` runs access port 1 and then worker port 2 at 25 MHz for 60 us, each counted once with its interrupt and rejoining 101.3 and 99.8 us after 125 MHz returns, and fails on the RTL of 97bd448 (17 failures) |
+| SRAM command setup | `sram_clk` leaves its ODDRX1F 0.28 ns ahead of the OREG command outputs (Trellis speed 8) and its 12 mA drive up to 0.1 ns earlier again (assumption A25), so `SRAM_PHASE` is 9 (2.50 ns, 81°), the only lag accepted besides 10: margins 0.22 ns for command setup at the part, 7.99 hold, 0.49 and 3.92 ns for read setup and hold at the FPGA (interface timing budgets, SRAM); `lookup_tb` 14,076 checks and every top-level run at that phase, with the SRAM model of `lookup_tb` taking the clock's lead |
+| Parser fragment request timing | the request's tag fields load as parsed whatever the session flag, because the store side takes them only from a session hand-off; the parser alone at 120 MHz reaches 143.68, 137.67, 140.13 and 145.45 MHz on seeds 1 to 4 at a7f5ff8 (`runs/pnr-2026-12-23-a7f5ff8.md`) |
+| Full-size place and route | a7f5ff8 (the RTL of main): every clock, hold and the 37 crossings met, 40 of 40 receive delays read back at 39 taps and the bitstream packed on all four seeds, `core_clk` 94.00, 103.07, 98.15 and 102.05 MHz and `tx_clk` 149.52, 176.34, 169.92 and 154.73 MHz against 90 and 125 on seeds 1 to 4, worst hold slack 0.327 ns; 65,691 of 83,640 logic cells, 150 EBR, 173 I/O; router 922 to 3,200 s with the four seeds side by side; seed 2 of bbb2e02 had missed at 86.84 MHz on the parser's fragment request reset, removed by a7f5ff8 (`runs/pnr-2026-12-23-a7f5ff8.md`, placement `runs/pnr-a7f5ff8-seed1.png`); earlier netlists of main in `runs/pnr-2026-12-23-main.md` |
+| Reset sweeps | `make -f tb/top.mk sim-sweep` at 9a43cdd: board reset 81 of 81 with one lookup met in every cycle 0 to 16, PLL A lock loss 81 of 81 with every cycle 0 to 16 met by 20 lookups |
 | Test command | `.ci/run` from a clean clone of 3fd7a50 with an empty HOME: 10 of 10 checks pass and 4 of 4 planted faults are caught in 492 s, beside one place-and-route run |
 
 ### Release notes, 1.2 against 1.1 (64254fe)
@@ -140,18 +149,16 @@ Known issues, each with its reason. None of them is hidden by an eased target.
 1. Full-size timing margin: every seed of release 1.2 keeps 5 % over 90 MHz,
    but seed 1 only by 0.07 MHz (94.57) and seed 4 by 0.48 MHz (94.98), and the
    four seeds of one netlist spread over 3.4 MHz (release record, section
-   Release runs before 6bf95d3). Main meets every clock, hold and crossing on
-   seeds 1 and 2 of 1693e83 and of fc1e8fd, whose RTL is the one that lands,
-   but `core_clk` reaches only 90.1 and 92.3 MHz on the seeds 1 against 94.6
-   and 94.7 on the seeds 2, so the seeds 1 fall below the 94.5 MHz that
-   release 1.2 kept on every seed;
-   seeds 3 and 4 were not run (`runs/pnr-2026-12-23-main.md`). Seed 1 of
-   fc1e8fd ends in a register file enable (`map_partial`, 9.72 ns of routing).
-   The worst path of the other three is each parser's fragment request: the compare of
-   the header length with 64 (`fragment_session`) is the synchronous reset of
-   about 120 request flops and crosses the die twice (8.5 ns of routing); the
-   tag fields need not be cleared for a first fragment that is not session
-   data, which would remove it. The earlier worst paths of release 1.2 were
+   Release runs before 6bf95d3). Main at a7f5ff8 meets every clock, hold and
+   crossing on seeds 1 to 4, with `core_clk` at 94.00, 103.07, 98.15 and
+   102.05 MHz, so seed 1 keeps 4.4 % over 90 MHz, below the 5 % that release
+   1.2 kept on every seed, and the four seeds spread over 9.1 MHz
+   (`runs/pnr-2026-12-23-a7f5ff8.md`). The worst paths are routing-bound: the
+   packet buffer's block RAM output, without its output register, into
+   `read_data` on seeds 1 and 3, and a parser's store side into its link
+   enable or the tagger on seeds 2 and 4. Seed 2 of bbb2e02 had missed at
+   86.84 MHz on each parser's fragment request reset, which a7f5ff8 removed.
+   The earlier worst paths of release 1.2 were
    routing-bound: parser 2's finish record count into the tagger, the packet
    buffer's block RAM on the left edge into its output register 80 to 90
    columns away, and a release scheduler path. The parsers are spread over 45
@@ -189,9 +196,13 @@ Known issues, each with its reason. None of them is hidden by an eased target.
 4. Data-sheet figures: the ECP5 family data sheet and its high-speed I/O
    technical note were searched for every FPGA figure of the budgets (A3, A5,
    A6, A9, A10, A11, A14, A15, A19) and the PLL phase detector minimum, and none
-   was found in a readable copy, so all stay assumed and the margins are
-   unchanged: RGMII transmit 0.2 ns, SRAM setup 0.32 ns and 0.49 ns, QSPI 1.0
-   ns. The receive delay of 39 taps is the vendor's centred value as nextpnr
+   was found in a readable copy, so all stay assumed: RGMII transmit 0.2 ns,
+   SRAM setup 0.22 ns at the part and 0.49 ns at the FPGA, QSPI 1.0 ns. The
+   0.22 ns rests also on A25, the assumed lead of the 12 mA `sram_clk` over
+   the 8 mA command outputs (up to 0.1 ns), which neither the data sheet nor
+   the Trellis database gives, and the write-to-read bus-free figure of 2.62
+   ns takes the controller's turn-off as a data output, although its tristate
+   path in the database is up to 0.09 ns later. The receive delay of 39 taps is the vendor's centred value as nextpnr
    records it; its margin of 0.5 ns rests on the assumed clock insertion and
    tap step (A20, A21) and on A3. The DELAYF direction and step edge are taken
    from the cell's description and are not measured on a board, the tap count
@@ -231,8 +242,7 @@ Known issues, each with its reason. None of them is hidden by an eased target.
 9. Counters: a frame cut by a receive clock loss before its first word entered
    the receive FIFO, frames that start while a receive domain is held in
    reset and frames lost to a core reset are not counted (interface
-   specification, Counters). The PHY error counter includes alignment errors,
-   transmit underruns can only come from a FIFO reset, and 13 counters are not
+   specification, Counters). Transmit underruns can only come from a FIFO reset, and 13 counters are not
    compared above zero at the top level: stale-epoch and fence discards of
    each worker port (compared only as their sum), transmit underruns of each
    worker port and counter 124. Counter coverage is judged from the run logs
@@ -300,13 +310,14 @@ Known issues, each with its reason. None of them is hidden by an eased target.
     changes only documents after 6bf95d3) on the idle machine, and 939 s at 64254fe on
     another machine, so the figures are not comparable; synthesis runs on one
     thread, and generated simulator files above 4 MB compile at `-O0`.
-20. Out of context on main the reassembly unit (3b0e039), the parser, the
-    reorder unit and the framer (2629dac) meet 120 MHz on seeds 1 to 4, the
+20. Out of context on main the reassembly unit (3b0e039), the reorder unit
+    and the framer (2629dac) and the parser (a7f5ff8, 137.67 MHz or more)
+    meet 120 MHz on seeds 1 to 4, the
     reorder unit with 3.98 MHz of margin at the narrowest where release 1.2
     had 6.17 (`runs/ooc-2026-12-23-release-1.3-main.md`), but the
     out-of-context figures do not predict the full-size paths: the parser's
-    fragment request path passed at 126.37 MHz or more alone and is the worst
-    full-size path of seed 1 at 1693e83 (known issue 1). The lookup meets 120
+    fragment request path passed at 126.37 MHz or more alone at 2629dac, yet
+    missed 90 MHz on seed 2 of bbb2e02 at full size (known issue 1). The lookup meets 120
     MHz at 6bf95d3 with 1.55 MHz of margin on seed 2; the lookup, the register
     bus and the MACs were not placed alone on main.
 21. The reset checks bound at unit boundaries do not include the receive
@@ -339,11 +350,25 @@ Known issues, each with its reason. None of them is hidden by an eased target.
     by the measured clock period, now rounded once; counting `core_clk`
     edges directly would not depend on the period
     (`runs/first-host-2026-12-23.md`).
-27. Routing takes longer on main: the router ran 889 to 2,757 s on one core
-    against 532 to 715 s for release 1.2, at 78 % of the logic cells, so a
-    full-size seed takes about an hour.
+27. Routing takes longer on main: the router ran 922 to 3,200 s on one core
+    at a7f5ff8 (four seeds side by side, beside simulations) and 889 to 2,757
+    s at earlier commits of main, against 532 to 715 s for release 1.2, at 79 %
+    of the logic cells, so a full-size seed takes about an hour.
 28. The reference model and the top-level runs of queue map writes: the
     25-cycle spacing between queues, more than one pending value and a core
     reset with values pending are checked in the model's unit tests and in
     `reorder_tb`, not at the top level, because the model refuses writes of
     two queues within about 1 us of each other during traffic.
+29. Receive clocks between the monitor's threshold of about 32 MHz and 125
+    MHz are taken as running and sampled as at 1000BASE-T, and clocks between
+    about 31 and 33 MHz can read either way (MAC reference, Limits).
+    `slow_clock` runs 25 MHz only, and no run takes a clock between 25 and
+    125 MHz.
+30. Header bytes beyond the IPv4 total length: the padding cases whose bytes
+    read as a complete L2TPv2 data header with an even protocol were malformed
+    before the mend too, so they cannot fail on the RTL of 97bd448. In
+    `parser_tb` a padding frame whose own checks fail is also counted once as
+    a passed dropped frame.
+31. `tb/top/run_times.txt`, which orders the top-level runs by their time,
+    has no entry for about 14 runs added since release 1.2, so `make sim`
+    starts them as if they were the longest.

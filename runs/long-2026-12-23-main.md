@@ -23,3 +23,13 @@ Not run: a full-length run with fragments crossing ports at minimum size,
 which the reference model cannot space within its cross-port tolerance
 (minimum-size datagrams stay on one port), and any run at 100 % of the links
 with cross-port datagrams.
+
+## 9a43cdd, the RTL of a7f5ff8
+
+`make sim-long` at 9a43cdd (three jobs, beside two place-and-route runs), with
+the SRAM kept deselected in a core reset, the parser's tests of bytes beyond
+the IPv4 total length, the 32-cycle clock-monitor heartbeat and `SRAM_PHASE` 9:
+13 of 13 pass with the same check counts as at 3fd7a50 (from 919 in `lacs` to
+34,124 in `l2tpv3_minimum`), every datagram of `reassembly_lag_hash` and
+`reassembly_min_fragments` joined, and the longest window wait of all runs
+12.744 us. Each run took 117 to 187 s.
