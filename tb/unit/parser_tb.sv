@@ -1773,7 +1773,7 @@ module parser_tb;
   function automatic datagram_t make_datagram(int payload, bit with_length = 1'b0, bit with_sequence = 1'b0,
                                               bit address_control = 1'b1, logic [15:0] protocol = 16'h0021,
                                               int pad = -1, logic [15:0] flags_extra = 16'h0000,
-                                              logic [15:0] destination_port = L2TP_PORT);
+                                              logic [15:0] destination_port = L2TP_PORT, bit compressed = 1'b0);
     datagram_t d = new;
     frame_t body = new;
     frame_t f = new;
@@ -1782,7 +1782,7 @@ module parser_tb;
     int flags = 16'h0002 | (with_length ? 16'h4000 : 0) | (with_sequence ? 16'h0800 : 0) | (pad >= 0 ? 16'h0200 : 0)
               | int'(flags_extra);
     int l2tp_bytes = 6 + (with_length ? 2 : 0) + (with_sequence ? 4 : 0) + (pad >= 0 ? 2 + pad : 0);
-    int ppp_bytes = (address_control ? 2 : 0) + 2 + payload;
+    int ppp_bytes = (address_control ? 2 : 0) + (compressed ? 1 : 2) + payload;
     d.lac = $urandom;
     d.lns = $urandom;
     d.identification = 16'($urandom);
@@ -1805,7 +1805,10 @@ module parser_tb;
       body.put8(8'hFF);
       body.put8(8'h03);
     end
-    body.put16(int'(protocol));
+    if (compressed)
+      body.put8(int'(protocol[7:0]) | 1);
+    else
+      body.put16(int'(protocol));
     d.header_bytes = body.data.size();
     body.put_random(payload);
     d.ip_payload = body.data;
@@ -2381,8 +2384,10 @@ module parser_tb;
   endtask
 
   // IPv4 datagrams that end with their UDP header to the L2TP port, and Ethernet padding that reads as
-  // L2TP flags: none, a data header, a control header, L2TPv3 data over UDP and another version
-  typedef enum int {PAD_ZERO, PAD_DATA, PAD_CONTROL, PAD_VERSION_3, PAD_VERSION_OTHER} padding_t;
+  // L2TP flags: none, a data header, a control header, L2TPv3 data over UDP, another version, and data
+  // headers whose PPP protocol is compressed, without and with address and control
+  typedef enum int {PAD_ZERO, PAD_DATA, PAD_CONTROL, PAD_VERSION_3, PAD_VERSION_OTHER, PAD_COMPRESSED,
+                    PAD_ADDRESS_COMPRESSED} padding_t;
 
   function automatic string padding_name(padding_t kind);
     case (kind)
@@ -2390,6 +2395,8 @@ module parser_tb;
       PAD_DATA:      return "data_header";
       PAD_CONTROL:   return "control_header";
       PAD_VERSION_3: return "l2tpv3_data";
+      PAD_COMPRESSED: return "compressed";
+      PAD_ADDRESS_COMPRESSED: return "address_compressed";
       default:       return "other_version";
     endcase
   endfunction
@@ -2407,6 +2414,10 @@ module parser_tb;
                                 8'($urandom), 8'($urandom), 8'($urandom), 8'($urandom)};
       PAD_VERSION_3: header = '{8'h00, 8'h03, 8'($urandom), 8'($urandom), 8'($urandom), 8'($urandom)};
       PAD_VERSION_OTHER: header = '{8'({1'b0, 7'($urandom)}), 8'({4'($urandom), 4'(version)})};
+      PAD_COMPRESSED: header = '{8'h00, 8'h02, 8'($urandom), 8'($urandom), 8'($urandom), 8'($urandom),
+                                 8'({7'($urandom), 1'b1})};
+      PAD_ADDRESS_COMPRESSED: header = '{8'h00, 8'h02, 8'($urandom), 8'($urandom), 8'($urandom), 8'($urandom),
+                                         8'hFF, 8'h03, 8'({7'($urandom), 1'b1})};
       default: ;
     endcase
     for (int k = start; k < f.data.size(); k++)
@@ -2436,24 +2447,35 @@ module parser_tb;
     endcase
   endfunction
 
-  // a frame that must be a malformed drop without a tag request or a fragment request
-  task automatic send_malformed(frame_t f);
-    int drops;
+  // a frame without a tag request: one count of its drop, or none, and its fragment request, or none
+  task automatic send_untagged(frame_t f);
+    int pfc_drops;
+    int malformed_drops;
     int tags;
     int requests;
+    string expected = "none";
+    if (f.outcome == DROP_PFC)
+      expected = "one PFC drop";
+    if (f.outcome == DROP_MALFORMED)
+      expected = "one malformed drop";
     wait_idle(20000);
-    drops = seen_count[CNT_MALFORMED_DROPS];
+    pfc_drops = seen_count[CNT_PFC_DROPS];
+    malformed_drops = seen_count[CNT_MALFORMED_DROPS];
     tags = tag_requests_seen;
     requests = fragment_requests_seen;
     send(f);
     wait_idle(20000);
     repeat (50) @(posedge core_clk);
-    global_check(seen_count[CNT_MALFORMED_DROPS] == drops + 1,
-                 $sformatf("%s: %0d malformed drops, expected 1", f.name, seen_count[CNT_MALFORMED_DROPS] - drops));
+    pfc_drops = seen_count[CNT_PFC_DROPS] - pfc_drops;
+    malformed_drops = seen_count[CNT_MALFORMED_DROPS] - malformed_drops;
+    global_check(pfc_drops == int'(f.outcome == DROP_PFC) && malformed_drops == int'(f.outcome == DROP_MALFORMED),
+                 $sformatf("%s: %0d PFC drops and %0d malformed drops, expected %s", f.name, pfc_drops,
+                           malformed_drops, expected));
     global_check(tag_requests_seen == tags, $sformatf("%s: %0d tag requests, expected none", f.name,
                                                       tag_requests_seen - tags));
-    global_check(fragment_requests_seen == requests, $sformatf("%s: %0d fragment requests, expected none", f.name,
-                                                               fragment_requests_seen - requests));
+    global_check(fragment_requests_seen - requests == int'(f.request),
+                 $sformatf("%s: %0d fragment requests, expected %0d", f.name, fragment_requests_seen - requests,
+                           f.request));
   endtask
 
   // A UDP header to the L2TP port that ends the IPv4 total length leaves the L2TP flags, and every
@@ -2472,15 +2494,15 @@ module parser_tb;
 
     // 64-byte frames, IHL 5 and total length 28, without and with DF, and then with VLAN tags and options
     for (int kind = PAD_ZERO; kind <= PAD_VERSION_OTHER; kind++) begin
-      send_malformed(udp_header_frame(padding_t'(kind)));
-      send_malformed(udp_header_frame(padding_t'(kind), 0, 5, 0, 16'h4000));
+      send_untagged(udp_header_frame(padding_t'(kind)));
+      send_untagged(udp_header_frame(padding_t'(kind), 0, 5, 0, 16'h4000));
       for (int form = 1; form < 6; form++)
-        send_malformed(udp_header_frame(padding_t'(kind), form % 3, 5 + form / 3));
+        send_untagged(udp_header_frame(padding_t'(kind), form % 3, 5 + form / 3));
     end
 
     // the first flags byte inside the total length and the second beyond it
     for (int kind = PAD_DATA; kind <= PAD_VERSION_OTHER; kind++)
-      send_malformed(udp_header_frame(padding_t'(kind), kind % 3, 5, 1));
+      send_untagged(udp_header_frame(padding_t'(kind), kind % 3, 5, 1));
 
     // first fragments of 28 bytes, each followed by its later fragment
     for (int kind = PAD_ZERO; kind <= PAD_VERSION_OTHER; kind++)
@@ -2496,7 +2518,7 @@ module parser_tb;
         f.name = $sformatf("first_%s_%s", padding_name(padding_t'(kind)), f.name);
         f.request = 1'b0;
         f.outcome = DROP_MALFORMED;
-        send_malformed(f);
+        send_untagged(f);
         send(fragment(d, 8, d.ip_payload.size() - 8, 1'b0, vlans));
         expect_drop(1, 0, 0, 1);
       end
@@ -2536,7 +2558,10 @@ module parser_tb;
   endfunction
 
   function automatic string settings_name(l2tpv3_settings_t s);
-    return $sformatf("%s_c%0d%s_p%h", s.enable ? "on" : "off", s.cookie_bytes, s.sublayer ? "s" : "n", s.prefix);
+    string state = "off";
+    if (s.enable)
+      state = "on";
+    return $sformatf("%s_c%0d%s_p%h", state, s.cookie_bytes, s.sublayer ? "s" : "n", s.prefix);
   endfunction
 
   task automatic apply_settings(l2tpv3_settings_t s);
@@ -3368,6 +3393,149 @@ module parser_tb;
     reassembly_phase = 1'b0;
   endtask
 
+  // the bytes of its datagram after the IP payload of first fragment f, over its padding and then past the
+  // frame end, so that the frame holds at least extra bytes beyond the IPv4 end
+  function automatic void continue_datagram(frame_t f, int extra);
+    int start = f.ip_start + 4 * int'(f.data[f.ip_start][3:0]);
+    for (int k = start + f.fragment_length; k < f.data.size() || k < start + f.fragment_length + extra; k++)
+      if (k < f.data.size())
+        f.data[k] = f.owner.ip_payload[k - start];
+      else
+        f.data.push_back(f.owner.ip_payload[k - start]);
+  endfunction
+
+  // A PPP protocol whose first byte is odd is a PFC drop when that byte is inside the IPv4 total length,
+  // its last byte included, and a malformed drop when it lies beyond, with the L2TP header inside or in
+  // the padding. A first fragment of either kind sends no request. An L2TPv3 first fragment that ends
+  // inside its PPP header is shorter than its header with four PPP bytes, and that test comes first, so
+  // it sends its request and is stored whole, or discarded when its payload is not a multiple of 8 bytes.
+  task automatic compressed_protocol_cases();
+    int cookies [5] = '{4, 8, 0, 4, 8};
+    bit sublayers [5] = '{1'b0, 1'b0, 1'b1, 1'b1, 1'b1};
+    string places [2] = '{"last", "beyond"};
+    l2tpv3_settings_t saved = settings;
+    l2tpv3_settings_t s;
+    datagram_t d;
+    frame_t f;
+    int tail;
+    int length;
+    int pad;
+
+    wait_idle(200000);
+    reassembly_phase = 1'b1;
+    unit_connected = 1'b1;
+    stream = {};
+
+    // the l2tpv2 data header in the padding of total length 28, and of 29 with the first flags byte inside
+    for (int kind = PAD_COMPRESSED; kind <= PAD_ADDRESS_COMPRESSED; kind++) begin
+      send_untagged(udp_header_frame(padding_t'(kind)));
+      send_untagged(udp_header_frame(padding_t'(kind), 0, 5, 0, 16'h4000));
+      for (int form = 1; form < 5; form++)
+        send_untagged(udp_header_frame(padding_t'(kind), form % 3, 5 + form / 3));
+      send_untagged(udp_header_frame(padding_t'(kind), kind % 3, 5, 1));
+    end
+
+    // the l2tpv2 header inside, the odd byte the last of the total length or the first beyond it, followed
+    // by zero padding or by random bytes
+    for (int beyond = 0; beyond < 2; beyond++)
+      for (int address_control = 0; address_control < 2; address_control++)
+        for (int form = 0; form < 4; form++) begin
+          tail = form % 2 == 1 ? pick(1, 40) : 0;
+          f = l2tp(form % 3, 1'(form % 2), 1'(form >= 2), 1'(form == 3), pick(0, 9), 1'(address_control),
+                   16'($urandom), tail, 5 + form / 2, 1'b1, -tail - beyond);
+          if (beyond == 1)
+            f.outcome = DROP_MALFORMED;
+          f.name = $sformatf("compressed_%s_%s", places[beyond], f.name);
+          send_untagged(f);
+        end
+
+    // first fragments of the same two kinds, each followed by its later fragment
+    for (int kind = PAD_COMPRESSED; kind <= PAD_ADDRESS_COMPRESSED; kind++)
+      for (int vlans = 0; vlans < 3; vlans += 2) begin
+        d = make_datagram(pick(40, 300), 1'b0, 1'b0, 1'(kind == PAD_ADDRESS_COMPRESSED), 16'($urandom), -1,
+                          16'h0000, L2TP_PORT, 1'b1);
+        f = fragment(d, 0, 8, 1'b1, vlans);
+        continue_datagram(f, d.header_bytes - 7);
+        f.name = $sformatf("first_%s_%s", padding_name(padding_t'(kind)), f.name);
+        f.request = 1'b0;
+        f.outcome = DROP_MALFORMED;
+        send_untagged(f);
+        send(fragment(d, 8, d.ip_payload.size() - 8, 1'b0, vlans));
+        expect_drop(1, 0, 0, 1);
+      end
+
+    // The offset pad makes the payload of each first fragment a multiple of 8 bytes, so that its later
+    // fragment would complete the datagram had the first one been stored.
+    for (int beyond = 0; beyond < 2; beyond++)
+      for (int address_control = 0; address_control < 2; address_control++)
+        for (int form = 0; form < 2 + beyond; form++) begin
+          pad = form == 2 ? -1 : (8 - (17 + 6 * form + 2 * address_control - beyond) % 8) % 8;
+          d = make_datagram(pick(40, 300), 1'(form == 1 || form == 2 && address_control == 0), 1'(form == 1),
+                            1'(address_control), 16'($urandom), pad, 16'h0000, L2TP_PORT, 1'b1);
+          length = d.header_bytes - beyond;
+          f = fragment(d, 0, length, 1'b1, form, 5 + beyond);
+          continue_datagram(f, beyond + 1);
+          f.name = $sformatf("first_compressed_%s_%s", places[beyond], f.name);
+          f.request = 1'b0;
+          f.outcome = beyond == 1 ? DROP_MALFORMED : DROP_PFC;
+          send_untagged(f);
+          send(fragment(d, length, d.ip_payload.size() - length, 1'b0, form));
+          expect_drop(1, 0, 0, 1);
+        end
+    wait_timeouts();
+
+    // l2tpv3 over ip in the forms whose header has 8 bytes or more, so that the IPv4 payload is never below 8
+    for (int form = 0; form < 5; form++) begin
+      s = make_settings(1'b1, cookies[form], sublayers[form], 16'($urandom));
+      wait_idle(200000);
+      apply_settings(s);
+      for (int beyond = 0; beyond < 2; beyond++)
+        for (int address_control = 0; address_control < 2; address_control++) begin
+          tail = pick(0, 1) == 1 ? pick(1, 40) : 0;
+          f = l2tpv3(s, pick(0, 2), SESSION_INSIDE, 1'(address_control), 16'($urandom), tail, pick(5, 6), 1'b1,
+                     -tail - beyond);
+          if (beyond == 1)
+            f.outcome = DROP_MALFORMED;
+          f.name = $sformatf("compressed_%s_%s_%s", places[beyond], settings_name(s), f.name);
+          send_untagged(f);
+        end
+
+      // the header partly in the padding, the session ID and the next four bytes inside
+      if (header_bytes(s) > 8) begin
+        f = l2tpv3(s, form % 3, SESSION_INSIDE, 1'(form % 2), 16'($urandom), 0, 5, 1'b1,
+                   8 - header_bytes(s) - (form % 2 == 1 ? 3 : 1));
+        f.outcome = DROP_MALFORMED;
+        f.name = $sformatf("compressed_header_beyond_%s_%s", settings_name(s), f.name);
+        send_untagged(f);
+      end
+
+      // first fragments that end with the odd byte or right before it
+      for (int beyond = 0; beyond < 2; beyond++)
+        for (int address_control = 0; address_control < 2; address_control++) begin
+          d = make_l2tpv3_datagram(s, pick(40, 300), 1'(address_control), 16'($urandom), SESSION_INSIDE, 1'b1);
+          length = d.header_bytes - beyond;
+          f = fragment(d, 0, length, 1'b1, pick(0, 2));
+          continue_datagram(f, beyond + 1);
+          f.name = $sformatf("first_compressed_%s_%s_%s", places[beyond], settings_name(s), f.name);
+          if (length % 8 == 0) begin
+            expect_drop(1, 0, 0, 1);
+          end else begin
+            f.fragment_action = FRAGMENT_DISCARD;
+            expect_drop(0, 1, 0, 1);
+          end
+          send_untagged(f);
+        end
+    end
+    wait_timeouts();
+    apply_settings(saved);
+
+    settle_drops(stream);
+    check_reassembly_events();
+    $display("compressed protocols: %0d frames with the odd byte at the IPv4 end or beyond it", stream.size());
+    unit_connected = 1'b0;
+    reassembly_phase = 1'b0;
+  endtask
+
   // minimum-size l2tpv3 frames with an 8-byte cookie and the sublayer, at line rate and back to back
   task automatic l2tpv3_line_rate(int count);
     realtime started;
@@ -3530,7 +3698,8 @@ module parser_tb;
 
     // +reassembly_only runs the fragment cases alone, +l2tpv3_only the l2tpv3 cases alone,
     // +settings_only the settings written around frame starts alone, +padding_only the UDP headers
-    // that end their IPv4 datagram alone, and +no_fragments leaves out the reassembly cases of both
+    // that end their IPv4 datagram and the compressed protocols at the IPv4 end alone, and
+    // +no_fragments leaves out the reassembly cases of both
     if (!$test$plusargs("reassembly_only") && !$test$plusargs("l2tpv3_only") && !$test$plusargs("settings_only")
         && !padding_only) begin
     build_directed();
@@ -3601,8 +3770,10 @@ module parser_tb;
     if (!$test$plusargs("l2tpv3_only") && !$test$plusargs("settings_only") && !$test$plusargs("no_fragments")
         && !padding_only)
       reassembly_cases();
-    if (!$test$plusargs("l2tpv3_only") && !$test$plusargs("settings_only") && !$test$plusargs("no_fragments"))
+    if (!$test$plusargs("l2tpv3_only") && !$test$plusargs("settings_only") && !$test$plusargs("no_fragments")) begin
       padding_cases();
+      compressed_protocol_cases();
+    end
 
     // l2tpv3 over ip, then back to the reset settings
     if (!$test$plusargs("reassembly_only") && !$test$plusargs("settings_only") && !padding_only)
