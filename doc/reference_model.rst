@@ -208,7 +208,7 @@ marked as avoided.
    * - PPPoE length below 2
      - Malformed. The PFC check on the first protocol byte comes first. Avoided, except a length of 1 in a unit test.
    * - L2TP header beyond the IPv4 total length
-     - A PPP protocol field that ends beyond the total length is malformed. An offset pad that runs past the delivered frame is malformed because the header is incomplete.
+     - A frame whose L2TP flags end beyond the total length is malformed when the parse ends at the flags (T set, or a version other than 2). After a data header, every PPP header byte that the parse tests beyond the total length makes the frame malformed, the odd byte of a compressed protocol included, and so does a protocol field that ends beyond it. A compressed protocol whose odd byte is the last byte of the IPv4 payload is a PFC drop. An offset pad that runs past the delivered frame is malformed because the header is incomplete.
    * - T bit and version
      - The T bit is checked before the version, so an L2TP control message of any version is class 3.
    * - End of an L2TPv3 header
