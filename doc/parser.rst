@@ -595,7 +595,10 @@ segment ends, with the datagram. A cell or write of a fragment before its
 Store answer fails. The cases and checks are listed with their results in the
 Top-Level Testbench document, section Unit Testbenches (Parser fragments).
 ``+reassembly_only`` runs the fragment cases alone, ``+no_fragments`` leaves
-them out, and ``+first_failure`` ends a run at its first failed check.
+them out, and ``+first_failure`` ends a run at its first failed check. The
+cases of L2TP flags and compressed PPP protocols at or beyond the IPv4 total
+length follow on the same connection. ``+padding_only`` runs them alone, and
+``+no_fragments`` leaves them out with the fragment cases.
 
 The L2TPv3 cases follow, and ``+l2tpv3_only`` runs them alone. The testbench
 drives ``l2tpv3_enable``, ``l2tpv3_cookie_length``, ``l2tpv3_sublayer`` and

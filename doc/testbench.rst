@@ -2055,8 +2055,10 @@ unit's answers with it.
      - No request for the drop, the later fragments open an entry that times out; class 5 without a request; the datagram times out
    * - A full-size L2TPv3 datagram, and one byte more
      - 26 chain cells; limit drop at the last fragment, 24 cells freed
-   * - 64-byte frames whose IPv4 total length of 28 ends with the UDP header to ``L2TP_PORT``, with DF, with 1 or 2 VLAN tags and with IP options, the padding read as flags of zero, an L2TPv2 data header, a control header (T set), L2TPv3 data over UDP and another version, also with the first flags byte inside the total length; first fragments of 28 bytes with each padding, 0 and 2 VLAN tags, each followed by its later fragment (``+padding_only`` runs these alone)
+   * - 64-byte frames whose IPv4 total length of 28 ends with the UDP header to ``L2TP_PORT``, with DF, with 1 or 2 VLAN tags and with IP options, the padding read as flags of zero, an L2TPv2 data header, a control header (T set), L2TPv3 data over UDP and another version, also with the first flags byte inside the total length; first fragments of 28 bytes with each padding, 0 and 2 VLAN tags, each followed by its later fragment (``+padding_only`` runs these and the cases of the next row alone)
      - Malformed drop, checked at each frame as one ``MALFORMED_DROPS``, no tag request and no fragment request; each later fragment opens an entry that times out
+   * - Compressed PPP protocols at the IPv4 end. An L2TPv2 data header with an odd protocol byte, with and without 0xFF 0x03, in the padding of total length 28 (29 with the first flags byte inside), with DF, VLAN tags and IP options. L2TPv2 headers of every length, sequence and offset form and L2TPv3 headers of the five cookie and sublayer forms of 8 bytes or more, with the odd byte the last byte of the total length or the first beyond it, followed by zero padding or random bytes. An L2TPv3 header that ends beyond an IP payload of 8 bytes. First fragments of the L2TPv2 kinds, each followed by its later fragment, and L2TPv3 first fragments that end with the odd byte or right before it
+     - One ``PFC_DROPS`` for an odd byte inside the total length and one ``MALFORMED_DROPS`` for one beyond it, checked at each frame with no count in the other counter, no tag request and no fragment request. Each later fragment opens an entry that times out. The L2TPv3 first fragments are shorter than their header with four PPP bytes, so each sends its request as not session data and counts no drop. It is stored whole and times out, or is Discard, an overlap drop, when its payload is not a multiple of 8 bytes
 
 ``make -f tb/unit/unit.mk parser`` at the commit that adds this page (parser of
 integrate-1.3, tree of 25d7dd9) builds in 2 minutes and runs in 1.4 minutes,
