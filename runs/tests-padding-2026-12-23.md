@@ -89,3 +89,71 @@ of `parser_tb` use no L2TPv3 port, and no case places a first fragment with a
 compressed protocol in its padding at the top level. `tb/top/run_times.txt`
 gains `padding_flags` only, and still has no line for the 13 runs added in
 release 1.3, which therefore start first.
+
+## Compressed protocols at and beyond the IPv4 end
+
+The specification now makes every decision of an IPv4 frame that is taken from
+a byte beyond the IPv4 total length a malformed drop. A PPP protocol whose odd
+first byte lies beyond the total length is therefore malformed, and only an
+odd byte inside it, the last byte of the IPv4 payload included, is a PFC drop.
+The parser of bbb2e02 counted every odd protocol byte as a PFC drop wherever it
+lay, and 09f0015 makes the one beyond the end malformed. The case named above,
+flags 0x0002 and a protocol byte 0x21 in the padding at total length 28, is
+now a malformed drop.
+
+The new cases of `parser_tb` (bef9ec0, `compressed_protocol_cases`, in the
+default run and in `+padding_only`) place the odd byte in the padding of total
+length 28 and 29, at the last byte of the total length and one byte beyond it,
+for L2TPv2 over UDP and for L2TPv3 over IP in the five cookie and sublayer
+forms of 8 bytes or more, with and without 0xFF 0x03, and as first fragments.
+Each frame is checked for one count in the right counter, none in the other, no
+tag request and no fragment request. An L2TPv3 first fragment that ends at
+these places is shorter than its header with four PPP bytes, and the
+specification makes that length test before the PPP tests. These fragments
+therefore send their request and count no drop, so they are checked for that.
+
+| Check | RTL of bbb2e02 | RTL of 9a43cdd |
+|---|---|---|
+| `make -f tb/unit/unit.mk parser` (seed 1) | 12,974 passed, 48 failed | 13,022 passed, 0 failed |
+| `parser_tb +padding_only` | 552 passed, 48 failed | 600 passed, 0 failed |
+| `parser_tb`, seeds 2, 3 and 4 | not run | 13,023 passed, 0 failed, each |
+
+The old RTL's runs used the testbench of bef9ec0 on a throwaway worktree of
+bbb2e02, which was removed afterwards. The 48 failures are 45 frames, every
+one whose odd byte lies beyond the IPv4 end (14 with the L2TP header in the
+padding, 8 L2TPv2 and 13 L2TPv3 with the header inside, and 10 first
+fragments), the counts of events 10 and 11 at the end and the check of failed
+checks. Every frame with the odd byte inside passes on both parsers, as do the
+L2TPv3 first fragments and every check that existed before. The closing lines
+on bbb2e02:
+
+```
+6804150000 ERROR -: udp_header#6562_compressed_total_28: 1 PFC drops and 0 malformed drops, expected one malformed drop
+6864521000 ERROR -: first_compressed_beyond_fragment#6617_0+16: 1 PFC drops and 0 malformed drops, expected one malformed drop
+7001088000 ERROR -: compressed_header_beyond_on_c8n_p0080_l2tpv3#6650: 1 PFC drops and 0 malformed drops, expected one malformed drop
+11791449000 ERROR -: event 10 counted 324 times, expected 285
+12974 passed, 48 failed
+```
+
+and on the RTL of this branch:
+
+```
+compressed protocols: 101 frames with the odd byte at the IPv4 end or beyond it
+13022 passed, 0 failed
+```
+
+The checks of an odd byte inside the total length were seen to fail on a copy
+of the parser of 9a43cdd whose beyond test takes the last byte of the total
+length as beyond (`+padding_only`: 575 passed, 25 failed, all 22 such frames
+malformed instead of PFC drops). A copy of the testbench that expects the
+L2TPv3 first fragments to be PFC and malformed drops without a request fails
+each of them on the parser of 9a43cdd (`1 fragment requests, expected 0` and
+`0 PFC drops and 0 malformed drops`).
+
+`python3 -m pytest -q tests/unit` at f77fcfe: 621 passed.
+
+Not run: `make sim`, the planted faults of `parser_tb` (`parser_faults`) and a
+top-level case with a compressed protocol at or beyond the IPv4 end. The run
+`padding_flags` still has no such frame. The run figures of `parser_tb` given
+in the testbench and parser documents are those of release 1.3 and were not
+brought up to these runs.
