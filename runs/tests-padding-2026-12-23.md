@@ -124,16 +124,20 @@ one whose odd byte lies beyond the IPv4 end (14 with the L2TP header in the
 padding, 8 L2TPv2 and 13 L2TPv3 with the header inside, and 10 first
 fragments), the counts of events 10 and 11 at the end and the check of failed
 checks. Every frame with the odd byte inside passes on both parsers, as do the
-L2TPv3 first fragments and every check that existed before. The closing lines
-on bbb2e02:
+L2TPv3 first fragments and every check that existed before. Lines of the run
+on bbb2e02, the last of them its closing line:
 
 ```
 6804150000 ERROR -: udp_header#6562_compressed_total_28: 1 PFC drops and 0 malformed drops, expected one malformed drop
 6864521000 ERROR -: first_compressed_beyond_fragment#6617_0+16: 1 PFC drops and 0 malformed drops, expected one malformed drop
 7001088000 ERROR -: compressed_header_beyond_on_c8n_p0080_l2tpv3#6650: 1 PFC drops and 0 malformed drops, expected one malformed drop
-11791449000 ERROR -: event 10 counted 324 times, expected 285
+7021612000 ERROR -: compressed_beyond_on_c4s_pa97c_l2tpv3#6673: 1 PFC drops and 0 malformed drops, expected one malformed drop
 12974 passed, 48 failed
 ```
+
+The display stops at 40 errors. A copy with the limit raised listed the other
+five frames and `event 10 counted 330 times, expected 285` and
+`event 11 counted 624 times, expected 669`.
 
 and on the RTL of this branch:
 
