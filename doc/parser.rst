@@ -635,11 +635,8 @@ connection to the unit. Last, 1,000 minimum-size L2TPv3 frames with an 8-byte
 cookie, the sublayer and 0xFF 0x03 run at line rate, and 400 back to back, with
 the backlog and rate checks of the other minimum-size frames.
 
-On the release 1.3 parser (integrate-1.3, tree of 25d7dd9) seed 1 passes
-12,434 checks and fails 4, and seeds 2 to 4 fail the same 4. All four come from
-one fault of the reassembly unit, which answers Discard to a request served
-just after its timer job has dropped an open entry without a pending segment.
-The failure, the planted faults of the fragment checks and what they did not
+On the parser of a7f5ff8 seed 1 passes 13,022 checks and seeds 2 to 4 pass
+13,023, none failing. The planted faults of the fragment checks and what they did not
 reach are given in the Top-Level Testbench document, section Unit Testbenches
 (Parser fragments). The paragraphs that follow describe runs on the release 1.2 parser.
 

@@ -2080,17 +2080,18 @@ opens a new entry. The two other failures follow from it: the phase counts one
 62 and 47), because the new entry is never opened, and the final check counts
 the three.
 
-With the frames whose L2TP flags lie in the Ethernet padding (testbench of
-c4ceacc), seed 1 passes 12,653 checks and fails none on the parser of bbb2e02,
-and ``+padding_only`` passes 231. On the parser of 97bd448, which compared the
-header end with the IPv4 end only once the PPP header had parsed, the same
-testbench fails 130 checks, all of them in these cases, with the first
-difference
+With the padding and compressed-protocol cases, seed 1 passes 13,022 checks
+and seeds 2 to 4 pass 13,023 each, none failing, on the parser of a7f5ff8. The
+padding cases fail 130 checks on the parser of 97bd448, which compared the
+header end with the IPv4 end only once the PPP header had parsed, with the
+first difference
 
 .. code-block:: none
 
    ERROR unexpected: unexpected tag request class 5 index 0000
 
+and the compressed-protocol cases fail 48 checks on the parser of bbb2e02,
+which counted an odd protocol byte beyond the IPv4 end as a PFC drop
 (``runs/tests-padding-2026-12-23.md``).
 
 .. list-table:: Planted faults of ``parser_tb`` (``make -f tb/unit/unit.mk parser_faults``)

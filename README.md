@@ -82,7 +82,7 @@ at which commit; the known issues are those of main.
 | Model before RTL | `models/reassembly.m`, two access ports: four configurations pass (up to 3,600,611 states, 83 s) and 17 counterexample runs each find their failure (`runs/model-reassembly-1.3-2026-12-23.md`, model at f0f892e) |
 | Top-level runs | `make sim` 75 of 75 at 3fd7a50, every byte compared with the reference model, all 2,048 cells free and every port's frame count balanced at the end of every run, counter coverage passed: the 62 runs of release 1.2 (the cases with outer fragments regenerated for the new rules, each change named in its commit) and 13 new ones, `reassembly_cross_ports`, `reassembly_last_first`, `reassembly_lacs_ports`, `reassembly_l2tpv3_ports` (1,600-byte frames, cookie and sublayer), `reassembly_lag_burst` (X2), `reassembly_shared_exhausted`, `reassembly_exceptions_last_first` (X1), `reassembly_drops`, `reassembly_refusal`, `reassembly_stop_ports`, `reassembly_receive_reset_ports`, `reassembly_resets` and `remap_fast`; `make sim-icarus` without unknown control outputs |
 | Full-length runs | `make sim-long` 13 of 13 at 9a43cdd (RTL of a7f5ff8) with the figures of 3fd7a50, and at 3fd7a50 in 539 s with seven jobs (`runs/long-2026-12-23-main.md`): `reassembly_lag_hash` (1,400 datagrams at 88 % of the four links, 1,048 across ports, every one joined, longest wait 0.256 us), `reassembly_min_fragments` (64-byte fragments at 1.4846 Mpps on each port, 99.77 % of the wire, 6,200 datagrams joined, no receive overflow), `lacs` and `l2tpv3_fragments` as before, longest window wait of all 13 runs 12.744 us as in release 1.2 |
-| Unit testbenches | `reassembly_tb` 28 of 28 (written from the specification; its nine planted faults each caught against the unit of 62c5757), `reassembly_unit_smoke`, `reassembly_early_handoff` (the bench catches a hand-off before the last link), framer cases 286 checks and `framer_chain` 419, `reorder_tb` 36 of 36 on seeds 1 to 5 with the cases of X3 and of known issue 23, `reorder_map_writes_tb` 6 of 6, `parser_tb` 12,439 checks with the real reassembly unit on its port (fragment cases rewritten for the new rules, each changed expectation named in its commit, 13 planted faults each caught by `make -f tb/unit/unit.mk parser_faults` on the bench's own tree before it was merged) and its settings case (L2TP port and session prefix written in every cycle around 800 frame starts; a parser copying one cycle early fails 599 checks); all in the test command at 3fd7a50 except the reorder seeds 2 to 5 and the parser faults, run by hand |
+| Unit testbenches | `reassembly_tb` 28 of 28 (written from the specification; its nine planted faults each caught against the unit of 62c5757), `reassembly_unit_smoke`, `reassembly_early_handoff` (the bench catches a hand-off before the last link), framer cases 286 checks and `framer_chain` 419, `reorder_tb` 36 of 36 on seeds 1 to 5 with the cases of X3 and of known issue 23, `reorder_map_writes_tb` 6 of 6, `parser_tb` 13,022 checks at a7f5ff8 (12,439 at 3fd7a50) with the real reassembly unit on its port (fragment cases rewritten for the new rules, each changed expectation named in its commit, 13 planted faults each caught by `make -f tb/unit/unit.mk parser_faults` on the bench's own tree before it was merged) and its settings case (L2TP port and session prefix written in every cycle around 800 frame starts; a parser copying one cycle early fails 599 checks); all in the test command at 3fd7a50 except the reorder seeds 2 to 5 and the parser faults, run by hand; the parser faults were not run again at a7f5ff8 |
 | Out of context at 120 MHz, seeds 1 to 4 | reassembly unit at 3b0e039: 135.83, 135.34, 143.55, 142.33 MHz (`runs/ooc-reassembly-2026-12-23.md`); reorder unit and framer at 2629dac: 123.98, 124.36, 128.60, 124.35; 162.68, 155.13, 147.47, 151.54 MHz (`runs/ooc-2026-12-23-release-1.3-main.md`); parser at a7f5ff8: 143.68, 137.67, 140.13, 145.45 MHz (`runs/pnr-2026-12-23-a7f5ff8.md`) |
 | Queue map writes spaced by the card (review X3) | pending values replace the 16-entry map write FIFO: the newest write of a queue replaces an older pending value and keeps its due time, applied in due order at least 25 cycles apart and 900 cycles after the queue's last application; `QUEUE_MAP_PENDING` (0x0008) counts the pending queues; longest write to application 1,829 cycles at the register bus rate, 7,303 with all 256 queues pending; the wait bound has no term from the host; top-level `remap_fast` writes one queue every 2 us during its traffic |
 | SRAM deselected through a core reset | the clear's load of the write engine is gated by the lookup unit's synchronized reset, so a board reset or a PLL A lock loss during the power-up clear issues no SRAM command once the writes already issued have completed, and the clear restarts at context 0; top-level `clear_resets` allows seven `sram_clk` edges after the reset and fails on the RTL of 97bd448 (4,013 writes in one reset) (`runs/tests-reset-clock-2026-12-23.md`) |
