@@ -80,7 +80,7 @@ at which commit; the known issues are those of main.
 |---|---|
 | Reassembly across access ports and in any order (review X1, X2, X4) | one `reassembly_unit` of 32 entries (four of each access port, 16 shared) replaces the four per-port tables: any order, any port, up to eight segments aligned to 8 bytes of the IP payload, linked at completion and handed to the parser of the completing fragment; a first fragment that is not session data is stored whole behind a pad and its datagram reaches the exception queue whole (class 6); the framer skips the start offset, rotates by one byte and follows segment ends; end report, window entry and descriptor carry the start offset and the chain's cell count (12 more EBR); `REASSEMBLY_CELL_LIMIT` 0 to 128, reset 128, `PORT_SHARE` reset 294 (budget 4 x 294 + 360 + 4 x 128 = 2,048); counter 118 is `REASSEMBLY_OVERLAP_DROPS` |
 | Model before RTL | `models/reassembly.m`, two access ports: four configurations pass (up to 3,600,611 states, 83 s) and 17 counterexample runs each find their failure (`runs/model-reassembly-1.3-2026-12-23.md`, model at f0f892e) |
-| Top-level runs | `make sim` 75 of 75 at 3fd7a50, every byte compared with the reference model, all 2,048 cells free and every port's frame count balanced at the end of every run, counter coverage passed: the 62 runs of release 1.2 (the cases with outer fragments regenerated for the new rules, each change named in its commit) and 13 new ones, `reassembly_cross_ports`, `reassembly_last_first`, `reassembly_lacs_ports`, `reassembly_l2tpv3_ports` (1,600-byte frames, cookie and sublayer), `reassembly_lag_burst` (X2), `reassembly_shared_exhausted`, `reassembly_exceptions_last_first` (X1), `reassembly_drops`, `reassembly_refusal`, `reassembly_stop_ports`, `reassembly_receive_reset_ports`, `reassembly_resets` and `remap_fast`; `make sim-icarus` without unknown control outputs |
+| Top-level runs | `make sim` 78 of 78 at a4a8dcd (75 of 75 at 3fd7a50), every byte compared with the reference model, all 2,048 cells free and every port's frame count balanced at the end of every run, counter coverage passed: the 62 runs of release 1.2 (the cases with outer fragments regenerated for the new rules, each change named in its commit) and 13 new ones, `reassembly_cross_ports`, `reassembly_last_first`, `reassembly_lacs_ports`, `reassembly_l2tpv3_ports` (1,600-byte frames, cookie and sublayer), `reassembly_lag_burst` (X2), `reassembly_shared_exhausted`, `reassembly_exceptions_last_first` (X1), `reassembly_drops`, `reassembly_refusal`, `reassembly_stop_ports`, `reassembly_receive_reset_ports`, `reassembly_resets` and `remap_fast`, and since 3fd7a50 `clear_resets`, `padding_flags` and `slow_clock`; `make sim-icarus` without unknown control outputs |
 | Full-length runs | `make sim-long` 13 of 13 at 9a43cdd (RTL of a7f5ff8) with the figures of 3fd7a50, and at 3fd7a50 in 539 s with seven jobs (`runs/long-2026-12-23-main.md`): `reassembly_lag_hash` (1,400 datagrams at 88 % of the four links, 1,048 across ports, every one joined, longest wait 0.256 us), `reassembly_min_fragments` (64-byte fragments at 1.4846 Mpps on each port, 99.77 % of the wire, 6,200 datagrams joined, no receive overflow), `lacs` and `l2tpv3_fragments` as before, longest window wait of all 13 runs 12.744 us as in release 1.2 |
 | Unit testbenches | `reassembly_tb` 28 of 28 (written from the specification; its nine planted faults each caught against the unit of 62c5757), `reassembly_unit_smoke`, `reassembly_early_handoff` (the bench catches a hand-off before the last link), framer cases 286 checks and `framer_chain` 419, `reorder_tb` 36 of 36 on seeds 1 to 5 with the cases of X3 and of known issue 23, `reorder_map_writes_tb` 6 of 6, `parser_tb` 13,022 checks at a7f5ff8 (12,439 at 3fd7a50) with the real reassembly unit on its port (fragment cases rewritten for the new rules, each changed expectation named in its commit, 13 planted faults each caught by `make -f tb/unit/unit.mk parser_faults` on the bench's own tree before it was merged) and its settings case (L2TP port and session prefix written in every cycle around 800 frame starts; a parser copying one cycle early fails 599 checks); all in the test command at 3fd7a50 except the reorder seeds 2 to 5 and the parser faults, run by hand; the parser faults were not run again at a7f5ff8 |
 | Out of context at 120 MHz, seeds 1 to 4 | reassembly unit at 3b0e039: 135.83, 135.34, 143.55, 142.33 MHz (`runs/ooc-reassembly-2026-12-23.md`); reorder unit and framer at 2629dac: 123.98, 124.36, 128.60, 124.35; 162.68, 155.13, 147.47, 151.54 MHz (`runs/ooc-2026-12-23-release-1.3-main.md`); parser at a7f5ff8: 143.68, 137.67, 140.13, 145.45 MHz (`runs/pnr-2026-12-23-a7f5ff8.md`) |
@@ -92,7 +92,7 @@ at which commit; the known issues are those of main.
 | Parser fragment request timing | the request's tag fields load as parsed whatever the session flag, because the store side takes them only from a session hand-off; the parser alone at 120 MHz reaches 143.68, 137.67, 140.13 and 145.45 MHz on seeds 1 to 4 at a7f5ff8 (`runs/pnr-2026-12-23-a7f5ff8.md`) |
 | Full-size place and route | a7f5ff8 (the RTL of main): every clock, hold and the 37 crossings met, 40 of 40 receive delays read back at 39 taps and the bitstream packed on all four seeds, `core_clk` 94.00, 103.07, 98.15 and 102.05 MHz and `tx_clk` 149.52, 176.34, 169.92 and 154.73 MHz against 90 and 125 on seeds 1 to 4, worst hold slack 0.327 ns; 65,691 of 83,640 logic cells, 150 EBR, 173 I/O; router 922 to 3,200 s with the four seeds side by side; seed 2 of bbb2e02 had missed at 86.84 MHz on the parser's fragment request reset, removed by a7f5ff8 (`runs/pnr-2026-12-23-a7f5ff8.md`, placement `runs/pnr-a7f5ff8-seed1.png`); earlier netlists of main in `runs/pnr-2026-12-23-main.md` |
 | Reset sweeps | `make -f tb/top.mk sim-sweep` at 9a43cdd: board reset 81 of 81 with one lookup met in every cycle 0 to 16, PLL A lock loss 81 of 81 with every cycle 0 to 16 met by 20 lookups |
-| Test command | `.ci/run` from a clean clone of 3fd7a50 with an empty HOME: 10 of 10 checks pass and 4 of 4 planted faults are caught in 492 s, beside one place-and-route run |
+| Test command | `.ci/run` from a clean clone of a4a8dcd with an empty HOME: 10 of 10 checks pass and 4 of 4 planted faults are caught in 541 s on an otherwise idle machine (492 s at 3fd7a50, beside one place-and-route run) |
 
 ### Release notes, 1.2 against 1.1 (64254fe)
 
