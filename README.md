@@ -91,6 +91,7 @@ at which commit; the known issues are those of main.
 | SRAM command setup | `sram_clk` leaves its ODDRX1F 0.28 ns ahead of the OREG command outputs (Trellis speed 8) and its 12 mA drive up to 0.1 ns earlier again (assumption A25), so `SRAM_PHASE` is 9 (2.50 ns, 81°), the only lag accepted besides 10: margins 0.22 ns for command setup at the part, 7.99 hold, 0.49 and 3.92 ns for read setup and hold at the FPGA (interface timing budgets, SRAM); `lookup_tb` 14,076 checks and every top-level run at that phase, with the SRAM model of `lookup_tb` taking the clock's lead |
 | Parser fragment request timing | the request's tag fields load as parsed whatever the session flag, because the store side takes them only from a session hand-off; the parser alone at 120 MHz reaches 143.68, 137.67, 140.13 and 145.45 MHz on seeds 1 to 4 at a7f5ff8 (`runs/pnr-2026-12-23-a7f5ff8.md`) |
 | Full-size place and route | a7f5ff8 (the RTL of main): every clock, hold and the 37 crossings met, 40 of 40 receive delays read back at 39 taps and the bitstream packed on all four seeds, `core_clk` 94.00, 103.07, 98.15 and 102.05 MHz and `tx_clk` 149.52, 176.34, 169.92 and 154.73 MHz against 90 and 125 on seeds 1 to 4, worst hold slack 0.327 ns; 65,691 of 83,640 logic cells, 150 EBR, 173 I/O; router 922 to 3,200 s with the four seeds side by side; seed 2 of bbb2e02 had missed at 86.84 MHz on the parser's fragment request reset, removed by a7f5ff8 (`runs/pnr-2026-12-23-a7f5ff8.md`, placement `runs/pnr-a7f5ff8-seed1.png`); earlier netlists of main in `runs/pnr-2026-12-23-main.md` |
+| Netlist smoke test | `make sim-netlist` at a4a8dcd, `SRAM_PHASE` 9 in the netlist: 454 checks pass; `make sim-netlist-fault` not run again |
 | Reset sweeps | `make -f tb/top.mk sim-sweep` at 9a43cdd: board reset 81 of 81 with one lookup met in every cycle 0 to 16, PLL A lock loss 81 of 81 with every cycle 0 to 16 met by 20 lookups |
 | Test command | `.ci/run` from a clean clone of a4a8dcd with an empty HOME: 10 of 10 checks pass and 4 of 4 planted faults are caught in 541 s beside the netlist smoke run (492 s at 3fd7a50, beside one place-and-route run) |
 
