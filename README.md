@@ -92,6 +92,7 @@ at which commit; the known issues are those of main.
 | Parser fragment request timing | the request's tag fields load as parsed whatever the session flag, because the store side takes them only from a session hand-off; the parser alone at 120 MHz reaches 143.68, 137.67, 140.13 and 145.45 MHz on seeds 1 to 4 at a7f5ff8 (`runs/pnr-2026-12-23-a7f5ff8.md`) |
 | Full-size place and route | a7f5ff8 (the RTL of main): every clock, hold and the 37 crossings met, 40 of 40 receive delays read back at 39 taps and the bitstream packed on all four seeds, `core_clk` 94.00, 103.07, 98.15 and 102.05 MHz and `tx_clk` 149.52, 176.34, 169.92 and 154.73 MHz against 90 and 125 on seeds 1 to 4, worst hold slack 0.327 ns; 65,691 of 83,640 logic cells, 150 EBR, 173 I/O; router 922 to 3,200 s with the four seeds side by side; seed 2 of bbb2e02 had missed at 86.84 MHz on the parser's fragment request reset, removed by a7f5ff8 (`runs/pnr-2026-12-23-a7f5ff8.md`, placement `runs/pnr-a7f5ff8-seed1.png`); earlier netlists of main in `runs/pnr-2026-12-23-main.md` |
 | Netlist smoke test | `make sim-netlist` at a4a8dcd, `SRAM_PHASE` 9 in the netlist: 454 checks pass; `make sim-netlist-fault` not run again |
+| Reset faults | `make reset-faults` at a4a8dcd and at 97bd448 alike: 34 of 35 runs as expected, 64 checks bound; `transmit_ready_held` is caught, but not by the check its row names (known issue 21) |
 | Reset sweeps | `make -f tb/top.mk sim-sweep` at 9a43cdd: board reset 81 of 81 with one lookup met in every cycle 0 to 16, PLL A lock loss 81 of 81 with every cycle 0 to 16 met by 20 lookups |
 | Test command | `.ci/run` from a clean clone of a4a8dcd with an empty HOME: 10 of 10 checks pass and 4 of 4 planted faults are caught in 541 s beside the netlist smoke run (492 s at 3fd7a50, beside one place-and-route run) |
 
@@ -324,7 +325,12 @@ Known issues, each with its reason. None of them is hidden by an eased target.
 21. The reset checks bound at unit boundaries do not include the receive
     delay control or the context table clear. The count of bound checks (64)
     is compared only by `make reset-faults`, outside CI, and the
-    `count_events` fault guards only a clear.
+    `count_events` fault guards only a clear. On main (97bd448 and a4a8dcd)
+    `make reset-faults` gives 34 of 35 runs as expected: with
+    `transmit_ready_held` planted, framer 0 still offers a word in the first
+    core cycle after the transmit reset, so `tx_reset_offer` fails on the
+    `fifo_write` reset assertion and on the FIFO-ready check instead of on the
+    missing offer that the fault's row expects.
 22. L2TPv3 coverage at the top level: session ID 0 under prefix 0 is not
     run; a settings write lands at one point between a frame's start and its
     decision per port (`l2tpv3_decision`), every cycle only in `parser_tb`;
